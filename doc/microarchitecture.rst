@@ -1,0 +1,239 @@
+.. ----------------------------------------------------------------------
+.. microarchitecture.rst
+.. Unit partition and internal interfaces
+.. ----------------------------------------------------------------------
+
+==================================
+Annatto-DCS microarchitecture
+==================================
+
+1 Conventions
+=============
+
+Every module is clocked by ``clk`` on the rising edge. ``rst_n`` inside a
+slice or the top is the synchronized reset (``rst_sync_n``), used as a
+synchronous reset by every functional flip-flop. Only the reset
+synchronizers and the TAP use asynchronous resets. Every valid and ready
+output of the block is ANDed with the synchronizer output, so it goes low
+as soon as ``rst_n`` falls.
+
+The package ``dcs_pkg`` (``rtl/dcs_pkg.sv``) holds the widths, the
+operation and status codes, and the functions of both SEC-DED codes:
+``ecc288_encode``, ``ecc288_syndrome`` and ``ecc288_correct``, and
+``ecc72_encode`` and ``ecc72_decode``. The parameter
+``TRACKER_LINES`` (default 64) is a parameter of ``dcs_slice`` with its
+default taken from the package; ``ENTRY_W`` is 6.
+
+2 Slice
+=======
+
+2.1 Data flow
+-------------
+
+A request enters the port register of ``dcs_request`` at the L2 edge. At
+the head of the queue it is checked against the live entries' sets,
+given a tracker entry, written to the tracker register file (its address,
+identifier and mask) and, for a WRITE or FILL, its data is written to the
+write buffer at ``{entry, sector}``. A request whose home bit is set goes
+to the fallback engine in ``dcs_tracker``; any other issues its HBM reads
+at once from the head (one sector per cycle).
+
+Read beats arrive at R0 in ``dcs_decode``. The R0 tag addresses the
+register file, whose read data (the request's tag) joins the beat at
+stage 2. Stage 3 compares tags and ``dcs_tracker`` classifies the beat
+(HIT, MISS, VICTIM, POISON or no response) using the entry's flags. The
+response, if any, goes to ``dcs_return_buffer``, which loads R4 directly
+when it is free and the queue is empty, and otherwise queues the beat.
+Side responses (DONE, map MISS, fallback HIT and POISON, CONFIG) wait in
+their own registers in ``dcs_tracker`` and take R4 in a cycle in which
+no beat needs it.
+
+A WRITE or FILL entry waits until both its beats have passed stage 3. The
+write issuer in ``dcs_tracker`` then issues its HBM writes, one sector a
+cycle, through ``dcs_write_encoder``, which reads the write buffer and
+builds the beat. The DONE follows once the writes are issued and the
+entry's victims have been loaded into R4.
+
+2.2 HBM command arbitration
+---------------------------
+
+One command is issued per cycle, from the HBM command register in
+``dcs_write_encoder``. The fallback engine has first claim, then the
+write issuer, then the head of the request queue. A read is issued only
+when the return buffer has space reserved for its beat.
+
+2.3 Interfaces between slice units
+----------------------------------
+
+``dcs_decode`` to ``dcs_tracker`` (stage 0 and stage 3):
+
+=====================  ===  =====  ======================================
+Signal                 Dir  Width  Meaning
+=====================  ===  =====  ======================================
+``r0_valid``           out  1      a beat is in R0 (quiet time drops it)
+``r0_entry``           out  6      entry of the beat in R0
+``r0_sector``          out  1      sector of the beat in R0
+``r0_data``            out  288    the raw beat in R0 (fallback beats)
+``rf_raddr``           out  6      register file read address (= r0_entry)
+``rf_rdata``           in   64     register file data, one cycle later
+``s3_valid``           out  1      a beat is in R3
+``s3_entry``           out  6      its entry
+``s3_sector``          out  1      its sector
+``s3_data``            out  256    corrected data
+``s3_tag``             out  19     corrected tag
+``s3_line_valid``      out  1      corrected line valid bit
+``s3_sector_valid``    out  1      corrected sector valid bit
+``s3_sector_dirty``    out  1      corrected sector dirty bit
+``s3_corrected``       out  1      a single error was corrected
+``s3_double``          out  1      uncorrectable
+``s3_tag_match``       out  1      ``s3_tag`` equals the request's tag
+``s3_fallback``        out  1      the beat is a fallback beat (from
+                                   ``r0_fallback``, carried along)
+``r0_fallback``        in   1      tracker: entry of R0 is in fallback
+=====================  ===  =====  ======================================
+
+The register file word is ``{mask[1:0], op[1:0], id[7:0], reserved,
+tag[18:0], set[23:0]}`` with the set in bits 23:0 and the tag in bits
+42:24. Stage 2 registers ``rf_rdata[42:24]`` and stage 3 compares it.
+
+``dcs_tracker`` to ``dcs_return_buffer``:
+
+=====================  ===  =====  ======================================
+Signal                 Dir  Width  Meaning
+=====================  ===  =====  ======================================
+``beat_valid``         in   1      stage 3 beat gives a response
+``beat_entry``         in   6
+``beat_sector``        in   1
+``beat_status``        in   4
+``beat_tag``           in   19
+``beat_data``          in   256
+``side_valid``         in   1      a side response is offered
+``side_id``            in   8
+``side_sector``        in   1
+``side_status``        in   4
+``side_tag``           in   19
+``side_data``          in   256
+``side_taken``         out  1      the side response was loaded into R4
+``id_entry``           out  6      entry whose identifier is needed
+``id_value``           in   8      tracker: identifier of ``id_entry``
+                                   (combinational from entry flip-flops)
+``loaded_valid``       out  1      a beat response was loaded into R4
+``loaded_entry``       out  6      its entry
+``reserve``            in   1      a read was issued: reserve one slot
+``unreserve``          in   1      a stage 3 beat gives no response
+``space``              out  1      a slot can be reserved this cycle
+``empty``              out  1      no queued beat and R4 empty
+=====================  ===  =====  ======================================
+
+The return buffer holds a 128-beat queue striped over two 64x256 banks in
+arrival order (slot i in bank i mod 2 at address i div 2), with each
+queued beat's entry, sector, status and tag in flip-flops. A beat
+bypasses to R4 when the queue is empty and R4 is empty or is being taken
+by L2 in that cycle. The drain reads the head slot one cycle ahead of
+loading R4. When the drain and an arriving beat need the same bank, the
+drain skips that cycle; the next arrival is in the other bank. A side
+response takes R4 only when no stage 3 beat and no queued beat needs it.
+Reservations count issued reads whose beats have not yet left stage 3
+plus queued beats, and never exceed 128.
+
+``dcs_tracker`` to ``dcs_write_encoder`` and the HBM command register:
+
+=====================  ===  =====  ======================================
+Signal                 Dir  Width  Meaning
+=====================  ===  =====  ======================================
+``cmd_valid``          in   1      a command is offered this cycle
+``cmd_write``          in   1
+``cmd_addr``           in   25     ``{set, sector}``
+``cmd_tag``            in   7      ``{entry, sector}``
+``cmd_src``            in   2      write data source: 0 encode from the
+                                   write buffer, 1 zero data, 2 a codec
+                                   landing register (fallback beat)
+``cmd_fields``         in   22     ``{dirty, valid, line valid, tag}``
+                                   for an encoded beat
+``cmd_landing``        in   288    fallback beat from a landing register
+``cmd_accept``         out  1      the command register takes it
+``wb_raddr``           out  7      write buffer read ``{sector, entry}``
+=====================  ===  =====  ======================================
+
+The write encoder reads the write buffer one cycle before the command
+register loads, so a write command is offered one cycle after its
+read-buffer request (``wb_ren``, ``wb_rsector``, ``wb_rentry`` from the
+tracker), and ``cmd_accept`` is high when the command register is empty
+or its command is being taken by the controller.
+
+2.4 Tracker entries
+-------------------
+
+Each entry holds in flip-flops: live, set[23:0], identifier, operation,
+mask, home bit result, and per sector: beat seen, clean, line valid with
+the request's tag, valid, dirty, double error, victim returned, response
+owed. Flags say whether the entry waits for the fallback engine, for its
+beats, for its writes, or for its responses to load into R4. The fallback
+engine serves one entry at a time, chosen by a rotating priority among
+entries that request it. It owns the map port except during the rebuild
+after reset, a map clear and MBIST.
+
+Codec requests go through two credit registers. A register is loaded
+with a fallback beat at R0 (decode), with write-buffer data (encode) or
+with a configuration packet, is sent when ``codec_req_ready`` is high,
+and is then loaded by the response (``codec_rsp_credit``) as the landing
+register. It is free again once its result has been used.
+
+3 Top
+=====
+
+3.1 Codec links
+---------------
+
+The gather chain runs from ``u_link_7`` westwards to the codec. Stage s
+holds one request register. Each cycle it takes the request of stage
+s+1 when that is valid, else its slice's request. ``codec_req_ready`` of
+slice s is the inverse of stage s+1's valid register (stage 7 has no
+upstream and is always ready), so a slice inserts only into an empty
+slot. The request carries ``{kind, slice, credit, data}``.
+
+The scatter chain runs from the codec eastwards. Stage s holds one
+response register, loaded from stage s-1 (stage 0 from the codec) every
+cycle. Slice s sees ``codec_rsp_valid`` when that register is valid and
+its slice field equals s.
+
+The codec takes one request a cycle in its input register, works for two
+cycles and loads the scatter chain's first register. A configuration
+packet goes to ``dcs_config`` in the same cycle and its answer joins the
+codec's output at the same depth, so responses never collide.
+
+3.2 MBIST
+---------
+
+``dcs_tap`` holds MBIST_CTRL in the TCK domain. ``dcs_mbist``
+synchronizes its start bit into clk, checks the slices' ``map_sets``,
+drives ``mbist_run`` and ``mbist_select`` to every slice, waits for every
+``mbist_done``, and holds busy, refused, done and the 48 fail flags,
+which ``dcs_tap`` captures through a synchronizer of done. Each slice's
+``dcs_slice_mbist`` runs March C- on its selected macros in parallel
+through the test ports of the wrappers, and clears the map at the end.
+
+3.3 Wrappers
+------------
+
+=====================  ==============================================
+Wrapper                Ports
+=====================  ==============================================
+``dcs_sram_64x256``    ``clk, ce, we, addr[5:0], wdata[255:0],
+                       rdata[255:0], test_en, test_ce, test_we,
+                       test_addr[5:0], test_wbit``
+``dcs_sram_256x32``    as above with ``addr[7:0]``, 32-bit data
+``dcs_regfile_64x64``  ``clk, re, raddr[5:0], rdata[63:0], we,
+                       waddr[5:0], wdata[63:0], test_en, test_re,
+                       test_raddr[5:0], test_we, test_waddr[5:0],
+                       test_wbit``
+``dcs_clock_gate``     ``clk, enable, test_enable, gclk``
+``dcs_sync``           ``clk, rst_n, d, q``: two flip-flops with
+                       asynchronous reset to 0; as a reset
+                       synchronizer ``d`` is 1 and ``rst_n`` is the
+                       raw reset, and a mux after it selects ``rst_n``
+                       when ``scan_mode`` is high
+=====================  ==============================================
+
+When ``test_en`` is high the test inputs drive the macro, and
+``test_wbit`` is written to every data bit.
