@@ -177,6 +177,7 @@ Port                       Dir   Width  Description
 ``map_sets``               out   8      sets held in the fallback map
 ``map_refused``            out   8      sets refused by a full map
 ``mbist_run``              in    1      MBIST run request (level)
+``mbist_select``           in    6      macros of this slice to test
 ``mbist_done``             out   1      the slice's run has finished
 ``mbist_fail``             out   6      per-macro fail flags (section 7.3)
 ``mbist_active``           out   1      the slice has taken its macros

@@ -1,0 +1,117 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst
+.. Faults found in the architecture and their fixes
+.. ----------------------------------------------------------------------
+
+===========================
+Annatto-DCS design review
+===========================
+
+1 Findings
+==========
+
+The architecture was checked before design work by working concrete cases
+through it: area and pins against the floorplan, budgets across the
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Every fault below was shown with its failing case, and the plan
+was fixed before design work went on. No target was relaxed. A fault is
+rated serious when the plan, as written, would have failed a
+requirement.
+
+The findings, their fixes and the tests or runs that cover them are
+listed below. A cover marked planned has not run yet.
+
++--------+--------------------------------------+----------+--------------------------------------+------------------------------+
+| ID     | Failing case                         | Severity | Fix                                  | Covered by                   |
++========+======================================+==========+======================================+==============================+
+| DR-1   | READ {T1, S} sector 0, then READ     | serious  | Requests name a whole line with a    | ``+test=collide`` and        |
+|        | {T2, S} sector 1. A tracker holding  |          | sector mask. Entries never merge,    | ``make model``               |
+|        | only the set joins them and answers  |          | and any request to a set in flight   | (model/dcs_messages.m)       |
+|        | the second with line T1's data, or   |          | waits at the head of the queue.      |                              |
+|        | waits for the register file port     |          |                                      |                              |
+|        | that stage 0 uses every cycle.       |          |                                      |                              |
++--------+--------------------------------------+----------+--------------------------------------+------------------------------+
+| DR-2   | With one sector per bank, after a    | serious  | A 128-beat queue striped over both   | ``+test=stall`` and          |
+|        | three-cycle L2 stall the drain and   |          | banks in arrival order. The drain    | ``make model``               |
+|        | the arriving beat need the same bank |          | skips one cycle on a conflict and    | (model/dcs_pipeline.m)       |
+|        | every cycle, so the queue never      |          | then alternates. Space is reserved   |                              |
+|        | drains. Queued beats also had no     |          | by count at issue, and beat and      |                              |
+|        | identifier, status or tag.           |          | entry state is held in flip-flops.   |                              |
++--------+--------------------------------------+----------+--------------------------------------+------------------------------+
+| DR-3   | Three fallback beats in consecutive  | serious  | A credit is taken when the fallback  | ``+test=fallback`` (5-cycle  |
+|        | cycles against two credits, with no  |          | beat's HBM command is issued, and    | bound on every normal beat)  |
+|        | ready on the HBM return, lose the    |          | each credit has a landing register.  | and ``make model``           |
+|        | third. A codec result that reaches   |          | Landed results and configuration     | (model/dcs_messages.m,       |
+|        | stage 3 while R3 loads a normal beat |          | answers take R4 only in a cycle that | model/dcs_pipeline.m)        |
+|        | has no register.                     |          | no read beat needs.                  |                              |
++--------+--------------------------------------+----------+--------------------------------------+------------------------------+
+| DR-4   | Sector 0 has a double error and      | serious  | The entry reads the other sector and | ``+test=double`` and         |
+|        | sector 1 is clean and dirty. The set |          | returns it as a VICTIM with its tag  | ``make model``               |
+|        | is marked fallback without sector    |          | when it is clean and dirty. The set  | (model/dcs_messages.m)       |
+|        | 1's tag or state, so sector 1 is     |          | enters the map with its line         |                              |
+|        | later decoded in the wrong format or |          | invalid, the faulted sector is       |                              |
+|        | lost.                                |          | answered POISON, and a write in the  |                              |
+|        |                                      |          | same entry completes in the fallback |                              |
+|        |                                      |          | format.                              |                              |
++--------+--------------------------------------+----------+--------------------------------------+------------------------------+
+| DR-5   | Two single-sector FILLs of one line  | serious  | As DR-1, one WRITE or FILL carries   | ``+test=workload`` (figure   |
+|        | back to back. The second waits about |          | both sectors as two transfers.       | read_beats_per_kcycle)       |
+|        | 105 cycles behind the first, so the  |          |                                      |                              |
+|        | slice delivers about 0.3 beat a      |          |                                      |                              |
+|        | cycle.                               |          |                                      |                              |
++--------+--------------------------------------+----------+--------------------------------------+------------------------------+
+| DR-6   | An MBIST run clears the map while a  | serious  | While any map holds a set a start is | ``+test=mbist`` and          |
+|        | set is in fallback, and a later      |          | refused, and MBIST_STAT shows it.    | ``+test=mbist_refuse``       |
+|        | write reads the fallback beat as a   |          | ``l2_req_ready`` is low from the     |                              |
+|        | normal one and sends a meaningless   |          | start request to the end of the run, |                              |
+|        | VICTIM. Requests were still accepted |          | which clears the map. ``tap_trst_n`` |                              |
+|        | during a run, and a reset in mid-run |          | does not stop a run, and a run cut   |                              |
+|        | left March data in the map.          |          | short by ``rst_n`` starts again      |                              |
+|        |                                      |          | before the request port opens.       |                              |
++--------+--------------------------------------+----------+--------------------------------------+------------------------------+
+| DR-7   | ``rst_n`` pulses with 64 reads in    | serious  | Valid and ready outputs are forced   | ``+test=reset`` and          |
+|        | flight. The controller keeps         |          | low asynchronously by the            | ``make model``               |
+|        | returning beats whose entry tags new |          | synchronizer output. After the       | (model/dcs_messages.m),      |
+|        | requests reuse, so a new request     |          | release a slice drops read returns   | four-state reset simulation  |
+|        | hits on another set's data. A        |          | and issues no HBM command for a      | (planned)                    |
+|        | synchronous reset also left          |          | quiet time above the controller's    |                              |
+|        | ``l2_req_ready`` high at the first   |          | longest read latency.                |                              |
+|        | edge of reset.                       |          |                                      |                              |
++--------+--------------------------------------+----------+--------------------------------------+------------------------------+
+| DR-8   | Sets 0x000005 and 0x000085 both take | serious  | Open addressing with the full set    | ``+test=mapfill``            |
+|        | a double fault. A map indexed by     |          | index in the key word, and a 128-bit |                              |
+|        | ``set[6:0]`` refuses the second, and |          | home-slot vector in flip-flops,      |                              |
+|        | random faults meet the first refusal |          | rebuilt after reset.                 |                              |
+|        | at about 14 of 128 sets.             |          |                                      |                              |
++--------+--------------------------------------+----------+--------------------------------------+------------------------------+
+| DR-9   | Each bump of a rail serves about     | serious  | The 2.4% is shared as 2.0% for the   | ``signoff`` ir at both       |
+|        | 5,000 um2. At about 1.7 W/mm2 the    |          | top and 0.4% for a slice. Each bump  | levels and the project's sum |
+|        | top's drop with stock strap density  |          | is modelled as its pad on the M9     | of the two drops (planned)   |
+|        | is near 2.6%, against a share of     |          | straps, and the M8 and M9 mesh is    |                              |
+|        | 1.7%, while a slice's own drop is    |          | about twice the stock density. The   |                              |
+|        | near 0.2%.                           |          | plan carries a power estimate.       |                              |
++--------+--------------------------------------+----------+--------------------------------------+------------------------------+
+| DR-10  | A 64x256 macro has 512 data pins in  | serious  | Return buffers against the south     | ``flow/check_floorplan.tcl`` |
+|        | the lower 32 um of its pin edge, one |          | edge, write buffers against the      | in CI (macro positions,      |
+|        | per M4 track. The map beside the     |          | north edge, and the map and register | keep-outs) and the slice's   |
+|        | south-west return buffer covered     |          | file between the rows, beside        | global-route congestion      |
+|        | them, leaving M6 alone for 512 nets  |          | address and control pins only.       |                              |
+|        | and the straps.                      |          |                                      |                              |
++--------+--------------------------------------+----------+--------------------------------------+------------------------------+
+| DR-11  | With queues at the centre the top    | serious  | The codec and its cluster move to    | scan chain check (lengths,   |
+|        | holds about 9,600 flip-flops. Equal  |          | the west end, and the link stages    | lockup latches, order) and   |
+|        | segments need about 150 each, but    |          | form one chain with no queues. Each  | scan shift simulation        |
+|        | only about 75 lie near each outer    |          | chain takes an equal share of the    | through every chain (planned |
+|        | slice, three times the 2% tolerance. |          | cluster near the scan pins and its   | until the chains are         |
+|        |                                      |          | own slice's link segment.            | stitched in the next pass)   |
++--------+--------------------------------------+----------+--------------------------------------+------------------------------+
+| DR-12  | At FF a crossing path is about 60    | serious  | Skew at the codec link crossings is  | flat timing script at SS and |
+|        | ps. With 100 ps of skew, 8 ps of     |          | held to 30 ps at SS and FF by        | FF, with skew and hold       |
+|        | hold uncertainty and OCV, each of    |          | balancing each link stage's branch   | buffer count at the          |
+|        | about 9,600 crossing bits needs      |          | to the slice abstract's insertion    | crossings (planned)          |
+|        | about six hold buffers.              |          | delay. The block limit stays 100 ps. |                              |
++--------+--------------------------------------+----------+--------------------------------------+------------------------------+
+
+This table is kept with the design. Any later change to the architecture
+is reviewed in the same way before it is built, and its findings are
+added here.
