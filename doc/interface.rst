@@ -387,8 +387,9 @@ Address  Name            Access  Content
 =======  ==============  ======  ============================================
 0x00     ID              R       0x0DC5_0100
 0x04     SCRATCH         RW      32 bits, reset to 0
-0x08     MAP_CLEAR       RW      write bit s to clear slice s's map; reads
-                                 the slices whose clear is in progress
+0x08     MAP_CLEAR       RW      write bit s to clear slice s's map; bit s
+                                 reads 1 from the write until slice s's
+                                 map holds no set
 0x0C     CODEC_COUNT     R       [31:16] uncorrectable words, [15:0]
                                  corrected words decoded by the codec,
                                  each saturating
@@ -415,7 +416,7 @@ IDCODE as well.
 Instruction  Code    Length   Register
 ===========  ======  =======  ==============================================
 IDCODE       0b0001  32       0x1DC5_0A71
-MBIST_CTRL   0b1000  49       ``{start, select[47:0]}``, read back on capture
+MBIST_CTRL   0b1000  50       ``{force, start, select[47:0]}``, read back
 MBIST_STAT   0b1001  51       ``{busy, refused, done, fail[47:0]}``
 BYPASS       0b1111  1        bypass flip-flop
 ===========  ======  =======  ==============================================
@@ -432,20 +433,33 @@ w1 up; r1 w0 up; r0 w1 down; r1 w0 down; r0 up. A macro fails when any
 read differs from the expected value.
 
 A run starts when the start bit of MBIST_CTRL rises, as seen in the clk
-domain through a synchronizer. It is refused when any slice's map holds a
-set; MBIST_STAT then shows refused and done, and no macro is touched. An
-accepted run sets busy, takes the selected macros from the functional
+domain through a synchronizer. A start is judged only after the 256-cycle
+quiet time that follows the release of ``rst_n``, because the slices
+rebuild their map records during it. A run is refused when any slice's
+map holds a set and the force bit is clear; MBIST_STAT then shows refused
+and done, and no macro is touched. The force bit skips that check. It
+serves production test at power-up, when the maps hold unknown data, and
+is never set in operation. The refusal is judged when the start arrives,
+so the start must be given with the L2 request ports idle and every
+response received: a set entered by a request still in flight at that
+moment is not protected and is cleared by the run.
+
+An accepted run sets busy, takes the selected macros from the functional
 logic once each slice has no live entry and no queued response, runs the
 slices in parallel, and ends with done set and the fail flags of the run.
-Every map word is 0 after a run, and so are the home vectors.
+Every map word is 0 after a run, and so are the home vectors. A run takes
+2,561 cycles.
 
 ``l2_req_ready`` of every slice is low from the start request until the
 run ends. ``tap_trst_n`` does not stop a run. When ``rst_n`` cuts a run
 short, the run starts again after the release of ``rst_n`` while the
-start bit is still set, before any slice opens its request port. Clearing
-the start bit clears done and refused; the fail flags hold until the next
-run starts. A run has no time limit visible at the ports; it takes about
-4,000 cycles.
+start bit is still set, before any slice opens its request port. Done,
+refused and the fail flags keep their values through ``rst_n``, so a
+completed run is not repeated after a core reset. Clearing the start bit
+clears done and refused; the fail flags hold until the next run starts.
+
+The start, force and select fields reset only with ``tap_trst_n``, so the
+power-up sequence asserts ``tap_trst_n`` as well as ``rst_n``.
 
 7.3 Macro numbering
 -------------------

@@ -1,0 +1,135 @@
+// ----------------------------------------------------------------------
+// dcs_mbist.sv
+// MBIST controller for the eight slice engines
+// ----------------------------------------------------------------------
+
+module dcs_mbist
+  import dcs_pkg::*;
+(
+  input  logic            clk,
+  input  logic            rst_n,
+
+  // MBIST_CTRL, tck domain
+  input  logic            start,
+  input  logic            force_start,
+  input  logic [47:0]     select,
+
+  // slices
+  input  logic [7:0][7:0] map_sets,
+  output logic            run,
+  output logic [47:0]     slice_select,
+  input  logic [7:0]      slice_done,
+  input  logic [47:0]     slice_fail,
+
+  // MBIST_STAT
+  output logic            busy,
+  output logic            refused,
+  output logic            done,
+  output logic [47:0]     fail
+);
+
+  // ----------------------------------------------------------------------
+  // Start bit
+  // ----------------------------------------------------------------------
+
+  // The synchronizer is kept out of rst_n, so the start bit is already
+  // known in the first cycle after a core reset.
+  logic start_sync;
+
+  dcs_sync u_start_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (start),
+    .q     (start_sync)
+  );
+
+  // Judge a new start only after the slices' quiet time, because map_sets
+  // is rebuilt from the map during it.
+  logic [8:0] settle_count;
+  logic       settled;
+
+  assign settled = (settle_count == 9'(QUIET_CYCLES));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle_count <= '0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 9'd1;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Run control
+  // ----------------------------------------------------------------------
+
+  logic map_empty;
+  logic started;
+  logic fresh;
+  logic resume;
+  logic accept;
+  logic refuse;
+  logic finish;
+
+  assign map_empty = (map_sets == '0);
+
+  // A run cut short by rst_n is resumed without the map check, because the
+  // maps then hold the run's own March data.
+  assign fresh  = start_sync & ~started & ~done & ~busy & settled;
+  assign resume = start_sync & started & ~done & ~busy;
+  // The force bit serves production test at power-up, when the maps hold
+  // unknown data that would refuse every run.
+  assign accept = resume | (fresh & (map_empty | force_start));
+  assign refuse = fresh & ~map_empty & ~force_start;
+  assign finish = busy & (&slice_done);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else if (accept) begin
+      busy <= 1'b1;
+    end else if (finish) begin
+      busy <= 1'b0;
+    end
+  end
+
+  assign run = busy;
+
+  // started, done, refused and fail keep their values through rst_n, so a
+  // completed run is not repeated after a core reset. A low start bit
+  // clears the first three.
+  always_ff @(posedge clk) begin
+    if (!start_sync) begin
+      started <= 1'b0;
+      done    <= 1'b0;
+      refused <= 1'b0;
+    end else begin
+      if (accept) begin
+        started <= 1'b1;
+      end
+      if (refuse | finish) begin
+        done <= 1'b1;
+      end
+      if (refuse) begin
+        refused <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      fail <= '0;
+    end else if (finish) begin
+      fail <= slice_fail;
+    end
+  end
+
+  // The select and force fields are written together with the start bit and has
+  // settled by the time the synchronized start is high, so it is captured
+  // without a synchronizer of its own.
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      slice_select <= select;
+    end
+  end
+
+endmodule
