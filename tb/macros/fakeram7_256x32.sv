@@ -14,11 +14,35 @@ module fakeram7_256x32 (
   input  logic        ce_in
 );
 
+  localparam int WIDTH = 32;
+
+  // Fault injection for MBIST runs: +macro_fault=PATH holds data bit
+  // +macro_fault_bit=N (default 0) at 1 on reads of the instance whose
+  // hierarchical name contains PATH.
+  logic [WIDTH-1:0] stuck;
+
+  initial begin
+    string path;
+    string name;
+    int    bit_index;
+    stuck     = '0;
+    bit_index = 0;
+    name      = $sformatf("%m");
+    void'($value$plusargs("macro_fault_bit=%d", bit_index));
+    if ($value$plusargs("macro_fault=%s", path)) begin
+      for (int i = 0; i + path.len() <= name.len(); i++) begin
+        if (name.substr(i, i + path.len() - 1) == path) begin
+          stuck[bit_index % WIDTH] = 1'b1;
+        end
+      end
+    end
+  end
+
   logic [31:0] mem [256];
 
   always_ff @(posedge clk) begin
     if (ce_in) begin
-      rd_out <= mem[addr_in];
+      rd_out <= mem[addr_in] | stuck;
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end

@@ -18,6 +18,30 @@ module fakeregfile_64x64 (
   input  logic        wclk
 );
 
+  localparam int WIDTH = 64;
+
+  // Fault injection for MBIST runs: +macro_fault=PATH holds data bit
+  // +macro_fault_bit=N (default 0) at 1 on reads of the instance whose
+  // hierarchical name contains PATH.
+  logic [WIDTH-1:0] stuck;
+
+  initial begin
+    string path;
+    string name;
+    int    bit_index;
+    stuck     = '0;
+    bit_index = 0;
+    name      = $sformatf("%m");
+    void'($value$plusargs("macro_fault_bit=%d", bit_index));
+    if ($value$plusargs("macro_fault=%s", path)) begin
+      for (int i = 0; i + path.len() <= name.len(); i++) begin
+        if (name.substr(i, i + path.len() - 1) == path) begin
+          stuck[bit_index % WIDTH] = 1'b1;
+        end
+      end
+    end
+  end
+
   logic [63:0] mem [64];
 
   always_ff @(posedge wclk) begin
@@ -28,7 +52,7 @@ module fakeregfile_64x64 (
 
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= mem[raddr_in];
+      rdata_out <= mem[raddr_in] | stuck;
     end
   end
 
