@@ -155,11 +155,20 @@ Signal                 Dir  Width  Meaning
 ``wb_raddr``           out  7      write buffer read ``{sector, entry}``
 =====================  ===  =====  ======================================
 
-The write encoder reads the write buffer one cycle before the command
-register loads, so a write command is offered one cycle after its
-read-buffer request (``wb_ren``, ``wb_rsector``, ``wb_rentry`` from the
-tracker), and ``cmd_accept`` is high when the command register is empty
-or its command is being taken by the controller.
+The write buffer is read (``wb_ren``, ``wb_rsector``, ``wb_rentry`` from
+the tracker) one cycle before a write is offered, so that its data is
+valid in the cycle of the offer; an offer that is not taken reads again.
+``cmd_accept`` comes from a flip-flop: the command register has a
+288-bit skid register behind it, and ``cmd_accept`` is high while that is
+empty, so ``hbm_cmd_ready`` never reaches the tracker's arbitration in
+the same cycle. An offer is taken when ``cmd_valid`` and ``cmd_accept``
+are both high.
+
+The return buffer's drain reads the slot after the head on the guess
+that R4 is taken in that cycle, and reads the head again after an R4
+stall, so ``l2_rsp_ready`` never reaches a bank's address. A stall can
+therefore cost one drain cycle when it ends. A bypassed beat's metadata
+is written into the free tail slot.
 
 2.4 Tracker entries
 -------------------
