@@ -368,7 +368,8 @@ A request whose set is in the map is served from the map and the codec.
   VICTIM with the map's tag. The sectors in the mask are then encoded by
   the codec and written in the fallback format, the key and tag words are
   written (line valid, the sector valid and dirty bits as in section 4.3),
-  and DONE is returned.
+  and DONE is returned. A victim that the codec cannot decode is answered
+  POISON in place of the VICTIM.
 
 6 Configuration registers
 =========================
@@ -397,7 +398,11 @@ Address  Name            Access  Content
                                  of slice s
 =======  ==============  ======  ============================================
 
-A map clear writes every map word to 0 and clears the home vector. The
+SLICE_STATUS follows the map: a set entered after a double error is
+counted once the fallback engine has written its key word, which can be
+some tens of cycles after the POISON response, since the engine converts
+one entry at a time. A map clear writes every map word to 0 and clears
+the home vector. The
 slice holds ``l2_req_ready`` low from the clear request until the clear is
 done, and the clear starts only when the slice has no live entry.
 

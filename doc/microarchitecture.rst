@@ -182,7 +182,16 @@ engine serves one entry at a time, chosen by a rotating priority among
 entries that request it. It owns the map port except during the rebuild
 after reset, a map clear and MBIST.
 
-Codec requests go through two credit registers. A register is loaded
+The register file's read port belongs to stage 0 whenever a beat
+arrives, so the tracker also keeps each entry's request tag in
+flip-flops for the write issuer, the fallback engine and DONE. Loads
+into R4 and DONE acceptance reach the entry array one cycle late, so an
+entry retires one cycle after its last response. A two-sector WRITE or
+FILL is allocated only when both transfers are in the two-slot request
+queue.
+
+Codec requests go through two credit registers. Credit 0 serves the
+fallback engine and credit 1 CONFIG. A register is loaded
 with a fallback beat at R0 (decode), with write-buffer data (encode) or
 with a configuration packet, is sent when ``codec_req_ready`` is high,
 and is then loaded by the response (``codec_rsp_credit``) as the landing
