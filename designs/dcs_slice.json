@@ -1,0 +1,85 @@
+{
+  "top": "dcs_slice",
+  "files": [
+    "rtl/dcs_pkg.sv",
+    "rtl/dcs_sync.sv",
+    "rtl/dcs_clock_gate.sv",
+    "rtl/dcs_sram_64x256.sv",
+    "rtl/dcs_sram_256x32.sv",
+    "rtl/dcs_regfile_64x64.sv",
+    "rtl/dcs_slice_mbist.sv",
+    "rtl/dcs_decode.sv",
+    "rtl/dcs_return_buffer.sv",
+    "rtl/dcs_write_encoder.sv",
+    "rtl/dcs_write_buffer.sv",
+    "rtl/dcs_request.sv",
+    "rtl/dcs_tracker.sv",
+    "rtl/dcs_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "dcs_tb",
+    "instance": "dut.u_slice_0",
+    "files": [
+      "rtl/dcs_codec.sv",
+      "rtl/dcs_codec_link.sv",
+      "rtl/dcs_config.sv",
+      "rtl/dcs_tap.sv",
+      "rtl/dcs_mbist.sv",
+      "rtl/dcs.sv",
+      "model/dcs_ref.sv",
+      "tb/dcs_tb_slice.sv",
+      "tb/dcs_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=basic",
+      "+test=collide",
+      "+test=stalls",
+      "+test=fallback",
+      "+test=double",
+      "+test=map",
+      "+test=config",
+      "+test=reset",
+      "+test=mbist",
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/dcs_ref.sv",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_256x32",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/dcs_slice/config.mk",
+    "sdc": [
+      "constraints/dcs_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_read_beats_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
