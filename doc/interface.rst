@@ -259,16 +259,19 @@ request's and the sector is valid. Otherwise it is a MISS, or a POISON
 when it cannot be decoded. A READ leaves the HBM array unchanged except
 as section 5.2 describes.
 
-A WRITE or FILL reads both sectors of the set first. The line is a hit
-when a cleanly decoded sector shows the line valid with the request's
-tag. On a hit only the sectors in the mask are written. On a miss every
-resident sector that is valid and dirty is returned as a VICTIM, and then
-both sectors are written with the new tag: the sectors in the mask with
-the new data, and the other with zero data and its valid and dirty bits
-clear. Every written sector has the line valid bit set and its valid bit
-set when it is in the mask; a WRITE sets the dirty bit and a FILL clears
-it. Each WRITE and FILL gets exactly one DONE, after its VICTIMs and after
-its HBM writes have been issued.
+A WRITE or FILL reads both sectors of the set first, and judges each
+sector on its own. A sector matches when it decodes cleanly with the
+line valid and the request's tag. Every sector that does not match and
+is valid and dirty is returned as a VICTIM, and every sector that cannot
+be decoded is answered POISON. Then the sectors in the mask are written
+with the new data, and a sector outside the mask is rewritten with zero
+data and its valid and dirty bits clear unless it matches, in which case
+it is left as it is. Every written sector carries the request's tag, the
+line valid bit, and its valid bit when it is in the mask; a WRITE sets
+the dirty bit and a FILL clears it. On a line whose two sectors agree
+this is the usual rule: a hit writes the mask, a miss writes both
+sectors. Each WRITE and FILL gets exactly one DONE, after its VICTIMs and
+POISONs and after its HBM writes have been issued.
 
 The responses of one READ may come in either sector order. Beats from the
 HBM read port are answered in the order in which they arrive. Responses
@@ -339,8 +342,8 @@ READ, WRITE or FILL is sent.
 -----------------
 
 When a READ, WRITE or FILL meets a double error in a normal beat of its
-set (the faulted sector f), the faulted sector of a READ is answered
-POISON, and the entry then does the following.
+set (the faulted sector f), the faulted sector is answered POISON, and
+the entry then does the following.
 
 1. The set is entered in the map with its line invalid. When no slot is
    free the set is refused: ``map_refused`` counts it, and the set stays
@@ -348,10 +351,15 @@ POISON, and the entry then does the following.
 2. When the set was entered, the other sector o is read again, unless it
    is also faulted. If it decodes cleanly and is valid and dirty, and the
    entry has not already returned it as a VICTIM, it is returned as a
-   VICTIM with its tag.
+   VICTIM with its tag. If it cannot be decoded it is answered POISON.
 3. A WRITE or FILL whose set was entered is completed in the fallback
    format (section 5.3) as a miss. One whose set was refused is completed
-   in the normal format, with hit or miss judged from its clean sectors.
+   in the normal format, by the sector rule of section 4.3.
+
+The map words of a set are written in an order that a core reset cannot
+turn into a wrong hit: the tag word before the key word, and on a
+fallback miss the key word is first rewritten with the line invalid,
+before the first fallback HBM write.
 
 5.3 Fallback operations
 -----------------------
@@ -514,7 +522,13 @@ which ``l2_req_ready`` is high accepts a transfer normally.
 
 A reset loses every request in flight, every queued response and every
 pending codec request. The map and the HBM array keep their contents;
-HBM writes that were issued before the reset are not undone.
+HBM writes that were issued before the reset are not undone, so a VICTIM
+that reached L2 before the reset can be returned again by a later
+request.
+
+The block relies on the controller to return, for a read, the data of
+every write to the same address that it accepted earlier, because an
+entry retires once its writes are issued, not completed.
 
 8.2 TAP reset
 -------------
