@@ -460,8 +460,8 @@ moment is not protected and is cleared by the run.
 An accepted run sets busy, takes the selected macros from the functional
 logic once each slice has no live entry and no queued response, runs the
 slices in parallel, and ends with done set and the fail flags of the run.
-Every map word is 0 after a run, and so are the home vectors. A run takes
-2,561 cycles.
+Every map word is 0 after a run, and so are the home vectors. A run keeps
+busy set for about 2,580 cycles when every slice is idle at the start.
 
 ``l2_req_ready`` of every slice is low from the start request until the
 run ends. ``tap_trst_n`` does not stop a run. When ``rst_n`` cuts a run
@@ -469,7 +469,8 @@ short, the run starts again after the release of ``rst_n`` while the
 start bit is still set, before any slice opens its request port. Done,
 refused and the fail flags keep their values through ``rst_n``, so a
 completed run is not repeated after a core reset. Clearing the start bit
-clears done and refused; the fail flags hold until the next run starts.
+clears done and refused. MBIST_STAT shows the fail flags only while done
+is set, so they are read before the start bit is cleared.
 
 The start, force and select fields reset only with ``tap_trst_n``, so the
 power-up sequence asserts ``tap_trst_n`` as well as ``rst_n``.
@@ -509,9 +510,10 @@ flip-flops.
 ``rst_n`` resets the clk domain. Its assertion acts at once: every valid
 and ready output (``l2_req_ready``, ``l2_rsp_valid``, ``hbm_cmd_valid``)
 goes low asynchronously, and no port accepts a transfer while the logic
-behind it is in reset. The release is synchronized, separately at the top
-and in each slice, so the two levels may leave reset one cycle apart; the
-codec links start only when both ends are out of reset.
+behind it is in reset. The release is synchronized separately at the top, in each codec link
+stage and in each slice, so the levels may leave reset one cycle apart;
+a link stage accepts a codec request only when it and its slice are out
+of reset.
 
 The HBM controller is not reset with the block. After the release a slice
 ignores read returns and issues no HBM command for a quiet time of 256

@@ -220,16 +220,39 @@ cycles and loads the scatter chain's first register. A configuration
 packet goes to ``dcs_config`` in the same cycle and its answer joins the
 codec's output at the same depth, so responses never collide.
 
+The link stages also carry the MBIST and map signals with one register
+a stage, so no net between the west-end cluster and a slice spans more
+than a slice pitch. The control chain runs east and stage s holds the
+slots of slices s to 7, of which slice s takes its own. The status chain
+runs west and stage s holds the slots of slice s and the slices east of
+it. Each stage synchronizes ``rst_n`` itself, as a slice does, and holds
+``codec_req_ready`` low while in reset. The latencies are listed below.
+
+=============================================================  ================  ======
+Signals                                                        From, to          Cycles
+=============================================================  ================  ======
+``mbist_run``, ``mbist_select``                                busy, slice s     s+1
+``cfg_map_clear``                                              write, slice s    s+2
+``map_sets``, ``map_refused``, ``mbist_done``, ``mbist_fail``  slice s, cluster  s+1
+=============================================================  ================  ======
+
+``dcs_config`` ignores ``map_sets`` for 16 cycles after a MAP_CLEAR
+write, the round trip to slice 7, so that a busy bit is not cleared by a
+count taken before the clear arrived.
+
 3.2 MBIST
 ---------
 
 ``dcs_tap`` holds MBIST_CTRL in the TCK domain. ``dcs_mbist``
 synchronizes its start bit into clk, checks the slices' ``map_sets``,
-drives ``mbist_run`` and ``mbist_select`` to every slice, waits for every
-``mbist_done``, and holds busy, refused, done and the 48 fail flags,
-which ``dcs_tap`` captures through a synchronizer of done. Each slice's
-``dcs_slice_mbist`` runs March C- on its selected macros in parallel
-through the test ports of the wrappers, and clears the map at the end.
+drives ``mbist_run`` and ``mbist_select`` into the control chain, waits
+for every ``mbist_done``, and holds busy, refused, done and the 48 fail
+flags, which ``dcs_tap`` captures through a synchronizer of done. A
+slice's done counts only once it has been seen low since busy rose,
+because the chain can still deliver the done of the previous run. Each
+slice's ``dcs_slice_mbist`` runs March C- on its selected macros in
+parallel through the test ports of the wrappers, and clears the map at
+the end.
 
 3.3 Wrappers
 ------------

@@ -60,13 +60,15 @@ module dcs_config (
   // ----------------------------------------------------------------------
 
   // A clear counts as in progress from the write until the slice's map_sets
-  // reads 0. A slice whose map is already empty therefore drops its bit one
-  // cycle after the write, even if its clear still waits for live entries.
+  // reads 0. A slice whose map is already empty therefore drops its bit
+  // soon after the write, even if its clear still waits for live entries.
   // Its request port stays closed until the clear is done.
   logic [7:0] clear_request;
   logic [7:0] clear_busy;
   logic [7:0] clear_busy_next;
   logic [7:0] map_empty;
+  logic [4:0] clear_wait;
+  logic       clear_hold;
 
   assign clear_request = (cfg_valid & write & (address == ADDR_MAP_CLEAR)) ? write_data[7:0] : 8'h00;
 
@@ -76,7 +78,24 @@ module dcs_config (
     end
   end
 
-  assign clear_busy_next = clear_request | (clear_busy & ~map_empty);
+  // The pulse reaches slice 7 through eight link stages and its map_sets
+  // returns through eight more, so map_sets is ignored for CLEAR_WAIT
+  // cycles after a write. Otherwise a set entered just before the clear
+  // arrived could read as an empty map.
+  localparam logic [4:0] CLEAR_WAIT = 5'd16;
+
+  assign clear_hold      = (clear_wait != 5'd0);
+  assign clear_busy_next = clear_request | (clear_busy & (~map_empty | {8{clear_hold}}));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_wait <= 5'd0;
+    end else if (clear_request != 8'h00) begin
+      clear_wait <= CLEAR_WAIT;
+    end else if (clear_hold) begin
+      clear_wait <= clear_wait - 5'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -62,14 +62,16 @@ module dcs_mbist
   // Run control
   // ----------------------------------------------------------------------
 
-  logic map_empty;
-  logic started;
-  logic fresh;
-  logic resume;
-  logic accept;
-  logic refuse;
-  logic finish;
+  logic       map_empty;
+  logic [7:0] done_cleared;
+  logic       started;
+  logic       fresh;
+  logic       resume;
+  logic       accept;
+  logic       refuse;
+  logic       finish;
 
+  // map_sets comes through the status chain, at most eight cycles old
   assign map_empty = (map_sets == '0);
 
   // A run cut short by rst_n is resumed without the map check, because the
@@ -80,7 +82,7 @@ module dcs_mbist
   // unknown data that would refuse every run.
   assign accept = resume | (fresh & (map_empty | force_start));
   assign refuse = fresh & ~map_empty & ~force_start;
-  assign finish = busy & (&slice_done);
+  assign finish = busy & (&(done_cleared & slice_done));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -93,6 +95,20 @@ module dcs_mbist
   end
 
   assign run = busy;
+
+  // The link stages delay run on its way out and done on its way back by
+  // up to eight cycles each, so done can still show the previous run.
+  // A slice counts as finished only once its done has been seen low since
+  // busy rose.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_cleared <= '0;
+    end else if (!busy) begin
+      done_cleared <= '0;
+    end else begin
+      done_cleared <= done_cleared | ~slice_done;
+    end
+  end
 
   // started, done, refused and fail keep their values through rst_n, so a
   // completed run is not repeated after a core reset. A low start bit
@@ -123,9 +139,9 @@ module dcs_mbist
     end
   end
 
-  // The select and force fields are written together with the start bit and has
-  // settled by the time the synchronized start is high, so it is captured
-  // without a synchronizer of its own.
+  // The select and force fields are written together with the start bit
+  // and have settled by the time the synchronized start is high, so they
+  // are captured without a synchronizer of their own.
   always_ff @(posedge clk) begin
     if (accept) begin
       slice_select <= select;

@@ -56,6 +56,13 @@ TEST_PORTS = [
 GATHER = [("valid", 1), ("kind", 2), ("slice", 3), ("credit", 1), ("data", 288)]
 SCATTER = [("valid", 1), ("kind", 2), ("slice", 3), ("credit", 1), ("status", 2), ("data", 288)]
 
+# control and status chain slots, one per slice: (suffix, width)
+CONTROL = [("select", 6), ("clear", 1)]
+STATUS = [("sets", 8), ("refused", 8), ("done", 1), ("fail", 6)]
+
+# slice port of each status slot
+STATUS_PORT = {"sets": "map_sets", "refused": "map_refused", "done": "mbist_done", "fail": "mbist_fail"}
+
 
 def width_text(width):
     return "" if width == 1 else f"[{width - 1}:0]"
@@ -154,8 +161,6 @@ def signals():
     lines.append(declare("[2:0]", "count_corrected"))
     lines.append(declare("[2:0]", "count_uncorrectable"))
     lines.append(declare("[7:0]", "cfg_map_clear"))
-    lines.append(declare("[7:0][7:0]", "map_sets"))
-    lines.append(declare("[7:0][7:0]", "map_refused"))
     lines.append("")
     lines.append("  // MBIST")
     lines.append(declare("", "mbist_start"))
@@ -167,13 +172,27 @@ def signals():
     lines.append(declare("[47:0]", "mbist_fail"))
     lines.append(declare("", "mbist_run"))
     lines.append(declare("[47:0]", "mbist_select"))
-    lines.append(declare("[7:0]", "slice_mbist_done"))
-    lines.append(declare("[47:0]", "slice_mbist_fail"))
+    lines.append("")
+    lines.append("  // slice status ports")
+    for suffix, width in STATUS:
+        lines.append(declare(f"[7:0]{width_text(width)}", f"slice_{STATUS_PORT[suffix]}"))
+    lines.append("")
+    lines.append("  // control chain, stage s holds the slots of slices s to 7")
+    lines.append(declare("[7:0]", "control_run"))
+    for s in range(SLICES):
+        for suffix, width in CONTROL:
+            lines.append(declare(f"[7:{s}]{width_text(width)}", f"control_{suffix}_{s}"))
+    lines.append("")
+    lines.append("  // status chain, stage s holds the slots of slices s to 7")
+    for s in range(SLICES):
+        for suffix, width in STATUS:
+            lines.append(declare(f"[7:{s}]{width_text(width)}", f"status_{suffix}_{s}"))
     return lines
 
 
 def reset_block():
     lines = ["", "  // " + "-" * 68, "  // Reset", "  // " + "-" * 68, ""]
+    lines.append("  // west-end cluster reset")
     lines.append("  dcs_sync u_reset_sync (")
     lines += connections([("clk", "clk"), ("rst_n", "rst_n"), ("d", "1'b1"), ("q", "reset_sync_q")])
     lines.append("  );")
@@ -197,13 +216,13 @@ def slice_block(s):
         ("codec_rsp_credit", f"codec_rsp_credit[{s}]"),
         ("codec_rsp_status", f"codec_rsp_status[{s}]"),
         ("codec_rsp_data", f"codec_rsp_data[{s}]"),
-        ("cfg_map_clear", f"cfg_map_clear[{s}]"),
-        ("map_sets", f"map_sets[{s}]"),
-        ("map_refused", f"map_refused[{s}]"),
-        ("mbist_run", "mbist_run"),
-        ("mbist_select", f"mbist_select{bus_range(s, 6)}"),
+        ("cfg_map_clear", f"control_clear_{s}[{s}]"),
+        ("map_sets", f"slice_map_sets[{s}]"),
+        ("map_refused", f"slice_map_refused[{s}]"),
+        ("mbist_run", f"control_run[{s}]"),
+        ("mbist_select", f"control_select_{s}[{s}]"),
         ("mbist_done", f"slice_mbist_done[{s}]"),
-        ("mbist_fail", f"slice_mbist_fail{bus_range(s, 6)}"),
+        ("mbist_fail", f"slice_mbist_fail[{s}]"),
         ("mbist_active", ""),
         ("scan_mode", "scan_mode"),
         ("scan_en", "scan_en"),
@@ -217,7 +236,7 @@ def slice_block(s):
 
 
 def link_block(s):
-    pairs = [("clk", "clk"), ("rst_n", "rst_sync_n")]
+    pairs = [("clk", "clk"), ("rst_n", "rst_n"), ("scan_mode", "scan_mode")]
     for suffix, width in GATHER:
         if s == SLICES - 1:
             pairs.append((f"up_{suffix}", "1'b0" if width == 1 else "'0"))
@@ -243,6 +262,27 @@ def link_block(s):
         ("slice_rsp_status", f"codec_rsp_status[{s}]"),
         ("slice_rsp_data", f"codec_rsp_data[{s}]"),
     ]
+    if s == 0:
+        pairs += [
+            ("control_in_run", "mbist_run"),
+            ("control_in_select", "mbist_select"),
+            ("control_in_clear", "cfg_map_clear"),
+        ]
+    else:
+        pairs.append(("control_in_run", f"control_run[{s - 1}]"))
+        for suffix, _ in CONTROL:
+            pairs.append((f"control_in_{suffix}", f"control_{suffix}_{s - 1}[7:{s}]"))
+    pairs.append(("control_out_run", f"control_run[{s}]"))
+    for suffix, _ in CONTROL:
+        pairs.append((f"control_out_{suffix}", f"control_{suffix}_{s}"))
+    for suffix, _ in STATUS:
+        own = f"slice_{STATUS_PORT[suffix]}[{s}]"
+        if s == SLICES - 1:
+            pairs.append((f"status_in_{suffix}", own))
+        else:
+            pairs.append((f"status_in_{suffix}", f"{{status_{suffix}_{s + 1}, {own}}}"))
+    for suffix, _ in STATUS:
+        pairs.append((f"status_out_{suffix}", f"status_{suffix}_{s}"))
     lines = ["", f"  dcs_codec_link #(", f"    .SLICE ({s})", f"  ) u_link_{s} ("]
     lines += connections(pairs)
     lines.append("  );")
@@ -276,8 +316,8 @@ def shared_blocks():
         ("cfg_rdata", "cfg_rdata"),
         ("count_corrected", "count_corrected"),
         ("count_uncorrectable", "count_uncorrectable"),
-        ("map_sets", "map_sets"),
-        ("map_refused", "map_refused"),
+        ("map_sets", "status_sets_0"),
+        ("map_refused", "status_refused_0"),
         ("cfg_map_clear", "cfg_map_clear"),
     ])
     lines.append("  );")
@@ -306,11 +346,11 @@ def shared_blocks():
         ("start", "mbist_start"),
         ("force_start", "mbist_force"),
         ("select", "mbist_control_select"),
-        ("map_sets", "map_sets"),
+        ("map_sets", "status_sets_0"),
         ("run", "mbist_run"),
         ("slice_select", "mbist_select"),
-        ("slice_done", "slice_mbist_done"),
-        ("slice_fail", "slice_mbist_fail"),
+        ("slice_done", "status_done_0"),
+        ("slice_fail", "status_fail_0"),
         ("busy", "mbist_busy"),
         ("refused", "mbist_refused"),
         ("done", "mbist_done"),

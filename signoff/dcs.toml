@@ -81,7 +81,7 @@ driver = "BUFx4_ASAP7_75t_L"
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func", "mbist"]
-reason = "core reset, asserted asynchronously and released through the top's own synchronizer"
+reason = "core reset, asserted asynchronously and released through the synchronizers of the top and of each link stage"
 
 [[crossing]]
 scheme = "other"
