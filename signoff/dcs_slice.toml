@@ -48,54 +48,115 @@ name = "capture"
 sdc  = ["constraints/dcs_slice_capture.sdc"]
 
 # ----------------------------------------------------------------------
-# Port budgets, derived from the top's
+# Port budgets of the slice, derived from the top's
 # ----------------------------------------------------------------------
 
 [[timing.port]]
-name      = "hbm*"
-input_ns  = [0.0, 0.640]
-output_ns = [0.0, 0.640]
+name      = "*"
+input_ns  = [0, 0]
+output_ns = [0, 0]
 driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = "hbm_*"
+modes     = ["func", "mbist"]
+input_ns  = [0, 0.640]
+output_ns = [0, 0.640]
 load_ff   = 11
 
 [[timing.port]]
-name      = "l2*"
-input_ns  = [0.0, 0.485]
-output_ns = [0.0, 0.485]
-driver    = "BUFx4_ASAP7_75t_L"
+name      = "hbm_*"
+modes     = ["shift", "capture"]
+input_ns  = [0, 6.530]
+output_ns = [0, 6.530]
+load_ff   = 11
+
+[[timing.port]]
+name      = "l2_*"
+modes     = ["func", "mbist"]
+input_ns  = [0, 0.485]
+output_ns = [0, 0.485]
 load_ff   = 12
 
 [[timing.port]]
-name      = "codec_req_ready"
-input_ns  = [0.0, 0.377]
-driver    = "BUFx4_ASAP7_75t_L"
-load_ff   = 5
+name      = "l2_*"
+modes     = ["shift", "capture"]
+input_ns  = [0, 4.560]
+output_ns = [0, 4.560]
+load_ff   = 12
 
 [[timing.port]]
-name      = "codec_*"
-input_ns  = [0.0, 0.236]
-output_ns = [0.0, 0.283]
-driver    = "BUFx4_ASAP7_75t_L"
-load_ff   = 5
+name      = ["codec_rsp_*"]
+modes     = ["func", "mbist"]
+input_ns  = [0, 0.236]
 
 [[timing.port]]
-name      = ["cfg_map_clear", "mbist_*", "slice_id*", "map_*"]
-input_ns  = [0.0, 0.472]
-output_ns = [0.0, 0.472]
-driver    = "BUFx4_ASAP7_75t_L"
-load_ff   = 5
+name      = ["codec_rsp_*"]
+modes     = ["shift", "capture"]
+input_ns  = [0, 2.500]
 
 [[timing.port]]
-name       = "scan_*"
-input_pct  = [0, 40]
-output_pct = [0, 40]
-driver     = "BUFx4_ASAP7_75t_L"
-load_ff    = 5
+name      = ["codec_req_ready"]
+modes     = ["func", "mbist"]
+input_ns  = [0, 0.377]
 
-# Clock and reset pins take the same driver as every other input.
 [[timing.port]]
-name   = ["clk", "rst_n"]
-driver = "BUFx4_ASAP7_75t_L"
+name      = ["codec_req_ready"]
+modes     = ["shift", "capture"]
+input_ns  = [0, 4.000]
+
+[[timing.port]]
+name      = ["codec_req_valid", "codec_req_kind*", "codec_req_credit", "codec_req_data*"]
+modes     = ["func", "mbist"]
+output_ns = [0, 0.283]
+
+[[timing.port]]
+name      = ["codec_req_valid", "codec_req_kind*", "codec_req_credit", "codec_req_data*"]
+modes     = ["shift", "capture"]
+output_ns = [0, 3.000]
+
+[[timing.port]]
+name      = ["cfg_map_clear", "mbist_run", "mbist_select*", "slice_id*"]
+modes     = ["func", "mbist"]
+input_ns  = [0, 0.472]
+
+[[timing.port]]
+name      = ["cfg_map_clear", "mbist_run", "mbist_select*", "slice_id*"]
+modes     = ["shift", "capture"]
+input_ns  = [0, 5.000]
+
+[[timing.port]]
+name      = ["map_sets*", "map_refused*", "mbist_done", "mbist_fail*", "mbist_active"]
+modes     = ["func", "mbist"]
+output_ns = [0, 0.472]
+
+[[timing.port]]
+name      = ["map_sets*", "map_refused*", "mbist_done", "mbist_fail*", "mbist_active"]
+modes     = ["shift", "capture"]
+output_ns = [0, 5.000]
+
+[[timing.port]]
+name      = ["scan_en"]
+modes     = ["func", "mbist"]
+input_ns  = [0, 0.472]
+
+[[timing.port]]
+name      = ["scan_en"]
+modes     = ["shift", "capture"]
+input_ns  = [0, 5.000]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func", "mbist"]
+input_ns  = [0, 0.377]
+output_ns = [0, 0.377]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift", "capture"]
+input_ns  = [0, 4.000]
+output_ns = [0, 4.000]
 
 # ----------------------------------------------------------------------
 # Crossings and inserted test logic

@@ -1,0 +1,131 @@
+# ----------------------------------------------------------------------
+# Makefile
+# Implementation flow of dcs_slice and dcs
+# ----------------------------------------------------------------------
+
+SHELL     := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 6
+export FLOW_HOME
+export TMPDIR = /tmp
+
+.PHONY: all synth-slice floorplan-slice place-slice timing-slice ci-place-slice early-slice \
+        check-slice early-check-slice ci clean clean-slice clean-synth-slice
+
+all: place-slice
+
+# ----------------------------------------------------------------------
+# Cell lists
+# ----------------------------------------------------------------------
+
+# The platform overwrites DONT_USE_CELLS, so the lists go on the command
+# line. DFFHQx4 has no scan twin, and scan flops come only from the scan
+# script, so synthesis bars them; later stages may size them. RVT is
+# loaded for the instantiated clock gate alone.
+DONT_USE_COMMON = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *_ASAP7_75t_R
+DONT_USE_SYNTH  = $(DONT_USE_COMMON) SDF*
+DONT_USE_LAYOUT = $(DONT_USE_COMMON) SDFL*
+
+# ----------------------------------------------------------------------
+# Slice
+# ----------------------------------------------------------------------
+
+TOP_ONLY_RTL  = dcs.sv dcs_codec.sv dcs_codec_link.sv dcs_config.sv dcs_tap.sv dcs_mbist.sv
+SLICE_RTL    ?= $(CURDIR)/rtl/dcs_pkg.sv \
+                $(filter-out $(addprefix $(CURDIR)/rtl/,dcs_pkg.sv $(TOP_ONLY_RTL)), \
+                             $(sort $(wildcard $(CURDIR)/rtl/*.sv)))
+
+# A tracker depth other than 64 builds in a variant of its own.
+TRACKER_LINES ?= 64
+SLICE_VARIANT ?= $(if $(filter 64,$(TRACKER_LINES)),base,lines$(TRACKER_LINES))
+
+SLICE_WORK    = $(CURDIR)/build/dcs_slice
+SLICE_OUT     = $(SLICE_WORK)/results/asap7/dcs_slice/$(SLICE_VARIANT)
+SLICE_LOGS    = $(SLICE_WORK)/logs/asap7/dcs_slice/$(SLICE_VARIANT)
+SLICE_REPORTS = $(SLICE_WORK)/reports/asap7/dcs_slice/$(SLICE_VARIANT)
+SLICE_FLOW    = flow/dcs_slice/config.mk flow/dcs_slice/setup.tcl $(wildcard flow/common/*.tcl)
+SLICE_MODES   = func mbist shift capture
+
+SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+             DESIGN_CONFIG=$(CURDIR)/flow/dcs_slice/config.mk \
+             WORK_HOME=$(SLICE_WORK) FLOW_VARIANT=$(SLICE_VARIANT) \
+             NUM_CORES=$(NUM_CORES) TRACKER_LINES=$(TRACKER_LINES) \
+             SLICE_RTL="$(SLICE_RTL)" $(SLICE_OVERRIDES)
+
+# Synthesis starts over when the RTL changes; after a change of its
+# settings in config.mk, run clean-synth-slice first. A changed SDC only
+# reloads the netlist.
+$(SLICE_OUT)/1_2_yosys.v: $(SLICE_RTL)
+	$(SLICE_ORFS) clean_synth
+	$(SLICE_ORFS) DONT_USE_CELLS='$(DONT_USE_SYNTH)' synth
+	cp $(SLICE_OUT)/1_2_yosys.v $(SLICE_OUT)/1_synth.v
+
+$(SLICE_OUT)/1_synth.odb: $(SLICE_OUT)/1_2_yosys.v constraints/dcs_slice.sdc
+	cp constraints/dcs_slice.sdc $(SLICE_OUT)/1_2_yosys.sdc
+	$(SLICE_ORFS) DONT_USE_CELLS='$(DONT_USE_SYNTH)' do-1_synth
+
+$(SLICE_OUT)/2_floorplan.odb: $(SLICE_OUT)/1_synth.odb $(SLICE_FLOW) flow/dcs_slice/floorplan.tcl \
+                              flow/dcs_slice/scan.tcl flow/dcs_slice/pdn.tcl
+	$(SLICE_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' do-floorplan
+
+$(SLICE_OUT)/3_3_place_gp.odb: $(SLICE_OUT)/2_floorplan.odb $(SLICE_FLOW)
+	$(SLICE_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' \
+	    do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(SLICE_OUT)/3_place.odb: $(SLICE_OUT)/3_3_place_gp.odb flow/dcs_slice/place.tcl flow/dcs_slice/report.tcl
+	$(SLICE_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' \
+	    do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+synth-slice: $(SLICE_OUT)/1_synth.odb
+
+floorplan-slice: $(SLICE_OUT)/2_floorplan.odb
+
+place-slice: $(SLICE_OUT)/3_place.odb
+
+# Placed timing in each sign-off mode
+timing-slice: $(SLICE_OUT)/3_place.odb
+	for mode in $(SLICE_MODES); do \
+	    $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dcs_slice/timing.tcl RUN_LOG_NAME_STEM=3_8_timing_$$mode \
+	        TIMING_DB=$< TIMING_SDC=constraints/dcs_slice_$$mode.sdc TIMING_STAGE=3_place_$$mode || exit 1; \
+	done
+
+# Integration gate: constraints, macros and supplies on the globally
+# placed slice, in every mode. It builds a variant of its own, placed
+# without the timing loop and the stage reports, which judge nothing here.
+SLICE_GATE = $(MAKE) --no-print-directory SLICE_VARIANT=ci \
+             SLICE_OVERRIDES="GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SKIP_REPORT_METRICS=1"
+
+ci-place-slice:
+	$(SLICE_GATE) check-slice
+
+early-slice:
+	$(SLICE_GATE) early-check-slice
+
+check-slice: $(SLICE_OUT)/3_3_place_gp.odb
+	for mode in $(SLICE_MODES); do \
+	    $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dcs_slice/check.tcl RUN_LOG_NAME_STEM=3_9_check_$$mode \
+	        CHECK_DB=$< CHECK_SDC=constraints/dcs_slice_$$mode.sdc || exit 1; \
+	done
+
+early-check-slice: $(SLICE_OUT)/3_3_place_gp.odb
+	signoff run signoff/dcs_slice.toml --early $<
+
+clean-synth-slice:
+	$(SLICE_ORFS) clean_synth
+
+clean-slice:
+	rm -rf $(SLICE_WORK)
+
+# ----------------------------------------------------------------------
+# Top, model and integration
+# ----------------------------------------------------------------------
+
+-include flow/dcs/targets.mk
+-include flow/check.mk
+-include $(wildcard model/*.mk)
+
+ci:
+	scripts/ci.sh
+
+clean: clean-slice
+	rm -rf build/dcs

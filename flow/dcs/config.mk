@@ -1,0 +1,120 @@
+# ----------------------------------------------------------------------
+# config.mk
+# Flow settings of the top level dcs
+# ----------------------------------------------------------------------
+
+TOP_DIR      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TOP_DIR)/../..)
+
+export DESIGN_NAME     = dcs
+export DESIGN_NICKNAME = dcs
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------
+
+# dcs_slice is hardened, so synthesis keeps it a black box. Its RTL and
+# the macros behind it are read only to elaborate its ports.
+TOP_RTL ?= $(PROJECT_ROOT)/rtl/dcs_pkg.sv \
+           $(filter-out $(PROJECT_ROOT)/rtl/dcs_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+
+export VERILOG_FILES          = $(TOP_RTL)
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_BLACKBOXES       = dcs_slice
+export SYNTH_CANONICALIZE_TCL = $(TOP_DIR)/synth.tcl
+export SDC_FILE               = $(PROJECT_ROOT)/constraints/dcs.sdc
+export TOP_SDC               := $(PROJECT_ROOT)/constraints/dcs.sdc
+
+# ----------------------------------------------------------------------
+# Slice abstract
+# ----------------------------------------------------------------------
+
+# LEF and one Liberty view per corner, each written in a session of its
+# own from the placed slice
+DCS_SLICE_VIEWS      ?= $(PROJECT_ROOT)/build/dcs_slice/results/asap7/dcs_slice/base
+export DCS_SLICE_LEF  = $(DCS_SLICE_VIEWS)/dcs_slice.lef
+DCS_SLICE_SLOW        = $(wildcard $(DCS_SLICE_VIEWS)/dcs_slice_slow.lib)
+DCS_SLICE_FAST        = $(wildcard $(DCS_SLICE_VIEWS)/dcs_slice_fast.lib)
+
+# ----------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------
+
+MACRO_NAMES  = fakeram7_64x256 fakeram7_256x32 fakeregfile_64x64
+MACRO_LIBS   = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+RVT_SEQ_SLOW = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+RVT_SEQ_FAST = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib
+
+# Synthesis reads LIB_FILES, the later stages the corner lists, so the
+# slice's views reach only the layout stages.
+export ADDITIONAL_LEFS = $(DCS_SLICE_LEF)
+export ADDITIONAL_LIBS = $(MACRO_LIBS) $(RVT_SEQ_SLOW)
+
+# LVT is the main flavour and gives the flops and clock buffers, SLVT
+# serves the critical paths.
+export ASAP7_USE_VT   = LVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(RVT_SEQ_SLOW) $(DCS_SLICE_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(RVT_SEQ_FAST) $(DCS_SLICE_FAST)
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+export ABC_CLOCK_PERIOD_IN_PS  = 943
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export POST_SYNTH_TCL          = $(TOP_DIR)/report.tcl
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# Die and core follow the slice outline (setup.tcl).
+TOP_SETUP        = DCS_SLICE_LEF=$(DCS_SLICE_LEF) tclsh $(TOP_DIR)/setup.tcl
+export DIE_AREA  = $(shell $(TOP_SETUP) die_area 2>/dev/null)
+export CORE_AREA = $(shell $(TOP_SETUP) core_area 2>/dev/null)
+
+# floorplan.tcl places the slices, pins and fences as the footprint
+# script, so the stock pin placer stays idle.
+export FOOTPRINT_TCL         = $(TOP_DIR)/floorplan.tcl
+export PDN_TCL               = $(TOP_DIR)/pdn.tcl
+export POST_PDN_TCL          = $(TOP_DIR)/bumps.tcl
+export LAYER_PARASITICS_FILE = $(TOP_DIR)/setup.tcl
+
+# Rows end at the slice halo already.
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.54
+
+# Yosys buffers each port that another port drives inside a kept module
+# (the link stages' response outputs). Placement rebuilds what is needed.
+export REMOVE_ABC_BUFFERS = 1
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+# The top's cells fill a few percent of the strip. The fences set where
+# the link stages and the cluster go, and routability comes from the
+# strip's height, which global routing confirms.
+export PLACE_DENSITY          = 0.50
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL  = $(TOP_DIR)/place.tcl
+export POST_DETAIL_PLACE_TCL  = $(TOP_DIR)/report.tcl
+export SETUP_SLACK_MARGIN     = 20
+export SKIP_REPORT_METRICS    = 1
+
+# ----------------------------------------------------------------------
+# Clock tree and later stages
+# ----------------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_DIR)/clock.tcl
+export HOLD_SLACK_MARGIN      = 10

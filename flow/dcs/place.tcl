@@ -1,0 +1,15 @@
+# ----------------------------------------------------------------------
+# place.tcl
+# Releases the cell fences after global placement
+# ----------------------------------------------------------------------
+
+# The fences only steer global placement. Repair, clock and hold buffers
+# join no group, and the legalizer keeps every other cell out of a fence,
+# so the groups go before those steps.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}

@@ -1,0 +1,56 @@
+# ----------------------------------------------------------------------
+# targets.mk
+# Top level flow, included by the root Makefile
+# ----------------------------------------------------------------------
+
+.PHONY: synth-top floorplan-top place-top early-top clean-top
+
+TOP_WORK      = $(CURDIR)/build/dcs
+TOP_OUT       = $(TOP_WORK)/results/asap7/dcs/base
+TOP_THREADS  ?= $(NUM_CORES)
+TOP_SOURCES   = $(sort $(wildcard $(CURDIR)/rtl/*.sv))
+TOP_SETTINGS  = flow/dcs/config.mk flow/dcs/setup.tcl $(wildcard flow/common/*.tcl)
+
+# Views of the placed slice, as the top reads them
+DCS_SLICE_VIEWS ?= $(CURDIR)/build/dcs_slice/results/asap7/dcs_slice/base
+TOP_SLICE_VIEWS  = $(addprefix $(DCS_SLICE_VIEWS)/,dcs_slice.lef dcs_slice_slow.lib dcs_slice_fast.lib)
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(CURDIR)/flow/dcs/config.mk \
+           WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) \
+           DCS_SLICE_VIEWS=$(DCS_SLICE_VIEWS) $(TOP_OVERRIDES)
+
+# Synthesis keeps the slice a black box, so it needs no slice views.
+$(TOP_OUT)/1_2_yosys.v: $(TOP_SOURCES) flow/dcs/synth.tcl
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE_SYNTH)' $@
+	cp $(TOP_OUT)/1_2_yosys.v $(TOP_OUT)/1_synth.v
+
+$(TOP_OUT)/1_synth.odb: $(TOP_OUT)/1_2_yosys.v constraints/dcs.sdc $(TOP_SLICE_VIEWS)
+	cp constraints/dcs.sdc $(TOP_OUT)/1_2_yosys.sdc
+	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE_SYNTH)' do-1_synth
+
+$(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/1_synth.odb $(TOP_SETTINGS) \
+                            flow/dcs/floorplan.tcl flow/dcs/pdn.tcl flow/dcs/bumps.tcl
+	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' do-floorplan
+
+$(TOP_OUT)/3_place.odb: $(TOP_OUT)/2_floorplan.odb flow/dcs/place.tcl flow/dcs/report.tcl
+	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' \
+	    do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	    do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+synth-top: $(TOP_OUT)/1_2_yosys.v
+
+floorplan-top: $(TOP_OUT)/2_floorplan.odb
+
+place-top: $(TOP_OUT)/3_place.odb
+
+# CI holds the top's constraints to its limits on the synthesized
+# netlist; TOP_EARLY=$(TOP_OUT)/3_place.odb judges the placed top.
+TOP_EARLY ?= $(TOP_OUT)/1_synth.v
+
+early-top: $(if $(filter $(TOP_OUT)/1_synth.v,$(TOP_EARLY)),$(TOP_OUT)/1_2_yosys.v)
+	signoff run signoff/dcs.toml --early $(TOP_EARLY)
+
+clean-top:
+	rm -rf $(TOP_WORK)

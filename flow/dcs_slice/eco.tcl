@@ -1,0 +1,7 @@
+# ----------------------------------------------------------------------
+# eco.tcl
+# Changes on the routed slice database
+# ----------------------------------------------------------------------
+
+# No change is pending. A change is made on a copy of the routed
+# database and written as a new flow variant.

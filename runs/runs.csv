@@ -1,0 +1,12 @@
+run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+s01-synth-mixvt,2026-12-22,be31cef,dcs_slice,synth,-350.8,-397882.9,-14.0,,,9427.1,73522,LVT RVT SLVT gave 60.9% RVT cells; flavours set to LVT and SLVT; request unit tracker and slice RTL not yet committed
+s02-synth-64,2026-12-22,0b6f2be,dcs_slice,synth,-76.0,-4290.8,-14.0,,,9375.2,72988,TRACKER_LINES 64; LVT 83.9% SLVT 15.9%; tracker 48610 cells; first outline sized from this run
+s03-synth-48,2026-12-22,0b6f2be,dcs_slice,synth,-91.5,-5639.2,-14.0,,,8176.8,62515,TRACKER_LINES 48; tracker 38112 cells
+s04-floorplan-64,2026-12-22,0b6f2be,dcs_slice,floorplan,,,,,,10385.0,72988,outline 203.472 x 162.540 um; 53.0% with 12589 scan flops and taps
+s05-place-64,2026-12-22,0b6f2be,dcs_slice,place,2.1,0.0,-2.6,0,,8847.7,55684,reworked RTL of 54143 cells on the first outline; DPL-0033 on partial blockages; utilization 48.8%; func +4.2 ps
+s06-place-64,2026-12-22,0b6f2be,dcs_slice,place,7.0,0.0,-4.3,0,,8848.6,55575,outline reset to 195.264 x 154.170 um; utilization 53.6%; func +7.9 ps; global route 36.5% usage
+s07-ci-gate,2026-12-22,0b6f2be,dcs_slice,global place,,,,,,,,all four modes clean after the shift-mode ICG fix; 14 min 39 s on two threads
+s08-synth-64,2026-12-22,185b9d2,dcs_slice,synth,38.4,0.0,-14.0,,,7790.4,54861,committed RTL at TRACKER_LINES 64; tracker 32144 cells; LVT 83.8% SLVT 15.9%; outline unchanged
+s09-synth-48,2026-12-22,185b9d2,dcs_slice,synth,28.6,0.0,-14.0,,,6935.3,48357,committed RTL at TRACKER_LINES 48; tracker 25645 cells
+s10-place-64,2026-12-22,185b9d2,dcs_slice,place,-1.6,-20.6,-3.9,0,,8861.5,55898,func +4.1 ps; flow constraints -1.6 ps at scan enables; utilization 53.6%; global route 36.4% usage; macros on M4 tracks
+s11-ci-gate,2026-12-22,185b9d2,dcs_slice,global place,,,,,,,,make ci-place-slice from a clean build; all four modes clean; 12 min 35 s on four threads
