@@ -237,8 +237,9 @@ module dcs_tracker
     E_TAG_READ,
     E_TAG_CHECK,
     E_ISSUE,
-    E_KEY_WRITE,
+    E_INVALIDATE,
     E_TAG_WRITE,
+    E_KEY_WRITE,
     E_REREAD,
     E_REREAD_WAIT,
     E_NEXT,
@@ -328,7 +329,7 @@ module dcs_tracker
   logic s3_dirty_data;
   logic read_hit;
   logic read_miss;
-  logic read_poison;
+  logic poison;
   logic victim_now;
   logic s3_record;
 
@@ -337,12 +338,13 @@ module dcs_tracker
   assign s3_line_hit   = s3_line_valid & s3_tag_match;
   assign s3_dirty_data = s3_clean & s3_sector_valid & s3_sector_dirty;
 
-  assign read_poison = ~s3_write & ~s3_reread & s3_double;
+  // uncorrectable beats of reads, writes and re-reads
+  assign poison      = s3_double;
   assign read_hit    = ~s3_write & ~s3_reread & s3_clean & s3_line_hit & s3_sector_valid;
   assign read_miss   = ~s3_write & ~s3_reread & s3_clean & ~(s3_line_hit & s3_sector_valid);
   assign victim_now  = s3_dirty_data & (s3_reread ? ~s3_returned : (s3_write & ~s3_line_hit));
 
-  assign beat_valid  = s3_normal & (read_hit | read_miss | read_poison | victim_now);
+  assign beat_valid  = s3_normal & (read_hit | read_miss | poison | victim_now);
   assign beat_entry  = s3_entry;
   assign beat_sector = s3_sector;
   assign unreserve   = s3_valid & ~beat_valid;
@@ -352,14 +354,14 @@ module dcs_tracker
     beat_status = {s3_corrected & s3_clean, ST_MISS};
     if (read_hit) begin
       beat_status[2:0] = ST_HIT;
-    end else if (read_poison) begin
+    end else if (poison) begin
       beat_status[2:0] = ST_POISON;
     end else if (victim_now) begin
       beat_status[2:0] = ST_VICTIM;
     end
   end
 
-  assign beat_tag  = (read_poison | ~s3_line_valid) & ~victim_now ? '0 : s3_tag;
+  assign beat_tag  = (poison | ~s3_line_valid) & ~victim_now ? '0 : s3_tag;
   assign beat_data = (read_hit | victim_now) ? s3_data : '0;
 
   // ----------------------------------------------------------------------
@@ -494,7 +496,7 @@ module dcs_tracker
   logic [1:0]          port_mask;
   logic [1:0]          port_double;
   logic                port_lookup;
-  logic                port_hit;
+  logic [1:0]          port_hit;
 
   assign engine_take     = (engine_state == E_IDLE) & engine_pick_valid;
   assign done_take       = ~engine_take & done_pick_valid & done_ready;
@@ -524,7 +526,7 @@ module dcs_tracker
   assign port_mask   = entry_mask[port_entry];
   assign port_double = entry_double[port_entry];
   assign port_lookup = entry_lookup[port_entry];
-  assign port_hit    = entry_hit[port_entry] != 2'b00;
+  assign port_hit    = entry_hit[port_entry];
 
   // ----------------------------------------------------------------------
   // Response bookkeeping
@@ -635,7 +637,9 @@ module dcs_tracker
   assign writer_offer     = writer_offer_valid & writer_left[writer_offer_sector];
   assign writer_remaining = writer_left & ~(writer_issued ? (writer_offer_sector ? 2'b10 : 2'b01) : 2'b00);
   assign writer_finish    = writer_busy & (writer_remaining == 2'b00);
-  assign writer_start     = port_hit ? port_mask : 2'b11;
+  // A sector outside the mask is kept only when it matched on its own,
+  // so a line left with two tags by a reset is repaired here.
+  assign writer_start     = port_mask | ~port_hit;
 
   always_comb begin
     if (writer_load) begin
@@ -706,6 +710,7 @@ module dcs_tracker
   logic [1:0]          engine_miss;
   logic [1:0]          engine_encode;
   logic [1:0]          engine_issue;
+  logic                engine_invalidate;
   logic                engine_sector;
   logic                engine_final;
   logic [2:0]          engine_next_phase;
@@ -824,7 +829,7 @@ module dcs_tracker
             end
           end else begin
             if (~key_in_use) begin
-              engine_state <= E_KEY_WRITE;
+              engine_state <= E_TAG_WRITE;
             end else if (probe_last) begin
               engine_state <= E_FINISH;
             end else begin
@@ -847,11 +852,15 @@ module dcs_tracker
           end
         end
 
-        E_KEY_WRITE: begin
-          engine_state <= E_TAG_WRITE;
+        E_INVALIDATE: begin
+          engine_state <= E_NEXT;
         end
 
         E_TAG_WRITE: begin
+          engine_state <= E_KEY_WRITE;
+        end
+
+        E_KEY_WRITE: begin
           if (engine_final) begin
             engine_state <= E_FINISH;
           end else if (engine_has_other) begin
@@ -883,12 +892,14 @@ module dcs_tracker
             engine_state <= E_FETCH;
           end else if (engine_miss != 2'b00) begin
             engine_state <= E_SIDE;
+          end else if (engine_invalidate) begin
+            engine_state <= E_INVALIDATE;
           end else if (engine_encode != 2'b00) begin
             engine_state <= E_ENCODE_READ;
           end else if (engine_is_read) begin
             engine_state <= E_FINISH;
           end else begin
-            engine_state <= E_KEY_WRITE;
+            engine_state <= E_TAG_WRITE;
           end
         end
 
@@ -951,17 +962,18 @@ module dcs_tracker
   always_ff @(posedge clk) begin
     case (engine_state)
       E_LOAD: begin
-        engine_entry  <= port_entry;
-        engine_set    <= port_set;
-        engine_tag    <= port_tag;
-        engine_id     <= port_id;
-        engine_op     <= port_op;
-        engine_mask   <= port_mask;
-        engine_double <= port_double;
-        engine_lookup <= port_lookup;
-        engine_fetch  <= 2'b00;
-        engine_miss   <= 2'b00;
-        engine_encode <= 2'b00;
+        engine_entry      <= port_entry;
+        engine_set        <= port_set;
+        engine_tag        <= port_tag;
+        engine_id         <= port_id;
+        engine_op         <= port_op;
+        engine_mask       <= port_mask;
+        engine_double     <= port_double;
+        engine_lookup     <= port_lookup;
+        engine_fetch      <= 2'b00;
+        engine_miss       <= 2'b00;
+        engine_encode     <= 2'b00;
+        engine_invalidate <= 1'b0;
       end
 
       E_START: begin
@@ -998,6 +1010,7 @@ module dcs_tracker
         end else begin
           engine_fetch      <= engine_map_hit ? 2'b00 : (engine_valid & engine_dirty);
           engine_encode     <= engine_mask;
+          engine_invalidate <= engine_line_valid & ~engine_map_hit;
           engine_line_valid <= 1'b1;
           engine_valid      <= engine_map_hit ? (engine_valid | engine_mask) : engine_mask;
           engine_dirty      <= (engine_map_hit ? (engine_dirty & ~engine_mask) : 2'b00)
@@ -1011,7 +1024,11 @@ module dcs_tracker
         end
       end
 
-      E_TAG_WRITE: begin
+      E_INVALIDATE: begin
+        engine_invalidate <= 1'b0;
+      end
+
+      E_KEY_WRITE: begin
         engine_next_phase <= engine_final ? P_DONE : P_DRAIN;
         engine_sector     <= engine_double[0];
         if (~engine_final & ~engine_is_read) begin
@@ -1514,6 +1531,9 @@ module dcs_tracker
   // Map port
   // ----------------------------------------------------------------------
 
+  // The words of a set are written so that a core reset between any two
+  // writes leaves no wrong hit. A miss clears the line valid bit before
+  // its first fallback HBM write, and the tag word goes before the key.
   always_comb begin
     map_ce    = 1'b0;
     map_we    = 1'b0;
@@ -1531,16 +1551,21 @@ module dcs_tracker
           map_ce   = 1'b1;
           map_addr = {engine_slot, 1'b1};
         end
-        E_KEY_WRITE: begin
+        E_INVALIDATE: begin
           map_ce    = 1'b1;
           map_we    = 1'b1;
-          map_wdata = {1'b1, 2'b00, engine_line_valid, engine_dirty, engine_valid, engine_set};
+          map_wdata = {1'b1, 7'b0, engine_set};
         end
         E_TAG_WRITE: begin
           map_ce    = 1'b1;
           map_we    = 1'b1;
           map_addr  = {engine_slot, 1'b1};
           map_wdata = engine_final ? {{(32-TAG_W){1'b0}}, engine_tag} : '0;
+        end
+        E_KEY_WRITE: begin
+          map_ce    = 1'b1;
+          map_we    = 1'b1;
+          map_wdata = {1'b1, 2'b00, engine_line_valid, engine_dirty, engine_valid, engine_set};
         end
         default: begin
         end
