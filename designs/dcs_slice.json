@@ -57,7 +57,8 @@
       "+test=config",
       "+test=reset",
       "+test=mbist",
-      "+test=workload"
+      "+test=workload",
+      "+test=mbist_fault +macro_fault=u_slice_5."
     ]
   },
   "spec": "doc/interface.rst",

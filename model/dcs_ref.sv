@@ -1,0 +1,497 @@
+// ----------------------------------------------------------------------
+// dcs_ref.sv
+// Transaction reference model of one slice
+// ----------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module dcs_ref;
+
+  /*verilator no_inline_module*/
+
+  // ----------------------------------------------------------------------
+  // Records
+  // ----------------------------------------------------------------------
+
+  // order: 0 answered from the first read of the sector, in beat order
+  //        1 answered from the second read after a double error
+  //        2 side response, no order against beats
+  typedef struct packed {
+    logic [7:0]   id;
+    logic         sector;
+    logic [3:0]   status;
+    logic [18:0]  tag;
+    logic [255:0] data;
+    logic [1:0]   order;
+  } response_t;
+
+  typedef struct packed {
+    logic [23:0]  set;
+    logic         sector;
+    logic [287:0] beat;
+  } write_t;
+
+  typedef struct packed {
+    logic         line_valid;
+    logic [1:0]   valid;
+    logic [1:0]   dirty;
+    logic [18:0]  tag;
+  } map_entry_t;
+
+  typedef struct packed {
+    logic [1:0]   outcome;
+    logic [277:0] fields;
+  } decoded_t;
+
+  localparam logic [1:0] CLEAN     = 2'd0;
+  localparam logic [1:0] CORRECTED = 2'd1;
+  localparam logic [1:0] DOUBLE    = 2'd2;
+
+  localparam logic [1:0] ORDER_BEAT   = 2'd0;
+  localparam logic [1:0] ORDER_REREAD = 2'd1;
+  localparam logic [1:0] ORDER_SIDE   = 2'd2;
+
+  localparam logic [2:0] HIT    = 3'd0;
+  localparam logic [2:0] MISS   = 3'd1;
+  localparam logic [2:0] VICTIM = 3'd2;
+  localparam logic [2:0] DONE   = 3'd3;
+  localparam logic [2:0] POISON = 3'd4;
+
+  localparam int MAP_SLOTS = 128;
+
+  // ----------------------------------------------------------------------
+  // State
+  // ----------------------------------------------------------------------
+
+  logic [287:0] array [logic [24:0]];
+  map_entry_t   map [logic [23:0]];
+  int unsigned  refused;
+  int unsigned  codec_corrected;
+  int unsigned  codec_uncorrectable;
+
+  // results of the last request
+  response_t    responses [$];
+  write_t       writes [$];
+  logic [1:0]   reads_first;
+  logic [1:0]   reads_second;
+  logic [1:0]   reads_fallback;
+
+  initial begin
+    refused             = 0;
+    codec_corrected     = 0;
+    codec_uncorrectable = 0;
+    reads_first         = 0;
+    reads_second        = 0;
+    reads_fallback      = 0;
+  end
+
+  // ----------------------------------------------------------------------
+  // Extended Hamming (288,278)
+  // ----------------------------------------------------------------------
+
+  // Data bit i sits at the i-th position that is not a power of two, so
+  // the check bits are the XOR of the positions of the set data bits.
+  function automatic int data_index(input int position);
+    int log2;
+    log2 = 0;
+    while ((2 << log2) <= position)
+      log2++;
+    return position - log2 - 2;
+  endfunction
+
+  function automatic logic is_power_of_two(input int value);
+    return value != 0 && (value & (value - 1)) == 0;
+  endfunction
+
+  function automatic logic [8:0] position_sum288(input logic [277:0] fields);
+    /*verilator no_inline_task*/
+    logic [8:0] sum;
+    int         index;
+    sum   = 0;
+    index = 0;
+    for (int position = 1; position < 288; position++) begin
+      if (!is_power_of_two(position)) begin
+        if (fields[index])
+          sum ^= 9'(position);
+        index++;
+      end
+    end
+    return sum;
+  endfunction
+
+  function automatic logic [287:0] encode288(input logic [277:0] fields);
+    /*verilator no_inline_task*/
+    logic [287:0] beat;
+    beat             = '0;
+    beat[277:0]      = fields;
+    beat[286:278]    = position_sum288(fields);
+    beat[287]        = ^beat[286:0];
+    return beat;
+  endfunction
+
+  function automatic decoded_t decode288(input logic [287:0] beat);
+    /*verilator no_inline_task*/
+    decoded_t   result;
+    logic [8:0] syndrome;
+    logic       parity;
+    syndrome       = beat[286:278] ^ position_sum288(beat[277:0]);
+    parity         = ^beat;
+    result.fields  = beat[277:0];
+    result.outcome = CLEAN;
+    if (parity == 1'b0 && syndrome != 0) begin
+      result.outcome = DOUBLE;
+    end else if (parity == 1'b1) begin
+      if (syndrome > 287) begin
+        result.outcome = DOUBLE;
+      end else begin
+        result.outcome = CORRECTED;
+        if (syndrome != 0 && !is_power_of_two(syndrome))
+          result.fields[data_index(syndrome)] = ~beat[data_index(syndrome)];
+      end
+    end
+    return result;
+  endfunction
+
+  // beat fields {dirty, valid, line valid, tag, data}
+  function automatic logic [287:0] normal_beat(input logic [255:0] data, input logic [18:0] tag,
+                                               input logic line_valid, input logic valid, input logic dirty);
+    /*verilator no_inline_task*/
+    return encode288({dirty, valid, line_valid, tag, data});
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // SEC-DED (72,64), four words a beat
+  // ----------------------------------------------------------------------
+
+  function automatic logic [6:0] position_sum72(input logic [63:0] data);
+    /*verilator no_inline_task*/
+    logic [6:0] sum;
+    int         index;
+    sum   = 0;
+    index = 0;
+    for (int position = 1; position < 72; position++) begin
+      if (!is_power_of_two(position)) begin
+        if (data[index])
+          sum ^= 7'(position);
+        index++;
+      end
+    end
+    return sum;
+  endfunction
+
+  function automatic logic [287:0] encode72x4(input logic [255:0] data);
+    /*verilator no_inline_task*/
+    logic [287:0] beat;
+    logic [71:0]  word;
+    for (int w = 0; w < 4; w++) begin
+      word[63:0]  = data[64*w +: 64];
+      word[70:64] = position_sum72(word[63:0]);
+      word[71]    = ^word[70:0];
+      beat[72*w +: 72] = word;
+    end
+    return beat;
+  endfunction
+
+  // returns the data; counts words corrected and uncorrectable
+  function automatic logic [255:0] decode72x4(input logic [287:0] beat, output int corrected, output int uncorrectable);
+    /*verilator no_inline_task*/
+    logic [255:0] data;
+    logic [71:0]  word;
+    logic [6:0]   syndrome;
+    logic         parity;
+    corrected     = 0;
+    uncorrectable = 0;
+    for (int w = 0; w < 4; w++) begin
+      word     = beat[72*w +: 72];
+      syndrome = word[70:64] ^ position_sum72(word[63:0]);
+      parity   = ^word;
+      data[64*w +: 64] = word[63:0];
+      if (parity == 1'b0 && syndrome != 0) begin
+        uncorrectable++;
+      end else if (parity == 1'b1) begin
+        if (syndrome > 71) begin
+          uncorrectable++;
+        end else begin
+          corrected++;
+          if (syndrome != 0 && !is_power_of_two(syndrome))
+            data[64*w + data_index(syndrome)] = ~word[data_index(syndrome)];
+        end
+      end
+    end
+    return data;
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Array and map access
+  // ----------------------------------------------------------------------
+
+  function automatic logic [287:0] stored(input logic [23:0] set, input logic sector);
+    if (array.exists({set, sector}))
+      return array[{set, sector}];
+    return '0;
+  endfunction
+
+  function automatic void store(input logic [23:0] set, input logic sector, input logic [287:0] beat);
+    array[{set, sector}] = beat;
+  endfunction
+
+  function automatic void clear_map();
+    map.delete();
+  endfunction
+
+  function automatic int map_sets();
+    return map.num();
+  endfunction
+
+  function automatic logic in_map(input logic [23:0] set);
+    return map.exists(set);
+  endfunction
+
+  function automatic void count_codec(input int corrected, input int uncorrectable);
+    codec_corrected     += corrected;
+    codec_uncorrectable += uncorrectable;
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Results
+  // ----------------------------------------------------------------------
+
+  function automatic void answer(input logic [7:0] id, input logic sector, input logic [2:0] kind,
+                                 input logic corrected, input logic [18:0] tag, input logic [255:0] data,
+                                 input logic [1:0] order);
+    response_t response;
+    response.id     = id;
+    response.sector = sector;
+    response.status = {corrected, kind};
+    response.tag    = tag;
+    response.data   = data;
+    response.order  = order;
+    responses.push_back(response);
+  endfunction
+
+  function automatic void write_beat(input logic [23:0] set, input logic sector, input logic [287:0] beat);
+    write_t item;
+    item.set    = set;
+    item.sector = sector;
+    item.beat   = beat;
+    writes.push_back(item);
+    store(set, sector, beat);
+  endfunction
+
+  // Enter a set in the map with its line invalid; 0 when the map is full
+  function automatic logic enter(input logic [23:0] set);
+    map_entry_t entry;
+    if (map.num() >= MAP_SLOTS) begin
+      if (refused < 255)
+        refused++;
+      return 1'b0;
+    end
+    entry     = '0;
+    map[set]  = entry;
+    return 1'b1;
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // One request, applied at its acceptance
+  // ----------------------------------------------------------------------
+
+  function automatic void request(input logic [1:0] op, input logic [7:0] id, input logic [42:0] address,
+                                  input logic [1:0] mask, input logic [255:0] data0, input logic [255:0] data1);
+    logic [23:0]  set;
+    logic [18:0]  tag;
+    logic [255:0] data [2];
+
+    set      = address[23:0];
+    tag      = address[42:24];
+    data[0]  = data0;
+    data[1]  = data1;
+    responses.delete();
+    writes.delete();
+    reads_first    = 2'b00;
+    reads_second   = 2'b00;
+    reads_fallback = 2'b00;
+
+    if (map.exists(set)) begin
+      if (op == 2'd0)
+        fallback_read(id, set, tag, mask);
+      else
+        fallback_write(op, id, set, tag, mask, data);
+    end else begin
+      if (op == 2'd0)
+        normal_read(id, set, tag, mask);
+      else
+        normal_write(op, id, set, tag, mask, data);
+    end
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Normal format
+  // ----------------------------------------------------------------------
+
+  function automatic void normal_read(input logic [7:0] id, input logic [23:0] set, input logic [18:0] tag,
+                                      input logic [1:0] mask);
+    decoded_t    beat [2];
+    logic [1:0]  faulted;
+    logic        other;
+    logic [18:0] resident;
+
+    faulted = 2'b00;
+    for (int s = 0; s < 2; s++) begin
+      if (mask[s]) begin
+        reads_first[s] = 1'b1;
+        beat[s] = decode288(stored(set, 1'(s)));
+        resident = beat[s].fields[274:256];
+        if (beat[s].outcome == DOUBLE) begin
+          faulted[s] = 1'b1;
+          answer(id, 1'(s), POISON, 1'b0, '0, '0, ORDER_BEAT);
+        end else if (beat[s].fields[275] && resident == tag && beat[s].fields[276]) begin
+          answer(id, 1'(s), HIT, beat[s].outcome == CORRECTED, tag, beat[s].fields[255:0], ORDER_BEAT);
+        end else begin
+          answer(id, 1'(s), MISS, beat[s].outcome == CORRECTED, beat[s].fields[275] ? resident : '0, '0, ORDER_BEAT);
+        end
+      end
+    end
+
+    if (faulted != 2'b00 && enter(set) && faulted != 2'b11) begin
+      other = faulted[0];
+      reads_second[other] = 1'b1;
+      second_read(id, set, other, 1'b0);
+    end
+  endfunction
+
+  // The other sector after a double error: a VICTIM when clean, valid and
+  // dirty, a POISON when it cannot be decoded
+  function automatic void second_read(input logic [7:0] id, input logic [23:0] set, input logic other,
+                                      input logic returned);
+    decoded_t beat;
+    beat = decode288(stored(set, other));
+    if (beat.outcome == DOUBLE)
+      answer(id, other, POISON, 1'b0, '0, '0, ORDER_REREAD);
+    else if (beat.fields[276] && beat.fields[277] && !returned)
+      answer(id, other, VICTIM, beat.outcome == CORRECTED, beat.fields[274:256], beat.fields[255:0], ORDER_REREAD);
+  endfunction
+
+  // Each sector is judged on its own: it matches when clean with the line
+  // valid and the request's tag
+  function automatic void normal_write(input logic [1:0] op, input logic [7:0] id, input logic [23:0] set,
+                                       input logic [18:0] tag, input logic [1:0] mask, input logic [255:0] data [2]);
+    decoded_t   beat [2];
+    logic [1:0] faulted;
+    logic [1:0] matched;
+    logic [1:0] returned;
+    logic       dirty;
+    logic       other;
+
+    dirty    = op == 2'd1;
+    faulted  = 2'b00;
+    matched  = 2'b00;
+    returned = 2'b00;
+    reads_first = 2'b11;
+    for (int s = 0; s < 2; s++) begin
+      beat[s] = decode288(stored(set, 1'(s)));
+      if (beat[s].outcome == DOUBLE) begin
+        faulted[s] = 1'b1;
+        answer(id, 1'(s), POISON, 1'b0, '0, '0, ORDER_BEAT);
+      end else if (beat[s].fields[275] && beat[s].fields[274:256] == tag) begin
+        matched[s] = 1'b1;
+      end else if (beat[s].fields[276] && beat[s].fields[277]) begin
+        returned[s] = 1'b1;
+        answer(id, 1'(s), VICTIM, beat[s].outcome == CORRECTED, beat[s].fields[274:256],
+               beat[s].fields[255:0], ORDER_BEAT);
+      end
+    end
+
+    if (faulted != 2'b00 && enter(set)) begin
+      if (faulted != 2'b11) begin
+        other = faulted[0];
+        reads_second[other] = 1'b1;
+        second_read(id, set, other, returned[other]);
+      end
+      fallback_install(op, set, tag, mask, data, 1'b0);
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (mask[s])
+          write_beat(set, 1'(s), normal_beat(data[s], tag, 1'b1, 1'b1, dirty));
+        else if (!matched[s])
+          write_beat(set, 1'(s), normal_beat('0, tag, 1'b1, 1'b0, 1'b0));
+      end
+    end
+    answer(id, mask[0] ? 1'b0 : 1'b1, DONE, 1'b0, tag, '0, ORDER_SIDE);
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Fallback format
+  // ----------------------------------------------------------------------
+
+  function automatic void fallback_read(input logic [7:0] id, input logic [23:0] set, input logic [18:0] tag,
+                                        input logic [1:0] mask);
+    map_entry_t   entry;
+    logic [255:0] data;
+    int           corrected;
+    int           uncorrectable;
+
+    entry = map[set];
+    for (int s = 0; s < 2; s++) begin
+      if (mask[s]) begin
+        if (entry.line_valid && entry.valid[s] && entry.tag == tag) begin
+          reads_fallback[s] = 1'b1;
+          data = decode72x4(stored(set, 1'(s)), corrected, uncorrectable);
+          count_codec(corrected, uncorrectable);
+          if (uncorrectable != 0)
+            answer(id, 1'(s), POISON, 1'b0, '0, '0, ORDER_SIDE);
+          else
+            answer(id, 1'(s), HIT, corrected != 0, tag, data, ORDER_SIDE);
+        end else begin
+          answer(id, 1'(s), MISS, 1'b0, entry.line_valid ? entry.tag : '0, '0, ORDER_SIDE);
+        end
+      end
+    end
+  endfunction
+
+  function automatic void fallback_write(input logic [1:0] op, input logic [7:0] id, input logic [23:0] set,
+                                         input logic [18:0] tag, input logic [1:0] mask, input logic [255:0] data [2]);
+    map_entry_t   entry;
+    logic         hit;
+    logic [255:0] victim;
+    int           corrected;
+    int           uncorrectable;
+
+    entry = map[set];
+    hit   = entry.line_valid && entry.tag == tag;
+    if (!hit) begin
+      for (int s = 0; s < 2; s++) begin
+        if (entry.line_valid && entry.valid[s] && entry.dirty[s]) begin
+          reads_fallback[s] = 1'b1;
+          victim = decode72x4(stored(set, 1'(s)), corrected, uncorrectable);
+          count_codec(corrected, uncorrectable);
+          if (uncorrectable != 0)
+            answer(id, 1'(s), POISON, 1'b0, '0, '0, ORDER_SIDE);
+          else
+            answer(id, 1'(s), VICTIM, corrected != 0, entry.tag, victim, ORDER_SIDE);
+        end
+      end
+    end
+    fallback_install(op, set, tag, mask, data, hit);
+    answer(id, mask[0] ? 1'b0 : 1'b1, DONE, 1'b0, tag, '0, ORDER_SIDE);
+  endfunction
+
+  function automatic void fallback_install(input logic [1:0] op, input logic [23:0] set, input logic [18:0] tag,
+                                           input logic [1:0] mask, input logic [255:0] data [2], input logic hit);
+    map_entry_t entry;
+    logic       dirty;
+
+    dirty = op == 2'd1;
+    entry = hit ? map[set] : map_entry_t'(0);
+    entry.line_valid = 1'b1;
+    entry.tag        = tag;
+    for (int s = 0; s < 2; s++) begin
+      if (mask[s]) begin
+        write_beat(set, 1'(s), encode72x4(data[s]));
+        entry.valid[s] = 1'b1;
+        entry.dirty[s] = dirty;
+      end
+    end
+    map[set] = entry;
+  endfunction
+
+endmodule

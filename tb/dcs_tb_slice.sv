@@ -1,0 +1,1651 @@
+// ----------------------------------------------------------------------
+// dcs_tb_slice.sv
+// HBM model, L2 driver and checker of one slice
+// ----------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module dcs_tb_slice (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [2:0]   index,
+
+  input  logic         hbm_cmd_valid,
+  output logic         hbm_cmd_ready,
+  input  logic         hbm_cmd_write,
+  input  logic [24:0]  hbm_cmd_addr,
+  input  logic [6:0]   hbm_cmd_tag,
+  input  logic [287:0] hbm_cmd_wdata,
+  output logic         hbm_rd_valid,
+  output logic [6:0]   hbm_rd_tag,
+  output logic [287:0] hbm_rd_data,
+
+  output logic         l2_req_valid,
+  input  logic         l2_req_ready,
+  output logic [1:0]   l2_req_op,
+  output logic [7:0]   l2_req_id,
+  output logic [42:0]  l2_req_addr,
+  output logic [1:0]   l2_req_sectors,
+  output logic [255:0] l2_req_data,
+  input  logic         l2_rsp_valid,
+  output logic         l2_rsp_ready,
+  input  logic [7:0]   l2_rsp_id,
+  input  logic         l2_rsp_sector,
+  input  logic [3:0]   l2_rsp_status,
+  input  logic [18:0]  l2_rsp_tag,
+  input  logic [255:0] l2_rsp_data,
+
+  output int           errors,
+  output int           map_sets,
+  output int           map_refused,
+  output int           codec_corrected,
+  output int           codec_uncorrectable,
+  output int           hit_beats,
+
+  input  logic [127:0] phase,
+  input  int           phase_request,
+  output int           phase_served,
+  input  logic         config_write,
+  input  logic [7:0]   config_address,
+  input  logic [31:0]  config_value,
+  input  int           config_request,
+  output int           config_served,
+  output logic [31:0]  config_read
+);
+
+  // Kept as a module of its own, because eight copies flattened into the
+  // top make the generated code too large to compile.
+  /*verilator no_inline_module*/
+
+  // ----------------------------------------------------------------------
+  // Types and codes
+  // ----------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [7:0]   id;
+    logic         sector;
+    logic [3:0]   status;
+    logic [18:0]  tag;
+    logic [255:0] data;
+    logic [1:0]   order;
+  } response_t;
+
+  typedef struct packed {
+    logic [23:0]  set;
+    logic         sector;
+    logic [287:0] beat;
+  } write_t;
+
+  typedef struct packed {
+    logic [1:0]   op;
+    logic [42:0]  addr;
+    logic [1:0]   mask;
+    logic [40:0]  packet;
+    logic [31:0]  ticket;
+  } request_t;
+
+  // Array setup is queued and done by the cycle process, in order. Each call
+  // in a scenario then stays small when Verilator inlines it.
+  typedef struct packed {
+    logic [1:0]   kind;
+    logic [23:0]  set;
+    logic [18:0]  tag;
+    logic         sector;
+    logic         line_valid;
+    logic [1:0]   valid;
+    logic [1:0]   dirty;
+    logic [8:0]   position;
+  } setup_t;
+
+  localparam logic [1:0] SETUP_LINE     = 2'd0;
+  localparam logic [1:0] SETUP_FLIP     = 2'd1;
+  localparam logic [1:0] SETUP_FLIP_TWO = 2'd2;
+
+  typedef struct packed {
+    longint       due;
+    logic [6:0]   tag;
+    logic [287:0] data;
+    logic [7:0]   id;
+    logic         sector;
+    logic [1:0]   kind;
+    logic [31:0]  epoch;
+  } return_t;
+
+  localparam logic [1:0] OP_READ   = 2'd0;
+  localparam logic [1:0] OP_WRITE  = 2'd1;
+  localparam logic [1:0] OP_FILL   = 2'd2;
+  localparam logic [1:0] OP_CONFIG = 2'd3;
+
+  localparam logic [2:0] ST_HIT    = 3'd0;
+  localparam logic [2:0] ST_MISS   = 3'd1;
+  localparam logic [2:0] ST_VICTIM = 3'd2;
+  localparam logic [2:0] ST_DONE   = 3'd3;
+  localparam logic [2:0] ST_POISON = 3'd4;
+  localparam logic [2:0] ST_CONFIG = 3'd5;
+
+  localparam logic [1:0] ORDER_BEAT   = 2'd0;
+  localparam logic [1:0] ORDER_REREAD = 2'd1;
+  localparam logic [1:0] ORDER_SIDE   = 2'd2;
+
+  // kinds of HBM read
+  localparam logic [1:0] READ_FIRST    = 2'd0;
+  localparam logic [1:0] READ_SECOND   = 2'd1;
+  localparam logic [1:0] READ_FALLBACK = 2'd2;
+  localparam logic [1:0] READ_STALE    = 2'd3;
+
+  localparam int HBM_LATENCY = 96;
+  localparam int QUIET       = 256;
+
+  // ----------------------------------------------------------------------
+  // Reference model
+  // ----------------------------------------------------------------------
+
+  dcs_ref u_ref ();
+
+  // ----------------------------------------------------------------------
+  // State
+  // ----------------------------------------------------------------------
+
+  longint       cycle;
+  logic [63:0]  rng;
+  logic         seeded;
+  logic         reset_seen;
+  logic         in_reset;
+  longint       quiet_end;
+  longint       release_cycle;
+  longint       first_ready_cycle;
+  longint       first_accept_cycle;
+  logic [31:0]  epoch;
+
+  // HBM model
+  logic [287:0] memory [logic [24:0]];
+  return_t      returns [$];
+  return_t      driven;
+  logic         tag_busy [128];
+  int           cmd_mode;
+  longint       stale_end;
+  int           stale_beats;
+  int           corrupt_read;
+  int           reads_seen;
+
+  // L2 request driver
+  setup_t       setups [$];
+  request_t     requests [$];
+  request_t     current;
+  logic [255:0] current_data [2];
+  logic         second_transfer;
+  logic         id_busy [256];
+  logic [7:0]   next_id;
+  logic [31:0]  next_ticket;
+  logic         stuck;
+  int           accepted;
+  int           answered;
+  int           timed;
+
+  // live requests by identifier
+  logic         live [256];
+  logic [1:0]   live_op [256];
+  logic [23:0]  live_set [256];
+  logic [18:0]  live_tag [256];
+  logic [1:0]   live_mask [256];
+  logic [1:0]   want_first [256];
+  logic [1:0]   want_second [256];
+  logic [1:0]   want_fallback [256];
+  int           want_responses [256];
+  logic [31:0]  live_ticket [256];
+  longint       live_since [256];
+  logic [11:0]  first_key [256][2];
+  logic         first_key_valid [256][2];
+  logic [11:0]  second_key [256][2];
+  logic         second_key_valid [256][2];
+  write_t       want_writes [256][$];
+  logic [7:0]   live_order [$];
+
+  // expected responses by {id, sector, kind}
+  logic         expect_valid [4096];
+  logic [18:0]  expect_tag [4096];
+  logic [255:0] expect_data [4096];
+  logic         expect_corrected [4096];
+  logic [1:0]   expect_order [4096];
+  longint       expect_beat [4096];
+  logic         expect_timed [4096];
+  logic [11:0]  beat_queue [$];
+  int           reread_arrived;
+
+  // configuration results by ticket
+  logic [31:0]  config_result [logic [31:0]];
+  logic         config_lost [logic [31:0]];
+
+  // L2 response pacing
+  int           rsp_mode;
+  int           rsp_run;
+  logic         rsp_stalled;
+  logic         last_pending;
+  logic [287:0] last_fields;
+
+  // throughput window
+  longint       count_from;
+  longint       count_to;
+
+  // ----------------------------------------------------------------------
+  // Start values
+  // ----------------------------------------------------------------------
+
+  initial begin
+    hbm_cmd_ready   = 1'b0;
+    hbm_rd_valid    = 1'b0;
+    hbm_rd_tag      = '0;
+    hbm_rd_data     = '0;
+    l2_req_valid    = 1'b0;
+    l2_req_op       = '0;
+    l2_req_id       = '0;
+    l2_req_addr     = '0;
+    l2_req_sectors  = '0;
+    l2_req_data     = '0;
+    l2_rsp_ready    = 1'b0;
+    errors          = 0;
+    map_sets        = 0;
+    map_refused     = 0;
+    codec_corrected = 0;
+    codec_uncorrectable = 0;
+    hit_beats       = 0;
+    cycle           = 0;
+    rng             = 64'h0;
+    seeded          = 1'b0;
+    reset_seen      = 1'b0;
+    in_reset        = 1'b0;
+    quiet_end       = 0;
+    release_cycle   = 0;
+    first_ready_cycle  = -1;
+    first_accept_cycle = -1;
+    epoch           = 0;
+    driven          = '0;
+    cmd_mode        = 0;
+    stale_end       = 0;
+    stale_beats     = 0;
+    reads_seen      = 0;
+    current         = '0;
+    second_transfer = 1'b0;
+    next_id         = 8'd0;
+    next_ticket     = 32'd1;
+    stuck           = 1'b0;
+    accepted        = 0;
+    answered        = 0;
+    timed           = 0;
+    reread_arrived  = 0;
+    rsp_mode        = 0;
+    rsp_run         = 0;
+    rsp_stalled     = 1'b0;
+    last_pending    = 1'b0;
+    last_fields     = '0;
+    count_from      = -1;
+    count_to        = -1;
+    if (!$value$plusargs("corrupt_read=%d", corrupt_read))
+      corrupt_read = -1;
+    for (int i = 0; i < 128; i++)
+      tag_busy[i] = 1'b0;
+    for (int i = 0; i < 256; i++) begin
+      id_busy[i]   = 1'b0;
+      live[i]      = 1'b0;
+      first_key_valid[i][0]  = 1'b0;
+      first_key_valid[i][1]  = 1'b0;
+      second_key_valid[i][0] = 1'b0;
+      second_key_valid[i][1] = 1'b0;
+    end
+    for (int i = 0; i < 4096; i++) begin
+      expect_valid[i] = 1'b0;
+      expect_timed[i] = 1'b0;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Utilities
+  // ----------------------------------------------------------------------
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 8)
+      $display("ERROR slice %0d cycle %0d: %s", index, cycle, message);
+  endfunction
+
+  function automatic void seed_random();
+    int seed;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    rng = {32'(seed), 32'h9E37_79B9} ^ {32'h5851_F42D, 29'd0, index} ^ 64'h1234_5678_0000_0001;
+    if (rng == 0)
+      rng = 64'd1;
+    for (int i = 0; i < 8; i++)
+      void'(random32());
+    seeded = 1'b1;
+  endfunction
+
+  // xorshift64, so runs repeat in every simulator
+  function automatic logic [31:0] random32();
+    rng ^= rng << 13;
+    rng ^= rng >> 7;
+    rng ^= rng << 17;
+    return rng[63:32] ^ rng[31:0];
+  endfunction
+
+  function automatic int below(input int limit);
+    return int'(random32() % 32'(limit));
+  endfunction
+
+  function automatic logic [255:0] random256();
+    logic [255:0] value;
+    for (int i = 0; i < 8; i++)
+      value[32*i +: 32] = random32();
+    return value;
+  endfunction
+
+  function automatic logic [18:0] random_tag();
+    return 19'(random32());
+  endfunction
+
+  function automatic logic [11:0] key_of(input logic [7:0] id, input logic sector, input logic [2:0] kind);
+    return {id, sector, kind};
+  endfunction
+
+  function automatic string describe(input logic [11:0] key);
+    return $sformatf("id %0d sector %0d status %0d", key[11:4], key[3], key[2:0]);
+  endfunction
+
+  function automatic string fields_of(input logic [287:0] beat);
+    return $sformatf("check %03h dirty %0d valid %0d line %0d tag %05h data %064h",
+                     beat[287:278], beat[277], beat[276], beat[275], beat[274:256], beat[255:0]);
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Array access for stimulus
+  // ----------------------------------------------------------------------
+
+  function automatic logic [287:0] peek(input logic [23:0] set, input logic sector);
+    if (memory.exists({set, sector}))
+      return memory[{set, sector}];
+    return '0;
+  endfunction
+
+  function automatic void poke(input logic [23:0] set, input logic sector, input logic [287:0] beat);
+    memory[{set, sector}] = beat;
+    u_ref.store(set, sector, beat);
+  endfunction
+
+  function automatic void invert(input logic [23:0] set, input logic sector, input int position);
+    logic [287:0] beat;
+    beat = peek(set, sector);
+    beat[position] = ~beat[position];
+    poke(set, sector, beat);
+  endfunction
+
+  function automatic void setup(input setup_t item);
+    int first;
+    case (item.kind)
+      SETUP_LINE: begin
+        for (int s = 0; s < 2; s++)
+          poke(item.set, 1'(s), u_ref.normal_beat(random256(), item.tag, item.line_valid, item.valid[s], item.dirty[s]));
+      end
+      SETUP_FLIP: begin
+        invert(item.set, item.sector, int'(item.position));
+      end
+      default: begin
+        // two bit errors in one beat, so it decodes as a double error
+        first = below(288);
+        invert(item.set, item.sector, first);
+        invert(item.set, item.sector, (first + 1 + below(287)) % 288);
+      end
+    endcase
+  endfunction
+
+  function automatic void preload(input logic [23:0] set, input logic [18:0] tag, input logic line_valid,
+                                  input logic [1:0] valid, input logic [1:0] dirty);
+    setup_t item;
+    item            = '0;
+    item.kind       = SETUP_LINE;
+    item.set        = set;
+    item.tag        = tag;
+    item.line_valid = line_valid;
+    item.valid      = valid;
+    item.dirty      = dirty;
+    setups.push_back(item);
+  endfunction
+
+  function automatic void flip(input logic [23:0] set, input logic sector, input int position);
+    setup_t item;
+    item          = '0;
+    item.kind     = SETUP_FLIP;
+    item.set      = set;
+    item.sector   = sector;
+    item.position = 9'(position);
+    setups.push_back(item);
+  endfunction
+
+  function automatic void flip_two(input logic [23:0] set, input logic sector);
+    setup_t item;
+    item        = '0;
+    item.kind   = SETUP_FLIP_TWO;
+    item.set    = set;
+    item.sector = sector;
+    setups.push_back(item);
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Request queue
+  // ----------------------------------------------------------------------
+
+  function automatic void issue(input logic [1:0] op, input logic [23:0] set, input logic [18:0] tag,
+                                input logic [1:0] mask);
+    request_t item;
+    item.op     = op;
+    item.addr   = {tag, set};
+    item.mask   = mask;
+    item.packet = '0;
+    item.ticket = 0;
+    requests.push_back(item);
+  endfunction
+
+  function automatic logic [31:0] issue_config(input logic write, input logic [7:0] address, input logic [31:0] value);
+    request_t item;
+    item.op     = OP_CONFIG;
+    item.addr   = '0;
+    item.mask   = 2'b01;
+    item.packet = {write, address, value};
+    item.ticket = next_ticket;
+    next_ticket++;
+    requests.push_back(item);
+    return item.ticket;
+  endfunction
+
+  task automatic config_access(input logic write, input logic [7:0] address, input logic [31:0] value,
+                               output logic [31:0] result);
+    logic [31:0] ticket;
+    longint      limit;
+    ticket = issue_config(write, address, value);
+    limit  = cycle + 20000;
+    while (!config_result.exists(ticket) && !config_lost.exists(ticket) && cycle < limit)
+      @(posedge clk);
+    if (config_result.exists(ticket)) begin
+      result = config_result[ticket];
+      config_result.delete(ticket);
+    end else begin
+      if (!config_lost.exists(ticket))
+        fail($sformatf("time-out: no CONFIG response to address %02h", address));
+      result = 32'hDEAD_DEAD;
+    end
+  endtask
+
+  function automatic logic idle();
+    return setups.size() == 0 && requests.size() == 0 && !l2_req_valid && live_order.size() == 0;
+  endfunction
+
+  task automatic wait_idle(input int limit);
+    longint deadline;
+    deadline = cycle + limit;
+    while (!idle() && cycle < deadline)
+      @(posedge clk);
+    if (!idle())
+      stuck = 1'b1;
+    repeat (4) @(posedge clk);
+  endtask
+
+  function automatic void show_live(input logic [7:0] id);
+    $display("  oldest: id %0d op %0d set %06h tag %05h mask %0b since %0d, reads owed %0b/%0b/%0b, writes owed %0d, responses owed %0d",
+             id, live_op[id], live_set[id], live_tag[id], live_mask[id], live_since[id], want_first[id],
+             want_second[id], want_fallback[id], want_writes[id].size(), want_responses[id]);
+    for (int s = 0; s < 2; s++)
+      for (int k = 0; k < 8; k++)
+        if (expect_valid[key_of(id, 1'(s), 3'(k))])
+          $display("  owed: %s", describe(key_of(id, 1'(s), 3'(k))));
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Acceptance of a request
+  // ----------------------------------------------------------------------
+
+  function automatic void expect_response(input logic [11:0] key, input logic [18:0] tag, input logic [255:0] data,
+                                          input logic corrected, input logic [1:0] order);
+    if (expect_valid[key])
+      fail($sformatf("bench: two responses expected for %s", describe(key)));
+    expect_valid[key]     = 1'b1;
+    expect_tag[key]       = tag;
+    expect_data[key]      = data;
+    expect_corrected[key] = corrected;
+    expect_order[key]     = order;
+    expect_beat[key]      = -1;
+    expect_timed[key]     = 1'b0;
+  endfunction
+
+  function automatic void accept(input request_t item, input logic [7:0] id);
+    response_t answer;
+    write_t    written;
+    logic [11:0] key;
+
+    accepted++;
+    live[id]           = 1'b1;
+    live_op[id]        = item.op;
+    live_set[id]       = item.addr[23:0];
+    live_tag[id]       = item.addr[42:24];
+    live_mask[id]      = item.mask;
+    live_ticket[id]    = item.ticket;
+    live_since[id]     = cycle;
+    want_first[id]     = 2'b00;
+    want_second[id]    = 2'b00;
+    want_fallback[id]  = 2'b00;
+    want_writes[id].delete();
+    for (int s = 0; s < 2; s++) begin
+      first_key_valid[id][s]  = 1'b0;
+      second_key_valid[id][s] = 1'b0;
+    end
+    live_order.push_back(id);
+
+    if (item.op == OP_CONFIG) begin
+      want_responses[id] = 1;
+      expect_response(key_of(id, 1'b0, ST_CONFIG), '0, '0, 1'b0, ORDER_SIDE);
+      return;
+    end
+
+    u_ref.request(item.op, id, item.addr, item.mask, current_data[0], current_data[1]);
+    want_first[id]     = u_ref.reads_first;
+    want_second[id]    = u_ref.reads_second;
+    want_fallback[id]  = u_ref.reads_fallback;
+    want_responses[id] = u_ref.responses.size();
+    foreach (u_ref.responses[i]) begin
+      answer = u_ref.responses[i];
+      key    = key_of(id, answer.sector, answer.status[2:0]);
+      expect_response(key, answer.tag, answer.data, answer.status[3], answer.order);
+      if (answer.order == ORDER_BEAT) begin
+        first_key[id][answer.sector]       = key;
+        first_key_valid[id][answer.sector] = 1'b1;
+      end else if (answer.order == ORDER_REREAD) begin
+        second_key[id][answer.sector]       = key;
+        second_key_valid[id][answer.sector] = 1'b1;
+      end
+    end
+    foreach (u_ref.writes[i]) begin
+      written = u_ref.writes[i];
+      want_writes[id].push_back(written);
+    end
+  endfunction
+
+  function automatic void retire_if_done(input logic [7:0] id);
+    if (!live[id])
+      return;
+    if (want_responses[id] != 0 || want_writes[id].size() != 0)
+      return;
+    if (want_first[id] != 0 || want_second[id] != 0 || want_fallback[id] != 0)
+      return;
+    live[id]    = 1'b0;
+    id_busy[id] = 1'b0;
+    foreach (live_order[i]) begin
+      if (live_order[i] == id) begin
+        live_order.delete(i);
+        break;
+      end
+    end
+  endfunction
+
+  // A reset loses the request; the array keeps the writes that were issued
+  function automatic void lose(input logic [7:0] id);
+    for (int s = 0; s < 2; s++)
+      for (int k = 0; k < 8; k++)
+        expect_valid[key_of(id, 1'(s), 3'(k))] = 1'b0;
+    if (live_op[id] == OP_CONFIG)
+      config_lost[live_ticket[id]] = 1'b1;
+    else if (live_op[id] != OP_READ || u_ref.in_map(live_set[id]))
+      for (int s = 0; s < 2; s++)
+        u_ref.store(live_set[id], 1'(s), peek(live_set[id], 1'(s)));
+    want_writes[id].delete();
+    live[id]    = 1'b0;
+    id_busy[id] = 1'b0;
+  endfunction
+
+
+  // ----------------------------------------------------------------------
+  // HBM commands
+  // ----------------------------------------------------------------------
+
+  function automatic void hbm_read(input logic [24:0] address, input logic [6:0] tag);
+    return_t     item;
+    logic [23:0] set;
+    logic        sector;
+    logic        found;
+
+    set    = address[24:1];
+    sector = address[0];
+    if (tag[0] != sector)
+      fail($sformatf("HBM read tag %02h does not carry the sector of address %07h", tag, address));
+    if (tag_busy[tag])
+      fail($sformatf("HBM read tag %02h reused while its beat is in flight", tag));
+    tag_busy[tag] = 1'b1;
+
+    item.due    = cycle + HBM_LATENCY;
+    item.tag    = tag;
+    item.data   = peek(set, sector);
+    item.id     = '0;
+    item.sector = sector;
+    item.kind   = READ_STALE;
+    item.epoch  = epoch;
+
+    // bench self-test: one corrupted beat that the reference does not know of
+    if (reads_seen == corrupt_read && index == 0)
+      item.data[5] = ~item.data[5];
+    reads_seen++;
+
+    found = 1'b0;
+    foreach (live_order[i]) begin
+      automatic logic [7:0] id = live_order[i];
+      if (!found && live_set[id] == set && live_op[id] != OP_CONFIG) begin
+        if (want_first[id][sector]) begin
+          want_first[id][sector] = 1'b0;
+          item.kind = READ_FIRST;
+          found = 1'b1;
+        end else if (want_second[id][sector]) begin
+          want_second[id][sector] = 1'b0;
+          item.kind = READ_SECOND;
+          found = 1'b1;
+        end else if (want_fallback[id][sector]) begin
+          want_fallback[id][sector] = 1'b0;
+          item.kind = READ_FALLBACK;
+          found = 1'b1;
+        end
+        if (found)
+          item.id = id;
+      end
+    end
+    if (!found)
+      fail($sformatf("HBM read of set %06h sector %0d that no request calls for", set, sector));
+    returns.push_back(item);
+    if (found)
+      retire_if_done(item.id);
+  endfunction
+
+  function automatic void hbm_write(input logic [24:0] address, input logic [287:0] beat);
+    logic [23:0] set;
+    logic        sector;
+    logic        found;
+    write_t      wanted;
+
+    set    = address[24:1];
+    sector = address[0];
+    found  = 1'b0;
+    foreach (live_order[i]) begin
+      automatic logic [7:0] id = live_order[i];
+      if (!found && live_set[id] == set) begin
+        foreach (want_writes[id][j]) begin
+          if (!found && want_writes[id][j].sector == sector) begin
+            wanted = want_writes[id][j];
+            want_writes[id].delete(j);
+            found = 1'b1;
+            if (wanted.beat != beat) begin
+              fail($sformatf("HBM write mismatch, id %0d set %06h sector %0d", id, set, sector));
+              $display("  expected %s", fields_of(wanted.beat));
+              $display("  seen     %s", fields_of(beat));
+            end
+            retire_if_done(id);
+          end
+        end
+      end
+    end
+    if (!found)
+      fail($sformatf("HBM write of set %06h sector %0d that no request calls for", set, sector));
+    memory[address] = beat;
+  endfunction
+
+  // The beat in hbm_rd_* is taken by the slice at this edge
+  function automatic void beat_taken(input return_t item);
+    logic [11:0] key;
+    tag_busy[item.tag] = 1'b0;
+    if (item.epoch != epoch || item.kind == READ_STALE)
+      return;
+    if (!live[item.id])
+      return;
+    if (item.kind == READ_FIRST && first_key_valid[item.id][item.sector]) begin
+      key = first_key[item.id][item.sector];
+      if (expect_valid[key]) begin
+        expect_beat[key] = cycle;
+        beat_queue.push_back(key);
+      end
+    end else if (item.kind == READ_SECOND && second_key_valid[item.id][item.sector]) begin
+      key = second_key[item.id][item.sector];
+      if (expect_valid[key]) begin
+        expect_beat[key] = cycle;
+        reread_arrived++;
+      end
+    end
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // L2 responses
+  // ----------------------------------------------------------------------
+
+  function automatic void response_taken();
+    logic [11:0] key;
+    logic [7:0]  id;
+    string       what;
+
+    key  = key_of(l2_rsp_id, l2_rsp_sector, l2_rsp_status[2:0]);
+    id   = l2_rsp_id;
+    what = describe(key);
+    if (!expect_valid[key] || !live[id]) begin
+      fail($sformatf("unexpected response %s tag %05h", what, l2_rsp_tag));
+      if (live[id])
+        show_live(id);
+      return;
+    end
+
+    // fields
+    if (l2_rsp_status[2:0] == ST_CONFIG) begin
+      if (l2_rsp_tag != 0 || l2_rsp_data[255:32] != 0 || l2_rsp_status[3])
+        fail($sformatf("CONFIG response %s with tag, status or upper data bits set", what));
+      config_result[live_ticket[id]] = l2_rsp_data[31:0];
+    end else begin
+      if (l2_rsp_tag != expect_tag[key])
+        fail($sformatf("response %s tag mismatch: expected %05h, seen %05h", what, expect_tag[key], l2_rsp_tag));
+      if (l2_rsp_data != expect_data[key])
+        fail($sformatf("response %s data mismatch: expected %064h, seen %064h", what, expect_data[key], l2_rsp_data));
+      if (l2_rsp_status[3] != expect_corrected[key])
+        fail($sformatf("response %s corrected flag mismatch: expected %0d", what, expect_corrected[key]));
+    end
+
+    // order against the beats
+    if (expect_order[key] == ORDER_BEAT) begin
+      if (expect_beat[key] < 0) begin
+        fail($sformatf("response %s before its beat arrived", what));
+      end else begin
+        if (beat_queue.size() == 0 || beat_queue[0] != key)
+          fail($sformatf("response %s out of beat arrival order (head is %s)", what,
+                         beat_queue.size() != 0 ? describe(beat_queue[0]) : "none"));
+        if (cycle < expect_beat[key] + 5)
+          fail($sformatf("response %s %0d cycles after its beat, under five", what, cycle - expect_beat[key]));
+        if (expect_timed[key] && cycle == expect_beat[key] + 5)
+          timed++;
+        foreach (beat_queue[i]) begin
+          if (beat_queue[i] == key) begin
+            beat_queue.delete(i);
+            break;
+          end
+        end
+      end
+    end else if (expect_order[key] == ORDER_REREAD) begin
+      if (expect_beat[key] < 0)
+        fail($sformatf("response %s before the second read of its sector arrived", what));
+      else
+        reread_arrived--;
+    end
+
+    // DONE after the victims, poisons and writes. A write counts as issued
+    // once it has entered the command register or the write buffer read
+    // before it, so two may still be short of the port.
+    if (l2_rsp_status[2:0] == ST_DONE) begin
+      for (int s = 0; s < 2; s++)
+        if (expect_valid[key_of(id, 1'(s), ST_VICTIM)] || expect_valid[key_of(id, 1'(s), ST_POISON)])
+          fail($sformatf("DONE of id %0d before its VICTIM or POISON of sector %0d", id, s));
+      if (want_first[id] != 0 || want_second[id] != 0 || want_fallback[id] != 0)
+        fail($sformatf("DONE of id %0d before its HBM reads", id));
+      if (want_writes[id].size() > 2)
+        fail($sformatf("DONE of id %0d before its %0d HBM writes were issued", id, want_writes[id].size()));
+    end
+
+    if (l2_rsp_status[2:0] == ST_HIT && cycle >= count_from && cycle < count_to)
+      hit_beats++;
+
+    answered++;
+    expect_valid[key] = 1'b0;
+    want_responses[id]--;
+    retire_if_done(id);
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Reset
+  // ----------------------------------------------------------------------
+
+  function automatic void reset_asserted();
+    epoch++;
+    foreach (live_order[i])
+      lose(live_order[i]);
+    live_order.delete();
+    beat_queue.delete();
+    reread_arrived = 0;
+    for (int i = 0; i < 128; i++)
+      tag_busy[i] = 1'b0;
+    if (second_transfer) begin
+      second_transfer = 1'b0;
+      l2_req_valid   <= 1'b0;
+    end
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Cycle
+  // ----------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    cycle++;
+
+    while (setups.size() != 0)
+      setup(setups.pop_front());
+
+    if (stuck) begin
+      stuck = 1'b0;
+      fail($sformatf("time-out: %0d requests waiting, %0d live", requests.size(), live_order.size()));
+      if (live_order.size() != 0)
+        show_live(live_order[0]);
+    end
+
+    // reset and quiet time
+    if (!rst_n) begin
+      if (!in_reset && reset_seen)
+        reset_asserted();
+      if (in_reset && (l2_req_ready || l2_rsp_valid || hbm_cmd_valid))
+        fail("a ready or valid output is high in reset");
+      in_reset   = 1'b1;
+      reset_seen = 1'b1;
+    end else if (in_reset) begin
+      in_reset          = 1'b0;
+      release_cycle     = cycle;
+      quiet_end         = cycle + QUIET;
+      first_ready_cycle = -1;
+      first_accept_cycle = -1;
+
+      // beats that the controller could still return, into the quiet time
+      stale_end         = cycle + QUIET - 16;
+    end
+
+    if (reset_seen && !in_reset) begin
+      if (cycle < quiet_end && (l2_req_ready || l2_rsp_valid || hbm_cmd_valid))
+        fail($sformatf("output active %0d cycles after the release of rst_n, inside the quiet time", cycle - release_cycle));
+      if (l2_req_ready && first_ready_cycle < 0)
+        first_ready_cycle = cycle;
+    end
+
+    // HBM command
+    if (reset_seen && rst_n && hbm_cmd_valid && hbm_cmd_ready) begin
+      if (hbm_cmd_write)
+        hbm_write(hbm_cmd_addr, hbm_cmd_wdata);
+      else
+        hbm_read(hbm_cmd_addr, hbm_cmd_tag);
+    end
+
+    // HBM read return taken at this edge
+    if (hbm_rd_valid)
+      beat_taken(driven);
+
+    // L2 response: five-cycle bound on the oldest beat response
+    if (reset_seen && rst_n) begin
+      if (beat_queue.size() != 0) begin
+        automatic logic [11:0] head = beat_queue[0];
+        if (expect_timed[head] && expect_beat[head] + 5 == cycle && l2_rsp_ready &&
+            !(l2_rsp_valid && key_of(l2_rsp_id, l2_rsp_sector, l2_rsp_status[2:0]) == head))
+          fail($sformatf("response %s not on L2 five cycles after its beat", describe(head)));
+      end
+
+      if (last_pending && !(l2_rsp_valid && last_fields == {l2_rsp_id, l2_rsp_sector, l2_rsp_status, l2_rsp_tag, l2_rsp_data}))
+        fail("response changed or withdrawn before L2 took it");
+
+      if (l2_rsp_valid && l2_rsp_ready)
+        response_taken();
+
+      if (beat_queue.size() != 0) begin
+        automatic logic [11:0] head = beat_queue[0];
+        if (expect_beat[head] + 4 == cycle)
+          expect_timed[head] = reread_arrived == 0 && !(l2_rsp_valid && !l2_rsp_ready);
+      end
+      last_pending = l2_rsp_valid && !l2_rsp_ready;
+      last_fields  = {l2_rsp_id, l2_rsp_sector, l2_rsp_status, l2_rsp_tag, l2_rsp_data};
+    end else begin
+      last_pending = 1'b0;
+    end
+
+    // L2 request transfer
+    if (l2_req_valid && l2_req_ready) begin
+      if (!rst_n)
+        fail("request transfer in reset");
+      if (first_accept_cycle < 0)
+        first_accept_cycle = cycle;
+      if (!second_transfer)
+        accept(current, l2_req_id);
+      if (current.op != OP_READ && current.op != OP_CONFIG && current.mask == 2'b11 && !second_transfer) begin
+        second_transfer = 1'b1;
+        l2_req_data    <= current_data[1];
+      end else begin
+        second_transfer = 1'b0;
+        present_next();
+      end
+    end else if (!l2_req_valid) begin
+      present_next();
+    end
+
+    drive_next();
+  end
+
+  function automatic void present_next();
+    logic [7:0] id;
+    logic       found;
+    if (requests.size() == 0) begin
+      l2_req_valid <= 1'b0;
+      return;
+    end
+    found = 1'b0;
+    for (int i = 0; i < 256 && !found; i++) begin
+      id = next_id + 8'(i);
+      if (!id_busy[id])
+        found = 1'b1;
+    end
+    if (!found) begin
+      l2_req_valid <= 1'b0;
+      return;
+    end
+    next_id     = id + 8'd1;
+    id_busy[id] = 1'b1;
+    current     = requests.pop_front();
+    l2_req_valid   <= 1'b1;
+    l2_req_op      <= current.op;
+    l2_req_id      <= id;
+    l2_req_addr    <= current.addr;
+    l2_req_sectors <= current.mask;
+    if (current.op == OP_CONFIG) begin
+      current_data[0] = {215'd0, current.packet};
+      current_data[1] = '0;
+    end else begin
+      current_data[0] = random256();
+      current_data[1] = random256();
+    end
+    l2_req_data    <= current.mask == 2'b10 ? current_data[1] : current_data[0];
+  endfunction
+
+  // inputs for the next cycle
+  function automatic void drive_next();
+    return_t item;
+
+    // read return
+    if (returns.size() != 0 && returns[0].due <= cycle) begin
+      fail("bench: HBM return missed its cycle");
+      void'(returns.pop_front());
+    end
+    if (returns.size() != 0 && returns[0].due == cycle + 1) begin
+      item = returns.pop_front();
+      driven       = item;
+      hbm_rd_valid <= 1'b1;
+      hbm_rd_tag   <= item.tag;
+      hbm_rd_data  <= item.data;
+    end else if (cycle < stale_end && below(3) == 0) begin
+      stale_beats++;
+      item         = '0;
+      item.kind    = READ_STALE;
+      item.tag     = 7'(random32());
+      item.data    = below(2) == 0 ? {random32(), random256()} :
+                     u_ref.normal_beat(random256(), random_tag(), 1'b1, 1'b1, 1'b1);
+      driven       = item;
+      hbm_rd_valid <= 1'b1;
+      hbm_rd_tag   <= item.tag;
+      hbm_rd_data  <= item.data;
+    end else begin
+      hbm_rd_valid <= 1'b0;
+      hbm_rd_tag   <= '0;
+      hbm_rd_data  <= '0;
+    end
+
+    // controller ready
+    case (cmd_mode)
+      0:       hbm_cmd_ready <= 1'b1;
+      1:       hbm_cmd_ready <= below(4) != 0;
+      default: hbm_cmd_ready <= below(16) >= 2;
+    endcase
+
+    // L2 ready
+    case (rsp_mode)
+      0: l2_rsp_ready <= 1'b1;
+      1: l2_rsp_ready <= below(8) != 0;
+      2: begin
+        if (rsp_run == 0) begin
+          rsp_stalled = !rsp_stalled;
+          if (rsp_stalled) begin
+            case (below(10))
+              0, 1, 2, 3, 4: rsp_run = 1 + below(8);
+              5, 6, 7:       rsp_run = 9 + below(52);
+              default:       rsp_run = 61 + below(140);
+            endcase
+          end else begin
+            rsp_run = 1 + below(150);
+          end
+        end
+        rsp_run--;
+        l2_rsp_ready <= !rsp_stalled;
+      end
+      default: l2_rsp_ready <= 1'b0;
+    endcase
+
+    // published model figures
+    map_sets            = u_ref.map_sets();
+    map_refused         = int'(u_ref.refused);
+    codec_corrected     = int'(u_ref.codec_corrected);
+    codec_uncorrectable = int'(u_ref.codec_uncorrectable);
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Stimulus building blocks
+  // ----------------------------------------------------------------------
+
+  // Loop counts go through span() so that Verilator keeps the scenario
+  // loops rolled; unrolled, they make the bench too large to compile.
+  int           span_unit;
+
+  function automatic int span(input int count);
+    return count * span_unit;
+  endfunction
+
+  int           region;
+  logic [17:0]  region_base;
+
+  initial begin
+    span_unit   = 1;
+    region      = 0;
+    region_base = '0;
+  end
+
+  function automatic void next_region();
+    region++;
+    region_base = 18'(random32());
+  endfunction
+
+  // distinct sets inside the current region, home slots spread
+  function automatic logic [23:0] region_set(input int i);
+    return {6'(region), region_base + 18'(i * 997)};
+  endfunction
+
+  function automatic logic [18:0] other_tag(input logic [18:0] tag);
+    return tag ^ 19'(1 + below(19'h7FFFE));
+  endfunction
+
+  // clean valid lines that the hit streams read
+  logic [23:0]  hit_sets [$];
+  logic [18:0]  hit_tag;
+
+  function automatic void prepare_hits(input int count);
+    next_region();
+    hit_sets.delete();
+    hit_tag = random_tag();
+    for (int i = 0; i < count; i++) begin
+      hit_sets.push_back(region_set(i));
+      preload(region_set(i), hit_tag, 1'b1, 2'b11, 2'(random32()));
+    end
+  endfunction
+
+  function automatic void issue_hit(input int i);
+    issue(OP_READ, hit_sets[i % hit_sets.size()], hit_tag, 2'b11);
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Scenario dispatch
+  // ----------------------------------------------------------------------
+
+  // requests from the top, one at a time each
+  initial begin
+    phase_served = 0;
+    #1;
+    forever begin
+      wait (phase_request != phase_served);
+      run_phase(phase);
+      $display("slice %0d cycle %0d: %s done, %0d requests, %0d responses, %0d on time", index, cycle,
+               string'(phase), accepted, answered, timed);
+      phase_served = phase_request;
+    end
+  end
+
+  initial begin
+    config_served = 0;
+    config_read   = '0;
+    #1;
+    forever begin
+      wait (config_request != config_served);
+      config_access(config_write, config_address, config_value, config_read);
+      config_served = config_request;
+    end
+  end
+
+  task automatic run_phase(input logic [127:0] name);
+    if (!seeded)
+      seed_random();
+    case (name)
+      "basic":           basic();
+      "collide":         collide();
+      "stalls":          stalls();
+      "fallback":        fallback();
+      "fallback_light":  fallback_light();
+      "fallback_one":    fallback_one();
+      "double":          double_errors();
+      "map_fill":        map_fill();
+      "map_full":        map_full();
+      "map_refuse":      map_refuse();
+      "map_cleared":     map_cleared();
+      "config_mix":      config_mix();
+      "reset_prepare":   reset_prepare();
+      "reset_traffic":   reset_traffic();
+      "reset_after":     reset_after();
+      "mbist_traffic":   mbist_traffic();
+      "mbist_after":     mbist_after();
+      "workload_setup":  workload_setup();
+      "workload_rate":   workload_rate();
+      "workload_mix":    workload_mix();
+      "clear_model_map": u_ref.clear_map();
+      "idle":            wait_idle(200000);
+      default:           fail($sformatf("bench: no phase %s", string'(name)));
+    endcase
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Hits, misses, victims, writes and fills over many sets
+  // ----------------------------------------------------------------------
+
+  task automatic basic();
+    logic [23:0] sets [$];
+    logic [18:0] tags [4];
+    logic        line_valid;
+    logic [1:0]  valid;
+    logic [1:0]  op;
+
+    cmd_mode = index[0] ? 1 : 0;
+    rsp_mode = index[2] ? 1 : 0;
+    next_region();
+    for (int i = 0; i < span(4); i++)
+      tags[i] = random_tag();
+    for (int i = 0; i < 1024; i++) begin
+      sets.push_back(region_set(i));
+      line_valid = below(5) != 0;
+      valid      = line_valid ? 2'(random32()) : 2'b00;
+      preload(sets[i], tags[below(4)], line_valid, valid, valid & 2'(random32()));
+      for (int s = 0; s < span(2); s++)
+        if (below(12) == 0)
+          flip(sets[i], 1'(s), below(288));
+    end
+
+    for (int r = 0; r < 500; r++) begin
+      case (below(4))
+        0, 1:    op = OP_READ;
+        2:       op = OP_WRITE;
+        default: op = OP_FILL;
+      endcase
+      issue(op, sets[below(1024)], tags[below(4)], 2'(1 + below(3)));
+    end
+    wait_idle(100000);
+    cmd_mode = 0;
+    rsp_mode = 0;
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Requests to one set back to back
+  // ----------------------------------------------------------------------
+
+  task automatic collide();
+    logic [23:0] set;
+    logic [18:0] tag [3];
+
+    cmd_mode = index[1] ? 1 : 0;
+    rsp_mode = index[2] ? 1 : 0;
+    next_region();
+    for (int g = 0; g < span(20); g++) begin
+      set = region_set(g);
+      for (int i = 0; i < span(3); i++)
+        tag[i] = random_tag();
+      preload(set, tag[0], 1'b1, 2'b11, 2'(random32()));
+      case ((g + index) % 8)
+        0: begin
+          issue(OP_READ, set, tag[0], 2'b01);
+          issue(OP_READ, set, tag[1], 2'b10);
+        end
+        1: begin
+          issue(OP_READ, set, tag[0], 2'b01);
+          issue(OP_READ, set, tag[0], 2'b10);
+        end
+        2: begin
+          issue(OP_WRITE, set, tag[1], 2'b11);
+          issue(OP_READ, set, tag[1], 2'b11);
+        end
+        3: begin
+          issue(OP_WRITE, set, tag[1], 2'b01);
+          issue(OP_READ, set, tag[1], 2'b11);
+        end
+        4: begin
+          issue(OP_FILL, set, tag[0], 2'b10);
+          issue(OP_WRITE, set, tag[0], 2'b01);
+          issue(OP_READ, set, tag[0], 2'b11);
+        end
+        5: begin
+          issue(OP_READ, set, tag[0], 2'b11);
+          issue(OP_WRITE, set, tag[2], 2'b10);
+          issue(OP_READ, set, tag[0], 2'b11);
+        end
+        6: begin
+          issue(OP_FILL, set, tag[1], 2'b11);
+          issue(OP_WRITE, set, tag[2], 2'b01);
+          issue(OP_READ, set, tag[2], 2'b11);
+        end
+        default: begin
+          for (int i = 0; i < span(3); i++)
+            issue(2'(below(3)), set, tag[below(3)], 2'(1 + below(3)));
+        end
+      endcase
+      // an unrelated set between groups
+      issue(OP_READ, region_set(1000 + g), tag[0], 2'b11);
+    end
+    wait_idle(100000);
+    cmd_mode = 0;
+    rsp_mode = 0;
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Two-sector read stream under L2 stalls of 1 to 200 cycles
+  // ----------------------------------------------------------------------
+
+  task automatic stalls();
+    prepare_hits(512);
+    rsp_mode = 2;
+    for (int r = 0; r < 800; r++) begin
+      if (below(10) == 0)
+        issue(OP_READ, hit_sets[r % 512], other_tag(hit_tag), 2'b11);
+      else
+        issue_hit(r);
+    end
+    wait_idle(100000);
+    rsp_mode = 0;
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Fallback sets through the codec, mixed into a hit stream
+  // ----------------------------------------------------------------------
+
+  task automatic fallback();
+    logic [23:0] set [4];
+    logic [18:0] tag [3];
+    int          h;
+
+    cmd_mode = index == 3 ? 1 : 0;
+    prepare_hits(256);
+    next_region();
+    for (int i = 0; i < span(3); i++)
+      tag[i] = random_tag();
+
+    // sector i%2 faulted, the other dirty, so it comes back as a victim
+    for (int i = 0; i < span(4); i++) begin
+      set[i] = region_set(i);
+      preload(set[i], tag[0], 1'b1, 2'b11, i % 2 == 0 ? 2'b10 : 2'b01);
+      flip_two(set[i], 1'(i % 2));
+    end
+    h = 0;
+    for (int i = 0; i < span(4); i++) begin
+      issue(OP_READ, set[i], tag[0], 2'b11);
+      repeat (span(6)) issue_hit(h++);
+    end
+    for (int i = 0; i < span(4); i++) begin
+      issue(OP_WRITE, set[i], tag[1], 2'b11);
+      repeat (span(6)) issue_hit(h++);
+    end
+    for (int i = 0; i < span(4); i++) begin
+      issue(OP_READ, set[i], tag[1], 2'b11);
+      repeat (span(6)) issue_hit(h++);
+    end
+    wait_idle(50000);
+
+    // corrected words, and one uncorrectable word
+    flip(set[0], 1'b0, 72 + below(72));
+    flip(set[1], 1'b1, below(72));
+    flip(set[1], 1'b1, 216 + below(72));
+    flip(set[2], 1'b1, 144 + 3);
+    flip(set[2], 1'b1, 144 + 40);
+    for (int i = 0; i < span(3); i++) begin
+      issue(OP_READ, set[i], tag[1], 2'b11);
+      repeat (span(6)) issue_hit(h++);
+    end
+
+    // misses with victims through the codec, one of them uncorrectable,
+    // and a fill that hits
+    issue(OP_WRITE, set[0], tag[2], 2'b01);
+    repeat (span(6)) issue_hit(h++);
+    issue(OP_WRITE, set[1], tag[2], 2'b10);
+    repeat (span(6)) issue_hit(h++);
+    issue(OP_WRITE, set[2], tag[2], 2'b01);
+    repeat (span(6)) issue_hit(h++);
+    issue(OP_FILL, set[3], tag[1], 2'b01);
+    repeat (span(6)) issue_hit(h++);
+    issue(OP_READ, set[0], tag[2], 2'b11);
+    issue(OP_READ, set[2], tag[2], 2'b11);
+    issue(OP_READ, set[3], tag[1], 2'b11);
+    wait_idle(50000);
+    cmd_mode = 0;
+  endtask
+
+  // a few fallback sets and codec decodes, for the registers
+  task automatic fallback_light();
+    logic [23:0] set [2];
+    logic [18:0] tag [2];
+    next_region();
+    tag[0] = random_tag();
+    tag[1] = other_tag(tag[0]);
+    for (int i = 0; i < span(2); i++) begin
+      set[i] = region_set(i);
+      preload(set[i], tag[0], 1'b1, 2'b11, 2'b00);
+      flip_two(set[i], 1'b0);
+      flip_two(set[i], 1'b1);
+      issue(OP_READ, set[i], tag[0], 2'b11);
+      issue(OP_WRITE, set[i], tag[1], 2'b11);
+    end
+    wait_idle(20000);
+    flip(set[0], 1'b0, 72 * 2 + below(72));
+    flip(set[1], 1'b1, 5);
+    flip(set[1], 1'b1, 66);
+    for (int i = 0; i < span(2); i++)
+      issue(OP_READ, set[i], tag[1], 2'b11);
+    wait_idle(20000);
+  endtask
+
+  // one set in the map, for tests that need the map to hold a set
+  task automatic fallback_one();
+    logic [23:0] set;
+    logic [18:0] tag;
+    next_region();
+    set = region_set(7);
+    tag = random_tag();
+    preload(set, tag, 1'b1, 2'b11, 2'b10);
+    flip_two(set, 1'b0);
+    issue(OP_READ, set, tag, 2'b01);
+    wait_idle(20000);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Double errors on each sector, the other sector in every state
+  // ----------------------------------------------------------------------
+
+  task automatic double_errors();
+    logic [23:0] set [$];
+    logic [18:0] wanted [$];
+    logic [18:0] later [$];
+    logic [1:0]  other [$];
+    logic [18:0] resident;
+    logic        f;
+    int          state;
+    int          choice;
+    logic [1:0]  mask_f;
+    logic [1:0]  mask_o;
+
+    cmd_mode = index[0] ? 2 : 0;
+    rsp_mode = index[1] ? 1 : 0;
+    next_region();
+
+    // each case with a request on the same set queued right behind it
+    for (int c = int'(index); c < span(96); c += 8) begin
+      f        = 1'(c % 2);
+      state    = (c / 2) % 6;
+      choice   = c / 12;
+      resident = random_tag();
+      mask_f   = f ? 2'b10 : 2'b01;
+      mask_o   = f ? 2'b01 : 2'b10;
+      set.push_back(region_set(c));
+      wanted.push_back(state == 1 ? other_tag(resident) : resident);
+      later.push_back(other_tag(resident));
+      other.push_back(mask_o);
+
+      case (state)
+        3:       preload(set[$], resident, 1'b0, 2'b00, 2'b00);
+        2:       preload(set[$], resident, 1'b1, 2'b11, mask_f);
+        default: preload(set[$], resident, 1'b1, 2'b11, 2'b11);
+      endcase
+      flip_two(set[$], f);
+      if (state == 4)
+        flip_two(set[$], !f);
+      if (state == 5)
+        flip(set[$], !f, below(288));
+
+      case (choice)
+        0:       issue(OP_READ, set[$], wanted[$], mask_f);
+        1:       issue(OP_READ, set[$], wanted[$], mask_o);
+        2:       issue(OP_READ, set[$], wanted[$], 2'b11);
+        3:       issue(OP_WRITE, set[$], wanted[$], mask_f);
+        4:       issue(OP_WRITE, set[$], wanted[$], mask_o);
+        5:       issue(OP_WRITE, set[$], wanted[$], 2'b11);
+        6:       issue(OP_FILL, set[$], wanted[$], 2'b11);
+        default: issue(OP_FILL, set[$], wanted[$], mask_f);
+      endcase
+      issue(OP_READ, set[$], wanted[$], 2'b11);
+    end
+
+    // then a write of each
+    foreach (set[i])
+      issue(OP_WRITE, set[i], later[i], other[i]);
+    wait_idle(100000);
+    cmd_mode = 0;
+    rsp_mode = 0;
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Map conflicts: many sets on common home slots, then a full map
+  // ----------------------------------------------------------------------
+
+  logic [23:0]  map_set [$];
+  logic [18:0]  map_tag [2];
+  logic [23:0]  refused_set;
+
+  function automatic logic [23:0] homed_set(input int i, input int home);
+    return {6'(region), 11'(i), 7'(home)};
+  endfunction
+
+  // both sectors faulted, so entering the map needs no second read
+  function automatic void faulted_line(input logic [23:0] set);
+    preload(set, map_tag[0], 1'b1, 2'b11, 2'b00);
+    flip_two(set, 1'b0);
+    flip_two(set, 1'b1);
+  endfunction
+
+  task automatic map_fill();
+    next_region();
+    map_set.delete();
+    map_tag[0] = random_tag();
+    map_tag[1] = other_tag(map_tag[0]);
+
+    // pairs on the even home slots 2 to 98, and three on slot 127 that wrap to 0
+    for (int i = 0; i < 101; i++) begin
+      map_set.push_back(homed_set(i, i < 98 ? 2 + 2 * (i / 2) : 127));
+      faulted_line(map_set[i]);
+      issue(OP_READ, map_set[i], map_tag[0], 2'b11);
+    end
+    for (int i = 0; i < 101; i++)
+      issue(OP_WRITE, map_set[i], map_tag[1], 2'b01);
+    for (int i = 0; i < 101; i++)
+      issue(OP_READ, map_set[i], map_tag[1], 2'b10);
+    for (int i = 0; i < 101; i += 25)
+      issue(OP_READ, map_set[i], map_tag[1], 2'b01);
+    wait_idle(100000);
+  endtask
+
+  // the remaining slots
+  task automatic map_full();
+    for (int i = 101; i < 128; i++) begin
+      map_set.push_back(homed_set(i, i - 1));
+      faulted_line(map_set[i]);
+      issue(OP_READ, map_set[i], map_tag[0], 2'b11);
+    end
+    wait_idle(50000);
+  endtask
+
+  // refused sets; a write to one is completed in the normal format
+  task automatic map_refuse();
+    for (int i = 0; i < span(2); i++) begin
+      faulted_line(homed_set(200 + i, 10 + 40 * i));
+      issue(OP_READ, homed_set(200 + i, 10 + 40 * i), map_tag[0], 2'b11);
+    end
+    refused_set = homed_set(210, 60);
+    preload(refused_set, map_tag[0], 1'b1, 2'b11, 2'b10);
+    flip_two(refused_set, 1'b0);
+    issue(OP_WRITE, refused_set, map_tag[0], 2'b01);
+    issue(OP_READ, refused_set, map_tag[0], 2'b11);
+    issue(OP_READ, map_set[99], map_tag[1], 2'b01);
+    issue(OP_READ, map_set[100], map_tag[1], 2'b11);
+    wait_idle(50000);
+  endtask
+
+  // after a map clear the beats are read in the normal format again
+  task automatic map_cleared();
+    for (int i = 0; i < span(6); i++)
+      issue(OP_READ, map_set[i * 17], map_tag[1], 2'b11);
+    issue(OP_READ, refused_set, map_tag[0], 2'b11);
+    wait_idle(50000);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Configuration reads mixed into a hit stream
+  // ----------------------------------------------------------------------
+
+  task automatic config_mix();
+    logic [31:0] ticket [$];
+    logic [31:0] wanted [$];
+    logic [7:0]  address;
+
+    prepare_hits(128);
+    for (int r = 0; r < 240; r++) begin
+      if (r % 4 == 1) begin
+        address = below(2) == 0 ? 8'h00 : 8'h04;
+        ticket.push_back(issue_config(1'b0, address, random32()));
+        wanted.push_back(address == 8'h00 ? 32'h0DC5_0100 : 32'h5CA7_C0DE);
+      end else begin
+        issue_hit(r);
+      end
+    end
+    wait_idle(50000);
+    foreach (ticket[i]) begin
+      if (!config_result.exists(ticket[i]))
+        fail("CONFIG response missing");
+      else if (config_result[ticket[i]] != wanted[i])
+        fail($sformatf("CONFIG read mismatch: expected %08h, seen %08h", wanted[i], config_result[ticket[i]]));
+      config_result.delete(ticket[i]);
+    end
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Core reset in mid-traffic
+  // ----------------------------------------------------------------------
+
+  logic [23:0]  reset_fallback_set;
+  logic [18:0]  reset_fallback_tag;
+
+  task automatic reset_prepare();
+    prepare_hits(384);
+    next_region();
+    reset_fallback_set = region_set(3);
+    reset_fallback_tag = random_tag();
+    preload(reset_fallback_set, reset_fallback_tag, 1'b1, 2'b11, 2'b00);
+    flip_two(reset_fallback_set, 1'b0);
+    flip_two(reset_fallback_set, 1'b1);
+    issue(OP_READ, reset_fallback_set, reset_fallback_tag, 2'b11);
+    wait_idle(20000);
+  endtask
+
+  // returns at once; the reset comes while this traffic runs
+  task automatic reset_traffic();
+    logic [1:0] op;
+    cmd_mode = index[0] ? 1 : 0;
+    rsp_mode = index[1] ? 1 : 0;
+    for (int r = 0; r < 300; r++) begin
+      case (below(5))
+        0, 1, 2: op = OP_READ;
+        3:       op = OP_WRITE;
+        default: op = OP_FILL;
+      endcase
+      issue(op, hit_sets[below(hit_sets.size())], below(3) == 0 ? other_tag(hit_tag) : hit_tag,
+            2'(1 + below(3)));
+    end
+  endtask
+
+  task automatic reset_after();
+    wait_idle(100000);
+    if (first_ready_cycle < release_cycle + QUIET || first_ready_cycle > release_cycle + QUIET + 16)
+      fail($sformatf("l2_req_ready rose %0d cycles after the release of rst_n", first_ready_cycle - release_cycle));
+    if (first_accept_cycle != first_ready_cycle)
+      fail($sformatf("first transfer after reset at cycle %0d, ready first high at %0d", first_accept_cycle,
+                     first_ready_cycle));
+    $display("slice %0d: first transfer %0d cycles after the release of rst_n, %0d stale beats in the quiet time",
+             index, first_accept_cycle - release_cycle, stale_beats);
+    issue(OP_READ, reset_fallback_set, reset_fallback_tag, 2'b11);
+    issue(OP_WRITE, reset_fallback_set, reset_fallback_tag, 2'b01);
+    issue(OP_READ, reset_fallback_set, reset_fallback_tag, 2'b11);
+    for (int r = 0; r < span(60); r++)
+      issue(OP_READ, hit_sets[r], hit_tag, 2'b11);
+    wait_idle(50000);
+    cmd_mode = 0;
+    rsp_mode = 0;
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Traffic around an MBIST run
+  // ----------------------------------------------------------------------
+
+  task automatic mbist_traffic();
+    prepare_hits(128);
+    for (int r = 0; r < 200; r++)
+      issue(r % 5 == 0 ? OP_WRITE : OP_READ, hit_sets[r % 128], hit_tag, 2'(1 + r % 3));
+  endtask
+
+  task automatic mbist_after();
+    wait_idle(100000);
+    for (int r = 0; r < span(30); r++)
+      issue(r % 3 == 0 ? OP_WRITE : OP_READ, hit_sets[r], hit_tag, 2'(1 + r % 3));
+    wait_idle(50000);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Workload
+  // ----------------------------------------------------------------------
+
+  logic [23:0]  work_fallback [$];
+  logic [18:0]  work_tag;
+
+  task automatic workload_setup();
+    prepare_hits(512);
+    work_fallback.delete();
+    if (index inside {3'd2, 3'd5, 3'd6, 3'd7}) begin
+      next_region();
+      work_tag = random_tag();
+      for (int i = 0; i < span(4); i++) begin
+        work_fallback.push_back(region_set(i));
+        preload(work_fallback[i], work_tag, 1'b1, 2'b11, 2'b00);
+        flip_two(work_fallback[i], 1'b0);
+        flip_two(work_fallback[i], 1'b1);
+        issue(OP_READ, work_fallback[i], work_tag, 2'b11);
+        issue(OP_WRITE, work_fallback[i], work_tag, 2'b11);
+      end
+      wait_idle(20000);
+    end
+  endtask
+
+  // sustained two-sector hits with L2 always ready, counted in a window
+  task automatic workload_rate();
+    for (int r = 0; r < 1300; r++)
+      issue_hit(r);
+    count_from = cycle + 400;
+    count_to   = cycle + 2400;
+    hit_beats  = 0;
+    wait_idle(50000);
+  endtask
+
+  // L2 stalls on four slices, codec traffic from fallback reads and packets
+  task automatic workload_mix();
+    logic [31:0] ticket [$];
+    for (int r = 0; r < 600; r++) begin
+      if (work_fallback.size() != 0 && r % 120 == 20)
+        issue(OP_READ, work_fallback[(r / 120) % 4], work_tag, 2'b11);
+      else if (index < 4 && r % 6 == 3)
+        ticket.push_back(issue_config(1'b0, 8'h00, 32'd0));
+      else if (index == 3'd4 && r % 6 == 1)
+        issue(OP_WRITE, hit_sets[r % 512], other_tag(hit_tag), 2'b11);
+      else
+        issue_hit(r);
+      if (r == 250 && index < 4)
+        rsp_mode = 2;
+    end
+    wait_idle(100000);
+    rsp_mode = 0;
+    foreach (ticket[i]) begin
+      if (!config_result.exists(ticket[i]) || config_result[ticket[i]] != 32'h0DC5_0100)
+        fail("CONFIG read of ID in the workload mismatched");
+      config_result.delete(ticket[i]);
+    end
+  endtask
+
+endmodule
