@@ -24,8 +24,10 @@ address and port formats are those of the interface specification
 (sections 2 and 3) and are not repeated here.
 
 Figures computed from the specification or the kit are called derived.
-Figures that rest on planned sizes are first-cut estimates, reset from the
-first synthesis and placement. DR-1 to DR-12 refer to the design review.
+Measured figures name their run in ``runs/runs.csv`` (slice) or
+``runs/top_runs.csv`` (top), for example s08. Where a run exists it
+replaces the first-cut estimate, which is marked as such. DR-1 to DR-12
+refer to the design review.
 
 2 Organization
 ==============
@@ -47,7 +49,7 @@ Module                    Level     Function
 ``dcs_write_buffer``      slice     write and fill data by entry
 ``dcs_slice_mbist``       slice     March C- on the six slice macros
 ``dcs_codec``             top       four (72,64) encoders and decoders
-``dcs_codec_link``        top       one gather and scatter stage a slice
+``dcs_codec_link``        top       codec, MBIST and map stage a slice
 ``dcs_config``            top       configuration register map
 ``dcs_tap``               top       IEEE 1149.1 TAP
 ``dcs_mbist``             top       MBIST start, done and fail flags
@@ -62,28 +64,63 @@ Macros, clock gates and synchronizers sit behind the ``dcs_sram_*``,
 2.2 Tracker depth
 -----------------
 
-``TRACKER_LINES`` (default 64, accepted range 48 to 64) sets the number of
-lines a slice holds in flight. It moves the slice's size more than any
-other parameter, because each entry's state and its return-buffer share
-are in flip-flops (about 3,000 at 64 lines). The sustained read rate
-follows from the interface specification (section 4.5), with the bench's
-controller model returning reads after 96 cycles. A two-sector READ holds
-its entry for 96 + 8 cycles, so the rate is
-``min(1, 2 * TRACKER_LINES / 104)`` beats per cycle.
+``TRACKER_LINES`` (accepted range 48 to 64) sets the number of lines a
+slice holds in flight, and it is set to 64. It moves the slice's size
+more than any other parameter, because every entry carries its own state
+and compare logic. The sustained read rate follows from the interface
+specification (section 4.5), with the bench's controller model returning
+reads after 96 cycles. A two-sector READ holds its entry for 96 + 8
+cycles, so the derived rate is ``min(1, 2 * TRACKER_LINES / 104)`` beats
+per cycle.
 
-The derived rate at the two ends of the accepted range is given below.
-These figures are derived, not measured. The workload run measures them.
+The derived and measured rates at the two ends of the range are compared
+below. The workload figure is the bench's ``FIGURE read_beats_per_kcycle``,
+the lowest slice's sustained read rate while L2 is always ready. The
+stream figures come from a directed test of the slice control.
 
-=============  ==============  =====================================
-Lines          Rate            Beats per 1,000 cycles
-=============  ==============  =====================================
-64             1.0             1,000 (128 / 104 is above 1)
-48             0.92            923
-=============  ==============  =====================================
+=====  ===============================  ========  =================
+Lines  Derived, per 1,000 cycles        Workload  Two-sector stream
+=====  ===============================  ========  =================
+64     1,000 (128 / 104 is above 1)     976       985 to 990
+48     923                              not run   896
+=====  ===============================  ========  =================
 
-At 48 lines the rate clears the specification's limit of 900 beats per
-1,000 cycles by only 2.5%, so the depth is set from the first synthesis
-area together with the measured rate.
+At 48 lines the stream gives 896 beats per 1,000 cycles, below the limit
+of 900, so an entry is held about 2 x 48 / 0.896 = 107 cycles rather than
+104. ``TRACKER_LINES`` therefore stays at 64, although 48 lines would
+bring the slice 6,504 cells nearer the planned 25,000 (section 2.3).
+
+2.3 Size
+--------
+
+The first synthesis replaced the planned sizes. The table gives the
+leaf cells of the committed slice RTL, with LVT and SLVT at WC.
+
+========================  ==============  ==============
+Unit                      64 lines (s08)  48 lines (s09)
+========================  ==============  ==============
+``u_tracker``             32,144          25,645
+``u_return_buffer``       10,736          10,719
+other units               11,981          11,993
+Slice                     54,861          48,357
+Cell area                 7,790.4 um2     6,935.3 um2
+========================  ==============  ==============
+
+The plan expected about 25,000 cells a slice (a first-cut estimate). The
+measured slice is about twice that, mostly in the tracker's per-entry
+state and compare logic (5,751 flip-flops at 64 lines) and in the return
+buffer's 128 x 30-bit slot metadata (3,840 of its 4,288 flip-flops).
+The slice's limits take 50,000 cells, and s08 is 1.10 times that. SLVT
+is 15.9% of the cells at synthesis and 10.5% after placement (s10),
+against the limit of 32%.
+
+The top's own logic came to 23,263 cells in t01 (codec 4,069, each link
+stage 2,131, configuration decoder 843, TAP 673, MBIST controller 555),
+above the planned 14,000 to 18,000 but below the 28,000 cells of the
+top's limits. The link stages have since taken the MBIST and map chains
+and their own reset synchronizers (section 3.4), and the top has not been
+synthesized again. The block holds 8 x 54,861 + 23,263 = 462,151 cells
+at synthesis, against the planned 214,000.
 
 3 Slice pipeline
 ================
@@ -95,30 +132,25 @@ A read beat for a set not in fallback is answered on the L2 port five
 cycles after it is presented on the HBM port. The decode pipeline has
 exactly five register stages for that reason.
 
-=====  ==============================  ====================================
-Stage  Register                        Work before the register
-=====  ==============================  ====================================
-0      R0, at the slice's HBM edge     none (port register); the tag in
-                                       R0 addresses the tracker register
-                                       file
-1      R1                              nine syndrome trees and the overall
-                                       parity over the received beat; the
-                                       register file read completes
-2      R2                              syndrome decode, correction, double
-                                       error flag; the request's tag is
-                                       registered
-3      R3                              tag compare against the request's
-                                       tag
-4      R4, at the slice's L2 edge      classification by the tracker entry
-                                       (HIT, MISS, VICTIM, POISON), bypass
-                                       or return-buffer select (the L2
-                                       response register)
-=====  ==============================  ====================================
+=====  ===========================  ====================================================
+Stage  Register                     Work before the register
+=====  ===========================  ====================================================
+0      R0, at the slice's HBM edge  none (port register), and R0's tag addresses the
+                                    tracker register file
+1      R1                           nine syndrome trees and the overall parity, and the
+                                    register file read completes
+2      R2                           syndrome decode, correction, double error flag, and
+                                    the request's tag is registered
+3      R3                           tag compare against the request's tag
+4      R4, at the slice's L2 edge   classification by the tracker entry (HIT, MISS,
+                                    VICTIM, POISON), bypass or return-buffer select
+                                    (the L2 response register)
+=====  ===========================  ====================================================
 
 Stage 1 carries the deepest logic. Each received bit feeds about five of
 the ten trees, and the overall parity over 288 bits is nine levels of
-two-input XOR. Stage 0 has no logic because about 300 ps is left from the
-top pin (section 6).
+two-input XOR. Stage 0 has no logic because only 275 ps are left from
+the slice pin to R0 (section 6.2).
 
 3.2 Why the pipeline never stalls
 ---------------------------------
@@ -144,8 +176,8 @@ when a read is issued, and the count of issued reads whose beats have not
 left stage 3, plus queued beats, never exceeds 128. The queue is striped
 over two 64x256 banks in arrival order. When the drain and an arriving
 beat need the same single-port bank, the drain skips one cycle, and the
-two then alternate. Each queued beat's entry, sector, status and tag are
-held in flip-flops.
+two then alternate. The entry, sector, status and tag of each queued beat
+(30 bits) are held in flip-flops, 3,840 in all.
 
 3.4 Codec credits and links
 ---------------------------
@@ -163,6 +195,15 @@ cycle, so the gather chain never needs backpressure. The scatter chain
 loads every stage every cycle, and each response lands in a register
 reserved by its credit, so it needs none either. The codec has only an
 input register and a fixed depth.
+
+The link stages also carry the MBIST and map control and status signals,
+one register a stage, and each synchronizes ``rst_n`` itself. In the
+first top placement (t03) these nets ran straight from the west-end
+cluster and failed by up to 952 ps across the strip, and the far loads
+of the single reset synchronizer by up to 47 ps, while the codec links
+met the clock with 257 ps to spare. The top has not been placed again
+since. The latencies are given in the microarchitecture notes
+(section 3.1).
 
 4 Memories
 ==========
@@ -191,11 +232,12 @@ Macros                      Product                    Area (um2)
 Slice total                                            6,809.60
 ==========================  =========================  ============
 
-All macro pins are on one long edge on M4. A 64x256 macro has its 512 data
-pins in the lower 31.8 um of that edge and its address and control pins
-between 39.0 and 46.6 um. The kit's ``fakeram7_64x256`` view is a black
-box and its register file model has the wrong ports, so the project's own
-behavioural models serve the bench and gate simulation.
+All macro pins are on the west edge of the LEF, on M4. A 64x256 macro has
+its 512 data pins in the lower 31.8 um of that edge and its address and
+control pins between 39.0 and 46.6 um. The kit's ``fakeram7_64x256``
+view is a black box and its register file model has the wrong ports, so
+the project's own behavioural models serve the bench and gate
+simulation.
 
 5 Clocks, resets and modes
 ==========================
@@ -215,7 +257,8 @@ tck      ``tap_tck``  20 ns in every mode       asynchronous to clk
 
 Setup uncertainty is 28 ps and hold uncertainty 8 ps on both clocks.
 Setup is timed at SS (0.63 V, 100 C), hold at SS and FF, both with a 5%
-OCV derate, and power at TT.
+OCV derate, and power at TT. The macros have a typical view only, so
+their delays take a 10% derate both ways.
 
 5.2 Modes
 ---------
@@ -226,10 +269,10 @@ mode.
 =========  ========  ===========================================
 Mode       clk       Held by case analysis
 =========  ========  ===========================================
-func       943 ps    ``scan_mode`` 0, ``scan_en`` 0, macro test
-                     selects inactive
-mbist      943 ps    ``scan_mode`` 0, ``scan_en`` 0; the macro
-                     test paths are timed at speed
+func       943 ps    ``scan_mode`` 0, ``scan_en`` 0,
+                     ``mbist_run`` 0
+mbist      943 ps    ``scan_mode`` 0, ``scan_en`` 0, and the
+                     macro test paths are timed at speed
 shift      10 ns     ``scan_mode`` 1, ``scan_en`` 1
 capture    10 ns     ``scan_mode`` 1, ``scan_en`` 0
 =========  ========  ===========================================
@@ -240,25 +283,24 @@ capture    10 ns     ``scan_mode`` 1, ``scan_en`` 0
 Each reset and what it reaches is listed below. The behaviour seen at the
 ports is defined in the interface specification (section 8).
 
-================  ==================  =====================================
-Reset             Domain              Scheme
-================  ==================  =====================================
-``rst_n``         clk                 asserted asynchronously; released
-                                      through a ``dcs_sync`` at the top
-                                      and one in each slice; valid and
-                                      ready outputs gated by the
-                                      synchronizer output
-``tap_trst_n``    tck (TAP only)      asynchronous assertion; release
-                                      timed against tck
-``scan_mode``     clk                 the synchronizers are bypassed, so
-                                      ``rst_n`` reaches the flip-flops
-                                      directly
-================  ==================  =====================================
+================  ==============  =========================================
+Reset             Domain          Scheme
+================  ==============  =========================================
+``rst_n``         clk             asserted asynchronously, released through
+                                  a ``dcs_sync`` at the top, in each link
+                                  stage and in each slice
+``tap_trst_n``    tck (TAP only)  asserted asynchronously, release timed
+                                  against tck
+``scan_mode``     clk             bypasses the synchronizers, so ``rst_n``
+                                  reaches the flip-flops directly
+================  ==============  =========================================
 
+Valid and ready outputs are gated by the synchronizer output.
 Functional flip-flops use the synchronized reset as a synchronous reset,
-because no ASAP7 scan flip-flop has an asynchronous reset. The top and the
-slices can leave reset one cycle apart, so the codec link handshake starts
-only when both ends are out of reset. The fallback map keeps its contents
+because no ASAP7 scan flip-flop has an asynchronous reset. The levels
+can leave reset one cycle apart, so a link stage holds
+``codec_req_ready`` low in reset and accepts a codec request only when
+it and its slice are out of reset. The fallback map keeps its contents
 through ``rst_n``.
 
 6 Timing budgets
@@ -286,31 +328,60 @@ of R0. This is why R0 has no logic in front of it and sits within about
 15 um of the slice's north edge. The L2 side keeps 491 / 1.05 = 468 ps.
 ``tap_tdo`` is launched on the falling edge of tck, which leaves
 20 - 10 - 8 = 2 ns for its path. The longest scan net runs from the link
-segment of slice 7 back to the west edge, about 1.2 mm, well inside 6 ns.
+segment of slice 7 back to the west edge, about 1.6 mm, well inside 6 ns.
 
 6.2 Slice ports
 ---------------
 
-A slice port's budget is the top's external delay plus the time from the
-top pin to the slice pin. That time is an estimate. The plan assumes
-1 ps per um of buffered wire at SS, which is pessimistic for M4 to M7 in
-ASAP7, plus 10 ps for one buffer. Budgets are rounded up to a whole
-percent of the period, which leaves the difference to the top.
+A slice port's budget is the top's external delay plus the top's path to
+the slice pin, or the link stage or lockup latch that meets it in the
+strip. ``constraints/dcs_slice.sdc`` sets the budgets below as external
+delays. Minimum delays are 0, because the top's own paths only add
+delay, and every input is driven by a ``BUFx4_ASAP7_75t_L``.
 
-===========  ================  =========  ============  =====================
-Slice ports  Top pin to slice  Wire time  External      Left inside the slice
-===========  ================  =========  ============  =====================
-``hbm_*``    about 5 um        15 ps      67%, 632 ps   943 - 632 - 28 =
-                                                        283 ps to R0
-``l2_*``     about 41 um       51 ps      51%, 481 ps   943 - 481 - 28 =
-                                                        434 ps
-===========  ================  =========  ============  =====================
+===========================  =================================  ======  ========  =====
+Ports                        Derivation                         943 ps  10 ns     Load
+===========================  =================================  ======  ========  =====
+``hbm_*``                    65% at the top pin, buffer, 5 um   640 ps  6,530 ps  11 fF
+``l2_*``                     45% at the top pin, 40 um strip    485 ps  4,560 ps  12 fF
+``codec_rsp_*``              scatter register, compare (25%)    236 ps  2,500 ps
+``codec_req_ready``          next stage's valid (40%)           377 ps  4,000 ps
+``codec_req_*`` outputs      link stage mux and setup (30%)     283 ps  3,000 ps  5 fF
+``cfg_*``, ``map_*``         link stage under the slice (50%)   472 ps  5,000 ps  5 fF
+``mbist_*``, ``slice_id``    link stage under the slice (50%)   472 ps  5,000 ps  5 fF
+``scan_in``, ``scan_out``    lockup latches (40%)               377 ps  4,000 ps  5 fF
+``scan_en``                  west-edge pin along strip (50%)    472 ps  5,000 ps
+``scan_mode``                static test control                0       0
+``rst_n``                    one period, no hold relation       943 ps  10 ns
+===========================  =================================  ======  ========  =====
 
-The top's HBM pins lie about 5 um above the slice's own, and the L2 pins
-cross the strip. Codec, MBIST and scan ports of the slice meet registers
-in the strip within about 20 um. They get half the period on each side in
-the first cut, and the flat timing script checks them across the
-boundary.
+Inside the slice 943 - 640 - 28 = 275 ps are left from an HBM pin to R0
+and 943 - 485 - 28 = 430 ps at the L2 edge. These budgets replace the
+first cut (632 ps and 481 ps from 1 ps per um of wire, and half the
+period at every strip port). ``rst_n`` is bounded to one period of the
+mode, because in scan mode it reaches ``hbm_cmd_valid`` through the
+reset bypass (s05).
+
+6.3 Slice timing after placement
+--------------------------------
+
+The slack of the committed slice RTL after detailed placement on the
+current outline (s10), with ideal clocks and placement parasitics, is
+given below.
+
+=======  ==============  ============  ============
+Mode     Setup SS (ps)   Hold SS (ps)  Hold FF (ps)
+=======  ==============  ============  ============
+func     +4.1            +15.9         -3.9
+mbist    +4.1            +15.9         -3.9
+shift    +3,226.7        +15.9         +2.7
+capture  +3,226.7        +15.9         -3.9
+=======  ==============  ============  ============
+
+Every mode meets the goal of -47 ps at SS after placement. The worst func
+path runs from the reset synchronizer to ``hbm_cmd_valid``. The flow's
+own constraints, with ``scan_en`` free, give -1.6 ps at scan enables.
+Hold is not repaired before the clock tree and stands at -3.9 ps at FF.
 
 7 Floorplan
 ===========
@@ -319,35 +390,44 @@ boundary.
 -------
 
 The die is a row of eight slices over a top strip, with the HBM side on
-the north edge and L2 on the south edge. Its size is built up below. All
-sizes are first-cut estimates.
+the north edge and L2 on the south edge. ``flow/dcs/setup.tcl`` derives
+it from the size in the slice LEF, so it follows the slice outline. The
+sums below are for the current outline of 195.264 by 154.170 um.
 
-=========================  =========================================  =========
-Direction                  Sum                                        Result
-=========================  =========================================  =========
-Width                      3 + 8 x 165 + 7 x 5 + 3                    1,361 um
-Height                     5 (north) + 125 (slices) + 41 (strip)      171 um
-Aspect ratio               1,361 / 171                                8.0
-Area                       1,361 x 171                                0.233 mm2
-=========================  =========================================  =========
+=============  ==========================================  ============
+Direction      Sum                                         Result
+=============  ==========================================  ============
+Slice pitch    195.264 + 5, rounded up to 0.576 um         200.448 um
+Width          2 x 3.456 + 7 x 200.448 + 195.264           1,605.312 um
+Height         41.04 (strip) + 154.170 + 5 (north)         200.210 um
+Aspect ratio   1,605.312 / 200.210                         8.0
+Area           1,605.312 x 200.210                         0.321 mm2
+=============  ==========================================  ============
 
-The slices stand in one row, ``u_slice_0`` at the west end, all in N
-orientation with 5 um channels between them (the specification allows at
-most 10 um). The top strip runs along the whole south edge under the
-slices. The codec, configuration decoder, MBIST controller and TAP sit
-together at its west end, beside the TAP and scan pins, so the codec
-gathers beats along the whole row and the scan chains start next to their
-pins (DR-11).
+Slices step on 0.576 um, a common multiple of the M3 to M7 track pitches,
+so every slice pin lies on a top track. The channels come to 5.184 um
+(at most 10 um is allowed) and the strip to the core inset plus 148 rows.
+The first cut was 1,361 by 171 um, and t03 ran on 1,669.968 by
+208.580 um. No top has been placed on the current die yet.
 
-Slices route on M1 to M6 and the top on M1 to M7, with M7 running north
-to south over the slices. M8 and M9 carry only power. The strip's height
-is therefore set by its horizontal wires on M4 and M6. The codec links need about 600 wires
-between neighbouring stages along the whole row. Scan, MBIST and map
-status nets that run to the west end add about 370, so the demand peaks
-near 970 at the cluster. M4 and M6 give 20.8 + 15.6 = 36.4 tracks per um
-of height, and at about 70% of those tracks the peak needs about 38 um.
-The strip is given 41 um, which makes the die 171 um high. The margin is
-thin, so the top's global route confirms it, or the strip grows.
+The slices stand in one row, ``u_slice_0`` at the west end, all in R0
+orientation, and the channels carry no rows. Each link stage stands in
+the upper 10 um of the strip under its own slice. The codec,
+configuration decoder, MBIST controller and TAP share the strip's first
+60 um at the west end, beside the TAP and scan pins, so the codec gathers
+beats along the whole row and the scan chains start next to their pins
+(DR-11). These regions steer global placement only (t02).
+
+Slices route on M1 to M6, the top on M1 to M7 with M7 running north to
+south, and M8 and M9 carry only power. The strip's height is therefore
+set by its horizontal wires on M4 and M6, which give
+20.8 + 15.6 = 36.4 tracks per um of height. The first cut estimated a
+peak near 970 nets at the cluster, which needs about 38 um at 70% of the
+tracks, and gave the strip 41 um. In t03 the nets crossing the strip fell
+from 864 at the first slice channel to 636 at the last, but reached
+2,409 at the cluster's east edge, above the strip's 1,460 tracks on M4
+and M6. Global routing took M2 there and ended without overflow, so the
+strip stays at 41 um.
 
 7.2 Pins
 --------
@@ -355,50 +435,74 @@ thin, so the top's global route confirms it, or the strip grows.
 Pins are placed by edge. Counts are per slice, from the interface
 specification (section 3).
 
-==================================  ============  ======  ====================
-Pins                                Edge          Count   Placement
-==================================  ============  ======  ====================
-``hbm{s}_*``                        die north     619     above slice s, in
-                                                          the slice's order
-``l2{s}_*``                         die south     603     below slice s
-``clk``, ``rst_n``                  die south     2       centre of the edge
-``tap_*``, ``scan_*``               die west      135     whole edge
-``hbm_*``                           slice north   619     over R0 and the
-                                                          command registers
-``l2_*``, codec, MBIST, scan,       slice south   1,239   L2 ports below
-``slice_id``, ``clk``, ``rst_n``                          their registers,
-                                                          codec ports next to
-                                                          the link stage
-==================================  ============  ======  ====================
+==================================  ===========  =====  ==================================
+Pins                                Edge         Count  Placement
+==================================  ===========  =====  ==================================
+``hbm{s}_*``                        die north    619    straight across from the slice pin
+``l2{s}_*``                         die south    603    straight across from the slice pin
+``clk``, ``rst_n``                  die south    2      centre of the edge, on M5
+``tap_*``, ``scan_*``               die west     135    on M4, beside the cluster
+``hbm_*``                           slice north  619    over R0 and the command registers
+``l2_*``, codec, MBIST, map, scan,  slice south  1,245  below their registers, codec
+``slice_id``, ``clk``, ``rst_n``                        ports next to the link stage
+==================================  ===========  =====  ==================================
 
-About 4,950 HBM pins share the 1,361 um north edge, one every 0.27 um, and
-the slice's south edge carries one pin every 0.13 um on M3 and M5.
+Slice pins lie between the two macro columns (126.6 um) and alternate
+between M3 and M5. The 1,245 south pins are 0.192 um apart on each layer,
+one pin in 5.3 M3 tracks and one in 4 M5 tracks, and span 119.5 um. On a
+single layer they would take every second M5 track. The 619 north pins
+are 0.384 um apart on each layer. Buses are interleaved bit by bit (on
+the south edge one bit each of ``l2_req_data``, ``l2_rsp_data``,
+``codec_req_data`` and ``codec_rsp_data`` side by side), lower bits to
+the west, with the control ports in the middle and ``clk`` and ``rst_n``
+at the centre. The die's 9,776 HBM and L2 pins keep the layer and
+position of their slice pins (t03).
 
 7.3 Slice
 ---------
 
-The slice outline is about 165 x 125 um (20,625 um2). It holds 6,809.6 um2
-of macros and about 4,100 um2 of cells (an estimate for about 25,000
-instances), so its utilization is 10,910 / 20,625 = 53%.
+The slice outline is 195.264 by 154.170 um with a core inset of 1.08 um,
+so the core is 193.104 by 152.010 um (29,353.7 um2). The width is a
+multiple of 0.432 um (sites and M5 tracks) and the height a whole number
+of rows. It was sized from 7,786 um2 of cells, which s08 matches, and
+8,706 um2 once scan flip-flops are swapped in. Cells and macros then fill
+(8,706 + 6,809.6) / 29,353.7 = 52.9% of the core, and 53.1% with the
+taps (s06). Utilization was 53.6% after placement (s10). This replaces
+the first cut of 165 by 125 um.
 
-Data flows from the HBM edge (north) to the L2 edge (south). R0 and the HBM
-command registers sit within about 15 um of the north edge, and R4 and the
-L2 port registers at the south edge. The four 64x256 macros stand in a west
-and an east column, each 33.25 um wide, with their pins facing the logic
-between them, so the west column is mirrored (FN) and the east column is
-in N orientation. The return buffers are placed against the south edge
-(0 to 46.8 um), next to R4, and the write buffers against the north edge
-(78.2 to 125 um), next to the HBM command register.
+Data flows from the HBM edge (north) to the L2 edge (south). R0 and the
+HBM command registers sit within about 15 um of the north edge, and R4
+and the L2 port registers at the south edge. The macros are placed by
+``flow/dcs_slice/floorplan.tcl``, which finds them by master and
+hierarchical name. Their positions below are in um from the slice's
+south-west corner.
 
-The fallback map and the tracker register file go in the band between the
-two rows, about 47 to 78 um from the south edge, with their own pins
-facing the logic. The register file (28 um) stands beside the east column
-inside that band. The map is 42 um tall, so it stands beside the west
-column from about 35 to 77 um, where the column's pin edge carries only
-the return buffer's nine address and control pins. Both stay clear of the
-data pins of either row, because a macro placed across them would leave
-M6 alone for 512 nets and the power straps (DR-10). The few pins behind
-the map are reached on M5 through the macro halo.
+==================  ===========  ==============  ==============
+Macro               Orientation  x               y
+==================  ===========  ==============  ==============
+write buffer 0      R180         1.1 to 34.3     106.2 to 153.0
+write buffer 1      MX           160.9 to 194.2  106.2 to 153.0
+return buffer 0     MY           1.1 to 34.3     1.1 to 47.9
+return buffer 1     R0           160.9 to 194.2  1.1 to 47.9
+fallback map        MY           1.1 to 9.4      55.9 to 97.9
+register file       R0           185.8 to 194.2  62.9 to 90.9
+==================  ===========  ==============  ==============
+
+The four 64x256 macros stand in a west and an east column with their
+pins facing the logic between them, so the west column is mirrored. The
+return buffers keep their data pins at the L2 edge, next to R4. The
+write buffers stand flipped, so that their data pins face the HBM edge
+and both rows turn only address and control pins towards the 58.2 um
+band between them. The fallback map and the register file stand in that
+band against the west and east core edges, in line with the columns,
+their pins facing the logic, and clear of the data pins of either row
+(DR-10). This replaces the first cut, which put the map beside the west
+column in front of the return buffer's address and control pins.
+
+Rows stop 1.08 um from every macro. A soft blockage 4.32 um deep in front
+of each bank's pin edge keeps global placement out of the pin escape and
+lets repair and hold buffers in later. Global routing of the placed
+slice (s10) used 36.4% of the M2 to M6 resources with no overflow.
 
 8 Power
 =======
@@ -406,10 +510,10 @@ the map are reached on M5 through the macro halo.
 8.1 Estimate
 ------------
 
-The first power estimate is at TT for the specification's workload. The
-macro figures rest on typical-only fake macros, and the logic figure on
-the planned 214,000 instances at about 1.2 uW each, so both are
-estimates.
+The estimate below is at TT for the specification's workload, with
+typical-only macros, 1.2 uW a cell, the synthesized cell count and the
+current die. It replaces the first cut's 214,000 instances (398 mW,
+1.7 W/mm2). No power analysis has run.
 
 =============================  =======================  ========
 Item                           Sum                      Power
@@ -418,21 +522,22 @@ Item                           Sum                      Power
 ``fakeregfile_64x64``          8 x 1.5 mW               12 mW
 ``fakeram7_256x32``            8 x 1 mW                 8 mW
 Macros                                                  148 mW
-Logic                                                   250 mW
-Block                                                   398 mW
-Density                        398 mW / 0.233 mm2       1.7 W/mm2
+Logic                          462,151 x 1.2 uW         555 mW
+Block                                                   703 mW
+Density                        703 mW / 0.321 mm2       2.2 W/mm2
 =============================  =======================  ========
 
 8.2 Grid and IR budget
 ----------------------
 
-Each slice has rails on M1, straps up to M6 and its supply pins on M6,
-with M5 straps across the macros' M4 supply pins. The top joins the slice
-pins with M7 and carries a mesh on M8 and M9 fed by bumps on a 50 um pitch
-over the whole outline, VDD and VSS in a checkerboard. Each bump is
-modelled as its pad on the M9 straps. The die holds about
-232,731 / 2,500 = 93 bump sites, about 46 a rail, so each VDD bump carries
-about 0.57 A / 46 = 12 mA at the estimated power and 0.7 V.
+Each slice has rails on M1 and M2, M5 straps of 0.12 um every 4.32 um
+and M6 straps of 0.288 um every 5.4 um. The M6 straps are the slice's
+supply pins, and the M5 straps cross the macros and land on their M4
+supply bars. The top joins the slice pins with M7 and carries a mesh on
+M8 and M9 fed by bumps on a 50 um pitch over the whole outline, VDD and
+VSS in a checkerboard. Each bump is modelled as a 16 um pad on the M9
+straps. The die holds 32 x 4 = 128 bump sites, 64 a rail, so each VDD
+bump carries about 0.70 W / 0.7 V / 64 = 16 mA at the estimated power.
 
 The static drop limit is 3% at 1.25 times the peak workload. The drop
 scales with power, so the limit at the workload's own power is
@@ -447,9 +552,11 @@ Slice      0.4%     2.8 mV    short paths from the M6 pins to the rails
 Sum        2.4%     16.8 mV   3% / 1.25
 =========  =======  ========  ===========================================
 
-With stock strap density the top's drop is near 2.6%, so the M8 and M9
-mesh is planned at about twice that density (DR-9). The project's own
-script adds the two levels' reported drops and checks the sum.
+At 1.7 W/mm2 and stock strap density the top's drop was estimated near
+2.6%, so the M8 and M9 mesh is planned at about twice that density
+(DR-9). At 2.2 W/mm2 the same estimate scales to about 3.4%, which
+leaves less margin on the doubled mesh. The project's own script adds
+the two levels' reported drops and checks the sum.
 
 9 Clock tree
 ============
@@ -457,7 +564,8 @@ script adds the two levels' reported drops and checks the sum.
 ``clk`` enters at the centre of the die's south edge and runs along the
 strip in a balanced trunk to each slice's clock pin (centre of its south
 edge) and to the top's registers. The skew limit of 100 ps holds across
-all registers of both levels in every mode.
+all registers of both levels in every mode. No clock tree has been built
+yet, and every run so far used ideal clocks.
 
 At the codec link crossings (a slice's codec port registers to its link
 stage, and each link stage to the next) skew is held to 30 ps at SS and
@@ -465,13 +573,12 @@ FF. Each link stage's clock branch is balanced to the slice abstract's
 insertion delay. The reason is the hold margin at FF, where a crossing
 path is about 60 ps.
 
-==============  =====================================  ====================
-Skew            Hold need at FF                        Result
-==============  =====================================  ====================
-100 ps          100 + 8 + OCV, above the 60 ps path    about six hold
-                                                       buffers a bit
-30 ps           30 + 8 + OCV, below the 60 ps path     no hold buffers
-==============  =====================================  ====================
+======  ====================================  =============================
+Skew    Hold need at FF                       Result
+======  ====================================  =============================
+100 ps  100 + 8 + OCV, above the 60 ps path   about six hold buffers a bit
+30 ps   30 + 8 + OCV, below the 60 ps path    no hold buffers
+======  ====================================  =============================
 
 About 1,200 bits cross at each slice pitch (the request and response
 links of the slice and of the neighbouring stage), about 9,600 for the
@@ -491,9 +598,11 @@ latch and a segment of slice s's link stage, to ``scan_out[8s+c]``. Every
 chain runs along the strip once each way, out to its slice and back.
 The lockup latches cover shift hold between the top's clock branch and
 each slice's. Slice chains are balanced to one flip-flop, top segments
-likewise, and all 64 chains lie within 2% of each other. Clock gates take
-``scan_en`` on their test enable. The TAP and the reset synchronizers are
-outside the chains.
+likewise, and all 64 chains lie within 2% of each other. With the 12,619
+scan flip-flops of s10 a slice chain holds about 1,577, so 2% is a
+little over 30 flip-flops. Clock gates take ``scan_en`` on their test
+enable. The TAP and the reset synchronizers are outside the chains. The
+chains are stitched after placement, and no run has stitched them yet.
 
 10.2 MBIST
 ----------
@@ -501,7 +610,8 @@ outside the chains.
 MBIST runs March C- on all 48 macros at speed. The TAP's MBIST_CTRL
 register selects macros and starts a run, the start crosses into clk
 through a synchronizer, and the eight slice engines run in parallel
-through the wrappers' test ports. Done and the 48 fail flags return to
+through the wrappers' test ports, with the request, done and fail flags
+passing through the link stages. Done and the 48 fail flags return to
 MBIST_STAT, captured after done is synchronized into tck. A run is
 refused while any map holds a fallback set, because the map is the only
 record of those sets (DR-6).
