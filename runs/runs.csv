@@ -10,3 +10,4 @@ s08-synth-64,2026-12-22,185b9d2,dcs_slice,synth,38.4,0.0,-14.0,,,7790.4,54861,co
 s09-synth-48,2026-12-22,185b9d2,dcs_slice,synth,28.6,0.0,-14.0,,,6935.3,48357,committed RTL at TRACKER_LINES 48; tracker 25645 cells
 s10-place-64,2026-12-22,185b9d2,dcs_slice,place,-1.6,-20.6,-3.9,0,,8861.5,55898,func +4.1 ps; flow constraints -1.6 ps at scan enables; utilization 53.6%; global route 36.4% usage; macros on M4 tracks
 s11-ci-gate,2026-12-22,185b9d2,dcs_slice,global place,,,,,,,,make ci-place-slice from a clean build; all four modes clean; 12 min 35 s on four threads
+s12-place-64,2026-12-22,7a61fed,dcs_slice,place,3.5,0.0,-4.2,0,,8861.5,55760,tracker rules from the message model (POISON on writes; per-sector write rule; map word order); flow constraints +3.5 ps at scan enables; utilization 53.6%; variant r2
