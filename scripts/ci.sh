@@ -6,46 +6,57 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
 log_dir=build/ci
 mkdir -p "$log_dir"
+rm -f "$log_dir"/*.result
 
+# One step: its log, its time and its verdict in a result file
 step() {
     local name=$1
     shift
     local start=$SECONDS
     echo "ci: start $name"
     if "$@" >"$log_dir/$name.log" 2>&1; then
-        passed=$((passed + 1))
+        echo "pass $((SECONDS - start))" >"$log_dir/$name.result"
         echo "ci: pass  $name ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
+        echo "fail $((SECONDS - start))" >"$log_dir/$name.result"
         echo "ci: FAIL  $name ($((SECONDS - start)) s)"
         tail -n 40 "$log_dir/$name.log"
+        return 1
     fi
 }
 
-verdict() {
-    # signoff's last line: PASS, OPEN and PARTIAL exit 0, FAIL and ERROR do not
-    local config=$1
-    shift
-    signoff run "$config" "$@"
+# signoff exits 0 on PASS, OPEN and PARTIAL
+function_checks() {
+    signoff run "signoff/$1.toml" --only lock,design,bench,mutants -j "${CI_SIGNOFF_CORES:-8}" \
+        --out "build/signoff/$1.ci"
 }
 
-for step_name in ${CI_STEPS:-signoff-slice signoff-top place-slice early-slice early-top check-floorplan}; do
-    case $step_name in
-        signoff-slice)   step "$step_name" verdict signoff/dcs_slice.toml --only lock,design,bench,mutants ;;
-        signoff-top)     step "$step_name" verdict signoff/dcs.toml --only lock,design,bench,mutants ;;
-        place-slice)     step "$step_name" make ci-place-slice ;;
-        early-slice)     step "$step_name" make early-slice ;;
-        early-top)       step "$step_name" make early-top ;;
-        check-floorplan) step "$step_name" make check-floorplan ;;
-        *)               echo "ci: unknown step $step_name"; failed=$((failed + 1)) ;;
-    esac
-done
+# Layout lane: each step needs the one before it
+layout_lane() {
+    step place-slice     make ci-place-slice NUM_CORES="${CI_FLOW_CORES:-4}" &&
+    step check-floorplan make check-floorplan
+    step early-slice     make early-slice NUM_CORES="${CI_FLOW_CORES:-4}"
+    step early-top       make early-top NUM_CORES="${CI_FLOW_CORES:-4}"
+}
 
+# Function lane
+function_lane() {
+    step signoff-slice function_checks dcs_slice
+    step signoff-top   function_checks dcs
+}
+
+layout_lane &
+layout=$!
+function_lane &
+function=$!
+wait $layout $function
+
+passed=$(grep -l '^pass' "$log_dir"/*.result 2>/dev/null | wc -l)
+failed=$(grep -l '^fail' "$log_dir"/*.result 2>/dev/null | wc -l)
+expected=6
+missing=$((expected - passed - failed))
+failed=$((failed + missing))
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
