@@ -120,6 +120,7 @@ clean-slice:
 # Top, model and integration
 # ----------------------------------------------------------------------
 
+-include flow/dcs_slice/views.mk
 -include flow/dcs/targets.mk
 -include flow/check.mk
 -include $(wildcard model/*.mk)

@@ -74,7 +74,8 @@ set l2_inputs     [get_ports {l2*_req_valid l2*_req_op* l2*_req_id* l2*_req_addr
 set l2_outputs    [get_ports {l2*_req_ready l2*_rsp_valid l2*_rsp_id* l2*_rsp_sector l2*_rsp_status* l2*_rsp_tag* l2*_rsp_data*}]
 set tap_inputs    [get_ports {tap_tms tap_tdi tap_trst_n}]
 set tap_outputs   [get_ports tap_tdo]
-set scan_inputs   [get_ports {scan_mode scan_en scan_in*}]
+set scan_mode     [get_ports scan_mode]
+set scan_inputs   [get_ports {scan_en scan_in*}]
 set scan_outputs  [get_ports scan_out*]
 
 # ----------------------------------------------------------------------
@@ -124,7 +125,8 @@ set_input_delay  {*}$outside_tck -min 0 $tap_inputs
 set_output_delay {*}$outside_tck -max $tap_delay $tap_outputs
 set_output_delay {*}$outside_tck -min 0 $tap_outputs
 
-# scan
+# scan, with scan_mode held by the tester for a whole test
+set_input_delay  {*}$outside 0 $scan_mode
 set_input_delay  {*}$outside -max $scan_delay $scan_inputs
 set_input_delay  {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max $scan_delay $scan_outputs
@@ -145,9 +147,9 @@ set_false_path -hold -from [get_ports rst_n]
 # bits cross through synchronizers, and the fail flags are captured
 # after done is synchronized, so each crossing is bounded to one core
 # period.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 # see above: tck to clk crossings
-set_max_delay 943 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 # asynchronous clocks have no hold relation
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 # asynchronous clocks have no hold relation

@@ -4,4 +4,6 @@
 # ----------------------------------------------------------------------
 
 set ::sdc_mode capture
-source constraints/dcs.sdc
+
+# Found beside this file, so that it reads from any working directory
+source [file join [file dirname [info script]] dcs.sdc]

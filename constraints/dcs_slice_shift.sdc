@@ -4,4 +4,4 @@
 # ----------------------------------------------------------------------
 
 set ::sdc_mode shift
-source constraints/dcs_slice.sdc
+source [file join [file dirname [info script]] dcs_slice.sdc]

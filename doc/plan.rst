@@ -24,8 +24,8 @@ address and port formats are those of the interface specification
 (sections 2 and 3) and are not repeated here.
 
 Figures computed from the specification or the kit are called derived.
-Measured figures name their run in ``runs/runs.csv`` (slice) or
-``runs/top_runs.csv`` (top), for example s08. Where a run exists it
+Measured figures name their run in ``runs/runs.csv``, for example
+s08 (slice) or t05 (top). Where a run exists it
 replaces the first-cut estimate, which is marked as such. DR-1 to DR-12
 refer to the design review.
 

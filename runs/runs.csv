@@ -11,3 +11,9 @@ s09-synth-48,2026-12-22,185b9d2,dcs_slice,synth,28.6,0.0,-14.0,,,6935.3,48357,co
 s10-place-64,2026-12-22,185b9d2,dcs_slice,place,-1.6,-20.6,-3.9,0,,8861.5,55898,func +4.1 ps; flow constraints -1.6 ps at scan enables; utilization 53.6%; global route 36.4% usage; macros on M4 tracks
 s11-ci-gate,2026-12-22,185b9d2,dcs_slice,global place,,,,,,,,make ci-place-slice from a clean build; all four modes clean; 12 min 35 s on four threads
 s12-place-64,2026-12-22,7a61fed,dcs_slice,place,3.5,0.0,-4.2,0,,8861.5,55760,tracker rules from the message model (POISON on writes; per-sector write rule; map word order); flow constraints +3.5 ps at scan enables; utilization 53.6%; variant r2
+s13-views-slice,2026-12-22,db7bcb9,dcs_slice,views,,,,,,,,LEF and slow typ fast Liberty from the s10 placed slice; one session a corner; constraints without set_driving_cell; placement parasitics and ideal clock so estimates; clk max clock tree path 959 ps at SS; views.mk and views.tcl uncommitted
+t01-synth-top,2026-12-22,0b6f2be,dcs,synth,-340.7,-5907.1,3.4,,,3134.2,23263,dcs_slice a black box; link stages 2131 cells each; codec 4069; LVT 74.2% SLVT 25.8%; flow constraints without wires
+t02-place-fence,2026-12-22,0b6f2be,dcs,place,,,,,,,,placeholder slice abstract 178 x 125 um; detailed placement failed (DPL-0036) on 106 cells in the cluster fence; fences now end after global placement
+t03-place-top,2026-12-22,0b6f2be,dcs,place,-952.1,-22219.5,7.4,0,,4531.2,38100,slice views from the s05 placement; die 1669.968 x 208.580 um; func mode at SS; link chains +257.0 ps; mbist_run to u_slice_7 -952.1 ps
+t04-synth-top,2026-12-22,db7bcb9,dcs,synth,18.2,0.0,13.2,,,3554.0,25997,control and status through the link stages with a reset synchronizer each; link stages 2206 to 2641 cells; flow constraints without wires; scan_mode at zero input delay (constraints uncommitted); slice RTL read as a black box with rtl/dcs_tracker.sv modified in the checkout
+t05-place-top,2026-12-22,db7bcb9,dcs,place,-574.2,-8034.3,6.3,0,,5037.9,42323,s13 slice views; die 1605.312 x 200.210 um; func mode at SS; all failures start at rst_n; mbist_run +393.2 ps; cfg_map_clear +686.6 ps; early sign-off PARTIAL with 5 checks passed; floorplan.tcl and constraints uncommitted

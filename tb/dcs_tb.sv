@@ -555,6 +555,20 @@ module dcs_tb;
     tap_cycle(1'b0, 1'b0, tdo);
   endtask
 
+  // A scan can stop in Pause after a given number of bits (0 for none).
+  // The pause passes Exit1, Pause for three cycles and Exit2 back to Shift.
+  int           ir_pause = 0;
+  int           dr_pause = 0;
+
+  task automatic tap_pause();
+    logic tdo;
+    tap_cycle(1'b0, 1'b0, tdo);
+    tap_cycle(1'b0, 1'b0, tdo);
+    tap_cycle(1'b0, 1'b0, tdo);
+    tap_cycle(1'b1, 1'b0, tdo);
+    tap_cycle(1'b0, 1'b0, tdo);
+  endtask
+
   // from Run-Test/Idle back to Run-Test/Idle
   task automatic tap_ir(input logic [3:0] code);
     logic       tdo;
@@ -564,8 +578,10 @@ module dcs_tb;
     tap_cycle(1'b0, 1'b0, tdo);
     tap_cycle(1'b0, 1'b0, tdo);
     for (int i = 0; i < 4; i++) begin
-      tap_cycle(i == 3, code[i], tdo);
+      tap_cycle(i == 3 || i + 1 == ir_pause, code[i], tdo);
       captured[i] = tdo;
+      if (i + 1 == ir_pause)
+        tap_pause();
     end
     tap_cycle(1'b1, 1'b0, tdo);
     tap_cycle(1'b0, 1'b0, tdo);
@@ -581,8 +597,10 @@ module dcs_tb;
     capture_time = $realtime;
     tap_cycle(1'b0, 1'b0, tdo);
     for (int i = 0; i < length; i++) begin
-      tap_cycle(i == length - 1, value[i], tdo);
+      tap_cycle(i == length - 1 || i + 1 == dr_pause, value[i], tdo);
       captured[i] = tdo;
+      if (i + 1 == dr_pause && i != length - 1)
+        tap_pause();
     end
     tap_cycle(1'b1, 1'b0, tdo);
     tap_cycle(1'b0, 1'b0, tdo);
@@ -808,7 +826,9 @@ module dcs_tb;
     mbist_write({2'b01, all});
     mbist_wait(status, busy_seen);
     check_status(status, 1'b1, 1'b1, 48'd0, 1'b0, "after a start with a set in the map");
+    dr_pause = 29;
     mbist_write({2'b00, 48'h1234_5678_9ABC});
+    dr_pause = 0;
 
     // forced, with reads in flight and requests waiting; tap_trst_n does not stop it
     start_phase("mbist_traffic", 8'hFF);
@@ -864,13 +884,23 @@ module dcs_tb;
     tap_logic_reset();
     mbist_write({2'b01, {48{1'b1}}});
 
-    // other registers while the run goes on
+    // other registers while the run goes on, scans paused halfway
+    ir_pause = 2;
+    dr_pause = 13;
     tap_ir(IR_IDCODE);
-    check_idcode("as the instruction");
+    check_idcode("as the instruction, read with a pause");
+    dr_pause = 1;
     tap_ir(IR_BYPASS);
     tap_dr(9, 64'h1B3, captured);
     if (captured[8:0] != {8'hB3, 1'b0})
+      top_fail($sformatf("BYPASS shifted %03h with a pause", captured[8:0]));
+    ir_pause = 3;
+    dr_pause = 0;
+    tap_ir(IR_BYPASS);
+    tap_dr(9, 64'h0CA, captured);
+    if (captured[8:0] != {8'hCA, 1'b0})
       top_fail($sformatf("BYPASS shifted %03h", captured[8:0]));
+    ir_pause = 0;
     mbist_wait(status, busy_seen);
     check_status(status, 1'b0, 1'b1, faulty, 1'b1, "after a run");
     mbist_write({2'b00, {48{1'b1}}});

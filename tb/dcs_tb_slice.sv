@@ -1238,6 +1238,18 @@ module dcs_tb_slice (
 
   task automatic stalls();
     prepare_hits(512);
+
+    // L2 closed until the return buffer is full, three times over, so
+    // that the queue wraps past every slot
+    for (int round = 0; round < span(3); round++) begin
+      rsp_mode = 3;
+      for (int r = 0; r < span(90); r++)
+        issue_hit(round * 90 + r);
+      repeat (500) @(posedge clk);
+      rsp_mode = 0;
+      wait_idle(20000);
+    end
+
     rsp_mode = 2;
     for (int r = 0; r < 800; r++) begin
       if (below(10) == 0)

@@ -15,6 +15,10 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set block [ord::get_db_block]
 
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
 # ----------------------------------------------------------------------
 # Slices
 # ----------------------------------------------------------------------

@@ -3,7 +3,7 @@
 # Top level flow, included by the root Makefile
 # ----------------------------------------------------------------------
 
-.PHONY: synth-top floorplan-top place-top early-top clean-top
+.PHONY: synth-top floorplan-top place-top timing-top early-top pictures clean-top
 
 TOP_WORK      = $(CURDIR)/build/dcs
 TOP_OUT       = $(TOP_WORK)/results/asap7/dcs/base
@@ -45,12 +45,49 @@ floorplan-top: $(TOP_OUT)/2_floorplan.odb
 
 place-top: $(TOP_OUT)/3_place.odb
 
+# Placed timing in each sign-off mode. The mode files are named by
+# absolute path, so that a run started in another directory reads them.
+TOP_MODES = func mbist shift capture
+
+timing-top: $(TOP_OUT)/3_place.odb
+	for mode in $(TOP_MODES); do \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dcs/timing.tcl RUN_LOG_NAME_STEM=3_8_timing_$$mode \
+	        TIMING_DB=$< TIMING_SDC=$(CURDIR)/constraints/dcs_$$mode.sdc TIMING_STAGE=3_place_$$mode || exit 1; \
+	done
+
 # CI holds the top's constraints to its limits on the synthesized
-# netlist; TOP_EARLY=$(TOP_OUT)/3_place.odb judges the placed top.
-TOP_EARLY ?= $(TOP_OUT)/1_synth.v
+# netlist; TOP_EARLY=$(TOP_OUT)/3_place.odb judges the placed top, and
+# TOP_EARLY_OUT keeps that run apart.
+TOP_EARLY     ?= $(TOP_OUT)/1_synth.v
+TOP_EARLY_OUT ?=
 
 early-top: $(if $(filter $(TOP_OUT)/1_synth.v,$(TOP_EARLY)),$(TOP_OUT)/1_2_yosys.v)
-	signoff run signoff/dcs.toml --early $(TOP_EARLY)
+	signoff run signoff/dcs.toml --early $(TOP_EARLY) $(if $(TOP_EARLY_OUT),--out $(TOP_EARLY_OUT))
+
+# ----------------------------------------------------------------------
+# Layout pictures
+# ----------------------------------------------------------------------
+
+PICTURE_WORK = build/pictures
+PICTURE_LEF  = $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS = $(addprefix $(PICTURE_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+                 asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef)
+PICTURE_DEF  = openroad -no_init -no_splash -exit flow/dcs/write_def.tcl
+PICTURE_DRAW = klayout -zz -r flow/common/picture.py
+
+runs/pictures/dcs_slice_place.png: $(SLICE_OUT)/3_place.odb flow/common/picture.py
+	mkdir -p $(PICTURE_WORK) $(@D)
+	PICTURE_DB=$< PICTURE_DEF=$(PICTURE_WORK)/dcs_slice.def $(PICTURE_DEF)
+	$(PICTURE_DRAW) -rd def=$(PICTURE_WORK)/dcs_slice.def -rd out=$@ \
+	    -rd lefs="$(PICTURE_LEFS) $(addprefix $(PICTURE_LEF)/,fakeram7_64x256.lef fakeram7_256x32.lef fakeregfile_64x64.lef)"
+
+runs/pictures/dcs_place.png: $(TOP_OUT)/3_place.odb flow/common/picture.py
+	mkdir -p $(PICTURE_WORK) $(@D)
+	PICTURE_DB=$< PICTURE_DEF=$(PICTURE_WORK)/dcs.def $(PICTURE_DEF)
+	$(PICTURE_DRAW) -rd def=$(PICTURE_WORK)/dcs.def -rd out=$@ \
+	    -rd lefs="$(PICTURE_LEFS) $(DCS_SLICE_VIEWS)/dcs_slice.lef"
+
+pictures: runs/pictures/dcs_slice_place.png runs/pictures/dcs_place.png
 
 clean-top:
 	rm -rf $(TOP_WORK)

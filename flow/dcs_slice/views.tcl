@@ -1,0 +1,50 @@
+# ----------------------------------------------------------------------
+# views.tcl
+# Slice abstract LEF or one corner's timing view
+# ----------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# ----------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------
+
+if {![env_var_exists_and_non_empty VIEWS_CORNER]} {
+  read_db $::env(VIEWS_DB)
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_LEF)
+  exit
+}
+
+# ----------------------------------------------------------------------
+# Timing view
+# ----------------------------------------------------------------------
+
+# CORNERS holds this corner alone. With several loaded, every view gets
+# the slow corner's clock-to-output, which hides hold misses at the top.
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(VIEWS_DB)
+source $::env(LAYER_PARASITICS_FILE)
+
+# The model counts an input's driving cell into every arc from it (about
+# 25 ps on the clock pin), so the constraints are read without one.
+set source_file [open $::env(VIEWS_SDC) r]
+set constraints [read $source_file]
+close $source_file
+set sdc [file join $::env(OBJECTS_DIR) dcs_slice_views.sdc]
+set sdc_file [open $sdc w]
+foreach line [split $constraints "\n"] {
+  if {![regexp {^\s*set_driving_cell\s} $line]} {
+    puts $sdc_file $line
+  }
+}
+close $sdc_file
+read_sdc $sdc
+
+# The slice is placed but not routed and has no clock tree, so the view
+# rests on placement parasitics and an ideal clock.
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+set corner $::env(VIEWS_CORNER)
+write_timing_model -library_name dcs_slice_$corner -cell_name dcs_slice \
+  [file join $::env(RESULTS_DIR) dcs_slice_$corner.lib]
