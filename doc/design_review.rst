@@ -92,11 +92,11 @@ listed below. A cover marked planned has not run yet.
 |        | near 0.2%.                           |          | plan carries a power estimate.       |                              |
 +--------+--------------------------------------+----------+--------------------------------------+------------------------------+
 | DR-10  | A 64x256 macro has 512 data pins in  | serious  | Return buffers against the south     | ``flow/check_floorplan.tcl`` |
-|        | the lower 32 um of its pin edge, one |          | edge, write buffers against the      | in CI (macro positions,      |
-|        | per M4 track. The map beside the     |          | north edge, and the map and register | keep-outs) and the slice's   |
-|        | south-west return buffer covered     |          | file between the rows, beside        | global-route congestion      |
-|        | them, leaving M6 alone for 512 nets  |          | address and control pins only.       |                              |
-|        | and the straps.                      |          |                                      |                              |
+|        | the lower 32 um of its pin edge, one |          | edge, write buffers flipped against  | in CI (macro positions,      |
+|        | per M4 track. The map beside the     |          | the north edge, so both rows turn    | keep-outs) and the slice's   |
+|        | south-west return buffer covered     |          | only address and control pins to the | global-route congestion      |
+|        | them, leaving M6 alone for 512 nets  |          | band, with the map and register file | (36.4% of tracks, no         |
+|        | and the straps.                      |          | in the band at the core edges.       | overflow, s10)               |
 +--------+--------------------------------------+----------+--------------------------------------+------------------------------+
 | DR-11  | With queues at the centre the top    | serious  | The codec and its cluster move to    | scan chain check (lengths,   |
 |        | holds about 9,600 flip-flops. Equal  |          | the west end, and the link stages    | lockup latches, order) and   |

@@ -12,8 +12,6 @@ and the configuration registers. The block is hardened as two levels:
 
 ![Placed dcs top with its eight slice views](runs/pictures/dcs_place.png)
 
-![Placed dcs_slice](runs/pictures/dcs_slice_place.png)
-
 The figures below come from the runs named in the last column, recorded
 in `runs/runs.csv` with their commits (7a61fed for the slice layout,
 db7bcb9 for the top layout, 5d9ca88 for the bench). The design is **not signed off**: no
