@@ -35,7 +35,7 @@ and only the checks listed here have run.
 | MBIST through the TAP | March C- on 48 macros, failing macro named | passes on RTL; a faulty slice's six macros are named | b01 | routed netlist open |
 | Skew | 100 ps block, 30 ps at the link crossings | no clock tree built | | open |
 | Static IR drop | 2.0% top, 0.4% slice at workload power | not run | | open |
-| Bench, coverage, mutants | signoff bars | slice PASS (27 of 30, 18 of 20); top bench PASS, mutants 23 of 30 | b01, CI | top mutants open |
+| Bench, coverage, mutants | signoff bars | slice PASS (27 of 30, 18 of 20); top bench PASS, mutants 24 of 30 | b01, CI | top mutants open |
 
 
 ## Closed and open
