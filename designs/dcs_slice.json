@@ -49,16 +49,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=basic",
-      "+test=collide",
-      "+test=stalls",
+      "+test=collide,late_fill",
+      "+test=stalls,stall_latency",
       "+test=fallback",
-      "+test=double",
+      "+test=double,lost_dirty",
       "+test=map",
       "+test=config",
-      "+test=reset",
-      "+test=mbist",
+      "+test=reset,reset_edges",
+      "+test=mbist +macro_init=ones",
       "+test=workload",
-      "+test=mbist_fault +macro_fault=u_slice_5."
+      "+test=mbist_fault +macro_fault=u_slice_5.",
+      "+test=power_up +macro_init=random"
     ]
   },
   "spec": "doc/interface.rst",

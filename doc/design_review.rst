@@ -111,7 +111,70 @@ listed below. A cover marked planned has not run yet.
 |        | about 9,600 crossing bits needs      |          | to the slice abstract's insertion    | crossings (planned)          |
 |        | about six hold buffers.              |          | delay. The block limit stays 100 ps. |                              |
 +--------+--------------------------------------+----------+--------------------------------------+------------------------------+
+| DR-13  | The map macros power up with random  | serious  | Every tag word holds a check pattern | ``+test=power_up`` with      |
+|        | bits, which rst_n keeps, so about 64 |          | that no uniform word or March        | ``+macro_init=random``, and  |
+|        | of 128 key words read as sets in     |          | background can form. After each      | ``+test=mbist`` with         |
+|        | use. A FILL to such a set returns    |          | release of rst_n the slice reads all | ``+macro_init=ones``         |
+|        | random data as a dirty VICTIM, and   |          | 128 patterns and clears the map      |                              |
+|        | an MBIST start without force is      |          | unless every one is intact, before   |                              |
+|        | refused. A reset during March C-     |          | it accepts a request or an MBIST     |                              |
+|        | leaves ones with the same effect.    |          | start is judged.                     |                              |
+|        | Before the fix SLICE_STATUS read 64  |          |                                      |                              |
+|        | sets after random contents and 128   |          |                                      |                              |
+|        | after all ones, and a FILL to a set  |          |                                      |                              |
+|        | named by a random key ended without  |          |                                      |                              |
+|        | its HBM reads and VICTIM.            |          |                                      |                              |
++--------+--------------------------------------+----------+--------------------------------------+------------------------------+
+| DR-14  | Line B holds sector 0 dirty, its     | serious  | The set enters the map under the tag | ``+test=lost_dirty``, in the |
+|        | only copy, and sector 1 clean.       |          | read from the good sector, with a    | run of the double test       |
+|        | Sector 0 takes a double error and    |          | poison bit for the faulted one.      |                              |
+|        | READ A sector 0 comes first. A is    |          | Reads under that tag get POISON and  |                              |
+|        | answered POISON and the set enters   |          | other tags miss. Replacing the line  |                              |
+|        | the map with its line invalid, so a  |          | answers the sector POISON in place   |                              |
+|        | later READ B misses and L2 fetches   |          | of its VICTIM, and a WRITE of the    |                              |
+|        | stale data from expansion memory     |          | sector clears the bit.               |                              |
+|        | with no error. Before the fix READ A |          |                                      |                              |
+|        | was answered POISON.                 |          |                                      |                              |
++--------+--------------------------------------+----------+--------------------------------------+------------------------------+
+| DR-15  | READ A sector 0 misses and retires.  | serious  | A FILL writes only the sectors of    | ``+test=late_fill``, in the  |
+|        | Before the fill that L2 fetched      |          | its mask that are not already valid  | run of the collide test      |
+|        | arrives, WRITE A sector 0 installs   |          | under its tag, in both formats, and  |                              |
+|        | newer dirty data. The FILL then      |          | a present sector keeps its dirty     |                              |
+|        | hits, overwrites the sector with the |          | bit. A FILL whose mask is present in |                              |
+|        | old data and marks it clean, so the  |          | full issues no HBM write.            |                              |
+|        | newer data is lost. Before the fix   |          |                                      |                              |
+|        | the FILL wrote sector 0 and a later  |          |                                      |                              |
+|        | READ returned the old data.          |          |                                      |                              |
++--------+--------------------------------------+----------+--------------------------------------+------------------------------+
+| DR-16  | rst_n falls just before a clk edge   | serious  | The reset synchronizers sample       | ``+test=reset_edges``, in    |
+|        | while the request unit writes a map  |          | assertion as well as release, and    | the run of the reset test,   |
+|        | word. The asynchronously asserted    |          | their output drives every functional | and a check in every run     |
+|        | reset reaches the synchronous-reset  |          | reset and the output gating, so      | that the valid and ready     |
+|        | flip-flops inside their setup        |          | rst_n acts only at clk edges. A map  | outputs change only at clk   |
+|        | window, so part of the map address   |          | update that has written its tag word | edges                        |
+|        | is cleared while the write enable    |          | always writes its key word in the    |                              |
+|        | holds, and another set's record is   |          | next cycle.                          |                              |
+|        | overwritten. The HBM controller also |          |                                      |                              |
+|        | sees cmd_valid fall between edges.   |          |                                      |                              |
+|        | Before the fix hbm_cmd_valid and     |          |                                      |                              |
+|        | l2_req_ready changed 2 ps and 941 ps |          |                                      |                              |
+|        | after a rising edge.                 |          |                                      |                              |
++--------+--------------------------------------+----------+--------------------------------------+------------------------------+
+| DR-17  | Reads stream with one cycle in 18    | serious  | Each return-buffer bank has a hold   | ``+test=stall_latency``, in  |
+|        | free of beats, and a short L2 stall  |          | register for the head or the slot    | the run of the stalls test   |
+|        | leaves nine responses queued. A free |          | after it, and a bank that takes no   |                              |
+|        | cycle shortens the queue by one, but |          | arriving beat reads ahead. A queued  |                              |
+|        | the next arrival then needs the      |          | response then loads R4 in every      |                              |
+|        | drain's bank and the drain skips, so |          | cycle in which R4 is free, so each   |                              |
+|        | the queue never empties and every    |          | free cycle removes one.              |                              |
+|        | later hit is answered about nine     |          |                                      |                              |
+|        | cycles late. Before the fix hits     |          |                                      |                              |
+|        | came 13 to 15 cycles after their     |          |                                      |                              |
+|        | beats with L2 ready throughout.      |          |                                      |                              |
++--------+--------------------------------------+----------+--------------------------------------+------------------------------+
 
 This table is kept with the design. Any later change to the architecture
 is reviewed in the same way before it is built, and its findings are
-added here.
+added here. DR-13 to DR-17 were found later in the same way, while the
+RTL was being written. Each of their runs was first made on the RTL
+before the fix, where it failed as the row states.

@@ -247,7 +247,8 @@ Code   Name      ``l2_rsp_tag``                 ``l2_rsp_data``
                  invalid
 2      VICTIM    resident tag                   the dirty resident sector
 3      DONE      the request's tag              0
-4      POISON    0                              0
+4      POISON    0, or the resident tag in      0
+                 place of a VICTIM (section 5)
 5      CONFIG    0                              register data in bits 31:0
 =====  ========  =============================  =============================
 
@@ -255,23 +256,34 @@ Codes 6 and 7 are never sent. ``l2_rsp_sector`` names the sector; a DONE
 names the lowest sector of the mask, and a CONFIG names sector 0.
 
 A READ sector is a HIT when its line is valid, its tag equals the
-request's and the sector is valid. Otherwise it is a MISS, or a POISON
-when it cannot be decoded. A READ leaves the HBM array unchanged except
-as section 5.2 describes.
+request's and the sector is valid, and otherwise a MISS. A sector that
+cannot be decoded is answered as section 5.2 describes. A READ leaves
+the HBM array unchanged except as section 5.2 describes.
 
 A WRITE or FILL reads both sectors of the set first, and judges each
 sector on its own. A sector matches when it decodes cleanly with the
-line valid and the request's tag. Every sector that does not match and
-is valid and dirty is returned as a VICTIM, and every sector that cannot
-be decoded is answered POISON. Then the sectors in the mask are written
-with the new data, and a sector outside the mask is rewritten with zero
-data and its valid and dirty bits clear unless it matches, in which case
-it is left as it is. Every written sector carries the request's tag, the
-line valid bit, and its valid bit when it is in the mask; a WRITE sets
-the dirty bit and a FILL clears it. On a line whose two sectors agree
-this is the usual rule: a hit writes the mask, a miss writes both
-sectors. Each WRITE and FILL gets exactly one DONE, after its VICTIMs and
-POISONs and after its HBM writes have been issued.
+line valid and the request's tag, and it is present when it matches and
+its valid bit is set. Every sector that does not match and is valid and
+dirty is returned as a VICTIM. When a sector cannot be decoded the
+request continues as section 5.2 describes. Otherwise the sectors are
+then written as follows.
+
+- A WRITE writes every sector of its mask with the new data and sets its
+  dirty bit.
+- A FILL writes every sector of its mask that is not present with the
+  fill data and clears its dirty bit. A present sector of the mask, clean
+  or dirty, is left as it is, so a FILL never replaces data that L2 has
+  written since it fetched the line.
+- A sector outside the mask is left as it is when it matches, and is
+  otherwise rewritten with zero data and its valid and dirty bits clear.
+
+Every written sector carries the request's tag, the line valid bit, and
+its valid bit when it is in the mask. On a line whose two sectors agree
+this is the usual rule: a hit writes the mask (a FILL only the sectors
+of the mask that are not yet valid), and a miss writes both sectors. A
+FILL whose mask is present in full issues no HBM write. Each WRITE and
+FILL gets exactly one DONE, after its VICTIMs and POISONs and after its
+HBM writes and map updates have been issued.
 
 The responses of one READ may come in either sector order. Beats from the
 HBM read port are answered in the order in which they arrive. Responses
@@ -281,16 +293,35 @@ any order relative to them.
 4.4 Hit latency
 ---------------
 
-A read beat for a set that is not in the fallback format is answered on
-``l2_rsp_*`` exactly five cycles after it is presented on ``hbm_rd_*``
-(beat valid in cycle t, response valid in cycle t+5), provided that
-``l2_rsp_ready`` is high in cycle t+5 and in every cycle in which an
-earlier response was pending since the slice last had no queued
-response. Such a beat never waits: when the response register is busy,
-it is queued in the return buffer, and queued responses leave in arrival
-order. DONE, MISS without a read, CONFIG and fallback responses take the
-response register only in a cycle that no read beat needs, so they never
-delay a beat.
+A read beat for a set that is not in the fallback format needs the
+response path when it produces a response (HIT, MISS or VICTIM). A
+double error is answered later, as section 5.2 describes.
+Such a beat is never stalled. When L2 applies no backpressure, its
+response is valid on ``l2_rsp_*`` exactly five cycles after the beat is
+presented on ``hbm_rd_*`` (beat valid in cycle t, response valid in cycle
+t+5), because the controller reserves the victim write at that delay.
+
+The response is loaded into the response register in cycle t+4 when no
+earlier beat response is queued and the register is free, that is empty
+or taken by L2 in that cycle. Otherwise it is queued in the return
+buffer, and queued responses leave in arrival order. In every cycle in
+which the register is free and a response is queued, the oldest queued
+response is loaded. While ``l2_rsp_ready`` is high the queue therefore
+never grows, and it loses one response in every cycle in which no beat
+needs the response path.
+
+The latency after a stall follows from this rule. Let ``l2_rsp_ready``
+be high in every cycle from s to t+4. Let q be the number of responses
+queued at the start of cycle s, which are the responses to beats
+presented before cycle s-4 that have not been transferred before cycle s
+and are not on ``l2_rsp_*`` in cycle s. Let g be the number of cycles c,
+s <= c <= t+3, in which no beat presented in cycle c-4 needs the response
+path. The response to a beat presented in cycle t is then valid in cycle
+t+5 exactly when g >= q, and later otherwise.
+
+DONE, MISS without a read, CONFIG and fallback responses, and the answers
+to double errors, take the response register only in a cycle in which no
+response is queued and no beat needs it, so they never delay a beat.
 
 4.5 Throughput
 --------------
@@ -317,49 +348,119 @@ its tag word at ``2k+1``.
 Word       Bits      Content
 =========  ========  ===================================================
 key        31        slot in use
+key        30:29     sector poisoned, sector 1 and sector 0 (section 5.2)
 key        28        line valid
 key        27:26     sector dirty, sector 1 and sector 0
 key        25:24     sector valid, sector 1 and sector 0
 key        23:0      set index
+tag        31:19     check pattern, 0x15A6
 tag        18:0      line tag
 =========  ========  ===================================================
 
-Other bits are written as 0 and ignored on reading. The home slot of a set
-is ``set[6:0]``. A new set takes the first free slot from its home slot
-upwards, wrapping from 127 to 0. A lookup reads key words from the home
-slot upwards and stops at the set's own key or at a free slot. A 128-bit
-vector of home slots in use, in flip-flops, tells whether any set with a
-given home slot is in the map. A request whose home bit is clear skips
-the map. The map keeps its contents through ``rst_n``; after the release
-of ``rst_n`` the slice rebuilds the vector from the 128 key words. Slots
-are never freed, except by a map clear or an MBIST run.
+Other bits are written as 0 and ignored on reading. Every tag word holds
+the check pattern, whether or not its slot is in use, so a tag word of a
+free slot reads 0xAD30_0000. The home slot of a set is ``set[6:0]``. A new
+set takes the first free slot from its home slot upwards, wrapping from
+127 to 0. A lookup reads key words from the home slot upwards and stops
+at the set's own key or at a free slot. A 128-bit vector of home slots in
+use, in flip-flops, tells whether any set with a given home slot is in
+the map. A request whose home bit is clear skips the map. Slots are never
+freed, except by a map clear or an MBIST run.
 
-The map's contents are unknown at power-up. The power-up sequence clears
-the maps with the configuration register MAP_CLEAR (section 6) before any
-READ, WRITE or FILL is sent.
+The map keeps its contents through ``rst_n``, but they are unknown at
+power-up, and a reset during an MBIST run leaves March data in it.
+Neither an all-zero or all-one word nor any March C- background can hold
+the mixed check pattern, so after every release of ``rst_n`` the slice
+checks the map before it accepts a request. The steps are listed below,
+with cycle 0 the first cycle of the quiet time (section 8.1).
+
+=========  ============================================================
+Cycles     Map access
+=========  ============================================================
+0-127      the tag words of slots 0 to 127 are read and their check
+           patterns compared
+128-255    every pattern intact: the key words of slots 0 to 127 are
+           read, and the home vector and ``map_sets`` are rebuilt from
+           them
+129-384    a pattern broken: the map is cleared, slot by slot from 0 to
+           127, the key word (written 0) before the tag word (written
+           with the check pattern and tag 0)
+=========  ============================================================
+
+The check therefore lasts 256 cycles when the map is kept and 385 cycles
+when it is cleared, and ``l2_req_ready`` stays low until it is done. A
+cleared map holds no set, and ``map_sets`` then stays 0 throughout the
+check.
+Because every key word is written before the last check pattern, a reset
+during the clear leaves a broken pattern, and the next check clears the
+map again.
 
 5.2 Double errors
 -----------------
 
-When a READ, WRITE or FILL meets a double error in a normal beat of its
-set (the faulted sector f), the faulted sector is answered POISON, and
-the entry then does the following.
+A sector that takes a double error may have held the only copy of dirty
+data, which must then be reported to every later reader of its line and
+to nobody else. When a READ, WRITE or FILL meets a double error in a
+normal beat of its set (the faulted sector f), the beat is not answered
+at once, and the entry does the following.
 
-1. The set is entered in the map with its line invalid. When no slot is
-   free the set is refused: ``map_refused`` counts it, and the set stays
-   in the normal format.
-2. When the set was entered, the other sector o is read again, unless it
-   is also faulted. If it decodes cleanly and is valid and dirty, and the
-   entry has not already returned it as a VICTIM, it is returned as a
-   VICTIM with its tag. If it cannot be decoded it is answered POISON.
-3. A WRITE or FILL whose set was entered is completed in the fallback
-   format (section 5.3) as a miss. One whose set was refused is completed
-   in the normal format, by the sector rule of section 4.3.
+1. A free slot is sought as for a new set. When none is free the set is
+   refused: ``map_refused`` counts it, every faulted sector of the
+   request is answered POISON, and the set stays in the normal format. A
+   refused WRITE or FILL is then completed by the sector rule of section
+   4.3.
+2. The other sector o is read again, unless it is faulted too. If it
+   decodes cleanly and is valid and dirty, and the request has not
+   already returned it as a VICTIM, it is returned as a VICTIM with its
+   tag. A second read that cannot be decoded gets no response, and o
+   then counts as faulted too.
+3. The line's tag is taken from o when o decodes cleanly with its line
+   valid bit set. Otherwise no tag can be learned, and the request's own
+   tag is taken.
+4. The set is entered in the map with that tag, the line valid, both
+   sectors invalid and clean, and the poison bit of every faulted sector
+   set.
+5. The request is completed on the new entry as a fallback operation
+   (section 5.3). A READ answers only its faulted sectors, since the first
+   read answered the others: POISON when the entry's tag is the
+   request's, and MISS with the entry's tag otherwise. A WRITE or FILL
+   hits when the entry's tag is its own. Otherwise it replaces the line
+   and answers every poisoned sector POISON.
+
+A poisoned sector is answered POISON to every READ under the line's tag
+and MISS under any other tag. Its poison bit is cleared by a WRITE or
+FILL that hits the line and covers the sector, or when a WRITE or FILL
+replaces the line, which answers the sector POISON with the line's tag in
+place of the VICTIM that it cannot supply. The sequence below shows the
+rule on set S, whose line B holds sector 0 dirty (the only current copy)
+and sector 1 clean, when sector 0 has taken a double error.
+
+=======================  ===============================================
+Request                  Responses
+=======================  ===============================================
+READ A, sector 0         MISS with tag B; S is entered with tag B and
+                         sector 0 poisoned
+READ B, sectors 0 and 1  POISON for sector 0, MISS for sector 1
+READ A, sectors 0 and 1  MISS with tag B for both
+FILL C, sectors 0 and 1  POISON with tag B for sector 0, then DONE
+READ B, sector 0         MISS with tag C
+=======================  ===============================================
+
+Had L2 sent WRITE B for sector 0 before the FILL of C, the WRITE would
+have cleared the poison bit, and the FILL would have returned sector 0 as
+a VICTIM.
 
 The map words of a set are written in an order that a core reset cannot
 turn into a wrong hit: the tag word before the key word, and on a
 fallback miss the key word is first rewritten with the line invalid,
-before the first fallback HBM write.
+before the first fallback HBM write. A map update that has started is
+always finished: once the tag word of an update has been written, its
+key word is written in the next cycle even when ``rst_n`` is asserted in
+between, and a rewrite of the key alone is a single write. A reset
+therefore never leaves a tag word of one update beside the key word of
+another, and it cannot corrupt the address or data of a map write,
+because the slice's logic sees ``rst_n`` change only at clk edges
+(section 8.1).
 
 5.3 Fallback operations
 -----------------------
@@ -369,15 +470,25 @@ A request whose set is in the map is served from the map and the codec.
 - READ: for each sector in the mask, the sector is a HIT when the key
   shows the line valid and the sector valid and the map's tag equals the
   request's. A HIT sector is read from HBM, decoded by the codec and
-  answered HIT (or POISON when the codec finds it uncorrectable). Any
-  other sector is answered MISS without an HBM read.
-- WRITE and FILL: hit or miss is judged from the map. On a miss every
-  valid and dirty sector is read, decoded by the codec and returned as a
-  VICTIM with the map's tag. The sectors in the mask are then encoded by
-  the codec and written in the fallback format, the key and tag words are
-  written (line valid, the sector valid and dirty bits as in section 4.3),
-  and DONE is returned. A victim that the codec cannot decode is answered
-  POISON in place of the VICTIM.
+  answered HIT (or POISON when the codec finds it uncorrectable). A
+  sector that the key shows poisoned, with the line valid and the map's
+  tag equal to the request's, is answered POISON without an HBM read.
+  Any other sector is answered MISS without an HBM read.
+- WRITE and FILL: hit or miss is judged from the map, and a sector is
+  present on a hit when the key shows it valid. On a miss every valid and
+  dirty sector is read, decoded by the codec and returned as a VICTIM
+  with the map's tag, and every poisoned sector is answered POISON with
+  the map's tag. The sectors that section 4.3 writes are then
+  encoded by the codec and written in the fallback format: for a WRITE
+  every sector of the mask, and for a FILL every sector of the mask that
+  is not present. The key and tag words are written next, with the line
+  valid, the written sectors valid, and their dirty bits set by a WRITE
+  and cleared by a FILL. Sectors outside the mask keep their valid and
+  dirty bits on a hit and are cleared on a miss, and a present sector
+  that a FILL leaves keeps its dirty bit. The poison bits of the written
+  sectors are cleared on a hit, and every poison bit is cleared on a
+  miss. DONE is returned last. A victim that the codec cannot decode is
+  answered POISON with the map's tag in place of the VICTIM.
 
 6 Configuration registers
 =========================
@@ -407,12 +518,14 @@ Address  Name            Access  Content
 =======  ==============  ======  ============================================
 
 SLICE_STATUS follows the map: a set entered after a double error is
-counted once the fallback engine has written its key word, which can be
-some tens of cycles after the POISON response, since the engine converts
-one entry at a time. A map clear writes every map word to 0 and clears
-the home vector. The
-slice holds ``l2_req_ready`` low from the clear request until the clear is
-done, and the clear starts only when the slice has no live entry.
+counted once the fallback engine has written its key word, which comes
+before the request's answer for the faulted sector.
+
+A map clear writes every map word to 0 and clears the home vector and
+``map_sets``. The slice then clears the map again as in section 5.1,
+which restores the check patterns in 256 cycles. The slice holds
+``l2_req_ready`` low from the clear request until both are done, and the
+clear starts only when the slice has no live entry.
 
 7 Test
 ======
@@ -446,28 +559,32 @@ w1 up; r1 w0 up; r0 w1 down; r1 w0 down; r0 up. A macro fails when any
 read differs from the expected value.
 
 A run starts when the start bit of MBIST_CTRL rises, as seen in the clk
-domain through a synchronizer. A start is judged only after the 256-cycle
-quiet time that follows the release of ``rst_n``, because the slices
-rebuild their map records during it. A run is refused when any slice's
-map holds a set and the force bit is clear; MBIST_STAT then shows refused
-and done, and no macro is touched. The force bit skips that check. It
-serves production test at power-up, when the maps hold unknown data, and
-is never set in operation. The refusal is judged when the start arrives,
-so the start must be given with the L2 request ports idle and every
-response received: a set entered by a request still in flight at that
-moment is not protected and is cleared by the run.
+domain through a synchronizer. A start is judged only 400 cycles after the
+release of ``rst_n``, when every slice has finished its map check (section
+5.1) and its ``map_sets`` has crossed the status chain. A run is refused
+when any slice's map holds a set and the force bit is clear; MBIST_STAT
+then shows refused and done, and no macro is touched. The force bit skips
+that check, for a test that must run although the maps hold sets, and is
+never set in operation. The power-up contents of the maps need no force,
+because the map check clears them. The refusal is judged when the start
+arrives, so the start must be given with the L2 request ports idle and
+every response received: a set entered by a request still in flight at
+that moment is not protected and is cleared by the run.
 
 An accepted run sets busy, takes the selected macros from the functional
 logic once each slice has no live entry and no queued response, runs the
 slices in parallel, and ends with done set and the fail flags of the run.
-Every map word is 0 after a run, and so are the home vectors. A run keeps
-busy set for about 2,580 cycles when every slice is idle at the start.
+A run leaves every map word 0 and the home vectors clear. When a slice
+gets its macros back it clears its map as in section 5.1, which restores
+the check patterns in 256 cycles. A run keeps busy set for about 2,580
+cycles when every slice is idle at the start.
 
 ``l2_req_ready`` of every slice is low from the start request until the
-run ends. ``tap_trst_n`` does not stop a run. When ``rst_n`` cuts a run
-short, the run starts again after the release of ``rst_n`` while the
-start bit is still set, before any slice opens its request port. Done,
-refused and the fail flags keep their values through ``rst_n``, so a
+slice has restored its check patterns after the run. ``tap_trst_n`` does
+not stop a run. When ``rst_n`` cuts a run short, the map check after the
+release finds the March data and clears the map, and the run starts again
+while the start bit is still set, before any slice opens its request port.
+Done, refused and the fail flags keep their values through ``rst_n``, so a
 completed run is not repeated after a core reset. Clearing the start bit
 clears done and refused. MBIST_STAT shows the fail flags only while done
 is set, so they are read before the start bit is cleared.
@@ -507,18 +624,49 @@ flip-flops.
 8.1 Core reset
 --------------
 
-``rst_n`` resets the clk domain. Its assertion acts at once: every valid
-and ready output (``l2_req_ready``, ``l2_rsp_valid``, ``hbm_cmd_valid``)
-goes low asynchronously, and no port accepts a transfer while the logic
-behind it is in reset. The release is synchronized separately at the top, in each codec link
-stage and in each slice, so the levels may leave reset one cycle apart;
-a link stage accepts a codec request only when it and its slice are out
-of reset.
+``rst_n`` resets the clk domain. It is sampled on assertion as well as on
+release by two-flip-flop synchronizers, one at the top, one in each codec
+link stage and one in each slice. The synchronized reset drives every
+functional reset and holds the valid and ready outputs low, so neither an
+output nor a flip-flop changes between clock edges because of ``rst_n``.
+``clk`` must run while ``rst_n`` is low, and ``rst_n`` must stay low for
+at least two clk cycles.
+
+The sequence is given below in rising edges of ``clk``. Edge 1 is the
+first edge at which the synchronizer samples the new level of ``rst_n``.
+It is the first edge after the change, or the next one when the change
+falls within the setup and hold window of that edge.
+
+=======  ====  ==========================================================
+Change   Edge  Effect
+=======  ====  ==========================================================
+fall     1     sampled low, the logic runs normally
+fall     2     last normal edge, at which a transfer still takes place.
+               ``l2_req_ready``, ``l2_rsp_valid`` and ``hbm_cmd_valid``
+               are low from just after it
+fall     3     the logic takes its reset values, and again at every later
+               edge until the release
+rise     1     sampled high, the logic is still held in reset
+rise     2     last edge of reset
+rise     3     first edge at which the logic runs, which starts cycle 0 of
+               the quiet time
+=======  ====  ==========================================================
+
+Until just after edge 2 of the assertion every output behaves as in
+operation. From then until the quiet time below has ended, the valid and
+ready outputs stay low and the other outputs hold no meaning. No port
+accepts a transfer while the logic behind it is in reset. A command that
+the controller has not taken by edge 2 is withdrawn.
+
+The synchronizers resolve a change near an edge on their own, so the
+levels may enter and leave reset one cycle apart. A link stage accepts a
+codec request only when it and its slice are out of reset.
 
 The HBM controller is not reset with the block. After the release a slice
-ignores read returns and issues no HBM command for a quiet time of 256
-cycles, which must exceed the controller's longest read latency. During
-this time it rebuilds its map's home vector. It then raises
+ignores read returns and issues no HBM command for a quiet time, during
+which it checks its map (section 5.1). The quiet time lasts 256 cycles
+when the map is kept and 385 cycles when it is cleared, and 256 cycles
+must exceed the controller's longest read latency. The slice then raises
 ``l2_req_ready`` unless an MBIST run is requested. The first cycle in
 which ``l2_req_ready`` is high accepts a transfer normally.
 
@@ -550,5 +698,9 @@ register.
 8.3 Scan mode
 -------------
 
-With ``scan_mode`` high the synchronizers are bypassed, so ``rst_n``
-resets the flip-flops directly at the next clock edge.
+With ``scan_mode`` high the synchronizers are bypassed, and ``rst_n``
+drives the synchronous resets and the output gating directly. The
+synchronizer flip-flops are outside the scan chains, so without the
+bypass the tester could not set or clear the reset of the logic during
+capture. In scan mode ``rst_n`` is driven by the tester like the other
+scan inputs and takes effect at the next clock edge.

@@ -12,10 +12,13 @@ Annatto-DCS microarchitecture
 
 Every module is clocked by ``clk`` on the rising edge. ``rst_n`` inside a
 slice or the top is the synchronized reset (``rst_sync_n``), used as a
-synchronous reset by every functional flip-flop. Only the reset
-synchronizers and the TAP use asynchronous resets. Every valid and ready
-output of the block is ANDed with the synchronizer output, so it goes low
-as soon as ``rst_n`` falls.
+synchronous reset by every functional flip-flop. Each reset synchronizer
+samples the raw ``rst_n`` as data, on assertion as well as on release, so
+``rst_sync_n`` changes only just after a clock edge. Only the TAP and its
+synchronizers use asynchronous resets. Every valid and ready output of
+the block, and ``codec_req_valid`` of a slice, is ANDed with
+``rst_sync_n``, so it goes low one edge before the logic behind it is
+reset. With ``scan_mode`` high ``rst_sync_n`` is ``rst_n`` itself.
 
 The package ``dcs_pkg`` (``rtl/dcs_pkg.sv``) holds the widths, the
 operation and status codes, and the functions of both SEC-DED codes:
@@ -41,12 +44,13 @@ at once from the head (one sector per cycle).
 Read beats arrive at R0 in ``dcs_decode``. The R0 tag addresses the
 register file, whose read data (the request's tag) joins the beat at
 stage 2. Stage 3 compares tags and ``dcs_tracker`` classifies the beat
-(HIT, MISS, VICTIM, POISON or no response) using the entry's flags. The
-response, if any, goes to ``dcs_return_buffer``, which loads R4 directly
-when it is free and the queue is empty, and otherwise queues the beat.
-Side responses (DONE, map MISS, fallback HIT and POISON, CONFIG) wait in
-their own registers in ``dcs_tracker`` and take R4 in a cycle in which
-no beat needs it.
+(HIT, MISS, VICTIM or no response) using the entry's flags. A beat with a
+double error gets no response there. It is recorded in the entry, which
+then goes to the fallback engine. The response, if any, goes to
+``dcs_return_buffer``, which loads R4 directly when it is free and the
+queue is empty, and otherwise queues the beat. Side responses (DONE, map
+MISS, fallback HIT and POISON, CONFIG) wait in their own registers in
+``dcs_tracker`` and take R4 in a cycle in which no beat needs it.
 
 A WRITE or FILL entry waits until both its beats have passed stage 3. The
 write issuer in ``dcs_tracker`` then issues its HBM writes, one sector a
@@ -129,12 +133,24 @@ The return buffer holds a 128-beat queue striped over two 64x256 banks in
 arrival order (slot i in bank i mod 2 at address i div 2), with each
 queued beat's entry, sector, status and tag in flip-flops. A beat
 bypasses to R4 when the queue is empty and R4 is empty or is being taken
-by L2 in that cycle. The drain reads the head slot one cycle ahead of
-loading R4. When the drain and an arriving beat need the same bank, the
-drain skips that cycle; the next arrival is in the other bank. A side
+by L2 in that cycle, and is otherwise written to the tail slot. A side
 response takes R4 only when no stage 3 beat and no queued beat needs it.
 Reservations count issued reads whose beats have not yet left stage 3
 plus queued beats, and never exceed 128.
+
+The head and the slot after it lie in different banks. Each bank keeps
+its one of the two at its output, read in the cycle before, or in a
+256-bit hold register of its own, which loads from the bank output or
+from a beat that arrives into a queue of at most one beat. R4 loads from
+the head's hold register or bank output. In every cycle a bank that takes
+no arriving beat reads its next slot: the head's bank reads head+2, and
+the other bank head+1 unless it already has it. The read of head+2 counts
+only when R4 takes the head in that cycle. A cycle without an arrival
+therefore fetches both slots, and a queue of odd length, in which an
+arrival shares the bank of head+1, always finds head+1 fetched. The head
+is ready in every cycle, so a queued response loads R4 whenever R4 is
+free, also in the first cycle after a stall, which gives the rule of the
+interface specification, section 4.4.
 
 ``dcs_tracker`` to ``dcs_write_encoder`` and the HBM command register:
 
@@ -164,11 +180,10 @@ empty, so ``hbm_cmd_ready`` never reaches the tracker's arbitration in
 the same cycle. An offer is taken when ``cmd_valid`` and ``cmd_accept``
 are both high.
 
-The return buffer's drain reads the slot after the head on the guess
-that R4 is taken in that cycle, and reads the head again after an R4
-stall, so ``l2_rsp_ready`` never reaches a bank's address. A stall can
-therefore cost one drain cycle when it ends. A bypassed beat's metadata
-is written into the free tail slot.
+In the return buffer ``l2_rsp_ready`` reaches no bank address and no data
+select. It steers the pointers, counts and flags, ``loaded_valid`` and
+``side_taken``, the clock gate enables of R4 and the head pointer, and a
+bank's write enable only for a beat that meets an empty queue.
 
 2.4 Tracker entries
 -------------------
@@ -179,8 +194,29 @@ the request's tag, valid, dirty, double error, victim returned, response
 owed. Flags say whether the entry waits for the fallback engine, for its
 beats, for its writes, or for its responses to load into R4. The fallback
 engine serves one entry at a time, chosen by a rotating priority among
-entries that request it. It owns the map port except during the rebuild
-after reset, a map clear and MBIST.
+entries that request it. It owns the map port except during the map
+check after reset, the pattern restore after a map clear or MBIST run,
+and MBIST itself.
+
+The map check runs from a small sequencer beside the home vector: 128
+tag-word reads, then either 128 key-word reads that rebuild the vector or
+256 writes that clear the map, key word before tag word. The same clear
+runs after ``map_cleared`` once ``dcs_slice_mbist`` has let go of the
+map, to put the check patterns back. ``quiet`` is high until the
+sequencer is done, so it also holds the request port closed and drops
+read returns. The key word of a set update is written by a flip-flop
+without reset (``key_write_due``), loaded when the tag word is written.
+The write therefore follows its tag word even when ``rst_n`` arrives in
+between, and it takes the map port ahead of the check. The engine
+registers that form the key word hold their values through reset.
+
+For a double error the engine first finds a free slot, then re-reads the
+other sector through the decode pipeline and takes the line's tag from
+it, writes the tag and key words with the faulted sectors poisoned, and
+reads the tag word back. From there it completes the request exactly as a
+lookup that found the set, except that a READ answers only its faulted
+sectors. A refused set skips the map and answers the faulted sectors
+POISON from the engine.
 
 The register file's read port belongs to stage 0 whenever a beat
 arrives, so the tracker also keeps each entry's request tag in
@@ -270,10 +306,11 @@ Wrapper                Ports
                        test_wbit``
 ``dcs_clock_gate``     ``clk, enable, test_enable, gclk``
 ``dcs_sync``           ``clk, rst_n, d, q``: two flip-flops with
-                       asynchronous reset to 0; as a reset
-                       synchronizer ``d`` is 1 and ``rst_n`` is the
-                       raw reset, and a mux after it selects ``rst_n``
-                       when ``scan_mode`` is high
+                       asynchronous reset to 0. As a reset
+                       synchronizer ``d`` is the raw ``rst_n`` and
+                       ``rst_n`` is tied high, and a mux after it
+                       selects the raw ``rst_n`` when ``scan_mode`` is
+                       high
 =====================  ==============================================
 
 When ``test_en`` is high the test inputs drive the macro, and

@@ -174,9 +174,9 @@ each, so 64 x 2 = 128 beats covers the case in which L2 stops accepting
 while every entry has both beats in flight. Space is reserved by count
 when a read is issued, and the count of issued reads whose beats have not
 left stage 3, plus queued beats, never exceeds 128. The queue is striped
-over two 64x256 banks in arrival order. When the drain and an arriving
-beat need the same single-port bank, the drain skips one cycle, and the
-two then alternate. The entry, sector, status and tag of each queued beat
+over two 64x256 banks in arrival order. Each bank has a 256-bit hold
+register, and a bank that takes no arriving beat reads ahead, so every
+cycle without an arrival removes one queued response. The entry, sector, status and tag of each queued beat
 (30 bits) are held in flip-flops, 3,840 in all.
 
 3.4 Codec credits and links
@@ -286,8 +286,8 @@ ports is defined in the interface specification (section 8).
 ================  ==============  =========================================
 Reset             Domain          Scheme
 ================  ==============  =========================================
-``rst_n``         clk             asserted asynchronously, released through
-                                  a ``dcs_sync`` at the top, in each link
+``rst_n``         clk             sampled on assertion and release by a
+                                  ``dcs_sync`` at the top, in each link
                                   stage and in each slice
 ``tap_trst_n``    tck (TAP only)  asserted asynchronously, release timed
                                   against tck
@@ -295,7 +295,8 @@ Reset             Domain          Scheme
                                   reaches the flip-flops directly
 ================  ==============  =========================================
 
-Valid and ready outputs are gated by the synchronizer output.
+Valid and ready outputs are gated by the synchronizer output, one edge
+before the logic is reset.
 Functional flip-flops use the synchronized reset as a synchronous reset,
 because no ASAP7 scan flip-flop has an asynchronous reset. The levels
 can leave reset one cycle apart, so a link stage holds

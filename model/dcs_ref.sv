@@ -15,7 +15,8 @@ module dcs_ref;
 
   // order: 0 answered from the first read of the sector, in beat order
   //        1 answered from the second read after a double error
-  //        2 side response, no order against beats
+  //        2 side response, no order against beats, which takes in every
+  //          answer to a faulted sector
   typedef struct packed {
     logic [7:0]   id;
     logic         sector;
@@ -35,6 +36,7 @@ module dcs_ref;
     logic         line_valid;
     logic [1:0]   valid;
     logic [1:0]   dirty;
+    logic [1:0]   poison;
     logic [18:0]  tag;
   } map_entry_t;
 
@@ -278,17 +280,13 @@ module dcs_ref;
     store(set, sector, beat);
   endfunction
 
-  // Enter a set in the map with its line invalid; 0 when the map is full
-  function automatic logic enter(input logic [23:0] set);
-    map_entry_t entry;
-    if (map.num() >= MAP_SLOTS) begin
-      if (refused < 255)
-        refused++;
-      return 1'b0;
-    end
-    entry     = '0;
-    map[set]  = entry;
-    return 1'b1;
+  // A slot for a new set; 0 when the map is full and the set is refused
+  function automatic logic slot_free();
+    if (map.num() < MAP_SLOTS)
+      return 1'b1;
+    if (refused < 255)
+      refused++;
+    return 1'b0;
   endfunction
 
   // ----------------------------------------------------------------------
@@ -330,10 +328,10 @@ module dcs_ref;
 
   function automatic void normal_read(input logic [7:0] id, input logic [23:0] set, input logic [18:0] tag,
                                       input logic [1:0] mask);
-    decoded_t    beat [2];
-    logic [1:0]  faulted;
-    logic        other;
-    logic [18:0] resident;
+    decoded_t     beat [2];
+    logic [1:0]   faulted;
+    logic [18:0]  resident;
+    logic [255:0] none [2];
 
     faulted = 2'b00;
     for (int s = 0; s < 2; s++) begin
@@ -341,59 +339,44 @@ module dcs_ref;
         reads_first[s] = 1'b1;
         beat[s] = decode288(stored(set, 1'(s)));
         resident = beat[s].fields[274:256];
-        if (beat[s].outcome == DOUBLE) begin
+        if (beat[s].outcome == DOUBLE)
           faulted[s] = 1'b1;
-          answer(id, 1'(s), POISON, 1'b0, '0, '0, ORDER_BEAT);
-        end else if (beat[s].fields[275] && resident == tag && beat[s].fields[276]) begin
+        else if (beat[s].fields[275] && resident == tag && beat[s].fields[276])
           answer(id, 1'(s), HIT, beat[s].outcome == CORRECTED, tag, beat[s].fields[255:0], ORDER_BEAT);
-        end else begin
+        else
           answer(id, 1'(s), MISS, beat[s].outcome == CORRECTED, beat[s].fields[275] ? resident : '0, '0, ORDER_BEAT);
-        end
       end
     end
 
-    if (faulted != 2'b00 && enter(set) && faulted != 2'b11) begin
-      other = faulted[0];
-      reads_second[other] = 1'b1;
-      second_read(id, set, other, 1'b0);
-    end
+    none[0] = '0;
+    none[1] = '0;
+    if (faulted != 2'b00)
+      double_error(2'd0, id, set, tag, mask, none, faulted, 2'b00, 2'b00, 2'b00);
   endfunction
 
-  // The other sector after a double error: a VICTIM when clean, valid and
-  // dirty, a POISON when it cannot be decoded
-  function automatic void second_read(input logic [7:0] id, input logic [23:0] set, input logic other,
-                                      input logic returned);
-    decoded_t beat;
-    beat = decode288(stored(set, other));
-    if (beat.outcome == DOUBLE)
-      answer(id, other, POISON, 1'b0, '0, '0, ORDER_REREAD);
-    else if (beat.fields[276] && beat.fields[277] && !returned)
-      answer(id, other, VICTIM, beat.outcome == CORRECTED, beat.fields[274:256], beat.fields[255:0], ORDER_REREAD);
-  endfunction
-
-  // Each sector is judged on its own: it matches when clean with the line
-  // valid and the request's tag
+  // Each sector is judged on its own. It matches when it decodes with the
+  // line valid and the request's tag, and is present when it also holds
+  // data. A FILL leaves a present sector as it is.
   function automatic void normal_write(input logic [1:0] op, input logic [7:0] id, input logic [23:0] set,
                                        input logic [18:0] tag, input logic [1:0] mask, input logic [255:0] data [2]);
     decoded_t   beat [2];
     logic [1:0] faulted;
     logic [1:0] matched;
+    logic [1:0] present;
     logic [1:0] returned;
-    logic       dirty;
-    logic       other;
 
-    dirty    = op == 2'd1;
     faulted  = 2'b00;
     matched  = 2'b00;
+    present  = 2'b00;
     returned = 2'b00;
     reads_first = 2'b11;
     for (int s = 0; s < 2; s++) begin
       beat[s] = decode288(stored(set, 1'(s)));
       if (beat[s].outcome == DOUBLE) begin
         faulted[s] = 1'b1;
-        answer(id, 1'(s), POISON, 1'b0, '0, '0, ORDER_BEAT);
       end else if (beat[s].fields[275] && beat[s].fields[274:256] == tag) begin
         matched[s] = 1'b1;
+        present[s] = beat[s].fields[276];
       end else if (beat[s].fields[276] && beat[s].fields[277]) begin
         returned[s] = 1'b1;
         answer(id, 1'(s), VICTIM, beat[s].outcome == CORRECTED, beat[s].fields[274:256],
@@ -401,22 +384,79 @@ module dcs_ref;
       end
     end
 
-    if (faulted != 2'b00 && enter(set)) begin
-      if (faulted != 2'b11) begin
-        other = faulted[0];
-        reads_second[other] = 1'b1;
-        second_read(id, set, other, returned[other]);
-      end
-      fallback_install(op, set, tag, mask, data, 1'b0);
-    end else begin
-      for (int s = 0; s < 2; s++) begin
-        if (mask[s])
-          write_beat(set, 1'(s), normal_beat(data[s], tag, 1'b1, 1'b1, dirty));
-        else if (!matched[s])
-          write_beat(set, 1'(s), normal_beat('0, tag, 1'b1, 1'b0, 1'b0));
+    if (faulted != 2'b00)
+      double_error(op, id, set, tag, mask, data, faulted, returned, matched, present);
+    else
+      sector_rule(op, set, tag, mask, data, matched, present);
+    answer(id, mask[0] ? 1'b0 : 1'b1, DONE, 1'b0, tag, '0, ORDER_SIDE);
+  endfunction
+
+  function automatic void sector_rule(input logic [1:0] op, input logic [23:0] set, input logic [18:0] tag,
+                                      input logic [1:0] mask, input logic [255:0] data [2], input logic [1:0] matched,
+                                      input logic [1:0] present);
+    for (int s = 0; s < 2; s++) begin
+      if (mask[s] && !(op == 2'd2 && present[s]))
+        write_beat(set, 1'(s), normal_beat(data[s], tag, 1'b1, 1'b1, op == 2'd1));
+      else if (!mask[s] && !matched[s])
+        write_beat(set, 1'(s), normal_beat('0, tag, 1'b1, 1'b0, 1'b0));
+    end
+  endfunction
+
+  // A double error in a normal beat. The set enters the map under the tag
+  // of the other sector when that sector can tell it, else the request's,
+  // with its faulted sectors poisoned, and the request is completed on the
+  // new entry.
+  function automatic void double_error(input logic [1:0] op, input logic [7:0] id, input logic [23:0] set,
+                                       input logic [18:0] tag, input logic [1:0] mask, input logic [255:0] data [2],
+                                       input logic [1:0] faulted, input logic [1:0] returned,
+                                       input logic [1:0] matched, input logic [1:0] present);
+    decoded_t    beat;
+    map_entry_t  entry;
+    logic [1:0]  poisoned;
+    logic        other;
+    logic [18:0] line_tag;
+
+    // refused: the faulted sectors are answered POISON in the normal format
+    if (!slot_free()) begin
+      for (int s = 0; s < 2; s++)
+        if (faulted[s])
+          answer(id, 1'(s), POISON, 1'b0, '0, '0, ORDER_SIDE);
+      if (op != 2'd0)
+        sector_rule(op, set, tag, mask, data, matched, present);
+      return;
+    end
+
+    // second read of the other sector
+    poisoned = faulted;
+    line_tag = tag;
+    if (faulted != 2'b11) begin
+      other = faulted[0];
+      reads_second[other] = 1'b1;
+      beat = decode288(stored(set, other));
+      if (beat.outcome == DOUBLE) begin
+        poisoned[other] = 1'b1;
+      end else begin
+        if (beat.fields[276] && beat.fields[277] && !returned[other])
+          answer(id, other, VICTIM, beat.outcome == CORRECTED, beat.fields[274:256], beat.fields[255:0],
+                 ORDER_REREAD);
+        if (beat.fields[275])
+          line_tag = beat.fields[274:256];
       end
     end
-    answer(id, mask[0] ? 1'b0 : 1'b1, DONE, 1'b0, tag, '0, ORDER_SIDE);
+
+    entry            = '0;
+    entry.line_valid = 1'b1;
+    entry.tag        = line_tag;
+    entry.poison     = poisoned;
+    map[set]         = entry;
+
+    if (op == 2'd0) begin
+      for (int s = 0; s < 2; s++)
+        if (faulted[s])
+          answer(id, 1'(s), line_tag == tag ? POISON : MISS, 1'b0, line_tag == tag ? '0 : line_tag, '0, ORDER_SIDE);
+    end else begin
+      fallback_update(op, id, set, tag, mask, data);
+    end
   endfunction
 
   // ----------------------------------------------------------------------
@@ -441,6 +481,8 @@ module dcs_ref;
             answer(id, 1'(s), POISON, 1'b0, '0, '0, ORDER_SIDE);
           else
             answer(id, 1'(s), HIT, corrected != 0, tag, data, ORDER_SIDE);
+        end else if (entry.line_valid && entry.poison[s] && entry.tag == tag) begin
+          answer(id, 1'(s), POISON, 1'b0, '0, '0, ORDER_SIDE);
         end else begin
           answer(id, 1'(s), MISS, 1'b0, entry.line_valid ? entry.tag : '0, '0, ORDER_SIDE);
         end
@@ -450,6 +492,14 @@ module dcs_ref;
 
   function automatic void fallback_write(input logic [1:0] op, input logic [7:0] id, input logic [23:0] set,
                                          input logic [18:0] tag, input logic [1:0] mask, input logic [255:0] data [2]);
+    fallback_update(op, id, set, tag, mask, data);
+    answer(id, mask[0] ? 1'b0 : 1'b1, DONE, 1'b0, tag, '0, ORDER_SIDE);
+  endfunction
+
+  // On a miss the dirty sectors come back as VICTIMs, and the poisoned
+  // ones and those that the codec cannot decode as POISON with the line's tag
+  function automatic void fallback_update(input logic [1:0] op, input logic [7:0] id, input logic [23:0] set,
+                                          input logic [18:0] tag, input logic [1:0] mask, input logic [255:0] data [2]);
     map_entry_t   entry;
     logic         hit;
     logic [255:0] victim;
@@ -465,30 +515,31 @@ module dcs_ref;
           victim = decode72x4(stored(set, 1'(s)), corrected, uncorrectable);
           count_codec(corrected, uncorrectable);
           if (uncorrectable != 0)
-            answer(id, 1'(s), POISON, 1'b0, '0, '0, ORDER_SIDE);
+            answer(id, 1'(s), POISON, 1'b0, entry.tag, '0, ORDER_SIDE);
           else
             answer(id, 1'(s), VICTIM, corrected != 0, entry.tag, victim, ORDER_SIDE);
+        end else if (entry.line_valid && entry.poison[s]) begin
+          answer(id, 1'(s), POISON, 1'b0, entry.tag, '0, ORDER_SIDE);
         end
       end
     end
     fallback_install(op, set, tag, mask, data, hit);
-    answer(id, mask[0] ? 1'b0 : 1'b1, DONE, 1'b0, tag, '0, ORDER_SIDE);
   endfunction
 
+  // A FILL leaves a sector that is valid under its tag as it is
   function automatic void fallback_install(input logic [1:0] op, input logic [23:0] set, input logic [18:0] tag,
                                            input logic [1:0] mask, input logic [255:0] data [2], input logic hit);
     map_entry_t entry;
-    logic       dirty;
 
-    dirty = op == 2'd1;
     entry = hit ? map[set] : map_entry_t'(0);
     entry.line_valid = 1'b1;
     entry.tag        = tag;
     for (int s = 0; s < 2; s++) begin
-      if (mask[s]) begin
+      if (mask[s] && !(op == 2'd2 && hit && entry.valid[s])) begin
         write_beat(set, 1'(s), encode72x4(data[s]));
-        entry.valid[s] = 1'b1;
-        entry.dirty[s] = dirty;
+        entry.valid[s]  = 1'b1;
+        entry.dirty[s]  = op == 2'd1;
+        entry.poison[s] = 1'b0;
       end
     end
     map[set] = entry;

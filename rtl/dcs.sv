@@ -360,11 +360,11 @@ module dcs (
   // Reset
   // --------------------------------------------------------------------
 
-  // west-end cluster reset
+  // west-end cluster reset, sampled on assertion and release
   dcs_sync u_reset_sync (
     .clk   (clk),
-    .rst_n (rst_n),
-    .d     (1'b1),
+    .rst_n (1'b1),
+    .d     (rst_n),
     .q     (reset_sync_q)
   );
 

@@ -83,18 +83,18 @@ module dcs_codec_link #(
   // Reset
   // ----------------------------------------------------------------------
 
-  // Each stage synchronizes rst_n itself, as its slice does, so that no
-  // reset net spans the strip and assertion reaches every stage at once.
-  // A reset handed on from stage to stage would travel no faster than the
-  // responses ahead of it, which could then reach a slice after a short
-  // reset has ended.
+  // Each stage samples rst_n itself, as its slice does, so that no reset
+  // net spans the strip and every stage enters reset within one edge of
+  // the others. A reset handed on from stage to stage would travel no
+  // faster than the responses ahead of it, which could then reach a slice
+  // after a short reset has ended.
   logic reset_sync_q;
   logic rst_sync_n;
 
   dcs_sync u_reset_sync (
     .clk   (clk),
-    .rst_n (rst_n),
-    .d     (1'b1),
+    .rst_n (1'b1),
+    .d     (rst_n),
     .q     (reset_sync_q)
   );
 

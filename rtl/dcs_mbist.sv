@@ -43,12 +43,12 @@ module dcs_mbist
     .q     (start_sync)
   );
 
-  // Judge a new start only after the slices' quiet time, because map_sets
-  // is rebuilt from the map during it.
+  // Judge a new start only once the slices' map check after reset has
+  // ended and its map_sets figures have crossed the status chains.
   logic [8:0] settle_count;
   logic       settled;
 
-  assign settled = (settle_count == 9'(QUIET_CYCLES));
+  assign settled = (settle_count == 9'(MBIST_SETTLE_CYCLES));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

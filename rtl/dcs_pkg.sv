@@ -18,7 +18,10 @@ package dcs_pkg;
   localparam int CMD_ADDR_W            = 25;
   localparam int HBM_TAG_W             = 7;
   localparam int RB_DEPTH              = 128;
-  localparam int QUIET_CYCLES          = 256;
+  localparam int MBIST_SETTLE_CYCLES   = 400;
+
+  // fallback map, tag word bits 31:19 of every slot
+  localparam logic [31-TAG_W:0] MAP_CHECK_PATTERN = 13'h15A6;
 
   // beat fields
   localparam int BEAT_TAG_LSB    = 256;

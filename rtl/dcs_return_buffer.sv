@@ -8,7 +8,6 @@ module dcs_return_buffer
 (
   input  logic                            clk,
   input  logic                            rst_n,
-  input  logic                            rst_async_n,
   input  logic                            scan_en,
 
   // stage 3 beat response
@@ -71,7 +70,6 @@ module dcs_return_buffer
   logic [SLOT_W-1:0]  tail;
   logic [SLOT_W:0]    queued;
   logic [SLOT_W:0]    reserved;
-  logic               read_valid;
   logic               r4_valid;
 
   logic               r4_free;
@@ -81,19 +79,16 @@ module dcs_return_buffer
   logic               side_load;
   logic               r4_load;
   logic               enqueue;
-  logic [SLOT_W-1:0]  read_slot;
-  logic               read_ready;
-  logic               read_issue;
 
   // ----------------------------------------------------------------------
   // R4 load decision
   // ----------------------------------------------------------------------
 
-  // A pending drain read means the queue holds a beat, so only the drain
-  // may load R4 in that cycle.
+  // The head is always at a bank output or held, so a queued response
+  // loads R4 in every cycle in which R4 is free.
   assign r4_free     = ~r4_valid | l2_rsp_ready;
   assign queue_empty = queued == '0;
-  assign drain_load  = read_valid & r4_free;
+  assign drain_load  = ~queue_empty & r4_free;
   assign bypass_load = queue_empty & beat_valid & r4_free;
   assign side_load   = queue_empty & ~beat_valid & side_valid & r4_free;
   assign r4_load     = drain_load | bypass_load | side_load;
@@ -109,10 +104,12 @@ module dcs_return_buffer
   // Sums are formed from early signals and the loads, which depend on
   // l2_rsp_ready, only select among them.
   logic [SLOT_W-1:0] head_after;
+  logic [SLOT_W-1:0] head_second;
   logic [SLOT_W-1:0] tail_after;
   logic [SLOT_W:0]   queued_with_beat;
 
   assign head_after       = head + SLOT_W'(1);
+  assign head_second      = head + SLOT_W'(2);
   assign tail_after       = tail + SLOT_W'(1);
   assign queued_with_beat = queued + (SLOT_W+1)'(beat_valid);
 
@@ -139,38 +136,46 @@ module dcs_return_buffer
   end
 
   // ----------------------------------------------------------------------
-  // Drain read
+  // Banks and hold registers
   // ----------------------------------------------------------------------
 
-  // While the head slot's data is at the macro output, the next slot is
-  // read on the guess that R4 takes the head. After a stall that read is
-  // dropped and the head is read again, which keeps l2_rsp_ready away from
-  // the macro address. A drain read that meets an arriving beat in its bank
-  // skips the cycle, and the next arrival goes to the other bank.
-  assign read_slot  = read_valid ? head_after : head;
-  assign read_ready = read_valid ? (queued > (SLOT_W+1)'(1)) : !queue_empty;
-  assign read_issue = read_ready & ~(beat_valid & (tail[0] == read_slot[0]));
+  // Slot i sits in bank i mod 2. Each bank keeps its one of the head and
+  // head+1 at its output or in its hold register, and a bank that takes no
+  // arriving beat reads its next slot (head+2 in the head's bank, head+1 in
+  // the other). A cycle without an arrival fetches both, so the drain never
+  // waits for a bank. Reads, addresses and hold selects follow beat_valid,
+  // not the write itself, which keeps l2_rsp_ready to the bank enables.
+  logic [1:0]               head_bank;
+  logic [1:0]               bank_busy;
+  logic [1:0]               bank_write;
+  logic [1:0]               bank_read;
+  logic [1:0][SLOT_W-1:0]   read_slot;
+  logic [1:0][SLOT_W-2:0]   bank_addr;
+  logic [1:0]               fetched;
+  logic [1:0]               held;
+  logic [1:0]               arrival_near;
+  logic [1:0]               hold_load;
+  logic [1:0][DATA_W-1:0]   hold_data;
+  logic                     queued_two;
+  logic                     queued_three;
+  logic                     queued_near;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_valid <= 1'b0;
-    end else begin
-      read_valid <= read_issue & (~read_valid | drain_load);
-    end
-  end
-
-  // ----------------------------------------------------------------------
-  // Banks
-  // ----------------------------------------------------------------------
-
-  logic [1:0]             bank_write;
-  logic [1:0]             bank_read;
-  logic [1:0][SLOT_W-2:0] bank_addr;
+  assign queued_two   = queued > (SLOT_W+1)'(1);
+  assign queued_three = queued > (SLOT_W+1)'(2);
+  assign queued_near  = ~queued_two;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    assign bank_write[b] = enqueue & (tail[0] == 1'(b));
-    assign bank_read[b]  = read_issue & (read_slot[0] == 1'(b));
-    assign bank_addr[b]  = (beat_valid & (tail[0] == 1'(b))) ? tail[SLOT_W-1:1] : read_slot[SLOT_W-1:1];
+    logic              hold_clk;
+    logic [DATA_W-1:0] hold;
+
+    assign head_bank[b]    = head[0] == 1'(b);
+    assign bank_busy[b]    = beat_valid & (tail[0] == 1'(b));
+    assign bank_write[b]   = bank_busy[b] & enqueue;
+    assign read_slot[b]    = head_bank[b] ? head_second : head_after;
+    assign bank_read[b]    = ~bank_busy[b] & (head_bank[b] ? queued_three : (queued_two & ~held[b] & ~fetched[b]));
+    assign bank_addr[b]    = bank_busy[b] ? tail[SLOT_W-1:1] : read_slot[b][SLOT_W-1:1];
+    assign arrival_near[b] = bank_busy[b] & queued_near;
+    assign hold_load[b]    = ~held[b] & (fetched[b] | arrival_near[b]);
 
     dcs_sram_64x256 u_bank (
       .clk       (clk),
@@ -185,6 +190,31 @@ module dcs_return_buffer
       .test_addr (bank_test_addr[b]),
       .test_wbit (bank_test_wbit[b])
     );
+
+    // The head's bank moves on to head+2 when R4 takes the head, so its
+    // read of head+2 counts only then and its hold register empties.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fetched[b] <= 1'b0;
+        held[b]    <= 1'b0;
+      end else begin
+        fetched[b] <= bank_read[b] & (~head_bank[b] | drain_load);
+        held[b]    <= ~(head_bank[b] & drain_load) & (held[b] | fetched[b] | (arrival_near[b] & enqueue));
+      end
+    end
+
+    dcs_clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (hold_load[b]),
+      .test_enable (scan_en),
+      .gclk        (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      hold <= fetched[b] ? bank_rdata[b] : beat_data;
+    end
+
+    assign hold_data[b] = hold;
   end
 
   // ----------------------------------------------------------------------
@@ -249,7 +279,7 @@ module dcs_return_buffer
   // Identifier lookup
   // ----------------------------------------------------------------------
 
-  assign id_entry     = read_valid ? head_meta.entry : beat_entry;
+  assign id_entry     = queue_empty ? beat_entry : head_meta.entry;
   assign loaded_entry = id_entry;
 
   // ----------------------------------------------------------------------
@@ -268,13 +298,24 @@ module dcs_return_buffer
   logic [TAG_W-1:0]   next_tag;
   logic [DATA_W-1:0]  next_data;
 
+  // The head's data, one-hot from the hold registers and bank outputs
+  logic [DATA_W-1:0] head_data;
+
   always_comb begin
-    if (read_valid) begin
+    head_data = '0;
+    for (int b = 0; b < 2; b++) begin
+      head_data = head_data | (hold_data[b] & {DATA_W{head_bank[b] & held[b]}});
+      head_data = head_data | (bank_rdata[b] & {DATA_W{head_bank[b] & ~held[b]}});
+    end
+  end
+
+  always_comb begin
+    if (!queue_empty) begin
       next_id     = id_value;
       next_sector = head_meta.sector;
       next_status = head_meta.status;
       next_tag    = head_meta.tag;
-      next_data   = bank_rdata[head[0]];
+      next_data   = head_data;
     end else if (beat_valid) begin
       next_id     = id_value;
       next_sector = beat_sector;
@@ -324,8 +365,9 @@ module dcs_return_buffer
     r4_data <= next_data;
   end
 
-  // Response valid falls with the asynchronous reset assertion.
-  assign l2_rsp_valid  = r4_valid & rst_async_n;
+  // Response valid falls one edge before R4 is reset, so L2 never takes a
+  // response at an edge that resets the buffer.
+  assign l2_rsp_valid  = r4_valid & rst_n;
   assign l2_rsp_id     = r4_id;
   assign l2_rsp_sector = r4_sector;
   assign l2_rsp_status = r4_status;

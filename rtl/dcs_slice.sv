@@ -82,16 +82,17 @@ module dcs_slice
   // Reset
   // ----------------------------------------------------------------------
 
-  // The synchronizer output asserts with rst_n and releases two edges
-  // later. It serves as the synchronous reset and also forces the valid
-  // and ready outputs low.
+  // rst_n is sampled like data, on assertion as well as release, so that
+  // no flip-flop input and no output changes between edges because of it.
+  // The synchronized reset resets the logic and forces the valid and ready
+  // outputs low, one edge before the first reset edge.
   logic reset_sync_q;
   logic rst_sync_n;
 
   dcs_sync u_reset_sync (
     .clk   (clk),
-    .rst_n (rst_n),
-    .d     (1'b1),
+    .rst_n (1'b1),
+    .d     (rst_n),
     .q     (reset_sync_q)
   );
 
@@ -437,7 +438,6 @@ module dcs_slice
   dcs_return_buffer u_return_buffer (
     .clk            (clk),
     .rst_n          (rst_sync_n),
-    .rst_async_n    (rst_sync_n),
     .scan_en        (scan_en),
     .beat_valid     (beat_valid),
     .beat_entry     (beat_entry),
@@ -500,8 +500,6 @@ module dcs_slice
   dcs_write_encoder u_write_encoder (
     .clk           (clk),
     .rst_n         (rst_sync_n),
-    .rst_async_n   (rst_sync_n),
-    .scan_en       (scan_en),
     .cmd_valid     (cmd_valid),
     .cmd_write     (cmd_write),
     .cmd_addr      (cmd_addr),

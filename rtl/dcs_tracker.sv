@@ -184,28 +184,82 @@ module dcs_tracker
   endfunction
 
   // ----------------------------------------------------------------------
-  // Quiet time and home vector rebuild
+  // Map check and home vector rebuild
   // ----------------------------------------------------------------------
 
-  localparam int QUIET_W = $clog2(QUIET_CYCLES) + 1;
+  // After reset the 128 tag words are read first. With every check
+  // pattern intact the key words follow and rebuild the home vector,
+  // otherwise the map is cleared. The check reads at least 256 words, which
+  // also gives the HBM controller its quiet time. A map clear or an MBIST
+  // run is followed by the same clear once the map port is back, to
+  // restore the patterns.
+  typedef enum logic [2:0] {
+    M_TAGS,
+    M_KEYS,
+    M_CLEAR,
+    M_WAIT,
+    M_READY
+  } map_step_t;
 
-  logic [QUIET_W-1:0] quiet_count;
-  logic               rebuild_read;
-  logic               rebuild_check;
+  map_step_t  map_step;
+  logic [7:0] map_count;
+  logic       map_broken;
+  logic       tag_check;
+  logic       key_check;
+  logic       pattern_bad;
 
-  // key words are read at 2k during the first 128 cycles
-  assign quiet        = quiet_count != QUIET_W'(QUIET_CYCLES);
-  assign rebuild_read = quiet_count < QUIET_W'(128);
+  assign quiet       = map_step != M_READY;
+  assign pattern_bad = tag_check & (map_rdata[31:TAG_W] != MAP_CHECK_PATTERN);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      quiet_count   <= '0;
-      rebuild_check <= 1'b0;
+      map_step   <= M_TAGS;
+      map_count  <= '0;
+      map_broken <= 1'b0;
+      tag_check  <= 1'b0;
+      key_check  <= 1'b0;
     end else begin
-      if (quiet) begin
-        quiet_count <= quiet_count + QUIET_W'(1);
-      end
-      rebuild_check <= rebuild_read;
+      map_broken <= map_broken | pattern_bad;
+      tag_check  <= map_step == M_TAGS;
+      key_check  <= map_step == M_KEYS;
+      case (map_step)
+        M_TAGS: begin
+          map_count <= map_count + 8'd1;
+          if (map_count == 8'd127) begin
+            map_step  <= M_KEYS;
+            map_count <= '0;
+          end
+        end
+        M_KEYS: begin
+          map_count <= map_count + 8'd1;
+          if (map_broken | pattern_bad) begin
+            map_step  <= M_CLEAR;
+            map_count <= '0;
+          end else if (map_count == 8'd127) begin
+            map_step <= M_READY;
+          end
+        end
+        M_CLEAR: begin
+          map_count <= map_count + 8'd1;
+          if (map_count == 8'd255) begin
+            map_step <= M_READY;
+          end
+        end
+        M_WAIT: begin
+          map_count <= '0;
+          if (~mbist_active & ~map_clear_busy) begin
+            map_step <= M_CLEAR;
+          end
+        end
+        M_READY: begin
+          if (map_cleared) begin
+            map_step <= M_WAIT;
+          end
+        end
+        default: begin
+          map_step <= M_TAGS;
+        end
+      endcase
     end
   end
 
@@ -224,6 +278,7 @@ module dcs_tracker
   logic [N-1:0][1:0]          entry_seen;
   logic [N-1:0][1:0]          entry_double;
   logic [N-1:0][1:0]          entry_hit;
+  logic [N-1:0][1:0]          entry_present;
   logic [N-1:0][1:0]          entry_victim;
   logic [N-1:0][1:0]          entry_owed;
   logic [N-1:0]               live;
@@ -329,7 +384,6 @@ module dcs_tracker
   logic s3_dirty_data;
   logic read_hit;
   logic read_miss;
-  logic poison;
   logic victim_now;
   logic s3_record;
 
@@ -338,13 +392,13 @@ module dcs_tracker
   assign s3_line_hit   = s3_line_valid & s3_tag_match;
   assign s3_dirty_data = s3_clean & s3_sector_valid & s3_sector_dirty;
 
-  // uncorrectable beats of reads, writes and re-reads
-  assign poison      = s3_double;
+  // An uncorrectable beat gets no response here. The fallback engine
+  // answers it once the set is in the map.
   assign read_hit    = ~s3_write & ~s3_reread & s3_clean & s3_line_hit & s3_sector_valid;
   assign read_miss   = ~s3_write & ~s3_reread & s3_clean & ~(s3_line_hit & s3_sector_valid);
   assign victim_now  = s3_dirty_data & (s3_reread ? ~s3_returned : (s3_write & ~s3_line_hit));
 
-  assign beat_valid  = s3_normal & (read_hit | read_miss | poison | victim_now);
+  assign beat_valid  = s3_normal & (read_hit | read_miss | victim_now);
   assign beat_entry  = s3_entry;
   assign beat_sector = s3_sector;
   assign unreserve   = s3_valid & ~beat_valid;
@@ -354,14 +408,12 @@ module dcs_tracker
     beat_status = {s3_corrected & s3_clean, ST_MISS};
     if (read_hit) begin
       beat_status[2:0] = ST_HIT;
-    end else if (poison) begin
-      beat_status[2:0] = ST_POISON;
     end else if (victim_now) begin
       beat_status[2:0] = ST_VICTIM;
     end
   end
 
-  assign beat_tag  = (poison | ~s3_line_valid) & ~victim_now ? '0 : s3_tag;
+  assign beat_tag  = ~s3_line_valid & ~victim_now ? '0 : s3_tag;
   assign beat_data = (read_hit | victim_now) ? s3_data : '0;
 
   // ----------------------------------------------------------------------
@@ -497,6 +549,7 @@ module dcs_tracker
   logic [1:0]          port_double;
   logic                port_lookup;
   logic [1:0]          port_hit;
+  logic [1:0]          port_present;
 
   assign engine_take     = (engine_state == E_IDLE) & engine_pick_valid;
   assign done_take       = ~engine_take & done_pick_valid & done_ready;
@@ -519,14 +572,15 @@ module dcs_tracker
     end
   end
 
-  assign port_set    = entry_set[port_entry];
-  assign port_tag    = entry_tag[port_entry];
-  assign port_id     = entry_id[port_entry];
-  assign port_op     = entry_op[port_entry];
-  assign port_mask   = entry_mask[port_entry];
-  assign port_double = entry_double[port_entry];
-  assign port_lookup = entry_lookup[port_entry];
-  assign port_hit    = entry_hit[port_entry];
+  assign port_set     = entry_set[port_entry];
+  assign port_tag     = entry_tag[port_entry];
+  assign port_id      = entry_id[port_entry];
+  assign port_op      = entry_op[port_entry];
+  assign port_mask    = entry_mask[port_entry];
+  assign port_double  = entry_double[port_entry];
+  assign port_lookup  = entry_lookup[port_entry];
+  assign port_hit     = entry_hit[port_entry];
+  assign port_present = entry_present[port_entry];
 
   // ----------------------------------------------------------------------
   // Response bookkeeping
@@ -628,6 +682,7 @@ module dcs_tracker
   logic [1:0] writer_remaining;
   logic       writer_finish;
   logic [1:0] writer_start;
+  logic [1:0] writer_fill_skip;
   logic       writer_next_valid;
   logic       writer_next_sector;
   logic [1:0] writer_next_mask;
@@ -638,12 +693,15 @@ module dcs_tracker
   assign writer_remaining = writer_left & ~(writer_issued ? (writer_offer_sector ? 2'b10 : 2'b01) : 2'b00);
   assign writer_finish    = writer_busy & (writer_remaining == 2'b00);
   // A sector outside the mask is kept only when it matched on its own,
-  // so a line left with two tags by a reset is repaired here.
-  assign writer_start     = port_mask | ~port_hit;
+  // so a line left with two tags by a reset is repaired here. A FILL
+  // skips the sectors of its mask that are already valid under its tag,
+  // because L2 may have written them since it fetched the line.
+  assign writer_fill_skip = (port_op == OP_FILL) ? port_present : 2'b00;
+  assign writer_start     = (port_mask & ~writer_fill_skip) | ~port_hit;
 
   always_comb begin
     if (writer_load) begin
-      writer_next_valid  = ~engine_wb_request;
+      writer_next_valid  = ~engine_wb_request & (writer_start != 2'b00);
       writer_next_sector = ~writer_start[0];
       writer_next_mask   = port_mask;
     end else begin
@@ -708,6 +766,10 @@ module dcs_tracker
   logic [TAG_W-1:0]    engine_map_tag;
   logic [1:0]          engine_fetch;
   logic [1:0]          engine_miss;
+  logic [1:0]          engine_poison;
+  logic [1:0]          engine_poison_owed;
+  logic [1:0]          engine_answer;
+  logic                engine_refused_set;
   logic [1:0]          engine_encode;
   logic [1:0]          engine_issue;
   logic                engine_invalidate;
@@ -734,6 +796,7 @@ module dcs_tracker
   logic                probe_last;
   logic                map_tag_equal;
   logic                engine_map_hit;
+  logic [1:0]          engine_fill_keep;
   logic                engine_has_other;
   logic                reread_seen;
 
@@ -744,6 +807,9 @@ module dcs_tracker
   assign probe_last      = &engine_probes;
   assign map_tag_equal   = map_rdata[TAG_W-1:0] == engine_tag;
   assign engine_map_hit  = engine_line_valid & map_tag_equal;
+
+  // sectors that a FILL hit leaves as they are
+  assign engine_fill_keep = ((engine_op == OP_FILL) & engine_map_hit) ? engine_valid : 2'b00;
 
   // the other sector after a double error, unless it is faulted too
   assign engine_has_other = engine_double != 2'b11;
@@ -808,7 +874,7 @@ module dcs_tracker
 
         E_START: begin
           if (~engine_lookup & map_full) begin
-            engine_state <= E_FINISH;
+            engine_state <= E_NEXT;
           end else begin
             engine_state <= E_PROBE;
           end
@@ -828,10 +894,13 @@ module dcs_tracker
               engine_state <= E_PROBE;
             end
           end else begin
-            if (~key_in_use) begin
+            if (~key_in_use & engine_has_other) begin
+              engine_state      <= E_REREAD;
+              engine_reread_set <= 1'b1;
+            end else if (~key_in_use) begin
               engine_state <= E_TAG_WRITE;
             end else if (probe_last) begin
-              engine_state <= E_FINISH;
+              engine_state <= E_NEXT;
             end else begin
               engine_state <= E_PROBE;
             end
@@ -863,13 +932,8 @@ module dcs_tracker
         E_KEY_WRITE: begin
           if (engine_final) begin
             engine_state <= E_FINISH;
-          end else if (engine_has_other) begin
-            engine_state      <= E_REREAD;
-            engine_reread_set <= 1'b1;
-          end else if (engine_is_read) begin
-            engine_state <= E_FINISH;
           end else begin
-            engine_state <= E_NEXT;
+            engine_state <= E_TAG_READ;
           end
         end
 
@@ -880,23 +944,21 @@ module dcs_tracker
         end
 
         E_REREAD_WAIT: begin
-          if (reread_seen & engine_is_read) begin
-            engine_state <= E_FINISH;
-          end else if (reread_seen) begin
-            engine_state <= E_NEXT;
+          if (reread_seen) begin
+            engine_state <= E_TAG_WRITE;
           end
         end
 
         E_NEXT: begin
           if (engine_fetch != 2'b00) begin
             engine_state <= E_FETCH;
-          end else if (engine_miss != 2'b00) begin
+          end else if ((engine_miss | engine_poison_owed) != 2'b00) begin
             engine_state <= E_SIDE;
           end else if (engine_invalidate) begin
             engine_state <= E_INVALIDATE;
           end else if (engine_encode != 2'b00) begin
             engine_state <= E_ENCODE_READ;
-          end else if (engine_is_read) begin
+          end else if (engine_is_read | engine_refused_set) begin
             engine_state <= E_FINISH;
           end else begin
             engine_state <= E_TAG_WRITE;
@@ -962,18 +1024,21 @@ module dcs_tracker
   always_ff @(posedge clk) begin
     case (engine_state)
       E_LOAD: begin
-        engine_entry      <= port_entry;
-        engine_set        <= port_set;
-        engine_tag        <= port_tag;
-        engine_id         <= port_id;
-        engine_op         <= port_op;
-        engine_mask       <= port_mask;
-        engine_double     <= port_double;
-        engine_lookup     <= port_lookup;
-        engine_fetch      <= 2'b00;
-        engine_miss       <= 2'b00;
-        engine_encode     <= 2'b00;
-        engine_invalidate <= 1'b0;
+        engine_entry       <= port_entry;
+        engine_set         <= port_set;
+        engine_tag         <= port_tag;
+        engine_id          <= port_id;
+        engine_op          <= port_op;
+        engine_mask        <= port_mask;
+        engine_double      <= port_double;
+        engine_lookup      <= port_lookup;
+        engine_answer      <= port_lookup ? port_mask : port_double;
+        engine_fetch       <= 2'b00;
+        engine_miss        <= 2'b00;
+        engine_encode      <= 2'b00;
+        engine_invalidate  <= 1'b0;
+        engine_refused_set <= 1'b0;
+        engine_poison_owed <= 2'b00;
       end
 
       E_START: begin
@@ -981,6 +1046,10 @@ module dcs_tracker
         engine_probes     <= '0;
         engine_final      <= engine_lookup;
         engine_next_phase <= engine_is_read ? P_DRAIN : P_WRITE;
+        if (~engine_lookup & map_full) begin
+          engine_refused_set <= 1'b1;
+          engine_poison_owed <= engine_double;
+        end
       end
 
       E_CHECK: begin
@@ -991,13 +1060,32 @@ module dcs_tracker
           engine_slot   <= engine_slot + 7'd1;
           engine_probes <= engine_probes + 7'd1;
         end
+        engine_poison     <= map_rdata[30:29];
         if (engine_lookup) begin
           engine_issue      <= engine_is_read ? engine_mask : 2'b11;
           engine_next_phase <= P_BEATS;
         end else begin
-          engine_line_valid <= 1'b0;
+          // A new set takes the request's tag unless the other sector
+          // tells the line's tag on its second read.
+          engine_line_valid <= 1'b1;
           engine_dirty      <= 2'b00;
           engine_valid      <= 2'b00;
+          engine_poison     <= engine_double;
+          engine_map_tag    <= engine_tag;
+          engine_sector     <= engine_double[0];
+        end
+        if (~engine_lookup & key_in_use & probe_last) begin
+          engine_refused_set <= 1'b1;
+          engine_poison_owed <= engine_double;
+        end
+      end
+
+      E_REREAD_WAIT: begin
+        if (reread_seen & s3_double) begin
+          engine_poison[engine_sector] <= 1'b1;
+        end
+        if (reread_seen & ~s3_double & s3_line_valid) begin
+          engine_map_tag <= s3_tag;
         end
       end
 
@@ -1005,16 +1093,19 @@ module dcs_tracker
         engine_map_tag    <= map_rdata[TAG_W-1:0];
         engine_next_phase <= engine_is_read ? P_DRAIN : P_DONE;
         if (engine_is_read) begin
-          engine_fetch <= engine_mask & engine_valid & {2{engine_map_hit}};
-          engine_miss  <= engine_mask & ~(engine_valid & {2{engine_map_hit}});
+          engine_fetch       <= engine_answer & engine_valid & {2{engine_map_hit}};
+          engine_poison_owed <= engine_answer & engine_poison & ~engine_valid & {2{engine_map_hit}};
+          engine_miss        <= engine_answer & ~((engine_valid | engine_poison) & {2{engine_map_hit}});
         end else begin
-          engine_fetch      <= engine_map_hit ? 2'b00 : (engine_valid & engine_dirty);
-          engine_encode     <= engine_mask;
-          engine_invalidate <= engine_line_valid & ~engine_map_hit;
-          engine_line_valid <= 1'b1;
-          engine_valid      <= engine_map_hit ? (engine_valid | engine_mask) : engine_mask;
-          engine_dirty      <= (engine_map_hit ? (engine_dirty & ~engine_mask) : 2'b00)
-                             | ((engine_op == OP_WRITE) ? engine_mask : 2'b00);
+          engine_fetch       <= engine_map_hit ? 2'b00 : (engine_valid & engine_dirty);
+          engine_poison_owed <= engine_map_hit ? 2'b00 : (engine_poison & {2{engine_line_valid}});
+          engine_poison      <= engine_map_hit ? (engine_poison & ~engine_mask) : 2'b00;
+          engine_encode      <= engine_mask & ~engine_fill_keep;
+          engine_invalidate  <= engine_line_valid & ~engine_map_hit;
+          engine_line_valid  <= 1'b1;
+          engine_valid       <= engine_map_hit ? (engine_valid | engine_mask) : engine_mask;
+          engine_dirty       <= (engine_map_hit ? (engine_dirty & ~(engine_mask & ~engine_fill_keep)) : 2'b00)
+                              | ((engine_op == OP_WRITE) ? engine_mask : 2'b00);
         end
       end
 
@@ -1029,15 +1120,7 @@ module dcs_tracker
       end
 
       E_KEY_WRITE: begin
-        engine_next_phase <= engine_final ? P_DONE : P_DRAIN;
-        engine_sector     <= engine_double[0];
-        if (~engine_final & ~engine_is_read) begin
-          engine_encode     <= engine_mask;
-          engine_line_valid <= 1'b1;
-          engine_valid      <= engine_mask;
-          engine_dirty      <= (engine_op == OP_WRITE) ? engine_mask : 2'b00;
-          engine_final      <= 1'b1;
-        end
+        engine_final <= 1'b1;
       end
 
       E_NEXT: begin
@@ -1048,6 +1131,11 @@ module dcs_tracker
           engine_side_status <= {1'b0, ST_MISS};
           engine_side_tag    <= engine_line_valid ? engine_map_tag : '0;
           engine_side_data   <= 1'b0;
+        end else if (engine_poison_owed != 2'b00) begin
+          engine_sector      <= ~engine_poison_owed[0];
+          engine_side_status <= {1'b0, ST_POISON};
+          engine_side_tag    <= (engine_is_read | engine_refused_set) ? '0 : engine_map_tag;
+          engine_side_data   <= 1'b0;
         end else if (engine_encode != 2'b00) begin
           engine_sector <= ~engine_encode[0];
         end
@@ -1057,7 +1145,7 @@ module dcs_tracker
         engine_side_data <= ~c0_status[1];
         if (c0_status[1]) begin
           engine_side_status <= {1'b0, ST_POISON};
-          engine_side_tag    <= '0;
+          engine_side_tag    <= engine_is_read ? '0 : engine_map_tag;
         end else if (engine_is_read) begin
           engine_side_status <= {c0_status[0], ST_HIT};
           engine_side_tag    <= engine_tag;
@@ -1071,8 +1159,10 @@ module dcs_tracker
         if (engine_side_done) begin
           if (engine_fetch != 2'b00) begin
             engine_fetch[engine_sector] <= 1'b0;
-          end else begin
+          end else if (engine_miss != 2'b00) begin
             engine_miss[engine_sector] <= 1'b0;
+          end else begin
+            engine_poison_owed[engine_sector] <= 1'b0;
           end
         end
       end
@@ -1205,20 +1295,22 @@ module dcs_tracker
         entry_lookup[e] <= 1'b0;
       end
       if (phase[e] == P_FREE) begin
-        entry_reread[e] <= 1'b0;
-        entry_seen[e]   <= 2'b00;
-        entry_double[e] <= 2'b00;
-        entry_hit[e]    <= 2'b00;
-        entry_victim[e] <= 2'b00;
+        entry_reread[e]  <= 1'b0;
+        entry_seen[e]    <= 2'b00;
+        entry_double[e]  <= 2'b00;
+        entry_hit[e]     <= 2'b00;
+        entry_present[e] <= 2'b00;
+        entry_victim[e]  <= 2'b00;
       end else begin
         if (engine_reread_set && (engine_entry == ENTRY_W'(e))) begin
           entry_reread[e] <= 1'b1;
         end
         if (s3_record && (s3_entry == ENTRY_W'(e))) begin
-          entry_seen[e]   <= entry_seen[e] | s3_bit;
-          entry_double[e] <= (entry_double[e] & ~s3_bit) | ({2{s3_double}} & s3_bit);
-          entry_hit[e]    <= (entry_hit[e] & ~s3_bit) | ({2{s3_clean & s3_line_hit}} & s3_bit);
-          entry_victim[e] <= (entry_victim[e] & ~s3_bit) | ({2{victim_now}} & s3_bit);
+          entry_seen[e]    <= entry_seen[e] | s3_bit;
+          entry_double[e]  <= (entry_double[e] & ~s3_bit) | ({2{s3_double}} & s3_bit);
+          entry_hit[e]     <= (entry_hit[e] & ~s3_bit) | ({2{s3_clean & s3_line_hit}} & s3_bit);
+          entry_present[e] <= (entry_present[e] & ~s3_bit) | ({2{s3_clean & s3_line_hit & s3_sector_valid}} & s3_bit);
+          entry_victim[e]  <= (entry_victim[e] & ~s3_bit) | ({2{victim_now}} & s3_bit);
         end
       end
     end
@@ -1514,7 +1606,7 @@ module dcs_tracker
       if (map_wipe) begin
         home_vector <= '0;
         map_sets    <= '0;
-      end else if (rebuild_check & map_rdata[31]) begin
+      end else if (key_check & ~map_broken & map_rdata[31]) begin
         home_vector[map_rdata[6:0]] <= 1'b1;
         map_sets                    <= map_sets + 8'd1;
       end else if (engine_home_set) begin
@@ -1531,17 +1623,39 @@ module dcs_tracker
   // Map port
   // ----------------------------------------------------------------------
 
-  // The words of a set are written so that a core reset between any two
-  // writes leaves no wrong hit. A miss clears the line valid bit before
+  // The words of a set are written so that a core reset between two
+  // updates leaves no wrong hit. A miss clears the line valid bit before
   // its first fallback HBM write, and the tag word goes before the key.
+  // The key word always follows its tag word, even when rst_n arrives in
+  // between, so key_write_due has no reset and the key write takes the
+  // port ahead of the map check. The engine registers it reads hold
+  // their values through reset.
+  logic key_write_due;
+
+  always_ff @(posedge clk) begin
+    key_write_due <= engine_state == E_TAG_WRITE;
+  end
+
   always_comb begin
     map_ce    = 1'b0;
     map_we    = 1'b0;
     map_addr  = {engine_slot, 1'b0};
     map_wdata = '0;
-    if (rebuild_read) begin
+    if (key_write_due) begin
+      map_ce    = 1'b1;
+      map_we    = 1'b1;
+      map_wdata = {1'b1, engine_poison, engine_line_valid, engine_dirty, engine_valid, engine_set};
+    end else if (map_step == M_TAGS) begin
       map_ce   = 1'b1;
-      map_addr = {quiet_count[6:0], 1'b0};
+      map_addr = {map_count[6:0], 1'b1};
+    end else if (map_step == M_KEYS) begin
+      map_ce   = 1'b1;
+      map_addr = {map_count[6:0], 1'b0};
+    end else if (map_step == M_CLEAR) begin
+      map_ce    = 1'b1;
+      map_we    = 1'b1;
+      map_addr  = map_count;
+      map_wdata = map_count[0] ? {MAP_CHECK_PATTERN, {TAG_W{1'b0}}} : '0;
     end else begin
       case (engine_state)
         E_PROBE: begin
@@ -1560,12 +1674,7 @@ module dcs_tracker
           map_ce    = 1'b1;
           map_we    = 1'b1;
           map_addr  = {engine_slot, 1'b1};
-          map_wdata = engine_final ? {{(32-TAG_W){1'b0}}, engine_tag} : '0;
-        end
-        E_KEY_WRITE: begin
-          map_ce    = 1'b1;
-          map_we    = 1'b1;
-          map_wdata = {1'b1, 2'b00, engine_line_valid, engine_dirty, engine_valid, engine_set};
+          map_wdata = {MAP_CHECK_PATTERN, engine_final ? engine_tag : engine_map_tag};
         end
         default: begin
         end

@@ -8,8 +8,6 @@ module dcs_write_encoder
 (
   input  logic                     clk,
   input  logic                     rst_n,
-  input  logic                     rst_async_n,
-  input  logic                     scan_en,
 
   // command offer
   input  logic                     cmd_valid,
@@ -75,26 +73,29 @@ module dcs_write_encoder
   // ----------------------------------------------------------------------
 
   // The skid register takes an offer while the command register waits on
-  // the controller, so cmd_accept comes from a flip-flop and
-  // hbm_cmd_ready only reaches the two valid bits and the clock gates.
+  // the controller, so cmd_accept comes from a flip-flop. hbm_cmd_ready
+  // reaches the two valid bits and the load enables of the two registers.
+  // The registers hold by their enables, not behind clock gates, because
+  // hbm_cmd_ready arrives late in the cycle and a gate's enable must be
+  // ready well before the gate's own early clock.
   command_t          offer;
   logic              out_valid;
-  logic              out_clk;
   command_t          out_command;
   logic [BEAT_W-1:0] out_beat;
   logic              skid_valid;
-  logic              skid_clk;
   command_t          skid_command;
   logic [BEAT_W-1:0] skid_beat;
   logic              out_free;
   logic              out_load;
   logic              offer_taken;
+  logic              skid_load;
 
   assign offer       = {cmd_write, cmd_addr, cmd_tag};
   assign cmd_accept  = ~skid_valid;
   assign offer_taken = cmd_valid & ~skid_valid;
   assign out_free    = ~out_valid | hbm_cmd_ready;
   assign out_load    = out_free & (skid_valid | cmd_valid);
+  assign skid_load   = offer_taken & ~out_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -106,46 +107,39 @@ module dcs_write_encoder
     end
   end
 
-  dcs_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (offer_taken & ~out_free),
-    .test_enable (scan_en),
-    .gclk        (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_command <= offer;
-    skid_beat    <= beat;
+  always_ff @(posedge clk) begin
+    if (skid_load) begin
+      skid_command <= offer;
+      skid_beat    <= beat;
+    end
   end
-
-  dcs_clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (out_load | ~rst_n),
-    .test_enable (scan_en),
-    .gclk        (out_clk)
-  );
 
   // Only the command fields are reset, because they qualify the write beat.
-  always_ff @(posedge out_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_command <= '0;
-    end else if (skid_valid) begin
-      out_command <= skid_command;
-    end else begin
-      out_command <= offer;
+    end else if (out_load) begin
+      if (skid_valid) begin
+        out_command <= skid_command;
+      end else begin
+        out_command <= offer;
+      end
     end
   end
 
-  always_ff @(posedge out_clk) begin
-    if (skid_valid) begin
-      out_beat <= skid_beat;
-    end else begin
-      out_beat <= beat;
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      if (skid_valid) begin
+        out_beat <= skid_beat;
+      end else begin
+        out_beat <= beat;
+      end
     end
   end
 
-  // Command valid falls with the asynchronous reset assertion.
-  assign hbm_cmd_valid = out_valid & rst_async_n;
+  // Command valid falls at the clock edge after which the synchronized
+  // reset is asserted.
+  assign hbm_cmd_valid = out_valid & rst_n;
   assign hbm_cmd_write = out_command.write;
   assign hbm_cmd_addr  = out_command.addr;
   assign hbm_cmd_tag   = out_command.tag;

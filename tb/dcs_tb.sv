@@ -349,10 +349,11 @@ module dcs_tb;
   logic [47:0]  faulty;
   int           seed;
   logic         stopping;
+  logic         keep_going;
 
   function automatic void top_fail(input string message);
     top_errors++;
-    if (top_errors <= 8)
+    if (top_errors <= 8 || keep_going)
       $display("ERROR top cycle %0d: %s", cycle, message);
   endfunction
 
@@ -381,6 +382,7 @@ module dcs_tb;
     cycle      = 0;
     top_errors = 0;
     stopping   = 1'b0;
+    keep_going = $test$plusargs("keep_going");
   end
 
   // clk at the run's period, tck at 20 ns
@@ -405,14 +407,14 @@ module dcs_tb;
   always @(posedge clk)
     cycle++;
 
-  // watchdog, and an early stop after the first error
+  // watchdog, and an early stop after the first error unless +keep_going
   always @(posedge clk) begin
     if (cycle == limit_cycles) begin
       $display("ERROR top: watchdog time-out after %0d cycles in test %s", cycle, test);
       $display("BENCH FAIL watchdog");
       $finish;
     end
-    if (!stopping && total_errors() != 0) begin
+    if (!stopping && !keep_going && total_errors() != 0) begin
       stopping = 1'b1;
       fork
         begin
@@ -434,17 +436,22 @@ module dcs_tb;
         top_fail($sformatf("slice %0d has a ready or valid output high %s", s, when));
   endfunction
 
-  // assert rst_n between edges, hold it, release it between edges
-  task automatic core_reset(input int cycles);
+  // rst_n falls a fraction of a period after a rising edge of clk and is
+  // held for a number of edges (at least two), then released between edges
+  task automatic core_reset_at(input real fraction, input int cycles);
     @(posedge clk);
-    #(period_ns * 0.3);
+    #(period_ns * fraction);
     rst_n = 1'b0;
+    repeat (2) @(posedge clk);
     #(period_ns * 0.1);
-    outputs_low("just after rst_n fell");
-    repeat (cycles) @(posedge clk);
-    outputs_low("in reset");
+    outputs_low("just after the second edge that samples rst_n low");
+    repeat (cycles - 2) @(posedge clk);
     #(period_ns * 0.6);
     rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset(input int cycles);
+    core_reset_at(0.3, cycles);
   endtask
 
   // ----------------------------------------------------------------------
@@ -708,6 +715,10 @@ module dcs_tb;
   // Power-up
   // ----------------------------------------------------------------------
 
+  string        macro_init;
+
+  // With +macro_init the macros start full of random bits or ones, and no
+  // set may be found in any map after the reset.
   task automatic power_up();
     repeat (10) @(posedge clk);
     #(period_ns * 0.4);
@@ -716,8 +727,9 @@ module dcs_tb;
     tap_trst_n = 1'b1;
     tap_idle(1);
 
-    // the maps hold anything at power-up
-    map_clear(8'hFF);
+    if ($value$plusargs("macro_init=%s", macro_init))
+      for (int s = 0; s < 8; s++)
+        config_check((s + 5) % 8, 1'b0, 8'(8'h10 + 4 * s), 32'd0, 32'd0, '1);
   endtask
 
   // ----------------------------------------------------------------------
@@ -910,6 +922,49 @@ module dcs_tb;
     check_status(status, 1'b0, 1'b0, 48'd0, 1'b1, "with the start bit cleared");
   endtask
 
+  // Random power-up contents, then an MBIST run started without force. It
+  // is cut by rst_n about 800 cycles in, when the r0 w1 element has left
+  // the maps all ones, and must start again and complete.
+  task automatic test_power_up();
+    mbist_status_t status;
+    logic          busy_seen;
+    logic [47:0]   all;
+
+    all = '1;
+    run_phase("power_traffic", 8'hFF);
+    check_registers(1'b1);
+
+    tap_logic_reset();
+    mbist_write({2'b01, all});
+    repeat (790) @(posedge clk);
+    for (int s = 0; s < 8; s++)
+      if (l2_req_ready[s])
+        top_fail($sformatf("slice %0d request port open 790 cycles after an MBIST start at power-up", s));
+    core_reset(6);
+    watch_ready($realtime);
+    mbist_wait(status, busy_seen);
+    check_status(status, 1'b0, 1'b1, faulty, 1'b1, "after a run cut by rst_n with ones in the maps");
+    if (!busy_seen)
+      top_fail("MBIST run did not start again after rst_n");
+    check_closed("restarted after rst_n");
+    mbist_write({2'b00, all});
+  endtask
+
+  // rst_n falls at several points of the clk period, including 2 ps from
+  // a rising edge, while map updates are in flight
+  task automatic test_reset_edges();
+    real fraction [3];
+    fraction = '{0.998, 0.002, 0.5};
+    run_phase("edges_prepare", 8'hFF);
+    for (int r = 0; r < 3; r++) begin
+      run_phase("edges_round", 8'hFF);
+      start_phase("edges_traffic", 8'hFF);
+      repeat (40 + 30 * r) @(posedge clk);
+      core_reset_at(fraction[r], 3 + r);
+      run_phase("edges_after", 8'hFF);
+    end
+  endtask
+
   task automatic test_workload();
     int rate;
     int lowest;
@@ -930,7 +985,31 @@ module dcs_tb;
   // Main
   // ----------------------------------------------------------------------
 
+  task automatic run_test(input string name);
+    case (name)
+      "basic":         begin run_phase("basic", 8'hFF);         check_registers(1'b1); end
+      "collide":       begin run_phase("collide", 8'hFF);       check_registers(1'b1); end
+      "stalls":        run_phase("stalls", 8'hFF);
+      "fallback":      begin run_phase("fallback", 8'hFF);      check_registers(1'b1); end
+      "double":        begin run_phase("double", 8'hFF);        check_registers(1'b1); end
+      "map":           test_map();
+      "config":        test_config();
+      "reset":         test_reset();
+      "mbist":         test_mbist();
+      "mbist_fault":   test_mbist_fault();
+      "workload":      test_workload();
+      "power_up":      test_power_up();
+      "lost_dirty":    begin run_phase("lost_dirty", 8'hFF);    check_registers(1'b1); end
+      "late_fill":     begin run_phase("late_fill", 8'hFF);     check_registers(1'b1); end
+      "reset_edges":   test_reset_edges();
+      "stall_latency": run_phase("stall_latency", 8'hFF);
+      default:         top_fail($sformatf("no test %s", name));
+    endcase
+  endtask
+
+  // +test=A,B runs the tests in turn after one power-up
   initial begin
+    int from;
     rst_n      = 1'b0;
     tap_trst_n = 1'b0;
     tap_tms    = 1'b1;
@@ -941,20 +1020,13 @@ module dcs_tb;
     #1;
     power_up();
 
-    case (test)
-      "basic":       begin run_phase("basic", 8'hFF);    check_registers(1'b1); end
-      "collide":     begin run_phase("collide", 8'hFF);  check_registers(1'b1); end
-      "stalls":      run_phase("stalls", 8'hFF);
-      "fallback":    begin run_phase("fallback", 8'hFF); check_registers(1'b1); end
-      "double":      begin run_phase("double", 8'hFF);   check_registers(1'b1); end
-      "map":         test_map();
-      "config":      test_config();
-      "reset":       test_reset();
-      "mbist":       test_mbist();
-      "mbist_fault": test_mbist_fault();
-      "workload":    test_workload();
-      default:       top_fail($sformatf("no test %s", test));
-    endcase
+    from = 0;
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i == test.len() || test[i] == ",") begin
+        run_test(test.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
 
     run_phase("idle", 8'hFF);
     $display("FIGURE cycles %0d", cycle);

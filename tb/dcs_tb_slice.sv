@@ -151,6 +151,11 @@ module dcs_tb_slice (
   logic         seeded;
   logic         reset_seen;
   logic         in_reset;
+  logic         held;
+  logic         sync_first;
+  logic         sync_second;
+  logic         drop_on_reset;
+  int           unsure_sets;
   longint       quiet_end;
   longint       release_cycle;
   longint       first_ready_cycle;
@@ -209,6 +214,7 @@ module dcs_tb_slice (
   logic [1:0]   expect_order [4096];
   longint       expect_beat [4096];
   logic         expect_timed [4096];
+  int           expect_gaps [4096];
   logic [11:0]  beat_queue [$];
   int           reread_arrived;
 
@@ -226,6 +232,18 @@ module dcs_tb_slice (
   // throughput window
   longint       count_from;
   longint       count_to;
+
+  // latency after an L2 stall
+  int           latency_state;
+  int           latency_queued;
+  int           latency_gaps;
+  logic         beat_now;
+  logic         beat_needed [8];
+  int           strict_checked;
+  int           late_checked;
+
+  // sets entered by each live request
+  logic         live_entered [256];
 
   // ----------------------------------------------------------------------
   // Start values
@@ -254,6 +272,11 @@ module dcs_tb_slice (
     seeded          = 1'b0;
     reset_seen      = 1'b0;
     in_reset        = 1'b0;
+    held            = 1'b0;
+    sync_first      = 1'b1;
+    sync_second     = 1'b1;
+    drop_on_reset   = 1'b0;
+    unsure_sets     = 0;
     quiet_end       = 0;
     release_cycle   = 0;
     first_ready_cycle  = -1;
@@ -280,6 +303,14 @@ module dcs_tb_slice (
     last_fields     = '0;
     count_from      = -1;
     count_to        = -1;
+    latency_state   = 0;
+    latency_queued  = 0;
+    latency_gaps    = 0;
+    beat_now        = 1'b0;
+    strict_checked  = 0;
+    late_checked    = 0;
+    for (int i = 0; i < 8; i++)
+      beat_needed[i] = 1'b0;
     if (!$value$plusargs("corrupt_read=%d", corrupt_read))
       corrupt_read = -1;
     for (int i = 0; i < 128; i++)
@@ -293,10 +324,40 @@ module dcs_tb_slice (
       second_key_valid[i][1] = 1'b0;
     end
     for (int i = 0; i < 4096; i++) begin
-      expect_valid[i] = 1'b0;
-      expect_timed[i] = 1'b0;
+      expect_valid[i]  = 1'b0;
+      expect_timed[i]  = 1'b0;
+      expect_gaps[i]   = -1;
     end
   end
+
+  // ----------------------------------------------------------------------
+  // Output timing
+  // ----------------------------------------------------------------------
+
+  // The valid and ready outputs may change only just after a rising edge
+  // of clk, in reset as in operation.
+  realtime      rise_time;
+
+  initial
+    rise_time = -1.0;
+
+  always @(posedge clk)
+    rise_time = $realtime;
+
+  function automatic void off_edge(input string name);
+    if (reset_seen && $realtime != rise_time)
+      fail($sformatf("%s changed at %0.3f ns, %0.3f ns after the last rising edge of clk", name, $realtime,
+                     $realtime - rise_time));
+  endfunction
+
+  always @(hbm_cmd_valid)
+    off_edge("hbm_cmd_valid");
+
+  always @(l2_req_ready)
+    off_edge("l2_req_ready");
+
+  always @(l2_rsp_valid)
+    off_edge("l2_rsp_valid");
 
   // ----------------------------------------------------------------------
   // Utilities
@@ -304,7 +365,7 @@ module dcs_tb_slice (
 
   function automatic void fail(input string message);
     errors++;
-    if (errors <= 8)
+    if (errors <= 8 || errors <= 40 && $test$plusargs("keep_going"))
       $display("ERROR slice %0d cycle %0d: %s", index, cycle, message);
   endfunction
 
@@ -513,6 +574,7 @@ module dcs_tb_slice (
     expect_order[key]     = order;
     expect_beat[key]      = -1;
     expect_timed[key]     = 1'b0;
+    expect_gaps[key]      = -1;
   endfunction
 
   function automatic void accept(input request_t item, input logic [7:0] id);
@@ -544,7 +606,9 @@ module dcs_tb_slice (
       return;
     end
 
+    live_entered[id] = !u_ref.in_map(item.addr[23:0]);
     u_ref.request(item.op, id, item.addr, item.mask, current_data[0], current_data[1]);
+    live_entered[id] &= u_ref.in_map(item.addr[23:0]);
     want_first[id]     = u_ref.reads_first;
     want_second[id]    = u_ref.reads_second;
     want_fallback[id]  = u_ref.reads_fallback;
@@ -584,8 +648,11 @@ module dcs_tb_slice (
     end
   endfunction
 
-  // A reset loses the request; the array keeps the writes that were issued
+  // A reset loses the request; the array keeps the writes that were issued.
+  // A set that the request entered in the map may or may not be there.
   function automatic void lose(input logic [7:0] id);
+    if (live_op[id] != OP_CONFIG && live_entered[id])
+      unsure_sets++;
     for (int s = 0; s < 2; s++)
       for (int k = 0; k < 8; k++)
         expect_valid[key_of(id, 1'(s), 3'(k))] = 1'b0;
@@ -703,6 +770,8 @@ module dcs_tb_slice (
       key = first_key[item.id][item.sector];
       if (expect_valid[key]) begin
         expect_beat[key] = cycle;
+        expect_gaps[key] = latency_state == 2 ? latency_gaps : -1;
+        beat_now         = 1'b1;
         beat_queue.push_back(key);
       end
     end else if (item.kind == READ_SECOND && second_key_valid[item.id][item.sector]) begin
@@ -759,6 +828,17 @@ module dcs_tb_slice (
           fail($sformatf("response %s %0d cycles after its beat, under five", what, cycle - expect_beat[key]));
         if (expect_timed[key] && cycle == expect_beat[key] + 5)
           timed++;
+        if (expect_gaps[key] >= latency_queued) begin
+          strict_checked++;
+          if (cycle != expect_beat[key] + 5)
+            fail($sformatf("response %s %0d cycles after its beat, with g = %0d and q = %0d", what,
+                           cycle - expect_beat[key], expect_gaps[key], latency_queued));
+        end else if (expect_gaps[key] >= 0) begin
+          late_checked++;
+          if (cycle == expect_beat[key] + 5)
+            fail($sformatf("response %s five cycles after its beat, with g = %0d and q = %0d", what,
+                           expect_gaps[key], latency_queued));
+        end
         foreach (beat_queue[i]) begin
           if (beat_queue[i] == key) begin
             beat_queue.delete(i);
@@ -811,7 +891,12 @@ module dcs_tb_slice (
     if (second_transfer) begin
       second_transfer = 1'b0;
       l2_req_valid   <= 1'b0;
+    end else if (drop_on_reset && l2_req_valid) begin
+      id_busy[l2_req_id] = 1'b0;
+      l2_req_valid      <= 1'b0;
     end
+    if (drop_on_reset)
+      requests.delete();
   endfunction
 
   // ----------------------------------------------------------------------
@@ -831,23 +916,31 @@ module dcs_tb_slice (
         show_live(live_order[0]);
     end
 
+    // Reset as the logic sees it. rst_n passes a two-flip-flop
+    // synchronizer, so the logic works normally at the first two edges
+    // that sample it low and takes its reset values from the third.
+    held = !sync_second;
+    if (rst_n && !sync_first)
+      release_cycle = cycle;
+    sync_second = sync_first;
+    sync_first  = rst_n;
+
     // reset and quiet time
-    if (!rst_n) begin
+    if (held) begin
       if (!in_reset && reset_seen)
         reset_asserted();
-      if (in_reset && (l2_req_ready || l2_rsp_valid || hbm_cmd_valid))
+      if (l2_req_ready || l2_rsp_valid || hbm_cmd_valid)
         fail("a ready or valid output is high in reset");
       in_reset   = 1'b1;
       reset_seen = 1'b1;
     end else if (in_reset) begin
-      in_reset          = 1'b0;
-      release_cycle     = cycle;
-      quiet_end         = cycle + QUIET;
-      first_ready_cycle = -1;
+      in_reset           = 1'b0;
+      quiet_end          = release_cycle + QUIET;
+      first_ready_cycle  = -1;
       first_accept_cycle = -1;
 
       // beats that the controller could still return, into the quiet time
-      stale_end         = cycle + QUIET - 16;
+      stale_end          = release_cycle + QUIET - 16;
     end
 
     if (reset_seen && !in_reset) begin
@@ -858,7 +951,7 @@ module dcs_tb_slice (
     end
 
     // HBM command
-    if (reset_seen && rst_n && hbm_cmd_valid && hbm_cmd_ready) begin
+    if (reset_seen && !held && hbm_cmd_valid && hbm_cmd_ready) begin
       if (hbm_cmd_write)
         hbm_write(hbm_cmd_addr, hbm_cmd_wdata);
       else
@@ -866,11 +959,13 @@ module dcs_tb_slice (
     end
 
     // HBM read return taken at this edge
+    beat_now = 1'b0;
     if (hbm_rd_valid)
       beat_taken(driven);
+    beat_needed[cycle % 8] = beat_now;
 
     // L2 response: five-cycle bound on the oldest beat response
-    if (reset_seen && rst_n) begin
+    if (reset_seen && !held) begin
       if (beat_queue.size() != 0) begin
         automatic logic [11:0] head = beat_queue[0];
         if (expect_timed[head] && expect_beat[head] + 5 == cycle && l2_rsp_ready &&
@@ -897,7 +992,7 @@ module dcs_tb_slice (
 
     // L2 request transfer
     if (l2_req_valid && l2_req_ready) begin
-      if (!rst_n)
+      if (held)
         fail("request transfer in reset");
       if (first_accept_cycle < 0)
         first_accept_cycle = cycle;
@@ -914,8 +1009,39 @@ module dcs_tb_slice (
       present_next();
     end
 
+    latency_step();
     drive_next();
   end
+
+  // Latency after an L2 stall, in the terms of the hit latency rule. The
+  // window opens in cycle s, the first with l2_rsp_ready high again. q
+  // counts the responses then queued, and g the cycles from s-4 on in
+  // which no beat needed the response path; a beat's g counts up to the
+  // cycle before it.
+  function automatic void latency_step();
+    int gaps;
+    if (latency_state == 1 && l2_rsp_ready) begin
+      latency_queued = 0;
+      foreach (beat_queue[i])
+        if (expect_beat[beat_queue[i]] + 5 <= cycle)
+          latency_queued++;
+      gaps = 0;
+      for (longint c = cycle - 4; c <= cycle; c++) begin
+        foreach (beat_queue[i])
+          if (expect_beat[beat_queue[i]] == c)
+            expect_gaps[beat_queue[i]] = gaps;
+        if (!beat_needed[c % 8])
+          gaps++;
+      end
+      latency_gaps  = gaps;
+      latency_state = 2;
+    end else if (latency_state == 2) begin
+      if (!l2_rsp_ready)
+        fail("bench: L2 stalled in the latency window");
+      if (!beat_now)
+        latency_gaps++;
+    end
+  endfunction
 
   function automatic void present_next();
     logic [7:0] id;
@@ -984,10 +1110,12 @@ module dcs_tb_slice (
       hbm_rd_data  <= '0;
     end
 
-    // controller ready
+    // controller ready; mode 3 leaves one cycle in 18 without a command,
+    // as the HBM rate does
     case (cmd_mode)
       0:       hbm_cmd_ready <= 1'b1;
       1:       hbm_cmd_ready <= below(4) != 0;
+      3:       hbm_cmd_ready <= (cycle + 1) % 18 != 0;
       default: hbm_cmd_ready <= below(16) >= 2;
     endcase
 
@@ -1126,6 +1254,14 @@ module dcs_tb_slice (
       "workload_setup":  workload_setup();
       "workload_rate":   workload_rate();
       "workload_mix":    workload_mix();
+      "power_traffic":   power_traffic();
+      "lost_dirty":      lost_dirty();
+      "late_fill":       late_fill();
+      "edges_prepare":   edges_prepare();
+      "edges_round":     edges_round();
+      "edges_traffic":   edges_traffic();
+      "edges_after":     edges_after();
+      "stall_latency":   stall_latency();
       "clear_model_map": u_ref.clear_map();
       "idle":            wait_idle(200000);
       default:           fail($sformatf("bench: no phase %s", string'(name)));
@@ -1658,6 +1794,297 @@ module dcs_tb_slice (
         fail("CONFIG read of ID in the workload mismatched");
       config_result.delete(ticket[i]);
     end
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Power-up contents of the map
+  // ----------------------------------------------------------------------
+
+  // Map words at power-up under +macro_init, worked out as the macro model
+  // fills them
+  function automatic logic [31:0] power_up_word(input int address);
+    string       fill;
+    int          seed;
+    logic [63:0] state;
+    if (!$value$plusargs("macro_init=%s", fill))
+      return '0;
+    if (fill == "ones")
+      return '1;
+    if (fill != "random")
+      return '0;
+    if (!$value$plusargs("macro_seed=%d", seed))
+      seed = 1;
+    state = {32'(seed), 32'(address * 64)} ^ 64'h9E37_79B9_7F4A_7C15;
+    for (int i = 0; i < 4; i++) begin
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+    end
+    return state[63:32] ^ state[31:0];
+  endfunction
+
+  // A lookup of the set in key word k reaches it when every slot from the
+  // set's home slot up to k is in use
+  function automatic logic reachable(input int k, input logic [23:0] set);
+    logic [31:0] key;
+    for (int j = int'(set[6:0]); j != k; j = (j + 1) % 128) begin
+      key = power_up_word(2 * j);
+      if (!key[31])
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Sets that the power-up key words name, where a lookup would find them,
+  // are read and filled as normal sets. So is a set on the same home slot
+  // that no key names.
+  task automatic power_traffic();
+    logic [31:0] key;
+    logic [23:0] set [$];
+    logic [18:0] tag [$];
+    logic [18:0] other;
+    logic        known;
+
+    for (int k = 0; k < 128 && set.size() < span(8); k++) begin
+      key   = power_up_word(2 * k);
+      known = 1'b0;
+      foreach (set[i])
+        known |= set[i] == key[23:0];
+      if (key[31] && key[28] && !known && reachable(k, key[23:0])) begin
+        set.push_back(key[23:0]);
+        tag.push_back(19'(power_up_word(2 * k + 1)));
+        set.push_back({key[23:7] ^ 17'h1_5A5A, key[6:0]});
+        tag.push_back(tag[$]);
+      end
+    end
+    if (set.size() == 0)
+      fail("bench: no key word in use at power-up; run with +macro_init=random or ones");
+
+    foreach (set[i]) begin
+      other = other_tag(tag[i]);
+      preload(set[i], tag[i], 1'b1, 2'b11, i % 2 == 0 ? 2'b01 : 2'b10);
+      issue(OP_READ, set[i], tag[i], 2'b11);
+      issue(OP_FILL, set[i], other, 2'b11);
+      issue(OP_READ, set[i], other, 2'b11);
+      issue(OP_WRITE, set[i], tag[i], 2'b01);
+      issue(OP_READ, set[i], tag[i], 2'b11);
+    end
+    wait_idle(20000);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Dirty sector lost to a double error
+  // ----------------------------------------------------------------------
+
+  // Line B holds the only copy of sector 0, dirty, and sector 1 clean.
+  // Sector 0 takes a double error, a READ of line A on the set comes first,
+  // then B is read, written over and replaced. The sets go step by step
+  // together, so that each waits only for its own previous request.
+  task automatic lost_dirty();
+    logic [23:0] set [4];
+    logic [18:0] line_a [4];
+    logic [18:0] line_b [4];
+    logic [18:0] line_c [4];
+    logic [1:0]  faulted [4];
+
+    next_region();
+    for (int c = 0; c < span(4); c++) begin
+      faulted[c] = c < 2 ? 2'b01 : 2'b10;
+      line_b[c]  = random_tag();
+      line_a[c]  = other_tag(line_b[c]);
+      line_c[c]  = other_tag(line_b[c]);
+      set[c]     = region_set(c);
+      preload(set[c], line_b[c], 1'b1, 2'b11, faulted[c]);
+      flip_two(set[c], faulted[c][1]);
+    end
+
+    // B written over in even sets, replaced by C in odd ones
+    for (int step = 0; step < span(7); step++) begin
+      for (int c = 0; c < span(4); c++) begin
+        case (step)
+          0:       issue(OP_READ, set[c], line_a[c], faulted[c]);
+          1:       issue(OP_READ, set[c], line_b[c], faulted[c]);
+          2:       issue(OP_READ, set[c], line_b[c], 2'b11);
+          3:       issue(OP_READ, set[c], line_a[c], 2'b11);
+          4:       issue(OP_WRITE, set[c], c % 2 == 0 ? line_b[c] : line_c[c], c % 2 == 0 ? faulted[c] : 2'b11);
+          5:       issue(c % 2 == 0 ? OP_READ : OP_FILL, set[c], c % 2 == 0 ? line_b[c] : line_c[c], 2'b11);
+          default: issue(OP_READ, set[c], line_c[c], 2'b11);
+        endcase
+        if (step == 5 && c % 2 == 0)
+          issue(OP_FILL, set[c], line_c[c], 2'b11);
+      end
+    end
+    wait_idle(20000);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // FILL after a newer WRITE of the line
+  // ----------------------------------------------------------------------
+
+  // READ A misses, WRITE A sector 0 installs newer data, then the FILL of
+  // both sectors arrives with the old data. Sector 0 keeps the newer data,
+  // which a READ returns and a replacement returns as a VICTIM. Sets 2 and 3
+  // are in the fallback format. The sets go step by step together.
+  task automatic late_fill();
+    logic [23:0] set [4];
+    logic [18:0] line_a [4];
+    logic [18:0] line_z [4];
+    logic [1:0]  written [4];
+
+    next_region();
+    for (int c = 0; c < span(4); c++) begin
+      written[c] = c % 2 == 0 ? 2'b01 : 2'b10;
+      line_z[c]  = random_tag();
+      line_a[c]  = other_tag(line_z[c]);
+      set[c]     = region_set(c);
+      preload(set[c], line_z[c], 1'b1, 2'b11, 2'b00);
+      if (c >= 2) begin
+        flip_two(set[c], 1'b0);
+        flip_two(set[c], 1'b1);
+        issue(OP_READ, set[c], line_z[c], 2'b11);
+      end
+    end
+
+    for (int step = 0; step < span(8); step++) begin
+      for (int c = 0; c < span(4); c++) begin
+        case (step)
+          0:       issue(OP_READ, set[c], line_a[c], written[c]);
+          1:       issue(OP_WRITE, set[c], line_a[c], written[c]);
+          2, 4:    issue(OP_FILL, set[c], line_a[c], 2'b11);
+          3, 5:    issue(OP_READ, set[c], line_a[c], 2'b11);
+          6:       issue(OP_WRITE, set[c], line_z[c], 2'b11);
+          default: issue(OP_READ, set[c], line_z[c], 2'b11);
+        endcase
+      end
+    end
+    wait_idle(20000);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Core reset between clock edges with map updates in flight
+  // ----------------------------------------------------------------------
+
+  logic [23:0]  stable_set [$];
+  logic [18:0]  stable_tag;
+  logic [23:0]  volatile_set [$];
+  logic [18:0]  volatile_tag;
+  int           edges_round_count;
+
+  // fallback sets written before the first reset and never touched again
+  task automatic edges_prepare();
+    prepare_hits(256);
+    next_region();
+    stable_set.delete();
+    stable_tag        = random_tag();
+    edges_round_count = 0;
+    for (int i = 0; i < span(4); i++) begin
+      stable_set.push_back(region_set(i));
+      faulted_pair(stable_set[i], stable_tag);
+      issue(OP_READ, stable_set[i], stable_tag, 2'b11);
+      issue(OP_WRITE, stable_set[i], stable_tag, 2'b11);
+    end
+    wait_idle(20000);
+  endtask
+
+  function automatic void faulted_pair(input logic [23:0] set, input logic [18:0] tag);
+    preload(set, tag, 1'b1, 2'b11, 2'b01);
+    flip_two(set, 1'b0);
+    flip_two(set, 1'b1);
+  endfunction
+
+  // fresh fallback sets for the writes of one round
+  task automatic edges_round();
+    next_region();
+    edges_round_count++;
+    volatile_set.delete();
+    volatile_tag = random_tag();
+    for (int i = 0; i < span(6); i++) begin
+      volatile_set.push_back(region_set(i));
+      faulted_pair(volatile_set[i], volatile_tag);
+      issue(OP_READ, volatile_set[i], volatile_tag, 2'b11);
+    end
+    wait_idle(20000);
+  endtask
+
+  // Writes and fills through the fallback engine and new double errors,
+  // mixed into hits; returns at once, and the reset comes while it runs
+  task automatic edges_traffic();
+    logic [23:0] set;
+    drop_on_reset = 1'b1;
+    cmd_mode      = index[0] ? 1 : 0;
+    for (int r = 0; r < 60; r++) begin
+      case ((r + int'(index)) % 4)
+        0: begin
+          set = region_set(100 + r);
+          if (r % 8 < 4) begin
+            faulted_pair(set, volatile_tag);
+          end else begin
+            preload(set, volatile_tag, 1'b1, 2'b11, 2'b10);
+            flip_two(set, 1'b0);
+          end
+          issue(OP_READ, set, volatile_tag, 2'b11);
+        end
+        1:       issue(OP_WRITE, volatile_set[r % 6], other_tag(volatile_tag), 2'(1 + r % 3));
+        2:       issue(OP_FILL, volatile_set[(r + 3) % 6], volatile_tag, 2'b11);
+        default: issue_hit(r);
+      endcase
+    end
+  endtask
+
+  // After the reset the map holds the stable sets as they were, the sets
+  // that completed before the reset, and at most the sets entered by
+  // requests that the reset cut short
+  task automatic edges_after();
+    logic [31:0] status;
+    int          sets;
+    int          most;
+
+    wait_idle(20000);
+    config_access(1'b0, 8'(8'h10 + 4 * index), 32'd0, status);
+    sets = int'(status[7:0]);
+    most = u_ref.map_sets();
+    if (sets > most || sets < most - unsure_sets || status[15:8] != 8'(u_ref.refused))
+      fail($sformatf("SLICE_STATUS after a reset between edges reads %08h, expected %0d to %0d sets and %0d refused",
+                     status, most - unsure_sets, most, u_ref.refused));
+
+    foreach (stable_set[i])
+      issue(OP_READ, stable_set[i], stable_tag, 2'b11);
+    for (int r = 0; r < span(24); r++)
+      issue_hit(r * 7 + edges_round_count);
+    wait_idle(20000);
+    drop_on_reset = 1'b0;
+    cmd_mode      = 0;
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Hit latency after an L2 stall
+  // ----------------------------------------------------------------------
+
+  // Reads stream with one cycle in 18 free of beats. L2 stalls once, long
+  // enough to queue about nine responses, and then stays ready.
+  task automatic stall_latency();
+    int from;
+    prepare_hits(512);
+    cmd_mode = 3;
+    from     = answered;
+    for (int r = 0; r < 900; r++)
+      issue_hit(r);
+    while (answered < from + 200)
+      @(posedge clk);
+    rsp_mode = 3;
+    repeat (8 + int'(index) % 4) @(posedge clk);
+    rsp_mode       = 0;
+    strict_checked = 0;
+    late_checked   = 0;
+    latency_state  = 1;
+    wait_idle(50000);
+    latency_state = 0;
+    cmd_mode      = 0;
+    if (latency_queued < 6 || strict_checked < 1000)
+      fail($sformatf("bench: %0d responses queued by the stall and %0d timed after it", latency_queued,
+                     strict_checked));
+    $display("slice %0d: q = %0d after the stall, %0d responses late while g < q, %0d in five cycles after",
+             index, latency_queued, late_checked, strict_checked);
   endtask
 
 endmodule

@@ -15,6 +15,7 @@ module fakeram7_64x256 (
 );
 
   localparam int WIDTH = 256;
+  localparam int DEPTH = 64;
 
   // Fault injection for MBIST runs: +macro_fault=PATH holds data bit
   // +macro_fault_bit=N (default 0) at 1 on reads of the instance whose
@@ -38,9 +39,42 @@ module fakeram7_64x256 (
     end
   end
 
-  logic [255:0] mem [64];
+  logic [255:0] mem [DEPTH];
 
-  always_ff @(posedge clk) begin
+  // Power-up contents: +macro_init=ones sets every bit, and
+  // +macro_init=random fills every word with bits drawn from the address
+  // and +macro_seed=N (default 1). The random words are the same in every
+  // instance, so that the testbench can work out what the map holds.
+  function automatic logic [WIDTH-1:0] fill_row(input int seed, input int address);
+    logic [WIDTH-1:0] row;
+    logic [63:0]      state;
+    for (int c = 0; c < WIDTH / 32; c++) begin
+      state = {32'(seed), 32'(address * 64 + c)} ^ 64'h9E37_79B9_7F4A_7C15;
+      for (int i = 0; i < 4; i++) begin
+        state ^= state << 13;
+        state ^= state >> 7;
+        state ^= state << 17;
+      end
+      row[32*c +: 32] = state[63:32] ^ state[31:0];
+    end
+    return row;
+  endfunction
+
+  // The loop bound is read at run time, so Verilator keeps the loop rolled.
+  initial begin
+    string fill;
+    int    seed;
+    int    words;
+    words = 0;
+    if (!$value$plusargs("macro_seed=%d", seed))
+      seed = 1;
+    if ($value$plusargs("macro_init=%s", fill))
+      words = fill == "ones" || fill == "random" ? DEPTH : 0;
+    for (int a = 0; a < words; a++)
+      mem[a] = fill == "ones" ? '1 : fill_row(seed, a);
+  end
+
+  always @(posedge clk) begin
     if (ce_in) begin
       rd_out <= mem[addr_in] | stuck;
       if (we_in) begin
