@@ -230,19 +230,17 @@ module dcs_return_buffer
 
   assign beat_meta = {beat_entry, beat_sector, beat_status, beat_tag};
 
+  // The slots load by enable, not behind clock gates. Placement groups
+  // the slot flip-flops by bit, next to the read multiplexer, so the
+  // flip-flops of one slot spread over the whole buffer, and 128 gated
+  // trees over it overflowed global routing there.
   for (genvar k = 0; k < RB_DEPTH; k++) begin : g_slot
-    logic       slot_clk;
     slot_meta_t meta;
 
-    dcs_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (beat_valid & (tail == SLOT_W'(k))),
-      .test_enable (scan_en),
-      .gclk        (slot_clk)
-    );
-
-    always_ff @(posedge slot_clk) begin
-      meta <= beat_meta;
+    always_ff @(posedge clk) begin
+      if (beat_valid & (tail == SLOT_W'(k))) begin
+        meta <= beat_meta;
+      end
     end
 
     assign slot_meta[k] = meta;
