@@ -192,9 +192,9 @@ def signals():
 
 def reset_block():
     lines = ["", "  // " + "-" * 68, "  // Reset", "  // " + "-" * 68, ""]
-    lines.append("  // west-end cluster reset")
+    lines.append("  // west-end cluster reset, sampled on assertion and release")
     lines.append("  dcs_sync u_reset_sync (")
-    lines += connections([("clk", "clk"), ("rst_n", "rst_n"), ("d", "1'b1"), ("q", "reset_sync_q")])
+    lines += connections([("clk", "clk"), ("rst_n", "1'b1"), ("d", "rst_n"), ("q", "reset_sync_q")])
     lines.append("  );")
     lines.append("")
     lines.append("  assign rst_sync_n = scan_mode ? rst_n : reset_sync_q;")
