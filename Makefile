@@ -9,7 +9,7 @@ NUM_CORES ?= 6
 export FLOW_HOME
 export TMPDIR = /tmp
 
-.PHONY: all synth-slice floorplan-slice place-slice timing-slice ci-place-slice early-slice \
+.PHONY: all signoff synth-slice floorplan-slice place-slice cts-slice route-slice final-slice timing-slice ci-place-slice early-slice \
         check-slice early-check-slice ci clean clean-slice clean-synth-slice
 
 all: place-slice
@@ -68,7 +68,7 @@ $(SLICE_OUT)/2_floorplan.odb: $(SLICE_OUT)/1_synth.odb $(SLICE_FLOW) flow/dcs_sl
                               flow/dcs_slice/scan.tcl flow/dcs_slice/pdn.tcl
 	$(SLICE_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' do-floorplan
 
-$(SLICE_OUT)/3_3_place_gp.odb: $(SLICE_OUT)/2_floorplan.odb $(SLICE_FLOW)
+$(SLICE_OUT)/3_3_place_gp.odb: $(SLICE_OUT)/2_floorplan.odb $(SLICE_FLOW) flow/dcs_slice/stitch.tcl
 	$(SLICE_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' \
 	    do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
@@ -76,11 +76,33 @@ $(SLICE_OUT)/3_place.odb: $(SLICE_OUT)/3_3_place_gp.odb flow/dcs_slice/place.tcl
 	$(SLICE_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' \
 	    do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+$(SLICE_OUT)/4_cts.odb: $(SLICE_OUT)/3_place.odb flow/dcs_slice/clock_pre.tcl flow/dcs_slice/clock.tcl \
+                        flow/common/clock.tcl
+	$(SLICE_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' do-cts
+
+# The chains are stitched at global placement and ordered along the
+# clock nets after the tree; the top reads their lengths.
+$(SLICE_OUT)/scan_chains.txt: $(SLICE_OUT)/4_cts.odb
+	test -f $@
+
+$(SLICE_OUT)/5_route.odb: $(SLICE_OUT)/4_cts.odb
+	$(SLICE_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' do-route
+
+$(SLICE_OUT)/6_final.gds: $(SLICE_OUT)/5_route.odb
+	$(SLICE_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' do-finish
+	$(SLICE_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' do-gds
+
 synth-slice: $(SLICE_OUT)/1_synth.odb
 
 floorplan-slice: $(SLICE_OUT)/2_floorplan.odb
 
 place-slice: $(SLICE_OUT)/3_place.odb
+
+cts-slice: $(SLICE_OUT)/4_cts.odb
+
+route-slice: $(SLICE_OUT)/5_route.odb
+
+final-slice: $(SLICE_OUT)/6_final.gds
 
 # Placed timing in each sign-off mode
 timing-slice: $(SLICE_OUT)/3_place.odb
@@ -123,10 +145,17 @@ clean-slice:
 -include flow/dcs_slice/views.mk
 -include flow/dcs/targets.mk
 -include flow/check.mk
+-include flow/analysis.mk
+-include tests/sim.mk
 -include $(wildcard model/*.mk)
 
 ci:
 	scripts/ci.sh
+
+# Both levels from the RTL to GDS, the sign-off command on each and the
+# project's own checks. It takes hours and runs outside CI.
+signoff:
+	scripts/signoff.sh
 
 clean: clean-slice
 	rm -rf build/dcs

@@ -132,13 +132,26 @@ set_input_delay  {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max $scan_delay $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
+# The flow reads this file with the scan ports free, so that shift
+# paths get their hold repair. They carry data only in test, at the
+# 10 ns test clock, and cross the 1.6 mm strip from the west edge in
+# about 1.4 ns, so in the flow their setup gets the ten core periods of
+# a test clock period. The shift and capture modes time them at their
+# own period, and the functional modes hold scan_en at 0.
+if {$::sdc_mode eq "flow"} {
+  set_multicycle_path -setup 10 -from $scan_inputs
+  set_multicycle_path -hold 9 -from $scan_inputs
+  set_multicycle_path -setup 10 -to $scan_outputs
+  set_multicycle_path -hold 9 -to $scan_outputs
+}
+
 # ----------------------------------------------------------------------
 # Reset and clock crossings
 # ----------------------------------------------------------------------
 
-# rst_n is asynchronous to clk. Its assertion clears the reset
-# synchronizers and forces the valid and ready outputs low, and in scan
-# mode it reaches the flops directly, so it is bounded to one clk period.
+# rst_n is asynchronous to clk and is sampled by the reset
+# synchronizers, and in scan mode it reaches the flops directly, so it
+# is bounded to one clk period.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # rst_n is asynchronous to clk, so it has no hold relation to it.
 set_false_path -hold -from [get_ports rst_n]

@@ -164,9 +164,9 @@ set_output_delay {*}$outside -min 0 $scan_outputs
 # Reset
 # ----------------------------------------------------------------------
 
-# rst_n is asynchronous to clk. Its assertion clears the reset
-# synchronizer and forces the valid and ready outputs low, and in scan
-# mode it reaches the flops directly, so it is bounded to one clk period.
+# rst_n is asynchronous to clk and is sampled by the reset
+# synchronizer, and in scan mode it reaches the flops directly, so it
+# is bounded to one clk period.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # rst_n is asynchronous to clk, so it has no hold relation to it.
 set_false_path -hold -from [get_ports rst_n]

@@ -29,7 +29,7 @@ step() {
 
 # signoff exits 0 on PASS, OPEN and PARTIAL
 function_checks() {
-    signoff run "signoff/$1.toml" --only lock,design,bench,mutants -j "${CI_SIGNOFF_CORES:-8}" \
+    signoff run "signoff/$1.toml" --only lock,design,bench,coverage,mutants -j "${CI_SIGNOFF_CORES:-8}" \
         --out "build/signoff/$1.ci"
 }
 
@@ -37,6 +37,7 @@ function_checks() {
 layout_lane() {
     step place-slice     make ci-place-slice NUM_CORES="${CI_FLOW_CORES:-4}" &&
     step check-floorplan make check-floorplan
+    step check-chains    make check-chains
     step early-slice     make early-slice NUM_CORES="${CI_FLOW_CORES:-4}"
     step early-top       make early-top NUM_CORES="${CI_FLOW_CORES:-4}"
 }
@@ -55,7 +56,7 @@ wait $layout $function
 
 passed=$(grep -l '^pass' "$log_dir"/*.result 2>/dev/null | wc -l)
 failed=$(grep -l '^fail' "$log_dir"/*.result 2>/dev/null | wc -l)
-expected=6
+expected=7
 missing=$((expected - passed - failed))
 failed=$((failed + missing))
 echo "ci: $passed passed, $failed failed"

@@ -115,6 +115,11 @@ scheme = "qualified"
 from   = ["u_mbist.fail*"]
 reason = "fail flags are held while done is high and are captured only after done is synchronized"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_in_*", "scan_lockup_out_*"]
+reason = "lockup latches at the scan crossings between the top's segments and the slices' chains, transparent while clk is low"
+
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -82,6 +82,7 @@ export CORE_AREA = $(shell $(TOP_SETUP) core_area 2>/dev/null)
 # floorplan.tcl places the slices, pins and fences as the footprint
 # script, so the stock pin placer stays idle.
 export FOOTPRINT_TCL         = $(TOP_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL    = $(TOP_DIR)/scan.tcl
 export PDN_TCL               = $(TOP_DIR)/pdn.tcl
 export POST_PDN_TCL          = $(TOP_DIR)/bumps.tcl
 export LAYER_PARASITICS_FILE = $(TOP_DIR)/setup.tcl
@@ -106,7 +107,14 @@ export MAX_ROUTING_LAYER = M7
 # strip's height, which global routing confirms.
 export PLACE_DENSITY          = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# Timing-driven global placement stopped with a segmentation fault in
+# its first virtual repair once the top's flops were scan flops. The
+# top's paths are short against its fences, and repair after placement
+# and after the tree does the rest.
+export GPL_TIMING_DRIVEN      = 0
 export POST_GLOBAL_PLACE_TCL  = $(TOP_DIR)/place.tcl
+export PRE_RESIZE_TCL         = $(TOP_DIR)/resize.tcl
 export POST_DETAIL_PLACE_TCL  = $(TOP_DIR)/report.tcl
 export SETUP_SLACK_MARGIN     = 20
 export SKIP_REPORT_METRICS    = 1
@@ -115,6 +123,18 @@ export SKIP_REPORT_METRICS    = 1
 # Clock tree and later stages
 # ----------------------------------------------------------------------
 
+# clock_pre.tcl builds the trunk to one tap a slice. The tree builder
+# then reads the slices' clock latency from their views and balances
+# each tap's tree to it.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL            = $(TOP_DIR)/clock_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------
+# Final report and layout
+# ----------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final.tcl
+export ADDITIONAL_GDS       = $(DCS_SLICE_VIEWS)/6_final.gds

@@ -3,10 +3,11 @@
 # Top level flow, included by the root Makefile
 # ----------------------------------------------------------------------
 
-.PHONY: synth-top floorplan-top place-top timing-top early-top pictures clean-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top timing-top early-top pictures clean-top
 
+TOP_VARIANT  ?= base
 TOP_WORK      = $(CURDIR)/build/dcs
-TOP_OUT       = $(TOP_WORK)/results/asap7/dcs/base
+TOP_OUT       = $(TOP_WORK)/results/asap7/dcs/$(TOP_VARIANT)
 TOP_THREADS  ?= $(NUM_CORES)
 TOP_SOURCES   = $(sort $(wildcard $(CURDIR)/rtl/*.sv))
 TOP_SETTINGS  = flow/dcs/config.mk flow/dcs/setup.tcl $(wildcard flow/common/*.tcl)
@@ -17,7 +18,7 @@ TOP_SLICE_VIEWS  = $(addprefix $(DCS_SLICE_VIEWS)/,dcs_slice.lef dcs_slice_slow.
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(CURDIR)/flow/dcs/config.mk \
-           WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) \
+           WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=$(TOP_THREADS) \
            DCS_SLICE_VIEWS=$(DCS_SLICE_VIEWS) $(TOP_OVERRIDES)
 
 # Synthesis keeps the slice a black box, so it needs no slice views.
@@ -31,19 +32,36 @@ $(TOP_OUT)/1_synth.odb: $(TOP_OUT)/1_2_yosys.v constraints/dcs.sdc $(TOP_SLICE_V
 	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE_SYNTH)' do-1_synth
 
 $(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/1_synth.odb $(TOP_SETTINGS) \
-                            flow/dcs/floorplan.tcl flow/dcs/pdn.tcl flow/dcs/bumps.tcl
+                            flow/dcs/floorplan.tcl flow/dcs/pdn.tcl flow/dcs/bumps.tcl flow/dcs/scan.tcl
 	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' do-floorplan
 
-$(TOP_OUT)/3_place.odb: $(TOP_OUT)/2_floorplan.odb flow/dcs/place.tcl flow/dcs/report.tcl
+$(TOP_OUT)/3_place.odb: $(TOP_OUT)/2_floorplan.odb flow/dcs/place.tcl flow/dcs/report.tcl \
+                        flow/dcs/stitch.tcl flow/dcs/resize.tcl $(DCS_SLICE_VIEWS)/scan_chains.txt
 	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' \
 	    do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
 	    do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(TOP_OUT)/4_cts.odb: $(TOP_OUT)/3_place.odb flow/dcs/clock_pre.tcl flow/dcs/clock.tcl flow/common/clock.tcl
+	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' do-cts
+
+$(TOP_OUT)/5_route.odb: $(TOP_OUT)/4_cts.odb
+	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' do-route
+
+$(TOP_OUT)/6_final.gds: $(TOP_OUT)/5_route.odb flow/dcs/final.tcl $(DCS_SLICE_VIEWS)/6_final.gds
+	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' do-finish
+	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' do-gds
 
 synth-top: $(TOP_OUT)/1_2_yosys.v
 
 floorplan-top: $(TOP_OUT)/2_floorplan.odb
 
 place-top: $(TOP_OUT)/3_place.odb
+
+cts-top: $(TOP_OUT)/4_cts.odb
+
+route-top: $(TOP_OUT)/5_route.odb
+
+final-top: $(TOP_OUT)/6_final.gds
 
 # Placed timing in each sign-off mode. The mode files are named by
 # absolute path, so that a run started in another directory reads them.

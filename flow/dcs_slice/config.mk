@@ -104,15 +104,23 @@ export PLACE_DENSITY          = 0.55
 # and global routing judges congestion.
 export GPL_ROUTABILITY_DRIVEN = 0
 export LAYER_PARASITICS_FILE  = $(SLICE_DIR)/setup.tcl
+export POST_GLOBAL_PLACE_TCL  = $(SLICE_DIR)/stitch.tcl
 export POST_RESIZE_TCL        = $(SLICE_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL  = $(SLICE_DIR)/report.tcl
 export SETUP_SLACK_MARGIN     = 20
 export TNS_END_PERCENT        = 100
 
+# The stage reports of the project's own scripts replace the stock
+# metrics, which took minutes a stage once the clock gates were cloned.
+export SKIP_REPORT_METRICS    = 1
+
 # ----------------------------------------------------------------------
 # Clock tree and later stages
 # ----------------------------------------------------------------------
 
+# A BUFx12 tree with its wires estimated on M5 (setup.tcl)
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL            = $(SLICE_DIR)/clock_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SLICE_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN      = 10

@@ -24,6 +24,7 @@ if {![env_var_exists_and_non_empty VIEWS_CORNER]} {
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(VIEWS_DB)
 source $::env(LAYER_PARASITICS_FILE)
+set ::clock_tree_built [expr {[env_var_exists_and_non_empty VIEWS_SPEF] || [env_var_exists_and_non_empty VIEWS_TREE]}]
 
 # The model counts an input's driving cell into every arc from it (about
 # 25 ps on the clock pin), so the constraints are read without one.
@@ -40,10 +41,19 @@ foreach line [split $constraints "\n"] {
 close $sdc_file
 read_sdc $sdc
 
-# The slice is placed but not routed and has no clock tree, so the view
-# rests on placement parasitics and an ideal clock.
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
+# A routed slice gives its extracted parasitics, and one with a clock
+# tree its latency. Views without either rest on placement parasitics
+# or an ideal clock, and serve as estimates only.
+if {[env_var_exists_and_non_empty VIEWS_SPEF]} {
+  read_spef $::env(VIEWS_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+} else {
+  set_clock_latency -source 0 [all_clocks]
+}
 
 set corner $::env(VIEWS_CORNER)
 write_timing_model -library_name dcs_slice_$corner -cell_name dcs_slice \

@@ -1,0 +1,110 @@
+# ----------------------------------------------------------------------
+# analysis.mk
+# Project checks beyond the sign-off command
+# ----------------------------------------------------------------------
+
+.PHONY: analysis flat-timing vt-share utilization-channels ir-sum analysis-cases
+
+# Each check prints one line a figure (check, figure, value, limit,
+# pass or fail) and fails on a miss or when it cannot run.
+ANAL_WORK    ?= build/anal
+ANAL_THREADS ?= 2
+ANAL_ROAD     = openroad -exit -no_init -no_splash -threads 1
+ANAL_MAKE     = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+analysis: flat-timing vt-share utilization-channels ir-sum
+
+# ----------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------
+
+# The synthesized netlists stand in until the routed ones exist. For
+# the routed block, name each level's final.v and parasitics folder
+# from its sign-off run (build/signoff/NAME/layout, .../parasitics).
+FLAT_TOP_NETLIST      ?= build/dcs/results/asap7/dcs/base/1_synth.v
+FLAT_SLICE_NETLIST    ?= build/dcs_slice/results/asap7/dcs_slice/base/1_synth.v
+FLAT_TOP_PARASITICS   ?=
+FLAT_SLICE_PARASITICS ?=
+FLAT_CLOCKS           ?= $(if $(FLAT_TOP_PARASITICS),propagated,ideal)
+FLAT_SDC_PREFIX       ?= constraints/dcs_
+FLAT_MODES            ?= func mbist shift capture
+FLAT_CORNERS          ?= SS FF
+FLAT_SLICE_COUNT      ?= 8
+FLAT_WORK             ?= $(ANAL_WORK)/flat
+
+FLAT_RESULTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_WORK)/$(mode)_$(corner).txt))
+
+# One sta session a mode and corner, two at a time. A session that
+# stops early leaves no result file, and the check then fails.
+flat-timing:
+	rm -rf $(FLAT_WORK)
+	mkdir -p $(FLAT_WORK)
+	-$(ANAL_MAKE) -k -j$(ANAL_THREADS) $(FLAT_RESULTS)
+	@status=0; \
+	for run in $(FLAT_RESULTS); do \
+	    if [ -f $$run ]; then cat $$run; \
+	    else printf "%-20s %-34s %10s %8s  %-4s  %s\n" flat-timing session_$$(basename $$run .txt) - - fail \
+	             "did not finish, see $${run%.txt}.log"; status=1; fi; \
+	done; \
+	if cat $(FLAT_RESULTS) 2>/dev/null | awk '$$5 == "fail" { found = 1 } END { exit !found }'; then status=1; fi; \
+	exit $$status
+
+$(FLAT_WORK)/%.txt:
+	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	FLAT_SDC=$(FLAT_SDC_PREFIX)$(word 1,$(subst _, ,$*)).sdc FLAT_RESULT=$@ \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) FLAT_SLICE_PARASITICS=$(FLAT_SLICE_PARASITICS) \
+	FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_SLICE_COUNT=$(FLAT_SLICE_COUNT) \
+	    sta -exit -no_splash scripts/flat_timing.tcl > $(FLAT_WORK)/$*.log 2>&1
+
+# ----------------------------------------------------------------------
+# Vt share, utilization and channels
+# ----------------------------------------------------------------------
+
+LEVEL_SLICE_DB ?= build/dcs_slice/results/asap7/dcs_slice/base/6_final.odb
+LEVEL_TOP_DB   ?= build/dcs/results/asap7/dcs/base/6_final.odb
+
+vt-share:
+	LEVEL_SLICE_DB=$(LEVEL_SLICE_DB) LEVEL_TOP_DB=$(LEVEL_TOP_DB) $(ANAL_ROAD) scripts/vt_share.tcl
+
+utilization-channels:
+	LEVEL_SLICE_DB=$(LEVEL_SLICE_DB) LEVEL_TOP_DB=$(LEVEL_TOP_DB) $(ANAL_ROAD) scripts/utilization_channels.tcl
+
+# ----------------------------------------------------------------------
+# IR drop of both levels
+# ----------------------------------------------------------------------
+
+IR_SLICE_REPORT ?= build/signoff/dcs_slice/report.json
+IR_TOP_REPORT   ?= build/signoff/dcs/report.json
+
+ir-sum:
+	python3 scripts/ir_sum.py $(IR_SLICE_REPORT) $(IR_TOP_REPORT)
+
+# ----------------------------------------------------------------------
+# Spoiled inputs
+# ----------------------------------------------------------------------
+
+# Each check must fail on its spoiled input, on the figure that was
+# spoiled. The databases are spoiled copies of the current ones.
+ANAL_CASES = $(ANAL_WORK)/cases
+
+analysis-cases:
+	rm -rf $(ANAL_CASES)
+	mkdir -p $(ANAL_CASES)
+	! $(ANAL_MAKE) flat-timing FLAT_WORK=$(ANAL_CASES)/flat FLAT_MODES=func \
+	    FLAT_TOP_NETLIST=tests/cases/flat_skew_top.v FLAT_SLICE_NETLIST=tests/cases/flat_skew_slice.v \
+	    FLAT_SDC_PREFIX=tests/cases/flat_skew_ FLAT_CLOCKS=propagated FLAT_SLICE_COUNT=2 > $(ANAL_CASES)/flat.log 2>&1
+	grep -E "link_skew_slice_func_SS_ps .* fail" $(ANAL_CASES)/flat.log
+	LEVEL_SLICE_DB=$(LEVEL_SLICE_DB) LEVEL_TOP_DB=$(LEVEL_TOP_DB) BAD_DIR=$(ANAL_CASES) \
+	    $(ANAL_ROAD) tests/cases/level_bad.tcl
+	! $(ANAL_MAKE) vt-share LEVEL_SLICE_DB=$(ANAL_CASES)/slice_bad.odb \
+	    LEVEL_TOP_DB=$(ANAL_CASES)/top_bad.odb > $(ANAL_CASES)/vt.log 2>&1
+	grep -E "slvt_share_slice_pct .* fail" $(ANAL_CASES)/vt.log
+	! $(ANAL_MAKE) utilization-channels LEVEL_SLICE_DB=$(ANAL_CASES)/slice_bad.odb \
+	    LEVEL_TOP_DB=$(ANAL_CASES)/top_bad.odb > $(ANAL_CASES)/utilization.log 2>&1
+	grep -E "utilization_slice_pct .* fail" $(ANAL_CASES)/utilization.log
+	grep -E "channel_u_slice_3_u_slice_4_um .* fail" $(ANAL_CASES)/utilization.log
+	python3 scripts/ir_sum.py tests/cases/ir_slice_report.json tests/cases/ir_top_report.json
+	! python3 scripts/ir_sum.py tests/cases/ir_slice_report.json tests/cases/ir_top_over_report.json \
+	    > $(ANAL_CASES)/ir.log 2>&1
+	grep -E "drop_VDD_pct .* fail" $(ANAL_CASES)/ir.log

@@ -1,0 +1,251 @@
+# ----------------------------------------------------------------------
+# flat_timing.tcl
+# Flat timing and clock skew across both levels
+# ----------------------------------------------------------------------
+
+set mode   $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set clocks $::env(FLAT_CLOCKS)
+set lines  {}
+
+proc result {figure value limit ok {note ""}} {
+  global lines
+  set verdict [expr {$ok ? "pass" : "fail"}]
+  lappend lines [string trimright [format "%-20s %-34s %10s %8s  %-4s  %s" \
+    flat-timing $figure $value $limit $verdict $note]]
+}
+
+proc ps {seconds} {
+  return [format %.1f [sta::time_sta_ui $seconds]]
+}
+
+# ----------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------
+
+if {$corner ni {SS FF}} {
+  error "FLAT_CORNER is SS or FF, not $corner"
+}
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Timing groups on output pins of a few SLVT cells are ignored.
+suppress_msg 1212
+foreach flavour {RVT LVT SLVT} {
+  foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_${stamp}.lib*]
+  }
+}
+
+# The macros have a typical view only, read at both corners.
+foreach macro {fakeram7_64x256 fakeram7_256x32 fakeregfile_64x64} {
+  read_liberty $lib_dir/$macro.lib
+}
+
+# ----------------------------------------------------------------------
+# Netlists
+# ----------------------------------------------------------------------
+
+read_verilog $::env(FLAT_TOP_NETLIST)
+read_verilog $::env(FLAT_SLICE_NETLIST)
+link_design dcs
+
+set slices [get_cells -quiet -filter "ref_name == dcs_slice" *]
+if {[llength $slices] != $::env(FLAT_SLICE_COUNT)} {
+  error "found [llength $slices] dcs_slice instances in the top, expected $::env(FLAT_SLICE_COUNT)"
+}
+foreach slice $slices {
+  if {[llength [get_cells -quiet [get_full_name $slice]/*]] == 0} {
+    error "[get_full_name $slice] is empty: the slice netlist holds no dcs_slice"
+  }
+}
+
+# ----------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------
+
+# The session takes each SPEF's own hierarchy divider while reading it.
+proc read_parasitics {file args} {
+  if {![file exists $file]} {
+    error "$file: no such SPEF"
+  }
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $file] 1]
+  read_spef {*}$args $file
+  sta::set_path_divider /
+}
+
+# Each level's folder holds one SPEF a corner, named after it. All
+# slice instances share the one slice layout.
+set top_parasitics   $::env(FLAT_TOP_PARASITICS)
+set slice_parasitics $::env(FLAT_SLICE_PARASITICS)
+if {$top_parasitics ne "" || $slice_parasitics ne ""} {
+  read_parasitics $top_parasitics/$corner.spef
+  foreach slice $slices {
+    read_parasitics $slice_parasitics/$corner.spef -path [get_full_name $slice]
+  }
+  report_parasitic_annotation
+}
+
+# ----------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------
+
+# With a built tree the SDC counts port budgets from the mean arrival,
+# as sign-off does.
+if {$clocks eq "propagated"} {
+  set ::clock_tree_built 1
+} elseif {$clocks ne "ideal"} {
+  error "FLAT_CLOCKS is ideal or propagated, not $clocks"
+}
+read_sdc $::env(FLAT_SDC)
+if {$clocks eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
+
+# The top's SDC sees the slices as views and leaves out the derate
+# that the slice's own SDC gives its typical-only macros. Add it here.
+set macro_cells [get_lib_cells {*/fakeram7_64x256 */fakeram7_256x32 */fakeregfile_64x64}]
+set_timing_derate -cell_delay -early 0.90 $macro_cells
+set_timing_derate -cell_delay -late 1.10 $macro_cells
+
+# ----------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------
+
+foreach {check side} {setup max hold min} {
+  set worst [sta::worst_slack_cmd $side]
+  set total [sta::total_negative_slack_cmd $side]
+  if {$worst > 1e-3} {
+    result ${check}_wns_${mode}_${corner}_ps none >=0 1 "no constrained path"
+  } else {
+    result ${check}_wns_${mode}_${corner}_ps [ps $worst] >=0 [expr {$worst >= 0}]
+  }
+  result ${check}_tns_${mode}_${corner}_ps [ps $total] >=0 [expr {$total >= 0}]
+}
+
+# ----------------------------------------------------------------------
+# Clock skew
+# ----------------------------------------------------------------------
+
+# Arrivals come from the helper that the SDC sources, so that skew has
+# sign-off's meaning: each register's active edge, midway between early
+# and late. Macro clock pins count as registers here.
+if {$clocks eq "ideal"} {
+  foreach clock [all_clocks] {
+    result skew_[get_name $clock]_${mode}_${corner}_ps - <=100 0 "clocks ideal, no tree"
+  }
+  result link_skew_slice_${mode}_${corner}_ps - <=30 0 "clocks ideal, no tree"
+  result link_skew_chain_${mode}_${corner}_ps - <=30 0 "clocks ideal, no tree"
+} else {
+  if {[info commands ::clock_arrival::latencies] eq ""} {
+    error "the SDC did not source /opt/signoff/sdc.tcl, which gives the clock arrivals"
+  }
+  set arrivals [::clock_arrival::latencies]
+
+  # latency of each register instance, by name
+  set latency [dict create]
+  dict for {clock pins} $arrivals {
+    set low 1.0
+    set high -1.0
+    dict for {pin corners} $pins {
+      set time [lindex [dict values $corners] 0]
+      dict set latency [get_full_name [$pin instance]] $time
+      if {$time < $low} {
+        set low $time
+        set early_pin [get_full_name $pin]
+      }
+      if {$time > $high} {
+        set high $time
+        set late_pin [get_full_name $pin]
+      }
+    }
+    result skew_${clock}_${mode}_${corner}_ps [ps [expr {$high - $low}]] <=100 \
+      [expr {[sta::time_sta_ui [expr {$high - $low}]] <= 100.0}] "$early_pin to $late_pin"
+  }
+  foreach clock [all_clocks] {
+    if {![dict exists $arrivals [get_name $clock]]} {
+      result skew_[get_name $clock]_${mode}_${corner}_ps - <=100 0 "reaches no register"
+    }
+  }
+
+  # Launch-to-capture skew over hold paths, folded into the worst so
+  # far ({paths skew from to}). Each batch of path ends is read before
+  # the next search, which frees it. A path from or to a port has no
+  # register at that end and is skipped.
+  proc fold_crossings {worst ends} {
+    global latency
+    lassign $worst counted
+    foreach end $ends {
+      set from [get_full_name [[get_property $end startpoint] instance]]
+      set to [get_full_name [[get_property $end endpoint] instance]]
+      if {![dict exists $latency $from] || ![dict exists $latency $to]} {
+        continue
+      }
+      incr counted
+      set skew [expr {[dict get $latency $to] - [dict get $latency $from]}]
+      if {abs($skew) >= abs([lindex $worst 1])} {
+        set worst [list $counted $skew $from $to]
+      }
+      lset worst 0 $counted
+    }
+    return $worst
+  }
+
+  proc crossing_result {figure worst nothing} {
+    lassign $worst counted skew from to
+    if {$counted == 0} {
+      result $figure - <=30 0 $nothing
+    } else {
+      set skew [sta::time_sta_ui [expr {abs($skew)}]]
+      result $figure [format %.1f $skew] <=30 [expr {$skew <= 30.0}] "worst of $counted: $from to $to"
+    }
+  }
+
+  # slice codec ports to and from their link stages
+  set worst {0 0.0 "" ""}
+  foreach slice $slices {
+    set worst [fold_crossings $worst [find_timing_paths -path_delay min \
+      -through [get_pins [get_full_name $slice]/codec_*] \
+      -group_path_count 1000000 -endpoint_path_count 4 -unique_paths_to_endpoint]]
+  }
+  crossing_result link_skew_slice_${mode}_${corner}_ps $worst "no register path through codec ports"
+
+  # each link stage to its neighbours along the gather and scatter chains
+  set stages [dict create]
+  dict for {clock pins} $arrivals {
+    foreach pin [dict keys $pins] {
+      if {[regexp {^u_link_(\d+)/} [get_full_name $pin] -> index]} {
+        dict lappend stages $index [$pin instance]
+      }
+    }
+  }
+  set worst {0 0.0 "" ""}
+  foreach index [lsort -integer [dict keys $stages]] {
+    set next [expr {$index + 1}]
+    if {![dict exists $stages $next]} {
+      continue
+    }
+    foreach {from to} [list $index $next $next $index] {
+      set worst [fold_crossings $worst [find_timing_paths -path_delay min \
+        -from [dict get $stages $from] -to [dict get $stages $to] \
+        -group_path_count 1000000 -endpoint_path_count 4 -unique_paths_to_endpoint]]
+    }
+  }
+  crossing_result link_skew_chain_${mode}_${corner}_ps $worst "no register path between link stages"
+}
+
+# ----------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------
+
+if {$top_parasitics eq "" && $slice_parasitics eq ""} {
+  lappend lines [format "%-20s note: no parasitics read, clocks %s" flat-timing $clocks]
+}
+
+# The file appears only once every figure is measured, so that a
+# session that stops early leaves none.
+set result $::env(FLAT_RESULT)
+set file [open $result.part w]
+puts $file [join $lines \n]
+close $file
+file rename -force $result.part $result
+puts [join $lines \n]

@@ -1,0 +1,71 @@
+#!/bin/bash
+# ----------------------------------------------------------------------
+# signoff.sh
+# Rebuilds both levels and runs every sign-off check
+# ----------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/signoff-run
+mkdir -p "$log_dir"
+rm -f "$log_dir"/*.result
+cores=${SIGNOFF_CORES:-8}
+slice=build/dcs_slice/results/asap7/dcs_slice/base
+top=build/dcs/results/asap7/dcs/base
+
+# One step: its log, its time and its verdict in a result file
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "signoff: start $name"
+    if "$@" >"$log_dir/$name.log" 2>&1; then
+        echo "pass $((SECONDS - start))" >"$log_dir/$name.result"
+        echo "signoff: pass  $name ($((SECONDS - start)) s)"
+    else
+        echo "fail $((SECONDS - start))" >"$log_dir/$name.result"
+        echo "signoff: FAIL  $name ($((SECONDS - start)) s)"
+        tail -n 20 "$log_dir/$name.log"
+        return 1
+    fi
+}
+
+# ----------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------
+
+step slice make final-slice views-slice NUM_CORES="$cores" || exit 1
+step top   make final-top NUM_CORES="$cores" || exit 1
+
+# ----------------------------------------------------------------------
+# Sign-off command
+# ----------------------------------------------------------------------
+
+# OPEN, with every failure on the pending list, exits 0 as well.
+step signoff-slice signoff run signoff/dcs_slice.toml -j "$cores" --out build/signoff/dcs_slice
+step signoff-top   signoff run signoff/dcs.toml -j "$cores" --out build/signoff/dcs
+
+# ----------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------
+
+step chains-slice env CHECK_DB=$slice/6_final.odb \
+    openroad -exit -no_init -no_splash flow/check_chains.tcl
+step chains-top env CHECK_DB=$top/6_final.odb CHECK_SLICE_CHAINS=$slice/scan_chains.txt \
+    openroad -exit -no_init -no_splash flow/check_chains.tcl
+step flat-timing make flat-timing \
+    FLAT_TOP_NETLIST=build/signoff/dcs/layout/final.v FLAT_TOP_PARASITICS=build/signoff/dcs/parasitics \
+    FLAT_SLICE_NETLIST=build/signoff/dcs_slice/layout/final.v \
+    FLAT_SLICE_PARASITICS=build/signoff/dcs_slice/parasitics ANAL_THREADS=4
+step vt-share make vt-share
+step utilization-channels make utilization-channels
+step ir-sum make ir-sum
+step reset-x make reset-x SIM_SLICE_NETLIST=$PWD/$slice/6_final.v SIM_TOP_NETLIST=$PWD/$top/6_final.v
+step mbist-netlist make mbist-netlist SIM_SLICE_NETLIST=$PWD/$slice/6_final.v SIM_TOP_NETLIST=$PWD/$top/6_final.v
+step scan-shift make scan-shift SIM_SLICE_NETLIST=$PWD/$slice/6_final.v SIM_TOP_NETLIST=$PWD/$top/6_final.v
+
+passed=$(grep -l '^pass' "$log_dir"/*.result 2>/dev/null | wc -l)
+failed=$(grep -l '^fail' "$log_dir"/*.result 2>/dev/null | wc -l)
+echo "signoff: $passed passed, $failed failed"
+grep -h "SIGNOFF" "$log_dir"/signoff-*.log
+[ "$failed" -eq 0 ]
