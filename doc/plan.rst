@@ -565,8 +565,28 @@ the two levels' reported drops and checks the sum.
 ``clk`` enters at the centre of the die's south edge and runs along the
 strip in a balanced trunk to each slice's clock pin (centre of its south
 edge) and to the top's registers. The skew limit of 100 ps holds across
-all registers of both levels in every mode. No clock tree has been built
-yet, and every run so far used ideal clocks.
+all registers of both levels in every mode.
+
+The top's trunk is a binary tree of BUFx16f buffers in the strip, 30 um
+above the die edge. From the clk pin it branches to two level 1 nodes
+400 um away, each with a repeater halfway, then to four level 2 nodes
+200 um further, then to eight taps, one 100 um from its level 2 node at
+each slice's clock pin. Every path from the pin to a tap has the same
+buffers and wire lengths. A tap drives the top's registers nearest to
+it, and the tree builder makes each tap's local tree. A slice's clock
+pin hangs on its level 2 node, ahead of the tap. After the tree, every
+tap is delayed by BUFx12 stages to the latest tap's mean latency at SS,
+and every slice pin to that latency less the slice's own, midway
+between the shortest and longest clock paths of its view. The stock
+tree over the strip gave 1.7 ns of insertion and 730 ps of skew.
+
+In the slice the stock tree is built with BUFx12 buffers, its wires
+estimated on M5. The macros' clock pins are taken off the clock net
+before the tree and hung on the nearest leaf of the ungated register
+tree afterwards, so that the tree builder cannot clock them on a
+separate, earlier tree. A clock gate with more than 64 sinks is cloned
+for each group of its sinks within 60 um, with each copy at its group's
+centre, so that it is clocked near the leaves.
 
 At the codec link crossings (a slice's codec port registers to its link
 stage, and each link stage to the next) skew is held to 30 ps at SS and
@@ -602,8 +622,19 @@ each slice's. Slice chains are balanced to one flip-flop, top segments
 likewise, and all 64 chains lie within 2% of each other. With the 12,619
 scan flip-flops of s10 a slice chain holds about 1,577, so 2% is a
 little over 30 flip-flops. Clock gates take ``scan_en`` on their test
-enable. The TAP and the reset synchronizers are outside the chains. The
-chains are stitched after placement, and no run has stitched them yet.
+enable. The TAP and the reset synchronizers are outside the chains.
+
+The slice's chains are stitched after global placement: each chain takes
+one eighth of the scan flip-flops by x, west to east in the order of its
+pins, and runs north through one half of its column and back through the
+other. After the clock tree each chain is ordered again along the clock
+nets, keeping its flip-flops and its ends, so that only the hops between
+two clock nets see skew. In placement order almost every hop crossed
+two gated branches and the hold repair ran out of buffers (run s14).
+The top swaps its flip-flops for scan flip-flops after floorplan and
+stitches its segments and lockup latches (DLLx1, transparent while clk
+is low) before the repair of placement. A chain description for each
+level is written to the results folder as ``scan_chains.txt``.
 
 10.2 MBIST
 ----------

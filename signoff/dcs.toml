@@ -3,13 +3,17 @@
 # Sign-off configuration of the block top
 # ----------------------------------------------------------------------
 
-include = "signoff/dcs.limits.toml"
+include = ["signoff/dcs.limits.toml", "signoff/dcs_bumps.toml"]
 design  = "designs/dcs.json"
 
+[vars]
+variant       = "base"
+slice_variant = "base"
+
 [files]
-synth = "build/dcs/results/asap7/dcs/base/1_synth.v"
-odb   = "build/dcs/results/asap7/dcs/base/6_final.odb"
-gds   = "build/dcs/results/asap7/dcs/base/6_final.gds"
+synth = "build/dcs/results/asap7/dcs/$variant/1_synth.v"
+odb   = "build/dcs/results/asap7/dcs/$variant/6_final.odb"
+gds   = "build/dcs/results/asap7/dcs/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Macros
@@ -30,9 +34,9 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 # The slice partition, from its own flow
 [[macro]]
 name = "dcs_slice"
-lef  = "build/dcs_slice/results/asap7/dcs_slice/base/dcs_slice.lef"
-gds  = "build/dcs_slice/results/asap7/dcs_slice/base/6_final.gds"
-lib  = { slow = "build/dcs_slice/results/asap7/dcs_slice/base/dcs_slice_slow.lib", fast = "build/dcs_slice/results/asap7/dcs_slice/base/dcs_slice_fast.lib", typical = "build/dcs_slice/results/asap7/dcs_slice/base/dcs_slice_typ.lib" }
+lef  = "build/dcs_slice/results/asap7/dcs_slice/$slice_variant/dcs_slice.lef"
+gds  = "build/dcs_slice/results/asap7/dcs_slice/$slice_variant/6_final.gds"
+lib  = { slow = "build/dcs_slice/results/asap7/dcs_slice/$slice_variant/dcs_slice_slow.lib", fast = "build/dcs_slice/results/asap7/dcs_slice/$slice_variant/dcs_slice_fast.lib", typical = "build/dcs_slice/results/asap7/dcs_slice/$slice_variant/dcs_slice_typ.lib" }
 
 # ----------------------------------------------------------------------
 # Modes

@@ -6,10 +6,13 @@
 include = "signoff/dcs_slice.limits.toml"
 design  = "designs/dcs_slice.json"
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/dcs_slice/results/asap7/dcs_slice/base/1_synth.v"
-odb   = "build/dcs_slice/results/asap7/dcs_slice/base/6_final.odb"
-gds   = "build/dcs_slice/results/asap7/dcs_slice/base/6_final.gds"
+synth = "build/dcs_slice/results/asap7/dcs_slice/$variant/1_synth.v"
+odb   = "build/dcs_slice/results/asap7/dcs_slice/$variant/6_final.odb"
+gds   = "build/dcs_slice/results/asap7/dcs_slice/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Macros

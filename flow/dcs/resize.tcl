@@ -24,10 +24,11 @@ proc group_loads {loads size} {
 
 # The stock repair buffers the scan enable, 7,000 loads along the whole
 # strip, as one chain of 112 repeaters (7.5 ns). A tree of buffers, each
-# at the centre of at most 24 loads, goes in first, and the repair then
-# only adds repeaters on its long branches.
+# at the centre of at most 24 loads, goes in first behind the port's
+# input buffer, and the repair then only adds repeaters on its long
+# branches.
 set block [ord::get_db_block]
-set root [[$block findBTerm scan_en] getNet]
+set root [chain_head scan_en]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set loads [lmap iterm [$root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 set level 0
