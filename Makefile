@@ -128,6 +128,9 @@ check-slice: $(SLICE_OUT)/3_3_place_gp.odb
 	    $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dcs_slice/check.tcl RUN_LOG_NAME_STEM=3_9_check_$$mode \
 	        CHECK_DB=$< CHECK_SDC=constraints/dcs_slice_$$mode.sdc || exit 1; \
 	done
+	! $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dcs_slice/check.tcl RUN_LOG_NAME_STEM=3_9_check_spoiled \
+	    CHECK_DB=$< CHECK_SDC=tests/cases/unconstrained_reset.sdc
+	grep -q "unconstrained endpoint u_reset_sync" $(SLICE_LOGS)/3_9_check_spoiled.log
 
 early-check-slice: $(SLICE_OUT)/3_3_place_gp.odb
 	signoff run signoff/dcs_slice.toml --early $<

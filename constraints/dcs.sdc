@@ -139,6 +139,9 @@ set_output_delay {*}$outside -min 0 $scan_outputs
 # a test clock period. The shift and capture modes time them at their
 # own period, and the functional modes hold scan_en at 0.
 if {$::sdc_mode eq "flow"} {
+  # scan mode only bypasses the reset synchronizers, and its paths from
+  # rst_n through the slices have a 10 ns period in test
+  set_case_analysis 0 $scan_mode
   set_multicycle_path -setup 10 -from $scan_inputs
   set_multicycle_path -hold 9 -from $scan_inputs
   set_multicycle_path -setup 10 -to $scan_outputs

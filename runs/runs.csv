@@ -17,3 +17,7 @@ t02-place-fence,2026-12-22,0b6f2be,dcs,place,,,,,,,,placeholder slice abstract 1
 t03-place-top,2026-12-22,0b6f2be,dcs,place,-952.1,-22219.5,7.4,0,,4531.2,38100,slice views from the s05 placement; die 1669.968 x 208.580 um; func mode at SS; link chains +257.0 ps; mbist_run to u_slice_7 -952.1 ps
 t04-synth-top,2026-12-22,db7bcb9,dcs,synth,18.2,0.0,13.2,,,3554.0,25997,control and status through the link stages with a reset synchronizer each; link stages 2206 to 2641 cells; flow constraints without wires; scan_mode at zero input delay (constraints uncommitted); slice RTL read as a black box with rtl/dcs_tracker.sv modified in the checkout
 t05-place-top,2026-12-22,db7bcb9,dcs,place,-574.2,-8034.3,6.3,0,,5037.9,42323,s13 slice views; die 1605.312 x 200.210 um; func mode at SS; all failures start at rst_n; mbist_run +393.2 ps; cfg_map_clear +686.6 ps; early sign-off PARTIAL with 5 checks passed; floorplan.tcl and constraints uncommitted
+s14-cts-slice,2026-12-22,7a61fed,dcs_slice,global route,-70.5,-2190.6,10.0,234298,,,,s12 placement with chains stitched and reordered; 780 gate clones; 8173 hold buffers; functional WNS at the write encoder's clock gates; return buffer band 70 to 98% dense and 6003 gcells overflowed; stopped; RTL fixes in 76b4a9a and 0165d1d
+s15-place-f1,2026-12-22,0165d1d,dcs_slice,place,0.7,0.0,-9.4,,,10150.9,68098,final RTL; 13278 scan flops in 8 chains of 1660; utilization 58.0% on the unchanged outline; SLVT 10.1%; variant f1
+s16-grt-f1,2026-12-22,0165d1d,dcs_slice,global route,-19.5,-3600.8,10.0,0,,,75389,55 gate clones; chains reordered over 1830 clock net runs; 4589 hold buffers after the tree and 834 after global route; 43.6% of the tracks; flow constraints; variant f1
+t06-clock-top,2026-12-22,301d1f8,dcs,clock tree,,,,,,,,probe runs on four threads; stock tree 730 ps skew and 10162 hold buffers; own trunk with balanced taps 826 to 965 ps at SS; scan enable tree of 546 buffers

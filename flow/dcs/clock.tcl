@@ -3,6 +3,13 @@
 # Tap balance and repair after the clock tree
 # ----------------------------------------------------------------------
 
+# ORFS sources its hooks inside a procedure. Run at global level instead,
+# so that the procedures below see the settings.
+if {[info level] > 0} {
+  uplevel #0 [list source [info script]]
+  return
+}
+
 source [file join [file dirname [info script]] .. common clock.tcl]
 
 # Port budgets count from the mean clock arrival, which is known only

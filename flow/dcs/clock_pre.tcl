@@ -3,6 +3,12 @@
 # Clock trunk of the top ahead of the tree
 # ----------------------------------------------------------------------
 
+# ORFS sources its hooks inside a procedure. Run at global level instead,
+# so that the procedures below see the settings.
+if {[info level] > 0} {
+  uplevel #0 [list source [info script]]
+  return
+}
 source [file join [file dirname [info script]] .. common clock.tcl]
 
 # The stock tree over the 8:1 strip reached 1.7 ns of insertion and

@@ -45,10 +45,31 @@ foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
 }
 
 # Ports bounded by set_max_delay alone, such as rst_n, are constrained,
-# so the missing input delay check is left out.
-foreach line [warnings_of {check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock \
-                             -loops -generated_clocks}] {
-  fail "$sdc: $line"
+# so the missing input delay check is left out. The tool still lists an
+# endpoint that only such a port reaches (the first stage of the reset
+# synchronizer), so an endpoint whose paths end in a max_delay check is
+# taken as constrained.
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+set output [utl::teeStringEnd]
+set endpoints 0
+foreach line [split $output "\n"] {
+  if {[regexp {unconstrained endpoint} $line]} {
+    set endpoints 1
+    continue
+  }
+  if {[regexp {^(\[WARNING|Warning:)} $line]} {
+    set endpoints 0
+    fail "$sdc: $line"
+    continue
+  }
+  if {$endpoints && [regexp {^\s+(\S+)$} $line -> pin]} {
+    utl::teeStringBegin
+    report_checks -to [get_pins $pin] -path_delay max -format end
+    if {![regexp {max_delay/setup} [utl::teeStringEnd]]} {
+      fail "$sdc: unconstrained endpoint $pin"
+    }
+  }
 }
 
 # ----------------------------------------------------------------------
