@@ -85,7 +85,7 @@ driver = "BUFx4_ASAP7_75t_L"
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func", "mbist"]
-reason = "core reset, asserted asynchronously and released through the synchronizers of the top and of each link stage"
+reason = "core reset, sampled on assertion and release by the two-flip-flop synchronizers of the top and of each link stage"
 
 [[crossing]]
 scheme = "other"

@@ -169,7 +169,7 @@ output_ns = [0, 4.000]
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func", "mbist"]
-reason = "core reset, asserted asynchronously and released through the slice's own synchronizer"
+reason = "core reset, sampled on assertion and release by the slice's own two-flip-flop synchronizer"
 
 [[crossing]]
 scheme = "other"

@@ -105,7 +105,17 @@ runs/pictures/dcs_place.png: $(TOP_OUT)/3_place.odb flow/common/picture.py
 	$(PICTURE_DRAW) -rd def=$(PICTURE_WORK)/dcs.def -rd out=$@ \
 	    -rd lefs="$(PICTURE_LEFS) $(DCS_SLICE_VIEWS)/dcs_slice.lef"
 
-pictures: runs/pictures/dcs_slice_place.png runs/pictures/dcs_place.png
+# Routed layouts, metals only, from each level's GDS
+runs/pictures/dcs_slice_route.png: $(SLICE_OUT)/6_final.gds flow/common/layout_picture.py
+	mkdir -p $(@D)
+	klayout -zz -r flow/common/layout_picture.py -rd gds=$< -rd out=$@ -rd width=1000
+
+runs/pictures/dcs_route.png: $(TOP_OUT)/6_final.gds flow/common/layout_picture.py
+	mkdir -p $(@D)
+	klayout -zz -r flow/common/layout_picture.py -rd gds=$< -rd out=$@ -rd width=1600
+
+pictures: runs/pictures/dcs_slice_place.png runs/pictures/dcs_place.png \
+          runs/pictures/dcs_slice_route.png runs/pictures/dcs_route.png
 
 clean-top:
 	rm -rf $(TOP_WORK)

@@ -1,0 +1,131 @@
+# ----------------------------------------------------------------------
+# sim.mk
+# Netlist simulations of dcs and dcs_slice
+# ----------------------------------------------------------------------
+
+.PHONY: sims reset-x mbist-netlist scan-shift sim-force
+
+sims: reset-x mbist-netlist scan-shift
+
+# ----------------------------------------------------------------------
+# Netlists and cell models
+# ----------------------------------------------------------------------
+
+# The synthesized netlists serve until the routed ones (6_final.v) exist.
+# SIM_SLICE_SED and SIM_TOP_SED name a script of tests/cases that spoils
+# the netlist before the run.
+SIM_SLICE_NETLIST ?= $(CURDIR)/build/dcs_slice/results/asap7/dcs_slice/r2/1_synth.v
+SIM_TOP_NETLIST   ?= $(CURDIR)/build/dcs/results/asap7/dcs/base/1_synth.v
+SIM_SLICE_SED     ?=
+SIM_TOP_SED       ?=
+SIM_WORK          ?= $(CURDIR)/build/sims
+SIM_TIME_LIMIT    ?= 1800
+SIM_DIR            = $(CURDIR)/tests/sim
+
+# Each simulation keeps its own copies, checked on every run. A copy
+# keeps its time while its content stays, so a simulation is built
+# again only when a netlist changes.
+$(SIM_WORK)/%/dcs_slice.v: sim-force
+	$(SIM_DIR)/prepare_netlist.sh $(SIM_SLICE_NETLIST) "$(SIM_SLICE_SED)" $@
+
+$(SIM_WORK)/%/dcs.v: sim-force
+	$(SIM_DIR)/prepare_netlist.sh $(SIM_TOP_NETLIST) "$(SIM_TOP_SED)" $@
+
+sim-force:
+
+# The kit has Verilog models for RVT only. The L and SL gates are the
+# same functions, so they are made from them by name.
+SIM_KIT_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIM_KIT_COMB  = $(foreach group,AO OA INVBUF SIMPLE,$(SIM_KIT_CELLS)/asap7sc7p5t_$(group)_RVT_TT_201020.v)
+SIM_KIT_SEQ   = $(SIM_KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_COMB      = $(SIM_WORK)/cells/asap7_comb_L.v $(SIM_WORK)/cells/asap7_comb_SL.v
+SIM_MACROS    = $(sort $(wildcard $(CURDIR)/tb/macros/*.sv))
+
+$(SIM_WORK)/cells/asap7_comb_%.v: $(SIM_KIT_COMB)
+	mkdir -p $(@D)
+	cat $(SIM_KIT_COMB) | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+# ----------------------------------------------------------------------
+# Build and judge
+# ----------------------------------------------------------------------
+
+# Verilator build of one bench: $(1) top module, $(2) folder, $(3) sources
+define sim_verilate
+	mkdir -p $(2)
+	verilator --binary --timing -O1 -j 4 --x-initial unique --x-assign unique \
+	    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -I$(SIM_DIR) \
+	    --top-module $(1) -Mdir $(2)/obj $(3) > $(2)/build.log 2>&1 \
+	    || { grep -A3 '%Error' $(2)/build.log | head -30; tail -5 $(2)/build.log; exit 1; }
+endef
+
+# One run: $(1) log, $(2) command, $(3) name on the PASS line. A run
+# passes only on that line, so a time-out, a crash or a log without it
+# fails.
+define sim_judge
+	status=0; timeout $(SIM_TIME_LIMIT) $(2) > $(1) 2>&1 || status=$$?; \
+	grep -E '^(NOTE|ERROR|FIGURE|MBIST_STAT|CHAIN|[A-Z-]+ (PASS|FAIL))' $(1) | head -90; \
+	if [ $$status -eq 124 ]; then echo "ERROR time-out after $(SIM_TIME_LIMIT) s"; fi; \
+	test $$status -eq 0 && grep -q '^$(3) PASS' $(1)
+endef
+
+# ----------------------------------------------------------------------
+# reset-x: Icarus, four-state, top with eight slices
+# ----------------------------------------------------------------------
+
+RESET_X_WORK    = $(SIM_WORK)/reset_x
+RESET_X_SOURCES = $(SIM_DIR)/asap7_cell_models.v $(SIM_COMB) $(SIM_KIT_SEQ) $(SIM_MACROS) \
+                  $(RESET_X_WORK)/netlists/dcs_slice.v $(RESET_X_WORK)/netlists/dcs.v \
+                  $(SIM_DIR)/reset_x_tb.sv
+
+$(RESET_X_WORK)/reset_x_tb.vvp: $(RESET_X_SOURCES) $(SIM_DIR)/dcs_ports.svh
+	mkdir -p $(@D)
+	iverilog -g2012 -I$(SIM_DIR) -s reset_x_tb -o $@ $(RESET_X_SOURCES) > $(@D)/compile.log 2>&1 \
+	    || { grep -v 'Timing checks are not supported\|ifnone with an edge' $(@D)/compile.log | tail -20; exit 1; }
+
+# Flip-flops start unknown, as Icarus has them. The macros start with
+# random known bits, as memory arrays power up, because the map check
+# after reset reads them and decides on what it finds.
+reset-x: $(RESET_X_WORK)/reset_x_tb.vvp
+	$(call sim_judge,$(RESET_X_WORK)/run.log,vvp -n $< +macro_init=random +macro_seed=1,RESET-X)
+
+# ----------------------------------------------------------------------
+# mbist-netlist: Verilator, top with eight slices, through the TAP
+# ----------------------------------------------------------------------
+
+# The macros power up with random contents. The second run holds one
+# data bit of MBIST_FAULT at 1, and exactly that macro must fail. Flat
+# netlists name the wrapper with slashes.
+MBIST_WORK    = $(SIM_WORK)/mbist
+MBIST_SEED   ?= 1
+MBIST_FAULT  ?= $(if $(shell grep -l 'u_write_buffer/u_bank_1' $(SIM_SLICE_NETLIST) 2>/dev/null), \
+                  u_slice_3.u_write_buffer/u_bank_1,u_slice_3.u_write_buffer.u_bank_1)
+MBIST_SOURCES = $(SIM_DIR)/asap7_cell_models.v $(SIM_DIR)/asap7_icg_models.v $(SIM_COMB) $(SIM_MACROS) \
+                $(MBIST_WORK)/netlists/dcs_slice.v $(MBIST_WORK)/netlists/dcs.v \
+                $(SIM_DIR)/mbist_netlist_tb.sv
+MBIST_RUN     = $(MBIST_WORK)/obj/Vmbist_netlist_tb +verilator+rand+reset+2 +verilator+seed+$(MBIST_SEED)
+
+$(MBIST_WORK)/obj/Vmbist_netlist_tb: $(MBIST_SOURCES) $(SIM_DIR)/dcs_ports.svh
+	$(call sim_verilate,mbist_netlist_tb,$(MBIST_WORK),$(MBIST_SOURCES))
+
+mbist-netlist: $(MBIST_WORK)/obj/Vmbist_netlist_tb
+	$(call sim_judge,$(MBIST_WORK)/clean.log,$(MBIST_RUN),MBIST-NETLIST)
+	$(call sim_judge,$(MBIST_WORK)/fault.log,$(MBIST_RUN) +macro_fault=$(strip $(MBIST_FAULT)),MBIST-NETLIST)
+
+# ----------------------------------------------------------------------
+# scan-shift: Verilator, stitched top with eight slices
+# ----------------------------------------------------------------------
+
+# The chain description is the one that the top's stitching writes
+# beside its netlist.
+SCAN_WORK    = $(SIM_WORK)/scan
+SCAN_CHAINS ?= $(dir $(SIM_TOP_NETLIST))scan_chains.txt
+SCAN_SOURCES = $(SIM_DIR)/asap7_cell_models.v $(SIM_DIR)/asap7_icg_models.v $(SIM_COMB) $(SIM_MACROS) \
+               $(SCAN_WORK)/netlists/dcs_slice.v $(SCAN_WORK)/netlists/dcs.v \
+               $(SIM_DIR)/scan_shift_tb.sv
+
+$(SCAN_WORK)/obj/Vscan_shift_tb: $(SCAN_SOURCES) $(SIM_DIR)/dcs_ports.svh
+	$(call sim_verilate,scan_shift_tb,$(SCAN_WORK),$(SCAN_SOURCES))
+
+# A missing description stops the target before the build.
+scan-shift: $(SCAN_CHAINS) $(SCAN_WORK)/obj/Vscan_shift_tb
+	$(call sim_judge,$(SCAN_WORK)/run.log,$(SCAN_WORK)/obj/Vscan_shift_tb +chains=$<,SCAN-SHIFT)
