@@ -21,3 +21,5 @@ s14-cts-slice,2026-12-22,7a61fed,dcs_slice,global route,-70.5,-2190.6,10.0,23429
 s15-place-f1,2026-12-22,0165d1d,dcs_slice,place,0.7,0.0,-9.4,,,10150.9,68098,final RTL; 13278 scan flops in 8 chains of 1660; utilization 58.0% on the unchanged outline; SLVT 10.1%; variant f1
 s16-grt-f1,2026-12-22,0165d1d,dcs_slice,global route,-19.5,-3600.8,10.0,0,,,75389,55 gate clones; chains reordered over 1830 clock net runs; 4589 hold buffers after the tree and 834 after global route; 43.6% of the tracks; flow constraints; variant f1
 t06-clock-top,2026-12-22,301d1f8,dcs,clock tree,,,,,,,,probe runs on four threads; stock tree 730 ps skew and 10162 hold buffers; own trunk with balanced taps 826 to 965 ps at SS; scan enable tree of 546 buffers
+s17-route-f1,2026-12-23,0165d1d,dcs_slice,detailed route,,,,0,34164,,75389,first router pass 71 min on six threads and 25.5 GB; 18916 violations at 60% of the second; mostly M2 and M3 end-of-line and spacing; not finished when recorded
+t07-route-f1,2026-12-23,0165d1d,dcs,global route,,,,0,,,54644,frozen RTL; 64 chains of 1768 to 1769 with 128 lockup latches; trunk taps balanced; 9338 hold buffers after the tree; global routing 26.6% of the tracks without overflow; detailed route not reached when recorded

@@ -18,9 +18,9 @@ report, a review or a failing test.
 The figures below come from the runs named in the last column, recorded
 in `runs/runs.csv` with their commits. The design is **not signed off**:
 the first full pass of the frozen RTL (variant f1) reached global routing
-without overflow at both levels, and detailed routing, GDS and the whole
-`signoff run` of this pass had not finished when these figures were
-written; `signoff/pending` lists every known miss.
+without overflow at both levels, and the slice's detailed route left
+34,164 violations after the router's first pass (s17), so no GDS and no
+whole `signoff run` exist yet; `signoff/pending` lists every known miss.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -31,9 +31,9 @@ written; `signoff/pending` lists every known miss.
 | Slice utilization | 53% | 58.0% on the outline sized for the earlier RTL | s15 | open (`signoff/pending`) |
 | Slice size | about 25,000 instances planned | 68,098 cells after placement, 75,389 after the tree | s15, s16 | over plan |
 | Top's own logic | 28,000 cells (limit) | 25,997 cells at synthesis | t04 | met |
-| SLVT share | at most 32% of cells | 10.1% slice after placement | s15 | met |
+| SLVT share | at most 32% of cells | 10.4% slice, 11.0% top, 10.4% block after the tree | s17 | met |
 | Channels between slices | at most 10 um | 5.184 um | plan 7.1 | met by construction |
-| Routing layers | slices M1 to M6, top to M7, M8 and M9 power | set in the flows; no overflow at global routing (slice 43.6%, top 26.6% of tracks) | s16 | met at global routing |
+| Routing layers | slices M1 to M6, top to M7, M8 and M9 power | no overflow at global routing (slice 43.6%, top 26.6% of tracks); slice detailed route 34,164 violations after its first pass | s16, s17, t07 | open |
 | Scan | 64 placement-ordered chains within 2%, lockup latches | slice chains of 1,660 flops (8 a slice); top chains of 1,768 to 1,769 with 128 lockup latches | s15, t06 | stitched, shift simulation open |
 | MBIST through the TAP | March C- on 48 macros, failing macro named | passes on RTL; routed netlist open | b01 | open |
 | Skew | 100 ps block, 30 ps at the link crossings | top registers 826 to 965 ps at SS after the trunk balance (p1 to p99 101 ps); slice view 197 to 339 ps | t06, s16 | open |
@@ -53,7 +53,8 @@ sum), and CI (`make ci`) with the function checks and coverage, the
 slice flow through global placement with its constraint, chain and
 floorplan gates, and `signoff run --early` at both levels.
 
-Open, in the order of the next pass: detailed routing, GDS and the
+Open, in the order of the next pass: the slice outline and the
+router's M2 and M3 load (s17), detailed routing, GDS and the
 whole `signoff run` of both levels in every mode; the slice outline,
 which needs a core about 166 um high for 53%; skew and hold at FF from
 flat timing; the netlist simulations of scan shift, reset and MBIST;
