@@ -85,7 +85,7 @@ $(SLICE_OUT)/4_cts.odb: $(SLICE_OUT)/3_place.odb flow/dcs_slice/clock_pre.tcl fl
 $(SLICE_OUT)/scan_chains.txt: $(SLICE_OUT)/4_cts.odb
 	test -f $@
 
-$(SLICE_OUT)/5_route.odb: $(SLICE_OUT)/4_cts.odb
+$(SLICE_OUT)/5_route.odb: $(SLICE_OUT)/4_cts.odb flow/dcs_slice/route.tcl
 	$(SLICE_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' do-route
 
 $(SLICE_OUT)/6_final.gds: $(SLICE_OUT)/5_route.odb

@@ -148,6 +148,21 @@ if {$::sdc_mode eq "flow"} {
   set_multicycle_path -hold 9 -to $scan_outputs
 }
 
+# Scan data inputs: the top's SI pins and the slices' scan_in pins,
+# which reach only SI pins inside a slice. The chain hops that cross the
+# strip end on them.
+set scan_data_pins [concat [get_pins -hierarchical */SI] [get_pins u_slice_*/scan_in*]]
+if {$::sdc_mode eq "flow"} {
+  # shift paths run at the 10 ns test clock, see above
+  set_multicycle_path -setup 10 -to $scan_data_pins
+  set_multicycle_path -hold 9 -to $scan_data_pins
+}
+if {$::sdc_mode in {func mbist}} {
+  # scan_en is held at 0, so every scan flop loads D and SI changes
+  # nothing. Setup is cut, hold is kept.
+  set_false_path -setup -to $scan_data_pins
+}
+
 # ----------------------------------------------------------------------
 # Reset and clock crossings
 # ----------------------------------------------------------------------

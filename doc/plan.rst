@@ -393,16 +393,16 @@ Hold is not repaired before the clock tree and stands at -3.9 ps at FF.
 The die is a row of eight slices over a top strip, with the HBM side on
 the north edge and L2 on the south edge. ``flow/dcs/setup.tcl`` derives
 it from the size in the slice LEF, so it follows the slice outline. The
-sums below are for the current outline of 195.264 by 154.170 um.
+sums below are for the current outline of 195.264 by 167.940 um.
 
 =============  ==========================================  ============
 Direction      Sum                                         Result
 =============  ==========================================  ============
 Slice pitch    195.264 + 5, rounded up to 0.576 um         200.448 um
 Width          2 x 3.456 + 7 x 200.448 + 195.264           1,605.312 um
-Height         41.04 (strip) + 154.170 + 5 (north)         200.210 um
-Aspect ratio   1,605.312 / 200.210                         8.0
-Area           1,605.312 x 200.210                         0.321 mm2
+Height         41.04 (strip) + 167.940 + 5 (north)         213.980 um
+Aspect ratio   1,605.312 / 213.980                         7.5
+Area           1,605.312 x 213.980                         0.344 mm2
 =============  ==========================================  ============
 
 Slices step on 0.576 um, a common multiple of the M3 to M7 track pitches,
@@ -462,14 +462,14 @@ position of their slice pins (t03).
 7.3 Slice
 ---------
 
-The slice outline is 195.264 by 154.170 um with a core inset of 1.08 um,
-so the core is 193.104 by 152.010 um (29,353.7 um2). The width is a
+The slice outline is 195.264 by 167.940 um with a core inset of 1.08 um,
+so the core is 193.104 by 165.780 um (32,012.8 um2). The width is a
 multiple of 0.432 um (sites and M5 tracks) and the height a whole number
-of rows. It was sized from 7,786 um2 of cells, which s08 matches, and
-8,706 um2 once scan flip-flops are swapped in. Cells and macros then fill
-(8,706 + 6,809.6) / 29,353.7 = 52.9% of the core, and 53.1% with the
-taps (s06). Utilization was 53.6% after placement (s10). This replaces
-the first cut of 165 by 125 um.
+of rows. The frozen RTL placed 10,137.9 um2 of cells with its scan
+flip-flops (s18), and with the macros' 6,809.6 um2 these fill 52.9% of
+the core, and 53.2% with the taps. The earlier outline, 154.170 um
+high, was sized from the synthesized cells of the earlier RTL and came
+to 58.0% with the frozen RTL (s15). The first cut was 165 by 125 um.
 
 Data flows from the HBM edge (north) to the L2 edge (south). R0 and the
 HBM command registers sit within about 15 um of the north edge, and R4
@@ -481,19 +481,19 @@ south-west corner.
 ==================  ===========  ==============  ==============
 Macro               Orientation  x               y
 ==================  ===========  ==============  ==============
-write buffer 0      R180         1.1 to 34.3     106.2 to 153.0
-write buffer 1      MX           160.9 to 194.2  106.2 to 153.0
+write buffer 0      R180         1.1 to 34.3     119.9 to 166.7
+write buffer 1      MX           160.9 to 194.2  119.9 to 166.7
 return buffer 0     MY           1.1 to 34.3     1.1 to 47.9
 return buffer 1     R0           160.9 to 194.2  1.1 to 47.9
-fallback map        MY           1.1 to 9.4      55.9 to 97.9
-register file       R0           185.8 to 194.2  62.9 to 90.9
+fallback map        MY           1.1 to 9.4      62.6 to 104.6
+register file       R0           185.8 to 194.2  69.7 to 97.7
 ==================  ===========  ==============  ==============
 
 The four 64x256 macros stand in a west and an east column with their
 pins facing the logic between them, so the west column is mirrored. The
 return buffers keep their data pins at the L2 edge, next to R4. The
 write buffers stand flipped, so that their data pins face the HBM edge
-and both rows turn only address and control pins towards the 58.2 um
+and both rows turn only address and control pins towards the 72.0 um
 band between them. The fallback map and the register file stand in that
 band against the west and east core edges, in line with the columns,
 their pins facing the logic, and clear of the data pins of either row
@@ -525,7 +525,7 @@ Item                           Sum                      Power
 Macros                                                  148 mW
 Logic                          462,151 x 1.2 uW         555 mW
 Block                                                   703 mW
-Density                        703 mW / 0.321 mm2       2.2 W/mm2
+Density                        703 mW / 0.344 mm2       2.0 W/mm2
 =============================  =======================  ========
 
 8.2 Grid and IR budget

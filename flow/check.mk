@@ -35,3 +35,4 @@ check-chains: $(CHECK_PLACED)
 	grep -q "successors after" build/ci/chains_bad.log
 	grep -q "in no chain" build/ci/chains_bad.log
 	grep -q "more than 2%" build/ci/chains_bad.log
+	grep -q "beside the chain" build/ci/chains_bad.log

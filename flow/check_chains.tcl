@@ -202,6 +202,45 @@ if {[llength $lengths] > 0} {
     [format "lengths %d to %d differ by %.2f%%, more than %.0f%%" $shortest $longest $spread [expr {100 * $tolerance}]]
 }
 
+# A scan_in port reaches only scan inputs, through buffers and
+# inverters. The top's functional modes cut setup to the slices'
+# scan_in pins, and that holds only while nothing else hangs on them.
+proc other_loads {net} {
+  set found {}
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[is_buffer $master] || [is_inverter $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {!(([string match SDF* [$master getName]] && $pin eq "SI") ||
+                  ([is_lockup $master] && $pin eq "D") ||
+                  ([$master isBlock] && [string match scan_in* $pin]))} {
+        lappend found "[$inst getName]/$pin"
+      }
+    }
+  }
+  return $found
+}
+
+foreach term [$block getBTerms] {
+  if {[string match scan_in* [$term getName]]} {
+    set loads [other_loads [$term getNet]]
+    judge [expr {[llength $loads] == 0}] "[$term getName] reaches [join [lrange $loads 0 2]] beside the chain"
+  }
+}
+
 # Every chain of every slice joins exactly one top chain.
 foreach inst $slices {
   for {set index 0} {$index < 8} {incr index} {

@@ -83,8 +83,11 @@ foreach entry [lsort -integer -index 1 $by_slice_length] size [even_sizes [lleng
   set segment([lindex $entry 0]) $size
 }
 
-# Flops in the link band beside a slice go after that slice's chains,
-# the others to the cluster at the west end, ahead of every slice.
+# Flops in the link band beside a slice go ahead of that slice's chains,
+# the others to the cluster at the west end, after every slice. Each
+# long wire along the strip then ends on a scan input (SI or a slice's
+# scan_in), which the functional modes cut, and every other scan hop is
+# short.
 set link_bottom [expr {round(($strip_top - $link_band) * $units)}]
 set reach [expr {round($channel / 2 * $units)}]
 set cluster {}
@@ -110,8 +113,8 @@ foreach flop $flops {
 # ----------------------------------------------------------------------
 
 # Each slice's link flops form eight lanes along the band, taken from
-# the slice pins westwards, towards the scan_out ports. The larger lanes
-# go to the longer segments, and the cluster fills up the rest.
+# the west eastwards, towards the slice pins. The larger lanes go to the
+# longer segments, and the cluster fills up the rest.
 dict for {index slice} $slices {
   set members [expr {[info exists link($index)] ? $link($index) : {}}]
   set room 0
@@ -136,7 +139,7 @@ dict for {index slice} $slices {
   set lane 0
   foreach part [split_by $members 2 $sizes] {
     set chain [expr {$index * $slice_chains + $lane}]
-    set after($chain) [keep_off_ends [serpentine $part x -1 1] *sync/first*]
+    set before($chain) [keep_off_ends [serpentine $part x 1 1] *sync/first*]
     set share($chain) [expr {$segment($chain) - [llength $part]}]
     incr lane
   }
@@ -146,16 +149,16 @@ dict for {index slice} $slices {
 # Cluster shares
 # ----------------------------------------------------------------------
 
-# The cluster is cut into lanes in the order of the scan_in ports up the
-# west edge, each lane running east towards its slice.
+# The cluster is cut into lanes in the order of the scan_out ports up
+# the west edge, each lane running west from its slice to its port.
 set port_order {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  lappend port_order [list $chain [lindex [pin_centre [$block findBTerm "scan_in\[$chain\]"]] 1]]
+  lappend port_order [list $chain [lindex [pin_centre [$block findBTerm "scan_out\[$chain\]"]] 1]]
 }
 set port_order [lmap entry [lsort -integer -index 1 $port_order] {lindex $entry 0}]
 set parts [split_by $cluster 2 [lmap chain $port_order {set share($chain)}]]
 foreach chain $port_order part $parts {
-  set before($chain) [keep_off_ends [serpentine $part x 1 1] *sync/first*]
+  set after($chain) [keep_off_ends [serpentine $part x -1 1] *sync/first*]
 }
 
 # ----------------------------------------------------------------------

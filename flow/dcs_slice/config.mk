@@ -75,7 +75,7 @@ export POST_SYNTH_TCL          = $(SLICE_DIR)/report.tcl
 # make a die of about 8:1. The width is a multiple of 0.432 um (sites
 # and M5 tracks), the height a whole number of rows.
 SLICE_WIDTH  ?= 195.264
-SLICE_HEIGHT ?= 154.170
+SLICE_HEIGHT ?= 167.940
 SLICE_MARGIN ?= 1.080
 
 export DIE_AREA  = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
@@ -124,3 +124,4 @@ export PRE_CTS_TCL            = $(SLICE_DIR)/clock_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SLICE_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN      = 10
+export PRE_GLOBAL_ROUTE_TCL   = $(SLICE_DIR)/route.tcl

@@ -58,4 +58,9 @@ foreach entry [dict get $chains 4 entries] {
   }
 }
 
+# scan_in[5] also drives a functional input of a chain 6 flop
+set victim [[lindex [chain_flops $chains 6] 10] findITerm D]
+$victim disconnect
+$victim connect [[$block findBTerm "scan_in\[5\]"] getNet]
+
 write_db $::env(BAD_DB)
