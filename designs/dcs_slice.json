@@ -50,8 +50,8 @@
     "plusargs": [
       "+test=basic",
       "+test=collide,late_fill",
-      "+test=stalls,stall_latency",
-      "+test=fallback",
+      "+test=buffer_full,stalls,stall_latency",
+      "+test=fallback,lookup_lines",
       "+test=double,lost_dirty",
       "+test=map",
       "+test=config",

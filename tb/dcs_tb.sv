@@ -1003,6 +1003,8 @@ module dcs_tb;
       "late_fill":     begin run_phase("late_fill", 8'hFF);     check_registers(1'b1); end
       "reset_edges":   test_reset_edges();
       "stall_latency": run_phase("stall_latency", 8'hFF);
+      "buffer_full":   run_phase("buffer_full", 8'hFF);
+      "lookup_lines":  begin run_phase("lookup_lines", 8'hFF);  check_registers(1'b1); end
       default:         top_fail($sformatf("no test %s", name));
     endcase
   endtask

@@ -225,6 +225,7 @@ module dcs_tb_slice (
   // L2 response pacing
   int           rsp_mode;
   int           rsp_run;
+  int           rsp_pulses;
   logic         rsp_stalled;
   logic         last_pending;
   logic [287:0] last_fields;
@@ -298,6 +299,7 @@ module dcs_tb_slice (
     reread_arrived  = 0;
     rsp_mode        = 0;
     rsp_run         = 0;
+    rsp_pulses      = 0;
     rsp_stalled     = 1'b0;
     last_pending    = 1'b0;
     last_fields     = '0;
@@ -378,6 +380,7 @@ module dcs_tb_slice (
       rng = 64'd1;
     for (int i = 0; i < 8; i++)
       void'(random32());
+    junk  ^= 64'(index) << 40;
     seeded = 1'b1;
   endfunction
 
@@ -387,6 +390,31 @@ module dcs_tb_slice (
     rng ^= rng >> 7;
     rng ^= rng << 17;
     return rng[63:32] ^ rng[31:0];
+  endfunction
+
+  // Junk for the read return lines while hbm_rd_valid is low. It has a
+  // generator of its own, so the scenarios draw the same numbers with or
+  // without it.
+  logic [63:0]  junk;
+  logic         junk_lines;
+
+  initial begin
+    junk       = 64'h2545_F491_4F6C_DD1D;
+    junk_lines = 1'b1;
+  end
+
+  function automatic logic [31:0] junk32();
+    junk ^= junk << 13;
+    junk ^= junk >> 7;
+    junk ^= junk << 17;
+    return junk[63:32] ^ junk[31:0];
+  endfunction
+
+  function automatic logic [287:0] junk288();
+    logic [287:0] value;
+    for (int i = 0; i < 9; i++)
+      value[32*i +: 32] = junk32();
+    return value;
   endfunction
 
   function automatic int below(input int limit);
@@ -1104,6 +1132,10 @@ module dcs_tb_slice (
       hbm_rd_valid <= 1'b1;
       hbm_rd_tag   <= item.tag;
       hbm_rd_data  <= item.data;
+    end else if (junk_lines) begin
+      hbm_rd_valid <= 1'b0;
+      hbm_rd_tag   <= 7'(junk32());
+      hbm_rd_data  <= junk288();
     end else begin
       hbm_rd_valid <= 1'b0;
       hbm_rd_tag   <= '0;
@@ -1138,6 +1170,11 @@ module dcs_tb_slice (
         end
         rsp_run--;
         l2_rsp_ready <= !rsp_stalled;
+      end
+      4: begin
+        l2_rsp_ready <= rsp_pulses != 0;
+        if (rsp_pulses != 0)
+          rsp_pulses--;
       end
       default: l2_rsp_ready <= 1'b0;
     endcase
@@ -1245,6 +1282,7 @@ module dcs_tb_slice (
       "map_full":        map_full();
       "map_refuse":      map_refuse();
       "map_cleared":     map_cleared();
+      "lookup_lines":    lookup_lines();
       "config_mix":      config_mix();
       "reset_prepare":   reset_prepare();
       "reset_traffic":   reset_traffic();
@@ -1262,6 +1300,7 @@ module dcs_tb_slice (
       "edges_traffic":   edges_traffic();
       "edges_after":     edges_after();
       "stall_latency":   stall_latency();
+      "buffer_full":     buffer_full();
       "clear_model_map": u_ref.clear_map();
       "idle":            wait_idle(200000);
       default:           fail($sformatf("bench: no phase %s", string'(name)));
@@ -1638,6 +1677,47 @@ module dcs_tb_slice (
   endtask
 
   // ----------------------------------------------------------------------
+  // Lookups that miss, then a double error, on every tracker line
+  // ----------------------------------------------------------------------
+
+  // One set on each of eight home slots enters the map first. Then 64
+  // requests to other sets on the same home slots arrive back to back, so
+  // every tracker line looks its set up in the map and misses. The engine
+  // takes the lookups one at a time, which spaces out the beats.
+  //
+  // The first 64 are WRITEs of one sector to lines that hit, where the
+  // other sector must be kept. The next 64 are READs with a double error
+  // in both sectors, so every line must then convert its set, not look it
+  // up again.
+  task automatic lookup_lines();
+    logic [23:0] set;
+    logic [18:0] tag;
+
+    next_region();
+    tag = random_tag();
+    for (int h = 0; h < span(8); h++) begin
+      set = homed_set(h, 16 * h + 5);
+      faulted_pair(set, tag);
+      issue(OP_READ, set, tag, 2'b11);
+    end
+    wait_idle(20000);
+
+    for (int i = 0; i < span(64); i++) begin
+      set = homed_set(100 + i, 16 * (i % 8) + 5);
+      preload(set, tag, 1'b1, 2'b11, 2'(random32()));
+      issue(OP_WRITE, set, tag, i % 2 == 0 ? 2'b01 : 2'b10);
+    end
+    wait_idle(20000);
+
+    for (int i = 0; i < span(64); i++) begin
+      set = homed_set(8 + i, 16 * (i % 8) + 5);
+      faulted_pair(set, tag);
+      issue(OP_READ, set, tag, 2'b11);
+    end
+    wait_idle(50000);
+  endtask
+
+  // ----------------------------------------------------------------------
   // Configuration reads mixed into a hit stream
   // ----------------------------------------------------------------------
 
@@ -1744,7 +1824,10 @@ module dcs_tb_slice (
   logic [23:0]  work_fallback [$];
   logic [18:0]  work_tag;
 
+  // The workload gives the power figure, so the return lines stay at 0
+  // between beats there.
   task automatic workload_setup();
+    junk_lines = 1'b0;
     prepare_hits(512);
     work_fallback.delete();
     if (index inside {3'd2, 3'd5, 3'd6, 3'd7}) begin
@@ -1788,7 +1871,8 @@ module dcs_tb_slice (
         rsp_mode = 2;
     end
     wait_idle(100000);
-    rsp_mode = 0;
+    rsp_mode   = 0;
+    junk_lines = 1'b1;
     foreach (ticket[i]) begin
       if (!config_result.exists(ticket[i]) || config_result[ticket[i]] != 32'h0DC5_0100)
         fail("CONFIG read of ID in the workload mismatched");
@@ -2085,6 +2169,52 @@ module dcs_tb_slice (
                      strict_checked));
     $display("slice %0d: q = %0d after the stall, %0d responses late while g < q, %0d in five cycles after",
              index, latency_queued, late_checked, strict_checked);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Return buffer full
+  // ----------------------------------------------------------------------
+
+  // L2 stays closed while 64 two-sector READs fill the tracker, which
+  // queues 127 responses behind the response register. L2 then takes one
+  // response at a time. Whenever a line retires, the next READ takes it
+  // and its two beats fill the last free slots, so all 128 slots are full
+  // with the head two slots further on each time. Run first after a
+  // reset, the head is then on slots 1, 3, 5 and 7.
+  task automatic buffer_full();
+    longint limit;
+    int     earlier;
+    int     full;
+
+    cmd_mode   = 0;
+    rsp_mode   = 4;
+    rsp_pulses = 0;
+    prepare_hits(96);
+    for (int r = 0; r < span(72); r++)
+      issue_hit(r);
+    limit = cycle + 2000;
+    while (beat_queue.size() < 128 && cycle < limit)
+      @(posedge clk);
+
+    full = 0;
+    for (int k = 0; k < span(8); k++) begin
+      earlier    = accepted;
+      rsp_pulses = 1;
+      repeat (8) @(posedge clk);
+      if (accepted != earlier) begin
+        limit = cycle + 400;
+        while (beat_queue.size() < 129 && cycle < limit)
+          @(posedge clk);
+        if (beat_queue.size() == 129)
+          full++;
+        repeat (4) @(posedge clk);
+      end
+    end
+    if (full < 4)
+      fail($sformatf("bench: the return buffer was seen full %0d times, not 4", full));
+
+    rsp_mode = 0;
+    wait_idle(20000);
   endtask
 
 endmodule
