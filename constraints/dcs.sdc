@@ -150,8 +150,8 @@ if {$::sdc_mode eq "flow"} {
 
 # Scan data inputs: the top's SI pins and the slices' scan_in pins,
 # which reach only SI pins inside a slice. The chain hops that cross the
-# strip end on them.
-set scan_data_pins [concat [get_pins -hierarchical */SI] [get_pins u_slice_*/scan_in*]]
+# strip end on them. The synthesized netlist has no scan flops yet.
+set scan_data_pins [concat [get_pins -quiet -hierarchical */SI] [get_pins u_slice_*/scan_in*]]
 if {$::sdc_mode eq "flow"} {
   # shift paths run at the 10 ns test clock, see above
   set_multicycle_path -setup 10 -to $scan_data_pins

@@ -134,9 +134,21 @@ foreach tap [lsort -integer [dict keys $means]] {
   }
   utl::info FLW 968 "clock: tap $tap mean [format %.1f [dict get $means $tap]] ps, $stages stages added"
 }
+# The port budgets count from the mean arrival at the top's registers,
+# which the tap stages move by more than their count says, since the
+# first stage also drives the wire from the trunk. The slice pins are
+# therefore set against the mean measured after the taps are delayed.
+# Every pin gets one stage at least, so that a buffer beside it drives
+# the slice's clock, since the level-2 node's long wire alone gave the
+# pin 257 ps of slew at FF.
+estimate_parasitics -placement
+lassign [::clock_arrival::measure clk] clock_name registers register_means
+set mean_ps [expr {[dict get $register_means slow] * 1e12}]
+utl::info FLW 970 "clock: top registers' mean [format %.1f $mean_ps] ps after the tap stages"
+
 foreach entry $pins {
   lassign $entry iterm name arrival_ps
-  set stages [expr {round(($target - $slice_ps - $arrival_ps) / $stage_ps)}]
+  set stages [expr {max(1, round(($mean_ps - $slice_ps - $arrival_ps) / $stage_ps))}]
   if {$stages > 0} {
     delay_pin $iterm $stages clk_${name}_delay
   }
