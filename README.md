@@ -16,29 +16,32 @@ The RTL is frozen at 0165d1d. Later RTL changes need a reason from a
 report, a review or a failing test.
 
 The figures below come from the runs named in the last column, recorded
-in `runs/runs.csv` with their commits. The design is **not signed off**:
-the first full pass of the frozen RTL (variant f1) reached global routing
-without overflow at both levels, and the slice's detailed route left
-34,164 violations after the router's first pass (s17), so no GDS and no
-whole `signoff run` exist yet; `signoff/pending` lists every known miss.
+in `runs/runs.csv` with their commits. The design is **not signed off**.
+The second pass of the frozen RTL placed the slice at 53.2% on a taller
+outline and routed it globally without overflow (s18), and its detailed
+route was converging when the figures were taken. The top was placed and
+routed globally on views of the slice's clock-tree database (t08). No
+GDS and no whole `signoff run` exist yet at either level;
+`signoff/pending` lists every known miss.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS, slice | 943 ps | +0.7 ps after placement; -19.5 ps after global routing, flow constraints with the scan controls free | s15, s16 | open |
-| Hold at FF, slice | no violation | +10.0 ps margin after global routing (5,423 hold buffers) | s16 | met before detailed routing |
+| Core clock at SS, slice | 943 ps | +1.0 ps after placement; -15.0 ps after global routing, flow constraints with the scan controls free, at the `hbm_cmd_ready` fan-out | s18 | open |
+| Hold at FF, slice | no violation | +10.0 ps margin after global routing (4,380 + 739 hold buffers) | s18 | met before detailed routing |
+| Core clock at SS, top | 943 ps | -47.4 ps after the tree, at the HBM ports into and out of the slices | t08 | open |
 | Hit latency | 5 cycles from HBM port to L2 port | exact 5 cycles asserted on every normal beat, and after a stall once the queue has drained | b01, DR-17 | met in RTL simulation |
 | Sustained read rate | at least 900 beats per 1,000 cycles | 976 (lowest slice, workload run) | b01 | met in RTL simulation |
-| Slice utilization | 53% | 58.0% on the outline sized for the earlier RTL | s15 | open (`signoff/pending`) |
-| Slice size | about 25,000 instances planned | 68,098 cells after placement, 75,389 after the tree | s15, s16 | over plan |
+| Slice utilization | 53% | 53.2% after placement on 195.264 by 167.940 um | s18 | met |
+| Slice size | about 25,000 instances planned | 68,062 cells after placement, 75,900 after global routing | s18 | over plan |
 | Top's own logic | 28,000 cells (limit) | 25,997 cells at synthesis | t04 | met |
 | SLVT share | at most 32% of cells | 10.4% slice, 11.0% top, 10.4% block after the tree | s17 | met |
 | Channels between slices | at most 10 um | 5.184 um | plan 7.1 | met by construction |
-| Routing layers | slices M1 to M6, top to M7, M8 and M9 power | no overflow at global routing (slice 43.6%, top 26.6% of tracks); slice detailed route 34,164 violations after its first pass | s16, s17, t07 | open |
-| Scan | 64 placement-ordered chains within 2%, lockup latches | slice chains of 1,660 flops (8 a slice); top chains of 1,768 to 1,769 with 128 lockup latches | s15, t06 | stitched, shift simulation open |
+| Routing layers | slices M1 to M6, top to M7, M8 and M9 power | global routing without overflow (slice 46.6%, top 25.3% of tracks); slice detailed route at 2,032 violations after its third pass | s18, t08 | open |
+| Scan | 64 placement-ordered chains within 2%, lockup latches | slice chains of 1,660 flops (8 a slice); top chains of 1,768 to 1,769 with 128 lockup latches, every hop across the strip ending on a scan input | s18, t08 | stitched, shift simulation open |
 | MBIST through the TAP | March C- on 48 macros, failing macro named | passes on RTL; routed netlist open | b01 | open |
-| Skew | 100 ps block, 30 ps at the link crossings | top registers 826 to 965 ps at SS after the trunk balance (p1 to p99 101 ps); slice view 197 to 339 ps | t06, s16 | open |
+| Skew | 100 ps block, 30 ps at the link crossings | top registers' mean 838 ps at SS after the tap stages, slice pins set against it | t08 | open |
 | Static IR drop | 2.0% top, 0.4% slice at workload power | not run | | open |
-| Bench, coverage, mutants | signoff bars | slice PASS; top bench and coverage PASS, mutants 25 of 30 (bar 85%) | CI | top mutants open |
+| Bench, coverage, mutants | signoff bars | slice PASS; top bench PASS, mutants 26 of 30 and 16 of 20 in control logic | CI | met |
 
 ## Closed and open
 
@@ -53,12 +56,13 @@ sum), and CI (`make ci`) with the function checks and coverage, the
 slice flow through global placement with its constraint, chain and
 floorplan gates, and `signoff run --early` at both levels.
 
-Open, in the order of the next pass: the slice outline and the
-router's M2 and M3 load (s17), detailed routing, GDS and the
-whole `signoff run` of both levels in every mode; the slice outline,
-which needs a core about 166 um high for 53%; skew and hold at FF from
-flat timing; the netlist simulations of scan shift, reset and MBIST;
-static IR drop; the top's mutant score.
+Open, in the order of the next pass: the slice's detailed route, GDS
+and the whole `signoff run` of both levels in every mode; the top's tree
+from the routed slice's views, and its port paths (t08: the 5%
+derates over about 850 ps of insertion cost about 70 ps on each HBM
+port path of a slice, so the trunk must get shorter); skew and hold at
+FF from flat timing; the netlist simulations of scan shift, reset and
+MBIST on the routed netlists; static IR drop.
 
 Weaknesses found and not yet fixed:
 
@@ -76,6 +80,19 @@ Weaknesses found and not yet fixed:
 - Zero-delay simulation cannot show the corruption of DR-16 itself; its
   test checks that the outputs change only at clock edges and that the
   map is consistent after resets at arbitrary times.
+- MBIST can hang until the next reset: when a second MAP_CLEAR arrives
+  while a first is still clearing and the MBIST start reaches the slices
+  before the first clear ends, each slice's MBIST engine waits for the
+  slice to be idle in ENGINE_WAIT, while the tracker waits in M_WAIT for
+  `clear_pending`, which drops only in ENGINE_WAIT once the slice is
+  idle. The specification does not forbid the sequence. It was found by
+  a bench sequence (MAP_CLEAR to slices 0 to 6 from slice 7) that is not
+  yet a bench run, since the RTL is frozen and the fix is open.
+- A reset that lands between a fallback write's HBM command and its final
+  key write leaves the set with its old tag, and a later read of it
+  sees the old tag. The bench does not model the map after a reset cuts
+  a request, so no run covers it; one surviving mutant (the key
+  rewritten as invalid ahead of the write) shows the gap.
 
 ## Documents
 
