@@ -124,4 +124,9 @@ export PRE_CTS_TCL            = $(SLICE_DIR)/clock_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SLICE_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN      = 10
+
+# The clock gates are RVT cells, and the filler step needs fillers of
+# their threshold too. The platform adds those of the other flavours.
+FILL_NAMES = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
+export FILL_CELLS = $(foreach cell,$(FILL_NAMES),$(cell)_ASAP7_75t_L $(cell)_ASAP7_75t_R)
 export PRE_GLOBAL_ROUTE_TCL   = $(SLICE_DIR)/route.tcl
