@@ -9,7 +9,7 @@ NUM_CORES ?= 6
 export FLOW_HOME
 export TMPDIR = /tmp
 
-.PHONY: all signoff synth-slice floorplan-slice place-slice cts-slice route-slice final-slice timing-slice ci-place-slice early-slice \
+.PHONY: all signoff eco-slice synth-slice floorplan-slice place-slice cts-slice route-slice final-slice timing-slice ci-place-slice early-slice \
         check-slice early-check-slice ci clean clean-slice clean-synth-slice
 
 all: place-slice
@@ -91,6 +91,21 @@ $(SLICE_OUT)/5_route.odb: $(SLICE_OUT)/4_cts.odb flow/dcs_slice/route.tcl
 $(SLICE_OUT)/6_final.gds: $(SLICE_OUT)/5_route.odb
 	$(SLICE_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' do-finish
 	$(SLICE_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' do-gds
+
+# Repair on the routed slice (flow/dcs_slice/eco.tcl), written as a
+# variant of its own that the final stage then completes.
+SLICE_ECO_VARIANT = $(SLICE_VARIANT)_eco
+SLICE_ECO_OUT     = $(SLICE_WORK)/results/asap7/dcs_slice/$(SLICE_ECO_VARIANT)
+SLICE_ECO_ORFS    = $(SLICE_ORFS) FLOW_VARIANT=$(SLICE_ECO_VARIANT) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
+
+$(SLICE_ECO_OUT)/6_1_fill.odb: $(SLICE_OUT)/6_final.gds flow/dcs_slice/eco.tcl constraints/dcs_slice.sdc
+	mkdir -p $(SLICE_ECO_OUT)
+	cp $(SLICE_OUT)/1_synth.v $(SLICE_OUT)/scan_chains.txt $(SLICE_ECO_OUT)/
+	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dcs_slice/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    ECO_DB=$(SLICE_OUT)/6_final.odb ECO_SPEF=$(SLICE_OUT)/6_final.spef ECO_SDC=$(CURDIR)/constraints/dcs_slice.sdc
+
+eco-slice: $(SLICE_ECO_OUT)/6_1_fill.odb
+	$(SLICE_ECO_ORFS) do-6_report do-gds
 
 synth-slice: $(SLICE_OUT)/1_synth.odb
 

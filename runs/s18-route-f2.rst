@@ -72,7 +72,8 @@ Pass       f1 (s17)                    f2 (this run)
 0          34,164 in 71 min, 25.5 GB   25,629 in 34 min, 28.5 GB
 1          18,916 at 60%, stopped      3,392 in 62 min, 31.8 GB
 2                                      2,032 in 51 min
-3                                      1,440 at 30%
+3                                      16 in 25 min
+4 to 7                                 2, 2, 0
 =========  ==========================  ==========================
 
 After the first pass the M2 end-of-line rules still gave most of the
@@ -83,7 +84,89 @@ violations::
     Short            0   1325    51    359    34    865    91   494
     eolKeepOut       0   6033     0    623     0   1332     0   177
 
-Each later pass reroutes only around the violations left and took
-about 20 minutes. The route was still converging when this record was
-written, and its final count, the GDS and the slice's sign-off run are
-not part of it.
+The fourth pass rerouted only around the violations left and took 25
+minutes, and the route was clean after eight passes, in 3 h 6 min on
+eleven threads with a peak of 31.8 GB.
+
+4 Fill, GDS and views
+=====================
+
+The filler step first stopped with ``DPL-0050`` (no fillers found for
+RVTN), since the clock gates are RVT cells; with the RVT fillers listed
+(82cd229) it took 27 s. The final stage, the GDS merge and the four
+views (abstract LEF, then SS, FF and TT Liberty, one session each)
+followed in 11 minutes.
+
+5 Netlist simulations
+=====================
+
+The project's netlist simulations ran on this pass, with the top's
+clock-tree netlist of t08 around the slice.
+
+==============  ===========================  =====================================
+Simulation      Slice netlist                Result
+==============  ===========================  =====================================
+scan-shift      after the tree (4_cts)       SCAN-SHIFT PASS, 64 of 64 chains
+mbist-netlist   routed (6_final.v)           MBIST-NETLIST PASS, all 48 macros;
+                                             the planted fault in slice 3's write
+                                             buffer bank 1 reads fail bit 19
+==============  ===========================  =====================================
+
+The top's netlist had to be written with the trunk, tap and scan enable
+nets renamed, since each shared its driver's name and Verilator refused
+the netlist; the final stage of the top now renames them.
+
+6 Sign-off run
+==============
+
+``signoff run signoff/dcs_slice.toml -D variant=f2 --record -j 6`` ran
+on the routed slice. The table gives the checks that had reported when
+this record was written.
+
+=============  ======  ===============================================
+Check          Result  Figure or first failure
+=============  ======  ===============================================
+placement      PASS
+equiv          PASS    final netlist proved equal to the synthesized
+lvs            PASS
+drc            PASS    68 of 340 windows drawn by the run's seed
+crossings      PASS
+bench          PASS    15 of 15 items, through the top's bench
+gatesim        PASS    24 of 24 items
+coverage       PASS
+power          PASS
+routing        PASS
+structure      FAIL    slice_id[2:0] and codec_rsp_kind[1:0] unread
+slack          FAIL    setup -28.1 ps at SS in func and mbist, 153
+                       endpoints; hold met at both corners
+electrical     FAIL    49 to 63 pins over 320 ps of slew, worst
+                       392.9 ps at FF behind the bank read data
+ir             FAIL    1.01% on VDD at the register file (limit 0.4%)
+rtl            FAIL    the 256 bits of l2_rsp_data reported as
+                       differing from the RTL
+=============  ======  ===============================================
+
+The worst setup path runs from the return buffer's head selection to
+``l2_rsp_id``::
+
+    fail setup/func/SS: -0.028138 ns, u_return_buffer/head_select[89]/QN
+         to u_return_buffer/l2_rsp_id[1]/D; 153 of 27860 endpoints miss
+
+The slew misses sit on nets that the bank macros' read data drive, and
+the flow's own session at the start of the ECO read the same 392.9 ps.
+The unread inputs now have [[allow]] entries with their reasons. The
+``rtl`` failure stands against a passing equivalence of the final and
+synthesized netlists and a passing bench on both, and its cause is not
+yet known.
+
+7 ECO
+=====
+
+``make eco-slice SLICE_VARIANT=f2`` runs ``flow/dcs_slice/eco.tcl`` on
+the routed database with its extracted parasitics: slew and capacitance
+repair, setup repair with a 10 ps margin, hold repair, legalization of
+the new and resized cells only, and a reroute of the nets they touch.
+In the flow's constraints the worst setup went from -36.3 to -1.4 ps
+(at a clock gate's scan enable, a path that the sign-off modes hold by
+case analysis), with 232 cells new or resized and 470 nets rerouted.
+Its detailed route was running when this record was written.

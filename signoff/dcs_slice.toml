@@ -182,3 +182,17 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after floorplan and the chains are stitched after placement"
+
+# ----------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["slice_id[0]", "slice_id[1]", "slice_id[2]"]
+reason = "the slice number is tied at the top for each instance, and no logic of the frozen RTL depends on it"
+
+[[allow]]
+what   = "unread_input"
+names  = ["codec_rsp_kind[0]", "codec_rsp_kind[1]"]
+reason = "the fallback engine has one codec request outstanding at a time, so it knows the kind of each response and reads none of this field"
