@@ -10,7 +10,7 @@ shared strong-ECC codec at the top, beside the TAP, the MBIST controller
 and the configuration registers. The block is hardened as two levels:
 `dcs_slice`, placed eight times with one outline, and the top `dcs`.
 
-![Placed dcs top with its eight slice views, run t05](runs/pictures/dcs_place.png)
+![Routed dcs_slice, metals only, run s18](runs/pictures/dcs_slice_route.png)
 
 The RTL is frozen at 0165d1d. Later RTL changes need a reason from a
 report, a review or a failing test.
@@ -18,16 +18,18 @@ report, a review or a failing test.
 The figures below come from the runs named in the last column, recorded
 in `runs/runs.csv` with their commits. The design is **not signed off**.
 The second pass of the frozen RTL placed the slice at 53.2% on a taller
-outline and routed it globally without overflow (s18), and its detailed
-route was converging when the figures were taken. The top was placed and
-routed globally on views of the slice's clock-tree database (t08). No
-GDS and no whole `signoff run` exist yet at either level;
+outline and routed it clean to GDS (s18). Its first whole `signoff run`
+passed equivalence, LVS, DRC, crossings, the bench and the netlist
+simulations, and failed setup, slew, IR and the RTL comparison of one
+register; a scripted ECO on the routed slice was running when the
+figures were taken. The top was placed and routed globally on views of
+the slice's clock-tree database (t08), and has no GDS yet.
 `signoff/pending` lists every known miss.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS, slice | 943 ps | +1.0 ps after placement; -15.0 ps after global routing, flow constraints with the scan controls free, at the `hbm_cmd_ready` fan-out | s18 | open |
-| Hold at FF, slice | no violation | +10.0 ps margin after global routing (4,380 + 739 hold buffers) | s18 | met before detailed routing |
+| Core clock at SS, slice | 943 ps | -28.1 ps at sign-off in func and mbist (153 endpoints, return buffer to `l2_rsp_id`); -1.4 ps in the flow after the ECO | s18 | open |
+| Hold at FF, slice | no violation | met at sign-off in every mode at both corners (4,380 + 739 hold buffers) | s18 | met |
 | Core clock at SS, top | 943 ps | -47.4 ps after the tree, at the HBM ports into and out of the slices | t08 | open |
 | Hit latency | 5 cycles from HBM port to L2 port | exact 5 cycles asserted on every normal beat, and after a stall once the queue has drained | b01, DR-17 | met in RTL simulation |
 | Sustained read rate | at least 900 beats per 1,000 cycles | 976 (lowest slice, workload run) | b01 | met in RTL simulation |
@@ -36,11 +38,11 @@ GDS and no whole `signoff run` exist yet at either level;
 | Top's own logic | 28,000 cells (limit) | 25,997 cells at synthesis | t04 | met |
 | SLVT share | at most 32% of cells | 10.4% slice, 11.0% top, 10.4% block after the tree | s17 | met |
 | Channels between slices | at most 10 um | 5.184 um | plan 7.1 | met by construction |
-| Routing layers | slices M1 to M6, top to M7, M8 and M9 power | global routing without overflow (slice 46.6%, top 25.3% of tracks); slice detailed route at 2,032 violations after its third pass | s18, t08 | open |
-| Scan | 64 placement-ordered chains within 2%, lockup latches | slice chains of 1,660 flops (8 a slice); top chains of 1,768 to 1,769 with 128 lockup latches, every hop across the strip ending on a scan input | s18, t08 | stitched, shift simulation open |
-| MBIST through the TAP | March C- on 48 macros, failing macro named | passes on RTL; routed netlist open | b01 | open |
+| Routing layers | slices M1 to M6, top to M7, M8 and M9 power | slice routed with no violation after eight router passes, DRC and LVS pass; top global routing 25.3% of tracks without overflow | s18, t08 | slice met, top open |
+| Scan | 64 placement-ordered chains within 2%, lockup latches | top chains of 1,768 to 1,769 flops with 128 lockup latches; SCAN-SHIFT PASS through all 64 on the clock-tree netlists | s18, t08 | met before routing of the top |
+| MBIST through the TAP | March C- on 48 macros, failing macro named | MBIST-NETLIST PASS on the routed slice inside the top's clock-tree netlist, planted fault named | s18 | routed top open |
 | Skew | 100 ps block, 30 ps at the link crossings | top registers' mean 838 ps at SS after the tap stages, slice pins set against it | t08 | open |
-| Static IR drop | 2.0% top, 0.4% slice at workload power | not run | | open |
+| Static IR drop | 2.0% top, 0.4% slice at workload power | slice 1.01% on VDD at the register file macro; top not run | s18 | open |
 | Bench, coverage, mutants | signoff bars | slice PASS; top bench PASS, mutants 26 of 30 and 16 of 20 in control logic | CI | met |
 
 ## Closed and open
@@ -56,13 +58,14 @@ sum), and CI (`make ci`) with the function checks and coverage, the
 slice flow through global placement with its constraint, chain and
 floorplan gates, and `signoff run --early` at both levels.
 
-Open, in the order of the next pass: the slice's detailed route, GDS
-and the whole `signoff run` of both levels in every mode; the top's tree
-from the routed slice's views, and its port paths (t08: the 5%
-derates over about 850 ps of insertion cost about 70 ps on each HBM
-port path of a slice, so the trunk must get shorter); skew and hold at
-FF from flat timing; the netlist simulations of scan shift, reset and
-MBIST on the routed netlists; static IR drop.
+Open, in the order of the next pass: the sign-off run of the slice
+after its ECO, and the slice's IR drop at the register file (a denser
+macro grid); the `rtl` comparison of `l2_rsp_data`; the top's tree from
+the routed slice's views, its port paths (t08: the 5% derates over
+about 850 ps of insertion cost about 70 ps on each HBM port path of a
+slice, so the trunk must get shorter), its detailed route, GDS and
+whole `signoff run`; skew and hold at FF from flat timing; static IR
+drop of the top and the sum of both levels.
 
 Weaknesses found and not yet fixed:
 
