@@ -120,27 +120,36 @@ the netlist; the final stage of the top now renames them.
 ==============
 
 ``signoff run signoff/dcs_slice.toml -D variant=f2 --record -j 6`` ran
-on the routed slice. The table gives the checks that had reported when
-this record was written.
+on the routed slice in 77 minutes and ended with SIGNOFF FAIL: 21
+checks passed and rtl, structure, ir, slack, clocks and electrical
+failed. Its figures are in ``runs/signoff.csv``. The table gives each
+check that judged something.
 
 =============  ======  ===============================================
 Check          Result  Figure or first failure
 =============  ======  ===============================================
 placement      PASS
+size           PASS    67,568 cells synthesized
 equiv          PASS    final netlist proved equal to the synthesized
 lvs            PASS
 drc            PASS    68 of 340 windows drawn by the run's seed
 crossings      PASS
-bench          PASS    15 of 15 items, through the top's bench
+bench          PASS    15 of 15 items, 976 beats per 1,000 cycles
 gatesim        PASS    24 of 24 items
 coverage       PASS
-power          PASS
+mutants        PASS    2 of 2 items
+power          PASS    67.2 mW
 routing        PASS
+exceptions     PASS
+constrained    PASS
+sdc            PASS
 structure      FAIL    slice_id[2:0] and codec_rsp_kind[1:0] unread
 slack          FAIL    setup -28.1 ps at SS in func and mbist, 153
-                       endpoints; hold met at both corners
+                       endpoints; hold met at both corners (+3.7 ps)
 electrical     FAIL    49 to 63 pins over 320 ps of slew, worst
                        392.9 ps at FF behind the bank read data
+clocks         FAIL    131 clock pins over 60 ps of slew at TT,
+                       worst 90.9 ps
 ir             FAIL    1.01% on VDD at the register file (limit 0.4%)
 rtl            FAIL    the 256 bits of l2_rsp_data reported as
                        differing from the RTL
