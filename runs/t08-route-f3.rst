@@ -77,7 +77,11 @@ it could not improve, and global routing ran again without the repair
     M7     1360705     5954    0.44%   0 / 0 / 0
     Total 12355890  3130618   25.34%   0 / 0 / 0
 
-Detailed routing started on four threads. The top's views come from
-the slice's clock-tree database, not from the routed slice, so its
-balance and port timing are estimates until the routed slice's views
-replace them.
+Detailed routing ran twice. The first run was stopped when memory ran
+short beside the slice's route and a netlist simulation. The second, on
+six threads, reached 80% of the router's first pass with 12,372
+violations after 45 minutes and 13.7 GB, and was stopped to give its
+cores to the slice's ECO. The top's views come from the slice's
+clock-tree database, not from the routed slice, so its balance and port
+timing are estimates until the routed slice's views replace them, and
+the next top pass starts from its tree with those views.
