@@ -85,3 +85,19 @@ cores to the slice's ECO. The top's views come from the slice's
 clock-tree database, not from the routed slice, so its balance and port
 timing are estimates until the routed slice's views replace them, and
 the next top pass starts from its tree with those views.
+
+4 Tree on the routed slice's views (f4)
+=======================================
+
+The placement of f3 was taken through the tree again with the views of
+the routed slice (s18), one corner a session. The slice's own latency
+in the slow view is 269.7 ps (267.9 ps from the clock-tree database),
+and the slice pins got one to three stages against a mean of 836.0 ps.
+After the repair the HBM port paths still missed, now by less::
+
+    final | ... | -28.257 | -1056.1 | -381.1 |   32 | u_slice_1/hbm_cmd_ready
+    final | ... | 9341 hold buffers | -37.887 | -36049.512 | u_slice_0/hbm_cmd_ready
+
+``hbm_cmd_ready`` misses setup and hold in the same flow session, so
+neither repair can make room for the other there. Global routing of f4
+without its repair was running when this record was written.
