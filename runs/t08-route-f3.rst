@@ -100,4 +100,5 @@ After the repair the HBM port paths still missed, now by less::
 
 ``hbm_cmd_ready`` misses setup and hold in the same flow session, so
 neither repair can make room for the other there. Global routing of f4
-without its repair was running when this record was written.
+without its repair used 25.3% of the tracks, again without overflow, in
+20 minutes. Its detailed route was not started in this pass.
