@@ -1,14 +1,19 @@
 # ----------------------------------------------------------------------
 # eco.tcl
-# Slew and setup repair on the routed slice
+# Clock slew, data slew and setup repair on the routed slice
 # ----------------------------------------------------------------------
 
 # The first sign-off run of the routed slice (s18) found 49 to 63 pins
 # over the 320 ps slew limit, most of them behind the return buffer's
-# macro outputs, and 153 endpoints short of setup by up to 28 ps. This
-# stage repairs them on the routed database with its extracted
-# parasitics, reroutes the nets it touched and writes 6_1_fill.odb of
-# a new variant, from which the flow's final stage takes over.
+# macro outputs, 153 endpoints short of setup by up to 28 ps, and 131
+# register clock pins over the 60 ps clock slew limit at TT on 20 leaf
+# nets of the tracker's entry clocks. This stage repairs them on the
+# routed database, with the flow's final parasitics at every corner,
+# and writes 6_0_eco.odb with the touched nets globally routed again.
+# eco_route.tcl then routes them in detail. Sign-off's extraction of
+# the same layout read the same clock slew (90.9 ps at TT); the flow
+# missed it since it neither times the typical corner nor repairs
+# clock nets.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -17,7 +22,8 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
+
+foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 report_worst_slack -max
@@ -27,15 +33,105 @@ report_check_types -max_slew -violators
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# ----------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------
-
 remove_fillers
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+
+# ----------------------------------------------------------------------
+# Leaf clock nets
+# ----------------------------------------------------------------------
+
+# A leaf net whose sinks spread over tens of microns has wire-bound
+# slew, however strong its driver. Each such net gets its sinks split in
+# two along its longer side, at the widest gap, and a buffer of the
+# tree's cell at each half's centre, so that every sink of the net keeps
+# the same number of stages. The slow corner reads 5 to 7 ps above the
+# typical one on these nets, so a worst sink slew over ECO_CLOCK_SLEW
+# (ps, slow corner) selects them.
+
+proc eco_sink_slew {pin} {
+  set slew [get_property $pin slew_max]
+  if {$slew eq ""} { return 0 }
+  return $slew
+}
+
+set leaves {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set net [get_nets -of_objects $pin]
+  if {$net eq ""} { continue }
+  set name [get_full_name $net]
+  if {![dict exists $leaves $name]} {
+    dict set leaves $name [list $net {} 0]
+  }
+  lassign [dict get $leaves $name] net sinks worst
+  lappend sinks $pin
+  dict set leaves $name [list $net $sinks [expr {max($worst, [eco_sink_slew $pin])}]]
+}
+set split_nets {}
+dict for {name leaf} $leaves {
+  lassign $leaf net sinks worst
+  if {[llength $sinks] >= 2 && $worst > $::env(ECO_CLOCK_SLEW)} {
+    lappend split_nets $leaf
+  }
+}
+
+set split_count 0
+foreach entry $split_nets {
+  lassign $entry net sinks worst
+  set points {}
+  foreach pin $sinks {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set box [$inst getBBox]
+    lappend points [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $points]
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  set name [get_full_name $net]
+  set half 0
+  foreach group [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]] {
+    set pins [lmap point $group { lindex $point 0 }]
+    set sx 0
+    set sy 0
+    foreach point $group {
+      set sx [expr {$sx + [lindex $point 1]}]
+      set sy [expr {$sy + [lindex $point 2]}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {double($sx) / [llength $group] / $dbu}]
+    set y [expr {double($sy) / [llength $group] / $dbu}]
+    insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -net $net -load_pins $pins \
+      -location [list $x $y] -buffer_name eco_clkbuf_${split_count}_$half \
+      -net_name eco_clknet_${split_count}_$half
+    # The new names get a number appended: find the buffer as the driver.
+    set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction==output"]
+    set buffer [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    lassign [$buffer getLocation] bx by
+    utl::info FLW 985 [format "eco: %s at (%.2f, %.2f) for %d sinks" [$buffer getName] \
+      [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}] [llength $pins]]
+    incr half
+  }
+  utl::info FLW 983 [format "eco: clock net %s split (%d sinks, worst %.1f ps)" $name [llength $sinks] $worst]
+  incr split_count
+}
+utl::info FLW 984 "eco: $split_count leaf clock nets split"
+
+# ----------------------------------------------------------------------
+# Data slew, setup and hold
+# ----------------------------------------------------------------------
 
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
@@ -61,30 +157,75 @@ foreach inst $locked {
 utl::info FLW 981 "eco: [llength $changed] cells new or resized"
 
 # ----------------------------------------------------------------------
-# Routing
+# Nets to route again
 # ----------------------------------------------------------------------
 
+# Every net on a new or resized cell, and every signal net on a cell
+# within ECO_NEAR_UM of one: a pin beside a new neighbour can lose its
+# access point, and the detailed router then stops on its old wire
+# (DRT-1231).
+set dbu [$block getDbUnitsPerMicron]
+set near [expr {int($::env(ECO_NEAR_UM) * $dbu)}]
+set bucket [expr {5 * $dbu}]
+set grid {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set bx [expr {([$box xMin] - $near) / $bucket}]} {$bx <= ([$box xMax] + $near) / $bucket} {incr bx} {
+    for {set by [expr {([$box yMin] - $near) / $bucket}]} {$by <= ([$box yMax] + $near) / $bucket} {incr by} {
+      dict lappend grid $bx,$by $inst
+    }
+  }
+}
+
 set touched {}
+proc eco_destroy_wire {net} {
+  upvar touched touched
+  if {[dict exists $touched [$net getName]]} { return }
+  dict set touched [$net getName] 1
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![dict exists $touched [$net getName]]} {
-      dict set touched [$net getName] 1
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      eco_destroy_wire $net
+    }
+  }
+}
+set own [dict size $touched]
+
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $near}]
+  set x1 [expr {[$box xMax] + $near}]
+  set y0 [expr {[$box yMin] - $near}]
+  set y1 [expr {[$box yMax] + $near}]
+  set seen {}
+  for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+    for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+      if {![dict exists $grid $bx,$by]} { continue }
+      foreach other [dict get $grid $bx,$by] {
+        if {[dict exists $seen $other]} { continue }
+        dict set seen $other 1
+        set obox [$other getBBox]
+        if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} { continue }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            eco_destroy_wire $net
+          }
+        }
       }
     }
   }
 }
-utl::info FLW 982 "eco: [dict size $touched] nets rerouted"
+utl::info FLW 982 "eco: [dict size $touched] nets to route again, $own of them on changed cells"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/6_0_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_0_eco.sdc
