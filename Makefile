@@ -114,8 +114,10 @@ $(SLICE_ECO_OUT)/6_1_fill.odb: $(SLICE_ECO_OUT)/6_0_eco.odb flow/dcs_slice/eco_r
 	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dcs_slice/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
 	    ECO_ROUTE_TRIES=3
 
-eco-slice: $(SLICE_ECO_OUT)/6_1_fill.odb
+$(SLICE_ECO_OUT)/6_final.gds: $(SLICE_ECO_OUT)/6_1_fill.odb
 	$(SLICE_ECO_ORFS) do-6_report do-gds
+
+eco-slice: $(SLICE_ECO_OUT)/6_final.gds
 
 synth-slice: $(SLICE_OUT)/1_synth.odb
 
