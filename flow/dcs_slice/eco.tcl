@@ -34,6 +34,9 @@ set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
 remove_fillers
+# From here the global router follows every new and changed net, the
+# split clock nets included.
+global_route -start_incremental
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
@@ -133,7 +136,6 @@ utl::info FLW 984 "eco: $split_count leaf clock nets split"
 # Data slew, setup and hold
 # ----------------------------------------------------------------------
 
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -verbose

@@ -17,6 +17,20 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
+# A net with neither wires nor guides is routed blind: one run whose new
+# clock nets were made before the global router followed the changes
+# reached 795,744 violations at 30% of the first pass.
+set blind {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
+      [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
+    lappend blind [$net getName]
+  }
+}
+if {[llength $blind] > 0} {
+  utl::error FLW 988 "eco: [llength $blind] nets have neither wires nor guides, such as [lrange $blind 0 4]"
+}
+
 proc eco_free_pin {block pin_name} {
   set slash [string last / $pin_name]
   set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
