@@ -108,7 +108,7 @@ $(SLICE_ECO_OUT)/6_0_eco.odb: $(SLICE_OUT)/6_final.gds flow/dcs_slice/eco.tcl co
 	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dcs_slice/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    $(SLICE_ECO_CORNERS) ECO_DB=$(SLICE_OUT)/6_final.odb ECO_SPEF=$(SLICE_OUT)/6_final.spef \
 	    ECO_SDC=$(CURDIR)/constraints/dcs_slice.sdc \
-	    ECO_CLOCK_SLEW=60 ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L ECO_NEAR_UM=1.5
+	    ECO_CLOCK_SLEW=60 ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L ECO_NEAR_UM=0
 
 $(SLICE_ECO_OUT)/6_1_fill.odb: $(SLICE_ECO_OUT)/6_0_eco.odb flow/dcs_slice/eco_route.tcl
 	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dcs_slice/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \

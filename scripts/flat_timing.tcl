@@ -82,7 +82,17 @@ if {$top_parasitics ne "" || $slice_parasitics ne ""} {
   foreach slice $slices {
     read_parasitics $slice_parasitics/$corner.spef -path [get_full_name $slice]
   }
-  report_parasitic_annotation
+  # A net that no SPEF reached is timed with no wire at all, so more
+  # than one driver in a hundred without parasitics stops the run.
+  with_output_to_variable annotation { report_parasitic_annotation }
+  puts $annotation
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    error "no count of unannotated drivers in the annotation report"
+  }
+  set drivers [llength [get_nets -hierarchical *]]
+  if {$unannotated > $drivers / 100} {
+    error "$unannotated of about $drivers nets have no parasitics"
+  }
 }
 
 # ----------------------------------------------------------------------

@@ -24,6 +24,8 @@ colours = {"M1": 0x4363d8, "M2": 0x3cb44b, "M3": 0xe6194b, "M4": 0xf58231, "M5":
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+# Empty macro cells would show as frames with their names.
+view.set_config("ghost-cells-visible", "false")
 index = view.load_layout(gds, True)
 view.clear_layers()
 for name, number in metals.items():

@@ -138,3 +138,7 @@ export HOLD_SLACK_MARGIN      = 10
 
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final.tcl
 export ADDITIONAL_GDS       = $(DCS_SLICE_VIEWS)/6_final.gds
+
+# The macros' LEFs are read for the slice, whose GDS holds them as
+# empty cells; the register file has no GDS of its own.
+export GDS_ALLOW_EMPTY      = fake.*

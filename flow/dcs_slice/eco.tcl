@@ -162,10 +162,11 @@ utl::info FLW 981 "eco: [llength $changed] cells new or resized"
 # Nets to route again
 # ----------------------------------------------------------------------
 
-# Every net on a new or resized cell, and every signal net on a cell
-# within ECO_NEAR_UM of one: a pin beside a new neighbour can lose its
-# access point, and the detailed router then stops on its old wire
-# (DRT-1231).
+# Every net on a new or resized cell, and with ECO_NEAR_UM above 0
+# every signal net on a cell within that distance of one: a pin beside
+# a new neighbour can lose its access point, and the detailed router
+# then stops on its old wire (DRT-1231). At 1.5 um that freed 13,917
+# nets, and the router's first pass ended with 23,590 violations (s19).
 set dbu [$block getDbUnitsPerMicron]
 set near [expr {int($::env(ECO_NEAR_UM) * $dbu)}]
 set bucket [expr {5 * $dbu}]
@@ -200,7 +201,7 @@ foreach inst $changed {
 }
 set own [dict size $touched]
 
-foreach inst $changed {
+foreach inst [expr {$::env(ECO_NEAR_UM) > 0 ? $changed : {}}] {
   set box [$inst getBBox]
   set x0 [expr {[$box xMin] - $near}]
   set x1 [expr {[$box xMax] + $near}]
