@@ -81,6 +81,14 @@ driver = "BUFx4_ASAP7_75t_L"
 # Crossings and inserted test logic
 # ----------------------------------------------------------------------
 
+# Listed ahead of the entry below, so that it takes the slice pins.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_slice_*.rst_n"]
+modes  = ["func", "mbist"]
+reason = "each slice is hardened and samples rst_n in its own two-flip-flop reset synchronizer (u_reset_sync), which the slice's own crossings check judges; the top sees only the slice's pin"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]

@@ -12,37 +12,43 @@ and the configuration registers. The block is hardened as two levels:
 
 ![Routed dcs_slice, metals only, run s18](runs/pictures/dcs_slice_route.png)
 
+![Routed dcs with its eight slices, metals only, run t09](runs/pictures/dcs_route.png)
+
 The RTL is frozen at 0165d1d. Later RTL changes need a reason from a
 report, a review or a failing test.
 
 The figures below come from the runs named in the last column, recorded
 in `runs/runs.csv` with their commits. The design is **not signed off**.
-The second pass of the frozen RTL placed the slice at 53.2% on a taller
-outline and routed it clean to GDS (s18). Its first whole `signoff run`
-passed equivalence, LVS, DRC, crossings, the bench and the netlist
-simulations, and failed setup, slew, IR and the RTL comparison of one
-register; a scripted ECO on the routed slice was running when the
-figures were taken. The top was placed and routed globally on views of
-the slice's clock-tree database (t08), and has no GDS yet.
-`signoff/pending` lists every known miss.
+Both levels are now routed to GDS. The slice (s18) routed clean; its
+first whole `signoff run` passed equivalence, LVS, DRC, crossings, the
+bench and the netlist simulations, and failed setup, slew, clock slew,
+IR and the RTL comparison of one register. Its scripted ECO (s19) split
+the wire-bound leaf clock nets and repaired setup in the flow, but its
+route was stopped, so it has no GDS. The top (t09) routed clean on the
+routed slice's views in seven router passes and merged the slice's GDS;
+its whole `signoff run` passed the bench, gatesim, mutants, coverage,
+LVS and routing, and failed crossings, equivalence at the slices' scan
+inputs, slew, slack and IR. Its DRC, clock, constraint and exception
+checks had not ended when these figures were taken. `signoff/pending`
+lists every known miss.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock at SS, slice | 943 ps | -28.1 ps at sign-off in func and mbist (153 endpoints, return buffer to `l2_rsp_id`); -1.4 ps in the flow after the ECO | s18 | open |
 | Hold at FF, slice | no violation | met at sign-off in every mode at both corners (4,380 + 739 hold buffers) | s18 | met |
-| Core clock at SS, top | 943 ps | -47.4 ps after the tree, at the HBM ports into and out of the slices | t08 | open |
+| Core clock at SS, top | 943 ps | -488.2 ps at sign-off (a link stage's valid select through nine buffers in series to 272 enables); hold -45.1 ps at FF at `hbm3_cmd_ready` | t09 | open |
 | Hit latency | 5 cycles from HBM port to L2 port | exact 5 cycles asserted on every normal beat, and after a stall once the queue has drained | b01, DR-17 | met in RTL simulation |
 | Sustained read rate | at least 900 beats per 1,000 cycles | 976 (lowest slice, workload run) | b01 | met in RTL simulation |
-| Slice utilization | 53% | 53.2% after placement on 195.264 by 167.940 um | s18 | met |
+| Slice utilization | 53% | 53.2% after placement, 55.9% on the routed slice (195.264 by 167.940 um) | s18 | open at the routed slice |
 | Slice size | about 25,000 instances planned | 68,062 cells after placement, 75,900 after global routing | s18 | over plan |
 | Top's own logic | 28,000 cells (limit) | 25,997 cells at synthesis | t04 | met |
-| SLVT share | at most 32% of cells | 10.4% slice, 11.0% top, 10.4% block after the tree | s17 | met |
+| SLVT share | at most 32% of cells | 10.7% slice, 10.6% top, 10.7% block on the routed databases | t09 | met |
 | Channels between slices | at most 10 um | 5.184 um | plan 7.1 | met by construction |
-| Routing layers | slices M1 to M6, top to M7, M8 and M9 power | slice routed with no violation after eight router passes, DRC and LVS pass; top global routing 25.3% of tracks without overflow | s18, t08 | slice met, top open |
-| Scan | 64 placement-ordered chains within 2%, lockup latches | top chains of 1,768 to 1,769 flops with 128 lockup latches; SCAN-SHIFT PASS through all 64 on the clock-tree netlists | s18, t08 | met before routing of the top |
-| MBIST through the TAP | March C- on 48 macros, failing macro named | MBIST-NETLIST PASS on the routed slice inside the top's clock-tree netlist, planted fault named | s18 | routed top open |
-| Skew | 100 ps block, 30 ps at the link crossings | top registers' mean 838 ps at SS after the tap stages, slice pins set against it | t08 | open |
-| Static IR drop | 2.0% top, 0.4% slice at workload power | slice 1.01% on VDD at the register file macro; top not run | s18 | open |
+| Routing layers | slices M1 to M6, top to M7, M8 and M9 power | both levels routed with no violation (slice eight router passes, top seven); slice DRC and LVS pass, top LVS and routing pass, top DRC not ended | s18, t09 | top DRC open |
+| Scan | 64 placement-ordered chains within 2%, lockup latches | chains of 1,768 to 1,769 flops with 128 lockup latches; SCAN-SHIFT PASS through all 64 on the routed netlists of both levels | t09 | met |
+| MBIST through the TAP | March C- on 48 macros, failing macro named | MBIST-NETLIST PASS on the routed netlists of both levels, planted fault named | t09 | met |
+| Skew | 100 ps block, 30 ps at the link crossings | not measured: flat timing stops since the slice SPEF does not annotate the slice instances | t09 | open |
+| Static IR drop | 2.0% top, 0.4% slice at workload power | slice 1.01% on VDD at the register file macro; top VDD 3.82%, VSS 39.9% at the east end | s18, t09 | open |
 | Bench, coverage, mutants | signoff bars | slice PASS; top bench PASS, mutants 26 of 30 and 16 of 20 in control logic | CI | met |
 
 ## Closed and open
@@ -58,14 +64,16 @@ sum), and CI (`make ci`) with the function checks and coverage, the
 slice flow through global placement with its constraint, chain and
 floorplan gates, and `signoff run --early` at both levels.
 
-Open, in the order of the next pass: the sign-off run of the slice
-after its ECO, and the slice's IR drop at the register file (a denser
-macro grid); the `rtl` comparison of `l2_rsp_data`; the top's tree from
-the routed slice's views, its port paths (t08: the 5% derates over
-about 850 ps of insertion cost about 70 ps on each HBM port path of a
-slice, so the trunk must get shorter), its detailed route, GDS and
-whole `signoff run`; skew and hold at FF from flat timing; static IR
-drop of the top and the sum of both levels.
+Open, in the order of the next pass: the top's valid selects and
+`scan_mode` (buffer trees in place of the series chains, and a
+buffered scan_mode), its VSS grid at the east end, its trunk (the 5%
+derates over about 850 ps of insertion cost the HBM port paths setup
+and hold at once), and the link stages' reset crossings; the slice's
+ECO route with only the changed cells' nets freed, its sign-off run,
+and a denser macro grid at the register file for IR; the `rtl`
+comparison of `l2_rsp_data`; flat timing with the slices annotated,
+skew and the IR sum of both levels; the end of the top's DRC, clock,
+constraint and exception checks.
 
 Weaknesses found and not yet fixed:
 
@@ -133,6 +141,7 @@ floorplan and chain checks with their spoiled cases, and `signoff run
 |---|---|
 | `make synth-slice`, `place-slice`, `cts-slice`, `route-slice`, `final-slice` | the slice at each stage, to GDS |
 | `make views-slice` | the slice's abstract LEF and one Liberty view a corner, each in a session of its own |
+| `make eco-slice`, `views-eco-slice` | the scripted ECO on the routed slice (variant `<variant>_eco`) to GDS, and its views |
 | `make synth-top`, `place-top`, `cts-top`, `route-top`, `final-top` | the top at each stage, to GDS |
 | `make signoff` | both levels from the RTL to GDS, the sign-off command on each and the own checks |
 | `make analysis`, `make check-chains`, `make check-floorplan` | the own checks |
