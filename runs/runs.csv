@@ -26,4 +26,4 @@ t07-route-f1,2026-12-23,0165d1d,dcs,global route,,,,0,,,54644,frozen RTL; 64 cha
 s18-route-f2,2026-12-23,f47d3b4,dcs_slice,detailed route,-15.0,-3506.7,10.0,0,2032,,75900,outline 195.264 x 167.940; utilization 53.2%; 4380 + 739 hold buffers; global route 46.6% with M2 0.55 and M3 0.45; router 25629 after its first pass and 2032 after its third; still converging when recorded; variant f2
 t08-route-f3,2026-12-23,9b937a9,dcs,global route,-47.4,-1063.8,-46.7,0,,,,die 1605.312 x 213.980; chains reordered so every strip hop ends on a scan input; slice pins set against the mean after the tap stages (838 ps); 7590 hold buffers; global route 25.3% without overflow and without its repair; detailed route stopped at 80% of its first pass (12372 violations); views of the slice's clock-tree database; variant f3
 s19-eco-f2,2026-12-23,351b59b,dcs_slice,ECO route,-1.4,,5.1,0,23590,,,31 leaf clock nets split with 62 BUFx12; 300 cells new or resized; 13917 nets freed; router 23590 after its first pass (87 min on six threads; 26.2 GB) and stopped in its second; no GDS; variant f2_eco
-t09-route-f4,2026-12-23,27677ee,dcs,detailed route,-488.2,,-45.1,0,0,,54228,routed on the routed slice views (f2) in seven passes (19129 after the first; 2 h 24 min on nine threads; 21.0 GB); GDS merged with the slice; whole sign-off run: bench gatesim mutants coverage lvs routing pass; crossings equiv rtl electrical slack ir fail; drc clocks sdc constrained exceptions not ended when recorded; scan shift and MBIST pass on the routed netlists; variant f4
+t09-route-f4,2026-12-23,27677ee,dcs,detailed route,-488.2,,-45.1,0,0,,54228,routed on the routed slice views (f2) in seven passes (19129 after the first; 2 h 24 min on nine threads; 21.0 GB); GDS merged with the slice; whole sign-off run: bench gatesim mutants coverage lvs routing pass; drc sdc constrained exceptions pass; crossings equiv rtl electrical clocks slack ir levels fail (21 passed); scan shift and MBIST pass on the routed netlists; variant f4

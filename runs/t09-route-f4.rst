@@ -52,7 +52,12 @@ design,
 placement,
 grid, corners,
 parasitics,
-macros
+macros, sdc,
+constrained,
+exceptions,
+goals
+drc            pass    709 of the die's 3,542 windows, as the command
+                       draws them
 bench          pass    16 of 16 runs
 coverage       pass
 gatesim        pass    24 of 24
@@ -66,7 +71,15 @@ rtl            fail    the same 64 pins; 51 registers undecided
 electrical     fail    slew up to 13.8 ns on scan_mode
 slack          fail    setup -488.2 ps, hold -45.1 ps
 ir             fail    VSS 39.9%, VDD 3.82% (limit 2%)
+clocks         fail    clock-pin slew 128.7 ps at TT on 49 of 7,264
+                       pins (limit 60); port skew passes
+levels         fail    the slice's own run is SIGNOFF FAIL
 =============  ======  ==============================================
+
+The verdict was ``SIGNOFF FAIL dcs (not signed off): 21 passed; failed:
+equiv, rtl, crossings, ir, slack, clocks, electrical, levels``, and the DRC,
+last to end, ended 10,365 s after the run's start, on eight cores. Power read 563.9 mW with each slice at
+the 67.21 mW of its own run.
 
 The worst setup path starts at ``u_link_5/down_valid`` and runs
 through nine repair buffers and an inverter in series to the enables of

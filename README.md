@@ -27,9 +27,9 @@ the wire-bound leaf clock nets and repaired setup in the flow, but its
 route was stopped, so it has no GDS. The top (t09) routed clean on the
 routed slice's views in seven router passes and merged the slice's GDS;
 its whole `signoff run` passed the bench, gatesim, mutants, coverage,
-LVS and routing, and failed crossings, equivalence at the slices' scan
-inputs, slew, slack and IR. Its DRC, clock, constraint and exception
-checks had not ended when these figures were taken. `signoff/pending`
+LVS, routing, DRC, the constraint and exception checks, 21 in all, and
+failed crossings, equivalence at the slices' scan inputs, slew, clock
+slew, slack, IR and levels (SIGNOFF FAIL). `signoff/pending`
 lists every known miss.
 
 | Target | Specification | Measured | Run | State |
@@ -44,7 +44,7 @@ lists every known miss.
 | Top's own logic | 28,000 cells (limit) | 25,997 cells at synthesis | t04 | met |
 | SLVT share | at most 32% of cells | 10.7% slice, 10.6% top, 10.7% block on the routed databases | t09 | met |
 | Channels between slices | at most 10 um | 5.184 um | plan 7.1 | met by construction |
-| Routing layers | slices M1 to M6, top to M7, M8 and M9 power | both levels routed with no violation (slice eight router passes, top seven); slice DRC and LVS pass, top LVS and routing pass, top DRC not ended | s18, t09 | top DRC open |
+| Routing layers | slices M1 to M6, top to M7, M8 and M9 power | both levels routed with no violation (slice eight router passes, top seven); DRC, LVS and routing pass at both levels | s18, t09 | met |
 | Scan | 64 placement-ordered chains within 2%, lockup latches | chains of 1,768 to 1,769 flops with 128 lockup latches; SCAN-SHIFT PASS through all 64 on the routed netlists of both levels | t09 | met |
 | MBIST through the TAP | March C- on 48 macros, failing macro named | MBIST-NETLIST PASS on the routed netlists of both levels, planted fault named | t09 | met |
 | Skew | 100 ps block, 30 ps at the link crossings | not measured: flat timing stops since the slice SPEF does not annotate the slice instances | t09 | open |
@@ -72,8 +72,8 @@ and hold at once), and the link stages' reset crossings; the slice's
 ECO route with only the changed cells' nets freed, its sign-off run,
 and a denser macro grid at the register file for IR; the `rtl`
 comparison of `l2_rsp_data`; flat timing with the slices annotated,
-skew and the IR sum of both levels; the end of the top's DRC, clock,
-constraint and exception checks.
+skew and the IR sum of both levels; the top's clock-pin slew (128.7 ps
+at TT on 49 link-stage pins).
 
 Weaknesses found and not yet fixed:
 
