@@ -92,7 +92,7 @@ $(SLICE_OUT)/6_final.gds: $(SLICE_OUT)/5_route.odb
 	$(SLICE_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' do-finish
 	$(SLICE_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' do-gds
 
-# Repair on the routed slice (flow/dcs_slice/eco.tcl), written as a
+# Repair on the routed slice (flow/common/eco.tcl), written as a
 # variant of its own that the final stage then completes.
 SLICE_ECO_VARIANT = $(SLICE_VARIANT)_eco
 SLICE_ECO_OUT     = $(SLICE_WORK)/results/asap7/dcs_slice/$(SLICE_ECO_VARIANT)
@@ -102,16 +102,16 @@ SLICE_ECO_ORFS    = $(SLICE_ORFS) FLOW_VARIANT=$(SLICE_ECO_VARIANT) DONT_USE_CEL
 # slew limit is judged at the typical one.
 SLICE_ECO_CORNERS = CORNERS='slow fast typ' TYP_LIB_FILES='$(SLICE_TYP_LIBS)'
 
-$(SLICE_ECO_OUT)/6_0_eco.odb: $(SLICE_OUT)/6_final.gds flow/dcs_slice/eco.tcl constraints/dcs_slice.sdc
+$(SLICE_ECO_OUT)/6_0_eco.odb: $(SLICE_OUT)/6_final.gds flow/common/eco.tcl constraints/dcs_slice.sdc
 	mkdir -p $(SLICE_ECO_OUT)
 	cp $(SLICE_OUT)/1_synth.v $(SLICE_OUT)/scan_chains.txt $(SLICE_ECO_OUT)/
-	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dcs_slice/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    $(SLICE_ECO_CORNERS) ECO_DB=$(SLICE_OUT)/6_final.odb ECO_SPEF=$(SLICE_OUT)/6_final.spef \
 	    ECO_SDC=$(CURDIR)/constraints/dcs_slice.sdc \
 	    ECO_CLOCK_SLEW=60 ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L ECO_NEAR_UM=0
 
-$(SLICE_ECO_OUT)/6_1_fill.odb: $(SLICE_ECO_OUT)/6_0_eco.odb flow/dcs_slice/eco_route.tcl
-	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dcs_slice/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
+$(SLICE_ECO_OUT)/6_1_fill.odb: $(SLICE_ECO_OUT)/6_0_eco.odb flow/common/eco_route.tcl
+	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
 	    ECO_ROUTE_TRIES=3
 
 $(SLICE_ECO_OUT)/6_final.gds: $(SLICE_ECO_OUT)/6_1_fill.odb

@@ -95,6 +95,12 @@ analysis-cases:
 	    FLAT_TOP_NETLIST=tests/cases/flat_skew_top.v FLAT_SLICE_NETLIST=tests/cases/flat_skew_slice.v \
 	    FLAT_SDC_PREFIX=tests/cases/flat_skew_ FLAT_CLOCKS=propagated FLAT_SLICE_COUNT=2 > $(ANAL_CASES)/flat.log 2>&1
 	grep -E "link_skew_slice_func_SS_ps .* fail" $(ANAL_CASES)/flat.log
+	! $(ANAL_MAKE) flat-timing FLAT_WORK=$(ANAL_CASES)/flat_spef FLAT_MODES=func FLAT_CORNERS=SS \
+	    FLAT_TOP_NETLIST=tests/cases/flat_skew_top.v FLAT_SLICE_NETLIST=tests/cases/flat_skew_slice.v \
+	    FLAT_SDC_PREFIX=tests/cases/flat_skew_ FLAT_CLOCKS=propagated FLAT_SLICE_COUNT=2 \
+	    FLAT_TOP_PARASITICS=tests/cases/flat_spef_empty FLAT_SLICE_PARASITICS=tests/cases/flat_spef_empty \
+	    > $(ANAL_CASES)/flat_spef.log 2>&1
+	grep -E "12 loaded drivers without parasitics" $(ANAL_CASES)/flat_spef/func_SS.log
 	LEVEL_SLICE_DB=$(LEVEL_SLICE_DB) LEVEL_TOP_DB=$(LEVEL_TOP_DB) BAD_DIR=$(ANAL_CASES) \
 	    $(ANAL_ROAD) tests/cases/level_bad.tcl
 	! $(ANAL_MAKE) vt-share LEVEL_SLICE_DB=$(ANAL_CASES)/slice_bad.odb \

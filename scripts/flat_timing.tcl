@@ -63,14 +63,32 @@ foreach slice $slices {
 # Parasitics
 # ----------------------------------------------------------------------
 
-# The session takes each SPEF's own hierarchy divider while reading it.
+# The SPEF's own divider ('|') is translated by the reader; names that
+# hold a '/' of a flattened hierarchy stay escaped as the Verilog reader
+# stored them, so the session keeps its '/' divider while reading.
 proc read_parasitics {file args} {
   if {![file exists $file]} {
     error "$file: no such SPEF"
   }
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $file] 1]
   read_spef {*}$args $file
-  sta::set_path_divider /
+}
+
+# A driver counts when its net reaches a load: the tree's dummy loads
+# and unread input ports have no wire to annotate.
+proc loaded {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    error "unannotated driver $name is neither a pin nor a port"
+  }
+  if {$net eq ""} {
+    return 0
+  }
+  return [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + \
+                [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0}]
 }
 
 # Each level's folder holds one SPEF a corner, named after it. All
@@ -83,16 +101,55 @@ if {$top_parasitics ne "" || $slice_parasitics ne ""} {
     read_parasitics $slice_parasitics/$corner.spef -path [get_full_name $slice]
   }
   # A net that no SPEF reached is timed with no wire at all, so more
-  # than one driver in a hundred without parasitics stops the run.
-  with_output_to_variable annotation { report_parasitic_annotation }
-  puts $annotation
+  # than one loaded driver in a thousand without parasitics stops the run.
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     error "no count of unannotated drivers in the annotation report"
   }
-  set drivers [llength [get_nets -hierarchical *]]
-  if {$unannotated > $drivers / 100} {
-    error "$unannotated of about $drivers nets have no parasitics"
+  if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "no count of partially unannotated drivers in the annotation report"
   }
+  set missing {}
+  set skipped 0
+  set partly {}
+  set section none
+  foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {[string match "Found * partially unannotated drivers*" $name]} {
+      set section partial
+      continue
+    } elseif {[string match "Found * unannotated drivers*" $name]} {
+      set section none_at_all
+      continue
+    } elseif {$name eq ""} {
+      continue
+    } elseif {$section eq "none"} {
+      error "unparsed line in the annotation report: $line"
+    }
+    if {$section eq "partial"} {
+      lappend partly $name
+    } elseif {[loaded $name]} {
+      lappend missing $name
+    } else {
+      incr skipped
+    }
+  }
+  if {[llength $missing] + $skipped != $unannotated || [llength $partly] != $partial} {
+    error "read [expr {[llength $missing] + $skipped}] of $unannotated unannotated and [llength $partly] of $partial partly annotated drivers"
+  }
+  foreach name [lrange $partly 0 9] {
+    puts "  partly annotated: $name"
+  }
+  set drivers [llength [get_nets -hierarchical *]]
+  puts "annotation: $unannotated unannotated drivers, $skipped without loads, [llength $missing] loaded of about $drivers nets"
+  foreach name [lrange $missing 0 19] {
+    puts "  unannotated: $name"
+  }
+  if {[llength $missing] + $partial > $drivers / 1000} {
+    error "[llength $missing] loaded drivers without parasitics and $partial partly annotated of about $drivers nets"
+  }
+  lappend lines [format "%-20s note: %d drivers without parasitics (%d of them without loads), %d partly annotated" \
+    flat-timing $unannotated $skipped $partial]
 }
 
 # ----------------------------------------------------------------------

@@ -132,8 +132,11 @@ what   = "latch"
 names  = ["scan_lockup_in_*", "scan_lockup_out_*"]
 reason = "lockup latches at the scan crossings between the top's segments and the slices' chains, transparent while clk is low"
 
+# The top's chain segments drive the slices' scan inputs after
+# stitching, where synthesis left the ports on them. The slices read
+# them only while their scan enable is high, and that is held at 0 here.
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
+hold   = { scan_en = 0, scan_mode = 0, "dcs_slice/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flip-flops and lockup latches are added after synthesis and the chains are stitched after placement"
+reason = "scan flip-flops and lockup latches are added after synthesis, the chains are stitched after placement and reach the slices' scan inputs, which the slices read only in shift"

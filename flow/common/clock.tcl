@@ -121,6 +121,18 @@ proc split_sinks {sinks span} {
                  [split_sinks [lrange $sorted $half end] $span]]
 }
 
+# Moves a group of terminals onto net and places inst, which drives it,
+# at the group's center.
+proc hang_group {group net inst} {
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lassign [group_center $group] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 proc group_center {iterms} {
   set sum_x 0
   set sum_y 0
@@ -176,13 +188,7 @@ proc split_clock_gates {master_pattern max_span_um min_sinks} {
       set net [odb::dbNet_create $block "[$gated getName]_split$index"]
       $net setSigType CLOCK
       [$clone findITerm GCLK] connect $net
-      foreach sink $group {
-        $sink disconnect
-        $sink connect $net
-      }
-      lassign [group_center $group] x y
-      $clone setLocation $x $y
-      $clone setPlacementStatus PLACED
+      hang_group $group $net $clone
       incr clones
     }
   }

@@ -132,6 +132,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN      = 10
 
+# The repair after global routing kept iterating on the HBM ports' paths,
+# which no cell change can reach, and was stopped after 1,150 passes
+# (t08). Global routing therefore routes only; the scripted ECO on the
+# routed database repairs with the extracted parasitics.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # ----------------------------------------------------------------------
 # Final report and layout
 # ----------------------------------------------------------------------

@@ -34,9 +34,12 @@ foreach inst $slices {
 # ----------------------------------------------------------------------
 
 # The top's cells live in the strip and the north band, so the rows
-# beside and between the slices go and the channels stay plain.
-set cut_bottom [dbu $strip_top]
-set cut_top    [dbu $band_bottom]
+# beside and between the slices go and the channels stay plain. The
+# strip's top rail lay on the edge of the slice halo, where the grid
+# puts no via, so it was fed only in the channels (t09: 39.9% static
+# drop along it). The row on either side of the halo goes too.
+set cut_bottom [dbu [expr {$strip_top - $row_height}]]
+set cut_top    [dbu [expr {$band_bottom + $row_height}]]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] > $cut_bottom && [$box yMin] < $cut_top} {

@@ -44,16 +44,20 @@ add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_gap -pitch $m6_
   -offset $m6_offset
 
 # M7 runs north to south over the slices and lands on their M6 pins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 1.616 -pitch 4.32 -offset 2.0
 
-# Mesh fed by the bumps: 1.6 um per net every 10 um on both layers. The
-# bump pitch is five strap pitches, and the M9 straps stand 2.5 um and
-# 7.5 um from every bump column, so each pad covers two straps of its net.
-set mesh_width 1.6
-set mesh_pitch 10.0
+# Mesh fed by the bumps: 1.9 um per net every 6 um on both layers, just
+# under the deck's 2 um width limit and 1 um from the other net (M8.W.5
+# and M8.S.8 in the ASAP7 rule deck). The signoff reads the top metals
+# with M7's sheet resistance, and the slices' 67 mW each saw 3.8% of
+# static drop through 1.6 um every 10 um (t09). Each 16 um pad covers two
+# straps of its net at least, and flow/dcs/bumps.tcl finds them.
+set mesh_width 1.9
+set mesh_pitch 6.0
+set mesh_space [expr {$mesh_pitch / 2 - $mesh_width}]
 set m9_offset  [expr {fmod($bump_x0 + 2.5 - $mesh_width / 2 - $core_inset, $mesh_pitch)}]
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing 3.4 -pitch $mesh_pitch -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing 3.4 -pitch $mesh_pitch \
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_space -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_space -pitch $mesh_pitch \
   -offset $m9_offset
 
 add_pdn_connect -grid top -layers {M1 M2}

@@ -3,7 +3,7 @@
 # Top level flow, included by the root Makefile
 # ----------------------------------------------------------------------
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top final-top timing-top early-top pictures clean-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top eco-top timing-top early-top pictures clean-top
 
 TOP_VARIANT  ?= base
 TOP_WORK      = $(CURDIR)/build/dcs
@@ -50,6 +50,35 @@ $(TOP_OUT)/5_route.odb: $(TOP_OUT)/4_cts.odb
 $(TOP_OUT)/6_final.gds: $(TOP_OUT)/5_route.odb flow/dcs/final.tcl $(DCS_SLICE_VIEWS)/6_final.gds
 	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' do-finish
 	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' do-gds
+
+# Repair on the routed top (flow/common/eco.tcl), as on the slice: a
+# variant of its own with the flow's extraction read at the slow, fast
+# and typical corners, its changed nets routed again and the rows
+# filled, then the final stage.
+TOP_ECO_VARIANT = $(TOP_VARIANT)_eco
+TOP_ECO_OUT     = $(TOP_WORK)/results/asap7/dcs/$(TOP_ECO_VARIANT)
+TOP_ECO_ORFS    = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
+TOP_TYP_LIBS    = $$(TC_NLDM_LIB_FILES) $$(MACRO_LIBS) \
+                  $$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
+                  $(DCS_SLICE_VIEWS)/dcs_slice_typ.lib
+
+$(TOP_ECO_OUT)/6_0_eco.odb: $(TOP_OUT)/6_final.gds flow/common/eco.tcl constraints/dcs.sdc
+	mkdir -p $(TOP_ECO_OUT)
+	cp $(TOP_OUT)/1_synth.v $(TOP_ECO_OUT)/
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    CORNERS='slow fast typ' TYP_LIB_FILES='$(TOP_TYP_LIBS)' \
+	    ECO_DB=$(TOP_OUT)/6_final.odb ECO_SPEF=$(TOP_OUT)/6_final.spef \
+	    ECO_SDC=$(CURDIR)/constraints/dcs.sdc \
+	    ECO_CLOCK_SLEW=60 ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L ECO_NEAR_UM=0
+
+$(TOP_ECO_OUT)/6_1_fill.odb: $(TOP_ECO_OUT)/6_0_eco.odb flow/common/eco_route.tcl
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
+	    ECO_ROUTE_TRIES=3
+
+$(TOP_ECO_OUT)/6_final.gds: $(TOP_ECO_OUT)/6_1_fill.odb $(DCS_SLICE_VIEWS)/6_final.gds
+	$(TOP_ECO_ORFS) do-6_report do-gds
+
+eco-top: $(TOP_ECO_OUT)/6_final.gds
 
 synth-top: $(TOP_OUT)/1_2_yosys.v
 

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # eco_route.tcl
-# Detailed routing of the slice's ECO
+# Detailed routing of a level's ECO
 # ----------------------------------------------------------------------
 
 # Reads 6_0_eco.odb from eco.tcl, whose touched nets have global routes

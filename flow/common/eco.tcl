@@ -1,19 +1,20 @@
 # ----------------------------------------------------------------------
 # eco.tcl
-# Clock slew, data slew and setup repair on the routed slice
+# Clock slew, data slew, setup and hold repair on a routed level
 # ----------------------------------------------------------------------
 
 # The first sign-off run of the routed slice (s18) found 49 to 63 pins
 # over the 320 ps slew limit, most of them behind the return buffer's
 # macro outputs, 153 endpoints short of setup by up to 28 ps, and 131
 # register clock pins over the 60 ps clock slew limit at TT on 20 leaf
-# nets of the tracker's entry clocks. This stage repairs them on the
-# routed database, with the flow's final parasitics at every corner,
-# and writes 6_0_eco.odb with the touched nets globally routed again.
-# eco_route.tcl then routes them in detail. Sign-off's extraction of
-# the same layout read the same clock slew (90.9 ps at TT); the flow
-# missed it since it neither times the typical corner nor repairs
-# clock nets.
+# nets of the tracker's entry clocks. The top's (t09) missed hold at the
+# HBM ports by up to 45 ps and clock slew on 49 link-stage pins. This
+# stage repairs them on the routed database, with the flow's final
+# parasitics at every corner, and writes 6_0_eco.odb with the touched
+# nets globally routed again. eco_route.tcl then routes them in
+# detail. Sign-off's extraction of the slice read the same clock slew
+# (90.9 ps at TT); the flow missed it since it neither times the
+# typical corner nor repairs clock nets.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -151,6 +152,13 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+}
+# A new cell that abuts an old one can take the last access point of
+# the old cell's pin, and the detailed router then stops on that pin
+# (DRT-1231 on a scan enable pin, s19 second run). New and resized
+# cells keep a site clear on either side.
+foreach inst $changed {
+  dpl::set_padding_inst $inst 1 1
 }
 detailed_placement
 foreach inst $locked {
