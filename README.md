@@ -12,7 +12,7 @@ and the configuration registers. The block is hardened as two levels:
 
 ![Routed dcs_slice, metals only, run s18](runs/pictures/dcs_slice_route.png)
 
-![Routed dcs with its eight slices, metals only, run t09](runs/pictures/dcs_route.png)
+![Routed dcs with its eight slices, metals only, run t10](runs/pictures/dcs_route.png)
 
 The RTL is frozen at 0165d1d. Later RTL changes need a reason from a
 report, a review or a failing test.
@@ -29,14 +29,19 @@ routed slice's views in seven router passes and merged the slice's GDS;
 its whole `signoff run` passed the bench, gatesim, mutants, coverage,
 LVS, routing, DRC, the constraint and exception checks, 21 in all, and
 failed crossings, equivalence at the slices' scan inputs, slew, clock
-slew, slack, IR and levels (SIGNOFF FAIL). `signoff/pending`
-lists every known miss.
+slew, slack, IR and levels (SIGNOFF FAIL). The next top route (t10,
+variant f5) put fanout trees and repeater spines on the wide nets and
+fed the strip's rails; it routed clean, and the part of sign-off that
+ran on it passed crossings and equivalence and moved the worst setup
+from -488.2 to -184.5 ps, but the machine was replaced before its clock
+and IR checks ended, and with it the databases of both levels, so the
+slice is being built again. `signoff/pending` lists every known miss.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock at SS, slice | 943 ps | -28.1 ps at sign-off in func and mbist (153 endpoints, return buffer to `l2_rsp_id`); -1.4 ps in the flow after the ECO | s18 | open |
 | Hold at FF, slice | no violation | met at sign-off in every mode at both corners (4,380 + 739 hold buffers) | s18 | met |
-| Core clock at SS, top | 943 ps | -488.2 ps at sign-off (a link stage's valid select through nine buffers in series to 272 enables); hold -45.1 ps at FF at `hbm3_cmd_ready` | t09 | open |
+| Core clock at SS, top | 943 ps | -184.5 ps at sign-off (`rst_n` into the slices); output setup -33.4 ps at `hbm1_cmd_valid`; hold -73.6 ps at FF from `scan_in[10]` into the first link stage (t09: -488.2 ps at the link stages' valid selects) | t10 | open |
 | Hit latency | 5 cycles from HBM port to L2 port | exact 5 cycles asserted on every normal beat, and after a stall once the queue has drained | b01, DR-17 | met in RTL simulation |
 | Sustained read rate | at least 900 beats per 1,000 cycles | 976 (lowest slice, workload run) | b01 | met in RTL simulation |
 | Slice utilization | 53% | 53.2% after placement, 55.9% on the routed slice (195.264 by 167.940 um) | s18 | open at the routed slice |
@@ -47,8 +52,8 @@ lists every known miss.
 | Routing layers | slices M1 to M6, top to M7, M8 and M9 power | both levels routed with no violation (slice eight router passes, top seven); DRC, LVS and routing pass at both levels | s18, t09 | met |
 | Scan | 64 placement-ordered chains within 2%, lockup latches | chains of 1,768 to 1,769 flops with 128 lockup latches; SCAN-SHIFT PASS through all 64 on the routed netlists of both levels | t09 | met |
 | MBIST through the TAP | March C- on 48 macros, failing macro named | MBIST-NETLIST PASS on the routed netlists of both levels, planted fault named | t09 | met |
-| Skew | 100 ps block, 30 ps at the link crossings | not measured: flat timing stops since the slice SPEF does not annotate the slice instances | t09 | open |
-| Static IR drop | 2.0% top, 0.4% slice at workload power | slice 1.01% on VDD at the register file macro; top VDD 3.82%, VSS 39.9% at the east end | s18, t09 | open |
+| Skew | 100 ps block, 30 ps at the link crossings | flat timing on both levels' routed netlists and SPEF: 157.4 ps at SS, 122.7 ps at FF; link crossings 78.2 ps (SS) and 84.6 ps along the link chain; `tck` 13.9 ps | t09 | open |
+| Static IR drop | 2.0% top, 0.4% slice at workload power | slice 1.01% on VDD at the register file macro; top VDD 3.82%, VSS 39.9% at the east end, where the strip's top rail had no via (rows moved in f5, not yet measured) | s18, t09 | open |
 | Bench, coverage, mutants | signoff bars | slice PASS; top bench PASS, mutants 26 of 30 and 16 of 20 in control logic | CI | met |
 
 ## Closed and open
