@@ -149,8 +149,10 @@ proc group_center {iterms} {
 # then misses the gate's setup check. Such a gate, with more than
 # min_sinks sinks, is cloned for every group of nearby sinks spanning at
 # most max_span_um, and the gate and each clone sit at the center of
-# their group, so that every one is clocked near the leaves.
-proc split_clock_gates {master_pattern max_span_um min_sinks} {
+# their group, so that every one is clocked near the leaves. Gates with
+# more than max_sinks sinks are left to an earlier call, and the clones
+# of each call get a suffix of their own.
+proc split_clock_gates {master_pattern max_span_um min_sinks {max_sinks 0} {suffix split}} {
   set block [ord::get_db_block]
   set span [expr {round($max_span_um * [$block getDbUnitsPerMicron])}]
   set gates 0
@@ -167,7 +169,7 @@ proc split_clock_gates {master_pattern max_span_um min_sinks} {
         lappend sinks $iterm
       }
     }
-    if {[llength $sinks] <= $min_sinks} {
+    if {[llength $sinks] <= $min_sinks || ($max_sinks > 0 && [llength $sinks] > $max_sinks)} {
       continue
     }
     incr gates
@@ -181,16 +183,16 @@ proc split_clock_gates {master_pattern max_span_um min_sinks} {
     set index 0
     foreach group [lrange $groups 1 end] {
       incr index
-      set clone [odb::dbInst_create $block $master "[$inst getName]_split$index"]
+      set clone [odb::dbInst_create $block $master "[$inst getName]_$suffix$index"]
       dict for {pin net} $inputs {
         [$clone findITerm $pin] connect $net
       }
-      set net [odb::dbNet_create $block "[$gated getName]_split$index"]
+      set net [odb::dbNet_create $block "[$gated getName]_$suffix$index"]
       $net setSigType CLOCK
       [$clone findITerm GCLK] connect $net
       hang_group $group $net $clone
       incr clones
     }
   }
-  utl::info FLW 963 "clock: $gates clock gates over $min_sinks sinks split, $clones clones added"
+  utl::info FLW 963 "clock: $gates clock gates over $min_sinks sinks split at $max_span_um um, $clones clones added"
 }

@@ -408,7 +408,41 @@ proc drive_port {net port} {
     $iterm connect $tied
   }
   odb::dbNet_destroy $net
+  buffer_port $port
   return $tied
+}
+
+# A buffer between an output port and the cell that drives it, unless
+# that cell is a buffer already. The port buffers of the flow come ahead
+# of stitching, and the top's 64 scan_out ports were left driven
+# straight from their chains' last flops (t09 and t10 sign-off:
+# electrical port_buffers). The buffer stands at the core's edge next
+# to the port, and the legalizer takes it from there.
+proc buffer_port {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set driver [net_driver $net]
+  if {$driver ne "" && [is_buffer [[$driver getInst] getMaster]]} {
+    return $net
+  }
+  set name [regsub -all {[^A-Za-z0-9_]} $port _]
+  set inner [odb::dbNet_create $block "${name}_chain"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master "${name}_port_buffer"]
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm Y] connect $net
+  lassign [pin_centre $bterm] x y
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
 }
 
 # Lockup latch on the clock net, standing in the row below a pin of a

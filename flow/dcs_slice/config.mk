@@ -108,6 +108,13 @@ export POST_GLOBAL_PLACE_TCL  = $(SLICE_DIR)/stitch.tcl
 export POST_RESIZE_TCL        = $(SLICE_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL  = $(SLICE_DIR)/report.tcl
 export SETUP_SLACK_MARGIN     = 20
+
+# The s18 sign-off run found 49 (SS) to 63 (FF) pins over the 320 ps
+# slew limit, worst 392.9 ps at FF on the return buffer's bank read
+# data, after the flow's repair had passed them: the repair aims 20%
+# under each limit.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
 export TNS_END_PERCENT        = 100
 
 # The stage reports of the project's own scripts replace the stock
