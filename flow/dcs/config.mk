@@ -138,6 +138,9 @@ export HOLD_SLACK_MARGIN      = 10
 # routed database repairs with the extracted parasitics.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Hold alone is repaired after global routing (route.tcl).
+export POST_GLOBAL_ROUTE_TCL   = $(TOP_DIR)/route.tcl
+
 # ----------------------------------------------------------------------
 # Final report and layout
 # ----------------------------------------------------------------------

@@ -44,7 +44,7 @@ $(TOP_OUT)/3_place.odb: $(TOP_OUT)/2_floorplan.odb flow/dcs/place.tcl flow/dcs/r
 $(TOP_OUT)/4_cts.odb: $(TOP_OUT)/3_place.odb flow/dcs/clock_pre.tcl flow/dcs/clock.tcl flow/common/clock.tcl
 	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' do-cts
 
-$(TOP_OUT)/5_route.odb: $(TOP_OUT)/4_cts.odb
+$(TOP_OUT)/5_route.odb: $(TOP_OUT)/4_cts.odb flow/dcs/route.tcl
 	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' do-route
 
 $(TOP_OUT)/6_final.gds: $(TOP_OUT)/5_route.odb flow/dcs/final.tcl $(DCS_SLICE_VIEWS)/6_final.gds

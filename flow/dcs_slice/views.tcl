@@ -41,6 +41,16 @@ foreach line [split $constraints "\n"] {
 close $sdc_file
 read_sdc $sdc
 
+# A view has one set of arcs for every mode, and the top holds scan_mode
+# at 0 in func and mbist. With it free, rst_n carried the scan-mode
+# bypass of the reset synchronizer to every reset flop as a setup arc of
+# 408 ps (s18 views), and the top's func run then judged rst_n against
+# it (t10: -184.5 ps). The views are written with scan_mode at 0. The
+# bypass is timed in the slice's own shift and capture runs at 10 ns,
+# and the top's scan modes lose only its arcs from rst_n, whose own
+# path to the slice pins takes under 1 ns of those 10.
+set_case_analysis 0 [get_ports scan_mode]
+
 # A routed slice gives its extracted parasitics, and one with a clock
 # tree its latency. Views without either rest on placement parasitics
 # or an ideal clock, and serve as estimates only.
