@@ -10,7 +10,7 @@ SLICE_VIEW_CORNERS = slow fast typ
 # The flow's corners are slow and fast. The typical list is built like
 # the fast one, and ORFS expands it, since the platform defines it.
 SLICE_TYP_LIBS = $$(TC_NLDM_LIB_FILES) $$(filter-out $$(RVT_SEQ_SLOW),$$(ADDITIONAL_LIBS)) \
-                 $$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
+                 $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
 
 # Views come from a routed slice with its extracted parasitics, one
 # session a corner, from the slice constraints without a driving cell.
