@@ -16,16 +16,16 @@ dcs,timed_endpoints,92492
 dcs,wire_length_um,1.79299e+06
 dcs_slice,bench_cycles,7375
 dcs_slice,bench_read_beats_per_kcycle,976
-dcs_slice,cell_area_um2,10998.2
+dcs_slice,cell_area_um2,11697.7
 dcs_slice,core_area_um2,32012.8
 dcs_slice,die_area_um2,32792.6
-dcs_slice,excepted_endpoints,4024
+dcs_slice,excepted_endpoints,4048
 dcs_slice,exceptions,11
-dcs_slice,hold_slack_ns,0.003671
+dcs_slice,hold_slack_ns,0.005032
 dcs_slice,max_delays_ns,10.943
 dcs_slice,period_ns,0.943
-dcs_slice,power_mw,67.2097
-dcs_slice,setup_slack_ns,-0.028138
+dcs_slice,power_mw,69.8407
+dcs_slice,setup_slack_ns,-0.055282
 dcs_slice,synth_cells,67568
-dcs_slice,timed_endpoints,115188
-dcs_slice,wire_length_um,798651
+dcs_slice,timed_endpoints,117668
+dcs_slice,wire_length_um,815223

@@ -10,7 +10,7 @@ shared strong-ECC codec at the top, beside the TAP, the MBIST controller
 and the configuration registers. The block is hardened as two levels:
 `dcs_slice`, placed eight times with one outline, and the top `dcs`.
 
-![Routed dcs_slice, metals only, run s18](runs/pictures/dcs_slice_route.png)
+![Routed dcs_slice, metals only, run s20](runs/pictures/dcs_slice_route.png)
 
 ![Routed dcs with its eight slices, metals only, run t10](runs/pictures/dcs_route.png)
 
@@ -19,33 +19,28 @@ report, a review or a failing test.
 
 The figures below come from the runs named in the last column, recorded
 in `runs/runs.csv` with their commits. The design is **not signed off**.
-Both levels are now routed to GDS. The slice (s18) routed clean; its
-first whole `signoff run` passed equivalence, LVS, DRC, crossings, the
-bench and the netlist simulations, and failed setup, slew, clock slew,
-IR and the RTL comparison of one register. Its scripted ECO (s19) split
-the wire-bound leaf clock nets and repaired setup in the flow, but its
-route was stopped, so it has no GDS. The top (t09) routed clean on the
-routed slice's views in seven router passes and merged the slice's GDS;
-its whole `signoff run` passed the bench, gatesim, mutants, coverage,
-LVS, routing, DRC, the constraint and exception checks, 21 in all, and
-failed crossings, equivalence at the slices' scan inputs, slew, clock
-slew, slack, IR and levels (SIGNOFF FAIL). The next top route (t10,
-variant f5) put fanout trees and repeater spines on the wide nets and
-fed the strip's rails; it routed clean, and the part of sign-off that
-ran on it passed crossings and equivalence and moved the worst setup
-from -488.2 to -184.5 ps, but the machine was replaced before its clock
-and IR checks ended, and with it the databases of both levels, so the
-slice is being built again. `signoff/pending` lists every known miss.
+Both levels have been routed to GDS. The slice, built again as
+variant f3 (s20) after the machine that held the earlier databases was
+replaced, routed clean in seven router passes; its whole `signoff run`
+passes equivalence, LVS, DRC, crossings, IR (0.393% against 0.4%),
+clock slew, the bench, gatesim, coverage and mutants, 21 checks in all,
+and fails setup at SS (-55.3 ps), slew on 35 to 38 pins, and the RTL
+comparison of one register (SIGNOFF FAIL). The top's last complete
+sign-off run is t09 (SIGNOFF FAIL: crossings, equivalence, slew, clock
+slew, slack, IR, levels); its next route (t10, variant f5) put fanout
+trees and repeater spines on the wide nets and fed the strip's rails,
+and the part of sign-off that ran on it passed crossings and
+equivalence and moved the worst setup from -488.2 to -184.5 ps. `signoff/pending` lists every known miss.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS, slice | 943 ps | -28.1 ps at sign-off in func and mbist (153 endpoints, return buffer to `l2_rsp_id`); -1.4 ps in the flow after the ECO | s18 | open |
-| Hold at FF, slice | no violation | met at sign-off in every mode at both corners (4,380 + 739 hold buffers) | s18 | met |
+| Core clock at SS, slice | 943 ps | -55.3 ps at sign-off in func and mbist (359 endpoints, return buffer through the tracker to `l2_rsp_id`); TT and FF met | s20 | open |
+| Hold at FF, slice | no violation | +5.0 ps at sign-off, met in every mode at every corner (5,075 + 722 hold buffers) | s20 | met |
 | Core clock at SS, top | 943 ps | -184.5 ps at sign-off (`rst_n` into the slices); output setup -33.4 ps at `hbm1_cmd_valid`; hold -73.6 ps at FF from `scan_in[10]` into the first link stage (t09: -488.2 ps at the link stages' valid selects) | t10 | open |
 | Hit latency | 5 cycles from HBM port to L2 port | exact 5 cycles asserted on every normal beat, and after a stall once the queue has drained | b01, DR-17 | met in RTL simulation |
 | Sustained read rate | at least 900 beats per 1,000 cycles | 976 (lowest slice, workload run) | b01 | met in RTL simulation |
 | Slice utilization | 53% | 53.2% after placement, 55.9% on the routed slice (195.264 by 167.940 um) | s18 | open at the routed slice |
-| Slice size | about 25,000 instances planned | 68,062 cells after placement, 75,900 after global routing | s18 | over plan |
+| Slice size | about 25,000 instances planned | 68,089 cells after placement, 79,579 placed on the routed slice | s20 | over plan |
 | Top's own logic | 28,000 cells (limit) | 25,997 cells at synthesis | t04 | met |
 | SLVT share | at most 32% of cells | 10.7% slice, 10.6% top, 10.7% block on the routed databases | t09 | met |
 | Channels between slices | at most 10 um | 5.184 um | plan 7.1 | met by construction |
@@ -53,7 +48,7 @@ slice is being built again. `signoff/pending` lists every known miss.
 | Scan | 64 placement-ordered chains within 2%, lockup latches | chains of 1,768 to 1,769 flops with 128 lockup latches; SCAN-SHIFT PASS through all 64 on the routed netlists of both levels | t09 | met |
 | MBIST through the TAP | March C- on 48 macros, failing macro named | MBIST-NETLIST PASS on the routed netlists of both levels, planted fault named | t09 | met |
 | Skew | 100 ps block, 30 ps at the link crossings | flat timing on both levels' routed netlists and SPEF: 157.4 ps at SS, 122.7 ps at FF; link crossings 78.2 ps (SS) and 84.6 ps along the link chain; `tck` 13.9 ps | t09 | open |
-| Static IR drop | 2.0% top, 0.4% slice at workload power | slice 1.01% on VDD at the register file macro; top VDD 3.82%, VSS 39.9% at the east end, where the strip's top rail had no via (rows moved in f5, not yet measured) | s18, t09 | open |
+| Static IR drop | 2.0% top, 0.4% slice at workload power | slice 0.393% on VDD and 0.391% on VSS at the register file (met, s20); top VDD 3.82%, VSS 39.9% at the east end, where the strip's top rail had no via (rows moved in f5, not yet measured) | s20, t09 | open at the top |
 | Bench, coverage, mutants | signoff bars | slice PASS; top bench PASS, mutants 26 of 30 and 16 of 20 in control logic | CI | met |
 
 ## Closed and open
@@ -69,16 +64,18 @@ sum), and CI (`make ci`) with the function checks and coverage, the
 slice flow through global placement with its constraint, chain and
 floorplan gates, and `signoff run --early` at both levels.
 
-Open, in the order of the next pass: the top's valid selects and
-`scan_mode` (buffer trees in place of the series chains, and a
-buffered scan_mode), its VSS grid at the east end, its trunk (the 5%
-derates over about 850 ps of insertion cost the HBM port paths setup
-and hold at once), and the link stages' reset crossings; the slice's
-ECO route with only the changed cells' nets freed, its sign-off run,
-and a denser macro grid at the register file for IR; the `rtl`
-comparison of `l2_rsp_data`; flat timing with the slices annotated,
-skew and the IR sum of both levels; the top's clock-pin slew (128.7 ps
-at TT on 49 link-stage pins).
+Open, in the order of the next pass: the top route on the f3 slice
+(variant f6: slice views with scan_mode held at 0, so that `rst_n`
+meets, and hold repaired after global routing); the HBM port windows
+at the top, where the 5% derates over about 870 ps of insertion leave
+setup into and out of the slices (about -40 to -55 ps at the tree
+step of f6) and hold at the slices' `hbm_cmd_ready` (about -60 ps)
+short at once, so that the trunk needs less insertion; the slice's
+setup (the ECO with extracted parasitics, and useful skew at the
+`hbm_cmd_ready` capture flops, which the tree clocks about 37 ps ahead
+of the slice's mean) and its slew on 35 to 38 pins; the `rtl`
+comparison of `l2_rsp_data`; flat timing, skew and the IR sum on the
+new pair of levels.
 
 Weaknesses found and not yet fixed:
 
