@@ -182,6 +182,25 @@ clean-slice:
 ci:
 	scripts/ci.sh
 
+# Hand-off views of both levels for chip integration, each file named
+# after its level: GDS, abstract LEF, one Liberty view a corner (each
+# written in a session of its own), netlist, SPEF and SDC, with their
+# SHA-256 sums.
+HANDOFF_DIR = build/handoff
+HANDOFF_SLICE = $(SLICE_OUT)/6_final.gds $(SLICE_OUT)/6_final.v $(SLICE_OUT)/6_final.spef $(SLICE_OUT)/6_final.sdc
+HANDOFF_TOP   = $(TOP_OUT)/6_final.gds $(TOP_OUT)/6_final.v $(TOP_OUT)/6_final.spef $(TOP_OUT)/6_final.sdc
+
+.PHONY: handoff
+handoff: views-slice $(HANDOFF_SLICE) $(HANDOFF_TOP)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/dcs_slice $(HANDOFF_DIR)/dcs
+	for file in $(HANDOFF_SLICE); do cp $$file $(HANDOFF_DIR)/dcs_slice/dcs_slice$${file##*/6_final}; done
+	cp $(SLICE_OUT)/dcs_slice.lef $(SLICE_OUT)/dcs_slice_slow.lib $(SLICE_OUT)/dcs_slice_fast.lib \
+	   $(SLICE_OUT)/dcs_slice_typ.lib $(HANDOFF_DIR)/dcs_slice/
+	for file in $(HANDOFF_TOP); do cp $$file $(HANDOFF_DIR)/dcs/dcs$${file##*/6_final}; done
+	cd $(HANDOFF_DIR) && sha256sum dcs_slice/* dcs/* > SHA256SUMS
+	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/SHA256SUMS) files in $(HANDOFF_DIR)"
+
 # Both levels from the RTL to GDS, the sign-off command on each and the
 # project's own checks. It takes hours and runs outside CI.
 signoff:

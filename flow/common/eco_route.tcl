@@ -69,8 +69,20 @@ while 1 {
       -output_maze $::env(RESULTS_DIR)/6_eco_maze.log -verbose 1
   } message]
   if {!$failed} { break }
-  if {$tries >= $::env(ECO_ROUTE_TRIES) ||
-      ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+  # The error that the router returns holds only its code (s19:
+  # "DRT-1231"), so the pin is read from the line the router logged.
+  set pin_name ""
+  if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+    if {[file exists $log_file]} {
+      set stream [open $log_file r]
+      foreach line [split [read $stream] "\n"] {
+        regexp {Pin (\S+) does not have access point} $line -> pin_name
+      }
+      close $stream
+    }
+  }
+  if {$tries >= $::env(ECO_ROUTE_TRIES) || $pin_name eq ""} {
     error $message
   }
   global_route -start_incremental

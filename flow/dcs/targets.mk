@@ -58,8 +58,8 @@ $(TOP_OUT)/6_final.gds: $(TOP_OUT)/5_route.odb flow/dcs/final.tcl $(DCS_SLICE_VI
 TOP_ECO_VARIANT = $(TOP_VARIANT)_eco
 TOP_ECO_OUT     = $(TOP_WORK)/results/asap7/dcs/$(TOP_ECO_VARIANT)
 TOP_ECO_ORFS    = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
-TOP_TYP_LIBS    = $$(TC_NLDM_LIB_FILES) $$(MACRO_LIBS) \
-                  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
+TOP_TYP_LIBS    = $(ASAP7_TYP_LIBS) \
+                  $(foreach macro,fakeram7_64x256 fakeram7_256x32 fakeregfile_64x64,$(ASAP7_NLDM)/$(macro).lib) \
                   $(DCS_SLICE_VIEWS)/dcs_slice_typ.lib
 
 $(TOP_ECO_OUT)/6_0_eco.odb: $(TOP_OUT)/6_final.gds flow/common/eco.tcl constraints/dcs.sdc

@@ -7,10 +7,16 @@
 
 SLICE_VIEW_CORNERS = slow fast typ
 
-# The flow's corners are slow and fast. The typical list is built like
-# the fast one, and ORFS expands it, since the platform defines it.
-SLICE_TYP_LIBS = $$(TC_NLDM_LIB_FILES) $$(filter-out $$(RVT_SEQ_SLOW),$$(ADDITIONAL_LIBS)) \
-                 $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
+# The flow's corners are slow and fast, so the typical list is written
+# out here: the platform's TT lists named on make's command line came
+# out empty inside ORFS, and the typical view then had no arcs.
+ASAP7_NLDM     = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ASAP7_TT_GROUP = AO_%_TT_nldm_211120.lib.gz INVBUF_%_TT_nldm_220122.lib.gz OA_%_TT_nldm_211120.lib.gz \
+                 SEQ_%_TT_nldm_220123.lib SIMPLE_%_TT_nldm_211120.lib.gz
+ASAP7_TYP_LIBS = $(foreach vt,LVT SLVT,$(addprefix $(ASAP7_NLDM)/asap7sc7p5t_,$(subst %,$(vt),$(ASAP7_TT_GROUP)))) \
+                 $(ASAP7_NLDM)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
+SLICE_TYP_LIBS = $(ASAP7_TYP_LIBS) \
+                 $(foreach macro,fakeram7_64x256 fakeram7_256x32 fakeregfile_64x64,$(ASAP7_NLDM)/$(macro).lib)
 
 # Views come from a routed slice with its extracted parasitics, one
 # session a corner, from the slice constraints without a driving cell.

@@ -145,6 +145,7 @@ floorplan and chain checks with their spoiled cases, and `signoff run
 | `make views-slice` | the slice's abstract LEF and one Liberty view a corner, each in a session of its own |
 | `make eco-slice`, `views-eco-slice` | the scripted ECO on the routed slice (variant `<variant>_eco`) to GDS, and its views |
 | `make synth-top`, `place-top`, `cts-top`, `route-top`, `final-top` | the top at each stage, to GDS |
+| `make handoff` | the hand-off views of both levels in `build/handoff`: GDS, abstract LEF, Liberty for each corner, netlist, SPEF and SDC, with their SHA-256 sums |
 | `make signoff` | both levels from the RTL to GDS, the sign-off command on each and the own checks |
 | `make analysis`, `make check-chains`, `make check-floorplan` | the own checks |
 | `make model` | both Murphi models (outside CI) |
