@@ -89,18 +89,6 @@ to     = ["u_slice_*.rst_n"]
 modes  = ["func", "mbist"]
 reason = "each slice is hardened and samples rst_n in its own two-flip-flop reset synchronizer (u_reset_sync), which the slice's own crossings check judges; the top sees only the slice's pin"
 
-# The slice's timing view carries an arc from rst_n to codec_req_valid:
-# the slice's scan-mode reset bypass (rst_sync_n = scan_mode ? rst_n :
-# synchronized), which a view cannot tie to scan_mode. In func and mbist
-# scan_mode is 0 and the slice's output comes from its flip-flops alone,
-# so rst_n does not reach the link stages' down_valid through the slice.
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-to     = ["u_link_*.down_valid"]
-modes  = ["func", "mbist"]
-reason = "the path runs through the slice view's rst_n to codec_req_valid arc, the slice's scan-mode reset bypass, which scan_mode = 0 holds off in these modes"
-
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
