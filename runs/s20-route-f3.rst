@@ -109,7 +109,14 @@ launching flop.
 ==============
 
 - The scripted ECO (``make eco-slice``) with the extracted parasitics,
-  for setup and slew, on f3.
+  for setup and slew, on f3. Its repair ran once: it read -55.28 ps of
+  setup before repair, as sign-off did, and left -23.6 ps (the
+  hbm_cmd_ready paths to the write encoder) after 439 resized and 82
+  cloned cells and 7 hold buffers, with 596 nets to route again; it
+  found only 8 slew violations against sign-off's 35 to 38 pins. Its
+  detailed route was killed by the kernel for memory at 10% of the
+  first pass, while the top's sign-off and flat timing ran beside it,
+  so it has no GDS.
 - Useful skew for the hbm_cmd_ready capture flops. A trial from f3's
   global placement with buffer trees under every net of more than 24
   loads (965 nets, 2,420 buffers) moved the tree step's func setup from

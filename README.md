@@ -12,7 +12,7 @@ and the configuration registers. The block is hardened as two levels:
 
 ![Routed dcs_slice, metals only, run s20](runs/pictures/dcs_slice_route.png)
 
-![Routed dcs with its eight slices, metals only, run t10](runs/pictures/dcs_route.png)
+![Routed dcs with its eight slices, metals only, run t11](runs/pictures/dcs_route.png)
 
 The RTL is frozen at 0165d1d. Later RTL changes need a reason from a
 report, a review or a failing test.
@@ -25,30 +25,31 @@ replaced, routed clean in seven router passes; its whole `signoff run`
 passes equivalence, LVS, DRC, crossings, IR (0.393% against 0.4%),
 clock slew, the bench, gatesim, coverage and mutants, 21 checks in all,
 and fails setup at SS (-55.3 ps), slew on 35 to 38 pins, and the RTL
-comparison of one register (SIGNOFF FAIL). The top's last complete
-sign-off run is t09 (SIGNOFF FAIL: crossings, equivalence, slew, clock
-slew, slack, IR, levels); its next route (t10, variant f5) put fanout
-trees and repeater spines on the wide nets and fed the strip's rails,
-and the part of sign-off that ran on it passed crossings and
-equivalence and moved the worst setup from -488.2 to -184.5 ps. `signoff/pending` lists every known miss.
+comparison of one register (SIGNOFF FAIL). The top's last whole sign-off
+run is t09 (SIGNOFF FAIL). Its route on the rebuilt slice (t11, variant
+f6) is clean, scan shift and MBIST pass on both routed netlists, and
+the part of sign-off that ran on it passes crossings, equivalence, IR
+(1.82% and 1.94% against 2%) and the port buffers; setup (-76.1 ps),
+hold (-62.1 ps at SS, -57.2 ps at FF) and slew fail, and the worst
+timing paths are at the slices' HBM pins. `signoff/pending` lists every known miss.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock at SS, slice | 943 ps | -55.3 ps at sign-off in func and mbist (359 endpoints, return buffer through the tracker to `l2_rsp_id`); TT and FF met | s20 | open |
 | Hold at FF, slice | no violation | +5.0 ps at sign-off, met in every mode at every corner (5,075 + 722 hold buffers) | s20 | met |
-| Core clock at SS, top | 943 ps | -184.5 ps at sign-off (`rst_n` into the slices); output setup -33.4 ps at `hbm1_cmd_valid`; hold -73.6 ps at FF from `scan_in[10]` into the first link stage (t09: -488.2 ps at the link stages' valid selects) | t10 | open |
+| Core clock at SS, top | 943 ps | -76.1 ps at sign-off (`hbm7_cmd_ready` into slice 7, 246 endpoints); output setup -36.5 ps at `hbm0_cmd_valid`; hold -62.1 ps (SS) to -57.2 ps (FF) at the slices' `hbm_cmd_ready` and `hbm_rd_data` (t10: -184.5 ps at `rst_n`) | t11 | open |
 | Hit latency | 5 cycles from HBM port to L2 port | exact 5 cycles asserted on every normal beat, and after a stall once the queue has drained | b01, DR-17 | met in RTL simulation |
 | Sustained read rate | at least 900 beats per 1,000 cycles | 976 (lowest slice, workload run) | b01 | met in RTL simulation |
-| Slice utilization | 53% | 53.2% after placement, 55.9% on the routed slice (195.264 by 167.940 um) | s18 | open at the routed slice |
+| Slice utilization | 53% | 53.2% after placement, 58.1% on the routed slice (195.264 by 167.940 um) | s20 | open at the routed slice |
 | Slice size | about 25,000 instances planned | 68,089 cells after placement, 79,579 placed on the routed slice | s20 | over plan |
 | Top's own logic | 28,000 cells (limit) | 25,997 cells at synthesis | t04 | met |
-| SLVT share | at most 32% of cells | 10.7% slice, 10.6% top, 10.7% block on the routed databases | t09 | met |
+| SLVT share | at most 32% of cells | 9.9% slice, 11.0% top, 9.9% block on the routed databases | t11 | met |
 | Channels between slices | at most 10 um | 5.184 um | plan 7.1 | met by construction |
-| Routing layers | slices M1 to M6, top to M7, M8 and M9 power | both levels routed with no violation (slice eight router passes, top seven); DRC, LVS and routing pass at both levels | s18, t09 | met |
-| Scan | 64 placement-ordered chains within 2%, lockup latches | chains of 1,768 to 1,769 flops with 128 lockup latches; SCAN-SHIFT PASS through all 64 on the routed netlists of both levels | t09 | met |
-| MBIST through the TAP | March C- on 48 macros, failing macro named | MBIST-NETLIST PASS on the routed netlists of both levels, planted fault named | t09 | met |
-| Skew | 100 ps block, 30 ps at the link crossings | flat timing on both levels' routed netlists and SPEF: 157.4 ps at SS, 122.7 ps at FF; link crossings 78.2 ps (SS) and 84.6 ps along the link chain; `tck` 13.9 ps | t09 | open |
-| Static IR drop | 2.0% top, 0.4% slice at workload power | slice 0.393% on VDD and 0.391% on VSS at the register file (met, s20); top VDD 3.82%, VSS 39.9% at the east end, where the strip's top rail had no via (rows moved in f5, not yet measured) | s20, t09 | open at the top |
+| Routing layers | slices M1 to M6, top to M7, M8 and M9 power | both levels routed with no violation (slice seven router passes, top nine); DRC, LVS and routing pass at the slice (s20) and the top (t09) | s20, t11 | met |
+| Scan | 64 placement-ordered chains within 2%, lockup latches | chains of 1,768 to 1,769 flops with 128 lockup latches; SCAN-SHIFT PASS through all 64 on the routed netlists of both levels | t11 | met |
+| MBIST through the TAP | March C- on 48 macros, failing macro named | MBIST-NETLIST PASS on the routed netlists of both levels, planted fault named | t11 | met |
+| Skew | 100 ps block, 30 ps at the link crossings | flat timing on both levels' routed netlists and SPEF, func mode: 186.6 ps at SS, 151.9 ps at FF; link crossings 98.9 ps (SS) and 97.8 ps along the link chain; `tck` 14.2 ps | t11 | open |
+| Static IR drop | 2.0% top, 0.4% slice, 2.4% summed, at workload power | slice 0.393% on VDD and 0.391% on VSS at the register file; top 1.82% on VDD and 1.94% on VSS at the 960 bump points; summed 2.21% and 2.33% | s20, t11 | met |
 | Bench, coverage, mutants | signoff bars | slice PASS; top bench PASS, mutants 26 of 30 and 16 of 20 in control logic | CI | met |
 
 ## Closed and open
@@ -64,18 +65,19 @@ sum), and CI (`make ci`) with the function checks and coverage, the
 slice flow through global placement with its constraint, chain and
 floorplan gates, and `signoff run --early` at both levels.
 
-Open, in the order of the next pass: the top route on the f3 slice
-(variant f6: slice views with scan_mode held at 0, so that `rst_n`
-meets, and hold repaired after global routing); the HBM port windows
-at the top, where the 5% derates over about 870 ps of insertion leave
-setup into and out of the slices (about -40 to -55 ps at the tree
-step of f6) and hold at the slices' `hbm_cmd_ready` (about -60 ps)
-short at once, so that the trunk needs less insertion; the slice's
-setup (the ECO with extracted parasitics, and useful skew at the
-`hbm_cmd_ready` capture flops, which the tree clocks about 37 ps ahead
-of the slice's mean) and its slew on 35 to 38 pins; the `rtl`
-comparison of `l2_rsp_data`; flat timing, skew and the IR sum on the
-new pair of levels.
+Open, in the order of the next pass: the HBM port windows at the top,
+where the 5% derates over about 870 ps of clock insertion leave setup
+into and out of the slices and hold at their `hbm_cmd_ready` short at
+once, so that the trunk needs less insertion, and hold at
+`hbm_rd_data`, which has setup to spare, by the scripted ECO on the
+routed top with the routed slice's views; the top's slew on the link
+stages' select nets; the slice's setup (its ECO with extracted
+parasitics, which read -23.6 ps after repair but whose route has not
+run to the end, and useful skew at the `hbm_cmd_ready` capture flops)
+and its slew on 35 to 38 pins at the return buffer; the `rtl`
+comparison of `l2_rsp_data`; flat timing and skew in every mode (t11
+ran func only); the top's whole sign-off run with DRC, LVS and the
+function checks on f6.
 
 Weaknesses found and not yet fixed:
 
