@@ -117,8 +117,10 @@ With the routed top (f6) and the routed slice (f3)::
 - Channels between slices: 5.184 um each (limit 10), pass.
 - Slice utilization on the routed slice: 58.1% (18,589 of 32,013 um2),
   fail against 53% +- 2; 53.2% after placement.
-- Flat timing from both levels' sign-off netlists and SPEF, func mode
-  (the other modes were not run, for time): setup -121.5 ps at SS and
+- Flat timing from both levels' sign-off netlists and SPEF, func and
+  shift modes (mbist and capture were not run, for time). Shift: setup
+  passes, hold -68.7 ps at SS and -63.5 ps at FF, clk skew 181.5 and
+  151.9 ps. Func: setup -121.5 ps at SS and
   +5.2 ps at FF, hold -71.1 ps at SS and -64.5 ps at FF, clk skew 186.6
   ps at SS and 151.9 ps at FF (to scan_lockup_out_17), link skew 98.9
   and 63.6 ps at the slice crossings and 97.8 and 80.0 ps along the

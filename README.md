@@ -75,8 +75,8 @@ stages' select nets; the slice's setup (its ECO with extracted
 parasitics, which read -23.6 ps after repair but whose route has not
 run to the end, and useful skew at the `hbm_cmd_ready` capture flops)
 and its slew on 35 to 38 pins at the return buffer; the `rtl`
-comparison of `l2_rsp_data`; flat timing and skew in every mode (t11
-ran func only); the top's whole sign-off run with DRC, LVS and the
+comparison of `l2_rsp_data`; flat timing and skew in the mbist and capture modes (t11 ran func
+and shift); the top's whole sign-off run with DRC, LVS and the
 function checks on f6.
 
 Weaknesses found and not yet fixed:
