@@ -173,12 +173,6 @@ if {$::sdc_mode in {func mbist}} {
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # rst_n is asynchronous to clk, so it has no hold relation to it.
 set_false_path -hold -from [get_ports rst_n]
-# rst_n reaches an output only through a slice's scan-mode bypass of its
-# reset synchronizer, which the functional modes hold off. The slice
-# views carry that arc whatever scan_mode is, so these modes cut it.
-if {$::sdc_mode in {func mbist flow}} {
-  set_false_path -from [get_ports rst_n] -to [all_outputs]
-}
 
 # clk and tck are asynchronous. The MBIST start, busy, refused and done
 # bits cross through synchronizers, and the fail flags are captured

@@ -17,7 +17,10 @@ slice's router had ended; fill, the final report and the GDS merge used
 the routed slice's views and GDS. A part of the sign-off command ran
 afterwards (``--only
 parasitics,corners,slack,electrical,clocks,ir,crossings,equiv,structure,sdc,constrained,exceptions,placement,grid,macros,routing
--D variant=f6 -D slice_variant=f3 -j 4``); DRC, LVS, the bench,
+-D variant=f6 -D slice_variant=f3 -j 4``), which ended ``SIGNOFF
+FAIL dcs (not signed off): 11 passed; failed: ir, electrical,
+exceptions; open: slack, clocks`` (ir only on its stale pending row);
+DRC, LVS, the bench,
 gatesim, coverage and mutants were left out for time. A first try of
 that run, with gatesim and LVS in the list, was killed by the kernel
 for memory while flat timing ran beside it, and so was the slice's ECO
@@ -81,8 +84,19 @@ grid, macros
 electrical     fail    slew: 630 (SS), 89 (TT) and 43 (FF) pins over 320
                        ps, worst 569 ps at SS on the D pin of u_link_2
                        control_out_select[4]; port buffers pass
-ir             pass    VDD 1.82%, VSS 1.94% (limit 2%), fed at the 960
-                       bump points (t09: VSS 39.9%)
+ir             pass    VDD 1.83%, VSS 1.94% (limit 2%), fed at the 960
+                       bump points (t09: VSS 39.9%); with the slice's
+                       0.393% and 0.391%, the sum is 2.22% and 2.33%
+                       against 2.4% (``make ir-sum``)
+clocks         fail    clock-pin slew 143.9 ps at TT on u_link_3
+                       down_slice[2], 45 of 7,264 pins over 60 ps; port
+                       skew passes
+exceptions     fail    the false path from rst_n to the outputs at
+                       constraints/dcs.sdc line 180 matched no path, since
+                       the slice views no longer carry the scan-mode arc;
+                       it is removed, not yet seen by a run
+sdc,           pass
+constrained
 slack          fail    setup -76.1 ps at SS from hbm7_cmd_ready into
                        u_slice_7 (246 endpoints), -1.5 ps at TT; output
                        setup -36.5 ps at hbm0_cmd_valid; hold -62.1 ps
