@@ -87,3 +87,13 @@ load_ff    = 5
 [[goal]]
 figure = "bench_read_beats_per_kcycle"
 min    = 900
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# Eight slice outlines at 53% starting utilization, channels of at most
+# 10 um and the top strip, at RTL freeze (1605.312 x 213.980 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 343600

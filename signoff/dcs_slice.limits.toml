@@ -37,3 +37,13 @@ name           = "clk"
 modes          = ["shift", "capture"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# The slice outline that 53% starting utilization gives at RTL freeze
+# (195.264 x 167.940 um); one outline serves all eight instances
+[[goal]]
+figure = "die_area_um2"
+max    = 32800
