@@ -98,3 +98,14 @@ proc check_pins_placed {} {
     utl::error FLW 902 "ports left without a pin: [lrange $loose 0 20]"
   }
 }
+
+# One tie cell for each load, for both constants. Buffer removal after
+# the floorplan stage joins the loads of the buffers that a tie cell
+# drove, and the stock repair runs only once, ahead of it.
+proc repair_ties {} {
+  foreach variable {TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT} {
+    set cell [lindex $::env($variable) 0]
+    set library [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
+    repair_tie_fanout -separation $::env(TIE_SEPARATION) $library/$cell/[lindex $::env($variable) 1]
+  }
+}

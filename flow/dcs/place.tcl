@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # place.tcl
-# Releases the cell fences after global placement
+# Fence release and tie repair after global placement
 # ----------------------------------------------------------------------
 
 # The fences only steer global placement. Repair, clock and hold buffers
@@ -13,3 +13,8 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+
+# Buffer removal left three tie cells in u_link_7 with 83 to 101 loads
+# (t11).
+source [file join [file dirname [info script]] .. common util.tcl]
+repair_ties
