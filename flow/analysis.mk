@@ -63,12 +63,13 @@ $(FLAT_WORK)/%.txt:
 
 LEVEL_SLICE_DB ?= build/dcs_slice/results/asap7/dcs_slice/base/6_final.odb
 LEVEL_TOP_DB   ?= build/dcs/results/asap7/dcs/base/6_final.odb
+LEVEL_SLICE_PLACED_DB ?= $(dir $(LEVEL_SLICE_DB))3_place.odb
 
 vt-share:
 	LEVEL_SLICE_DB=$(LEVEL_SLICE_DB) LEVEL_TOP_DB=$(LEVEL_TOP_DB) $(ANAL_ROAD) scripts/vt_share.tcl
 
 utilization-channels:
-	LEVEL_SLICE_DB=$(LEVEL_SLICE_DB) LEVEL_TOP_DB=$(LEVEL_TOP_DB) $(ANAL_ROAD) scripts/utilization_channels.tcl
+	LEVEL_SLICE_DB=$(LEVEL_SLICE_DB) LEVEL_SLICE_PLACED_DB=$(LEVEL_SLICE_PLACED_DB) LEVEL_TOP_DB=$(LEVEL_TOP_DB) $(ANAL_ROAD) scripts/utilization_channels.tcl
 
 # ----------------------------------------------------------------------
 # IR drop of both levels
@@ -101,12 +102,13 @@ analysis-cases:
 	    FLAT_TOP_PARASITICS=tests/cases/flat_spef_empty FLAT_SLICE_PARASITICS=tests/cases/flat_spef_empty \
 	    > $(ANAL_CASES)/flat_spef.log 2>&1
 	grep -E "12 loaded drivers without parasitics" $(ANAL_CASES)/flat_spef/func_SS.log
-	LEVEL_SLICE_DB=$(LEVEL_SLICE_DB) LEVEL_TOP_DB=$(LEVEL_TOP_DB) BAD_DIR=$(ANAL_CASES) \
-	    $(ANAL_ROAD) tests/cases/level_bad.tcl
+	LEVEL_SLICE_DB=$(LEVEL_SLICE_DB) LEVEL_SLICE_PLACED_DB=$(LEVEL_SLICE_PLACED_DB) \
+	    LEVEL_TOP_DB=$(LEVEL_TOP_DB) BAD_DIR=$(ANAL_CASES) $(ANAL_ROAD) tests/cases/level_bad.tcl
 	! $(ANAL_MAKE) vt-share LEVEL_SLICE_DB=$(ANAL_CASES)/slice_bad.odb \
 	    LEVEL_TOP_DB=$(ANAL_CASES)/top_bad.odb > $(ANAL_CASES)/vt.log 2>&1
 	grep -E "slvt_share_slice_pct .* fail" $(ANAL_CASES)/vt.log
 	! $(ANAL_MAKE) utilization-channels LEVEL_SLICE_DB=$(ANAL_CASES)/slice_bad.odb \
+	    LEVEL_SLICE_PLACED_DB=$(ANAL_CASES)/slice_placed_bad.odb \
 	    LEVEL_TOP_DB=$(ANAL_CASES)/top_bad.odb > $(ANAL_CASES)/utilization.log 2>&1
 	grep -E "utilization_slice_pct .* fail" $(ANAL_CASES)/utilization.log
 	grep -E "channel_u_slice_3_u_slice_4_um .* fail" $(ANAL_CASES)/utilization.log

@@ -7,11 +7,16 @@ set failed 0
 
 proc result {figure value limit ok {note ""}} {
   global failed
-  if {!$ok} {
+  if {$ok eq "info"} {
+    set verdict info
+  } elseif {$ok} {
+    set verdict pass
+  } else {
+    set verdict fail
     set failed 1
   }
   puts [string trimright [format "%-20s %-34s %10s %8s  %-4s  %s" \
-    utilization-channels $figure $value $limit [expr {$ok ? "pass" : "fail"}] $note]]
+    utilization-channels $figure $value $limit $verdict $note]]
 }
 
 proc load {file name} {
@@ -31,29 +36,34 @@ proc load {file name} {
 # Slice utilization
 # ----------------------------------------------------------------------
 
-# Cells, taps and macros over the core, as the outline was sized. Fill
-# and decap are left out.
-set slice [load $::env(LEVEL_SLICE_DB) dcs_slice]
-set used 0.0
-foreach inst [$slice getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] ne "CORE_SPACER"} {
-    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+# Cells, taps and macros over the core, fill and decap left out
+proc utilization {block} {
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE_SPACER"} {
+      set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    }
   }
+  set units [$block getDbUnitsPerMicron]
+  set core_box [$block getCoreArea]
+  set core [expr {double([$core_box dx]) * [$core_box dy]}]
+  return [list [expr {100.0 * $used / $core}] [expr {$used / $units / $units}] [expr {$core / $units / $units}]]
 }
-set units [$slice getDbUnitsPerMicron]
-set used [expr {$used / $units / $units}]
-set core_box [$slice getCoreArea]
-set core [expr {double([$core_box dx]) * [$core_box dy] / $units / $units}]
-set utilization [expr {100.0 * $used / $core}]
 
-# The outline is sized for 53% once the scan flip-flops are in. Sizing
-# and buffering move the cell area by a few percent from stage to
-# stage, so 2 points either way (about 590 um2 of this core) are
-# allowed. A larger change means that the logic no longer fits the
-# sizing, and the outline is sized again.
-result utilization_slice_pct [format %.1f $utilization] 53+-2 \
-  [expr {abs($utilization - 53.0) <= 2.0}] [format "%.0f of %.0f um2" $used $core]
+# The outline is sized for 53% once the scan flip-flops are in, and the
+# figure is taken after placement, ahead of the clock tree, the gate
+# clones and the hold buffers. Sizing and buffering move the cell area
+# by a few percent from stage to stage, so 2 points either way (about
+# 590 um2 of this core) are allowed. A larger change means that the
+# logic no longer fits the sizing, and the outline is sized again.
+lassign [utilization [load $::env(LEVEL_SLICE_PLACED_DB) dcs_slice]] placed used core
+result utilization_slice_pct [format %.1f $placed] 53+-2 \
+  [expr {abs($placed - 53.0) <= 2.0}] [format "after placement, %.0f of %.0f um2" $used $core]
+
+# The routed figure is reported beside it and has no limit of its own.
+lassign [utilization [load $::env(LEVEL_SLICE_DB) dcs_slice]] routed used core
+result utilization_slice_routed_pct [format %.1f $routed] - info [format "routed, %.0f of %.0f um2" $used $core]
 
 # ----------------------------------------------------------------------
 # Channels

@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------
 
 # Usage: openroad -exit -no_init tests/cases/level_bad.tcl with
-# LEVEL_SLICE_DB, LEVEL_TOP_DB and BAD_DIR (output folder) set.
+# LEVEL_SLICE_DB, LEVEL_SLICE_PLACED_DB, LEVEL_TOP_DB and BAD_DIR
+# (output folder) set.
 
 proc load {file} {
   set db [odb::dbDatabase_create]
@@ -36,14 +37,21 @@ foreach inst [$slice getInsts] {
 }
 
 # one write buffer bank removed, about 5 points of utilization
-foreach inst [$slice getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram7_64x256" && [string match *write_buffer* [$inst getName]]} {
-    odb::dbInst_destroy $inst
-    break
+proc remove_bank {block} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_64x256" && [string match *write_buffer* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+      return
+    }
   }
 }
 
+remove_bank $slice
 odb::write_db $slice_db $::env(BAD_DIR)/slice_bad.odb
+
+set placed_db [load $::env(LEVEL_SLICE_PLACED_DB)]
+remove_bank [[$placed_db getChip] getBlock]
+odb::write_db $placed_db $::env(BAD_DIR)/slice_placed_bad.odb
 
 # ----------------------------------------------------------------------
 # Top
