@@ -102,11 +102,21 @@ SLICE_ECO_ORFS    = $(SLICE_ORFS) FLOW_VARIANT=$(SLICE_ECO_VARIANT) DONT_USE_CEL
 # slew limit is judged at the typical one.
 SLICE_ECO_CORNERS = CORNERS='slow fast typ' TYP_LIB_FILES='$(SLICE_TYP_LIBS)'
 
-$(SLICE_ECO_OUT)/6_0_eco.odb: $(SLICE_OUT)/6_final.gds flow/common/eco.tcl constraints/dcs_slice.sdc
+# The repair reads sign-off's extraction of the routed slice, one SPEF a
+# corner, so that it sees the slews and delays that sign-off judges.
+SLICE_ECO_PARASITICS = $(SLICE_WORK)/eco_parasitics/$(SLICE_VARIANT)
+
+$(SLICE_ECO_PARASITICS)/parasitics/SS.spef: $(SLICE_OUT)/6_final.gds
+	signoff run signoff/dcs_slice.toml --only parasitics -D variant=$(SLICE_VARIANT) \
+	    --out $(SLICE_ECO_PARASITICS)
+	test -s $@ -a -s $(@D)/TT.spef -a -s $(@D)/FF.spef
+
+$(SLICE_ECO_OUT)/6_0_eco.odb: $(SLICE_OUT)/6_final.gds $(SLICE_ECO_PARASITICS)/parasitics/SS.spef flow/common/eco.tcl \
+                              constraints/dcs_slice.sdc
 	mkdir -p $(SLICE_ECO_OUT)
 	cp $(SLICE_OUT)/1_synth.v $(SLICE_OUT)/scan_chains.txt $(SLICE_ECO_OUT)/
 	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	    $(SLICE_ECO_CORNERS) ECO_DB=$(SLICE_OUT)/6_final.odb ECO_SPEF=$(SLICE_OUT)/6_final.spef \
+	    $(SLICE_ECO_CORNERS) ECO_DB=$(SLICE_OUT)/6_final.odb ECO_SPEF_DIR=$(SLICE_ECO_PARASITICS)/parasitics \
 	    ECO_SDC=$(CURDIR)/constraints/dcs_slice.sdc \
 	    ECO_CLOCK_SLEW=60 ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L ECO_NEAR_UM=0
 

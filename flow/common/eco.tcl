@@ -24,8 +24,20 @@ read_sdc $::env(ECO_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 
+# Sign-off's own extraction, one file a corner, where ECO_SPEF_DIR names
+# it. The flow's final SPEF took other via resistances, and the s20
+# repair on it saw 8 slew violations where sign-off saw 35.
+set spef_names {slow SS fast FF typ TT}
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF)
+  if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+    set spef [file join $::env(ECO_SPEF_DIR) [dict get $spef_names $corner].spef]
+  } else {
+    set spef $::env(ECO_SPEF)
+  }
+  if {![file exists $spef]} {
+    utl::error FLW 973 "eco: no parasitics in $spef"
+  }
+  read_spef -corner $corner $spef
 }
 report_worst_slack -max
 report_worst_slack -min

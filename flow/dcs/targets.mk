@@ -52,7 +52,7 @@ $(TOP_OUT)/6_final.gds: $(TOP_OUT)/5_route.odb flow/dcs/final.tcl $(DCS_SLICE_VI
 	$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE_LAYOUT)' do-gds
 
 # Repair on the routed top (flow/common/eco.tcl), as on the slice: a
-# variant of its own with the flow's extraction read at the slow, fast
+# variant of its own with sign-off's extraction read at the slow, fast
 # and typical corners, its changed nets routed again and the rows
 # filled, then the final stage.
 TOP_ECO_VARIANT = $(TOP_VARIANT)_eco
@@ -62,12 +62,20 @@ TOP_TYP_LIBS    = $(ASAP7_TYP_LIBS) \
                   $(foreach macro,fakeram7_64x256 fakeram7_256x32 fakeregfile_64x64,$(ASAP7_NLDM)/$(macro).lib) \
                   $(DCS_SLICE_VIEWS)/dcs_slice_typ.lib
 
-$(TOP_ECO_OUT)/6_0_eco.odb: $(TOP_OUT)/6_final.gds flow/common/eco.tcl constraints/dcs.sdc
+TOP_ECO_PARASITICS = $(TOP_WORK)/eco_parasitics/$(TOP_VARIANT)
+
+$(TOP_ECO_PARASITICS)/parasitics/SS.spef: $(TOP_OUT)/6_final.gds
+	signoff run signoff/dcs.toml --only parasitics -D variant=$(TOP_VARIANT) \
+	    -D slice_variant=$(notdir $(DCS_SLICE_VIEWS)) --out $(TOP_ECO_PARASITICS)
+	test -s $@ -a -s $(@D)/TT.spef -a -s $(@D)/FF.spef
+
+$(TOP_ECO_OUT)/6_0_eco.odb: $(TOP_OUT)/6_final.gds $(TOP_ECO_PARASITICS)/parasitics/SS.spef flow/common/eco.tcl \
+                            constraints/dcs.sdc
 	mkdir -p $(TOP_ECO_OUT)
 	cp $(TOP_OUT)/1_synth.v $(TOP_ECO_OUT)/
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    CORNERS='slow fast typ' TYP_LIB_FILES='$(TOP_TYP_LIBS)' \
-	    ECO_DB=$(TOP_OUT)/6_final.odb ECO_SPEF=$(TOP_OUT)/6_final.spef \
+	    ECO_DB=$(TOP_OUT)/6_final.odb ECO_SPEF_DIR=$(TOP_ECO_PARASITICS)/parasitics \
 	    ECO_SDC=$(CURDIR)/constraints/dcs.sdc \
 	    ECO_CLOCK_SLEW=60 ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L ECO_NEAR_UM=0
 
