@@ -119,6 +119,11 @@ export POST_DETAIL_PLACE_TCL  = $(TOP_DIR)/report.tcl
 export SETUP_SLACK_MARGIN     = 20
 export SKIP_REPORT_METRICS    = 1
 
+# Repair aims 20% under the slew and load limits, as in the slice, since
+# the extracted wires of the strip come out longer than the estimates.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
+
 # ----------------------------------------------------------------------
 # Clock tree and later stages
 # ----------------------------------------------------------------------

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # route.tcl
-# Hold repair on the global route (POST_GLOBAL_ROUTE_TCL)
+# Slew and hold repair on the global route (POST_GLOBAL_ROUTE_TCL)
 # ----------------------------------------------------------------------
 
 # The tree step repairs hold with placement parasitics, and the global
@@ -14,6 +14,13 @@
 set_propagated_clock [all_clocks]
 global_route -start_incremental
 estimate_parasitics -global_routing
+
+# The link stages pass their control and status registers from stage to
+# stage, a slice pitch apart. Placement estimates saw those wires short,
+# and the t11 sign-off checks read 630 pins over the slew limit at SS
+# (569 ps at u_link_2 control_out_select[4]). Slew and load are repaired
+# on the global route before hold.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 report_worst_slack -min -digits 1
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
