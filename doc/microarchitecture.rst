@@ -118,7 +118,9 @@ Signal                 Dir  Width  Meaning
 ``side_tag``           in   19
 ``side_data``          in   256
 ``side_taken``         out  1      the side response was loaded into R4
-``id_entry``           out  6      entry whose identifier is needed
+``id_entry``           out  6      entry whose identifier is needed: the
+                                   slot after the head, or the arriving
+                                   beat when fewer than two are queued
 ``id_value``           in   8      tracker: identifier of ``id_entry``
                                    (combinational from entry flip-flops)
 ``loaded_valid``       out  1      a beat response was loaded into R4
@@ -152,6 +154,29 @@ is ready in every cycle, so a queued response loads R4 whenever R4 is
 free, also in the first cycle after a stall, which gives the rule of the
 interface specification, section 4.4.
 
+R4 takes the identifier of a queued response from a register
+(``head_id``). Beside it are ``head_entry`` and ``second_entry``, the
+entries of the head and of the slot after it. When R4 takes the head,
+``head_entry`` and ``head_id`` load ``second_entry`` and its identifier
+from the tracker, and ``second_entry`` loads the entry of head+2 through
+a one-hot multiplexer over the slot entries, selected by ``head_select``
+moved on by two. While fewer than two beats are queued, the registers
+load from the arriving beat's entry instead. The path from
+``head_select`` to R4 is therefore one 128-way multiplexer, and the
+identifier lookup starts from flip-flops. The lookup, made up to one
+cycle before the response loads R4, stays valid until that load. An
+identifier is written only when its entry is allocated, which takes a
+free entry, and an entry is freed only when it owes no response
+(``entry_owed`` zero). That count rises at stage 3 and falls one cycle
+after the load into R4.
+
+The identifier registers replaced a lookup in series with the head
+select. In the s20 sign-off run of variant f3 that path, from
+``head_select`` through the slot multiplexer and the tracker's 64-way
+identifier multiplexer to ``l2_rsp_id``, missed setup at SS by 55.3 ps
+(359 endpoints), with a BUFx24 driving 77 loads in it. The change adds
+20 flip-flops.
+
 ``dcs_tracker`` to ``dcs_write_encoder`` and the HBM command register:
 
 =====================  ===  =====  ======================================
@@ -182,7 +207,8 @@ are both high.
 
 In the return buffer ``l2_rsp_ready`` reaches no bank address and no data
 select. It steers the pointers, counts and flags, ``loaded_valid`` and
-``side_taken``, the clock gate enables of R4 and the head pointer, and a
+``side_taken``, the clock gate enables of R4 and the head pointer, the
+load enables of ``head_entry``, ``head_id`` and ``second_entry``, and a
 bank's write enable only for a beat that meets an empty queue.
 
 2.4 Tracker entries

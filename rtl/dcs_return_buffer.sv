@@ -60,7 +60,6 @@ module dcs_return_buffer
   localparam int SLOT_W = $clog2(RB_DEPTH);
 
   typedef struct packed {
-    logic [ENTRY_W-1:0] entry;
     logic               sector;
     logic [3:0]         status;
     logic [TAG_W-1:0]   tag;
@@ -224,26 +223,30 @@ module dcs_return_buffer
   // The tail slot is written for every stage 3 beat. A bypassed beat leaves
   // the tail where it is, so its copy is overwritten by the next arrival,
   // and the slot enables stay clear of l2_rsp_ready.
-  slot_meta_t slot_meta [RB_DEPTH];
-  slot_meta_t beat_meta;
-  slot_meta_t head_meta;
+  slot_meta_t         slot_meta  [RB_DEPTH];
+  logic [ENTRY_W-1:0] slot_entry [RB_DEPTH];
+  slot_meta_t         beat_meta;
+  slot_meta_t         head_meta;
 
-  assign beat_meta = {beat_entry, beat_sector, beat_status, beat_tag};
+  assign beat_meta = {beat_sector, beat_status, beat_tag};
 
   // The slots load by enable, not behind clock gates. Placement groups
   // the slot flip-flops by bit, next to the read multiplexer, so the
   // flip-flops of one slot spread over the whole buffer, and 128 gated
   // trees over it overflowed global routing there.
   for (genvar k = 0; k < RB_DEPTH; k++) begin : g_slot
-    slot_meta_t meta;
+    slot_meta_t         meta;
+    logic [ENTRY_W-1:0] entry;
 
     always_ff @(posedge clk) begin
       if (beat_valid & (tail == SLOT_W'(k))) begin
-        meta <= beat_meta;
+        meta  <= beat_meta;
+        entry <= beat_entry;
       end
     end
 
-    assign slot_meta[k] = meta;
+    assign slot_meta[k]  = meta;
+    assign slot_entry[k] = entry;
   end
 
   // A one-hot copy of the head pointer selects the head slot, because a
@@ -274,11 +277,49 @@ module dcs_return_buffer
   end
 
   // ----------------------------------------------------------------------
-  // Identifier lookup
+  // Head entry and identifier
   // ----------------------------------------------------------------------
 
-  assign id_entry     = queue_empty ? beat_entry : head_meta.entry;
-  assign loaded_entry = id_entry;
+  // The head's entry and identifier, and the entry of the slot after it,
+  // are held in registers, so R4 takes the identifier from a flip-flop and
+  // the tracker's lookup is out of the head select path. The lookup is
+  // made in the cycle before a slot becomes the head, from the arriving
+  // beat or from second_entry. It stays valid because an entry retires
+  // only after its last response has loaded R4. The registers are
+  // meaningless while the queue is too short to fill them.
+  logic [ENTRY_W-1:0] head_entry;
+  logic [ID_W-1:0]    head_id;
+  logic [ENTRY_W-1:0] second_entry;
+  logic [ENTRY_W-1:0] third_entry;
+  logic               head_update;
+
+  // entry of slot head+2
+  always_comb begin
+    third_entry = '0;
+    for (int k = 0; k < RB_DEPTH; k++) begin
+      third_entry = third_entry | (slot_entry[(k + 2) % RB_DEPTH] & {ENTRY_W{head_select[k]}});
+    end
+  end
+
+  assign head_update = queue_empty | r4_free;
+  assign id_entry    = queued_two ? second_entry : beat_entry;
+
+  always_ff @(posedge clk) begin
+    if (head_update) begin
+      head_entry <= id_entry;
+      head_id    <= id_value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_load) begin
+      second_entry <= queued_three ? third_entry : beat_entry;
+    end else if (~queued_two) begin
+      second_entry <= beat_entry;
+    end
+  end
+
+  assign loaded_entry = queue_empty ? beat_entry : head_entry;
 
   // ----------------------------------------------------------------------
   // R4, L2 response register
@@ -309,7 +350,7 @@ module dcs_return_buffer
 
   always_comb begin
     if (!queue_empty) begin
-      next_id     = id_value;
+      next_id     = head_id;
       next_sector = head_meta.sector;
       next_status = head_meta.status;
       next_tag    = head_meta.tag;

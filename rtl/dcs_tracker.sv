@@ -342,7 +342,10 @@ module dcs_tracker
     end
   end
 
-  // identifier lookup for the return buffer
+  // Identifier lookup for the return buffer, made up to a cycle before a
+  // response loads R4. An identifier is written only when its entry is
+  // allocated, which needs a free entry, and an entry is freed only once
+  // it owes no response, so the value holds until the response has loaded.
   assign id_value = entry_id[id_entry];
 
   // ----------------------------------------------------------------------
