@@ -680,8 +680,8 @@ The block relies on the controller to return, for a read, the data of
 every write to the same address that it accepted earlier, because an
 entry retires once its writes are issued, not completed.
 
-A write counts as issued once it is in the slice's HBM command register,
-which has one skid register behind it. A core reset that comes while the
+A write counts as issued once it is in the slice's two-slot HBM command
+queue. A core reset that comes while the
 controller holds ``hbm_cmd_ready`` low can therefore drop a write whose
 DONE or map update has already gone out. This version does not close
 that gap.

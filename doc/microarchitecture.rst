@@ -61,7 +61,7 @@ entry's victims have been loaded into R4.
 2.2 HBM command arbitration
 ---------------------------
 
-One command is issued per cycle, from the HBM command register in
+One command is issued per cycle, from the two-slot command queue in
 ``dcs_write_encoder``. The fallback engine has first claim, then the
 write issuer, then the head of the request queue. A read is issued only
 when the return buffer has space reserved for its beat.
@@ -192,18 +192,38 @@ Signal                 Dir  Width  Meaning
 ``cmd_fields``         in   22     ``{dirty, valid, line valid, tag}``
                                    for an encoded beat
 ``cmd_landing``        in   288    fallback beat from a landing register
-``cmd_accept``         out  1      the command register takes it
+``cmd_accept``         out  1      the command queue takes it
 ``wb_raddr``           out  7      write buffer read ``{sector, entry}``
 =====================  ===  =====  ======================================
 
 The write buffer is read (``wb_ren``, ``wb_rsector``, ``wb_rentry`` from
 the tracker) one cycle before a write is offered, so that its data is
 valid in the cycle of the offer; an offer that is not taken reads again.
-``cmd_accept`` comes from a flip-flop: the command register has a
-288-bit skid register behind it, and ``cmd_accept`` is high while that is
-empty, so ``hbm_cmd_ready`` never reaches the tracker's arbitration in
-the same cycle. An offer is taken when ``cmd_valid`` and ``cmd_accept``
-are both high.
+The HBM command leaves from a queue of two slots, each holding the
+command and its 288-bit beat. A taken offer is written to the slot under
+the write pointer, and the controller reads the slot under the read
+pointer. An offer is taken when ``cmd_valid`` and ``cmd_accept`` are
+both high. ``cmd_accept`` is a flip-flop that is high while a slot is
+free, so ``hbm_cmd_ready`` never reaches the tracker's arbitration in
+the same cycle. ``hbm_cmd_ready`` reaches six flip-flops: the read
+pointer, the two slot valid bits, ``cmd_accept``, and the valid
+flip-flop that drives ``hbm_cmd_valid`` through the AND with
+``rst_sync_n``. The slot enables depend only on the offer. The other HBM
+outputs are one 2:1 multiplexer after the slots, selected by the read
+pointer.
+
+The queue replaced a command register with a skid register behind it.
+In the s20 sign-off run of variant f3, ``hbm_cmd_ready`` reached the two
+valid bits and the load enables of both registers (about 660
+flip-flops), and with the 613 ps that the HBM port budget leaves outside
+the block those paths missed setup at SS (worst -32.2 ps, at
+``hbm_cmd_wdata[268]``). In synthesis (run r1, slow corner, ideal clock)
+the queue has 649 flip-flops against 644 before, ``hbm_cmd_ready``
+reaches 6 endpoints against 644 (one is a copy of the read pointer that
+synthesis adds for its fanout) with 143 ps of slack against 50 ps, and
+the outputs ``hbm_cmd_wdata``, ``hbm_cmd_addr`` and ``hbm_cmd_tag`` keep
+30 ps against 144 ps, the cost of the multiplexer and of the read
+pointer's fanout.
 
 In the return buffer ``l2_rsp_ready`` reaches no bank address and no data
 select. It steers the pointers, counts and flags, ``loaded_valid`` and

@@ -69,80 +69,84 @@ module dcs_write_encoder
   end
 
   // ----------------------------------------------------------------------
-  // Command and skid registers
+  // Command queue
   // ----------------------------------------------------------------------
 
-  // The skid register takes an offer while the command register waits on
-  // the controller, so cmd_accept comes from a flip-flop. hbm_cmd_ready
-  // reaches the two valid bits and the load enables of the two registers.
-  // The registers hold by their enables, not behind clock gates, because
-  // hbm_cmd_ready arrives late in the cycle and a gate's enable must be
-  // ready well before the gate's own early clock.
+  // Two command slots, written in turn and read in turn. A taken offer is
+  // written to the slot under the write pointer, so the slot enables stay
+  // clear of hbm_cmd_ready, which reaches only the read pointer, the valid
+  // bits and cmd_accept. The HBM outputs are one multiplexer after the
+  // slots, and hbm_cmd_valid one gate after its own flip-flop.
   command_t          offer;
+  command_t          slot_command [2];
+  logic [BEAT_W-1:0] slot_beat    [2];
+  logic [1:0]        slot_valid;
+  logic              write_pointer;
+  logic              read_pointer;
   logic              out_valid;
-  command_t          out_command;
-  logic [BEAT_W-1:0] out_beat;
-  logic              skid_valid;
-  command_t          skid_command;
-  logic [BEAT_W-1:0] skid_beat;
-  logic              out_free;
-  logic              out_load;
+  logic              accept;
   logic              offer_taken;
-  logic              skid_load;
+  logic              command_taken;
+  logic [1:0]        slot_valid_next;
 
-  assign offer       = {cmd_write, cmd_addr, cmd_tag};
-  assign cmd_accept  = ~skid_valid;
-  assign offer_taken = cmd_valid & ~skid_valid;
-  assign out_free    = ~out_valid | hbm_cmd_ready;
-  assign out_load    = out_free & (skid_valid | cmd_valid);
-  assign skid_load   = offer_taken & ~out_free;
+  assign offer         = {cmd_write, cmd_addr, cmd_tag};
+  assign offer_taken   = cmd_valid & accept;
+  assign command_taken = out_valid & hbm_cmd_ready;
+  assign cmd_accept    = accept;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid  <= 1'b0;
-      skid_valid <= 1'b0;
-    end else begin
-      out_valid  <= out_load | ~out_free;
-      skid_valid <= (skid_valid | offer_taken) & ~out_free;
+  always_comb begin
+    slot_valid_next = slot_valid;
+    if (command_taken) begin
+      slot_valid_next[read_pointer] = 1'b0;
+    end
+    if (offer_taken) begin
+      slot_valid_next[write_pointer] = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (skid_load) begin
-      skid_command <= offer;
-      skid_beat    <= beat;
+    if (!rst_n) begin
+      slot_valid    <= 2'b00;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+      out_valid     <= 1'b0;
+      accept        <= 1'b1;
+    end else begin
+      slot_valid    <= slot_valid_next;
+      write_pointer <= write_pointer ^ offer_taken;
+      read_pointer  <= read_pointer ^ command_taken;
+      out_valid     <= slot_valid_next != 2'b00;
+      accept        <= slot_valid_next != 2'b11;
     end
   end
 
   // Only the command fields are reset, because they qualify the write beat.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_command <= '0;
-    end else if (out_load) begin
-      if (skid_valid) begin
-        out_command <= skid_command;
-      end else begin
-        out_command <= offer;
+  for (genvar i = 0; i < 2; i++) begin : g_slot
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_command[i] <= '0;
+      end else if (offer_taken & (write_pointer == 1'(i))) begin
+        slot_command[i] <= offer;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (offer_taken & (write_pointer == 1'(i))) begin
+        slot_beat[i] <= beat;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      if (skid_valid) begin
-        out_beat <= skid_beat;
-      end else begin
-        out_beat <= beat;
-      end
-    end
-  end
+  // ----------------------------------------------------------------------
+  // HBM command
+  // ----------------------------------------------------------------------
 
   // Command valid falls at the clock edge after which the synchronized
   // reset is asserted.
   assign hbm_cmd_valid = out_valid & rst_n;
-  assign hbm_cmd_write = out_command.write;
-  assign hbm_cmd_addr  = out_command.addr;
-  assign hbm_cmd_tag   = out_command.tag;
-  assign hbm_cmd_wdata = out_beat;
+  assign hbm_cmd_write = slot_command[read_pointer].write;
+  assign hbm_cmd_addr  = slot_command[read_pointer].addr;
+  assign hbm_cmd_tag   = slot_command[read_pointer].tag;
+  assign hbm_cmd_wdata = slot_beat[read_pointer];
 
 endmodule
