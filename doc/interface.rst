@@ -226,9 +226,9 @@ loaded into the response register. The slice holds at most
 request whose set matches that of a live entry, or that finds no free
 entry, waits at the head of the queue with ``l2_req_ready`` low, so
 requests to one set are served strictly in order and entries never merge.
-An entry retires only after all of its HBM writes and fallback map updates
-have been issued, so a later request to the set sees the HBM array and the
-map as the earlier one left them.
+An entry retires only after the controller has taken all of its HBM writes
+and its fallback map updates have been written, so a later request to the
+set sees the HBM array and the map as the earlier one left them.
 
 4.3 Responses
 -------------
@@ -282,8 +282,9 @@ its valid bit when it is in the mask. On a line whose two sectors agree
 this is the usual rule: a hit writes the mask (a FILL only the sectors
 of the mask that are not yet valid), and a miss writes both sectors. A
 FILL whose mask is present in full issues no HBM write. Each WRITE and
-FILL gets exactly one DONE, after its VICTIMs and POISONs and after its
-HBM writes and map updates have been issued.
+FILL gets exactly one DONE, after its VICTIMs and POISONs, after the
+controller has taken its HBM writes, and after its map updates have been
+written.
 
 The responses of one READ may come in either sector order. Beats from the
 HBM read port are answered in the order in which they arrive. Responses
@@ -678,13 +679,15 @@ request.
 
 The block relies on the controller to return, for a read, the data of
 every write to the same address that it accepted earlier, because an
-entry retires once its writes are issued, not completed.
+entry retires once the controller has taken its writes, not once they
+are completed.
 
-A write counts as issued once it is in the slice's two-slot HBM command
-queue. A core reset that comes while the
-controller holds ``hbm_cmd_ready`` low can therefore drop a write whose
-DONE or map update has already gone out. This version does not close
-that gap.
+A slice holds up to two HBM commands that the controller has not taken,
+and a reset withdraws them. The DONE of a WRITE or FILL, and a fallback
+map update that follows a write, wait until the controller has taken
+every HBM write of the request. A reset can therefore lose only writes of
+requests whose DONE has not reached L2, and it never leaves a map update
+in place whose HBM write was lost.
 
 8.2 TAP reset
 -------------

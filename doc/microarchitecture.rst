@@ -55,8 +55,8 @@ MISS, fallback HIT and POISON, CONFIG) wait in their own registers in
 A WRITE or FILL entry waits until both its beats have passed stage 3. The
 write issuer in ``dcs_tracker`` then issues its HBM writes, one sector a
 cycle, through ``dcs_write_encoder``, which reads the write buffer and
-builds the beat. The DONE follows once the writes are issued and the
-entry's victims have been loaded into R4.
+builds the beat. The DONE follows once the controller has taken the
+writes and the entry's victims have been loaded into R4.
 
 2.2 HBM command arbitration
 ---------------------------
@@ -194,6 +194,9 @@ Signal                 Dir  Width  Meaning
 ``cmd_landing``        in   288    fallback beat from a landing register
 ``cmd_accept``         out  1      the command queue takes it
 ``wb_raddr``           out  7      write buffer read ``{sector, entry}``
+``write_held``         out  2      slot i of the queue holds a write that
+                                   the controller has not taken
+``write_held_entry``   out  2x6    entry of the command in slot i
 =====================  ===  =====  ======================================
 
 The write buffer is read (``wb_ren``, ``wb_rsector``, ``wb_rentry`` from
@@ -210,7 +213,8 @@ pointer, the two slot valid bits, ``cmd_accept``, and the valid
 flip-flop that drives ``hbm_cmd_valid`` through the AND with
 ``rst_sync_n``. The slot enables depend only on the offer. The other HBM
 outputs are one 2:1 multiplexer after the slots, selected by the read
-pointer.
+pointer. ``write_held`` and ``write_held_entry`` come from the slot
+flip-flops.
 
 The queue replaced a command register with a skid register behind it.
 In the s20 sign-off run of variant f3, ``hbm_cmd_ready`` reached the two
@@ -271,6 +275,14 @@ into R4 and DONE acceptance reach the entry array one cycle late, so an
 entry retires one cycle after its last response. A two-sector WRITE or
 FILL is allocated only when both transfers are in the two-slot request
 queue.
+
+A DONE is requested only when the write encoder holds no write of the
+entry (``write_held``), and the fallback engine writes a set's tag and
+key words after its fallback writes only when none of them is held. The
+controller has therefore taken every write whose DONE or map update has
+gone out, which gives the reset rule of the interface specification,
+section 8.1. A DONE waits at most for the controller's stall, since the
+entry issues no further write.
 
 Codec requests go through two credit registers. Credit 0 serves the
 fallback engine and credit 1 CONFIG. A register is loaded

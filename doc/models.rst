@@ -308,8 +308,9 @@ when R4 frees.
 The message model also depends on one rule that the interface
 specification assumes without stating it: the HBM controller returns, for
 a read, the data of every write to the same address that it accepted
-before the read. An entry retires once its writes are issued, not
-completed, so the next request to the set relies on that order.
+before the read. An entry retires once the controller has taken its
+writes, not once they are completed, so the next request to the set
+relies on that order.
 
 5 Testbench cases
 =================

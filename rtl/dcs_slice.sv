@@ -204,6 +204,8 @@ module dcs_slice
   logic [FIELD_W-1:0]     cmd_fields;
   logic [BEAT_W-1:0]      cmd_landing;
   logic                   cmd_accept;
+  logic [1:0]             write_held;
+  logic [1:0][ENTRY_W-1:0] write_held_entry;
 
   // fallback map
   logic                   map_ce;
@@ -362,6 +364,8 @@ module dcs_slice
     .cmd_fields       (cmd_fields),
     .cmd_landing      (cmd_landing),
     .cmd_accept       (cmd_accept),
+    .write_held       (write_held),
+    .write_held_entry (write_held_entry),
     .wb_ren           (wb_ren),
     .wb_rsector       (wb_rsector),
     .wb_rentry        (wb_rentry),
@@ -498,26 +502,28 @@ module dcs_slice
   );
 
   dcs_write_encoder u_write_encoder (
-    .clk           (clk),
-    .rst_n         (rst_sync_n),
-    .cmd_valid     (cmd_valid),
-    .cmd_write     (cmd_write),
-    .cmd_addr      (cmd_addr),
-    .cmd_tag       (cmd_tag),
-    .cmd_src       (cmd_src),
-    .cmd_fields    (cmd_fields),
-    .cmd_landing   (cmd_landing),
-    .cmd_accept    (cmd_accept),
-    .wb_rsector    (wb_rsector),
-    .wb_rentry     (wb_rentry),
-    .wb_raddr      (wb_raddr),
-    .wb_rdata      (wb_rdata),
-    .hbm_cmd_valid (hbm_cmd_valid),
-    .hbm_cmd_ready (hbm_cmd_ready),
-    .hbm_cmd_write (hbm_cmd_write),
-    .hbm_cmd_addr  (hbm_cmd_addr),
-    .hbm_cmd_tag   (hbm_cmd_tag),
-    .hbm_cmd_wdata (hbm_cmd_wdata)
+    .clk              (clk),
+    .rst_n            (rst_sync_n),
+    .cmd_valid        (cmd_valid),
+    .cmd_write        (cmd_write),
+    .cmd_addr         (cmd_addr),
+    .cmd_tag          (cmd_tag),
+    .cmd_src          (cmd_src),
+    .cmd_fields       (cmd_fields),
+    .cmd_landing      (cmd_landing),
+    .cmd_accept       (cmd_accept),
+    .wb_rsector       (wb_rsector),
+    .wb_rentry        (wb_rentry),
+    .wb_raddr         (wb_raddr),
+    .wb_rdata         (wb_rdata),
+    .hbm_cmd_valid    (hbm_cmd_valid),
+    .hbm_cmd_ready    (hbm_cmd_ready),
+    .hbm_cmd_write    (hbm_cmd_write),
+    .hbm_cmd_addr     (hbm_cmd_addr),
+    .hbm_cmd_tag      (hbm_cmd_tag),
+    .hbm_cmd_wdata    (hbm_cmd_wdata),
+    .write_held       (write_held),
+    .write_held_entry (write_held_entry)
   );
 
   // ----------------------------------------------------------------------

@@ -103,6 +103,8 @@ module dcs_tracker
   output logic [FIELD_W-1:0]     cmd_fields,
   output logic [BEAT_W-1:0]      cmd_landing,
   input  logic                   cmd_accept,
+  input  logic [1:0]             write_held,
+  input  logic [1:0][ENTRY_W-1:0] write_held_entry,
   output logic                   wb_ren,
   output logic                   wb_rsector,
   output logic [ENTRY_W-1:0]     wb_rentry,
@@ -449,6 +451,23 @@ module dcs_tracker
   end
 
   // ----------------------------------------------------------------------
+  // Writes not yet taken by the controller
+  // ----------------------------------------------------------------------
+
+  // An entry's DONE and the map update after its fallback writes wait
+  // until the controller has taken its writes, so a core reset never
+  // loses a write whose DONE or map update has gone out. The write
+  // encoder reports its two command slots from flip-flops.
+  logic [N-1:0] write_unsent;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      write_unsent[e] = (write_held[0] & (write_held_entry[0] == ENTRY_W'(e)))
+                      | (write_held[1] & (write_held_entry[1] == ENTRY_W'(e)));
+    end
+  end
+
+  // ----------------------------------------------------------------------
   // Arbiters
   // ----------------------------------------------------------------------
 
@@ -476,7 +495,7 @@ module dcs_tracker
     for (int e = 0; e < N; e++) begin
       engine_request[e] = phase[e] == P_ENGINE;
       writer_request[e] = phase[e] == P_WRITE;
-      done_request[e]   = (phase[e] == P_DONE) & (entry_owed[e] == 2'd0);
+      done_request[e]   = (phase[e] == P_DONE) & (entry_owed[e] == 2'd0) & ~write_unsent[e];
     end
     if (engine_take) begin
       engine_request[engine_pick] = 1'b0;
@@ -802,6 +821,7 @@ module dcs_tracker
   logic [1:0]          engine_fill_keep;
   logic                engine_has_other;
   logic                reread_seen;
+  logic                engine_write_unsent;
 
   assign engine_is_read  = engine_op == OP_READ;
   assign map_full        = map_sets[7];
@@ -846,6 +866,10 @@ module dcs_tracker
 
   assign engine_cmd_set   = engine_set;
   assign engine_cmd_entry = engine_entry;
+
+  // the engine's own writes still held in the write encoder
+  assign engine_write_unsent = (write_held[0] & (write_held_entry[0] == engine_entry))
+                             | (write_held[1] & (write_held_entry[1] == engine_entry));
 
   assign engine_wb_request   = engine_state == E_ENCODE_READ;
   assign engine_encode_load  = engine_state == E_ENCODE_LOAD;
@@ -963,7 +987,7 @@ module dcs_tracker
             engine_state <= E_ENCODE_READ;
           end else if (engine_is_read | engine_refused_set) begin
             engine_state <= E_FINISH;
-          end else begin
+          end else if (~engine_write_unsent) begin
             engine_state <= E_TAG_WRITE;
           end
         end

@@ -31,7 +31,11 @@ module dcs_write_encoder
   output logic                     hbm_cmd_write,
   output logic [CMD_ADDR_W-1:0]    hbm_cmd_addr,
   output logic [HBM_TAG_W-1:0]     hbm_cmd_tag,
-  output logic [BEAT_W-1:0]        hbm_cmd_wdata
+  output logic [BEAT_W-1:0]        hbm_cmd_wdata,
+
+  // writes not yet taken by the controller
+  output logic [1:0]               write_held,
+  output logic [1:0][ENTRY_W-1:0]  write_held_entry
 );
 
   // data sources, zero data otherwise
@@ -135,6 +139,17 @@ module dcs_write_encoder
         slot_beat[i] <= beat;
       end
     end
+  end
+
+  // ----------------------------------------------------------------------
+  // Write report
+  // ----------------------------------------------------------------------
+
+  // Writes in a slot that the controller has not taken, from flip-flops.
+  // The tracker holds their entries' DONE and map updates until they clear.
+  for (genvar i = 0; i < 2; i++) begin : g_held
+    assign write_held[i]       = slot_valid[i] & slot_command[i].write;
+    assign write_held_entry[i] = slot_command[i].tag[HBM_TAG_W-1:1];
   end
 
   // ----------------------------------------------------------------------
