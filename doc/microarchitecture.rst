@@ -175,7 +175,7 @@ select. In the s20 sign-off run of variant f3 that path, from
 ``head_select`` through the slot multiplexer and the tracker's 64-way
 identifier multiplexer to ``l2_rsp_id``, missed setup at SS by 55.3 ps
 (359 endpoints), with a BUFx24 driving 77 loads in it. The change adds
-20 flip-flops.
+20 flip-flops (s21 synthesis).
 
 ``dcs_tracker`` to ``dcs_write_encoder`` and the HBM command register:
 
@@ -218,10 +218,10 @@ flip-flops.
 
 The queue replaced a command register with a skid register behind it.
 In the s20 sign-off run of variant f3, ``hbm_cmd_ready`` reached the two
-valid bits and the load enables of both registers (about 660
-flip-flops), and with the 613 ps that the HBM port budget leaves outside
+valid bits and the load enables of both registers (644 flip-flops in
+synthesis), and with the 613 ps that the HBM port budget leaves outside
 the block those paths missed setup at SS (worst -32.2 ps, at
-``hbm_cmd_wdata[268]``). In synthesis (run r1, slow corner, ideal clock)
+``hbm_cmd_wdata[268]``). In the s21 synthesis (slow corner, ideal clock)
 the queue has 649 flip-flops against 644 before, ``hbm_cmd_ready``
 reaches 6 endpoints against 644 (one is a copy of the read pointer that
 synthesis adds for its fanout) with 143 ps of slack against 50 ps, and
