@@ -88,6 +88,11 @@ passed on b2fbf15, and on e8e9460 the runs ``test=basic`` and
 ``test=reset,reset_edges`` failed (``DONE of id 17 before its 1 HBM
 writes were issued``).
 
+``signoff run signoff/dcs_slice.toml --only coverage -j 4`` passes on
+b2fbf15 with 95.139% of lines (1,096 of 1,152) and 97.258% of branches
+(532 of 547), against 95.044% and 97.217% in s20. Both arms of the
+engine's new wait before the tag word write are reached.
+
 4 Not run
 =========
 
@@ -95,4 +100,5 @@ Placement, routing and the sign-off command were not run on the
 revision, so the figures above are estimates without wires or a clock
 tree. The command outputs and ``hbm_cmd_valid`` are the paths to watch
 at the top, where s20 and t11 already missed output setup at
-``hbm0_cmd_valid`` by 36.5 ps. Gatesim and mutants were not run.
+``hbm0_cmd_valid`` by 36.5 ps. Gatesim, mutants and the rtl and equiv
+checks were not run.
