@@ -55,13 +55,13 @@ MISS, fallback HIT and POISON, CONFIG) wait in their own registers in
 A WRITE or FILL entry waits until both its beats have passed stage 3. The
 write issuer in ``dcs_tracker`` then issues its HBM writes, one sector a
 cycle, through ``dcs_write_encoder``, which reads the write buffer and
-builds the beat. The DONE follows once the writes are issued and the
-entry's victims have been loaded into R4.
+builds the beat. The DONE follows once the controller has taken the
+writes and the entry's victims have been loaded into R4.
 
 2.2 HBM command arbitration
 ---------------------------
 
-One command is issued per cycle, from the HBM command register in
+One command is issued per cycle, from the two-slot command queue in
 ``dcs_write_encoder``. The fallback engine has first claim, then the
 write issuer, then the head of the request queue. A read is issued only
 when the return buffer has space reserved for its beat.
@@ -118,7 +118,9 @@ Signal                 Dir  Width  Meaning
 ``side_tag``           in   19
 ``side_data``          in   256
 ``side_taken``         out  1      the side response was loaded into R4
-``id_entry``           out  6      entry whose identifier is needed
+``id_entry``           out  6      entry whose identifier is needed: the
+                                   slot after the head, or the arriving
+                                   beat when fewer than two are queued
 ``id_value``           in   8      tracker: identifier of ``id_entry``
                                    (combinational from entry flip-flops)
 ``loaded_valid``       out  1      a beat response was loaded into R4
@@ -152,6 +154,29 @@ is ready in every cycle, so a queued response loads R4 whenever R4 is
 free, also in the first cycle after a stall, which gives the rule of the
 interface specification, section 4.4.
 
+R4 takes the identifier of a queued response from a register
+(``head_id``). Beside it are ``head_entry`` and ``second_entry``, the
+entries of the head and of the slot after it. When R4 takes the head,
+``head_entry`` and ``head_id`` load ``second_entry`` and its identifier
+from the tracker, and ``second_entry`` loads the entry of head+2 through
+a one-hot multiplexer over the slot entries, selected by ``head_select``
+moved on by two. While fewer than two beats are queued, the registers
+load from the arriving beat's entry instead. The path from
+``head_select`` to R4 is therefore one 128-way multiplexer, and the
+identifier lookup starts from flip-flops. The lookup, made up to one
+cycle before the response loads R4, stays valid until that load. An
+identifier is written only when its entry is allocated, which takes a
+free entry, and an entry is freed only when it owes no response
+(``entry_owed`` zero). That count rises at stage 3 and falls one cycle
+after the load into R4.
+
+The identifier registers replaced a lookup in series with the head
+select. In the s20 sign-off run of variant f3 that path, from
+``head_select`` through the slot multiplexer and the tracker's 64-way
+identifier multiplexer to ``l2_rsp_id``, missed setup at SS by 55.3 ps
+(359 endpoints), with a BUFx24 driving 77 loads in it. The change adds
+20 flip-flops (s21 synthesis).
+
 ``dcs_tracker`` to ``dcs_write_encoder`` and the HBM command register:
 
 =====================  ===  =====  ======================================
@@ -167,22 +192,47 @@ Signal                 Dir  Width  Meaning
 ``cmd_fields``         in   22     ``{dirty, valid, line valid, tag}``
                                    for an encoded beat
 ``cmd_landing``        in   288    fallback beat from a landing register
-``cmd_accept``         out  1      the command register takes it
+``cmd_accept``         out  1      the command queue takes it
 ``wb_raddr``           out  7      write buffer read ``{sector, entry}``
+``write_held``         out  2      slot i of the queue holds a write that
+                                   the controller has not taken
+``write_held_entry``   out  2x6    entry of the command in slot i
 =====================  ===  =====  ======================================
 
 The write buffer is read (``wb_ren``, ``wb_rsector``, ``wb_rentry`` from
 the tracker) one cycle before a write is offered, so that its data is
 valid in the cycle of the offer; an offer that is not taken reads again.
-``cmd_accept`` comes from a flip-flop: the command register has a
-288-bit skid register behind it, and ``cmd_accept`` is high while that is
-empty, so ``hbm_cmd_ready`` never reaches the tracker's arbitration in
-the same cycle. An offer is taken when ``cmd_valid`` and ``cmd_accept``
-are both high.
+The HBM command leaves from a queue of two slots, each holding the
+command and its 288-bit beat. A taken offer is written to the slot under
+the write pointer, and the controller reads the slot under the read
+pointer. An offer is taken when ``cmd_valid`` and ``cmd_accept`` are
+both high. ``cmd_accept`` is a flip-flop that is high while a slot is
+free, so ``hbm_cmd_ready`` never reaches the tracker's arbitration in
+the same cycle. ``hbm_cmd_ready`` reaches six flip-flops: the read
+pointer, the two slot valid bits, ``cmd_accept``, and the valid
+flip-flop that drives ``hbm_cmd_valid`` through the AND with
+``rst_sync_n``. The slot enables depend only on the offer. The other HBM
+outputs are one 2:1 multiplexer after the slots, selected by the read
+pointer. ``write_held`` and ``write_held_entry`` come from the slot
+flip-flops.
+
+The queue replaced a command register with a skid register behind it.
+In the s20 sign-off run of variant f3, ``hbm_cmd_ready`` reached the two
+valid bits and the load enables of both registers (644 flip-flops in
+synthesis), and with the 613 ps that the HBM port budget leaves outside
+the block those paths missed setup at SS (worst -32.2 ps, at
+``hbm_cmd_wdata[268]``). In the s21 synthesis (slow corner, ideal clock)
+the queue has 649 flip-flops against 644 before, ``hbm_cmd_ready``
+reaches 6 endpoints against 644 (one is a copy of the read pointer that
+synthesis adds for its fanout) with 143 ps of slack against 50 ps, and
+the outputs ``hbm_cmd_wdata``, ``hbm_cmd_addr`` and ``hbm_cmd_tag`` keep
+30 ps against 144 ps, the cost of the multiplexer and of the read
+pointer's fanout.
 
 In the return buffer ``l2_rsp_ready`` reaches no bank address and no data
 select. It steers the pointers, counts and flags, ``loaded_valid`` and
-``side_taken``, the clock gate enables of R4 and the head pointer, and a
+``side_taken``, the clock gate enables of R4 and the head pointer, the
+load enables of ``head_entry``, ``head_id`` and ``second_entry``, and a
 bank's write enable only for a beat that meets an empty queue.
 
 2.4 Tracker entries
@@ -225,6 +275,14 @@ into R4 and DONE acceptance reach the entry array one cycle late, so an
 entry retires one cycle after its last response. A two-sector WRITE or
 FILL is allocated only when both transfers are in the two-slot request
 queue.
+
+A DONE is requested only when the write encoder holds no write of the
+entry (``write_held``), and the fallback engine writes a set's tag and
+key words after its fallback writes only when none of them is held. The
+controller has therefore taken every write whose DONE or map update has
+gone out, which gives the reset rule of the interface specification,
+section 8.1. A DONE waits at most for the controller's stall, since the
+entry issues no further write.
 
 Codec requests go through two credit registers. Credit 0 serves the
 fallback engine and credit 1 CONFIG. A register is loaded
