@@ -1526,6 +1526,11 @@ module dcs_tracker
   logic              side_sector_q;
   logic [3:0]        side_status_q;
   logic [TAG_W-1:0]  side_tag_q;
+
+  // Synthesis recoded this select one-hot, with its unused code 3 taken
+  // as free, and the sign-off comparison of the response data register
+  // against the RTL then failed from that code (s20). Its encoding is kept.
+  (* fsm_encoding = "none" *)
   logic [1:0]        side_data_source;
 
   always_comb begin

@@ -79,8 +79,9 @@ module dcs_write_encoder
   // Two command slots, written in turn and read in turn. A taken offer is
   // written to the slot under the write pointer, so the slot enables stay
   // clear of hbm_cmd_ready, which reaches only the read pointer, the valid
-  // bits and cmd_accept. The HBM outputs are one multiplexer after the
-  // slots, and hbm_cmd_valid one gate after its own flip-flop.
+  // bits, cmd_accept and the select copies below. The HBM outputs are
+  // one multiplexer after the slots, and hbm_cmd_valid one gate after
+  // its own flip-flop.
   command_t          offer;
   command_t          slot_command [2];
   logic [BEAT_W-1:0] slot_beat    [2];
@@ -108,17 +109,29 @@ module dcs_write_encoder
     end
   end
 
+  // The HBM outputs take their slot select from copies of the read
+  // pointer, each driving 33 multiplexers, because one select for all
+  // 321 outputs needed a buffer tree ahead of them and left the HBM
+  // outputs 113 ps later (s21). The copies toggle with the pointer.
+  localparam int OUT_W       = 1 + CMD_ADDR_W + HBM_TAG_W + BEAT_W;
+  localparam int COPIES      = 10;
+  localparam int COPY_W      = (OUT_W + COPIES - 1) / COPIES;
+
+  logic [COPIES-1:0] read_copy;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid    <= 2'b00;
       write_pointer <= 1'b0;
       read_pointer  <= 1'b0;
+      read_copy     <= '0;
       out_valid     <= 1'b0;
       accept        <= 1'b1;
     end else begin
       slot_valid    <= slot_valid_next;
       write_pointer <= write_pointer ^ offer_taken;
       read_pointer  <= read_pointer ^ command_taken;
+      read_copy     <= read_copy ^ {COPIES{command_taken}};
       out_valid     <= slot_valid_next != 2'b00;
       accept        <= slot_valid_next != 2'b11;
     end
@@ -158,10 +171,18 @@ module dcs_write_encoder
 
   // Command valid falls at the clock edge after which the synchronized
   // reset is asserted.
+  logic [OUT_W-1:0] slot_out [2];
+  logic [OUT_W-1:0] hbm_out;
+
+  for (genvar i = 0; i < 2; i++) begin : g_out
+    assign slot_out[i] = {slot_command[i], slot_beat[i]};
+  end
+
+  for (genvar k = 0; k < OUT_W; k++) begin : g_select
+    assign hbm_out[k] = read_copy[k / COPY_W] ? slot_out[1][k] : slot_out[0][k];
+  end
+
   assign hbm_cmd_valid = out_valid & rst_n;
-  assign hbm_cmd_write = slot_command[read_pointer].write;
-  assign hbm_cmd_addr  = slot_command[read_pointer].addr;
-  assign hbm_cmd_tag   = slot_command[read_pointer].tag;
-  assign hbm_cmd_wdata = slot_beat[read_pointer];
+  assign {hbm_cmd_write, hbm_cmd_addr, hbm_cmd_tag, hbm_cmd_wdata} = hbm_out;
 
 endmodule
