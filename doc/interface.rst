@@ -521,11 +521,21 @@ SLICE_STATUS follows the map: a set entered after a double error is
 counted once the fallback engine has written its key word, which comes
 before the request's answer for the faulted sector.
 
-A map clear writes every map word to 0 and clears the home vector and
-``map_sets``. The slice then clears the map again as in section 5.1,
-which restores the check patterns in 256 cycles. The slice holds
-``l2_req_ready`` low from the clear request until both are done, and the
-clear starts only when the slice has no live entry.
+A map clear writes every map word to 0 (the zeroing) and clears the home
+vector and ``map_sets``. The slice then clears the map again as in
+section 5.1, which restores the check patterns in 256 cycles (the
+restore). The slice holds ``l2_req_ready`` low from the clear request
+until both are done, and the clear starts only when the slice has no
+live entry.
+
+A clear request waits at the slice until it has no live entry and no map
+check or restore is running. Requests that reach the slice while one
+waits are merged with it. A request that reaches the slice after the
+zeroing has begun is served on its own once the restore has ended, so
+two MAP_CLEAR writes in quick succession can keep ``l2_req_ready`` low
+for about 1,024 cycles. A core reset loses a clear that is still
+waiting. A reset during the zeroing leaves broken check patterns, so the
+map check after the release clears the map.
 
 7 Test
 ======
@@ -578,6 +588,29 @@ A run leaves every map word 0 and the home vectors clear. When a slice
 gets its macros back it clears its map as in section 5.1, which restores
 the check patterns in 256 cycles. A run keeps busy set for about 2,580
 cycles when every slice is idle at the start.
+
+A start and MAP_CLEAR writes may come in any order and at any spacing.
+The table below gives the outcome at one slice. In every case an
+accepted run ends with done set, and the slice opens its request port with a map that
+holds no set and has its check patterns intact.
+
+=============================  =============================================
+Arrival at the slice           Outcome
+=============================  =============================================
+run request while a clear      the run takes the place of the clear, and the
+waits for the slice to drain   restore after the run follows
+run request while the slice    the zeroing and the restore end, then the run
+zeroes or restores its map     takes the macros; a clear waiting by then is
+                               replaced by the run
+clear request during a run     the clear waits until the run has ended and
+                               the restore after it is done, then runs as
+                               in section 6
+=============================  =============================================
+
+A run that waits for a clear keeps busy set for up to 512 cycles longer.
+The refusal is judged from ``map_sets`` when the start arrives, and a
+slice's sets count until its zeroing ends, so a start that arrives while
+a map with sets is being cleared is refused unless the force bit is set.
 
 ``l2_req_ready`` of every slice is low from the start request until the
 slice has restored its check patterns after the run. ``tap_trst_n`` does

@@ -292,6 +292,7 @@ module dcs_slice
     .mbist_active     (mbist_active),
     .map_clear_busy   (map_clear_busy),
     .map_cleared      (map_cleared),
+    .map_taken        (map_test_en),
     .cam_set          (cam_set),
     .cam_hit          (cam_hit),
     .free_valid       (free_valid),

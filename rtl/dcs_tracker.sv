@@ -23,6 +23,7 @@ module dcs_tracker
   input  logic                   mbist_active,
   input  logic                   map_clear_busy,
   input  logic                   map_cleared,
+  input  logic                   map_taken,
 
   // request unit
   input  logic [SET_W-1:0]       cam_set,
@@ -193,6 +194,9 @@ module dcs_tracker
   // also gives the HBM controller its quiet time. A map clear or an MBIST
   // run is followed by the same clear once the map port is back, to
   // restore the patterns.
+  // The restore waits only for the MBIST engine to give the map back. A
+  // clear or run still pending starts once the slice is idle, which is
+  // after the restore, so waiting for it as well would deadlock.
   typedef enum logic [2:0] {
     M_TAGS,
     M_KEYS,
@@ -247,7 +251,7 @@ module dcs_tracker
         end
         M_WAIT: begin
           map_count <= '0;
-          if (~mbist_active & ~map_clear_busy) begin
+          if (~map_taken) begin
             map_step <= M_CLEAR;
           end
         end
