@@ -453,14 +453,45 @@ a VICTIM.
 The map words of a set are written in an order that a core reset cannot
 turn into a wrong hit: the tag word before the key word, and on a
 fallback miss the key word is first rewritten with the line invalid,
-before the first fallback HBM write. A map update that has started is
-always finished: once the tag word of an update has been written, its
-key word is written in the next cycle even when ``rst_n`` is asserted in
-between, and a rewrite of the key alone is a single write. A reset
-therefore never leaves a tag word of one update beside the key word of
-another, and it cannot corrupt the address or data of a map write,
-because the slice's logic sees ``rst_n`` change only at clk edges
-(section 8.1).
+before the first fallback HBM write. The final tag and key words of a
+fallback WRITE or FILL are written only after the HBM controller has
+taken every fallback write of the request, each seen with
+``hbm_cmd_valid`` and ``hbm_cmd_ready`` high. A reset withdraws the
+commands that the controller has not taken (section 8.1), and the key
+then still shows the set as it was before the final update. A map update
+that has started is always finished: once the tag word of an update has
+been written, its key word is written in the next cycle even when
+``rst_n`` is asserted in between, and a rewrite of the key alone is a
+single write. A reset therefore never leaves a tag word of one update
+beside the key word of another, and it cannot corrupt the address or
+data of a map write, because the slice's logic sees ``rst_n`` change
+only at clk edges (section 8.1).
+
+A core reset in any cycle of a fallback WRITE or FILL with tag B, on a
+line that held tag A, leaves the set in one of the states below. The
+READ is one sent after the quiet time. On a hit A equals B.
+
+============================  ======================  ==========================
+Reset falls                   Map words               Later READ of A or B
+============================  ======================  ==========================
+before the key is rewritten   as before the request   as before the request
+invalid, on a miss
+after that rewrite and        key with the line       MISS with tag 0, without
+before the final tag word,    invalid, tag word A     an HBM read
+on a miss
+before the final tag word,    as before the request   as the old key says
+on a hit
+after the final tag word      as after the request    as after the request
+============================  ======================  ==========================
+
+A reset loses the request's fallback HBM writes that the controller had
+not taken, together with its DONE. On a hit, a sector whose write the
+controller took before the reset holds the new data under the same tag,
+and a READ returns it as a HIT when the old key shows the sector valid.
+Its dirty bit is then the old key's, so data of a WRITE that never
+received its DONE can later be replaced without a VICTIM. No reset leaves
+a key that shows a sector valid beside a fallback beat written for
+another tag.
 
 5.3 Fallback operations
 -----------------------
@@ -716,8 +747,9 @@ entry retires once its writes are issued, not completed.
 A write counts as issued once it is in the slice's HBM command register,
 which has one skid register behind it. A core reset that comes while the
 controller holds ``hbm_cmd_ready`` low can therefore drop a write whose
-DONE or map update has already gone out. This version does not close
-that gap.
+DONE has already gone out. This version does not close that gap. A
+fallback map update waits for the controller to take the writes
+(section 5.2), so a dropped write never leaves a map key pointing at it.
 
 8.2 TAP reset
 -------------

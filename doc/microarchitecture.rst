@@ -202,13 +202,24 @@ The map check runs from a small sequencer beside the home vector: 128
 tag-word reads, then either 128 key-word reads that rebuild the vector or
 256 writes that clear the map, key word before tag word. The same clear
 runs after ``map_cleared`` once ``dcs_slice_mbist`` has let go of the
-map, to put the check patterns back. ``quiet`` is high until the
+map (``map_taken``, its ``map_test_en``), to put the check patterns back.
+It does not wait for a clear or run that is still pending, because those
+start only when the slice is idle, after the restore. ``quiet`` is high until the
 sequencer is done, so it also holds the request port closed and drops
 read returns. The key word of a set update is written by a flip-flop
 without reset (``key_write_due``), loaded when the tag word is written.
 The write therefore follows its tag word even when ``rst_n`` arrives in
 between, and it takes the map port ahead of the check. The engine
 registers that form the key word hold their values through reset.
+
+The final tag and key words of a fallback WRITE or FILL wait until the
+controller has taken the engine's fallback writes, so that a reset that
+withdraws a write leaves the old key. The tracker counts the commands in
+the command and skid registers from the offers taken and a registered
+copy of ``hbm_cmd_valid`` and ``hbm_cmd_ready`` (``hbm_cmd_taken``), and
+``engine_unaccepted`` holds the place of the engine's last write among
+them. The engine leaves ``E_NEXT`` for ``E_TAG_WRITE`` only when that is
+0, about two cycles after the write is taken.
 
 For a double error the engine first finds a free slot, then re-reads the
 other sector through the decode pipeline and takes the line's tag from

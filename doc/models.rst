@@ -16,8 +16,8 @@ HBM, the fallback map and the codec for one slice. The pipeline model
 (``model/dcs_pipeline.m``) follows the decode pipeline, the return buffer
 and the codec credits cycle by cycle. Both are checked with Debian's
 ``rumur`` (2025.02.02), whose generated C is compiled with
-``cc -O2 -mcx16 -pthread`` and run on 4 threads under a limit of
-300 seconds.
+``cc -O2 -mcx16 -pthread`` and run on 4 threads (``MODEL_THREADS``) under
+a limit of 300 seconds.
 
 Each model is cut to the smallest size at which requests meet on one set,
 one buffer or one credit. The run figures below are from ``make model`` on
@@ -26,16 +26,20 @@ the 15-core project machine.
 ============  ===========================================  ===========  ===========  ========  ======
 Model         Size                                         States       Time         Memory    Result
 ============  ===========================================  ===========  ===========  ========  ======
-messages      2 entries, 2 sets, 2 tags, 2 data values,    8,625,948    136-152 s    650 MB    pass
+messages      2 entries, 2 sets, 2 tags, 2 data values,    8,884,484    164-165 s    700 MB    pass
               2 credits, 2 map slots, 2 buffer slots,
               3 requests, one fault or one reset a run
-pipeline      2 entries, 4 buffer slots in 2 banks,        1,054,574    25-28 s      50 MB     pass
+pipeline      2 entries, 4 buffer slots in 2 banks,        1,054,574    25 s         50 MB     pass
               2 credits, 3 requests
 ============  ===========================================  ===========  ===========  ========  ======
 
-A state of the message model takes 395 bits and one of the pipeline
-model 149 bits. The times are the spread of three runs on a shared
-machine.
+A state of the message model takes 435 bits and one of the pipeline
+model 149 bits. The figures are from the runs that followed the posted
+fallback writes of case M-7: two of the message model and one of the
+pipeline model, each on 3 threads (``MODEL_THREADS=3``) on a shared
+machine. The memory of the message model is the verifier's peak resident
+size in one of them. Before M-7 the message model took 8,625,948 states
+and 136 to 152 s on 4 threads.
 
 2 Message model
 ===============
@@ -79,6 +83,12 @@ accepted messages as the design, or a superset of them.
   last map write. The codec's landing is one step with the beat's arrival.
 - The return buffer is a queue of two responses, reserved at read issue.
   A side response goes to L2 only when the queue is empty.
+- A fallback HBM write changes the array when it is issued and is posted
+  until the engine moves on to the map words. A core reset withdraws
+  any subset of the posted writes and puts back the beats they replaced.
+  Writes are posted only while the run still has its reset to come,
+  since their acceptance cannot be seen otherwise. Normal writes are
+  applied at issue and never withdrawn.
 
 2.2 Checks
 ----------
@@ -126,18 +136,21 @@ Cover points confirm that the run reaches the cases of interest. All of
 the following are reached: a double error met by a WRITE or FILL, a set
 entered in the map, a set refused by a full map, the VICTIM of the other
 sector after a double error, a stale beat dropped in the quiet time, the
-key invalidated before a fallback miss write, fallback HIT and VICTIM
-through the codec, an uncorrectable fallback beat, both credits in use, a
-fallback command waiting for a credit, a side response waiting behind a
-queued beat, two entries in flight, and a line left with two tags by a
-reset.
+key invalidated before a fallback miss write, a fallback write withdrawn
+by a reset, fallback HIT and VICTIM through the codec, an uncorrectable
+fallback beat, both credits in use, a fallback command waiting for a
+credit, a side response waiting behind a queued beat, two entries in
+flight, and a line left with two tags by a reset.
 
 2.3 Left out
 ------------
 
 The message model leaves out CONFIG requests, map clear and MBIST,
 corrected single errors, the slot search and home vector of the map, the
-HBM command handshake, and the sector order of the writes within a cycle.
+HBM command handshake of reads and normal writes, and the sector order
+of the writes within a cycle. A normal write dropped by a reset after
+its DONE (section 8.1 of the interface specification) is therefore not
+reached.
 It runs at most three requests, so sequences that need four requests on
 one set (for example two fallback lines contending for the credits) are
 reached only through the start layouts. With one fault a run, a second
@@ -224,11 +237,11 @@ three requests.
 4 Findings and decisions
 ========================
 
-The first runs found the cases below. Each finding is a rule that the
-model now follows, and each can be replayed by setting its switch to
-false at the top of the model. M-1 to M-5 concern the interface
-specification (M-2 is in its current text), M-6 confirms one of its
-rules, and P-1 concerns the microarchitecture.
+The first runs found the cases below, except M-7. Each finding is a
+rule that the model now follows, and each can be replayed by setting its
+switch to false at the top of the model. M-1 to M-5 and M-7 concern the
+interface specification (M-2 is in its current text), M-6 confirms one
+of its rules, and P-1 concerns the microarchitecture.
 
 =====  ==============================  ==================================================
 ID     Switch                          Rule the model follows
@@ -248,6 +261,9 @@ M-5    ``SECTOR_WRITE_RULE``           A WRITE or FILL rewrites a sector outside
                                        and the request's tag.
 M-6    ``QUIET_COVERS_LATENCY``        The quiet time after a core reset lasts until every
                                        read issued before it has returned.
+M-7    ``ACCEPT_BEFORE_MAP``           A fallback WRITE or FILL writes its final map words
+                                       only after the controller has taken every fallback
+                                       write of the request.
 P-1    ``DRAIN_COUNTS_AS_QUEUED``      The queue counts as empty for the bypass only when
                                        both banks and the drain register are empty.
 =====  ==============================  ==================================================
@@ -300,6 +316,19 @@ flight twice and the old beat can be taken as the new read's. The quiet
 time of section 8.1 prevents it as long as it exceeds the controller's
 longest read latency.
 
+M-7. This case was found in the RTL after the models were written, and
+the model gained the posted writes of section 2.1 to reproduce it. With M-3 and
+M-4 in place, the engine still wrote its tag and key words once its
+fallback writes were in the command register. A core reset while the
+controller held ``hbm_cmd_ready`` low withdrew the writes, and the key
+then showed the new tag valid beside the old line's beats. A later READ
+of the new tag was a HIT with the old line's data. With the switch false
+the model finds it in under a second ("map never pairs a tag with
+another tag's data"): a set converted with its line invalid, a WRITE of
+one sector, its posted fallback write, both map words, and a reset that
+withdraws the write. Section 5.2 of the interface specification now
+makes the map words wait for the controller.
+
 P-1. Section 2.3 of the microarchitecture lets a beat bypass "when the
 queue is empty". If that looks at the banks alone, a beat that has just
 been read into the drain register is overtaken by the next stage 3 beat
@@ -349,6 +378,10 @@ M-6    READ {A, S, both} and READ {B, T, both} in flight. Assert  No response fo
        the quiet time, the last one in its final cycle. Send      checked.
        READ {A, S, both} in the first cycle that
        ``l2_req_ready`` is high.
+M-7    Enter S in the map. WRITE {A, S, both}. WRITE {B, S,       READ {B, S, both} is a MISS with tag
+       both} with ``hbm_cmd_ready`` held low from its first       0 for both sectors, never a HIT with
+       fallback HBM write, and ``rst_n`` 30 cycles after its      A's data.
+       second. After the quiet time, READ {B, S, both}.
 P-1    Two-sector READ. A CONFIG response holds R4 with           The two responses leave in arrival
        ``l2_rsp_ready`` low when the first beat reaches stage     order.
        3. Raise ``l2_rsp_ready`` in the cycle the second beat

@@ -19,15 +19,17 @@ const
   RESET_LIMIT   : 1;
   REQUEST_LIMIT : 3;
 
-  -- Each switch selects a rule that the first runs showed to be needed.
-  -- Set one to false to replay the counterexample behind it. The last one
-  -- ends the quiet time before every old read has returned.
+  -- Each switch selects a rule that a run showed to be needed.
+  -- Set one to false to replay the counterexample behind it.
+  -- QUIET_COVERS_LATENCY false ends the quiet time before every old read
+  -- has returned.
   POISON_ON_WRITE           : true;
   POISON_ON_FALLBACK_VICTIM : true;
   INVALIDATE_FIRST          : true;
   TAG_BEFORE_KEY            : true;
   SECTOR_WRITE_RULE         : true;
   QUIET_COVERS_LATENCY      : true;
+  ACCEPT_BEFORE_MAP         : true;
 
 -- ----------------------------------------------------------------------
 -- Types
@@ -99,6 +101,14 @@ type
     owner  : Tag;
   end;
 
+  -- A fallback write that the HBM controller has not yet taken, with the
+  -- beat that it replaced.
+  Posted : record
+    valid  : boolean;
+    set    : SetId;
+    before : Beat;
+  end;
+
   -- Content that L2 expects of one sector, from the responses it got.
   Expect : record
     valid : boolean;
@@ -151,6 +161,7 @@ var
   map           : array [SetId] of MapSet;
   map_free      : 0..MAP_SLOTS;
   codec         : array [Credit] of CodecSlot;
+  posted        : array [Sector] of Posted;
   quiet         : boolean;
   faults_left   : 0..FAULT_LIMIT;
   resets_left   : 0..RESET_LIMIT;
@@ -171,6 +182,12 @@ begin
     end;
   end;
   error "a line has two sectors";
+end;
+
+procedure clear_posted(s : Sector);
+begin
+  undefine posted[s];
+  posted[s].valid := false;
 end;
 
 function set_busy(set : SetId) : boolean;
@@ -501,6 +518,13 @@ begin
       case ENCODING:
         if !exists s : Sector do t.write[s] end & !entry_codec(e) then
           moved := true;
+          -- The map words wait until the controller has taken every
+          -- write. Without the wait, a write stays open to withdrawal.
+          if ACCEPT_BEFORE_MAP then
+            for s : Sector do
+              clear_posted(s);
+            end;
+          end;
           if TAG_BEFORE_KEY then
             t.phase := TAG_WRITING;
           else
@@ -656,6 +680,9 @@ begin
   end;
   for c : Credit do
     free_codec(c);
+  end;
+  for s : Sector do
+    clear_posted(s);
   end;
   quiet         := false;
   faults_left   := FAULT_LIMIT;
@@ -1041,6 +1068,14 @@ begin
   alias t : tracker[e] do
   alias h : hbm[t.set][codec[c].sector] do
     assert t.live & t.phase = ENCODING "encoded beat for no write";
+    -- A write is posted only while a reset can still withdraw it, since
+    -- otherwise its acceptance is never seen. An earlier write of the
+    -- sector still posted is taken as accepted, since it stands ahead.
+    if resets_left > 0 & faults_left = FAULT_LIMIT then
+      posted[codec[c].sector].valid  := true;
+      posted[codec[c].sector].set    := t.set;
+      posted[codec[c].sector].before := h;
+    end;
     undefine h;
     h.format := FALLBACK;
     h.data   := codec[c].data;
@@ -1213,7 +1248,10 @@ begin
 end;
 end;
 
--- The HBM controller keeps its reads in flight through a core reset.
+-- The HBM controller keeps its reads in flight through a core reset. It
+-- may have taken none, one or both of the posted fallback writes, and the
+-- others are withdrawn.
+ruleset taken : Sector; count : 0..2 do
 rule "core reset"
   resets_left > 0 & faults_left = FAULT_LIMIT
 ==>
@@ -1235,7 +1273,15 @@ begin
   for c : Credit do
     free_codec(c);
   end;
+  for s : Sector do
+    if posted[s].valid & (count = 0 | (count = 1 & s != taken)) then
+      cover "reset withdraws a fallback write" true;
+      hbm[posted[s].set][s] := posted[s].before;
+    end;
+    clear_posted(s);
+  end;
   quiet := true;
+end;
 end;
 
 rule "quiet time ends"

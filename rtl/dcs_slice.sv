@@ -363,6 +363,7 @@ module dcs_slice
     .cmd_fields       (cmd_fields),
     .cmd_landing      (cmd_landing),
     .cmd_accept       (cmd_accept),
+    .hbm_cmd_taken    (hbm_cmd_valid & hbm_cmd_ready),
     .wb_ren           (wb_ren),
     .wb_rsector       (wb_rsector),
     .wb_rentry        (wb_rentry),

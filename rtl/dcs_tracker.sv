@@ -104,6 +104,7 @@ module dcs_tracker
   output logic [FIELD_W-1:0]     cmd_fields,
   output logic [BEAT_W-1:0]      cmd_landing,
   input  logic                   cmd_accept,
+  input  logic                   hbm_cmd_taken,
   output logic                   wb_ren,
   output logic                   wb_rsector,
   output logic [ENTRY_W-1:0]     wb_rentry,
@@ -803,6 +804,8 @@ module dcs_tracker
   logic [1:0]          engine_fill_keep;
   logic                engine_has_other;
   logic                reread_seen;
+  logic [1:0]          command_count;
+  logic [1:0]          engine_unaccepted;
 
   assign engine_is_read  = engine_op == OP_READ;
   assign map_full        = map_sets[7];
@@ -964,7 +967,7 @@ module dcs_tracker
             engine_state <= E_ENCODE_READ;
           end else if (engine_is_read | engine_refused_set) begin
             engine_state <= E_FINISH;
-          end else begin
+          end else if (engine_unaccepted == 2'd0) begin
             engine_state <= E_TAG_WRITE;
           end
         end
@@ -1021,6 +1024,32 @@ module dcs_tracker
           engine_state <= E_IDLE;
         end
       endcase
+    end
+  end
+
+  // HBM write acceptance
+  // The final map words go out only once the controller has taken every
+  // fallback write of the update. A reset withdraws a command still in the
+  // skid or command register, and a key written ahead of it would pair the
+  // new tag with the old data. The count holds the place of the engine's
+  // last write in those registers, which pass commands in order. The
+  // acceptance is registered first to keep hbm_cmd_ready off the tracker's
+  // paths, so the count may run one command high for a cycle.
+  logic hbm_cmd_taken_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hbm_cmd_taken_q   <= 1'b0;
+      command_count     <= 2'd0;
+      engine_unaccepted <= 2'd0;
+    end else begin
+      hbm_cmd_taken_q <= hbm_cmd_taken;
+      command_count   <= command_count + {1'b0, cmd_valid & cmd_accept} - {1'b0, hbm_cmd_taken_q};
+      if (engine_issued & engine_offer_write) begin
+        engine_unaccepted <= command_count + 2'd1 - {1'b0, hbm_cmd_taken_q};
+      end else if (hbm_cmd_taken_q & (engine_unaccepted != 2'd0)) begin
+        engine_unaccepted <= engine_unaccepted - 2'd1;
+      end
     end
   end
 
