@@ -82,8 +82,8 @@ function checks on f6.
 Weaknesses found and not yet fixed:
 
 - A core reset while the HBM controller holds `hbm_cmd_ready` low can
-  drop a write whose DONE or map update has already gone out
-  (`doc/interface.rst` section 8.1).
+  drop a write whose DONE has already gone out (`doc/interface.rst`
+  section 8.1).
 - Fallback requests are served one at a time by the fallback engine, so
   a two-sector fallback READ holds the requests behind it for about 250
   cycles.
@@ -95,19 +95,21 @@ Weaknesses found and not yet fixed:
 - Zero-delay simulation cannot show the corruption of DR-16 itself; its
   test checks that the outputs change only at clock edges and that the
   map is consistent after resets at arbitrary times.
-- MBIST can hang until the next reset: when a second MAP_CLEAR arrives
-  while a first is still clearing and the MBIST start reaches the slices
-  before the first clear ends, each slice's MBIST engine waits for the
-  slice to be idle in ENGINE_WAIT, while the tracker waits in M_WAIT for
-  `clear_pending`, which drops only in ENGINE_WAIT once the slice is
-  idle. The specification does not forbid the sequence. It was found by
-  a bench sequence (MAP_CLEAR to slices 0 to 6 from slice 7) that is not
-  yet a bench run, since the RTL is frozen and the fix is open.
-- A reset that lands between a fallback write's HBM command and its final
-  key write leaves the set with its old tag, and a later read of it
-  sees the old tag. The bench does not model the map after a reset cuts
-  a request, so no run covers it; one surviving mutant (the key
-  rewritten as invalid ahead of the write) shows the gap.
+- Two MAP_CLEAR writes close together, the second reaching a slice
+  while the first is clearing (or in the cycle after its zeroing ends),
+  with or without an MBIST start before the first clear ends, hung the
+  slice and MBIST until the next reset. The map restore now waits only
+  for the MBIST engine to give the map back, and the interface
+  specification (sections 6 and 7.2) gives the outcome of every order.
+  The sequences are not yet bench runs.
+- A core reset while the controller held back a fallback write could
+  leave the key showing the new tag beside the old line's beats, and a
+  later READ of the new tag was a HIT with the old data. The final map
+  words now wait until the controller has taken the writes (interface
+  specification, section 5.2; case M-7 of the protocol models). No bench
+  run covers it: the bench's reference keeps the map as if a cut request
+  had finished, so it accepted that HIT before the fix and would report
+  the MISS that section 5.2 now specifies as an error.
 
 ## Documents
 
