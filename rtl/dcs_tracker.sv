@@ -1617,7 +1617,9 @@ module dcs_tracker
   end
 
   assign idle = (live == '0) & empty & ~side_busy & ~quiet;
-  assign hold = mbist_run_q | mbist_active | map_clear_busy;
+  // map_cleared covers the cycle between the end of a clear and the
+  // restore, in which neither the engine nor the sequencer is busy.
+  assign hold = mbist_run_q | mbist_active | map_clear_busy | map_cleared;
 
   // ----------------------------------------------------------------------
   // Home vector and map counters
