@@ -454,14 +454,45 @@ a VICTIM.
 The map words of a set are written in an order that a core reset cannot
 turn into a wrong hit: the tag word before the key word, and on a
 fallback miss the key word is first rewritten with the line invalid,
-before the first fallback HBM write. A map update that has started is
-always finished: once the tag word of an update has been written, its
-key word is written in the next cycle even when ``rst_n`` is asserted in
-between, and a rewrite of the key alone is a single write. A reset
-therefore never leaves a tag word of one update beside the key word of
-another, and it cannot corrupt the address or data of a map write,
-because the slice's logic sees ``rst_n`` change only at clk edges
-(section 8.1).
+before the first fallback HBM write. The final tag and key words of a
+fallback WRITE or FILL are written only after the HBM controller has
+taken every fallback write of the request, each seen with
+``hbm_cmd_valid`` and ``hbm_cmd_ready`` high. A reset withdraws the
+commands that the controller has not taken (section 8.1), and the key
+then still shows the set as it was before the final update. A map update
+that has started is always finished: once the tag word of an update has
+been written, its key word is written in the next cycle even when
+``rst_n`` is asserted in between, and a rewrite of the key alone is a
+single write. A reset therefore never leaves a tag word of one update
+beside the key word of another, and it cannot corrupt the address or
+data of a map write, because the slice's logic sees ``rst_n`` change
+only at clk edges (section 8.1).
+
+A core reset in any cycle of a fallback WRITE or FILL with tag B, on a
+line that held tag A, leaves the set in one of the states below. The
+READ is one sent after the quiet time. On a hit A equals B.
+
+============================  ======================  ==========================
+Reset falls                   Map words               Later READ of A or B
+============================  ======================  ==========================
+before the key is rewritten   as before the request   as before the request
+invalid, on a miss
+after that rewrite and        key with the line       MISS with tag 0, without
+before the final tag word,    invalid, tag word A     an HBM read
+on a miss
+before the final tag word,    as before the request   as the old key says
+on a hit
+after the final tag word      as after the request    as after the request
+============================  ======================  ==========================
+
+A reset loses the request's fallback HBM writes that the controller had
+not taken, together with its DONE. On a hit, a sector whose write the
+controller took before the reset holds the new data under the same tag,
+and a READ returns it as a HIT when the old key shows the sector valid.
+Its dirty bit is then the old key's, so data of a WRITE that never
+received its DONE can later be replaced without a VICTIM. No reset leaves
+a key that shows a sector valid beside a fallback beat written for
+another tag.
 
 5.3 Fallback operations
 -----------------------
@@ -522,11 +553,21 @@ SLICE_STATUS follows the map: a set entered after a double error is
 counted once the fallback engine has written its key word, which comes
 before the request's answer for the faulted sector.
 
-A map clear writes every map word to 0 and clears the home vector and
-``map_sets``. The slice then clears the map again as in section 5.1,
-which restores the check patterns in 256 cycles. The slice holds
-``l2_req_ready`` low from the clear request until both are done, and the
-clear starts only when the slice has no live entry.
+A map clear writes every map word to 0 (the zeroing) and clears the home
+vector and ``map_sets``. The slice then clears the map again as in
+section 5.1, which restores the check patterns in 256 cycles (the
+restore). The slice holds ``l2_req_ready`` low from the clear request
+until both are done, and the clear starts only when the slice has no
+live entry.
+
+A clear request waits at the slice until it has no live entry and no map
+check or restore is running. Requests that reach the slice while one
+waits are merged with it. A request that reaches the slice after the
+zeroing has begun is served on its own once the restore has ended, so
+two MAP_CLEAR writes in quick succession can keep ``l2_req_ready`` low
+for about 1,024 cycles. A core reset loses a clear that is still
+waiting. A reset during the zeroing leaves broken check patterns, so the
+map check after the release clears the map.
 
 7 Test
 ======
@@ -579,6 +620,29 @@ A run leaves every map word 0 and the home vectors clear. When a slice
 gets its macros back it clears its map as in section 5.1, which restores
 the check patterns in 256 cycles. A run keeps busy set for about 2,580
 cycles when every slice is idle at the start.
+
+A start and MAP_CLEAR writes may come in any order and at any spacing.
+The table below gives the outcome at one slice. In every case an
+accepted run ends with done set, and the slice opens its request port with a map that
+holds no set and has its check patterns intact.
+
+=============================  =============================================
+Arrival at the slice           Outcome
+=============================  =============================================
+run request while a clear      the run takes the place of the clear, and the
+waits for the slice to drain   restore after the run follows
+run request while the slice    the zeroing and the restore end, then the run
+zeroes or restores its map     takes the macros; a clear waiting by then is
+                               replaced by the run
+clear request during a run     the clear waits until the run has ended and
+                               the restore after it is done, then runs as
+                               in section 6
+=============================  =============================================
+
+A run that waits for a clear keeps busy set for up to 512 cycles longer.
+The refusal is judged from ``map_sets`` when the start arrives, and a
+slice's sets count until its zeroing ends, so a start that arrives while
+a map with sets is being cleared is refused unless the force bit is set.
 
 ``l2_req_ready`` of every slice is low from the start request until the
 slice has restored its check patterns after the run. ``tap_trst_n`` does
