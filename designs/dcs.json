@@ -59,18 +59,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=basic",
-      "+test=collide,late_fill",
+      "+test=config,basic",
+      "+test=collide,late_fill,fallback,lookup_lines",
       "+test=buffer_full,stalls,stall_latency",
-      "+test=fallback,lookup_lines",
-      "+test=double,lost_dirty",
-      "+test=map",
-      "+test=config",
-      "+test=reset,reset_edges",
+      "+test=map,double,lost_dirty",
+      "+test=cut_m3,cut_m4,cut_m5,cut_m5d,reset,reset_edges",
       "+test=mbist +macro_init=ones",
       "+test=workload",
       "+test=mbist_fault +macro_fault=u_slice_5.",
-      "+test=power_up +macro_init=random"
+      "+test=power_up +macro_init=random",
+      "+test=mbist_clear",
+      "+test=held_write",
+      "+test=cut_fallback"
     ]
   },
   "spec": "doc/interface.rst",

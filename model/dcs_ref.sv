@@ -323,6 +323,75 @@ module dcs_ref;
   endfunction
 
   // ----------------------------------------------------------------------
+  // Fallback set cut by a core reset
+  // ----------------------------------------------------------------------
+
+  // The map words are written tag first, and a miss clears the line valid
+  // bit before its first fallback HBM write. A WRITE or FILL on a set in
+  // the map that a reset cuts therefore leaves the line that the set held
+  // before it, the line that it installs, or the line invalid. Once its
+  // DONE has gone out, only the installed line.
+  function automatic map_entry_t entry_of(input logic [23:0] set);
+    if (map.exists(set))
+      return map[set];
+    return '0;
+  endfunction
+
+  function automatic map_entry_t invalid_entry(input map_entry_t entry);
+    map_entry_t result;
+    result            = entry;
+    result.line_valid = 1'b0;
+    return result;
+  endfunction
+
+  // The answers to a READ had the set held this entry and these beats in
+  // the map. The model's own state is left as it was.
+  function automatic void read_as(input map_entry_t entry, input logic [287:0] beat0, input logic [287:0] beat1,
+                                  input logic [7:0] id, input logic [42:0] address, input logic [1:0] mask);
+    logic [23:0]  set;
+    map_entry_t   kept_entry;
+    logic         kept_in_map;
+    logic [287:0] kept_beat [2];
+    int unsigned  kept_corrected;
+    int unsigned  kept_uncorrectable;
+
+    set                = address[23:0];
+    kept_in_map        = map.exists(set);
+    kept_entry         = entry_of(set);
+    kept_beat[0]       = stored(set, 1'b0);
+    kept_beat[1]       = stored(set, 1'b1);
+    kept_corrected     = codec_corrected;
+    kept_uncorrectable = codec_uncorrectable;
+
+    map[set] = entry;
+    store(set, 1'b0, beat0);
+    store(set, 1'b1, beat1);
+    responses.delete();
+    writes.delete();
+    reads_first    = 2'b00;
+    reads_second   = 2'b00;
+    reads_fallback = 2'b00;
+    fallback_read(id, set, address[42:24], mask);
+
+    if (kept_in_map)
+      map[set] = kept_entry;
+    else
+      map.delete(set);
+    store(set, 1'b0, kept_beat[0]);
+    store(set, 1'b1, kept_beat[1]);
+    codec_corrected     = kept_corrected;
+    codec_uncorrectable = kept_uncorrectable;
+  endfunction
+
+  // the set takes the line that the answers showed
+  function automatic void settle(input logic [23:0] set, input map_entry_t entry, input logic [287:0] beat0,
+                                 input logic [287:0] beat1);
+    map[set] = entry;
+    store(set, 1'b0, beat0);
+    store(set, 1'b1, beat1);
+  endfunction
+
+  // ----------------------------------------------------------------------
   // Normal format
   // ----------------------------------------------------------------------
 

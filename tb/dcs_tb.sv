@@ -269,6 +269,7 @@ module dcs_tb;
   int           config_request [8] = '{default: 0};
   int           config_served  [8];
   logic [31:0]  config_read    [8];
+  logic         slice_cut      [8];
 
   for (genvar s = 0; s < 8; s++) begin : g_slice
     dcs_tb_slice u_env (
@@ -312,7 +313,8 @@ module dcs_tb;
       .config_value        (config_value[s]),
       .config_request      (config_request[s]),
       .config_served       (config_served[s]),
-      .config_read         (config_read[s])
+      .config_read         (config_read[s]),
+      .cut                 (slice_cut[s])
     );
   end
 
@@ -453,6 +455,30 @@ module dcs_tb;
   task automatic core_reset(input int cycles);
     core_reset_at(0.3, cycles);
   endtask
+
+  // A slice's reset sweep asks for rst_n at a cycle of its own choosing.
+  // rst_n falls at the falling edge of clk after the request and is held
+  // for three edges.
+  logic         cutting;
+
+  initial
+    cutting = 1'b0;
+
+  always @(negedge clk) begin
+    if (!cutting && rst_n && (slice_cut[0] || slice_cut[1] || slice_cut[2] || slice_cut[3] || slice_cut[4] ||
+                              slice_cut[5] || slice_cut[6] || slice_cut[7])) begin
+      cutting = 1'b1;
+      fork
+        begin
+          rst_n = 1'b0;
+          repeat (3) @(posedge clk);
+          #(period_ns * 0.6);
+          rst_n   = 1'b1;
+          cutting = 1'b0;
+        end
+      join_none
+    end
+  end
 
   // ----------------------------------------------------------------------
   // Configuration access through a slice
@@ -965,6 +991,99 @@ module dcs_tb;
     end
   endtask
 
+  // MAP_CLEAR of slices 0 to 6 from slice 7, a second MAP_CLEAR while the
+  // first is clearing, then an MBIST start. The MBIST_CTRL scan waits in
+  // Pause-DR, so that its Update-DR follows the second clear at once.
+  logic         tap_parked;
+  logic         tap_release;
+
+  task automatic mbist_park(input logic [49:0] value);
+    logic        tdo;
+    logic [63:0] word;
+    word = {14'd0, value};
+    tap_cycle(1'b1, 1'b0, tdo);
+    tap_cycle(1'b0, 1'b0, tdo);
+    tap_cycle(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 50; i++)
+      tap_cycle(i == 49, word[i], tdo);
+    tap_cycle(1'b0, 1'b0, tdo);
+    tap_parked = 1'b1;
+    while (!tap_release)
+      tap_cycle(1'b0, 1'b0, tdo);
+    tap_cycle(1'b1, 1'b0, tdo);
+    tap_cycle(1'b1, 1'b0, tdo);
+    tap_cycle(1'b0, 1'b0, tdo);
+    mbist_control = value;
+    tap_parked    = 1'b0;
+  endtask
+
+  task automatic test_mbist_clear();
+    mbist_status_t status;
+    logic [31:0]   result;
+    logic [47:0]   all;
+    longint        start_cycle;
+
+    all         = '1;
+    tap_parked  = 1'b0;
+    tap_release = 1'b0;
+    run_phase("fallback_one", 8'h7F);
+    check_registers(1'b1);
+
+    tap_logic_reset();
+    tap_ir(IR_MBIST_CTRL);
+    fork
+      mbist_park({2'b11, all});
+    join_none
+    wait (tap_parked);
+    config_on(7, 1'b1, 8'h08, 32'h0000_007F, result);
+    config_on(7, 1'b1, 8'h08, 32'h0000_007F, result);
+    if (result[6:0] != 7'h7F)
+      top_fail($sformatf("second MAP_CLEAR write answered %08h, so the first clear had already ended", result));
+    start_cycle = cycle;
+    tap_release = 1'b1;
+    wait (!tap_parked);
+
+    // MBIST_STAT until done, for at most about 12,000 cycles
+    tap_ir(IR_MBIST_STAT);
+    do begin
+      mbist_read(status);
+    end while ((status.busy || !status.done) && cycle < start_cycle + 12000);
+    if (status.busy || !status.done) begin
+      top_fail($sformatf("MBIST run started during a repeated MAP_CLEAR is not done %0d cycles after the start (busy %0d done %0d), the slices are hung",
+                         cycle - start_cycle, status.busy, status.done));
+      $display("MBIST_CLEAR FAIL");
+      return;
+    end
+    $display("NOTE MBIST run after the repeated MAP_CLEAR done within %0d cycles of the start", cycle - start_cycle);
+    check_status(status, 1'b0, 1'b1, faulty, 1'b1, "after a run started during a repeated MAP_CLEAR");
+    mbist_write({2'b00, all});
+
+    // every map empty, and every slice serves requests again
+    run_phase("clear_model_map", 8'hFF);
+    config_check(7, 1'b0, 8'h08, 32'd0, 32'd0, '1);
+    check_registers(1'b1);
+    run_phase("mbist_clear_after", 8'hFF);
+    check_registers(1'b1);
+    $display("MBIST_CLEAR %s", total_errors() == 0 ? "PASS" : "FAIL");
+  endtask
+
+  // WRITEs whose commands wait for hbm_cmd_ready when rst_n falls
+  task automatic test_held_write();
+    run_phase("held_write", 8'hFF);
+    core_reset(4);
+    run_phase("held_write_after", 8'hFF);
+    check_registers(1'b0);
+    $display("HELD_WRITE %s", total_errors() == 0 ? "PASS" : "FAIL");
+  endtask
+
+  // one slice sweeps, the others stay idle through its resets
+  task automatic test_cut(input string name, input logic [127:0] phase_name, input int slice);
+    limit_cycles += 120000;
+    run_phase(phase_name, 8'(1 << slice));
+    check_registers(1'b0);
+    $display("%s %s", name, total_errors() == 0 ? "PASS" : "FAIL");
+  endtask
+
   task automatic test_workload();
     int rate;
     int lowest;
@@ -1005,6 +1124,13 @@ module dcs_tb;
       "stall_latency": run_phase("stall_latency", 8'hFF);
       "buffer_full":   run_phase("buffer_full", 8'hFF);
       "lookup_lines":  begin run_phase("lookup_lines", 8'hFF);  check_registers(1'b1); end
+      "mbist_clear":   test_mbist_clear();
+      "held_write":    test_held_write();
+      "cut_fallback":  test_cut("CUT_FALLBACK", "cut_fallback", 2);
+      "cut_m3":        test_cut("CUT_M3", "cut_m3", 3);
+      "cut_m4":        test_cut("CUT_M4", "cut_m4", 4);
+      "cut_m5":        test_cut("CUT_M5", "cut_m5", 5);
+      "cut_m5d":       test_cut("CUT_M5D", "cut_m5d", 6);
       default:         top_fail($sformatf("no test %s", name));
     endcase
   endtask

@@ -50,7 +50,8 @@ module dcs_tb_slice (
   input  logic [31:0]  config_value,
   input  int           config_request,
   output int           config_served,
-  output logic [31:0]  config_read
+  output logic [31:0]  config_read,
+  output logic         cut
 );
 
   // Kept as a module of its own, because eight copies flattened into the
@@ -96,6 +97,21 @@ module dcs_tb_slice (
     logic [1:0]   dirty;
     logic [8:0]   position;
   } setup_t;
+
+  // fallback map entry, as the reference model holds it
+  typedef struct packed {
+    logic         line_valid;
+    logic [1:0]   valid;
+    logic [1:0]   dirty;
+    logic [1:0]   poison;
+    logic [18:0]  tag;
+  } map_entry_t;
+
+  typedef struct packed {
+    logic [7:0]   id;
+    logic [42:0]  addr;
+    logic [1:0]   mask;
+  } judged_t;
 
   localparam logic [1:0] SETUP_LINE     = 2'd0;
   localparam logic [1:0] SETUP_FLIP     = 2'd1;
@@ -246,6 +262,27 @@ module dcs_tb_slice (
   // sets entered by each live request
   logic         live_entered [256];
 
+  // writes acknowledged by DONE that a reset cut short
+  logic         done_seen [256];
+  write_t       acked_writes [$];
+  logic         write_waiting;
+  logic         waiting_at_reset;
+
+  // reset sweeps: the request watched, its cut and the READs judged after it
+  longint       cut_at;
+  longint       ready_low_from;
+  logic [23:0]  watch_set;
+  logic         watch_armed;
+  logic [7:0]   watch_id;
+  longint       watch_accept;
+  longint       watch_first_write;
+  longint       watch_done;
+  logic [23:0]  judge_set;
+  logic         judging;
+  logic         judged [256];
+  response_t    observed [$];
+  judged_t      judged_reads [$];
+
   // ----------------------------------------------------------------------
   // Start values
   // ----------------------------------------------------------------------
@@ -311,6 +348,19 @@ module dcs_tb_slice (
     beat_now        = 1'b0;
     strict_checked  = 0;
     late_checked    = 0;
+    cut             = 1'b0;
+    cut_at          = -1;
+    ready_low_from  = -1;
+    watch_set       = '0;
+    watch_armed     = 1'b0;
+    watch_id        = '0;
+    watch_accept    = -1;
+    watch_first_write = -1;
+    watch_done      = -1;
+    judge_set       = '0;
+    judging         = 1'b0;
+    write_waiting   = 1'b0;
+    waiting_at_reset = 1'b0;
     for (int i = 0; i < 8; i++)
       beat_needed[i] = 1'b0;
     if (!$value$plusargs("corrupt_read=%d", corrupt_read))
@@ -320,6 +370,8 @@ module dcs_tb_slice (
     for (int i = 0; i < 256; i++) begin
       id_busy[i]   = 1'b0;
       live[i]      = 1'b0;
+      done_seen[i] = 1'b0;
+      judged[i]    = 1'b0;
       first_key_valid[i][0]  = 1'b0;
       first_key_valid[i][1]  = 1'b0;
       second_key_valid[i][0] = 1'b0;
@@ -627,6 +679,25 @@ module dcs_tb_slice (
       second_key_valid[id][s] = 1'b0;
     end
     live_order.push_back(id);
+    done_seen[id] = 1'b0;
+    judged[id]    = 1'b0;
+
+    if (watch_armed && item.op != OP_CONFIG && item.addr[23:0] == watch_set) begin
+      watch_armed  = 1'b0;
+      watch_id     = id;
+      watch_accept = cycle;
+    end
+
+    // The map of a set cut by a reset is judged from the answers, so these
+    // READs are recorded and left out of the model
+    if (judging && item.op == OP_READ && item.addr[23:0] == judge_set) begin
+      judged[id]         = 1'b1;
+      live_entered[id]   = 1'b0;
+      want_fallback[id]  = item.mask;
+      want_responses[id] = item.mask == 2'b11 ? 2 : 1;
+      judged_reads.push_back({id, item.addr, item.mask});
+      return;
+    end
 
     if (item.op == OP_CONFIG) begin
       want_responses[id] = 1;
@@ -664,7 +735,7 @@ module dcs_tb_slice (
       return;
     if (want_responses[id] != 0 || want_writes[id].size() != 0)
       return;
-    if (want_first[id] != 0 || want_second[id] != 0 || want_fallback[id] != 0)
+    if (!judged[id] && (want_first[id] != 0 || want_second[id] != 0 || want_fallback[id] != 0))
       return;
     live[id]    = 1'b0;
     id_busy[id] = 1'b0;
@@ -677,18 +748,24 @@ module dcs_tb_slice (
   endfunction
 
   // A reset loses the request; the array keeps the writes that were issued.
-  // A set that the request entered in the map may or may not be there.
+  // A set that the request entered in the map may or may not be there. A
+  // WRITE or FILL whose DONE has gone out is not lost: its writes must still
+  // reach HBM, so the model keeps them.
   function automatic void lose(input logic [7:0] id);
     if (live_op[id] != OP_CONFIG && live_entered[id])
       unsure_sets++;
     for (int s = 0; s < 2; s++)
       for (int k = 0; k < 8; k++)
         expect_valid[key_of(id, 1'(s), 3'(k))] = 1'b0;
-    if (live_op[id] == OP_CONFIG)
+    if (live_op[id] == OP_CONFIG) begin
       config_lost[live_ticket[id]] = 1'b1;
-    else if (live_op[id] != OP_READ || u_ref.in_map(live_set[id]))
+    end else if (live_op[id] != OP_READ && done_seen[id]) begin
+      foreach (want_writes[id][j])
+        acked_writes.push_back(want_writes[id][j]);
+    end else if (live_op[id] != OP_READ || u_ref.in_map(live_set[id])) begin
       for (int s = 0; s < 2; s++)
         u_ref.store(live_set[id], 1'(s), peek(live_set[id], 1'(s)));
+    end
     want_writes[id].delete();
     live[id]    = 1'b0;
     id_busy[id] = 1'b0;
@@ -781,8 +858,18 @@ module dcs_tb_slice (
         end
       end
     end
+    if (!found) begin
+      foreach (acked_writes[j]) begin
+        if (!found && acked_writes[j].set == set && acked_writes[j].sector == sector && acked_writes[j].beat == beat) begin
+          acked_writes.delete(j);
+          found = 1'b1;
+        end
+      end
+    end
     if (!found)
       fail($sformatf("HBM write of set %06h sector %0d that no request calls for", set, sector));
+    if (set == watch_set && watch_accept >= 0 && watch_first_write < 0)
+      watch_first_write = cycle;
     memory[address] = beat;
   endfunction
 
@@ -823,6 +910,13 @@ module dcs_tb_slice (
     key  = key_of(l2_rsp_id, l2_rsp_sector, l2_rsp_status[2:0]);
     id   = l2_rsp_id;
     what = describe(key);
+    if (live[id] && judged[id]) begin
+      observed.push_back({l2_rsp_id, l2_rsp_sector, l2_rsp_status, l2_rsp_tag, l2_rsp_data, ORDER_SIDE});
+      answered++;
+      want_responses[id]--;
+      retire_if_done(id);
+      return;
+    end
     if (!expect_valid[key] || !live[id]) begin
       fail($sformatf("unexpected response %s tag %05h", what, l2_rsp_tag));
       if (live[id])
@@ -885,6 +979,9 @@ module dcs_tb_slice (
     // once it has entered the command register or the write buffer read
     // before it, so two may still be short of the port.
     if (l2_rsp_status[2:0] == ST_DONE) begin
+      done_seen[id] = 1'b1;
+      if (id == watch_id && watch_accept >= 0 && watch_done < 0)
+        watch_done = cycle;
       for (int s = 0; s < 2; s++)
         if (expect_valid[key_of(id, 1'(s), ST_VICTIM)] || expect_valid[key_of(id, 1'(s), ST_POISON)])
           fail($sformatf("DONE of id %0d before its VICTIM or POISON of sector %0d", id, s));
@@ -909,6 +1006,7 @@ module dcs_tb_slice (
 
   function automatic void reset_asserted();
     epoch++;
+    waiting_at_reset = write_waiting;
     foreach (live_order[i])
       lose(live_order[i]);
     live_order.delete();
@@ -952,6 +1050,11 @@ module dcs_tb_slice (
       release_cycle = cycle;
     sync_second = sync_first;
     sync_first  = rst_n;
+
+    // a reset asked for by a sweep, for the top to apply
+    cut <= cycle == cut_at;
+    if (!held)
+      write_waiting = hbm_cmd_valid && hbm_cmd_write && !hbm_cmd_ready;
 
     // reset and quiet time
     if (held) begin
@@ -1150,6 +1253,8 @@ module dcs_tb_slice (
       3:       hbm_cmd_ready <= (cycle + 1) % 18 != 0;
       default: hbm_cmd_ready <= below(16) >= 2;
     endcase
+    if (ready_low_from >= 0 && cycle + 1 >= ready_low_from)
+      hbm_cmd_ready <= 1'b0;
 
     // L2 ready
     case (rsp_mode)
@@ -1268,6 +1373,8 @@ module dcs_tb_slice (
   end
 
   task automatic run_phase(input logic [127:0] name);
+    int sweep_kind;
+    sweep_kind = -1;
     if (!seeded)
       seed_random();
     case (name)
@@ -1301,10 +1408,22 @@ module dcs_tb_slice (
       "edges_after":     edges_after();
       "stall_latency":   stall_latency();
       "buffer_full":     buffer_full();
+      "held_write":      held_write();
+      "held_write_after": held_write_after();
+      "cut_fallback":    sweep_kind = CUT_FALLBACK;
+      "cut_m3":          sweep_kind = CUT_M3;
+      "cut_m4":          sweep_kind = CUT_M4;
+      "cut_m5":          sweep_kind = CUT_M5;
+      "cut_m5d":         sweep_kind = CUT_M5D;
+      "mbist_clear_after": mbist_clear_after();
       "clear_model_map": u_ref.clear_map();
       "idle":            wait_idle(200000);
       default:           fail($sformatf("bench: no phase %s", string'(name)));
     endcase
+
+    // one call site, so that the sweep is inlined once
+    if (sweep_kind >= 0)
+      cut_sweep(sweep_kind);
   endtask
 
   // ----------------------------------------------------------------------
@@ -1525,15 +1644,26 @@ module dcs_tb_slice (
   endtask
 
   // one set in the map, for tests that need the map to hold a set
+  logic [23:0]  one_set;
+  logic [18:0]  one_tag;
+
   task automatic fallback_one();
-    logic [23:0] set;
-    logic [18:0] tag;
     next_region();
-    set = region_set(7);
-    tag = random_tag();
-    preload(set, tag, 1'b1, 2'b11, 2'b10);
-    flip_two(set, 1'b0);
-    issue(OP_READ, set, tag, 2'b01);
+    one_set = region_set(7);
+    one_tag = random_tag();
+    preload(one_set, one_tag, 1'b1, 2'b11, 2'b10);
+    flip_two(one_set, 1'b0);
+    issue(OP_READ, one_set, one_tag, 2'b01);
+    wait_idle(20000);
+  endtask
+
+  // After an MBIST run the set of fallback_one is read in the normal
+  // format again, and hits and writes go through
+  task automatic mbist_clear_after();
+    prepare_hits(32);
+    issue(OP_READ, one_set, one_tag, 2'b11);
+    for (int r = 0; r < span(32); r++)
+      issue(r % 4 == 0 ? OP_WRITE : OP_READ, hit_sets[r], hit_tag, 2'(1 + r % 3));
     wait_idle(20000);
   endtask
 
@@ -2215,6 +2345,383 @@ module dcs_tb_slice (
 
     rsp_mode = 0;
     wait_idle(20000);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Core reset while a write waits for hbm_cmd_ready
+  // ----------------------------------------------------------------------
+
+  logic [23:0]  held_set [$];
+  logic [18:0]  held_tag;
+  int           dones;
+
+  initial
+    dones = 0;
+
+  always @(posedge clk)
+    if (l2_rsp_valid && l2_rsp_ready && l2_rsp_status[2:0] == ST_DONE)
+      dones++;
+
+  // Writes that were acknowledged by DONE before the reset must be in HBM
+  // once the quiet time is over
+  function automatic void check_acked();
+    foreach (acked_writes[j])
+      if (peek(acked_writes[j].set, acked_writes[j].sector) != acked_writes[j].beat)
+        fail($sformatf("WRITE to set %06h sector %0d was acknowledged by DONE before rst_n and is not in HBM after the quiet time",
+                       acked_writes[j].set, acked_writes[j].sector));
+    acked_writes.delete();
+  endfunction
+
+  // WRITEs that hit, then the controller holds hbm_cmd_ready low once their
+  // reads are out; the top asserts rst_n after a DONE or 400 cycles
+  task automatic held_write();
+    int     reads;
+    int     earlier;
+    longint limit;
+
+    drop_on_reset = 1'b1;
+    next_region();
+    held_set.delete();
+    held_tag = random_tag();
+    for (int i = 0; i < span(4); i++) begin
+      held_set.push_back(region_set(i));
+      preload(held_set[i], held_tag, 1'b1, 2'b11, 2'(random32()));
+    end
+    reads  = reads_seen;
+    earlier = dones;
+    for (int i = 0; i < span(4); i++)
+      issue(OP_WRITE, held_set[i], held_tag, 2'b11);
+    limit = cycle + 400;
+    while (reads_seen < reads + 8 && cycle < limit)
+      @(posedge clk);
+    ready_low_from = cycle + 2;
+    limit = cycle + 400;
+    while (dones == earlier && cycle < limit)
+      @(posedge clk);
+    repeat (8) @(posedge clk);
+  endtask
+
+  task automatic held_write_after();
+    repeat (4) @(posedge clk);
+    while (in_reset)
+      @(posedge clk);
+    while (cycle < quiet_end + 2)
+      @(posedge clk);
+    ready_low_from = -1;
+    if (!waiting_at_reset)
+      fail("bench: no write command was waiting for hbm_cmd_ready when rst_n fell");
+    $display("slice %0d: %0d writes acknowledged by DONE were not yet taken by the controller at the reset", index,
+             acked_writes.size());
+    check_acked();
+    foreach (held_set[i])
+      issue(OP_READ, held_set[i], held_tag, 2'b11);
+    wait_idle(20000);
+    drop_on_reset = 1'b0;
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Core reset at each cycle of a request's writes
+  // ----------------------------------------------------------------------
+
+  localparam int CUT_FALLBACK = 0;
+  localparam int CUT_M3       = 1;
+  localparam int CUT_M4       = 2;
+  localparam int CUT_M5       = 3;
+  localparam int CUT_M5D      = 4;
+
+  logic [18:0]  cut_tag [3];
+  int           cut_lines [3];
+  int           cut_split;
+  int           cut_count;
+  map_entry_t   line_entry [3];
+  logic [287:0] line_beat [3][2];
+
+  function automatic string cut_name(input int kind);
+    case (kind)
+      CUT_FALLBACK: return "fallback WRITE";
+      CUT_M3:       return "M-3";
+      CUT_M4:       return "M-4";
+      CUT_M5:       return "M-5";
+      default:      return "M-5d";
+    endcase
+  endfunction
+
+  // Tags A, B and C are cut_tag[0] to [2]
+  function automatic void cut_prepare(input int kind, input logic [23:0] set);
+    case (kind)
+      CUT_FALLBACK: begin
+        preload(set, cut_tag[0], 1'b1, 2'b11, 2'b00);
+        flip_two(set, 1'b0);
+        flip_two(set, 1'b1);
+        issue(OP_READ, set, cut_tag[0], 2'b11);
+        issue(OP_FILL, set, cut_tag[0], 2'b11);
+      end
+      CUT_M3: begin
+        preload(set, cut_tag[0], 1'b1, 2'b11, 2'b00);
+        flip_two(set, 1'b0);
+        flip_two(set, 1'b1);
+        issue(OP_READ, set, cut_tag[0], 2'b11);
+        issue(OP_WRITE, set, cut_tag[0], 2'b10);
+      end
+      CUT_M4: begin
+        preload(set, cut_tag[1], 1'b1, 2'b11, 2'b00);
+        flip_two(set, 1'b0);
+        issue(OP_READ, set, cut_tag[1], 2'b01);
+      end
+      default: begin
+        preload(set, cut_tag[0], 1'b1, 2'b11, 2'b00);
+        issue(OP_WRITE, set, cut_tag[0], 2'b10);
+      end
+    endcase
+  endfunction
+
+  function automatic void cut_issue(input int kind, input logic [23:0] set);
+    case (kind)
+      CUT_FALLBACK: issue(OP_WRITE, set, cut_tag[1], 2'b11);
+      CUT_M3:       issue(OP_WRITE, set, cut_tag[1], 2'b11);
+      CUT_M4:       issue(OP_WRITE, set, cut_tag[0], 2'b10);
+      CUT_M5:       issue(OP_FILL, set, cut_tag[1], 2'b11);
+      default:      issue(OP_WRITE, set, cut_tag[1], 2'b01);
+    endcase
+  endfunction
+
+  // READs that judge the map after the cut, then requests that the model
+  // checks on the line that they showed
+  function automatic void cut_reads(input int kind, input logic [23:0] set);
+    case (kind)
+      CUT_FALLBACK: begin
+        issue(OP_READ, set, cut_tag[0], 2'b11);
+        issue(OP_READ, set, cut_tag[1], 2'b11);
+      end
+      CUT_M3: begin
+        issue(OP_READ, set, cut_tag[0], 2'b10);
+        issue(OP_READ, set, cut_tag[1], 2'b11);
+      end
+      default: begin
+        issue(OP_READ, set, cut_tag[0], 2'b10);
+        issue(OP_READ, set, cut_tag[1], 2'b10);
+      end
+    endcase
+  endfunction
+
+  function automatic void cut_after(input int kind, input logic [23:0] set);
+    case (kind)
+      CUT_M5: begin
+        issue(OP_WRITE, set, cut_tag[0], 2'b10);
+        issue(OP_READ, set, cut_tag[1], 2'b01);
+      end
+      CUT_M5D: begin
+        issue(OP_WRITE, set, cut_tag[1], 2'b01);
+        issue(OP_WRITE, set, cut_tag[2], 2'b11);
+      end
+      CUT_FALLBACK: begin
+        issue(OP_WRITE, set, cut_tag[2], 2'b11);
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  // Does every judged READ match the answers of line c?
+  function automatic logic line_matches(input int c);
+    int          count;
+    logic        found;
+    foreach (judged_reads[r]) begin
+      u_ref.read_as(line_entry[c], line_beat[c][0], line_beat[c][1], judged_reads[r].id, judged_reads[r].addr,
+                    judged_reads[r].mask);
+      count = 0;
+      foreach (observed[o])
+        if (observed[o].id == judged_reads[r].id)
+          count++;
+      if (count != u_ref.responses.size())
+        return 1'b0;
+      foreach (u_ref.responses[p]) begin
+        found = 1'b0;
+        foreach (observed[o])
+          if (observed[o].id == judged_reads[r].id && observed[o].sector == u_ref.responses[p].sector &&
+              observed[o].status == u_ref.responses[p].status && observed[o].tag == u_ref.responses[p].tag &&
+              observed[o].data == u_ref.responses[p].data)
+            found = 1'b1;
+        if (!found)
+          return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Line 0 is the line before the request, 1 the one it installs and 2 the
+  // line invalid. Only line 1 may remain once the DONE has gone out.
+  function automatic void judge(input int kind, input logic [23:0] set, input int offset, input int hold,
+                                input logic acked);
+    int           matched;
+    int           corrected;
+    int           uncorrectable;
+    logic [255:0] old_data [2];
+    logic [255:0] new_data [2];
+    string        held_text;
+    string        acked_text;
+
+    matched = -1;
+    for (int c = 0; c < span(3); c++)
+      if (matched < 0 && (!acked || c == 1) && line_matches(c))
+        matched = c;
+    if (matched >= 0) begin
+      cut_lines[matched]++;
+      u_ref.settle(set, line_entry[matched], peek(set, 1'b0), peek(set, 1'b1));
+      return;
+    end
+
+    for (int s = 0; s < 2; s++) begin
+      old_data[s] = u_ref.decode72x4(line_beat[0][s], corrected, uncorrectable);
+      new_data[s] = u_ref.decode72x4(line_beat[1][s], corrected, uncorrectable);
+    end
+    held_text  = "";
+    acked_text = "";
+    if (hold >= 0)
+      held_text = $sformatf(", hbm_cmd_ready low from cycle %0d", hold);
+    if (acked)
+      acked_text = " (its DONE had gone out, so only the new line is allowed)";
+    fail($sformatf("%s cut by rst_n %0d cycles after its acceptance%s: the set shows neither the old line, the new line nor an invalid line%s",
+                   cut_name(kind), offset, held_text, acked_text));
+    foreach (observed[o]) begin
+      $display("  READ id %0d sector %0d: status %0d tag %05h data %064h", observed[o].id, observed[o].sector,
+               observed[o].status, observed[o].tag, observed[o].data);
+      if (observed[o].status[2:0] == ST_HIT && observed[o].tag == cut_tag[0] && observed[o].data == new_data[observed[o].sector]
+          && new_data[observed[o].sector] != old_data[observed[o].sector])
+        $display("  old tag %05h with the new line's data", cut_tag[0]);
+      if (observed[o].status[2:0] == ST_HIT && observed[o].tag == cut_tag[1] && observed[o].data == old_data[observed[o].sector]
+          && new_data[observed[o].sector] != old_data[observed[o].sector])
+        $display("  new tag %05h with the old line's data", cut_tag[1]);
+    end
+  endfunction
+
+  // One cut: the request on a fresh set, rst_n asked for at the given cycle
+  // after its acceptance, and hbm_cmd_ready low from cycle hold (-1 none)
+  task automatic cut_once(input int kind, input logic [23:0] set, input int offset, input int hold);
+    longint limit;
+    logic   acked;
+    logic [279:0] sector_fields [2];
+
+    cut_prepare(kind, set);
+    wait_idle(20000);
+    line_entry[0]   = u_ref.entry_of(set);
+    line_beat[0][0] = u_ref.stored(set, 1'b0);
+    line_beat[0][1] = u_ref.stored(set, 1'b1);
+
+    watch_set         = set;
+    watch_accept      = -1;
+    watch_first_write = -1;
+    watch_done        = -1;
+    watch_armed       = 1'b1;
+    cut_issue(kind, set);
+    limit = cycle + 2000;
+    while (watch_accept < 0 && cycle < limit)
+      @(posedge clk);
+    line_entry[1]   = u_ref.entry_of(set);
+    line_beat[1][0] = u_ref.stored(set, 1'b0);
+    line_beat[1][1] = u_ref.stored(set, 1'b1);
+    line_entry[2]   = u_ref.invalid_entry(line_entry[0]);
+    line_beat[2][0] = line_beat[0][0];
+    line_beat[2][1] = line_beat[0][1];
+    if (offset < 0) begin
+      wait_idle(20000);
+      return;
+    end
+
+    if (hold >= 0)
+      ready_low_from = watch_accept + hold;
+    cut_at = watch_accept + offset;
+    limit  = cycle + 2000;
+    while (!in_reset && cycle < limit)
+      @(posedge clk);
+    acked = watch_done >= 0;
+    while (in_reset)
+      @(posedge clk);
+    while (cycle < quiet_end + 2)
+      @(posedge clk);
+    ready_low_from = -1;
+    cut_at         = -1;
+    cut_count++;
+    check_acked();
+
+    if (kind == CUT_M5 || kind == CUT_M5D) begin
+      sector_fields[0] = u_ref.decode288(peek(set, 1'b0));
+      sector_fields[1] = u_ref.decode288(peek(set, 1'b1));
+      if (sector_fields[0][274:256] != sector_fields[1][274:256])
+        cut_split++;
+    end else begin
+      judged_reads.delete();
+      observed.delete();
+      judge_set = set;
+      judging   = 1'b1;
+      cut_reads(kind, set);
+      while (requests.size() != 0 || l2_req_valid)
+        @(posedge clk);
+      judging = 1'b0;
+      wait_idle(20000);
+      judge(kind, set, offset, hold, acked);
+    end
+    cut_after(kind, set);
+    wait_idle(20000);
+  endtask
+
+  task automatic cut_sweep(input int kind);
+    int first;
+    int last;
+    int offsets [$];
+    int holds [$];
+
+    drop_on_reset = 1'b1;
+    next_region();
+    cut_tag[0] = random_tag();
+    cut_tag[1] = other_tag(cut_tag[0]);
+    cut_tag[2] = other_tag(cut_tag[0]);
+    while (cut_tag[2] == cut_tag[1])
+      cut_tag[2] = other_tag(cut_tag[0]);
+    for (int c = 0; c < 3; c++)
+      cut_lines[c] = 0;
+    cut_split = 0;
+    cut_count = 0;
+
+    // the request's timing without a reset, then every cycle from before
+    // the first HBM write to after the DONE. The fallback WRITE also gets
+    // its map lookup, sparsely, and every other cycle with the controller
+    // holding hbm_cmd_ready low from the first HBM write.
+    offsets.push_back(-1);
+    holds.push_back(-1);
+    for (int i = 0; i < offsets.size(); i++) begin
+      cut_once(kind, region_set(i), offsets[i], holds[i]);
+      if (i == 0) begin
+        first = int'(watch_first_write - watch_accept);
+        last  = int'(watch_done - watch_accept);
+        $display("slice %0d: %s first HBM write %0d cycles and DONE %0d cycles after acceptance", index, cut_name(kind),
+                 first, last);
+        if (watch_first_write < 0 || watch_done < 0)
+          fail($sformatf("bench: %s without a reset issued no HBM write or no DONE", cut_name(kind)));
+        for (int offset = first - (kind == CUT_M4 ? 8 : 2); offset <= last + 1; offset++) begin
+          offsets.push_back(offset);
+          holds.push_back(-1);
+        end
+        if (kind == CUT_FALLBACK) begin
+          for (int offset = 4; offset < first - 2; offset += 16) begin
+            offsets.push_back(offset);
+            holds.push_back(-1);
+          end
+          for (int offset = first - 1; offset <= last + 5; offset += 2) begin
+            offsets.push_back(offset);
+            holds.push_back(first);
+          end
+        end
+      end
+    end
+
+    $display("slice %0d: %s sweep of %0d resets left the old line %0d times, the new line %0d times, an invalid line %0d times, a split line %0d times",
+             index, cut_name(kind), cut_count, cut_lines[0], cut_lines[1], cut_lines[2], cut_split);
+    if ((kind == CUT_M5 || kind == CUT_M5D) && cut_split == 0)
+      fail($sformatf("bench: no reset of the %s sweep fell between the two HBM writes", cut_name(kind)));
+    if (kind != CUT_M5 && kind != CUT_M5D && (cut_lines[0] + cut_lines[2] == 0 || cut_lines[1] == 0) && errors == 0)
+      fail($sformatf("bench: every reset of the %s sweep fell on the same side of the map update", cut_name(kind)));
+    drop_on_reset = 1'b0;
   endtask
 
 endmodule
