@@ -358,6 +358,15 @@ P-2    Hit stream with ``l2_rsp_ready`` always high, and a DONE   Every beat is 
        stage 3.
 =====  =========================================================  ======================================
 
+Cases M-3 to M-5d are the bench tests ``cut_m3``, ``cut_m4``, ``cut_m5``
+and ``cut_m5d``. Each runs its request once without a reset to find the
+cycles of its first HBM write and its DONE, then again on a fresh set for
+every reset cycle from shortly before that write to just after the DONE.
+For M-3 and M-4 the READs after the quiet time are compared with the three
+lines that a cut may leave (the line before the request, the line that it
+installs, or the line invalid), and the model continues from the one
+that matches.
+
 6 Running the models
 ====================
 

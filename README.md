@@ -50,7 +50,7 @@ timing paths are at the slices' HBM pins. `signoff/pending` lists every known mi
 | MBIST through the TAP | March C- on 48 macros, failing macro named | MBIST-NETLIST PASS on the routed netlists of both levels, planted fault named | t11 | met |
 | Skew | 100 ps block, 30 ps at the link crossings | flat timing on both levels' routed netlists and SPEF, func mode: 186.6 ps at SS, 151.9 ps at FF; link crossings 98.9 ps (SS) and 97.8 ps along the link chain; `tck` 14.2 ps | t11 | open |
 | Static IR drop | 2.0% top, 0.4% slice, 2.4% summed, at workload power | slice 0.393% on VDD and 0.391% on VSS at the register file; top 1.83% on VDD and 1.94% on VSS at the 960 bump points; summed 2.22% and 2.33% (`make ir-sum`) | s20, t11 | met |
-| Bench, coverage, mutants | signoff bars | slice PASS; top bench PASS, mutants 26 of 30 and 16 of 20 in control logic | CI | met |
+| Bench, coverage, mutants | signoff bars | slice bench: 9 of 12 runs pass, `mbist_clear`, `held_write` and `cut_fallback` fail as listed misses; mutants 26 of 30 and 16 of 20 in control logic before these runs | CI | open |
 
 ## Closed and open
 
@@ -83,15 +83,16 @@ Weaknesses found and not yet fixed:
 
 - A core reset while the HBM controller holds `hbm_cmd_ready` low can
   drop a write whose DONE or map update has already gone out
-  (`doc/interface.rst` section 8.1).
+  (`doc/interface.rst` section 8.1). The bench runs `+test=held_write`
+  (a WRITE acknowledged by DONE is missing from HBM after the reset) and
+  `+test=cut_fallback` (a fallback WRITE's new tag is left over the old
+  line's data) fail on it and stand in `signoff/pending`.
 - Fallback requests are served one at a time by the fallback engine, so
   a two-sector fallback READ holds the requests behind it for about 250
   cycles.
 - The slice is about 2.7 times the planned size; the tracker's
   per-entry logic and the return buffer's slot metadata account for most
   of it.
-- The reset sweeps M-3, M-4 and M-5 of `doc/models.rst` are not yet
-  bench runs.
 - Zero-delay simulation cannot show the corruption of DR-16 itself; its
   test checks that the outputs change only at clock edges and that the
   map is consistent after resets at arbitrary times.
@@ -100,14 +101,11 @@ Weaknesses found and not yet fixed:
   before the first clear ends, each slice's MBIST engine waits for the
   slice to be idle in ENGINE_WAIT, while the tracker waits in M_WAIT for
   `clear_pending`, which drops only in ENGINE_WAIT once the slice is
-  idle. The specification does not forbid the sequence. It was found by
-  a bench sequence (MAP_CLEAR to slices 0 to 6 from slice 7) that is not
-  yet a bench run, since the RTL is frozen and the fix is open.
-- A reset that lands between a fallback write's HBM command and its final
-  key write leaves the set with its old tag, and a later read of it
-  sees the old tag. The bench does not model the map after a reset cuts
-  a request, so no run covers it; one surviving mutant (the key
-  rewritten as invalid ahead of the write) shows the gap.
+  idle. The specification does not forbid the sequence. The bench run
+  `+test=mbist_clear` (MAP_CLEAR to slices 0 to 6 from slice 7, a second
+  one while the first is clearing, then the start) fails on it with
+  MBIST_STAT still busy 12,162 cycles after the start, and stands in
+  `signoff/pending`.
 
 ## Documents
 
