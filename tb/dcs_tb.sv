@@ -1062,7 +1062,7 @@ module dcs_tb;
     run_phase("clear_model_map", 8'hFF);
     config_check(7, 1'b0, 8'h08, 32'd0, 32'd0, '1);
     check_registers(1'b1);
-    run_phase("mbist_clear_after", 8'hFF);
+    run_phase("clear_after", 8'hFF);
     check_registers(1'b1);
     $display("MBIST_CLEAR %s", total_errors() == 0 ? "PASS" : "FAIL");
   endtask

@@ -1415,7 +1415,7 @@ module dcs_tb_slice (
       "cut_m4":          sweep_kind = CUT_M4;
       "cut_m5":          sweep_kind = CUT_M5;
       "cut_m5d":         sweep_kind = CUT_M5D;
-      "mbist_clear_after": mbist_clear_after();
+      "clear_after":     clear_after();
       "clear_model_map": u_ref.clear_map();
       "idle":            wait_idle(200000);
       default:           fail($sformatf("bench: no phase %s", string'(name)));
@@ -1659,7 +1659,7 @@ module dcs_tb_slice (
 
   // After an MBIST run the set of fallback_one is read in the normal
   // format again, and hits and writes go through
-  task automatic mbist_clear_after();
+  task automatic clear_after();
     prepare_hits(32);
     issue(OP_READ, one_set, one_tag, 2'b11);
     for (int r = 0; r < span(32); r++)
