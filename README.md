@@ -50,7 +50,7 @@ timing paths are at the slices' HBM pins. `signoff/pending` lists every known mi
 | MBIST through the TAP | March C- on 48 macros, failing macro named | MBIST-NETLIST PASS on the routed netlists of both levels, planted fault named | t11 | met |
 | Skew | 100 ps block, 30 ps at the link crossings | flat timing on both levels' routed netlists and SPEF, func mode: 186.6 ps at SS, 151.9 ps at FF; link crossings 98.9 ps (SS) and 97.8 ps along the link chain; `tck` 14.2 ps | t11 | open |
 | Static IR drop | 2.0% top, 0.4% slice, 2.4% summed, at workload power | slice 0.393% on VDD and 0.391% on VSS at the register file; top 1.83% on VDD and 1.94% on VSS at the 960 bump points; summed 2.22% and 2.33% (`make ir-sum`) | s20, t11 | met |
-| Bench, coverage, mutants | signoff bars | slice PASS; top bench PASS, mutants 26 of 30 and 16 of 20 in control logic | CI | met |
+| Bench, coverage, mutants | signoff bars | slice bench: 9 of 12 runs pass, `mbist_clear`, `held_write` and `cut_fallback` fail as listed misses; mutants 26 of 30 and 16 of 20 in control logic before these runs | CI | open |
 
 ## Closed and open
 
@@ -82,17 +82,18 @@ function checks on f6.
 Weaknesses found and not yet fixed:
 
 - A core reset while the HBM controller held `hbm_cmd_ready` low could
-  drop a write whose DONE had already gone out. A DONE now waits until
-  the controller has taken every HBM write of its request
-  (`doc/interface.rst` section 8.1).
+  drop a write whose DONE had already gone out, and could leave a
+  fallback WRITE's new tag over the old line's data. A DONE and the
+  fallback engine's final map words now wait until the controller has
+  taken the request's HBM writes (`doc/interface.rst` sections 5.2 and
+  8.1). The bench runs `+test=held_write` and `+test=cut_fallback`
+  failed on the RTL before the fix.
 - Fallback requests are served one at a time by the fallback engine, so
   a two-sector fallback READ holds the requests behind it for about 250
   cycles.
 - The slice is about 2.7 times the planned size; the tracker's
   per-entry logic and the return buffer's slot metadata account for most
   of it.
-- The reset sweeps M-3, M-4 and M-5 of `doc/models.rst` are not yet
-  bench runs.
 - Zero-delay simulation cannot show the corruption of DR-16 itself; its
   test checks that the outputs change only at clock edges and that the
   map is consistent after resets at arbitrary times.
@@ -102,15 +103,8 @@ Weaknesses found and not yet fixed:
   slice and MBIST until the next reset. The map restore now waits only
   for the MBIST engine to give the map back, and the interface
   specification (sections 6 and 7.2) gives the outcome of every order.
-  The sequences are not yet bench runs.
-- A core reset while the controller held back a fallback write could
-  leave the key showing the new tag beside the old line's beats, and a
-  later READ of the new tag was a HIT with the old data. The final map
-  words now wait until the controller has taken the writes (interface
-  specification, section 5.2; case M-7 of the protocol models). No bench
-  run covers it: the bench's reference keeps the map as if a cut request
-  had finished, so it accepted that HIT before the fix and would report
-  the MISS that section 5.2 now specifies as an error.
+  The bench run `+test=mbist_clear` failed on the RTL before the fix,
+  with MBIST_STAT still busy 12,162 cycles after the start.
 
 ## Documents
 
