@@ -19,7 +19,8 @@ rated serious when the plan, as written, would have failed a
 requirement.
 
 The findings, their fixes and the tests or runs that cover them are
-listed below. A cover marked planned has not run yet.
+listed below. A cover marked planned has not run yet, and a fix marked
+open has not been made.
 
 +--------+--------------------------------------+----------+--------------------------------------+------------------------------+
 | ID     | Failing case                         | Severity | Fix                                  | Covered by                   |
@@ -172,9 +173,102 @@ listed below. A cover marked planned has not run yet.
 |        | came 13 to 15 cycles after their     |          |                                      |                              |
 |        | beats with L2 ready throughout.      |          |                                      |                              |
 +--------+--------------------------------------+----------+--------------------------------------+------------------------------+
+| DR-18  | With the ``write_held`` term taken   | serious  | Open. The bench's DONE check must    | none yet (the tightened DONE |
+|        | out of the tracker's DONE request,   |          | allow no write of the request that   | check in every bench run)    |
+|        | so that DONE again follows the       |          | the controller has not taken. With   |                              |
+|        | writes into the command queue, the   |          | that one change the bench passes on  |                              |
+|        | bench passes 15 of 15 runs. Its DONE |          | this RTL (15 of 15) and fails on the |                              |
+|        | check still allows two writes short  |          | RTL without the term, in the basic   |                              |
+|        | of the port, the superseded rule, so |          | run (slice 5, cycle 1301) and the    |                              |
+|        | the DONE rule of the interface       |          | reset run (slice 1, cycle 809).      |                              |
+|        | specification, sections 4.3 and 8.1, |          |                                      |                              |
+|        | has no check that fails. With the    |          |                                      |                              |
+|        | check allowing none, that RTL sends  |          |                                      |                              |
+|        | the DONE of id 170 on slice 5 at     |          |                                      |                              |
+|        | cycle 1301 of the basic run with one |          |                                      |                              |
+|        | of its writes not yet taken.         |          |                                      |                              |
++--------+--------------------------------------+----------+--------------------------------------+------------------------------+
+| DR-19  | A fallback WRITE miss sends its last | serious  | Open. A reset case holds             | none yet                     |
+|        | sector write, the controller holds   |          | ``hbm_cmd_ready`` low from the       |                              |
+|        | ``hbm_cmd_ready`` low, and ``rst_n`` |          | engine's last fallback write of a    |                              |
+|        | falls before the write is taken.     |          | WRITE miss until ``rst_n`` has       |                              |
+|        | Section 8.1 of the interface         |          | fallen, and after the quiet time     |                              |
+|        | specification promises that no map   |          | READs the set under the WRITE's tag, |                              |
+|        | update stays for a lost write, and   |          | which must answer MISS with tag 0.   |                              |
+|        | the engine waits in ``E_NEXT`` for   |          |                                      |                              |
+|        | it. With that wait removed the tag   |          |                                      |                              |
+|        | and key words are written in the two |          |                                      |                              |
+|        | cycles after the write enters the    |          |                                      |                              |
+|        | queue, the key shows the sector      |          |                                      |                              |
+|        | valid under the new tag over the old |          |                                      |                              |
+|        | HBM data, and the bench still passes |          |                                      |                              |
+|        | 15 of 15 runs.                       |          |                                      |                              |
++--------+--------------------------------------+----------+--------------------------------------+------------------------------+
+| DR-20  | The microarchitecture, section 2.3,  | minor    | Open. Section 2.3 names the copies   | none yet                     |
+|        | says that ``hbm_cmd_ready`` reaches  |          | and the 15 flip-flops, and its       |                              |
+|        | six flip-flops and that the read     |          | figures come from a synthesis of the |                              |
+|        | pointer selects the HBM outputs, and |          | current RTL.                         |                              |
+|        | quotes s21 figures for that RTL. The |          |                                      |                              |
+|        | RTL selects them by ten copies of    |          |                                      |                              |
+|        | the read pointer, so                 |          |                                      |                              |
+|        | ``hbm_cmd_ready`` reaches 15         |          |                                      |                              |
+|        | flip-flops (the pointer, ten copies, |          |                                      |                              |
+|        | two slot valid bits, the valid       |          |                                      |                              |
+|        | flip-flop and ``cmd_accept``). The   |          |                                      |                              |
+|        | quoted endpoint count and output     |          |                                      |                              |
+|        | slack belong to the earlier          |          |                                      |                              |
+|        | revision.                            |          |                                      |                              |
++--------+--------------------------------------+----------+--------------------------------------+------------------------------+
+| DR-21  | The microarchitecture, section 2.3,  | minor    | Open. The text says that the lookup  | none yet                     |
+|        | and the tracker's comment say that   |          | is made when the slot becomes the    |                              |
+|        | the identifier lookup is made up to  |          | head or the slot after it, and that  |                              |
+|        | one cycle before the response loads  |          | it holds because ``entry_owed``      |                              |
+|        | R4. With R4 full and                 |          | counts the response from stage 3     |                              |
+|        | ``l2_rsp_ready`` low from cycle c, a |          | until the cycle after its load into  |                              |
+|        | beat of entry e that arrives in      |          | R4.                                  |                              |
+|        | cycle c becomes the head, and        |          |                                      |                              |
+|        | ``head_id`` takes e's identifier at  |          |                                      |                              |
+|        | the end of cycle c. If ready stays   |          |                                      |                              |
+|        | low for 100 cycles, the lookup is    |          |                                      |                              |
+|        | 100 cycles older than the load. The  |          |                                      |                              |
+|        | identifier still holds because the   |          |                                      |                              |
+|        | entry owes the response throughout,  |          |                                      |                              |
+|        | but a change that frees entries      |          |                                      |                              |
+|        | sooner on the strength of the        |          |                                      |                              |
+|        | one-cycle window would return a      |          |                                      |                              |
+|        | wrong identifier.                    |          |                                      |                              |
++--------+--------------------------------------+----------+--------------------------------------+------------------------------+
 
 This table is kept with the design. Any later change to the architecture
 is reviewed in the same way before it is built, and its findings are
 added here. DR-13 to DR-17 were found later in the same way, while the
 RTL was being written. Each of their runs was first made on the RTL
 before the fix, where it failed as the row states.
+
+DR-18 to DR-21 come from the review of a later change to the RTL: R4
+takes the response identifier from registers loaded ahead of the head,
+the HBM command leaves from a two-slot queue, and DONE and the map update
+after fallback writes wait until the controller has taken the writes.
+DR-18 and DR-19 were shown by removing the new wait from the tracker and
+running the bench (``signoff run signoff/dcs_slice.toml --only
+design,bench``), which still passed 15 of 15 runs. DR-20 and DR-21 were
+found by reading the RTL against the microarchitecture.
+
+The change was also worked for the cases below, and no fault was found
+in them. The identifier registers were followed with zero to three and
+more queued beats, back-to-back drains, a beat that arrives as the queue
+empties or meets an empty queue, side responses between beats, L2
+stalls, and a core reset in each of these. The command queue was
+followed with ``hbm_cmd_ready`` held low, toggling every cycle and low
+across a core reset. Both units were also compared cycle by cycle with
+the previous RTL in random simulations that are not kept in the
+repository: the return buffer for 4 million cycles, with identifiers
+rewritten for entries that owe no response, and the write encoder for
+1.8 million cycles, with ``write_held`` checked against the commands not
+yet taken. Both matched, with core resets in mid-traffic. A DONE or a map
+update waits only for the controller, because the queue drains on
+``hbm_cmd_ready`` alone, and a map clear and an MBIST start already wait
+for every entry to retire. The response path of section 4.4 of the
+interface specification and the rates of its section 4.5 are unchanged,
+and the bench on this RTL passes 15 of 15 runs with 976 read beats per
+1,000 cycles.
