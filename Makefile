@@ -182,24 +182,96 @@ clean-slice:
 ci:
 	scripts/ci.sh
 
-# Hand-off views of both levels for chip integration, each file named
-# after its level: GDS, abstract LEF, one Liberty view a corner (each
-# written in a session of its own), netlist, SPEF and SDC, with their
-# SHA-256 sums.
-HANDOFF_DIR = build/handoff
-HANDOFF_SLICE = $(SLICE_OUT)/6_final.gds $(SLICE_OUT)/6_final.v $(SLICE_OUT)/6_final.spef $(SLICE_OUT)/6_final.sdc
-HANDOFF_TOP   = $(TOP_OUT)/6_final.gds $(TOP_OUT)/6_final.v $(TOP_OUT)/6_final.spef $(TOP_OUT)/6_final.sdc
+# ----------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------
 
-.PHONY: handoff
-handoff: views-slice $(HANDOFF_SLICE) $(HANDOFF_TOP)
+# Views of both levels for chip integration, each file named after its
+# level: GDS, abstract LEF, one Liberty view a corner (each written in a
+# session of its own), netlist, SPEF, the flow's SDC and one resolved SDC
+# a mode, the pin orders and chain descriptions, a manifest and the
+# SHA-256 sums. HANDOFF_SLICE_OUT and HANDOFF_TOP_OUT may name results
+# folders that were built before; the views are then taken as they are
+# and nothing is rebuilt. HANDOFF_SLICE_VARIANT and HANDOFF_TOP_VARIANT
+# name their variants for the manifest.
+HANDOFF_DIR           ?= build/handoff
+HANDOFF_SLICE_OUT     ?= $(SLICE_OUT)
+HANDOFF_TOP_OUT       ?= $(TOP_OUT)
+HANDOFF_SLICE_VARIANT ?= $(SLICE_VARIANT)
+HANDOFF_TOP_VARIANT   ?= $(TOP_VARIANT)
+HANDOFF_MODES          = func mbist shift capture
+
+HANDOFF_SLICE = $(addprefix $(HANDOFF_SLICE_OUT)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_SLICE_OUT)/,dcs_slice.lef dcs_slice_slow.lib dcs_slice_fast.lib dcs_slice_typ.lib)
+HANDOFF_TOP   = $(addprefix $(HANDOFF_TOP_OUT)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc)
+HANDOFF_ROAD  = openroad -exit -no_init -no_splash -threads 1
+HANDOFF_LOGS  = build/handoff_logs
+
+.PHONY: handoff handoff-views pin-orders scan-chains mode-sdc
+
+handoff:
 	rm -rf $(HANDOFF_DIR)
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory pin-orders
+	$(MAKE) --no-print-directory scan-chains
+	$(MAKE) --no-print-directory mode-sdc
+	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) \
+	    --level dcs_slice:$(HANDOFF_SLICE_VARIANT):$(HANDOFF_SLICE_OUT) \
+	    --level dcs:$(HANDOFF_TOP_VARIANT):$(HANDOFF_TOP_OUT)
+	cd $(HANDOFF_DIR) && sha256sum MANIFEST dcs_slice/* dcs/* > SHA256SUMS
+	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/SHA256SUMS) files in $(HANDOFF_DIR)"
+
+handoff-views: $(HANDOFF_SLICE) $(HANDOFF_VIEWS) $(HANDOFF_TOP)
 	mkdir -p $(HANDOFF_DIR)/dcs_slice $(HANDOFF_DIR)/dcs
 	for file in $(HANDOFF_SLICE); do cp $$file $(HANDOFF_DIR)/dcs_slice/dcs_slice$${file##*/6_final}; done
-	cp $(SLICE_OUT)/dcs_slice.lef $(SLICE_OUT)/dcs_slice_slow.lib $(SLICE_OUT)/dcs_slice_fast.lib \
-	   $(SLICE_OUT)/dcs_slice_typ.lib $(HANDOFF_DIR)/dcs_slice/
+	cp $(HANDOFF_VIEWS) $(HANDOFF_DIR)/dcs_slice/
 	for file in $(HANDOFF_TOP); do cp $$file $(HANDOFF_DIR)/dcs/dcs$${file##*/6_final}; done
-	cd $(HANDOFF_DIR) && sha256sum dcs_slice/* dcs/* > SHA256SUMS
-	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/SHA256SUMS) files in $(HANDOFF_DIR)"
+
+# One openroad session a level, from the routed database
+pin-orders: $(HANDOFF_SLICE_OUT)/6_final.odb $(HANDOFF_TOP_OUT)/6_final.odb
+	mkdir -p $(HANDOFF_DIR)/dcs_slice $(HANDOFF_DIR)/dcs $(HANDOFF_LOGS)
+	PIN_ORDER_DB=$(HANDOFF_SLICE_OUT)/6_final.odb PIN_ORDER_OUT=$(HANDOFF_DIR)/dcs_slice/dcs_slice_pins.txt \
+	PIN_ORDER_RUN=$(HANDOFF_SLICE_VARIANT) $(HANDOFF_ROAD) flow/common/pin_order.tcl > $(HANDOFF_LOGS)/pins_dcs_slice.log 2>&1; \
+	grep -E '^(ERROR|PIN-ORDER)' $(HANDOFF_LOGS)/pins_dcs_slice.log; grep -q '^PIN-ORDER PASS' $(HANDOFF_LOGS)/pins_dcs_slice.log
+	PIN_ORDER_DB=$(HANDOFF_TOP_OUT)/6_final.odb PIN_ORDER_OUT=$(HANDOFF_DIR)/dcs/dcs_pins.txt \
+	PIN_ORDER_RUN=$(HANDOFF_TOP_VARIANT) $(HANDOFF_ROAD) flow/common/pin_order.tcl > $(HANDOFF_LOGS)/pins_dcs.log 2>&1; \
+	grep -E '^(ERROR|PIN-ORDER)' $(HANDOFF_LOGS)/pins_dcs.log; grep -q '^PIN-ORDER PASS' $(HANDOFF_LOGS)/pins_dcs.log
+
+# Traced through both final netlists and compared with the flow's own
+# descriptions, written at stitching
+scan-chains: $(HANDOFF_SLICE_OUT)/6_final.v $(HANDOFF_TOP_OUT)/6_final.v
+	mkdir -p $(HANDOFF_DIR)/dcs_slice $(HANDOFF_DIR)/dcs $(HANDOFF_LOGS)
+	python3 scripts/scan_chains.py \
+	    --slice-netlist $(HANDOFF_SLICE_OUT)/6_final.v --top-netlist $(HANDOFF_TOP_OUT)/6_final.v \
+	    --slice-out $(HANDOFF_DIR)/dcs_slice/dcs_slice_scan_chains.txt \
+	    --top-out $(HANDOFF_DIR)/dcs/dcs_scan_chains.txt \
+	    --slice-run $(HANDOFF_SLICE_VARIANT) --top-run $(HANDOFF_TOP_VARIANT) \
+	    --slice-flow $(HANDOFF_SLICE_OUT)/scan_chains.txt --top-flow $(HANDOFF_TOP_OUT)/scan_chains.txt \
+	    > $(HANDOFF_LOGS)/scan_chains.log; \
+	status=$$?; grep -v '^CHAIN ' $(HANDOFF_LOGS)/scan_chains.log; exit $$status
+
+# One sta session a level and mode, on the final netlist with its
+# parasitics; the top reads the slice's slow view.
+MODE_SDC_RUN = sta -exit -no_splash flow/common/mode_sdc.tcl
+
+mode-sdc: $(HANDOFF_SLICE_OUT)/6_final.v $(HANDOFF_TOP_OUT)/6_final.v $(HANDOFF_SLICE_OUT)/dcs_slice_slow.lib
+	mkdir -p $(HANDOFF_DIR)/dcs_slice $(HANDOFF_DIR)/dcs $(HANDOFF_LOGS)
+	for mode in $(HANDOFF_MODES); do \
+	    MODE_SDC_DESIGN=dcs_slice MODE_SDC_NETLIST=$(HANDOFF_SLICE_OUT)/6_final.v \
+	    MODE_SDC_SPEF=$(HANDOFF_SLICE_OUT)/6_final.spef MODE_SDC_LIBS= \
+	    MODE_SDC_SOURCE=constraints/dcs_slice_$$mode.sdc MODE_SDC_RUN=$(HANDOFF_SLICE_VARIANT) \
+	    MODE_SDC_OUT=$(HANDOFF_DIR)/dcs_slice/dcs_slice_$$mode.sdc \
+	        $(MODE_SDC_RUN) > $(HANDOFF_LOGS)/sdc_dcs_slice_$$mode.log 2>&1; \
+	    grep '^MODE-SDC' $(HANDOFF_LOGS)/sdc_dcs_slice_$$mode.log; \
+	    grep -q '^MODE-SDC PASS' $(HANDOFF_LOGS)/sdc_dcs_slice_$$mode.log || exit 1; \
+	    MODE_SDC_DESIGN=dcs MODE_SDC_NETLIST=$(HANDOFF_TOP_OUT)/6_final.v \
+	    MODE_SDC_SPEF=$(HANDOFF_TOP_OUT)/6_final.spef MODE_SDC_LIBS=$(HANDOFF_SLICE_OUT)/dcs_slice_slow.lib \
+	    MODE_SDC_SOURCE=constraints/dcs_$$mode.sdc MODE_SDC_RUN=$(HANDOFF_TOP_VARIANT) \
+	    MODE_SDC_OUT=$(HANDOFF_DIR)/dcs/dcs_$$mode.sdc \
+	        $(MODE_SDC_RUN) > $(HANDOFF_LOGS)/sdc_dcs_$$mode.log 2>&1; \
+	    grep '^MODE-SDC' $(HANDOFF_LOGS)/sdc_dcs_$$mode.log; \
+	    grep -q '^MODE-SDC PASS' $(HANDOFF_LOGS)/sdc_dcs_$$mode.log || exit 1; \
+	done
 
 # Both levels from the RTL to GDS, the sign-off command on each and the
 # project's own checks. It takes hours and runs outside CI.
