@@ -207,7 +207,7 @@ HANDOFF_TOP   = $(addprefix $(HANDOFF_TOP_OUT)/,6_final.gds 6_final.v 6_final.sp
 HANDOFF_ROAD  = openroad -exit -no_init -no_splash -threads 1
 HANDOFF_LOGS  = build/handoff_logs
 
-.PHONY: handoff handoff-views pin-orders scan-chains mode-sdc
+.PHONY: handoff handoff-views pin-orders pin-orders-cases scan-chains scan-chains-cases mode-sdc
 
 handoff:
 	rm -rf $(HANDOFF_DIR)
@@ -237,6 +237,16 @@ pin-orders: $(HANDOFF_SLICE_OUT)/6_final.odb $(HANDOFF_TOP_OUT)/6_final.odb
 	PIN_ORDER_RUN=$(HANDOFF_TOP_VARIANT) $(HANDOFF_ROAD) flow/common/pin_order.tcl > $(HANDOFF_LOGS)/pins_dcs.log 2>&1; \
 	grep -E '^(ERROR|PIN-ORDER)' $(HANDOFF_LOGS)/pins_dcs.log; grep -q '^PIN-ORDER PASS' $(HANDOFF_LOGS)/pins_dcs.log
 
+# A slice with one pin moved off its edge must fail.
+pin-orders-cases: $(HANDOFF_SLICE_OUT)/6_final.odb
+	mkdir -p $(HANDOFF_LOGS)
+	PIN_ORDER_DB=$< BAD_DB=$(HANDOFF_LOGS)/pins_off_edge.odb $(HANDOFF_ROAD) tests/cases/pins_off_edge.tcl
+	! PIN_ORDER_DB=$(HANDOFF_LOGS)/pins_off_edge.odb PIN_ORDER_OUT=$(HANDOFF_LOGS)/pins_off_edge.txt \
+	    PIN_ORDER_RUN=spoiled $(HANDOFF_ROAD) flow/common/pin_order.tcl > $(HANDOFF_LOGS)/pins_off_edge.log 2>&1
+	grep -E '^(ERROR|PIN-ORDER)' $(HANDOFF_LOGS)/pins_off_edge.log
+	grep -q '^ERROR hbm_rd_valid at .* touches no edge' $(HANDOFF_LOGS)/pins_off_edge.log
+	grep -q '^PIN-ORDER FAIL' $(HANDOFF_LOGS)/pins_off_edge.log
+
 # Traced through both final netlists and compared with the flow's own
 # descriptions, written at stitching
 scan-chains: $(HANDOFF_SLICE_OUT)/6_final.v $(HANDOFF_TOP_OUT)/6_final.v
@@ -249,6 +259,17 @@ scan-chains: $(HANDOFF_SLICE_OUT)/6_final.v $(HANDOFF_TOP_OUT)/6_final.v
 	    --slice-flow $(HANDOFF_SLICE_OUT)/scan_chains.txt --top-flow $(HANDOFF_TOP_OUT)/scan_chains.txt \
 	    > $(HANDOFF_LOGS)/scan_chains.log; \
 	status=$$?; grep -v '^CHAIN ' $(HANDOFF_LOGS)/scan_chains.log; exit $$status
+
+# A top netlist with one chain cut must fail.
+scan-chains-cases: $(HANDOFF_SLICE_OUT)/6_final.v $(HANDOFF_TOP_OUT)/6_final.v
+	tests/sim/prepare_netlist.sh $(HANDOFF_TOP_OUT)/6_final.v tests/cases/scan_broken_chain.sed \
+	    $(HANDOFF_LOGS)/scan_broken_chain.v
+	! python3 scripts/scan_chains.py \
+	    --slice-netlist $(HANDOFF_SLICE_OUT)/6_final.v --top-netlist $(HANDOFF_LOGS)/scan_broken_chain.v \
+	    --slice-out $(HANDOFF_LOGS)/broken_slice_chains.txt --top-out $(HANDOFF_LOGS)/broken_chains.txt \
+	    > $(HANDOFF_LOGS)/scan_broken_chain.log
+	grep -E '^(ERROR|SCAN-CHAINS)' $(HANDOFF_LOGS)/scan_broken_chain.log
+	grep -q "^ERROR chain at scan_out\[[0-9]*\]: net 1'b0 has no driver" $(HANDOFF_LOGS)/scan_broken_chain.log
 
 # One sta session a level and mode, on the final netlist with its
 # parasitics; the top reads the slice's slow view.
