@@ -3,7 +3,7 @@
 # Netlist simulations of dcs and dcs_slice
 # ----------------------------------------------------------------------
 
-.PHONY: sims reset-x mbist-netlist scan-shift sim-force
+.PHONY: sims reset-x mbist-netlist scan-shift scan-shift-cases sim-force
 
 sims: reset-x mbist-netlist scan-shift
 
@@ -20,6 +20,7 @@ SIM_SLICE_SED     ?=
 SIM_TOP_SED       ?=
 SIM_WORK          ?= $(CURDIR)/build/sims
 SIM_TIME_LIMIT    ?= 1800
+SIM_JOBS          ?= 4
 SIM_DIR            = $(CURDIR)/tests/sim
 
 # Each simulation keeps its own copies, checked on every run. A copy
@@ -52,7 +53,7 @@ $(SIM_WORK)/cells/asap7_comb_%.v: $(SIM_KIT_COMB)
 # Verilator build of one bench: $(1) top module, $(2) folder, $(3) sources
 define sim_verilate
 	mkdir -p $(2)
-	verilator --binary --timing -O1 -j 4 --x-initial unique --x-assign unique \
+	verilator --binary --timing -O1 -j $(SIM_JOBS) --x-initial unique --x-assign unique \
 	    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -I$(SIM_DIR) \
 	    --top-module $(1) -Mdir $(2)/obj $(3) > $(2)/build.log 2>&1 \
 	    || { grep -A3 '%Error' $(2)/build.log | head -30; tail -5 $(2)/build.log; exit 1; }
@@ -115,17 +116,41 @@ mbist-netlist: $(MBIST_WORK)/obj/Vmbist_netlist_tb
 # scan-shift: Verilator, stitched top with eight slices
 # ----------------------------------------------------------------------
 
-# The chain description is the one that the top's stitching writes
-# beside its netlist.
-SCAN_WORK    = $(SIM_WORK)/scan
-SCAN_CHAINS ?= $(dir $(SIM_TOP_NETLIST))scan_chains.txt
+# The chain descriptions are traced through the two netlists under
+# simulation by the same script that writes them for the hand-off, and
+# the bench checks every chain against them: its ports, its length and
+# inversion, and where the slice segment starts and ends.
+SCAN_WORK         = $(SIM_WORK)/scan
+SCAN_CHAINS       ?= $(SCAN_WORK)/dcs_scan_chains.txt
+SCAN_SLICE_CHAINS ?= $(SCAN_WORK)/dcs_slice_scan_chains.txt
 SCAN_SOURCES = $(SIM_DIR)/asap7_cell_models.v $(SIM_DIR)/asap7_icg_models.v $(SIM_COMB) $(SIM_MACROS) \
                $(SCAN_WORK)/netlists/dcs_slice.v $(SCAN_WORK)/netlists/dcs.v \
                $(SIM_DIR)/scan_shift_tb.sv
+SCAN_RUN     = $(SCAN_WORK)/obj/Vscan_shift_tb
+
+$(SCAN_WORK)/dcs_scan_chains.txt: $(SCAN_WORK)/netlists/dcs_slice.v $(SCAN_WORK)/netlists/dcs.v scripts/scan_chains.py
+	python3 scripts/scan_chains.py --slice-netlist $(SIM_SLICE_NETLIST) --top-netlist $(SIM_TOP_NETLIST) \
+	    --slice-out $(SCAN_WORK)/dcs_slice_scan_chains.txt --top-out $@ > $(SCAN_WORK)/chains.log \
+	    || { tail -3 $(SCAN_WORK)/chains.log; exit 1; }
+
+$(SCAN_WORK)/dcs_slice_scan_chains.txt: $(SCAN_WORK)/dcs_scan_chains.txt
 
 $(SCAN_WORK)/obj/Vscan_shift_tb: $(SCAN_SOURCES) $(SIM_DIR)/dcs_ports.svh
 	$(call sim_verilate,scan_shift_tb,$(SCAN_WORK),$(SCAN_SOURCES))
 
-# A missing description stops the target before the build.
-scan-shift: $(SCAN_CHAINS) $(SCAN_WORK)/obj/Vscan_shift_tb
-	$(call sim_judge,$(SCAN_WORK)/run.log,$(SCAN_WORK)/obj/Vscan_shift_tb +chains=$<,SCAN-SHIFT)
+scan-shift: $(SCAN_CHAINS) $(SCAN_SLICE_CHAINS) $(SCAN_RUN)
+	$(call sim_judge,$(SCAN_WORK)/run.log,$(SCAN_RUN) +chains=$(SCAN_CHAINS) +slice_chains=$(SCAN_SLICE_CHAINS),SCAN-SHIFT)
+
+# A description whose slice segment starts one flop early must fail,
+# although its ports, length and inversion are right.
+SCAN_SPOILED = tests/cases/scan_chains_moved_slice.sed
+
+scan-shift-cases: $(SCAN_CHAINS) $(SCAN_SLICE_CHAINS) $(SCAN_RUN)
+	sed -f $(SCAN_SPOILED) $(SCAN_CHAINS) > $(SCAN_WORK)/spoiled_chains.txt
+	! cmp -s $(SCAN_CHAINS) $(SCAN_WORK)/spoiled_chains.txt
+	-$(SCAN_RUN) +chains=$(SCAN_WORK)/spoiled_chains.txt +slice_chains=$(SCAN_SLICE_CHAINS) \
+	    > $(SCAN_WORK)/spoiled.log 2>&1
+	! grep -q '^SCAN-SHIFT PASS' $(SCAN_WORK)/spoiled.log
+	grep -E '^(ERROR|FIGURE|SCAN-SHIFT)' $(SCAN_WORK)/spoiled.log
+	grep -q '^ERROR chain 5 (scan_in\[5\] to scan_out\[5\]): u_slice_0 scan_in\[5\] reached after 104 flops' $(SCAN_WORK)/spoiled.log
+	grep -q '^SCAN-SHIFT FAIL' $(SCAN_WORK)/spoiled.log
