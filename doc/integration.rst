@@ -1,0 +1,315 @@
+.. ----------------------------------------------------------------------
+.. integration.rst
+.. Integration notes for dcs and dcs_slice
+.. ----------------------------------------------------------------------
+
+=================================
+Annatto-DCS integration notes
+=================================
+
+1 Design
+========
+
+``dcs`` is handed over as one hard block of 1,605.312 by 213.980 um that
+holds eight placements of the hard slice ``dcs_slice`` (195.264 by
+167.940 um) and the top's own logic in the strip below them. The HBM
+ports are on the north edge, the L2 ports on the south edge, and the
+TAP and scan ports on the west edge. The views come from the routed
+slice of run s20 (variant f3) and the routed top of run t11 (variant
+f6). The block is not signed off, and section 10 lists what is still
+open.
+
+2 Clock
+=======
+
+2.1 Clock pin
+-------------
+
+``clk`` enters at the centre of the south edge on M5, and ``tap_tck`` on
+the west edge. The core clock runs at 943 ps in the functional and
+MBIST modes and at 10 ns in the scan modes, on the same pin. ``tap_tck``
+runs at 20 ns and is asynchronous to ``clk``.
+
+2.2 Insertion
+-------------
+
+The top's tree is a balanced trunk from the pin to one tap under each
+slice. Each slice's clock pin hangs on the trunk ahead of its tap and is
+delayed so that the slice's registers meet the top's registers at their
+mean (plan, section 9). The insertion at SS is given below. The figures
+of t11 come from its clock tree step and are estimates for the routed
+top. Those of h01 were measured on the final netlists with their
+extracted parasitics, each level on its own, while the hand-off
+constraints were written.
+
+=========================================  ==============  =====
+Point                                      At SS           Run
+=========================================  ==============  =====
+taps, before their delay stages            686 to 800 ps   t11
+slice clock pins, before their stages      516 to 566 ps   t11
+top registers, mean                        871.9 ps        t11
+top registers, mean, routed                802.3 ps        h01
+slice registers from the slice pin, mean   319.4 ps        h01
+``tap_tck`` registers, mean                93.6 ps         h01
+=========================================  ==============  =====
+
+2.3 Port windows
+----------------
+
+Every port delay is counted from the mean arrival of its clock at the
+block's registers, not from the clock pin. The hand-off constraints of
+each mode name the register nearest that mean as the reference pin of
+every input and output delay. A chip-level timer therefore sees the
+windows below shifted by the insertion of section 2.2. The windows are
+given against the rising edge at the mean arrival.
+
+==============  ======  ===================  ============  =====================
+Ports           Clock   Input valid by       Input held    Output valid by
+==============  ======  ===================  ============  =====================
+``hbm*``        clk     613 ps (6,500 ps)    0 ps          330 ps (3,500 ps)
+``l2*``         clk     425 ps (4,500 ps)    0 ps          518 ps (5,500 ps)
+``scan_*``      clk     377 ps (4,000 ps)    0 ps          566 ps (6,000 ps)
+``tap_*``       tck     8 ns                 0 ns          12 ns
+==============  ======  ===================  ============  =====================
+
+Figures in parentheses hold in the shift and capture modes. An input
+may change from the rising edge at the mean arrival on, and an output
+changes no earlier than that edge. ``tap_tdo`` is launched on the
+falling edge of ``tap_tck``, 10 ns after the rising edge, which leaves
+2 ns for its path. ``scan_mode`` is static for a whole test. ``rst_n`` is
+asynchronous and bounded to one period of the mode.
+
+3 Resets
+========
+
+``rst_n`` resets the clk domain through two-flip-flop synchronizers and
+``tap_trst_n`` resets the TAP and MBIST_CTRL. Their sequences are given
+in the interface specification (sections 8.1 and 8.2). For the chip the
+following rules follow from them:
+
+- ``clk`` must run while ``rst_n`` is low, and ``rst_n`` must stay low
+  for at least two clk cycles.
+- At power-up ``tap_trst_n`` is asserted together with ``rst_n``,
+  because the MBIST start, force and select fields reset only with
+  ``tap_trst_n`` (interface specification, section 7.2).
+- The release of ``tap_trst_n`` is timed against ``tap_tck`` like the
+  other TAP inputs.
+- After the release of ``rst_n`` each slice keeps ``l2_req_ready`` low
+  for its quiet time of 256 or 385 cycles. The HBM controller is not
+  reset with the block, and its longest read latency must stay below
+  256 cycles.
+
+4 Scan test
+===========
+
+4.1 Test mode
+-------------
+
+Scan test is entered with ``scan_mode`` at 1, held for the whole test,
+and ``clk`` at 10 ns. With ``scan_mode`` at 1 the reset synchronizers are
+bypassed and ``rst_n`` acts at the next clock edge like any other scan
+input (interface specification, section 8.3). ``scan_en`` at 1 shifts,
+and at 0 the flops capture. The TAP and the reset synchronizers are
+outside the chains.
+
+4.2 Chains
+----------
+
+There are 64 chains from ``scan_in[c]`` to ``scan_out[c]``. Chain
+``8s+c`` passes a segment of the top's flops, a lockup latch, chain
+``c`` of slice ``s``, a second lockup latch and a second segment of the
+top's flops. The lockup latches (``DLLx1``) are transparent while
+``clk`` is low. A bit shifted in reaches ``scan_out`` after as many
+rising edges as the chain has flops, and some chains deliver it
+complemented. The chains of the hand-off netlists (s20, t11) are
+summarized below.
+
+==========  ======  ====================  ==============  ========
+Level       Chains  Flops a chain         Lockup latches  Inverted
+==========  ======  ====================  ==============  ========
+dcs_slice   8       1,659 to 1,660        none            2
+dcs         64      1,768 to 1,769        128             55
+==========  ======  ====================  ==============  ========
+
+4.3 Chain files
+---------------
+
+``dcs_scan_chains.txt`` and ``dcs_slice_scan_chains.txt`` are traced
+through the final netlists by ``scripts/scan_chains.py`` (``make
+scan-chains``). Each chain is a block from ``chain N`` to ``end`` that
+gives its ``scan_in`` and ``scan_out`` ports, ``length`` (flops),
+``inversion`` (1 when a bit arrives complemented) and then its elements
+in shift order, from the scan input. The top's blocks list ``flop``,
+``lockup`` and one ``slice`` line, which gives the instance, the slice
+chain, its length and its inversion. The slice's flops are listed once,
+in the slice's own file.
+
+The scan shift simulation (``make scan-shift``) reads both files, drives
+every chain from its described input and checks, through all 64 chains
+of the two final netlists, the length and inversion at ``scan_out`` and
+the cycle in which a bit reaches each slice's ``scan_in`` and
+``scan_out`` pin. ``make scan-shift-cases`` runs it once more on a
+description whose slice segment starts one flop early, which must fail.
+
+5 TAP and MBIST
+===============
+
+5.1 TAP
+-------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its
+instructions IDCODE, MBIST_CTRL, MBIST_STAT and BYPASS, their codes and
+register layouts are given in the interface specification (section 7.1).
+IDCODE reads 0x1DC5_0A71.
+
+5.2 MBIST
+---------
+
+MBIST runs March C- on the 48 macros at the core clock. A run is
+made through the TAP as follows:
+
+1. Assert ``tap_trst_n`` and ``rst_n`` at power-up and release both.
+2. Keep the L2 request ports idle with every response received. A start
+   is judged no earlier than 400 clk cycles after the release of
+   ``rst_n``.
+3. Shift MBIST_CTRL with the select bits of the macros to test, the
+   start bit at 1 and the force bit at 0.
+4. Read MBIST_STAT until done is set. A run keeps busy set for about
+   2,580 clk cycles when every slice is idle at the start.
+5. Read the fail flags, which MBIST_STAT shows only while done is set.
+   Flag ``6s+k`` names macro ``k`` of slice ``s`` (interface
+   specification, section 7.3).
+6. Shift MBIST_CTRL with the start bit at 0, which clears done and
+   refused.
+
+A run is refused, with refused and done set and no macro touched, while
+any slice's fallback map holds a set and the force bit is clear. The
+force bit is never set in operation. On the final netlists of s20 and
+t11 the netlist simulation (``make mbist-netlist``) passed through the
+TAP, with done read 5,157 cycles after the start, and named the planted
+fault in macro 19 (slice 3, write buffer, sector 1).
+
+6 Power
+=======
+
+6.1 Bumps and rails
+-------------------
+
+The block has two rails, VDD at 0.7 V and VSS. Bumps are placed on a 50 um
+pitch over the whole outline, 32 by 4 sites with VDD and VSS in a
+checkerboard, each modelled as a 16 um pad on the M9 straps. Their
+positions are in ``signoff/dcs_bumps.toml``, written from the top's
+floorplan by ``flow/dcs/bumps.tcl``. The top carries an M8 and M9 mesh
+and joins each slice's M6 supply straps with M7. The slice's supply pins
+are its M6 straps, as its abstract shows.
+
+6.2 IR share
+------------
+
+The static drop limit is 3% at 1.25 times the peak workload, which is
+2.4% at the workload's own power. The levels' drops add, so the limit is
+shared as below, with the limits of each level's sign-off
+configuration. The power behind these figures rests on typical-only
+macro models and is an estimate.
+
+=========  =====  ==================================  ========
+Level      Limit  Static drop (VDD, VSS)              Run
+=========  =====  ==================================  ========
+dcs_slice  0.4%   0.393%, 0.391%                      s20
+dcs        2.0%   1.83%, 1.94%                        t11
+Sum        2.4%   2.22%, 2.33% (``make ir-sum``)      s20, t11
+=========  =====  ==================================  ========
+
+7 Pin orders
+============
+
+``dcs_pins.txt`` and ``dcs_slice_pins.txt`` list every signal pin of
+the routed database with its side, its order along that side, its layer
+and the centre of its shape in um. They are written by
+``flow/common/pin_order.tcl`` from each level's final database (``make
+pin-orders``). Order counts from the west end of the north and south
+sides and from the south end of the west and east sides. Supply pins
+are not listed, because the slice's are its M6 straps in the abstract
+and the top is fed from its bumps. The pins are placed by edge as the
+plan describes (section 7.2). The counts of the hand-off databases (s20,
+t11) are given below.
+
+==========  =====  =====  =====  =====  =====
+Level       North  East   South  West   Total
+==========  =====  =====  =====  =====  =====
+dcs_slice   619    0      1,245  0      1,864
+dcs         4,952  0      4,826  135    9,913
+==========  =====  =====  =====  =====  =====
+
+8 Hand-off views
+================
+
+``make handoff`` writes ``build/handoff`` with a folder for each level,
+a ``MANIFEST`` that names the variant, run and commit behind every file,
+and ``SHA256SUMS`` over all of them. ``HANDOFF_SLICE_OUT`` and
+``HANDOFF_TOP_OUT`` may name results folders that were built earlier, so
+that nothing is rebuilt. The views and the targets that rebuild them are
+listed below.
+
+============================  ================================  =======================
+File                          Content                           Rebuilt by
+============================  ================================  =======================
+``LEVEL.gds``                 layout, the top merged with the   ``make final-slice``,
+                              slice                             ``make final-top``
+``LEVEL.v``                   netlist with scan, MBIST and the  as above
+                              lockup latches
+``LEVEL.spef``                parasitics, one file for SS, TT   as above
+                              and FF
+``LEVEL.sdc``                 constraints of the flow           as above
+``LEVEL_MODE.sdc``            constraints of each mode          ``make mode-sdc``
+``dcs_slice.lef``             abstract of the slice             ``make views-slice``
+``dcs_slice_CORNER.lib``      Liberty at SS, FF and TT          ``make views-slice``
+``LEVEL_pins.txt``            pin order                         ``make pin-orders``
+``LEVEL_scan_chains.txt``     chain description                 ``make scan-chains``
+============================  ================================  =======================
+
+The ASAP7 kit has a single extraction rule set, so one SPEF serves every
+corner. The mode files (func, mbist, shift and capture) are the
+committed constraints read on the final netlist with its parasitics at
+SS and written out by ``flow/common/mode_sdc.tcl``, with the reference
+pins of section 2.3 resolved. The top has no abstract or Liberty view
+of its own yet, and the folder holds no timing or IR report.
+
+9 Timing modes
+==============
+
+The four modes hold the test controls by case analysis as the plan
+gives them (section 5.2). Setup is timed at SS and hold at SS and FF,
+with a 5% derate, and the macros' typical-only views take 10% both
+ways.
+
+10 Known limits
+===============
+
+The design is not signed off. The misses below stand in the pending
+list of sign-off, each with the run that measured it.
+
+==========================  ==========================================================  =====
+Item                        Figure                                                      Run
+==========================  ==========================================================  =====
+Slice setup at SS           -55.3 ps, 359 endpoints, return buffer to ``l2_rsp_id``     s20
+Slice slew                  35 to 38 pins over 320 ps, worst 411.7 ps                   s20
+Slice RTL comparison        ``l2_rsp_data`` register reported unequal                   s20
+Slice utilization           58.1% of the core against 53%                               s20
+Top setup at SS             -76.1 ps from ``hbm7_cmd_ready`` into ``u_slice_7``,        t11
+                            output setup -36.5 ps at ``hbm0_cmd_valid``
+Top hold                    -62.1 ps (SS) to -57.2 ps (FF) at the slices'               t11
+                            ``hbm_cmd_ready`` and ``hbm_rd_data``
+Top slew                    630 pins over 320 ps at SS, worst 569 ps                    t11
+Top clock-pin slew          45 pins over 60 ps at TT, worst 143.9 ps                    t11
+Skew, flat                  186.6 ps at SS against 100 ps, link crossings 98.9 ps       t11
+                            against 30 ps
+Flat timing, func           setup -121.5 ps at SS, hold -71.1 ps at SS                  t11
+Top sign-off run            DRC, LVS and the function checks not run on f6, last        t09
+                            whole run SIGNOFF FAIL
+==========================  ==========================================================  =====
+
+The HBM port windows of section 2.3 are where the top misses. The
+5% derates over about 870 ps of insertion leave less than the window
+that the 613 ps budget allows, so the HBM timing at the chip boundary
+will move when the trunk is shortened.

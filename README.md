@@ -117,6 +117,7 @@ Weaknesses found and not yet fixed:
 | `doc/plan.rst` | the specification with floorplan, clocking and derived budgets |
 | `doc/microarchitecture.rst` | unit partition and internal interfaces |
 | `doc/design_review.rst` | review findings DR-1 to DR-17 and their covers |
+| `doc/integration.rst` | clock, port windows, resets, scan, MBIST, power and the hand-off views for chip integration |
 | `doc/models.rst` | the Murphi models of the messages and the pipeline |
 | `runs/` | the run table `runs/runs.csv` and a record of each run that decided something |
 
@@ -147,7 +148,9 @@ floorplan and chain checks with their spoiled cases, and `signoff run
 | `make views-slice` | the slice's abstract LEF and one Liberty view a corner, each in a session of its own |
 | `make eco-slice`, `views-eco-slice` | the scripted ECO on the routed slice (variant `<variant>_eco`) to GDS, and its views |
 | `make synth-top`, `place-top`, `cts-top`, `route-top`, `final-top` | the top at each stage, to GDS |
-| `make handoff` | the hand-off views of both levels in `build/handoff`: GDS, abstract LEF, Liberty for each corner, netlist, SPEF and SDC, with their SHA-256 sums |
+| `make handoff` | the hand-off views of both levels in `build/handoff`: GDS, abstract LEF, Liberty for each corner, netlist, SPEF, the flow's SDC and one SDC a mode, pin orders and chain descriptions, with a manifest and their SHA-256 sums (`doc/integration.rst` section 8) |
+| `make pin-orders`, `scan-chains`, `mode-sdc` | the parts of the hand-off written from the routed databases and final netlists |
+| `make scan-shift`, `scan-shift-cases` | the scan shift simulation through all 64 chains against the chain descriptions, and its spoiled description that must fail |
 | `make signoff` | both levels from the RTL to GDS, the sign-off command on each and the own checks |
 | `make analysis`, `make check-chains`, `make check-floorplan` | the own checks |
 | `make model` | both Murphi models (outside CI) |
