@@ -30,3 +30,4 @@ t09-route-f4,2026-12-23,27677ee,dcs,detailed route,-488.2,,-45.1,0,0,,54228,rout
 t10-route-f5,2026-12-23,a7c175f,dcs,detailed route,-184.5,,-73.6,0,0,,,fanout trees (58; 430 buffers) and spines on scan_mode and rst_n; rows beside the slice halo removed; M8/M9 1.9 um every 6 um; 8827 hold buffers; global route 25.85% without overflow; router 18738 after its first pass and clean after its last (2 h 13 min on nine threads; 20.3 GB); GDS merged; sign-off checks parasitics corners equiv crossings pass; slack electrical fail; clocks and ir did not end (machine replaced); variant f5
 s20-route-f3,2026-12-24,56c54dd,dcs_slice,sign-off,-55.3,-2889,5.0,0,0,11697.7,79579,frozen RTL rebuilt as variant f3; 675 clock gate clones; 5075 + 722 hold buffers; global route 47.6% without overflow; router clean after seven passes (2 h 15 min on ten threads; 31.0 GB); whole sign-off run: ir and clock slew now pass; setup -55.3 ps at SS and 35 to 38 slew pins fail; rtl open (l2_rsp_data)
 t11-route-f6,2026-12-24,481ef8e,dcs,detailed route,-76.1,-4064,-62.1,0,0,,,routed on the f3 slice (tree-stage views for placement to global route, routed views for the final stage); hold repaired after global routing (-53.4 to -15.5 ps); router clean after nine passes (61 min on nine threads; 18.9 GB); GDS merged; sign-off checks structure placement crossings equiv parasitics corners grid macros ir pass; electrical and slack fail at the slices' HBM pins; scan shift and MBIST pass on the routed netlists; variant f6
+h01-handoff-f6,2026-12-24,22fc5c0,dcs,hand-off,,,,,,,,make handoff on the f3 slice and f6 top results without a rebuild; 1864 slice and 9913 top signal pins; 64 chains of 1768 to 1769 with 128 lockup latches traced through the final netlists and equal to the flow's descriptions; one SDC a mode and level; clk mean at SS 802.3 ps top and 319.4 ps slice; scan shift 64 of 64 against the descriptions; 24 files with manifest and sums
