@@ -63,6 +63,7 @@ step ir-sum make ir-sum
 step reset-x make reset-x SIM_SLICE_NETLIST=$PWD/$slice/6_final.v SIM_TOP_NETLIST=$PWD/$top/6_final.v
 step mbist-netlist make mbist-netlist SIM_SLICE_NETLIST=$PWD/$slice/6_final.v SIM_TOP_NETLIST=$PWD/$top/6_final.v
 step scan-shift make scan-shift SIM_SLICE_NETLIST=$PWD/$slice/6_final.v SIM_TOP_NETLIST=$PWD/$top/6_final.v
+step scan-shift-cases make scan-shift-cases SIM_SLICE_NETLIST=$PWD/$slice/6_final.v SIM_TOP_NETLIST=$PWD/$top/6_final.v
 
 passed=$(grep -l '^pass' "$log_dir"/*.result 2>/dev/null | wc -l)
 failed=$(grep -l '^fail' "$log_dir"/*.result 2>/dev/null | wc -l)
