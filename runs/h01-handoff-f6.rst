@@ -46,6 +46,13 @@ the flow wrote at stitching. The top's registers have a mean of 802.3
 ps at SS on the routed top, against 871.9 ps at the clock tree step of
 t11. The folder holds 24 views, the manifest and the sums.
 
+The func files of both levels were read back by hand in a fresh sta
+session on the same netlists and SPEF at SS, without the project's
+constraint files. Neither gave a warning, and the worst setup slack
+came to -55.28 ps on the slice and -75.75 ps on the top (with the
+slice's slow view), against -55.3 ps in s20 and -76.1 ps in t11. The
+other three modes were not read back.
+
 2 Scan shift
 ============
 
