@@ -204,7 +204,7 @@ open has not been made.
 |        | HBM data, and the bench still passes |          |                                      |                              |
 |        | 15 of 15 runs.                       |          |                                      |                              |
 +--------+--------------------------------------+----------+--------------------------------------+------------------------------+
-| DR-20  | The microarchitecture, section 2.3,  | minor    | Open. Section 2.3 names the copies   | none yet                     |
+| DR-20  | The microarchitecture, section 2.3,  | minor    | Fixed. Section 2.3 names the copies  | document only                |
 |        | says that ``hbm_cmd_ready`` reaches  |          | and the 15 flip-flops, and its       |                              |
 |        | six flip-flops and that the read     |          | figures come from a synthesis of the |                              |
 |        | pointer selects the HBM outputs, and |          | current RTL.                         |                              |
@@ -219,7 +219,7 @@ open has not been made.
 |        | slack belong to the earlier          |          |                                      |                              |
 |        | revision.                            |          |                                      |                              |
 +--------+--------------------------------------+----------+--------------------------------------+------------------------------+
-| DR-21  | The microarchitecture, section 2.3,  | minor    | Open. The text says that the lookup  | none yet                     |
+| DR-21  | The microarchitecture, section 2.3,  | minor    | Fixed in section 2.3, whose text now | document only                |
 |        | and the tracker's comment say that   |          | is made when the slot becomes the    |                              |
 |        | the identifier lookup is made up to  |          | head or the slot after it, and that  |                              |
 |        | one cycle before the response loads  |          | it holds because ``entry_owed``      |                              |

@@ -163,8 +163,10 @@ a one-hot multiplexer over the slot entries, selected by ``head_select``
 moved on by two. While fewer than two beats are queued, the registers
 load from the arriving beat's entry instead. The path from
 ``head_select`` to R4 is therefore one 128-way multiplexer, and the
-identifier lookup starts from flip-flops. The lookup, made up to one
-cycle before the response loads R4, stays valid until that load. An
+identifier lookup starts from flip-flops. The lookup is made in the
+cycle before a slot becomes the head, which can be any number of cycles
+before the response loads R4 while L2 stalls, and it stays valid until
+that load. An
 identifier is written only when its entry is allocated, which takes a
 free entry, and an entry is freed only when it owes no response
 (``entry_owed`` zero). That count rises at stage 3 and falls one cycle
@@ -208,12 +210,13 @@ the write pointer, and the controller reads the slot under the read
 pointer. An offer is taken when ``cmd_valid`` and ``cmd_accept`` are
 both high. ``cmd_accept`` is a flip-flop that is high while a slot is
 free, so ``hbm_cmd_ready`` never reaches the tracker's arbitration in
-the same cycle. ``hbm_cmd_ready`` reaches six flip-flops: the read
-pointer, the two slot valid bits, ``cmd_accept``, and the valid
-flip-flop that drives ``hbm_cmd_valid`` through the AND with
+the same cycle. ``hbm_cmd_ready`` reaches 15 flip-flops: the read
+pointer, its ten copies, the two slot valid bits, ``cmd_accept``, and
+the valid flip-flop that drives ``hbm_cmd_valid`` through the AND with
 ``rst_sync_n``. The slot enables depend only on the offer. The other HBM
-outputs are one 2:1 multiplexer after the slots, selected by the read
-pointer. ``write_held`` and ``write_held_entry`` come from the slot
+outputs are one 2:1 multiplexer after the slots, each copy of the read
+pointer selecting 33 of the 321 outputs, so that no select needs a
+buffer tree. ``write_held`` and ``write_held_entry`` come from the slot
 flip-flops.
 
 The queue replaced a command register with a skid register behind it.
@@ -227,7 +230,8 @@ reaches 6 endpoints against 644 (one is a copy of the read pointer that
 synthesis adds for its fanout) with 143 ps of slack against 50 ps, and
 the outputs ``hbm_cmd_wdata``, ``hbm_cmd_addr`` and ``hbm_cmd_tag`` keep
 30 ps against 144 ps, the cost of the multiplexer and of the read
-pointer's fanout.
+pointer's fanout of 321. The ten select copies were added after that
+synthesis for this reason.
 
 In the return buffer ``l2_rsp_ready`` reaches no bank address and no data
 select. It steers the pointers, counts and flags, ``loaded_valid`` and
