@@ -106,9 +106,9 @@ SLICE_ECO_CORNERS = CORNERS='slow fast typ' TYP_LIB_FILES='$(SLICE_TYP_LIBS)'
 # corner, so that it sees the slews and delays that sign-off judges.
 SLICE_ECO_PARASITICS = $(SLICE_WORK)/eco_parasitics/$(SLICE_VARIANT)
 
-$(SLICE_ECO_PARASITICS)/parasitics/SS.spef: $(SLICE_OUT)/6_final.gds
-	signoff run signoff/dcs_slice.toml --only parasitics -D variant=$(SLICE_VARIANT) \
-	    --out $(SLICE_ECO_PARASITICS)
+$(SLICE_WORK)/eco_parasitics/%/parasitics/SS.spef: $(SLICE_WORK)/results/asap7/dcs_slice/%/6_final.gds
+	signoff run signoff/dcs_slice.toml --only parasitics -D variant=$* \
+	    --out $(SLICE_WORK)/eco_parasitics/$*
 	test -s $@ -a -s $(@D)/TT.spef -a -s $(@D)/FF.spef
 
 $(SLICE_ECO_OUT)/6_0_eco.odb: $(SLICE_OUT)/6_final.gds $(SLICE_ECO_PARASITICS)/parasitics/SS.spef flow/common/eco.tcl \
