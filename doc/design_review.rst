@@ -172,9 +172,64 @@ listed below. A cover marked planned has not run yet.
 |        | came 13 to 15 cycles after their     |          |                                      |                              |
 |        | beats with L2 ready throughout.      |          |                                      |                              |
 +--------+--------------------------------------+----------+--------------------------------------+------------------------------+
+| DR-30  | Slot 0 holds set 0x000100 and slot 1 | serious  | Open.                                | none yet (no bench run       |
+|        | set 0x000200, whose home slot is     |          |                                      | resets the slice during a    |
+|        | also 0. rst_n falls as MAP_CLEAR     |          |                                      | map clear)                   |
+|        | reaches the slice, so the first      |          |                                      |                              |
+|        | reset edge is the one that writes    |          |                                      |                              |
+|        | the key word of slot 0, the          |          |                                      |                              |
+|        | zeroing's first word. Every check    |          |                                      |                              |
+|        | pattern is intact, so the check      |          |                                      |                              |
+|        | keeps the map (map_sets 1, slot 1    |          |                                      |                              |
+|        | unchanged). A READ of 0x000200 stops |          |                                      |                              |
+|        | at the free slot 0 and reads its     |          |                                      |                              |
+|        | fallback beats as normal ones, and   |          |                                      |                              |
+|        | once another set takes slot 0 it is  |          |                                      |                              |
+|        | answered from the record that the    |          |                                      |                              |
+|        | clear should have removed. Section 6 |          |                                      |                              |
+|        | of the interface specification says  |          |                                      |                              |
+|        | the map is then cleared.             |          |                                      |                              |
++--------+--------------------------------------+----------+--------------------------------------+------------------------------+
+| DR-31  | MAP_CLEAR reaches the slice at cycle | minor    | Open.                                | none yet                     |
+|        | 284 and again at 385, during the     |          |                                      |                              |
+|        | zeroing. The interface specification |          |                                      |                              |
+|        | (section 6) serves the second after  |          |                                      |                              |
+|        | the restore, about 1,024 cycles in   |          |                                      |                              |
+|        | all. The RTL starts the second       |          |                                      |                              |
+|        | zeroing in the cycle after the first |          |                                      |                              |
+|        | ends (543 to 799), restores the      |          |                                      |                              |
+|        | patterns once (800 to 1,056), and    |          |                                      |                              |
+|        | l2_req_ready is low for 772 cycles,  |          |                                      |                              |
+|        | so a test of the order or the length |          |                                      |                              |
+|        | fails. The bound of about 1,024      |          |                                      |                              |
+|        | cycles holds for a second clear that |          |                                      |                              |
+|        | arrives during the restore.          |          |                                      |                              |
++--------+--------------------------------------+----------+--------------------------------------+------------------------------+
+| DR-32  | Line A of set S holds sector 0 with  | minor    | Open.                                | none yet                     |
+|        | a double error and sector 1 valid    |          |                                      | (``+test=cut_fallback``      |
+|        | and clean, and S is not in the map.  |          |                                      | sweeps a WRITE miss on a set |
+|        | WRITE {A, S, both} enters S with tag |          |                                      | already in the map)          |
+|        | A, both sectors invalid and sector 0 |          |                                      |                              |
+|        | poisoned, and completes as a         |          |                                      |                              |
+|        | fallback hit. With rst_n 233 cycles  |          |                                      |                              |
+|        | after its acceptance, after the key  |          |                                      |                              |
+|        | word of the entry and before the     |          |                                      |                              |
+|        | final tag word, READ {A, S, both}    |          |                                      |                              |
+|        | answers sector 0 POISON and sector 1 |          |                                      |                              |
+|        | MISS with tag A. The reset table of  |          |                                      |                              |
+|        | section 5.2 gives the map words as   |          |                                      |                              |
+|        | before the request for a hit cut     |          |                                      |                              |
+|        | before its final tag word, which     |          |                                      |                              |
+|        | answers sector 1 HIT, and has no row |          |                                      |                              |
+|        | for a request that enters its set.   |          |                                      |                              |
++--------+--------------------------------------+----------+--------------------------------------+------------------------------+
 
 This table is kept with the design. Any later change to the architecture
 is reviewed in the same way before it is built, and its findings are
 added here. DR-13 to DR-17 were found later in the same way, while the
 RTL was being written. Each of their runs was first made on the RTL
-before the fix, where it failed as the row states.
+before the fix, where it failed as the row states. DR-30 to DR-32 were
+found in the same way in the change that lets the map restore wait only
+for the MBIST engine and holds the fallback engine's final map words until
+the controller has taken its writes. Their failing cases were run on that
+RTL in simulations outside the bench, and their fixes are open.
