@@ -482,6 +482,10 @@ before the final tag word,    invalid, tag word A     an HBM read
 on a miss
 before the final tag word,    as before the request   as the old key says
 on a hit
+after the entry's key word    key of the entry: line  POISON for the faulted
+and before the final tag      valid, sectors          sectors, MISS with the
+word, on a request that       invalid, faulted        request's tag for the
+enters its set                sectors poisoned        others
 after the final tag word      as after the request    as after the request
 ============================  ======================  ==========================
 
@@ -562,10 +566,12 @@ live entry.
 
 A clear request waits at the slice until it has no live entry and no map
 check or restore is running. Requests that reach the slice while one
-waits are merged with it. A request that reaches the slice after the
-zeroing has begun is served on its own once the restore has ended, so
-two MAP_CLEAR writes in quick succession can keep ``l2_req_ready`` low
-for about 1,024 cycles. A core reset loses a clear that is still
+waits are merged with it. A request that reaches the slice during the
+zeroing is served on its own by a second zeroing straight after the
+first, and one restore follows both (about 770 cycles with
+``l2_req_ready`` low). A request that reaches the slice during the
+restore is served once the restore has ended, so two MAP_CLEAR writes in
+quick succession can keep ``l2_req_ready`` low for about 1,024 cycles. A core reset loses a clear that is still
 waiting. A reset during the zeroing leaves broken check patterns, so the
 map check after the release clears the map.
 

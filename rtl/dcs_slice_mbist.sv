@@ -193,7 +193,13 @@ module dcs_slice_mbist (
   assign test_ce[3]  = marching & select[3] & low_range;
   assign test_ce[4]  = (marching & (select[4] | (element == 3'd0))) | clearing;
   assign test_we     = op_write;
-  assign test_addr   = address;
+
+  // The map takes each slot's tag word ahead of its key word (address bit
+  // 0 inverted), so that the first write of a zeroing already breaks a
+  // check pattern. A core reset in that first cycle then clears the map,
+  // where a zeroed key beside intact patterns kept it with a hole. The
+  // same order serves every macro and leaves March C- as it is.
+  assign test_addr   = {address[7:1], ~address[0]};
   assign test_wbit   = element[0];
   assign rf_test_re  = marching & select[5] & low_range & ~op_write;
   assign rf_test_we  = marching & select[5] & low_range & op_write;

@@ -101,11 +101,11 @@ proc check_pins_placed {} {
 
 # One tie cell for each load, for both constants. Buffer removal after
 # the floorplan stage joins the loads of the buffers that a tie cell
-# drove, and the stock repair runs only once, ahead of it.
+# drove, and the stock repair runs only once, ahead of it. The platform's
+# tie settings do not reach the later stages, so the cells are named here.
 proc repair_ties {} {
-  foreach variable {TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT} {
-    set cell [lindex $::env($variable) 0]
+  foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
     set library [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
-    repair_tie_fanout -separation $::env(TIE_SEPARATION) $library/$cell/[lindex $::env($variable) 1]
+    repair_tie_fanout -separation 0 $library/$cell/$port
   }
 }
