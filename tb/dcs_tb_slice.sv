@@ -221,6 +221,7 @@ module dcs_tb_slice (
   logic         second_key_valid [256][2];
   write_t       want_writes [256][$];
   logic [7:0]   live_order [$];
+  int           done_writes_owed;
 
   // expected responses by {id, sector, kind}
   logic         expect_valid [4096];
@@ -975,9 +976,7 @@ module dcs_tb_slice (
         reread_arrived--;
     end
 
-    // DONE after the victims, poisons and writes. A write counts as issued
-    // once it has entered the command register or the write buffer read
-    // before it, so two may still be short of the port.
+    // DONE after the victims, poisons and writes
     if (l2_rsp_status[2:0] == ST_DONE) begin
       done_seen[id] = 1'b1;
       if (id == watch_id && watch_accept >= 0 && watch_done < 0)
@@ -987,8 +986,8 @@ module dcs_tb_slice (
           fail($sformatf("DONE of id %0d before its VICTIM or POISON of sector %0d", id, s));
       if (want_first[id] != 0 || want_second[id] != 0 || want_fallback[id] != 0)
         fail($sformatf("DONE of id %0d before its HBM reads", id));
-      if (want_writes[id].size() > 2)
-        fail($sformatf("DONE of id %0d before its %0d HBM writes were issued", id, want_writes[id].size()));
+      if (done_writes_owed != 0)
+        fail($sformatf("DONE of id %0d with %0d of its HBM writes not taken by the controller", id, done_writes_owed));
     end
 
     if (l2_rsp_status[2:0] == ST_HIT && cycle >= count_from && cycle < count_to)
@@ -1080,6 +1079,13 @@ module dcs_tb_slice (
       if (l2_req_ready && first_ready_cycle < 0)
         first_ready_cycle = cycle;
     end
+
+    // Writes still owed by the request whose DONE is on L2. The count is
+    // taken before this edge's HBM command, because a write taken at the
+    // edge that takes the DONE does not precede it.
+    done_writes_owed = 0;
+    if (l2_rsp_valid && l2_rsp_status[2:0] == ST_DONE && live[l2_rsp_id])
+      done_writes_owed = want_writes[l2_rsp_id].size();
 
     // HBM command
     if (reset_seen && !held && hbm_cmd_valid && hbm_cmd_ready) begin
