@@ -173,36 +173,41 @@ open has not been made.
 |        | came 13 to 15 cycles after their     |          |                                      |                              |
 |        | beats with L2 ready throughout.      |          |                                      |                              |
 +--------+--------------------------------------+----------+--------------------------------------+------------------------------+
-| DR-18  | With the ``write_held`` term taken   | serious  | Open. The bench's DONE check must    | none yet (the tightened DONE |
-|        | out of the tracker's DONE request,   |          | allow no write of the request that   | check in every bench run)    |
-|        | so that DONE again follows the       |          | the controller has not taken. With   |                              |
-|        | writes into the command queue, the   |          | that one change the bench passes on  |                              |
-|        | bench passes 15 of 15 runs. Its DONE |          | this RTL (15 of 15) and fails on the |                              |
-|        | check still allows two writes short  |          | RTL without the term, in the basic   |                              |
-|        | of the port, the superseded rule, so |          | run (slice 5, cycle 1301) and the    |                              |
-|        | the DONE rule of the interface       |          | reset run (slice 1, cycle 809).      |                              |
-|        | specification, sections 4.3 and 8.1, |          |                                      |                              |
-|        | has no check that fails. With the    |          |                                      |                              |
-|        | check allowing none, that RTL sends  |          |                                      |                              |
-|        | the DONE of id 170 on slice 5 at     |          |                                      |                              |
-|        | cycle 1301 of the basic run with one |          |                                      |                              |
-|        | of its writes not yet taken.         |          |                                      |                              |
+| DR-18  | With the ``write_held`` term taken   | serious  | The bench's DONE check allows no     | The DONE check of every      |
+|        | out of the tracker's DONE request,   |          | write of the request that the        | bench run. Without the term  |
+|        | so that DONE again follows the       |          | controller has not taken at an edge  | ``+test=basic``,             |
+|        | writes into the command queue, the   |          | before the one that takes the DONE.  | ``+test=collide``,           |
+|        | bench passes 15 of 15 runs. Its DONE |          | All twelve bench runs pass on this   | ``+test=reset`` and          |
+|        | check still allows two writes short  |          | RTL. With the term removed (the      | ``+test=held_write`` fail.   |
+|        | of the port, the superseded rule, so |          | script tracker_done_before_taken.sed |                              |
+|        | the DONE rule of the interface       |          | in tests/cases) four runs fail at a  |                              |
+|        | specification, sections 4.3 and 8.1, |          | DONE, for example at slice 3, cycle  |                              |
+|        | has no check that fails. With the    |          | 1112 of the collide test, where the  |                              |
+|        | check allowing none, that RTL sends  |          | DONE of id 11 is taken while one of  |                              |
+|        | the DONE of id 170 on slice 5 at     |          | its writes is not. With the earlier  |                              |
+|        | cycle 1301 of the basic run with one |          | check only ``+test=held_write``,     |                              |
+|        | of its writes not yet taken.         |          | added after this finding, failed on  |                              |
+|        |                                      |          | that RTL, on a write acknowledged by |                              |
+|        |                                      |          | DONE and missing from HBM after its  |                              |
+|        |                                      |          | reset.                               |                              |
 +--------+--------------------------------------+----------+--------------------------------------+------------------------------+
-| DR-19  | A fallback WRITE miss sends its last | serious  | Open. A reset case holds             | none yet                     |
-|        | sector write, the controller holds   |          | ``hbm_cmd_ready`` low from the       |                              |
-|        | ``hbm_cmd_ready`` low, and ``rst_n`` |          | engine's last fallback write of a    |                              |
-|        | falls before the write is taken.     |          | WRITE miss until ``rst_n`` has       |                              |
-|        | Section 8.1 of the interface         |          | fallen, and after the quiet time     |                              |
-|        | specification promises that no map   |          | READs the set under the WRITE's tag, |                              |
-|        | update stays for a lost write, and   |          | which must answer MISS with tag 0.   |                              |
-|        | the engine waits in ``E_NEXT`` for   |          |                                      |                              |
-|        | it. With that wait removed the tag   |          |                                      |                              |
-|        | and key words are written in the two |          |                                      |                              |
-|        | cycles after the write enters the    |          |                                      |                              |
-|        | queue, the key shows the sector      |          |                                      |                              |
-|        | valid under the new tag over the old |          |                                      |                              |
-|        | HBM data, and the bench still passes |          |                                      |                              |
-|        | 15 of 15 runs.                       |          |                                      |                              |
+| DR-19  | A fallback WRITE miss sends its last | serious  | No new run was needed. The run       | ``+test=cut_fallback`` (its  |
+|        | sector write, the controller holds   |          | ``+test=cut_fallback``, which the    | held cases)                  |
+|        | ``hbm_cmd_ready`` low, and ``rst_n`` |          | bench of this finding did not yet    |                              |
+|        | falls before the write is taken.     |          | have, holds ``hbm_cmd_ready`` low in |                              |
+|        | Section 8.1 of the interface         |          | some of its cases from the first     |                              |
+|        | specification promises that no map   |          | fallback write of a WRITE miss until |                              |
+|        | update stays for a lost write, and   |          | ``rst_n`` has fallen, and then READs |                              |
+|        | the engine waits in ``E_NEXT`` for   |          | the set under the old and the new    |                              |
+|        | it. With that wait removed the tag   |          | tag. With the wait removed (the      |                              |
+|        | and key words are written in the two |          | script tracker_map_before_taken.sed  |                              |
+|        | cycles after the write enters the    |          | in tests/cases) the run fails at     |                              |
+|        | queue, the key shows the sector      |          | slice 2 for the reset 44 cycles      |                              |
+|        | valid under the new tag over the old |          | after acceptance, with ready low     |                              |
+|        | HBM data, and the bench still passes |          | from cycle 29: the READ under the    |                              |
+|        | 15 of 15 runs.                       |          | new tag is answered HIT with the old |                              |
+|        |                                      |          | line's data. The run passes on this  |                              |
+|        |                                      |          | RTL.                                 |                              |
 +--------+--------------------------------------+----------+--------------------------------------+------------------------------+
 | DR-20  | The microarchitecture, section 2.3,  | minor    | Open. Section 2.3 names the copies   | none yet                     |
 |        | says that ``hbm_cmd_ready`` reaches  |          | and the 15 flip-flops, and its       |                              |
@@ -251,7 +256,9 @@ the HBM command leaves from a two-slot queue, and DONE and the map update
 after fallback writes wait until the controller has taken the writes.
 DR-18 and DR-19 were shown by removing the new wait from the tracker and
 running the bench (``signoff run signoff/dcs_slice.toml --only
-design,bench``), which still passed 15 of 15 runs. DR-20 and DR-21 were
+design,bench``), which still passed 15 of 15 runs. The runs named in
+their rows fail on each of those two changes, which are kept as sed
+scripts in tests/cases, and pass on the RTL. DR-20 and DR-21 were
 found by reading the RTL against the microarchitecture.
 
 The change was also worked for the cases below, and no fault was found
