@@ -609,6 +609,72 @@ k    Macro               Use
 5    fakeregfile_64x64   tracker request addresses
 ===  ==================  ============================================
 
+The table below gives the instance of every fail flag in the RTL
+hierarchy below ``dcs``. It is generated from the RTL by
+``scripts/mbist_macros.py``, which follows each bit of the MBIST_STAT
+fail field back through the status chain and the slice engine's compare
+to the macro that drives the compared word, and ``make mbist-table``
+checks it against the RTL. In the flat slice netlist the wrapper and
+macro names below ``u_slice_s`` are joined with slashes
+(``u_slice_2.u_return_buffer/g_bank[1].u_bank/u_macro``).
+
+.. mbist-macro-table start
+
+==========  =================  ======================================================
+Flag        Macro              Instance
+==========  =================  ======================================================
+0           fakeram7_64x256    ``u_slice_0.u_write_buffer.u_bank_0.u_macro``
+1           fakeram7_64x256    ``u_slice_0.u_write_buffer.u_bank_1.u_macro``
+2           fakeram7_64x256    ``u_slice_0.u_return_buffer.g_bank[0].u_bank.u_macro``
+3           fakeram7_64x256    ``u_slice_0.u_return_buffer.g_bank[1].u_bank.u_macro``
+4           fakeram7_256x32    ``u_slice_0.u_map.u_macro``
+5           fakeregfile_64x64  ``u_slice_0.u_regfile.u_macro``
+6           fakeram7_64x256    ``u_slice_1.u_write_buffer.u_bank_0.u_macro``
+7           fakeram7_64x256    ``u_slice_1.u_write_buffer.u_bank_1.u_macro``
+8           fakeram7_64x256    ``u_slice_1.u_return_buffer.g_bank[0].u_bank.u_macro``
+9           fakeram7_64x256    ``u_slice_1.u_return_buffer.g_bank[1].u_bank.u_macro``
+10          fakeram7_256x32    ``u_slice_1.u_map.u_macro``
+11          fakeregfile_64x64  ``u_slice_1.u_regfile.u_macro``
+12          fakeram7_64x256    ``u_slice_2.u_write_buffer.u_bank_0.u_macro``
+13          fakeram7_64x256    ``u_slice_2.u_write_buffer.u_bank_1.u_macro``
+14          fakeram7_64x256    ``u_slice_2.u_return_buffer.g_bank[0].u_bank.u_macro``
+15          fakeram7_64x256    ``u_slice_2.u_return_buffer.g_bank[1].u_bank.u_macro``
+16          fakeram7_256x32    ``u_slice_2.u_map.u_macro``
+17          fakeregfile_64x64  ``u_slice_2.u_regfile.u_macro``
+18          fakeram7_64x256    ``u_slice_3.u_write_buffer.u_bank_0.u_macro``
+19          fakeram7_64x256    ``u_slice_3.u_write_buffer.u_bank_1.u_macro``
+20          fakeram7_64x256    ``u_slice_3.u_return_buffer.g_bank[0].u_bank.u_macro``
+21          fakeram7_64x256    ``u_slice_3.u_return_buffer.g_bank[1].u_bank.u_macro``
+22          fakeram7_256x32    ``u_slice_3.u_map.u_macro``
+23          fakeregfile_64x64  ``u_slice_3.u_regfile.u_macro``
+24          fakeram7_64x256    ``u_slice_4.u_write_buffer.u_bank_0.u_macro``
+25          fakeram7_64x256    ``u_slice_4.u_write_buffer.u_bank_1.u_macro``
+26          fakeram7_64x256    ``u_slice_4.u_return_buffer.g_bank[0].u_bank.u_macro``
+27          fakeram7_64x256    ``u_slice_4.u_return_buffer.g_bank[1].u_bank.u_macro``
+28          fakeram7_256x32    ``u_slice_4.u_map.u_macro``
+29          fakeregfile_64x64  ``u_slice_4.u_regfile.u_macro``
+30          fakeram7_64x256    ``u_slice_5.u_write_buffer.u_bank_0.u_macro``
+31          fakeram7_64x256    ``u_slice_5.u_write_buffer.u_bank_1.u_macro``
+32          fakeram7_64x256    ``u_slice_5.u_return_buffer.g_bank[0].u_bank.u_macro``
+33          fakeram7_64x256    ``u_slice_5.u_return_buffer.g_bank[1].u_bank.u_macro``
+34          fakeram7_256x32    ``u_slice_5.u_map.u_macro``
+35          fakeregfile_64x64  ``u_slice_5.u_regfile.u_macro``
+36          fakeram7_64x256    ``u_slice_6.u_write_buffer.u_bank_0.u_macro``
+37          fakeram7_64x256    ``u_slice_6.u_write_buffer.u_bank_1.u_macro``
+38          fakeram7_64x256    ``u_slice_6.u_return_buffer.g_bank[0].u_bank.u_macro``
+39          fakeram7_64x256    ``u_slice_6.u_return_buffer.g_bank[1].u_bank.u_macro``
+40          fakeram7_256x32    ``u_slice_6.u_map.u_macro``
+41          fakeregfile_64x64  ``u_slice_6.u_regfile.u_macro``
+42          fakeram7_64x256    ``u_slice_7.u_write_buffer.u_bank_0.u_macro``
+43          fakeram7_64x256    ``u_slice_7.u_write_buffer.u_bank_1.u_macro``
+44          fakeram7_64x256    ``u_slice_7.u_return_buffer.g_bank[0].u_bank.u_macro``
+45          fakeram7_64x256    ``u_slice_7.u_return_buffer.g_bank[1].u_bank.u_macro``
+46          fakeram7_256x32    ``u_slice_7.u_map.u_macro``
+47          fakeregfile_64x64  ``u_slice_7.u_regfile.u_macro``
+==========  =================  ======================================================
+
+.. mbist-macro-table end
+
 7.4 Scan
 --------
 

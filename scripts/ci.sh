@@ -46,6 +46,7 @@ layout_lane() {
 function_lane() {
     step signoff-slice function_checks dcs_slice
     step signoff-top   function_checks dcs
+    step mbist-table   make mbist-table
 }
 
 layout_lane &
@@ -56,7 +57,7 @@ wait $layout $function
 
 passed=$(grep -l '^pass' "$log_dir"/*.result 2>/dev/null | wc -l)
 failed=$(grep -l '^fail' "$log_dir"/*.result 2>/dev/null | wc -l)
-expected=7
+expected=8
 missing=$((expected - passed - failed))
 failed=$((failed + missing))
 echo "ci: $passed passed, $failed failed"

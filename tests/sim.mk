@@ -3,7 +3,7 @@
 # Netlist simulations of dcs and dcs_slice
 # ----------------------------------------------------------------------
 
-.PHONY: sims reset-x mbist-netlist scan-shift sim-force
+.PHONY: sims reset-x mbist-netlist mbist-table scan-shift sim-force
 
 sims: reset-x mbist-netlist scan-shift
 
@@ -63,7 +63,7 @@ endef
 # fails.
 define sim_judge
 	status=0; timeout $(SIM_TIME_LIMIT) $(2) > $(1) 2>&1 || status=$$?; \
-	grep -E '^(NOTE|ERROR|FIGURE|MBIST_STAT|CHAIN|[A-Z-]+ (PASS|FAIL))' $(1) | head -90; \
+	grep -E '^(NOTE|ERROR|FIGURE|MBIST_STAT|MBIST_ID|CHAIN|[A-Z-]+ (PASS|FAIL))' $(1) | head -90; \
 	if [ $$status -eq 124 ]; then echo "ERROR time-out after $(SIM_TIME_LIMIT) s"; fi; \
 	test $$status -eq 0 && grep -q '^$(3) PASS' $(1)
 endef
@@ -92,24 +92,50 @@ reset-x: $(RESET_X_WORK)/reset_x_tb.vvp
 # mbist-netlist: Verilator, top with eight slices, through the TAP
 # ----------------------------------------------------------------------
 
-# The macros power up with random contents. The second run holds one
-# data bit of MBIST_FAULT at 1, and exactly that macro must fail. Flat
-# netlists name the wrapper with slashes.
+# The macros power up with random contents. A clean run must pass with
+# no fail flag, then each macro in turn gets data bit 0 held at 1 and
+# exactly its own flag must read back through the TAP. The flags and
+# instance paths come from the RTL (scripts/mbist_macros.py); flat
+# netlists name a wrapper with slashes. MBIST_FLAGS picks a few flags
+# for a quicker run.
 MBIST_WORK    = $(SIM_WORK)/mbist
 MBIST_SEED   ?= 1
-MBIST_FAULT  ?= $(if $(shell grep -l 'u_write_buffer/u_bank_1' $(SIM_SLICE_NETLIST) 2>/dev/null), \
-                  u_slice_3.u_write_buffer/u_bank_1,u_slice_3.u_write_buffer.u_bank_1)
+MBIST_FLAGS  ?= all
+MBIST_JOBS   ?= 4
+MBIST_TABLE   = $(MBIST_WORK)/macros.txt
+MBIST_FORM    = $(if $(shell grep -l -m1 '/u_macro ' $(SIM_SLICE_NETLIST) 2>/dev/null),flat,rtl)
 MBIST_SOURCES = $(SIM_DIR)/asap7_cell_models.v $(SIM_DIR)/asap7_icg_models.v $(SIM_COMB) $(SIM_MACROS) \
                 $(MBIST_WORK)/netlists/dcs_slice.v $(MBIST_WORK)/netlists/dcs.v \
                 $(SIM_DIR)/mbist_netlist_tb.sv
-MBIST_RUN     = $(MBIST_WORK)/obj/Vmbist_netlist_tb +verilator+rand+reset+2 +verilator+seed+$(MBIST_SEED)
 
 $(MBIST_WORK)/obj/Vmbist_netlist_tb: $(MBIST_SOURCES) $(SIM_DIR)/dcs_ports.svh
 	$(call sim_verilate,mbist_netlist_tb,$(MBIST_WORK),$(MBIST_SOURCES))
 
-mbist-netlist: $(MBIST_WORK)/obj/Vmbist_netlist_tb
-	$(call sim_judge,$(MBIST_WORK)/clean.log,$(MBIST_RUN),MBIST-NETLIST)
-	$(call sim_judge,$(MBIST_WORK)/fault.log,$(MBIST_RUN) +macro_fault=$(strip $(MBIST_FAULT)),MBIST-NETLIST)
+$(MBIST_TABLE): scripts/mbist_macros.py $(wildcard rtl/*.sv)
+	mkdir -p $(@D)
+	python3 scripts/mbist_macros.py --faults > $@.new
+	mv $@.new $@
+
+mbist-netlist: $(MBIST_WORK)/obj/Vmbist_netlist_tb $(MBIST_TABLE)
+	$(SIM_DIR)/mbist_macros.sh $(MBIST_TABLE) $(MBIST_FORM) "$(MBIST_FLAGS)" $(MBIST_JOBS) $(SIM_TIME_LIMIT) \
+	    $(MBIST_WORK)/runs $< +verilator+rand+reset+2 +verilator+seed+$(MBIST_SEED)
+
+# The table in the interface document must match the RTL, and the check
+# must refuse a table with two rows swapped and RTL with two banks swapped.
+MBIST_TABLE_CASE = $(MBIST_WORK)/rtl_swapped
+
+mbist-table:
+	mkdir -p $(MBIST_WORK)
+	python3 scripts/mbist_macros.py --check doc/interface.rst
+	! python3 scripts/mbist_macros.py --check tests/cases/mbist_table_swapped.rst > $(MBIST_WORK)/table_case.log
+	grep -q '^ERROR table row 5:' $(MBIST_WORK)/table_case.log
+	rm -rf $(MBIST_TABLE_CASE)
+	mkdir -p $(MBIST_TABLE_CASE)
+	cp rtl/*.sv $(MBIST_TABLE_CASE)
+	sed -i -f tests/cases/mbist_banks_swapped.sed $(MBIST_TABLE_CASE)/dcs_slice.sv
+	! cmp -s rtl/dcs_slice.sv $(MBIST_TABLE_CASE)/dcs_slice.sv
+	! python3 scripts/mbist_macros.py --rtl $(MBIST_TABLE_CASE) --check doc/interface.rst > $(MBIST_WORK)/rtl_case.log
+	grep -q '^ERROR table row 4:' $(MBIST_WORK)/rtl_case.log
 
 # ----------------------------------------------------------------------
 # scan-shift: Verilator, stitched top with eight slices

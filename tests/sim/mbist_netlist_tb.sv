@@ -54,48 +54,18 @@ module mbist_netlist_tb;
   // Expected fail flags
   // ----------------------------------------------------------------------
 
-  function automatic int find(input string text, input string word);
-    for (int i = 0; i + word.len() <= text.len(); i++)
-      if (text.substr(i, i + word.len() - 1) == word)
-        return i;
-    return -1;
-  endfunction
-
-  // +macro_fault=PATH names one macro as u_slice_S followed by its
-  // wrapper, in the form that the macro models match against.
-  function automatic int macro_index(input string path);
-    int slice;
-    int macro;
-    int at;
-    at    = find(path, "u_slice_");
-    slice = (at < 0 || at + 8 >= path.len()) ? -1 : path.getc(at + 8) - 8'h30;
-    macro = -1;
-    if (find(path, "u_bank_0") >= 0)
-      macro = 0;
-    if (find(path, "u_bank_1") >= 0)
-      macro = 1;
-    if (find(path, "g_bank[0]") >= 0)
-      macro = 2;
-    if (find(path, "g_bank[1]") >= 0)
-      macro = 3;
-    if (find(path, "u_map") >= 0)
-      macro = 4;
-    if (find(path, "u_regfile") >= 0)
-      macro = 5;
-    if (slice < 0 || slice > 7 || macro < 0)
-      return -1;
-    return 6 * slice + macro;
-  endfunction
-
+  // +macro_fault=PATH plants a fault in the macro whose instance name
+  // contains PATH, and +macro_id=N names the fail flag that it must set.
+  // Both come from the macro table, so the bench keeps no numbering of
+  // its own.
   initial begin
     string path;
     int    index;
     expected_fail = '0;
     if ($value$plusargs("macro_fault=%s", path)) begin
-      index = macro_index(path);
-      if (index < 0) begin
-        $display("ERROR +macro_fault=%s names no single macro", path);
-        $display("MBIST-NETLIST FAIL bad fault path");
+      if (!$value$plusargs("macro_id=%d", index) || index < 0 || index > 47) begin
+        $display("ERROR +macro_fault=%s without a +macro_id from 0 to 47", path);
+        $display("MBIST-NETLIST FAIL bad fault arguments");
         $finish;
       end
       expected_fail[index] = 1'b1;
@@ -195,6 +165,7 @@ module mbist_netlist_tb;
     logic [47:0] flags;
     int          polls;
     int          start_cycle;
+    string       failing;
 
     rst_n      = 1'b0;
     tap_trst_n = 1'b0;
@@ -248,6 +219,13 @@ module mbist_netlist_tb;
       if (flags[m] !== expected_fail[m])
         $display("ERROR macro %0d (slice %0d, macro %0d) fail flag %b, expected %b",
                  m, m / 6, m % 6, flags[m], expected_fail[m]);
+
+    // failing macros as read through the TAP
+    failing = "";
+    for (int m = 0; m < 48; m++)
+      if (flags[m] === 1'b1)
+        failing = $sformatf("%s %0d", failing, m);
+    $display("MBIST_ID failing%s", failing == "" ? " none" : failing);
 
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
