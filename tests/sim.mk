@@ -3,7 +3,7 @@
 # Netlist simulations of dcs and dcs_slice
 # ----------------------------------------------------------------------
 
-.PHONY: sims reset-x mbist-netlist mbist-table scan-shift sim-force
+.PHONY: sims reset-x mbist-netlist mbist-netlist-case mbist-table scan-shift sim-force
 
 sims: reset-x mbist-netlist scan-shift
 
@@ -119,6 +119,13 @@ $(MBIST_TABLE): scripts/mbist_macros.py $(wildcard rtl/*.sv)
 mbist-netlist: $(MBIST_WORK)/obj/Vmbist_netlist_tb $(MBIST_TABLE)
 	$(SIM_DIR)/mbist_macros.sh $(MBIST_TABLE) $(MBIST_FORM) "$(MBIST_FLAGS)" $(MBIST_JOBS) $(SIM_TIME_LIMIT) \
 	    $(MBIST_WORK)/runs $< +verilator+rand+reset+2 +verilator+seed+$(MBIST_SEED)
+
+# A list with two paths swapped must fail both runs on the flag read out.
+mbist-netlist-case: $(MBIST_WORK)/obj/Vmbist_netlist_tb
+	! $(SIM_DIR)/mbist_macros.sh tests/cases/mbist_macros_swapped.txt $(MBIST_FORM) "18 19" 2 $(SIM_TIME_LIMIT) \
+	    $(MBIST_WORK)/case $< +verilator+rand+reset+2 +verilator+seed+$(MBIST_SEED) > $(MBIST_WORK)/case.log
+	grep -E "^MBIST-RUN 18 .* read 19 .* fail" $(MBIST_WORK)/case.log
+	grep -E "^MBIST-RUN 19 .* read 18 .* fail" $(MBIST_WORK)/case.log
 
 # The table in the interface document must match the RTL, and the check
 # must refuse a table with two rows swapped and RTL with two banks swapped.

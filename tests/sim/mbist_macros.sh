@@ -25,7 +25,7 @@ if [ ! -s "$table" ]; then
   exit 1
 fi
 if [ "$flags" = all ]; then
-  flags=$(awk '{print $1}' "$table" | tr '\n' ' ')
+  flags=$(awk '!/^#/ {print $1}' "$table" | tr '\n' ' ')
   if [ "$(wc -w <<< "$flags")" -ne 48 ]; then
     echo "ERROR $table lists $(wc -w <<< "$flags") macros, not 48"
     echo "MBIST-MACROS FAIL"
