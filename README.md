@@ -47,7 +47,7 @@ timing paths are at the slices' HBM pins. `signoff/pending` lists every known mi
 | Channels between slices | at most 10 um | 5.184 um | plan 7.1 | met by construction |
 | Routing layers | slices M1 to M6, top to M7, M8 and M9 power | both levels routed with no violation (slice seven router passes, top nine); DRC, LVS and routing pass at the slice (s20) and the top (t09) | s20, t11 | met |
 | Scan | 64 placement-ordered chains within 2%, lockup latches | chains of 1,768 to 1,769 flops with 128 lockup latches; SCAN-SHIFT PASS through all 64 on the routed netlists of both levels | t11 | met |
-| MBIST through the TAP | March C- on 48 macros, failing macro named | MBIST-NETLIST PASS on the routed netlists of both levels, planted fault named | t11 | met |
+| MBIST through the TAP | March C- on 48 macros, failing macro named | clean run, then a planted fault in each of the 48 macros, each named through the TAP (48 of 48), on the routed netlists of both levels | r13 | met |
 | Skew | 100 ps block, 30 ps at the link crossings | flat timing on both levels' routed netlists and SPEF, func mode: 186.6 ps at SS, 151.9 ps at FF; link crossings 98.9 ps (SS) and 97.8 ps along the link chain; `tck` 14.2 ps | t11 | open |
 | Static IR drop | 2.0% top, 0.4% slice, 2.4% summed, at workload power | slice 0.393% on VDD and 0.391% on VSS at the register file; top 1.83% on VDD and 1.94% on VSS at the 960 bump points; summed 2.22% and 2.33% (`make ir-sum`) | s20, t11 | met |
 | Bench, coverage, mutants | signoff bars | slice PASS; top bench PASS, mutants 26 of 30 and 16 of 20 in control logic | CI | met |
