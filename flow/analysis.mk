@@ -3,7 +3,7 @@
 # Project checks beyond the sign-off command
 # ----------------------------------------------------------------------
 
-.PHONY: analysis flat-timing vt-share utilization-channels ir-sum analysis-cases
+.PHONY: analysis flat-timing vt-share utilization-channels ir-sum ir-modes analysis-cases
 
 # Each check prints one line a figure (check, figure, value, limit,
 # pass or fail) and fails on a miss or when it cannot run.
@@ -81,6 +81,62 @@ ir-sum:
 	python3 scripts/ir_sum.py $(IR_SLICE_REPORT) $(IR_TOP_REPORT)
 
 # ----------------------------------------------------------------------
+# IR drop in every mode
+# ----------------------------------------------------------------------
+
+# Static drop of each rail with each mode's own activity, at both levels
+# and summed, from the routed databases and their SPEF. The functional
+# activity is the RTL workload's rate phase, taken twice from time 0 to
+# the start and to the end of the phase and differenced. One openroad
+# session at a time, the slice before the top, which takes the slice's
+# power for the mode.
+IR_MODES       ?= func mbist shift capture
+IR_WORK        ?= $(ANAL_WORK)/ir_modes
+IR_SLICE_DB    ?= $(LEVEL_SLICE_DB)
+IR_TOP_DB      ?= $(LEVEL_TOP_DB)
+IR_SLICE_LIB   ?= $(dir $(IR_SLICE_DB))dcs_slice_typ.lib
+IR_BUMPS       ?= signoff/dcs_bumps.toml
+IR_BENCH        = $(IR_WORK)/bench
+IR_BENCH_FILES  = tests/sim/asap7_icg_models.v $(wildcard tb/macros/*.sv) rtl/dcs_pkg.sv \
+                  $(filter-out rtl/dcs_pkg.sv,$(wildcard rtl/*.sv)) model/dcs_ref.sv tb/dcs_tb_slice.sv \
+                  tb/dcs_tb.sv tests/sim/activity_tb.sv
+
+$(IR_BENCH)/obj/Vactivity_tb: $(IR_BENCH_FILES)
+	mkdir -p $(IR_BENCH)
+	verilator --binary --timing --trace-saif -O1 -j 2 --timescale 1ns/1ps --x-initial unique --x-assign unique \
+	    -Wno-fatal -Wno-lint -Wno-style -Irtl -Itb -Imodel --top-module activity_tb -Mdir $(IR_BENCH)/obj \
+	    $(IR_BENCH_FILES) > $(IR_BENCH)/build.log 2>&1 || { tail -20 $(IR_BENCH)/build.log; exit 1; }
+
+$(IR_BENCH)/%.saif: $(IR_BENCH)/obj/Vactivity_tb
+	$< +test=workload +period_ns=0.943 +verilator+seed+1 +stop=$* +saif=$@.new > $(IR_BENCH)/$*.log 2>&1
+	grep -q '^NOTE stopped at' $(IR_BENCH)/$*.log
+	mv $@.new $@
+
+IR_SAIF = $(IR_BENCH)/end.saif --start $(IR_BENCH)/start.saif --period-ns 0.943
+
+$(IR_WORK)/activity_dcs_slice.tcl: $(IR_BENCH)/start.saif $(IR_BENCH)/end.saif $(IR_SLICE_DB)
+	python3 scripts/saif_activity.py $(IR_SAIF) $(basename $(IR_SLICE_DB)).v 'activity_tb/u_bench/dut/u_slice_*' > $@.new
+	mv $@.new $@
+
+$(IR_WORK)/activity_dcs.tcl: $(IR_BENCH)/start.saif $(IR_BENCH)/end.saif $(IR_TOP_DB)
+	python3 scripts/saif_activity.py $(IR_SAIF) $(basename $(IR_TOP_DB)).v activity_tb/u_bench/dut > $@.new
+	mv $@.new $@
+
+ir-modes: $(IR_WORK)/activity_dcs_slice.tcl $(IR_WORK)/activity_dcs.tcl
+	rm -f $(IR_WORK)/dcs_slice_*.txt $(IR_WORK)/dcs_*.txt
+	for mode in $(IR_MODES); do \
+	    for level in dcs_slice dcs; do \
+	        database=$$([ $$level = dcs ] && echo $(IR_TOP_DB) || echo $(IR_SLICE_DB)); \
+	        IR_LEVEL=$$level IR_MODE=$$mode IR_WORK=$(IR_WORK) IR_DB=$$database \
+	        IR_SPEF=$${database%.odb}.spef IR_SDC=constraints/$${level}_$$mode.sdc \
+	        IR_ACTIVITY=$(IR_WORK)/activity_$$level.tcl IR_SLICE_LIB=$(IR_SLICE_LIB) IR_BUMPS=$(IR_BUMPS) \
+	            $(ANAL_ROAD) scripts/ir_modes.tcl > $(IR_WORK)/$${level}_$$mode.log 2>&1; \
+	        grep '^IR-MODES' $(IR_WORK)/$${level}_$$mode.log; \
+	    done; \
+	done
+	tclsh scripts/ir_modes_judge.tcl $(IR_WORK) $(IR_MODES)
+
+# ----------------------------------------------------------------------
 # Spoiled inputs
 # ----------------------------------------------------------------------
 
@@ -114,3 +170,6 @@ analysis-cases:
 	! python3 scripts/ir_sum.py tests/cases/ir_slice_report.json tests/cases/ir_top_over_report.json \
 	    > $(ANAL_CASES)/ir.log 2>&1
 	grep -E "drop_VDD_pct .* fail" $(ANAL_CASES)/ir.log
+	! tclsh scripts/ir_modes_judge.tcl tests/cases/ir_modes_over func > $(ANAL_CASES)/ir_modes.log 2>&1
+	grep -E "drop_func_VDD_sum_pct .* fail" $(ANAL_CASES)/ir_modes.log
+	grep -E "drop_func_VSS_slice_pct .* fail" $(ANAL_CASES)/ir_modes.log
