@@ -559,6 +559,14 @@ At 1.7 W/mm2 and stock strap density the top's drop was estimated near
 leaves less margin on the doubled mesh. The project's own script adds
 the two levels' reported drops and checks the sum.
 
+Sign-off judges the functional workload alone, so every mode is also
+analysed with its own activity against the same shares (``make
+ir-modes``). The functional mode takes the workload's rate phase with
+the codec busy. MBIST runs every macro at its March C- duty, which is a
+quarter of the cycles for the 64-word macros and all of them for the
+map. Shift and capture run at 100 MHz with half the flip-flops toggling
+each cycle.
+
 9 Clock tree
 ============
 

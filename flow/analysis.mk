@@ -123,7 +123,7 @@ $(IR_WORK)/activity_dcs.tcl: $(IR_BENCH)/start.saif $(IR_BENCH)/end.saif $(IR_TO
 	mv $@.new $@
 
 ir-modes: $(IR_WORK)/activity_dcs_slice.tcl $(IR_WORK)/activity_dcs.tcl
-	rm -f $(IR_WORK)/dcs_slice_*.txt $(IR_WORK)/dcs_*.txt
+	rm -f $(foreach mode,$(IR_MODES),$(IR_WORK)/dcs_slice_$(mode).txt $(IR_WORK)/dcs_$(mode).txt)
 	for mode in $(IR_MODES); do \
 	    for level in dcs_slice dcs; do \
 	        database=$$([ $$level = dcs ] && echo $(IR_TOP_DB) || echo $(IR_SLICE_DB)); \

@@ -3,9 +3,9 @@
 .. A planted fault in each of the 48 macros
 .. ----------------------------------------------------------------------
 
-==========================================
+============================================
 r13 A planted fault in each of the 48 macros
-==========================================
+============================================
 
 Until t11 the MBIST netlist simulation ran March C- through the TAP once
 clean and once with a fault in one macro (flag 19), so a fail flag wired
@@ -14,7 +14,7 @@ chain, would have gone unseen in the other 47. ``make mbist-netlist``
 now runs the clean run and then one run per macro, each with data bit 0
 of that macro held at 1, and requires each run to read back exactly its
 own flag from MBIST_STAT. The runs share one Verilator build and run
-four at a time.
+in parallel, four at a time unless MBIST_JOBS says otherwise.
 
 The flag of each macro is no longer written into the testbench. The
 table of flags and instances is traced from the RTL

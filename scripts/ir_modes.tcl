@@ -159,6 +159,28 @@ switch $mode {
 }
 
 # ----------------------------------------------------------------------
+# Glitch bound
+# ----------------------------------------------------------------------
+
+# The tool propagates transition density, which adds up along XOR trees
+# (up to 50 transitions a cycle in the syndrome trees with the workload
+# activity). A net without glitches changes at most once a cycle, so
+# every gate output above that is held to it. Holding a pin only lowers
+# what follows it, so one pass is enough.
+set ceiling [expr {[lindex [get_property [get_ports clk] activity] 0] / 2.0}]
+set held {}
+foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+  lassign [get_property $pin activity] density duty origin
+  if {$origin eq "propagated" && $density > $ceiling} {
+    lappend held $pin
+  }
+}
+utl::info FLW 996 "[llength $held] gate outputs held to one transition a cycle"
+if {[llength $held] > 0} {
+  set_power_activity -pins $held -activity 1.0 -duty 0.5
+}
+
+# ----------------------------------------------------------------------
 # Macro power
 # ----------------------------------------------------------------------
 
