@@ -562,23 +562,122 @@ the two levels' reported drops and checks the sum.
 9 Clock tree
 ============
 
-``clk`` enters at the centre of the die's south edge and runs along the
-strip in a balanced trunk to each slice's clock pin (centre of its south
-edge) and to the top's registers. The skew limit of 100 ps holds across
-all registers of both levels in every mode.
+9.1 Structure
+-------------
 
-The top's trunk is a binary tree of BUFx16f buffers in the strip, 30 um
-above the die edge. From the clk pin it branches to two level 1 nodes
-400 um away, each with a repeater halfway, then to four level 2 nodes
-200 um further, then to eight taps, one 100 um from its level 2 node at
-each slice's clock pin. Every path from the pin to a tap has the same
-buffers and wire lengths. A tap drives the top's registers nearest to
-it, and the tree builder makes each tap's local tree. A slice's clock
-pin hangs on its level 2 node, ahead of the tap. After the tree, every
-tap is delayed by BUFx12 stages to the latest tap's mean latency at SS,
-and every slice pin to that latency less the slice's own, midway
-between the shortest and longest clock paths of its view. The stock
-tree over the strip gave 1.7 ns of insertion and 730 ps of skew.
+``clk`` enters at the centre of the die's south edge. A buffered binary
+trunk carries it along the strip to one tap under each slice's clock pin
+(centre of the slice's south edge). Every path from the pin to a tap has
+the same buffers and the same wire lengths, so the eight taps are
+balanced by construction. A tap drives its slice's clock pin directly.
+Behind it a delay line of identical buffers leads to the roots of the
+local trees of the top's registers under that slice, which are the link
+stage with its lockup latches and, under slice 0, also the west cluster.
+The tree builder makes only these local trees and the TAP's tck tree,
+and nothing is added to balance the tree after it is built. The skew
+limit of 100 ps holds across all registers of both levels in every mode.
+
+The stages of one path from the pin to a top register are listed below.
+
+============  ==========  ==================================  ===========
+Stage         Cell        Placement                           In a path
+============  ==========  ==================================  ===========
+Root          BUFx24      20 um above the clk pin             1
+Trunk         BUFx24      strip, 20 um above the die edge,    4
+                          arms of 401, 200 and 100 um cut
+                          into segments of at most 200 um
+Delay line    BUFx12      beside the tap                      5
+Local root    BUFx24      beside the tap                      1
+Local tree    BUFx12      tree builder, over the link band    3 or 4
+                          or the cluster
+============  ==========  ==================================  ===========
+
+The trunk nets have a non-default rule of twice the width and spacing
+on M6 and M7, and global routing keeps the clock nets above the leaves
+on M6 and M7 (``MIN_CLK_ROUTING_LAYER``). The tree step estimates clock
+wires on M6 instead of the platform's 51 ohm/um. The tree builder's
+long-wire repair is off, because it buffered some trunk arms and not
+others, which left the slices 50 ps apart. The previous trunk (t11)
+hung each slice pin ahead of its tap and balanced the taps and pins
+afterwards with 22 ps BUFx12 stages against tree-stage slice views.
+
+9.2 Insertion and skew budget
+-----------------------------
+
+The routed slice's views (f3) give its own clock latency, between its
+shortest and longest clock path.
+
+======  ========  ========  ========  ========
+Corner  Min (ps)  Max (ps)  Mid (ps)  Spread
+======  ========  ========  ========  ========
+SS      256.6     339.9     298.3     83.3
+FF      158.6     222.0     190.3     63.4
+======  ========  ========  ========  ========
+
+The top's registers are clocked one slice latency after the slice pin,
+so the delay line, local root and local tree make up about 300 ps at SS
+behind each tap. The trunk alone sets the slice pin's latency, and it
+cannot be shorter than the 740 um of wire from the clk pin to the far
+slices' pins. Estimated on M6, a repeated trunk takes about 0.5 ps/um
+at SS whether the segments are 100 or 200 um long (trials k1 and k3), so
+the pins sit near 400 ps and the top's registers near 700 ps.
+
+The skew limit is shared between the levels as below.
+
+=================================================  ========
+Item                                               SS (ps)
+=================================================  ========
+Slice's own spread (f3 view)                       83.3
+Spread of one local tree of the top                15
+Offset of a slice's mid latency from the top mean  10
+Sum against the limit of 100 ps                    108.3
+=================================================  ========
+
+The slice's own spread leaves 16.7 ps for the top, so the limit holds
+with margin only once the slice's tree spreads over about 70 ps or less.
+At the link crossings the slice pin and the link stage share the whole
+trunk, so their skew is the offset and the tree spread, within the 30 ps
+asked below.
+
+9.3 HBM port window
+-------------------
+
+The HBM port budgets count from the mean clock arrival at the top's
+registers, through one reference register near the mean. OpenSTA gives
+no common-path credit between that register's clock path and a slice
+pin's (0.0 ps in f6's reports where the two shared 508 ps of trunk), so
+the 5% derates apply to both whole insertions. With L\ :sub:`r` the
+reference register's latency, L\ :sub:`p` the slice pin's,
+D = L\ :sub:`r` - L\ :sub:`p` and S = L\ :sub:`r` + L\ :sub:`p`, the
+worst HBM pins of the f3 views give the slacks below. The view's setup
+time at ``hbm_cmd_ready`` is -41.7 ps, its hold time 223.9 ps at SS and
+140.4 ps at FF, and its clock to ``hbm_cmd_valid`` 568.4 ps at SS; the
+port buffer and wire take 17.8 to 23.4 ps.
+
+=========================  =====================================  ======================
+Check                      Terms (ps)                             Slack (ps)
+=========================  =====================================  ======================
+``hbm_cmd_ready`` setup    943 - 28 - 613 + 41.7 - 21.8           321.9 - D - 0.05 S
+``hbm_cmd_ready`` hold SS  17.8 - 8 - 223.9                       -214.1 + D - 0.05 S
+``hbm_cmd_valid`` setup    943 - 28 - 613 - 568.4 - 23.4          -289.8 + D - 0.05 S
+``hbm_cmd_ready`` hold FF  10.8 - 8 - 140.4 (D and S at FF)       -137.6 + D - 0.05 S
+=========================  =====================================  ======================
+
+The two setup checks add up to 32.1 - 0.1 S, so both pass only if S is
+at most 321 ps, while S = 2 L\ :sub:`p` + D is about 1,100 ps with the
+trunk estimated on M6 and about 800 ps if the trunk's wire were twice as
+fast. The best split puts D at 306 ps, about the slice's mid latency,
+which leaves each setup check near -39 ps at S = 1,100 and -24 ps at
+S = 800. The window therefore cannot be closed by the clock tree alone.
+The slice's HBM paths carry its own 298 ps of latency on both sides (an
+input hold time of 223.9 ps, a clock to output of 568.4 ps), and closing
+the window needs them shorter or a different split of the period at the
+ports. The delay line is sized for the least of these slacks rather than
+for zero skew: five stages put the slices' registers 22 to 26 ps after
+the top's mean at SS (trial k3, wires estimated on M6).
+
+9.4 Slice tree and link crossings
+---------------------------------
 
 In the slice the stock tree is built with BUFx12 buffers, its wires
 estimated on M5. The macros' clock pins are taken off the clock net
@@ -590,9 +689,9 @@ centre, so that it is clocked near the leaves.
 
 At the codec link crossings (a slice's codec port registers to its link
 stage, and each link stage to the next) skew is held to 30 ps at SS and
-FF. Each link stage's clock branch is balanced to the slice abstract's
-insertion delay. The reason is the hold margin at FF, where a crossing
-path is about 60 ps.
+FF. Each link stage's clock branch is delayed behind the slice's own
+tap, so that it meets the slice's registers. The reason is the hold
+margin at FF, where a crossing path is about 60 ps.
 
 ======  ====================================  =============================
 Skew    Hold need at FF                       Result

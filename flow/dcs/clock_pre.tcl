@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # clock_pre.tcl
-# Clock trunk of the top ahead of the tree
+# Clock trunk, slice taps and delay lines of the top
 # ----------------------------------------------------------------------
 
 # ORFS sources its hooks inside a procedure. Run at global level instead,
@@ -11,77 +11,144 @@ if {[info level] > 0} {
 }
 source [file join [file dirname [info script]] .. common clock.tcl]
 
-# The stock tree over the 8:1 strip reached 1.7 ns of insertion and
-# 730 ps of skew, with long-wire repeaters on some branches only. The
-# trunk is built here instead: a binary tree along the strip from the
-# clk pin to one tap beside each slice's clock pin, every path the same
-# sequence of buffers and wire lengths. Each tap drives its slice and
-# the top's sinks nearest to it, and the tree builder then makes the
-# local tree of each tap, balanced to the slice view's latency.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set root [[$block findBTerm clk] getNet]
-set trunk_y [expr {round(30.0 * $units)}]
 
-# taps at the slices' clock pins, west to east
-set taps {}
+# Clock wires are estimated on M6, where global routing puts the trunk
+# (MIN_CLK_ROUTING_LAYER), instead of the platform's 51 ohm/um.
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+
+# ----------------------------------------------------------------------
+# Slices and sinks
+# ----------------------------------------------------------------------
+
+set slices {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "dcs_slice"} {
-    lappend taps [list [lindex [iterm_center [$inst findITerm clk]] 0] [$inst getName]]
+    lappend slices [list [lindex [iterm_center [$inst findITerm clk]] 0] $inst]
   }
 }
-set taps [lsort -integer -index 0 $taps]
-if {[llength $taps] != 8} {
-  utl::error FLW 965 "clock: [llength $taps] slices found, 8 expected"
+set slices [lsort -integer -index 0 $slices]
+if {[llength $slices] != 8} {
+  utl::error FLW 965 "clock: [llength $slices] slices found, 8 expected"
 }
+set tap_xs [lmap slice $slices {lindex $slice 0}]
 
-proc trunk_buffer {name x input} {
-  global block trunk_master trunk_y
-  set buffer [odb::dbInst_create $block $trunk_master $name]
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation [expr {round($x)}] $trunk_y
-  $buffer setPlacementStatus PLACED
-  return $net
-}
-
-# The sinks move to the taps before the trunk takes the root net.
 set sinks [lmap iterm [$root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 foreach iterm $sinks {
   $iterm disconnect
 }
 
-# Level 1 arms are 400 um long, so each has a repeater halfway. Level
-# 2 arms are 200 um and the taps 100 um from their level 2 node.
-set tap_nets {}
-set slice_nets {}
-set tap_xs [lmap tap $taps {lindex $tap 0}]
-set root_x [expr {([lindex $tap_xs 0] + [lindex $tap_xs end]) / 2.0}]
-foreach half {0 1} {
-  set quarter [lrange $tap_xs [expr {4 * $half}] [expr {4 * $half + 3}]]
-  set level1_x [expr {([lindex $quarter 0] + [lindex $quarter end]) / 2.0}]
-  set repeater [trunk_buffer clk_trunk_r$half [expr {($root_x + $level1_x) / 2.0}] $root]
-  set level1 [trunk_buffer clk_trunk_1_$half $level1_x $repeater]
-  foreach pair {0 1} {
-    set pair_xs [lrange $quarter [expr {2 * $pair}] [expr {2 * $pair + 1}]]
-    set level2 [trunk_buffer clk_trunk_2_${half}_$pair [expr {([lindex $pair_xs 0] + [lindex $pair_xs 1]) / 2.0}] $level1]
-    foreach tap_x $pair_xs {
-      set index [lsearch -integer $tap_xs $tap_x]
-      lappend tap_nets [trunk_buffer clk_tap_$index $tap_x $level2]
-      lappend slice_nets $level2
-    }
-  }
+# ----------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------
+
+# A binary tree from the clk pin along the strip to one tap under each
+# slice's clock pin. Every arm is cut into equal segments of at most
+# CLOCK_TRUNK_STEP_UM, so every path from the pin to a tap has the same
+# buffers and the same wire lengths.
+set trunk_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
+set trunk_y [expr {round($::env(CLOCK_TRUNK_Y_UM) * $units)}]
+set trunk_step [expr {$::env(CLOCK_TRUNK_STEP_UM) * $units}]
+set trunk_nets {}
+set trunk_count 0
+
+proc place_buffer {master name x y input} {
+  global block
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $net
 }
 
-# Each sink goes on its nearest tap. A slice's clock pin goes on the
-# level 2 node ahead of its tap instead, because the tree builder
-# balanced the pin against the tap's flops and left out the slice's own
-# latency of about 330 ps; the slice's flops were then clocked 250 to
-# 380 ps after the top's.
+proc trunk_buffer {name x input} {
+  global trunk_master trunk_y trunk_nets trunk_count
+  set net [place_buffer $trunk_master $name $x $trunk_y $input]
+  lappend trunk_nets $net
+  incr trunk_count
+  return $net
+}
+
+# repeaters from x0 to x1, the last one at x1
+proc trunk_arm {name x0 x1 input} {
+  global trunk_step
+  set segments [expr {max(1, int(ceil(abs($x1 - $x0) / $trunk_step - 0.05)))}]
+  set net $input
+  for {set segment 1} {$segment <= $segments} {incr segment} {
+    set x [expr {$x0 + ($x1 - $x0) * $segment / double($segments)}]
+    set net [trunk_buffer ${name}_$segment $x $net]
+  }
+  return $net
+}
+
+# Splits the taps in halves down to one tap, and returns the tap nets
+# from west to east.
+proc trunk_branch {name x input taps} {
+  if {[llength $taps] == 1} {
+    return [list [trunk_arm ${name} $x [lindex $taps 0] $input]]
+  }
+  set half [expr {[llength $taps] / 2}]
+  set nets {}
+  foreach part [list [lrange $taps 0 [expr {$half - 1}]] [lrange $taps $half end]] side {w e} {
+    set node_x [expr {([lindex $part 0] + [lindex $part end]) / 2.0}]
+    set node $input
+    if {[llength $part] > 1} {
+      set node [trunk_arm ${name}$side $x $node_x $input]
+    }
+    lappend nets {*}[trunk_branch ${name}$side $node_x $node $part]
+  }
+  return $nets
+}
+
+set root_x [expr {([lindex $tap_xs 0] + [lindex $tap_xs end]) / 2.0}]
+set root_net [trunk_buffer clk_trunk $root_x $root]
+set tap_nets [trunk_branch clk_trunk_ $root_x $root_net $tap_xs]
+
+# ----------------------------------------------------------------------
+# Slice taps and delay lines
+# ----------------------------------------------------------------------
+
+# A slice's clock pin hangs on its tap. The top's registers under the
+# slice hang on a delay line behind the same tap, so that they are
+# clocked as late as the slice's own registers, whose latency the
+# slice's view gives. The line is the same under every slice.
+set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+set delay_stages $::env(CLOCK_DELAY_STAGES)
+set line_nets {}
+foreach slice $slices tap_net $tap_nets index {0 1 2 3 4 5 6 7} {
+  lassign $slice x inst
+  [$inst findITerm clk] connect $tap_net
+  set net $tap_net
+  for {set stage 0} {$stage < $delay_stages} {incr stage} {
+    set net [place_buffer $delay_master clk_line_${index}_$stage \
+               [expr {$x - (2 + $stage) * $units}] $trunk_y $net]
+  }
+  lappend line_nets $net
+}
+
+# Roots of the local trees: one for each link stage with its lockup
+# latches, and one for the west cluster on the first line
+set local_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
+set link_nets {}
+foreach net $line_nets index {0 1 2 3 4 5 6 7} {
+  lappend link_nets [place_buffer $local_master clk_link_$index \
+                       [expr {[lindex $tap_xs $index] + 2 * $units}] $trunk_y $net]
+}
+set cluster_net [place_buffer $local_master clk_cluster \
+                   [expr {[lindex $tap_xs 0] - 20 * $units}] $trunk_y [lindex $line_nets 0]]
+
+set cluster_x [expr {[lindex $tap_xs 0] + ([lindex $tap_xs 1] - [lindex $tap_xs 0]) / 2.0}]
+set counts [dict create cluster 0]
 foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq "dcs_slice"} {
+    continue
+  }
   set x [lindex [iterm_center $iterm] 0]
   set best 0
   for {set index 1} {$index < 8} {incr index} {
@@ -89,16 +156,33 @@ foreach iterm $sinks {
       set best $index
     }
   }
-  if {[[[$iterm getInst] getMaster] getName] eq "dcs_slice"} {
-    $iterm connect [lindex $slice_nets $best]
-  } else {
-    $iterm connect [lindex $tap_nets $best]
+  if {[regexp {^u_link_([0-7])/} [$inst getName] -> index]} {
+    set best $index
+  } elseif {![string match DLL* [[$inst getMaster] getName]] && $x < $cluster_x} {
+    $iterm connect $cluster_net
+    dict incr counts cluster
+    continue
   }
+  $iterm connect [lindex $link_nets $best]
+  dict incr counts $best
 }
-utl::info FLW 966 "clock: trunk of 14 buffers, [llength $sinks] sinks on 8 taps"
+utl::info FLW 966 "clock: trunk of $trunk_count buffers, $delay_stages delay stages a slice, sinks $counts"
+
+# ----------------------------------------------------------------------
+# Routing rule
+# ----------------------------------------------------------------------
+
+# The trunk nets run on M6 and M7 at twice the width and spacing.
+create_ndr -name clock_trunk -spacing {M6 0.08 M7 0.08} -width {M6 0.064 M7 0.064}
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+foreach net [concat $trunk_nets $tap_nets] {
+  $net setNonDefaultRule $trunk_rule
+}
 
 # The tree builder makes trees for the listed nets only, so the tck net
-# of the TAP is listed too.
-set tree_nets [concat [lmap net $tap_nets {$net getName}] [[[$block findBTerm tap_tck] getNet] getName]]
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+# of the TAP is listed too. Its long-wire repair is left off, because it
+# took 200 um trunk arms for long wires and buffered some of them only.
+set tree_nets [concat [lmap net $link_nets {$net getName}] [$cluster_net getName] \
+                 [[[$block findBTerm tap_tck] getNet] getName]]
+set ::env(CTS_ARGS) [list -sink_clustering_enable \
   -buf_list $::env(CTS_BUF_LIST) -clk_nets $tree_nets]

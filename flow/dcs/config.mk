@@ -123,10 +123,17 @@ export SKIP_REPORT_METRICS    = 1
 # Clock tree and later stages
 # ----------------------------------------------------------------------
 
-# clock_pre.tcl builds the trunk to one tap a slice. The tree builder
-# then reads the slices' clock latency from their views and balances
-# each tap's tree to it.
+# clock_pre.tcl builds the trunk to one tap a slice, where the slice's
+# clock pin hangs, and a delay line behind each tap to the local trees
+# of the top's registers (implementation plan, section 9).
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export CLOCK_WIRE_LAYER       = M6
+export CLOCK_TRUNK_BUFFER     = BUFx24_ASAP7_75t_L
+export CLOCK_TRUNK_Y_UM       = 20
+export CLOCK_TRUNK_STEP_UM    = 200
+export CLOCK_DELAY_BUFFER     = BUFx12_ASAP7_75t_L
+export CLOCK_DELAY_STAGES     = 5
+export MIN_CLK_ROUTING_LAYER  = M6
 export PRE_CTS_TCL            = $(TOP_DIR)/clock_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_DIR)/clock.tcl
