@@ -36,7 +36,7 @@ dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::m
   set net [$iterm getNet]
   set driver [[lindex [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] getInst]
   set tree other
-  while {![regexp {^clk_(link_[0-7]|cluster)$} [$driver getName] -> tree]} {
+  while {![regexp {^clk_(link_[0-7]|lockup_[0-7]|cluster)$} [$driver getName] -> tree]} {
     set input [[[$driver findITerm A] getNet] getFirstOutput]
     if {$input eq "NULL"} {
       set tree other

@@ -131,8 +131,8 @@ foreach slice $slices tap_net $tap_nets index {0 1 2 3 4 5 6 7} {
   lappend line_nets $net
 }
 
-# Roots of the local trees: one for each link stage with its lockup
-# latches, and one for the west cluster on the first line
+# Roots of the local trees: one for each link stage, and one for the
+# west cluster on the first line
 set local_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
 set link_nets {}
 foreach net $line_nets index {0 1 2 3 4 5 6 7} {
@@ -142,8 +142,18 @@ foreach net $line_nets index {0 1 2 3 4 5 6 7} {
 set cluster_net [place_buffer $local_master clk_cluster \
                    [expr {[lindex $tap_xs 0] - 20 * $units}] $trunk_y [lindex $line_nets 0]]
 
+# The lockup latches open on the falling edge, which reaches the leaves
+# about 65 ps after the rising one at SS. Each slice's latches get a
+# small tree of their own from the line's end, shallower than the link
+# stage's.
+set lockup_nets {}
+foreach net $line_nets index {0 1 2 3 4 5 6 7} {
+  lappend lockup_nets [place_buffer $delay_master clk_lockup_$index \
+                         [expr {[lindex $tap_xs $index] + 8 * $units}] $trunk_y $net]
+}
+
 set cluster_x [expr {[lindex $tap_xs 0] + ([lindex $tap_xs 1] - [lindex $tap_xs 0]) / 2.0}]
-set counts [dict create cluster 0]
+set counts [dict create cluster 0 lockup 0]
 foreach iterm $sinks {
   set inst [$iterm getInst]
   if {[[$inst getMaster] getName] eq "dcs_slice"} {
@@ -158,7 +168,11 @@ foreach iterm $sinks {
   }
   if {[regexp {^u_link_([0-7])/} [$inst getName] -> index]} {
     set best $index
-  } elseif {![string match DLL* [[$inst getMaster] getName]] && $x < $cluster_x} {
+  } elseif {[string match DLL* [[$inst getMaster] getName]]} {
+    $iterm connect [lindex $lockup_nets $best]
+    dict incr counts lockup
+    continue
+  } elseif {$x < $cluster_x} {
     $iterm connect $cluster_net
     dict incr counts cluster
     continue
@@ -182,7 +196,7 @@ foreach net [concat $trunk_nets $tap_nets] {
 # The tree builder makes trees for the listed nets only, so the tck net
 # of the TAP is listed too. Its long-wire repair is left off, because it
 # took 200 um trunk arms for long wires and buffered some of them only.
-set tree_nets [concat [lmap net $link_nets {$net getName}] [$cluster_net getName] \
+set tree_nets [concat [lmap net [concat $link_nets $lockup_nets] {$net getName}] [$cluster_net getName] \
                  [[[$block findBTerm tap_tck] getNet] getName]]
 set ::env(CTS_ARGS) [list -sink_clustering_enable \
   -buf_list $::env(CTS_BUF_LIST) -clk_nets $tree_nets]
