@@ -15,8 +15,10 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set root [[$block findBTerm clk] getNet]
 
-# Clock wires are estimated on M6, where global routing puts the trunk
-# (MIN_CLK_ROUTING_LAYER), instead of the platform's 51 ohm/um.
+# Global routing reads the layer range that the floorplan stored, so the
+# clock nets above the leaves are moved to M6 and M7 here. Their wires
+# are estimated on M6 instead of the platform's 51 ohm/um.
+set_routing_layers -clock $::env(CLOCK_ROUTING_LAYERS)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 # ----------------------------------------------------------------------
@@ -196,7 +198,9 @@ foreach net [concat $trunk_nets $tap_nets] {
 # The tree builder makes trees for the listed nets only, so the tck net
 # of the TAP is listed too. Its long-wire repair is left off, because it
 # took 200 um trunk arms for long wires and buffered some of them only.
+# The leaves route below M6, so their clusters are kept small.
 set tree_nets [concat [lmap net [concat $link_nets $lockup_nets] {$net getName}] [$cluster_net getName] \
                  [[[$block findBTerm tap_tck] getNet] getName]]
 set ::env(CTS_ARGS) [list -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -buf_list $::env(CTS_BUF_LIST) -clk_nets $tree_nets]

@@ -127,13 +127,16 @@ export SKIP_REPORT_METRICS    = 1
 # clock pin hangs, and a delay line behind each tap to the local trees
 # of the top's registers (implementation plan, section 9).
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE       = 12
+export CTS_CLUSTER_DIAMETER   = 25
+export CLOCK_LEAF_SPAN_UM     = 30
 export CLOCK_WIRE_LAYER       = M6
 export CLOCK_TRUNK_BUFFER     = BUFx24_ASAP7_75t_L
 export CLOCK_TRUNK_Y_UM       = 20
 export CLOCK_TRUNK_STEP_UM    = 200
 export CLOCK_DELAY_BUFFER     = BUFx12_ASAP7_75t_L
 export CLOCK_DELAY_STAGES     = 5
-export MIN_CLK_ROUTING_LAYER  = M6
+export CLOCK_ROUTING_LAYERS   = M6-M7
 export PRE_CTS_TCL            = $(TOP_DIR)/clock_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_DIR)/clock.tcl
