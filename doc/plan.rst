@@ -590,14 +590,25 @@ Delay line    BUFx12      beside the tap                      5
 Local root    BUFx24      beside the tap                      1
 Local tree    BUFx12      tree builder, over the link band    3 or 4
                           or the cluster
+Lockup root   BUFx12      beside the tap, from the line's     1
+                          end, with a tree of its own
 ============  ==========  ==================================  ===========
 
+The lockup latches open on the falling edge, which reaches the leaves
+about 65 ps after the rising edge at SS. Each slice's 16 latches
+therefore have their own root and a shallower tree than the link stage.
+
 The trunk nets have a non-default rule of twice the width and spacing
-on M6 and M7, and global routing keeps the clock nets above the leaves
-on M6 and M7 (``MIN_CLK_ROUTING_LAYER``). The tree step estimates clock
-wires on M6 instead of the platform's 51 ohm/um. The tree builder's
-long-wire repair is off, because it buffered some trunk arms and not
-others, which left the slices 50 ps apart. The previous trunk (t11)
+on M6 and M7. The clock nets above the leaves are routed on M6 and M7,
+set in the tree step, because the layer range that the floorplan stores
+in the database is what global routing reads. The tree step estimates
+clock wires on M6 instead of the platform's 51 ohm/um. The tree
+builder's long-wire repair is off, because it buffered some trunk arms
+and not others, which left the slices 50 ps apart. Its leaves take at
+most 12 sinks within 25 um, and a leaf net whose sinks still span more
+than 30 um (width plus height) is split, with a copy of its leaf buffer
+for each group, since single leaves gathering sinks 100 um apart broke
+the slew limit after global routing. The previous trunk (t11)
 hung each slice pin ahead of its tap and balanced the taps and pins
 afterwards with 22 ps BUFx12 stages against tree-stage slice views.
 

@@ -93,8 +93,9 @@ proc attach_macro_clocks {clock_port} {
 }
 
 # Splits a sink list until no group spans more than span (database
-# units, width plus height), cutting the longer side each time
-proc split_sinks {sinks span} {
+# units, width plus height), cutting the longer side each time; groups
+# of fewer than min_sinks stay whole
+proc split_sinks {sinks span {min_sinks 4}} {
   set xs {}
   set ys {}
   foreach sink $sinks {
@@ -104,7 +105,7 @@ proc split_sinks {sinks span} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width + $height <= $span || [llength $sinks] < 4} {
+  if {$width + $height <= $span || [llength $sinks] < $min_sinks} {
     return [list $sinks]
   }
   set axis [expr {$width >= $height ? 0 : 1}]
@@ -117,8 +118,8 @@ proc split_sinks {sinks span} {
     lappend sorted [lindex $pair 1]
   }
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span] \
-                 [split_sinks [lrange $sorted $half end] $span]]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span $min_sinks] \
+                 [split_sinks [lrange $sorted $half end] $span $min_sinks]]
 }
 
 # Moves a group of terminals onto net and places inst, which drives it,
@@ -195,4 +196,42 @@ proc split_clock_gates {master_pattern max_span_um min_sinks {max_sinks 0} {suff
     }
   }
   utl::info FLW 963 "clock: $gates clock gates over $min_sinks sinks split at $max_span_um um, $clones clones added"
+}
+
+# A leaf buffer of the tree builder can gather sinks from far apart, and
+# its long net then breaks the clock slew limit. Each leaf net of the
+# ungated tree whose sinks span more than max_span_um (width plus height)
+# is split into groups within that span, and the leaf buffer is cloned
+# for every group after the first, on the same input net, each copy at
+# its group's centre.
+proc split_clock_leaves {clock_port max_span_um} {
+  set block [ord::get_db_block]
+  set span [expr {round($max_span_um * [$block getDbUnitsPerMicron])}]
+  set nets 0
+  set clones 0
+  foreach leaf [clock_leaf_nets $clock_port] {
+    set net [lindex $leaf 0]
+    set driver [[$net getFirstOutput] getInst]
+    set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set groups [split_sinks $sinks $span]
+    if {[llength $groups] < 2} {
+      continue
+    }
+    incr nets
+    set input [[$driver findITerm A] getNet]
+    lassign [group_center [lindex $groups 0]] x y
+    $driver setLocation $x $y
+    set index 0
+    foreach group [lrange $groups 1 end] {
+      incr index
+      set clone [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split$index"]
+      [$clone findITerm A] connect $input
+      set clone_net [odb::dbNet_create $block "[$net getName]_split$index"]
+      $clone_net setSigType CLOCK
+      [$clone findITerm Y] connect $clone_net
+      hang_group $group $clone_net $clone
+      incr clones
+    }
+  }
+  utl::info FLW 964 "clock: $nets leaf nets over $max_span_um um split, $clones leaf buffers added"
 }

@@ -12,6 +12,8 @@ if {[info level] > 0} {
 
 source [file join [file dirname [info script]] .. common clock.tcl]
 
+split_clock_leaves clk $::env(CLOCK_LEAF_SPAN_UM)
+
 # Port budgets count from the mean clock arrival, which is known only
 # once the tree is built, so the constraints are read again before the
 # timing repair that the tree step leaves to this script.
