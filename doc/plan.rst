@@ -631,7 +631,9 @@ behind each tap. The trunk alone sets the slice pin's latency, and it
 cannot be shorter than the 740 um of wire from the clk pin to the far
 slices' pins. Estimated on M6, a repeated trunk takes about 0.5 ps/um
 at SS whether the segments are 100 or 200 um long (trials k1 and k3), so
-the pins sit near 400 ps and the top's registers near 700 ps.
+the pins sit near 400 ps and the top's registers near 680 ps. Routed on
+M6 and M7, the pins came to 340 to 367 ps and the top's mean to 659 ps
+(trial k7, global route).
 
 The skew limit is shared between the levels as below.
 
@@ -685,7 +687,50 @@ input hold time of 223.9 ps, a clock to output of 568.4 ps), and closing
 the window needs them shorter or a different split of the period at the
 ports. The delay line is sized for the least of these slacks rather than
 for zero skew: five stages put the slices' registers 22 to 26 ps after
-the top's mean at SS (trial k3, wires estimated on M6).
+the top's mean at SS (trial k3, wires estimated on M6). After global
+routing they lie 21 ps before to 6 ps after it (trial k7).
+
+9.5 Trial results
+-----------------
+
+The trials start from t11's placement (variant f6) with the routed f3
+slice views and run the tree step, then global routing with its hold
+repair. Each figure below comes from OpenSTA with one corner loaded and
+the functional constraints, with clock wires estimated on M6 at the tree
+step and the global route's parasitics after it. The f6 columns read
+t11's own databases with the same script. Latencies are mean arrivals
+at the top's registers; "with the slice" adds the slice view's shortest
+and longest clock paths to each slice pin.
+
+=============================================  =========  =========  =========  =========
+Figure                                         f6 tree    k7 tree    f6 route   k7 route
+=============================================  =========  =========  =========  =========
+Slice pin latency, SS (ps)                     405-434    397-401    444-554    340-367
+Top registers' mean, SS (ps)                   665.1      677.3      784.6      659.0
+Top registers' mean, FF (ps)                   447.7      450.5      549.7      429.4
+Top registers' spread, SS (ps)                 109.0      70.5       206.7      158.5
+Slices' registers from top mean, SS (ps)       +38/+67    +18/+22    -42/+68    -21/+6
+Spread with the slice, SS (ps)                 128.0      103.5      225.5      158.5
+Spread with the slice, FF (ps)                 94.2       84.7       179.4      133.1
+Worst clock pin slew, SS (ps)                  68.8       42.2       175.7      154.7
+Clock pins over 60 ps, SS                      5          0          68         11
+``hbm_cmd_ready`` setup, SS (ps)               -10.6      -23.0      -138.0     -71.8
+``hbm_cmd_ready`` hold, SS (ps)                -48.8      -4.3       -29.9      +28.7
+``hbm_cmd_ready`` hold, FF (ps)                -44.1      -19.1      -30.8      -1.4
+``hbm_cmd_valid`` setup, SS (ps)               -38.7      +4.0       -2.2       +34.5
+Hold buffers inserted                          6,310      4,265      6          718
+=============================================  =========  =========  =========  =========
+
+The routed trunk cut the top's insertion by 126 ps at SS and the spread
+of the slice pins from 110 to 27 ps. The sum of the HBM input setup and
+hold slacks at SS, which the clock decides, rose from -167.9 to
+-43.1 ps. How that sum is split between setup and hold follows the hold
+repair after global routing, which put 718 buffers on the HBM inputs in
+k7 and 30 in trial k6 (setup -17.2 ps, hold -20.9 ps there). The spread
+of the top's registers after global routing comes from the link stages'
+local trees (up to 90 ps in ``u_link_3``), whose leaves still include
+groups of up to three sinks far apart and sinks hung one level up by the
+tree builder, about 30 ps early.
 
 9.4 Slice tree and link crossings
 ---------------------------------
