@@ -702,24 +702,27 @@ t11's own databases with the same script. Latencies are mean arrivals
 at the top's registers; "with the slice" adds the slice view's shortest
 and longest clock paths to each slice pin.
 
-=============================================  =========  =========  =========  =========
-Figure                                         f6 tree    k7 tree    f6 route   k7 route
-=============================================  =========  =========  =========  =========
-Slice pin latency, SS (ps)                     405-434    397-401    444-554    340-367
-Top registers' mean, SS (ps)                   665.1      677.3      784.6      659.0
-Top registers' mean, FF (ps)                   447.7      450.5      549.7      429.4
-Top registers' spread, SS (ps)                 109.0      70.5       206.7      158.5
-Slices' registers from top mean, SS (ps)       +38/+67    +18/+22    -42/+68    -21/+6
-Spread with the slice, SS (ps)                 128.0      103.5      225.5      158.5
-Spread with the slice, FF (ps)                 94.2       84.7       179.4      133.1
-Worst clock pin slew, SS (ps)                  68.8       42.2       175.7      154.7
-Clock pins over 60 ps, SS                      5          0          68         11
-``hbm_cmd_ready`` setup, SS (ps)               -10.6      -23.0      -138.0     -71.8
-``hbm_cmd_ready`` hold, SS (ps)                -48.8      -4.3       -29.9      +28.7
-``hbm_cmd_ready`` hold, FF (ps)                -44.1      -19.1      -30.8      -1.4
-``hbm_cmd_valid`` setup, SS (ps)               -38.7      +4.0       -2.2       +34.5
-Hold buffers inserted                          6,310      4,265      6          718
-=============================================  =========  =========  =========  =========
+=============================================  =========  =========  =========  =========  =========
+Figure                                         f6 tree    k7 tree    f6 route   k7 route   k9 route
+=============================================  =========  =========  =========  =========  =========
+Slice pin latency, SS (ps)                     405-434    397-401    444-554    340-367    339-365
+Top registers' mean, SS (ps)                   665.1      677.3      784.6      659.0      656.6
+Top registers' mean, FF (ps)                   447.7      450.5      549.7      429.4      427.4
+Top registers' spread, SS (ps)                 109.0      70.5       206.7      158.5      121.9
+Slices' registers from top mean, SS (ps)       +38/+67    +18/+22    -42/+68    -21/+6     -19/+6
+Spread with the slice, SS (ps)                 128.0      103.5      225.5      158.5      121.9
+Spread with the slice, FF (ps)                 94.2       84.7       179.4      133.1      107.7
+Worst clock pin slew, SS (ps)                  68.8       42.2       175.7      154.7      64.2
+Clock pins over 60 ps, SS                      5          0          68         11         1
+``hbm_cmd_ready`` setup, SS (ps)               -10.6      -23.0      -138.0     -71.8      -87.8
+``hbm_cmd_ready`` hold, SS (ps)                -48.8      -4.3       -29.9      +28.7      +45.7
+``hbm_cmd_ready`` hold, FF (ps)                -44.1      -19.1      -30.8      -1.4       -7.0
+``hbm_cmd_valid`` setup, SS (ps)               -38.7      +4.0       -2.2       +34.5      +52.7
+Hold buffers inserted                          6,310      4,265      6          718        503
+=============================================  =========  =========  =========  =========  =========
+
+Trial k9 differs from k7 only in splitting leaf groups down to single
+sinks (96 leaf buffers added instead of 79).
 
 The routed trunk cut the top's insertion by 126 ps at SS and the spread
 of the slice pins from 110 to 27 ps. The sum of the HBM input setup and
@@ -727,10 +730,12 @@ hold slacks at SS, which the clock decides, rose from -167.9 to
 -43.1 ps. How that sum is split between setup and hold follows the hold
 repair after global routing, which put 718 buffers on the HBM inputs in
 k7 and 30 in trial k6 (setup -17.2 ps, hold -20.9 ps there). The spread
-of the top's registers after global routing comes from the link stages'
-local trees (up to 90 ps in ``u_link_3``), whose leaves still include
-groups of up to three sinks far apart and sinks hung one level up by the
-tree builder, about 30 ps early.
+of the top's registers after global routing came from the link stages'
+local trees (up to 90 ps in ``u_link_3`` in k7), whose leaves gathered
+sinks far apart, and falls to 50 ps in k9. Sinks hung one level up by the
+tree builder are still about 30 ps early, and the lockup latches, 70 ps
+before the mean after global routing, now set the least latency of the
+top's registers.
 
 9.4 Slice tree and link crossings
 ---------------------------------

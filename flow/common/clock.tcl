@@ -213,7 +213,7 @@ proc split_clock_leaves {clock_port max_span_um} {
     set net [lindex $leaf 0]
     set driver [[$net getFirstOutput] getInst]
     set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    set groups [split_sinks $sinks $span]
+    set groups [split_sinks $sinks $span 2]
     if {[llength $groups] < 2} {
       continue
     }
