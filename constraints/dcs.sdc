@@ -159,7 +159,8 @@ if {$::sdc_mode eq "flow"} {
 }
 if {$::sdc_mode in {func mbist}} {
   # scan_en is held at 0, so every scan flop loads D and SI changes
-  # nothing. Setup is cut, hold is kept.
+  # nothing. Setup is cut, hold is kept. Every bench run asserts that
+  # scan_en and scan_mode stay low (tb/dcs_tb.sv).
   set_false_path -setup -to $scan_data_pins
 }
 

@@ -409,6 +409,14 @@ module dcs_tb;
   always @(posedge clk)
     cycle++;
 
+  // The functional and MBIST timing modes cut setup to the scan inputs
+  // (constraints/dcs.sdc), which holds only while scan_en and scan_mode
+  // stay low in operation.
+  always @(posedge clk) begin
+    if (scan_en !== 1'b0 || scan_mode !== 1'b0)
+      top_fail($sformatf("scan_en %b and scan_mode %b in functional operation", scan_en, scan_mode));
+  end
+
   // watchdog, and an early stop after the first error unless +keep_going
   always @(posedge clk) begin
     if (cycle == limit_cycles) begin
