@@ -94,7 +94,12 @@ clocks         fail    clock-pin slew 143.9 ps at TT on u_link_3
 exceptions     fail    the false path from rst_n to the outputs at
                        constraints/dcs.sdc line 180 matched no path, since
                        the slice views no longer carry the scan-mode arc;
-                       it is removed, not yet seen by a run
+                       it is removed; a later ``--only exceptions``
+                       run on f6 with the SDC without it passes (3 of 3
+                       items, 15 exceptions over 16,346 endpoints,
+                       6,951 s), and notes that the setup false path to
+                       the scan inputs in func and mbist needs a proof
+                       or an assertion, which the bench now makes
 sdc,           pass
 constrained
 slack          fail    setup -76.1 ps at SS from hbm7_cmd_ready into
