@@ -1,0 +1,66 @@
+.. ----------------------------------------------------------------------
+.. s22-route-f4.rst
+.. Slice rebuilt on the revised RTL, variant f4
+.. ----------------------------------------------------------------------
+
+============================================
+s22 Slice rebuilt on the revised RTL (f4)
+============================================
+
+The slice was built again from synthesis as variant f4 on the revised RTL
+of this pass: the identifier registers of the return buffer and the
+two-slot HBM command queue with ten select copies (s21, 09ffb7a), DONE
+and the fallback engine's final map words held until the controller has
+taken the writes, the map restore that waits only for the MBIST engine,
+the map's tag word written ahead of its key word in every zeroing
+(DR-30), and ``side_data_source`` kept in its binary encoding. The flow
+changes of the pass ride along: tie cells split again after global
+placement, and the views and the ECO read sign-off's extraction.
+
+A first start of f4 stopped at the resize step, since the platform's tie
+settings do not reach that stage::
+
+    Error: resize.tcl, 39 can't read "::env(TIELO_CELL_AND_PORT)": no such variable
+
+The tie repair now names the cells itself. The build was started again
+after the review findings DR-30 to DR-32 had been fixed (4f0a2a5 and
+later).
+
+1 Placement, tree and global route
+==================================
+
+The table below compares f4 with f3 (s20) at the same stages.
+
+============================  ==============  ==============
+Figure                        f3 (s20)        f4
+============================  ==============  ==============
+cells after placement         68,089          68,363
+flip-flops                    13,280          13,314
+utilization after placement   53.2%           53.2%
+SLVT share after placement    9.9%            10.8%
+hold buffers, tree step       5,075           6,346
+hold buffers, global route    722             622
+global route usage            47.6%           47.2%, no overflow
+func setup WNS at SS, GRT     -32.2 ps        -20.6 ps (4 endpoints)
+============================  ==============  ==============
+
+The f4 figure is func mode (constraints/dcs_slice_func.sdc) at the slow
+corner on the global-route parasitics. The four endpoints left are the
+enables of the R4 clock gate and its clones (``r4_load`` follows
+``l2_rsp_ready``) and one request-queue flip-flop. The flow's own
+constraints, which leave ``scan_en`` free, read -30.5 ps at the clock
+gates' SE pins, which sign-off holds still by case analysis.
+
+At the HBM pins, at SS on the global route: the worst path from
+``hbm_cmd_ready`` now ends at one of the read-pointer copies after
+four gates (186 ps inside the slice, +5.4 ps against the slice's 640 ps
+budget), and ``hbm_cmd_wdata`` leaves one multiplexer after its select
+copy (+16.0 ps). The worst path to ``hbm_cmd_valid`` (+22.7 ps) starts at
+the reset synchronizer, whose output reaches the port's AND gate through
+its buffer tree: 257 ps from the synchronizer's clock pin to the port.
+That term, not the valid flip-flop, sets the port's clock-to-output.
+
+2 Detailed route
+================
+
+Detailed routing started at 08:27 on twelve threads.
