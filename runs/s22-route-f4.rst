@@ -23,8 +23,7 @@ settings do not reach that stage::
     Error: resize.tcl, 39 can't read "::env(TIELO_CELL_AND_PORT)": no such variable
 
 The tie repair now names the cells itself. The build was started again
-after the review findings DR-30 to DR-32 had been fixed (4f0a2a5 and
-later).
+after the review findings DR-30 to DR-32 had been fixed (5ddee95).
 
 1 Placement, tree and global route
 ==================================
