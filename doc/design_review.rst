@@ -294,6 +294,92 @@ open has not been made.
 |        | answers sector 1 HIT, and has no row |          |                                      |                              |
 |        | for a request that enters its set.   |          |                                      |                              |
 +--------+--------------------------------------+----------+--------------------------------------+------------------------------+
+| DR-40  | Section 9.3 takes the reference      | serious  | Open. Section 9.3 and the delay      | none yet (shown in OpenSTA   |
+|        | register's early arrival and the     |          | line's target need the corrected     | on a netlist of four clock   |
+|        | slice's arc without its derate for   |          | check. The window still cannot be    | buffers, a register and the  |
+|        | the ``hbm_cmd_valid`` setup check.   |          | closed by the clock tree alone.      | slice view)                  |
+|        | OpenSTA derates the slice's          |          |                                      |                              |
+|        | clock-to-output arc (540.3 ps        |          |                                      |                              |
+|        | becomes 567.3 ps at 1 fF on the f3   |          |                                      |                              |
+|        | slow view) and takes the reference   |          |                                      |                              |
+|        | register's late arrival for an       |          |                                      |                              |
+|        | output delay. The check is -319.4 +  |          |                                      |                              |
+|        | 1.05 D, and the two setup checks add |          |                                      |                              |
+|        | up to 2.5 - 0.1 L\ :sub:`p`, not     |          |                                      |                              |
+|        | 32.1 - 0.1 S. At L\ :sub:`p` = 350   |          |                                      |                              |
+|        | ps the best D is 288.7 ps, not 306   |          |                                      |                              |
+|        | ps, and each check is near -16 ps,   |          |                                      |                              |
+|        | not -39 or -24 ps. k9's +52.7 ps     |          |                                      |                              |
+|        | lies above the -22.0 ps that the     |          |                                      |                              |
+|        | plan's expression allows for k9's    |          |                                      |                              |
+|        | latencies.                           |          |                                      |                              |
++--------+--------------------------------------+----------+--------------------------------------+------------------------------+
+| DR-41  | The skew budget of section 9.2 has   | serious  | Open. The latches' half cycle of     | sign-off clocks check at SS  |
+|        | no line for the spread of the slice  |          | shift margin does not need an early  | and FF (k9 spread with the   |
+|        | pins after routing (26 ps in k9) or  |          | clock, so they can be clocked at the | slice 121.9 ps at SS, 107.7  |
+|        | for the lockup latches, which        |          | link stage's depth, and the budget   | ps at FF)                    |
+|        | section 9.5 puts 70 ps before the    |          | needs lines for the pin spread and   |                              |
+|        | top's mean. In k9 the latches sit    |          | the latches.                         |                              |
+|        | near 656.6 - 70 = 586.6 ps and the   |          |                                      |                              |
+|        | latest slice register near 365 +     |          |                                      |                              |
+|        | 339.9 = 704.9 ps, 118.3 ps apart     |          |                                      |                              |
+|        | (121.9 ps measured). With the        |          |                                      |                              |
+|        | slice's own spread cut to 70 ps,     |          |                                      |                              |
+|        | where section 9.2 expects margin,    |          |                                      |                              |
+|        | the block still spans 365 + 333.3 -  |          |                                      |                              |
+|        | 586.6 = 111.7 ps against the         |          |                                      |                              |
+|        | specification's 100 ps.              |          |                                      |                              |
++--------+--------------------------------------+----------+--------------------------------------+------------------------------+
+| DR-42  | Section 9.4 holds each link stage to | serious  | Open. The link chain's crossings     | flat timing script at FF,    |
+|        | the next within 30 ps and counts no  |          | need the hold buffers counted, or    | hold at the link-chain       |
+|        | hold buffers. ``u_link_3`` and       |          | the neighbouring link stages a       | crossings (not run on the    |
+|        | ``u_link_4`` hang on taps whose      |          | longer common clock path.            | new tree)                    |
+|        | paths share only the root buffer, so |          |                                      |                              |
+|        | about 412 ps of each clock path at   |          |                                      |                              |
+|        | FF (k9 mean 427.4 ps) gets no        |          |                                      |                              |
+|        | common-path credit and the 5%        |          |                                      |                              |
+|        | derates add about 41 ps. The hold    |          |                                      |                              |
+|        | need is 30 + 8 + 41 = 79 ps against  |          |                                      |                              |
+|        | the 60 ps crossing path, and 49 ps   |          |                                      |                              |
+|        | even at zero skew. ``u_link_1`` to   |          |                                      |                              |
+|        | ``u_link_2`` and ``u_link_5`` to     |          |                                      |                              |
+|        | ``u_link_6`` share the root and one  |          |                                      |                              |
+|        | arm and need about 66 ps. Hold does  |          |                                      |                              |
+|        | not depend on the period, so every   |          |                                      |                              |
+|        | mode has the fault.                  |          |                                      |                              |
++--------+--------------------------------------+----------+--------------------------------------+------------------------------+
+| DR-43  | ``clock_pre.tcl`` gives the trunk    | serious  | Open. A rule of 0.032 um wires with  | sign-off DRC on the routed   |
+|        | nets a width of 0.064 um on M6 and   |          | a free track on each side keeps the  | top (not run since t11)      |
+|        | M7. The technology LEF allows only   |          | spacing and routes within the deck.  |                              |
+|        | 0.032, 0.16, 0.288, 0.416 and 0.544  |          | Wider wires must use 0.16 um with    |                              |
+|        | um there (LEF58_WIDTHTABLE), and the |          | the matching via classes.            |                              |
+|        | platform's KLayout deck flags a      |          |                                      |                              |
+|        | width that is an even multiple of 32 |          |                                      |                              |
+|        | nm (M6.W.3, M7.W.3) and a V5 or V6   |          |                                      |                              |
+|        | cut narrower than the wire it lands  |          |                                      |                              |
+|        | on (V5.M6.AUX.2, V6.M7.AUX.2). Every |          |                                      |                              |
+|        | trunk wire on M6 or M7, about 2.4 mm |          |                                      |                              |
+|        | of arms, then carries a DRC class    |          |                                      |                              |
+|        | that a stock block does not have.    |          |                                      |                              |
++--------+--------------------------------------+----------+--------------------------------------+------------------------------+
+| DR-44  | The trunk's balance holds only at    | minor    | Open. The script must stop when the  | none yet                     |
+|        | one slice pitch. The wire from the   |          | paths to the taps differ in buffer   |                              |
+|        | root to every tap is half the span   |          | count or segment length.             |                              |
+|        | of the taps at any spacing, but      |          |                                      |                              |
+|        | ``trunk_arm`` cuts each arm into     |          |                                      |                              |
+|        | ceil(L/200 - 0.05) segments. With    |          |                                      |                              |
+|        | ``u_slice_7`` 50 um east of its      |          |                                      |                              |
+|        | place, the root's arms are 426 and   |          |                                      |                              |
+|        | 401 um (3 and 2 segments) and the    |          |                                      |                              |
+|        | east pairs' arms 225.5 and 200.5 um  |          |                                      |                              |
+|        | (2 and 1), so ``u_slice_6`` and      |          |                                      |                              |
+|        | ``u_slice_7`` get four trunk buffers |          |                                      |                              |
+|        | and the others five, and the script  |          |                                      |                              |
+|        | reports nothing. The floorplan       |          |                                      |                              |
+|        | places the slices at one pitch, so   |          |                                      |                              |
+|        | the current die is not affected.     |          |                                      |                              |
++--------+--------------------------------------+----------+--------------------------------------+------------------------------+
+
 
 This table is kept with the design. Any later change to the architecture
 is reviewed in the same way before it is built, and its findings are
@@ -335,3 +421,34 @@ DR-30 to DR-32 come from the review of the change that lets the map
 restore wait only for the MBIST engine and holds the fallback engine's
 final map words until the controller has taken its writes. Their failing
 cases were run on that RTL in simulations outside the bench.
+
+DR-40 to DR-44 come from the review of the top's clock trunk and taps
+before the tree was routed: the symmetric trunk to one tap a slice, the
+delay lines, the lockup latches' own trees, the M6 and M7 routing rule,
+the leaf splitting and the budgets of the plan, sections 9.2 to 9.5. The
+budgets were recomputed from the figures given there. How OpenSTA times a
+port delay against a reference register was shown on a netlist of four
+clock buffers, a register and the f3 slow slice view, outside the
+repository. The trial databases of k3 to k9 were not read,
+only the plan's figures, f6's databases and the tree step of f7.
+
+The cases below were worked without finding a fault. The f3 views'
+latencies, mids and spreads, and the ``hbm_cmd_ready`` setup and hold
+checks at SS and FF (321.9 - D - 0.05 S, -214.1 + D - 0.05 S and
+-137.6 + D - 0.05 S) agree with the views, whose setup time is -41.7
+ps and hold times 223.9 and 140.4 ps. The four-buffer case gives 0.0 ps
+of common-path credit between the input's reference register and the
+slice pin, as section 9.3 says. The trunk's wire from the root to every
+tap is half the span of the taps, its 17 buffers (as logged in f7's
+tree step) put five in each path, and a slice's pin and its own link stage share
+the whole path to the tap. The lockup latches close on the rising edge
+ahead of the registers that feed them and pass data on the falling
+edge, so shift hold at both ends of every slice segment has half a
+cycle at 100 MHz, and the half cycle at 943 ps covers their hold to the
+top's scan inputs in func and mbist. The tck tree is built on the net
+of the ``tap_tck`` port and only meets clk through the bounded
+crossings. The four mode constraints share one clock definition, and
+the reference register is chosen again once the tree is built. The
+scripts find the slices by master, the taps from the slice clock pins,
+the link stages by instance name, the latches by master and the TAP
+clock by its port, and they stop unless eight slices are found.
