@@ -348,7 +348,7 @@ open has not been made.
 |        | not depend on the period, so every   |          |                                      |                              |
 |        | mode has the fault.                  |          |                                      |                              |
 +--------+--------------------------------------+----------+--------------------------------------+------------------------------+
-| DR-43  | ``clock_pre.tcl`` gives the trunk    | serious  | Open. A rule of 0.032 um wires with  | sign-off DRC on the routed   |
+| DR-43  | ``clock_pre.tcl`` gives the trunk    | serious  | Fixed: a rule of 0.032 um wires with | sign-off DRC on the routed   |
 |        | nets a width of 0.064 um on M6 and   |          | a free track on each side keeps the  | top (not run since t11)      |
 |        | M7. The technology LEF allows only   |          | spacing and routes within the deck.  |                              |
 |        | 0.032, 0.16, 0.288, 0.416 and 0.544  |          | Wider wires must use 0.16 um with    |                              |

@@ -188,8 +188,11 @@ utl::info FLW 966 "clock: trunk of $trunk_count buffers, $delay_stages delay sta
 # Routing rule
 # ----------------------------------------------------------------------
 
-# The trunk nets run on M6 and M7 at twice the width and spacing.
-create_ndr -name clock_trunk -spacing {M6 0.08 M7 0.08} -width {M6 0.064 M7 0.064}
+# The trunk nets run on M6 and M7 at the normal width with twice the
+# spacing. The technology allows only widths of 0.032 um and 0.16 um and
+# up on these layers, and the deck flags a via narrower than its wire
+# (DR-43), so the rule widens the space and not the wire.
+create_ndr -name clock_trunk -spacing {M6 0.08 M7 0.08} -width {M6 0.032 M7 0.032}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 foreach net [concat $trunk_nets $tap_nets] {
   $net setNonDefaultRule $trunk_rule
