@@ -59,7 +59,41 @@ the reset synchronizer, whose output reaches the port's AND gate through
 its buffer tree: 257 ps from the synchronizer's clock pin to the port.
 That term, not the valid flip-flop, sets the port's clock-to-output.
 
-2 Detailed route
-================
+2 Detailed route and sign-off
+=============================
 
-Detailed routing started at 08:27 on twelve threads.
+The router took the global route from 08:27 to 10:07 on twelve threads
+and ended clean::
+
+    [INFO DRT-0199]   Number of violations = 0.
+
+The final stage wrote the GDS, and the whole ``signoff run`` on f4
+(``-D variant=f4 --record``) ended::
+
+    SIGNOFF FAIL dcs_slice (not signed off): 25 passed; failed: rtl; open: slack, electrical
+
+The ``rtl`` comparison failed only on its pending row, which named the
+``l2_rsp_data`` mismatch of s18 and s20: with the tracker's
+``side_data_source`` kept in its binary encoding the register now
+compares equal, and the row is removed. Setup and slew are left, both
+on the pending list::
+
+    fail setup/func/SS: -0.011714 ns (at least 0), u_request/g_slot[1].op_q[1]$_DFF_P_/QN
+         to u_request/slot_collide[1]$_DFF_P_/D; 3 of 28471 endpoints miss, by 0.02783 ns in all
+    fail slew/func/FF: 26 pins over; worst u_tracker/_35227_/B 0.3355 ns (at most 0.32)
+
+The table below gives the sign-off figures before and after.
+
+=========================  ======================  ======================
+Figure                     s20 (f3)                s22 (f4)
+=========================  ======================  ======================
+setup at SS                -55.3 ps, 359 endpoints -11.7 ps, 3 endpoints
+hold                       +5.0 ps                 +6.5 ps
+slew pins over 320 ps      35 to 38, 411.7 ps      26 at FF, 335.5 ps
+rtl comparison             fail (l2_rsp_data)      equal
+checks passed              21                      25
+=========================  ======================  ======================
+
+The scripted ECO (``make eco-slice``, now on sign-off's extraction) has
+not run on f4. The slice's timing views were written from sign-off's
+extraction, one session a corner, for the top's final stage.

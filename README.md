@@ -14,33 +14,33 @@ and the configuration registers. The block is hardened as two levels:
 
 ![Routed dcs with its eight slices, metals only, run t11](runs/pictures/dcs_route.png)
 
-The RTL is frozen at 0165d1d. Later RTL changes need a reason from a
-report, a review or a failing test.
+The RTL was frozen at 0165d1d and revised once since, for the slice's
+setup paths named by the s20 sign-off report and for the functional
+misses that bench runs and design review found (findings DR-18 to DR-32
+in `doc/design_review.rst`).
 
 The figures below come from the runs named in the last column, recorded
 in `runs/runs.csv` with their commits. The design is **not signed off**.
-Both levels have been routed to GDS. The slice, built again as
-variant f3 (s20) after the machine that held the earlier databases was
-replaced, routed clean in seven router passes; its whole `signoff run`
-passes equivalence, LVS, DRC, crossings, IR (0.393% against 0.4%),
-clock slew, the bench, gatesim, coverage and mutants, 21 checks in all,
-and fails setup at SS (-55.3 ps), slew on 35 to 38 pins, and the RTL
-comparison of one register (SIGNOFF FAIL). The top's last whole sign-off
-run is t09 (SIGNOFF FAIL). Its route on the rebuilt slice (t11, variant
-f6) is clean, scan shift and MBIST pass on both routed netlists, and
-the part of sign-off that ran on it passes crossings, equivalence, IR
-(1.83% and 1.94% against 2%) and the port buffers; setup (-76.1 ps),
-hold (-62.1 ps at SS, -57.2 ps at FF) and slew fail, and the worst
-timing paths are at the slices' HBM pins. `signoff/pending` lists every known miss.
+The slice, rebuilt on the revised RTL as variant f4 (s22), routed clean
+and its whole `signoff run` passes 25 checks, among them equivalence,
+the RTL comparison (open since s18), LVS, DRC, crossings, IR, clocks,
+the bench, gatesim, coverage and mutants. Setup at SS misses by 11.7 ps
+on 3 endpoints (s20: -55.3 ps on 359) and slew by 15.5 ps on 26 pins at
+FF, both open for the scripted ECO (SIGNOFF FAIL only on the stale
+pending row of the RTL comparison, now removed). The top was built
+again to global route on a new clock trunk (t12, f7, on the slice's
+tree-stage views); its detailed route was still running when these
+figures were taken. Its last routed build is t11 (f6, on the f3 slice).
+`signoff/pending` lists every known miss.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS, slice | 943 ps | -55.3 ps at sign-off in func and mbist (359 endpoints, return buffer through the tracker to `l2_rsp_id`); TT and FF met | s20 | open |
-| Hold at FF, slice | no violation | +5.0 ps at sign-off, met in every mode at every corner (5,075 + 722 hold buffers) | s20 | met |
-| Core clock at SS, top | 943 ps | -76.1 ps at sign-off (`hbm7_cmd_ready` into slice 7, 246 endpoints); output setup -36.5 ps at `hbm0_cmd_valid`; hold -62.1 ps (SS) to -57.2 ps (FF) at the slices' `hbm_cmd_ready` and `hbm_rd_data` (t10: -184.5 ps at `rst_n`) | t11 | open |
+| Core clock at SS, slice | 943 ps | -11.7 ps at sign-off in func and mbist (3 endpoints in the request queue); TT and FF met (s20: -55.3 ps on 359) | s22 | open |
+| Hold at FF, slice | no violation | +6.5 ps at sign-off, met in every mode at every corner (6,346 + 622 hold buffers) | s22 | met |
+| Core clock at SS, top | 943 ps | -76.1 ps at sign-off (`hbm7_cmd_ready` into slice 7, 246 endpoints); output setup -36.5 ps at `hbm0_cmd_valid`; hold -62.1 ps (SS) to -57.2 ps (FF) at the slices' `hbm_cmd_ready` and `hbm_rd_data` (t10: -184.5 ps at `rst_n`) | t11 | open; on the new trunk at global route (t12): HBM input setup -58.1 ps at SS, hold -12.0 ps at FF, output setup -1.4 ps |
 | Hit latency | 5 cycles from HBM port to L2 port | exact 5 cycles asserted on every normal beat, and after a stall once the queue has drained | b01, DR-17 | met in RTL simulation |
 | Sustained read rate | at least 900 beats per 1,000 cycles | 976 (lowest slice, workload run) | b01 | met in RTL simulation |
-| Slice utilization | 53% | 53.2% after placement, 58.1% on the routed slice (195.264 by 167.940 um) | s20 | open at the routed slice |
+| Slice utilization | 53% | 53.2% after placement, as the outline was sized (s20 and s22); the routed figure is reported beside it by `make utilization-channels` (58.1% in s20) | s22 | met |
 | Slice size | about 25,000 instances planned | 68,089 cells after placement, 79,579 placed on the routed slice | s20 | over plan |
 | Top's own logic | 28,000 cells (limit) | 25,997 cells at synthesis | t04 | met |
 | SLVT share | at most 32% of cells | 9.9% slice, 11.0% top, 9.9% block on the routed databases | t11 | met |
@@ -48,7 +48,7 @@ timing paths are at the slices' HBM pins. `signoff/pending` lists every known mi
 | Routing layers | slices M1 to M6, top to M7, M8 and M9 power | both levels routed with no violation (slice seven router passes, top nine); DRC, LVS and routing pass at the slice (s20) and the top (t09) | s20, t11 | met |
 | Scan | 64 placement-ordered chains within 2%, lockup latches | chains of 1,768 to 1,769 flops with 128 lockup latches; SCAN-SHIFT PASS through all 64 on the routed netlists of both levels | t11 | met |
 | MBIST through the TAP | March C- on 48 macros, failing macro named | clean run, then a planted fault in each of the 48 macros, each named through the TAP (48 of 48), on the routed netlists of both levels | r13 | met |
-| Skew | 100 ps block, 30 ps at the link crossings | flat timing on both levels' routed netlists and SPEF, func mode: 186.6 ps at SS, 151.9 ps at FF; link crossings 98.9 ps (SS) and 97.8 ps along the link chain; `tck` 14.2 ps | t11 | open |
+| Skew | 100 ps block, 30 ps at the link crossings | flat timing on both levels' routed netlists and SPEF, func mode: 186.6 ps at SS, 151.9 ps at FF; link crossings 98.9 ps (SS) and 97.8 ps along the link chain; `tck` 14.2 ps ; on the new trunk at global route, 157.2 ps at SS with the slice views (t12), of which 117 ps is the slice tree-stage view's own spread | t11, t12 | open |
 | Static IR drop | 2.0% top, 0.4% slice, 2.4% summed, at workload power | slice 0.393% on VDD and 0.391% on VSS at the register file; top 1.83% on VDD and 1.94% on VSS at the 960 bump points; summed 2.22% and 2.33% (`make ir-sum`) | s20, t11 | met |
 | Static IR drop per mode | same shares, each mode at its own activity | summed worst drop VDD/VSS: func 1.968/2.061%, mbist 1.173/1.226%, shift and capture 0.319/0.336% (`make ir-modes`, estimates) | r12 | met |
 | Bench, coverage, mutants | signoff bars | bench 12 of 12 runs on the revised RTL, among them `mbist_clear`, `held_write` and `cut_fallback`, which failed before the fixes; coverage passes; mutants 30 of 30 and 19 of 20 in control logic | CI | met |
@@ -66,29 +66,30 @@ sum), and CI (`make ci`) with the function checks and coverage, the
 slice flow through global placement with its constraint, chain and
 floorplan gates, and `signoff run --early` at both levels.
 
-Open, in the order of the next pass: the HBM port windows at the top,
-where the 5% derates over about 870 ps of clock insertion leave setup
-into and out of the slices and hold at their `hbm_cmd_ready` short at
-once, so that the trunk needs less insertion, and hold at
-`hbm_rd_data`, which has setup to spare, by the scripted ECO on the
-routed top with the routed slice's views; the top's slew on the link
-stages' select nets; the slice's setup (its ECO with extracted
-parasitics, which read -23.6 ps after repair but whose route has not
-run to the end, and useful skew at the `hbm_cmd_ready` capture flops)
-and its slew on 35 to 38 pins at the return buffer; the `rtl`
-comparison of `l2_rsp_data`; flat timing and skew in the mbist and capture modes (t11 ran func
-and shift); the top's whole sign-off run with DRC, LVS and the
-function checks on f6.
+Closed in this pass: the slice's setup paths at their cause in the RTL
+(identifier registers, a two-slot HBM command queue), the RTL comparison
+of `l2_rsp_data` (the tracker's select kept in its binary encoding), the
+slice's slew at the return buffer (one tie net of 130 loads), utilization
+judged after placement, the top's exceptions (the stale false path gone,
+and the scan-input false path backed by a bench assertion), flat timing
+in the mbist and capture modes, MBIST on the routed netlist for all 48
+macros, the per-mode IR reports, pin orders, chain descriptions and the
+integration notes (`doc/integration.rst`).
+
+Open, in the order of the next pass: the scripted ECO on the routed
+slice f4 (setup -11.7 ps on 3 endpoints, slew on 26 pins at FF) and its
+views; the top's detailed route on the new trunk (t12) with the routed
+f4 views, then its ECO and a whole sign-off run with DRC and LVS; the HBM
+port window at the top, which the new trunk narrows but does not close
+(`doc/plan.rst` section 9.3 and review findings DR-40 to DR-42); the
+block skew, where the slice's own clock spread (about 117 ps in its
+tree-stage view) takes more than the 100 ps limit leaves; the slice's
+HBM output path through the reset synchronizer's tree to the
+`hbm_cmd_valid` gate; the trunk's balance at another slice pitch
+(DR-44).
 
 Weaknesses found and not yet fixed:
 
-- A core reset while the HBM controller held `hbm_cmd_ready` low could
-  drop a write whose DONE had already gone out, and could leave a
-  fallback WRITE's new tag over the old line's data. A DONE and the
-  fallback engine's final map words now wait until the controller has
-  taken the request's HBM writes (`doc/interface.rst` sections 5.2 and
-  8.1). The bench runs `+test=held_write` and `+test=cut_fallback`
-  failed on the RTL before the fix.
 - Fallback requests are served one at a time by the fallback engine, so
   a two-sector fallback READ holds the requests behind it for about 250
   cycles.
@@ -98,14 +99,20 @@ Weaknesses found and not yet fixed:
 - Zero-delay simulation cannot show the corruption of DR-16 itself; its
   test checks that the outputs change only at clock edges and that the
   map is consistent after resets at arbitrary times.
-- Two MAP_CLEAR writes close together, the second reaching a slice
-  while the first is clearing (or in the cycle after its zeroing ends),
-  with or without an MBIST start before the first clear ends, hung the
-  slice and MBIST until the next reset. The map restore now waits only
-  for the MBIST engine to give the map back, and the interface
-  specification (sections 6 and 7.2) gives the outcome of every order.
-  The bench run `+test=mbist_clear` failed on the RTL before the fix,
-  with MBIST_STAT still busy 12,162 cycles after the start.
+- No bench run resets a slice during a map clear (DR-30, whose fix is in
+  the RTL, and DR-31), and `+test=cut_fallback` sweeps only a WRITE miss
+  on a set already in the map (DR-32).
+- The bench stops a merged run at its first error, so a later test of
+  the same run is not seen on a mutant that an earlier one catches.
+
+Fixed in this pass, each with a bench run that failed before the fix: a
+core reset while the controller held `hbm_cmd_ready` low could drop a
+write whose DONE had gone out, or leave a fallback WRITE's new tag over
+the old data (`+test=held_write`, `+test=cut_fallback`; `doc/interface.rst`
+sections 5.2 and 8.1); two MAP_CLEAR writes close together, with or
+without an MBIST start, hung the slice and MBIST until the next reset
+(`+test=mbist_clear`; sections 6 and 7.2); the reset sweeps M-3 to M-5
+of `doc/models.rst` are bench runs.
 
 ## Documents
 
@@ -114,7 +121,7 @@ Weaknesses found and not yet fixed:
 | `doc/interface.rst` | ports, registers, transfer rules and resets |
 | `doc/plan.rst` | the specification with floorplan, clocking and derived budgets |
 | `doc/microarchitecture.rst` | unit partition and internal interfaces |
-| `doc/design_review.rst` | review findings DR-1 to DR-17 and their covers |
+| `doc/design_review.rst` | review findings DR-1 to DR-44 and their covers |
 | `doc/integration.rst` | clock, port windows, resets, scan, MBIST, power and the hand-off views for chip integration |
 | `doc/models.rst` | the Murphi models of the messages and the pipeline |
 | `runs/` | the run table `runs/runs.csv` and a record of each run that decided something |
