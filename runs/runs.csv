@@ -32,5 +32,5 @@ s20-route-f3,2026-12-24,56c54dd,dcs_slice,sign-off,-55.3,-2889,5.0,0,0,11697.7,7
 t11-route-f6,2026-12-24,481ef8e,dcs,detailed route,-76.1,-4064,-62.1,0,0,,,routed on the f3 slice (tree-stage views for placement to global route, routed views for the final stage); hold repaired after global routing (-53.4 to -15.5 ps); router clean after nine passes (61 min on nine threads; 18.9 GB); GDS merged; sign-off checks structure placement crossings equiv parasitics corners grid macros ir pass; electrical and slack fail at the slices' HBM pins; scan shift and MBIST pass on the routed netlists; variant f6
 s21-synth-r1,2026-12-24,b2fbf15,dcs_slice,synth,27.9,0.0,-14.0,,,9052.7,67259,setup revision for s20: identifier registers in the return buffer and a two-slot HBM command queue; DONE waits for the controller to take the writes; 13305 flops (+25); hbm_cmd_ready reaches 6 endpoints (was 644); command outputs +30.3 ps (was +143.5); variant r1
 h01-handoff-f6,2026-12-24,22fc5c0,dcs,hand-off,,,,,,,,make handoff on the f3 slice and f6 top results without a rebuild; 1864 slice and 9913 top signal pins; 64 chains of 1768 to 1769 with 128 lockup latches traced through the final netlists and equal to the flow's descriptions; one SDC a mode and level; clk mean at SS 802.3 ps top and 319.4 ps slice; scan shift 64 of 64 against the descriptions; 24 files with manifest and sums
-t12-route-f7,2026-12-24,3545d85,dcs,global route,-58.1,,-12.0,0,,,,new clock trunk (BUFx24 binary trunk on M6/M7 at twice the spacing; slice pin on its tap; five-stage delay line to the link stage); f4 tree-stage views; top mean 736.1 ps at SS (t11 784.6); spread with slice views 157.2 ps SS and 128.7 ps FF; HBM input setup -58.1 ps SS and hold -12.0 ps FF; output setup -1.4 ps; f7a with 0.064 um trunk wires (not an allowed width) read -35.9/+8.5/+0.8; detailed route started; variant f7
+t12-route-f7,2026-12-24,3545d85,dcs,detailed route,-58.1,,-12.0,0,0,,,new clock trunk (BUFx24 binary trunk on M6/M7 at twice the spacing; slice pin on its tap; five-stage delay line to the link stage); f4 tree-stage views; top mean 736.1 ps at SS (t11 784.6); spread with slice views 157.2 ps SS and 128.7 ps FF; HBM input setup -58.1 ps SS and hold -12.0 ps FF; output setup -1.4 ps; f7a with 0.064 um trunk wires (not an allowed width) read -35.9/+8.5/+0.8; router clean in 70 min on seven threads (16.5 GB); final stage not run; variant f7
 s22-route-f4,2026-12-24,4477407,dcs_slice,sign-off,-11.7,-27.8,6.5,0,0,11726,,revised RTL (identifier registers; two-slot HBM command queue with select copies; DONE and fallback map words after the controller takes the writes; map restore and zeroing order fixes); tie repair after placement; 6346 + 622 hold buffers; global route 47.2% without overflow; router clean (1 h 40 min on twelve threads); whole sign-off run: 25 checks pass, rtl fails only on its stale pending row (removed), setup -11.7 ps on 3 endpoints and slew on 26 pins at FF open; variant f4

@@ -47,4 +47,10 @@ is over the specification's 100 ps, and 117 ps of it is the tree-stage
 view's own spread (258.3 to 375.0 ps); review finding DR-41 gives the
 terms.
 
-Detailed routing of f7 started at 10:27 on seven threads.
+Detailed routing of f7 (the 0.032 um trunk rule) ran 70 minutes on
+seven threads in 16.5 GB and ended clean::
+
+    [INFO DRT-0199]   Number of violations = 0.
+
+The final stage with the routed f4 views, the ECO and the sign-off
+checks of the top have not run on f7.

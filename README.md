@@ -29,8 +29,9 @@ on 3 endpoints (s20: -55.3 ps on 359) and slew by 15.5 ps on 26 pins at
 FF, both open for the scripted ECO (SIGNOFF FAIL only on the stale
 pending row of the RTL comparison, now removed). The top was built
 again to global route on a new clock trunk (t12, f7, on the slice's
-tree-stage views); its detailed route was still running when these
-figures were taken. Its last routed build is t11 (f6, on the f3 slice).
+tree-stage views) and routed clean; its final stage and sign-off
+checks have not run on it. Its last signed-off figures come from t11
+(f6, on the f3 slice).
 `signoff/pending` lists every known miss.
 
 | Target | Specification | Measured | Run | State |
@@ -78,8 +79,8 @@ integration notes (`doc/integration.rst`).
 
 Open, in the order of the next pass: the scripted ECO on the routed
 slice f4 (setup -11.7 ps on 3 endpoints, slew on 26 pins at FF) and its
-views; the top's detailed route on the new trunk (t12) with the routed
-f4 views, then its ECO and a whole sign-off run with DRC and LVS; the HBM
+views; the final stage of the routed top on the new trunk (t12) with
+the routed f4 views, then its ECO and a whole sign-off run with DRC and LVS; the HBM
 port window at the top, which the new trunk narrows but does not close
 (`doc/plan.rst` section 9.3 and review findings DR-40 to DR-42); the
 block skew, where the slice's own clock spread (about 117 ps in its
