@@ -103,7 +103,11 @@ SLICE_ECO_ORFS    = $(SLICE_ORFS) FLOW_VARIANT=$(SLICE_ECO_VARIANT) DONT_USE_CEL
 SLICE_ECO_CORNERS = CORNERS='slow fast typ' TYP_LIB_FILES='$(SLICE_TYP_LIBS)'
 
 # The repair reads sign-off's extraction of the routed slice, one SPEF a
-# corner, so that it sees the slews and delays that sign-off judges.
+# corner, so that it sees the slews and delays that sign-off judges, and
+# the func mode's constraints, where sign-off holds scan_en at 0: with
+# the flow's constraints, which leave it free, the f4 repair found 2,771
+# endpoints at the clock gates' SE pins (-51.4 ps) and spent itself on
+# them, while sign-off's three func endpoints stayed unrepaired.
 SLICE_ECO_PARASITICS = $(SLICE_WORK)/eco_parasitics/$(SLICE_VARIANT)
 
 $(SLICE_WORK)/eco_parasitics/%/parasitics/SS.spef: $(SLICE_WORK)/results/asap7/dcs_slice/%/6_final.gds
@@ -117,7 +121,7 @@ $(SLICE_ECO_OUT)/6_0_eco.odb: $(SLICE_OUT)/6_final.gds $(SLICE_ECO_PARASITICS)/p
 	cp $(SLICE_OUT)/1_synth.v $(SLICE_OUT)/scan_chains.txt $(SLICE_ECO_OUT)/
 	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    $(SLICE_ECO_CORNERS) ECO_DB=$(SLICE_OUT)/6_final.odb ECO_SPEF_DIR=$(SLICE_ECO_PARASITICS)/parasitics \
-	    ECO_SDC=$(CURDIR)/constraints/dcs_slice.sdc \
+	    ECO_SDC=$(CURDIR)/constraints/dcs_slice_func.sdc \
 	    ECO_CLOCK_SLEW=60 ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L ECO_NEAR_UM=0
 
 $(SLICE_ECO_OUT)/6_1_fill.odb: $(SLICE_ECO_OUT)/6_0_eco.odb flow/common/eco_route.tcl

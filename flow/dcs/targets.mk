@@ -54,7 +54,8 @@ $(TOP_OUT)/6_final.gds: $(TOP_OUT)/5_route.odb flow/dcs/final.tcl $(DCS_SLICE_VI
 # Repair on the routed top (flow/common/eco.tcl), as on the slice: a
 # variant of its own with sign-off's extraction read at the slow, fast
 # and typical corners, its changed nets routed again and the rows
-# filled, then the final stage.
+# filled, then the final stage. As on the slice, the repair reads the
+# func mode's constraints, which hold scan_en and scan_mode at 0.
 TOP_ECO_VARIANT = $(TOP_VARIANT)_eco
 TOP_ECO_OUT     = $(TOP_WORK)/results/asap7/dcs/$(TOP_ECO_VARIANT)
 TOP_ECO_ORFS    = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
@@ -76,7 +77,7 @@ $(TOP_ECO_OUT)/6_0_eco.odb: $(TOP_OUT)/6_final.gds $(TOP_ECO_PARASITICS)/parasit
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    CORNERS='slow fast typ' TYP_LIB_FILES='$(TOP_TYP_LIBS)' \
 	    ECO_DB=$(TOP_OUT)/6_final.odb ECO_SPEF_DIR=$(TOP_ECO_PARASITICS)/parasitics \
-	    ECO_SDC=$(CURDIR)/constraints/dcs.sdc \
+	    ECO_SDC=$(CURDIR)/constraints/dcs_func.sdc \
 	    ECO_CLOCK_SLEW=60 ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L ECO_NEAR_UM=0
 
 $(TOP_ECO_OUT)/6_1_fill.odb: $(TOP_ECO_OUT)/6_0_eco.odb flow/common/eco_route.tcl
