@@ -41,12 +41,13 @@ proc eco_free_pin {block pin_name} {
   set freed 0
   set box [$inst getBBox]
   set margin [expr {int(2 * [$block getDbUnitsPerMicron])}]
-  set area [odb::Rect_create [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                             [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
   foreach other [$block getInsts] {
     set obox [$other getBBox]
-    if {[$obox xMax] < [$area xMin] || [$obox xMin] > [$area xMax] ||
-        [$obox yMax] < [$area yMin] || [$obox yMin] > [$area yMax]} { continue }
+    if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} { continue }
     foreach iterm [$other getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} { continue }
@@ -61,6 +62,17 @@ proc eco_free_pin {block pin_name} {
   return $freed
 }
 
+# Pins that an earlier try of the same ECO stopped on can be named in
+# ECO_ROUTE_PINS, which saves the router's first pass.
+if {[env_var_exists_and_non_empty ECO_ROUTE_PINS]} {
+  global_route -start_incremental
+  foreach pin_name [split [string trim $::env(ECO_ROUTE_PINS)]] {
+    set freed [eco_free_pin $block $pin_name]
+    utl::info FLW 989 "eco: $pin_name named ahead; $freed nets around it lose their wires"
+  }
+  global_route -end_incremental
+}
+
 set tries 0
 while 1 {
   incr tries
@@ -70,24 +82,24 @@ while 1 {
   } message]
   if {!$failed} { break }
   # The error that the router returns holds only its code (s19:
-  # "DRT-1231"), so the pin is read from the line the router logged.
-  set pin_name ""
-  if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-    set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-    if {[file exists $log_file]} {
-      set stream [open $log_file r]
-      foreach line [split [read $stream] "\n"] {
-        regexp {Pin (\S+) does not have access point} $line -> pin_name
-      }
-      close $stream
-    }
+  # "DRT-1231"), so the pins are read from the lines the router logged.
+  # One try can stop on several pins (f4_eco: two).
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
+  set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  if {[file exists $log_file]} {
+    set stream [open $log_file r]
+    set pins [concat $pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]]
+    close $stream
   }
-  if {$tries >= $::env(ECO_ROUTE_TRIES) || $pin_name eq ""} {
+  set pin_names [lsort -unique [lmap {line pin} $pins { set pin }]]
+  if {$tries >= $::env(ECO_ROUTE_TRIES) || [llength $pin_names] == 0} {
     error $message
   }
   global_route -start_incremental
-  set freed [eco_free_pin $block $pin_name]
-  utl::warn FLW 987 "eco: try $tries stopped at $pin_name; $freed nets around it lose their wires"
+  foreach pin_name $pin_names {
+    set freed [eco_free_pin $block $pin_name]
+    utl::warn FLW 987 "eco: try $tries stopped at $pin_name; $freed nets around it lose their wires"
+  }
   global_route -end_incremental
 }
 
