@@ -152,8 +152,18 @@ runs/pictures/dcs_route.png: $(TOP_OUT)/6_final.gds flow/common/layout_picture.p
 	mkdir -p $(@D)
 	klayout -zz -r flow/common/layout_picture.py -rd gds=$< -rd out=$@ -rd width=1600
 
+# Slices, their macros, the top's cells and its clock nets, without
+# fill or power grid
+runs/pictures/dcs_top.png: $(TOP_OUT)/6_final.odb $(DCS_SLICE_VIEWS)/6_final.odb \
+                           flow/common/top_shapes.py flow/common/top_picture.py
+	mkdir -p $(PICTURE_WORK) $(@D)
+	PICTURE_DB=$< PICTURE_SLICE_DB=$(DCS_SLICE_VIEWS)/6_final.odb PICTURE_SHAPES=$(PICTURE_WORK)/dcs_top.txt \
+	    openroad -python -no_splash -exit -threads 1 flow/common/top_shapes.py
+	klayout -zz -r flow/common/top_picture.py -rd shapes=$(PICTURE_WORK)/dcs_top.txt -rd out=$@ -rd width=1400 \
+	    -rd caption="routed dcs $(TOP_VARIANT) on dcs_slice $(notdir $(DCS_SLICE_VIEWS))"
+
 pictures: runs/pictures/dcs_slice_place.png runs/pictures/dcs_place.png \
-          runs/pictures/dcs_slice_route.png runs/pictures/dcs_route.png
+          runs/pictures/dcs_slice_route.png runs/pictures/dcs_route.png runs/pictures/dcs_top.png
 
 clean-top:
 	rm -rf $(TOP_WORK)
