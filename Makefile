@@ -122,7 +122,8 @@ $(SLICE_ECO_OUT)/6_0_eco.odb: $(SLICE_OUT)/6_final.gds $(SLICE_ECO_PARASITICS)/p
 	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    $(SLICE_ECO_CORNERS) ECO_DB=$(SLICE_OUT)/6_final.odb ECO_SPEF_DIR=$(SLICE_ECO_PARASITICS)/parasitics \
 	    ECO_SDC=$(CURDIR)/constraints/dcs_slice_func.sdc \
-	    ECO_CLOCK_SLEW=60 ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L ECO_NEAR_UM=0
+	    ECO_CLOCK_SLEW=60 ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L ECO_NEAR_UM=0 \
+	    ECO_ENABLE_BUFFER=BUFx12f_ASAP7_75t_SL
 
 $(SLICE_ECO_OUT)/6_1_fill.odb: $(SLICE_ECO_OUT)/6_0_eco.odb flow/common/eco_route.tcl
 	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \

@@ -151,6 +151,54 @@ utl::info FLW 984 "eco: $split_count leaf clock nets split"
 
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+
+# ----------------------------------------------------------------------
+# Clock gate enables
+# ----------------------------------------------------------------------
+
+# The return buffer's R4 gate and its clones take their enable from one
+# NAND2 (f4: eleven ENA pins, 212 ps of slew and 93 ps of setup at the
+# gate), and the repair above left it short. Every enable net that
+# still misses setup at a gate gets one buffer ahead of its ENA pins.
+set enable_count 0
+set enable_nets {}
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max 0] {
+  set endpoint [get_property $path endpoint]
+  if {![string match */ENA [get_full_name $endpoint]]} { continue }
+  set net [get_nets -of_objects $endpoint]
+  set name [get_full_name $net]
+  if {[dict exists $enable_nets $name]} { continue }
+  dict set enable_nets $name 1
+  set loads [get_pins -of_objects $net -filter "direction==input"]
+  set enables {}
+  foreach pin $loads {
+    if {[string match */ENA [get_full_name $pin]]} {
+      lappend enables $pin
+    }
+  }
+  if {[llength $enables] < 2} { continue }
+  set sx 0
+  set sy 0
+  foreach pin $enables {
+    set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+    set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2}]
+    set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {double($sx) / [llength $enables] / $dbu}]
+  set y [expr {double($sy) / [llength $enables] / $dbu}]
+  insert_buffer -buffer_cell $::env(ECO_ENABLE_BUFFER) -net $net -load_pins $enables \
+    -location [list $x $y] -buffer_name eco_enable_buf_$enable_count -net_name eco_enable_net_$enable_count
+  utl::info FLW 980 [format "eco: enable net %s buffered ahead of %d gates at (%.2f, %.2f)" \
+    $name [llength $enables] $x $y]
+  dict set enable_nets [get_full_name [get_nets -of_objects [lindex $enables 0]]] 1
+  incr enable_count
+}
+utl::info FLW 979 "eco: $enable_count clock gate enable nets buffered"
+if {$enable_count > 0} {
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+}
+
 repair_timing -hold -hold_margin 5 -verbose
 
 # Only new and resized cells move in legalization.
