@@ -3,7 +3,8 @@
 # Project checks beyond the sign-off command
 # ----------------------------------------------------------------------
 
-.PHONY: analysis flat-timing vt-share utilization-channels ir-sum ir-modes analysis-cases
+.PHONY: analysis flat-timing vt-share utilization-channels ir-sum ir-modes analysis-cases \
+        timing-ports flat-reports timing-reports timing-reports-cases
 
 # Each check prints one line a figure (check, figure, value, limit,
 # pass or fail) and fails on a miss or when it cannot run.
@@ -30,6 +31,7 @@ FLAT_SDC_PREFIX       ?= constraints/dcs_
 FLAT_MODES            ?= func mbist shift capture
 FLAT_CORNERS          ?= SS FF
 FLAT_SLICE_COUNT      ?= 8
+FLAT_REPORT_DIR       ?=
 FLAT_WORK             ?= $(ANAL_WORK)/flat
 
 FLAT_RESULTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_WORK)/$(mode)_$(corner).txt))
@@ -54,8 +56,86 @@ $(FLAT_WORK)/%.txt:
 	FLAT_SDC=$(FLAT_SDC_PREFIX)$(word 1,$(subst _, ,$*)).sdc FLAT_RESULT=$@ \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
 	FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) FLAT_SLICE_PARASITICS=$(FLAT_SLICE_PARASITICS) \
-	FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_SLICE_COUNT=$(FLAT_SLICE_COUNT) \
+	FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_SLICE_COUNT=$(FLAT_SLICE_COUNT) FLAT_REPORT_DIR=$(FLAT_REPORT_DIR) \
 	    sta -exit -no_splash scripts/flat_timing.tcl > $(FLAT_WORK)/$*.log 2>&1
+
+# ----------------------------------------------------------------------
+# Timing reports for the hand-off
+# ----------------------------------------------------------------------
+
+# Each level's figures and worst paths come from its sign-off run
+# folder. Sign-off lists no path per port, so one sta session a level,
+# mode and corner times the ports on the same netlist and SPEF, and the
+# top reads the slice views that its run read. TIMING_RUN_ROOT is the
+# checkout from which sign-off ran, to which the runs' file names are
+# relative.
+TIMING_SLICE_RUN ?= build/signoff/dcs_slice
+TIMING_TOP_RUN   ?= build/signoff/dcs
+TIMING_RUN_ROOT  ?= .
+TIMING_MODES     ?= func mbist shift capture
+TIMING_CORNERS   ?= SS TT FF
+TIMING_WORK      ?= $(ANAL_WORK)/timing
+TIMING_FLAT      ?= $(TIMING_WORK)/flat
+TIMING_OUT       ?= $(TIMING_WORK)/reports
+TIMING_DATABASES ?=
+
+TIMING_PORTS = $(foreach level,dcs_slice dcs,$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(TIMING_WORK)/ports/$(level)/$(mode)_$(corner).tsv)))
+
+timing-ports:
+	rm -rf $(TIMING_WORK)/ports
+	mkdir -p $(TIMING_WORK)/ports/dcs_slice $(TIMING_WORK)/ports/dcs
+	-$(ANAL_MAKE) -k -j$(ANAL_THREADS) $(TIMING_PORTS)
+
+$(TIMING_WORK)/ports/dcs_slice/%.tsv:
+	PORT_DESIGN=dcs_slice PORT_MODE=$(word 1,$(subst _, ,$*)) PORT_CORNER=$(word 2,$(subst _, ,$*)) \
+	PORT_SDC=constraints/dcs_slice_$(word 1,$(subst _, ,$*)).sdc PORT_VIEWS= \
+	PORT_NETLIST=$(TIMING_SLICE_RUN)/layout/final.v PORT_SPEF=$(TIMING_SLICE_RUN)/parasitics/$(word 2,$(subst _, ,$*)).spef \
+	PORT_OUT=$@ sta -exit -no_splash -threads 1 scripts/level_ports.tcl > $(@:.tsv=.log) 2>&1
+
+$(TIMING_WORK)/ports/dcs/%.tsv:
+	views=$$(python3 scripts/timing_reports.py views $(TIMING_TOP_RUN) $(word 2,$(subst _, ,$*)) --root $(TIMING_RUN_ROOT)) && \
+	PORT_DESIGN=dcs PORT_MODE=$(word 1,$(subst _, ,$*)) PORT_CORNER=$(word 2,$(subst _, ,$*)) \
+	PORT_SDC=constraints/dcs_$(word 1,$(subst _, ,$*)).sdc PORT_VIEWS=$$views \
+	PORT_NETLIST=$(TIMING_TOP_RUN)/layout/final.v PORT_SPEF=$(TIMING_TOP_RUN)/parasitics/$(word 2,$(subst _, ,$*)).spef \
+	PORT_OUT=$@ sta -exit -no_splash -threads 1 scripts/level_ports.tcl > $(@:.tsv=.log) 2>&1
+
+# Flat sessions on both runs' netlists and SPEF, with their reports.
+# The check's own verdict is left to flat-timing: a session that stops
+# leaves its reports missing, and timing-reports then fails.
+flat-reports:
+	rm -rf $(TIMING_FLAT)
+	-$(ANAL_MAKE) flat-timing FLAT_WORK=$(TIMING_WORK)/flat_sessions FLAT_REPORT_DIR=$(TIMING_FLAT) \
+	    FLAT_MODES="$(TIMING_MODES)" FLAT_CORNERS="$(TIMING_CORNERS)" \
+	    FLAT_TOP_NETLIST=$(TIMING_TOP_RUN)/layout/final.v FLAT_SLICE_NETLIST=$(TIMING_SLICE_RUN)/layout/final.v \
+	    FLAT_TOP_PARASITICS=$(TIMING_TOP_RUN)/parasitics FLAT_SLICE_PARASITICS=$(TIMING_SLICE_RUN)/parasitics
+
+timing-reports: timing-ports
+	python3 scripts/timing_reports.py collect --out $(TIMING_OUT) \
+	    --modes "$(TIMING_MODES)" --corners "$(TIMING_CORNERS)" --root $(TIMING_RUN_ROOT) \
+	    --level dcs_slice:$(TIMING_SLICE_RUN):$(TIMING_WORK)/ports/dcs_slice \
+	    --level dcs:$(TIMING_TOP_RUN):$(TIMING_WORK)/ports/dcs \
+	    $(addprefix --database ,$(TIMING_DATABASES)) --flat $(TIMING_FLAT)
+
+# A sign-off path report cut short inside its last path, and a corner
+# that the run folder lacks, must each fail with a line naming them.
+TIMING_CASES = $(ANAL_WORK)/timing_cases
+
+timing-reports-cases:
+	rm -rf $(TIMING_CASES)
+	mkdir -p $(TIMING_CASES)
+	python3 scripts/timing_reports.py collect --out $(TIMING_CASES)/good --modes func --corners SS \
+	    --level dcs_slice:tests/cases/timing_run:tests/cases/timing_run/ports
+	cp -r tests/cases/timing_run $(TIMING_CASES)/run_cut
+	cp tests/cases/timing_setup_cut.rpt $(TIMING_CASES)/run_cut/timing/func/SS/setup.rpt
+	! python3 scripts/timing_reports.py collect --out $(TIMING_CASES)/cut --modes func --corners SS \
+	    --level dcs_slice:$(TIMING_CASES)/run_cut:tests/cases/timing_run/ports > $(TIMING_CASES)/cut.log
+	cat $(TIMING_CASES)/cut.log
+	grep -q "^ERROR dcs_slice func SS: $(TIMING_CASES)/run_cut/timing/func/SS/setup.rpt:[0-9]*: path without one group and one slack line" $(TIMING_CASES)/cut.log
+	! python3 scripts/timing_reports.py collect --out $(TIMING_CASES)/missing --modes func --corners "SS FF" \
+	    --level dcs_slice:tests/cases/timing_run:tests/cases/timing_run/ports > $(TIMING_CASES)/missing.log
+	cat $(TIMING_CASES)/missing.log
+	grep -q "^ERROR dcs_slice func FF: tests/cases/timing_run/timing/func/FF/sta.tsv: No such file or directory" $(TIMING_CASES)/missing.log
+	test ! -e $(TIMING_CASES)/cut -a ! -e $(TIMING_CASES)/missing
 
 # ----------------------------------------------------------------------
 # Vt share, utilization and channels

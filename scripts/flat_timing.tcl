@@ -23,8 +23,8 @@ proc ps {seconds} {
 # Libraries
 # ----------------------------------------------------------------------
 
-if {$corner ni {SS FF}} {
-  error "FLAT_CORNER is SS or FF, not $corner"
+if {$corner ni {SS TT FF}} {
+  error "FLAT_CORNER is SS, TT or FF, not $corner"
 }
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -178,9 +178,11 @@ set_timing_derate -cell_delay -late 1.10 $macro_cells
 # Slack
 # ----------------------------------------------------------------------
 
+set summary {}
 foreach {check side} {setup max hold min} {
   set worst [sta::worst_slack_cmd $side]
   set total [sta::total_negative_slack_cmd $side]
+  lappend summary [list $check [ps $worst] [ps $total] [sta::endpoint_violation_count $side]]
   if {$worst > 1e-3} {
     result ${check}_wns_${mode}_${corner}_ps none >=0 1 "no constrained path"
   } else {
@@ -225,6 +227,7 @@ if {$clocks eq "ideal"} {
         set late_pin [get_full_name $pin]
       }
     }
+    lappend summary [list skew $clock [ps [expr {$high - $low}]] $early_pin $late_pin]
     result skew_${clock}_${mode}_${corner}_ps [ps [expr {$high - $low}]] <=100 \
       [expr {[sta::time_sta_ui [expr {$high - $low}]] <= 100.0}] "$early_pin to $late_pin"
   }
@@ -298,6 +301,43 @@ if {$clocks eq "ideal"} {
     }
   }
   crossing_result link_skew_chain_${mode}_${corner}_ps $worst "no register path between link stages"
+}
+
+# ----------------------------------------------------------------------
+# Reports for the hand-off
+# ----------------------------------------------------------------------
+
+# Written ahead of the result file, so that a session that stops while
+# reporting leaves no result either.
+if {[info exists ::env(FLAT_REPORT_DIR)] && $::env(FLAT_REPORT_DIR) ne ""} {
+  set report_dir $::env(FLAT_REPORT_DIR)
+  file mkdir $report_dir
+  set stem $report_dir/${mode}_${corner}
+
+  foreach {check side} {setup max hold min} {
+    set failure [with_output_to_variable paths [list report_checks -path_delay $side -group_path_count 1 \
+      -format full_clock_expanded -fields {capacitance slew fanout} -digits 1]]
+    if {![regexp {slack \((MET|VIOLATED)\)} $paths]} {
+      error "report_checks -path_delay $side gave no path: $failure"
+    }
+    set file [open ${stem}_$check.part w]
+    puts -nonewline $file $paths
+    close $file
+    file rename -force ${stem}_$check.part ${stem}_$check.rpt
+  }
+
+  source [file join [file dirname [info script]] port_paths.tcl]
+  write_port_paths ${stem}_ports.tsv \
+    "flat dcs $mode $corner, $::env(FLAT_SDC) on $::env(FLAT_TOP_NETLIST) and $::env(FLAT_SLICE_NETLIST), clocks $clocks"
+
+  set file [open ${stem}_summary.tsv.part w]
+  puts $file "# flat dcs $mode $corner, clocks $clocks, slack and skew in ps"
+  foreach row $summary {
+    puts $file [join $row \t]
+  }
+  puts $file "end\t[llength $summary]"
+  close $file
+  file rename -force ${stem}_summary.tsv.part ${stem}_summary.tsv
 }
 
 # ----------------------------------------------------------------------
