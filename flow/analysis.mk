@@ -32,6 +32,7 @@ FLAT_MODES            ?= func mbist shift capture
 FLAT_CORNERS          ?= SS FF
 FLAT_SLICE_COUNT      ?= 8
 FLAT_REPORT_DIR       ?=
+FLAT_SEQ_DIR          ?=
 FLAT_WORK             ?= $(ANAL_WORK)/flat
 
 FLAT_RESULTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_WORK)/$(mode)_$(corner).txt))
@@ -57,7 +58,7 @@ $(FLAT_WORK)/%.txt:
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
 	FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) FLAT_SLICE_PARASITICS=$(FLAT_SLICE_PARASITICS) \
 	FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_SLICE_COUNT=$(FLAT_SLICE_COUNT) FLAT_REPORT_DIR=$(FLAT_REPORT_DIR) \
-	    sta -exit -no_splash scripts/flat_timing.tcl > $(FLAT_WORK)/$*.log 2>&1
+	FLAT_SEQ_DIR=$(FLAT_SEQ_DIR) sta -exit -no_splash scripts/flat_timing.tcl > $(FLAT_WORK)/$*.log 2>&1
 
 # ----------------------------------------------------------------------
 # Timing reports for the hand-off
@@ -66,7 +67,9 @@ $(FLAT_WORK)/%.txt:
 # Each level's figures and worst paths come from its sign-off run
 # folder. Sign-off lists no path per port, so one sta session a level,
 # mode and corner times the ports on the same netlist and SPEF, and the
-# top reads the slice views that its run read. TIMING_RUN_ROOT is the
+# top reads the slice views that its run read. These sessions and the
+# flat ones read the sequential libraries with the clock gates' arcs
+# made unconditional, as sign-off times them. TIMING_RUN_ROOT is the
 # checkout from which sign-off ran, to which the runs' file names are
 # relative.
 TIMING_SLICE_RUN ?= build/signoff/dcs_slice
@@ -79,9 +82,15 @@ TIMING_FLAT      ?= $(TIMING_WORK)/flat
 TIMING_OUT       ?= $(TIMING_WORK)/reports
 TIMING_DATABASES ?=
 
+TIMING_LIBERTY = $(TIMING_WORK)/liberty
+TIMING_SEQ     = $(foreach corner,$(TIMING_CORNERS),$(foreach flavour,RVT LVT SLVT,$(TIMING_LIBERTY)/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
 TIMING_PORTS = $(foreach level,dcs_slice dcs,$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(TIMING_WORK)/ports/$(level)/$(mode)_$(corner).tsv)))
 
-timing-ports:
+$(TIMING_LIBERTY)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	mkdir -p $(@D)
+	tclsh scripts/gate_liberty.tcl $< $@
+
+timing-ports: $(TIMING_SEQ)
 	rm -rf $(TIMING_WORK)/ports
 	mkdir -p $(TIMING_WORK)/ports/dcs_slice $(TIMING_WORK)/ports/dcs
 	-$(ANAL_MAKE) -k -j$(ANAL_THREADS) $(TIMING_PORTS)
@@ -90,21 +99,21 @@ $(TIMING_WORK)/ports/dcs_slice/%.tsv:
 	PORT_DESIGN=dcs_slice PORT_MODE=$(word 1,$(subst _, ,$*)) PORT_CORNER=$(word 2,$(subst _, ,$*)) \
 	PORT_SDC=constraints/dcs_slice_$(word 1,$(subst _, ,$*)).sdc PORT_VIEWS= \
 	PORT_NETLIST=$(TIMING_SLICE_RUN)/layout/final.v PORT_SPEF=$(TIMING_SLICE_RUN)/parasitics/$(word 2,$(subst _, ,$*)).spef \
-	PORT_OUT=$@ sta -exit -no_splash -threads 1 scripts/level_ports.tcl > $(@:.tsv=.log) 2>&1
+	PORT_SEQ_DIR=$(TIMING_LIBERTY) PORT_OUT=$@ sta -exit -no_splash -threads 1 scripts/level_ports.tcl > $(@:.tsv=.log) 2>&1
 
 $(TIMING_WORK)/ports/dcs/%.tsv:
 	views=$$(python3 scripts/timing_reports.py views $(TIMING_TOP_RUN) $(word 2,$(subst _, ,$*)) --root $(TIMING_RUN_ROOT)) && \
 	PORT_DESIGN=dcs PORT_MODE=$(word 1,$(subst _, ,$*)) PORT_CORNER=$(word 2,$(subst _, ,$*)) \
 	PORT_SDC=constraints/dcs_$(word 1,$(subst _, ,$*)).sdc PORT_VIEWS=$$views \
 	PORT_NETLIST=$(TIMING_TOP_RUN)/layout/final.v PORT_SPEF=$(TIMING_TOP_RUN)/parasitics/$(word 2,$(subst _, ,$*)).spef \
-	PORT_OUT=$@ sta -exit -no_splash -threads 1 scripts/level_ports.tcl > $(@:.tsv=.log) 2>&1
+	PORT_SEQ_DIR=$(TIMING_LIBERTY) PORT_OUT=$@ sta -exit -no_splash -threads 1 scripts/level_ports.tcl > $(@:.tsv=.log) 2>&1
 
 # Flat sessions on both runs' netlists and SPEF, with their reports.
 # The check's own verdict is left to flat-timing: a session that stops
 # leaves its reports missing, and timing-reports then fails.
-flat-reports:
+flat-reports: $(TIMING_SEQ)
 	rm -rf $(TIMING_FLAT)
-	-$(ANAL_MAKE) flat-timing FLAT_WORK=$(TIMING_WORK)/flat_sessions FLAT_REPORT_DIR=$(TIMING_FLAT) \
+	-$(ANAL_MAKE) flat-timing FLAT_WORK=$(TIMING_WORK)/flat_sessions FLAT_REPORT_DIR=$(TIMING_FLAT) FLAT_SEQ_DIR=$(TIMING_LIBERTY) \
 	    FLAT_MODES="$(TIMING_MODES)" FLAT_CORNERS="$(TIMING_CORNERS)" \
 	    FLAT_TOP_NETLIST=$(TIMING_TOP_RUN)/layout/final.v FLAT_SLICE_NETLIST=$(TIMING_SLICE_RUN)/layout/final.v \
 	    FLAT_TOP_PARASITICS=$(TIMING_TOP_RUN)/parasitics FLAT_SLICE_PARASITICS=$(TIMING_SLICE_RUN)/parasitics
@@ -117,7 +126,8 @@ timing-reports: timing-ports
 	    $(addprefix --database ,$(TIMING_DATABASES)) --flat $(TIMING_FLAT)
 
 # A sign-off path report cut short inside its last path, and a corner
-# that the run folder lacks, must each fail with a line naming them.
+# that the run folder lacks, must each fail with a line naming them, and
+# a library without clock gates must stop the library copy.
 TIMING_CASES = $(ANAL_WORK)/timing_cases
 
 timing-reports-cases:
@@ -136,6 +146,11 @@ timing-reports-cases:
 	cat $(TIMING_CASES)/missing.log
 	grep -q "^ERROR dcs_slice func FF: tests/cases/timing_run/timing/func/FF/sta.tsv: No such file or directory" $(TIMING_CASES)/missing.log
 	test ! -e $(TIMING_CASES)/cut -a ! -e $(TIMING_CASES)/missing
+	! tclsh scripts/gate_liberty.tcl $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_DFFHQNV2X_LVT_TT_nldm_FAKE.lib \
+	    $(TIMING_CASES)/no_gates.lib > $(TIMING_CASES)/no_gates.log
+	cat $(TIMING_CASES)/no_gates.log
+	grep -q "^GATE-LIBERTY FAIL .*: 0 conditions removed for 0 clock gates" $(TIMING_CASES)/no_gates.log
+	test ! -e $(TIMING_CASES)/no_gates.lib
 
 # ----------------------------------------------------------------------
 # Vt share, utilization and channels

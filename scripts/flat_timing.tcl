@@ -28,11 +28,18 @@ if {$corner ni {SS TT FF}} {
 }
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-# Timing groups on output pins of a few SLVT cells are ignored.
+# FLAT_SEQ_DIR may name sequential libraries from scripts/gate_liberty.tcl,
+# with unconditional clock-gate arcs as sign-off times them. Timing
+# groups on output pins of a few SLVT cells are ignored.
+set seq_dir $lib_dir
+if {[info exists ::env(FLAT_SEQ_DIR)] && $::env(FLAT_SEQ_DIR) ne ""} {
+  set seq_dir $::env(FLAT_SEQ_DIR)
+}
 suppress_msg 1212
 foreach flavour {RVT LVT SLVT} {
   foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_${stamp}.lib*]
+    set folder [expr {$group eq "SEQ" ? $seq_dir : $lib_dir}]
+    read_liberty [glob $folder/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_${stamp}.lib*]
   }
 }
 

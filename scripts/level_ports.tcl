@@ -16,11 +16,14 @@ if {$corner ni {SS TT FF}} {
 }
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-# Timing groups on output pins of a few SLVT cells are ignored.
+# The sequential libraries come from scripts/gate_liberty.tcl, with
+# unconditional clock-gate arcs. Timing groups on output pins of a few
+# SLVT cells are ignored.
 suppress_msg 1212
 foreach flavour {RVT LVT SLVT} {
   foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_${stamp}.lib*]
+    set folder [expr {$group eq "SEQ" ? $::env(PORT_SEQ_DIR) : $lib_dir}]
+    read_liberty [glob $folder/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_${stamp}.lib*]
   }
 }
 foreach macro {fakeram7_64x256 fakeram7_256x32 fakeregfile_64x64} {
@@ -57,5 +60,5 @@ set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] port_paths.tcl]
 set views [expr {[llength $::env(PORT_VIEWS)] ? [join $::env(PORT_VIEWS) ", "] : "none"}]
 write_port_paths $::env(PORT_OUT) \
-  "$design $::env(PORT_MODE) $corner, $sdc on $::env(PORT_NETLIST) and $::env(PORT_SPEF), block views $views, $unannotated unannotated drivers"
+  "$design $::env(PORT_MODE) $corner, $sdc on $::env(PORT_NETLIST) and $::env(PORT_SPEF), block views $views, sequential libraries from $::env(PORT_SEQ_DIR), $unannotated unannotated drivers"
 puts "PORT-PATHS $::env(PORT_OUT)"
