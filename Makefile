@@ -203,17 +203,22 @@ ci:
 # Views of both levels for chip integration, each file named after its
 # level: GDS, abstract LEF, one Liberty view a corner (each written in a
 # session of its own), netlist, SPEF, the flow's SDC and one resolved SDC
-# a mode, the pin orders and chain descriptions, a manifest and the
-# SHA-256 sums. HANDOFF_SLICE_OUT and HANDOFF_TOP_OUT may name results
-# folders that were built before; the views are then taken as they are
-# and nothing is rebuilt. HANDOFF_SLICE_VARIANT and HANDOFF_TOP_VARIANT
-# name their variants for the manifest.
+# a mode, the pin orders and chain descriptions, timing reports of each
+# level and of the flat block, a manifest and the SHA-256 sums.
+# HANDOFF_SLICE_OUT and HANDOFF_TOP_OUT may name results folders that
+# were built before; the views are then taken as they are and nothing is
+# rebuilt. HANDOFF_SLICE_VARIANT and HANDOFF_TOP_VARIANT name their
+# variants for the manifest. The timing reports come from the sign-off
+# run folders HANDOFF_SLICE_SIGNOFF and HANDOFF_TOP_SIGNOFF, and fail
+# unless each run read the database handed off.
 HANDOFF_DIR           ?= build/handoff
 HANDOFF_SLICE_OUT     ?= $(SLICE_OUT)
 HANDOFF_TOP_OUT       ?= $(TOP_OUT)
 HANDOFF_SLICE_VARIANT ?= $(SLICE_VARIANT)
 HANDOFF_TOP_VARIANT   ?= $(TOP_VARIANT)
 HANDOFF_MODES          = func mbist shift capture
+HANDOFF_SLICE_SIGNOFF ?= build/signoff/dcs_slice
+HANDOFF_TOP_SIGNOFF   ?= build/signoff/dcs
 
 HANDOFF_SLICE = $(addprefix $(HANDOFF_SLICE_OUT)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc)
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_SLICE_OUT)/,dcs_slice.lef dcs_slice_slow.lib dcs_slice_fast.lib dcs_slice_typ.lib)
@@ -229,10 +234,14 @@ handoff:
 	$(MAKE) --no-print-directory pin-orders
 	$(MAKE) --no-print-directory scan-chains
 	$(MAKE) --no-print-directory mode-sdc
+	$(MAKE) --no-print-directory flat-reports TIMING_SLICE_RUN=$(HANDOFF_SLICE_SIGNOFF) TIMING_TOP_RUN=$(HANDOFF_TOP_SIGNOFF)
+	$(MAKE) --no-print-directory timing-reports TIMING_SLICE_RUN=$(HANDOFF_SLICE_SIGNOFF) TIMING_TOP_RUN=$(HANDOFF_TOP_SIGNOFF) \
+	    TIMING_OUT=$(HANDOFF_DIR)/timing \
+	    TIMING_DATABASES="dcs_slice:$(HANDOFF_SLICE_OUT)/6_final.odb dcs:$(HANDOFF_TOP_OUT)/6_final.odb"
 	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) \
 	    --level dcs_slice:$(HANDOFF_SLICE_VARIANT):$(HANDOFF_SLICE_OUT) \
-	    --level dcs:$(HANDOFF_TOP_VARIANT):$(HANDOFF_TOP_OUT)
-	cd $(HANDOFF_DIR) && sha256sum MANIFEST dcs_slice/* dcs/* > SHA256SUMS
+	    --level dcs:$(HANDOFF_TOP_VARIANT):$(HANDOFF_TOP_OUT) --timing timing
+	cd $(HANDOFF_DIR) && sha256sum MANIFEST dcs_slice/* dcs/* timing/*/* > SHA256SUMS
 	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/SHA256SUMS) files in $(HANDOFF_DIR)"
 
 handoff-views: $(HANDOFF_SLICE) $(HANDOFF_VIEWS) $(HANDOFF_TOP)

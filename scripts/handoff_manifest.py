@@ -29,6 +29,11 @@ GENERATED = [
     (r"_scan_chains\.txt$", "chain description",  "scripts/scan_chains.py",    "scan-chains"),
     (r"_(%s)\.sdc$" % "|".join(MODES), "constraints of the mode", "flow/common/mode_sdc.tcl", "mode-sdc"),
 ]
+TIMING_LEVELS = ("dcs_slice", "dcs", "flat")
+TIMING = [
+    (r"^{level}_timing\.txt$",                                 "timing summary"),
+    (r"^{level}_((?:%s)_(?:SS|TT|FF))\.rpt$" % "|".join(MODES), "timing report"),
+]
 
 
 class CannotRun(Exception):
@@ -58,21 +63,55 @@ def head_commit():
         raise CannotRun(f"git describe: {error}")
 
 
+def timing_rows(folder, timing, sources, generator_commit):
+    """Rows of the timing reports. The flat block's rest on both levels' runs."""
+    if set(sources) != {"dcs_slice", "dcs"}:
+        raise CannotRun("timing reports need both levels named")
+    top = os.path.join(folder, timing)
+    if not os.path.isdir(top) or sorted(os.listdir(top)) != sorted(TIMING_LEVELS):
+        raise CannotRun(f"{top} does not hold exactly the folders {', '.join(TIMING_LEVELS)}")
+    rows = []
+    for level in TIMING_LEVELS:
+        if level == "flat":
+            variant, run, commit = ("+".join(sources[name][index] for name in ("dcs_slice", "dcs"))
+                                    for index in range(3))
+        else:
+            variant, run, commit = sources[level]
+        names = sorted(os.listdir(os.path.join(top, level)))
+        if not names:
+            raise CannotRun(f"{timing}/{level} is empty")
+        for name in names:
+            row = None
+            for pattern, content in TIMING:
+                found = re.search(pattern.format(level=level), name)
+                if found:
+                    note = found.group(1).replace("_", " ") if found.groups() else "every mode and corner"
+                    row = [f"{timing}/{level}/{name}", content, variant, run, commit,
+                           f"scripts/timing_reports.py at {generator_commit}", "timing-reports", note]
+            if row is None:
+                raise CannotRun(f"{timing}/{level}/{name} is no known timing report")
+            rows.append(row)
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder")
     parser.add_argument("--runs", default="runs/runs.csv")
     parser.add_argument("--level", action="append", required=True,
                         help="LEVEL:VARIANT:RESULTS, the results folder of the variant handed off")
+    parser.add_argument("--timing", help="subfolder with a folder of timing reports for each level and the flat block")
     options = parser.parse_args()
 
     rows = []
+    sources = {}
     try:
         generator_commit = head_commit()
         for entry in options.level:
             level, variant, results = entry.split(":", 2)
             short = "slice" if level == "dcs_slice" else "top"
             run, commit = database_run(options.runs, level, variant)
+            sources[level] = (variant, run, commit)
             folder = os.path.join(options.folder, level)
             if not os.path.isdir(folder):
                 raise CannotRun(f"no folder {folder}")
@@ -91,6 +130,8 @@ def main():
                 if row is None:
                     raise CannotRun(f"{level}/{name} is no known hand-off view")
                 rows.append(row)
+        if options.timing:
+            rows += timing_rows(options.folder, options.timing, sources, generator_commit)
     except CannotRun as error:
         print(f"ERROR {error}")
         print("MANIFEST FAIL")
