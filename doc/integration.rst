@@ -16,7 +16,7 @@ holds eight placements of the hard slice ``dcs_slice`` (195.264 by
 ports are on the north edge, the L2 ports on the south edge, and the
 TAP and scan ports on the west edge. The views come from the routed
 slice of run s20 (variant f3) and the routed top of run t11 (variant
-f6). The block is not signed off, and section 10 lists what is still
+f6). The block is not signed off, and section 11 lists what is still
 open.
 
 2 Clock
@@ -266,6 +266,7 @@ File                          Content                           Rebuilt by
 ``dcs_slice_CORNER.lib``      Liberty at SS, FF and TT          ``make views-slice``
 ``LEVEL_pins.txt``            pin order                         ``make pin-orders``
 ``LEVEL_scan_chains.txt``     chain description                 ``make scan-chains``
+``timing/``                   timing reports (section 10)       ``make timing-reports``
 ============================  ================================  =======================
 
 The ASAP7 kit has a single extraction rule set, so one SPEF serves every
@@ -273,7 +274,7 @@ corner. The mode files (func, mbist, shift and capture) are the
 committed constraints read on the final netlist with its parasitics at
 SS and written out by ``flow/common/mode_sdc.tcl``, with the reference
 pins of section 2.3 resolved. The top has no abstract or Liberty view
-of its own yet, and the folder holds no timing or IR report.
+of its own yet, and the folder holds no IR report.
 
 9 Timing modes
 ==============
@@ -283,7 +284,95 @@ gives them (section 5.2). Setup is timed at SS and hold at SS and FF,
 with a 5% derate, and the macros' typical-only views take 10% both
 ways.
 
-10 Known limits
+10 Timing reports
+=================
+
+10.1 Files
+----------
+
+The timing reports cover the four modes at SS, TT and FF for each
+level and for the block timed flat, in the folders ``timing/dcs_slice``,
+``timing/dcs`` and ``timing/flat`` of the hand-off. ``make
+timing-reports`` writes them alone. Each folder holds the files below,
+where LEVEL is ``dcs_slice``, ``dcs`` or ``flat``.
+
+===========================  =============================================================
+File                         Content
+===========================  =============================================================
+``LEVEL_timing.txt``         one row a mode and corner: setup and hold WNS, TNS and
+                             violating endpoints, and the skew of each clock
+``LEVEL_MODE_CORNER.rpt``    the same row, the worst setup and the worst hold path of each
+                             path group, and the worst setup and hold path of each port bus
+===========================  =============================================================
+
+Slack and skew are in ps, except in the path excerpts of the two levels,
+which keep sign-off's ns. TNS sums the negative slack of every timed
+endpoint, output ports and recovery and removal checks included, and a
+violator is an endpoint with negative slack. Skew is the latest less the
+earliest arrival of one clock at its registers, each register taken
+midway between its early and late arrival. A port bus is a port name
+without its bit index. A bus with no timed path in the mode, such as
+``scan_en`` in the functional mode, shows dashes in place of a path.
+
+10.2 Sources
+------------
+
+The figures and path excerpts of ``dcs_slice`` and ``dcs`` are
+sign-off's own, read from each level's sign-off run folder, whose run
+must have read the database handed off. Sign-off lists no path per
+port, so the port tables come from one sta session a mode and corner
+(``scripts/level_ports.tcl``) on the same final netlist and extracted
+parasitics with the mode's constraints, and the top's sessions read the
+slice view that its run read. The flat reports come from
+``scripts/flat_timing.tcl`` on both levels' netlists and parasitics from
+the same run folders, with the eight slices expanded (``make
+flat-reports``). The sources of each item are given below.
+
+=====================  =====================================  ===================================
+Item                   ``dcs_slice``, ``dcs``                 ``flat``
+=====================  =====================================  ===================================
+WNS, TNS, violators    sign-off's slack table                 flat session
+Skew                   sign-off's register clock arrivals     flat session
+Path group paths       sign-off's path reports                flat session, one path a group
+Port paths             port session                           flat session
+=====================  =====================================  ===================================
+
+The kit's clock gates carry their clock arcs with a condition on the
+enables, which case analysis would evaluate, so that a gate held off in
+a mode would pass no clock. Sign-off times those arcs unconditionally,
+and the port and flat sessions read a copy of the sequential libraries
+with the condition removed (``scripts/gate_liberty.tcl``) to do the
+same. On s22 and t11 the port tables then agree with sign-off's
+figures for the same ports within 2 ps. The one larger difference is
+the path from ``rst_n`` to ``hbm_cmd_valid`` of the slice in the scan
+modes, which passes the bypassed reset synchronizer under its max-delay
+bound and which sign-off's figure for that output does not show. The
+flat check of ``make flat-timing`` still reads the kit's libraries as
+they are. A generated report fails, and none is written,
+when any mode or corner lacks a file or holds a line that cannot be
+read (``make timing-reports-cases``).
+
+10.3 Results
+------------
+
+The level reports were collected from the sign-off runs s22 (slice, f4)
+and t11 (top, f6). The functional mode gives the figures below in ps,
+and the MBIST mode the same. No flat report has been made yet, because a
+flat session on the f3 slice (s20) and t11 at TT grew past 10 GB of
+memory and was stopped before it ended.
+
+=========  ======  =========  ========  =========  ========  =========  =========  ==========
+Level      Corner  Setup WNS  TNS       Violators  Hold WNS  TNS        Violators  ``clk`` skew
+=========  ======  =========  ========  =========  ========  =========  =========  ==========
+dcs_slice  SS      -11.7      -27.8     3          24.9      0.0        0          75.1
+dcs_slice  TT      75.1       0.0       0          14.1      0.0        0          57.2
+dcs_slice  FF      112.9      0.0       0          6.5       0.0        0          47.2
+dcs        SS      -76.1      -4,155.6  250        -62.1     -1,630.6   169        181.5
+dcs        TT      -1.5       -1.5      1          -61.6     -7,985.2   785        164.0
+dcs        FF      27.9       0.0       0          -57.2     -18,865.1  1,077      151.9
+=========  ======  =========  ========  =========  ========  =========  =========  ==========
+
+11 Known limits
 ===============
 
 The design is not signed off. The misses below stand in the pending

@@ -123,7 +123,7 @@ of `doc/models.rst` are bench runs.
 | `doc/plan.rst` | the specification with floorplan, clocking and derived budgets |
 | `doc/microarchitecture.rst` | unit partition and internal interfaces |
 | `doc/design_review.rst` | review findings DR-1 to DR-44 and their covers |
-| `doc/integration.rst` | clock, port windows, resets, scan, MBIST, power and the hand-off views for chip integration |
+| `doc/integration.rst` | clock, port windows, resets, scan, MBIST, power, the hand-off views and timing reports for chip integration |
 | `doc/models.rst` | the Murphi models of the messages and the pipeline |
 | `runs/` | the run table `runs/runs.csv` and a record of each run that decided something |
 
@@ -154,8 +154,9 @@ floorplan and chain checks with their spoiled cases, and `signoff run
 | `make views-slice` | the slice's abstract LEF and one Liberty view a corner, each in a session of its own |
 | `make eco-slice`, `views-eco-slice` | the scripted ECO on the routed slice (variant `<variant>_eco`) to GDS, and its views |
 | `make synth-top`, `place-top`, `cts-top`, `route-top`, `final-top` | the top at each stage, to GDS |
-| `make handoff` | the hand-off views of both levels in `build/handoff`: GDS, abstract LEF, Liberty for each corner, netlist, SPEF, the flow's SDC and one SDC a mode, pin orders and chain descriptions, with a manifest and their SHA-256 sums (`doc/integration.rst` section 8) |
+| `make handoff` | the hand-off views of both levels in `build/handoff`: GDS, abstract LEF, Liberty for each corner, netlist, SPEF, the flow's SDC and one SDC a mode, pin orders and chain descriptions, timing reports, with a manifest and their SHA-256 sums (`doc/integration.rst` section 8) |
 | `make pin-orders`, `scan-chains`, `mode-sdc` | the parts of the hand-off written from the routed databases and final netlists |
+| `make timing-reports`, `flat-reports`, `timing-reports-cases` | per mode and corner the timing summary, worst path of each path group and port paths of each level from its sign-off run folder, and of the flat block; the spoiled inputs that must fail (`doc/integration.rst` section 10) |
 | `make scan-shift`, `scan-shift-cases` | the scan shift simulation through all 64 chains against the chain descriptions, and its spoiled description that must fail |
 | `make signoff` | both levels from the RTL to GDS, the sign-off command on each and the own checks |
 | `make analysis`, `make check-chains`, `make check-floorplan` | the own checks |
