@@ -127,7 +127,7 @@ $(SLICE_ECO_OUT)/6_0_eco.odb: $(SLICE_OUT)/6_final.gds $(SLICE_ECO_PARASITICS)/p
 
 $(SLICE_ECO_OUT)/6_1_fill.odb: $(SLICE_ECO_OUT)/6_0_eco.odb flow/common/eco_route.tcl
 	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
-	    ECO_ROUTE_TRIES=3
+	    ECO_ROUTE_TRIES=3 ECO_ROUTE_ALL=1
 
 $(SLICE_ECO_OUT)/6_final.gds: $(SLICE_ECO_OUT)/6_1_fill.odb
 	$(SLICE_ECO_ORFS) do-6_report do-gds

@@ -745,6 +745,43 @@ tree builder are still about 30 ps early, and the lockup latches, 70 ps
 before the mean after global routing, now set the least latency of the
 top's registers.
 
+9.6 Routed top on the routed slice
+----------------------------------
+
+Variant f7 was routed on the new trunk and timed with sign-off's
+extraction of it and the routed f4 slice's views, one corner at a time
+in the functional mode (t13). The slice's mean register arrival comes
+from its own sign-off run (s22), added to each slice pin's arrival.
+
+=============================================  =========  =========
+Figure                                         SS         FF
+=============================================  =========  =========
+Slice pins, from ``clk`` (ps)                  356-362    305-313
+Slice registers' mean, behind its pin (ps)     335.4      198.7
+Slice registers' mean, from ``clk`` (ps)       about 695  about 511
+Port reference, top registers' mean (ps)       735.5      438.2
+Slice registers against the reference (ps)     -40        +73
+Worst HBM input setup (ps)                     -32.9      +119.4
+Worst HBM input hold (ps)                      +26.4      -13.4
+=============================================  =========  =========
+
+The trunk was balanced at the slow corner, and there the slices'
+registers sit 40 ps before the port reference. At the fast corner they
+sit 73 ps after it. The trunk's BUFx24 stages drive several hundred
+microns of M6 and M7 each, so the path to a slice pin is mostly wire and
+falls only from 360 to 310 ps between the corners. The slice's own tree
+and the link stages' delay line and trees are cells, and fall by about
+40%. The port reference is the top registers' mean, which is mostly the
+link stages, so 113 ps of the HBM window move with the corner. No delay
+added to either branch can recover it, since a buffer scales like the
+cells on both. The HBM inputs lose that skew as setup at SS and hold at
+FF, and the hold buffers that the global route put on them (four on
+``hbm3_rd_data[50]``, 86 ps at SS) leave no room for the other. The
+next layout of the top must give the link stages the slice pins'
+make-up: their trees hung at the slice pin's own tap, after the same
+length of trunk wire, with as many buffer stages as the slice's tree,
+or a trunk of shorter stages whose delay is mostly in cells.
+
 9.4 Slice tree and link crossings
 ---------------------------------
 

@@ -150,7 +150,13 @@ utl::info FLW 984 "eco: $split_count leaf clock nets split"
 # ----------------------------------------------------------------------
 
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+# The top's setup misses lie in the HBM ports' window, between hold
+# buffers on the inputs and the slice views' arcs, where resizing gains
+# nothing (f7: 4,805 cells resized, the worst slack stayed -31.9 ps).
+# There ECO_SETUP is 0, and the ECO repairs slew and hold alone.
+if {![info exists ::env(ECO_SETUP)] || $::env(ECO_SETUP)} {
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+}
 
 # ----------------------------------------------------------------------
 # Clock gate enables
@@ -195,7 +201,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max
   incr enable_count
 }
 utl::info FLW 979 "eco: $enable_count clock gate enable nets buffered"
-if {$enable_count > 0} {
+if {$enable_count > 0 && (![info exists ::env(ECO_SETUP)] || $::env(ECO_SETUP))} {
   repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 }
 

@@ -17,6 +17,21 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
+# With ECO_ROUTE_ALL set, every signal and clock net loses its wires
+# and the router starts from the guides. On f4 the incremental route
+# stopped twice on pins without access points (DRT-1231), each time in
+# an unchanged flip-flop, and its second try grew to 31,524 violations.
+if {[env_var_exists_and_non_empty ECO_ROUTE_ALL] && $::env(ECO_ROUTE_ALL)} {
+  set freed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  utl::info FLW 978 "eco: $freed nets lose their wires"
+}
+
 # A net with neither wires nor guides is routed blind: one run whose new
 # clock nets were made before the global router followed the changes
 # reached 795,744 violations at 30% of the first pass.

@@ -79,7 +79,7 @@ $(TOP_ECO_OUT)/6_0_eco.odb: $(TOP_OUT)/6_final.gds $(TOP_ECO_PARASITICS)/parasit
 	    ECO_DB=$(TOP_OUT)/6_final.odb ECO_SPEF_DIR=$(TOP_ECO_PARASITICS)/parasitics \
 	    ECO_SDC=$(CURDIR)/constraints/dcs_func.sdc \
 	    ECO_CLOCK_SLEW=60 ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L ECO_NEAR_UM=0 \
-	    ECO_ENABLE_BUFFER=BUFx12f_ASAP7_75t_SL
+	    ECO_ENABLE_BUFFER=BUFx12f_ASAP7_75t_SL ECO_SETUP=0
 
 $(TOP_ECO_OUT)/6_1_fill.odb: $(TOP_ECO_OUT)/6_0_eco.odb flow/common/eco_route.tcl
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
