@@ -203,8 +203,8 @@ ci:
 
 # Views of both levels for chip integration, each file named after its
 # level: GDS, abstract LEF, one Liberty view a corner (each written in a
-# session of its own), netlist, SPEF, the flow's SDC and one resolved SDC
-# a mode, the pin orders and chain descriptions, timing reports of each
+# session of its own), netlist, sign-off's SPEF a corner, the flow's SDC
+# and one resolved SDC a mode, the pin orders and chain descriptions, timing reports of each
 # level and of the flat block, a manifest and the SHA-256 sums.
 # HANDOFF_SLICE_OUT and HANDOFF_TOP_OUT may name results folders that
 # were built before; the views are then taken as they are and nothing is
@@ -221,9 +221,9 @@ HANDOFF_MODES          = func mbist shift capture
 HANDOFF_SLICE_SIGNOFF ?= build/signoff/dcs_slice
 HANDOFF_TOP_SIGNOFF   ?= build/signoff/dcs
 
-HANDOFF_SLICE = $(addprefix $(HANDOFF_SLICE_OUT)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc)
+HANDOFF_SLICE = $(addprefix $(HANDOFF_SLICE_OUT)/,6_final.gds 6_final.v 6_final.sdc)
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_SLICE_OUT)/,dcs_slice.lef dcs_slice_slow.lib dcs_slice_fast.lib dcs_slice_typ.lib)
-HANDOFF_TOP   = $(addprefix $(HANDOFF_TOP_OUT)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc)
+HANDOFF_TOP   = $(addprefix $(HANDOFF_TOP_OUT)/,6_final.gds 6_final.v 6_final.sdc)
 HANDOFF_ROAD  = openroad -exit -no_init -no_splash -threads 1
 HANDOFF_LOGS  = build/handoff_logs
 
@@ -250,6 +250,10 @@ handoff-views: $(HANDOFF_SLICE) $(HANDOFF_VIEWS) $(HANDOFF_TOP)
 	for file in $(HANDOFF_SLICE); do cp $$file $(HANDOFF_DIR)/dcs_slice/dcs_slice$${file##*/6_final}; done
 	cp $(HANDOFF_VIEWS) $(HANDOFF_DIR)/dcs_slice/
 	for file in $(HANDOFF_TOP); do cp $$file $(HANDOFF_DIR)/dcs/dcs$${file##*/6_final}; done
+	for corner in SS TT FF; do \
+	    cp $(HANDOFF_SLICE_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_DIR)/dcs_slice/dcs_slice_$$corner.spef || exit 1; \
+	    cp $(HANDOFF_TOP_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_DIR)/dcs/dcs_$$corner.spef || exit 1; \
+	done
 
 # One openroad session a level, from the routed database
 pin-orders: $(HANDOFF_SLICE_OUT)/6_final.odb $(HANDOFF_TOP_OUT)/6_final.odb

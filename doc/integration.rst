@@ -258,8 +258,8 @@ File                          Content                           Rebuilt by
                               slice                             ``make final-top``
 ``LEVEL.v``                   netlist with scan, MBIST and the  as above
                               lockup latches
-``LEVEL.spef``                parasitics, one file for SS, TT   as above
-                              and FF
+``LEVEL_CORNER.spef``         parasitics at SS, TT and FF,      ``signoff run``
+                              from sign-off's extraction
 ``LEVEL.sdc``                 constraints of the flow           as above
 ``LEVEL_MODE.sdc``            constraints of each mode          ``make mode-sdc``
 ``dcs_slice.lef``             abstract of the slice             ``make views-slice``
@@ -269,8 +269,10 @@ File                          Content                           Rebuilt by
 ``timing/``                   timing reports (section 10)       ``make timing-reports``
 ============================  ================================  =======================
 
-The ASAP7 kit has a single extraction rule set, so one SPEF serves every
-corner. The mode files (func, mbist, shift and capture) are the
+The ASAP7 kit has a single extraction rule set, so the three SPEF files
+of a level hold the same parasitics. They are sign-off's extraction,
+which the timing reports of section 10 read, and not the flow's, whose
+via resistances differ. The mode files (func, mbist, shift and capture) are the
 committed constraints read on the final netlist with its parasitics at
 SS and written out by ``flow/common/mode_sdc.tcl``, with the reference
 pins of section 2.3 resolved. The top has no abstract or Liberty view

@@ -13,11 +13,14 @@ import sys
 
 MODES = ("func", "mbist", "shift", "capture")
 
-# ASAP7 has a single extraction rule set, so one SPEF serves every corner.
+# ASAP7 has a single extraction rule set, so sign-off's three files hold
+# the same parasitics.
 VIEWS = [
     (r"\.gds$",            "GDS",                           "",                          "final-{short}"),
     (r"\.v$",              "netlist, scan and MBIST inserted", "",                       "final-{short}"),
-    (r"\.spef$",           "parasitics",                    "SS TT FF, one RC set",      "final-{short}"),
+    (r"_SS\.spef$",        "parasitics, sign-off extraction", "SS",                     "signoff run"),
+    (r"_TT\.spef$",        "parasitics, sign-off extraction", "TT",                     "signoff run"),
+    (r"_FF\.spef$",        "parasitics, sign-off extraction", "FF",                     "signoff run"),
     (r"^{level}\.sdc$",    "constraints of the flow",       "",                          "final-{short}"),
     (r"\.lef$",            "abstract",                      "",                          "views-slice"),
     (r"_slow\.lib$",       "Liberty",                       "SS",                        "views-slice"),
