@@ -204,8 +204,9 @@ ci:
 # Views of both levels for chip integration, each file named after its
 # level: GDS, abstract LEF, one Liberty view a corner (each written in a
 # session of its own), netlist, sign-off's SPEF a corner, the flow's SDC
-# and one resolved SDC a mode, the pin orders and chain descriptions, timing reports of each
-# level and of the flat block, a manifest and the SHA-256 sums.
+# and one resolved SDC a mode, the pin orders and chain descriptions,
+# timing reports of each level and of the flat block, a manifest and the
+# SHA-256 sums.
 # HANDOFF_SLICE_OUT and HANDOFF_TOP_OUT may name results folders that
 # were built before; the views are then taken as they are and nothing is
 # rebuilt. HANDOFF_SLICE_VARIANT and HANDOFF_TOP_VARIANT name their
