@@ -10,9 +10,7 @@ shared strong-ECC codec at the top, beside the TAP, the MBIST controller
 and the configuration registers. The block is hardened as two levels:
 `dcs_slice`, placed eight times with one outline, and the top `dcs`.
 
-![Routed dcs_slice, metals only, run s20](runs/pictures/dcs_slice_route.png)
-
-![Routed dcs with its eight slices, metals only, run t11](runs/pictures/dcs_route.png)
+![The top dcs, routed variant f7 on the f4 slice: slice outlines, their macros, the top's cells and the clock trunk](runs/pictures/dcs_top.png)
 
 The RTL was frozen at 0165d1d and revised once since, for the slice's
 setup paths named by the s20 sign-off report and for the functional
@@ -20,25 +18,25 @@ misses that bench runs and design review found (findings DR-18 to DR-32
 in `doc/design_review.rst`).
 
 The figures below come from the runs named in the last column, recorded
-in `runs/runs.csv` with their commits. The design is **not signed off**.
-The slice, rebuilt on the revised RTL as variant f4 (s22), routed clean
-and its whole `signoff run` passes 25 checks, among them equivalence,
-the RTL comparison (open since s18), LVS, DRC, crossings, IR, clocks,
-the bench, gatesim, coverage and mutants. Setup at SS misses by 11.7 ps
-on 3 endpoints (s20: -55.3 ps on 359) and slew by 15.5 ps on 26 pins at
-FF, both open for the scripted ECO (SIGNOFF FAIL only on the stale
-pending row of the RTL comparison, now removed). The top was built
-again to global route on a new clock trunk (t12, f7, on the slice's
-tree-stage views) and routed clean; its final stage and sign-off
-checks have not run on it. Its last signed-off figures come from t11
-(f6, on the f3 slice).
-`signoff/pending` lists every known miss.
+in `runs/runs.csv` with their commits. The block is **not signed off**.
+The slice f4 (s22) was repaired by the scripted ECO on sign-off's
+extraction and routed again as f4_eco (s23): its whole `signoff run`
+reads setup +3.0 ps at SS, hold +6.0 ps at FF and slew within the limit
+at every corner, so the two misses of s22 are closed, and the run ends SIGNOFF PASS
+(28 checks pass, DRC, LVS, equivalence, the RTL comparison, gatesim,
+mutants and coverage among them). The slice is signed off.
+The top was taken through its final stage on the routed slice (t13):
+at the HBM ports setup misses by up to 32.9 ps at SS and hold by
+13.4 ps at FF, because its trunk is balanced at one corner only
+(`doc/plan.rst` section 9.6), and its whole sign-off run has not been
+made on it. `signoff/pending` lists every known miss.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS, slice | 943 ps | -11.7 ps at sign-off in func and mbist (3 endpoints in the request queue); TT and FF met (s20: -55.3 ps on 359) | s22 | open |
-| Hold at FF, slice | no violation | +6.5 ps at sign-off, met in every mode at every corner (6,346 + 622 hold buffers) | s22 | met |
-| Core clock at SS, top | 943 ps | -76.1 ps at sign-off (`hbm7_cmd_ready` into slice 7, 246 endpoints); output setup -36.5 ps at `hbm0_cmd_valid`; hold -62.1 ps (SS) to -57.2 ps (FF) at the slices' `hbm_cmd_ready` and `hbm_rd_data` (t10: -184.5 ps at `rst_n`) | t11 | open; on the new trunk at global route (t12): HBM input setup -58.1 ps at SS, hold -12.0 ps at FF, output setup -1.4 ps |
+| Core clock at SS, slice | 943 ps | +3.0 ps at sign-off in func and mbist (`u_request` slot_collide[1]), +75.6 ps at TT; shift and capture +3.2 ns at 10 ns (s22: -11.7 ps on 3 endpoints) | s23 | met |
+| Hold at FF, slice | no violation | +6.0 ps at sign-off at FF, +19.6 ps at SS, every mode | s23 | met |
+| Slew, slice | 320 ps | 318.4 ps at FF, worst pin; every corner within the limit (s22: 26 pins, 335.5 ps) | s23 | met |
+| Core clock at SS, top | 943 ps | sign-off extraction of f7 on the f4 views, func: setup -32.9 ps at SS into `u_slice_3/hbm_rd_data[50]` (four hold buffers, 86 ps, on the path), hold -13.4 ps at FF into `hbm_cmd_ready`, outputs met (+2.2 ps at `hbm4_cmd_wdata`); the window moves by 113 ps between SS and FF with the trunk's wire share (plan 9.6) | t13 | open |
 | Hit latency | 5 cycles from HBM port to L2 port | exact 5 cycles asserted on every normal beat, and after a stall once the queue has drained | b01, DR-17 | met in RTL simulation |
 | Sustained read rate | at least 900 beats per 1,000 cycles | 976 (lowest slice, workload run) | b01 | met in RTL simulation |
 | Slice utilization | 53% | 53.2% after placement, as the outline was sized (s20 and s22); the routed figure is reported beside it by `make utilization-channels` (58.1% in s20) | s22 | met |
@@ -67,27 +65,41 @@ sum), and CI (`make ci`) with the function checks and coverage, the
 slice flow through global placement with its constraint, chain and
 floorplan gates, and `signoff run --early` at both levels.
 
-Closed in this pass: the slice's setup paths at their cause in the RTL
-(identifier registers, a two-slot HBM command queue), the RTL comparison
-of `l2_rsp_data` (the tracker's select kept in its binary encoding), the
-slice's slew at the return buffer (one tie net of 130 loads), utilization
-judged after placement, the top's exceptions (the stale false path gone,
-and the scan-input false path backed by a bench assertion), flat timing
-in the mbist and capture modes, MBIST on the routed netlist for all 48
-macros, the per-mode IR reports, pin orders, chain descriptions and the
-integration notes (`doc/integration.rst`).
+Closed in this pass: the slice's setup and slew at sign-off, by the
+scripted ECO on sign-off's extraction of the routed slice (s23). The ECO
+now reads the func mode's constraints, since with the flow's constraints
+it spent its effort on clock gate SE pins that sign-off holds still,
+buffers each clock gate enable net that still misses setup (the return
+buffer's R4 gate), and routes the repaired slice again from its guides
+after the incremental route stopped twice on pins without access. The
+hand-off now carries sign-off's SPEF for each corner and per-mode timing
+reports of both levels and the flat block (`make timing-reports`,
+`doc/integration.rst` section 10), and the README's picture shows the
+top's slices, macros, cells and clock trunk.
 
-Open, in the order of the next pass: the scripted ECO on the routed
-slice f4 (setup -11.7 ps on 3 endpoints, slew on 26 pins at FF) and its
-views; the final stage of the routed top on the new trunk (t12) with
-the routed f4 views, then its ECO and a whole sign-off run with DRC and LVS; the HBM
-port window at the top, which the new trunk narrows but does not close
-(`doc/plan.rst` section 9.3 and review findings DR-40 to DR-42); the
-block skew, where the slice's own clock spread (about 117 ps in its
-tree-stage view) takes more than the 100 ps limit leaves; the slice's
-HBM output path through the reset synchronizer's tree to the
-`hbm_cmd_valid` gate; the trunk's balance at another slice pitch
-(DR-44).
+Closed in the previous pass: the slice's setup paths at their cause in
+the RTL (identifier registers, a two-slot HBM command queue), the RTL
+comparison of `l2_rsp_data`, the slice's slew at one tie net of 130
+loads, utilization judged after placement, the top's exceptions, flat
+timing in the mbist and capture modes, MBIST on the routed netlist for
+all 48 macros, the per-mode IR reports, pin orders, chain descriptions
+and the integration notes (`doc/integration.rst`).
+
+Open, in the order of the next pass: the top's clock, whose trunk is
+balanced at SS only, so that the HBM window moves by 113 ps between SS
+and FF (setup -32.9 ps at SS and hold -13.4 ps at FF at the slice pins,
+t13, `doc/plan.rst` section 9.6); the link stages' trees must hang at
+the slice pins' own taps with the slice tree's depth, or the trunk be
+made of shorter, cell-dominated stages, and the top be built again from
+its tree stage. Then the top's ECO, its whole sign-off run with DRC and
+LVS, and flat timing and skew on the final databases of both levels.
+The block skew target of 100 ps needs the same change, since the
+slices' registers sit 40 ps before the top's at SS and 73 ps after them
+at FF, on top of the slice's own register spread (109.7 ps in s23's
+sign-off figures, 75.1 ps in s22's). Also open: the slice's HBM
+output path through the reset synchronizer's tree to the
+`hbm_cmd_valid` gate, the trunk's balance at another slice pitch
+(DR-44), and release 1.0, which waits for both levels to be signed off.
 
 Weaknesses found and not yet fixed:
 
