@@ -94,7 +94,35 @@ The second try, with the wires around that pin freed, read 17,438
 violations after its first pass on seven threads (16.3 GB) when this
 record was written; its result is not part of it.
 
-3 Not run
+3 Flat timing
+=============
+
+``make flat-timing`` ran in func at SS and FF on the f7 netlist with
+its sign-off extraction and the f4_eco slice's netlist with its own
+(``FLAT_MODES=func``, not the ECO'd top). The table compares it with t11
+(f6 on the f3 slice).
+
+==============================  ==============  ==============
+Figure                          t11             t13
+==============================  ==============  ==============
+setup, SS (ps)                  -121.5          -63.3
+hold, FF (ps)                   -64.5           -18.5
+hold, SS (ps)                   -71.1           +11.7
+clk skew, SS / FF (ps)          186.6 / 151.9   147.1 / 120.7
+slice to link, SS / FF (ps)     98.9 / 63.6     76.5 / 52.2
+along the link chain, SS (ps)   97.8            66.0
+==============================  ==============  ==============
+
+The worst setup path runs from ``hbm3_rd_data[50]`` straight into
+``u_slice_3/u_decode/r0_data[50]``, the slice's first register, through
+ten BUFx2 in a row: five hold buffers of the top and five of the slice,
+220 ps in all. Each level repaired hold at its own pin against its own
+reference, and the top's reference moves against the slice's registers
+with the corner, so the two repairs add up. Skew stays over the 100 ps
+limit, between the top's scan lockup latches and a slice's register
+file clock.
+
+4 Not run
 =========
 
 The whole top sign-off run (DRC, LVS, bench, gatesim, coverage and

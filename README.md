@@ -47,7 +47,7 @@ made on it. `signoff/pending` lists every known miss.
 | Routing layers | slices M1 to M6, top to M7, M8 and M9 power | both levels routed with no violation (slice seven router passes, top nine); DRC, LVS and routing pass at the slice (s20) and the top (t09) | s20, t11 | met |
 | Scan | 64 placement-ordered chains within 2%, lockup latches | chains of 1,768 to 1,769 flops with 128 lockup latches; SCAN-SHIFT PASS through all 64 on the routed netlists of both levels | t11 | met |
 | MBIST through the TAP | March C- on 48 macros, failing macro named | clean run, then a planted fault in each of the 48 macros, each named through the TAP (48 of 48), on the routed netlists of both levels | r13 | met |
-| Skew | 100 ps block, 30 ps at the link crossings | flat timing on both levels' routed netlists and SPEF, func mode: 186.6 ps at SS, 151.9 ps at FF; link crossings 98.9 ps (SS) and 97.8 ps along the link chain; `tck` 14.2 ps ; on the new trunk at global route, 157.2 ps at SS with the slice views (t12), of which 117 ps is the slice tree-stage view's own spread | t11, t12 | open |
+| Skew | 100 ps block, 30 ps at the link crossings | flat timing of the routed top f7 with the signed-off slice f4_eco, func: 147.1 ps at SS and 120.7 ps at FF (t11: 186.6 and 151.9); link crossings 76.5 ps (SS) and 66.0 ps along the link chain; `tck` 13.2 ps; flat setup -63.3 ps at SS and hold -18.5 ps at FF at the HBM inputs, where the hold buffers of both levels add up (plan 9.6) | t13 | open |
 | Static IR drop | 2.0% top, 0.4% slice, 2.4% summed, at workload power | slice 0.393% on VDD and 0.391% on VSS at the register file; top 1.83% on VDD and 1.94% on VSS at the 960 bump points; summed 2.22% and 2.33% (`make ir-sum`) | s20, t11 | met |
 | Static IR drop per mode | same shares, each mode at its own activity | summed worst drop VDD/VSS: func 1.968/2.061%, mbist 1.173/1.226%, shift and capture 0.319/0.336% (`make ir-modes`, estimates) | r12 | met |
 | Bench, coverage, mutants | signoff bars | bench 12 of 12 runs on the revised RTL, among them `mbist_clear`, `held_write` and `cut_fallback`, which failed before the fixes; coverage passes; mutants 30 of 30 and 19 of 20 in control logic | CI | met |
