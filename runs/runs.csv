@@ -35,4 +35,4 @@ h01-handoff-f6,2026-12-24,22fc5c0,dcs,hand-off,,,,,,,,make handoff on the f3 sli
 t12-route-f7,2026-12-24,3545d85,dcs,detailed route,-58.1,,-12.0,0,0,,,new clock trunk (BUFx24 binary trunk on M6/M7 at twice the spacing; slice pin on its tap; five-stage delay line to the link stage); f4 tree-stage views; top mean 736.1 ps at SS (t11 784.6); spread with slice views 157.2 ps SS and 128.7 ps FF; HBM input setup -58.1 ps SS and hold -12.0 ps FF; output setup -1.4 ps; f7a with 0.064 um trunk wires (not an allowed width) read -35.9/+8.5/+0.8; router clean in 70 min on seven threads (16.5 GB); final stage not run; variant f7
 s22-route-f4,2026-12-24,4477407,dcs_slice,sign-off,-11.7,-27.8,6.5,0,0,11726,,revised RTL (identifier registers; two-slot HBM command queue with select copies; DONE and fallback map words after the controller takes the writes; map restore and zeroing order fixes); tie repair after placement; 6346 + 622 hold buffers; global route 47.2% without overflow; router clean (1 h 40 min on twelve threads); whole sign-off run: 25 checks pass, rtl fails only on its stale pending row (removed), setup -11.7 ps on 3 endpoints and slew on 26 pins at FF open; variant f4
 s23-eco-f4,2026-12-24,28f0038,dcs_slice,sign-off,3.0,0.0,6.0,0,0,,,scripted ECO on sign-off's extraction of f4 with the func constraints: 13 cells resized and one cloned; the R4 clock gate's enable buffered ahead of its ENA pins; 6 slew buffers and 3 hold buffers; one leaf clock net split; every net routed again from its guide after two incremental tries stopped on DRT-1231 (2 h 3 min on twelve threads; 32 GB); slew 318.4 ps at FF; variant f4_eco
-t13-eco-f7,2026-12-24,aa1c6dc,dcs,ECO route,-32.9,,-13.4,0,,,,final stage of f7 on the f4 views; sign-off extraction read one corner a session: setup -32.9 ps at SS at the slice HBM input pins and hold -13.4 ps at FF at hbm_cmd_ready (the trunk balanced at SS only; 113 ps of corner-dependent window); 24 slew pins at SS on link drivers into codec_rsp_data; ECO without setup repair (51 slew nets and 7 hold buffers; 62 cells; 116 nets); variant f7_eco
+t13-eco-f7,2026-12-24,aa1c6dc,dcs,ECO route,-32.9,,-13.4,0,,,,final stage of f7 on the f4 views; sign-off extraction read one corner a session: setup -32.9 ps at SS at the slice HBM input pins and hold -13.4 ps at FF at hbm_cmd_ready (the trunk balanced at SS only; 113 ps of corner-dependent window); 24 slew pins at SS on link drivers into codec_rsp_data; ECO without setup repair (51 slew nets and 7 hold buffers; 62 cells; 116 nets); its incremental route stopped once on DRT-1231 and then stuck at 525 violations (382 shorts), so the ECO database is not used; variant f7_eco

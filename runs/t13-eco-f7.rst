@@ -90,9 +90,19 @@ that the slew repair had rebuffered::
     [ERROR DRT-1231] Pin u_link_5/down_data\[147\]$_DFF_P_/SE does not have access point
     [WARNING FLW-0987] eco: try 1 stopped at u_link_5/down_data\[147\]$_DFF_P_/SE; 221 nets around it lose their wires
 
-The second try, with the wires around that pin freed, read 17,438
-violations after its first pass on seven threads (16.3 GB) when this
-record was written; its result is not part of it.
+The second try, with the wires around that pin freed, fell from 17,438
+violations after its first pass to 525 and stayed there for its last
+dozen passes (382 shorts, 66 end-of-line keep-outs, 62 spacing, mostly
+on M1 and M2), and the router returned without an error::
+
+    [INFO DRT-0199]   Number of violations = 525.
+
+The script then filled the rows and wrote the database as if routed.
+``eco_route.tcl`` now counts the violations in the router's report and
+stops with ``FLW-0977`` when any are left; on this report it counts 525,
+on the slice's clean f4_eco report none. The f7_eco database is not
+used. Routing every net again from its guide, as on the slice, was not
+tried for lack of time, and would not close the HBM window.
 
 3 Flat timing
 =============

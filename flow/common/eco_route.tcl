@@ -118,6 +118,15 @@ while 1 {
   global_route -end_incremental
 }
 
+# The router ends without an error when its passes stop improving, so
+# the violations it leaves are counted here (f7_eco: 525, 382 shorts).
+set stream [open $::env(REPORTS_DIR)/6_eco_drc.rpt r]
+set left [regexp -all -line {^\s*violation type:} [read $stream]]
+close $stream
+if {$left > 0} {
+  utl::error FLW 977 "eco: the router left $left violations, see $::env(REPORTS_DIR)/6_eco_drc.rpt"
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
