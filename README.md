@@ -91,8 +91,8 @@ and FF (setup -32.9 ps at SS and hold -13.4 ps at FF at the slice pins,
 t13, `doc/plan.rst` section 9.6); the link stages' trees must hang at
 the slice pins' own taps with the slice tree's depth, or the trunk be
 made of shorter, cell-dominated stages, and the top be built again from
-its tree stage. Then the top's ECO, its whole sign-off run with DRC and
-LVS, and flat timing and skew on the final databases of both levels.
+its tree stage. Then the top's ECO (on f7 its incremental route stuck
+at 525 violations, t13), its whole sign-off run with DRC and LVS, and flat timing and skew on the final databases of both levels.
 The block skew target of 100 ps needs the same change, since the
 slices' registers sit 40 ps before the top's at SS and 73 ps after them
 at FF, on top of the slice's own register spread (109.7 ps in s23's
