@@ -30,7 +30,7 @@ class CannotRun(Exception):
 # Netlist reading
 # ----------------------------------------------------------------------
 
-TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{},;.:]")
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{},;.:=]")
 
 
 def tokens(text):
@@ -47,6 +47,7 @@ class Module:
         self.ports = {}       # port name: (direction, msb, lsb)
         self.widths = {}      # bus name: (msb, lsb)
         self.instances = {}   # instance: (master, {pin: [bit nets, msb first]})
+        self.aliases = {}     # net driven through an assign: the port bit it drives
 
 
 def read_netlist(path):
@@ -62,6 +63,8 @@ def read_netlist(path):
     for word in tokens(text):
         statement.append(word)
         if word == "endmodule":
+            if module is not None:
+                join_aliases(module)
             module = None
             statement = []
         elif word == ";":
@@ -91,7 +94,19 @@ def read_statement(module, words, path):
                 module.ports[name] = (head, msb, lsb)
         return
     if head == "assign":
-        raise CannotRun(f"{path}: assign statements are not read ({' '.join(words)})")
+        # The flow writes a port that its buffer's net drives as an
+        # assign (f7: scan_out[0] = net), which joins the two nets.
+        if "=" not in words:
+            raise CannotRun(f"{path}: unread assign {' '.join(words)}")
+        equals = words.index("=")
+        target = expression_bits(module, words[1:equals])
+        source = expression_bits(module, words[equals + 1:])
+        if len(target) != 1 or len(source) != 1 or "'" in source[0]:
+            raise CannotRun(f"{path}: assign of more than one bit or of a constant ({' '.join(words)})")
+        if source[0] in module.aliases:
+            raise CannotRun(f"{path}: {source[0]} is assigned to two ports")
+        module.aliases[source[0]] = target[0]
+        return
     if len(words) < 3 or words[2] != "(":
         raise CannotRun(f"{path}: unread statement {' '.join(words[:6])}")
 
@@ -117,6 +132,12 @@ def read_statement(module, words, path):
         pins[pin] = expression_bits(module, words[position + 3:end])
         position = end + 1
     module.instances[words[1]] = (head, pins)
+
+
+def join_aliases(module):
+    for master, pins in module.instances.values():
+        for pin, bits in pins.items():
+            pins[pin] = [module.aliases.get(bit, bit) for bit in bits]
 
 
 def expression_bits(module, words):
