@@ -132,9 +132,23 @@ with the corner, so the two repairs add up. Skew stays over the 100 ps
 limit, between the top's scan lockup latches and a slice's register
 file clock.
 
-4 Not run
+4 Scan shift
+============
+
+``make scan-shift`` on the routed netlists of f7 and the signed-off
+slice f4_eco traced 64 chains of 1,773 to 1,774 flip-flops, each with
+its two lockup latches, and shifted through all of them::
+
+    FIGURE chains_passed 64 of 64
+    SCAN-SHIFT PASS
+
+The trace first stopped on the f7 netlist, which drives its
+``scan_out`` ports through assign statements that ``scan_chains.py``
+refused. The script now reads a one-bit assign as a join of two nets.
+
+5 Not run
 =========
 
 The whole top sign-off run (DRC, LVS, bench, gatesim, coverage and
 mutants with the rest) and flat timing on the ECO'd databases did not
-run in this pass.
+run in this pass, nor MBIST on these netlists.
