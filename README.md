@@ -22,18 +22,20 @@ in `runs/runs.csv` with their commits. The block is **not signed off**.
 The slice f4 (s22) was repaired by the scripted ECO on sign-off's
 extraction and routed again as f4_eco (s23): its whole `signoff run`
 reads setup +3.0 ps at SS, hold +6.0 ps at FF and slew within the limit
-at every corner, so the two misses of s22 are closed, and the run ends SIGNOFF PASS
-(28 checks pass, DRC, LVS, equivalence, the RTL comparison, gatesim,
+at every corner, so the two misses of s22 are closed, and the run ends
+SIGNOFF PASS (28 checks pass, DRC, LVS, equivalence, the RTL comparison, gatesim,
 mutants and coverage among them). The slice is signed off.
 The top was taken through its final stage on the routed slice (t13):
 at the HBM ports setup misses by up to 32.9 ps at SS and hold by
 13.4 ps at FF, because its trunk is balanced at one corner only
 (`doc/plan.rst` section 9.6), and its whole sign-off run has not been
-made on it. `signoff/pending` lists every known miss.
+made on it. `signoff/pending` lists every known miss. The slice's
+sign-off figures come from s23 at commit 28f0038, the top's from t13
+(layout at aa1c6dc, readings up to 7103c7f).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS, slice | 943 ps | +3.0 ps at sign-off in func and mbist (`u_request` slot_collide[1]), +75.6 ps at TT; shift and capture +3.2 ns at 10 ns (s22: -11.7 ps on 3 endpoints) | s23 | met |
+| Core clock at SS, slice | 943 ps | +3.0 ps at sign-off in func and mbist (`u_request` slot_collide[1]), +75.6 ps at TT; shift and capture met at 10 ns (s22: -11.7 ps on 3 endpoints) | s23 | met |
 | Hold at FF, slice | no violation | +6.0 ps at sign-off at FF, +19.6 ps at SS, every mode | s23 | met |
 | Slew, slice | 320 ps | 318.4 ps at FF, worst pin; every corner within the limit (s22: 26 pins, 335.5 ps) | s23 | met |
 | Core clock at SS, top | 943 ps | sign-off extraction of f7 on the f4 views, func: setup -32.9 ps at SS into `u_slice_3/hbm_rd_data[50]` (four hold buffers, 86 ps, on the path), hold -13.4 ps at FF into `hbm_cmd_ready`, outputs met (+2.2 ps at `hbm4_cmd_wdata`); the window moves by 113 ps between SS and FF with the trunk's wire share (plan 9.6) | t13 | open |
