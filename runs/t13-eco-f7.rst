@@ -146,9 +146,19 @@ The trace first stopped on the f7 netlist, which drives its
 ``scan_out`` ports through assign statements that ``scan_chains.py``
 refused. The script now reads a one-bit assign as a join of two nets.
 
-5 Not run
+5 MBIST
+=======
+
+``make mbist-netlist`` on the same two netlists ran the clean March C-
+and one planted fault in each macro through the TAP::
+
+    MBIST-RUN 47        u_slice_7.u_regfile                           read 47        3.2 s  pass
+    FIGURE macros_named 48 of 48
+    MBIST-MACROS PASS
+
+6 Not run
 =========
 
 The whole top sign-off run (DRC, LVS, bench, gatesim, coverage and
 mutants with the rest) and flat timing on the ECO'd databases did not
-run in this pass, nor MBIST on these netlists.
+run in this pass.

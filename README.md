@@ -48,7 +48,7 @@ sign-off figures come from s23 at commit 28f0038, the top's from t13
 | Channels between slices | at most 10 um | 5.184 um | plan 7.1 | met by construction |
 | Routing layers | slices M1 to M6, top to M7, M8 and M9 power | both levels routed with no violation (slice seven router passes, top nine); DRC, LVS and routing pass at the slice (s20) and the top (t09) | s20, t11 | met |
 | Scan | 64 placement-ordered chains within 2%, lockup latches | chains of 1,773 to 1,774 flops with 128 lockup latches, traced through the routed netlists of the top f7 and the signed-off slice f4_eco; SCAN-SHIFT PASS through all 64 (`make scan-shift`) | t13 | met |
-| MBIST through the TAP | March C- on 48 macros, failing macro named | clean run, then a planted fault in each of the 48 macros, each named through the TAP (48 of 48), on the routed netlists of both levels | r13 | met |
+| MBIST through the TAP | March C- on 48 macros, failing macro named | clean run, then a planted fault in each of the 48 macros, each named through the TAP (48 of 48), on the routed netlists of the top f7 and the signed-off slice f4_eco (`make mbist-netlist`) | t13 | met |
 | Skew | 100 ps block, 30 ps at the link crossings | flat timing of the routed top f7 with the signed-off slice f4_eco, func: 147.1 ps at SS and 120.7 ps at FF (t11: 186.6 and 151.9); link crossings 76.5 ps (SS) and 66.0 ps along the link chain; `tck` 13.2 ps; flat setup -63.3 ps at SS and hold -18.5 ps at FF at the HBM inputs, where the hold buffers of both levels add up (plan 9.6) | t13 | open |
 | Static IR drop | 2.0% top, 0.4% slice, 2.4% summed, at workload power | slice 0.393% on VDD and 0.391% on VSS at the register file; top 1.83% on VDD and 1.94% on VSS at the 960 bump points; summed 2.22% and 2.33% (`make ir-sum`) | s20, t11 | met |
 | Static IR drop per mode | same shares, each mode at its own activity | summed worst drop VDD/VSS: func 1.968/2.061%, mbist 1.173/1.226%, shift and capture 0.319/0.336% (`make ir-modes`, estimates) | r12 | met |
