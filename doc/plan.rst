@@ -749,38 +749,65 @@ top's registers.
 ----------------------------------
 
 Variant f7 was routed on the new trunk and timed with sign-off's
-extraction of it and the routed f4 slice's views, one corner at a time
-in the functional mode (t13). The slice's mean register arrival comes
-from its own sign-off run (s22), added to each slice pin's arrival.
+extraction of it and the routed slice's views, one corner at a time in
+the functional mode (t13, read again on the f4_eco views in t14). The
+arrivals below are each pin's midpoint between its early and late
+arrival, as sign-off's port reference counts them (t14).
 
 =============================================  =========  =========
 Figure                                         SS         FF
 =============================================  =========  =========
-Slice pins, from ``clk`` (ps)                  356-362    305-313
-Slice registers' mean, behind its pin (ps)     335.4      198.7
-Slice registers' mean, from ``clk`` (ps)       about 695  about 511
-Port reference, top registers' mean (ps)       735.5      438.2
-Slice registers against the reference (ps)     -40        +73
-Worst HBM input setup (ps)                     -32.9      +119.4
-Worst HBM input hold (ps)                      +26.4      -13.4
+Slice pins, from ``clk`` (ps)                  382.6-400.5 280.4-294.8
+End of a delay line, from ``clk`` (ps)         493.4-510.9 342.7-356.4
+Top registers' mean, from ``clk`` (ps)         691.9      466.7
+Top registers behind the slice pins (ps)       about 300  about 180
+Slice registers' mean behind its pin (ps)      335.0      not read
 =============================================  =========  =========
 
-The trunk was balanced at the slow corner, and there the slices'
-registers sit 40 ps before the port reference. At the fast corner they
-sit 73 ps after it. The trunk's BUFx24 stages drive several hundred
-microns of M6 and M7 each, so the path to a slice pin is mostly wire and
-falls only from 360 to 310 ps between the corners. The slice's own tree
-and the link stages' delay line and trees are cells, and fall by about
-40%. The port reference is the top registers' mean, which is mostly the
-link stages, so 113 ps of the HBM window move with the corner. No delay
-added to either branch can recover it, since a buffer scales like the
-cells on both. The HBM inputs lose that skew as setup at SS and hold at
-FF, and the hold buffers that the global route put on them (four on
-``hbm3_rd_data[50]``, 86 ps at SS) leave no room for the other. The
-next layout of the top must give the link stages the slice pins'
-make-up: their trees hung at the slice pin's own tap, after the same
-length of trunk wire, with as many buffer stages as the slice's tree,
-or a trunk of shorter stages whose delay is mostly in cells.
+The top's registers sit about 300 ps behind the slice pins at SS and
+180 ps at FF, a ratio of 1.67; the slice's own tree is built of the
+same buffers. The first reading of f7 (t13) compared a late arrival of
+the reference with an early arrival of a slice pin and took their
+5% derates for a corner swing of 113 ps; there is none of that size.
+The slices' pins of slices 0, 1, 4 and 5 arrive 12 to 14 ps after
+those of slices 2, 3, 6 and 7 at both corners, from the routed lengths
+of the second trunk level (``clk_trunk_ww_1`` 114.7 ps against
+``clk_trunk_we_1`` 96.2 ps at SS).
+
+What closes the HBM window is the derates. Against the reference pin
+the timer gives no common-path credit, so a setup check at SS loses
+5% of both whole clock paths, about 0.05 x (692 + 391) = 54 ps, and a
+hold check at FF about 0.05 x (467 + 288) = 38 ps, besides the
+uncertainties of 28 and 8 ps. What is left of the window at each slice
+pin is the sum of its setup slack at SS and its hold slack at FF,
+whatever the clock's split: 15 to 17 ps at ``hbm_cmd_ready``, whose
+slice view uses most of the window (setup time -109.3 ps at SS, hold
+time 142.4 ps at FF), and 50 to 110 ps at the read data pins. A cell
+added on the path takes about twice as much at SS as it gives at FF,
+so the split of a narrow window comes from the choice of cells, one
+pin at a time (section 9.7).
+
+9.7 Port window ECO
+-------------------
+
+The flow's hold repair, in a session with all corners loaded, reads
+another reference register and put up to five hold buffers on each HBM
+read input, which left setup -32.2 ps at SS where hold had 14.9 ps to
+spare at FF. The ECO on the routed top now takes a plan written from
+sessions with one corner each (``flow/dcs/window.tcl``,
+``scripts/port_window.py``, ``make window-top``):
+
+- every slice input pin's worst setup path at SS and hold path at FF,
+  with each top cell on it and its stage delay;
+- a pin whose path holds flow hold buffers loses them, the slowest at
+  SS first, while its estimated hold slack at FF stays at 10 ps or more
+  (flat timing read hold 4 to 6 ps lower than the top with views);
+- a pin that still misses 10 ps of setup or 6 ps of hold is tried with
+  thirteen candidate edits (a delay cell added, the input buffer
+  swapped for another size or flavour), each timed at SS and FF, and
+  takes the one with the largest least slack.
+
+The ECO applies the plan and repairs slew, and leaves hold repair out.
 
 9.4 Slice tree and link crossings
 ---------------------------------

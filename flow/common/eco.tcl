@@ -56,6 +56,77 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------
+# Plan at the slices' input pins (top)
+# ----------------------------------------------------------------------
+
+# ECO_PLAN names a plan from scripts/port_window.py, written from
+# sessions with one corner each, since this session loads several and
+# reads another port reference (flow/dcs/window.tcl). 'remove INST'
+# takes a hold buffer out and joins its loads to its input net, 'swap
+# INST MASTER' changes a cell's master, and 'add PIN MASTER' puts a
+# cell ahead of a slice pin, beside the pin's driver.
+set plan_nets {}
+if {[info exists ::env(ECO_PLAN)] && $::env(ECO_PLAN) ne ""} {
+  set dbu [$block getDbUnitsPerMicron]
+  set plan_counts [dict create remove 0 swap 0 add 0]
+  set handle [open $::env(ECO_PLAN)]
+  set plan_lines [split [read $handle] "\n"]
+  close $handle
+  foreach line $plan_lines {
+    if {$line eq "" || [string index $line 0] eq "#"} { continue }
+    set fields [split $line "\t"]
+    switch -- [lindex $fields 0] {
+      remove {
+        set inst [$block findInst [lindex $fields 1]]
+        if {$inst eq "NULL" || [llength $fields] != 2} {
+          utl::error FLW 989 "eco: plan line '$line' names no instance"
+        }
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        if {[llength [$output getBTerms]] > 0} {
+          utl::error FLW 990 "eco: [$inst getName] drives a port, and the plan removes only buffers ahead of cells"
+        }
+        foreach iterm [$output getITerms] {
+          if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+          }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        lappend plan_nets $input
+      }
+      swap {
+        if {[$block findInst [lindex $fields 1]] eq "NULL" || [llength $fields] != 3} {
+          utl::error FLW 989 "eco: plan line '$line' names no instance"
+        }
+        replace_cell [lindex $fields 1] [lindex $fields 2]
+      }
+      add {
+        if {[llength $fields] != 3} {
+          utl::error FLW 989 "eco: plan line '$line' is not 'add PIN MASTER'"
+        }
+        set pin [get_pins [lindex $fields 1]]
+        set net [get_nets -of_objects $pin]
+        set driver [$block findInst [get_full_name [get_cells -of_objects \
+                      [get_pins -of_objects $net -filter "direction==output"]]]]
+        lassign [$driver getLocation] x y
+        set count [dict get $plan_counts add]
+        insert_buffer -buffer_cell [lindex $fields 2] -net $net -load_pins $pin \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name eco_window_$count -net_name eco_window_net_$count
+      }
+      default {
+        utl::error FLW 989 "eco: plan line '$line' is not remove, swap or add"
+      }
+    }
+    dict incr plan_counts [lindex $fields 0]
+  }
+  utl::info FLW 991 "eco: plan $::env(ECO_PLAN) applied: [dict get $plan_counts remove] buffers removed, \
+    [dict get $plan_counts swap] cells swapped, [dict get $plan_counts add] cells added"
+}
+
+# ----------------------------------------------------------------------
 # Leaf clock nets
 # ----------------------------------------------------------------------
 
@@ -205,7 +276,11 @@ if {$enable_count > 0 && (![info exists ::env(ECO_SETUP)] || $::env(ECO_SETUP))}
   repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 }
 
-repair_timing -hold -hold_margin 5 -verbose
+# The top's hold misses lie at the slices' pins, which the plan above
+# settles one corner at a time: there ECO_HOLD is 0.
+if {![info exists ::env(ECO_HOLD)] || $::env(ECO_HOLD)} {
+  repair_timing -hold -hold_margin 5 -verbose
+}
 
 # Only new and resized cells move in legalization.
 set changed {}
@@ -272,6 +347,10 @@ foreach inst $changed {
       eco_destroy_wire $net
     }
   }
+}
+# input nets of the removed hold buffers
+foreach net $plan_nets {
+  eco_destroy_wire $net
 }
 set own [dict size $touched]
 

@@ -3,7 +3,7 @@
 # Top level flow, included by the root Makefile
 # ----------------------------------------------------------------------
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top final-top eco-top timing-top early-top pictures clean-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top eco-top window-top timing-top early-top pictures clean-top
 
 TOP_VARIANT  ?= base
 TOP_WORK      = $(CURDIR)/build/dcs
@@ -70,8 +70,50 @@ $(TOP_ECO_PARASITICS)/parasitics/SS.spef: $(TOP_OUT)/6_final.gds
 	    -D slice_variant=$(notdir $(DCS_SLICE_VIEWS)) --out $(TOP_ECO_PARASITICS)
 	test -s $@ -a -s $(@D)/TT.spef -a -s $(@D)/FF.spef
 
+# The slices' input pins, timed one corner a session on sign-off's
+# extraction (flow/dcs/window.tcl): the unchanged layout at SS and FF,
+# then each candidate edit on the pins that no hold buffer removal
+# serves, and the plan that the ECO applies (scripts/port_window.py).
+TOP_WINDOW      = $(TOP_ECO_PARASITICS)/window
+WINDOW_CANDIDATES ?= BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL \
+                     swap:BUFx2_ASAP7_75t_SL swap:BUFx2_ASAP7_75t_SL+HB1xp67_ASAP7_75t_SL \
+                     swap:BUFx2_ASAP7_75t_SL+HB2xp67_ASAP7_75t_SL swap:HB2xp67_ASAP7_75t_SL \
+                     swap:HB3xp67_ASAP7_75t_SL swap:BUFx3_ASAP7_75t_L swap:BUFx4f_ASAP7_75t_L \
+                     swap:BUFx4f_ASAP7_75t_SL swap:BUFx6f_ASAP7_75t_L
+WINDOW_TABLES   = $(foreach index,$(shell seq 1 $(words $(WINDOW_CANDIDATES))),$(foreach corner,SS FF,$(TOP_WINDOW)/candidate_$(index)_$(corner).tsv))
+WINDOW_ROAD     = openroad -no_init -no_splash -exit -threads 2
+window_view     = $(DCS_SLICE_VIEWS)/dcs_slice_$(if $(filter SS,$(1)),slow,fast).lib
+window_session  = WINDOW_CORNER=$(1) WINDOW_DB=$(TOP_OUT)/6_final.odb \
+                  WINDOW_SPEF=$(TOP_ECO_PARASITICS)/parasitics/$(1).spef WINDOW_VIEW=$(call window_view,$(1)) \
+                  WINDOW_SDC=$(CURDIR)/constraints/dcs_func.sdc WINDOW_SEQ_DIR=$(TIMING_LIBERTY)
+
+# The sequential libraries with unconditional clock-gate arcs come from
+# flow/analysis.mk, which is read after this file.
+$(TOP_WINDOW)/liberty.done: $(TOP_ECO_PARASITICS)/parasitics/SS.spef
+	$(ANAL_MAKE) $(TIMING_SEQ)
+	mkdir -p $(@D)
+	touch $@
+
+$(TOP_WINDOW)/base_%.tsv: $(TOP_WINDOW)/liberty.done flow/dcs/window.tcl
+	$(call window_session,$*) WINDOW_OUT=$@.part $(WINDOW_ROAD) flow/dcs/window.tcl > $(@:.tsv=.log) 2>&1
+	mv $@.part $@
+
+$(TOP_WINDOW)/pins.txt: $(TOP_WINDOW)/base_SS.tsv $(TOP_WINDOW)/base_FF.tsv scripts/port_window.py
+	python3 scripts/port_window.py pins $(TOP_WINDOW)/base_SS.tsv $(TOP_WINDOW)/base_FF.tsv $@
+
+$(TOP_WINDOW)/candidate_%.tsv: $(TOP_WINDOW)/pins.txt
+	$(call window_session,$(lastword $(subst _, ,$*))) WINDOW_OUT=$@.part \
+	    WINDOW_EDIT='$(word $(firstword $(subst _, ,$*)),$(WINDOW_CANDIDATES))' WINDOW_PINS="$$(cat $<)" \
+	    $(WINDOW_ROAD) flow/dcs/window.tcl > $(@:.tsv=.log) 2>&1
+	mv $@.part $@
+
+$(TOP_WINDOW)/plan.txt: $(WINDOW_TABLES)
+	python3 scripts/port_window.py plan $(TOP_WINDOW)/base_SS.tsv $(TOP_WINDOW)/base_FF.tsv $@ $(WINDOW_TABLES)
+
+window-top: $(TOP_WINDOW)/plan.txt
+
 $(TOP_ECO_OUT)/6_0_eco.odb: $(TOP_OUT)/6_final.gds $(TOP_ECO_PARASITICS)/parasitics/SS.spef flow/common/eco.tcl \
-                            constraints/dcs.sdc
+                            constraints/dcs.sdc $(TOP_WINDOW)/plan.txt
 	mkdir -p $(TOP_ECO_OUT)
 	cp $(TOP_OUT)/1_synth.v $(TOP_ECO_OUT)/
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
@@ -79,11 +121,13 @@ $(TOP_ECO_OUT)/6_0_eco.odb: $(TOP_OUT)/6_final.gds $(TOP_ECO_PARASITICS)/parasit
 	    ECO_DB=$(TOP_OUT)/6_final.odb ECO_SPEF_DIR=$(TOP_ECO_PARASITICS)/parasitics \
 	    ECO_SDC=$(CURDIR)/constraints/dcs_func.sdc \
 	    ECO_CLOCK_SLEW=60 ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L ECO_NEAR_UM=0 \
-	    ECO_ENABLE_BUFFER=BUFx12f_ASAP7_75t_SL ECO_SETUP=0
+	    ECO_ENABLE_BUFFER=BUFx12f_ASAP7_75t_SL ECO_SETUP=0 ECO_HOLD=0 ECO_PLAN=$(TOP_WINDOW)/plan.txt
 
+# The incremental route of f7's first ECO stopped at 525 violations
+# (t13), so every net is routed again from its guides, as on the slice.
 $(TOP_ECO_OUT)/6_1_fill.odb: $(TOP_ECO_OUT)/6_0_eco.odb flow/common/eco_route.tcl
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
-	    ECO_ROUTE_TRIES=3
+	    ECO_ROUTE_TRIES=3 ECO_ROUTE_ALL=1
 
 $(TOP_ECO_OUT)/6_final.gds: $(TOP_ECO_OUT)/6_1_fill.odb $(DCS_SLICE_VIEWS)/6_final.gds
 	$(TOP_ECO_ORFS) do-6_report do-gds

@@ -1,0 +1,136 @@
+# ----------------------------------------------------------------------
+# window.tcl
+# Slack at the slices' input pins, one corner a session
+# ----------------------------------------------------------------------
+
+# The top's ports reach the slices' input pins through an input buffer
+# and the hold buffers that the flow put there. Setup binds at SS and
+# hold at FF, and each is read here in a session with that corner alone,
+# as sign-off reads it: with several corners loaded, at_mean_arrival
+# picks another reference register, and the flow's hold repair on the
+# routed f7 saw 12 ps less hold at hbm_cmd_ready than sign-off's
+# extraction read alone (t13). scripts/port_window.py turns the tables
+# into the ECO's plan.
+#
+# Settings (environment):
+#   WINDOW_CORNER  SS or FF
+#   WINDOW_DB      routed top database
+#   WINDOW_SPEF    sign-off's SPEF of the same corner
+#   WINDOW_VIEW    the slice's Liberty view of the same corner
+#   WINDOW_SDC     constraints of the functional mode
+#   WINDOW_SEQ_DIR sequential libraries from scripts/gate_liberty.tcl
+#   WINDOW_OUT     table written
+#   WINDOW_EDIT    optional: a candidate, steps joined by '+': CELL adds
+#                  a cell of that master ahead of each listed pin, and
+#                  swap:CELL changes the pin's driver to that master
+#   WINDOW_PINS    with WINDOW_EDIT: the slice pins it applies to
+#
+# Without an edit, each line holds a slice input pin, the slack of its
+# worst path at this corner (setup at SS, hold at FF, both in ps), the
+# path's startpoint, and each top cell on the path as
+# instance:master:stage delay. With an edit, each line holds the pin,
+# the candidate, and the setup and hold slack after it.
+
+set corner $::env(WINDOW_CORNER)
+if {$corner ni {SS FF}} {
+  error "WINDOW_CORNER is SS or FF, not $corner"
+}
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+suppress_msg 1212
+foreach flavour {RVT LVT SLVT} {
+  foreach {group stamp} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+    set folder [expr {$group eq "SEQ" ? $::env(WINDOW_SEQ_DIR) : $lib_dir}]
+    set found [glob -nocomplain $folder/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_${stamp}.lib*]
+    if {[llength $found] != 1} {
+      error "window: no library ${group} ${flavour} ${corner} in $folder"
+    }
+    read_liberty [lindex $found 0]
+  }
+}
+read_liberty $::env(WINDOW_VIEW)
+read_db $::env(WINDOW_DB)
+if {![file exists $::env(WINDOW_SPEF)]} {
+  error "window: no SPEF $::env(WINDOW_SPEF)"
+}
+read_spef $::env(WINDOW_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(WINDOW_SDC)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set out [open $::env(WINDOW_OUT) w]
+
+proc window_driver {pin} {
+  set net [get_nets -of_objects [get_pins $pin]]
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    error "window: $pin has [llength $driver] drivers"
+  }
+  return [get_cells -of_objects $driver]
+}
+
+if {[info exists ::env(WINDOW_EDIT)] && $::env(WINDOW_EDIT) ne ""} {
+  set edit $::env(WINDOW_EDIT)
+  set count 0
+  foreach pin $::env(WINDOW_PINS) {
+    set driver [window_driver $pin]
+    lassign [[$block findInst [get_full_name $driver]] getLocation] x y
+    foreach step [split $edit +] {
+      if {[string match swap:* $step]} {
+        replace_cell [get_full_name $driver] [string range $step 5 end]
+      } else {
+        insert_buffer -buffer_cell $step -net [get_nets -of_objects [get_pins $pin]] -load_pins [get_pins $pin] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name window_$count -net_name window_net_$count
+        incr count
+      }
+    }
+  }
+  foreach pin $::env(WINDOW_PINS) {
+    puts $out [format "%s\t%s\t%.1f\t%.1f" $pin $edit \
+      [get_property [get_pins $pin] slack_max] [get_property [get_pins $pin] slack_min]]
+  }
+  close $out
+  puts "WINDOW $corner $edit: [llength $::env(WINDOW_PINS)] pins"
+  exit 0
+}
+
+set side [expr {$corner eq "SS" ? "max" : "min"}]
+set count 0
+foreach pin [get_pins u_slice_*/*] {
+  if {[get_property $pin direction] ne "input"} { continue }
+  set name [get_full_name $pin]
+  # the clock, supplies and pins held by case analysis or tied
+  if {[regexp {/(clk|VDD|VSS|scan_en|scan_mode|slice_id.*|rst_n)$} $name]} { continue }
+  if {[llength [get_nets -quiet -of_objects $pin]] == 0} { continue }
+  set paths [find_timing_paths -to $pin -path_delay $side -group_path_count 1]
+  if {[llength $paths] == 0} { continue }
+  set path [lindex $paths 0]
+  set cells {}
+  set open_inst ""
+  foreach point [get_property $path points] {
+    set point_pin [get_property $point pin]
+    set point_name [get_full_name $point_pin]
+    set arrival [get_property $point arrival]
+    if {$open_inst ne "" && ![string match ${open_inst}/* $point_name]} {
+      lappend cells [format "%s:%s:%.1f" $open_inst $open_master [expr {$arrival - $open_arrival}]]
+      set open_inst ""
+    }
+    if {[get_property $point_pin direction] eq "input" && [string first / $point_name] > 0 &&
+        ![string match u_slice_* $point_name]} {
+      set inst [get_cells -of_objects $point_pin]
+      set open_inst [get_full_name $inst]
+      set open_master [get_property $inst ref_name]
+      set open_arrival $arrival
+    }
+  }
+  puts $out [format "%s\t%.1f\t%s\t%s" $name [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [join $cells ,]]
+  incr count
+}
+close $out
+if {$count < 1000} {
+  error "window: only $count slice input pins timed"
+}
+puts "WINDOW $corner: $count pins"
