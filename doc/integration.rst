@@ -14,10 +14,11 @@ Annatto-DCS integration notes
 holds eight placements of the hard slice ``dcs_slice`` (195.264 by
 167.940 um) and the top's own logic in the strip below them. The HBM
 ports are on the north edge, the L2 ports on the south edge, and the
-TAP and scan ports on the west edge. The views come from the routed
-slice of run s20 (variant f3) and the routed top of run t11 (variant
-f6). The block is not signed off, and section 11 lists what is still
-open.
+TAP and scan ports on the west edge. The figures in these notes come from
+the signed-off slice of run s23 (variant f4_eco) and the routed top of
+run t14 (variant f7_eco) unless a table names another run; the last
+hand-off folder was made on earlier variants (h01: slice f3, top f6).
+Section 11 lists what is still open.
 
 2 Clock
 =======
@@ -33,25 +34,23 @@ runs at 20 ns and is asynchronous to ``clk``.
 2.2 Insertion
 -------------
 
-The top's tree is a balanced trunk from the pin to one tap under each
-slice. Each slice's clock pin hangs on the trunk ahead of its tap and is
-delayed so that the slice's registers meet the top's registers at their
-mean (plan, section 9). The insertion at SS is given below. The figures
-of t11 come from its clock tree step and are estimates for the routed
-top. Those of h01 were measured on the final netlists with their
-extracted parasitics, each level on its own, while the hand-off
-constraints were written.
+The top's tree is a buffered binary trunk on M6 and M7 from the pin to
+one tap under each slice (plan, section 9.1). Each slice's clock pin
+hangs directly on its tap, and the top's registers under a slice hang
+on a line of five buffers behind the same tap, then a local tree. The
+figures below are each point's midpoint between its early and late
+arrival, read on sign-off's extraction of the routed top f7 with the
+views of the signed-off slice f4_eco, one corner a session (t14; the
+ECO of t14 changed no clock net above the leaves).
 
-=========================================  ==============  =====
-Point                                      At SS           Run
-=========================================  ==============  =====
-taps, before their delay stages            686 to 800 ps   t11
-slice clock pins, before their stages      516 to 566 ps   t11
-top registers, mean                        871.9 ps        t11
-top registers, mean, routed                802.3 ps        h01
-slice registers from the slice pin, mean   319.4 ps        h01
-``tap_tck`` registers, mean                93.6 ps         h01
-=========================================  ==============  =====
+=========================================  ==============  ==============  =====
+Point                                      At SS           At FF           Run
+=========================================  ==============  ==============  =====
+slice clock pins                           382.6-400.5 ps  280.4-294.8 ps  t14
+ends of the delay lines                    493.4-510.9 ps  342.7-356.4 ps  t14
+top registers, mean                        691.9 ps        466.7 ps        t14
+slice registers from the slice pin, mean   335.0 ps                        s23
+=========================================  ==============  ==============  =====
 
 2.3 Port windows
 ----------------
@@ -377,30 +376,28 @@ dcs        FF      27.9       0.0       0          -57.2     -18,865.1  1,077   
 11 Known limits
 ===============
 
-The design is not signed off. The misses below stand in the pending
-list of sign-off, each with the run that measured it.
+Both levels are signed off (s23, t14). The items below stand in the
+pending list or among the project's own checks, each with the run that
+measured it.
 
 ==========================  ==========================================================  =====
 Item                        Figure                                                      Run
 ==========================  ==========================================================  =====
-Slice setup at SS           -55.3 ps, 359 endpoints, return buffer to ``l2_rsp_id``     s20
-Slice slew                  35 to 38 pins over 320 ps, worst 411.7 ps                   s20
-Slice RTL comparison        ``l2_rsp_data`` register reported unequal                   s20
-Slice utilization           58.1% of the core against 53%                               s20
-Top setup at SS             -76.1 ps from ``hbm7_cmd_ready`` into ``u_slice_7``,        t11
-                            output setup -36.5 ps at ``hbm0_cmd_valid``
-Top hold                    -62.1 ps (SS) to -57.2 ps (FF) at the slices'               t11
-                            ``hbm_cmd_ready`` and ``hbm_rd_data``
-Top slew                    630 pins over 320 ps at SS, worst 569 ps                    t11
-Top clock-pin slew          45 pins over 60 ps at TT, worst 143.9 ps                    t11
-Skew, flat                  186.6 ps at SS against 100 ps, link crossings 98.9 ps       t11
-                            against 30 ps
-Flat timing, func           setup -121.5 ps at SS, hold -71.1 ps at SS                  t11
-Top sign-off run            DRC, LVS and the function checks not run on f6, last        t09
-                            whole run SIGNOFF FAIL
+Top sign-off run            SIGNOFF PASS dcs (29 checks); setup +0.2 ps and hold         t14
+                            +0.1 ps at ``hbm_cmd_ready``, no margin left at that pin
+Flat timing                 func and mbist: setup -36.0 ps at SS and hold -2.3 ps at     t14
+                            FF, both at ``hbm_cmd_ready``; HBM read inputs -8.4 ps
+                            and L2 valid and ready inputs -19.2 ps of setup at SS;
+                            shift and capture: hold -2.3 ps at FF at the same pins
+Skew, flat                  149.3 ps at SS and 121.6 ps at FF against 100 ps; link      t14
+                            crossings 77.2 ps against 30 ps; the slice's own register
+                            spread is 109.7 ps (s23)
 ==========================  ==========================================================  =====
 
-The HBM port windows of section 2.3 are where the top misses. The
-5% derates over about 870 ps of insertion leave less than the window
-that the 613 ps budget allows, so the HBM timing at the chip boundary
-will move when the trunk is shortened.
+The HBM port windows of section 2.3 are where the block is tightest.
+Against the top's own registers, as sign-off reads the top with the
+slice views, ``hbm_cmd_ready`` keeps +0.2 ps of setup at SS and +0.1 ps
+of hold at FF (t14); against the mean of both levels' registers, as
+flat timing reads the block, its window is negative. The 5% derates
+over both whole clock paths take about 54 ps at SS and 38 ps at FF of
+each port's window (plan, section 9.6).

@@ -754,15 +754,15 @@ the functional mode (t13, read again on the f4_eco views in t14). The
 arrivals below are each pin's midpoint between its early and late
 arrival, as sign-off's port reference counts them (t14).
 
-=============================================  =========  =========
-Figure                                         SS         FF
-=============================================  =========  =========
-Slice pins, from ``clk`` (ps)                  382.6-400.5 280.4-294.8
-End of a delay line, from ``clk`` (ps)         493.4-510.9 342.7-356.4
-Top registers' mean, from ``clk`` (ps)         691.9      466.7
-Top registers behind the slice pins (ps)       about 300  about 180
-Slice registers' mean behind its pin (ps)      335.0      not read
-=============================================  =========  =========
+=============================================  ===========  ===========
+Figure                                         SS           FF
+=============================================  ===========  ===========
+Slice pins, from ``clk`` (ps)                  382.6-400.5  280.4-294.8
+End of a delay line, from ``clk`` (ps)         493.4-510.9  342.7-356.4
+Top registers' mean, from ``clk`` (ps)         691.9        466.7
+Top registers behind the slice pins (ps)       about 300    about 180
+Slice registers' mean behind its pin (ps)      335.0        not read
+=============================================  ===========  ===========
 
 The top's registers sit about 300 ps behind the slice pins at SS and
 180 ps at FF, a ratio of 1.67; the slice's own tree is built of the
@@ -808,6 +808,19 @@ sessions with one corner each (``flow/dcs/window.tcl``,
   takes the one with the largest least slack.
 
 The ECO applies the plan and repairs slew, and leaves hold repair out.
+On f7 (t14) the plan removed 4,847 hold buffers on 2,670 pins and added
+or swapped 27 cells on 24 pins, and after the full reroute sign-off's
+extraction read setup +0.2 ps at SS and hold +0.1 ps at FF, both at
+``hbm_cmd_ready``, with the HBM read inputs at +22.1 ps and +6.6 ps.
+
+Flat timing reads the same pins against the mean of both levels'
+registers, about 30 ps after the top's own at SS, and there the
+``hbm_cmd_ready`` window is negative: setup -36.0 ps at SS and hold
+-2.3 ps at FF (t14). The two readings agree only when the top's
+registers are clocked with the slices' mean, and then the top's own
+check loses the same 30 ps at ``hbm_cmd_ready``. The pin's window has
+to grow inside the slice: fewer of its paths from the pin in series
+with logic, or its capture registers clocked with the slice's mean.
 
 9.4 Slice tree and link crossings
 ---------------------------------

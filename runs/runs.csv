@@ -36,3 +36,4 @@ t12-route-f7,2026-12-24,3545d85,dcs,detailed route,-58.1,,-12.0,0,0,,,new clock 
 s22-route-f4,2026-12-24,4477407,dcs_slice,sign-off,-11.7,-27.8,6.5,0,0,11726,,revised RTL (identifier registers; two-slot HBM command queue with select copies; DONE and fallback map words after the controller takes the writes; map restore and zeroing order fixes); tie repair after placement; 6346 + 622 hold buffers; global route 47.2% without overflow; router clean (1 h 40 min on twelve threads); whole sign-off run: 25 checks pass, rtl fails only on its stale pending row (removed), setup -11.7 ps on 3 endpoints and slew on 26 pins at FF open; variant f4
 s23-eco-f4,2026-12-24,28f0038,dcs_slice,sign-off,3.0,0.0,6.0,0,0,,,scripted ECO on sign-off's extraction of f4 with the func constraints: 13 cells resized and one cloned; the R4 clock gate's enable buffered ahead of its ENA pins; 6 slew buffers and 3 hold buffers; one leaf clock net split; every net routed again from its guide after two incremental tries stopped on DRT-1231 (2 h 3 min on twelve threads; 32 GB); slew 318.4 ps at FF; variant f4_eco
 t13-eco-f7,2026-12-24,aa1c6dc,dcs,ECO route,-32.9,,-13.4,0,,,,final stage of f7 on the f4 views; sign-off extraction read one corner a session: setup -32.9 ps at SS at the slice HBM input pins and hold -13.4 ps at FF at hbm_cmd_ready (the trunk balanced at SS only; 113 ps of corner-dependent window); 24 slew pins at SS on link drivers into codec_rsp_data; ECO without setup repair (51 slew nets and 7 hold buffers; 62 cells; 116 nets); its incremental route stopped once on DRT-1231 and then stuck at 525 violations (382 shorts), so the ECO database is not used; variant f7_eco
+t14-eco-f7,2026-12-24,9fcc6e3,dcs,sign-off,0.2,0.0,0.1,0,0,,,port window ECO on f7 from one-corner sessions on sign-off's extraction (4847 hold buffers removed on 2670 slice input pins; 27 cells added or swapped on 24 pins; 30 slew buffers and 23 resized; one leaf clock net split); every net routed again from its guides (eight passes; 41 min on twelve threads; 16.6 GB); whole sign-off run SIGNOFF PASS dcs with 29 checks; setup +0.2 ps at SS and hold +0.1 ps at FF at hbm_cmd_ready; flat timing -36.0 ps setup SS and -2.3 ps hold FF; flat skew 149.3 ps SS; scan 64 of 64 and MBIST 48 of 48 on the routed netlists; variant f7_eco

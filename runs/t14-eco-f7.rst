@@ -38,18 +38,18 @@ pin arrival; corrected in ``doc/plan.rst`` section 9.6.
 Worst slack of each slice input pin group, setup at SS and hold at FF
 (``flow/dcs/window.tcl``, func), before and after the ECO:
 
-==================  ===========  ===========  ===========  ===========
-Pins                f7 setup     f7 hold      f7_eco setup f7_eco hold
-==================  ===========  ===========  ===========  ===========
-``hbm_rd_data``     -32.2        +14.9        +22.1        +6.6
-``hbm_rd_tag``      -26.4        +17.3        +25.9        +9.6
-``hbm_rd_valid``    -26.4        +26.9        +26.7        +15.9
-``hbm_cmd_ready``   +13.5        -13.3        +0.2         +0.1
-``l2_req_valid``    -18.7        +12.6        +12.4        +7.5
-``l2_rsp_ready``    +1.7         +11.8        +13.7        +10.3
-``l2_req_data``     +94.0        -1.1         +93.5        +7.6
-``l2_req_addr``     +122.7       +20.4        +189.0       +8.5
-==================  ===========  ===========  ===========  ===========
+==================  ============  ============  ============  ============
+Pins                f7 setup      f7 hold       f7_eco setup  f7_eco hold
+==================  ============  ============  ============  ============
+``hbm_rd_data``     -32.2         +14.9         +22.1         +6.6
+``hbm_rd_tag``      -26.4         +17.3         +25.9         +9.6
+``hbm_rd_valid``    -26.4         +26.9         +26.7         +15.9
+``hbm_cmd_ready``   +13.5         -13.3         +0.2          +0.1
+``l2_req_valid``    -18.7         +12.6         +12.4         +7.5
+``l2_rsp_ready``    +1.7          +11.8         +13.7         +10.3
+``l2_req_data``     +94.0         -1.1          +93.5         +7.6
+``l2_req_addr``     +122.7        +20.4         +189.0        +8.5
+==================  ============  ============  ============  ============
 
 2 Plan and ECO
 ==============
@@ -94,20 +94,42 @@ passes, 41 min of detailed routing on twelve threads, 16.6 GB peak,
 slice_variant=f4_eco``, then OpenSTA one corner a session on it with the
 f4_eco views and the func constraints:
 
-=====  ==========  ==========  ==========================================
-Corner Setup (ps)  Hold (ps)   Other
-=====  ==========  ==========  ==========================================
-SS     +0.2        +24.3       no slew or capacitance violation; register
-                               clock pins at most 55.9 ps
-FF     +116.4      +0.1        none
-TT     +75.3       +12.7       clock pins at most 48.4 ps (limit 60)
-=====  ==========  ==========  ==========================================
+======  ==========  ==========  ==========================================
+Corner  Setup (ps)  Hold (ps)   Other
+======  ==========  ==========  ==========================================
+SS      +0.2        +24.3       no slew or capacitance violation; register
+                                clock pins at most 55.9 ps
+FF      +116.4      +0.1        none
+TT      +75.3       +12.7       clock pins at most 48.4 ps (limit 60)
+======  ==========  ==========  ==========================================
 
 Both worst paths are ``hbm_cmd_ready`` (setup into ``u_slice_0``, hold
 into ``u_slice_5``). In the mbist mode the worst slice pin reads +0.2 ps
 at SS and +0.1 ps at FF, in shift and capture +0.1 ps of hold at FF.
 
-5 Scan and MBIST on the routed netlists
+5 Whole sign-off run
+====================
+
+``signoff run signoff/dcs.toml -D variant=f7_eco -D slice_variant=f4_eco
+-j 6 --record``, started again alone after the first try was stopped for
+memory (section 7), finished after 6,334 s::
+
+    PASS  slack        84 of 84 items passed, 762 s
+    PASS  lvs          7 of 7 items passed, 1168 s
+    PASS  exceptions   3 of 3 items passed, 3837 s
+    PASS  clocks       32 of 32 items passed, 3837 s
+    PASS  drc          3 of 3 items passed, 6334 s
+            note: the deck ran on 709 of the die's 3542 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS dcs: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup slack +0.199 ps, hold slack +0.063 ps, cell area
+7,927.9 um2 of top cells, 1,869,300 um of wire, 590.2 mW, 15 exceptions
+over 16,346 endpoints (``runs/signoff.csv``). The rows of the top's
+slack, slew, clock slew and levels were taken off ``signoff/pending``
+before the run, which read no pending row of the top.
+
+6 Scan and MBIST on the routed netlists
 =======================================
 
 ``make scan-shift`` on the final netlists of f7_eco and the signed-off
@@ -124,7 +146,7 @@ and one planted fault in each macro through the TAP::
     FIGURE macros_named 48 of 48
     MBIST-MACROS PASS
 
-6 Flat timing and skew
+7 Flat timing and skew
 ======================
 
 ``make flat-timing`` on the final netlists and sign-off's SPEF of both
@@ -144,6 +166,12 @@ clk skew               149.3       121.6       149.3       121.6
 Link crossings, slice  77.2        52.7        77.2        52.7
 Link chain             67.1        49.1        67.1        49.1
 =====================  ==========  ==========  ==========  ==========
+
+The shift and capture sessions ran afterwards, one at a time: setup
++1,812.3 ps at SS and +1,887.3 ps at FF at the 10 ns test clock, hold
++19.1 ps at SS and -2.3 ps at FF (TNS -6.5 ps), the same three
+``hbm_cmd_ready`` pins (slices 1, 4 and 5, -1.3 to -2.3 ps); skew and
+link crossings as in func. All eight sessions finished.
 
 Setup TNS at SS fell from -77,494.8 ps (t13) to -4,454.9 ps. The worst
 setup and hold are at ``hbm_cmd_ready``: the flat reference is the mean

@@ -10,7 +10,7 @@ shared strong-ECC codec at the top, beside the TAP, the MBIST controller
 and the configuration registers. The block is hardened as two levels:
 `dcs_slice`, placed eight times with one outline, and the top `dcs`.
 
-![The top dcs, routed variant f7 on the f4 slice: slice outlines, their macros, the top's cells and the clock trunk](runs/pictures/dcs_top.png)
+![The top dcs, routed variant f7_eco on the signed-off slice f4_eco: slice outlines, their macros, the top's cells and the clock trunk](runs/pictures/dcs_top.png)
 
 The RTL was frozen at 0165d1d and revised once since, for the slice's
 setup paths named by the s20 sign-off report and for the functional
@@ -18,27 +18,36 @@ misses that bench runs and design review found (findings DR-18 to DR-32
 in `doc/design_review.rst`).
 
 The figures below come from the runs named in the last column, recorded
-in `runs/runs.csv` with their commits. The block is **not signed off**.
+in `runs/runs.csv` with their commits. Both levels are signed off by whole `signoff run`s: `dcs_slice` (s23) and `dcs` (t14). The block is not released: flat timing of both levels and the block skew miss.
 The slice f4 (s22) was repaired by the scripted ECO on sign-off's
 extraction and routed again as f4_eco (s23): its whole `signoff run`
 reads setup +3.0 ps at SS, hold +6.0 ps at FF and slew within the limit
 at every corner, so the two misses of s22 are closed, and the run ends
 SIGNOFF PASS (28 checks pass, DRC, LVS, equivalence, the RTL comparison, gatesim,
 mutants and coverage among them). The slice is signed off.
-The top was taken through its final stage on the routed slice (t13):
-at the HBM ports setup misses by up to 32.9 ps at SS and hold by
-13.4 ps at FF, because its trunk is balanced at one corner only
-(`doc/plan.rst` section 9.6), and its whole sign-off run has not been
-made on it. `signoff/pending` lists every known miss. The slice's
-sign-off figures come from s23 at commit 28f0038, the top's from t13
-(layout at aa1c6dc, readings up to 7103c7f).
+The top f7 was repaired by the scripted ECO with a plan for the slices'
+input pins written one corner a session (t14): 4,847 of the flow's hold
+buffers came off the HBM and L2 inputs and 27 cells were added or
+swapped at the narrowest windows, and the top was routed again as
+f7_eco. On sign-off's extraction it reads setup +0.2 ps at SS and hold
++0.1 ps at FF, both at `hbm_cmd_ready`, whose window is 15 to 17 ps wide
+(`doc/plan.rst` sections 9.6 and 9.7). Its whole `signoff run -D
+variant=f7_eco -D slice_variant=f4_eco` ends **SIGNOFF PASS dcs** with
+29 checks passed (DRC, LVS, routing, slack in every mode at every
+corner, electrical, clocks, exceptions, equivalence, the RTL
+comparison, bench, gatesim, coverage, mutants, IR and levels among
+them): the top is signed off on the signed-off slice.
+Flat timing of both levels and the block skew still miss (below).
+`signoff/pending` lists every known miss. The slice's sign-off figures
+come from s23 at commit 28f0038, the top's from t14 (layout and
+readings at 9fcc6e3).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock at SS, slice | 943 ps | +3.0 ps at sign-off in func and mbist (`u_request` slot_collide[1]), +75.6 ps at TT; shift and capture met at 10 ns (s22: -11.7 ps on 3 endpoints) | s23 | met |
 | Hold at FF, slice | no violation | +6.0 ps at sign-off at FF, +19.6 ps at SS, every mode | s23 | met |
 | Slew, slice | 320 ps | 318.4 ps at FF, worst pin; every corner within the limit (s22: 26 pins, 335.5 ps) | s23 | met |
-| Core clock at SS, top | 943 ps | sign-off extraction of f7 on the f4 views, func: setup -32.9 ps at SS into `u_slice_3/hbm_rd_data[50]` (four hold buffers, 86 ps, on the path), hold -13.4 ps at FF into `hbm_cmd_ready`, outputs met (+2.2 ps at `hbm4_cmd_wdata`); the window moves by 113 ps between SS and FF with the trunk's wire share (plan 9.6) | t13 | open |
+| Core clock at SS, top | 943 ps | whole sign-off run of f7_eco on f4_eco: setup +0.2 ps at SS and hold +0.1 ps at FF (both at `hbm_cmd_ready`, whose window is 15 to 17 ps), slack passes 84 of 84 items over four modes and three corners; HBM read inputs +22.1 ps at SS and +6.6 ps at FF (t13: -32.9 ps setup, -13.4 ps hold) | t14 | met |
 | Hit latency | 5 cycles from HBM port to L2 port | exact 5 cycles asserted on every normal beat, and after a stall once the queue has drained | b01, DR-17 | met in RTL simulation |
 | Sustained read rate | at least 900 beats per 1,000 cycles | 976 (lowest slice, workload run) | b01 | met in RTL simulation |
 | Slice utilization | 53% | 53.2% after placement, as the outline was sized (s20 and s22); the routed figure is reported beside it by `make utilization-channels` (58.1% in s20) | s22 | met |
@@ -46,10 +55,11 @@ sign-off figures come from s23 at commit 28f0038, the top's from t13
 | Top's own logic | 28,000 cells (limit) | 25,997 cells at synthesis | t04 | met |
 | SLVT share | at most 32% of cells | 9.9% slice, 11.0% top, 9.9% block on the routed databases | t11 | met |
 | Channels between slices | at most 10 um | 5.184 um | plan 7.1 | met by construction |
-| Routing layers | slices M1 to M6, top to M7, M8 and M9 power | both levels routed with no violation (slice seven router passes, top nine); DRC, LVS and routing pass at the slice (s20) and the top (t09) | s20, t11 | met |
-| Scan | 64 placement-ordered chains within 2%, lockup latches | chains of 1,773 to 1,774 flops with 128 lockup latches, traced through the routed netlists of the top f7 and the signed-off slice f4_eco; SCAN-SHIFT PASS through all 64 (`make scan-shift`) | t13 | met |
-| MBIST through the TAP | March C- on 48 macros, failing macro named | clean run, then a planted fault in each of the 48 macros, each named through the TAP (48 of 48), on the routed netlists of the top f7 and the signed-off slice f4_eco (`make mbist-netlist`) | t13 | met |
-| Skew | 100 ps block, 30 ps at the link crossings | flat timing of the routed top f7 with the signed-off slice f4_eco, func: 147.1 ps at SS and 120.7 ps at FF (t11: 186.6 and 151.9); link crossings 76.5 ps (SS) and 66.0 ps along the link chain; `tck` 13.2 ps; flat setup -63.3 ps at SS and hold -18.5 ps at FF at the HBM inputs, where the hold buffers of both levels add up (plan 9.6) | t13 | open |
+| Routing layers | slices M1 to M6, top to M7, M8 and M9 power | both levels routed with no violation; DRC, LVS and routing pass in the whole sign-off runs of the slice (s23) and the top (t14; the top rerouted from its guides in eight passes) | s23, t14 | met |
+| Scan | 64 placement-ordered chains within 2%, lockup latches | chains of 1,773 to 1,774 flops with 128 lockup latches, traced through the routed netlists of the top f7_eco and the signed-off slice f4_eco; SCAN-SHIFT PASS through all 64 (`make scan-shift`) | t14 | met |
+| MBIST through the TAP | March C- on 48 macros, failing macro named | clean run, then a planted fault in each of the 48 macros, each named through the TAP (48 of 48), on the routed netlists of the top f7_eco and the signed-off slice f4_eco (`make mbist-netlist`) | t14 | met |
+| Skew | 100 ps block, 30 ps at the link crossings | flat timing of the routed top f7_eco with the signed-off slice f4_eco, func: 149.3 ps at SS and 121.6 ps at FF (t13: 147.1 and 120.7, t11: 186.6 and 151.9); link crossings 77.2 ps (SS) and 67.1 ps along the link chain; `tck` 13.1 ps. The slice's own register spread is 109.7 ps (s23), over the limit alone | t14 | missed |
+| Flat timing | every mode at SS and FF | f7_eco with f4_eco, func and mbist: setup -36.0 ps at SS (t13: -63.3), hold -2.3 ps at FF (t13: -18.5), both at `hbm_cmd_ready`, whose window at the flat reference is negative; shift and capture setup met at 10 ns, hold -2.3 ps at FF at the same pins | t14 | open |
 | Static IR drop | 2.0% top, 0.4% slice, 2.4% summed, at workload power | slice 0.393% on VDD and 0.391% on VSS at the register file; top 1.83% on VDD and 1.94% on VSS at the 960 bump points; summed 2.22% and 2.33% (`make ir-sum`) | s20, t11 | met |
 | Static IR drop per mode | same shares, each mode at its own activity | summed worst drop VDD/VSS: func 1.968/2.061%, mbist 1.173/1.226%, shift and capture 0.319/0.336% (`make ir-modes`, estimates) | r12 | met |
 | Bench, coverage, mutants | signoff bars | bench 12 of 12 runs on the revised RTL, among them `mbist_clear`, `held_write` and `cut_fallback`, which failed before the fixes; coverage passes; mutants 30 of 30 and 19 of 20 in control logic | CI | met |
@@ -67,19 +77,28 @@ sum), and CI (`make ci`) with the function checks and coverage, the
 slice flow through global placement with its constraint, chain and
 floorplan gates, and `signoff run --early` at both levels.
 
-Closed in this pass: the slice's setup and slew at sign-off, by the
-scripted ECO on sign-off's extraction of the routed slice (s23). The ECO
-now reads the func mode's constraints, since with the flow's constraints
-it spent its effort on clock gate SE pins that sign-off holds still,
-buffers each clock gate enable net that still misses setup (the return
-buffer's R4 gate), and routes the repaired slice again from its guides
-after the incremental route stopped twice on pins without access. The
-hand-off now carries sign-off's SPEF for each corner and per-mode timing
-reports of both levels and the flat block (`make timing-reports`,
-`doc/integration.rst` section 10), and the README's picture shows the
-top's slices, macros, cells and clock trunk.
+Closed in this pass: the top's timing at the slices' input pins. The
+flow's hold repair, run with every corner loaded, had read another port
+reference than sign-off's and stacked up to five hold buffers on each
+HBM read input. `make window-top` now times every slice input pin at SS
+and at FF in sessions of one corner each, on sign-off's extraction, and
+writes a plan that the ECO applies: hold buffers come off while hold
+keeps 10 ps at FF, and each pin that still misses gets the delay or
+input buffer of thirteen candidates, each timed, that leaves it the
+largest least slack. The top is then routed again from its guides
+(eight passes, clean). The reading of t13 that the trunk moved the HBM
+window by 113 ps between the corners was wrong: it set a derated late
+arrival against an early one. The window is closed by the 5% derates
+over both whole clock paths, about 54 ps at SS and 38 ps at FF
+(`doc/plan.rst` section 9.6).
 
-Closed in the previous pass: the slice's setup paths at their cause in
+Closed in the previous pass: the slice's setup and slew at sign-off, by
+the scripted ECO on sign-off's extraction of the routed slice (s23), the
+hand-off's SPEF per corner and per-mode timing reports (`make
+timing-reports`, `doc/integration.rst` section 10), and the README's
+picture of the top.
+
+Closed before: the slice's setup paths at their cause in
 the RTL (identifier registers, a two-slot HBM command queue), the RTL
 comparison of `l2_rsp_data`, the slice's slew at one tie net of 130
 loads, utilization judged after placement, the top's exceptions, flat
@@ -87,21 +106,21 @@ timing in the mbist and capture modes, MBIST on the routed netlist for
 all 48 macros, the per-mode IR reports, pin orders, chain descriptions
 and the integration notes (`doc/integration.rst`).
 
-Open, in the order of the next pass: the top's clock, whose trunk is
-balanced at SS only, so that the HBM window moves by 113 ps between SS
-and FF (setup -32.9 ps at SS and hold -13.4 ps at FF at the slice pins,
-t13, `doc/plan.rst` section 9.6); the link stages' trees must hang at
-the slice pins' own taps with the slice tree's depth, or the trunk be
-made of shorter, cell-dominated stages, and the top be built again from
-its tree stage. Then the top's ECO (on f7 its incremental route stuck
-at 525 violations, t13), its whole sign-off run with DRC and LVS, and flat timing and skew on the final databases of both levels.
-The block skew target of 100 ps needs the same change, since the
-slices' registers sit 40 ps before the top's at SS and 73 ps after them
-at FF, on top of the slice's own register spread (109.7 ps in s23's
-sign-off figures, 75.1 ps in s22's). Also open: the slice's HBM
+Open: flat timing, where `hbm_cmd_ready` misses setup at SS
+by 36.0 ps and hold at FF by 2.3 ps at the flat reference (the mean of
+all registers of both levels, which sits about 30 ps after the top's
+own at SS by t14's figures); the window there is negative, since the
+slice's own paths from that pin take most of the port's window and the
+derates the rest, and closing it needs the slice's
+`hbm_cmd_ready` paths or its clock changed in a new slice build. The
+block skew of 100 ps is missed: the slice's own register spread is
+109.7 ps (s23), over the limit before any top offset. Two top tree
+designs missed it (t11 186.6 ps, t13 147.1 ps; t14 keeps t13's tree,
+149.3 ps), and a third attempt needs the slice's tree built again. Also open: the slice's HBM
 output path through the reset synchronizer's tree to the
 `hbm_cmd_valid` gate, the trunk's balance at another slice pitch
-(DR-44), and release 1.0, which waits for both levels to be signed off.
+(DR-44), the 12 to 14 ps between the trunk's two halves, and release
+1.0 (`make handoff` on the signed-off databases).
 
 Weaknesses found and not yet fixed:
 
@@ -168,6 +187,7 @@ floorplan and chain checks with their spoiled cases, and `signoff run
 | `make views-slice` | the slice's abstract LEF and one Liberty view a corner, each in a session of its own |
 | `make eco-slice`, `views-eco-slice` | the scripted ECO on the routed slice (variant `<variant>_eco`) to GDS, and its views |
 | `make synth-top`, `place-top`, `cts-top`, `route-top`, `final-top` | the top at each stage, to GDS |
+| `make window-top`, `eco-top` | the slice input pins of the routed top timed one corner a session and the ECO's plan from them, then the scripted ECO on the routed top (variant `<variant>_eco`) to GDS |
 | `make handoff` | the hand-off views of both levels in `build/handoff`: GDS, abstract LEF, Liberty for each corner, netlist, SPEF, the flow's SDC and one SDC a mode, pin orders and chain descriptions, timing reports, with a manifest and their SHA-256 sums (`doc/integration.rst` section 8) |
 | `make pin-orders`, `scan-chains`, `mode-sdc` | the parts of the hand-off written from the routed databases and final netlists |
 | `make timing-reports`, `flat-reports`, `timing-reports-cases` | per mode and corner the timing summary, worst path of each path group and port paths of each level from its sign-off run folder, and of the flat block; the spoiled inputs that must fail (`doc/integration.rst` section 10) |
