@@ -131,6 +131,7 @@ $(SLICE_ECO_OUT)/6_1_fill.odb: $(SLICE_ECO_OUT)/6_0_eco.odb flow/common/eco_rout
 
 $(SLICE_ECO_OUT)/6_final.gds: $(SLICE_ECO_OUT)/6_1_fill.odb
 	$(SLICE_ECO_ORFS) do-6_report do-gds
+	cp $(SLICE_ECO_OUT)/6_1_fill.sdc $(SLICE_ECO_OUT)/6_final.sdc
 
 eco-slice: $(SLICE_ECO_OUT)/6_final.gds
 

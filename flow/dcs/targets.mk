@@ -115,7 +115,7 @@ window-top: $(TOP_WINDOW)/plan.txt
 $(TOP_ECO_OUT)/6_0_eco.odb: $(TOP_OUT)/6_final.gds $(TOP_ECO_PARASITICS)/parasitics/SS.spef flow/common/eco.tcl \
                             constraints/dcs.sdc $(TOP_WINDOW)/plan.txt
 	mkdir -p $(TOP_ECO_OUT)
-	cp $(TOP_OUT)/1_synth.v $(TOP_ECO_OUT)/
+	cp $(TOP_OUT)/1_synth.v $(TOP_OUT)/scan_chains.txt $(TOP_ECO_OUT)/
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    CORNERS='slow fast typ' TYP_LIB_FILES='$(TOP_TYP_LIBS)' \
 	    ECO_DB=$(TOP_OUT)/6_final.odb ECO_SPEF_DIR=$(TOP_ECO_PARASITICS)/parasitics \
@@ -131,6 +131,7 @@ $(TOP_ECO_OUT)/6_1_fill.odb: $(TOP_ECO_OUT)/6_0_eco.odb flow/common/eco_route.tc
 
 $(TOP_ECO_OUT)/6_final.gds: $(TOP_ECO_OUT)/6_1_fill.odb $(DCS_SLICE_VIEWS)/6_final.gds
 	$(TOP_ECO_ORFS) do-6_report do-gds
+	cp $(TOP_ECO_OUT)/6_1_fill.sdc $(TOP_ECO_OUT)/6_final.sdc
 
 eco-top: $(TOP_ECO_OUT)/6_final.gds
 
