@@ -9,7 +9,7 @@ NUM_CORES ?= 6
 export FLOW_HOME
 export TMPDIR = /tmp
 
-.PHONY: all signoff eco-slice synth-slice floorplan-slice place-slice cts-slice route-slice final-slice timing-slice ci-place-slice early-slice \
+.PHONY: all signoff eco-slice clock-plan-slice synth-slice floorplan-slice place-slice cts-slice route-slice final-slice timing-slice ci-place-slice early-slice \
         check-slice early-check-slice ci clean clean-slice clean-synth-slice
 
 all: place-slice
@@ -94,7 +94,7 @@ $(SLICE_OUT)/6_final.gds: $(SLICE_OUT)/5_route.odb
 
 # Repair on the routed slice (flow/common/eco.tcl), written as a
 # variant of its own that the final stage then completes.
-SLICE_ECO_VARIANT = $(SLICE_VARIANT)_eco
+SLICE_ECO_VARIANT ?= $(SLICE_VARIANT)_eco
 SLICE_ECO_OUT     = $(SLICE_WORK)/results/asap7/dcs_slice/$(SLICE_ECO_VARIANT)
 SLICE_ECO_ORFS    = $(SLICE_ORFS) FLOW_VARIANT=$(SLICE_ECO_VARIANT) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
 
@@ -115,19 +115,39 @@ $(SLICE_WORK)/eco_parasitics/%/parasitics/SS.spef: $(SLICE_WORK)/results/asap7/d
 	    --out $(SLICE_WORK)/eco_parasitics/$*
 	test -s $@ -a -s $(@D)/TT.spef -a -s $(@D)/FF.spef
 
+# Clock outliers of the routed slice, timed at SS alone on sign-off's
+# extraction, as a plan for the ECO (flow/dcs_slice/clock_plan.tcl).
+# With SLICE_ECO_PLAN naming it, the ECO applies it and splits no leaf
+# net, since a split hangs its sinks one stage deeper (f4_eco: the
+# r2_request_tag flops 60 ps after the mean).
+SLICE_CLOCK_PLAN     = $(SLICE_ECO_PARASITICS)/clock_plan.txt
+SLICE_ECO_PLAN      ?=
+SLICE_ECO_SLEW      ?= $(if $(SLICE_ECO_PLAN),1000,60)
+SLICE_ECO_ROUTE_ALL ?= 1
+
+$(SLICE_CLOCK_PLAN): $(SLICE_ECO_PARASITICS)/parasitics/SS.spef flow/dcs_slice/clock_plan.tcl
+	$(ANAL_MAKE) $(TIMING_SEQ)
+	CLOCK_PLAN_DB=$(SLICE_OUT)/6_final.odb CLOCK_PLAN_SPEF=$< \
+	CLOCK_PLAN_SDC=$(CURDIR)/constraints/dcs_slice_func.sdc CLOCK_PLAN_SEQ_DIR=$(TIMING_LIBERTY) \
+	CLOCK_PLAN_LATE=25 CLOCK_PLAN_EARLY=30 CLOCK_PLAN_BUFFER=BUFx12_ASAP7_75t_L CLOCK_PLAN_OUT=$@.part \
+	    openroad -no_init -no_splash -exit -threads 2 flow/dcs_slice/clock_plan.tcl > $(@:.txt=.log) 2>&1
+	mv $@.part $@
+
+clock-plan-slice: $(SLICE_CLOCK_PLAN)
+
 $(SLICE_ECO_OUT)/6_0_eco.odb: $(SLICE_OUT)/6_final.gds $(SLICE_ECO_PARASITICS)/parasitics/SS.spef flow/common/eco.tcl \
-                              constraints/dcs_slice.sdc
+                              constraints/dcs_slice.sdc $(SLICE_ECO_PLAN)
 	mkdir -p $(SLICE_ECO_OUT)
 	cp $(SLICE_OUT)/1_synth.v $(SLICE_OUT)/scan_chains.txt $(SLICE_ECO_OUT)/
 	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    $(SLICE_ECO_CORNERS) ECO_DB=$(SLICE_OUT)/6_final.odb ECO_SPEF_DIR=$(SLICE_ECO_PARASITICS)/parasitics \
-	    ECO_SDC=$(CURDIR)/constraints/dcs_slice_func.sdc \
-	    ECO_CLOCK_SLEW=60 ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L ECO_NEAR_UM=0 \
+	    ECO_SDC=$(CURDIR)/constraints/dcs_slice_func.sdc ECO_PLAN=$(abspath $(SLICE_ECO_PLAN)) \
+	    ECO_CLOCK_SLEW=$(SLICE_ECO_SLEW) ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L ECO_NEAR_UM=0 \
 	    ECO_ENABLE_BUFFER=BUFx12f_ASAP7_75t_SL
 
 $(SLICE_ECO_OUT)/6_1_fill.odb: $(SLICE_ECO_OUT)/6_0_eco.odb flow/common/eco_route.tcl
 	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
-	    ECO_ROUTE_TRIES=3 ECO_ROUTE_ALL=1
+	    ECO_ROUTE_TRIES=3 ECO_ROUTE_ALL=$(SLICE_ECO_ROUTE_ALL)
 
 $(SLICE_ECO_OUT)/6_final.gds: $(SLICE_ECO_OUT)/6_1_fill.odb
 	$(SLICE_ECO_ORFS) do-6_report do-gds

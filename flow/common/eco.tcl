@@ -64,11 +64,15 @@ foreach inst [$block getInsts] {
 # reads another port reference (flow/dcs/window.tcl). 'remove INST'
 # takes a hold buffer out and joins its loads to its input net, 'swap
 # INST MASTER' changes a cell's master, and 'add PIN MASTER' puts a
-# cell ahead of a slice pin, beside the pin's driver.
+# cell ahead of a slice pin, beside the pin's driver. A clock plan from
+# flow/dcs_slice/clock_plan.tcl adds 'drive INST PIN NET', which moves a
+# pin to another net, 'move INST X Y', which places a cell anew, and
+# 'delay NET MASTER X Y', which puts a buffer ahead of a net's loads.
 set plan_nets {}
+set plan_changed {}
 if {[info exists ::env(ECO_PLAN)] && $::env(ECO_PLAN) ne ""} {
   set dbu [$block getDbUnitsPerMicron]
-  set plan_counts [dict create remove 0 swap 0 add 0]
+  set plan_counts [dict create remove 0 swap 0 add 0 drive 0 move 0 delay 0]
   set handle [open $::env(ECO_PLAN)]
   set plan_lines [split [read $handle] "\n"]
   close $handle
@@ -116,14 +120,47 @@ if {[info exists ::env(ECO_PLAN)] && $::env(ECO_PLAN) ne ""} {
           -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
           -buffer_name eco_window_$count -net_name eco_window_net_$count
       }
+      drive {
+        set inst [$block findInst [lindex $fields 1]]
+        set net [$block findNet [lindex $fields 3]]
+        if {$inst eq "NULL" || $net eq "NULL" || [llength $fields] != 4} {
+          utl::error FLW 989 "eco: plan line '$line' is not 'drive INST PIN NET'"
+        }
+        set iterm [$inst findITerm [lindex $fields 2]]
+        lappend plan_nets [$iterm getNet] $net
+        $iterm disconnect
+        $iterm connect $net
+        lappend plan_changed $inst
+      }
+      move {
+        set inst [$block findInst [lindex $fields 1]]
+        if {$inst eq "NULL" || [llength $fields] != 4} {
+          utl::error FLW 989 "eco: plan line '$line' is not 'move INST X Y'"
+        }
+        $inst setLocation [expr {round([lindex $fields 2] * $dbu)}] [expr {round([lindex $fields 3] * $dbu)}]
+        $inst setPlacementStatus PLACED
+        lappend plan_changed $inst
+      }
+      delay {
+        if {[llength $fields] != 5} {
+          utl::error FLW 989 "eco: plan line '$line' is not 'delay NET MASTER X Y'"
+        }
+        set net [get_nets [lindex $fields 1]]
+        set count [dict get $plan_counts delay]
+        insert_buffer -buffer_cell [lindex $fields 2] -net $net \
+          -load_pins [get_pins -of_objects $net -filter "direction==input"] \
+          -location [lrange $fields 3 4] -buffer_name eco_delay_$count -net_name eco_delay_net_$count
+      }
       default {
-        utl::error FLW 989 "eco: plan line '$line' is not remove, swap or add"
+        utl::error FLW 989 "eco: plan line '$line' is not remove, swap, add, drive, move or delay"
       }
     }
     dict incr plan_counts [lindex $fields 0]
   }
   utl::info FLW 991 "eco: plan $::env(ECO_PLAN) applied: [dict get $plan_counts remove] buffers removed, \
-    [dict get $plan_counts swap] cells swapped, [dict get $plan_counts add] cells added"
+    [dict get $plan_counts swap] cells swapped, [dict get $plan_counts add] cells added, \
+    [dict get $plan_counts drive] pins driven anew, [dict get $plan_counts move] cells moved, \
+    [dict get $plan_counts delay] clock nets delayed"
 }
 
 # ----------------------------------------------------------------------
@@ -277,9 +314,20 @@ if {$enable_count > 0 && (![info exists ::env(ECO_SETUP)] || $::env(ECO_SETUP))}
 }
 
 # The top's hold misses lie at the slices' pins, which the plan above
-# settles one corner at a time: there ECO_HOLD is 0.
+# settles one corner at a time: there ECO_HOLD is 0, or ECO_HOLD_SKIP
+# names the slice's cell, whose input pins the repair then leaves to a
+# later window plan while it mends the top's own paths.
 if {![info exists ::env(ECO_HOLD)] || $::env(ECO_HOLD)} {
+  set skipped {}
+  if {[env_var_exists_and_non_empty ECO_HOLD_SKIP]} {
+    set skipped [get_pins -of_objects [get_cells -filter "ref_name==$::env(ECO_HOLD_SKIP)" *] \
+                   -filter "direction==input"]
+    set_false_path -hold -to $skipped
+  }
   repair_timing -hold -hold_margin 5 -verbose
+  if {[llength $skipped] > 0} {
+    unset_path_exceptions -hold -to $skipped
+  }
 }
 
 # Only new and resized cells move in legalization.
@@ -287,7 +335,8 @@ set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName] ||
+      $inst in $plan_changed} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED

@@ -3,7 +3,7 @@
 # Top level flow, included by the root Makefile
 # ----------------------------------------------------------------------
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top final-top eco-top window-top timing-top early-top pictures clean-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top eco-top window-top clock-plan-top timing-top early-top pictures clean-top
 
 TOP_VARIANT  ?= base
 TOP_WORK      = $(CURDIR)/build/dcs
@@ -56,7 +56,7 @@ $(TOP_OUT)/6_final.gds: $(TOP_OUT)/5_route.odb flow/dcs/final.tcl $(DCS_SLICE_VI
 # and typical corners, its changed nets routed again and the rows
 # filled, then the final stage. As on the slice, the repair reads the
 # func mode's constraints, which hold scan_en and scan_mode at 0.
-TOP_ECO_VARIANT = $(TOP_VARIANT)_eco
+TOP_ECO_VARIANT ?= $(TOP_VARIANT)_eco
 TOP_ECO_OUT     = $(TOP_WORK)/results/asap7/dcs/$(TOP_ECO_VARIANT)
 TOP_ECO_ORFS    = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) DONT_USE_CELLS='$(DONT_USE_LAYOUT)'
 TOP_TYP_LIBS    = $(ASAP7_TYP_LIBS) \
@@ -112,16 +112,41 @@ $(TOP_WINDOW)/plan.txt: $(WINDOW_TABLES)
 
 window-top: $(TOP_WINDOW)/plan.txt
 
+# The top's register groups behind each tap, timed at SS alone, with
+# the number of tree buffers that brings each group's mean to its
+# slice's registers (flow/dcs/clock_plan.tcl). TOP_SLICE_MEAN is the
+# slice's mean register latency at SS from its sign-off run (s23). An
+# ECO with TOP_ECO_PLAN naming this plan also repairs the top's own hold
+# paths (TOP_ECO_HOLD=1), and leaves the slices' input pins to the
+# window plan of the next round. It splits no leaf net (TOP_ECO_SLEW),
+# since a split hangs the leaf's sinks one stage deeper.
+TOP_CLOCK_PLAN  = $(TOP_ECO_PARASITICS)/clock_plan.txt
+TOP_SLICE_MEAN ?= 335.0
+TOP_ECO_PLAN   ?= $(TOP_WINDOW)/plan.txt
+TOP_ECO_HOLD   ?= 0
+TOP_ECO_SLEW   ?= 60
+
+$(TOP_CLOCK_PLAN): $(TOP_WINDOW)/liberty.done flow/dcs/clock_plan.tcl
+	CLOCK_PLAN_DB=$(TOP_OUT)/6_final.odb CLOCK_PLAN_SPEF=$(TOP_ECO_PARASITICS)/parasitics/SS.spef \
+	CLOCK_PLAN_VIEW=$(DCS_SLICE_VIEWS)/dcs_slice_slow.lib CLOCK_PLAN_SDC=$(CURDIR)/constraints/dcs_func.sdc \
+	CLOCK_PLAN_SEQ_DIR=$(TIMING_LIBERTY) CLOCK_PLAN_SLICE_MEAN=$(TOP_SLICE_MEAN) CLOCK_PLAN_STAGE=22.4 \
+	CLOCK_PLAN_BUFFER=BUFx12_ASAP7_75t_L CLOCK_PLAN_OUT=$@.part \
+	    openroad -no_init -no_splash -exit -threads 2 flow/dcs/clock_plan.tcl > $(@:.txt=.log) 2>&1
+	mv $@.part $@
+
+clock-plan-top: $(TOP_CLOCK_PLAN)
+
 $(TOP_ECO_OUT)/6_0_eco.odb: $(TOP_OUT)/6_final.gds $(TOP_ECO_PARASITICS)/parasitics/SS.spef flow/common/eco.tcl \
-                            constraints/dcs.sdc $(TOP_WINDOW)/plan.txt
+                            constraints/dcs.sdc $(TOP_ECO_PLAN)
 	mkdir -p $(TOP_ECO_OUT)
 	cp $(TOP_OUT)/1_synth.v $(TOP_OUT)/scan_chains.txt $(TOP_ECO_OUT)/
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    CORNERS='slow fast typ' TYP_LIB_FILES='$(TOP_TYP_LIBS)' \
 	    ECO_DB=$(TOP_OUT)/6_final.odb ECO_SPEF_DIR=$(TOP_ECO_PARASITICS)/parasitics \
 	    ECO_SDC=$(CURDIR)/constraints/dcs_func.sdc \
-	    ECO_CLOCK_SLEW=60 ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L ECO_NEAR_UM=0 \
-	    ECO_ENABLE_BUFFER=BUFx12f_ASAP7_75t_SL ECO_SETUP=0 ECO_HOLD=0 ECO_PLAN=$(TOP_WINDOW)/plan.txt
+	    ECO_CLOCK_SLEW=$(TOP_ECO_SLEW) ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L ECO_NEAR_UM=0 \
+	    ECO_ENABLE_BUFFER=BUFx12f_ASAP7_75t_SL ECO_SETUP=0 ECO_HOLD=$(TOP_ECO_HOLD) ECO_HOLD_SKIP=dcs_slice \
+	    ECO_PLAN=$(abspath $(TOP_ECO_PLAN))
 
 # The incremental route of f7's first ECO stopped at 525 violations
 # (t13), so every net is routed again from its guides, as on the slice.
