@@ -362,11 +362,11 @@ open has not been made.
 |        | of arms, then carries a DRC class    |          |                                      |                              |
 |        | that a stock block does not have.    |          |                                      |                              |
 +--------+--------------------------------------+----------+--------------------------------------+------------------------------+
-| DR-44  | The trunk's balance holds only at    | minor    | Open. The script must stop when the  | none yet                     |
-|        | one slice pitch. The wire from the   |          | paths to the taps differ in buffer   |                              |
-|        | root to every tap is half the span   |          | count or segment length.             |                              |
-|        | of the taps at any spacing, but      |          |                                      |                              |
-|        | ``trunk_arm`` cuts each arm into     |          |                                      |                              |
+| DR-44  | The trunk's balance holds only at    | minor    | Fixed: ``clock_pre.tcl`` works out   | ``trunk_moved_slice.tcl`` in |
+|        | one slice pitch. The wire from the   |          | each tap's arms before it builds     | ``make check-floorplan``:    |
+|        | root to every tap is half the span   |          | the trunk (``flow/dcs/trunk.tcl``)   | the routed taps pass, and    |
+|        | of the taps at any spacing, but      |          | and stops (FLW-967) when they differ | ``u_slice_7`` moved 50 um    |
+|        | ``trunk_arm`` cuts each arm into     |          | in segment count or length.          | east fails                   |
 |        | ceil(L/200 - 0.05) segments. With    |          |                                      |                              |
 |        | ``u_slice_7`` 50 um east of its      |          |                                      |                              |
 |        | place, the root's arms are 426 and   |          |                                      |                              |

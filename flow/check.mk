@@ -21,6 +21,7 @@ check-floorplan: $(CHECK_PLACED)
 	grep -q "keep-out" build/ci/floorplan_bad.log
 	grep -q "wrong edge: hbm_rd_valid" build/ci/floorplan_bad.log
 	grep -q "not scan flip-flops" build/ci/floorplan_bad.log
+	tclsh tests/cases/trunk_moved_slice.tcl
 
 .PHONY: check-chains
 

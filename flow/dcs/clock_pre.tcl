@@ -10,6 +10,7 @@ if {[info level] > 0} {
   return
 }
 source [file join [file dirname [info script]] .. common clock.tcl]
+source [file join [file dirname [info script]] trunk.tcl]
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -79,7 +80,7 @@ proc trunk_buffer {name x input} {
 # repeaters from x0 to x1, the last one at x1
 proc trunk_arm {name x0 x1 input} {
   global trunk_step
-  set segments [expr {max(1, int(ceil(abs($x1 - $x0) / $trunk_step - 0.05)))}]
+  set segments [trunk_segments $x0 $x1 $trunk_step]
   set net $input
   for {set segment 1} {$segment <= $segments} {incr segment} {
     set x [expr {$x0 + ($x1 - $x0) * $segment / double($segments)}]
@@ -108,6 +109,14 @@ proc trunk_branch {name x input taps} {
 }
 
 set root_x [expr {([lindex $tap_xs 0] + [lindex $tap_xs end]) / 2.0}]
+
+# The trunk balances the taps only when the slices stand at one pitch:
+# with a slice moved by a fraction of a step, two arms get different
+# segment counts (DR-44). Segments may differ by a site.
+set fault [trunk_fault [trunk_paths $root_x $tap_xs $trunk_step] [expr {0.054 * $units}]]
+if {$fault ne ""} {
+  utl::error FLW 967 "clock: the trunk is not balanced: $fault"
+}
 set root_net [trunk_buffer clk_trunk $root_x $root]
 set tap_nets [trunk_branch clk_trunk_ $root_x $root_net $tap_xs]
 
