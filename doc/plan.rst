@@ -851,6 +851,56 @@ links of the slice and of the neighbouring stage), about 9,600 for the
 row, so a 100 ps skew there would cost tens of thousands of hold buffers
 (DR-12).
 
+9.8 Clock plans
+---------------
+
+The block's register clocks must lie within 100 ps of each other. On
+f7_eco with the slice f4_eco (t14) they spread over 149.3 ps at SS in
+flat timing. Both levels add to it, and the arrivals below, read at SS
+alone on sign-off's extraction, show where.
+
+=============================================  ============  =========================
+Group                                          Registers     Arrival at SS (ps)
+=============================================  ============  =========================
+Slice, whole tree (f4_eco, from its pin)       13,320        288.3 to 400.5, mean 335.0
+Slice, register file clock pin                 1             400.5
+Slice, flops behind the ECO's split leaf       13            394.3 to 398.0
+Slice, four early clock gates' branches        about 260     288 to 302
+Top, lockup latches                            128           635.0 to 654.5
+Top, link stages                               5,940         636.4 to 750.5
+Top, cluster                                   1,163         673.6 to 714.0
+Slice pins                                     8             382.6 to 400.5
+=============================================  ============  =========================
+
+In the slice, the s23 ECO split a leaf net whose driver also fed the
+register file's two clock pins, so the split's flops hang one buffer
+below the other leaves, and the leaf's wire to the register file takes
+40 ps. Without these and the gated branches that have one stage fewer
+than the free tree, the slice spreads over about 75 ps. At the top, the
+delay lines were sized against tree-stage views, so every group behind
+a tap is early against the slice registers behind the same tap, the
+link stages by 22 to 52 ps and the lockup latches by about 80 ps.
+
+Both levels get a plan written from these arrivals, which the scripted
+ECO applies to the routed database:
+
+- in the slice (``flow/dcs_slice/clock_plan.tcl``), a late buffer whose
+  parent leaf also drives sinks is fed from the net above that parent,
+  a leaf left driving only late macro clock pins is placed beside them,
+  and a clock gate whose registers are all more than 30 ps early gets
+  one BUFx12 behind it;
+- at the top (``flow/dcs/clock_plan.tcl``), each root behind a tap gets
+  the number of BUFx12 stages, 22.4 ps each at SS, that brings its
+  registers' mean nearest to the slice pin's arrival plus the slice's
+  mean latency (335.0 ps).
+
+The slice registers then lie between their pin's arrival plus about 300
+and plus about 370 ps, 683 to 771 ps at SS over the eight pins, and the
+top's groups are centred in the same range. The top's port reference,
+the mean of its registers, moves about 34 ps later at SS with them, so
+the slice input pins' windows are planned again after the clock ECO
+(section 9.7).
+
 10 Test
 =======
 

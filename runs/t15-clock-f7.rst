@@ -1,0 +1,71 @@
+.. ----------------------------------------------------------------------
+.. t15-clock-f7.rst
+.. Top clock plan ECO on the signed-off f7_eco
+.. ----------------------------------------------------------------------
+
+==============================================
+t15 Top clock plan ECO on f7_eco (f7_clk)
+==============================================
+
+On the signed-off top f7_eco every register group behind a trunk tap
+was early against the slice registers behind the same tap, and the
+lockup latches set the block's earliest clock. The clock plan of
+``doc/plan.rst`` section 9.8 (``make clock-plan-top``) was written from
+f7_eco's arrivals at SS alone on sign-off's extraction with the f4_eco
+slow view, applied by the scripted ECO as variant f7_clk, and every net
+was routed again from its guides. Flow settings of 50b095b.
+
+1 Plan
+======
+
+Each root's target is its slice pin's arrival plus the slice's mean
+latency of 335.0 ps; one BUFx12 stage behind a root takes 22.4 ps at
+SS::
+
+    [INFO FLW-0965] clock_plan: clk_lockup_0 behind u_slice_0: 16 registers, mean 652.6 ps, target 732.9 ps, 4 stages
+    [INFO FLW-0965] clock_plan: clk_cluster behind u_slice_0: 1163 registers, mean 680.3 ps, target 732.9 ps, 2 stages
+    [INFO FLW-0965] clock_plan: clk_link_0 behind u_slice_0: 835 registers, mean 700.3 ps, target 732.9 ps, 1 stages
+    [INFO FLW-0965] clock_plan: clk_link_7 behind u_slice_7: 625 registers, mean 668.3 ps, target 720.2 ps, 2 stages
+
+The plan adds 45 buffers: four behind each lockup root, one or two
+behind each link stage's root and two behind the cluster's.
+
+2 ECO and route
+===============
+
+The ECO repaired slew and the top's own hold paths with the slices'
+input pins left out (``ECO_HOLD_SKIP=dcs_slice``), since their windows
+move with the top's port reference and are planned again on the routed
+result::
+
+    [INFO FLW-0991] eco: plan .../clock_plan.txt applied: ... 45 clock nets delayed
+    [INFO RSZ-0038] Inserted 7 buffers in 10 nets.
+    [INFO RSZ-0032] Inserted 3 hold buffers.
+    [INFO FLW-0981] eco: 55 cells new or resized
+
+Its first try stopped at the end, where OpenROAD has no ``reset_path``;
+the exception on the slice pins is now taken off with
+``unset_path_exceptions``. Every net was routed again from its guides
+on four threads beside the slice's route (16,653, 2,108, 1,610, 48, 7,
+5 and 0 violations; 2 h 28 min; 14.2 GB peak).
+
+3 Arrivals
+==========
+
+Register arrivals of the top on sign-off's extraction of f7_clk, with
+the f4_eco views, one corner a session (ps):
+
+===========================  ===========  ===========  ===========  ===========
+Group                        f7_eco SS    f7_clk SS    f7_eco FF    f7_clk FF
+===========================  ===========  ===========  ===========  ===========
+All 7,131 registers, range   635.0-750.5  680.0-774.9  423.2-513.2  458.2-528.4
+All registers, mean          691.9        726.3        466.7        487.5
+Lockup latches, mean         645.7        753.8        432.1        489.5
+Link stages, range           636.4-750.5  680.0-774.9  431.6-513.2  458.2-528.4
+Cluster, mean                680.3        725.3        459.0        486.2
+===========================  ===========  ===========  ===========  ===========
+
+The top's own spread fell from 115.5 to 94.9 ps at SS. Four stages
+overshoot the lockup latches by about 20 ps at SS. The link stages'
+own trees now bound the range at both ends (``u_link_3`` and
+``u_link_7`` at 680 ps, ``u_link_4`` at 774.9 ps).
