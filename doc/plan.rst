@@ -901,6 +901,29 @@ the mean of its registers, moves about 34 ps later at SS with them, so
 the slice input pins' windows are planned again after the clock ECO
 (section 9.7).
 
+Applied to f4_eco (s24, variant f4_clk) and f7_eco (t15, variant
+f7_clk), with every net routed again from its guides, the plans gave
+the spreads below, read by flat timing in the func mode (the slice's
+own figure from its extraction alone).
+
+=========================================  ===========  ===========
+Figure                                     SS (ps)      FF (ps)
+=========================================  ===========  ===========
+Slice's own spread, f4_eco                 112.2        not read
+Slice's own spread, f4_clk                 73.6         not read
+Top registers, f7_eco                      635.0-750.5  423.2-513.2
+Top registers, f7_clk                      680.0-774.9  458.2-528.4
+Block, f7_eco on f4_eco                    149.3        121.6
+Block, f7_clk on f4_clk                    99.7         70.2
+=========================================  ===========  ===========
+
+The register file's clock pin is still the slice's latest sink
+(382.5 ps), and the link stages' own trees set the top's range at both
+ends, so the limit holds with 0.3 ps at SS. The four stages behind each
+lockup root came out about 20 ps late, and the link crossings stay at
+72 to 75 ps at SS, since each crossing path pairs a register at one end
+of a stage's tree with one at the other end of the slice's.
+
 10 Test
 =======
 

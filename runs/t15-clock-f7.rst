@@ -69,3 +69,41 @@ The top's own spread fell from 115.5 to 94.9 ps at SS. Four stages
 overshoot the lockup latches by about 20 ps at SS. The link stages'
 own trees now bound the range at both ends (``u_link_3`` and
 ``u_link_7`` at 680 ps, ``u_link_4`` at 774.9 ps).
+
+4 Flat timing with the slice f4_clk
+===================================
+
+``make flat-timing`` in the func mode at SS and FF, on the final
+netlists and sign-off's extraction of f7_clk and of the slice f4_clk
+(s24), eight slice copies::
+
+    skew_clk_func_SS_ps          99.7    <=100  pass  u_slice_3/u_request/g_slot[1].data_q[233]$_DFF_P_/CLK to u_link_4/control_out_select[21]$_DFF_P_/CLK
+    skew_clk_func_FF_ps          70.2    <=100  pass  u_slice_3/u_tracker/g_entry[57].set_q[11]$_DFF_P_/CLK to u_link_4/control_out_select[21]$_DFF_P_/CLK
+    link_skew_slice_func_SS_ps   72.4     <=30  fail  worst of 14078: u_link_1/out_data[9]$_DFF_P_ to u_slice_1/u_tracker/c1_data[9]$_DFF_P_
+    link_skew_chain_func_SS_ps   75.4     <=30  fail  worst of 9086: u_link_3/down_slice[0]$_SDFF_PN1_ to u_link_2/down_slice[0]$_SDFF_PN0_
+    setup_wns_func_SS_ps        -38.2      >=0  fail
+    hold_wns_func_FF_ps         -17.1      >=0  fail
+
+The table compares them with t14 (link crossings as slice to link
+stage, then along the link chain).
+
+==============================  ==================  ==================
+Figure                          f7_eco on f4_eco    f7_clk on f4_clk
+==============================  ==================  ==================
+Block skew, SS (ps)             149.3               99.7
+Block skew, FF (ps)             121.6               70.2
+Link crossings, SS (ps)         77.2, 67.1          72.4, 75.4
+Link crossings, FF (ps)         52.7, 49.1          46.9, 51.1
+Setup WNS, SS (ps)              -36.0               -38.2
+Hold WNS, FF (ps)               -2.3                -17.1
+==============================  ==================  ==================
+
+The block's clock spread meets 100 ps at both corners in func, with
+0.3 ps to spare at SS: the slice's earliest registers behind its
+earliest pin and ``u_link_4``'s latest leaf set the two ends. The
+slices' input pin windows have not been planned again after the top's
+reference moved 34.4 ps later at SS and 20.8 ps at FF, so the HBM and L2
+inputs miss setup at SS and hold at FF; that plan, and a route, come
+next (``make window-top`` on f7_clk with the f4_clk views). The mbist,
+shift and capture modes, which share the func clock tree, were not run.
+Neither database is signed off.

@@ -37,7 +37,16 @@ variant=f7_eco -D slice_variant=f4_eco` ends **SIGNOFF PASS dcs** with
 corner, electrical, clocks, exceptions, equivalence, the RTL
 comparison, bench, gatesim, coverage, mutants, IR and levels among
 them): the top is signed off on the signed-off slice.
-Flat timing of both levels and the block skew still miss (below).
+Flat timing of both levels and the block skew still miss on the
+signed-off pair (below). A third attempt at the skew, with clock plans
+written from each level's measured arrivals and applied by the ECO
+(`doc/plan.rst` section 9.8), brought the block's clock spread to
+99.7 ps at SS and 70.2 ps at FF in flat timing (t15 on the slice of
+s24, func mode), within the 100 ps limit. Neither of those databases is
+signed off yet: the slice f4_clk fails slew at 56 to 71 pins after its
+full reroute (s24), and the top f7_clk still needs the slices' input
+pin windows planned again for the reference that moved with its
+registers (t15).
 `signoff/pending` lists every known miss. The slice's sign-off figures
 come from s23 at commit 28f0038, the top's from t14 (layout and
 readings at 9fcc6e3).
@@ -58,7 +67,7 @@ readings at 9fcc6e3).
 | Routing layers | slices M1 to M6, top to M7, M8 and M9 power | both levels routed with no violation; DRC, LVS and routing pass in the whole sign-off runs of the slice (s23) and the top (t14; the top rerouted from its guides in eight passes) | s23, t14 | met |
 | Scan | 64 placement-ordered chains within 2%, lockup latches | chains of 1,773 to 1,774 flops with 128 lockup latches, traced through the routed netlists of the top f7_eco and the signed-off slice f4_eco; SCAN-SHIFT PASS through all 64 (`make scan-shift`) | t14 | met |
 | MBIST through the TAP | March C- on 48 macros, failing macro named | clean run, then a planted fault in each of the 48 macros, each named through the TAP (48 of 48), on the routed netlists of the top f7_eco and the signed-off slice f4_eco (`make mbist-netlist`) | t14 | met |
-| Skew | 100 ps block, 30 ps at the link crossings | flat timing of the routed top f7_eco with the signed-off slice f4_eco, func: 149.3 ps at SS and 121.6 ps at FF (t13: 147.1 and 120.7, t11: 186.6 and 151.9); link crossings 77.2 ps (SS) and 67.1 ps along the link chain; `tck` 13.1 ps. The slice's own register spread is 109.7 ps (s23), over the limit alone | t14 | missed |
+| Skew | 100 ps block, 30 ps at the link crossings | signed-off pair f7_eco on f4_eco, flat timing in func: 149.3 ps at SS and 121.6 ps at FF (t13: 147.1 and 120.7, t11: 186.6 and 151.9), link crossings 77.2 ps (SS) and 67.1 ps along the link chain. Clock plans at both levels (f7_clk on f4_clk, not signed off): 99.7 ps at SS and 70.2 ps at FF, the slice's own spread 73.6 ps (was 112.2), link crossings 72.4 and 75.4 ps at SS; `tck` 14.2 ps | t14, t15, s24 | block met on unsigned databases; link crossings missed |
 | Flat timing | every mode at SS and FF | f7_eco with f4_eco, func and mbist: setup -36.0 ps at SS (t13: -63.3), hold -2.3 ps at FF (t13: -18.5), both at `hbm_cmd_ready`, whose window at the flat reference is negative; shift and capture setup met at 10 ns, hold -2.3 ps at FF at the same pins | t14 | open |
 | Static IR drop | 2.0% top, 0.4% slice, 2.4% summed, at workload power | slice 0.393% on VDD and 0.391% on VSS at the register file; top 1.83% on VDD and 1.94% on VSS at the 960 bump points; summed 2.22% and 2.33% (`make ir-sum`) | s20, t11 | met |
 | Static IR drop per mode | same shares, each mode at its own activity | summed worst drop VDD/VSS: func 1.968/2.061%, mbist 1.173/1.226%, shift and capture 0.319/0.336% (`make ir-modes`, estimates) | r12 | met |
@@ -113,14 +122,18 @@ own at SS by t14's figures); the window there is negative, since the
 slice's own paths from that pin take most of the port's window and the
 derates the rest, and closing it needs the slice's
 `hbm_cmd_ready` paths or its clock changed in a new slice build. The
-block skew of 100 ps is missed: the slice's own register spread is
-109.7 ps (s23), over the limit before any top offset. Two top tree
-designs missed it (t11 186.6 ps, t13 147.1 ps; t14 keeps t13's tree,
-149.3 ps), and a third attempt needs the slice's tree built again. Also open: the slice's HBM
+block skew of 100 ps is missed on the signed-off pair (149.3 ps). The
+third attempt, clock plans at both levels (s24, t15), meets it at
+99.7 ps at SS and 70.2 ps at FF on f7_clk with f4_clk; to sign that
+pair off, the slice needs a slew repair round on its own extraction
+and the top a new port window plan with the f4_clk views, each with
+its route, and the link crossings (72.4 and 75.4 ps against 30) stay
+open. Also open: the slice's HBM
 output path through the reset synchronizer's tree to the
-`hbm_cmd_valid` gate, the trunk's balance at another slice pitch
-(DR-44), the 12 to 14 ps between the trunk's two halves, and release
-1.0 (`make handoff` on the signed-off databases).
+`hbm_cmd_valid` gate, the 12 to 14 ps between the trunk's two halves,
+and release 1.0 (`make handoff` on the signed-off databases). The
+trunk script now stops when the slices' taps would get unequal arms
+(DR-44, `make check-floorplan`).
 
 Weaknesses found and not yet fixed:
 
