@@ -924,6 +924,14 @@ lockup root came out about 20 ps late, and the link crossings stay at
 72 to 75 ps at SS, since each crossing path pairs a register at one end
 of a stage's tree with one at the other end of the slice's.
 
+The aligned top also reads the port windows as flat timing reads them.
+A window plan on f7_clk with the f4_clk views (t15) left all eight
+``hbm_cmd_ready`` pins 9.8 to 18.2 ps short of its margins and the L2
+valid and ready pins of four slices 1.4 to 13.7 ps short, after
+removing 4,122 hold buffers. The skew limit and these windows close
+together only once the slice's paths from the three pins leave more of
+the window, so the next slice revision starts there.
+
 10 Test
 =======
 

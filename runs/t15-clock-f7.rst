@@ -107,3 +107,40 @@ inputs miss setup at SS and hold at FF; that plan, and a route, come
 next (``make window-top`` on f7_clk with the f4_clk views). The mbist,
 shift and capture modes, which share the func clock tree, were not run.
 Neither database is signed off.
+
+5 Port window plan on f7_clk
+============================
+
+``make window-top`` was run on f7_clk with the f4_clk views (two base
+sessions and 26 candidate sessions, one corner each). With the top's
+reference 34.4 ps later at SS, the worst slice input pins read before
+the plan (ps):
+
+======================  ============  ============
+Pins                    setup at SS   hold at FF
+======================  ============  ============
+``hbm_cmd_ready``       -34.0         +16.3
+``l2_req_valid``        -24.3         +27.1
+``l2_rsp_ready``        -23.2         +25.8
+``hbm_rd_data``         -14.9         +22.4
+``hbm_rd_valid``        -10.2         not among the worst
+``hbm_rd_tag``          -9.8          +28.4
+======================  ============  ============
+
+The plan removes 4,122 hold buffers on 2,685 pins and swaps 24 input
+buffers, and still leaves 16 pins short of its margins (10 ps of setup,
+6 ps of hold)::
+
+    # miss: u_slice_0/hbm_cmd_ready keeps -18.2 ps
+    # miss: u_slice_3/l2_req_valid keeps -13.7 ps
+    # miss: u_slice_3/l2_rsp_ready keeps -7.0 ps
+    # 4122 hold buffers removed on 2685 pins; candidates {'swap:BUFx2_ASAP7_75t_SL': 1, 'swap:BUFx4f_ASAP7_75t_SL': 10, 'swap:BUFx6f_ASAP7_75t_L': 13}; 16 misses
+
+All eight ``hbm_cmd_ready`` pins (-9.8 to -18.2 ps) and the L2 valid and
+ready pins of slices 2, 3, 6 and 7 (-1.4 to -13.7 ps) miss. With the
+top's registers clocked with the slices' registers, the top reads the
+same narrow windows that flat timing reads (``doc/plan.rst`` section
+9.7): the block skew and these port windows cannot both close by the
+clock alone. The windows of those three pins must grow inside the slice
+(its paths from the pins, or their capture registers' clocks). The plan
+was not applied and f7_clk was not routed again.

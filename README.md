@@ -125,10 +125,13 @@ derates the rest, and closing it needs the slice's
 block skew of 100 ps is missed on the signed-off pair (149.3 ps). The
 third attempt, clock plans at both levels (s24, t15), meets it at
 99.7 ps at SS and 70.2 ps at FF on f7_clk with f4_clk; to sign that
-pair off, the slice needs a slew repair round on its own extraction
-and the top a new port window plan with the f4_clk views, each with
-its route, and the link crossings (72.4 and 75.4 ps against 30) stay
-open. Also open: the slice's HBM
+pair off, the slice needs a slew repair round on its own extraction,
+and the top's port windows must close at the moved reference: the
+window plan on f7_clk with the f4_clk views still leaves all eight
+`hbm_cmd_ready` pins 9.8 to 18.2 ps and four slices' L2 valid and ready
+pins 1.4 to 13.7 ps short (t15), so those three pins' windows must grow
+inside the slice first. The link crossings (72.4 and 75.4 ps against
+30) stay open. Also open: the slice's HBM
 output path through the reset synchronizer's tree to the
 `hbm_cmd_valid` gate, the 12 to 14 ps between the trunk's two halves,
 and release 1.0 (`make handoff` on the signed-off databases). The
