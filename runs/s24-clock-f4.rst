@@ -115,3 +115,24 @@ write buffer's nets past the limit. The slew repair of the ECO ran on
 f4_eco's extraction, before the route, and saw three violations. f4_clk
 is therefore not signed off; its slew needs one more ECO round on its
 own extraction. The signed-off slice stays f4_eco.
+
+The whole run ended::
+
+    SIGNOFF FAIL dcs_slice (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels
+
+=========================  ===============  ===============
+Figure                     s23 (f4_eco)     s24 (f4_clk)
+=========================  ===============  ===============
+Setup slack (ps)           +3.0             +5.3
+Hold slack (ps)            +6.0             +3.1
+Clock skew, sign-off (ps)  109.7            52.8
+Port skew, sign-off (ps)   46.7             27.1
+Clock slew (ps)            40.8             39.1
+Slew limit                 met              56 to 71 pins over
+Checks passed              28               28, electrical failed
+=========================  ===============  ===============
+
+DRC, LVS, routing, equivalence, the RTL comparison, bench, gatesim,
+coverage, mutants and IR passed. The run was made without ``--record``,
+so ``runs/signoff.csv`` still holds s23's figures, and the sign-off
+folder of the slice now holds this run instead of s23's.
