@@ -124,6 +124,10 @@ SLICE_CLOCK_PLAN     = $(SLICE_ECO_PARASITICS)/clock_plan.txt
 SLICE_ECO_PLAN      ?=
 SLICE_ECO_SLEW      ?= $(if $(SLICE_ECO_PLAN),1000,60)
 SLICE_ECO_ROUTE_ALL ?= 1
+# Input windows that the ECO widens (flow/common/eco.tcl, ECO_PORT_WINDOW)
+# and how far under the slew and capacitance limits its repair aims (%).
+SLICE_ECO_PORT_WINDOW ?=
+SLICE_ECO_SLEW_MARGIN ?= 10
 
 $(SLICE_CLOCK_PLAN): $(SLICE_ECO_PARASITICS)/parasitics/SS.spef flow/dcs_slice/clock_plan.tcl
 	$(ANAL_MAKE) $(TIMING_SEQ)
@@ -143,7 +147,8 @@ $(SLICE_ECO_OUT)/6_0_eco.odb: $(SLICE_OUT)/6_final.gds $(SLICE_ECO_PARASITICS)/p
 	    $(SLICE_ECO_CORNERS) ECO_DB=$(SLICE_OUT)/6_final.odb ECO_SPEF_DIR=$(SLICE_ECO_PARASITICS)/parasitics \
 	    ECO_SDC=$(CURDIR)/constraints/dcs_slice_func.sdc ECO_PLAN=$(abspath $(SLICE_ECO_PLAN)) \
 	    ECO_CLOCK_SLEW=$(SLICE_ECO_SLEW) ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L ECO_NEAR_UM=0 \
-	    ECO_ENABLE_BUFFER=BUFx12f_ASAP7_75t_SL
+	    ECO_ENABLE_BUFFER=BUFx12f_ASAP7_75t_SL ECO_PORT_WINDOW='$(SLICE_ECO_PORT_WINDOW)' \
+	    ECO_SLEW_MARGIN=$(SLICE_ECO_SLEW_MARGIN)
 
 $(SLICE_ECO_OUT)/6_1_fill.odb: $(SLICE_ECO_OUT)/6_0_eco.odb flow/common/eco_route.tcl
 	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \

@@ -20,9 +20,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_DB)
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
 source $::env(LAYER_PARASITICS_FILE)
-set_propagated_clock [all_clocks]
 
 # Sign-off's own extraction, one file a corner, where ECO_SPEF_DIR names
 # it. The flow's final SPEF took other via resistances, and the s20
@@ -39,6 +37,14 @@ foreach corner $::env(CORNERS) {
   }
   read_spef -corner $corner $spef
 }
+
+# The constraints come after the parasitics: the SDC places the port
+# budgets on the register nearest the mean clock arrival, and read
+# before them it chose one from unextracted arrivals. The f4_clk ECO
+# then judged the slice's inputs 10 to 15 ps away from sign-off
+# (l2_req_valid setup 3.8 ps against sign-off's 19.1 ps at SS).
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -violators
@@ -56,7 +62,7 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------
-# Plan at the slices' input pins (top)
+# Plans: the slices' input pins (top), clock plans, the slice's inputs
 # ----------------------------------------------------------------------
 
 # ECO_PLAN names a plan from scripts/port_window.py, written from
@@ -64,7 +70,9 @@ foreach inst [$block getInsts] {
 # reads another port reference (flow/dcs/window.tcl). 'remove INST'
 # takes a hold buffer out and joins its loads to its input net, 'swap
 # INST MASTER' changes a cell's master, and 'add PIN MASTER' puts a
-# cell ahead of a slice pin, beside the pin's driver. A clock plan from
+# cell ahead of a pin (a slice pin, or a register's D pin in the
+# slice's own plan, flow/dcs_slice/port_plan.txt), beside the pin's
+# driver. A clock plan from
 # flow/dcs_slice/clock_plan.tcl adds 'drive INST PIN NET', which moves a
 # pin to another net, 'move INST X Y', which places a cell anew, and
 # 'delay NET MASTER X Y', which puts a buffer ahead of a net's loads.
@@ -257,13 +265,77 @@ utl::info FLW 984 "eco: $split_count leaf clock nets split"
 # Data slew, setup and hold
 # ----------------------------------------------------------------------
 
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+# ECO_SLEW_MARGIN (percent, default 10) sets how far under the limits
+# the repair aims. A rerouted net can come back slower than its global
+# route: f4_clk's full reroute left 71 pins at FF over the 320 ps limit
+# on one write buffer select net that the repair had judged inside it.
+set slew_margin [expr {[env_var_exists_and_non_empty ECO_SLEW_MARGIN] ? $::env(ECO_SLEW_MARGIN) : 10}]
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
 # The top's setup misses lie in the HBM ports' window, between hold
 # buffers on the inputs and the slice views' arcs, where resizing gains
 # nothing (f7: 4,805 cells resized, the worst slack stayed -31.9 ps).
 # There ECO_SETUP is 0, and the ECO repairs slew and hold alone.
 if {![info exists ::env(ECO_SETUP)] || $::env(ECO_SETUP)} {
   repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+}
+
+# ----------------------------------------------------------------------
+# Input windows
+# ----------------------------------------------------------------------
+
+# A slice input's window is the time between the latest arrival that
+# every register it reaches still captures and the earliest that none
+# of them captures early. The top's path to the pin must fit it, and
+# the window is what the top's own spread, derates and hold buffers can
+# use (flow/dcs/window.tcl). ECO_PORT_WINDOW lists 'PORT BUDGET SETUP
+# HOLD' groups (ps): the port's input delay is moved SETUP later than
+# its budget for the maximum and HOLD earlier than 0 for the minimum,
+# the slow paths are repaired to meet the later arrival, the fast ones
+# get hold buffers to meet the earlier one without losing the setup
+# just gained, and the budget is then restored. So the pin keeps SETUP
+# ps of setup and HOLD ps of hold at its own budget, as far as the
+# repairs reach, and each port's slacks are logged before and after.
+# BUDGET is the port's budget in constraints/dcs_slice.sdc.
+
+proc eco_port_slack {port min_max} {
+  set paths [find_timing_paths -from [get_ports $port] -path_delay $min_max -group_path_count 3 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    utl::error FLW 974 "eco: no timed path from $port"
+  }
+  foreach path $paths {
+    utl::info FLW 971 [format "eco: %s %s %.1f ps at %s" $port $min_max [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+  return [expr {[get_property [lindex $paths 0] slack]}]
+}
+
+set port_windows {}
+if {[env_var_exists_and_non_empty ECO_PORT_WINDOW]} {
+  set port_windows [string trim $::env(ECO_PORT_WINDOW)]
+  if {[llength $port_windows] % 4 != 0} {
+    utl::error FLW 975 "eco: ECO_PORT_WINDOW '$port_windows' is not a list of PORT BUDGET SETUP HOLD"
+  }
+  # The delays are set again on the reference register that the SDC
+  # chose (constraints/dcs_slice.sdc), which replaces them; OpenSTA
+  # can't unset a delay with a reference pin, and one on another
+  # register would stand beside the first.
+  set chosen [array names ::clock_arrival::chosen clk,*]
+  if {[llength $chosen] != 1} {
+    utl::error FLW 975 "eco: the SDC chose [llength $chosen] reference registers for clk, not one"
+  }
+  set reference [list -clock clk -reference_pin $::clock_arrival::chosen([lindex $chosen 0])]
+  foreach {port budget setup hold} $port_windows {
+    if {[llength [get_ports -quiet $port]] != 1} {
+      utl::error FLW 975 "eco: ECO_PORT_WINDOW names no port $port"
+    }
+    utl::info FLW 972 [format "eco: %s before: setup %.1f ps, hold %.1f ps at its budget" \
+      $port [eco_port_slack $port max] [eco_port_slack $port min]]
+    set_input_delay {*}$reference -max [expr {$budget + $setup}] [get_ports $port]
+    set_input_delay {*}$reference -min [expr {-$hold}] [get_ports $port]
+    utl::info FLW 972 [format "eco: %s moved: setup %.1f ps, hold %.1f ps" \
+      $port [eco_port_slack $port max] [eco_port_slack $port min]]
+  }
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 }
 
 # ----------------------------------------------------------------------
@@ -311,6 +383,18 @@ foreach path [find_timing_paths -path_delay max -group_path_count 200 -slack_max
 utl::info FLW 979 "eco: $enable_count clock gate enable nets buffered"
 if {$enable_count > 0 && (![info exists ::env(ECO_SETUP)] || $::env(ECO_SETUP))} {
   repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+}
+
+if {[llength $port_windows] > 0} {
+  repair_timing -hold -hold_margin 0 -verbose
+  foreach {port budget setup hold} $port_windows {
+    utl::info FLW 972 [format "eco: %s repaired: setup %.1f ps, hold %.1f ps against the moved window" \
+      $port [eco_port_slack $port max] [eco_port_slack $port min]]
+    set_input_delay {*}$reference -max $budget [get_ports $port]
+    set_input_delay {*}$reference -min 0 [get_ports $port]
+    utl::info FLW 972 [format "eco: %s after: setup %.1f ps, hold %.1f ps at its budget" \
+      $port [eco_port_slack $port max] [eco_port_slack $port min]]
+  }
 }
 
 # The top's hold misses lie at the slices' pins, which the plan above
