@@ -932,6 +932,54 @@ removing 4,122 hold buffers. The skew limit and these windows close
 together only once the slice's paths from the three pins leave more of
 the window, so the next slice revision starts there.
 
+9.9 Slice input windows
+-----------------------
+
+Three slice inputs set the top's narrowest windows once both levels'
+clocks are aligned (section 9.8): ``hbm_cmd_ready``, ``l2_req_valid``
+and ``l2_rsp_ready``. Their windows inside the slice are the sum of the
+latest register's setup slack at SS and the earliest one's hold slack
+at FF, at the slice's own budgets. The ECO plan
+``flow/dcs_slice/port_plan.txt`` (s25, variant f4_fix) moves both L2
+input buffers to their pins, gives the late branch of ``hbm_cmd_ready``
+a BUFx12f, and puts a delay cell ahead of each of its six early
+registers. On sign-off's extraction the windows changed as below.
+
+==================  ===================  ===================
+Input               f4_clk setup, hold   f4_fix setup, hold
+==================  ===================  ===================
+``hbm_cmd_ready``   +26.0, +13.3         +20.0, +28.7
+``l2_req_valid``    +19.1, +19.5         +12.5, +22.9
+``l2_rsp_ready``    +17.7, +18.1         +21.2, +21.1
+==================  ===================  ===================
+
+``hbm_cmd_ready`` gained 9.4 ps of window, but its delay cells moved it
+toward hold, which the top does not need. The L2 input buffers at the
+pins take the top's driver off the pins' wires (19.0 fF to 2.6 fF), but
+the wire from pin to logic then slows the first gate: 34.7 ps of wire
+and 105 ps of slew at ``u_request/_1818_``. The top's window plan on f7_clk
+with the f4_fix views (s25, section 9.7) still leaves every
+``hbm_cmd_ready`` pin short (-1.1 to -21.1 ps of setup), with 15 to
+33 ps of hold to spare, and the L2 valid and ready pins of slices 2,
+3, 6 and 7 short by 2.9 to 13.5 ps. Those four slices take their clock
+12 to 14 ps before the others (section 9.6), which costs their inputs
+that much setup.
+
+The slice's window at ``hbm_cmd_ready`` is bounded by its endpoints'
+own windows, about 52 ps, because every register it reaches sits four
+or five cells behind the pin (an input buffer, the AND gate that forms
+``command_taken``, the select copies' buffer, an XNOR and the reset
+AND). Each picosecond taken off that chain at SS adds about half a
+picosecond to the window, since the chain's delay at FF is about 0.6 of
+its delay at SS and both carry 5% derates. The next slice revision
+therefore selects each register's next state with ``hbm_cmd_ready``
+last, from two values computed from registers alone (the next state
+with and without the command taken), so that the pin reaches every
+register through its buffer and one AO22 gate; that takes about 70 ps
+off the chain at SS. The top then removes the delay cells of earlier
+window plans on these pins (``scripts/port_window.py``), and a delay
+stage at the early half of the trunk levels the slices' pin arrivals.
+
 10 Test
 =======
 

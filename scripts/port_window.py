@@ -12,11 +12,12 @@ corner alone, with the top cells on each path and their stage delays.
       the plan that flow/common/eco.tcl applies (ECO_PLAN)
 
 Rules, with the margins below:
-- A pin whose path holds flow hold buffers (instances named hold*)
-  loses them, the slowest at SS first, for as long as its hold slack at
+- A pin whose path holds flow hold buffers (instances named hold*), or
+  cells that an earlier plan added ahead of it (eco_window*), loses
+  them, the slowest at SS first, for as long as its hold slack at
   FF, less the removed buffers' FF stage delays, stays at REMOVE_HOLD_PS
   or more. Setup at SS gains their SS stage delays.
-- A pin that misses SETUP_PS or HOLD_PS and has no such buffer gets the
+- A pin that misses SETUP_PS or HOLD_PS and loses no such buffer gets the
   candidate whose measured setup and hold slack have the largest
   minimum (the unchanged pin is one candidate). A best minimum below
   zero is listed as a miss in the plan.
@@ -83,7 +84,7 @@ def removal(pin, base_ss, base_ff):
     setup, _, steps_ss = base_ss[pin]
     hold, _, steps_ff = base_ff[pin]
     ff_delay = {inst: delay for inst, _, delay in steps_ff}
-    buffers = [(delay, inst) for inst, _, delay in steps_ss if inst.startswith("hold")]
+    buffers = [(delay, inst) for inst, _, delay in steps_ss if inst.startswith(("hold", "eco_window"))]
     removed = []
     for delay, inst in sorted(buffers, reverse=True):
         cost = ff_delay.get(inst, delay / 2)
@@ -102,8 +103,8 @@ def pins_command(base_ss_path, base_ff_path, out_path):
     for pin in sorted(base_ss):
         if pin not in base_ff:
             continue
-        _, setup, hold, buffers = removal(pin, base_ss, base_ff)
-        if buffers == 0 and (setup < SETUP_PS or hold < HOLD_PS):
+        removed, setup, hold, _ = removal(pin, base_ss, base_ff)
+        if not removed and (setup < SETUP_PS or hold < HOLD_PS):
             chosen.append(pin)
     with open(out_path, "w") as handle:
         handle.write(" ".join(chosen) + "\n")
@@ -130,8 +131,11 @@ def plan_command(base_ss_path, base_ff_path, out_path, candidate_paths):
             lines.extend("remove\t%s" % inst for inst in removed)
             lines.append("# %s: %d of %d hold buffers removed, estimated setup %.1f ps at SS, hold %.1f ps at FF"
                          % (pin, len(removed), buffers, setup, hold))
+            if min(setup, hold) < 0:
+                misses.append(pin)
+                lines.append("# miss: %s keeps %.1f ps" % (pin, min(setup, hold)))
             continue
-        if buffers or (setup >= SETUP_PS and hold >= HOLD_PS):
+        if setup >= SETUP_PS and hold >= HOLD_PS:
             continue
         if pin not in candidates:
             fail("%s misses its margins and no candidate table holds it" % pin)

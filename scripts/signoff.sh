@@ -11,9 +11,9 @@ mkdir -p "$log_dir"
 rm -f "$log_dir"/*.result
 cores=${SIGNOFF_CORES:-8}
 results=build/dcs_slice/results/asap7/dcs_slice
-# The signed-off pair: the slice and the top after their ECO rounds
-slice_variant=base_fix
-top_variant=base_fix
+# The signed-off pair: each level after its repair ECO round
+slice_variant=base_eco
+top_variant=base_eco
 slice=$results/$slice_variant
 top=build/dcs/results/asap7/dcs/$top_variant
 views=$PWD/$results
@@ -40,30 +40,16 @@ step() {
 # Layout
 # ----------------------------------------------------------------------
 
-# Slice: the flow to GDS, then three scripted ECO rounds on sign-off's
-# extraction, each a variant of its own (runs s23, s24 and s25 made them
-# as f4_eco, f4_clk and f4_fix): repair, the clock plan, and the plan
-# of the three late inputs (flow/dcs_slice/port_plan.txt). An ECO's
-# database is final without the flow's earlier stages, so make is told
-# with -o not to remake it from them.
+# The slice to GDS and its repair ECO on sign-off's extraction (s22 and
+# s23 made them as f4 and f4_eco); the top to GDS on the slice's first
+# views and its port window ECO on the repaired slice's views (t12 to
+# t14, f7 and f7_eco). An ECO's input is final without the flow's
+# earlier stages of its own variant, so make is told with -o not to
+# remake it.
 step slice make final-slice views-slice NUM_CORES="$cores" || exit 1
 step slice-eco make eco-slice views-eco-slice SLICE_VARIANT=base NUM_CORES="$cores" || exit 1
-step slice-clock make -o "$views/base_eco/6_final.gds" eco-slice views-eco-slice SLICE_VARIANT=base_eco SLICE_ECO_VARIANT=base_clk \
-    SLICE_ECO_PLAN=build/dcs_slice/eco_parasitics/base_eco/clock_plan.txt NUM_CORES="$cores" || exit 1
-step slice-fix make -o "$views/base_clk/6_final.gds" eco-slice views-eco-slice SLICE_VARIANT=base_clk SLICE_ECO_VARIANT=base_fix \
-    SLICE_ECO_PLAN=flow/dcs_slice/port_plan.txt SLICE_ECO_SLEW=1000 SLICE_ECO_SLEW_MARGIN=15 \
-    SLICE_ECO_PORT_WINDOW="hbm_cmd_ready 640 0 0 l2_req_valid 485 0 0 l2_rsp_ready 485 0 0" \
-    NUM_CORES="$cores" || exit 1
-
-# Top: the flow to GDS on the slice's first views, the window plan on
-# the repaired slice (t14, f7_eco), the clock plan (t15, f7_clk), and the
-# window plan again on the final slice.
 step top make final-top NUM_CORES="$cores" DCS_SLICE_VIEWS="$views/base" || exit 1
-step top-eco make -o "$tops/base/6_final.gds" eco-top TOP_VARIANT=base DCS_SLICE_VIEWS="$views/base_eco" NUM_CORES="$cores" || exit 1
-step top-clock make -o "$tops/base_eco/6_final.gds" eco-top TOP_VARIANT=base_eco TOP_ECO_VARIANT=base_clk DCS_SLICE_VIEWS="$views/base_eco" \
-    TOP_ECO_PLAN=build/dcs/eco_parasitics/base_eco/clock_plan.txt TOP_ECO_HOLD=1 TOP_ECO_SLEW=1000 \
-    NUM_CORES="$cores" || exit 1
-step top-fix make -o "$tops/base_clk/6_final.gds" eco-top TOP_VARIANT=base_clk TOP_ECO_VARIANT=$top_variant DCS_SLICE_VIEWS="$views/$slice_variant" \
+step top-eco make -o "$tops/base/6_final.gds" eco-top TOP_VARIANT=base DCS_SLICE_VIEWS="$views/$slice_variant" \
     NUM_CORES="$cores" || exit 1
 
 # ----------------------------------------------------------------------

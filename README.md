@@ -43,10 +43,11 @@ written from each level's measured arrivals and applied by the ECO
 (`doc/plan.rst` section 9.8), brought the block's clock spread to
 99.7 ps at SS and 70.2 ps at FF in flat timing (t15 on the slice of
 s24, func mode), within the 100 ps limit. Neither of those databases is
-signed off yet: the slice f4_clk fails slew at 56 to 71 pins after its
-full reroute (s24), and the top f7_clk still needs the slices' input
-pin windows planned again for the reference that moved with its
-registers (t15).
+signed off yet. The slice's next round (s25, f4_fix) repaired the slew
+and widened the `hbm_cmd_ready` window by 9.4 ps, but its full reroute
+left one hold path at -2.4 ps, and the top's window plan on its views
+still leaves all eight `hbm_cmd_ready` pins and four slices' L2 valid
+pins short of setup (`doc/plan.rst` section 9.9).
 `signoff/pending` lists every known miss. The slice's sign-off figures
 come from s23 at commit 28f0038, the top's from t14 (layout and
 readings at 9fcc6e3).
@@ -125,16 +126,19 @@ derates the rest, and closing it needs the slice's
 block skew of 100 ps is missed on the signed-off pair (149.3 ps). The
 third attempt, clock plans at both levels (s24, t15), meets it at
 99.7 ps at SS and 70.2 ps at FF on f7_clk with f4_clk; to sign that
-pair off, the slice needs a slew repair round on its own extraction,
-and the top's port windows must close at the moved reference: the
-window plan on f7_clk with the f4_clk views still leaves all eight
-`hbm_cmd_ready` pins 9.8 to 18.2 ps and four slices' L2 valid and ready
-pins 1.4 to 13.7 ps short (t15), so those three pins' windows must grow
-inside the slice first. The link crossings (72.4 and 75.4 ps against
-30) stay open. Also open: the slice's HBM
+pair off, the top's port windows must close at the moved reference.
+The slice round s25 (f4_fix) repaired the slew and moved the three
+narrow inputs' windows with an ECO plan, but the top's window plan on
+its views still leaves all eight `hbm_cmd_ready` pins 1.1 to 21.1 ps
+and four slices' L2 valid pins 3.7 to 13.5 ps short of setup, with hold
+to spare. The chain of four or five cells behind `hbm_cmd_ready` bounds
+its window at about 52 ps, so the next slice revision selects each
+register's next state with that pin last, and the trunk's early half
+gets a delay stage for the 12 to 14 ps by which slices 2, 3, 6 and 7
+lead (`doc/plan.rst` section 9.9). The link crossings (72.4 and 75.4 ps
+against 30) stay open. Also open: the slice's HBM
 output path through the reset synchronizer's tree to the
-`hbm_cmd_valid` gate, the 12 to 14 ps between the trunk's two halves,
-and release 1.0 (`make handoff` on the signed-off databases). The
+`hbm_cmd_valid` gate, and release 1.0 (`make handoff` on the signed-off databases). The
 trunk script now stops when the slices' taps would get unequal arms
 (DR-44, `make check-floorplan`).
 
@@ -208,7 +212,7 @@ floorplan and chain checks with their spoiled cases, and `signoff run
 | `make pin-orders`, `scan-chains`, `mode-sdc` | the parts of the hand-off written from the routed databases and final netlists |
 | `make timing-reports`, `flat-reports`, `timing-reports-cases` | per mode and corner the timing summary, worst path of each path group and port paths of each level from its sign-off run folder, and of the flat block; the spoiled inputs that must fail (`doc/integration.rst` section 10) |
 | `make scan-shift`, `scan-shift-cases` | the scan shift simulation through all 64 chains against the chain descriptions, and its spoiled description that must fail |
-| `make signoff` | both levels from the RTL to GDS, the sign-off command on each and the own checks |
+| `make signoff` | both levels from the RTL to GDS with the ECO round that each signed-off database had (`scripts/signoff.sh`), the sign-off command on each and the own checks; the ECO steps were added in s25 and have not yet run end to end from a clean checkout |
 | `make analysis`, `make check-chains`, `make check-floorplan` | the own checks |
 | `make model` | both Murphi models (outside CI) |
 | `make ci` | the CI steps above |
