@@ -267,8 +267,8 @@ handoff:
 	    TIMING_OUT=$(HANDOFF_DIR)/timing \
 	    TIMING_DATABASES="dcs_slice:$(HANDOFF_SLICE_OUT)/6_final.odb dcs:$(HANDOFF_TOP_OUT)/6_final.odb"
 	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) \
-	    --level dcs_slice:$(HANDOFF_SLICE_VARIANT):$(HANDOFF_SLICE_OUT) \
-	    --level dcs:$(HANDOFF_TOP_VARIANT):$(HANDOFF_TOP_OUT) --timing timing
+	    --level dcs_slice:$(HANDOFF_SLICE_VARIANT):$(HANDOFF_SLICE_OUT):$(HANDOFF_SLICE_SIGNOFF) \
+	    --level dcs:$(HANDOFF_TOP_VARIANT):$(HANDOFF_TOP_OUT):$(HANDOFF_TOP_SIGNOFF) --timing timing
 	cd $(HANDOFF_DIR) && sha256sum MANIFEST dcs_slice/* dcs/* timing/*/* > SHA256SUMS
 	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/SHA256SUMS) files in $(HANDOFF_DIR)"
 

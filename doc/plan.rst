@@ -965,20 +965,26 @@ with the f4_fix views (s25, section 9.7) still leaves every
 12 to 14 ps before the others (section 9.6), which costs their inputs
 that much setup.
 
-The slice's window at ``hbm_cmd_ready`` is bounded by its endpoints'
-own windows, about 52 ps, because every register it reaches sits four
-or five cells behind the pin (an input buffer, the AND gate that forms
-``command_taken``, the select copies' buffer, an XNOR and the reset
-AND). Each picosecond taken off that chain at SS adds about half a
-picosecond to the window, since the chain's delay at FF is about 0.6 of
-its delay at SS and both carry 5% derates. The next slice revision
-therefore selects each register's next state with ``hbm_cmd_ready``
-last, from two values computed from registers alone (the next state
-with and without the command taken), so that the pin reaches every
-register through its buffer and one AO22 gate; that takes about 70 ps
-off the chain at SS. The top then removes the delay cells of earlier
-window plans on these pins (``scripts/port_window.py``), and a delay
-stage at the early half of the trunk levels the slices' pin arrivals.
+At the top, each ``hbm_cmd_ready`` pin's window (its setup slack at SS
+plus its hold slack at FF, with the earlier plans' delay cells taken
+off) is 12.2 to 14.4 ps on the f4_fix views, against the 16 ps of the
+plan's margins (10 ps of setup and 6 ps of hold). The pins are also
+off centre, with 15 to 33 ps of hold beside their setup misses, and
+the f4_fix cells ahead of the early registers pushed them further that
+way. A delay cell costs about twice its FF delay at SS (HB2xp67:
+34.7 ps against 16.9 ps), the tree's buffers about 1.67 times (section
+9.6). If the logic behind the pin scales like the buffers, every
+picosecond taken off it at SS adds about half a picosecond to the
+window, with 5% derates at both corners, and moves the rest towards
+setup. The next slice round therefore takes
+the cells ahead of the early registers out again and shortens the chain
+behind the pin (stronger input buffer and ``command_taken`` gate, or
+each register's next state selected with ``hbm_cmd_ready`` last, from
+two values computed from registers alone, which takes about 70 ps off
+at SS). At the top, the earlier plans' delay cells come off these pins
+(``scripts/port_window.py``), and a delay stage at the early half of
+the trunk levels the slices' pin arrivals, which gives the inputs of
+slices 2, 3, 6 and 7 their 12 to 14 ps of setup back.
 
 10 Test
 =======

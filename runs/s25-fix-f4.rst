@@ -111,9 +111,12 @@ itself, and the wire's resistance slows the first gate::
                105.5   34.7  903.7 v u_request/_1818_/C (AND3x4_ASAP7_75t_SL)
      3   20.2   58.4   64.4  968.2 v u_request/_1818_/Y (AND3x4_ASAP7_75t_SL)
 
-The whole ``signoff run -D variant=f4_fix -j 6 --record`` passed
-electrical at every corner (the write buffer net now has a BUFx24 for 65
-of its loads) and failed slack on hold alone::
+The whole ``signoff run -D variant=f4_fix -j 6 --record`` ended SIGNOFF
+FAIL with 27 checks passed. Electrical passed at every corner, with the
+worst slew 273.5 ps (the write buffer net now has a BUFx24 for 65 of its
+loads); setup was +7.0 ps at SS, the clock skew 54.1 ps and the clock
+slew 40.8 ps. Slack failed on hold alone, so runs/signoff.csv was kept
+at s23's figures::
 
     FAIL  slack        68 of 72 items passed, 754 s
             fail hold/func/FF: -0.002419 ns (at least 0), codec_rsp_data[56] to u_tracker/c1_data[56]$_SDFF_PP0_/D; 1 of 28469 endpoints miss, by 0.002419 ns in all

@@ -49,7 +49,9 @@ def database_run(runs, level, variant):
     try:
         with open(runs) as stream:
             for row in csv.DictReader(stream):
-                if row["level"] == level and row["run"].endswith("-" + variant):
+                # An ECO run names its variant at the end of its note.
+                named = row["run"].endswith("-" + variant) or row["note"].endswith("variant " + variant)
+                if row["level"] == level and named:
                     found = (row["run"], row["commit"])
     except (OSError, KeyError) as error:
         raise CannotRun(f"{runs}: {error}")
@@ -102,7 +104,8 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--runs", default="runs/runs.csv")
     parser.add_argument("--level", action="append", required=True,
-                        help="LEVEL:VARIANT:RESULTS, the results folder of the variant handed off")
+                        help="LEVEL:VARIANT:RESULTS[:SIGNOFF], the results folder of the variant handed off "
+                             "and the sign-off run folder that its SPEF come from")
     parser.add_argument("--timing", help="subfolder with a folder of timing reports for each level and the flat block")
     options = parser.parse_args()
 
@@ -111,7 +114,7 @@ def main():
     try:
         generator_commit = head_commit()
         for entry in options.level:
-            level, variant, results = entry.split(":", 2)
+            level, variant, results, *signoff = entry.split(":", 3)
             short = "slice" if level == "dcs_slice" else "top"
             run, commit = database_run(options.runs, level, variant)
             sources[level] = (variant, run, commit)
@@ -122,8 +125,11 @@ def main():
                 row = None
                 for pattern, content, note, target in VIEWS:
                     if re.search(pattern.format(level=level), name) and not re.search(GENERATED[2][0], name):
+                        origin = results
+                        if name.endswith(".spef") and signoff:
+                            origin = os.path.join(signoff[0], "parasitics")
                         row = [f"{level}/{name}", content, variant, run, commit,
-                               f"copied from {results}", target.format(short=short), note]
+                               f"copied from {origin}", target.format(short=short), note]
                         break
                 for pattern, content, script, target in GENERATED:
                     if re.search(pattern, name):

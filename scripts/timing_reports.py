@@ -17,7 +17,7 @@ SLICE_VIEWS = {"SS": "dcs_slice_slow.lib", "TT": "dcs_slice_typ.lib", "FF": "dcs
 PORT_COLUMNS = ["direction", "ports", "bits", "setup_ps", "setup_port", "setup_far_end",
                 "hold_ps", "hold_port", "hold_far_end"]
 SLACK_LINE = re.compile(r"^\s*(-?\d+(?:\.\d+)?)\s+slack \((MET|VIOLATED)\)\s*$")
-TOOL_WARNING = re.compile(r"^\[WARNING [A-Z]+-\d+\] ")
+TOOL_WARNING = re.compile(r"^(\[WARNING [A-Z]+-\d+\] |Warning \d+: )")
 
 
 class CannotRun(Exception):
