@@ -16,8 +16,8 @@ holds eight placements of the hard slice ``dcs_slice`` (195.264 by
 ports are on the north edge, the L2 ports on the south edge, and the
 TAP and scan ports on the west edge. The figures in these notes come from
 the signed-off slice of run s23 (variant f4_eco) and the routed top of
-run t14 (variant f7_eco) unless a table names another run; the last
-hand-off folder was made on earlier variants (h01: slice f3, top f6).
+run t14 (variant f7_eco) unless a table names another run; the
+hand-off folder was made on these two databases (h02).
 Section 11 lists what is still open.
 
 2 Clock
@@ -356,21 +356,24 @@ read (``make timing-reports-cases``).
 10.3 Results
 ------------
 
-The level reports were collected from the sign-off runs s22 (slice, f4)
-and t11 (top, f6). The functional mode gives the figures below in ps,
-and the MBIST mode the same. No flat report has been made yet, because a
-flat session on the f3 slice (s20) and t11 at TT grew past 10 GB of
-memory and was stopped before it ended.
+The reports of h02 were collected from the sign-off runs of the
+signed-off pair, the slice f4_eco and the top f7_eco, and the flat
+sessions on both final netlists and sign-off SPEF. The table gives the
+func mode in ps; the MBIST mode gives the same figures, and shift and
+capture the same hold with setup met by over 1.8 ns.
 
 =========  ======  =========  ========  =========  ========  =========  =========  ==========
 Level      Corner  Setup WNS  TNS       Violators  Hold WNS  TNS        Violators  ``clk`` skew
 =========  ======  =========  ========  =========  ========  =========  =========  ==========
-dcs_slice  SS      -11.7      -27.8     3          24.9      0.0        0          75.1
-dcs_slice  TT      75.1       0.0       0          14.1      0.0        0          57.2
-dcs_slice  FF      112.9      0.0       0          6.5       0.0        0          47.2
-dcs        SS      -76.1      -4,155.6  250        -62.1     -1,630.6   169        181.5
-dcs        TT      -1.5       -1.5      1          -61.6     -7,985.2   785        164.0
-dcs        FF      27.9       0.0       0          -57.2     -18,865.1  1,077      151.9
+dcs_slice  SS      3.0        0.0       0          19.6      0.0        0          109.7
+dcs_slice  TT      75.6       0.0       0          10.0      0.0        0          79.8
+dcs_slice  FF      114.2      0.0       0          6.0       0.0        0          62.3
+dcs        SS      0.2        0.0       0          24.3      0.0        0          115.5
+dcs        TT      75.3       0.0       0          12.7      0.0        0          100.5
+dcs        FF      116.4      0.0       0          0.1       0.0        0          90.0
+flat       SS      -36.0      -4,454.9  873        19.1      0.0        0          149.3
+flat       TT      52.1       0.0       0          8.9       0.0        0          133.0
+flat       FF      100.2      0.0       0          -2.3      -6.5       6          121.6
 =========  ======  =========  ========  =========  ========  =========  =========  ==========
 
 11 Known limits

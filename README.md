@@ -69,7 +69,7 @@ readings at 9fcc6e3).
 | Scan | 64 placement-ordered chains within 2%, lockup latches | chains of 1,773 to 1,774 flops with 128 lockup latches, traced through the routed netlists of the top f7_eco and the signed-off slice f4_eco; SCAN-SHIFT PASS through all 64 (`make scan-shift`) | t14 | met |
 | MBIST through the TAP | March C- on 48 macros, failing macro named | clean run, then a planted fault in each of the 48 macros, each named through the TAP (48 of 48), on the routed netlists of the top f7_eco and the signed-off slice f4_eco (`make mbist-netlist`) | t14 | met |
 | Skew | 100 ps block, 30 ps at the link crossings | signed-off pair f7_eco on f4_eco, flat timing in func: 149.3 ps at SS and 121.6 ps at FF (t13: 147.1 and 120.7, t11: 186.6 and 151.9), link crossings 77.2 ps (SS) and 67.1 ps along the link chain. Clock plans at both levels (f7_clk on f4_clk, not signed off): 99.7 ps at SS and 70.2 ps at FF, the slice's own spread 73.6 ps (was 112.2), link crossings 72.4 and 75.4 ps at SS; `tck` 14.2 ps | t14, t15, s24 | block met on unsigned databases; link crossings missed |
-| Flat timing | every mode at SS and FF | f7_eco with f4_eco, func and mbist: setup -36.0 ps at SS (t13: -63.3), hold -2.3 ps at FF (t13: -18.5), both at `hbm_cmd_ready`, whose window at the flat reference is negative; shift and capture setup met at 10 ns, hold -2.3 ps at FF at the same pins | t14 | open |
+| Flat timing | every mode at SS and FF | f7_eco with f4_eco, all four modes at SS, TT and FF: func and mbist setup -36.0 ps at SS on 873 endpoints (t13: -63.3), met at TT (+52.1) and FF; hold -2.3 ps at FF on 6 endpoints in every mode (t13: -18.5), both at `hbm_cmd_ready`, whose window at the flat reference is negative; shift and capture setup met at 10 ns | t14, h02 | open |
 | Static IR drop | 2.0% top, 0.4% slice, 2.4% summed, at workload power | slice 0.393% on VDD and 0.391% on VSS at the register file; top 1.83% on VDD and 1.94% on VSS at the 960 bump points; summed 2.22% and 2.33% (`make ir-sum`) | s20, t11 | met |
 | Static IR drop per mode | same shares, each mode at its own activity | summed worst drop VDD/VSS: func 1.968/2.061%, mbist 1.173/1.226%, shift and capture 0.319/0.336% (`make ir-modes`, estimates) | r12 | met |
 | Bench, coverage, mutants | signoff bars | bench 12 of 12 runs on the revised RTL, among them `mbist_clear`, `held_write` and `cut_fallback`, which failed before the fixes; coverage passes; mutants 30 of 30 and 19 of 20 in control logic | CI | met |
@@ -87,7 +87,16 @@ sum), and CI (`make ci`) with the function checks and coverage, the
 slice flow through global placement with its constraint, chain and
 floorplan gates, and `signoff run --early` at both levels.
 
-Closed in this pass: the top's timing at the slices' input pins. The
+Closed in this pass: the hand-off of the signed-off pair (h02). `make
+handoff` on f4_eco and f7_eco wrote GDS, LEF, Liberty per corner,
+netlists, SPEF per corner, the SDC of every mode, pin orders, chain
+descriptions and timing reports of each level and of the flat block in
+all four modes at SS, TT and FF, with a manifest and SHA-256 sums; one
+flat session killed for memory and the final collection were run again
+by hand (`runs/h02-handoff-f7.rst`). The ECO now reads the SDC after
+sign-off's parasitics, which moves its port reference to sign-off's.
+
+Closed in the pass before: the top's timing at the slices' input pins. The
 flow's hold repair, run with every corner loaded, had read another port
 reference than sign-off's and stacked up to five hold buffers on each
 HBM read input. `make window-top` now times every slice input pin at SS
@@ -138,7 +147,7 @@ gets a delay stage for the 12 to 14 ps by which slices 2, 3, 6 and 7
 lead (`doc/plan.rst` section 9.9). The link crossings (72.4 and 75.4 ps
 against 30) stay open. Also open: the slice's HBM
 output path through the reset synchronizer's tree to the
-`hbm_cmd_valid` gate, and release 1.0 (`make handoff` on the signed-off databases). The
+`hbm_cmd_valid` gate, and release 1.0, which waits for flat timing and skew. The
 trunk script now stops when the slices' taps would get unequal arms
 (DR-44, `make check-floorplan`).
 
