@@ -976,12 +976,15 @@ way. A delay cell costs about twice its FF delay at SS (HB2xp67:
 9.6). If the logic behind the pin scales like the buffers, every
 picosecond taken off it at SS adds about half a picosecond to the
 window, with 5% derates at both corners, and moves the rest towards
-setup. The next slice round therefore takes
-the cells ahead of the early registers out again and shortens the chain
-behind the pin (stronger input buffer and ``command_taken`` gate, or
-each register's next state selected with ``hbm_cmd_ready`` last, from
-two values computed from registers alone, which takes about 70 ps off
-at SS). At the top, the earlier plans' delay cells come off these pins
+setup. The second plan therefore takes the
+cells ahead of the early registers out again and shortens the chain
+behind the pin: the ``command_taken`` gate becomes an AND2x4, the
+copies' buffer a BUFx12f, and the copies' XNOR and reset gates SLVT. In
+the ECO session it reads +54.8 ps of setup and +10.1 ps of hold, a
+window of 64.9 ps against 41.1 ps without a plan (s25, variant
+f4_win). If that is not enough once routed, each register's next state
+can be selected with ``hbm_cmd_ready`` last, from two values computed
+from registers alone, which takes about 70 ps more off at SS. At the top, the earlier plans' delay cells come off these pins
 (``scripts/port_window.py``), and a delay stage at the early half of
 the trunk levels the slices' pin arrivals, which gives the inputs of
 slices 2, 3, 6 and 7 their 12 to 14 ps of setup back.

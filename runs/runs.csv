@@ -40,3 +40,4 @@ t14-eco-f7,2026-12-24,9fcc6e3,dcs,sign-off,0.2,0.0,0.1,0,0,,,port window ECO on 
 t15-clock-f7,2026-12-25,50b095b,dcs,flat timing,-38.2,,-17.1,0,0,,,clock plan ECO on f7_eco (45 BUFx12 behind the lockup link and cluster roots to meet their slices' registers at SS; 7 slew buffers; 3 hold buffers with the slice input pins left to a later window plan); every net routed again from its guides on four threads (2 h 28 min; 14.2 GB); top registers 680.0 to 774.9 ps at SS (f7_eco 635.0 to 750.5) and mean 726.3 ps (691.9); flat timing with f4_clk in func: block skew 99.7 ps SS and 70.2 ps FF (t14 149.3 and 121.6); link crossings 72.4 and 75.4 ps SS; slice pin windows not yet planned again (flat setup -38.2 ps SS, hold -17.1 ps FF); not signed off; variant f7_clk
 s24-clock-f4,2026-12-25,50b095b,dcs_slice,sign-off,5.3,0.0,3.1,0,0,,,clock plan ECO on f4_eco (split leaf buffers fed one level up; the register file's leaf placed at its clock pins; one BUFx12 behind each of ten early clock gates; 4 setup repairs; 27 hold buffers); incremental route stopped after diverging (3774 3405 then 15663 at 70% of the third pass); every net routed again from its guides (2 h 56 min on ten threads; 31.7 GB); register spread 73.6 ps at SS (f4_eco 112.2); whole sign-off run SIGNOFF FAIL with 28 checks passed (setup +5.3 ps, hold +3.1 ps, sign-off clock skew 52.8 ps against 109.7); electrical fails on slew (56 pins at SS and 71 at FF; 0.368 ns at u_write_buffer/u_bank_0); not signed off; variant f4_clk
 s25-fix-f4,2026-12-25,ddbbf58,dcs_slice,sign-off,7.0,0.0,-2.4,0,0,11736.3,80758,slice input plan on f4_clk (both L2 input buffers moved to their pins; BUFx12f on the late hbm_cmd_ready branch; delay cells ahead of six early registers) with slew repair 15% under the limit (8 buffers on 7 nets) and 8 hold buffers; incremental route stopped on DRT-1231 at two unchanged flops and diverged on its second try (2471 to 9103); every net routed again from its guides (1 h 44 min on 14 threads; 33.3 GB); hbm_cmd_ready window 39.3 to 48.7 ps (setup +20.0 and hold +28.7); whole sign-off run SIGNOFF FAIL with 27 checks passed: slack fails on one hold path (-2.4 ps at FF; codec_rsp_data[56] to u_tracker c1_data[56]); slew worst 273.5 ps; clock skew 54.1 ps; top window plan on f7_clk with these views leaves 14 pins short; not signed off; variant f4_fix
+h02-handoff-f7,2026-12-25,b53ecfd,dcs,hand-off,-36.0,-4454.9,-2.3,,,,,make handoff on the signed-off f4_eco slice and f7_eco top with their sign-off folders (the slice signed off again into its own folder: SIGNOFF PASS with 29 checks); 1864 slice and 9913 top signal pins; 64 chains of 1773 to 1774 with 128 lockup latches; mode SDCs of both levels; timing reports of both levels and the flat block in four modes at SS TT and FF (flat setup -36.0 ps SS and hold -2.3 ps FF; clk skew 149.3 ps SS); capture FF flat session killed for memory and run again by hand; collection manifest and sums run by hand after the parser fix; figures are flat WNS TNS and hold

@@ -149,3 +149,42 @@ than those of the others, the amount by which their clock pins lead
 next step: ``hbm_cmd_ready`` selecting each register's next state last,
 which shortens the chain behind the pin by about 70 ps at SS, and the
 trunk's early half levelled. The top was not routed on f4_fix.
+
+5 Hold round on f4_fix
+======================
+
+The hold miss of f4_fix was repaired by the ECO on its own extraction
+as variant f4_hold (one hold buffer, two nets), and routed
+incrementally with the two pins of the first try named ahead
+(``ECO_ROUTE_PINS``, 367 nets freed around them). The router's passes
+read 4,991 and 3,474 violations and stood at 3,450 at 70% of the third,
+so the run was stopped. f4_hold has no GDS.
+
+6 Plan v2 (f4_win)
+==================
+
+Since the top needs ``hbm_cmd_ready``'s setup and has hold to spare,
+the second plan takes the cells ahead of the early registers out and
+shortens the chain instead: the ``command_taken`` gate becomes an
+AND2x4 in SLVT, the copies' buffer a BUFx12f, and the nine copies'
+XNOR and reset AND gates SLVT; the L2 input buffers move as before. In
+the ECO session on f4_clk's extraction (the ECO's own frame, within
+1.5 ps of sign-off's)::
+
+    [INFO FLW-0991] eco: plan .../try2.txt applied: 0 buffers removed,  20 cells swapped, 0 cells added,  0 pins driven anew, 2 cells moved,  0 clock nets delayed
+    [INFO FLW-0971] eco: hbm_cmd_ready max 54.8 ps at u_write_encoder/out_valid$_SDFF_PN0_/D
+    [INFO FLW-0971] eco: hbm_cmd_ready min 10.1 ps at u_write_encoder/read_copy[9]$_SDFF_PN0_/D
+    [INFO FLW-0981] eco: 44 cells new or resized
+
+=========  =============  =============  ==========
+Plan       Setup (ps)     Hold (ps)      Window
+=========  =============  =============  ==========
+none       27.5           13.6           41.1
+f4_fix     26.5           26.7           53.2
+v2         54.8           10.1           64.9
+=========  =============  =============  ==========
+
+The plan is committed as ``flow/dcs_slice/port_plan.txt``. Its ECO
+database (variant f4_win) was being routed again from its guides when
+this record was written; its routed figures and the top's window plan
+on its views are not read yet.

@@ -50,7 +50,7 @@ still leaves all eight `hbm_cmd_ready` pins and four slices' L2 valid
 pins short of setup (`doc/plan.rst` section 9.9).
 `signoff/pending` lists every known miss. The slice's sign-off figures
 come from s23 at commit 28f0038, the top's from t14 (layout and
-readings at 9fcc6e3).
+readings at 9fcc6e3), and the hand-off's reports from h02 at b53ecfd.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -140,11 +140,11 @@ The slice round s25 (f4_fix) repaired the slew and moved the three
 narrow inputs' windows with an ECO plan, but the top's window plan on
 its views still leaves all eight `hbm_cmd_ready` pins 1.1 to 21.1 ps
 and four slices' L2 valid pins 3.7 to 13.5 ps short of setup, with hold
-to spare. The chain of four or five cells behind `hbm_cmd_ready` bounds
-its window at about 52 ps, so the next slice revision selects each
-register's next state with that pin last, and the trunk's early half
-gets a delay stage for the 12 to 14 ps by which slices 2, 3, 6 and 7
-lead (`doc/plan.rst` section 9.9). The link crossings (72.4 and 75.4 ps
+to spare. A second plan shortens the chain behind `hbm_cmd_ready` instead
+(window 64.9 ps in the ECO session against 41.1 ps, setup +54.8 ps);
+its database f4_win was still routing when this version landed. The
+trunk's early half also needs a delay stage for the 12 to 14 ps by which
+slices 2, 3, 6 and 7 lead (`doc/plan.rst` section 9.9). The link crossings (72.4 and 75.4 ps
 against 30) stay open. Also open: the slice's HBM
 output path through the reset synchronizer's tree to the
 `hbm_cmd_valid` gate, and release 1.0, which waits for flat timing and skew. The
