@@ -66,7 +66,7 @@ part of the setup, so the windows changed by +9.1, -4.3 and +4.5 ps. The
 plan ``flow/dcs_slice/port_plan.txt`` replaced it: both L2 input
 buffers move to their pins, the select copies' buffer becomes a
 BUFx12f, and the six early registers each get a cell ahead of their D
-pins::
+pins (read from a scratch copy without its comments)::
 
     [INFO FLW-0991] eco: plan .../f4_fix.txt applied: 0 buffers removed,  1 cells swapped, 6 cells added,  0 pins driven anew, 2 cells moved,  0 clock nets delayed
     [INFO RSZ-0034] Found 7 slew violations.
@@ -169,7 +169,8 @@ shortens the chain instead: the ``command_taken`` gate becomes an
 AND2x4 in SLVT, the copies' buffer a BUFx12f, and the nine copies'
 XNOR and reset AND gates SLVT; the L2 input buffers move as before. In
 the ECO session on f4_clk's extraction (the ECO's own frame, within
-1.5 ps of sign-off's)::
+1.5 ps of sign-off's), with the plan read from a scratch copy without
+its comments::
 
     [INFO FLW-0991] eco: plan .../try2.txt applied: 0 buffers removed,  20 cells swapped, 0 cells added,  0 pins driven anew, 2 cells moved,  0 clock nets delayed
     [INFO FLW-0971] eco: hbm_cmd_ready max 54.8 ps at u_write_encoder/out_valid$_SDFF_PN0_/D
