@@ -939,8 +939,8 @@ Three slice inputs set the top's narrowest windows once both levels'
 clocks are aligned (section 9.8): ``hbm_cmd_ready``, ``l2_req_valid``
 and ``l2_rsp_ready``. Their windows inside the slice are the sum of the
 latest register's setup slack at SS and the earliest one's hold slack
-at FF, at the slice's own budgets. The ECO plan
-``flow/dcs_slice/port_plan.txt`` (s25, variant f4_fix) moves both L2
+at FF, at the slice's own budgets. The first ECO plan
+for them (s25, variant f4_fix) moves both L2
 input buffers to their pins, gives the late branch of ``hbm_cmd_ready``
 a BUFx12f, and puts a delay cell ahead of each of its six early
 registers. On sign-off's extraction the windows changed as below.
@@ -976,7 +976,8 @@ way. A delay cell costs about twice its FF delay at SS (HB2xp67:
 9.6). If the logic behind the pin scales like the buffers, every
 picosecond taken off it at SS adds about half a picosecond to the
 window, with 5% derates at both corners, and moves the rest towards
-setup. The second plan therefore takes the
+setup. The second plan, now
+``flow/dcs_slice/port_plan.txt``, therefore takes the
 cells ahead of the early registers out again and shortens the chain
 behind the pin: the ``command_taken`` gate becomes an AND2x4, the
 copies' buffer a BUFx12f, and the copies' XNOR and reset gates SLVT. In

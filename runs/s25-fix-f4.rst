@@ -63,7 +63,7 @@ A first try moved each input's window by its budget (``ECO_PORT_WINDOW``)
 and let the repairs meet it. Setup repair could not shorten these paths
 ("Unable to repair all setup violations"), and hold buffers took back
 part of the setup, so the windows changed by +9.1, -4.3 and +4.5 ps. The
-plan ``flow/dcs_slice/port_plan.txt`` replaced it: both L2 input
+first version of ``flow/dcs_slice/port_plan.txt`` (ddbbf58) replaced it: both L2 input
 buffers move to their pins, the select copies' buffer becomes a
 BUFx12f, and the six early registers each get a cell ahead of their D
 pins (read from a scratch copy without its comments)::
