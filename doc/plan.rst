@@ -990,6 +990,40 @@ from registers alone, which takes about 70 ps more off at SS. At the top, the ea
 the trunk levels the slices' pin arrivals, which gives the inputs of
 slices 2, 3, 6 and 7 their 12 to 14 ps of setup back.
 
+9.10 Trunk arms
+---------------
+
+The trunk splits in halves (``flow/dcs/clock_pre.tcl``), and its
+segment lengths are equal by construction, but the routed arms are not:
+on f7_clk, read with sign-off's extraction one corner a session (s26),
+the second level's western arm ``clk_trunk_w_2`` reaches
+``clk_trunk_ww_1`` 5.9 ps after ``clk_trunk_we_1``, and the third
+level's net behind ``clk_trunk_ww_1`` takes 20.7 ps of wire against
+15.3 ps behind ``clk_trunk_we_1``. The eastern half repeats it. The
+slice clock pins then arrive as below (ps).
+
+==============================  =============  =============
+Slice pins                      SS             FF
+==============================  =============  =============
+0, 1, 4 and 5                   421.8-427.7    311.1-316.1
+2, 3, 6 and 7                   406.4-412.4    298.3-302.4
+2, 3, 6 and 7, BUFx8 arms       419.2-426.1    299.2-304.0
+==============================  =============  =============
+
+Swapping the two early arms' BUFx24 (``clk_trunk_we_1`` and
+``clk_trunk_ee_1``) for a BUFx8, timed in the same sessions with the
+cell replaced and the extraction kept, levels the pins at SS to 8.5 ps;
+its slower edge, not its intrinsic delay, brings the lateness, so at FF
+they stay 12 ps early, where the hold windows have room. The plan
+(``flow/dcs/trunk_plan.txt``, ``TOP_TRUNK_PLAN``) is applied in the
+window sessions before the constraints are read, so that the port
+reference and the window tables see it, and by the ECO ahead of the
+window plan. On f7_clk with the f4_fix views it moves the top's port
+reference 5.0 ps later at SS, so the inputs of slices 0, 1, 4 and 5
+lose 5.0 ps of setup and those of slices 2, 3, 6 and 7 gain 7.4 to
+8.1 ps; the worst ``l2_req_valid`` pin before the plan's hold buffer
+removal goes from -13.5 ps (slice 2) to -7.3 ps (slice 0).
+
 10 Test
 =======
 

@@ -81,9 +81,14 @@ set plan_changed {}
 if {[info exists ::env(ECO_PLAN)] && $::env(ECO_PLAN) ne ""} {
   set dbu [$block getDbUnitsPerMicron]
   set plan_counts [dict create remove 0 swap 0 add 0 drive 0 move 0 delay 0]
-  set handle [open $::env(ECO_PLAN)]
-  set plan_lines [split [read $handle] "\n"]
-  close $handle
+  # ECO_PLAN may name several plans (the top's trunk plan and its
+  # window plan), applied in that order.
+  set plan_lines {}
+  foreach plan_file $::env(ECO_PLAN) {
+    set handle [open $plan_file]
+    lappend plan_lines {*}[split [read $handle] "\n"]
+    close $handle
+  }
   foreach line $plan_lines {
     if {$line eq "" || [string index $line 0] eq "#"} { continue }
     set fields [split $line "\t"]

@@ -75,6 +75,12 @@ $(TOP_ECO_PARASITICS)/parasitics/SS.spef: $(TOP_OUT)/6_final.gds
 # then each candidate edit on the pins that no hold buffer removal
 # serves, and the plan that the ECO applies (scripts/port_window.py).
 TOP_WINDOW      = $(TOP_ECO_PARASITICS)/window
+
+# TOP_TRUNK_PLAN names plan lines that swap trunk buffers to level the
+# slices' clock pin arrivals (flow/dcs/trunk_plan.txt, doc/plan.rst
+# section 9.10). The window sessions apply them before they read the
+# constraints, and the ECO applies them ahead of the window plan.
+TOP_TRUNK_PLAN ?=
 WINDOW_CANDIDATES ?= BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL \
                      swap:BUFx2_ASAP7_75t_SL swap:BUFx2_ASAP7_75t_SL+HB1xp67_ASAP7_75t_SL \
                      swap:BUFx2_ASAP7_75t_SL+HB2xp67_ASAP7_75t_SL swap:HB2xp67_ASAP7_75t_SL \
@@ -83,7 +89,7 @@ WINDOW_CANDIDATES ?= BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL
 WINDOW_TABLES   = $(foreach index,$(shell seq 1 $(words $(WINDOW_CANDIDATES))),$(foreach corner,SS FF,$(TOP_WINDOW)/candidate_$(index)_$(corner).tsv))
 WINDOW_ROAD     = openroad -no_init -no_splash -exit -threads 2
 window_view     = $(DCS_SLICE_VIEWS)/dcs_slice_$(if $(filter SS,$(1)),slow,fast).lib
-window_session  = WINDOW_CORNER=$(1) WINDOW_DB=$(TOP_OUT)/6_final.odb \
+window_session  = WINDOW_CORNER=$(1) WINDOW_DB=$(TOP_OUT)/6_final.odb WINDOW_PRE='$(abspath $(TOP_TRUNK_PLAN))' \
                   WINDOW_SPEF=$(TOP_ECO_PARASITICS)/parasitics/$(1).spef WINDOW_VIEW=$(call window_view,$(1)) \
                   WINDOW_SDC=$(CURDIR)/constraints/dcs_func.sdc WINDOW_SEQ_DIR=$(TIMING_LIBERTY)
 
@@ -94,7 +100,7 @@ $(TOP_WINDOW)/liberty.done: $(TOP_ECO_PARASITICS)/parasitics/SS.spef
 	mkdir -p $(@D)
 	touch $@
 
-$(TOP_WINDOW)/base_%.tsv: $(TOP_WINDOW)/liberty.done flow/dcs/window.tcl
+$(TOP_WINDOW)/base_%.tsv: $(TOP_WINDOW)/liberty.done flow/dcs/window.tcl $(TOP_TRUNK_PLAN)
 	$(call window_session,$*) WINDOW_OUT=$@.part $(WINDOW_ROAD) flow/dcs/window.tcl > $(@:.tsv=.log) 2>&1
 	mv $@.part $@
 
@@ -137,7 +143,7 @@ $(TOP_CLOCK_PLAN): $(TOP_WINDOW)/liberty.done flow/dcs/clock_plan.tcl
 clock-plan-top: $(TOP_CLOCK_PLAN)
 
 $(TOP_ECO_OUT)/6_0_eco.odb: $(TOP_OUT)/6_final.gds $(TOP_ECO_PARASITICS)/parasitics/SS.spef flow/common/eco.tcl \
-                            constraints/dcs.sdc $(TOP_ECO_PLAN)
+                            constraints/dcs.sdc $(TOP_ECO_PLAN) $(TOP_TRUNK_PLAN)
 	mkdir -p $(TOP_ECO_OUT)
 	cp $(TOP_OUT)/1_synth.v $(TOP_OUT)/scan_chains.txt $(TOP_ECO_OUT)/
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
@@ -146,7 +152,7 @@ $(TOP_ECO_OUT)/6_0_eco.odb: $(TOP_OUT)/6_final.gds $(TOP_ECO_PARASITICS)/parasit
 	    ECO_SDC=$(CURDIR)/constraints/dcs_func.sdc \
 	    ECO_CLOCK_SLEW=$(TOP_ECO_SLEW) ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L ECO_NEAR_UM=0 \
 	    ECO_ENABLE_BUFFER=BUFx12f_ASAP7_75t_SL ECO_SETUP=0 ECO_HOLD=$(TOP_ECO_HOLD) ECO_HOLD_SKIP=dcs_slice \
-	    ECO_PLAN=$(abspath $(TOP_ECO_PLAN))
+	    ECO_PLAN='$(abspath $(TOP_TRUNK_PLAN) $(TOP_ECO_PLAN))'
 
 # The incremental route of f7's first ECO stopped at 525 violations
 # (t13), so every net is routed again from its guides, as on the slice.

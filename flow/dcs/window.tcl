@@ -24,6 +24,11 @@
 #                  a cell of that master ahead of each listed pin, and
 #                  swap:CELL changes the pin's driver to that master
 #   WINDOW_PINS    with WINDOW_EDIT: the slice pins it applies to
+#   WINDOW_PRE     optional: plan files whose 'swap INST MASTER' lines
+#                  (the top's trunk plan, flow/dcs/trunk_plan.txt) are
+#                  applied before the constraints are read, so that the
+#                  tables and the port reference see the layout that
+#                  the ECO makes
 #
 # Without an edit, each line holds a slice input pin, the slack of its
 # worst path at this corner (setup at SS, hold at FF, both in ps), the
@@ -53,6 +58,21 @@ if {![file exists $::env(WINDOW_SPEF)]} {
   error "window: no SPEF $::env(WINDOW_SPEF)"
 }
 read_spef $::env(WINDOW_SPEF)
+if {[info exists ::env(WINDOW_PRE)]} {
+  foreach plan_file $::env(WINDOW_PRE) {
+    set handle [open $plan_file]
+    foreach line [split [read $handle] "\n"] {
+      if {$line eq "" || [string index $line 0] eq "#"} { continue }
+      set fields [split $line "\t"]
+      if {[lindex $fields 0] ne "swap" || [llength $fields] != 3 || [llength [get_cells -quiet [lindex $fields 1]]] != 1} {
+        error "window: pre-edit line '$line' in $plan_file is not 'swap INST MASTER' on an existing cell"
+      }
+      replace_cell [lindex $fields 1] [lindex $fields 2]
+      puts "WINDOW pre-edit: $line"
+    }
+    close $handle
+  }
+}
 set ::clock_tree_built 1
 read_sdc $::env(WINDOW_SDC)
 set_propagated_clock [all_clocks]
