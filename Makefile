@@ -150,9 +150,24 @@ $(SLICE_ECO_OUT)/6_0_eco.odb: $(SLICE_OUT)/6_final.gds $(SLICE_ECO_PARASITICS)/p
 	    ECO_ENABLE_BUFFER=BUFx12f_ASAP7_75t_SL ECO_PORT_WINDOW='$(SLICE_ECO_PORT_WINDOW)' \
 	    ECO_SLEW_MARGIN=$(SLICE_ECO_SLEW_MARGIN)
 
+# With SLICE_SWAP_PLAN naming a plan of flavour swaps (lines 'swap INST
+# MASTER'), the ECO variant is the routed slice with those cells in
+# another threshold flavour and every wire kept (flow/common/swap.tcl),
+# in place of a repair and a route.
+SLICE_SWAP_PLAN ?=
+
+ifeq ($(SLICE_SWAP_PLAN),)
 $(SLICE_ECO_OUT)/6_1_fill.odb: $(SLICE_ECO_OUT)/6_0_eco.odb flow/common/eco_route.tcl
 	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
 	    ECO_ROUTE_TRIES=3 ECO_ROUTE_ALL=$(SLICE_ECO_ROUTE_ALL)
+else
+$(SLICE_ECO_OUT)/6_1_fill.odb: $(SLICE_OUT)/6_final.gds $(SLICE_SWAP_PLAN) flow/common/swap.tcl
+	mkdir -p $(SLICE_ECO_OUT)
+	cp $(SLICE_OUT)/1_synth.v $(SLICE_OUT)/scan_chains.txt $(SLICE_ECO_OUT)/
+	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/swap.tcl RUN_LOG_NAME_STEM=6_0_swap \
+	    SWAP_DB=$(SLICE_OUT)/6_final.odb SWAP_PLAN=$(abspath $(SLICE_SWAP_PLAN))
+	cp $(SLICE_OUT)/6_final.sdc $(SLICE_ECO_OUT)/6_1_fill.sdc
+endif
 
 $(SLICE_ECO_OUT)/6_final.gds: $(SLICE_ECO_OUT)/6_1_fill.odb
 	$(SLICE_ECO_ORFS) do-6_report do-gds

@@ -20,7 +20,10 @@ Rules, with the margins below:
 - A pin that misses SETUP_PS or HOLD_PS and loses no such buffer gets the
   candidate whose measured setup and hold slack have the largest
   minimum (the unchanged pin is one candidate). A best minimum below
-  zero is listed as a miss in the plan.
+  zero is listed as a miss in the plan. A candidate's 'cut' step takes
+  out the pin's driver, a hold buffer or an earlier plan's cell that
+  the first rule kept for hold, and its later steps act on the cell
+  ahead of it.
 Each line of the plan is 'remove INST', 'swap INST MASTER' or
 'add PIN MASTER'; '#' lines say where the plan comes from.
 """
@@ -147,11 +150,19 @@ def plan_command(base_ss_path, base_ff_path, out_path, candidate_paths):
         best = max(options, key=lambda option: (min(option[1], option[2]), option[1]))
         candidate, best_setup, best_hold = best
         chosen[candidate] += 1
-        driver = base_ss[pin][2][-1][0] if base_ss[pin][2] else None
+        path = [inst for inst, _, _ in base_ss[pin][2]]
+        driver = path[-1] if path else None
         for step in candidate.split("+"):
             if step == "base":
                 continue
-            if step.startswith("swap:"):
+            if step == "cut":
+                # window.tcl cuts only these, so the cell ahead drives next
+                if driver is None or not driver.startswith(("hold", "eco_window")) or len(path) < 2:
+                    fail("%s: candidate %s cuts %s, which the plan may not remove" % (pin, candidate, driver))
+                lines.append("remove\t%s" % driver)
+                path.pop()
+                driver = path[-1]
+            elif step.startswith("swap:"):
                 if driver is None:
                     fail("%s: no top cell drives the pin, so nothing to swap" % pin)
                 lines.append("swap\t%s\t%s" % (driver, step[5:]))

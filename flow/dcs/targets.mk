@@ -85,7 +85,9 @@ WINDOW_CANDIDATES ?= BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL
                      swap:BUFx2_ASAP7_75t_SL swap:BUFx2_ASAP7_75t_SL+HB1xp67_ASAP7_75t_SL \
                      swap:BUFx2_ASAP7_75t_SL+HB2xp67_ASAP7_75t_SL swap:HB2xp67_ASAP7_75t_SL \
                      swap:HB3xp67_ASAP7_75t_SL swap:BUFx3_ASAP7_75t_L swap:BUFx4f_ASAP7_75t_L \
-                     swap:BUFx4f_ASAP7_75t_SL swap:BUFx6f_ASAP7_75t_L
+                     swap:BUFx4f_ASAP7_75t_SL swap:BUFx6f_ASAP7_75t_L \
+                     cut cut+swap:BUFx2_ASAP7_75t_L cut+swap:HB1xp67_ASAP7_75t_SL cut+swap:BUFx4f_ASAP7_75t_SL \
+                     swap:BUFx6f_ASAP7_75t_SL swap:BUFx8_ASAP7_75t_SL swap:BUFx12f_ASAP7_75t_SL
 WINDOW_TABLES   = $(foreach index,$(shell seq 1 $(words $(WINDOW_CANDIDATES))),$(foreach corner,SS FF,$(TOP_WINDOW)/candidate_$(index)_$(corner).tsv))
 WINDOW_ROAD     = openroad -no_init -no_splash -exit -threads 2
 window_view     = $(DCS_SLICE_VIEWS)/dcs_slice_$(if $(filter SS,$(1)),slow,fast).lib

@@ -21,8 +21,11 @@
 #   WINDOW_SEQ_DIR sequential libraries from scripts/gate_liberty.tcl
 #   WINDOW_OUT     table written
 #   WINDOW_EDIT    optional: a candidate, steps joined by '+': CELL adds
-#                  a cell of that master ahead of each listed pin, and
-#                  swap:CELL changes the pin's driver to that master
+#                  a cell of that master ahead of each listed pin,
+#                  swap:CELL changes the pin's driver to that master, and
+#                  cut takes the driver out where it is a hold buffer or
+#                  an earlier plan's cell (the pin is then left out of
+#                  the table where it is not)
 #   WINDOW_PINS    with WINDOW_EDIT: the slice pins it applies to
 #   WINDOW_PRE     optional: plan files whose 'swap INST MASTER' lines
 #                  (the top's trunk plan, flow/dcs/trunk_plan.txt) are
@@ -58,20 +61,43 @@ if {![file exists $::env(WINDOW_SPEF)]} {
   error "window: no SPEF $::env(WINDOW_SPEF)"
 }
 read_spef $::env(WINDOW_SPEF)
+
+# Takes a buffer out as the ECO's 'remove' does: its loads join its
+# input net. The joined pins keep no wire of their own in the SPEF.
+proc window_cut {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+}
+
+set pre_count 0
 if {[info exists ::env(WINDOW_PRE)]} {
   foreach plan_file $::env(WINDOW_PRE) {
     set handle [open $plan_file]
     foreach line [split [read $handle] "\n"] {
       if {$line eq "" || [string index $line 0] eq "#"} { continue }
       set fields [split $line "\t"]
-      if {[lindex $fields 0] ne "swap" || [llength $fields] != 3 || [llength [get_cells -quiet [lindex $fields 1]]] != 1} {
-        error "window: pre-edit line '$line' in $plan_file is not 'swap INST MASTER' on an existing cell"
+      set kind [lindex $fields 0]
+      if {!(($kind eq "swap" && [llength $fields] == 3) || ($kind eq "remove" && [llength $fields] == 2))
+          || [llength [get_cells -quiet [lindex $fields 1]]] != 1} {
+        error "window: pre-edit line '$line' in $plan_file is not 'swap INST MASTER' or 'remove INST' on an existing cell"
       }
-      replace_cell [lindex $fields 1] [lindex $fields 2]
-      puts "WINDOW pre-edit: $line"
+      if {$kind eq "swap"} {
+        replace_cell [lindex $fields 1] [lindex $fields 2]
+      } else {
+        window_cut [lindex $fields 1]
+      }
+      incr pre_count
     }
     close $handle
   }
+  puts "WINDOW pre-edit: $pre_count lines of $::env(WINDOW_PRE)"
 }
 set ::clock_tree_built 1
 read_sdc $::env(WINDOW_SDC)
@@ -93,11 +119,20 @@ proc window_driver {pin} {
 if {[info exists ::env(WINDOW_EDIT)] && $::env(WINDOW_EDIT) ne ""} {
   set edit $::env(WINDOW_EDIT)
   set count 0
+  set skipped {}
   foreach pin $::env(WINDOW_PINS) {
     set driver [window_driver $pin]
     lassign [[$block findInst [get_full_name $driver]] getLocation] x y
     foreach step [split $edit +] {
-      if {[string match swap:* $step]} {
+      if {$step eq "cut"} {
+        # only a cell that the plan may remove (scripts/port_window.py)
+        if {![regexp {^(hold|eco_window)} [get_full_name $driver]]} {
+          lappend skipped $pin
+          break
+        }
+        window_cut [get_full_name $driver]
+        set driver [window_driver $pin]
+      } elseif {[string match swap:* $step]} {
         replace_cell [get_full_name $driver] [string range $step 5 end]
       } else {
         insert_buffer -buffer_cell $step -net [get_nets -of_objects [get_pins $pin]] -load_pins [get_pins $pin] \
@@ -108,6 +143,7 @@ if {[info exists ::env(WINDOW_EDIT)] && $::env(WINDOW_EDIT) ne ""} {
     }
   }
   foreach pin $::env(WINDOW_PINS) {
+    if {$pin in $skipped} { continue }
     puts $out [format "%s\t%s\t%.1f\t%.1f" $pin $edit \
       [get_property [get_pins $pin] slack_max] [get_property [get_pins $pin] slack_min]]
   }
