@@ -46,6 +46,10 @@ foreach line [split [read $handle] "\n"] {
     utl::error FLW 921 "swap: plan line '$line' is not 'swap INST MASTER'"
   }
   set inst [$block findInst [lindex $fields 1]]
+  if {$inst eq "NULL"} {
+    # the database keeps a flattened name's brackets escaped
+    set inst [$block findInst [string map {[ \\[ ] \\]} [lindex $fields 1]]]
+  }
   set master [$db findMaster [lindex $fields 2]]
   if {$inst eq "NULL" || $master eq "NULL"} {
     utl::error FLW 922 "swap: plan line '$line' names no instance or no master"
