@@ -11,9 +11,10 @@ mkdir -p "$log_dir"
 rm -f "$log_dir"/*.result
 cores=${SIGNOFF_CORES:-8}
 results=build/dcs_slice/results/asap7/dcs_slice
-# The signed-off pair: each level after its repair ECO round
-slice_variant=base_eco
-top_variant=base_eco
+# The signed-off pair, each level after its rounds of scripted ECO (s26
+# and t16 made them as f4_swp and f7_fix)
+slice_variant=base_swp
+top_variant=base_fix
 slice=$results/$slice_variant
 top=build/dcs/results/asap7/dcs/$top_variant
 views=$PWD/$results
@@ -40,16 +41,40 @@ step() {
 # Layout
 # ----------------------------------------------------------------------
 
-# The slice to GDS and its repair ECO on sign-off's extraction (s22 and
-# s23 made them as f4 and f4_eco); the top to GDS on the slice's first
-# views and its port window ECO on the repaired slice's views (t12 to
-# t14, f7 and f7_eco). An ECO's input is final without the flow's
-# earlier stages of its own variant, so make is told with -o not to
-# remake it.
+# Each level to GDS, then its ECO rounds on sign-off's extraction of the
+# round before (doc/plan.rst sections 9.7 to 9.10). Slice: repair (s23,
+# f4_eco), clock plan (s24, f4_clk), input plan (s26, f4_win) and
+# flavour swaps (s26, f4_swp). Top, each on the slice views of its
+# time: port window plan (t14, f7_eco), clock plan (t15, f7_clk), and
+# trunk and window plans (t16, f7_fix), whose GDS takes the swapped
+# slice. An ECO's input is final without the flow's earlier stages of
+# its own variant, so make is told with -o not to remake it. The
+# recorded f4_win round also ran ECO_PORT_WINDOW on hbm_cmd_ready, which
+# left its slacks as they were (54.8 and 10.1 ps), so it is left out.
+eco_parasitics=$PWD/build/dcs_slice/eco_parasitics
+top_parasitics=$PWD/build/dcs/eco_parasitics
 step slice make final-slice views-slice NUM_CORES="$cores" || exit 1
 step slice-eco make eco-slice views-eco-slice SLICE_VARIANT=base NUM_CORES="$cores" || exit 1
+step slice-clock-plan make clock-plan-slice SLICE_VARIANT=base_eco -o "$views/base_eco/6_final.gds" || exit 1
+step slice-clock make -o "$views/base_eco/6_final.gds" eco-slice SLICE_VARIANT=base_eco SLICE_ECO_VARIANT=base_clk \
+    SLICE_ECO_PLAN="$eco_parasitics/base_eco/clock_plan.txt" NUM_CORES="$cores" || exit 1
+step slice-win make -o "$views/base_clk/6_final.gds" eco-slice views-eco-slice SLICE_VARIANT=base_clk \
+    SLICE_ECO_VARIANT=base_win SLICE_ECO_PLAN=flow/dcs_slice/port_plan.txt NUM_CORES="$cores" || exit 1
+step slice-swap make -o "$views/base_win/6_final.gds" eco-slice views-eco-slice SLICE_VARIANT=base_win \
+    SLICE_ECO_VARIANT=base_swp SLICE_SWAP_PLAN=flow/dcs_slice/swap_plan.txt NUM_CORES="$cores" || exit 1
 step top make final-top NUM_CORES="$cores" DCS_SLICE_VIEWS="$views/base" || exit 1
-step top-eco make -o "$tops/base/6_final.gds" eco-top TOP_VARIANT=base DCS_SLICE_VIEWS="$views/$slice_variant" \
+step top-eco make -o "$tops/base/6_final.gds" eco-top TOP_VARIANT=base DCS_SLICE_VIEWS="$views/base_eco" \
+    NUM_CORES="$cores" || exit 1
+step top-clock-plan make -o "$tops/base_eco/6_final.gds" clock-plan-top TOP_VARIANT=base_eco \
+    DCS_SLICE_VIEWS="$views/base_eco" || exit 1
+step top-clock make -o "$tops/base_eco/6_final.gds" eco-top TOP_VARIANT=base_eco TOP_ECO_VARIANT=base_clk \
+    DCS_SLICE_VIEWS="$views/base_eco" TOP_ECO_PLAN="$top_parasitics/base_eco/clock_plan.txt" TOP_ECO_HOLD=1 \
+    NUM_CORES="$cores" || exit 1
+step top-fix-route make -o "$tops/base_clk/6_final.gds" "$tops/base_fix/6_1_fill.odb" TOP_VARIANT=base_clk \
+    TOP_ECO_VARIANT=base_fix DCS_SLICE_VIEWS="$views/base_win" TOP_TRUNK_PLAN=flow/dcs/trunk_plan.txt \
+    TOP_ECO_HOLD=1 NUM_CORES="$cores" || exit 1
+step top-fix make -o "$tops/base_clk/6_final.gds" -o "$tops/base_fix/6_1_fill.odb" eco-top TOP_VARIANT=base_clk \
+    TOP_ECO_VARIANT=base_fix DCS_SLICE_VIEWS="$views/$slice_variant" TOP_TRUNK_PLAN=flow/dcs/trunk_plan.txt \
     NUM_CORES="$cores" || exit 1
 
 # ----------------------------------------------------------------------
