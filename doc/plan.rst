@@ -990,6 +990,32 @@ from registers alone, which takes about 70 ps more off at SS. At the top, the ea
 the trunk levels the slices' pin arrivals, which gives the inputs of
 slices 2, 3, 6 and 7 their 12 to 14 ps of setup back.
 
+Routed (s26, every net again from its guides) and read on sign-off's
+extraction, the second plan gives the windows below (f4_win, ps).
+
+==================  ===================  ===================
+Input               f4_clk setup, hold   f4_win setup, hold
+==================  ===================  ===================
+``hbm_cmd_ready``   +26.0, +13.3         +53.6, +11.1
+``l2_req_valid``    +19.1, +19.5         +13.7, +22.1
+``l2_rsp_ready``    +17.7, +18.1         +21.5, +19.8
+==================  ===================  ===================
+
+``hbm_cmd_ready`` now has a window of 64.7 ps, most of it on the setup
+side, where the top needs it. ``l2_req_valid`` lost 5.4 ps of setup:
+its worst endpoint is the enable of a cloned clock gate of the request
+slots (``u_request/g_slot[1].u_gate/u_icg_split15``), whose clock comes
+early, and the input buffer moved to the pin now drives the wire to
+it. Its whole sign-off run missed hold on one input path, by 3.9 ps at
+FF in every mode (``codec_rsp_data[56]`` to ``u_tracker/c1_data[56]``);
+the reroute had moved it, as in f4_fix. The three cells on that path
+were put in the R flavour, which ASAP7 draws exactly like the L cells,
+so every wire stays (``flow/common/swap.tcl``,
+``flow/dcs_slice/swap_plan.txt``, variant f4_hsw): in the same session
+as sign-off's extraction, with its 5% derates, the path's hold went
+from -3.86 to +4.01 ps at FF and the port's worst setup from 364.3 to
+346.1 ps at SS.
+
 9.10 Trunk arms
 ---------------
 
@@ -1023,6 +1049,75 @@ reference 5.0 ps later at SS, so the inputs of slices 0, 1, 4 and 5
 lose 5.0 ps of setup and those of slices 2, 3, 6 and 7 gain 7.4 to
 8.1 ps; the worst ``l2_req_valid`` pin before the plan's hold buffer
 removal goes from -13.5 ps (slice 2) to -7.3 ps (slice 0).
+
+On the f4_win views the window plan (``make window-top`` with
+``TOP_TRUNK_PLAN``) first left six pins short. Two new kinds of
+candidate closed two of them: ``cut`` takes out an earlier plan's
+delay cell that the removal rule keeps for hold (the ``hbm_cmd_ready``
+pins of slices 0, 1 and 4, which had a second stage), and the SLVT
+BUFx6f, BUFx8 and BUFx12f as input buffers. A session with the whole
+plan applied (``WINDOW_PRE`` naming the trunk plan and the window plan)
+reads the estimates back. The narrowest pins after the plan (s26, ps):
+
+=========================  ==================  ==================
+Pins                       setup at SS         hold at FF
+=========================  ==================  ==================
+``hbm_cmd_ready``, 0 to 7  +6.0 to +17.1       +4.1 to +15.3
+``l2_req_valid``, 4 to 7   +2.6 to +7.6        +16.4 to +32.4
+``l2_req_valid``, 0 to 3   -4.1 to -0.3        +22.2 to +35.5
+``l2_rsp_ready``, 0 to 7   +4.4 to +13.4       +14.8 to +32.0
+=========================  ==================  ==================
+
+The L2 valid pins of slices 0 to 3 stay short of setup with 22 ps or
+more of hold beside them. Their windows are wide enough; the pin's
+path is one input buffer (23 to 26 ps at SS), and the slices' clocks
+decide the split. Three further trunk plans were timed the same way and
+set aside: BUFx8 on the third-level arms of slices 2 and 3 moves the
+port reference 2.7 ps later and leaves four pins short (-3.9 to
+-3.0 ps); BUFx8 on ``clk_trunk_w_1`` and on the arms of slices 2, 3
+and 7 as well levels the pins at SS within 5 ps, and by the sum of the
+measured shifts (not timed as a whole) would lift every L2 valid pin
+to about +1.7 ps, but its late-derated register arrivals at SS put the
+top's latest register (in ``u_link_2``) 12.5 ps after the latest under
+the committed plan, which the block's skew (99.7 ps in t15) cannot
+take. The committed plan (two BUFx8) leaves the top's latest register
+where it was.
+
+9.11 What the views cannot show
+--------------------------------
+
+The slice's timing views come from ``write_timing_model``, one corner a
+session. Each output pin gets one arc from ``clk``, the latest path to
+it, and the top's sign-off reads that arc for hold as well. At
+``codec_req_data[239]`` the fast view gives 457.4 to 574.4 ps; flat
+timing of f7_fix on the slice f4_hsw (s26, func at FF) finds the pin's
+earliest path, from ``u_tracker/c1_data[239]`` behind the pin's clock,
+at about 235 ps. The top therefore reads the hold of every path from a
+slice output to a top register as met by a wide margin, whatever it
+is, and only flat timing judges it. In that flat run 1,890 endpoints
+miss hold at FF, the worst -17.3 ps from ``u_slice_2/u_tracker/c1_data[239]``
+to ``u_link_2/down_data[239]``: the link stage's leaf is clocked 105 ps
+after the slice register (late and early derates included), since the
+clock plan of section 9.8 added stages behind each link stage's root
+to meet the slice registers' mean at SS.
+
+Flat timing also reads the block's input ports against the mean of all
+its registers, which the slices' 106,560 registers dominate, while the
+top's sign-off reads them against the mean of the top's 7,131. The two
+agree at SS since the clock plan, but not at FF: in the same flat run
+the ``hbm_cmd_ready`` pins of slices 0, 1 and 4 miss hold by 16.4 to
+16.6 ps and the HBM read data of slice 0 by 12.5 ps, where the top
+with the views, on sign-off's extraction one corner a session
+(``flow/dcs/window.tcl``, f4_swp views), reads +3.9 to +4.7 ps and
++9.4 ps.
+At FF the top's registers sit about 20 ps later against the slices'
+than at SS.
+
+Both misses need the slice to carry them: an output hold budget in the
+slice's constraints that covers the link stage's lateness, so that the
+slice's own repair pads its outputs, and a clock plan that aligns the
+top's registers with the slices' at FF as well as at SS. Neither is
+built yet.
 
 10 Test
 =======

@@ -35,11 +35,13 @@ $(SIM_WORK)/%/dcs.v: sim-force
 sim-force:
 
 # The kit has Verilog models for RVT only. The L and SL gates are the
-# same functions, so they are made from them by name.
+# same functions, so they are made from them by name; the R copy is the
+# kit's own, for the cells that a flavour swap put in R
+# (flow/dcs_slice/swap_plan.txt).
 SIM_KIT_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_KIT_COMB  = $(foreach group,AO OA INVBUF SIMPLE,$(SIM_KIT_CELLS)/asap7sc7p5t_$(group)_RVT_TT_201020.v)
 SIM_KIT_SEQ   = $(SIM_KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
-SIM_COMB      = $(SIM_WORK)/cells/asap7_comb_L.v $(SIM_WORK)/cells/asap7_comb_SL.v
+SIM_COMB      = $(SIM_WORK)/cells/asap7_comb_L.v $(SIM_WORK)/cells/asap7_comb_SL.v $(SIM_WORK)/cells/asap7_comb_R.v
 SIM_MACROS    = $(sort $(wildcard $(CURDIR)/tb/macros/*.sv))
 
 $(SIM_WORK)/cells/asap7_comb_%.v: $(SIM_KIT_COMB)
@@ -74,7 +76,7 @@ endef
 # ----------------------------------------------------------------------
 
 RESET_X_WORK    = $(SIM_WORK)/reset_x
-RESET_X_SOURCES = $(SIM_DIR)/asap7_cell_models.v $(SIM_COMB) $(SIM_KIT_SEQ) $(SIM_MACROS) \
+RESET_X_SOURCES = $(SIM_DIR)/asap7_cell_models.v $(SIM_COMB) $(SIM_KIT_SEQ) $(SIM_DIR)/asap7_icg_flavours.v $(SIM_MACROS) \
                   $(RESET_X_WORK)/netlists/dcs_slice.v $(RESET_X_WORK)/netlists/dcs.v \
                   $(SIM_DIR)/reset_x_tb.sv
 
