@@ -17,7 +17,10 @@ ports are on the north edge, the L2 ports on the south edge, and the
 TAP and scan ports on the west edge. The figures in these notes come from
 the signed-off slice of run s23 (variant f4_eco) and the routed top of
 run t14 (variant f7_eco) unless a table names another run; the
-hand-off folder was made on these two databases (h02).
+hand-off folder was made on these two databases (h02). A later pair,
+the slice f4_swp (s26) and the top f7_fix (t16), has the block's clock
+plans, the levelled trunk and the swapped slice; its hand-off has not
+been made, so these notes keep the figures of f4_eco and f7_eco.
 Section 11 lists what is still open.
 
 2 Clock

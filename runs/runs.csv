@@ -29,15 +29,18 @@ s19-eco-f2,2026-12-23,351b59b,dcs_slice,ECO route,-1.4,,5.1,0,23590,,,31 leaf cl
 t09-route-f4,2026-12-23,27677ee,dcs,detailed route,-488.2,,-45.1,0,0,,54228,routed on the routed slice views (f2) in seven passes (19129 after the first; 2 h 24 min on nine threads; 21.0 GB); GDS merged with the slice; whole sign-off run: bench gatesim mutants coverage lvs routing pass; drc sdc constrained exceptions pass; crossings equiv rtl electrical clocks slack ir levels fail (21 passed); scan shift and MBIST pass on the routed netlists; variant f4
 t10-route-f5,2026-12-23,a7c175f,dcs,detailed route,-184.5,,-73.6,0,0,,,fanout trees (58; 430 buffers) and spines on scan_mode and rst_n; rows beside the slice halo removed; M8/M9 1.9 um every 6 um; 8827 hold buffers; global route 25.85% without overflow; router 18738 after its first pass and clean after its last (2 h 13 min on nine threads; 20.3 GB); GDS merged; sign-off checks parasitics corners equiv crossings pass; slack electrical fail; clocks and ir did not end (machine replaced); variant f5
 s20-route-f3,2026-12-24,56c54dd,dcs_slice,sign-off,-55.3,-2889,5.0,0,0,11697.7,79579,frozen RTL rebuilt as variant f3; 675 clock gate clones; 5075 + 722 hold buffers; global route 47.6% without overflow; router clean after seven passes (2 h 15 min on ten threads; 31.0 GB); whole sign-off run: ir and clock slew now pass; setup -55.3 ps at SS and 35 to 38 slew pins fail; rtl open (l2_rsp_data)
-t11-route-f6,2026-12-24,481ef8e,dcs,detailed route,-76.1,-4064,-62.1,0,0,,,routed on the f3 slice (tree-stage views for placement to global route, routed views for the final stage); hold repaired after global routing (-53.4 to -15.5 ps); router clean after nine passes (61 min on nine threads; 18.9 GB); GDS merged; sign-off checks structure placement crossings equiv parasitics corners grid macros ir pass; electrical and slack fail at the slices' HBM pins; scan shift and MBIST pass on the routed netlists; variant f6
+t11-route-f6,2026-12-24,481ef8e,dcs,detailed route,-76.1,-4064,-62.1,0,0,,,routed on the f3 slice (tree-stage views for placement to global route; routed views for the final stage); hold repaired after global routing (-53.4 to -15.5 ps); router clean after nine passes (61 min on nine threads; 18.9 GB); GDS merged; sign-off checks structure placement crossings equiv parasitics corners grid macros ir pass; electrical and slack fail at the slices' HBM pins; scan shift and MBIST pass on the routed netlists; variant f6
 s21-synth-r1,2026-12-24,b2fbf15,dcs_slice,synth,27.9,0.0,-14.0,,,9052.7,67259,setup revision for s20: identifier registers in the return buffer and a two-slot HBM command queue; DONE waits for the controller to take the writes; 13305 flops (+25); hbm_cmd_ready reaches 6 endpoints (was 644); command outputs +30.3 ps (was +143.5); variant r1
 h01-handoff-f6,2026-12-24,22fc5c0,dcs,hand-off,,,,,,,,make handoff on the f3 slice and f6 top results without a rebuild; 1864 slice and 9913 top signal pins; 64 chains of 1768 to 1769 with 128 lockup latches traced through the final netlists and equal to the flow's descriptions; one SDC a mode and level; clk mean at SS 802.3 ps top and 319.4 ps slice; scan shift 64 of 64 against the descriptions; 24 files with manifest and sums
 t12-route-f7,2026-12-24,3545d85,dcs,detailed route,-58.1,,-12.0,0,0,,,new clock trunk (BUFx24 binary trunk on M6/M7 at twice the spacing; slice pin on its tap; five-stage delay line to the link stage); f4 tree-stage views; top mean 736.1 ps at SS (t11 784.6); spread with slice views 157.2 ps SS and 128.7 ps FF; HBM input setup -58.1 ps SS and hold -12.0 ps FF; output setup -1.4 ps; f7a with 0.064 um trunk wires (not an allowed width) read -35.9/+8.5/+0.8; router clean in 70 min on seven threads (16.5 GB); final stage not run; variant f7
-s22-route-f4,2026-12-24,4477407,dcs_slice,sign-off,-11.7,-27.8,6.5,0,0,11726,,revised RTL (identifier registers; two-slot HBM command queue with select copies; DONE and fallback map words after the controller takes the writes; map restore and zeroing order fixes); tie repair after placement; 6346 + 622 hold buffers; global route 47.2% without overflow; router clean (1 h 40 min on twelve threads); whole sign-off run: 25 checks pass, rtl fails only on its stale pending row (removed), setup -11.7 ps on 3 endpoints and slew on 26 pins at FF open; variant f4
+s22-route-f4,2026-12-24,4477407,dcs_slice,sign-off,-11.7,-27.8,6.5,0,0,11726,,revised RTL (identifier registers; two-slot HBM command queue with select copies; DONE and fallback map words after the controller takes the writes; map restore and zeroing order fixes); tie repair after placement; 6346 + 622 hold buffers; global route 47.2% without overflow; router clean (1 h 40 min on twelve threads); whole sign-off run: 25 checks pass; rtl fails only on its stale pending row (removed); setup -11.7 ps on 3 endpoints and slew on 26 pins at FF open; variant f4
 s23-eco-f4,2026-12-24,28f0038,dcs_slice,sign-off,3.0,0.0,6.0,0,0,,,scripted ECO on sign-off's extraction of f4 with the func constraints: 13 cells resized and one cloned; the R4 clock gate's enable buffered ahead of its ENA pins; 6 slew buffers and 3 hold buffers; one leaf clock net split; every net routed again from its guide after two incremental tries stopped on DRT-1231 (2 h 3 min on twelve threads; 32 GB); slew 318.4 ps at FF; variant f4_eco
-t13-eco-f7,2026-12-24,aa1c6dc,dcs,ECO route,-32.9,,-13.4,0,,,,final stage of f7 on the f4 views; sign-off extraction read one corner a session: setup -32.9 ps at SS at the slice HBM input pins and hold -13.4 ps at FF at hbm_cmd_ready (the trunk balanced at SS only; 113 ps of corner-dependent window); 24 slew pins at SS on link drivers into codec_rsp_data; ECO without setup repair (51 slew nets and 7 hold buffers; 62 cells; 116 nets); its incremental route stopped once on DRT-1231 and then stuck at 525 violations (382 shorts), so the ECO database is not used; variant f7_eco
+t13-eco-f7,2026-12-24,aa1c6dc,dcs,ECO route,-32.9,,-13.4,0,,,,final stage of f7 on the f4 views; sign-off extraction read one corner a session: setup -32.9 ps at SS at the slice HBM input pins and hold -13.4 ps at FF at hbm_cmd_ready (the trunk balanced at SS only; 113 ps of corner-dependent window); 24 slew pins at SS on link drivers into codec_rsp_data; ECO without setup repair (51 slew nets and 7 hold buffers; 62 cells; 116 nets); its incremental route stopped once on DRT-1231 and then stuck at 525 violations (382 shorts); so the ECO database is not used; variant f7_eco
 t14-eco-f7,2026-12-24,9fcc6e3,dcs,sign-off,0.2,0.0,0.1,0,0,,,port window ECO on f7 from one-corner sessions on sign-off's extraction (4847 hold buffers removed on 2670 slice input pins; 27 cells added or swapped on 24 pins; 30 slew buffers and 23 resized; one leaf clock net split); every net routed again from its guides (eight passes; 41 min on twelve threads; 16.6 GB); whole sign-off run SIGNOFF PASS dcs with 29 checks; setup +0.2 ps at SS and hold +0.1 ps at FF at hbm_cmd_ready; flat timing -36.0 ps setup SS and -2.3 ps hold FF; flat skew 149.3 ps SS; scan 64 of 64 and MBIST 48 of 48 on the routed netlists; variant f7_eco
-t15-clock-f7,2026-12-25,50b095b,dcs,flat timing,-38.2,,-17.1,0,0,,,clock plan ECO on f7_eco (45 BUFx12 behind the lockup link and cluster roots to meet their slices' registers at SS; 7 slew buffers; 3 hold buffers with the slice input pins left to a later window plan); every net routed again from its guides on four threads (2 h 28 min; 14.2 GB); top registers 680.0 to 774.9 ps at SS (f7_eco 635.0 to 750.5) and mean 726.3 ps (691.9); flat timing with f4_clk in func: block skew 99.7 ps SS and 70.2 ps FF (t14 149.3 and 121.6); link crossings 72.4 and 75.4 ps SS; slice pin windows not yet planned again (flat setup -38.2 ps SS, hold -17.1 ps FF); not signed off; variant f7_clk
-s24-clock-f4,2026-12-25,50b095b,dcs_slice,sign-off,5.3,0.0,3.1,0,0,,,clock plan ECO on f4_eco (split leaf buffers fed one level up; the register file's leaf placed at its clock pins; one BUFx12 behind each of ten early clock gates; 4 setup repairs; 27 hold buffers); incremental route stopped after diverging (3774 3405 then 15663 at 70% of the third pass); every net routed again from its guides (2 h 56 min on ten threads; 31.7 GB); register spread 73.6 ps at SS (f4_eco 112.2); whole sign-off run SIGNOFF FAIL with 28 checks passed (setup +5.3 ps, hold +3.1 ps, sign-off clock skew 52.8 ps against 109.7); electrical fails on slew (56 pins at SS and 71 at FF; 0.368 ns at u_write_buffer/u_bank_0); not signed off; variant f4_clk
+t15-clock-f7,2026-12-25,50b095b,dcs,flat timing,-38.2,,-17.1,0,0,,,clock plan ECO on f7_eco (45 BUFx12 behind the lockup link and cluster roots to meet their slices' registers at SS; 7 slew buffers; 3 hold buffers with the slice input pins left to a later window plan); every net routed again from its guides on four threads (2 h 28 min; 14.2 GB); top registers 680.0 to 774.9 ps at SS (f7_eco 635.0 to 750.5) and mean 726.3 ps (691.9); flat timing with f4_clk in func: block skew 99.7 ps SS and 70.2 ps FF (t14 149.3 and 121.6); link crossings 72.4 and 75.4 ps SS; slice pin windows not yet planned again (flat setup -38.2 ps SS; hold -17.1 ps FF); not signed off; variant f7_clk
+s24-clock-f4,2026-12-25,50b095b,dcs_slice,sign-off,5.3,0.0,3.1,0,0,,,clock plan ECO on f4_eco (split leaf buffers fed one level up; the register file's leaf placed at its clock pins; one BUFx12 behind each of ten early clock gates; 4 setup repairs; 27 hold buffers); incremental route stopped after diverging (3774 3405 then 15663 at 70% of the third pass); every net routed again from its guides (2 h 56 min on ten threads; 31.7 GB); register spread 73.6 ps at SS (f4_eco 112.2); whole sign-off run SIGNOFF FAIL with 28 checks passed (setup +5.3 ps; hold +3.1 ps; sign-off clock skew 52.8 ps against 109.7); electrical fails on slew (56 pins at SS and 71 at FF; 0.368 ns at u_write_buffer/u_bank_0); not signed off; variant f4_clk
 s25-fix-f4,2026-12-25,ddbbf58,dcs_slice,sign-off,7.0,0.0,-2.4,0,0,11736.3,80758,slice input plan on f4_clk (both L2 input buffers moved to their pins; BUFx12f on the late hbm_cmd_ready branch; delay cells ahead of six early registers) with slew repair 15% under the limit (8 buffers on 7 nets) and 8 hold buffers; incremental route stopped on DRT-1231 at two unchanged flops and diverged on its second try (2471 to 9103); every net routed again from its guides (1 h 44 min on 14 threads; 33.3 GB); hbm_cmd_ready window 39.3 to 48.7 ps (setup +20.0 and hold +28.7); whole sign-off run SIGNOFF FAIL with 27 checks passed: slack fails on one hold path (-2.4 ps at FF; codec_rsp_data[56] to u_tracker c1_data[56]); slew worst 273.5 ps; clock skew 54.1 ps; top window plan on f7_clk with these views leaves 14 pins short; not signed off; variant f4_fix
 h02-handoff-f7,2026-12-25,b53ecfd,dcs,hand-off,-36.0,-4454.9,-2.3,,,,,make handoff on the signed-off f4_eco slice and f7_eco top with their sign-off folders (the slice signed off again into its own folder: SIGNOFF PASS with 29 checks); 1864 slice and 9913 top signal pins; 64 chains of 1773 to 1774 with 128 lockup latches; mode SDCs of both levels; timing reports of both levels and the flat block in four modes at SS TT and FF (flat setup -36.0 ps SS and hold -2.3 ps FF; clk skew 149.3 ps SS); capture FF flat session killed for memory and run again by hand; collection manifest and sums run by hand after the parser fix; figures are flat WNS TNS and hold
+s26-win-f4,2026-12-25,9501ac2,dcs_slice,sign-off,,,-3.9,0,0,,,slice input plan v2 on f4_clk (port_plan.txt: AND2x4 and BUFx12f behind hbm_cmd_ready and SLVT copies; L2 input buffers at their pins) routed again from its guides on 14 threads (28151 3816 2647 64 4 2 2 0 violations; 1 h 56 min; 33.0 GB; 810670 um); windows on sign-off's extraction: hbm_cmd_ready +53.6/+11.1 ps (64.7 ps; f4_clk 39.3) l2_req_valid +13.7/+22.1 l2_rsp_ready +21.5/+19.8; whole sign-off stopped after slack failed 68 of 72: hold -3.9 ps at FF in every mode on codec_rsp_data[56] to u_tracker/c1_data[56]
+s26-swap-f4,2026-12-25,63cc099,dcs_slice,sign-off,8.4,0.0,4.0,0,0,11735.9,,flavour swaps on f4_win with every wire kept (swap.tcl; swap_plan.txt): the hold path's three cells to R (-3.86 to +4.01 ps at FF) and four request slot clock gates to L (l2_req_valid setup in the slice 13.7 to 26.3 ps at SS); whole signoff run SIGNOFF PASS dcs_slice with 28 checks (DRC LVS equivalence rtl gatesim mutants coverage); slew 290.1 ps at FF; clock slew 40.8 ps at TT; reset-x and scan-shift (64 of 64) pass on the routed netlists with f7_fix
+t16-fix-f7,2026-12-25,694f9f1,dcs,sign-off,1.8,0.0,3.9,0,0,,,trunk plan (BUFx8 on clk_trunk_we_1 and clk_trunk_ee_1: slice clock pins within 8.5 ps at SS; 21.3 before) and window plan on the f4_win views (4238 hold buffers removed; 3 cut+swap; 21 input buffer swaps) on f7_clk; every net routed again from its guides (16932 2219 1718 39 8 8 0; 51 min on ten threads; 18.7 GB; 1868560 um); sign-off on f4_hsw failed setup at three l2_req_valid pins (-3.6 ps); on f4_swp slack 84 of 84 with setup +1.8 ps at SS and hold +3.9 ps at FF; flat timing: block skew 90.4 ps SS and 66.1 ps FF; func setup +1.1 ps SS; hold -17.5 ps FF on 2003 endpoints; variant f7_fix

@@ -104,4 +104,49 @@ with views cannot see (``doc/plan.rst`` section 9.11).
 6 Sign-off on the slice f4_swp
 ==============================
 
-SIGNOFF_F7_FIX
+The top's GDS was merged again with the slice f4_swp (the top's
+database unchanged), and ``signoff run signoff/dcs.toml -D
+variant=f7_fix -D slice_variant=f4_swp -j 6 --record`` started at
+19:55 beside the slice's sign-off run::
+
+    PASS  parasitics   3 of 3 items passed, 624 s
+    PASS  electrical   25 of 25 items passed, 627 s
+    PASS  slack        84 of 84 items passed, 627 s
+    PASS  lvs          7 of 7 items passed, 1030 s
+    PASS  ir           2 of 2 items passed, 1097 s
+    PASS  routing      6 of 6 items passed, 2361 s
+    PASS  mutants      2 of 2 items passed, 3197 s
+    PASS  exceptions   3 of 3 items passed, 3738 s
+    PASS  clocks       32 of 32 items passed, 3738 s
+
+Worst slack over the four modes: setup +1.8 ps at SS
+(``hbm5_cmd_ready``), hold +3.9 ps at FF (``hbm4_cmd_ready``), as the
+window sessions on f4_swp's views had read.
+DRC was still running when this record was first written.
+
+7 Flat timing on f7_fix and f4_swp
+==================================
+
+``make flat-timing``, one session at a time (the first pair of
+sessions was killed for memory beside the two sign-off runs)::
+
+    setup_wns_func_SS_ps    1.1   pass     hold_wns_func_SS_ps    1.5   pass    skew_clk_func_SS_ps    90.4  pass
+    setup_wns_func_FF_ps  121.9   pass     hold_wns_func_FF_ps  -17.5   fail    skew_clk_func_FF_ps    66.1  pass
+    setup_wns_mbist_SS_ps   1.1   pass     hold_wns_mbist_SS_ps   1.5   pass    skew_clk_mbist_SS_ps   90.4  pass
+    setup_wns_mbist_FF_ps 121.9   pass     hold_wns_mbist_FF_ps -17.5   fail    skew_clk_mbist_FF_ps   66.1  pass
+    setup_wns_shift_SS_ps 1811.0  pass     hold_wns_shift_SS_ps   1.5   pass    skew_clk_shift_SS_ps   90.4  pass
+
+Shift at FF and capture were still running when this record was first written.
+Hold at FF misses on 2,003 endpoints (-8,839.9 ps in all): the
+``hbm_cmd_ready`` pins of slices 0, 1 and 4 (-17.3 to -17.5 ps), the
+HBM read data and tags (to -13.3 ps), a few L2 request inputs (to
+-5.3 ps), and the slice outputs into the link stages (-17.3 ps). The
+causes are in ``doc/plan.rst`` section 9.11.
+
+8 Reset, scan and MBIST on the routed netlists
+==============================================
+
+On the final netlists of f7_fix and f4_swp: ``make reset-x`` RESET-X
+PASS, ``make scan-shift`` SCAN-SHIFT PASS with 64 of 64 chains (1,773 to
+1,774 flops), ``make mbist-netlist`` MBIST-MACROS PASS with 48 of 48
+macros named.

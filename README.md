@@ -10,7 +10,7 @@ shared strong-ECC codec at the top, beside the TAP, the MBIST controller
 and the configuration registers. The block is hardened as two levels:
 `dcs_slice`, placed eight times with one outline, and the top `dcs`.
 
-![The top dcs, routed variant f7_eco on the signed-off slice f4_eco: slice outlines, their macros, the top's cells and the clock trunk](runs/pictures/dcs_top.png)
+![The top dcs, routed variant f7_fix on the signed-off slice f4_swp: slice outlines, their macros, the top's cells and the clock trunk](runs/pictures/dcs_top.png)
 
 The RTL was frozen at 0165d1d and revised once since, for the slice's
 setup paths named by the s20 sign-off report and for the functional
@@ -18,46 +18,44 @@ misses that bench runs and design review found (findings DR-18 to DR-32
 in `doc/design_review.rst`).
 
 The figures below come from the runs named in the last column, recorded
-in `runs/runs.csv` with their commits. Both levels are signed off by whole `signoff run`s: `dcs_slice` (s23) and `dcs` (t14). The block is not released: flat timing of both levels and the block skew miss.
-The slice f4 (s22) was repaired by the scripted ECO on sign-off's
-extraction and routed again as f4_eco (s23): its whole `signoff run`
-reads setup +3.0 ps at SS, hold +6.0 ps at FF and slew within the limit
-at every corner, so the two misses of s22 are closed, and the run ends
-SIGNOFF PASS (28 checks pass, DRC, LVS, equivalence, the RTL comparison, gatesim,
-mutants and coverage among them). The slice is signed off.
-The top f7 was repaired by the scripted ECO with a plan for the slices'
-input pins written one corner a session (t14): 4,847 of the flow's hold
-buffers came off the HBM and L2 inputs and 27 cells were added or
-swapped at the narrowest windows, and the top was routed again as
-f7_eco. On sign-off's extraction it reads setup +0.2 ps at SS and hold
-+0.1 ps at FF, both at `hbm_cmd_ready`, whose window is 15 to 17 ps wide
-(`doc/plan.rst` sections 9.6 and 9.7). Its whole `signoff run -D
-variant=f7_eco -D slice_variant=f4_eco` ends **SIGNOFF PASS dcs** with
-29 checks passed (DRC, LVS, routing, slack in every mode at every
-corner, electrical, clocks, exceptions, equivalence, the RTL
-comparison, bench, gatesim, coverage, mutants, IR and levels among
-them): the top is signed off on the signed-off slice.
-Flat timing of both levels and the block skew still miss on the
-signed-off pair (below). A third attempt at the skew, with clock plans
-written from each level's measured arrivals and applied by the ECO
-(`doc/plan.rst` section 9.8), brought the block's clock spread to
-99.7 ps at SS and 70.2 ps at FF in flat timing (t15 on the slice of
-s24, func mode), within the 100 ps limit. Neither of those databases is
-signed off yet. The slice's next round (s25, f4_fix) repaired the slew
-and widened the `hbm_cmd_ready` window by 9.4 ps, but its full reroute
-left one hold path at -2.4 ps, and the top's window plan on its views
-still leaves all eight `hbm_cmd_ready` pins and four slices' L2 valid
-pins short of setup (`doc/plan.rst` section 9.9).
-`signoff/pending` lists every known miss. The slice's sign-off figures
-come from s23 at commit 28f0038, the top's from t14 (layout and
-readings at 9fcc6e3), and the hand-off's reports from h02 at b53ecfd.
+in `runs/runs.csv` with their commits.
+
+The slice is signed off as variant f4_swp (s26), with the block's clock
+plans in it: its whole `signoff run` ends **SIGNOFF PASS dcs_slice**
+with 28 checks passed (DRC, LVS, equivalence, the RTL comparison,
+gatesim, mutants and coverage among them), setup +8.4 ps at SS and hold
++4.0 ps at FF. It is the clock-planned slice of s24 with the input plan
+of s25 routed again (f4_win, `doc/plan.rst` section 9.9), which gave
+`hbm_cmd_ready` a 64.7 ps window, and seven cells swapped for their
+twins in another threshold flavour with every wire kept
+(`flow/common/swap.tcl`): three on the one hold path that the reroute
+had broken (-3.9 ps) and four clock gates on the latest `l2_req_valid`
+paths. The top f7_fix (t16), with the trunk's two early arms levelled
+and the slice input pins planned again on the new slice's views, was
+routed again from its guides. Its whole `signoff run -D variant=f7_fix
+-D slice_variant=f4_swp` had passed every check but DRC when this
+version landed (slack 84 of 84 items, setup +1.8 ps at SS and hold
++3.9 ps at FF, both at `hbm_cmd_ready`; LVS, routing, clocks,
+exceptions, IR, bench, gatesim and mutants among them), with DRC still
+running; the top stays signed off as t14's f7_eco until that run ends
+SIGNOFF PASS.
+The block's clock spread now meets 100 ps: flat timing of f7_fix on
+f4_swp reads 90.4 ps at SS and 66.1 ps at FF in func (t16). Flat timing
+still misses hold at FF on 2,003 endpoints (-17.5 ps): at the HBM
+inputs and on the paths from the slices' outputs into the link stages,
+which the top's sign-off, reading one arc a pin from the slice's views,
+cannot see (`doc/plan.rst` section 9.11). `signoff/pending` lists every
+known miss. The slice's sign-off figures come from s26 (f4_swp), the
+top's from t16 (f7_fix), on layouts made by the flow at 63cc099 (the
+slice) and 694f9f1 (the top); the hand-off's reports are still those of h02 at
+b53ecfd, on the earlier pair f4_eco and f7_eco.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS, slice | 943 ps | +3.0 ps at sign-off in func and mbist (`u_request` slot_collide[1]), +75.6 ps at TT; shift and capture met at 10 ns (s22: -11.7 ps on 3 endpoints) | s23 | met |
-| Hold at FF, slice | no violation | +6.0 ps at sign-off at FF, +19.6 ps at SS, every mode | s23 | met |
-| Slew, slice | 320 ps | 318.4 ps at FF, worst pin; every corner within the limit (s22: 26 pins, 335.5 ps) | s23 | met |
-| Core clock at SS, top | 943 ps | whole sign-off run of f7_eco on f4_eco: setup +0.2 ps at SS and hold +0.1 ps at FF (both at `hbm_cmd_ready`, whose window is 15 to 17 ps), slack passes 84 of 84 items over four modes and three corners; HBM read inputs +22.1 ps at SS and +6.6 ps at FF (t13: -32.9 ps setup, -13.4 ps hold) | t14 | met |
+| Core clock at SS, slice | 943 ps | +8.4 ps at sign-off in func and mbist (`u_tracker` port_entry[0] to writer_set[17]), +112.1 ps at TT; shift and capture met at 10 ns (s23: +3.0 ps) | s26 | met |
+| Hold at FF, slice | no violation | +4.0 ps at sign-off at FF (`codec_rsp_data[56]`, after its three cells went to the R flavour; f4_win: -3.9 ps), +14.6 ps at SS, every mode | s26 | met |
+| Slew, slice | 320 ps | 290.1 ps at FF, worst pin; every corner within the limit; clock pins 40.8 ps at TT (limit 60) | s26 | met |
+| Core clock at SS, top | 943 ps | whole sign-off run of f7_fix on f4_swp: setup +1.8 ps at SS (`hbm_cmd_ready` of slice 5), hold +3.9 ps at FF (`hbm_cmd_ready` of slice 4), slack passes 84 of 84 items over four modes and three corners; its DRC check was still running at landing (t14 on f4_eco: +0.2 and +0.1 ps, signed off) | t16, t14 | met at t16; signed off at t14 |
 | Hit latency | 5 cycles from HBM port to L2 port | exact 5 cycles asserted on every normal beat, and after a stall once the queue has drained | b01, DR-17 | met in RTL simulation |
 | Sustained read rate | at least 900 beats per 1,000 cycles | 976 (lowest slice, workload run) | b01 | met in RTL simulation |
 | Slice utilization | 53% | 53.2% after placement, as the outline was sized (s20 and s22); the routed figure is reported beside it by `make utilization-channels` (58.1% in s20) | s22 | met |
@@ -65,11 +63,11 @@ readings at 9fcc6e3), and the hand-off's reports from h02 at b53ecfd.
 | Top's own logic | 28,000 cells (limit) | 25,997 cells at synthesis | t04 | met |
 | SLVT share | at most 32% of cells | 9.9% slice, 11.0% top, 9.9% block on the routed databases | t11 | met |
 | Channels between slices | at most 10 um | 5.184 um | plan 7.1 | met by construction |
-| Routing layers | slices M1 to M6, top to M7, M8 and M9 power | both levels routed with no violation; DRC, LVS and routing pass in the whole sign-off runs of the slice (s23) and the top (t14; the top rerouted from its guides in eight passes) | s23, t14 | met |
-| Scan | 64 placement-ordered chains within 2%, lockup latches | chains of 1,773 to 1,774 flops with 128 lockup latches, traced through the routed netlists of the top f7_eco and the signed-off slice f4_eco; SCAN-SHIFT PASS through all 64 (`make scan-shift`) | t14 | met |
-| MBIST through the TAP | March C- on 48 macros, failing macro named | clean run, then a planted fault in each of the 48 macros, each named through the TAP (48 of 48), on the routed netlists of the top f7_eco and the signed-off slice f4_eco (`make mbist-netlist`) | t14 | met |
-| Skew | 100 ps block, 30 ps at the link crossings | signed-off pair f7_eco on f4_eco, flat timing in func: 149.3 ps at SS and 121.6 ps at FF (t13: 147.1 and 120.7, t11: 186.6 and 151.9), link crossings 77.2 ps (SS) and 67.1 ps along the link chain. Clock plans at both levels (f7_clk on f4_clk, not signed off): 99.7 ps at SS and 70.2 ps at FF, the slice's own spread 73.6 ps (was 112.2), link crossings 72.4 and 75.4 ps at SS; `tck` 14.2 ps | t14, t15, s24 | block met on unsigned databases; link crossings missed |
-| Flat timing | every mode at SS and FF | f7_eco with f4_eco, all four modes at SS, TT and FF: func and mbist setup -36.0 ps at SS on 873 endpoints (t13: -63.3), met at TT (+52.1) and FF; hold -2.3 ps at FF on 6 endpoints in every mode (t13: -18.5), both at `hbm_cmd_ready`, whose window at the flat reference is negative; shift and capture setup met at 10 ns | t14, h02 | open |
+| Routing layers | slices M1 to M6, top to M7, M8 and M9 power | both levels routed with no violation (the slice in 1 h 56 min on 14 threads, the top in 51 min on 10, every net from its guides); DRC, LVS and routing pass in the whole sign-off runs of the slice (s26) and the top (t14; in t16 LVS and routing pass, DRC was running at landing) | s26, t16, t14 | met |
+| Scan | 64 placement-ordered chains within 2%, lockup latches | chains of 1,773 to 1,774 flops with 128 lockup latches, traced through the routed netlists of the top f7_fix and the slice f4_swp; SCAN-SHIFT PASS through all 64 (`make scan-shift`) | s26 | met |
+| MBIST through the TAP | March C- on 48 macros, failing macro named | clean run, then a planted fault in each of the 48 macros, each named through the TAP (48 of 48), on the routed netlists of the top f7_fix and the slice f4_swp (`make mbist-netlist`) | s26 | met |
+| Skew | 100 ps block, 30 ps at the link crossings | f7_fix on the signed-off slice f4_swp, flat timing: func 90.4 ps at SS and 66.1 ps at FF (t15: 99.7 and 70.2; the signed-off pair of t14: 149.3 and 121.6); mbist the same, shift 90.4 ps at SS (shift at FF and capture were running at landing); link crossings 73.0 ps (slice to link stage) and 74.1 ps along the link chain at SS, 48.2 and 49.7 ps at FF; `tck` 13.8 ps | t16 | block met in func; link crossings missed |
+| Flat timing | every mode at SS and FF | f7_fix with f4_swp: func setup +1.1 ps and hold +1.5 ps at SS, setup +121.9 ps at FF, hold -17.5 ps at FF on 2,003 endpoints (the `hbm_cmd_ready` pins of slices 0, 1 and 4, the HBM read inputs, and slice outputs into the link stages; `doc/plan.rst` section 9.11); mbist the same as func; shift at SS met (hold +1.5 ps); shift at FF and capture were running at landing (t14 pair: setup -36.0 ps at SS, hold -2.3 ps at FF) | t16 | open |
 | Static IR drop | 2.0% top, 0.4% slice, 2.4% summed, at workload power | slice 0.393% on VDD and 0.391% on VSS at the register file; top 1.83% on VDD and 1.94% on VSS at the 960 bump points; summed 2.22% and 2.33% (`make ir-sum`) | s20, t11 | met |
 | Static IR drop per mode | same shares, each mode at its own activity | summed worst drop VDD/VSS: func 1.968/2.061%, mbist 1.173/1.226%, shift and capture 0.319/0.336% (`make ir-modes`, estimates) | r12 | met |
 | Bench, coverage, mutants | signoff bars | bench 12 of 12 runs on the revised RTL, among them `mbist_clear`, `held_write` and `cut_fallback`, which failed before the fixes; coverage passes; mutants 30 of 30 and 19 of 20 in control logic | CI | met |
@@ -87,7 +85,20 @@ sum), and CI (`make ci`) with the function checks and coverage, the
 slice flow through global placement with its constraint, chain and
 floorplan gates, and `signoff run --early` at both levels.
 
-Closed in this pass: the hand-off of the signed-off pair (h02). `make
+Closed in this pass: the slice's and the top's windows at the three
+narrow slice inputs, and the block skew on a signed-off slice. The
+slice's input plan v2 was routed (f4_win) and its sign-off misses were
+mended by flavour swaps, which need no routing (f4_swp, s26). At the
+top (t16) the trunk's two early arms got a BUFx8 each, which levels the
+slices' clock pins at SS from 21.3 to 8.5 ps (`flow/dcs/trunk_plan.txt`,
+`doc/plan.rst` section 9.10); the window plan applies it before it
+reads the constraints, can now take out an earlier plan's delay cell
+(`cut`) and try larger SLVT input buffers, and a session with a whole
+plan applied reads its estimates back, which the sign-off run matched
+within 1.3 ps. The simulation cell library takes R cells and L and SL
+clock gates, which the swaps put in the netlist.
+
+Closed in the pass before: the hand-off of the signed-off pair (h02). `make
 handoff` on f4_eco and f7_eco wrote GDS, LEF, Liberty per corner,
 netlists, SPEF per corner, the SDC of every mode, pin orders, chain
 descriptions and timing reports of each level and of the flat block in
@@ -96,7 +107,7 @@ flat session killed for memory and the final collection were run again
 by hand (`runs/h02-handoff-f7.rst`). The ECO now reads the SDC after
 sign-off's parasitics, which moves its port reference to sign-off's.
 
-Closed in the pass before: the top's timing at the slices' input pins. The
+Closed two passes before: the top's timing at the slices' input pins. The
 flow's hold repair, run with every corner loaded, had read another port
 reference than sign-off's and stacked up to five hold buffers on each
 HBM read input. `make window-top` now times every slice input pin at SS
@@ -125,31 +136,22 @@ timing in the mbist and capture modes, MBIST on the routed netlist for
 all 48 macros, the per-mode IR reports, pin orders, chain descriptions
 and the integration notes (`doc/integration.rst`).
 
-Open: flat timing, where `hbm_cmd_ready` misses setup at SS
-by 36.0 ps and hold at FF by 2.3 ps at the flat reference (the mean of
-all registers of both levels, which sits about 30 ps after the top's
-own at SS by t14's figures); the window there is negative, since the
-slice's own paths from that pin take most of the port's window and the
-derates the rest, and closing it needs the slice's
-`hbm_cmd_ready` paths or its clock changed in a new slice build. The
-block skew of 100 ps is missed on the signed-off pair (149.3 ps). The
-third attempt, clock plans at both levels (s24, t15), meets it at
-99.7 ps at SS and 70.2 ps at FF on f7_clk with f4_clk; to sign that
-pair off, the top's port windows must close at the moved reference.
-The slice round s25 (f4_fix) repaired the slew and moved the three
-narrow inputs' windows with an ECO plan, but the top's window plan on
-its views still leaves all eight `hbm_cmd_ready` pins 1.1 to 21.1 ps
-and four slices' L2 valid pins 3.7 to 13.5 ps short of setup, with hold
-to spare. A second plan shortens the chain behind `hbm_cmd_ready` instead
-(window 64.9 ps in the ECO session against 41.1 ps, setup +54.8 ps);
-its database f4_win was still routing when this version landed. The
-trunk's early half also needs a delay stage for the 12 to 14 ps by which
-slices 2, 3, 6 and 7 lead (`doc/plan.rst` section 9.9). The link crossings (72.4 and 75.4 ps
-against 30) stay open. Also open: the slice's HBM
-output path through the reset synchronizer's tree to the
-`hbm_cmd_valid` gate, and release 1.0, which waits for flat timing and skew. The
-trunk script now stops when the slices' taps would get unequal arms
-(DR-44, `make check-floorplan`).
+Open: flat timing, which misses hold at FF on 2,003 endpoints (-17.5 ps)
+of f7_fix on f4_swp. Two causes, both in `doc/plan.rst` section 9.11:
+the top's clock plan (t15) put its registers level with the slices' at
+SS, but at FF they sit about 20 ps later, so the block's inputs, read
+against the mean of all registers, lose that much hold (`hbm_cmd_ready`
+of slices 0, 1 and 4, the HBM read data and tags); and the link
+stages' leaves come up to 105 ps after the slice registers that feed
+them, while the slice's views give each output one arc, its latest,
+so neither the top's repair nor its sign-off sees those paths. They
+need an output hold budget in the slice's constraints and a clock plan
+that aligns both levels at FF as well as at SS. The link crossings
+(73.0 and 74.1 ps at SS against the plan's 30) stay open. Also open:
+the slice's HBM output path through the reset synchronizer's tree to
+the `hbm_cmd_valid` gate, the hand-off on the new pair (`make handoff`
+has run on f4_eco and f7_eco only), `make signoff` end to end from a
+clean checkout, and release 1.0, which waits for flat timing.
 
 Weaknesses found and not yet fixed:
 
@@ -214,14 +216,14 @@ floorplan and chain checks with their spoiled cases, and `signoff run
 |---|---|
 | `make synth-slice`, `place-slice`, `cts-slice`, `route-slice`, `final-slice` | the slice at each stage, to GDS |
 | `make views-slice` | the slice's abstract LEF and one Liberty view a corner, each in a session of its own |
-| `make eco-slice`, `views-eco-slice` | the scripted ECO on the routed slice (variant `<variant>_eco`) to GDS, and its views |
+| `make eco-slice`, `views-eco-slice` | the scripted ECO on the routed slice (variant `SLICE_ECO_VARIANT`, by default `<variant>_eco`) to GDS, and its views; with `SLICE_ECO_PLAN` a plan file, with `SLICE_SWAP_PLAN` flavour swaps that keep every wire (`flow/common/swap.tcl`) |
 | `make synth-top`, `place-top`, `cts-top`, `route-top`, `final-top` | the top at each stage, to GDS |
-| `make window-top`, `eco-top` | the slice input pins of the routed top timed one corner a session and the ECO's plan from them, then the scripted ECO on the routed top (variant `<variant>_eco`) to GDS |
+| `make window-top`, `eco-top` | the slice input pins of the routed top timed one corner a session and the ECO's plan from them, then the scripted ECO on the routed top (variant `TOP_ECO_VARIANT`) to GDS; `TOP_TRUNK_PLAN` names trunk swaps that both apply first (`flow/dcs/trunk_plan.txt`) |
 | `make handoff` | the hand-off views of both levels in `build/handoff`: GDS, abstract LEF, Liberty for each corner, netlist, SPEF, the flow's SDC and one SDC a mode, pin orders and chain descriptions, timing reports, with a manifest and their SHA-256 sums (`doc/integration.rst` section 8) |
 | `make pin-orders`, `scan-chains`, `mode-sdc` | the parts of the hand-off written from the routed databases and final netlists |
 | `make timing-reports`, `flat-reports`, `timing-reports-cases` | per mode and corner the timing summary, worst path of each path group and port paths of each level from its sign-off run folder, and of the flat block; the spoiled inputs that must fail (`doc/integration.rst` section 10) |
 | `make scan-shift`, `scan-shift-cases` | the scan shift simulation through all 64 chains against the chain descriptions, and its spoiled description that must fail |
-| `make signoff` | both levels from the RTL to GDS with the ECO round that each signed-off database had (`scripts/signoff.sh`), the sign-off command on each and the own checks; the ECO steps were added in s25 and have not yet run end to end from a clean checkout |
+| `make signoff` | both levels from the RTL to GDS with every ECO round that the signed-off databases had (`scripts/signoff.sh`: four at the slice, three at the top), the sign-off command on each and the own checks; the chain was written in s25 and s26 and has not run end to end from a clean checkout |
 | `make analysis`, `make check-chains`, `make check-floorplan` | the own checks |
 | `make model` | both Murphi models (outside CI) |
 | `make ci` | the CI steps above |
