@@ -122,7 +122,23 @@ variant=f7_fix -D slice_variant=f4_swp -j 6 --record`` started at
 Worst slack over the four modes: setup +1.8 ps at SS
 (``hbm5_cmd_ready``), hold +3.9 ps at FF (``hbm4_cmd_ready``), as the
 window sessions on f4_swp's views had read.
-DRC was still running when this record was first written.
+The run then ended::
+
+    PASS  drc          3 of 3 items passed, 5974 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail dcs_slice: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL dcs (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The check looks for the slice's own run under ``build/signoff`` by the
+block's name; this round's slice run had been written to
+``build/signoff/dcs_slice_f4_swp``, and ``build/signoff/dcs_slice``
+held the failed f4_fix run of s25. With the f4_swp run folder copied to
+``build/signoff/dcs_slice`` (the f4_fix run kept under its own name),
+``--only levels`` passed::
+
+    PASS  levels       1 of 1 items passed, 6 s
+
+The whole top run was started again (``-j 8 --record``) at 21:40.
 
 7 Flat timing on f7_fix and f4_swp
 ==================================
