@@ -151,8 +151,12 @@ sessions was killed for memory beside the two sign-off runs)::
     setup_wns_mbist_SS_ps   1.1   pass     hold_wns_mbist_SS_ps   1.5   pass    skew_clk_mbist_SS_ps   90.4  pass
     setup_wns_mbist_FF_ps 121.9   pass     hold_wns_mbist_FF_ps -17.5   fail    skew_clk_mbist_FF_ps   66.1  pass
     setup_wns_shift_SS_ps 1811.0  pass     hold_wns_shift_SS_ps   1.5   pass    skew_clk_shift_SS_ps   90.4  pass
+    setup_wns_shift_FF_ps 1886.8  pass     hold_wns_shift_FF_ps -17.5   fail    skew_clk_shift_FF_ps   66.1  pass
+    setup_wns_capture_SS_ps 1811.0 pass    hold_wns_capture_SS_ps 1.5   pass    skew_clk_capture_SS_ps 90.4  pass
+    setup_wns_capture_FF_ps 1886.8 pass    hold_wns_capture_FF_ps -17.5 fail    skew_clk_capture_FF_ps 66.1  pass
 
-Shift at FF and capture were still running when this record was first written.
+The block's clock spread meets 100 ps in all four modes at both
+corners.
 Hold at FF misses on 2,003 endpoints (-8,839.9 ps in all): the
 ``hbm_cmd_ready`` pins of slices 0, 1 and 4 (-17.3 to -17.5 ps), the
 HBM read data and tags (to -13.3 ps), a few L2 request inputs (to

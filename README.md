@@ -69,8 +69,8 @@ b53ecfd, on the earlier pair f4_eco and f7_eco.
 | Routing layers | slices M1 to M6, top to M7, M8 and M9 power | both levels routed with no violation (the slice in 1 h 56 min on 14 threads, the top in 51 min on 10, every net from its guides); DRC, LVS and routing pass in the whole sign-off runs of the slice (s26) and the top (t14, and t16: DRC, LVS and routing pass) | s26, t16, t14 | met |
 | Scan | 64 placement-ordered chains within 2%, lockup latches | chains of 1,773 to 1,774 flops with 128 lockup latches, traced through the routed netlists of the top f7_fix and the slice f4_swp; SCAN-SHIFT PASS through all 64 (`make scan-shift`) | s26 | met |
 | MBIST through the TAP | March C- on 48 macros, failing macro named | clean run, then a planted fault in each of the 48 macros, each named through the TAP (48 of 48), on the routed netlists of the top f7_fix and the slice f4_swp (`make mbist-netlist`) | s26 | met |
-| Skew | 100 ps block, 30 ps at the link crossings | f7_fix on the signed-off slice f4_swp, flat timing: func 90.4 ps at SS and 66.1 ps at FF (t15: 99.7 and 70.2; the signed-off pair of t14: 149.3 and 121.6); mbist the same, shift 90.4 ps at SS (shift at FF and capture were running at landing); link crossings 73.0 ps (slice to link stage) and 74.1 ps along the link chain at SS, 48.2 and 49.7 ps at FF; `tck` 13.8 ps | t16 | block met in func; link crossings missed |
-| Flat timing | every mode at SS and FF | f7_fix with f4_swp: func setup +1.1 ps and hold +1.5 ps at SS, setup +121.9 ps at FF, hold -17.5 ps at FF on 2,003 endpoints (the `hbm_cmd_ready` pins of slices 0, 1 and 4, the HBM read inputs, and slice outputs into the link stages; `doc/plan.rst` section 9.11); mbist the same as func; shift at SS met (hold +1.5 ps); shift at FF and capture were running at landing (t14 pair: setup -36.0 ps at SS, hold -2.3 ps at FF) | t16 | open |
+| Skew | 100 ps block, 30 ps at the link crossings | f7_fix on the signed-off slice f4_swp, flat timing: func 90.4 ps at SS and 66.1 ps at FF (t15: 99.7 and 70.2; the signed-off pair of t14: 149.3 and 121.6); the same in mbist, shift and capture; link crossings 73.0 ps (slice to link stage) and 74.1 ps along the link chain at SS, 48.2 and 49.7 ps at FF; `tck` 13.8 ps | t16 | block met in every mode at both corners; link crossings missed |
+| Flat timing | every mode at SS and FF | f7_fix with f4_swp: func setup +1.1 ps and hold +1.5 ps at SS, setup +121.9 ps at FF, hold -17.5 ps at FF on 2,003 endpoints (the `hbm_cmd_ready` pins of slices 0, 1 and 4, the HBM read inputs, and slice outputs into the link stages; `doc/plan.rst` section 9.11); mbist, shift and capture alike: met at SS in every mode, hold -17.5 ps at FF in every mode (t14 pair: setup -36.0 ps at SS, hold -2.3 ps at FF) | t16 | open |
 | Static IR drop | 2.0% top, 0.4% slice, 2.4% summed, at workload power | slice 0.393% on VDD and 0.391% on VSS at the register file; top 1.83% on VDD and 1.94% on VSS at the 960 bump points; summed 2.22% and 2.33% (`make ir-sum`) | s20, t11 | met |
 | Static IR drop per mode | same shares, each mode at its own activity | summed worst drop VDD/VSS: func 1.968/2.061%, mbist 1.173/1.226%, shift and capture 0.319/0.336% (`make ir-modes`, estimates) | r12 | met |
 | Bench, coverage, mutants | signoff bars | bench 12 of 12 runs on the revised RTL, among them `mbist_clear`, `held_write` and `cut_fallback`, which failed before the fixes; coverage passes; mutants 30 of 30 and 19 of 20 in control logic | CI | met |
