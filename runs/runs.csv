@@ -43,4 +43,4 @@ s25-fix-f4,2026-12-25,ddbbf58,dcs_slice,sign-off,7.0,0.0,-2.4,0,0,11736.3,80758,
 h02-handoff-f7,2026-12-25,b53ecfd,dcs,hand-off,-36.0,-4454.9,-2.3,,,,,make handoff on the signed-off f4_eco slice and f7_eco top with their sign-off folders (the slice signed off again into its own folder: SIGNOFF PASS with 29 checks); 1864 slice and 9913 top signal pins; 64 chains of 1773 to 1774 with 128 lockup latches; mode SDCs of both levels; timing reports of both levels and the flat block in four modes at SS TT and FF (flat setup -36.0 ps SS and hold -2.3 ps FF; clk skew 149.3 ps SS); capture FF flat session killed for memory and run again by hand; collection manifest and sums run by hand after the parser fix; figures are flat WNS TNS and hold
 s26-win-f4,2026-12-25,9501ac2,dcs_slice,sign-off,,,-3.9,0,0,,,slice input plan v2 on f4_clk (port_plan.txt: AND2x4 and BUFx12f behind hbm_cmd_ready and SLVT copies; L2 input buffers at their pins) routed again from its guides on 14 threads (28151 3816 2647 64 4 2 2 0 violations; 1 h 56 min; 33.0 GB; 810670 um); windows on sign-off's extraction: hbm_cmd_ready +53.6/+11.1 ps (64.7 ps; f4_clk 39.3) l2_req_valid +13.7/+22.1 l2_rsp_ready +21.5/+19.8; whole sign-off stopped after slack failed 68 of 72: hold -3.9 ps at FF in every mode on codec_rsp_data[56] to u_tracker/c1_data[56]
 s26-swap-f4,2026-12-25,63cc099,dcs_slice,sign-off,8.4,0.0,4.0,0,0,11735.9,,flavour swaps on f4_win with every wire kept (swap.tcl; swap_plan.txt): the hold path's three cells to R (-3.86 to +4.01 ps at FF) and four request slot clock gates to L (l2_req_valid setup in the slice 13.7 to 26.3 ps at SS); whole signoff run SIGNOFF PASS dcs_slice with 28 checks (DRC LVS equivalence rtl gatesim mutants coverage); slew 290.1 ps at FF; clock slew 40.8 ps at TT; reset-x and scan-shift (64 of 64) pass on the routed netlists with f7_fix
-t16-fix-f7,2026-12-25,694f9f1,dcs,sign-off,1.8,0.0,3.9,0,0,,,trunk plan (BUFx8 on clk_trunk_we_1 and clk_trunk_ee_1: slice clock pins within 8.5 ps at SS; 21.3 before) and window plan on the f4_win views (4238 hold buffers removed; 3 cut+swap; 21 input buffer swaps) on f7_clk; every net routed again from its guides (16932 2219 1718 39 8 8 0; 51 min on ten threads; 18.7 GB; 1868560 um); sign-off on f4_hsw failed setup at three l2_req_valid pins (-3.6 ps); on f4_swp slack 84 of 84 with setup +1.8 ps at SS and hold +3.9 ps at FF; flat timing: block skew 90.4 ps SS and 66.1 ps FF; func setup +1.1 ps SS; hold -17.5 ps FF on 2003 endpoints; variant f7_fix
+t16-fix-f7,2026-12-25,694f9f1,dcs,sign-off,1.8,0.0,3.9,0,0,,,trunk plan (BUFx8 on clk_trunk_we_1 and clk_trunk_ee_1: slice clock pins within 8.5 ps at SS; 21.3 before) and window plan on the f4_win views (4238 hold buffers removed; 3 cut+swap; 21 input buffer swaps) on f7_clk; every net routed again from its guides (16932 2219 1718 39 8 8 0; 51 min on ten threads; 18.7 GB; 1868560 um); sign-off on f4_hsw failed setup at three l2_req_valid pins (-3.6 ps); on f4_swp whole run SIGNOFF PASS dcs with 29 checks (a first whole run failed levels alone on the slice run's folder name) with setup +1.8 ps at SS and hold +3.9 ps at FF; flat timing: block skew 90.4 ps SS and 66.1 ps FF; func setup +1.1 ps SS; hold -17.5 ps FF on 2003 endpoints; variant f7_fix

@@ -138,7 +138,15 @@ held the failed f4_fix run of s25. With the f4_swp run folder copied to
 
     PASS  levels       1 of 1 items passed, 6 s
 
-The whole top run was started again (``-j 8 --record``) at 21:40.
+The whole top run was started again (``-j 8 --record``) at 21:40 and
+ended after 4968 s::
+
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PASS dcs: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: bench_cycles=7376 bench_read_beats_per_kcycle=976 synth_cells=26033 die_area_um2=3.435e+05 core_area_um2=3.3936e+05 cell_area_um2=7631.1 wire_length_um=1.8686e+06 power_mw=589.74 period_ns=0.943 setup_slack_ns=0.001825 hold_slack_ns=0.003934 timed_endpoints=92460 exceptions=15 excepted_endpoints=16346 max_delays_ns=10.943
+
+The top f7_fix is signed off on the signed-off slice f4_swp;
+``runs/signoff.csv`` holds its figures.
 
 7 Flat timing on f7_fix and f4_swp
 ==================================

@@ -30,18 +30,16 @@ of s25 routed again (f4_win, `doc/plan.rst` section 9.9), which gave
 twins in another threshold flavour with every wire kept
 (`flow/common/swap.tcl`): three on the one hold path that the reroute
 had broken (-3.9 ps) and four clock gates on the latest `l2_req_valid`
-paths. The top f7_fix (t16), with the trunk's two early arms levelled
-and the slice input pins planned again on the new slice's views, was
-routed again from its guides. Its whole `signoff run -D variant=f7_fix
--D slice_variant=f4_swp` passed 28 checks (DRC, LVS, routing, slack
-84 of 84 items with setup +1.8 ps at SS and hold +3.9 ps at FF, both at
-`hbm_cmd_ready`, clocks, exceptions, IR, bench, gatesim and mutants
-among them) and ended SIGNOFF FAIL on `levels` alone: the slice's own
-run had been written to a folder of another name, where the check does
-not look for it. With that run placed at `build/signoff/dcs_slice`, as
-`make signoff` writes it, `levels` passes (`--only levels`), and the
-whole top run was started again; it had not ended when this version
-landed, so the top stays signed off as t14's f7_eco until it does.
+paths. The top is signed off anew as f7_fix (t16), on the signed-off slice
+f4_swp: with the trunk's two early arms levelled and the slice input
+pins planned again on the new slice's views, it was routed again from
+its guides, and its whole `signoff run -D variant=f7_fix -D
+slice_variant=f4_swp` ends **SIGNOFF PASS dcs** with 29 checks passed
+(DRC, LVS, routing, slack 84 of 84 items with setup +1.8 ps at SS and
+hold +3.9 ps at FF, both at `hbm_cmd_ready`, clocks, exceptions, IR,
+bench, gatesim, mutants and levels among them). A first whole run had
+failed `levels` alone, since the slice's own run lay in a folder of
+another name.
 The block's clock spread now meets 100 ps: flat timing of f7_fix on
 f4_swp reads 90.4 ps at SS and 66.1 ps at FF in func (t16). Flat timing
 still misses hold at FF on 2,003 endpoints (-17.5 ps): at the HBM
@@ -58,7 +56,7 @@ b53ecfd, on the earlier pair f4_eco and f7_eco.
 | Core clock at SS, slice | 943 ps | +8.4 ps at sign-off in func and mbist (`u_tracker` port_entry[0] to writer_set[17]), +112.1 ps at TT; shift and capture met at 10 ns (s23: +3.0 ps) | s26 | met |
 | Hold at FF, slice | no violation | +4.0 ps at sign-off at FF (`codec_rsp_data[56]`, after its three cells went to the R flavour; f4_win: -3.9 ps), +14.6 ps at SS, every mode | s26 | met |
 | Slew, slice | 320 ps | 290.1 ps at FF, worst pin; every corner within the limit; clock pins 40.8 ps at TT (limit 60) | s26 | met |
-| Core clock at SS, top | 943 ps | whole sign-off run of f7_fix on f4_swp: setup +1.8 ps at SS (`hbm_cmd_ready` of slice 5), hold +3.9 ps at FF (`hbm_cmd_ready` of slice 4), slack passes 84 of 84 items over four modes and three corners; the run failed only `levels` (the slice run's folder) and was started again (t14 on f4_eco: +0.2 and +0.1 ps, signed off) | t16, t14 | met at t16; signed off at t14 |
+| Core clock at SS, top | 943 ps | whole sign-off run of f7_fix on f4_swp: setup +1.8 ps at SS (`hbm_cmd_ready` of slice 5), hold +3.9 ps at FF (`hbm_cmd_ready` of slice 4), slack passes 84 of 84 items over four modes and three corners; SIGNOFF PASS (t14 on f4_eco: +0.2 and +0.1 ps) | t16 | met |
 | Hit latency | 5 cycles from HBM port to L2 port | exact 5 cycles asserted on every normal beat, and after a stall once the queue has drained | b01, DR-17 | met in RTL simulation |
 | Sustained read rate | at least 900 beats per 1,000 cycles | 976 (lowest slice, workload run) | b01 | met in RTL simulation |
 | Slice utilization | 53% | 53.2% after placement, as the outline was sized (s20 and s22); the routed figure is reported beside it by `make utilization-channels` (58.1% in s20) | s22 | met |
@@ -66,7 +64,7 @@ b53ecfd, on the earlier pair f4_eco and f7_eco.
 | Top's own logic | 28,000 cells (limit) | 25,997 cells at synthesis | t04 | met |
 | SLVT share | at most 32% of cells | 9.9% slice, 11.0% top, 9.9% block on the routed databases | t11 | met |
 | Channels between slices | at most 10 um | 5.184 um | plan 7.1 | met by construction |
-| Routing layers | slices M1 to M6, top to M7, M8 and M9 power | both levels routed with no violation (the slice in 1 h 56 min on 14 threads, the top in 51 min on 10, every net from its guides); DRC, LVS and routing pass in the whole sign-off runs of the slice (s26) and the top (t14, and t16: DRC, LVS and routing pass) | s26, t16, t14 | met |
+| Routing layers | slices M1 to M6, top to M7, M8 and M9 power | both levels routed with no violation (the slice in 1 h 56 min on 14 threads, the top in 51 min on 10, every net from its guides); DRC, LVS and routing pass in the whole sign-off runs of the slice (s26) and the top (t16) | s26, t16 | met |
 | Scan | 64 placement-ordered chains within 2%, lockup latches | chains of 1,773 to 1,774 flops with 128 lockup latches, traced through the routed netlists of the top f7_fix and the slice f4_swp; SCAN-SHIFT PASS through all 64 (`make scan-shift`) | s26 | met |
 | MBIST through the TAP | March C- on 48 macros, failing macro named | clean run, then a planted fault in each of the 48 macros, each named through the TAP (48 of 48), on the routed netlists of the top f7_fix and the slice f4_swp (`make mbist-netlist`) | s26 | met |
 | Skew | 100 ps block, 30 ps at the link crossings | f7_fix on the signed-off slice f4_swp, flat timing: func 90.4 ps at SS and 66.1 ps at FF (t15: 99.7 and 70.2; the signed-off pair of t14: 149.3 and 121.6); the same in mbist, shift and capture; link crossings 73.0 ps (slice to link stage) and 74.1 ps along the link chain at SS, 48.2 and 49.7 ps at FF; `tck` 13.8 ps | t16 | block met in every mode at both corners; link crossings missed |
@@ -88,8 +86,10 @@ sum), and CI (`make ci`) with the function checks and coverage, the
 slice flow through global placement with its constraint, chain and
 floorplan gates, and `signoff run --early` at both levels.
 
-Closed in this pass: the slice's and the top's windows at the three
-narrow slice inputs, and the block skew on a signed-off slice. The
+Closed in this pass: a new signed-off pair, the slice f4_swp (s26) and
+the top f7_fix (t16), each SIGNOFF PASS in a whole run, with the
+block's clock spread within 100 ps in every mode; the slice's and the
+top's windows at the three narrow slice inputs. The
 slice's input plan v2 was routed (f4_win) and its sign-off misses were
 mended by flavour swaps, which need no routing (f4_swp, s26). At the
 top (t16) the trunk's two early arms got a BUFx8 each, which levels the
