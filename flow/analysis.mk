@@ -32,6 +32,7 @@ FLAT_MODES            ?= func mbist shift capture
 FLAT_CORNERS          ?= SS FF
 FLAT_SLICE_COUNT      ?= 8
 FLAT_REPORT_DIR       ?=
+FLAT_PIN_DIR          ?=
 FLAT_SEQ_DIR          ?=
 FLAT_WORK             ?= $(ANAL_WORK)/flat
 
@@ -58,6 +59,7 @@ $(FLAT_WORK)/%.txt:
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
 	FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) FLAT_SLICE_PARASITICS=$(FLAT_SLICE_PARASITICS) \
 	FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_SLICE_COUNT=$(FLAT_SLICE_COUNT) FLAT_REPORT_DIR=$(FLAT_REPORT_DIR) \
+	FLAT_PIN_TABLE=$(if $(FLAT_PIN_DIR),$(FLAT_PIN_DIR)/$*.tsv) \
 	FLAT_SEQ_DIR=$(FLAT_SEQ_DIR) sta -exit -no_splash scripts/flat_timing.tcl > $(FLAT_WORK)/$*.log 2>&1
 
 # ----------------------------------------------------------------------

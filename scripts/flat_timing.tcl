@@ -348,6 +348,61 @@ if {[info exists ::env(FLAT_REPORT_DIR)] && $::env(FLAT_REPORT_DIR) ne ""} {
 }
 
 # ----------------------------------------------------------------------
+# Pin table for the top's window plan
+# ----------------------------------------------------------------------
+
+# The worst hold and setup slack from each core clock input port and
+# into each link stage register, which scripts/port_window.py sets
+# against the top's own view of the same paths.
+if {[info exists ::env(FLAT_PIN_TABLE)] && $::env(FLAT_PIN_TABLE) ne ""} {
+  set table $::env(FLAT_PIN_TABLE)
+  file mkdir [file dirname $table]
+  set file [open $table.part w]
+  puts $file "# flat dcs $mode $corner on $::env(FLAT_TOP_NETLIST) and $::env(FLAT_SLICE_NETLIST), hold and setup slack in ps"
+  # One search a side over the ports' paths, since one a port takes
+  # two seconds. A port with no path within 200 ps gets '-'.
+  set ports {}
+  foreach port [all_inputs] {
+    if {![regexp {^(clk|rst_n|tap_|scan_)} [get_full_name $port]]} {
+      lappend ports $port
+    }
+  }
+  set worst [dict create]
+  foreach side {min max} {
+    foreach path [find_timing_paths -from $ports -path_delay $side -group_path_count 200000 \
+                    -endpoint_path_count 8 -unique_paths_to_endpoint -slack_max 200] {
+      set key [list [get_full_name [get_property $path startpoint]] $side]
+      set slack [get_property $path slack]
+      if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
+        dict set worst $key $slack
+      }
+    }
+  }
+  set rows 0
+  foreach port $ports {
+    set name [get_full_name $port]
+    set slacks {}
+    foreach side {min max} {
+      lappend slacks [expr {[dict exists $worst [list $name $side]] ? [format %.1f [dict get $worst [list $name $side]]] : "-"}]
+    }
+    puts $file "port\t$name\t[join $slacks \t]"
+    incr rows
+  }
+  foreach pin [get_pins u_link_*/*/D] {
+    set slacks {}
+    foreach side {min max} {
+      set slack [get_property $pin slack_$side]
+      lappend slacks [expr {[string is double -strict $slack] && abs($slack) < 1e6 ? [format %.1f $slack] : "-"}]
+    }
+    puts $file "pin\t[get_full_name $pin]\t[join $slacks \t]"
+    incr rows
+  }
+  puts $file "end\t$rows"
+  close $file
+  file rename -force $table.part $table
+}
+
+# ----------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------
 

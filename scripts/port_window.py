@@ -5,11 +5,22 @@ Reads the tables of flow/dcs/window.tcl: setup slack at SS and hold
 slack at FF of every slice input pin, each from a session with that
 corner alone, with the top cells on each path and their stage delays.
 
-  port_window.py pins BASE_SS BASE_FF OUT
+  port_window.py pins BASE_SS BASE_FF OUT [--flat FLAT_SS FLAT_FF]
       the pins that no hold buffer removal serves and that miss the
       margins: the candidate sessions try their edits on these
-  port_window.py plan BASE_SS BASE_FF OUT CANDIDATE_TABLE...
+  port_window.py plan BASE_SS BASE_FF OUT [--flat FLAT_SS FLAT_FF] CANDIDATE_TABLE...
       the plan that flow/common/eco.tcl applies (ECO_PLAN)
+
+The slice views carry each output's latest arc and each input's hold
+arc from its longest path, and the top reads its ports against its own
+registers, not the block's. With --flat, the tables of flat timing
+(scripts/flat_timing.tcl, FLAT_PIN_TABLE) of the same databases set
+each pin's slack to the flat figure: a slice input pin takes that of
+the port that starts its worst path here, a link stage register's D pin
+its own. An edit changes both figures by the same delays, so the
+candidates' slacks move by the same difference. An edit is then taken
+only where it keeps every passing figure, the top's own and the flat
+one, passing (TOP_PS).
 
 Rules, with the margins below:
 - A pin whose path holds flow hold buffers (instances named hold*), or
@@ -34,6 +45,7 @@ import sys
 SETUP_PS = 10.0
 HOLD_PS = 6.0
 REMOVE_HOLD_PS = 10.0
+TOP_PS = 3.0
 
 
 def fail(message):
@@ -82,6 +94,60 @@ def read_candidates(paths):
     return found
 
 
+def read_flat(path):
+    """{name: (hold, setup)} of ports and link stage pins, '-' for none"""
+    table = {}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or not lines[-1].startswith("end\t"):
+        fail("%s: no end line, the session stopped early" % path)
+    for number, line in enumerate(lines[:-1], 1):
+        if line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 4 or fields[0] not in ("port", "pin"):
+            fail("%s:%d: not 'port|pin NAME HOLD SETUP'" % (path, number))
+        table[fields[1]] = tuple(None if value == "-" else float(value) for value in fields[2:])
+    if int(lines[-1].split("\t")[1]) != len(table):
+        fail("%s: %d rows, the end line says %s" % (path, len(table), lines[-1].split("\t")[1]))
+    return table
+
+
+def correct(base_ss, base_ff, flat_ss_path, flat_ff_path):
+    """Moves the base slacks to the flat figures; returns {pin: (setup, hold) shift}"""
+    flat_ss = read_flat(flat_ss_path)
+    flat_ff = read_flat(flat_ff_path)
+    shifts = {}
+    for pin in base_ss:
+        if pin not in base_ff:
+            continue
+        setup, start_ss, steps_ss = base_ss[pin]
+        hold, start_ff, steps_ff = base_ff[pin]
+        key_ss = pin if pin in flat_ss else start_ss
+        key_ff = pin if pin in flat_ff else start_ff
+        flat_setup = flat_ss.get(key_ss, (None, None))[1]
+        flat_hold = flat_ff.get(key_ff, (None, None))[0]
+        shift = (0.0 if flat_setup is None else flat_setup - setup,
+                 0.0 if flat_hold is None else flat_hold - hold)
+        if shift != (0.0, 0.0):
+            shifts[pin] = shift
+            base_ss[pin] = (setup + shift[0], start_ss, steps_ss)
+            base_ff[pin] = (hold + shift[1], start_ff, steps_ff)
+    print("port_window: %d pins moved to the flat figures" % len(shifts))
+    return shifts
+
+
+def keeps(option, base, shift):
+    """With flat figures, an edit may not break a figure that passes:
+    the top's own slack (sign-off's) and the flat one stay at TOP_PS or
+    above, each unless it was below already."""
+    for index in (1, 2):
+        own, own_before = option[index] - shift[index - 1], base[index] - shift[index - 1]
+        if own < min(TOP_PS, own_before) or option[index] < min(TOP_PS, base[index]):
+            return False
+    return True
+
+
 def removal(pin, base_ss, base_ff):
     """The hold buffers to remove from the pin's path, and the slacks after"""
     setup, _, steps_ss = base_ss[pin]
@@ -99,9 +165,11 @@ def removal(pin, base_ss, base_ff):
     return removed, setup, hold, len(buffers)
 
 
-def pins_command(base_ss_path, base_ff_path, out_path):
+def pins_command(base_ss_path, base_ff_path, out_path, flat=None):
     base_ss = read_base(base_ss_path)
     base_ff = read_base(base_ff_path)
+    if flat:
+        correct(base_ss, base_ff, *flat)
     chosen = []
     for pin in sorted(base_ss):
         if pin not in base_ff:
@@ -114,12 +182,21 @@ def pins_command(base_ss_path, base_ff_path, out_path):
     print("port_window: %d pins for the candidates" % len(chosen))
 
 
-def plan_command(base_ss_path, base_ff_path, out_path, candidate_paths):
+def plan_command(base_ss_path, base_ff_path, out_path, candidate_paths, flat=None):
     base_ss = read_base(base_ss_path)
     base_ff = read_base(base_ff_path)
+    shifts = correct(base_ss, base_ff, *flat) if flat else {}
     candidates = read_candidates(candidate_paths)
+    for pin, shift in shifts.items():
+        for corners in candidates.get(pin, {}).values():
+            if "SS" in corners:
+                corners["SS"] = (corners["SS"][0] + shift[0], corners["SS"][1])
+            if "FF" in corners:
+                corners["FF"] = (corners["FF"][0], corners["FF"][1] + shift[1])
     lines = ["# generated by scripts/port_window.py from %s, %s and %d candidate tables"
              % (base_ss_path, base_ff_path, len(candidate_paths))]
+    if flat:
+        lines.append("# slacks moved to flat timing's figures of %s and %s on %d pins" % (flat[0], flat[1], len(shifts)))
     removed_count = 0
     pins_removed = 0
     misses = []
@@ -147,6 +224,8 @@ def plan_command(base_ss_path, base_ff_path, out_path, candidate_paths):
             if set(corners) != {"SS", "FF"}:
                 fail("%s: candidate %s lacks a corner" % (pin, candidate))
             options.append((candidate, corners["SS"][0], corners["FF"][1]))
+        if pin in shifts:
+            options = [option for option in options if keeps(option, options[0], shifts[pin])]
         best = max(options, key=lambda option: (min(option[1], option[2]), option[1]))
         candidate, best_setup, best_hold = best
         chosen[candidate] += 1
@@ -181,12 +260,20 @@ def plan_command(base_ss_path, base_ff_path, out_path, candidate_paths):
 
 
 def main(argv):
+    flat = None
+    if "--flat" in argv:
+        index = argv.index("--flat")
+        flat = argv[index + 1:index + 3]
+        if len(flat) != 2:
+            fail("--flat takes the SS and FF tables")
+        argv = argv[:index] + argv[index + 3:]
     if len(argv) == 4 and argv[0] == "pins":
-        pins_command(*argv[1:])
+        pins_command(*argv[1:], flat=flat)
     elif len(argv) >= 4 and argv[0] == "plan":
-        plan_command(argv[1], argv[2], argv[3], argv[4:])
+        plan_command(argv[1], argv[2], argv[3], argv[4:], flat=flat)
     else:
-        fail("usage: port_window.py pins BASE_SS BASE_FF OUT | plan BASE_SS BASE_FF OUT CANDIDATE...")
+        fail("usage: port_window.py pins BASE_SS BASE_FF OUT [--flat FLAT_SS FLAT_FF]"
+             " | plan BASE_SS BASE_FF OUT [--flat FLAT_SS FLAT_FF] CANDIDATE...")
 
 
 if __name__ == "__main__":

@@ -12,9 +12,9 @@ rm -f "$log_dir"/*.result
 cores=${SIGNOFF_CORES:-8}
 results=build/dcs_slice/results/asap7/dcs_slice
 # The signed-off pair, each level after its rounds of scripted ECO (s26
-# and t16 made them as f4_swp and f7_fix)
+# and t17 made them as f4_swp and f7_flt)
 slice_variant=base_swp
-top_variant=base_fix
+top_variant=base_flt
 slice=$results/$slice_variant
 top=build/dcs/results/asap7/dcs/$top_variant
 views=$PWD/$results
@@ -76,6 +76,22 @@ step top-fix-route make -o "$tops/base_clk/6_final.gds" "$tops/base_fix/6_1_fill
 step top-fix make -o "$tops/base_clk/6_final.gds" -o "$tops/base_fix/6_1_fill.odb" eco-top TOP_VARIANT=base_clk \
     TOP_ECO_VARIANT=base_fix DCS_SLICE_VIEWS="$views/$slice_variant" TOP_TRUNK_PLAN=flow/dcs/trunk_plan.txt \
     NUM_CORES="$cores" || exit 1
+# Flat timing of base_fix on the swapped slice gives the window plan
+# its figures (t17, f7_flt). Its hold misses fail the session's verdict,
+# so the step passes on the two pin tables alone.
+flat_tables=$top_parasitics/base_fix/flat_pins
+window_extra="BUFx2_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L+HB1xp67_ASAP7_75t_SL \
+    HB3xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_SL+HB2xp67_ASAP7_75t_SL"
+step top-flat-parasitics make -o "$tops/base_fix/6_final.gds" "$top_parasitics/base_fix/parasitics/SS.spef" \
+    TOP_VARIANT=base_fix DCS_SLICE_VIEWS="$views/$slice_variant" || exit 1
+step top-flat-tables bash -c "make flat-timing FLAT_MODES=func FLAT_WORK=build/anal/flat_base_fix \
+    FLAT_PIN_DIR=$flat_tables FLAT_SEQ_DIR=build/anal/timing/liberty \
+    FLAT_TOP_NETLIST=$tops/base_fix/6_final.v FLAT_TOP_PARASITICS=$top_parasitics/base_fix/parasitics \
+    FLAT_SLICE_NETLIST=$slice/6_final.v FLAT_SLICE_PARASITICS=$eco_parasitics/$slice_variant/parasitics \
+    ANAL_THREADS=2; test -s $flat_tables/func_SS.tsv -a -s $flat_tables/func_FF.tsv" || exit 1
+step top-flat make -o "$tops/base_fix/6_final.gds" eco-top TOP_VARIANT=base_fix TOP_ECO_VARIANT=base_flt \
+    DCS_SLICE_VIEWS="$views/$slice_variant" TOP_WINDOW_FLAT="$flat_tables" WINDOW_EXTRA="$window_extra" \
+    NUM_CORES="$cores" || exit 1
 
 # ----------------------------------------------------------------------
 # Sign-off command
@@ -98,7 +114,7 @@ step chains-top env CHECK_DB=$top/6_final.odb CHECK_SLICE_CHAINS=$slice/scan_cha
 step flat-timing make flat-timing \
     FLAT_TOP_NETLIST=build/signoff/dcs/layout/final.v FLAT_TOP_PARASITICS=build/signoff/dcs/parasitics \
     FLAT_SLICE_NETLIST=build/signoff/dcs_slice/layout/final.v \
-    FLAT_SLICE_PARASITICS=build/signoff/dcs_slice/parasitics ANAL_THREADS=4
+    FLAT_SLICE_PARASITICS=build/signoff/dcs_slice/parasitics FLAT_SEQ_DIR=build/anal/timing/liberty ANAL_THREADS=4
 step vt-share make vt-share
 step utilization-channels make utilization-channels
 step ir-sum make ir-sum

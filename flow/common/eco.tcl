@@ -70,12 +70,12 @@ foreach inst [$block getInsts] {
 # reads another port reference (flow/dcs/window.tcl). 'remove INST'
 # takes a hold buffer out and joins its loads to its input net, 'swap
 # INST MASTER' changes a cell's master, and 'add PIN MASTER' puts a
-# cell ahead of a pin (a slice pin, or a register's D pin in the
-# slice's own plan, flow/dcs_slice/port_plan.txt), beside the pin's
-# driver. A clock plan from
-# flow/dcs_slice/clock_plan.tcl adds 'drive INST PIN NET', which moves a
-# pin to another net, 'move INST X Y', which places a cell anew, and
-# 'delay NET MASTER X Y', which puts a buffer ahead of a net's loads.
+# cell ahead of a pin (a slice pin, a link stage register's D pin, or a
+# register's D pin in the slice's own plan, flow/dcs_slice/port_plan.txt),
+# beside the pin's driver. A clock plan from flow/dcs_slice/clock_plan.tcl
+# adds 'drive INST PIN NET', which moves a pin to another net, 'move INST
+# X Y', which places a cell anew, and 'delay NET MASTER X Y', which puts
+# a buffer ahead of a net's loads.
 set plan_nets {}
 set plan_changed {}
 if {[info exists ::env(ECO_PLAN)] && $::env(ECO_PLAN) ne ""} {
@@ -125,8 +125,12 @@ if {[info exists ::env(ECO_PLAN)] && $::env(ECO_PLAN) ne ""} {
         }
         set pin [get_pins [lindex $fields 1]]
         set net [get_nets -of_objects $pin]
-        set driver [$block findInst [get_full_name [get_cells -of_objects \
-                      [get_pins -of_objects $net -filter "direction==output"]]]]
+        set driver [sta::sta_to_db_inst [get_cells -of_objects \
+                      [get_pins -of_objects $net -filter "direction==output"]]]
+        # a slice output's load gets its cell beside the load
+        if {[[$driver getMaster] getName] eq "dcs_slice"} {
+          set driver [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        }
         lassign [$driver getLocation] x y
         set count [dict get $plan_counts add]
         insert_buffer -buffer_cell [lindex $fields 2] -net $net -load_pins $pin \

@@ -81,13 +81,17 @@ TOP_WINDOW      = $(TOP_ECO_PARASITICS)/window
 # section 9.10). The window sessions apply them before they read the
 # constraints, and the ECO applies them ahead of the window plan.
 TOP_TRUNK_PLAN ?=
+
+# WINDOW_EXTRA appends candidates, so that an earlier round keeps its
+# list and numbering.
+WINDOW_EXTRA ?=
 WINDOW_CANDIDATES ?= BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL \
                      swap:BUFx2_ASAP7_75t_SL swap:BUFx2_ASAP7_75t_SL+HB1xp67_ASAP7_75t_SL \
                      swap:BUFx2_ASAP7_75t_SL+HB2xp67_ASAP7_75t_SL swap:HB2xp67_ASAP7_75t_SL \
                      swap:HB3xp67_ASAP7_75t_SL swap:BUFx3_ASAP7_75t_L swap:BUFx4f_ASAP7_75t_L \
                      swap:BUFx4f_ASAP7_75t_SL swap:BUFx6f_ASAP7_75t_L \
                      cut cut+swap:BUFx2_ASAP7_75t_L cut+swap:HB1xp67_ASAP7_75t_SL cut+swap:BUFx4f_ASAP7_75t_SL \
-                     swap:BUFx6f_ASAP7_75t_SL swap:BUFx8_ASAP7_75t_SL swap:BUFx12f_ASAP7_75t_SL
+                     swap:BUFx6f_ASAP7_75t_SL swap:BUFx8_ASAP7_75t_SL swap:BUFx12f_ASAP7_75t_SL $(WINDOW_EXTRA)
 WINDOW_TABLES   = $(foreach index,$(shell seq 1 $(words $(WINDOW_CANDIDATES))),$(foreach corner,SS FF,$(TOP_WINDOW)/candidate_$(index)_$(corner).tsv))
 WINDOW_ROAD     = openroad -no_init -no_splash -exit -threads 2
 window_view     = $(DCS_SLICE_VIEWS)/dcs_slice_$(if $(filter SS,$(1)),slow,fast).lib
@@ -106,8 +110,15 @@ $(TOP_WINDOW)/base_%.tsv: $(TOP_WINDOW)/liberty.done flow/dcs/window.tcl $(TOP_T
 	$(call window_session,$*) WINDOW_OUT=$@.part $(WINDOW_ROAD) flow/dcs/window.tcl > $(@:.tsv=.log) 2>&1
 	mv $@.part $@
 
-$(TOP_WINDOW)/pins.txt: $(TOP_WINDOW)/base_SS.tsv $(TOP_WINDOW)/base_FF.tsv scripts/port_window.py
-	python3 scripts/port_window.py pins $(TOP_WINDOW)/base_SS.tsv $(TOP_WINDOW)/base_FF.tsv $@
+# TOP_WINDOW_FLAT names a folder of flat timing's pin tables of the
+# same databases (make flat-timing FLAT_PIN_DIR=..., func at SS and FF),
+# whose figures the plan then meets in place of the top's own.
+TOP_WINDOW_FLAT ?=
+window_flat_tables = $(if $(TOP_WINDOW_FLAT),$(TOP_WINDOW_FLAT)/func_SS.tsv $(TOP_WINDOW_FLAT)/func_FF.tsv)
+window_flat        = $(if $(TOP_WINDOW_FLAT),--flat $(window_flat_tables))
+
+$(TOP_WINDOW)/pins.txt: $(TOP_WINDOW)/base_SS.tsv $(TOP_WINDOW)/base_FF.tsv scripts/port_window.py $(window_flat_tables)
+	python3 scripts/port_window.py pins $(TOP_WINDOW)/base_SS.tsv $(TOP_WINDOW)/base_FF.tsv $@ $(window_flat)
 
 $(TOP_WINDOW)/candidate_%.tsv: $(TOP_WINDOW)/pins.txt
 	$(call window_session,$(lastword $(subst _, ,$*))) WINDOW_OUT=$@.part \
@@ -115,8 +126,8 @@ $(TOP_WINDOW)/candidate_%.tsv: $(TOP_WINDOW)/pins.txt
 	    $(WINDOW_ROAD) flow/dcs/window.tcl > $(@:.tsv=.log) 2>&1
 	mv $@.part $@
 
-$(TOP_WINDOW)/plan.txt: $(WINDOW_TABLES)
-	python3 scripts/port_window.py plan $(TOP_WINDOW)/base_SS.tsv $(TOP_WINDOW)/base_FF.tsv $@ $(WINDOW_TABLES)
+$(TOP_WINDOW)/plan.txt: $(WINDOW_TABLES) $(window_flat_tables)
+	python3 scripts/port_window.py plan $(TOP_WINDOW)/base_SS.tsv $(TOP_WINDOW)/base_FF.tsv $@ $(window_flat) $(WINDOW_TABLES)
 
 window-top: $(TOP_WINDOW)/plan.txt
 

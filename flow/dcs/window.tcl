@@ -33,10 +33,10 @@
 #                  tables and the port reference see the layout that
 #                  the ECO makes
 #
-# Without an edit, each line holds a slice input pin, the slack of its
-# worst path at this corner (setup at SS, hold at FF, both in ps), the
-# path's startpoint, and each top cell on the path as
-# instance:master:stage delay. With an edit, each line holds the pin,
+# Without an edit, each line holds a slice input pin or a link stage
+# register's data pin, the slack of its worst path at this corner (setup
+# at SS, hold at FF, both in ps), the path's startpoint, and each top
+# cell on the path as instance:master:stage delay. With an edit, each line holds the pin,
 # the candidate, and the setup and hold slack after it.
 
 set corner $::env(WINDOW_CORNER)
@@ -122,8 +122,17 @@ if {[info exists ::env(WINDOW_EDIT)] && $::env(WINDOW_EDIT) ne ""} {
   set skipped {}
   foreach pin $::env(WINDOW_PINS) {
     set driver [window_driver $pin]
-    lassign [[$block findInst [get_full_name $driver]] getLocation] x y
+    set beside $driver
+    if {[get_property $driver ref_name] eq "dcs_slice"} {
+      set beside [get_cells -of_objects [get_pins $pin]]
+    }
+    lassign [[sta::sta_to_db_inst $beside] getLocation] x y
     foreach step [split $edit +] {
+      # a link stage register's data pin may be driven by the slice itself
+      if {[string match swap:* $step] && [get_property $driver ref_name] eq "dcs_slice"} {
+        lappend skipped $pin
+        break
+      }
       if {$step eq "cut"} {
         # only a cell that the plan may remove (scripts/port_window.py)
         if {![regexp {^(hold|eco_window)} [get_full_name $driver]]} {
@@ -152,13 +161,26 @@ if {[info exists ::env(WINDOW_EDIT)] && $::env(WINDOW_EDIT) ne ""} {
   exit 0
 }
 
+# The link stages' registers take the slices' outputs. The slice views
+# carry each output's latest arc alone, so their hold here is an
+# estimate that the plan corrects from flat timing.
+set link_pins {}
+foreach inst [$block getInsts] {
+  if {[string match u_link_* [$inst getName]] && [$inst findITerm D] ne "NULL"} {
+    lappend link_pins [get_pins [$inst getName]/D]
+  }
+}
+if {[llength $link_pins] < 1000} {
+  error "window: only [llength $link_pins] link stage data pins"
+}
+
 set side [expr {$corner eq "SS" ? "max" : "min"}]
 set count 0
-foreach pin [get_pins u_slice_*/*] {
+foreach pin [concat [get_pins u_slice_*/*] $link_pins] {
   if {[get_property $pin direction] ne "input"} { continue }
   set name [get_full_name $pin]
   # the clock, supplies and pins held by case analysis or tied
-  if {[regexp {/(clk|VDD|VSS|scan_en|scan_mode|slice_id.*|rst_n)$} $name]} { continue }
+  if {[regexp {^u_slice_.*/(clk|VDD|VSS|scan_en|scan_mode|slice_id.*|rst_n)$} $name]} { continue }
   if {[llength [get_nets -quiet -of_objects $pin]] == 0} { continue }
   set paths [find_timing_paths -to $pin -path_delay $side -group_path_count 1]
   if {[llength $paths] == 0} { continue }
