@@ -1113,11 +1113,43 @@ with the views, on sign-off's extraction one corner a session
 At FF the top's registers sit about 20 ps later against the slices'
 than at SS.
 
-Both misses need the slice to carry them: an output hold budget in the
-slice's constraints that covers the link stage's lateness, so that the
-slice's own repair pads its outputs, and a clock plan that aligns the
-top's registers with the slices' at FF as well as at SS. Neither is
-built yet.
+The views' input pins carry the same fault the other way. Each hold
+arc is written from the pin's longest path, so at FF the view of f4_swp
+asks 145.6 ps of hold at ``hbm_cmd_ready`` against ``clk``, where the
+earliest path, into ``u_write_encoder/read_copy[9]``, asks about 180 ps.
+
+9.12 Window plan on flat figures
+--------------------------------
+
+Since the views cannot carry the earliest paths, the top's window plan
+(section 9.7) now meets flat timing's figures instead of its own. The
+flat sessions of both levels' sign-off netlists and extraction, func at
+SS and at FF, write beside their verdict a table of the worst hold and
+setup slack from each core clock input port and into each link stage
+register's D pin (``make flat-timing FLAT_PIN_DIR=...``). The window
+sessions (``flow/dcs/window.tcl``) time the link stage D pins beside
+the slice input pins, and ``scripts/port_window.py`` given both tables
+(``TOP_WINDOW_FLAT``) moves each pin's figures to the flat ones before
+it chooses an edit. An added or swapped cell changes both figures by
+the same stage delays, so the candidates move with them. An edit is
+taken only where the top's own slack, which sign-off reads, and the
+flat slack both stay at 3 ps or more, unless one was below already.
+
+A cell at hand adds about twice as much delay at SS as at FF (ratio 2.0
+to 2.2 for BUFx2, HB1xp67 and HB3xp67 in both flavours on f7_fix), so
+padding at the top closes a pin only while its SS setup slack is at
+least twice its FF hold miss, and the best it can reach is about a
+third of (setup + 2 x hold). For the HBM read data that is +4 to +15 ps,
+for the link stage D pins, with over 300 ps of setup, all of the miss.
+At ``hbm_cmd_ready`` it is -8 to 0 ps. That pin's flat setup at SS binds
+at ``u_write_encoder/out_valid`` (+1.1 to +16.9 ps) and its hold at FF
+at ``read_copy[9]``, ``read_pointer`` and ``cmd_accept`` (-4.0 to
+-17.5 ps), behind the same pin and on the same delayed clock branch of
+the slice. A port's path gets no common path credit between the
+reference register's clock and the capture register's, so each takes
+its 5% derate over the whole insertion of 450 to 770 ps, and about
+45 ps at FF and 75 ps at SS of the 943 ps cycle go to derates at this
+port alone.
 
 10 Test
 =======

@@ -12,9 +12,9 @@ rm -f "$log_dir"/*.result
 cores=${SIGNOFF_CORES:-8}
 results=build/dcs_slice/results/asap7/dcs_slice
 # The signed-off pair, each level after its rounds of scripted ECO (s26
-# and t17 made them as f4_swp and f7_flt)
+# and t17 made them as f4_swp and f7_swp)
 slice_variant=base_swp
-top_variant=base_flt
+top_variant=base_swp
 slice=$results/$slice_variant
 top=build/dcs/results/asap7/dcs/$top_variant
 views=$PWD/$results
@@ -47,7 +47,8 @@ step() {
 # flavour swaps (s26, f4_swp). Top, each on the slice views of its
 # time: port window plan (t14, f7_eco), clock plan (t15, f7_clk), and
 # trunk and window plans (t16, f7_fix), whose GDS takes the swapped
-# slice. An ECO's input is final without the flow's earlier stages of
+# slice, the window plan on flat timing's figures (t17, f7_flt) and
+# flavour swaps (t17, f7_swp). An ECO's input is final without the flow's earlier stages of
 # its own variant, so make is told with -o not to remake it. The
 # recorded f4_win round also ran ECO_PORT_WINDOW on hbm_cmd_ready, which
 # left its slacks as they were (54.8 and 10.1 ps), so it is left out.
@@ -92,6 +93,8 @@ step top-flat-tables bash -c "make flat-timing FLAT_MODES=func FLAT_WORK=build/a
 step top-flat make -o "$tops/base_fix/6_final.gds" eco-top TOP_VARIANT=base_fix TOP_ECO_VARIANT=base_flt \
     DCS_SLICE_VIEWS="$views/$slice_variant" TOP_WINDOW_FLAT="$flat_tables" WINDOW_EXTRA="$window_extra" \
     NUM_CORES="$cores" || exit 1
+step top-swap make -o "$tops/base_flt/6_final.gds" eco-top TOP_VARIANT=base_flt TOP_ECO_VARIANT=base_swp \
+    DCS_SLICE_VIEWS="$views/$slice_variant" TOP_SWAP_PLAN=flow/dcs/swap_plan.txt NUM_CORES="$cores" || exit 1
 
 # ----------------------------------------------------------------------
 # Sign-off command

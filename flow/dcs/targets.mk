@@ -169,9 +169,22 @@ $(TOP_ECO_OUT)/6_0_eco.odb: $(TOP_OUT)/6_final.gds $(TOP_ECO_PARASITICS)/parasit
 
 # The incremental route of f7's first ECO stopped at 525 violations
 # (t13), so every net is routed again from its guides, as on the slice.
+# With TOP_SWAP_PLAN, the variant is the routed top with those cells in
+# another threshold flavour and every wire kept (flow/common/swap.tcl).
+TOP_SWAP_PLAN ?=
+
+ifeq ($(TOP_SWAP_PLAN),)
 $(TOP_ECO_OUT)/6_1_fill.odb: $(TOP_ECO_OUT)/6_0_eco.odb flow/common/eco_route.tcl
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
 	    ECO_ROUTE_TRIES=3 ECO_ROUTE_ALL=1
+else
+$(TOP_ECO_OUT)/6_1_fill.odb: $(TOP_OUT)/6_final.gds $(TOP_SWAP_PLAN) flow/common/swap.tcl
+	mkdir -p $(TOP_ECO_OUT)
+	cp $(TOP_OUT)/1_synth.v $(TOP_OUT)/scan_chains.txt $(TOP_ECO_OUT)/
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/swap.tcl RUN_LOG_NAME_STEM=6_0_swap \
+	    SWAP_DB=$(TOP_OUT)/6_final.odb SWAP_PLAN=$(abspath $(TOP_SWAP_PLAN))
+	cp $(TOP_OUT)/6_final.sdc $(TOP_ECO_OUT)/6_1_fill.sdc
+endif
 
 $(TOP_ECO_OUT)/6_final.gds: $(TOP_ECO_OUT)/6_1_fill.odb $(DCS_SLICE_VIEWS)/6_final.gds
 	$(TOP_ECO_ORFS) do-6_report do-gds
