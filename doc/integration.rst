@@ -15,12 +15,9 @@ holds eight placements of the hard slice ``dcs_slice`` (195.264 by
 167.940 um) and the top's own logic in the strip below them. The HBM
 ports are on the north edge, the L2 ports on the south edge, and the
 TAP and scan ports on the west edge. The figures in these notes come from
-the signed-off slice of run s23 (variant f4_eco) and the routed top of
-run t14 (variant f7_eco) unless a table names another run; the
-hand-off folder was made on these two databases (h02). A later pair,
-the slice f4_swp (s26) and the top f7_fix (t16), has the block's clock
-plans, the levelled trunk and the swapped slice; its hand-off has not
-been made, so these notes keep the figures of f4_eco and f7_eco.
+the signed-off slice of run s26 (variant f4_swp) and the signed-off top
+of run t17 (variant f7_swp) unless a table names another run; the
+hand-off folder was made on these two databases (h03).
 Section 11 lists what is still open.
 
 2 Clock
@@ -54,6 +51,12 @@ ends of the delay lines                    493.4-510.9 ps  342.7-356.4 ps  t14
 top registers, mean                        691.9 ps        466.7 ps        t14
 slice registers from the slice pin, mean   335.0 ps                        s23
 =========================================  ==============  ==============  =====
+
+The clock plans of t15 and t16 added buffers behind the top's register
+taps and levelled the trunk's arms, so the later top registers sit
+later than in t14: the hand-off constraints of f7_swp (h03) read the
+mean arrival of ``clk`` at the top's registers as 731.8 ps, and at the
+slice's registers, from the slice pin, as 335.9 ps.
 
 2.3 Port windows
 ----------------

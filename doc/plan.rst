@@ -1151,6 +1151,30 @@ its 5% derate over the whole insertion of 450 to 770 ps, and about
 45 ps at FF and 75 ps at SS of the 943 ps cycle go to derates at this
 port alone.
 
+The table gives flat timing in func before and after the plan (t17).
+The route moved the HBM read pins by 2 to 5 ps against the plan's 3 ps
+margin, and 252 flavour swaps chosen by ``scripts/swap_window.py`` from
+the routed top's own tables won back half of it, with every wire kept.
+
+======================  ======================  ======================
+Flat figure (func)      f7_fix (t16)            f7_swp (t17)
+======================  ======================  ======================
+setup at SS             +1.1 ps                 -2.5 ps on 39 ports
+hold at FF              -17.5 ps, 2,003 ends    -16.9 ps on 12 ports
+======================  ======================  ======================
+
+What stays open is the ``hbm_cmd_ready`` window of every slice and the
+``l2_rsp_ready`` windows of four, which padding at the top cannot
+widen, and 39 HBM read ports whose paths hold only SL cells. Inside
+the slice, ``read_copy[9]`` and ``read_pointer`` could take hold delay
+behind the AND2x4 that fans ``hbm_cmd_ready`` out, since their own
+setup has 36 to 53 ps. ``out_valid`` and ``cmd_accept`` cannot: each
+endpoint's window alone, flat setup at SS plus flat hold at FF, is
+-2.0 to 6.0 ps in slices 0, 1, 4 and 5 (t16). A wider window at that
+pin needs less insertion on both levels, and so less derate, or a
+register between the pin and those two decisions, which changes the
+write encoder's timing at the HBM port.
+
 10 Test
 =======
 

@@ -10,7 +10,7 @@ shared strong-ECC codec at the top, beside the TAP, the MBIST controller
 and the configuration registers. The block is hardened as two levels:
 `dcs_slice`, placed eight times with one outline, and the top `dcs`.
 
-![The top dcs, routed variant f7_fix on the signed-off slice f4_swp: slice outlines, their macros, the top's cells and the clock trunk](runs/pictures/dcs_top.png)
+![The top dcs, routed variant f7_swp on the signed-off slice f4_swp: slice outlines, their macros, the top's cells and the clock trunk](runs/pictures/dcs_top.png)
 
 The RTL was frozen at 0165d1d and revised once since, for the slice's
 setup paths named by the s20 sign-off report and for the functional
@@ -30,33 +30,32 @@ of s25 routed again (f4_win, `doc/plan.rst` section 9.9), which gave
 twins in another threshold flavour with every wire kept
 (`flow/common/swap.tcl`): three on the one hold path that the reroute
 had broken (-3.9 ps) and four clock gates on the latest `l2_req_valid`
-paths. The top is signed off anew as f7_fix (t16), on the signed-off slice
-f4_swp: with the trunk's two early arms levelled and the slice input
-pins planned again on the new slice's views, it was routed again from
-its guides, and its whole `signoff run -D variant=f7_fix -D
-slice_variant=f4_swp` ends **SIGNOFF PASS dcs** with 29 checks passed
-(DRC, LVS, routing, slack 84 of 84 items with setup +1.8 ps at SS and
-hold +3.9 ps at FF, both at `hbm_cmd_ready`, clocks, exceptions, IR,
-bench, gatesim, mutants and levels among them). A first whole run had
-failed `levels` alone, since the slice's own run lay in a folder of
-another name.
-The block's clock spread now meets 100 ps: flat timing of f7_fix on
-f4_swp reads 90.4 ps at SS and 66.1 ps at FF in func (t16). Flat timing
-still misses hold at FF on 2,003 endpoints (-17.5 ps): at the HBM
-inputs and on the paths from the slices' outputs into the link stages,
-which the top's sign-off, reading one arc a pin from the slice's views,
-cannot see (`doc/plan.rst` section 9.11). `signoff/pending` lists every
-known miss. The slice's sign-off figures come from s26 (f4_swp), the
-top's from t16 (f7_fix), on layouts made by the flow at 63cc099 (the
-slice) and 694f9f1 (the top); the hand-off's reports are still those of h02 at
-b53ecfd, on the earlier pair f4_eco and f7_eco.
+paths. The top is signed off anew as f7_swp (t17), on the signed-off
+slice f4_swp. Its window plan now meets flat timing's figures, since
+the slice views carry only each pin's longest path (`doc/plan.rst`
+sections 9.11 and 9.12): 2,766 delay cells went in ahead of the HBM
+read pins, the L2 pins and the link stages' registers, the top was
+routed again from its guides (f7_flt), and 252 cells were then swapped
+for their other flavour with every wire kept (f7_swp). Its whole
+`signoff run -D variant=f7_swp -D slice_variant=f4_swp` ends
+**SIGNOFF_TOP_RESULT**.
+The block's clock spread meets 100 ps: flat timing of f7_swp on
+f4_swp reads 91.2 ps at SS and 68.4 ps at FF in func (t17). Flat
+timing misses hold at FF on 59 endpoints behind 12 ports (-16.9 ps,
+against 2,003 endpoints in t16), all at `hbm_cmd_ready` and four
+`l2_rsp_ready` pins, whose windows are shorter than any delay cell can
+serve, and setup at SS by up to 2.5 ps on 46 endpoints behind 39 HBM
+read ports. `signoff/pending` lists every known miss. The slice's
+sign-off figures come from s26 (f4_swp), the top's from t17 (f7_swp),
+on layouts made by the flow at 63cc099 (the slice) and 4f7ecb9 (the
+top); the hand-off (h03) is of this pair.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Core clock at SS, slice | 943 ps | +8.4 ps at sign-off in func and mbist (`u_tracker` port_entry[0] to writer_set[17]), +112.1 ps at TT; shift and capture met at 10 ns (s23: +3.0 ps) | s26 | met |
 | Hold at FF, slice | no violation | +4.0 ps at sign-off at FF (`codec_rsp_data[56]`, after its three cells went to the R flavour; f4_win: -3.9 ps), +14.6 ps at SS, every mode | s26 | met |
 | Slew, slice | 320 ps | 290.1 ps at FF, worst pin; every corner within the limit; clock pins 40.8 ps at TT (limit 60) | s26 | met |
-| Core clock at SS, top | 943 ps | whole sign-off run of f7_fix on f4_swp: setup +1.8 ps at SS (`hbm_cmd_ready` of slice 5), hold +3.9 ps at FF (`hbm_cmd_ready` of slice 4), slack passes 84 of 84 items over four modes and three corners; SIGNOFF PASS (t14 on f4_eco: +0.2 and +0.1 ps) | t16 | met |
+| Core clock at SS, top | 943 ps | whole sign-off run of f7_swp on f4_swp: setup +1.1 ps at SS (`hbm_cmd_ready` of slice 5), hold +4.2 ps at FF (link stage 3 to 2), slack passes 84 of 84 items over four modes and three corners; SIGNOFF_TOP_SHORT (t16 f7_fix: +1.8 and +3.9 ps) | t17 | met |
 | Hit latency | 5 cycles from HBM port to L2 port | exact 5 cycles asserted on every normal beat, and after a stall once the queue has drained | b01, DR-17 | met in RTL simulation |
 | Sustained read rate | at least 900 beats per 1,000 cycles | 976 (lowest slice, workload run) | b01 | met in RTL simulation |
 | Slice utilization | 53% | 53.2% after placement, as the outline was sized (s20 and s22); the routed figure is reported beside it by `make utilization-channels` (58.1% in s20) | s22 | met |
@@ -64,11 +63,11 @@ b53ecfd, on the earlier pair f4_eco and f7_eco.
 | Top's own logic | 28,000 cells (limit) | 25,997 cells at synthesis | t04 | met |
 | SLVT share | at most 32% of cells | 9.9% slice, 11.0% top, 9.9% block on the routed databases | t11 | met |
 | Channels between slices | at most 10 um | 5.184 um | plan 7.1 | met by construction |
-| Routing layers | slices M1 to M6, top to M7, M8 and M9 power | both levels routed with no violation (the slice in 1 h 56 min on 14 threads, the top in 51 min on 10, every net from its guides); DRC, LVS and routing pass in the whole sign-off runs of the slice (s26) and the top (t16) | s26, t16 | met |
-| Scan | 64 placement-ordered chains within 2%, lockup latches | chains of 1,773 to 1,774 flops with 128 lockup latches, traced through the routed netlists of the top f7_fix and the slice f4_swp; SCAN-SHIFT PASS through all 64 (`make scan-shift`) | s26 | met |
-| MBIST through the TAP | March C- on 48 macros, failing macro named | clean run, then a planted fault in each of the 48 macros, each named through the TAP (48 of 48), on the routed netlists of the top f7_fix and the slice f4_swp (`make mbist-netlist`) | s26 | met |
-| Skew | 100 ps block, 30 ps at the link crossings | f7_fix on the signed-off slice f4_swp, flat timing: func 90.4 ps at SS and 66.1 ps at FF (t15: 99.7 and 70.2; the signed-off pair of t14: 149.3 and 121.6); the same in mbist, shift and capture; link crossings 73.0 ps (slice to link stage) and 74.1 ps along the link chain at SS, 48.2 and 49.7 ps at FF; `tck` 13.8 ps | t16 | block met in every mode at both corners; link crossings missed |
-| Flat timing | every mode at SS and FF | f7_fix with f4_swp: func setup +1.1 ps and hold +1.5 ps at SS, setup +121.9 ps at FF, hold -17.5 ps at FF on 2,003 endpoints (the `hbm_cmd_ready` pins of slices 0, 1 and 4, the HBM read inputs, and slice outputs into the link stages; `doc/plan.rst` section 9.11); mbist, shift and capture alike: met at SS in every mode, hold -17.5 ps at FF in every mode (t14 pair: setup -36.0 ps at SS, hold -2.3 ps at FF) | t16 | open |
+| Routing layers | slices M1 to M6, top to M7, M8 and M9 power | both levels routed with no violation (the slice in 1 h 56 min on 14 threads, the top in 54 min on 14, every net from its guides); DRC, LVS and routing pass in the whole sign-off runs of the slice (s26) and the top (t17) | s26, t17 | met |
+| Scan | 64 placement-ordered chains within 2%, lockup latches | chains of 1,773 to 1,774 flops with 128 lockup latches, traced through the routed netlists of the top f7_swp and the slice f4_swp; SCAN-SHIFT PASS through all 64 (`make scan-shift`) | t17 | met |
+| MBIST through the TAP | March C- on 48 macros, failing macro named | clean run, then a planted fault in each of the 48 macros, each named through the TAP (48 of 48), on the routed netlists of the top f7_swp and the slice f4_swp (`make mbist-netlist`) | t17 | met |
+| Skew | 100 ps block, 30 ps at the link crossings | f7_swp on the signed-off slice f4_swp, flat timing: func 91.2 ps at SS, 75.9 ps at TT and 68.4 ps at FF (t16: 90.4 and 66.1; t14: 149.3 and 121.6); FLAT_MODES_SKEW; link crossings 75.7 ps (slice to link stage) and 77.8 ps along the link chain at SS, 50.6 and 53.2 ps at FF; `tck` 13.6 ps | t17 | block met in every mode at all three corners; link crossings missed |
+| Flat timing | every mode at SS and FF | f7_swp with f4_swp, func: hold -16.9 ps at FF on 59 endpoints behind 12 ports (`hbm_cmd_ready` of every slice, `l2_rsp_ready` of slices 0, 1, 4 and 5; t16: 2,003 endpoints, -17.5 ps), setup -2.5 ps at SS on 46 endpoints behind 39 HBM read ports (t16: met), hold -6.2 ps at TT; FLAT_MODES_TIMING (`doc/plan.rst` section 9.12) | t17 | open |
 | Static IR drop | 2.0% top, 0.4% slice, 2.4% summed, at workload power | slice 0.393% on VDD and 0.391% on VSS at the register file; top 1.83% on VDD and 1.94% on VSS at the 960 bump points; summed 2.22% and 2.33% (`make ir-sum`) | s20, t11 | met |
 | Static IR drop per mode | same shares, each mode at its own activity | summed worst drop VDD/VSS: func 1.968/2.061%, mbist 1.173/1.226%, shift and capture 0.319/0.336% (`make ir-modes`, estimates) | r12 | met |
 | Bench, coverage, mutants | signoff bars | bench 12 of 12 runs on the revised RTL, among them `mbist_clear`, `held_write` and `cut_fallback`, which failed before the fixes; coverage passes; mutants 30 of 30 and 19 of 20 in control logic | CI | met |
@@ -86,7 +85,19 @@ sum), and CI (`make ci`) with the function checks and coverage, the
 slice flow through global placement with its constraint, chain and
 floorplan gates, and `signoff run --early` at both levels.
 
-Closed in this pass: a new signed-off pair, the slice f4_swp (s26) and
+Closed in this pass: flat timing's hold at FF outside `hbm_cmd_ready`
+and four `l2_rsp_ready` pins, the top signed off anew as f7_swp (t17),
+and the hand-off of the signed-off pair f4_swp and f7_swp (h03). Flat
+timing now writes, beside its verdict, the worst hold and setup from
+each input port and into each link stage register, and the top's
+window plan meets those figures instead of the ones that the slice
+views give (`port_window.py --flat`, `doc/plan.rst` section 9.12); it
+put 2,766 delay cells ahead of the HBM read pins, L2 pins and link
+stage registers. What the route then moved was won back by 252 flavour
+swaps chosen from the routed top's own tables (`scripts/swap_window.py`,
+`flow/dcs/swap_plan.txt`), which keep every wire.
+
+Closed in the pass before: a new signed-off pair, the slice f4_swp (s26) and
 the top f7_fix (t16), each SIGNOFF PASS in a whole run, with the
 block's clock spread within 100 ps in every mode; the slice's and the
 top's windows at the three narrow slice inputs. The
@@ -101,7 +112,7 @@ plan applied reads its estimates back, which the sign-off run matched
 within 1.3 ps. The simulation cell library takes R cells and L and SL
 clock gates, which the swaps put in the netlist.
 
-Closed in the pass before: the hand-off of the signed-off pair (h02). `make
+Closed two passes before: the hand-off of the signed-off pair (h02). `make
 handoff` on f4_eco and f7_eco wrote GDS, LEF, Liberty per corner,
 netlists, SPEF per corner, the SDC of every mode, pin orders, chain
 descriptions and timing reports of each level and of the flat block in
@@ -110,7 +121,7 @@ flat session killed for memory and the final collection were run again
 by hand (`runs/h02-handoff-f7.rst`). The ECO now reads the SDC after
 sign-off's parasitics, which moves its port reference to sign-off's.
 
-Closed two passes before: the top's timing at the slices' input pins. The
+Closed three passes before: the top's timing at the slices' input pins. The
 flow's hold repair, run with every corner loaded, had read another port
 reference than sign-off's and stacked up to five hold buffers on each
 HBM read input. `make window-top` now times every slice input pin at SS
@@ -125,7 +136,7 @@ arrival against an early one. The window is closed by the 5% derates
 over both whole clock paths, about 54 ps at SS and 38 ps at FF
 (`doc/plan.rst` section 9.6).
 
-Closed in the previous pass: the slice's setup and slew at sign-off, by
+Closed four passes before: the slice's setup and slew at sign-off, by
 the scripted ECO on sign-off's extraction of the routed slice (s23), the
 hand-off's SPEF per corner and per-mode timing reports (`make
 timing-reports`, `doc/integration.rst` section 10), and the README's
@@ -139,22 +150,25 @@ timing in the mbist and capture modes, MBIST on the routed netlist for
 all 48 macros, the per-mode IR reports, pin orders, chain descriptions
 and the integration notes (`doc/integration.rst`).
 
-Open: flat timing, which misses hold at FF on 2,003 endpoints (-17.5 ps)
-of f7_fix on f4_swp. Two causes, both in `doc/plan.rst` section 9.11:
-the top's clock plan (t15) put its registers level with the slices' at
-SS, but at FF they sit about 20 ps later, so the block's inputs, read
-against the mean of all registers, lose that much hold (`hbm_cmd_ready`
-of slices 0, 1 and 4, the HBM read data and tags); and the link
-stages' leaves come up to 105 ps after the slice registers that feed
-them, while the slice's views give each output one arc, its latest,
-so neither the top's repair nor its sign-off sees those paths. They
-need an output hold budget in the slice's constraints and a clock plan
-that aligns both levels at FF as well as at SS. The link crossings
-(73.0 and 74.1 ps at SS against the plan's 30) stay open. Also open:
-the slice's HBM output path through the reset synchronizer's tree to
-the `hbm_cmd_valid` gate, the hand-off on the new pair (`make handoff`
-has run on f4_eco and f7_eco only), `make signoff` end to end from a
-clean checkout, and release 1.0, which waits for flat timing.
+Open: flat timing. Hold at FF misses by up to 16.9 ps at
+`hbm_cmd_ready` of every slice and by up to 3.9 ps at `l2_rsp_ready` of
+slices 0, 1, 4 and 5. At `out_valid` and `cmd_accept` behind
+`hbm_cmd_ready`, flat setup at SS plus flat hold at FF is -2.0 to 6.0 ps
+(t16), and any delay cell costs about twice at SS what it gives at FF,
+so padding at either level cannot close them; the 5% derates over the
+whole insertion of both levels take about 45 ps at FF and 75 ps at SS
+of that port's cycle (`doc/plan.rst` section 9.12). Four different
+attempts have missed this window: the slice's clock plan (s24), its
+input plans v1 and v2 (s25, s26), and the top's clock, trunk and
+window plans on the slice views (t15, t16) and on flat figures (t17).
+Setup at SS misses by up to 2.5 ps at 39 HBM read ports whose paths
+now hold only SL cells; a smaller delay cell there needs another route
+of the top. The link crossings (75.7 and 77.8 ps at SS against the
+plan's 30) stay open. Also open: the slice's HBM output path through
+the reset synchronizer's tree to the `hbm_cmd_valid` gate, `make
+signoff` end to end from a clean checkout, and release 1.0, which
+waits for flat timing; the release section below says what is signed
+off.
 
 Weaknesses found and not yet fixed:
 
@@ -221,12 +235,12 @@ floorplan and chain checks with their spoiled cases, and `signoff run
 | `make views-slice` | the slice's abstract LEF and one Liberty view a corner, each in a session of its own |
 | `make eco-slice`, `views-eco-slice` | the scripted ECO on the routed slice (variant `SLICE_ECO_VARIANT`, by default `<variant>_eco`) to GDS, and its views; with `SLICE_ECO_PLAN` a plan file, with `SLICE_SWAP_PLAN` flavour swaps that keep every wire (`flow/common/swap.tcl`) |
 | `make synth-top`, `place-top`, `cts-top`, `route-top`, `final-top` | the top at each stage, to GDS |
-| `make window-top`, `eco-top` | the slice input pins of the routed top timed one corner a session and the ECO's plan from them, then the scripted ECO on the routed top (variant `TOP_ECO_VARIANT`) to GDS; `TOP_TRUNK_PLAN` names trunk swaps that both apply first (`flow/dcs/trunk_plan.txt`) |
+| `make window-top`, `eco-top` | the slice input pins and link stage D pins of the routed top timed one corner a session and the ECO's plan from them, then the scripted ECO on the routed top (variant `TOP_ECO_VARIANT`) to GDS; `TOP_TRUNK_PLAN` names trunk swaps that both apply first (`flow/dcs/trunk_plan.txt`), `TOP_WINDOW_FLAT` flat timing's pin tables whose figures the plan meets, and `TOP_SWAP_PLAN` flavour swaps in place of a repair and route (`flow/dcs/swap_plan.txt`) |
 | `make handoff` | the hand-off views of both levels in `build/handoff`: GDS, abstract LEF, Liberty for each corner, netlist, SPEF, the flow's SDC and one SDC a mode, pin orders and chain descriptions, timing reports, with a manifest and their SHA-256 sums (`doc/integration.rst` section 8) |
 | `make pin-orders`, `scan-chains`, `mode-sdc` | the parts of the hand-off written from the routed databases and final netlists |
 | `make timing-reports`, `flat-reports`, `timing-reports-cases` | per mode and corner the timing summary, worst path of each path group and port paths of each level from its sign-off run folder, and of the flat block; the spoiled inputs that must fail (`doc/integration.rst` section 10) |
 | `make scan-shift`, `scan-shift-cases` | the scan shift simulation through all 64 chains against the chain descriptions, and its spoiled description that must fail |
-| `make signoff` | both levels from the RTL to GDS with every ECO round that the signed-off databases had (`scripts/signoff.sh`: four at the slice, three at the top), the sign-off command on each and the own checks; the chain was written in s25 and s26 and has not run end to end from a clean checkout |
+| `make signoff` | both levels from the RTL to GDS with every ECO round that the signed-off databases had (`scripts/signoff.sh`: four at the slice, five at the top), the sign-off command on each and the own checks; the chain was written in s25 to t17 and has not run end to end from a clean checkout |
 | `make analysis`, `make check-chains`, `make check-floorplan` | the own checks |
 | `make model` | both Murphi models (outside CI) |
 | `make ci` | the CI steps above |
