@@ -1,19 +1,19 @@
 name,figure,value
 dcs,bench_cycles,7376
 dcs,bench_read_beats_per_kcycle,976
-dcs,cell_area_um2,7631.13
+dcs,cell_area_um2,7824.12
 dcs,core_area_um2,339355
 dcs,die_area_um2,343505
 dcs,excepted_endpoints,16346
 dcs,exceptions,15
-dcs,hold_slack_ns,0.003934
+dcs,hold_slack_ns,0.004178
 dcs,max_delays_ns,10.943
 dcs,period_ns,0.943
-dcs,power_mw,589.744
-dcs,setup_slack_ns,0.001825
+dcs,power_mw,590.065
+dcs,setup_slack_ns,0.001116
 dcs,synth_cells,26033
 dcs,timed_endpoints,92460
-dcs,wire_length_um,1.86856e+06
+dcs,wire_length_um,1.87022e+06
 dcs_slice,bench_cycles,7376
 dcs_slice,bench_read_beats_per_kcycle,976
 dcs_slice,cell_area_um2,11735.9

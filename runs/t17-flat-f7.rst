@@ -118,7 +118,20 @@ only SL cells on its path, the fastest flavour in use.
 
 Worst slack over the four modes: setup +1.1 ps at SS
 (``hbm5_cmd_ready``), hold +4.2 ps at FF (``u_link_3/down_slice[0]``
-to ``u_link_2/down_slice[0]``).
+to ``u_link_2/down_slice[0]``). That first run was killed for memory
+(the kernel's OOM killer took its 18 GB Python process) while two flat
+sessions and the MBIST simulation's build ran beside it. Run again
+alone with the flat sessions one at a time, it ended::
+
+    PASS  drc          3 of 3 items passed, 6008 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS dcs: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top is signed off anew as f7_swp on the signed-off slice f4_swp.
+On its routed netlists with the slice's, ``make reset-x`` (RESET-X
+PASS), ``make scan-shift`` (64 of 64 chains) and ``make mbist-netlist``
+(48 of 48 macros named) pass.
 
 6 Figures
 =========
@@ -130,7 +143,7 @@ setup at SS                   +1.1 ps               -2.5 ps, -52.6 total  -2.5 p
 hold at FF                    -17.5 ps, -8,839.9    -16.9 ps, -340.6      -16.9 ps, -336.9
 ports missing hold at FF      every kind            12                    12
 block skew SS / FF            90.4 / 66.1 ps        91.2 / 68.4 ps        91.2 / 68.4 ps
-sign-off setup / hold (top)   +1.8 / +3.9 ps        -0.3 ps (stopped)     +1.1 / +4.2 ps
+sign-off setup / hold (top)   +1.8 / +3.9 ps        -0.3 ps (stopped)     +1.1 / +4.2 ps, PASS
 ============================  ====================  ====================  ====================
 
 What stays open is the ``hbm_cmd_ready`` window (``doc/plan.rst``

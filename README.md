@@ -38,7 +38,11 @@ read pins, the L2 pins and the link stages' registers, the top was
 routed again from its guides (f7_flt), and 252 cells were then swapped
 for their other flavour with every wire kept (f7_swp). Its whole
 `signoff run -D variant=f7_swp -D slice_variant=f4_swp` ends
-**SIGNOFF_TOP_RESULT**.
+**SIGNOFF PASS dcs** with 29 checks passed (DRC, LVS, routing, slack 84
+of 84 items with setup +1.1 ps at SS and hold +4.2 ps at FF, clocks,
+exceptions, IR, bench, gatesim, mutants and levels among them). A
+first whole run had been killed for memory beside two flat sessions and
+the MBIST build.
 The block's clock spread meets 100 ps: flat timing of f7_swp on
 f4_swp reads 91.2 ps at SS and 68.4 ps at FF in func (t17). Flat
 timing misses hold at FF on 59 endpoints behind 12 ports (-16.9 ps,
@@ -55,7 +59,7 @@ top); the hand-off (h03) is of this pair.
 | Core clock at SS, slice | 943 ps | +8.4 ps at sign-off in func and mbist (`u_tracker` port_entry[0] to writer_set[17]), +112.1 ps at TT; shift and capture met at 10 ns (s23: +3.0 ps) | s26 | met |
 | Hold at FF, slice | no violation | +4.0 ps at sign-off at FF (`codec_rsp_data[56]`, after its three cells went to the R flavour; f4_win: -3.9 ps), +14.6 ps at SS, every mode | s26 | met |
 | Slew, slice | 320 ps | 290.1 ps at FF, worst pin; every corner within the limit; clock pins 40.8 ps at TT (limit 60) | s26 | met |
-| Core clock at SS, top | 943 ps | whole sign-off run of f7_swp on f4_swp: setup +1.1 ps at SS (`hbm_cmd_ready` of slice 5), hold +4.2 ps at FF (link stage 3 to 2), slack passes 84 of 84 items over four modes and three corners; SIGNOFF_TOP_SHORT (t16 f7_fix: +1.8 and +3.9 ps) | t17 | met |
+| Core clock at SS, top | 943 ps | whole sign-off run of f7_swp on f4_swp: setup +1.1 ps at SS (`hbm_cmd_ready` of slice 5), hold +4.2 ps at FF (link stage 3 to 2), slack passes 84 of 84 items over four modes and three corners; SIGNOFF PASS (t16 f7_fix: +1.8 and +3.9 ps) | t17 | met |
 | Hit latency | 5 cycles from HBM port to L2 port | exact 5 cycles asserted on every normal beat, and after a stall once the queue has drained | b01, DR-17 | met in RTL simulation |
 | Sustained read rate | at least 900 beats per 1,000 cycles | 976 (lowest slice, workload run) | b01 | met in RTL simulation |
 | Slice utilization | 53% | 53.2% after placement, as the outline was sized (s20 and s22); the routed figure is reported beside it by `make utilization-channels` (58.1% in s20) | s22 | met |
@@ -66,8 +70,8 @@ top); the hand-off (h03) is of this pair.
 | Routing layers | slices M1 to M6, top to M7, M8 and M9 power | both levels routed with no violation (the slice in 1 h 56 min on 14 threads, the top in 54 min on 14, every net from its guides); DRC, LVS and routing pass in the whole sign-off runs of the slice (s26) and the top (t17) | s26, t17 | met |
 | Scan | 64 placement-ordered chains within 2%, lockup latches | chains of 1,773 to 1,774 flops with 128 lockup latches, traced through the routed netlists of the top f7_swp and the slice f4_swp; SCAN-SHIFT PASS through all 64 (`make scan-shift`) | t17 | met |
 | MBIST through the TAP | March C- on 48 macros, failing macro named | clean run, then a planted fault in each of the 48 macros, each named through the TAP (48 of 48), on the routed netlists of the top f7_swp and the slice f4_swp (`make mbist-netlist`) | t17 | met |
-| Skew | 100 ps block, 30 ps at the link crossings | f7_swp on the signed-off slice f4_swp, flat timing: func 91.2 ps at SS, 75.9 ps at TT and 68.4 ps at FF (t16: 90.4 and 66.1; t14: 149.3 and 121.6); FLAT_MODES_SKEW; link crossings 75.7 ps (slice to link stage) and 77.8 ps along the link chain at SS, 50.6 and 53.2 ps at FF; `tck` 13.6 ps | t17 | block met in every mode at all three corners; link crossings missed |
-| Flat timing | every mode at SS and FF | f7_swp with f4_swp, func: hold -16.9 ps at FF on 59 endpoints behind 12 ports (`hbm_cmd_ready` of every slice, `l2_rsp_ready` of slices 0, 1, 4 and 5; t16: 2,003 endpoints, -17.5 ps), setup -2.5 ps at SS on 46 endpoints behind 39 HBM read ports (t16: met), hold -6.2 ps at TT; FLAT_MODES_TIMING (`doc/plan.rst` section 9.12) | t17 | open |
+| Skew | 100 ps block, 30 ps at the link crossings | f7_swp on the signed-off slice f4_swp, flat timing: func 91.2 ps at SS, 75.9 ps at TT and 68.4 ps at FF (t16: 90.4 and 66.1; t14: 149.3 and 121.6); the same in mbist, shift and capture; link crossings 75.7 ps (slice to link stage) and 77.8 ps along the link chain at SS, 50.6 and 53.2 ps at FF; `tck` 13.6 ps | t17 | block met in every mode at all three corners; link crossings missed |
+| Flat timing | every mode at SS and FF | f7_swp with f4_swp, func: hold -16.9 ps at FF on 59 endpoints behind 12 ports (`hbm_cmd_ready` of every slice, `l2_rsp_ready` of slices 0, 1, 4 and 5; t16: 2,003 endpoints, -17.5 ps), setup -2.5 ps at SS on 46 endpoints behind 39 HBM read ports (t16: met), hold -6.2 ps at TT; mbist alike; shift and capture meet setup by over 1.8 ns and miss hold as func does at FF and TT (`doc/plan.rst` section 9.12) | t17 | open |
 | Static IR drop | 2.0% top, 0.4% slice, 2.4% summed, at workload power | slice 0.393% on VDD and 0.391% on VSS at the register file; top 1.83% on VDD and 1.94% on VSS at the 960 bump points; summed 2.22% and 2.33% (`make ir-sum`) | s20, t11 | met |
 | Static IR drop per mode | same shares, each mode at its own activity | summed worst drop VDD/VSS: func 1.968/2.061%, mbist 1.173/1.226%, shift and capture 0.319/0.336% (`make ir-modes`, estimates) | r12 | met |
 | Bench, coverage, mutants | signoff bars | bench 12 of 12 runs on the revised RTL, among them `mbist_clear`, `held_write` and `cut_fallback`, which failed before the fixes; coverage passes; mutants 30 of 30 and 19 of 20 in control logic | CI | met |
