@@ -42,7 +42,7 @@ s24-clock-f4,2026-12-25,50b095b,dcs_slice,sign-off,5.3,0.0,3.1,0,0,,,clock plan 
 s25-fix-f4,2026-12-25,ddbbf58,dcs_slice,sign-off,7.0,0.0,-2.4,0,0,11736.3,80758,slice input plan on f4_clk (both L2 input buffers moved to their pins; BUFx12f on the late hbm_cmd_ready branch; delay cells ahead of six early registers) with slew repair 15% under the limit (8 buffers on 7 nets) and 8 hold buffers; incremental route stopped on DRT-1231 at two unchanged flops and diverged on its second try (2471 to 9103); every net routed again from its guides (1 h 44 min on 14 threads; 33.3 GB); hbm_cmd_ready window 39.3 to 48.7 ps (setup +20.0 and hold +28.7); whole sign-off run SIGNOFF FAIL with 27 checks passed: slack fails on one hold path (-2.4 ps at FF; codec_rsp_data[56] to u_tracker c1_data[56]); slew worst 273.5 ps; clock skew 54.1 ps; top window plan on f7_clk with these views leaves 14 pins short; not signed off; variant f4_fix
 h02-handoff-f7,2026-12-25,b53ecfd,dcs,hand-off,-36.0,-4454.9,-2.3,,,,,make handoff on the signed-off f4_eco slice and f7_eco top with their sign-off folders (the slice signed off again into its own folder: SIGNOFF PASS with 29 checks); 1864 slice and 9913 top signal pins; 64 chains of 1773 to 1774 with 128 lockup latches; mode SDCs of both levels; timing reports of both levels and the flat block in four modes at SS TT and FF (flat setup -36.0 ps SS and hold -2.3 ps FF; clk skew 149.3 ps SS); capture FF flat session killed for memory and run again by hand; collection manifest and sums run by hand after the parser fix; figures are flat WNS TNS and hold
 s26-win-f4,2026-12-25,9501ac2,dcs_slice,sign-off,,,-3.9,0,0,,,slice input plan v2 on f4_clk (port_plan.txt: AND2x4 and BUFx12f behind hbm_cmd_ready and SLVT copies; L2 input buffers at their pins) routed again from its guides on 14 threads (28151 3816 2647 64 4 2 2 0 violations; 1 h 56 min; 33.0 GB; 810670 um); windows on sign-off's extraction: hbm_cmd_ready +53.6/+11.1 ps (64.7 ps; f4_clk 39.3) l2_req_valid +13.7/+22.1 l2_rsp_ready +21.5/+19.8; whole sign-off stopped after slack failed 68 of 72: hold -3.9 ps at FF in every mode on codec_rsp_data[56] to u_tracker/c1_data[56]
-s26-swap-f4,2026-12-25,63cc099,dcs_slice,sign-off,8.4,0.0,4.0,0,0,11735.9,,flavour swaps on f4_win with every wire kept (swap.tcl; swap_plan.txt): the hold path's three cells to R (-3.86 to +4.01 ps at FF) and four request slot clock gates to L (l2_req_valid setup in the slice 13.7 to 26.3 ps at SS); whole signoff run SIGNOFF PASS dcs_slice with 28 checks (DRC LVS equivalence rtl gatesim mutants coverage); slew 290.1 ps at FF; clock slew 40.8 ps at TT; reset-x and scan-shift (64 of 64) pass on the routed netlists with f7_fix
+s26-swap-f4,2026-12-25,63cc099,dcs_slice,sign-off,8.4,0.0,4.0,0,0,11735.9,,flavour swaps on f4_win with every wire kept (swap.tcl; swap_plan.txt): the hold path's three cells to R (-3.86 to +4.01 ps at FF) and four request slot clock gates to L (l2_req_valid setup in the slice 13.7 to 26.3 ps at SS); whole signoff run SIGNOFF PASS dcs_slice with 28 checks (DRC LVS equivalence rtl gatesim mutants coverage); slew 290.1 ps at FF; clock slew 40.8 ps at TT; reset-x and scan-shift (64 of 64) pass on the routed netlists with f7_fix; variant f4_swp
 t16-fix-f7,2026-12-25,694f9f1,dcs,sign-off,1.8,0.0,3.9,0,0,,,trunk plan (BUFx8 on clk_trunk_we_1 and clk_trunk_ee_1: slice clock pins within 8.5 ps at SS; 21.3 before) and window plan on the f4_win views (4238 hold buffers removed; 3 cut+swap; 21 input buffer swaps) on f7_clk; every net routed again from its guides (16932 2219 1718 39 8 8 0; 51 min on ten threads; 18.7 GB; 1868560 um); sign-off on f4_hsw failed setup at three l2_req_valid pins (-3.6 ps); on f4_swp whole run SIGNOFF PASS dcs with 29 checks (a first whole run failed levels alone on the slice run's folder name) with setup +1.8 ps at SS and hold +3.9 ps at FF; flat timing: block skew 90.4 ps SS and 66.1 ps FF; func setup +1.1 ps SS; hold -17.5 ps FF on 2003 endpoints; variant f7_fix
 t17-flt-f7,2026-12-26,928261c,dcs,flat timing,-2.5,-52.6,-16.9,0,0,,,window plan on flat timing's figures (flat pin tables; port_window.py --flat; link stage D pins timed too) on f7_fix with the f4_swp views: 2766 cells added 598 swapped 67 hold buffers removed; every net routed again from its guides on 14 threads (17299 2152 1547 39 7 7 0; 54 min; 17.5 GB); sign-off stopped after slack failed: setup -0.3 ps at SS at two HBM read pins; flat func: hold -16.9 ps at FF on 12 ports (f7_fix -17.5 ps on 2003 endpoints; TNS -8839.9 to -340.6) and setup -2.5 ps at SS on 74 ports; variant f7_flt
 t17-swp-f7,2026-12-26,4f7ecb9,dcs,sign-off,1.1,0.0,4.2,0,0,,,252 flavour swaps with every wire kept on f7_flt (swap_window.py; flow/dcs/swap_plan.txt); whole signoff run SIGNOFF PASS dcs with 29 checks (DRC LVS levels; 6008 s DRC); a first whole run was killed for memory beside two flat sessions and the MBIST build; flat timing in four modes: hold -16.9 ps at FF and -6.2 ps at TT on 59 endpoints behind 12 ports (hbm_cmd_ready and four l2_rsp_ready); func and mbist setup -2.5 ps at SS on 46 endpoints (39 HBM read ports); block skew 91.2 ps SS 75.9 TT 68.4 FF; reset-x scan-shift (64 of 64) and mbist-netlist (48 of 48) pass; variant f7_swp
