@@ -362,51 +362,53 @@ read (``make timing-reports-cases``).
 10.3 Results
 ------------
 
-The reports of h02 were collected from the sign-off runs of the
-signed-off pair, the slice f4_eco and the top f7_eco, and the flat
-sessions on both final netlists and sign-off SPEF. The table gives the
-func mode in ps; the MBIST mode gives the same figures, and shift and
-capture the same hold with setup met by over 1.8 ns.
+The reports of h03 were collected from the sign-off runs of the
+signed-off pair, the slice f4_swp (s26) and the top f7_swp (t17), and
+the flat sessions on both final netlists and sign-off SPEF. The table
+gives the func mode in ps; the MBIST mode gives the same figures, and
+shift and capture the same hold with setup met by over 1.8 ns.
 
 =========  ======  =========  ========  =========  ========  =========  =========  ==========
 Level      Corner  Setup WNS  TNS       Violators  Hold WNS  TNS        Violators  ``clk`` skew
 =========  ======  =========  ========  =========  ========  =========  =========  ==========
-dcs_slice  SS      3.0        0.0       0          19.6      0.0        0          109.7
-dcs_slice  TT      75.6       0.0       0          10.0      0.0        0          79.8
-dcs_slice  FF      114.2      0.0       0          6.0       0.0        0          62.3
-dcs        SS      0.2        0.0       0          24.3      0.0        0          115.5
-dcs        TT      75.3       0.0       0          12.7      0.0        0          100.5
-dcs        FF      116.4      0.0       0          0.1       0.0        0          90.0
-flat       SS      -36.0      -4,454.9  873        19.1      0.0        0          149.3
-flat       TT      52.1       0.0       0          8.9       0.0        0          133.0
-flat       FF      100.2      0.0       0          -2.3      -6.5       6          121.6
+dcs_slice  SS      8.4        0.0       0          14.6      0.0        0          57.6
+dcs_slice  TT      74.4       0.0       0          11.2      0.0        0          43.8
+dcs_slice  FF      112.5      0.0       0          4.0       0.0        0          37.1
+dcs        SS      1.1        0.0       0          26.9      0.0        0          91.1
+dcs        TT      86.5       0.0       0          13.8      0.0        0          74.8
+dcs        FF      123.3      0.0       0          4.2       0.0        0          67.5
+flat       SS      -2.5       -27.0     46         5.9       0.0        0          91.2
+flat       TT      83.1       0.0       0          -6.2      -33.7      10         75.9
+flat       FF      118.4      0.0       0          -16.9     -336.9     59         68.4
 =========  ======  =========  ========  =========  ========  =========  =========  ==========
 
 11 Known limits
 ===============
 
-Both levels are signed off (s23, t14). The items below stand in the
+Both levels are signed off (s26, t17). The items below stand in the
 pending list or among the project's own checks, each with the run that
 measured it.
 
 ==========================  ==========================================================  =====
 Item                        Figure                                                      Run
 ==========================  ==========================================================  =====
-Top sign-off run            SIGNOFF PASS dcs (29 checks); setup +0.2 ps and hold         t14
-                            +0.1 ps at ``hbm_cmd_ready``, no margin left at that pin
-Flat timing                 func and mbist: setup -36.0 ps at SS and hold -2.3 ps at     t14
-                            FF, both at ``hbm_cmd_ready``; HBM read inputs -8.4 ps
-                            and L2 valid and ready inputs -19.2 ps of setup at SS;
-                            shift and capture: hold -2.3 ps at FF at the same pins
-Skew, flat                  149.3 ps at SS and 121.6 ps at FF against 100 ps; link      t14
-                            crossings 77.2 ps against 30 ps; the slice's own register
-                            spread is 109.7 ps (s23)
+Top sign-off run            SIGNOFF PASS dcs (29 checks); setup +1.1 ps at               t17
+                            ``hbm_cmd_ready`` at SS and hold +4.2 ps at FF
+Flat timing                 every mode: hold -16.9 ps at FF and -6.2 ps at TT at         t17
+                            ``hbm_cmd_ready`` of every slice and ``l2_rsp_ready`` of
+                            slices 0, 1, 4 and 5 (59 endpoints); func and mbist:
+                            setup -2.5 ps at SS at 39 HBM read ports (46 endpoints)
+Skew, flat                  91.2 ps at SS and 68.4 ps at FF, within 100 ps; link        t17
+                            crossings 75.7 ps against the plan's 30 ps
 ==========================  ==========================================================  =====
 
 The HBM port windows of section 2.3 are where the block is tightest.
 Against the top's own registers, as sign-off reads the top with the
-slice views, ``hbm_cmd_ready`` keeps +0.2 ps of setup at SS and +0.1 ps
-of hold at FF (t14); against the mean of both levels' registers, as
-flat timing reads the block, its window is negative. The 5% derates
-over both whole clock paths take about 54 ps at SS and 38 ps at FF of
-each port's window (plan, section 9.6).
+slice views, ``hbm_cmd_ready`` keeps +1.1 ps of setup at SS (t17);
+against the mean of both levels' registers, as flat timing reads the
+block, it misses hold at FF by up to 16.9 ps. The slice views carry
+each pin's longest path alone, so a chip-level timer that reads them
+sees hold at the slice pins as met; flat timing of the hand-off's
+netlists and SPEF gives the figures above. The 5% derates over both
+whole clock paths take about 75 ps at SS and 45 ps at FF of each port's
+window (plan, section 9.12).

@@ -46,3 +46,4 @@ s26-swap-f4,2026-12-25,63cc099,dcs_slice,sign-off,8.4,0.0,4.0,0,0,11735.9,,flavo
 t16-fix-f7,2026-12-25,694f9f1,dcs,sign-off,1.8,0.0,3.9,0,0,,,trunk plan (BUFx8 on clk_trunk_we_1 and clk_trunk_ee_1: slice clock pins within 8.5 ps at SS; 21.3 before) and window plan on the f4_win views (4238 hold buffers removed; 3 cut+swap; 21 input buffer swaps) on f7_clk; every net routed again from its guides (16932 2219 1718 39 8 8 0; 51 min on ten threads; 18.7 GB; 1868560 um); sign-off on f4_hsw failed setup at three l2_req_valid pins (-3.6 ps); on f4_swp whole run SIGNOFF PASS dcs with 29 checks (a first whole run failed levels alone on the slice run's folder name) with setup +1.8 ps at SS and hold +3.9 ps at FF; flat timing: block skew 90.4 ps SS and 66.1 ps FF; func setup +1.1 ps SS; hold -17.5 ps FF on 2003 endpoints; variant f7_fix
 t17-flt-f7,2026-12-26,928261c,dcs,flat timing,-2.5,-52.6,-16.9,0,0,,,window plan on flat timing's figures (flat pin tables; port_window.py --flat; link stage D pins timed too) on f7_fix with the f4_swp views: 2766 cells added 598 swapped 67 hold buffers removed; every net routed again from its guides on 14 threads (17299 2152 1547 39 7 7 0; 54 min; 17.5 GB); sign-off stopped after slack failed: setup -0.3 ps at SS at two HBM read pins; flat func: hold -16.9 ps at FF on 12 ports (f7_fix -17.5 ps on 2003 endpoints; TNS -8839.9 to -340.6) and setup -2.5 ps at SS on 74 ports; variant f7_flt
 t17-swp-f7,2026-12-26,4f7ecb9,dcs,sign-off,1.1,0.0,4.2,0,0,,,252 flavour swaps with every wire kept on f7_flt (swap_window.py; flow/dcs/swap_plan.txt); whole signoff run SIGNOFF PASS dcs with 29 checks (DRC LVS levels; 6008 s DRC); a first whole run was killed for memory beside two flat sessions and the MBIST build; flat timing in four modes: hold -16.9 ps at FF and -6.2 ps at TT on 59 endpoints behind 12 ports (hbm_cmd_ready and four l2_rsp_ready); func and mbist setup -2.5 ps at SS on 46 endpoints (39 HBM read ports); block skew 91.2 ps SS 75.9 TT 68.4 FF; reset-x scan-shift (64 of 64) and mbist-netlist (48 of 48) pass; variant f7_swp
+h03-handoff-f7,2026-12-26,552725c,dcs,hand-off,-2.5,-27.0,-16.9,,,,,hand-off steps of make handoff run one by one on the signed-off f4_swp slice and f7_swp top with their sign-off folders; 1864 slice and 9913 top signal pins; 64 chains of 1773 to 1774 with 128 lockup latches; mode SDCs of both levels (clk mean 335.9 ps slice and 731.8 ps top); timing reports of both levels and the flat block in four modes at SS TT and FF (flat setup -2.5 ps SS and hold -16.9 ps FF); six flat sessions run again one at a time after the first top sign-off run was killed for memory; 68 files with manifest and sums; figures are flat WNS TNS and hold

@@ -200,6 +200,20 @@ without an MBIST start, hung the slice and MBIST until the next reset
 (`+test=mbist_clear`; sections 6 and 7.2); the reset sweeps M-3 to M-5
 of `doc/models.rst` are bench runs.
 
+## Release
+
+Release 1.0 is not made. Both levels are signed off, each by a whole
+`signoff run` ending SIGNOFF PASS: the slice f4_swp (s26) and the top
+f7_swp on it (t17). Reset-X, scan shift through all 64 chains and
+MBIST with all 48 planted faults named pass on their routed netlists,
+and the hand-off of this pair (h03, `runs/h03-handoff-f7.rst`) was
+written at 552725c. The block as a whole is not signed off: flat timing
+misses hold at FF and setup at SS as the table says, and
+`signoff run --release`, whose bars allow nothing open, was not run.
+`make signoff` has not run end to end from a clean checkout, so the
+figures here come from the runs named in the table, on layouts made by
+the flow at 63cc099 (the slice) and 4f7ecb9 (the top).
+
 ## Documents
 
 | Document | Content |
