@@ -187,12 +187,12 @@ made through the TAP as follows:
 6. Shift MBIST_CTRL with the start bit at 0, which clears done and
    refused.
 
-A run is refused, with refused and done set and no macro touched, while
-any slice's fallback map holds a set and the force bit is clear. The
-force bit is never set in operation. On the final netlists of s20 and
-t11 the netlist simulation (``make mbist-netlist``) passed through the
-TAP, with done read 5,157 cycles after the start, and named the planted
-fault in macro 19 (slice 3, write buffer, sector 1).
+A run is refused, with refused and done set, the fail flags 0 and no
+macro touched, while any slice's fallback map holds a set and the force
+bit is clear. The force bit is never set in operation. On the final
+netlists of s20 and t11 the netlist simulation (``make mbist-netlist``)
+passed through the TAP, with done read 5,157 cycles after the start, and
+named the planted fault in macro 19 (slice 3, write buffer, sector 1).
 
 6 Power
 =======

@@ -148,6 +148,11 @@ Port                              Dir   Width  Description
 ``scan_out``                      out   64     scan chain outputs
 ================================  ====  =====  ===============================
 
+While ``hbm_cmd_valid`` is high and ``hbm_cmd_ready`` low, the command
+fields hold, and only a reset withdraws a command (section 8.1). The
+controller may return reads in any order, and ``hbm_rd_tag`` names the
+read.
+
 ``tap_tdo`` changes on the falling edge of ``tap_tck``, as IEEE 1149.1
 requires. In the RTL ``scan_out`` is tied low; the chains are stitched
 after placement.
@@ -159,23 +164,30 @@ after placement.
 number (``hbm_*``, ``l2_*``), ``clk`` and ``rst_n``, and the ports below,
 which connect it to the top.
 
-=========================  ====  =====  ====================================
+=========================  ====  =====  ======================================
 Port                       Dir   Width  Description
-=========================  ====  =====  ====================================
+=========================  ====  =====  ======================================
 ``slice_id``               in    3      slice number, tied at the top
 ``codec_req_valid``        out   1      codec request valid
 ``codec_req_ready``        in    1      the link stage has a free slot
 ``codec_req_kind``         out   2      0 decode, 1 encode, 2 configuration
-``codec_req_credit``       out   1      landing register of the request
-``codec_req_data``         out   288    request payload
+``codec_req_credit``       out   1      landing register of the request: 0 for
+                                        decode and encode, 1 for configuration
+``codec_req_data``         out   288    request payload: the fallback beat
+                                        (decode), the sector in bits 255:0
+                                        (encode), the packet in bits 40:0
+                                        (configuration)
 ``codec_rsp_valid``        in    1      codec response for this slice
 ``codec_rsp_kind``         in    2      kind of the request answered
 ``codec_rsp_credit``       in    1      landing register to load
 ``codec_rsp_status``       in    2      bit 0 corrected, bit 1 uncorrectable
-``codec_rsp_data``         in    288    response payload
+``codec_rsp_data``         in    288    response payload: the corrected sector
+                                        in bits 255:0 (decode), the fallback
+                                        beat (encode), the register value in
+                                        bits 31:0 (configuration)
 ``cfg_map_clear``          in    1      one-cycle pulse: clear the map
 ``map_sets``               out   8      sets held in the fallback map
-``map_refused``            out   8      sets refused by a full map
+``map_refused``            out   8      sets refused, saturating at 255
 ``mbist_run``              in    1      MBIST run request (level)
 ``mbist_select``           in    6      macros of this slice to test
 ``mbist_done``             out   1      the slice's run has finished
@@ -185,7 +197,7 @@ Port                       Dir   Width  Description
 ``scan_en``                in    1      scan shift enable
 ``scan_in``                in    8      scan chain inputs
 ``scan_out``               out   8      scan chain outputs
-=========================  ====  =====  ====================================
+=========================  ====  =====  ======================================
 
 4 L2 interface
 ==============
@@ -249,7 +261,8 @@ Code   Name      ``l2_rsp_tag``                 ``l2_rsp_data``
 3      DONE      the request's tag              0
 4      POISON    0, or the resident tag in      0
                  place of a VICTIM (section 5)
-5      CONFIG    0                              register data in bits 31:0
+5      CONFIG    0                              register data in bits 31:0,
+                                                0 above
 =====  ========  =============================  =============================
 
 Codes 6 and 7 are never sent. ``l2_rsp_sector`` names the sector; a DONE
@@ -280,11 +293,16 @@ then written as follows.
 Every written sector carries the request's tag, the line valid bit, and
 its valid bit when it is in the mask. On a line whose two sectors agree
 this is the usual rule: a hit writes the mask (a FILL only the sectors
-of the mask that are not yet valid), and a miss writes both sectors. A
-FILL whose mask is present in full issues no HBM write. Each WRITE and
-FILL gets exactly one DONE, after its VICTIMs and POISONs, after the
-controller has taken its HBM writes, and after its map updates have been
-written.
+of the mask that are not yet valid), a miss writes both sectors, and a
+FILL whose mask is present in full issues no HBM write.
+
+In either format, a WRITE or FILL offers its HBM writes, and writes the
+map updates that clear a sector's valid, dirty or poison bit, only after
+every VICTIM and POISON of the request has been transferred to L2, so
+the data or the loss that such a response carries stays in HBM or in the
+map until L2 holds it. Each WRITE and FILL gets exactly one DONE, after
+its VICTIMs and POISONs, after the controller has taken its HBM writes,
+and after its map updates have been written.
 
 The responses of one READ may come in either sector order. Beats from the
 HBM read port are answered in the order in which they arrive. Responses
@@ -333,7 +351,8 @@ holds its entry for the read return latency plus about eight cycles, so
 with a return latency L the sustained rate of two-sector READs to
 distinct sets, with L2 always ready, is about
 ``min(1, 2 * TRACKER_LINES / (L + 8))`` beats per cycle. The bench's
-controller model returns reads after 96 cycles.
+controller model presents each read's beat 96 cycles after the cycle in
+which it took the command.
 
 5 Fallback format
 =================
@@ -349,7 +368,9 @@ its tag word at ``2k+1``.
 Word       Bits      Content
 =========  ========  ===================================================
 key        31        slot in use
-key        30:29     sector poisoned, sector 1 and sector 0 (section 5.2)
+key        30:29     sector poisoned, sector 1 and sector 0 (section
+                     5.2), unowned when the sector's dirty bit is set
+                     as well
 key        28        line valid
 key        27:26     sector dirty, sector 1 and sector 0
 key        25:24     sector valid, sector 1 and sector 0
@@ -400,41 +421,56 @@ map again.
 -----------------
 
 A sector that takes a double error may have held the only copy of dirty
-data, which must then be reported to every later reader of its line and
-to nobody else. When a READ, WRITE or FILL meets a double error in a
-normal beat of its set (the faulted sector f), the beat is not answered
-at once, and the entry does the following.
+data, so its loss is reported in a POISON. When the line that owned the
+sector can be named, the loss is reported to every later reader of that
+line and to nobody else. When it cannot, the loss is reported to every
+later reader of the sector until a WRITE or FILL covers the sector. When
+a READ, WRITE or FILL meets a double error in a normal beat of its set
+(the faulted sector f), the beat is not answered at once, and the entry
+does the following.
 
 1. A free slot is sought as for a new set. When none is free the set is
-   refused: ``map_refused`` counts it, every faulted sector of the
-   request is answered POISON, and the set stays in the normal format. A
-   refused WRITE or FILL is then completed by the sector rule of section
-   4.3.
+   refused: ``map_refused`` counts it, and the set stays in the normal
+   format.
 2. The other sector o is read again, unless it is faulted too. If it
    decodes cleanly and is valid and dirty, and the request has not
    already returned it as a VICTIM, it is returned as a VICTIM with its
    tag. A second read that cannot be decoded gets no response, and o
    then counts as faulted too.
-3. The line's tag is taken from o when o decodes cleanly with its line
-   valid bit set. Otherwise no tag can be learned, and the request's own
-   tag is taken.
-4. The set is entered in the map with that tag, the line valid, both
+3. The owner of the faulted sectors is o's tag when o decodes cleanly
+   with its line valid bit set. Otherwise the owner is unknown.
+4. A set that is not refused is entered in the map. With a known owner
+   it is entered under the owner's tag, with the line valid, both
    sectors invalid and clean, and the poison bit of every faulted sector
-   set.
-5. The request is completed on the new entry as a fallback operation
-   (section 5.3). A READ answers only its faulted sectors, since the first
-   read answered the others: POISON when the entry's tag is the
-   request's, and MISS with the entry's tag otherwise. A WRITE or FILL
-   hits when the entry's tag is its own. Otherwise it replaces the line
-   and answers every poisoned sector POISON.
+   set. With an unknown owner it is entered with the line invalid and
+   tag 0, and every faulted sector is left unowned poisoned, with its
+   poison and dirty bits set and its valid bit clear.
+5. A READ answers only the sectors that were faulted at its first read,
+   since the first read answered the others: POISON when the owner is
+   unknown or equals the request's tag, and MISS with the owner's tag
+   otherwise. On an entered set a WRITE or FILL is completed as a
+   fallback operation (section 5.3), which hits when the owner is the
+   request's tag and answers the poisoned sectors as given below. A
+   refused WRITE or FILL answers every faulted sector POISON with the
+   owner's tag, or tag 0 when the owner is unknown, in place of the
+   VICTIM that it cannot supply, and is then completed by the sector
+   rule of section 4.3, which rewrites the faulted sectors.
 
-A poisoned sector is answered POISON to every READ under the line's tag
-and MISS under any other tag. Its poison bit is cleared by a WRITE or
-FILL that hits the line and covers the sector, or when a WRITE or FILL
-replaces the line, which answers the sector POISON with the line's tag in
-place of the VICTIM that it cannot supply. The sequence below shows the
-rule on set S, whose line B holds sector 0 dirty (the only current copy)
-and sector 1 clean, when sector 0 has taken a double error.
+A refused set keeps no record of the loss in the map. After a refused
+READ the faulted sectors are still in HBM, so the next request meets the
+double error again, but once a refused WRITE or FILL has rewritten them,
+later readers of the line are not told.
+
+A poisoned sector whose owner is known is answered POISON to every READ
+under the line's tag and MISS with the line's tag under any other tag.
+Its poison bit is cleared by a WRITE or FILL that hits the line and
+covers the sector, or when a WRITE or FILL replaces the line, which
+answers the sector POISON with the line's tag in place of the VICTIM
+that it cannot supply.
+
+The sequence below shows the rule on set S, whose line B holds sector 0
+dirty (the only current copy) and sector 1 clean, when sector 0 has
+taken a double error.
 
 =======================  ===============================================
 Request                  Responses
@@ -450,6 +486,13 @@ READ B, sector 0         MISS with tag C
 Had L2 sent WRITE B for sector 0 before the FILL of C, the WRITE would
 have cleared the poison bit, and the FILL would have returned sector 0 as
 a VICTIM.
+
+An unowned poisoned sector (section 5.1) is answered POISON with tag 0
+to every READ, whatever the key's line valid bit and tag. A WRITE or
+FILL whose mask covers it answers it POISON with tag 0 and then writes
+it like any other sector of the mask. A WRITE or FILL whose mask does
+not cover it leaves its poison and dirty bits set, whether it hits or
+misses.
 
 The map words of a set are written in an order that a core reset cannot
 turn into a wrong hit: the tag word before the key word, and on a
@@ -472,22 +515,24 @@ A core reset in any cycle of a fallback WRITE or FILL with tag B, on a
 line that held tag A, leaves the set in one of the states below. The
 READ is one sent after the quiet time. On a hit A equals B.
 
-============================  ======================  ==========================
-Reset falls                   Map words               Later READ of A or B
-============================  ======================  ==========================
-before the key is rewritten   as before the request   as before the request
+============================  ==========================  ==========================
+Reset falls                   Map words                   Later READ of A or B
+============================  ==========================  ==========================
+before the key is rewritten   as before the request       as before the request
 invalid, on a miss
-after that rewrite and        key with the line       MISS with tag 0, without
-before the final tag word,    invalid, tag word A     an HBM read
-on a miss
-before the final tag word,    as before the request   as the old key says
+after that rewrite and        key with the line invalid   MISS with tag 0, without
+before the final tag word,    and every sector bit clear  an HBM read, except POISON
+on a miss                     except those of an unowned  for an unowned poisoned
+                              poisoned sector outside     sector
+                              the mask, tag word A
+before the final tag word,    as before the request       as the old key says
 on a hit
-after the entry's key word    key of the entry: line  POISON for the faulted
-and before the final tag      valid, sectors          sectors, MISS with the
-word, on a request that       invalid, faulted        request's tag for the
-enters its set                sectors poisoned        others
-after the final tag word      as after the request    as after the request
-============================  ======================  ==========================
+after the entry's key word    the words of the entered    step 5 above for the
+and before its next map       set (step 4 above)          faulted sectors, MISS with
+write, on a request that                                  the owner's tag (0 when
+enters its set                                            unknown) for the others
+after the final tag word      as after the request        as after the request
+============================  ==========================  ==========================
 
 A reset loses the request's fallback HBM writes that the controller had
 not taken, together with its DONE. On a hit, a sector whose write the
@@ -507,24 +552,23 @@ A request whose set is in the map is served from the map and the codec.
   shows the line valid and the sector valid and the map's tag equals the
   request's. A HIT sector is read from HBM, decoded by the codec and
   answered HIT (or POISON when the codec finds it uncorrectable). A
-  sector that the key shows poisoned, with the line valid and the map's
-  tag equal to the request's, is answered POISON without an HBM read.
+  poisoned sector is answered as section 5.2 gives, without an HBM read.
   Any other sector is answered MISS without an HBM read.
 - WRITE and FILL: hit or miss is judged from the map, and a sector is
   present on a hit when the key shows it valid. On a miss every valid and
   dirty sector is read, decoded by the codec and returned as a VICTIM
-  with the map's tag, and every poisoned sector is answered POISON with
-  the map's tag. The sectors that section 4.3 writes are then
-  encoded by the codec and written in the fallback format: for a WRITE
-  every sector of the mask, and for a FILL every sector of the mask that
-  is not present. The key and tag words are written next, with the line
-  valid, the written sectors valid, and their dirty bits set by a WRITE
-  and cleared by a FILL. Sectors outside the mask keep their valid and
-  dirty bits on a hit and are cleared on a miss, and a present sector
-  that a FILL leaves keeps its dirty bit. The poison bits of the written
-  sectors are cleared on a hit, and every poison bit is cleared on a
-  miss. DONE is returned last. A victim that the codec cannot decode is
-  answered POISON with the map's tag in place of the VICTIM.
+  with the map's tag. Poisoned sectors are answered as section 5.2
+  gives. The sectors that section 4.3 writes are then encoded by the
+  codec and written in the fallback format: for a WRITE every sector of
+  the mask, and for a FILL every sector of the mask that is not present.
+  The key and tag words are written next, with the line valid, the
+  written sectors valid with their poison bits clear, and their dirty
+  bits set by a WRITE and cleared by a FILL. A present sector that a
+  FILL leaves keeps its dirty bit. Sectors outside the mask keep their
+  bits on a hit. On a miss their bits are cleared, except those of an
+  unowned poisoned sector. DONE is returned last. A victim that the
+  codec cannot decode is answered POISON with the map's tag in place of
+  the VICTIM.
 
 6 Configuration registers
 =========================
@@ -536,6 +580,11 @@ which answers with a CONFIG response on the same slice carrying the
 register's value after the access. A write to a read-only register has no
 effect. An address with no register reads 0.
 
+A CONFIG waits in order behind the requests ahead of it. On an otherwise
+idle block, the response to a CONFIG transferred on slice s in cycle t is
+valid on ``l2_rsp_*`` in cycle t + 10 + 2s, so 10 cycles after the
+transfer on slice 0 and 24 cycles on slice 7.
+
 The registers are listed below.
 
 =======  ==============  ======  ============================================
@@ -544,13 +593,15 @@ Address  Name            Access  Content
 0x00     ID              R       0x0DC5_0100
 0x04     SCRATCH         RW      32 bits, reset to 0
 0x08     MAP_CLEAR       RW      write bit s to clear slice s's map; bit s
-                                 reads 1 from the write until slice s's
-                                 map holds no set
+                                 reads 1 in the write's own answer and
+                                 afterwards until slice s's map holds no
+                                 set
 0x0C     CODEC_COUNT     R       [31:16] uncorrectable words, [15:0]
                                  corrected words decoded by the codec,
-                                 each saturating
-0x10+4s  SLICE_STATUS    R       [15:8] sets refused, [7:0] sets in the map
-                                 of slice s
+                                 each saturating, reset to 0 by ``rst_n``
+0x10+4s  SLICE_STATUS    R       [15:8] sets refused, saturating at 255
+                                 and reset to 0 by ``rst_n``, [7:0] sets in
+                                 the map of slice s
 =======  ==============  ======  ============================================
 
 SLICE_STATUS follows the map: a set entered after a double error is
@@ -609,15 +660,19 @@ read differs from the expected value.
 A run starts when the start bit of MBIST_CTRL rises, as seen in the clk
 domain through a synchronizer. A start is judged only 400 cycles after the
 release of ``rst_n``, when every slice has finished its map check (section
-5.1) and its ``map_sets`` has crossed the status chain. A run is refused
-when any slice's map holds a set and the force bit is clear; MBIST_STAT
-then shows refused and done, and no macro is touched. The force bit skips
-that check, for a test that must run although the maps hold sets, and is
-never set in operation. The power-up contents of the maps need no force,
-because the map check clears them. The refusal is judged when the start
-arrives, so the start must be given with the L2 request ports idle and
-every response received: a set entered by a request still in flight at
-that moment is not protected and is cleared by the run.
+5.1) and its ``map_sets`` has crossed the status chain. A start bit set
+earlier is judged at that cycle, so the request ports open at the end of
+the quiet time and close again when the run is accepted. A run is refused
+when any slice's map holds a set and the force bit is clear. MBIST_STAT
+then shows refused and done with the fail flags 0, and no macro is
+touched. The force bit skips that check, for a test that must run
+although the maps hold sets, and is never set in operation. The power-up
+contents of the maps need no force, because the map check clears them.
+The refusal is judged when the start arrives, so the start must be given
+with the L2 request ports idle and every response received: a set
+entered by a request still in flight at that moment is not protected and
+is cleared by the run. L2 sends no request from the start until done is
+set.
 
 An accepted run sets busy, takes the selected macros from the functional
 logic once each slice has no live entry and no queued response, runs the
@@ -821,9 +876,12 @@ are completed.
 A slice holds up to two HBM commands that the controller has not taken,
 and a reset withdraws them. The DONE of a WRITE or FILL, and a fallback
 map update that follows a write, wait until the controller has taken
-every HBM write of the request. A reset can therefore lose only writes of
-requests whose DONE has not reached L2, and it never leaves a map update
-in place whose HBM write was lost.
+every HBM write of the request, and those writes wait for the transfer
+of the request's VICTIMs and POISONs (section 4.3). A reset can
+therefore lose only writes of requests whose DONE has not reached L2,
+and never the only copy of a sector, or the record of its loss, whose
+VICTIM or POISON has not reached L2. It never leaves a map update in
+place whose HBM write was lost.
 
 8.2 TAP reset
 -------------

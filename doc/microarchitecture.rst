@@ -52,11 +52,11 @@ queue is empty, and otherwise queues the beat. Side responses (DONE, map
 MISS, fallback HIT and POISON, CONFIG) wait in their own registers in
 ``dcs_tracker`` and take R4 in a cycle in which no beat needs it.
 
-A WRITE or FILL entry waits until both its beats have passed stage 3. The
-write issuer in ``dcs_tracker`` then issues its HBM writes, one sector a
-cycle, through ``dcs_write_encoder``, which reads the write buffer and
-builds the beat. The DONE follows once the controller has taken the
-writes and the entry's victims have been loaded into R4.
+A WRITE or FILL entry waits until both its beats have passed stage 3 and
+each of its victims has been transferred to L2. The write issuer in
+``dcs_tracker`` then issues its HBM writes, one sector a cycle, through
+``dcs_write_encoder``, which reads the write buffer and builds the beat.
+The DONE follows once the controller has taken the writes.
 
 2.2 HBM command arbitration
 ---------------------------
@@ -272,13 +272,15 @@ withdraws a write leaves the old key. The engine leaves ``E_NEXT`` for
 ``E_TAG_WRITE`` only when the write encoder holds no write of its entry
 (``write_held``, see below).
 
-For a double error the engine first finds a free slot, then re-reads the
-other sector through the decode pipeline and takes the line's tag from
-it, writes the tag and key words with the faulted sectors poisoned, and
-reads the tag word back. From there it completes the request exactly as a
-lookup that found the set, except that a READ answers only its faulted
-sectors. A refused set skips the map and answers the faulted sectors
-POISON from the engine.
+For a double error the engine first seeks a free slot, then re-reads the
+other sector through the decode pipeline and learns the owner's tag from
+it. With a slot it writes the tag and key words, under the owner's tag
+with the faulted sectors poisoned, or with the line invalid and the
+faulted sectors poisoned and dirty when the owner is unknown, and reads
+the tag word back. From there it completes the request exactly as a
+lookup that found the set, except that a READ answers only the sectors
+faulted at its first read. A refused set skips the map, and the engine
+answers its faulted sectors from the owner's tag.
 
 The register file's read port belongs to stage 0 whenever a beat
 arrives, so the tracker also keeps each entry's request tag in
@@ -292,9 +294,12 @@ A DONE is requested only when the write encoder holds no write of the
 entry (``write_held``), and the fallback engine writes a set's tag and
 key words after its fallback writes only when none of them is held. The
 controller has therefore taken every write whose DONE or map update has
-gone out, which gives the reset rule of the interface specification,
-section 8.1. A DONE waits at most for the controller's stall, since the
-entry issues no further write.
+gone out. After a VICTIM or POISON the engine waits until L2 has taken
+it, not only until R4 has, before it rewrites the key, writes the map or
+issues a fallback write. Together with the write issuer's wait for the
+entry's victims, this gives the reset rule of the interface
+specification, section 8.1. A DONE waits at most for the controller's
+stall, since the entry issues no further write.
 
 Codec requests go through two credit registers. Credit 0 serves the
 fallback engine and credit 1 CONFIG. A register is loaded

@@ -68,10 +68,10 @@ Macros, clock gates and synchronizers sit behind the ``dcs_sram_*``,
 slice holds in flight, and it is set to 64. It moves the slice's size
 more than any other parameter, because every entry carries its own state
 and compare logic. The sustained read rate follows from the interface
-specification (section 4.5), with the bench's controller model returning
-reads after 96 cycles. A two-sector READ holds its entry for 96 + 8
-cycles, so the derived rate is ``min(1, 2 * TRACKER_LINES / 104)`` beats
-per cycle.
+specification (section 4.5), with the bench's controller model
+presenting each read's beat 96 cycles after the cycle in which it took
+the command. A two-sector READ holds its entry for 96 + 8 cycles, so
+the derived rate is ``min(1, 2 * TRACKER_LINES / 104)`` beats per cycle.
 
 The derived and measured rates at the two ends of the range are compared
 below. The workload figure is the bench's ``FIGURE read_beats_per_kcycle``,
