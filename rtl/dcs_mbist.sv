@@ -131,8 +131,9 @@ module dcs_mbist
     end
   end
 
+  // A refused run also sets done and must show no fail flag.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (accept | refuse) begin
       fail <= '0;
     end else if (finish) begin
       fail <= slice_fail;
