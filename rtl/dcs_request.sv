@@ -71,35 +71,44 @@ module dcs_request
   // Request queue
   // ----------------------------------------------------------------------
 
-  // Two slots hold transfers in arrival order, the head at read_ptr. The
-  // second transfer of a two-sector WRITE or FILL waits in the other slot
-  // until both are allocated together.
-  logic [1:0]              slot_valid;
-  logic [1:0]              slot_second;
-  logic [1:0]              slot_collide;
-  logic [1:0]              slot_home;
-  logic [1:0][1:0]         slot_op;
-  logic [1:0][ID_W-1:0]    slot_id;
-  logic [1:0][ADDR_W-1:0]  slot_addr;
-  logic [1:0][1:0]         slot_mask;
-  logic [1:0][DATA_W-1:0]  slot_data;
-  logic [1:0][SET_W-1:0]   slot_set;
-  logic                    write_ptr;
-  logic                    read_ptr;
+  // Three slots hold transfers in arrival order, with one-hot pointers. A
+  // slot is checked in the cycle after it arrives and allocated at the
+  // earliest in the next, so two slots are in use at the full rate and
+  // the third lets ready be registered. The second transfer of a
+  // two-sector WRITE or FILL waits in the slot after its first until
+  // both are allocated together.
+  logic [2:0]              slot_valid;
+  logic [2:0]              slot_second;
+  logic [2:0]              slot_collide;
+  logic [2:0]              slot_home;
+  logic [2:0][1:0]         slot_op;
+  logic [2:0][ID_W-1:0]    slot_id;
+  logic [2:0][ADDR_W-1:0]  slot_addr;
+  logic [2:0][1:0]         slot_mask;
+  logic [2:0][DATA_W-1:0]  slot_data;
+  logic [2:0][SET_W-1:0]   slot_set;
+  logic [2:0]              write_at;
+  logic [2:0]              read_at;
+  logic [2:0]              next_at;
   logic                    expect_second;
   logic                    ready_q;
   logic                    accept;
 
+  function automatic logic [2:0] step(input logic [2:0] at);
+    return {at[1:0], at[2]};
+  endfunction
+
   assign accept       = l2_req_valid & ready_q;
   assign l2_req_ready = ready_q & rst_n;
+  assign next_at      = step(read_at);
 
   // slot fields, clock gated per slot
-  for (genvar i = 0; i < 2; i++) begin : g_slot
+  for (genvar i = 0; i < 3; i++) begin : g_slot
     logic slot_clk;
 
     dcs_clock_gate u_gate (
       .clk         (clk),
-      .enable      (accept & (write_ptr == 1'(i))),
+      .enable      (accept & write_at[i]),
       .test_enable (scan_en),
       .gclk        (slot_clk)
     );
@@ -131,24 +140,48 @@ module dcs_request
   // ----------------------------------------------------------------------
 
   // A new slot is compared in the cycle after it arrives, against the live
-  // entries and against the slot ahead of it, which may be allocated in
-  // that same cycle. A waiting head is compared again whenever no new
-  // slot needs the check. A stale result can only be a match that has
+  // entries and against the slots ahead of it, one of which may be
+  // allocated in that same cycle. A waiting head is compared again in any
+  // cycle without a new slot. A stale result can only be a match that has
   // since retired, which costs one cycle.
-  logic fresh;
-  logic fresh_slot;
-  logic fresh_check;
-  logic head_check;
-  logic ahead_match;
+  // The compare goes to the new slot whenever there is one, which keeps
+  // slot fields off the select of cam_set. The result for a new CONFIG or
+  // second transfer is not used.
+  logic               fresh;
+  logic [2:0]         fresh_at;
+  logic [2:0]         check_at;
+  logic [SET_W-1:0]   fresh_set;
+  logic [2:0]         ahead;
+  logic               ahead_match;
+  logic               head_check;
 
-  assign fresh_check = fresh & ~slot_second[fresh_slot] & (slot_op[fresh_slot] != OP_CONFIG);
-  assign head_check  = ~fresh_check & slot_valid[read_ptr] & slot_collide[read_ptr];
-  assign cam_set     = fresh_check ? slot_set[fresh_slot] : slot_set[read_ptr];
+  assign check_at = fresh ? fresh_at : read_at;
 
-  assign ahead_match = slot_valid[~fresh_slot]
-                     & ~slot_second[~fresh_slot]
-                     & (slot_op[~fresh_slot] != OP_CONFIG)
-                     & (slot_set[~fresh_slot] == slot_set[fresh_slot]);
+  always_comb begin
+    cam_set   = '0;
+    fresh_set = '0;
+    for (int i = 0; i < 3; i++) begin
+      if (check_at[i]) begin
+        cam_set |= slot_set[i];
+      end
+      if (fresh_at[i]) begin
+        fresh_set |= slot_set[i];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      ahead[i] = slot_valid[i]
+               & ~fresh_at[i]
+               & ~slot_second[i]
+               & (slot_op[i] != OP_CONFIG)
+               & (slot_set[i] == fresh_set);
+    end
+  end
+
+  assign ahead_match = |ahead;
+  assign head_check  = ~fresh & |(read_at & slot_valid & slot_collide);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -160,30 +193,50 @@ module dcs_request
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      fresh_slot <= write_ptr;
+      fresh_at <= write_at;
     end
   end
 
   // A slot counts as colliding until its check has run.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      slot_collide[write_ptr] <= 1'b1;
-    end
-    if (fresh_check) begin
-      slot_collide[fresh_slot] <= cam_hit | ahead_match;
-    end else if (head_check) begin
-      slot_collide[read_ptr] <= cam_hit;
+    for (int i = 0; i < 3; i++) begin
+      if (accept & write_at[i]) begin
+        slot_collide[i] <= 1'b1;
+      end else if (fresh & fresh_at[i]) begin
+        slot_collide[i] <= cam_hit | ahead_match;
+      end else if (head_check & read_at[i]) begin
+        slot_collide[i] <= cam_hit;
+      end
     end
   end
 
-  // The home bit of each slot is looked up every cycle. A bit that was set
-  // in the last cycle belongs to another set, or to a live entry of this
-  // set, which holds the slot back through the same-set check.
-  assign home_slot[0] = slot_set[0][6:0];
-  assign home_slot[1] = slot_set[1][6:0];
+  // Home bits are looked up for the new slot and for the head. A new slot
+  // that passes its check keeps its bit until it is allocated, because no
+  // entry of its set can enter the map before then. A bit set since then
+  // belongs to another set with the same home slot, and a bit cleared by
+  // a map clear or MBIST run only sends the request through the map
+  // lookup. The head is looked up every cycle, since a colliding head
+  // waits for an entry of its own set, which may enter the map.
+  always_comb begin
+    home_slot = '0;
+    for (int i = 0; i < 3; i++) begin
+      if (fresh_at[i]) begin
+        home_slot[0] |= slot_set[i][6:0];
+      end
+      if (read_at[i]) begin
+        home_slot[1] |= slot_set[i][6:0];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    slot_home <= home_hit;
+    for (int i = 0; i < 3; i++) begin
+      if (fresh & fresh_at[i]) begin
+        slot_home[i] <= home_hit[0];
+      end else if (read_at[i]) begin
+        slot_home[i] <= home_hit[1];
+      end
+    end
   end
 
   // ----------------------------------------------------------------------
@@ -191,6 +244,8 @@ module dcs_request
   // ----------------------------------------------------------------------
 
   logic                 head_valid;
+  logic                 head_collide;
+  logic [ID_W-1:0]      head_id;
   logic [ADDR_W-1:0]    head_addr;
   logic [DATA_W-1:0]    head_data;
   logic                 head_home;
@@ -201,6 +256,7 @@ module dcs_request
   logic                 head_write;
   logic                 head_pair;
   logic                 pair_ready;
+  logic [DATA_W-1:0]    pair_data;
   logic [1:0]           head_need;
   logic                 bank_free;
   logic                 head_started;
@@ -218,17 +274,40 @@ module dcs_request
   logic                 release_one;
   logic                 release_two;
 
-  assign head_valid  = slot_valid[read_ptr];
-  assign head_home   = slot_home[read_ptr];
-  assign head_op     = slot_op[read_ptr];
-  assign head_mask   = slot_mask[read_ptr];
-  assign head_addr   = slot_addr[read_ptr];
-  assign head_data   = slot_data[read_ptr];
+  // head and the slot after it
+  always_comb begin
+    head_valid   = 1'b0;
+    head_collide = 1'b0;
+    head_home    = 1'b0;
+    head_op      = '0;
+    head_id      = '0;
+    head_mask    = '0;
+    head_addr    = '0;
+    head_data    = '0;
+    pair_ready   = 1'b0;
+    pair_data    = '0;
+    for (int i = 0; i < 3; i++) begin
+      if (read_at[i]) begin
+        head_valid   |= slot_valid[i];
+        head_collide |= slot_collide[i];
+        head_home    |= slot_home[i];
+        head_op      |= slot_op[i];
+        head_id      |= slot_id[i];
+        head_mask    |= slot_mask[i];
+        head_addr    |= slot_addr[i];
+        head_data    |= slot_data[i];
+      end
+      if (next_at[i]) begin
+        pair_ready |= slot_valid[i] & slot_second[i];
+        pair_data  |= slot_data[i];
+      end
+    end
+  end
+
   assign head_set    = head_addr[SET_W-1:0];
   assign head_config = head_op == OP_CONFIG;
   assign head_write  = (head_op == OP_WRITE) | (head_op == OP_FILL);
   assign head_pair   = head_write & (head_mask == 2'b11);
-  assign pair_ready  = slot_valid[~read_ptr] & slot_second[~read_ptr];
   assign head_need   = head_write ? 2'b11 : head_mask;
   assign bank_free   = ~head_write | ((head_mask & wb_read_busy) == 2'b00);
 
@@ -236,7 +315,7 @@ module dcs_request
   assign alloc_valid = head_valid
                      & ~head_config
                      & ~head_started
-                     & ~slot_collide[read_ptr]
+                     & ~head_collide
                      & free_valid
                      & ~hold
                      & (~head_pair | pair_ready)
@@ -253,7 +332,7 @@ module dcs_request
 
   assign cfg_valid   = head_valid & head_config;
   assign cfg_done    = cfg_valid & cfg_ready;
-  assign cfg_id      = slot_id[read_ptr];
+  assign cfg_id      = head_id;
   assign cfg_packet  = head_data[40:0];
 
   assign release_one = rw_done | cfg_done;
@@ -279,58 +358,64 @@ module dcs_request
   assign alloc_entry = free_entry;
   assign alloc_set   = head_set;
   assign alloc_tag   = head_addr[ADDR_W-1:SET_W];
-  assign alloc_id    = slot_id[read_ptr];
+  assign alloc_id    = head_id;
   assign alloc_op    = head_op;
   assign alloc_mask  = head_mask;
   assign alloc_home  = head_home;
 
   assign rf_we    = alloc_valid;
   assign rf_waddr = free_entry;
-  assign rf_wdata = {head_mask, head_op, slot_id[read_ptr], 9'd0, head_addr};
+  assign rf_wdata = {head_mask, head_op, head_id, 9'd0, head_addr};
 
   // write data, both transfers of a pair in one cycle
   assign wb_we      = (alloc_valid & head_write) ? head_mask : 2'b00;
   assign wb_wentry  = free_entry;
   assign wb_wdata_0 = head_data;
-  assign wb_wdata_1 = head_pair ? slot_data[~read_ptr] : head_data;
+  assign wb_wdata_1 = head_pair ? pair_data : head_data;
 
   // ----------------------------------------------------------------------
   // Queue pointers and ready
   // ----------------------------------------------------------------------
 
+  // The port stays open while a slot is free after this cycle. accept
+  // comes from l2_req_valid late in the cycle, so it selects between two
+  // counts made without it.
   logic [1:0] count;
-  logic [1:0] count_after;
+  logic [1:0] kept;
 
-  assign count       = {1'b0, slot_valid[0]} + {1'b0, slot_valid[1]};
-  assign count_after = count + {1'b0, accept} - {release_two, release_one & ~release_two};
+  assign count = {1'b0, slot_valid[0]} + {1'b0, slot_valid[1]} + {1'b0, slot_valid[2]};
+  assign kept  = count - {release_two, release_one & ~release_two};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_valid    <= 2'b00;
-      slot_second   <= 2'b00;
-      write_ptr     <= 1'b0;
-      read_ptr      <= 1'b0;
+      slot_valid    <= 3'b000;
+      slot_second   <= 3'b000;
+      write_at      <= 3'b001;
+      read_at       <= 3'b001;
       expect_second <= 1'b0;
       ready_q       <= 1'b0;
     end else begin
       if (release_one) begin
-        slot_valid[read_ptr] <= 1'b0;
-      end
-      if (release_two) begin
-        slot_valid[~read_ptr] <= 1'b0;
+        slot_valid <= slot_valid & ~read_at & ~(release_two ? next_at : 3'b000);
       end
       if (accept) begin
-        slot_valid[write_ptr]  <= 1'b1;
-        slot_second[write_ptr] <= expect_second;
-        write_ptr              <= ~write_ptr;
-        expect_second          <= ~expect_second
-                                & ((l2_req_op == OP_WRITE) | (l2_req_op == OP_FILL))
-                                & (l2_req_sectors == 2'b11);
+        for (int i = 0; i < 3; i++) begin
+          if (write_at[i]) begin
+            slot_valid[i]  <= 1'b1;
+            slot_second[i] <= expect_second;
+          end
+        end
+        write_at      <= step(write_at);
+        expect_second <= ~expect_second
+                       & ((l2_req_op == OP_WRITE) | (l2_req_op == OP_FILL))
+                       & (l2_req_sectors == 2'b11);
       end
-      if (release_one & ~release_two) begin
-        read_ptr <= ~read_ptr;
+      if (release_two) begin
+        read_at <= step(next_at);
+      end else if (release_one) begin
+        read_at <= next_at;
       end
-      ready_q <= ~quiet & ~hold & (count_after != 2'd2);
+      ready_q <= ~quiet & ~hold & (accept ? (kept < 2'd2) : (kept != 2'd3));
     end
   end
 
