@@ -25,6 +25,7 @@ module dcs_return_buffer
   input  logic [3:0]                      side_status,
   input  logic [TAG_W-1:0]                side_tag,
   input  logic [DATA_W-1:0]               side_data,
+  input  logic                            side_tracked,
   output logic                            side_taken,
 
   // identifier lookup
@@ -38,6 +39,9 @@ module dcs_return_buffer
   input  logic                            unreserve,
   output logic                            space,
   output logic                            empty,
+  output logic                            pending_beat,
+  output logic [ENTRY_W-1:0]              pending_entry,
+  output logic                            pending_side,
 
   // L2 response
   output logic                            l2_rsp_valid,
@@ -331,6 +335,9 @@ module dcs_return_buffer
   logic [3:0]         r4_status;
   logic [TAG_W-1:0]   r4_tag;
   logic [DATA_W-1:0]  r4_data;
+  logic               r4_beat;
+  logic               r4_tracked;
+  logic [ENTRY_W-1:0] r4_entry;
   logic [ID_W-1:0]    next_id;
   logic               next_sector;
   logic [3:0]         next_status;
@@ -388,21 +395,33 @@ module dcs_return_buffer
   // Only the fields that qualify the response are reset.
   always_ff @(posedge r4_clk) begin
     if (!rst_n) begin
-      r4_id     <= '0;
-      r4_sector <= 1'b0;
-      r4_status <= '0;
-      r4_tag    <= '0;
+      r4_id      <= '0;
+      r4_sector  <= 1'b0;
+      r4_status  <= '0;
+      r4_tag     <= '0;
+      r4_beat    <= 1'b0;
+      r4_tracked <= 1'b0;
     end else begin
-      r4_id     <= next_id;
-      r4_sector <= next_sector;
-      r4_status <= next_status;
-      r4_tag    <= next_tag;
+      r4_id      <= next_id;
+      r4_sector  <= next_sector;
+      r4_status  <= next_status;
+      r4_tag     <= next_tag;
+      r4_beat    <= loaded_valid;
+      r4_tracked <= side_load & side_tracked;
     end
   end
 
   always_ff @(posedge r4_clk) begin
-    r4_data <= next_data;
+    r4_data  <= next_data;
+    r4_entry <= loaded_entry;
   end
+
+  // The tracker holds back writes that would destroy the only copy of a
+  // sector until the response carrying it has left R4 for L2, so R4 tells
+  // which response it holds, from flip-flops.
+  assign pending_beat  = r4_valid & r4_beat;
+  assign pending_entry = r4_entry;
+  assign pending_side  = r4_valid & r4_tracked;
 
   // Response valid falls one edge before R4 is reset, so L2 never takes a
   // response at an edge that resets the buffer.

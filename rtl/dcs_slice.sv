@@ -185,6 +185,7 @@ module dcs_slice
   logic [3:0]             side_status;
   logic [TAG_W-1:0]       side_tag;
   logic [DATA_W-1:0]      side_data;
+  logic                   side_tracked;
   logic                   side_taken;
   logic [ENTRY_W-1:0]     id_entry;
   logic [ID_W-1:0]        id_value;
@@ -194,6 +195,9 @@ module dcs_slice
   logic                   unreserve;
   logic                   space;
   logic                   empty;
+  logic                   pending_beat;
+  logic [ENTRY_W-1:0]     pending_entry;
+  logic                   pending_side;
 
   // HBM command offer
   logic                   cmd_valid;
@@ -348,6 +352,7 @@ module dcs_slice
     .side_status      (side_status),
     .side_tag         (side_tag),
     .side_data        (side_data),
+    .side_tracked     (side_tracked),
     .side_taken       (side_taken),
     .id_entry         (id_entry),
     .id_value         (id_value),
@@ -357,6 +362,9 @@ module dcs_slice
     .unreserve        (unreserve),
     .space            (space),
     .empty            (empty),
+    .pending_beat     (pending_beat),
+    .pending_entry    (pending_entry),
+    .pending_side     (pending_side),
     .cmd_valid        (cmd_valid),
     .cmd_write        (cmd_write),
     .cmd_addr         (cmd_addr),
@@ -456,6 +464,7 @@ module dcs_slice
     .side_status    (side_status),
     .side_tag       (side_tag),
     .side_data      (side_data),
+    .side_tracked   (side_tracked),
     .side_taken     (side_taken),
     .id_entry       (id_entry),
     .id_value       (id_value),
@@ -465,6 +474,9 @@ module dcs_slice
     .unreserve      (unreserve),
     .space          (space),
     .empty          (empty),
+    .pending_beat   (pending_beat),
+    .pending_entry  (pending_entry),
+    .pending_side   (pending_side),
     .l2_rsp_valid   (l2_rsp_valid),
     .l2_rsp_ready   (l2_rsp_ready),
     .l2_rsp_id      (l2_rsp_id),

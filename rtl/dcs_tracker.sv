@@ -85,6 +85,7 @@ module dcs_tracker
   output logic [3:0]             side_status,
   output logic [TAG_W-1:0]       side_tag,
   output logic [DATA_W-1:0]      side_data,
+  output logic                   side_tracked,
   input  logic                   side_taken,
   input  logic [ENTRY_W-1:0]     id_entry,
   output logic [ID_W-1:0]        id_value,
@@ -94,6 +95,9 @@ module dcs_tracker
   output logic                   unreserve,
   input  logic                   space,
   input  logic                   empty,
+  input  logic                   pending_beat,
+  input  logic [ENTRY_W-1:0]     pending_entry,
+  input  logic                   pending_side,
 
   // write encoder and HBM command register
   output logic                   cmd_valid,
@@ -303,6 +307,7 @@ module dcs_tracker
     E_KEY_WRITE,
     E_REREAD,
     E_REREAD_WAIT,
+    E_ENTER,
     E_NEXT,
     E_FETCH,
     E_LAND,
@@ -472,6 +477,22 @@ module dcs_tracker
   end
 
   // ----------------------------------------------------------------------
+  // Responses not yet transferred to L2
+  // ----------------------------------------------------------------------
+
+  // A write over a dirty sector, and the map write that enters a set, wait
+  // until every beat response of the entry has been transferred, because
+  // a core reset loses a VICTIM still queued or held in R4. The count of
+  // responses owed to R4 covers the queue, and R4 reports its own.
+  logic [N-1:0] response_unsent;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      response_unsent[e] = (entry_owed[e] != 2'd0) | (pending_beat & (pending_entry == ENTRY_W'(e)));
+    end
+  end
+
+  // ----------------------------------------------------------------------
   // Arbiters
   // ----------------------------------------------------------------------
 
@@ -498,7 +519,7 @@ module dcs_tracker
   always_comb begin
     for (int e = 0; e < N; e++) begin
       engine_request[e] = phase[e] == P_ENGINE;
-      writer_request[e] = phase[e] == P_WRITE;
+      writer_request[e] = (phase[e] == P_WRITE) & ~response_unsent[e];
       done_request[e]   = (phase[e] == P_DONE) & (entry_owed[e] == 2'd0) & ~write_unsent[e];
     end
     if (engine_take) begin
@@ -809,7 +830,9 @@ module dcs_tracker
   logic [TAG_W-1:0]    engine_side_tag;
   logic                engine_side_data;
   logic                engine_side_loaded;
+  logic                engine_side_held;
   logic                engine_side_done;
+  logic                engine_unsent;
   logic                engine_credit_free;
   logic                engine_fetch_issued;
   logic                engine_encode_load;
@@ -843,8 +866,13 @@ module dcs_tracker
 
   assign reread_seen = s3_valid & s3_reread & (s3_entry == engine_entry);
 
+  // A side response of a WRITE or FILL is a VICTIM or POISON whose sector
+  // the engine overwrites next, so the engine waits for its transfer. A
+  // READ destroys nothing and goes on once R4 has the response.
   assign engine_side_loaded = side_load & (side_load_source == SIDE_ENGINE);
-  assign engine_side_done   = ~side_busy | (side_source != SIDE_ENGINE);
+  assign engine_side_held   = side_busy & (side_source == SIDE_ENGINE);
+  assign engine_side_done   = ~engine_side_held & (engine_is_read | ~pending_side);
+  assign engine_unsent      = response_unsent[engine_entry];
 
   // commands offered by the engine
   always_comb begin
@@ -929,7 +957,7 @@ module dcs_tracker
               engine_state      <= E_REREAD;
               engine_reread_set <= 1'b1;
             end else if (~key_in_use) begin
-              engine_state <= E_TAG_WRITE;
+              engine_state <= E_ENTER;
             end else if (probe_last) begin
               engine_state <= E_NEXT;
             end else begin
@@ -976,6 +1004,12 @@ module dcs_tracker
 
         E_REREAD_WAIT: begin
           if (reread_seen) begin
+            engine_state <= E_ENTER;
+          end
+        end
+
+        E_ENTER: begin
+          if (~engine_unsent) begin
             engine_state <= E_TAG_WRITE;
           end
         end
@@ -1587,11 +1621,12 @@ module dcs_tracker
     end
   end
 
-  assign side_valid  = side_busy;
-  assign side_id     = side_id_q;
-  assign side_sector = side_sector_q;
-  assign side_status = side_status_q;
-  assign side_tag    = side_tag_q;
+  assign side_valid   = side_busy;
+  assign side_id      = side_id_q;
+  assign side_sector  = side_sector_q;
+  assign side_status  = side_status_q;
+  assign side_tag     = side_tag_q;
+  assign side_tracked = side_source == SIDE_ENGINE;
 
   always_comb begin
     case (side_data_source)
