@@ -308,6 +308,7 @@ module dcs_tracker
     E_REREAD,
     E_REREAD_WAIT,
     E_ENTER,
+    E_REFUSE,
     E_NEXT,
     E_FETCH,
     E_LAND,
@@ -815,6 +816,7 @@ module dcs_tracker
   logic [1:0]          engine_miss;
   logic [1:0]          engine_poison;
   logic [1:0]          engine_poison_owed;
+  logic [1:0]          engine_unowned;
   logic [1:0]          engine_answer;
   logic                engine_refused_set;
   logic [1:0]          engine_encode;
@@ -846,6 +848,10 @@ module dcs_tracker
   logic                map_tag_equal;
   logic                engine_map_hit;
   logic [1:0]          engine_fill_keep;
+  logic [1:0]          engine_written;
+  logic [1:0]          key_owned;
+  logic [1:0]          key_unowned;
+  logic                owner_other;
   logic                engine_has_other;
   logic                reread_seen;
   logic                engine_write_unsent;
@@ -860,6 +866,16 @@ module dcs_tracker
 
   // sectors that a FILL hit leaves as they are
   assign engine_fill_keep = ((engine_op == OP_FILL) & engine_map_hit) ? engine_valid : 2'b00;
+  assign engine_written   = engine_mask & ~engine_fill_keep;
+
+  // A poisoned sector is clean while its line's tag names the owner of the
+  // lost data. Poison with the dirty bit set marks a loss whose owner is
+  // unknown, which every reader is told of.
+  assign key_owned   = engine_poison & ~engine_dirty;
+  assign key_unowned = engine_poison & engine_dirty;
+
+  // a refused set's owner, learned from the other sector, is another line
+  assign owner_other = engine_line_valid & (engine_map_tag != engine_tag);
 
   // the other sector after a double error, unless it is faulted too
   assign engine_has_other = engine_double != 2'b11;
@@ -932,8 +948,11 @@ module dcs_tracker
         end
 
         E_START: begin
-          if (~engine_lookup & map_full) begin
-            engine_state <= E_NEXT;
+          if (~engine_lookup & map_full & engine_has_other) begin
+            engine_state      <= E_REREAD;
+            engine_reread_set <= 1'b1;
+          end else if (~engine_lookup & map_full) begin
+            engine_state <= E_REFUSE;
           end else begin
             engine_state <= E_PROBE;
           end
@@ -958,8 +977,11 @@ module dcs_tracker
               engine_reread_set <= 1'b1;
             end else if (~key_in_use) begin
               engine_state <= E_ENTER;
+            end else if (probe_last & engine_has_other) begin
+              engine_state      <= E_REREAD;
+              engine_reread_set <= 1'b1;
             end else if (probe_last) begin
-              engine_state <= E_NEXT;
+              engine_state <= E_REFUSE;
             end else begin
               engine_state <= E_PROBE;
             end
@@ -1004,7 +1026,7 @@ module dcs_tracker
 
         E_REREAD_WAIT: begin
           if (reread_seen) begin
-            engine_state <= E_ENTER;
+            engine_state <= engine_refused_set ? E_REFUSE : E_ENTER;
           end
         end
 
@@ -1012,6 +1034,10 @@ module dcs_tracker
           if (~engine_unsent) begin
             engine_state <= E_TAG_WRITE;
           end
+        end
+
+        E_REFUSE: begin
+          engine_state <= E_NEXT;
         end
 
         E_NEXT: begin
@@ -1104,6 +1130,7 @@ module dcs_tracker
         engine_invalidate  <= 1'b0;
         engine_refused_set <= 1'b0;
         engine_poison_owed <= 2'b00;
+        engine_unowned     <= 2'b00;
       end
 
       E_START: begin
@@ -1111,65 +1138,79 @@ module dcs_tracker
         engine_probes     <= '0;
         engine_final      <= engine_lookup;
         engine_next_phase <= engine_is_read ? P_DRAIN : P_WRITE;
+        // After a double error the faulted sectors are taken as lost with
+        // no known owner until the other sector names its line.
+        if (~engine_lookup) begin
+          engine_line_valid <= 1'b0;
+          engine_dirty      <= engine_double;
+          engine_valid      <= 2'b00;
+          engine_poison     <= engine_double;
+          engine_map_tag    <= '0;
+          engine_sector     <= engine_double[0];
+        end
         if (~engine_lookup & map_full) begin
           engine_refused_set <= 1'b1;
-          engine_poison_owed <= engine_double;
         end
       end
 
       E_CHECK: begin
-        engine_line_valid <= map_rdata[28];
-        engine_dirty      <= map_rdata[27:26];
-        engine_valid      <= map_rdata[25:24];
         if (~(key_in_use & key_same) & key_in_use & ~probe_last) begin
           engine_slot   <= engine_slot + 7'd1;
           engine_probes <= engine_probes + 7'd1;
         end
-        engine_poison     <= map_rdata[30:29];
         if (engine_lookup) begin
+          engine_line_valid <= map_rdata[28];
+          engine_dirty      <= map_rdata[27:26];
+          engine_valid      <= map_rdata[25:24];
+          engine_poison     <= map_rdata[30:29];
           engine_issue      <= engine_is_read ? engine_mask : 2'b11;
           engine_next_phase <= P_BEATS;
-        end else begin
-          // A new set takes the request's tag unless the other sector
-          // tells the line's tag on its second read.
-          engine_line_valid <= 1'b1;
-          engine_dirty      <= 2'b00;
-          engine_valid      <= 2'b00;
-          engine_poison     <= engine_double;
-          engine_map_tag    <= engine_tag;
-          engine_sector     <= engine_double[0];
         end
         if (~engine_lookup & key_in_use & probe_last) begin
           engine_refused_set <= 1'b1;
-          engine_poison_owed <= engine_double;
         end
       end
 
+      // second read of the other sector
       E_REREAD_WAIT: begin
         if (reread_seen & s3_double) begin
           engine_poison[engine_sector] <= 1'b1;
+          engine_dirty[engine_sector]  <= 1'b1;
         end
         if (reread_seen & ~s3_double & s3_line_valid) begin
-          engine_map_tag <= s3_tag;
+          engine_line_valid <= 1'b1;
+          engine_dirty      <= 2'b00;
+          engine_map_tag    <= s3_tag;
+        end
+      end
+
+      // refused set, answers of the faulted sectors
+      E_REFUSE: begin
+        if (engine_is_read & owner_other) begin
+          engine_miss <= engine_double;
+        end else begin
+          engine_poison_owed <= engine_double;
         end
       end
 
       E_TAG_CHECK: begin
         engine_map_tag    <= map_rdata[TAG_W-1:0];
         engine_next_phase <= engine_is_read ? P_DRAIN : P_DONE;
+        engine_unowned    <= key_unowned;
         if (engine_is_read) begin
           engine_fetch       <= engine_answer & engine_valid & {2{engine_map_hit}};
-          engine_poison_owed <= engine_answer & engine_poison & ~engine_valid & {2{engine_map_hit}};
-          engine_miss        <= engine_answer & ~((engine_valid | engine_poison) & {2{engine_map_hit}});
+          engine_poison_owed <= engine_answer & ((key_owned & ~engine_valid & {2{engine_map_hit}}) | key_unowned);
+          engine_miss        <= engine_answer & ~((engine_valid | engine_poison) & {2{engine_map_hit}}) & ~key_unowned;
         end else begin
           engine_fetch       <= engine_map_hit ? 2'b00 : (engine_valid & engine_dirty);
-          engine_poison_owed <= engine_map_hit ? 2'b00 : (engine_poison & {2{engine_line_valid}});
-          engine_poison      <= engine_map_hit ? (engine_poison & ~engine_mask) : 2'b00;
-          engine_encode      <= engine_mask & ~engine_fill_keep;
+          engine_poison_owed <= (engine_map_hit ? 2'b00 : (key_owned & {2{engine_line_valid}}))
+                              | (key_unowned & engine_written);
+          engine_poison      <= (engine_map_hit ? engine_poison : key_unowned) & ~engine_written;
+          engine_encode      <= engine_written;
           engine_invalidate  <= engine_line_valid & ~engine_map_hit;
           engine_line_valid  <= 1'b1;
           engine_valid       <= engine_map_hit ? (engine_valid | engine_mask) : engine_mask;
-          engine_dirty       <= (engine_map_hit ? (engine_dirty & ~(engine_mask & ~engine_fill_keep)) : 2'b00)
+          engine_dirty       <= ((engine_map_hit ? engine_dirty : key_unowned) & ~engine_written)
                               | ((engine_op == OP_WRITE) ? engine_mask : 2'b00);
         end
       end
@@ -1199,7 +1240,7 @@ module dcs_tracker
         end else if (engine_poison_owed != 2'b00) begin
           engine_sector      <= ~engine_poison_owed[0];
           engine_side_status <= {1'b0, ST_POISON};
-          engine_side_tag    <= (engine_is_read | engine_refused_set) ? '0 : engine_map_tag;
+          engine_side_tag    <= (engine_is_read | engine_unowned[~engine_poison_owed[0]]) ? '0 : engine_map_tag;
           engine_side_data   <= 1'b0;
         end else if (engine_encode != 2'b00) begin
           engine_sector <= ~engine_encode[0];
@@ -1738,10 +1779,11 @@ module dcs_tracker
           map_ce   = 1'b1;
           map_addr = {engine_slot, 1'b1};
         end
+        // unowned poison survives the rewrite
         E_INVALIDATE: begin
           map_ce    = 1'b1;
           map_we    = 1'b1;
-          map_wdata = {1'b1, 7'b0, engine_set};
+          map_wdata = {1'b1, engine_poison, 1'b0, engine_poison, 2'b00, engine_set};
         end
         E_TAG_WRITE: begin
           map_ce    = 1'b1;
