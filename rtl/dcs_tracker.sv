@@ -324,8 +324,9 @@ module dcs_tracker
   engine_state_t              engine_state;
   logic                       writer_busy;
 
-  // side register
+  // side register, its source kept binary like side_data_source below
   logic                       side_busy;
+  (* fsm_encoding = "none" *)
   logic [1:0]                 side_source;
   logic [ENTRY_W-1:0]         side_entry;
   logic                       side_load;
