@@ -344,6 +344,12 @@ module dcs_return_buffer
   logic [TAG_W-1:0]   next_tag;
   logic [DATA_W-1:0]  next_data;
 
+  // R4 loads a beat response exactly when one is queued or arriving, so
+  // the kind of the load is known without l2_rsp_ready.
+  logic next_beat;
+
+  assign next_beat = ~queue_empty | beat_valid;
+
   // The head's data, one-hot from the hold registers and bank outputs
   logic [DATA_W-1:0] head_data;
 
@@ -406,8 +412,8 @@ module dcs_return_buffer
       r4_sector  <= next_sector;
       r4_status  <= next_status;
       r4_tag     <= next_tag;
-      r4_beat    <= loaded_valid;
-      r4_tracked <= side_load & side_tracked;
+      r4_beat    <= next_beat;
+      r4_tracked <= ~next_beat & side_tracked;
     end
   end
 
