@@ -145,6 +145,7 @@ module dcs_tracker
   localparam logic [2:0] P_DRAIN  = 3'd4;
   localparam logic [2:0] P_DONE   = 3'd5;
   localparam logic [2:0] P_BUSY   = 3'd6;
+  localparam logic [2:0] P_SEND   = 3'd7;
 
   // side response sources
   localparam logic [1:0] SIDE_ENGINE = 2'd0;
@@ -485,7 +486,9 @@ module dcs_tracker
   // A write over a dirty sector, and the map write that enters a set, wait
   // until every beat response of the entry has been transferred, because
   // a core reset loses a VICTIM still queued or held in R4. The count of
-  // responses owed to R4 covers the queue, and R4 reports its own.
+  // responses owed to R4 covers the queue, and R4 reports its own. A WRITE
+  // or FILL waits in P_SEND, which keeps the check off the write issuer's
+  // arbiter.
   logic [N-1:0] response_unsent;
 
   always_comb begin
@@ -521,7 +524,7 @@ module dcs_tracker
   always_comb begin
     for (int e = 0; e < N; e++) begin
       engine_request[e] = phase[e] == P_ENGINE;
-      writer_request[e] = (phase[e] == P_WRITE) & ~response_unsent[e];
+      writer_request[e] = phase[e] == P_WRITE;
       done_request[e]   = (phase[e] == P_DONE) & (entry_owed[e] == 2'd0) & ~write_unsent[e];
     end
     if (engine_take) begin
@@ -1138,7 +1141,7 @@ module dcs_tracker
         engine_slot       <= engine_set[6:0];
         engine_probes     <= '0;
         engine_final      <= engine_lookup;
-        engine_next_phase <= engine_is_read ? P_DRAIN : P_WRITE;
+        engine_next_phase <= engine_is_read ? P_DRAIN : P_SEND;
         // After a double error the faulted sectors are taken as lost with
         // no known owner until the other sector names its line.
         if (~engine_lookup) begin
@@ -1312,9 +1315,16 @@ module dcs_tracker
             if (beats_complete[e]) begin
               if (entry_double[e] != 2'b00) begin
                 phase[e] <= P_ENGINE;
+              end else if (entry_op[e] == OP_READ) begin
+                phase[e] <= P_DRAIN;
               end else begin
-                phase[e] <= (entry_op[e] == OP_READ) ? P_DRAIN : P_WRITE;
+                phase[e] <= response_unsent[e] ? P_SEND : P_WRITE;
               end
+            end
+          end
+          P_SEND: begin
+            if (~response_unsent[e]) begin
+              phase[e] <= P_WRITE;
             end
           end
           P_ENGINE: begin
@@ -1347,9 +1357,6 @@ module dcs_tracker
             if (done_retire && (side_entry == ENTRY_W'(e))) begin
               phase[e] <= P_FREE;
             end
-          end
-          default: begin
-            phase[e] <= P_FREE;
           end
         endcase
       end
