@@ -25,6 +25,7 @@ module dcs_return_buffer
   input  logic [3:0]                      side_status,
   input  logic [TAG_W-1:0]                side_tag,
   input  logic [DATA_W-1:0]               side_data,
+  input  logic                            side_tracked,
   output logic                            side_taken,
 
   // identifier lookup
@@ -38,6 +39,9 @@ module dcs_return_buffer
   input  logic                            unreserve,
   output logic                            space,
   output logic                            empty,
+  output logic                            pending_beat,
+  output logic [ENTRY_W-1:0]              pending_entry,
+  output logic                            pending_side,
 
   // L2 response
   output logic                            l2_rsp_valid,
@@ -331,11 +335,20 @@ module dcs_return_buffer
   logic [3:0]         r4_status;
   logic [TAG_W-1:0]   r4_tag;
   logic [DATA_W-1:0]  r4_data;
+  logic               r4_beat;
+  logic               r4_tracked;
+  logic [ENTRY_W-1:0] r4_entry;
   logic [ID_W-1:0]    next_id;
   logic               next_sector;
   logic [3:0]         next_status;
   logic [TAG_W-1:0]   next_tag;
   logic [DATA_W-1:0]  next_data;
+
+  // R4 loads a beat response exactly when one is queued or arriving, so
+  // the kind of the load is known without l2_rsp_ready.
+  logic next_beat;
+
+  assign next_beat = ~queue_empty | beat_valid;
 
   // The head's data, one-hot from the hold registers and bank outputs
   logic [DATA_W-1:0] head_data;
@@ -388,21 +401,33 @@ module dcs_return_buffer
   // Only the fields that qualify the response are reset.
   always_ff @(posedge r4_clk) begin
     if (!rst_n) begin
-      r4_id     <= '0;
-      r4_sector <= 1'b0;
-      r4_status <= '0;
-      r4_tag    <= '0;
+      r4_id      <= '0;
+      r4_sector  <= 1'b0;
+      r4_status  <= '0;
+      r4_tag     <= '0;
+      r4_beat    <= 1'b0;
+      r4_tracked <= 1'b0;
     end else begin
-      r4_id     <= next_id;
-      r4_sector <= next_sector;
-      r4_status <= next_status;
-      r4_tag    <= next_tag;
+      r4_id      <= next_id;
+      r4_sector  <= next_sector;
+      r4_status  <= next_status;
+      r4_tag     <= next_tag;
+      r4_beat    <= next_beat;
+      r4_tracked <= ~next_beat & side_tracked;
     end
   end
 
   always_ff @(posedge r4_clk) begin
-    r4_data <= next_data;
+    r4_data  <= next_data;
+    r4_entry <= loaded_entry;
   end
+
+  // The tracker holds back writes that would destroy the only copy of a
+  // sector until the response carrying it has left R4 for L2, so R4 tells
+  // which response it holds, from flip-flops.
+  assign pending_beat  = r4_valid & r4_beat;
+  assign pending_entry = r4_entry;
+  assign pending_side  = r4_valid & r4_tracked;
 
   // Response valid falls one edge before R4 is reset, so L2 never takes a
   // response at an edge that resets the buffer.

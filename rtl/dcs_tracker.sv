@@ -85,6 +85,7 @@ module dcs_tracker
   output logic [3:0]             side_status,
   output logic [TAG_W-1:0]       side_tag,
   output logic [DATA_W-1:0]      side_data,
+  output logic                   side_tracked,
   input  logic                   side_taken,
   input  logic [ENTRY_W-1:0]     id_entry,
   output logic [ID_W-1:0]        id_value,
@@ -94,6 +95,9 @@ module dcs_tracker
   output logic                   unreserve,
   input  logic                   space,
   input  logic                   empty,
+  input  logic                   pending_beat,
+  input  logic [ENTRY_W-1:0]     pending_entry,
+  input  logic                   pending_side,
 
   // write encoder and HBM command register
   output logic                   cmd_valid,
@@ -141,6 +145,7 @@ module dcs_tracker
   localparam logic [2:0] P_DRAIN  = 3'd4;
   localparam logic [2:0] P_DONE   = 3'd5;
   localparam logic [2:0] P_BUSY   = 3'd6;
+  localparam logic [2:0] P_SEND   = 3'd7;
 
   // side response sources
   localparam logic [1:0] SIDE_ENGINE = 2'd0;
@@ -303,6 +308,8 @@ module dcs_tracker
     E_KEY_WRITE,
     E_REREAD,
     E_REREAD_WAIT,
+    E_ENTER,
+    E_REFUSE,
     E_NEXT,
     E_FETCH,
     E_LAND,
@@ -318,8 +325,9 @@ module dcs_tracker
   engine_state_t              engine_state;
   logic                       writer_busy;
 
-  // side register
+  // side register, its source kept binary like side_data_source below
   logic                       side_busy;
+  (* fsm_encoding = "none" *)
   logic [1:0]                 side_source;
   logic [ENTRY_W-1:0]         side_entry;
   logic                       side_load;
@@ -468,6 +476,24 @@ module dcs_tracker
     for (int e = 0; e < N; e++) begin
       write_unsent[e] = (write_held[0] & (write_held_entry[0] == ENTRY_W'(e)))
                       | (write_held[1] & (write_held_entry[1] == ENTRY_W'(e)));
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Responses not yet transferred to L2
+  // ----------------------------------------------------------------------
+
+  // A write over a dirty sector, and the map write that enters a set, wait
+  // until every beat response of the entry has been transferred, because
+  // a core reset loses a VICTIM still queued or held in R4. The count of
+  // responses owed to R4 covers the queue, and R4 reports its own. A WRITE
+  // or FILL waits in P_SEND, which keeps the check off the write issuer's
+  // arbiter.
+  logic [N-1:0] response_unsent;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      response_unsent[e] = (entry_owed[e] != 2'd0) | (pending_beat & (pending_entry == ENTRY_W'(e)));
     end
   end
 
@@ -794,6 +820,7 @@ module dcs_tracker
   logic [1:0]          engine_miss;
   logic [1:0]          engine_poison;
   logic [1:0]          engine_poison_owed;
+  logic [1:0]          engine_unowned;
   logic [1:0]          engine_answer;
   logic                engine_refused_set;
   logic [1:0]          engine_encode;
@@ -809,7 +836,9 @@ module dcs_tracker
   logic [TAG_W-1:0]    engine_side_tag;
   logic                engine_side_data;
   logic                engine_side_loaded;
+  logic                engine_side_held;
   logic                engine_side_done;
+  logic                engine_unsent;
   logic                engine_credit_free;
   logic                engine_fetch_issued;
   logic                engine_encode_load;
@@ -823,6 +852,10 @@ module dcs_tracker
   logic                map_tag_equal;
   logic                engine_map_hit;
   logic [1:0]          engine_fill_keep;
+  logic [1:0]          engine_written;
+  logic [1:0]          key_owned;
+  logic [1:0]          key_unowned;
+  logic                owner_other;
   logic                engine_has_other;
   logic                reread_seen;
   logic                engine_write_unsent;
@@ -837,14 +870,29 @@ module dcs_tracker
 
   // sectors that a FILL hit leaves as they are
   assign engine_fill_keep = ((engine_op == OP_FILL) & engine_map_hit) ? engine_valid : 2'b00;
+  assign engine_written   = engine_mask & ~engine_fill_keep;
+
+  // A poisoned sector is clean while its line's tag names the owner of the
+  // lost data. Poison with the dirty bit set marks a loss whose owner is
+  // unknown, which every reader is told of.
+  assign key_owned   = engine_poison & ~engine_dirty;
+  assign key_unowned = engine_poison & engine_dirty;
+
+  // a refused set's owner, learned from the other sector, is another line
+  assign owner_other = engine_line_valid & (engine_map_tag != engine_tag);
 
   // the other sector after a double error, unless it is faulted too
   assign engine_has_other = engine_double != 2'b11;
 
   assign reread_seen = s3_valid & s3_reread & (s3_entry == engine_entry);
 
+  // A side response of a WRITE or FILL is a VICTIM or POISON whose sector
+  // the engine overwrites next, so the engine waits for its transfer. A
+  // READ destroys nothing and goes on once R4 has the response.
   assign engine_side_loaded = side_load & (side_load_source == SIDE_ENGINE);
-  assign engine_side_done   = ~side_busy | (side_source != SIDE_ENGINE);
+  assign engine_side_held   = side_busy & (side_source == SIDE_ENGINE);
+  assign engine_side_done   = ~engine_side_held & (engine_is_read | ~pending_side);
+  assign engine_unsent      = response_unsent[engine_entry];
 
   // commands offered by the engine
   always_comb begin
@@ -904,8 +952,11 @@ module dcs_tracker
         end
 
         E_START: begin
-          if (~engine_lookup & map_full) begin
-            engine_state <= E_NEXT;
+          if (~engine_lookup & map_full & engine_has_other) begin
+            engine_state      <= E_REREAD;
+            engine_reread_set <= 1'b1;
+          end else if (~engine_lookup & map_full) begin
+            engine_state <= E_REFUSE;
           end else begin
             engine_state <= E_PROBE;
           end
@@ -929,9 +980,12 @@ module dcs_tracker
               engine_state      <= E_REREAD;
               engine_reread_set <= 1'b1;
             end else if (~key_in_use) begin
-              engine_state <= E_TAG_WRITE;
+              engine_state <= E_ENTER;
+            end else if (probe_last & engine_has_other) begin
+              engine_state      <= E_REREAD;
+              engine_reread_set <= 1'b1;
             end else if (probe_last) begin
-              engine_state <= E_NEXT;
+              engine_state <= E_REFUSE;
             end else begin
               engine_state <= E_PROBE;
             end
@@ -976,8 +1030,18 @@ module dcs_tracker
 
         E_REREAD_WAIT: begin
           if (reread_seen) begin
+            engine_state <= engine_refused_set ? E_REFUSE : E_ENTER;
+          end
+        end
+
+        E_ENTER: begin
+          if (~engine_unsent) begin
             engine_state <= E_TAG_WRITE;
           end
+        end
+
+        E_REFUSE: begin
+          engine_state <= E_NEXT;
         end
 
         E_NEXT: begin
@@ -1070,72 +1134,87 @@ module dcs_tracker
         engine_invalidate  <= 1'b0;
         engine_refused_set <= 1'b0;
         engine_poison_owed <= 2'b00;
+        engine_unowned     <= 2'b00;
       end
 
       E_START: begin
         engine_slot       <= engine_set[6:0];
         engine_probes     <= '0;
         engine_final      <= engine_lookup;
-        engine_next_phase <= engine_is_read ? P_DRAIN : P_WRITE;
+        engine_next_phase <= engine_is_read ? P_DRAIN : P_SEND;
+        // After a double error the faulted sectors are taken as lost with
+        // no known owner until the other sector names its line.
+        if (~engine_lookup) begin
+          engine_line_valid <= 1'b0;
+          engine_dirty      <= engine_double;
+          engine_valid      <= 2'b00;
+          engine_poison     <= engine_double;
+          engine_map_tag    <= '0;
+          engine_sector     <= engine_double[0];
+        end
         if (~engine_lookup & map_full) begin
           engine_refused_set <= 1'b1;
-          engine_poison_owed <= engine_double;
         end
       end
 
       E_CHECK: begin
-        engine_line_valid <= map_rdata[28];
-        engine_dirty      <= map_rdata[27:26];
-        engine_valid      <= map_rdata[25:24];
         if (~(key_in_use & key_same) & key_in_use & ~probe_last) begin
           engine_slot   <= engine_slot + 7'd1;
           engine_probes <= engine_probes + 7'd1;
         end
-        engine_poison     <= map_rdata[30:29];
         if (engine_lookup) begin
+          engine_line_valid <= map_rdata[28];
+          engine_dirty      <= map_rdata[27:26];
+          engine_valid      <= map_rdata[25:24];
+          engine_poison     <= map_rdata[30:29];
           engine_issue      <= engine_is_read ? engine_mask : 2'b11;
           engine_next_phase <= P_BEATS;
-        end else begin
-          // A new set takes the request's tag unless the other sector
-          // tells the line's tag on its second read.
-          engine_line_valid <= 1'b1;
-          engine_dirty      <= 2'b00;
-          engine_valid      <= 2'b00;
-          engine_poison     <= engine_double;
-          engine_map_tag    <= engine_tag;
-          engine_sector     <= engine_double[0];
         end
         if (~engine_lookup & key_in_use & probe_last) begin
           engine_refused_set <= 1'b1;
-          engine_poison_owed <= engine_double;
         end
       end
 
+      // second read of the other sector
       E_REREAD_WAIT: begin
         if (reread_seen & s3_double) begin
           engine_poison[engine_sector] <= 1'b1;
+          engine_dirty[engine_sector]  <= 1'b1;
         end
         if (reread_seen & ~s3_double & s3_line_valid) begin
-          engine_map_tag <= s3_tag;
+          engine_line_valid <= 1'b1;
+          engine_dirty      <= 2'b00;
+          engine_map_tag    <= s3_tag;
+        end
+      end
+
+      // refused set, answers of the faulted sectors
+      E_REFUSE: begin
+        if (engine_is_read & owner_other) begin
+          engine_miss <= engine_double;
+        end else begin
+          engine_poison_owed <= engine_double;
         end
       end
 
       E_TAG_CHECK: begin
         engine_map_tag    <= map_rdata[TAG_W-1:0];
         engine_next_phase <= engine_is_read ? P_DRAIN : P_DONE;
+        engine_unowned    <= key_unowned;
         if (engine_is_read) begin
           engine_fetch       <= engine_answer & engine_valid & {2{engine_map_hit}};
-          engine_poison_owed <= engine_answer & engine_poison & ~engine_valid & {2{engine_map_hit}};
-          engine_miss        <= engine_answer & ~((engine_valid | engine_poison) & {2{engine_map_hit}});
+          engine_poison_owed <= engine_answer & ((key_owned & ~engine_valid & {2{engine_map_hit}}) | key_unowned);
+          engine_miss        <= engine_answer & ~((engine_valid | engine_poison) & {2{engine_map_hit}}) & ~key_unowned;
         end else begin
           engine_fetch       <= engine_map_hit ? 2'b00 : (engine_valid & engine_dirty);
-          engine_poison_owed <= engine_map_hit ? 2'b00 : (engine_poison & {2{engine_line_valid}});
-          engine_poison      <= engine_map_hit ? (engine_poison & ~engine_mask) : 2'b00;
-          engine_encode      <= engine_mask & ~engine_fill_keep;
+          engine_poison_owed <= (engine_map_hit ? 2'b00 : (key_owned & {2{engine_line_valid}}))
+                              | (key_unowned & engine_written);
+          engine_poison      <= (engine_map_hit ? engine_poison : key_unowned) & ~engine_written;
+          engine_encode      <= engine_written;
           engine_invalidate  <= engine_line_valid & ~engine_map_hit;
           engine_line_valid  <= 1'b1;
           engine_valid       <= engine_map_hit ? (engine_valid | engine_mask) : engine_mask;
-          engine_dirty       <= (engine_map_hit ? (engine_dirty & ~(engine_mask & ~engine_fill_keep)) : 2'b00)
+          engine_dirty       <= ((engine_map_hit ? engine_dirty : key_unowned) & ~engine_written)
                               | ((engine_op == OP_WRITE) ? engine_mask : 2'b00);
         end
       end
@@ -1165,7 +1244,7 @@ module dcs_tracker
         end else if (engine_poison_owed != 2'b00) begin
           engine_sector      <= ~engine_poison_owed[0];
           engine_side_status <= {1'b0, ST_POISON};
-          engine_side_tag    <= (engine_is_read | engine_refused_set) ? '0 : engine_map_tag;
+          engine_side_tag    <= (engine_is_read | engine_unowned[~engine_poison_owed[0]]) ? '0 : engine_map_tag;
           engine_side_data   <= 1'b0;
         end else if (engine_encode != 2'b00) begin
           engine_sector <= ~engine_encode[0];
@@ -1236,9 +1315,16 @@ module dcs_tracker
             if (beats_complete[e]) begin
               if (entry_double[e] != 2'b00) begin
                 phase[e] <= P_ENGINE;
+              end else if (entry_op[e] == OP_READ) begin
+                phase[e] <= P_DRAIN;
               end else begin
-                phase[e] <= (entry_op[e] == OP_READ) ? P_DRAIN : P_WRITE;
+                phase[e] <= response_unsent[e] ? P_SEND : P_WRITE;
               end
+            end
+          end
+          P_SEND: begin
+            if (~response_unsent[e]) begin
+              phase[e] <= P_WRITE;
             end
           end
           P_ENGINE: begin
@@ -1271,9 +1357,6 @@ module dcs_tracker
             if (done_retire && (side_entry == ENTRY_W'(e))) begin
               phase[e] <= P_FREE;
             end
-          end
-          default: begin
-            phase[e] <= P_FREE;
           end
         endcase
       end
@@ -1587,11 +1670,12 @@ module dcs_tracker
     end
   end
 
-  assign side_valid  = side_busy;
-  assign side_id     = side_id_q;
-  assign side_sector = side_sector_q;
-  assign side_status = side_status_q;
-  assign side_tag    = side_tag_q;
+  assign side_valid   = side_busy;
+  assign side_id      = side_id_q;
+  assign side_sector  = side_sector_q;
+  assign side_status  = side_status_q;
+  assign side_tag     = side_tag_q;
+  assign side_tracked = side_source == SIDE_ENGINE;
 
   always_comb begin
     case (side_data_source)
@@ -1703,10 +1787,11 @@ module dcs_tracker
           map_ce   = 1'b1;
           map_addr = {engine_slot, 1'b1};
         end
+        // unowned poison survives the rewrite
         E_INVALIDATE: begin
           map_ce    = 1'b1;
           map_we    = 1'b1;
-          map_wdata = {1'b1, 7'b0, engine_set};
+          map_wdata = {1'b1, engine_poison, 1'b0, engine_poison, 2'b00, engine_set};
         end
         E_TAG_WRITE: begin
           map_ce    = 1'b1;
