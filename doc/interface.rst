@@ -432,11 +432,13 @@ does the following.
 1. A free slot is sought as for a new set. When none is free the set is
    refused: ``map_refused`` counts it, and the set stays in the normal
    format.
-2. The other sector o is read again, unless it is faulted too. If it
-   decodes cleanly and is valid and dirty, and the request has not
-   already returned it as a VICTIM, it is returned as a VICTIM with its
-   tag. A second read that cannot be decoded gets no response, and o
-   then counts as faulted too.
+2. The other sector o is read again, unless it is faulted too. On a set
+   that is not refused, o is returned as a VICTIM with its tag when it
+   decodes cleanly and is valid and dirty and the request has not
+   already returned it as a VICTIM. A refused set stays in the normal
+   format with o in HBM, so its second read returns nothing. A second
+   read that cannot be decoded gets no response, and o then counts as
+   faulted too.
 3. The owner of the faulted sectors is o's tag when o decodes cleanly
    with its line valid bit set. Otherwise the owner is unknown.
 4. A set that is not refused is entered in the map. With a known owner
@@ -444,7 +446,9 @@ does the following.
    sectors invalid and clean, and the poison bit of every faulted sector
    set. With an unknown owner it is entered with the line invalid and
    tag 0, and every faulted sector is left unowned poisoned, with its
-   poison and dirty bits set and its valid bit clear.
+   poison and dirty bits set and its valid bit clear. Entering clears
+   o's state in the normal format, so the map words are written only
+   after every VICTIM of the request has been transferred to L2.
 5. A READ answers only the sectors that were faulted at its first read,
    since the first read answered the others: POISON when the owner is
    unknown or equals the request's tag, and MISS with the owner's tag

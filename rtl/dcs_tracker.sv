@@ -402,6 +402,7 @@ module dcs_tracker
   logic read_hit;
   logic read_miss;
   logic victim_now;
+  logic reread_victim;
   logic s3_record;
 
   assign s3_normal     = s3_valid & ~s3_fallback;
@@ -413,7 +414,7 @@ module dcs_tracker
   // answers it once the set is in the map.
   assign read_hit    = ~s3_write & ~s3_reread & s3_clean & s3_line_hit & s3_sector_valid;
   assign read_miss   = ~s3_write & ~s3_reread & s3_clean & ~(s3_line_hit & s3_sector_valid);
-  assign victim_now  = s3_dirty_data & (s3_reread ? ~s3_returned : (s3_write & ~s3_line_hit));
+  assign victim_now  = s3_dirty_data & (s3_reread ? (reread_victim & ~s3_returned) : (s3_write & ~s3_line_hit));
 
   assign beat_valid  = s3_normal & (read_hit | read_miss | victim_now);
   assign beat_entry  = s3_entry;
@@ -883,6 +884,10 @@ module dcs_tracker
 
   // the other sector after a double error, unless it is faulted too
   assign engine_has_other = engine_double != 2'b11;
+
+  // A refused set stays in the normal format with the other sector's data
+  // in HBM, so its second read only names the owner and returns no VICTIM.
+  assign reread_victim = ~engine_refused_set;
 
   assign reread_seen = s3_valid & s3_reread & (s3_entry == engine_entry);
 
