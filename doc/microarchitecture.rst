@@ -33,9 +33,14 @@ default taken from the package; ``ENTRY_W`` is 6.
 2.1 Data flow
 -------------
 
-A request enters the port register of ``dcs_request`` at the L2 edge. At
-the head of the queue it is checked against the live entries' sets,
-given a tracker entry, written to the tracker register file (its address,
+A request enters one of the three slots of the request queue in
+``dcs_request`` at the L2 edge. In the next cycle the new slot is
+checked against the live entries' sets and the slots ahead of it, so a
+request can be allocated in its second cycle, and a head that collided
+is checked again in any cycle without a new slot. Two slots are in use
+at the full rate, and the third lets ``l2_req_ready`` come from a
+flip-flop that is set while a slot will be free. At the head of the
+queue the request is given a tracker entry, written to the tracker register file (its address,
 identifier and mask) and, for a WRITE or FILL, its data is written to the
 write buffer at ``{entry, sector}``. A request whose home bit is set goes
 to the fallback engine in ``dcs_tracker``; any other issues its HBM reads
