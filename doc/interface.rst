@@ -346,7 +346,11 @@ response is queued and no beat needs it, so they never delay a beat.
 --------------
 
 A slice accepts one request transfer per cycle and issues one HBM command
-per cycle, so it decodes at most one beat per cycle. A two-sector READ
+per cycle, so it decodes at most one beat per cycle. READs and CONFIGs
+to distinct sets are taken one transfer per cycle while entries are
+free. The two transfers of a two-sector WRITE or FILL are allocated
+together, so a run of them is taken at two transfers in three cycles,
+which is above the rate that their four HBM commands allow. A two-sector READ
 holds its entry for the read return latency plus about eight cycles, so
 with a return latency L the sustained rate of two-sector READs to
 distinct sets, with L2 always ready, is about
