@@ -346,8 +346,8 @@ response is queued and no beat needs it, so they never delay a beat.
 --------------
 
 A slice accepts one request transfer per cycle and issues one HBM command
-per cycle, so it decodes at most one beat per cycle. READs and CONFIGs
-to distinct sets are taken one transfer per cycle while entries are
+per cycle, so it decodes at most one beat per cycle. READs to distinct
+sets are taken one transfer per cycle while entries are
 free. The two transfers of a two-sector WRITE or FILL are allocated
 together, so a run of them is taken at two transfers in three cycles,
 which is above the rate that their four HBM commands allow. A two-sector READ
