@@ -353,9 +353,10 @@ so a run of them is taken at two transfers in three cycles, which is
 above the rate that their four HBM commands allow. A two-sector READ
 holds its entry for the read return latency plus about eight cycles, so
 with a return latency L the sustained rate of two-sector READs to
-distinct sets, with L2 always ready, is about ``min(1, 2 * TRACKER_LINES
-/ (L + 8))`` beats per cycle. The bench's controller model presents each
-read's beat 96 cycles after the cycle in which it took the command.
+distinct sets, with L2 always ready, is about
+``min(1, 2 * TRACKER_LINES / (L + 8))`` beats per cycle. The bench's
+controller model presents each read's beat 96 cycles after the cycle in
+which it took the command.
 
 5 Fallback format
 =================
