@@ -249,6 +249,13 @@ module dcs_ref;
     return map.exists(set);
   endfunction
 
+  function automatic logic home_taken(input logic [6:0] home);
+    foreach (map[set])
+      if (set[6:0] == home)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic void count_codec(input int corrected, input int uncorrectable);
     codec_corrected     += corrected;
     codec_uncorrectable += uncorrectable;
@@ -471,10 +478,10 @@ module dcs_ref;
     end
   endfunction
 
-  // A double error in a normal beat. The set enters the map under the tag
-  // of the other sector when that sector can tell it, else the request's,
-  // with its faulted sectors poisoned, and the request is completed on the
-  // new entry.
+  // A double error in a normal beat. The other sector is read again for
+  // the line's owner. A free slot takes the set: under the owner's tag, or
+  // with the line invalid and the faulted sectors unowned (poison and dirty
+  // both set) when no owner can be learned. A refused set keeps no state.
   function automatic void double_error(input logic [1:0] op, input logic [7:0] id, input logic [23:0] set,
                                        input logic [18:0] tag, input logic [1:0] mask, input logic [255:0] data [2],
                                        input logic [1:0] faulted, input logic [1:0] returned,
@@ -483,21 +490,16 @@ module dcs_ref;
     map_entry_t  entry;
     logic [1:0]  poisoned;
     logic        other;
-    logic [18:0] line_tag;
+    logic        owned;
+    logic [18:0] owner;
+    logic        entered;
 
-    // refused: the faulted sectors are answered POISON in the normal format
-    if (!slot_free()) begin
-      for (int s = 0; s < 2; s++)
-        if (faulted[s])
-          answer(id, 1'(s), POISON, 1'b0, '0, '0, ORDER_SIDE);
-      if (op != 2'd0)
-        sector_rule(op, set, tag, mask, data, matched, present);
-      return;
-    end
+    entered = slot_free();
 
     // second read of the other sector
     poisoned = faulted;
-    line_tag = tag;
+    owned    = 1'b0;
+    owner    = '0;
     if (faulted != 2'b11) begin
       other = faulted[0];
       reads_second[other] = 1'b1;
@@ -508,21 +510,43 @@ module dcs_ref;
         if (beat.fields[276] && beat.fields[277] && !returned[other])
           answer(id, other, VICTIM, beat.outcome == CORRECTED, beat.fields[274:256], beat.fields[255:0],
                  ORDER_REREAD);
-        if (beat.fields[275])
-          line_tag = beat.fields[274:256];
+        owned = beat.fields[275];
+        owner = beat.fields[275] ? beat.fields[274:256] : '0;
       end
     end
 
-    entry            = '0;
-    entry.line_valid = 1'b1;
-    entry.tag        = line_tag;
-    entry.poison     = poisoned;
-    map[set]         = entry;
+    // refused: answered in the normal format, which then keeps no record
+    if (!entered) begin
+      for (int s = 0; s < 2; s++) begin
+        if (faulted[s]) begin
+          if (op != 2'd0)
+            answer(id, 1'(s), POISON, 1'b0, owner, '0, ORDER_SIDE);
+          else if (owned && owner != tag)
+            answer(id, 1'(s), MISS, 1'b0, owner, '0, ORDER_SIDE);
+          else
+            answer(id, 1'(s), POISON, 1'b0, '0, '0, ORDER_SIDE);
+        end
+      end
+      if (op != 2'd0)
+        sector_rule(op, set, tag, mask, data, matched, present);
+      return;
+    end
+
+    entry        = '0;
+    entry.poison = poisoned;
+    if (owned) begin
+      entry.line_valid = 1'b1;
+      entry.tag        = owner;
+    end else begin
+      entry.dirty = poisoned;
+    end
+    map[set] = entry;
 
     if (op == 2'd0) begin
       for (int s = 0; s < 2; s++)
         if (faulted[s])
-          answer(id, 1'(s), line_tag == tag ? POISON : MISS, 1'b0, line_tag == tag ? '0 : line_tag, '0, ORDER_SIDE);
+          answer(id, 1'(s), owned && owner != tag ? MISS : POISON, 1'b0, owned && owner != tag ? owner : '0, '0,
+                 ORDER_SIDE);
     end else begin
       fallback_update(op, id, set, tag, mask, data);
     end
@@ -531,6 +555,11 @@ module dcs_ref;
   // ----------------------------------------------------------------------
   // Fallback format
   // ----------------------------------------------------------------------
+
+  // A poisoned sector whose owner is not known carries its dirty bit too
+  function automatic logic unowned(input map_entry_t entry, input logic sector);
+    return entry.poison[sector] && entry.dirty[sector];
+  endfunction
 
   function automatic void fallback_read(input logic [7:0] id, input logic [23:0] set, input logic [18:0] tag,
                                         input logic [1:0] mask);
@@ -542,7 +571,9 @@ module dcs_ref;
     entry = map[set];
     for (int s = 0; s < 2; s++) begin
       if (mask[s]) begin
-        if (entry.line_valid && entry.valid[s] && entry.tag == tag) begin
+        if (unowned(entry, 1'(s))) begin
+          answer(id, 1'(s), POISON, 1'b0, '0, '0, ORDER_SIDE);
+        end else if (entry.line_valid && entry.valid[s] && entry.tag == tag) begin
           reads_fallback[s] = 1'b1;
           data = decode72x4(stored(set, 1'(s)), corrected, uncorrectable);
           count_codec(corrected, uncorrectable);
@@ -566,7 +597,9 @@ module dcs_ref;
   endfunction
 
   // On a miss the dirty sectors come back as VICTIMs, and the poisoned
-  // ones and those that the codec cannot decode as POISON with the line's tag
+  // ones and those that the codec cannot decode as POISON with the line's
+  // tag. An unowned sector is answered POISON with tag 0 when the mask
+  // covers it, hit or miss, and is otherwise left as it is.
   function automatic void fallback_update(input logic [1:0] op, input logic [7:0] id, input logic [23:0] set,
                                           input logic [18:0] tag, input logic [1:0] mask, input logic [255:0] data [2]);
     map_entry_t   entry;
@@ -577,19 +610,20 @@ module dcs_ref;
 
     entry = map[set];
     hit   = entry.line_valid && entry.tag == tag;
-    if (!hit) begin
-      for (int s = 0; s < 2; s++) begin
-        if (entry.line_valid && entry.valid[s] && entry.dirty[s]) begin
-          reads_fallback[s] = 1'b1;
-          victim = decode72x4(stored(set, 1'(s)), corrected, uncorrectable);
-          count_codec(corrected, uncorrectable);
-          if (uncorrectable != 0)
-            answer(id, 1'(s), POISON, 1'b0, entry.tag, '0, ORDER_SIDE);
-          else
-            answer(id, 1'(s), VICTIM, corrected != 0, entry.tag, victim, ORDER_SIDE);
-        end else if (entry.line_valid && entry.poison[s]) begin
+    for (int s = 0; s < 2; s++) begin
+      if (unowned(entry, 1'(s))) begin
+        if (mask[s])
+          answer(id, 1'(s), POISON, 1'b0, '0, '0, ORDER_SIDE);
+      end else if (!hit && entry.line_valid && entry.valid[s] && entry.dirty[s]) begin
+        reads_fallback[s] = 1'b1;
+        victim = decode72x4(stored(set, 1'(s)), corrected, uncorrectable);
+        count_codec(corrected, uncorrectable);
+        if (uncorrectable != 0)
           answer(id, 1'(s), POISON, 1'b0, entry.tag, '0, ORDER_SIDE);
-        end
+        else
+          answer(id, 1'(s), VICTIM, corrected != 0, entry.tag, victim, ORDER_SIDE);
+      end else if (!hit && entry.line_valid && entry.poison[s]) begin
+        answer(id, 1'(s), POISON, 1'b0, entry.tag, '0, ORDER_SIDE);
       end
     end
     fallback_install(op, set, tag, mask, data, hit);
@@ -601,6 +635,12 @@ module dcs_ref;
     map_entry_t entry;
 
     entry = hit ? map[set] : map_entry_t'(0);
+    for (int s = 0; s < 2; s++) begin
+      if (!hit && !mask[s] && unowned(map[set], 1'(s))) begin
+        entry.poison[s] = 1'b1;
+        entry.dirty[s]  = 1'b1;
+      end
+    end
     entry.line_valid = 1'b1;
     entry.tag        = tag;
     for (int s = 0; s < 2; s++) begin
