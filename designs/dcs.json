@@ -70,7 +70,11 @@
       "+test=power_up +macro_init=random",
       "+test=mbist_clear",
       "+test=held_write",
-      "+test=cut_fallback"
+      "+test=cut_fallback",
+      "+test=reset_victim,reset_poison",
+      "+test=poison_owner",
+      "+test=request_rate",
+      "+test=mbist_refused_fail +macro_fault=u_slice_5. +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -270,6 +270,7 @@ module dcs_tb;
   int           config_served  [8];
   logic [31:0]  config_read    [8];
   logic         slice_cut      [8];
+  logic         reset_wanted   [8];
 
   for (genvar s = 0; s < 8; s++) begin : g_slice
     dcs_tb_slice u_env (
@@ -314,7 +315,8 @@ module dcs_tb;
       .config_request      (config_request[s]),
       .config_served       (config_served[s]),
       .config_read         (config_read[s]),
-      .cut                 (slice_cut[s])
+      .cut                 (slice_cut[s]),
+      .reset_wanted        (reset_wanted[s])
     );
   end
 
@@ -737,7 +739,8 @@ module dcs_tb;
     ready_high_time = -1.0;
   endtask
 
-  // The fail flags are unknown until the first run, since rst_n keeps them
+  // The fail flags are unknown until the first run or refusal, since rst_n
+  // keeps them
   task automatic check_status(input mbist_status_t status, input logic refused, input logic done,
                               input logic [47:0] fail, input logic run_seen, input string what);
     if (status.busy || status.refused != refused || status.done != done || run_seen && status.fail != fail)
@@ -750,13 +753,15 @@ module dcs_tb;
   // ----------------------------------------------------------------------
 
   string        macro_init;
+  longint       released;
 
   // With +macro_init the macros start full of random bits or ones, and no
   // set may be found in any map after the reset.
   task automatic power_up();
     repeat (10) @(posedge clk);
     #(period_ns * 0.4);
-    rst_n = 1'b1;
+    rst_n    = 1'b1;
+    released = cycle;
     @(negedge tap_tck);
     tap_trst_n = 1'b1;
     tap_idle(1);
@@ -871,7 +876,7 @@ module dcs_tb;
     config_settle(0, 8'h1C, 32'd1, 32'hFF);
     mbist_write({2'b01, all});
     mbist_wait(status, busy_seen);
-    check_status(status, 1'b1, 1'b1, 48'd0, 1'b0, "after a start with a set in the map");
+    check_status(status, 1'b1, 1'b1, 48'd0, 1'b1, "after a start with a set in the map");
     dr_pause = 29;
     mbist_write({2'b00, 48'h1234_5678_9ABC});
     dr_pause = 0;
@@ -1092,6 +1097,69 @@ module dcs_tb;
     $display("%s %s", name, total_errors() == 0 ? "PASS" : "FAIL");
   endtask
 
+  // A refused run leaves no fail flags: first at power-up as it comes, with
+  // a set entered in slice 3's map, then after a run with failures
+  task automatic test_mbist_refused_fail();
+    mbist_status_t status;
+    logic          busy_seen;
+    logic [47:0]   all;
+
+    all = '1;
+    start_phase("fallback_one", 8'h08);
+    while (cycle < released + 400)
+      @(posedge clk);
+    mbist_write({2'b01, all});
+    mbist_wait(status, busy_seen);
+    check_status(status, 1'b1, 1'b1, 48'd0, 1'b1, "of a start refused after power-up");
+    finish_phases();
+    config_settle(0, 8'h1C, 32'd1, 32'hFF);
+    mbist_write({2'b00, all});
+
+    if (faulty == 0)
+      top_fail("bench: mbist_refused_fail needs failing macros, run it with +macro_fault=u_slice_N.");
+    map_clear(8'h08);
+    mbist_write({2'b01, all});
+    mbist_wait(status, busy_seen);
+    check_status(status, 1'b0, 1'b1, faulty, 1'b1, "after a run with failing macros");
+    mbist_write({2'b00, all});
+    run_phase("fallback_one", 8'h08);
+    config_settle(0, 8'h1C, 32'd1, 32'hFF);
+    mbist_write({2'b01, all});
+    mbist_wait(status, busy_seen);
+    check_status(status, 1'b1, 1'b1, 48'd0, 1'b1, "of a start refused after a run with failing macros");
+    mbist_write({2'b00, all});
+    check_registers(1'b1);
+  endtask
+
+  // every entry free after a reset
+  task automatic test_request_rate();
+    core_reset(4);
+    run_phase("request_rate", 8'hFF);
+  endtask
+
+  // rst_n for two cycles once every slice has its request waiting
+  task automatic reset_phase(input logic [127:0] name);
+    start_phase(name, 8'hFF);
+    #1;
+    for (int s = 0; s < 8; s++)
+      wait (reset_wanted[s]);
+    core_reset(2);
+    finish_phases();
+  endtask
+
+  task automatic test_reset_victim();
+    reset_phase("reset_victim");
+    reset_phase("victim_fallback");
+    check_registers(1'b1);
+  endtask
+
+  task automatic test_poison_owner();
+    run_phase("poison_owner", 8'hFF);
+    check_registers(1'b1);
+    map_clear(8'hFF);
+    check_registers(1'b1);
+  endtask
+
   task automatic test_workload();
     int rate;
     int lowest;
@@ -1139,6 +1207,11 @@ module dcs_tb;
       "cut_m4":        test_cut("CUT_M4", "cut_m4", 4);
       "cut_m5":        test_cut("CUT_M5", "cut_m5", 5);
       "cut_m5d":       test_cut("CUT_M5D", "cut_m5d", 6);
+      "reset_victim":  test_reset_victim();
+      "reset_poison":  begin reset_phase("reset_poison"); check_registers(1'b1); end
+      "poison_owner":  test_poison_owner();
+      "request_rate":  test_request_rate();
+      "mbist_refused_fail": test_mbist_refused_fail();
       default:         top_fail($sformatf("no test %s", name));
     endcase
   endtask

@@ -51,7 +51,8 @@ module dcs_tb_slice (
   input  int           config_request,
   output int           config_served,
   output logic [31:0]  config_read,
-  output logic         cut
+  output logic         cut,
+  output logic         reset_wanted
 );
 
   // Kept as a module of its own, because eight copies flattened into the
@@ -180,6 +181,7 @@ module dcs_tb_slice (
 
   // HBM model
   logic [287:0] memory [logic [24:0]];
+  int           read_latency;
   return_t      returns [$];
   return_t      driven;
   logic         tag_busy [128];
@@ -260,8 +262,10 @@ module dcs_tb_slice (
   int           strict_checked;
   int           late_checked;
 
-  // sets entered by each live request
+  // sets entered by each live request, and the map entry met by each
   logic         live_entered [256];
+  logic         live_mapped [256];
+  map_entry_t   live_prior [256];
 
   // writes acknowledged by DONE that a reset cut short
   logic         done_seen [256];
@@ -283,6 +287,27 @@ module dcs_tb_slice (
   logic         judged [256];
   response_t    observed [$];
   judged_t      judged_reads [$];
+
+  // directed cases: responses and transfer cycles recorded for their checks
+  typedef struct packed {
+    logic [23:0]  set;
+    logic [1:0]   op;
+    logic [18:0]  asked;
+    logic         sector;
+    logic [2:0]   status;
+    logic [18:0]  tag;
+    logic [255:0] data;
+  } seen_t;
+
+  logic         seeing;
+  seen_t        seen [$];
+  logic         timing;
+  longint       transfer_at [$];
+  longint       hbm_read_at [$];
+  longint       reset_at;
+  logic [3:0]   reset_rsp_status;
+  logic [7:0]   reset_rsp_id;
+  logic         reset_rsp_valid;
 
   // ----------------------------------------------------------------------
   // Start values
@@ -323,6 +348,7 @@ module dcs_tb_slice (
     epoch           = 0;
     driven          = '0;
     cmd_mode        = 0;
+    read_latency    = HBM_LATENCY;
     stale_end       = 0;
     stale_beats     = 0;
     reads_seen      = 0;
@@ -350,6 +376,7 @@ module dcs_tb_slice (
     strict_checked  = 0;
     late_checked    = 0;
     cut             = 1'b0;
+    reset_wanted    = 1'b0;
     cut_at          = -1;
     ready_low_from  = -1;
     watch_set       = '0;
@@ -362,6 +389,12 @@ module dcs_tb_slice (
     judging         = 1'b0;
     write_waiting   = 1'b0;
     waiting_at_reset = 1'b0;
+    seeing          = 1'b0;
+    timing          = 1'b0;
+    reset_at        = -1;
+    reset_rsp_valid = 1'b0;
+    reset_rsp_status = '0;
+    reset_rsp_id    = '0;
     for (int i = 0; i < 8; i++)
       beat_needed[i] = 1'b0;
     if (!$value$plusargs("corrupt_read=%d", corrupt_read))
@@ -706,6 +739,8 @@ module dcs_tb_slice (
       return;
     end
 
+    live_mapped[id]  = u_ref.in_map(item.addr[23:0]);
+    live_prior[id]   = u_ref.entry_of(item.addr[23:0]);
     live_entered[id] = !u_ref.in_map(item.addr[23:0]);
     u_ref.request(item.op, id, item.addr, item.mask, current_data[0], current_data[1]);
     live_entered[id] &= u_ref.in_map(item.addr[23:0]);
@@ -751,10 +786,16 @@ module dcs_tb_slice (
   // A reset loses the request; the array keeps the writes that were issued.
   // A set that the request entered in the map may or may not be there. A
   // WRITE or FILL whose DONE has gone out is not lost: its writes must still
-  // reach HBM, so the model keeps them.
+  // reach HBM, so the model keeps them. A fallback WRITE or FILL that still
+  // owed a VICTIM or POISON has not touched the map, so the set keeps the
+  // entry that the request met.
   function automatic void lose(input logic [7:0] id);
+    logic owed;
     if (live_op[id] != OP_CONFIG && live_entered[id])
       unsure_sets++;
+    owed = 1'b0;
+    for (int s = 0; s < 2; s++)
+      owed |= expect_valid[key_of(id, 1'(s), ST_VICTIM)] || expect_valid[key_of(id, 1'(s), ST_POISON)];
     for (int s = 0; s < 2; s++)
       for (int k = 0; k < 8; k++)
         expect_valid[key_of(id, 1'(s), 3'(k))] = 1'b0;
@@ -766,6 +807,8 @@ module dcs_tb_slice (
     end else if (live_op[id] != OP_READ || u_ref.in_map(live_set[id])) begin
       for (int s = 0; s < 2; s++)
         u_ref.store(live_set[id], 1'(s), peek(live_set[id], 1'(s)));
+      if (live_op[id] != OP_READ && live_mapped[id] && owed)
+        u_ref.settle(live_set[id], live_prior[id], peek(live_set[id], 1'b0), peek(live_set[id], 1'b1));
     end
     want_writes[id].delete();
     live[id]    = 1'b0;
@@ -790,8 +833,10 @@ module dcs_tb_slice (
     if (tag_busy[tag])
       fail($sformatf("HBM read tag %02h reused while its beat is in flight", tag));
     tag_busy[tag] = 1'b1;
+    if (timing)
+      hbm_read_at.push_back(cycle);
 
-    item.due    = cycle + HBM_LATENCY;
+    item.due    = cycle + read_latency;
     item.tag    = tag;
     item.data   = peek(set, sector);
     item.id     = '0;
@@ -849,6 +894,10 @@ module dcs_tb_slice (
             wanted = want_writes[id][j];
             want_writes[id].delete(j);
             found = 1'b1;
+            for (int s = 0; s < 2; s++)
+              if (expect_valid[key_of(id, 1'(s), ST_VICTIM)] || expect_valid[key_of(id, 1'(s), ST_POISON)])
+                fail($sformatf("HBM write of set %06h sector %0d by id %0d before its %s of sector %0d was taken by L2",
+                               set, sector, id, expect_valid[key_of(id, 1'(s), ST_VICTIM)] ? "VICTIM" : "POISON", s));
             if (wanted.beat != beat) begin
               fail($sformatf("HBM write mismatch, id %0d set %06h sector %0d", id, set, sector));
               $display("  expected %s", fields_of(wanted.beat));
@@ -911,6 +960,9 @@ module dcs_tb_slice (
     key  = key_of(l2_rsp_id, l2_rsp_sector, l2_rsp_status[2:0]);
     id   = l2_rsp_id;
     what = describe(key);
+    if (seeing && live[id])
+      seen.push_back({live_set[id], live_op[id], live_tag[id], l2_rsp_sector, l2_rsp_status[2:0], l2_rsp_tag,
+                      l2_rsp_data});
     if (live[id] && judged[id]) begin
       observed.push_back({l2_rsp_id, l2_rsp_sector, l2_rsp_status, l2_rsp_tag, l2_rsp_data, ORDER_SIDE});
       answered++;
@@ -1047,6 +1099,13 @@ module dcs_tb_slice (
     held = !sync_second;
     if (rst_n && !sync_first)
       release_cycle = cycle;
+
+    // the response on the port as rst_n is first sampled low
+    if (!rst_n && sync_first) begin
+      reset_rsp_valid  = l2_rsp_valid && !l2_rsp_ready;
+      reset_rsp_id     = l2_rsp_id;
+      reset_rsp_status = l2_rsp_status;
+    end
     sync_second = sync_first;
     sync_first  = rst_n;
 
@@ -1057,8 +1116,10 @@ module dcs_tb_slice (
 
     // reset and quiet time
     if (held) begin
-      if (!in_reset && reset_seen)
+      if (!in_reset && reset_seen) begin
+        reset_at = cycle;
         reset_asserted();
+      end
       if (l2_req_ready || l2_rsp_valid || hbm_cmd_valid)
         fail("a ready or valid output is high in reset");
       in_reset   = 1'b1;
@@ -1133,6 +1194,8 @@ module dcs_tb_slice (
         fail("request transfer in reset");
       if (first_accept_cycle < 0)
         first_accept_cycle = cycle;
+      if (timing)
+        transfer_at.push_back(cycle);
       if (!second_transfer)
         accept(current, l2_req_id);
       if (current.op != OP_READ && current.op != OP_CONFIG && current.mask == 2'b11 && !second_transfer) begin
@@ -1421,6 +1484,11 @@ module dcs_tb_slice (
       "cut_m4":          sweep_kind = CUT_M4;
       "cut_m5":          sweep_kind = CUT_M5;
       "cut_m5d":         sweep_kind = CUT_M5D;
+      "reset_victim":    reset_victim();
+      "victim_fallback": victim_fallback();
+      "reset_poison":    reset_poison();
+      "poison_owner":    poison_owner();
+      "request_rate":    request_rate();
       "clear_after":     clear_after();
       "clear_model_map": u_ref.clear_map();
       "idle":            wait_idle(200000);
@@ -2728,6 +2796,375 @@ module dcs_tb_slice (
     if (kind != CUT_M5 && kind != CUT_M5D && (cut_lines[0] + cut_lines[2] == 0 || cut_lines[1] == 0) && errors == 0)
       fail($sformatf("bench: every reset of the %s sweep fell on the same side of the map update", cut_name(kind)));
     drop_on_reset = 1'b0;
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Directed cases
+  // ----------------------------------------------------------------------
+
+  function automatic string status_name(input logic [2:0] status);
+    case (status)
+      ST_HIT:    return "HIT";
+      ST_MISS:   return "MISS";
+      ST_VICTIM: return "VICTIM";
+      ST_DONE:   return "DONE";
+      ST_POISON: return "POISON";
+      ST_CONFIG: return "CONFIG";
+      default:   return $sformatf("code %0d", status);
+    endcase
+  endfunction
+
+  function automatic void show_seen();
+    if (seen.size() == 0)
+      $display("  no response");
+    foreach (seen[i])
+      $display("  seen: set %06h op %0d tag %05h, sector %0d %s with tag %05h", seen[i].set, seen[i].op,
+               seen[i].asked, seen[i].sector, status_name(seen[i].status), seen[i].tag);
+  endfunction
+
+  // one request, alone on the slice, with every response recorded
+  task automatic directed(input logic [1:0] op, input logic [23:0] set, input logic [18:0] tag,
+                          input logic [1:0] mask);
+    seen.delete();
+    seeing = 1'b1;
+    issue(op, set, tag, mask);
+    wait_idle(20000);
+    seeing = 1'b0;
+  endtask
+
+  // The response of the last directed request for a sector and kind, with
+  // its tag and, when asked, its data
+  function automatic void expect_seen(input string what, input logic sector, input logic [2:0] status,
+                                      input logic [18:0] tag, input logic [255:0] data, input logic with_data);
+    foreach (seen[i]) begin
+      if (seen[i].sector == sector && seen[i].status == status) begin
+        if (seen[i].tag != tag) begin
+          fail($sformatf("%s: %s for sector %0d with tag %05h, expected tag %05h", what, status_name(status), sector,
+                         seen[i].tag, tag));
+          show_seen();
+        end else if (with_data && seen[i].data != data) begin
+          fail($sformatf("%s: %s for sector %0d with tag %05h and data %064h, expected data %064h", what,
+                         status_name(status), sector, tag, seen[i].data, data));
+        end
+        return;
+      end
+    end
+    fail($sformatf("%s: no %s for sector %0d", what, status_name(status), sector));
+    show_seen();
+  endfunction
+
+  function automatic void expect_count(input string what, input int count);
+    if (seen.size() != count) begin
+      fail($sformatf("%s: %0d responses, expected %0d", what, seen.size(), count));
+      show_seen();
+    end
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Core reset while a VICTIM or POISON waits for L2
+  // ----------------------------------------------------------------------
+
+  localparam logic [18:0] LINE_A = 19'h500;
+  localparam logic [18:0] LINE_B = 19'h501;
+  localparam logic [18:0] LINE_C = 19'h502;
+
+  // L2 holds l2_rsp_ready low from before the request on, and rst_n is
+  // wanted from a given number of cycles after its acceptance. The top
+  // asserts it once every slice wants it. A VICTIM or POISON of the request
+  // must then wait on l2_rsp_* as the reset falls. The controller returns
+  // reads in four cycles here.
+  task automatic cut_stalled(input string what, input logic [1:0] op, input logic [23:0] set,
+                             input logic [18:0] tag, input logic [1:0] mask, input int offset);
+    longint limit;
+    string  first;
+
+    rsp_mode          = 3;
+    read_latency      = 4;
+    drop_on_reset     = 1'b1;
+    watch_set         = set;
+    watch_accept      = -1;
+    watch_first_write = -1;
+    watch_done        = -1;
+    watch_armed       = 1'b1;
+    issue(op, set, tag, mask);
+    limit = cycle + 2000;
+    while (watch_accept < 0 && cycle < limit)
+      @(posedge clk);
+    while (cycle < watch_accept + offset)
+      @(posedge clk);
+    reset_wanted = 1'b1;
+    limit        = cycle + 4000;
+    while (!in_reset && cycle < limit)
+      @(posedge clk);
+    reset_wanted = 1'b0;
+    while (in_reset)
+      @(posedge clk);
+    while (cycle < quiet_end + 2)
+      @(posedge clk);
+    rsp_mode      = 0;
+    read_latency  = HBM_LATENCY;
+    drop_on_reset = 1'b0;
+    check_acked();
+
+    if (reset_at < watch_accept + offset || !reset_rsp_valid || reset_rsp_id != watch_id ||
+        !(reset_rsp_status[2:0] inside {ST_VICTIM, ST_POISON}))
+      fail($sformatf("bench: %s: rst_n %0d cycles after acceptance found no VICTIM or POISON of it waiting on L2",
+                     what, reset_at - watch_accept));
+    if (watch_first_write < 0)
+      first = "none";
+    else
+      first = $sformatf("%0d cycles after acceptance", watch_first_write - watch_accept);
+    $display("slice %0d: %s cut by rst_n %0d cycles after acceptance, with %s waiting on L2; first HBM write %s",
+             index, what, reset_at - watch_accept, status_name(reset_rsp_status[2:0]), first);
+  endtask
+
+  // WRITE A of both sectors has its DONE, then WRITE B of the set waits
+  // with its VICTIMs for L2. After the reset A is still in HBM.
+  task automatic reset_victim();
+    logic [23:0]  set;
+    logic [287:0] beat;
+    logic [255:0] kept [2];
+    string        what;
+
+    next_region();
+    set = region_set(0);
+    preload(set, LINE_A, 1'b1, 2'b11, 2'b00);
+    directed(OP_WRITE, set, LINE_A, 2'b11);
+    expect_count("WRITE A", 1);
+    for (int s = 0; s < 2; s++) begin
+      beat    = u_ref.stored(set, 1'(s));
+      kept[s] = beat[255:0];
+    end
+
+    cut_stalled("normal-format WRITE B", OP_WRITE, set, LINE_B, 2'b11, 40);
+    what = "READ A after rst_n cut a WRITE B whose VICTIMs were not taken";
+    directed(OP_READ, set, LINE_A, 2'b11);
+    expect_seen(what, 1'b0, ST_HIT, LINE_A, kept[0], 1'b1);
+    expect_seen(what, 1'b1, ST_HIT, LINE_A, kept[1], 1'b1);
+    expect_count(what, 2);
+  endtask
+
+  // Line A in the map with sector 0 dirty; a fallback WRITE B misses and
+  // waits with its VICTIM for L2. After the reset the map still holds A.
+  task automatic victim_fallback();
+    logic [23:0]  set;
+    logic [255:0] kept;
+    int           corrected;
+    int           uncorrectable;
+    string        what;
+
+    next_region();
+    set = region_set(0);
+    preload(set, LINE_A, 1'b1, 2'b11, 2'b01);
+    flip_two(set, 1'b0);
+    directed(OP_READ, set, LINE_A, 2'b01);
+    expect_seen("READ A of a faulted sector", 1'b0, ST_POISON, '0, '0, 1'b0);
+    directed(OP_WRITE, set, LINE_A, 2'b01);
+    expect_count("WRITE A of the poisoned sector", 1);
+    kept = u_ref.decode72x4(u_ref.stored(set, 1'b0), corrected, uncorrectable);
+
+    cut_stalled("fallback WRITE B", OP_WRITE, set, LINE_B, 2'b11, 400);
+    what = "READ A after rst_n cut a fallback WRITE B whose VICTIM was not taken";
+    directed(OP_READ, set, LINE_A, 2'b11);
+    expect_seen(what, 1'b0, ST_HIT, LINE_A, kept, 1'b1);
+    expect_seen(what, 1'b1, ST_MISS, LINE_A, '0, 1'b0);
+    expect_count(what, 2);
+  endtask
+
+  // Line B with sector 0 dirty and beyond repair enters the map under B;
+  // a fallback WRITE C waits with the POISON of sector 0 for L2. After the
+  // reset B's readers are still told.
+  task automatic reset_poison();
+    logic [23:0] set;
+    string       what;
+
+    next_region();
+    set = region_set(0);
+    preload(set, LINE_B, 1'b1, 2'b11, 2'b01);
+    flip_two(set, 1'b0);
+    directed(OP_READ, set, LINE_A, 2'b01);
+    expect_seen("READ A of B's faulted sector", 1'b0, ST_MISS, LINE_B, '0, 1'b0);
+
+    cut_stalled("fallback WRITE C", OP_WRITE, set, LINE_C, 2'b11, 400);
+    what = "READ B after rst_n cut a WRITE C whose POISON was not taken";
+    directed(OP_READ, set, LINE_B, 2'b01);
+    expect_seen(what, 1'b0, ST_POISON, '0, '0, 1'b0);
+    expect_count(what, 1);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Double-error losses reported to their own line
+  // ----------------------------------------------------------------------
+
+  task automatic poison_owner();
+    logic [23:0]  set;
+    logic [18:0]  line_a;
+    logic [18:0]  line_b;
+    logic [18:0]  line_c;
+    logic [287:0] victim;
+    logic [31:0]  status;
+    int           fill;
+    int           refused_before;
+    int           reads;
+    string        what;
+
+    next_region();
+    line_a = random_tag();
+    line_b = other_tag(line_a);
+    line_c = other_tag(line_a);
+    while (line_c == line_b)
+      line_c = other_tag(line_a);
+
+    // (a) both sectors of B dirty and beyond repair, a slot free: no owner
+    set = region_set(0);
+    preload(set, line_b, 1'b1, 2'b11, 2'b11);
+    flip_two(set, 1'b0);
+    flip_two(set, 1'b1);
+    what = "(a) READ A of both faulted sectors";
+    directed(OP_READ, set, line_a, 2'b11);
+    expect_seen(what, 1'b0, ST_POISON, '0, '0, 1'b0);
+    expect_seen(what, 1'b1, ST_POISON, '0, '0, 1'b0);
+    expect_count(what, 2);
+    what = "(a) READ B of sector 0 after READ A";
+    directed(OP_READ, set, line_b, 2'b01);
+    expect_seen(what, 1'b0, ST_POISON, '0, '0, 1'b0);
+    expect_count(what, 1);
+    what = "(a) READ A again";
+    directed(OP_READ, set, line_a, 2'b11);
+    expect_seen(what, 1'b0, ST_POISON, '0, '0, 1'b0);
+    expect_seen(what, 1'b1, ST_POISON, '0, '0, 1'b0);
+    expect_count(what, 2);
+
+    // until a WRITE covers the sector
+    what = "(a) WRITE C of sector 0";
+    directed(OP_WRITE, set, line_c, 2'b01);
+    expect_seen(what, 1'b0, ST_POISON, '0, '0, 1'b0);
+    expect_seen(what, 1'b0, ST_DONE, line_c, '0, 1'b0);
+    expect_count(what, 2);
+    what = "(a) READ B of sector 1 after WRITE C of sector 0";
+    directed(OP_READ, set, line_b, 2'b10);
+    expect_seen(what, 1'b1, ST_POISON, '0, '0, 1'b0);
+    expect_count(what, 1);
+    what = "(a) READ C after WRITE C of sector 0";
+    directed(OP_READ, set, line_c, 2'b11);
+    expect_seen(what, 1'b0, ST_HIT, line_c, '0, 1'b0);
+    expect_seen(what, 1'b1, ST_POISON, '0, '0, 1'b0);
+    expect_count(what, 2);
+    what = "(a) WRITE C of sector 1";
+    directed(OP_WRITE, set, line_c, 2'b10);
+    expect_seen(what, 1'b1, ST_POISON, '0, '0, 1'b0);
+    expect_seen(what, 1'b1, ST_DONE, line_c, '0, 1'b0);
+    expect_count(what, 2);
+    what = "(a) READ B after WRITE C of both sectors";
+    directed(OP_READ, set, line_b, 2'b11);
+    expect_seen(what, 1'b0, ST_MISS, line_c, '0, 1'b0);
+    expect_seen(what, 1'b1, ST_MISS, line_c, '0, 1'b0);
+    expect_count(what, 2);
+
+    // the map filled to 128 sets with lines faulted in both sectors
+    next_region();
+    fill = 128 - u_ref.map_sets();
+    for (int i = 0; i < fill; i++) begin
+      set = region_set(i);
+      preload(set, line_a, 1'b1, 2'b11, 2'b00);
+      flip_two(set, 1'b0);
+      flip_two(set, 1'b1);
+      issue(OP_READ, set, line_a, 2'b11);
+    end
+    wait_idle(50000);
+    reads = 0;
+    do begin
+      if (reads != 0)
+        repeat (100) @(posedge clk);
+      config_access(1'b0, 8'(8'h10 + 4 * index), 32'd0, status);
+      reads++;
+    end while (status[7:0] != 8'd128 && reads < 10);
+    if (status[7:0] != 8'd128 || u_ref.map_sets() != 128)
+      fail($sformatf("bench: the map holds %0d sets (model %0d), not 128", status[7:0], u_ref.map_sets()));
+    refused_before = int'(status[15:8]);
+
+    // (b) B's sector 0 dirty and beyond repair, sector 1 dirty under B
+    next_region();
+    set = region_set(0);
+    preload(set, line_b, 1'b1, 2'b11, 2'b11);
+    flip_two(set, 1'b0);
+    repeat (2) @(posedge clk);
+    victim = u_ref.stored(set, 1'b1);
+    what = "(b) WRITE A of sector 0 on a refused set";
+    directed(OP_WRITE, set, line_a, 2'b01);
+    expect_seen(what, 1'b1, ST_VICTIM, line_b, victim[255:0], 1'b1);
+    expect_seen(what, 1'b0, ST_POISON, line_b, '0, 1'b0);
+    expect_seen(what, 1'b0, ST_DONE, line_a, '0, 1'b0);
+    expect_count(what, 3);
+
+    // (c) B's sector 0 dirty and beyond repair, sector 1 clean under B
+    set = region_set(1);
+    preload(set, line_b, 1'b1, 2'b11, 2'b01);
+    flip_two(set, 1'b0);
+    what = "(c) READ A of both sectors on a refused set";
+    directed(OP_READ, set, line_a, 2'b11);
+    expect_seen(what, 1'b1, ST_MISS, line_b, '0, 1'b0);
+    expect_seen(what, 1'b0, ST_MISS, line_b, '0, 1'b0);
+    expect_count(what, 2);
+    what = "(c) READ B of sector 0 on a refused set";
+    directed(OP_READ, set, line_b, 2'b01);
+    expect_seen(what, 1'b0, ST_POISON, '0, '0, 1'b0);
+    expect_count(what, 1);
+
+    config_access(1'b0, 8'(8'h10 + 4 * index), 32'd0, status);
+    if (int'(status[15:8]) != refused_before + 3 || status[7:0] != 8'd128)
+      fail($sformatf("SLICE_STATUS after three refusals reads %08h, expected %0d sets and %0d refused", status, 128,
+                     refused_before + 3));
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Request transfers back to back
+  // ----------------------------------------------------------------------
+
+  function automatic string cycles_of(input longint at [$]);
+    string text;
+    text = "";
+    foreach (at[i])
+      text = {text, $sformatf(" %0d", at[i] - at[0])};
+    return text;
+  endfunction
+
+  // 16 single-sector READs to sets whose home slots are free, every entry
+  // free and the controller always ready
+  task automatic request_rate();
+    logic [23:0] set [16];
+    logic [18:0] tag;
+    int          count;
+
+    wait_idle(20000);
+    cmd_mode = 0;
+    rsp_mode = 0;
+    next_region();
+    tag   = random_tag();
+    count = 0;
+    for (int home = 0; home < 128 && count < 16; home++) begin
+      if (!u_ref.home_taken(7'(home))) begin
+        set[count] = homed_set(count, home);
+        preload(set[count], tag, 1'b1, 2'b11, 2'b00);
+        count++;
+      end
+    end
+    repeat (2) @(posedge clk);
+
+    transfer_at.delete();
+    hbm_read_at.delete();
+    timing = 1'b1;
+    for (int i = 0; i < 16; i++)
+      issue(OP_READ, set[i], tag, i % 2 == 0 ? 2'b01 : 2'b10);
+    wait_idle(20000);
+    timing = 1'b0;
+
+    if (transfer_at.size() != 16 || transfer_at[15] - transfer_at[0] != 15)
+      fail($sformatf("16 single-sector READs transferred in cycles%s, not in 16 cycles", cycles_of(transfer_at)));
+    if (hbm_read_at.size() != 16 || hbm_read_at[15] - hbm_read_at[0] != 15)
+      fail($sformatf("their HBM reads issued in cycles%s, not one per cycle", cycles_of(hbm_read_at)));
+    $display("slice %0d: 16 single-sector READs transferred in cycles%s; HBM reads in cycles%s", index,
+             cycles_of(transfer_at), cycles_of(hbm_read_at));
   endtask
 
 endmodule
