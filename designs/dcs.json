@@ -71,7 +71,7 @@
       "+test=mbist_clear",
       "+test=held_write",
       "+test=cut_fallback",
-      "+test=reset_victim,reset_poison",
+      "+test=reset_victim,reset_poison,reset_convert",
       "+test=poison_owner",
       "+test=request_rate",
       "+test=mbist_refused_fail +macro_fault=u_slice_5. +verilator+rand+reset+2"

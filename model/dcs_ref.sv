@@ -241,6 +241,10 @@ module dcs_ref;
     map.delete();
   endfunction
 
+  function automatic void forget(input logic [23:0] set);
+    map.delete(set);
+  endfunction
+
   function automatic int map_sets();
     return map.num();
   endfunction
@@ -344,10 +348,18 @@ module dcs_ref;
     return '0;
   endfunction
 
-  function automatic map_entry_t invalid_entry(input map_entry_t entry);
+  // An unowned sector that the miss writes has had its POISON sent before
+  // the rewrite, which then clears it. One it does not write stays unowned.
+  function automatic map_entry_t invalid_entry(input map_entry_t entry, input logic [1:0] written);
     map_entry_t result;
     result            = entry;
     result.line_valid = 1'b0;
+    for (int s = 0; s < 2; s++) begin
+      if (written[s] && unowned(entry, 1'(s))) begin
+        result.poison[s] = 1'b0;
+        result.dirty[s]  = 1'b0;
+      end
+    end
     return result;
   endfunction
 

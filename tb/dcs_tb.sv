@@ -1137,14 +1137,33 @@ module dcs_tb;
     run_phase("request_rate", 8'hFF);
   endtask
 
-  // rst_n for two cycles once every slice has its request waiting
+  // rst_n for two cycles whenever every slice has its request waiting
+  function automatic logic every_slice(input logic wanted);
+    for (int s = 0; s < 8; s++)
+      if (reset_wanted[s] != wanted || wanted && phase_served[s] == phase_request[s])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic logic phases_finished();
+    for (int s = 0; s < 8; s++)
+      if (phase_served[s] != phase_request[s])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   task automatic reset_phase(input logic [127:0] name);
     start_phase(name, 8'hFF);
     #1;
-    for (int s = 0; s < 8; s++)
-      wait (reset_wanted[s]);
-    core_reset(2);
-    finish_phases();
+    while (!phases_finished()) begin
+      if (every_slice(1'b1)) begin
+        core_reset(2);
+        while (!every_slice(1'b0))
+          @(posedge clk);
+      end else begin
+        @(posedge clk);
+      end
+    end
   endtask
 
   task automatic test_reset_victim();
@@ -1209,6 +1228,7 @@ module dcs_tb;
       "cut_m5d":       test_cut("CUT_M5D", "cut_m5d", 6);
       "reset_victim":  test_reset_victim();
       "reset_poison":  begin reset_phase("reset_poison"); check_registers(1'b1); end
+      "reset_convert": begin reset_phase("reset_convert"); check_registers(1'b1); end
       "poison_owner":  test_poison_owner();
       "request_rate":  test_request_rate();
       "mbist_refused_fail": test_mbist_refused_fail();

@@ -788,14 +788,23 @@ module dcs_tb_slice (
   // WRITE or FILL whose DONE has gone out is not lost: its writes must still
   // reach HBM, so the model keeps them. A fallback WRITE or FILL that still
   // owed a VICTIM or POISON has not touched the map, so the set keeps the
-  // entry that the request met.
+  // entry that the request met, and a set is not entered while a VICTIM of
+  // its request is owed.
   function automatic void lose(input logic [7:0] id);
     logic owed;
-    if (live_op[id] != OP_CONFIG && live_entered[id])
-      unsure_sets++;
-    owed = 1'b0;
-    for (int s = 0; s < 2; s++)
-      owed |= expect_valid[key_of(id, 1'(s), ST_VICTIM)] || expect_valid[key_of(id, 1'(s), ST_POISON)];
+    logic victim_owed;
+    owed        = 1'b0;
+    victim_owed = 1'b0;
+    for (int s = 0; s < 2; s++) begin
+      owed        |= expect_valid[key_of(id, 1'(s), ST_VICTIM)] || expect_valid[key_of(id, 1'(s), ST_POISON)];
+      victim_owed |= expect_valid[key_of(id, 1'(s), ST_VICTIM)];
+    end
+    if (live_op[id] != OP_CONFIG && live_entered[id]) begin
+      if (victim_owed)
+        u_ref.forget(live_set[id]);
+      else
+        unsure_sets++;
+    end
     for (int s = 0; s < 2; s++)
       for (int k = 0; k < 8; k++)
         expect_valid[key_of(id, 1'(s), 3'(k))] = 1'b0;
@@ -1489,6 +1498,7 @@ module dcs_tb_slice (
       "reset_poison":    reset_poison();
       "poison_owner":    poison_owner();
       "request_rate":    request_rate();
+      "reset_convert":   reset_convert();
       "clear_after":     clear_after();
       "clear_model_map": u_ref.clear_map();
       "idle":            wait_idle(200000);
@@ -2559,6 +2569,14 @@ module dcs_tb_slice (
     endcase
   endfunction
 
+  function automatic logic [1:0] cut_mask(input int kind);
+    case (kind)
+      CUT_M4:  return 2'b10;
+      CUT_M5D: return 2'b01;
+      default: return 2'b11;
+    endcase
+  endfunction
+
   // READs that judge the map after the cut, then requests that the model
   // checks on the line that they showed
   function automatic void cut_reads(input int kind, input logic [23:0] set);
@@ -2694,7 +2712,7 @@ module dcs_tb_slice (
     line_entry[1]   = u_ref.entry_of(set);
     line_beat[1][0] = u_ref.stored(set, 1'b0);
     line_beat[1][1] = u_ref.stored(set, 1'b1);
-    line_entry[2]   = u_ref.invalid_entry(line_entry[0]);
+    line_entry[2]   = u_ref.invalid_entry(line_entry[0], cut_mask(kind));
     line_beat[2][0] = line_beat[0][0];
     line_beat[2][1] = line_beat[0][1];
     if (offset < 0) begin
@@ -2989,6 +3007,38 @@ module dcs_tb_slice (
     what = "READ B after rst_n cut a WRITE C whose POISON was not taken";
     directed(OP_READ, set, LINE_B, 2'b01);
     expect_seen(what, 1'b0, ST_POISON, '0, '0, 1'b0);
+    expect_count(what, 1);
+  endtask
+
+  // Line B holds sector 0 dirty and beyond repair, and sector 1 dirty and
+  // clean under B. A READ of sector 0, then a WRITE A of it, enter the set
+  // and return sector 1 as a VICTIM, and rst_n falls while it waits. The
+  // set must not be entered then, so B's sector 1 is still read.
+  task automatic reset_convert();
+    logic [23:0]  set [2];
+    logic [287:0] beat;
+    string        what;
+
+    next_region();
+    for (int c = 0; c < 2; c++) begin
+      set[c] = region_set(c);
+      preload(set[c], LINE_B, 1'b1, 2'b11, 2'b11);
+      flip_two(set[c], 1'b0);
+    end
+    repeat (2) @(posedge clk);
+    beat = u_ref.stored(set[0], 1'b1);
+
+    cut_stalled("READ B entering the set", OP_READ, set[0], LINE_B, 2'b01, 400);
+    what = "READ B of sector 1 after rst_n cut a READ whose VICTIM of it was not taken";
+    directed(OP_READ, set[0], LINE_B, 2'b10);
+    expect_seen(what, 1'b1, ST_HIT, LINE_B, beat[255:0], 1'b1);
+    expect_count(what, 1);
+
+    beat = u_ref.stored(set[1], 1'b1);
+    cut_stalled("WRITE A entering the set", OP_WRITE, set[1], LINE_A, 2'b01, 400);
+    what = "READ B of sector 1 after rst_n cut a WRITE whose VICTIM of it was not taken";
+    directed(OP_READ, set[1], LINE_B, 2'b10);
+    expect_seen(what, 1'b1, ST_HIT, LINE_B, beat[255:0], 1'b1);
     expect_count(what, 1);
   endtask
 
