@@ -493,7 +493,9 @@ module dcs_ref;
   // A double error in a normal beat. The other sector is read again for
   // the line's owner. A free slot takes the set: under the owner's tag, or
   // with the line invalid and the faulted sectors unowned (poison and dirty
-  // both set) when no owner can be learned. A refused set keeps no state.
+  // both set) when no owner can be learned. A refused set keeps no state,
+  // and its second read returns no VICTIM, since the other sector stays in
+  // HBM in the normal format.
   function automatic void double_error(input logic [1:0] op, input logic [7:0] id, input logic [23:0] set,
                                        input logic [18:0] tag, input logic [1:0] mask, input logic [255:0] data [2],
                                        input logic [1:0] faulted, input logic [1:0] returned,
@@ -519,7 +521,7 @@ module dcs_ref;
       if (beat.outcome == DOUBLE) begin
         poisoned[other] = 1'b1;
       end else begin
-        if (beat.fields[276] && beat.fields[277] && !returned[other])
+        if (entered && beat.fields[276] && beat.fields[277] && !returned[other])
           answer(id, other, VICTIM, beat.outcome == CORRECTED, beat.fields[274:256], beat.fields[255:0],
                  ORDER_REREAD);
         owned = beat.fields[275];
