@@ -379,6 +379,54 @@ open has not been made.
 |        | places the slices at one pitch, so   |          |                                      |                              |
 |        | the current die is not affected.     |          |                                      |                              |
 +--------+--------------------------------------+----------+--------------------------------------+------------------------------+
+| DR-45  | WRITE A of both sectors of set S     | serious  | Fixed: a WRITE or FILL that owes a   | ``+test=reset_victim``,      |
+|        | completes and its DONE reaches L2.   |          | response waits in P_SEND until each  | ``reset_poison`` and         |
+|        | L2 then holds l2_rsp_ready low and   |          | of its VICTIMs has been transferred, | ``reset_convert``; every     |
+|        | sends WRITE B of both sectors of S.  |          | the engine waits for the transfer of | bench run fails an HBM write |
+|        | B's VICTIMs of A's dirty sectors     |          | a VICTIM or POISON before it         | of a request ahead of its    |
+|        | wait in R4 and the return buffer     |          | rewrites the key or writes over the  | VICTIM's transfer            |
+|        | while the controller takes B's HBM   |          | sector, and it enters a set only     |                              |
+|        | writes, and rst_n falls. READ A then |          | once the entry's VICTIMs have been   |                              |
+|        | misses with tag B: A's data is       |          | transferred (interface sections 4.3, |                              |
+|        | neither in L2 nor in HBM. The        |          | 5.2 and 8.1).                        |                              |
+|        | fallback WRITE and the POISON that   |          |                                      |                              |
+|        | stands in for a VICTIM lose data the |          |                                      |                              |
+|        | same way, as does entering a set     |          |                                      |                              |
+|        | after a second read whose VICTIM is  |          |                                      |                              |
+|        | still queued.                        |          |                                      |                              |
++--------+--------------------------------------+----------+--------------------------------------+------------------------------+
+| DR-46  | Line B of set S holds both sectors   | serious  | Fixed: the other sector is read      | ``+test=poison_owner``       |
+|        | dirty and both take double errors.   |          | again on a refused set too and names | (cases with a free slot and  |
+|        | READ A enters S under tag A with     |          | the owner. With no owner the set is  | with the map full)           |
+|        | both sectors poisoned, so READ B     |          | entered with the line invalid and    |                              |
+|        | gets MISS with tag A and L2 fetches  |          | the faulted sectors poisoned and     |                              |
+|        | stale data. With the map full, a     |          | dirty, which every READ gets as      |                              |
+|        | refused WRITE A answers POISON with  |          | POISON until a WRITE or FILL covers  |                              |
+|        | tag 0 where the other sector's first |          | them. A refused set answers from the |                              |
+|        | read named line B, and a refused     |          | owner (interface sections 5.1 and    |                              |
+|        | READ A answers POISON for a loss     |          | 5.2).                                |                              |
+|        | that is B's.                         |          |                                      |                              |
++--------+--------------------------------------+----------+--------------------------------------+------------------------------+
+| DR-47  | With every entry free and the        | serious  | Fixed: a third request slot, with    | ``+test=request_rate``: 16   |
+|        | controller ready, 16 single-sector   |          | the port open while a slot will be   | transfers and 16 HBM reads   |
+|        | READs to distinct sets presented     |          | free after the cycle, and ready      | in 16 cycles                 |
+|        | back to back are taken in cycles 0,  |          | still from a flip-flop               |                              |
+|        | 1, 3, 4 and so on, 16 transfers in   |          | (microarchitecture section 2.1,      |                              |
+|        | 23 cycles, because a slot is checked |          | interface section 4.5).              |                              |
+|        | only in the cycle after it arrives   |          |                                      |                              |
+|        | and the two-slot queue closes the    |          |                                      |                              |
+|        | port every third cycle.              |          |                                      |                              |
++--------+--------------------------------------+----------+--------------------------------------+------------------------------+
+| DR-48  | A set is entered by a double error,  | minor    | Fixed: a refusal clears the fail     | ``+test=mbist_refused_fail`` |
+|        | and MBIST_CTRL is shifted with start |          | flags too (interface section 7.2).   | after power-up and after a   |
+|        | set and force clear 400 cycles after |          |                                      | failing run                  |
+|        | reset. The run is refused, and       |          |                                      |                              |
+|        | MBIST_STAT shows done and refused    |          |                                      |                              |
+|        | with fail flags left from power-up,  |          |                                      |                              |
+|        | since the fail register has no reset |          |                                      |                              |
+|        | and loads only on accept and at the  |          |                                      |                              |
+|        | end of a run.                        |          |                                      |                              |
++--------+--------------------------------------+----------+--------------------------------------+------------------------------+
 
 
 This table is kept with the design. Any later change to the architecture
@@ -421,6 +469,12 @@ DR-30 to DR-32 come from the review of the change that lets the map
 restore wait only for the MBIST engine and holds the fallback engine's
 final map words until the controller has taken its writes. Their failing
 cases were run on that RTL in simulations outside the bench.
+
+DR-45 to DR-48 come from driving the ports of ``dcs`` and of
+``dcs_slice`` with legal inputs after both levels had been laid out,
+with tracker depths of 64 and 48. Each test was run on the RTL before
+its fix, where it failed as the row states, and passes on the revised
+RTL.
 
 DR-40 to DR-44 come from the review of the top's clock trunk and taps
 before the tree was routed: the symmetric trunk to one tap a slice, the

@@ -275,7 +275,11 @@ overwritten when the set is refused, and abandoned when the set enters
 the map. When that sector held dirty data, L2 is never told. The model
 found it first with a full map. A VICTIM is impossible, because
 the tag and state of the faulted beat are unknown, so POISON is the only
-report.
+report. The model answers POISON at the WRITE for every faulted sector.
+Section 5.2 now keeps a faulted sector of unknown owner outside the
+mask of a WRITE on an entered set poisoned in the map and reports it to
+its later readers instead. The model keeps no map state, so it does not
+represent that case.
 
 M-2. Section 5.3 gives the fallback victim read no outcome for an
 uncorrectable beat, and the dirty sector was lost with only a DONE. The
@@ -353,7 +357,9 @@ Case   Sequence                                                   Expected
 =====  =========================================================  ======================================
 M-1    Fill the map. WRITE {A, S, sector 1}. Double error in      POISON for sectors 0 and 1, then DONE.
        both sectors of S. WRITE {A, S, sector 0}. Repeat with a   READ {A, S, sector 1} then gives MISS.
-       free map slot.
+       free map slot.                                             With a free slot, POISON for sector 0,
+                                                                  then DONE, and READ {A, S, sector 1}
+                                                                  gives POISON.
 M-2    Enter S in the map with a double error. WRITE {A, S,       POISON for sector 1, then DONE.
        sector 1}. Make one word of the sector 1 fallback beat
        uncorrectable. WRITE {B, S, sector 0}.

@@ -221,7 +221,7 @@ the flow at 63cc099 (the slice) and 4f7ecb9 (the top).
 | `doc/interface.rst` | ports, registers, transfer rules and resets |
 | `doc/plan.rst` | the specification with floorplan, clocking and derived budgets |
 | `doc/microarchitecture.rst` | unit partition and internal interfaces |
-| `doc/design_review.rst` | review findings DR-1 to DR-44 and their covers |
+| `doc/design_review.rst` | review findings DR-1 to DR-48 and their covers |
 | `doc/integration.rst` | clock, port windows, resets, scan, MBIST, power, the hand-off views and timing reports for chip integration |
 | `doc/models.rst` | the Murphi models of the messages and the pipeline |
 | `runs/` | the run table `runs/runs.csv` and a record of each run that decided something |
