@@ -1,0 +1,111 @@
+.. ----------------------------------------------------------------------
+.. b02-bench-r3.rst
+.. Bench on RTL revision r3
+.. ----------------------------------------------------------------------
+
+=====================================
+b02 Bench on RTL revision r3
+=====================================
+
+Revision r3 of the RTL mends four defects that legal inputs at the ports
+of ``dcs`` and ``dcs_slice`` had shown on the laid-out design (DR-45 to
+DR-48 in ``doc/design_review.rst``). Each got a bench run that failed on
+the RTL at 496ab50, and the reference model follows the revised rules of
+the interface specification, sections 4.3, 4.5, 5.1, 5.2, 7.2 and 8.1.
+
+1 Fixes
+=======
+
+The fixes are listed below with the units that carry them.
+
+======  =====================  ==============================================
+Case    Unit                   Fix
+======  =====================  ==============================================
+DR-45   tracker, return        a WRITE or FILL that owes a VICTIM waits in
+        buffer                 P_SEND until R4 has handed it to L2; the
+                               engine waits for the transfer of its VICTIM or
+                               POISON before it rewrites the key or writes
+                               over the sector (E_SIDE_WAIT), and enters a
+                               set only after the entry's VICTIMs have gone
+                               (E_ENTER); R4 reports its entry from
+                               flip-flops
+DR-46   tracker                the other sector is read again on a refused
+                               set too and names the owner; a set with no
+                               owner is entered with the line invalid and
+                               its faulted sectors poisoned and dirty, which
+                               every READ gets as POISON until a WRITE or
+                               FILL covers them; a refused set answers from
+                               the owner, and its second read returns no
+                               VICTIM
+DR-47   request                a third queue slot; ``l2_req_ready`` is set
+                               while a slot will be free after the cycle
+DR-48   MBIST controller       a refusal clears the fail flags
+======  =====================  ==============================================
+
+2 Runs
+======
+
+``signoff run --only bench`` passed at both levels on 81d1e08 (slice 19
+of 19 items, top 20 of 20), with the four new lines of the bench among
+them. The table below gives the first error of each new run on the RTL
+at 496ab50 and its result on r3.
+
+==============================  ==========================================  ======
+Run                             First error at 496ab50                      r3
+==============================  ==========================================  ======
+``reset_victim``                HBM write of set 06af47 sector 0 before     pass
+                                its VICTIM was taken by L2; READ A then
+                                MISS with tag 00501
+``reset_poison``                HBM write before its POISON was taken;      pass
+                                READ B then MISS with tag 00502
+``reset_convert``               READ B of sector 1 after the cut: MISS      pass
+                                with tag 00501, no HIT
+``poison_owner``                READ B of sector 0 answered MISS with       pass
+                                tag 7e7c2 where POISON was owed
+``request_rate``                transfers in cycles 0 1 3 4 6 7 ... 21 22   pass
+``mbist_refused_fail``          refused after power-up: fail                pass
+                                049fec9cf03e
+==============================  ==========================================  ======
+
+Every bench run now also fails an HBM write of a WRITE or FILL taken
+while one of its VICTIMs or POISONs is still on its way to L2. The
+reference model changed for the double-error rules, so the runs
+``config``, ``late_fill``, ``map``, ``double``, ``cut_fallback``,
+``cut_m3``, ``reset``, ``reset_edges`` and ``workload`` fail on the RTL
+at 496ab50 too.
+
+3 Figures
+=========
+
+The figures below come from the top's bench run on 81d1e08.
+
+======================================  ===============  ===============
+Figure                                  496ab50          r3
+======================================  ===============  ===============
+``read_beats_per_kcycle`` (workload)    976              984
+workload responses in five cycles       2,600 of 2,600   2,600 of 2,600
+stall_latency, slice 0                  127 late, 1,464  124 late, 1,466
+                                        in five cycles   in five cycles
+16 single-sector READs                  23 cycles        16 cycles
+CONFIG answer on an idle block          t + 10 + 2s      t + 10 + 2s
+======================================  ===============  ===============
+
+The CONFIG figure was read by a probe bound to the bench outside the
+repository, on the ``config,basic`` run: no CONFIG on slice s was
+answered sooner than 10 + 2s cycles after its transfer. A build with 48
+tracker lines gives 879 read beats per 1,000 cycles, which the 64-line
+design does not need.
+
+Writes that owe VICTIMs now take one or two cycles more to their first
+HBM write (M-3: 151 to 153 cycles, M-4: 37 to 38). While L2 holds
+``l2_rsp_ready`` low the fallback engine waits for its VICTIM or POISON,
+so other entries' fallback work waits with it. A run of two-sector
+WRITEs or FILLs is taken at two transfers in three cycles (interface
+section 4.5).
+
+4 Not run
+=========
+
+Gate-level simulation of r3 was not run, and r3 has not been laid out
+beyond placement (``s27-place-r3``). Coverage and mutants are judged by
+CI.

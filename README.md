@@ -12,47 +12,62 @@ and the configuration registers. The block is hardened as two levels:
 
 ![The top dcs, routed variant f7_swp on the signed-off slice f4_swp: slice outlines, their macros, the top's cells and the clock trunk](runs/pictures/dcs_top.png)
 
-The RTL was frozen at 0165d1d and revised once since, for the slice's
-setup paths named by the s20 sign-off report and for the functional
-misses that bench runs and design review found (findings DR-18 to DR-32
-in `doc/design_review.rst`).
+The RTL was frozen at 0165d1d and revised twice since. Revision r2 took
+the slice's setup paths named by the s20 sign-off report and the
+functional misses that bench runs and design review found (findings
+DR-18 to DR-32 in `doc/design_review.rst`). Revision r3 mends four
+defects that legal inputs at the ports showed on the laid-out design
+(DR-45 to DR-48, `runs/b02-bench-r3.rst`): a write no longer destroys a
+dirty or poisoned sector before its VICTIM or POISON has reached L2, so
+a core reset cannot lose it; a double-error loss is reported to its own
+line's readers, or to every reader of the sector when no owner can be
+learned; the request port takes one transfer per cycle; and a refused
+MBIST run shows no fail flags. The interface specification states the
+revised rules and closes fourteen points that its readers had to guess.
+
+**The layouts, sign-off runs and hand-off described below are of the RTL
+at 496ab50, before revision r3.** Revision r3 passes the bench at both
+levels and has been synthesized and placed (s27, func setup +9.6 ps at
+SS after placement), but neither level has been laid out or signed off
+on it, so the design at this commit is not signed off.
 
 The figures below come from the runs named in the last column, recorded
-in `runs/runs.csv` with their commits.
+in `runs/runs.csv` with their commits. Layout, timing and sign-off
+figures are of the RTL at 496ab50; rows marked r3 are of this commit's
+RTL.
 
-The slice is signed off as variant f4_swp (s26), with the block's clock
-plans in it: its whole `signoff run` ends **SIGNOFF PASS dcs_slice**
-with 28 checks passed (DRC, LVS, equivalence, the RTL comparison,
-gatesim, mutants and coverage among them), setup +8.4 ps at SS and hold
-+4.0 ps at FF. It is the clock-planned slice of s24 with the input plan
-of s25 routed again (f4_win, `doc/plan.rst` section 9.9), which gave
-`hbm_cmd_ready` a 64.7 ps window, and seven cells swapped for their
-twins in another threshold flavour with every wire kept
-(`flow/common/swap.tcl`): three on the one hold path that the reroute
-had broken (-3.9 ps) and four clock gates on the latest `l2_req_valid`
-paths. The top is signed off anew as f7_swp (t17), on the signed-off
-slice f4_swp. Its window plan now meets flat timing's figures, since
-the slice views carry only each pin's longest path (`doc/plan.rst`
-sections 9.11 and 9.12): 2,766 delay cells went in ahead of the HBM
-read pins, the L2 pins and the link stages' registers, the top was
-routed again from its guides (f7_flt), and 252 cells were then swapped
-for their other flavour with every wire kept (f7_swp). Its whole
-`signoff run -D variant=f7_swp -D slice_variant=f4_swp` ends
-**SIGNOFF PASS dcs** with 29 checks passed (DRC, LVS, routing, slack 84
-of 84 items with setup +1.1 ps at SS and hold +4.2 ps at FF, clocks,
-exceptions, IR, bench, gatesim, mutants and levels among them). A
-first whole run had been killed for memory beside two flat sessions and
-the MBIST build.
-The block's clock spread meets 100 ps: flat timing of f7_swp on
-f4_swp reads 91.2 ps at SS and 68.4 ps at FF in func (t17). Flat
-timing misses hold at FF on 59 endpoints behind 12 ports (-16.9 ps,
+On the RTL at 496ab50 the slice is signed off as variant f4_swp (s26),
+with the block's clock plans in it: its whole `signoff run` ends
+**SIGNOFF PASS dcs_slice** with 28 checks passed (DRC, LVS, equivalence,
+the RTL comparison, gatesim, mutants and coverage among them), setup
++8.4 ps at SS and hold +4.0 ps at FF. It is the clock-planned slice of
+s24 with the input plan of s25 routed again (f4_win, `doc/plan.rst`
+section 9.9), which gave `hbm_cmd_ready` a 64.7 ps window, and seven
+cells swapped for their twins in another threshold flavour with every
+wire kept (`flow/common/swap.tcl`): three on the one hold path that the
+reroute had broken (-3.9 ps) and four clock gates on the latest
+`l2_req_valid` paths. The top is signed off anew as f7_swp (t17), on the
+signed-off slice f4_swp. Its window plan now meets flat timing's
+figures, since the slice views carry only each pin's longest path
+(`doc/plan.rst` sections 9.11 and 9.12): 2,766 delay cells went in ahead
+of the HBM read pins, the L2 pins and the link stages' registers, the
+top was routed again from its guides (f7_flt), and 252 cells were then
+swapped for their other flavour with every wire kept (f7_swp). Its whole
+`signoff run -D variant=f7_swp -D slice_variant=f4_swp` ends **SIGNOFF
+PASS dcs** with 29 checks passed (DRC, LVS, routing, slack 84 of 84
+items with setup +1.1 ps at SS and hold +4.2 ps at FF, clocks,
+exceptions, IR, bench, gatesim, mutants and levels among them). A first
+whole run had been killed for memory beside two flat sessions and the
+MBIST build. The block's clock spread meets 100 ps: flat timing of
+f7_swp on f4_swp reads 91.2 ps at SS and 68.4 ps at FF in func (t17).
+Flat timing misses hold at FF on 59 endpoints behind 12 ports (-16.9 ps,
 against 2,003 endpoints in t16), all at `hbm_cmd_ready` and four
 `l2_rsp_ready` pins, whose windows are shorter than any delay cell can
 serve, and setup at SS by up to 2.5 ps on 46 endpoints behind 39 HBM
 read ports. `signoff/pending` lists every known miss. The slice's
-sign-off figures come from s26 (f4_swp), the top's from t17 (f7_swp),
-on layouts made by the flow at 63cc099 (the slice) and 4f7ecb9 (the
-top); the hand-off (h03) is of this pair.
+sign-off figures come from s26 (f4_swp), the top's from t17 (f7_swp), on
+layouts made by the flow at 63cc099 (the slice) and 4f7ecb9 (the top);
+the hand-off (h03) is of this pair.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -60,10 +75,10 @@ top); the hand-off (h03) is of this pair.
 | Hold at FF, slice | no violation | +4.0 ps at sign-off at FF (`codec_rsp_data[56]`, after its three cells went to the R flavour; f4_win: -3.9 ps), +14.6 ps at SS, every mode | s26 | met |
 | Slew, slice | 320 ps | 290.1 ps at FF, worst pin; every corner within the limit; clock pins 40.8 ps at TT (limit 60) | s26 | met |
 | Core clock at SS, top | 943 ps | whole sign-off run of f7_swp on f4_swp: setup +1.1 ps at SS (`hbm_cmd_ready` of slice 5), hold +4.2 ps at FF (link stage 3 to 2), slack passes 84 of 84 items over four modes and three corners; SIGNOFF PASS (t16 f7_fix: +1.8 and +3.9 ps) | t17 | met |
-| Hit latency | 5 cycles from HBM port to L2 port | exact 5 cycles asserted on every normal beat, and after a stall once the queue has drained | b01, DR-17 | met in RTL simulation |
-| Sustained read rate | at least 900 beats per 1,000 cycles | 976 (lowest slice, workload run) | b01 | met in RTL simulation |
-| Slice utilization | 53% | 53.2% after placement, as the outline was sized (s20 and s22); the routed figure is reported beside it by `make utilization-channels` (58.1% in s20) | s22 | met |
-| Slice size | about 25,000 instances planned | 68,089 cells after placement, 79,579 placed on the routed slice | s20 | over plan |
+| Hit latency | 5 cycles from HBM port to L2 port | exact 5 cycles asserted on every normal beat (2,600 of 2,600 in the workload run), and after a stall once the queue has drained | b02, DR-17 | met in RTL simulation (r3) |
+| Sustained read rate | at least 900 beats per 1,000 cycles | 984 (lowest slice, workload run; 976 before r3); 16 single-sector READs taken in 16 cycles (23 before r3) | b02 | met in RTL simulation (r3) |
+| Slice utilization | 53% | 53.2% after placement, as the outline was sized (s20 and s22); 54.1% for r3 in the same outline (s27); the routed figure is reported beside it by `make utilization-channels` (58.1% in s20) | s22, s27 | met at freeze; r3 within the floorplan check's 50% to 58% |
+| Slice size | about 25,000 instances planned | 68,089 cells after placement, 79,579 placed on the routed slice (s20); 69,978 after placement for r3 (s27) | s20, s27 | over plan |
 | Top's own logic | 28,000 cells (limit) | 25,997 cells at synthesis | t04 | met |
 | SLVT share | at most 32% of cells | 9.9% slice, 11.0% top, 9.9% block on the routed databases | t11 | met |
 | Channels between slices | at most 10 um | 5.184 um | plan 7.1 | met by construction |
@@ -74,7 +89,7 @@ top); the hand-off (h03) is of this pair.
 | Flat timing | every mode at SS and FF | f7_swp with f4_swp, func: hold -16.9 ps at FF on 59 endpoints behind 12 ports (`hbm_cmd_ready` of every slice, `l2_rsp_ready` of slices 0, 1, 4 and 5; t16: 2,003 endpoints, -17.5 ps), setup -2.5 ps at SS on 46 endpoints behind 39 HBM read ports (t16: met), hold -6.2 ps at TT; mbist alike; shift and capture meet setup by over 1.8 ns and miss hold as func does at FF and TT (`doc/plan.rst` section 9.12) | t17 | open |
 | Static IR drop | 2.0% top, 0.4% slice, 2.4% summed, at workload power | slice 0.393% on VDD and 0.391% on VSS at the register file; top 1.83% on VDD and 1.94% on VSS at the 960 bump points; summed 2.22% and 2.33% (`make ir-sum`) | s20, t11 | met |
 | Static IR drop per mode | same shares, each mode at its own activity | summed worst drop VDD/VSS: func 1.968/2.061%, mbist 1.173/1.226%, shift and capture 0.319/0.336% (`make ir-modes`, estimates) | r12 | met |
-| Bench, coverage, mutants | signoff bars | bench 12 of 12 runs on the revised RTL, among them `mbist_clear`, `held_write` and `cut_fallback`, which failed before the fixes; coverage passes; mutants 30 of 30 and 19 of 20 in control logic | CI | met |
+| Bench, coverage, mutants | signoff bars | bench 16 of 16 runs on r3 (20 of 20 items at the top, 19 of 19 at the slice), among them `reset_victim`, `poison_owner`, `request_rate` and `mbist_refused_fail`, which failed on the RTL before r3; coverage and mutants as CI judges them | b02, CI | met |
 
 ## Closed and open
 
@@ -89,7 +104,18 @@ sum), and CI (`make ci`) with the function checks and coverage, the
 slice flow through global placement with its constraint, chain and
 floorplan gates, and `signoff run --early` at both levels.
 
-Closed in this pass: flat timing's hold at FF outside `hbm_cmd_ready`
+Closed in this pass: RTL revision r3 with its four bench runs (DR-45 to
+DR-48) and the reference model of the revised double-error rules, the
+interface specification's fourteen open points (the HBM command's field
+stability and read order, the codec payloads at the slice's ports, the
+refused count's saturation and reset, the judging of an early MBIST
+start, the CONFIG answer time of 10 + 2s cycles on slice s, and others),
+and the design review rows of the four defects. The Murphi models pass
+on this commit (`make model`); the message model answers POISON at a
+WRITE for every faulted sector, which section 5.2 now keeps in the map
+for a later reader when the owner is unknown (`doc/models.rst`, M-1).
+
+Closed in the pass before: flat timing's hold at FF outside `hbm_cmd_ready`
 and four `l2_rsp_ready` pins, the top signed off anew as f7_swp (t17),
 and the hand-off of the signed-off pair f4_swp and f7_swp (h03). Flat
 timing now writes, beside its verdict, the worst hold and setup from
@@ -101,7 +127,7 @@ stage registers. What the route then moved was won back by 252 flavour
 swaps chosen from the routed top's own tables (`scripts/swap_window.py`,
 `flow/dcs/swap_plan.txt`), which keep every wire.
 
-Closed in the pass before: a new signed-off pair, the slice f4_swp (s26) and
+Closed two passes before: a new signed-off pair, the slice f4_swp (s26) and
 the top f7_fix (t16), each SIGNOFF PASS in a whole run, with the
 block's clock spread within 100 ps in every mode; the slice's and the
 top's windows at the three narrow slice inputs. The
@@ -116,7 +142,7 @@ plan applied reads its estimates back, which the sign-off run matched
 within 1.3 ps. The simulation cell library takes R cells and L and SL
 clock gates, which the swaps put in the netlist.
 
-Closed two passes before: the hand-off of the signed-off pair (h02). `make
+Closed three passes before: the hand-off of the signed-off pair (h02). `make
 handoff` on f4_eco and f7_eco wrote GDS, LEF, Liberty per corner,
 netlists, SPEF per corner, the SDC of every mode, pin orders, chain
 descriptions and timing reports of each level and of the flat block in
@@ -125,7 +151,7 @@ flat session killed for memory and the final collection were run again
 by hand (`runs/h02-handoff-f7.rst`). The ECO now reads the SDC after
 sign-off's parasitics, which moves its port reference to sign-off's.
 
-Closed three passes before: the top's timing at the slices' input pins. The
+Closed four passes before: the top's timing at the slices' input pins. The
 flow's hold repair, run with every corner loaded, had read another port
 reference than sign-off's and stacked up to five hold buffers on each
 HBM read input. `make window-top` now times every slice input pin at SS
@@ -140,7 +166,7 @@ arrival against an early one. The window is closed by the 5% derates
 over both whole clock paths, about 54 ps at SS and 38 ps at FF
 (`doc/plan.rst` section 9.6).
 
-Closed four passes before: the slice's setup and slew at sign-off, by
+Closed five passes before: the slice's setup and slew at sign-off, by
 the scripted ECO on sign-off's extraction of the routed slice (s23), the
 hand-off's SPEF per corner and per-mode timing reports (`make
 timing-reports`, `doc/integration.rst` section 10), and the README's
@@ -154,7 +180,16 @@ timing in the mbist and capture modes, MBIST on the routed netlist for
 all 48 macros, the per-mode IR reports, pin orders, chain descriptions
 and the integration notes (`doc/integration.rst`).
 
-Open: flat timing. Hold at FF misses by up to 16.9 ps at
+Open first: the layout of revision r3. Both levels must be built again
+from synthesis, signed off and handed off. The scripted ECO rounds of
+`make signoff` (`scripts/signoff.sh`) and their plan files
+(`flow/dcs_slice/port_plan.txt` and `swap_plan.txt`, `flow/dcs/trunk_plan.txt`
+and `swap_plan.txt`, and the clock plans written from the routed
+databases) name cells and nets of the r2 netlists. They run at 496ab50,
+which rebuilds the signed-off pair, and must be made again on the r3
+layouts before `make signoff` at this commit can pass.
+
+Open on the r2 layouts: flat timing. Hold at FF misses by up to 16.9 ps at
 `hbm_cmd_ready` of every slice and by up to 3.9 ps at `l2_rsp_ready` of
 slices 0, 1, 4 and 5. At `out_valid` and `cmd_accept` behind
 `hbm_cmd_ready`, flat setup at SS plus flat hold at FF is -2.0 to 6.0 ps
@@ -190,8 +225,30 @@ Weaknesses found and not yet fixed:
   on a set already in the map (DR-32).
 - The bench stops a merged run at its first error, so a later test of
   the same run is not seen on a mutant that an earlier one catches.
+- A refused set keeps no record of a double-error loss, so once a
+  refused WRITE or FILL has rewritten the faulted sector its later
+  readers are not told (interface section 5.2).
+- While L2 holds `l2_rsp_ready` low, the fallback engine waits for the
+  transfer of a WRITE's VICTIM or POISON, and the fallback work of other
+  entries waits with it.
+- A run of two-sector WRITEs or FILLs is taken at two transfers in three
+  cycles, since both transfers hold a queue slot until they are
+  allocated together.
+- `+test=mbist_refused_fail` needs random power-up values
+  (`+verilator+rand+reset+2`) for its first half; with zero
+  initialization only its second half, after a failing run, shows the
+  stale flags.
 
-Fixed in this pass, each with a bench run that failed before the fix: a
+Fixed in revision r3, each with a bench run that failed before the fix:
+a core reset could lose dirty data whose VICTIM or POISON was still on
+its way to L2 (`+test=reset_victim`, `reset_poison`, `reset_convert`);
+a double-error loss whose owner could not be learned was attached to the
+requester's line, and a refused set answered POISON with tag 0 where the
+other sector named the owner (`+test=poison_owner`); the request port
+took two transfers in three cycles (`+test=request_rate`); and a refused
+MBIST run showed the fail flags of power-up (`+test=mbist_refused_fail`).
+
+Fixed in the pass before r3, each with a bench run that failed before the fix: a
 core reset while the controller held `hbm_cmd_ready` low could drop a
 write whose DONE had gone out, or leave a fallback WRITE's new tag over
 the old data (`+test=held_write`, `+test=cut_fallback`; `doc/interface.rst`
@@ -202,9 +259,12 @@ of `doc/models.rst` are bench runs.
 
 ## Release
 
-Release 1.0 is not made. Both levels are signed off, each by a whole
+Release 1.0 is not made. The RTL at this commit (revision r3) has no
+layout, so nothing at this commit is signed off. On the RTL at
+496ab50, before r3, both levels were signed off, each by a whole
 `signoff run` ending SIGNOFF PASS: the slice f4_swp (s26) and the top
-f7_swp on it (t17). Reset-X, scan shift through all 64 chains and
+f7_swp on it (t17). That pair carries the four defects of DR-45 to
+DR-48 and must not be released. Reset-X, scan shift through all 64 chains and
 MBIST with all 48 planted faults named pass on their routed netlists,
 and the hand-off of this pair (h03, `runs/h03-handoff-f7.rst`) was
 written at 552725c. The block as a whole is not signed off: flat timing
