@@ -385,9 +385,15 @@ flat       FF      118.4      0.0       0          -16.9     -336.9     59      
 11 Known limits
 ===============
 
-Both levels are signed off (s26, t17). The items below stand in the
-pending list or among the project's own checks, each with the run that
-measured it.
+The hand-off views (h03) are of the RTL before revision r3, on which both
+levels are signed off (s26, t17). They carry the four defects that r3
+mends (design review, DR-45 to DR-48): a core reset can lose dirty data
+whose VICTIM or POISON has not reached L2, a double-error loss whose
+owner is unknown is reported to the wrong line, the request port takes
+two transfers in three cycles, and a refused MBIST run shows stale fail
+flags. The interface specification describes r3, whose layout and views
+have not been made. The items below stand in the pending list or among
+the project's own checks, each with the run that measured it.
 
 ==========================  ==========================================================  =====
 Item                        Figure                                                      Run
