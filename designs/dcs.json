@@ -59,21 +59,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=config,basic",
+      "+test=config,basic,request_rate",
       "+test=collide,late_fill,fallback,lookup_lines",
       "+test=buffer_full,stalls,stall_latency",
-      "+test=map,double,lost_dirty",
+      "+test=map,double,lost_dirty,poison_owner",
       "+test=cut_m3,cut_m4,cut_m5,cut_m5d,reset,reset_edges",
       "+test=mbist +macro_init=ones",
       "+test=workload",
       "+test=mbist_fault +macro_fault=u_slice_5.",
       "+test=power_up +macro_init=random",
       "+test=mbist_clear",
-      "+test=held_write",
-      "+test=cut_fallback",
-      "+test=reset_victim,reset_poison,reset_convert",
-      "+test=poison_owner",
-      "+test=request_rate",
+      "+test=held_write,cut_fallback,reset_victim,reset_poison,reset_convert",
       "+test=mbist_refused_fail +macro_fault=u_slice_5. +verilator+rand+reset+2"
     ]
   },
