@@ -46,8 +46,12 @@ DR-48   MBIST controller       a refusal clears the fail flags
 ======
 
 ``signoff run --only bench`` passed at both levels on 81d1e08 (slice 19
-of 19 items, top 20 of 20), with the four new lines of the bench among
-them. The table below gives the first error of each new run on the RTL
+of 19 items, top 20 of 20), with the four new tests among them. The
+design check bounds the bench at twelve runs a level, so the new tests
+were then appended to existing runs (``config,basic,request_rate``,
+``map,double,lost_dirty,poison_owner`` and
+``held_write,cut_fallback,reset_victim,reset_poison,reset_convert``),
+each merged run passing on its own before the change. The table below gives the first error of each new run on the RTL
 at 496ab50 and its result on r3.
 
 ==============================  ==========================================  ======
@@ -103,9 +107,46 @@ so other entries' fallback work waits with it. A run of two-sector
 WRITEs or FILLs is taken at two transfers in three cycles (interface
 section 4.5).
 
-4 Not run
+4 Coverage and mutants
+======================
+
+CI's function checks on 81d1e08 (``.ci/run`` in a clean clone with an
+empty HOME) passed bench, coverage and mutants at both levels and
+failed only the design check on sixteen bench runs, which the merge
+above mends. The mutants left alive are listed below.
+
+=====  =========  =====================================================
+Level  Mutant     Site
+=====  =========  =====================================================
+slice  14 (all)   ``dcs_tracker.sv:355``, ``live[40]`` stuck at 0 in
+                  the same-set check
+slice  91         ``dcs_tracker.sv:762``, ``writer_remaining == 2'b11``
+                  stuck at 0
+top    16 (all)   ``dcs_sync.sv:16``, first stage of ``u_link_6``'s
+                  reset synchronizer stuck at 1
+top    23 (all)   ``dcs_tracker.sv:182``, constant bit in the DONE
+                  priority rotation
+top    25 (all)   ``dcs_return_buffer.sv:451``, ``reserved[3]`` inverted
+top    27 (all)   ``dcs_return_buffer.sv:449``, ``unreserve`` inverted
+                  in the reserved count
+top    93         ``dcs_return_buffer.sv:246``, ``beat_valid`` stuck at
+                  1 in slot 127's entry
+top    95         ``dcs_slice_mbist.sv:179``, ``state == ENGINE_CHECK``
+                  stuck at 0 in ``active``
+top    100        ``dcs_tracker.sv:497``, ``entry_owed[e] != 0`` stuck
+                  at 0 in ``response_unsent``
+top    102        ``dcs_tracker.sv:169``, ``first_set`` after
+                  ``!found[i]`` stuck at 1 in ``writer_any``
+top    104        ``dcs_return_buffer.sv:181``, ``~held[b]`` stuck at 1
+=====  =========  =====================================================
+
+Mutants 14 and 91 survived b01 as well. Mutant 100 sits in the new wait
+of DR-45: a VICTIM still queued behind another entry's response in R4
+goes unseen by the bench, because its runs hold R4 with a response of
+the same entry.
+
+5 Not run
 =========
 
 Gate-level simulation of r3 was not run, and r3 has not been laid out
-beyond placement (``s27-place-r3``). Coverage and mutants are judged by
-CI.
+beyond the route of ``s27``.
