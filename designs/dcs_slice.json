@@ -49,7 +49,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=config,basic,request_rate",
-      "+test=collide,late_fill,fallback,lookup_lines",
+      "+test=collide,collide_entries,late_fill,fallback,lookup_lines",
       "+test=buffer_full,stalls,stall_latency",
       "+test=map,double,lost_dirty,poison_owner",
       "+test=cut_m3,cut_m4,cut_m5,cut_m5d,reset,reset_edges",

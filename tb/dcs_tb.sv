@@ -1203,6 +1203,7 @@ module dcs_tb;
     case (name)
       "basic":         begin run_phase("basic", 8'hFF);         check_registers(1'b1); end
       "collide":       begin run_phase("collide", 8'hFF);       check_registers(1'b1); end
+      "collide_entries": run_phase("collide_entries", 8'hFF);
       "stalls":        run_phase("stalls", 8'hFF);
       "fallback":      begin run_phase("fallback", 8'hFF);      check_registers(1'b1); end
       "double":        begin run_phase("double", 8'hFF);        check_registers(1'b1); end

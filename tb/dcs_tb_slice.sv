@@ -309,6 +309,21 @@ module dcs_tb_slice (
   logic [7:0]   reset_rsp_id;
   logic         reset_rsp_valid;
 
+  // requests behind live entries: the entry watched, its WRITE and the READ
+  // that follows it, with the cycles of their checks
+  localparam int BEHIND = 3;
+
+  logic         behind_on;
+  logic [5:0]   behind_entry     [BEHIND];
+  logic         behind_seen      [BEHIND];
+  logic [23:0]  behind_set       [BEHIND];
+  logic [7:0]   behind_write     [BEHIND];
+  logic         behind_known     [BEHIND];
+  logic [7:0]   behind_read      [BEHIND];
+  longint       behind_accept_at [BEHIND];
+  longint       behind_done_at   [BEHIND];
+  longint       behind_read_at   [BEHIND];
+
   // ----------------------------------------------------------------------
   // Start values
   // ----------------------------------------------------------------------
@@ -395,6 +410,7 @@ module dcs_tb_slice (
     reset_rsp_valid = 1'b0;
     reset_rsp_status = '0;
     reset_rsp_id    = '0;
+    behind_on       = 1'b0;
     for (int i = 0; i < 8; i++)
       beat_needed[i] = 1'b0;
     if (!$value$plusargs("corrupt_read=%d", corrupt_read))
@@ -715,6 +731,8 @@ module dcs_tb_slice (
     live_order.push_back(id);
     done_seen[id] = 1'b0;
     judged[id]    = 1'b0;
+    if (behind_on)
+      behind_accept(item, id);
 
     if (watch_armed && item.op != OP_CONFIG && item.addr[23:0] == watch_set) begin
       watch_armed  = 1'b0;
@@ -881,6 +899,8 @@ module dcs_tb_slice (
     end
     if (!found)
       fail($sformatf("HBM read of set %06h sector %0d that no request calls for", set, sector));
+    if (found && behind_on)
+      behind_hbm_read(tag, set, item.id);
     returns.push_back(item);
     if (found)
       retire_if_done(item.id);
@@ -1183,6 +1203,8 @@ module dcs_tb_slice (
       if (last_pending && !(l2_rsp_valid && last_fields == {l2_rsp_id, l2_rsp_sector, l2_rsp_status, l2_rsp_tag, l2_rsp_data}))
         fail("response changed or withdrawn before L2 took it");
 
+      if (behind_on && l2_rsp_valid && l2_rsp_status[2:0] == ST_DONE)
+        behind_done(l2_rsp_id);
       if (l2_rsp_valid && l2_rsp_ready)
         response_taken();
 
@@ -1458,6 +1480,7 @@ module dcs_tb_slice (
     case (name)
       "basic":           basic();
       "collide":         collide();
+      "collide_entries": collide_entries();
       "stalls":          stalls();
       "fallback":        fallback();
       "fallback_light":  fallback_light();
@@ -1608,6 +1631,98 @@ module dcs_tb_slice (
     wait_idle(100000);
     cmd_mode = 0;
     rsp_mode = 0;
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Requests behind live entries across the tracker
+  // ----------------------------------------------------------------------
+
+  // 48 one-sector WRITEs that hit hold tracker entries 0 to 47 for a read
+  // latency. The HBM read tag names the entry of each, and a two-sector
+  // READ of the same line follows the WRITE in entries 8, 24 and 40. Each
+  // READ arrives while its WRITE is live, so it may read HBM only once the
+  // WRITE's last response, its DONE, has been loaded. The READs wait in
+  // turn, and entries 16 apart retire about 30 cycles apart, which leaves
+  // each READ that long at the head of the queue beside its live entry.
+  function automatic void behind_accept(input request_t item, input logic [7:0] id);
+    for (int j = 0; j < BEHIND; j++) begin
+      if (behind_seen[j] && !behind_known[j] && item.op == OP_READ && item.addr[23:0] == behind_set[j]) begin
+        behind_known[j]     = 1'b1;
+        behind_read[j]      = id;
+        behind_accept_at[j] = cycle;
+      end
+    end
+  endfunction
+
+  function automatic void behind_hbm_read(input logic [6:0] tag, input logic [23:0] set, input logic [7:0] id);
+    for (int j = 0; j < BEHIND; j++) begin
+      if (!behind_seen[j] && tag[6:1] == behind_entry[j] && live_op[id] == OP_WRITE) begin
+        behind_seen[j]  = 1'b1;
+        behind_set[j]   = set;
+        behind_write[j] = id;
+        issue(OP_READ, set, live_tag[id], 2'b11);
+      end else if (behind_known[j] && id == behind_read[j] && behind_read_at[j] < 0) begin
+        behind_read_at[j] = cycle;
+      end
+    end
+  endfunction
+
+  function automatic void behind_done(input logic [7:0] id);
+    for (int j = 0; j < BEHIND; j++)
+      if (behind_seen[j] && id == behind_write[j] && behind_done_at[j] < 0)
+        behind_done_at[j] = cycle;
+  endfunction
+
+  task automatic collide_entries();
+    logic [23:0] sets [$];
+    logic [18:0] tag;
+    longint      least;
+
+    wait_idle(20000);
+    cmd_mode = 0;
+    rsp_mode = 0;
+    next_region();
+    tag = random_tag();
+    for (int home = 0; home < 128 && sets.size() < span(48); home++) begin
+      if (!u_ref.home_taken(7'(home))) begin
+        sets.push_back(homed_set(sets.size(), home));
+        preload(sets[sets.size() - 1], tag, 1'b1, 2'b11, 2'b00);
+      end
+    end
+    if (sets.size() < 48)
+      fail($sformatf("bench: %0d free home slots for collide_entries, not 48", sets.size()));
+    for (int j = 0; j < span(BEHIND); j++) begin
+      behind_entry[j]     = 6'(8 + 16 * j);
+      behind_seen[j]      = 1'b0;
+      behind_known[j]     = 1'b0;
+      behind_accept_at[j] = -1;
+      behind_done_at[j]   = -1;
+      behind_read_at[j]   = -1;
+    end
+    repeat (2) @(posedge clk);
+
+    behind_on = 1'b1;
+    foreach (sets[i])
+      issue(OP_WRITE, sets[i], tag, i % 2 == 0 ? 2'b01 : 2'b10);
+    wait_idle(20000);
+    behind_on = 1'b0;
+
+    least = -1;
+    for (int j = 0; j < span(BEHIND); j++) begin
+      if (!behind_seen[j] || !behind_known[j] || behind_done_at[j] < 0 || behind_read_at[j] < 0) begin
+        fail($sformatf("bench: entry %0d held no WRITE followed by a READ with a DONE and an HBM read", behind_entry[j]));
+      end else if (behind_read_at[j] < behind_done_at[j]) begin
+        fail($sformatf("READ of set %06h read HBM in cycle %0d, before the DONE of the WRITE to that set in entry %0d (cycle %0d)",
+                       behind_set[j], behind_read_at[j], behind_entry[j], behind_done_at[j]));
+      end else if (behind_accept_at[j] >= behind_done_at[j]) begin
+        fail($sformatf("bench: READ behind entry %0d transferred in cycle %0d, after the DONE of its WRITE", behind_entry[j],
+                       behind_accept_at[j]));
+      end else if (least < 0 || behind_done_at[j] - behind_accept_at[j] < least) begin
+        least = behind_done_at[j] - behind_accept_at[j];
+      end
+    end
+    $display("slice %0d: READs waited behind live WRITEs in entries 8, 24 and 40, at least %0d cycles each", index,
+             least);
   endtask
 
   // ----------------------------------------------------------------------
