@@ -59,7 +59,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=config,basic,request_rate",
+      "+test=config,basic,request_rate,read_stream",
       "+test=collide,late_fill,fallback,lookup_lines",
       "+test=buffer_full,stalls,stall_latency",
       "+test=map,double,lost_dirty,poison_owner",
@@ -68,7 +68,7 @@
       "+test=workload",
       "+test=mbist_fault +macro_fault=u_slice_5.",
       "+test=power_up +macro_init=random",
-      "+test=mbist_clear",
+      "+test=mbist_clear,buffer_wrap,write_order",
       "+test=held_write,cut_fallback,reset_victim,reset_poison,reset_convert",
       "+test=mbist_refused_fail +macro_fault=u_slice_5. +verilator+rand+reset+2"
     ]

@@ -1179,6 +1179,17 @@ module dcs_tb;
     check_registers(1'b1);
   endtask
 
+  // A reset first, so that every return buffer starts from slot 0
+  task automatic test_buffer_wrap();
+    core_reset(4);
+    run_phase("buffer_wrap", 8'hFF);
+  endtask
+
+  task automatic test_write_order();
+    run_phase("victim_wait", 8'hFF);
+    run_phase("writer_sweep", 8'hFF);
+  endtask
+
   task automatic test_workload();
     int rate;
     int lowest;
@@ -1218,6 +1229,9 @@ module dcs_tb;
       "reset_edges":   test_reset_edges();
       "stall_latency": run_phase("stall_latency", 8'hFF);
       "buffer_full":   run_phase("buffer_full", 8'hFF);
+      "buffer_wrap":   test_buffer_wrap();
+      "write_order":   test_write_order();
+      "read_stream":   run_phase("read_stream", 8'hFF);
       "lookup_lines":  begin run_phase("lookup_lines", 8'hFF);  check_registers(1'b1); end
       "mbist_clear":   test_mbist_clear();
       "held_write":    test_held_write();

@@ -1486,6 +1486,10 @@ module dcs_tb_slice (
       "edges_after":     edges_after();
       "stall_latency":   stall_latency();
       "buffer_full":     buffer_full();
+      "buffer_wrap":     buffer_wrap();
+      "victim_wait":     victim_wait();
+      "writer_sweep":    writer_sweep();
+      "read_stream":     read_stream();
       "held_write":      held_write();
       "held_write_after": held_write_after();
       "cut_fallback":    sweep_kind = CUT_FALLBACK;
@@ -3215,6 +3219,186 @@ module dcs_tb_slice (
       fail($sformatf("their HBM reads issued in cycles%s, not one per cycle", cycles_of(hbm_read_at)));
     $display("slice %0d: 16 single-sector READs transferred in cycles%s; HBM reads in cycles%s", index,
              cycles_of(transfer_at), cycles_of(hbm_read_at));
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Order and throughput under held responses
+  // ----------------------------------------------------------------------
+
+  int           write_count;
+
+  initial
+    write_count = 0;
+
+  always @(posedge clk)
+    if (hbm_cmd_valid && hbm_cmd_ready && hbm_cmd_write)
+      write_count++;
+
+  // the i-th set of the region on a home slot that holds no set, so that
+  // its request skips the map
+  function automatic logic [23:0] unmapped_set(input int i);
+    int free [$];
+    for (int h = 0; h < 128; h++)
+      if (!u_ref.home_taken(7'(h)))
+        free.push_back(h);
+    if (free.size() == 0) begin
+      fail("bench: every home slot holds a set");
+      return region_set(i);
+    end
+    return homed_set(i / free.size(), free[i % free.size()]);
+  endfunction
+
+  // L2 closes before the given request's response, which then stays in
+  // the response register, so that later beat responses queue behind it
+  task automatic hold_response(input string what);
+    longint limit;
+    rsp_mode = 3;
+    limit    = cycle + 400;
+    while (!l2_rsp_valid && cycle < limit)
+      @(posedge clk);
+    if (!l2_rsp_valid)
+      fail($sformatf("bench: the %s meant to hold the response register got no response", what));
+  endtask
+
+  // VICTIMs of a WRITE and of a FILL wait in the return buffer behind
+  // another request's response, which L2 does not take. Their HBM writes
+  // must wait as well.
+  task automatic victim_wait();
+    logic [23:0] set [3];
+    logic [18:0] line_a;
+    logic [18:0] line_b;
+    longint      limit;
+
+    wait_idle(20000);
+    cmd_mode     = 0;
+    read_latency = 4;
+    next_region();
+    line_a = random_tag();
+    line_b = other_tag(line_a);
+    for (int i = 0; i < 3; i++)
+      set[i] = unmapped_set(i);
+    preload(set[0], line_a, 1'b1, 2'b11, 2'b00);
+    preload(set[1], line_a, 1'b1, 2'b11, 2'b11);
+    preload(set[2], line_a, 1'b1, 2'b11, 2'b10);
+
+    // The READ keeps its tracker line with its second HIT queued, so no
+    // later request shares the line of the held response.
+    issue(OP_READ, set[0], line_a, 2'b11);
+    hold_response("READ");
+    issue(OP_WRITE, set[1], line_b, 2'b11);
+    issue(OP_FILL, set[2], line_b, 2'b01);
+    limit = cycle + 400;
+    while (beat_queue.size() < 5 && cycle < limit)
+      @(posedge clk);
+    repeat (40) @(posedge clk);
+    if (beat_queue.size() != 5)
+      fail($sformatf("bench: %0d beat responses waiting behind the held one, not a HIT and 3 VICTIMs",
+                     beat_queue.size() - 1));
+
+    rsp_mode = 0;
+    wait_idle(20000);
+    read_latency = HBM_LATENCY;
+  endtask
+
+  // With L2 closed behind a CONFIG response, no DONE can leave, so each
+  // WRITE keeps its tracker line and the next takes a new one. The WRITEs
+  // hit, so each has its HBM write issued alone before the next is sent,
+  // and the 64 of them pass every line through the write issuer.
+  task automatic writer_sweep();
+    logic [18:0] tag;
+    logic [31:0] ticket;
+    longint      limit;
+    int          writes;
+
+    wait_idle(20000);
+    cmd_mode     = 0;
+    read_latency = 4;
+    next_region();
+    tag = random_tag();
+    for (int i = 1; i <= 64; i++)
+      preload(unmapped_set(i), tag, 1'b1, 2'b11, 2'(random32()));
+    ticket = issue_config(1'b0, 8'h00, 32'd0);
+    hold_response("CONFIG read");
+
+    for (int i = 1; i <= 64; i++) begin
+      writes = write_count;
+      issue(OP_WRITE, unmapped_set(i), tag, i % 2 == 0 ? 2'b01 : 2'b10);
+      limit = cycle + 200;
+      while (write_count == writes && cycle < limit)
+        @(posedge clk);
+      if (write_count == writes) begin
+        fail($sformatf("time-out: WRITE %0d of 64, alone at the write issuer, issued no HBM write in 200 cycles", i));
+        break;
+      end
+    end
+
+    rsp_mode = 0;
+    wait_idle(20000);
+    read_latency = HBM_LATENCY;
+    if (!config_result.exists(ticket) || config_result[ticket] != 32'h0DC5_0100)
+      fail("CONFIG read of ID held in the response register mismatched");
+    config_result.delete(ticket);
+  endtask
+
+  // 320 one-sector READs to distinct sets with the controller returning
+  // in four cycles, so tracker lines are always free: one transfer and
+  // one HBM read in every cycle
+  task automatic read_stream();
+    logic [18:0] tag;
+
+    wait_idle(20000);
+    cmd_mode     = 0;
+    rsp_mode     = 0;
+    read_latency = 4;
+    next_region();
+    tag = random_tag();
+    for (int i = 0; i < 320; i++)
+      preload(unmapped_set(i), tag, 1'b1, 2'b11, 2'b00);
+    repeat (2) @(posedge clk);
+
+    transfer_at.delete();
+    hbm_read_at.delete();
+    timing = 1'b1;
+    for (int i = 0; i < 320; i++)
+      issue(OP_READ, unmapped_set(i), tag, i % 2 == 0 ? 2'b01 : 2'b10);
+    wait_idle(20000);
+    timing       = 1'b0;
+    read_latency = HBM_LATENCY;
+
+    if (transfer_at.size() != 320 || transfer_at[319] - transfer_at[0] != 319)
+      fail($sformatf("320 one-sector READs transferred over %0d cycles, not 320", transfer_at[$] - transfer_at[0] + 1));
+    if (hbm_read_at.size() != 320 || hbm_read_at[319] - hbm_read_at[0] != 319)
+      fail($sformatf("their HBM reads issued over %0d cycles, not one per cycle", hbm_read_at[$] - hbm_read_at[0] + 1));
+  endtask
+
+  // Run straight after a reset, which puts the return buffer's head on
+  // slot 0. 126 responses queued behind a held one move it to slot 126,
+  // so that the first full buffer of buffer_full has its head, and its
+  // last free slot, on slot 127.
+  task automatic buffer_wrap();
+    logic [18:0] tag;
+    longint      limit;
+
+    wait_idle(20000);
+    cmd_mode     = 0;
+    rsp_mode     = 3;
+    read_latency = 4;
+    next_region();
+    tag = random_tag();
+    for (int i = 0; i < 64; i++)
+      preload(unmapped_set(i), tag, 1'b1, 2'b11, 2'b00);
+    for (int i = 0; i < 64; i++)
+      issue(OP_READ, unmapped_set(i), tag, i == 63 ? 2'b01 : 2'b11);
+    limit = cycle + 2000;
+    while (beat_queue.size() < 127 && cycle < limit)
+      @(posedge clk);
+    if (beat_queue.size() != 127)
+      fail($sformatf("bench: %0d beat responses held, not 127", beat_queue.size()));
+    rsp_mode = 0;
+    wait_idle(20000);
+
+    buffer_full();
+    read_latency = HBM_LATENCY;
   endtask
 
 endmodule
