@@ -234,6 +234,10 @@ Weaknesses found and not yet fixed:
 - A run of two-sector WRITEs or FILLs is taken at two transfers in three
   cycles, since both transfers hold a queue slot until they are
   allocated together.
+- A WRITE that owes no VICTIM but takes the entry of a READ whose last
+  response still waits in R4 for L2 waits for that response too, since
+  R4 reports its response by entry. The write is delayed, never
+  blocked.
 - `+test=mbist_refused_fail` needs random power-up values
   (`+verilator+rand+reset+2`) for its first half; with zero
   initialization only its second half, after a failing run, shows the
