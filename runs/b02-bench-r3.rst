@@ -113,37 +113,50 @@ section 4.5).
 CI's function checks on 81d1e08 (``.ci/run`` in a clean clone with an
 empty HOME) passed bench, coverage and mutants at both levels and
 failed only the design check on sixteen bench runs, which the merge
-above mends. The mutants left alive are listed below.
+above mends. Eleven mutants survived: 14 and 91 at the slice, and 16,
+23, 25, 27, 93, 95, 100, 102 and 104 at the top. Directed phases were
+then added for them (``collide_entries``, ``write_order``,
+``buffer_wrap`` and ``read_stream``), each first shown to fail on a copy
+of the RTL with the mutation made by hand. CI on d7141da passed 8 of 8,
+with the mutants below still alive.
 
-=====  =========  =====================================================
-Level  Mutant     Site
-=====  =========  =====================================================
-slice  14 (all)   ``dcs_tracker.sv:355``, ``live[40]`` stuck at 0 in
-                  the same-set check
+=====  =========  =========================================================
+Level  Mutant     Site and reading
+=====  =========  =========================================================
 slice  91         ``dcs_tracker.sv:762``, ``writer_remaining == 2'b11``
-                  stuck at 0
-top    16 (all)   ``dcs_sync.sv:16``, first stage of ``u_link_6``'s
-                  reset synchronizer stuck at 1
+                  stuck at 0: after a refused offer the write issuer
+                  takes sector 1 first; no rule of the specification fixes
+                  the order or spacing of a request's HBM writes
+top    16 (all)   ``dcs_sync.sv:16``, first stage of ``u_link_6``'s reset
+                  synchronizer stuck at 1: its neighbours take the same
+                  ``rst_n`` on the same edges, so zero-delay simulation
+                  shows no difference (argued equivalent)
 top    23 (all)   ``dcs_tracker.sv:182``, constant bit in the DONE
-                  priority rotation
-top    25 (all)   ``dcs_return_buffer.sv:451``, ``reserved[3]`` inverted
-top    27 (all)   ``dcs_return_buffer.sv:449``, ``unreserve`` inverted
-                  in the reserved count
-top    93         ``dcs_return_buffer.sv:246``, ``beat_valid`` stuck at
-                  1 in slot 127's entry
-top    95         ``dcs_slice_mbist.sv:179``, ``state == ENGINE_CHECK``
-                  stuck at 0 in ``active``
-top    100        ``dcs_tracker.sv:497``, ``entry_owed[e] != 0`` stuck
-                  at 0 in ``response_unsent``
-top    102        ``dcs_tracker.sv:169``, ``first_set`` after
-                  ``!found[i]`` stuck at 1 in ``writer_any``
-top    104        ``dcs_return_buffer.sv:181``, ``~held[b]`` stuck at 1
-=====  =========  =====================================================
+                  priority rotation: changes only the order of DONEs that
+                  wait together, which section 4.3 leaves free
+top    25 (all)   ``dcs_return_buffer.sv:451``, ``reserved[3]`` inverted:
+                  shows only as a one-cycle hold of an HBM read when the
+                  wrong count reads 128; no run found
+top    95         ``dcs_slice_mbist.sv:179``, ``active`` low in the single
+                  check cycle, when every functional macro enable is low
+                  (argued equivalent)
+top    100        ``dcs_tracker.sv:497``, ``entry_owed[e] != 0`` stuck at
+                  0 in ``response_unsent``: the hand-made mutation is
+                  caught by ``write_order``, sign-off's netlist mutation
+                  is not; open
+top    102        ``dcs_tracker.sv:169``, a node of ``first_set`` in
+                  ``writer_any``: all 63 hand-made node mutations are
+                  caught by ``write_order``, sign-off's is not; open
+top    104        ``dcs_return_buffer.sv:181``, ``~held[b]`` stuck at 1:
+                  ``held[b] & (fetched[b] | arrival_near[b])`` is never
+                  true, shown by k-induction with sby on a copy of the
+                  return buffer outside the repository (equivalent)
+=====  =========  =========================================================
 
-Mutants 14 and 91 survived b01 as well. Mutant 100 sits in the new wait
-of DR-45: a VICTIM still queued behind another entry's response in R4
-goes unseen by the bench, because its runs hold R4 with a response of
-the same entry.
+The slice reads 30 of 30 in its general draw and 19 of 20 in control
+logic, the top 27 of 30 and 16 of 20. Mutant 100 sits in the new wait
+of DR-45, whose rule the bench checks on every HBM write of a WRITE or
+FILL.
 
 5 Not run
 =========
