@@ -141,12 +141,16 @@ top    95         ``dcs_slice_mbist.sv:179``, ``active`` low in the single
                   check cycle, when every functional macro enable is low
                   (argued equivalent)
 top    100        ``dcs_tracker.sv:497``, ``entry_owed[e] != 0`` stuck at
-                  0 in ``response_unsent``: the hand-made mutation is
-                  caught by ``write_order``, sign-off's netlist mutation
-                  is not; open
+                  0 in ``response_unsent``, for entry 49 of slice 1 alone
+                  (the mutated gate sits beside ``pending_entry ==
+                  6'h31``): ``write_order`` catches it for every entry
+                  but only places its WRITEs in a few; open
 top    102        ``dcs_tracker.sv:169``, a node of ``first_set`` in
-                  ``writer_any``: all 63 hand-made node mutations are
-                  caught by ``write_order``, sign-off's is not; open
+                  ``writer_any``: in the check's mutated netlist the term
+                  feeds the arm of a multiplexer that its own node
+                  selects (``s ? (s | m) : x``), so it changes nothing
+                  (equivalent as built); all 63 hand-made node mutations
+                  of the RTL are caught by ``write_order``
 top    104        ``dcs_return_buffer.sv:181``, ``~held[b]`` stuck at 1:
                   ``held[b] & (fetched[b] | arrival_near[b])`` is never
                   true, shown by k-induction with sby on a copy of the
