@@ -1187,6 +1187,7 @@ module dcs_tb;
 
   task automatic test_write_order();
     run_phase("victim_wait", 8'hFF);
+    run_phase("victim_sweep", 8'hFF);
     run_phase("writer_sweep", 8'hFF);
   endtask
 

@@ -224,6 +224,7 @@ module dcs_tb_slice (
   write_t       want_writes [256][$];
   logic [7:0]   live_order [$];
   int           done_writes_owed;
+  logic [5:0]   read_entry [256];
 
   // expected responses by {id, sector, kind}
   logic         expect_valid [4096];
@@ -899,6 +900,8 @@ module dcs_tb_slice (
     end
     if (!found)
       fail($sformatf("HBM read of set %06h sector %0d that no request calls for", set, sector));
+    if (found)
+      read_entry[item.id] = tag[6:1];
     if (found && behind_on)
       behind_hbm_read(tag, set, item.id);
     returns.push_back(item);
@@ -1511,6 +1514,7 @@ module dcs_tb_slice (
       "buffer_full":     buffer_full();
       "buffer_wrap":     buffer_wrap();
       "victim_wait":     victim_wait();
+      "victim_sweep":    victim_sweep();
       "writer_sweep":    writer_sweep();
       "read_stream":     read_stream();
       "held_write":      held_write();
@@ -3413,6 +3417,63 @@ module dcs_tb_slice (
     rsp_mode = 0;
     wait_idle(20000);
     read_latency = HBM_LATENCY;
+  endtask
+
+  // tracker lines of WRITEs whose HBM writes wait for a VICTIM still
+  // queued for L2, by the entry field of their HBM read tags
+  function automatic logic [63:0] victims_waiting();
+    logic [63:0] lines;
+    logic        queued [logic [11:0]];
+    lines = '0;
+    foreach (beat_queue[i])
+      queued[beat_queue[i]] = 1'b1;
+    foreach (live_order[i]) begin
+      automatic logic [7:0] id = live_order[i];
+      if (live_op[id] == OP_WRITE && want_writes[id].size() != 0
+          && (queued.exists(key_of(id, 1'b0, ST_VICTIM)) || queued.exists(key_of(id, 1'b1, ST_VICTIM))))
+        lines[read_entry[id]] = 1'b1;
+    end
+    return lines;
+  endfunction
+
+  // With L2 closed behind a CONFIG response, no DONE can leave, so 64
+  // WRITEs over dirty lines of another tag fill the tracker from line 0
+  // to line 63, each with a VICTIM queued and its HBM writes held back.
+  task automatic victim_sweep();
+    logic [18:0] line_a;
+    logic [18:0] line_b;
+    logic [31:0] ticket;
+    logic [63:0] lines;
+    longint      limit;
+
+    wait_idle(20000);
+    cmd_mode     = 0;
+    read_latency = 4;
+    next_region();
+    line_a = random_tag();
+    line_b = other_tag(line_a);
+    for (int i = 0; i < 64; i++)
+      preload(unmapped_set(i), line_a, 1'b1, 2'b11, i % 2 == 0 ? 2'b01 : 2'b10);
+    ticket = issue_config(1'b0, 8'h00, 32'd0);
+    hold_response("CONFIG read");
+
+    for (int i = 0; i < 64; i++)
+      issue(OP_WRITE, unmapped_set(i), line_b, 2'b11);
+    limit = cycle + 1000;
+    while (victims_waiting() != '1 && cycle < limit)
+      @(posedge clk);
+    repeat (40) @(posedge clk);
+    lines = victims_waiting();
+    if (lines != '1)
+      fail($sformatf("bench: WRITEs with a queued VICTIM on %0d tracker lines, not 64 (missing %016h)",
+                     $countones(lines), ~lines));
+
+    rsp_mode = 0;
+    wait_idle(20000);
+    read_latency = HBM_LATENCY;
+    if (!config_result.exists(ticket) || config_result[ticket] != 32'h0DC5_0100)
+      fail("CONFIG read of ID held in the response register mismatched");
+    config_result.delete(ticket);
   endtask
 
   // With L2 closed behind a CONFIG response, no DONE can leave, so each
