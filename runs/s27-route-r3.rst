@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------
-.. s27-place-r3.rst
-.. Slice of RTL revision r3 to placement
+.. s27-route-r3.rst
+.. Slice of RTL revision r3 to detailed route
 .. ----------------------------------------------------------------------
 
 =========================================
-s27 Slice of RTL revision r3, placed
+s27 Slice of RTL revision r3, routed
 =========================================
 
 The slice was synthesized and placed by the flow on the RTL of revision
@@ -43,5 +43,28 @@ which leave ``scan_en`` free, read -7.8 ps at SE pins of the tracker's
 engine registers, which sign-off holds still by case analysis.
 
 The utilization is within the floorplan check's 50% to 58% and above
-the 53.2% of f4, with the same outline. The tree, routing, sign-off and
-the top were not run on r3.
+the 53.2% of f4, with the same outline.
+
+2 Tree and route
+================
+
+The tree step and global route ran as on f4, on eight and ten threads.
+The table below sets the figures beside f4's (s22). The repair figures
+are the flow's own, with ``scan_en`` free, so its worst endpoints are
+clock gates' SE pins, which sign-off holds still.
+
+==============================  ==============  ==============
+Figure                          f4 (s22)        r3b
+==============================  ==============  ==============
+hold buffers, tree step         6,346           5,914
+hold buffers, global route      622             504
+global route usage              47.2%           47.76%, no overflow
+flow setup WNS after repair     n/a             -39.7 ps at SE pins
+router violations by pass                       29,471 4,216 2,785
+                                                82 33 ...
+==============================  ==============  ==============
+
+The global router needed six extra iterations to clear its overflow.
+The detailed router ran on ten threads, beside two CI runs, at about 30
+GB, and had reached 33 violations in its fifth pass when this record was
+written. The final stage, sign-off and the top were not run on r3.
