@@ -48,4 +48,4 @@ t17-flt-f7,2026-12-26,928261c,dcs,flat timing,-2.5,-52.6,-16.9,0,0,,,window plan
 t17-swp-f7,2026-12-26,4f7ecb9,dcs,sign-off,1.1,0.0,4.2,0,0,,,252 flavour swaps with every wire kept on f7_flt (swap_window.py; flow/dcs/swap_plan.txt); whole signoff run SIGNOFF PASS dcs with 29 checks (DRC LVS levels; 6008 s DRC); a first whole run was killed for memory beside two flat sessions and the MBIST build; flat timing in four modes: hold -16.9 ps at FF and -6.2 ps at TT on 59 endpoints behind 12 ports (hbm_cmd_ready and four l2_rsp_ready); func and mbist setup -2.5 ps at SS on 46 endpoints (39 HBM read ports); block skew 91.2 ps SS 75.9 TT 68.4 FF; reset-x scan-shift (64 of 64) and mbist-netlist (48 of 48) pass; variant f7_swp
 h03-handoff-f7,2026-12-26,552725c,dcs,hand-off,-2.5,-27.0,-16.9,,,,,hand-off steps of make handoff run one by one on the signed-off f4_swp slice and f7_swp top with their sign-off folders; 1864 slice and 9913 top signal pins; 64 chains of 1773 to 1774 with 128 lockup latches; mode SDCs of both levels (clk mean 335.9 ps slice and 731.8 ps top); timing reports of both levels and the flat block in four modes at SS TT and FF (flat setup -2.5 ps SS and hold -16.9 ps FF); six flat sessions run again one at a time after the first top sign-off run was killed for memory; 68 files with manifest and sums; figures are flat WNS TNS and hold
 b02-bench-r3,2026-12-26,81d1e08,dcs,bench,,,,,,,,RTL revision r3 (DR-45 to DR-48): writes wait for the transfer of their VICTIMs and POISONs; double-error losses follow their owner; third request slot; fail flags cleared on a refused MBIST run; bench 19 of 19 items at the slice and 20 of 20 at the top; reset_victim reset_poison reset_convert poison_owner request_rate and mbist_refused_fail fail at 496ab50; read_beats_per_kcycle 984 (976); 2600 of 2600 workload responses in five cycles
-s27-route-r3,2026-12-26,81d1e08,dcs_slice,detailed route,9.6,0.0,-8.2,0,,10437.3,69978,RTL revision r3 synthesized and placed on six threads as variant r3b: 69946 cells at synthesis (r2chk on 496ab50: 68047); 13647 flops (+333); utilization 54.1%; func setup +9.6 ps at SS on placement parasitics (WNS TNS and hold are of placement); 5914 + 504 hold buffers; global route 47.76% without overflow; router 29471 4216 2785 82 33 on ten threads and not finished when recorded; final stage and sign-off not run
+s27-route-r3,2026-12-26,81d1e08,dcs_slice,detailed route,9.6,0.0,-8.2,0,0,10437.3,69978,RTL revision r3 synthesized and placed on six threads as variant r3b: 69946 cells at synthesis (r2chk on 496ab50: 68047); 13647 flops (+333); utilization 54.1%; func setup +9.6 ps at SS on placement parasitics (WNS TNS and hold are of placement); 5914 + 504 hold buffers; global route 47.76% without overflow; router clean after nine passes (29471 4216 2785 82 18 7 6 6 0; route step 220 min on ten threads beside CI runs; 32.7 GB); final stage and sign-off not run

@@ -60,11 +60,17 @@ hold buffers, tree step         6,346           5,914
 hold buffers, global route      622             504
 global route usage              47.2%           47.76%, no overflow
 flow setup WNS after repair     n/a             -39.7 ps at SE pins
-router violations by pass                       29,471 4,216 2,785
-                                                82 33 ...
+router violations by pass        clean (1 h 40   29,471 4,216 2,785
+                                 min, 12          82 18 7 6 6 0
+                                 threads)
 ==============================  ==============  ==============
 
 The global router needed six extra iterations to clear its overflow.
-The detailed router ran on ten threads, beside two CI runs, at about 30
-GB, and had reached 33 violations in its fifth pass when this record was
-written. The final stage, sign-off and the top were not run on r3.
+The detailed router ran on ten threads, beside two CI runs, in 32.7
+GB, and ended clean after nine passes; the route step took 220 minutes
+from global route to its database::
+
+    [INFO DRT-0199]   Number of violations = 0.
+
+The final stage, the ECO rounds, sign-off and the top were not run on
+r3.

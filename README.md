@@ -27,10 +27,10 @@ revised rules and closes fourteen points that its readers had to guess.
 
 **The layouts, sign-off runs and hand-off described below are of the RTL
 at 496ab50, before revision r3.** Revision r3 passes the bench at both
-levels. Its slice has been synthesized and placed (s27, func setup +9.6
-ps at SS after placement) and was in detailed routing when recorded,
-but neither level has been finished or signed off on it, so the design
-at this commit is not signed off.
+levels. Its slice has been synthesized, placed and routed clean (s27,
+func setup +9.6 ps at SS after placement), but neither level has been
+finished to GDS or signed off on it, so the design at this commit is
+not signed off.
 
 The figures below come from the runs named in the last column, recorded
 in `runs/runs.csv` with their commits. Layout, timing and sign-off
