@@ -116,9 +116,9 @@ failed only the design check on sixteen bench runs, which the merge
 above mends. Eleven mutants survived: 14 and 91 at the slice, and 16,
 23, 25, 27, 93, 95, 100, 102 and 104 at the top. Directed phases were
 then added for them (``collide_entries``, ``write_order``,
-``buffer_wrap`` and ``read_stream``), each first shown to fail on a copy
-of the RTL with the mutation made by hand. CI on d7141da passed 8 of 8,
-with the mutants below still alive.
+``buffer_wrap``, ``read_stream`` and ``victim_sweep``), each first shown
+to fail on a copy of the RTL with the mutation made by hand. CI on
+73e74f5 passed 8 of 8, with the mutants below still alive.
 
 =====  =========  =========================================================
 Level  Mutant     Site and reading
@@ -140,11 +140,6 @@ top    25 (all)   ``dcs_return_buffer.sv:451``, ``reserved[3]`` inverted:
 top    95         ``dcs_slice_mbist.sv:179``, ``active`` low in the single
                   check cycle, when every functional macro enable is low
                   (argued equivalent)
-top    100        ``dcs_tracker.sv:497``, ``entry_owed[e] != 0`` stuck at
-                  0 in ``response_unsent``, for entry 49 of slice 1 alone
-                  (the mutated gate sits beside ``pending_entry ==
-                  6'h31``): ``write_order`` catches it for every entry
-                  but only places its WRITEs in a few; open
 top    102        ``dcs_tracker.sv:169``, a node of ``first_set`` in
                   ``writer_any``: in the check's mutated netlist the term
                   feeds the arm of a multiplexer that its own node
@@ -158,9 +153,9 @@ top    104        ``dcs_return_buffer.sv:181``, ``~held[b]`` stuck at 1:
 =====  =========  =========================================================
 
 The slice reads 30 of 30 in its general draw and 19 of 20 in control
-logic, the top 27 of 30 and 16 of 20. Mutant 100 sits in the new wait
-of DR-45, whose rule the bench checks on every HBM write of a WRITE or
-FILL.
+logic, the top 27 of 30 and 17 of 20. Mutant 100, in the new wait of
+DR-45 for entry 49 of slice 1 alone, is caught since ``victim_sweep``
+holds a WRITE with a queued VICTIM on every tracker line.
 
 5 Not run
 =========

@@ -90,7 +90,7 @@ the hand-off (h03) is of this pair.
 | Flat timing | every mode at SS and FF | f7_swp with f4_swp, func: hold -16.9 ps at FF on 59 endpoints behind 12 ports (`hbm_cmd_ready` of every slice, `l2_rsp_ready` of slices 0, 1, 4 and 5; t16: 2,003 endpoints, -17.5 ps), setup -2.5 ps at SS on 46 endpoints behind 39 HBM read ports (t16: met), hold -6.2 ps at TT; mbist alike; shift and capture meet setup by over 1.8 ns and miss hold as func does at FF and TT (`doc/plan.rst` section 9.12) | t17 | open |
 | Static IR drop | 2.0% top, 0.4% slice, 2.4% summed, at workload power | slice 0.393% on VDD and 0.391% on VSS at the register file; top 1.83% on VDD and 1.94% on VSS at the 960 bump points; summed 2.22% and 2.33% (`make ir-sum`) | s20, t11 | met |
 | Static IR drop per mode | same shares, each mode at its own activity | summed worst drop VDD/VSS: func 1.968/2.061%, mbist 1.173/1.226%, shift and capture 0.319/0.336% (`make ir-modes`, estimates) | r12 | met |
-| Bench, coverage, mutants | signoff bars | bench 12 runs at each level on r3 with the new tests `reset_victim`, `reset_poison`, `reset_convert`, `poison_owner`, `request_rate` and `mbist_refused_fail`, which fail on the RTL before r3; coverage passes; mutants pass their bars, 30 of 30 and 19 of 20 at the slice (91 survives: it changes only the order of a two-sector write's commands, which no rule fixes) and 27 of 30 and 16 of 20 at the top (16, 23, 25, 95, 100, 102 and 104 survive, of which 16, 95 and 104 are argued equivalent), listed in `runs/b02-bench-r3.rst` | b02, CI | met; survivors open |
+| Bench, coverage, mutants | signoff bars | bench 12 runs at each level on r3 with the new tests `reset_victim`, `reset_poison`, `reset_convert`, `poison_owner`, `request_rate` and `mbist_refused_fail`, which fail on the RTL before r3; coverage passes; mutants pass their bars, 30 of 30 and 19 of 20 at the slice (91 survives: it changes only the order of a two-sector write's commands, which no rule fixes) and 27 of 30 and 17 of 20 at the top (16, 23, 25, 95, 102 and 104 survive, of which 16, 95, 102 and 104 are argued equivalent), listed in `runs/b02-bench-r3.rst` | b02, CI | met; survivors open |
 
 ## Closed and open
 
