@@ -65,5 +65,24 @@ foreach inst [$block getInsts] {
 # Repair
 # ----------------------------------------------------------------------
 
-repair_timing_helper
+# The hold repair leaves the slices' hbm_cmd_ready and l2_rsp_ready
+# pins to the window plan of the routed top (targets.mk, window-top):
+# on the r3 slice views it stayed at -28.5 ps at hbm_cmd_ready, and
+# with those pins left out at -7.9 ps at l2_rsp_ready, while it spent
+# buffers elsewhere, and each time stopped at its buffer limit after
+# about 10,300 (RSZ-0060). Their windows are shorter than a hold
+# buffer's delay in the flow's reading.
+set window_pins [get_pins -quiet {u_slice_*/hbm_cmd_ready u_slice_*/l2_rsp_ready}]
+set_false_path -hold -to $window_pins
+# With those pins left out, the repair met hold but for one scan input
+# of a link stage (-3.6 ps) after about 9,840 buffers, and spent the
+# rest of its limit there. Its limit ends the repair, not the stage:
+# the ECO on the routed top repairs hold on sign-off's extraction.
+if {[catch {repair_timing_helper} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  utl::warn FLW 970 "clock: the repair stopped at its buffer limit (RSZ-0060)"
+}
+unset_path_exceptions -hold -to $window_pins
 detailed_placement

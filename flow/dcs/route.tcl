@@ -22,7 +22,17 @@ estimate_parasitics -global_routing
 # on the global route before hold.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 report_worst_slack -min -digits 1
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# As after the tree, the slices' hbm_cmd_ready and l2_rsp_ready pins are
+# left to the window plan (clock.tcl).
+set window_pins [get_pins -quiet {u_slice_*/hbm_cmd_ready u_slice_*/l2_rsp_ready}]
+set_false_path -hold -to $window_pins
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  utl::warn FLW 970 "route: the hold repair stopped at its buffer limit (RSZ-0060)"
+}
+unset_path_exceptions -hold -to $window_pins
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

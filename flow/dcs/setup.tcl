@@ -78,9 +78,13 @@ set link_band     10.0
 
 # Codec, configuration decoder, MBIST controller and TAP share the west
 # end below the link band. The reset synchronizer stays free, so that it
-# settles between the rst_n pin and its loads.
+# settles between the rst_n pin and its loads. At 60 um wide, the top
+# of RTL revision r3 placed its codec at 98.6% of a 20 um square after
+# the tree's repair, and global routing still overflowed there after 60
+# extra iterations (t18); at 90 um the densest such square holds 52%.
+# TOP_CLUSTER_WIDTH (um) sets another width.
 set cluster_units {u_codec u_config u_mbist u_tap}
-set cluster_width 60.0
+set cluster_width [expr {[info exists ::env(TOP_CLUSTER_WIDTH)] ? $::env(TOP_CLUSTER_WIDTH) : 90.0}]
 
 # ----------------------------------------------------------------------
 # Bumps
