@@ -415,9 +415,12 @@ The slices stand in one row, ``u_slice_0`` at the west end, all in R0
 orientation, and the channels carry no rows. Each link stage stands in
 the upper 10 um of the strip under its own slice. The codec,
 configuration decoder, MBIST controller and TAP share the strip's first
-60 um at the west end, beside the TAP and scan pins, so the codec gathers
+90 um at the west end, beside the TAP and scan pins, so the codec gathers
 beats along the whole row and the scan chains start next to their pins
-(DR-11). These regions steer global placement only (t02).
+(DR-11). These regions steer global placement only (t02). The share was
+60 um until t18, where the top of revision r3 placed its codec at 98.6%
+of a 20 um square after the tree's repair and global routing overflowed
+there; at 90 um the densest such square holds 52%.
 
 Slices route on M1 to M6, the top on M1 to M7 with M7 running north to
 south, and M8 and M9 carry only power. The strip's height is therefore

@@ -26,7 +26,10 @@ report_worst_slack -min -digits 1
 # left to the window plan (clock.tcl).
 set window_pins [get_pins -quiet {u_slice_*/hbm_cmd_ready u_slice_*/l2_rsp_ready}]
 set_false_path -hold -to $window_pins
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose} message]} {
+# On r3w the repair came within 92 ps of total hold slack after about
+# 300 passes, then stayed at -23.5 ps at a link stage's status register
+# while it added a buffer a pass; the passes are therefore capped.
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 1000 -verbose} message]} {
   if {![string match *RSZ-0060* $message]} {
     error $message
   }
