@@ -50,6 +50,10 @@ foreach line [split [read $handle] "\n"] {
     # the database keeps a flattened name's brackets escaped
     set inst [$block findInst [string map {[ \\[ ] \\]} [lindex $fields 1]]]
   }
+  if {$inst eq "NULL"} {
+    # and a slash in a name that the tree builder made from a net's name
+    set inst [$block findInst [string map {/ \\/ [ \\[ ] \\]} [lindex $fields 1]]]
+  }
   set master [$db findMaster [lindex $fields 2]]
   if {$inst eq "NULL" || $master eq "NULL"} {
     utl::error FLW 922 "swap: plan line '$line' names no instance or no master"
