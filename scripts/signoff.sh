@@ -43,7 +43,7 @@ step() {
 # ----------------------------------------------------------------------
 
 # The slice to GDS and its views, then its flavour swaps with every
-# wire kept (s28: flow/dcs_slice/swap_plan.txt, found on sign-off's
+# wire kept (s28: flow/dcs_slice/swap_plan_r3.txt, found on sign-off's
 # extraction of the routed slice), then the top to GDS on the swapped
 # slice's views. The recorded top r3w was routed on the views of the
 # slice before its swaps and took the swapped slice's GDS in its final
@@ -53,7 +53,7 @@ step() {
 # from the routed top (make window-top, eco-top).
 step slice make final-slice views-slice NUM_CORES="$cores" || exit 1
 step slice-swap make eco-slice views-eco-slice SLICE_VARIANT=base SLICE_ECO_VARIANT=base_swp \
-    SLICE_SWAP_PLAN=flow/dcs_slice/swap_plan.txt NUM_CORES="$cores" || exit 1
+    SLICE_SWAP_PLAN=flow/dcs_slice/swap_plan_r3.txt NUM_CORES="$cores" || exit 1
 step top make final-top NUM_CORES="$cores" DCS_SLICE_VIEWS="$views/$slice_variant" || exit 1
 
 # ----------------------------------------------------------------------
