@@ -49,3 +49,6 @@ t17-swp-f7,2026-12-26,4f7ecb9,dcs,sign-off,1.1,0.0,4.2,0,0,,,252 flavour swaps w
 h03-handoff-f7,2026-12-26,552725c,dcs,hand-off,-2.5,-27.0,-16.9,,,,,hand-off steps of make handoff run one by one on the signed-off f4_swp slice and f7_swp top with their sign-off folders; 1864 slice and 9913 top signal pins; 64 chains of 1773 to 1774 with 128 lockup latches; mode SDCs of both levels (clk mean 335.9 ps slice and 731.8 ps top); timing reports of both levels and the flat block in four modes at SS TT and FF (flat setup -2.5 ps SS and hold -16.9 ps FF); six flat sessions run again one at a time after the first top sign-off run was killed for memory; 68 files with manifest and sums; figures are flat WNS TNS and hold
 b02-bench-r3,2026-12-26,81d1e08,dcs,bench,,,,,,,,RTL revision r3 (DR-45 to DR-48): writes wait for the transfer of their VICTIMs and POISONs; double-error losses follow their owner; third request slot; fail flags cleared on a refused MBIST run; bench 19 of 19 items at the slice and 20 of 20 at the top; reset_victim reset_poison reset_convert poison_owner request_rate and mbist_refused_fail fail at 496ab50; read_beats_per_kcycle 984 (976); 2600 of 2600 workload responses in five cycles
 s27-route-r3,2026-12-26,81d1e08,dcs_slice,detailed route,9.6,0.0,-8.2,0,0,10437.3,69978,RTL revision r3 synthesized and placed on six threads as variant r3b: 69946 cells at synthesis (r2chk on 496ab50: 68047); 13647 flops (+333); utilization 54.1%; func setup +9.6 ps at SS on placement parasitics (WNS TNS and hold are of placement); 5914 + 504 hold buffers; global route 47.76% without overflow; router clean after nine passes (29471 4216 2785 82 18 7 6 6 0; route step 220 min on ten threads beside CI runs; 32.7 GB); final stage and sign-off not run
+s28-signoff-r3,2026-12-27,81d1e08,dcs_slice,sign-off,-33.2,,4.9,,0,12049,,whole signoff run of r3b: 25 checks pass (DRC LVS equiv crossings routing bench coverage mutants gatesim 24 of 24); fails slack (setup -33.2 ps at SS at l2_rsp_valid and -22.7 ps at the head gate ENA; 22 endpoints) electrical (slew 329.2 ps at SS on four nets) clocks (port skew 51.8 ps at one register) and record; the ECO r3b_eco (56 cells 139 nets) was routed incrementally and stopped after two passes at 3872 violations
+s28-swap-r3,2026-12-27,4a571a4,dcs_slice,sign-off,-1.8,,3.4,,0,12049,,r3b_swp: 37 flavour swaps on r3b with every wire kept (flow/dcs_slice/swap_plan_r3.txt); whole signoff run: 26 checks pass (clocks DRC LVS equiv routing gatesim mutants coverage IR); fails slack (output setup -1.8 ps at SS at hbm_cmd_wdata[133]; internal setup met) electrical (slew 329.2 ps at SS on 17 pins and 325.9 ps at FF on 27; three nets need buffers) and record; 95 min on eight jobs
+t18-route-r3,2026-12-27,da3ce0f,dcs,detailed route,-77.5,,-9.8,0,0,,57249,top of r3 on the r3b slice views: 25720 cells at synthesis; tree and global route hold repair leave hbm_cmd_ready and l2_rsp_ready to the window plan and stop at the buffer limit (10288 hold buffers); variant r3 with a 60 um cluster fence overflowed in global route (codec at 98.6% of a 20 um square) and was stopped; r3w with 90 um: no overflow after five extra iterations (26.64%); 752 hold buffers; WNS and hold are the flow's own reading on the global route; detailed route clean after eight passes (15451 1943 1353 32 4 3 3 0) in 1 h 31 min on nine threads and 17.1 GB; final stage on the r3b_swp slice; no ECO round or sign-off

@@ -25,12 +25,33 @@ learned; the request port takes one transfer per cycle; and a refused
 MBIST run shows no fail flags. The interface specification states the
 revised rules and closes fourteen points that its readers had to guess.
 
-**The layouts, sign-off runs and hand-off described below are of the RTL
-at 496ab50, before revision r3.** Revision r3 passes the bench at both
-levels. Its slice has been synthesized, placed and routed clean (s27,
-func setup +9.6 ps at SS after placement), but neither level has been
-finished to GDS or signed off on it, so the design at this commit is
-not signed off.
+**The signed-off layouts and the hand-off described below are of the
+RTL at 496ab50, before revision r3. The design at this commit is not
+signed off.** Revision r3 passes the bench at both levels, and its
+layout is under way (table "Revision r3 layout" below):
+
+- The r3 slice was routed clean (s27) and finished to GDS as r3b. Its
+  whole `signoff run` (s28) passed 25 checks, among them DRC, LVS,
+  equivalence and gatesim, the first gate-level simulation of r3. It
+  failed on setup at SS (-33.2 ps at `l2_rsp_valid`, -22.7 ps at the
+  return buffer's head gate), slew on four nets (329.2 ps against 320)
+  and the port skew of one register (51.8 ps against 47.15).
+- 37 flavour swaps, which keep every wire, mend the setup and port skew
+  misses in timing sessions on sign-off's extraction, but not the slew
+  of three of the four nets, whose drivers need buffers and a route
+  (variant r3b_swp, `flow/dcs_slice/swap_plan_r3.txt`). Its whole
+  `signoff run` passed 26 checks, clocks among them, and failed on that
+  slew (329.2 ps at SS, 325.9 ps at FF) and on output setup of -1.8 ps
+  at `hbm_cmd_wdata[133]`; hold +3.4 ps.
+- The scripted ECO that buffers those nets was routed incrementally and
+  stopped after two passes (3,872 violations left, about 50 minutes a
+  pass); a full route from its guides, as s23 needed, is open.
+- The r3 top (t18) now passes global route on the r3 slice views, once
+  its west cluster fence was widened from 60 to 90 um (the codec had
+  been packed to 98.6% of a 20 um square, and the router overflowed
+  there). It was then routed clean in eight passes (1 h 31 min on nine
+  threads) and finished to GDS on the swapped slice. Its ECO rounds,
+  sign-off and flat timing have not run on r3.
 
 The figures below come from the runs named in the last column, recorded
 in `runs/runs.csv` with their commits. Layout, timing and sign-off
@@ -92,6 +113,19 @@ the hand-off (h03) is of this pair.
 | Static IR drop per mode | same shares, each mode at its own activity | summed worst drop VDD/VSS: func 1.968/2.061%, mbist 1.173/1.226%, shift and capture 0.319/0.336% (`make ir-modes`, estimates) | r12 | met |
 | Bench, coverage, mutants | signoff bars | bench 12 runs at each level on r3 with the new tests `reset_victim`, `reset_poison`, `reset_convert`, `poison_owner`, `request_rate` and `mbist_refused_fail`, which fail on the RTL before r3; coverage passes; mutants pass their bars, 30 of 30 and 19 of 20 at the slice (91 survives: it changes only the order of a two-sector write's commands, which no rule fixes) and 27 of 30 and 17 of 20 at the top (16, 23, 25, 95, 102 and 104 survive, of which 16, 95, 102 and 104 are argued equivalent), listed in `runs/b02-bench-r3.rst` | b02, CI | met; survivors open |
 
+### Revision r3 layout
+
+Figures of this commit's RTL, from the runs named; none is signed off.
+
+| Item | Measured | Run | State |
+|---|---|---|---|
+| Slice to GDS | r3b: 69,946 cells at synthesis, 54.1% utilization after placement, routed clean after nine passes | s27, s28 | done |
+| Slice sign-off, r3b | whole run: 25 checks pass (DRC, LVS, equivalence, crossings, routing, bench, coverage, mutants, gatesim 24 of 24); setup -33.2 ps at SS (`l2_rsp_valid`), hold +4.9 ps, slew 329.2 ps at SS on four nets, port skew 51.8 ps at one register | s28 | SIGNOFF FAIL |
+| Slice flavour swaps, r3b_swp | 37 swaps, every wire kept; whole run: 26 checks pass (clocks, DRC, LVS, gatesim, mutants among them); output setup -1.8 ps at SS (`hbm_cmd_wdata[133]`), internal setup met, hold +3.4 ps, slew 329.2 ps at SS on 17 pins and 325.9 ps at FF on 27 | s28 | SIGNOFF FAIL |
+| Slice ECO with buffers, r3b_eco | 56 cells new or resized, 139 nets; the incremental route stopped after two passes with 3,872 violations | s28 | open |
+| Top to global route, r3w | 25,720 cells at synthesis; cluster fence 90 um (60 overflowed); 10,288 hold buffers at the tree, 752 at global route; no overflow, 26.64% usage | t18 | done |
+| Top detailed route, r3w | clean after eight passes (15,451 1,943 1,353 32 4 3 3 0), 1 h 31 min on nine threads, 17.1 GB; final stage and GDS on the swapped slice r3b_swp; no ECO round, sign-off or flat timing yet | t18 | routed; not signed off |
+
 ## Closed and open
 
 Closed in this version: the specification and plan, both Murphi models
@@ -105,7 +139,13 @@ sum), and CI (`make ci`) with the function checks and coverage, the
 slice flow through global placement with its constraint, chain and
 floorplan gates, and `signoff run --early` at both levels.
 
-Closed in this pass: RTL revision r3 with its four bench runs (DR-45 to
+Done in the latest pass, and not closed: the r3 slice to GDS with two
+whole sign-off runs and 37 flavour swaps (s28), and the top of r3
+routed clean and finished to GDS once its cluster fence was widened
+(t18); the top flow's hold repair now leaves the slices' narrowest
+input windows to the window plan and ends at its buffer limit.
+
+Closed in the pass of revision r3: RTL revision r3 with its four bench runs (DR-45 to
 DR-48) and the reference model of the revised double-error rules, the
 interface specification's fourteen open points (the HBM command's field
 stability and read order, the codec payloads at the slice's ports, the
@@ -181,14 +221,21 @@ timing in the mbist and capture modes, MBIST on the routed netlist for
 all 48 macros, the per-mode IR reports, pin orders, chain descriptions
 and the integration notes (`doc/integration.rst`).
 
-Open first: the layout of revision r3. Both levels must be built again
-from synthesis, signed off and handed off. The scripted ECO rounds of
-`make signoff` (`scripts/signoff.sh`) and their plan files
-(`flow/dcs_slice/port_plan.txt` and `swap_plan.txt`, `flow/dcs/trunk_plan.txt`
-and `swap_plan.txt`, and the clock plans written from the routed
-databases) name cells and nets of the r2 netlists. They run at 496ab50,
-which rebuilds the signed-off pair, and must be made again on the r3
-layouts before `make signoff` at this commit can pass.
+Open first: the layout of revision r3, to sign-off and hand-off at both
+levels. At the slice: slew on three nets, which needs the ECO's
+buffers routed from the guides (s28), and the flavour swaps found again
+on that route. At the top: its detailed route, final stage and ECO
+rounds (the window plan of the slices' input pins, the trunk and clock
+plans) on the r3 views, then its sign-off, flat timing and the own
+checks. `make signoff` (`scripts/signoff.sh`) now runs the r3 chain as
+far as it goes (the slice to GDS, its swaps, the top to GDS on it, the
+sign-off command and the own checks); it cannot pass before those
+rounds are added. The ECO rounds that signed off the pair of 496ab50
+stay in the tree outside the build: `flow/dcs_slice/port_plan.txt` and
+`swap_plan.txt`, `flow/dcs/trunk_plan.txt` and `swap_plan.txt`, and the
+clock plans that `make clock-plan-slice` and `clock-plan-top` write
+from the routed databases. They name cells and nets of the r2 netlists
+and run with `make signoff` from a checkout of 496ab50.
 
 Open on the r2 layouts: flat timing. Hold at FF misses by up to 16.9 ps at
 `hbm_cmd_ready` of every slice and by up to 3.9 ps at `l2_rsp_ready` of
@@ -323,7 +370,7 @@ floorplan and chain checks with their spoiled cases, and `signoff run
 | `make pin-orders`, `scan-chains`, `mode-sdc` | the parts of the hand-off written from the routed databases and final netlists |
 | `make timing-reports`, `flat-reports`, `timing-reports-cases` | per mode and corner the timing summary, worst path of each path group and port paths of each level from its sign-off run folder, and of the flat block; the spoiled inputs that must fail (`doc/integration.rst` section 10) |
 | `make scan-shift`, `scan-shift-cases` | the scan shift simulation through all 64 chains against the chain descriptions, and its spoiled description that must fail |
-| `make signoff` | both levels from the RTL to GDS with every ECO round that the signed-off databases had (`scripts/signoff.sh`: four at the slice, five at the top), the sign-off command on each and the own checks; the chain was written in s25 to t17 and has not run end to end from a clean checkout |
+| `make signoff` | both levels from the RTL to GDS as far as the r3 chain goes (`scripts/signoff.sh`: the slice, its flavour swaps, the top on it), the sign-off command on each and the own checks; it has not run end to end, and the rounds that signed off the pair of 496ab50 run from a checkout of that commit |
 | `make analysis`, `make check-chains`, `make check-floorplan` | the own checks |
 | `make model` | both Murphi models (outside CI) |
 | `make ci` | the CI steps above |
