@@ -126,6 +126,13 @@ Figures of this commit's RTL, from the runs named; none is signed off.
 | Top to global route, r3w | 25,720 cells at synthesis; cluster fence 90 um (60 overflowed); 10,288 hold buffers at the tree, 752 at global route; no overflow, 26.64% usage | t18 | done |
 | Top detailed route, r3w | clean after eight passes (15,451 1,943 1,353 32 4 3 3 0), 1 h 31 min on nine threads, 17.1 GB; final stage and GDS on the swapped slice r3b_swp; no ECO round, sign-off or flat timing yet | t18 | routed; not signed off |
 
+![The top of revision r3, routed variant r3w on the swapped slice r3b_swp: slice outlines, their macros, the top's cells and the clock trunk; the cluster at the west end now spans 90 um](runs/pictures/dcs_top_r3.png)
+
+The picture is drawn by `flow/common/top_shapes.py` and
+`flow/common/top_picture.py` from the routed databases of t18 and s28,
+as `make runs/pictures/dcs_top.png TOP_VARIANT=r3w
+DCS_SLICE_VIEWS=<results>/r3b_swp` draws it.
+
 ## Closed and open
 
 Closed in this version: the specification and plan, both Murphi models
