@@ -130,8 +130,8 @@ Figures of this commit's RTL, from the runs named; none is signed off.
 
 The picture is drawn by `flow/common/top_shapes.py` and
 `flow/common/top_picture.py` from the routed databases of t18 and s28,
-as `make runs/pictures/dcs_top.png TOP_VARIANT=r3w
-DCS_SLICE_VIEWS=<results>/r3b_swp` draws it.
+with the commands of `make runs/pictures/dcs_top.png TOP_VARIANT=r3w
+DCS_SLICE_VIEWS=<results>/r3b_swp`, written under another name.
 
 ## Closed and open
 
@@ -318,8 +318,9 @@ of `doc/models.rst` are bench runs.
 
 ## Release
 
-Release 1.0 is not made. The RTL at this commit (revision r3) has no
-layout, so nothing at this commit is signed off. On the RTL at
+Release 1.0 is not made. The RTL at this commit (revision r3) is laid
+out at both levels (s28, t18) but signed off at neither, so nothing at
+this commit is signed off. On the RTL at
 496ab50, before r3, both levels were signed off, each by a whole
 `signoff run` ending SIGNOFF PASS: the slice f4_swp (s26) and the top
 f7_swp on it (t17). That pair carries the four defects of DR-45 to
