@@ -10,8 +10,9 @@ t18 Top of RTL revision r3, routed
 The top was synthesized on the RTL of revision r3 and built on the
 views of the routed r3 slice r3b (s28), first as variant r3 with the
 flow as it stood, then as variant r3w with the changes below. Threads:
-four for synthesis, seven up to the tree, four to seven for global
-route and nine for detailed route.
+four for synthesis, seven (r3) and four (r3w) up to the tree and
+global route, six for r3w's second global route, nine for its detailed
+route and six for its final stage.
 
 1 Synthesis
 ===========
