@@ -346,9 +346,11 @@ response is queued and no beat needs it, so they never delay a beat.
 --------------
 
 A slice accepts one request transfer per cycle and issues one HBM
-command per cycle, so it decodes at most one beat per cycle. READs to
-distinct sets are taken one transfer per cycle while entries are free.
-The two transfers of a two-sector WRITE or FILL are allocated together,
+command per cycle, so it decodes at most one beat per cycle. While
+entries are free, requests to distinct sets are taken as fast as their
+HBM reads can be issued, one command per cycle: a single-sector READ in
+one cycle, and a two-sector READ or a single-sector WRITE or FILL, which
+reads both sectors, in two. The two transfers of a two-sector WRITE or FILL are allocated together,
 so a run of them is taken at two transfers in three cycles, which is
 above the rate that their four HBM commands allow. A two-sector READ
 holds its entry for the read return latency plus about eight cycles, so
@@ -441,8 +443,9 @@ does the following.
    decodes cleanly and is valid and dirty and the request has not
    already returned it as a VICTIM. A refused set stays in the normal
    format with o in HBM, so its second read returns nothing. A second
-   read that cannot be decoded gets no response, and o then counts as
-   faulted too.
+   read that cannot be decoded gets no response. On a set that is not
+   refused, o then counts as faulted too; a refused set leaves o as its
+   first read found it.
 3. The owner of the faulted sectors is o's tag when o decodes cleanly
    with its line valid bit set. Otherwise the owner is unknown.
 4. A set that is not refused is entered in the map. With a known owner
