@@ -145,7 +145,7 @@ $(SLICE_ECO_OUT)/6_0_eco.odb: $(SLICE_OUT)/6_final.gds $(SLICE_ECO_PARASITICS)/p
 	cp $(SLICE_OUT)/1_synth.v $(SLICE_OUT)/scan_chains.txt $(SLICE_ECO_OUT)/
 	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    $(SLICE_ECO_CORNERS) ECO_DB=$(SLICE_OUT)/6_final.odb ECO_SPEF_DIR=$(SLICE_ECO_PARASITICS)/parasitics \
-	    ECO_SDC=$(CURDIR)/constraints/dcs_slice_func.sdc ECO_PLAN=$(abspath $(SLICE_ECO_PLAN)) \
+	    ECO_SDC=$(CURDIR)/constraints/dcs_slice_func.sdc ECO_PLAN='$(abspath $(SLICE_ECO_PLAN))' \
 	    ECO_CLOCK_SLEW=$(SLICE_ECO_SLEW) ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L ECO_NEAR_UM=0 \
 	    ECO_ENABLE_BUFFER=BUFx12f_ASAP7_75t_SL ECO_PORT_WINDOW='$(SLICE_ECO_PORT_WINDOW)' \
 	    ECO_SLEW_MARGIN=$(SLICE_ECO_SLEW_MARGIN)

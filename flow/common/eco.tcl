@@ -114,7 +114,12 @@ if {[info exists ::env(ECO_PLAN)] && $::env(ECO_PLAN) ne ""} {
         lappend plan_nets $input
       }
       swap {
-        if {[$block findInst [lindex $fields 1]] eq "NULL" || [llength $fields] != 3} {
+        # the database keeps a flattened name's brackets escaped, and a
+        # slash in a name that the tree builder made from a net's name
+        set name [lindex $fields 1]
+        if {[llength $fields] != 3 || ([$block findInst $name] eq "NULL" &&
+            [$block findInst [string map {[ \\[ ] \\]} $name]] eq "NULL" &&
+            [$block findInst [string map {/ \\/ [ \\[ ] \\]} $name]] eq "NULL")} {
           utl::error FLW 989 "eco: plan line '$line' names no instance"
         }
         replace_cell [lindex $fields 1] [lindex $fields 2]
@@ -177,7 +182,7 @@ if {[info exists ::env(ECO_PLAN)] && $::env(ECO_PLAN) ne ""} {
   utl::info FLW 991 "eco: plan $::env(ECO_PLAN) applied: [dict get $plan_counts remove] buffers removed, \
     [dict get $plan_counts swap] cells swapped, [dict get $plan_counts add] cells added, \
     [dict get $plan_counts drive] pins driven anew, [dict get $plan_counts move] cells moved, \
-    [dict get $plan_counts delay] clock nets delayed"
+    [dict get $plan_counts delay] nets buffered ahead of their loads"
 }
 
 # ----------------------------------------------------------------------

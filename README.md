@@ -43,15 +43,30 @@ layout is under way (table "Revision r3 layout" below):
   `signoff run` passed 26 checks, clocks among them, and failed on that
   slew (329.2 ps at SS, 325.9 ps at FF) and on output setup of -1.8 ps
   at `hbm_cmd_wdata[133]`; hold +3.4 ps.
-- The scripted ECO that buffers those nets was routed incrementally and
-  stopped after two passes (3,872 violations left, about 50 minutes a
-  pass); a full route from its guides, as s23 needed, is open.
+- That scripted ECO (r3b_eco) was routed again from its guides (s29):
+  clean after seven passes in 3 h 13 min. Read in timing sessions on
+  sign-off's extraction, it is further from sign-off than r3b_swp: the
+  scan enable net that its slew repair left alone came back at 356.8 ps
+  at SS, and the clock leaf that it split put `u_mbist/check_read[5]`
+  70.1 ps after the registers' mean (limit 47.15). Its whole `signoff
+  run` was not made.
+- A second ECO (r3b_ec2, `runs/s29-eco-r3.rst`) applies the 37 swaps
+  first, puts one BUFx12f on that scan enable net
+  (`flow/dcs_slice/eco_plan_r3.txt`) and splits no clock leaf. Its
+  route from the guides was started in s29; its result, the swaps it
+  may still need and its whole sign-off run are open.
 - The r3 top (t18) now passes global route on the r3 slice views, once
   its west cluster fence was widened from 60 to 90 um (the codec had
   been packed to 98.6% of a 20 um square, and the router overflowed
   there). It was then routed clean in eight passes (1 h 31 min on nine
-  threads) and finished to GDS on the swapped slice. Its ECO rounds,
-  sign-off and flat timing have not run on r3.
+  threads) and finished to GDS on the swapped slice. On the r3b_swp
+  views its window tables (t19) show 674 slice input pins short of
+  setup at SS (worst -16.3 ps, HBM read data behind flow hold buffers)
+  and 15 short of hold at FF (worst -31.3 ps, `hbm_cmd_ready`). Its
+  clock plan (44 BUFx12 stages, `runs/t19-clock-r3.rst`) was applied
+  by the ECO, whose route was stopped in its second pass to give the
+  slice's route the memory. Window plan, sign-off and flat timing have
+  not run on r3.
 
 The figures below come from the runs named in the last column, recorded
 in `runs/runs.csv` with their commits. Layout, timing and sign-off
@@ -122,9 +137,11 @@ Figures of this commit's RTL, from the runs named; none is signed off.
 | Slice to GDS | r3b: 69,946 cells at synthesis, 54.1% utilization after placement, routed clean after nine passes | s27, s28 | done |
 | Slice sign-off, r3b | whole run: 25 checks pass (DRC, LVS, equivalence, crossings, routing, bench, coverage, mutants, gatesim 24 of 24); setup -33.2 ps at SS (`l2_rsp_valid`), hold +4.9 ps, slew 329.2 ps at SS on four nets, port skew 51.8 ps at one register | s28 | SIGNOFF FAIL |
 | Slice flavour swaps, r3b_swp | 37 swaps, every wire kept; whole run: 26 checks pass (clocks, DRC, LVS, gatesim, mutants among them); output setup -1.8 ps at SS (`hbm_cmd_wdata[133]`), internal setup met, hold +3.4 ps, slew 329.2 ps at SS on 17 pins and 325.9 ps at FF on 27 | s28 | SIGNOFF FAIL |
-| Slice ECO with buffers, r3b_eco | 56 cells new or resized, 139 nets; the incremental route stopped after two passes with 3,872 violations | s28 | open |
+| Slice ECO with buffers, r3b_eco | 56 cells new or resized, 139 nets; the incremental route stopped after two passes (s28); routed again from the guides, clean after seven passes in 3 h 13 min, 32.9 GB; in sessions on sign-off's extraction with the r3 swaps: setup -6.8 ps at SS (a request slot gate's ENA behind the ECO's enable buffer), slew 356.8 ps at SS on the scan enable net `net12054`, port skew 70.1 ps at `u_mbist/check_read[5]` behind the split leaf; whole sign-off not run | s29 | set aside |
+| Slice second ECO, r3b_ec2 | the 37 swaps first, one BUFx12f on `net12054`, no clock leaf split, then the flow's repair: 63 cells new or resized, 151 nets; route from the guides started | s29 | open |
 | Top to global route, r3w | 25,720 cells at synthesis; cluster fence 90 um (60 overflowed); 10,288 hold buffers at the tree, 752 at global route; no overflow, 26.64% usage | t18 | done |
 | Top detailed route, r3w | clean after eight passes (15,451 1,943 1,353 32 4 3 3 0), 1 h 31 min on nine threads, 17.1 GB; final stage and GDS on the swapped slice r3b_swp; no ECO round, sign-off or flat timing yet | t18 | routed; not signed off |
+| Top window tables and clock plan, r3w | on the r3b_swp views: 674 slice input pins short of setup at SS (worst -16.3 ps), 15 short of hold at FF (worst -31.3 ps at `hbm_cmd_ready`); clock plan with the slice mean 333.6 ps: 44 BUFx12 stages; ECO r3w_clk 62 cells, 96 nets (one leaf split); its route stopped in the second pass to free memory for the slice | t19 | open |
 
 ![The top of revision r3, routed variant r3w on the swapped slice r3b_swp: slice outlines, their macros, the top's cells and the clock trunk; the cluster at the west end now spans 90 um](runs/pictures/dcs_top_r3.png)
 
@@ -229,20 +246,21 @@ all 48 macros, the per-mode IR reports, pin orders, chain descriptions
 and the integration notes (`doc/integration.rst`).
 
 Open first: the layout of revision r3, to sign-off and hand-off at both
-levels. At the slice: slew on three nets, which needs the ECO's
-buffers routed from the guides (s28), and the flavour swaps found again
-on that route. At the top: its detailed route, final stage and ECO
-rounds (the window plan of the slices' input pins, the trunk and clock
-plans) on the r3 views, then its sign-off, flat timing and the own
-checks. `make signoff` (`scripts/signoff.sh`) now runs the r3 chain as
-far as it goes (the slice to GDS, its swaps, the top to GDS on it, the
-sign-off command and the own checks); it cannot pass before those
-rounds are added. The ECO rounds that signed off the pair of 496ab50
-stay in the tree outside the build: `flow/dcs_slice/port_plan.txt` and
-`swap_plan.txt`, `flow/dcs/trunk_plan.txt` and `swap_plan.txt`, and the
-clock plans that `make clock-plan-slice` and `clock-plan-top` write
-from the routed databases. They name cells and nets of the r2 netlists
-and run with `make signoff` from a checkout of 496ab50.
+levels. At the slice: the route of the second ECO (r3b_ec2, s29), the
+flavour swaps that its route may still need, and its whole sign-off run
+with `--record`. At the top: its clock round again on the final slice's
+views (with no leaf split, `TOP_ECO_SLEW=1000`) and its route, then the
+window plan of the slices' input pins, its sign-off, flat timing and
+the own checks. `make signoff` (`scripts/signoff.sh`) now runs the r3
+chain as far as it goes (the slice to GDS and its ECO, the top to GDS
+on it and its clock round, the sign-off command and the own checks); it
+cannot pass before the remaining rounds are added. The ECO rounds that
+signed off the pair of 496ab50 stay in the tree outside the build:
+`flow/dcs_slice/port_plan.txt` and `swap_plan.txt`,
+`flow/dcs/trunk_plan.txt` and `swap_plan.txt`, and the clock plans that
+`make clock-plan-slice` and `clock-plan-top` write from the routed
+databases. They name cells and nets of the r2 netlists and run with
+`make signoff` from a checkout of 496ab50.
 
 Open on the r2 layouts: flat timing. Hold at FF misses by up to 16.9 ps at
 `hbm_cmd_ready` of every slice and by up to 3.9 ps at `l2_rsp_ready` of
@@ -319,7 +337,7 @@ of `doc/models.rst` are bench runs.
 ## Release
 
 Release 1.0 is not made. The RTL at this commit (revision r3) is laid
-out at both levels (s28, t18) but signed off at neither, so nothing at
+out at both levels (s28, s29, t18, t19) but signed off at neither, so nothing at
 this commit is signed off. On the RTL at
 496ab50, before r3, both levels were signed off, each by a whole
 `signoff run` ending SIGNOFF PASS: the slice f4_swp (s26) and the top
