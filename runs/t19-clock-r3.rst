@@ -56,7 +56,10 @@ memory that both routes would have needed together (about 17 and 33 GB
 of 47).
 
 The split of a leaf hangs its sinks one stage deeper, which is what
-made the slice's r3b_eco port skew fail (s29). The next run of this
-round sets ``TOP_ECO_SLEW`` to 1000, as the Makefile's note on the
-clock plan intends, takes the slice mean from the final slice's sign-off
-run, and is routed once the slice's route has ended.
+made the slice's r3b_eco port skew fail (s29). The ECO was therefore run
+again on the same plan with ``TOP_ECO_SLEW`` at 1000, as the Makefile's
+note on the clock plan intends: no leaf split, 44 nets delayed, eight
+slew buffers on nine nets and eight hold buffers, 60 cells new or
+resized and 93 nets to route again. Its route waits for the slice's
+route to end; the slice mean is to be read again on the final slice's
+sign-off run.

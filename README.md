@@ -64,8 +64,9 @@ layout is under way (table "Revision r3 layout" below):
   setup at SS (worst -16.3 ps, HBM read data behind flow hold buffers)
   and 15 short of hold at FF (worst -31.3 ps, `hbm_cmd_ready`). Its
   clock plan (44 BUFx12 stages, `runs/t19-clock-r3.rst`) was applied
-  by the ECO, whose route was stopped in its second pass to give the
-  slice's route the memory. Window plan, sign-off and flat timing have
+  by the ECO; its route was stopped in its second pass to give the
+  slice's route the memory, and the ECO was made again without a clock
+  leaf split, not yet routed. Window plan, sign-off and flat timing have
   not run on r3.
 
 The figures below come from the runs named in the last column, recorded
@@ -141,7 +142,7 @@ Figures of this commit's RTL, from the runs named; none is signed off.
 | Slice second ECO, r3b_ec2 | the 37 swaps first, one BUFx12f on `net12054`, no clock leaf split, then the flow's repair: 63 cells new or resized, 151 nets; route from the guides started | s29 | open |
 | Top to global route, r3w | 25,720 cells at synthesis; cluster fence 90 um (60 overflowed); 10,288 hold buffers at the tree, 752 at global route; no overflow, 26.64% usage | t18 | done |
 | Top detailed route, r3w | clean after eight passes (15,451 1,943 1,353 32 4 3 3 0), 1 h 31 min on nine threads, 17.1 GB; final stage and GDS on the swapped slice r3b_swp; no ECO round, sign-off or flat timing yet | t18 | routed; not signed off |
-| Top window tables and clock plan, r3w | on the r3b_swp views: 674 slice input pins short of setup at SS (worst -16.3 ps), 15 short of hold at FF (worst -31.3 ps at `hbm_cmd_ready`); clock plan with the slice mean 333.6 ps: 44 BUFx12 stages; ECO r3w_clk 62 cells, 96 nets (one leaf split); its route stopped in the second pass to free memory for the slice | t19 | open |
+| Top window tables and clock plan, r3w | on the r3b_swp views: 674 slice input pins short of setup at SS (worst -16.3 ps), 15 short of hold at FF (worst -31.3 ps at `hbm_cmd_ready`); clock plan with the slice mean 333.6 ps: 44 BUFx12 stages; ECO r3w_clk 62 cells, 96 nets (one leaf split), its route stopped in the second pass to free memory for the slice; run again with no leaf split: 60 cells, 93 nets, not routed | t19 | open |
 
 ![The top of revision r3, routed variant r3w on the swapped slice r3b_swp: slice outlines, their macros, the top's cells and the clock trunk; the cluster at the west end now spans 90 um](runs/pictures/dcs_top_r3.png)
 
