@@ -83,6 +83,33 @@ violations (six buffers), read setup +5.3 ps at SS after its repair
 against its 10 ps margin (18 cells swapped to SLVT), and added two hold
 buffers: 63 cells new or resized, 151 nets to route again.
 
-Its route from the guides was started on fourteen threads at the time
-of this record. Its result, the flavour swaps it may still need, and
-the whole sign-off run are the next steps.
+4 Route of r3b_ec2 and its swaps (r3b_esw)
+==========================================
+
+The route from the guides, on fourteen threads, ended clean after seven
+passes (29,396, 4,044, 2,959, 104, 2, 2 and 0 violations) in 2 h 21 min,
+with a peak of 33.5 GB. After the final stage and sign-off's extraction,
+the same sessions as in section 2 (no plan applied) read:
+
+- slew: no pin over the limit at SS, TT or FF;
+- setup at SS: three endpoints short, the worst -5.2 ps at
+  ``u_request/g_slot[2].u_gate/u_icg_split13/ENA`` from
+  ``l2_req_valid``; every cell on the path is SLVT, and 42 ps of it is
+  the enable net's wire from ``rebuffer12538`` to the gate;
+- hold at FF: no endpoint under +4 ps;
+- port skew: 50.4 ps at SS at ``u_request/g_slot[1].data_q[252]``,
+  whose leaf buffer the ECO's repair had put back into the L flavour
+  after the plan's swap to R.
+
+Four flavour swaps (``flow/dcs_slice/swap_plan_r3e.txt``) were timed in
+the same sessions: that leaf buffer to R again, the two R clock gates of
+slot 2 on the short paths to SLVT, and the leaf buffer ahead of slot 2's
+gates (``clkbuf_leaf_14_clk``) to R, which moves their clock pins later.
+With them the sessions read no setup endpoint under +10 ps at SS (func
+and mbist), no hold endpoint under +4 ps at FF, no slew over the limit,
+and port skew 43.6 ps at SS. The shift and capture modes were not read.
+
+The swaps were applied with every wire kept (``flow/common/swap.tcl``,
+variant r3b_esw of r3b_ec2), and its final stage, extraction and views
+were started. The whole sign-off run of r3b_esw, with ``--record``, is
+the next step; until it has run, none of the figures above is sign-off's.

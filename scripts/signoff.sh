@@ -13,11 +13,11 @@ cores=${SIGNOFF_CORES:-8}
 results=build/dcs_slice/results/asap7/dcs_slice
 # Revision r3: the slice after its ECO (s29, r3b_ec2: the flavour swaps
 # of s28, a buffer on one scan enable net, and the flow's slew, setup and
-# hold repair, with every net routed again) and the top on it (t19,
-# r3w_clk after its clock plan). Neither is signed off yet (README); the
+# hold repair, with every net routed again) and four more flavour swaps
+# (r3b_esw), and the top on it (t19, r3w_clk after its clock plan). Neither is signed off yet (README); the
 # rounds that signed off the pair of 496ab50 (f4_swp, f7_swp) name cells
 # of the r2 netlists and run at that commit.
-slice_variant=base_eco
+slice_variant=base_esw
 top_variant=base_clk
 slice=$results/$slice_variant
 top=build/dcs/results/asap7/dcs/$top_variant
@@ -48,13 +48,15 @@ step() {
 # flavour swaps found on r3b (flow/dcs_slice/swap_plan_r3.txt) and a
 # buffer on one scan enable net (flow/dcs_slice/eco_plan_r3.txt) first,
 # then the flow's slew, setup and hold repair, with no clock leaf split
-# and every net routed again from its guides. The top goes to GDS on the
-# slice ECO's views, then takes its clock plan on sign-off's extraction
+# and every net routed again from its guides; then four flavour swaps
+# with every wire kept (flow/dcs_slice/swap_plan_r3e.txt), found on
+# sign-off's extraction of that route. The top goes to GDS on the
+# swapped slice's views, then takes its clock plan on sign-off's extraction
 # (flow/dcs/clock_plan.tcl, with the slice's mean register latency at SS
 # from its sign-off run) and its own hold repair, with no clock leaf
 # split and every net routed again (t19). The recorded top r3w was routed on the views of r3b and
 # took r3b_swp's GDS in its final stage, and its clock round read the
-# r3b_swp views; here the ECO slice's views serve throughout, since a
+# r3b_swp views; here the final slice's views serve throughout, since a
 # changed view would rebuild the top from its synthesized database. An
 # ECO's input is final without the flow's earlier stages of its own
 # variant, so make is told with -o not to remake it. The slice input
@@ -64,6 +66,8 @@ top_parasitics=$PWD/build/dcs/eco_parasitics
 step slice make final-slice views-slice NUM_CORES="$cores" || exit 1
 step slice-eco make eco-slice views-eco-slice SLICE_VARIANT=base \
     SLICE_ECO_PLAN="flow/dcs_slice/swap_plan_r3.txt flow/dcs_slice/eco_plan_r3.txt" NUM_CORES="$cores" || exit 1
+step slice-swap make -o "$views/base_eco/6_final.gds" eco-slice views-eco-slice SLICE_VARIANT=base_eco \
+    SLICE_ECO_VARIANT=base_esw SLICE_SWAP_PLAN=flow/dcs_slice/swap_plan_r3e.txt NUM_CORES="$cores" || exit 1
 step top make final-top NUM_CORES="$cores" DCS_SLICE_VIEWS="$views/$slice_variant" || exit 1
 step top-clock-plan make -o "$tops/base/6_final.gds" clock-plan-top TOP_VARIANT=base \
     DCS_SLICE_VIEWS="$views/$slice_variant" TOP_SLICE_MEAN=333.6 || exit 1
