@@ -39,7 +39,7 @@ the plan's flavour). With the swaps:
   ``l2_req_valid``, through the enable buffer that the ECO put ahead of
   the request slot gates (every cell on the path already SLVT); as
   routed, without the swaps, ten endpoints, the worst -17.4 ps;
-- hold at FF: no endpoint under +4 ps;
+- hold at FF: no endpoint under 0 ps;
 - slew: the scan enable net of the return buffer's registers
   (``net12054``, driven by ``place12056``, BUFx5 in SLVT, 63 SE pins)
   at 356.8 ps at SS and 341.0 ps at FF against 320 ps, against 329.2 ps
@@ -96,7 +96,7 @@ the same sessions as in section 2 (no plan applied) read:
   ``u_request/g_slot[2].u_gate/u_icg_split13/ENA`` from
   ``l2_req_valid``; every cell on the path is SLVT, and 42 ps of it is
   the enable net's wire from ``rebuffer12538`` to the gate;
-- hold at FF: no endpoint under +4 ps;
+- hold at FF: no endpoint under 0 ps;
 - port skew: 50.4 ps at SS at ``u_request/g_slot[1].data_q[252]``,
   whose leaf buffer the ECO's repair had put back into the L flavour
   after the plan's swap to R.
@@ -105,11 +105,20 @@ Four flavour swaps (``flow/dcs_slice/swap_plan_r3e.txt``) were timed in
 the same sessions: that leaf buffer to R again, the two R clock gates of
 slot 2 on the short paths to SLVT, and the leaf buffer ahead of slot 2's
 gates (``clkbuf_leaf_14_clk``) to R, which moves their clock pins later.
-With them the sessions read no setup endpoint under +10 ps at SS (func
-and mbist), no hold endpoint under +4 ps at FF, no slew over the limit,
-and port skew 43.6 ps at SS. The shift and capture modes were not read.
+With them the sessions read no setup endpoint under 0 ps at SS (func
+and mbist), no hold endpoint under 0 ps at FF, no slew over the limit,
+and port skew 43.6 ps at SS. The sessions list endpoints under a margin
+in the timer's unit, picoseconds, so the margins meant as 10 and 4 ps
+read 0.01 and 0.004 ps; the slacks above 0 were not read further.
 
 The swaps were applied with every wire kept (``flow/common/swap.tcl``,
-variant r3b_esw of r3b_ec2), and its final stage, extraction and views
-were started. The whole sign-off run of r3b_esw, with ``--record``, is
+variant r3b_esw of r3b_ec2), then its final stage, sign-off's extraction
+and its views. On that extraction the same sessions read in func at SS
+four endpoints short by up to 0.24 ps: the ENA pins of three copies of
+the return buffer's head gate (from ``l2_rsp_ready``) and
+``u_request/g_slot[2].u_gate/u_icg_split13/ENA`` (-0.22 ps); at FF no
+hold endpoint under 0 ps; in shift and capture at SS and FF no endpoint
+under 0 ps; port skew 43.6 ps; no slew over the limit. So r3b_esw still
+misses setup by 0.24 ps, and a further swap or a cut of the enable
+nets' wires is needed before its sign-off run. The whole sign-off run of r3b_esw, with ``--record``, is
 the next step; until it has run, none of the figures above is sign-off's.
