@@ -118,7 +118,14 @@ four endpoints short by up to 0.24 ps: the ENA pins of three copies of
 the return buffer's head gate (from ``l2_rsp_ready``) and
 ``u_request/g_slot[2].u_gate/u_icg_split13/ENA`` (-0.22 ps); at FF no
 hold endpoint under 0 ps; in shift and capture at SS and FF no endpoint
-under 0 ps; port skew 43.6 ps; no slew over the limit. So r3b_esw still
-misses setup by 0.24 ps, and a further swap or a cut of the enable
-nets' wires is needed before its sign-off run. The whole sign-off run of r3b_esw, with ``--record``, is
+under 0 ps; port skew 43.6 ps; no slew over the limit. So r3b_esw with four
+swaps still misses setup by 0.24 ps. Two more lines were then timed on
+that extraction and added to the plan: the leaf buffer of the head gate
+copies (``clkbuf_leaf_2_clk``) and the buffer above slot 2's leaf
+(``clkbuf_4_5__f_clk``) to R. With them, listing endpoints under 5 ps
+of setup and 3 ps of hold, the sessions read setup +1.6 ps at SS (func
+and mbist, at an R4 gate enable from ``l2_rsp_ready``), no hold endpoint
+under +3 ps at FF, and port skew 44.0 ps. The variant r3b_esw in the
+build holds the first four swaps; it is to be made again with all six,
+then signed off. The whole sign-off run of r3b_esw, with ``--record``, is
 the next step; until it has run, none of the figures above is sign-off's.

@@ -59,8 +59,10 @@ layout is under way (table "Revision r3 layout" below):
   (`flow/dcs_slice/swap_plan_r3e.txt`, variant r3b_esw) bring those
   sessions to setup and hold over 0 ps and port skew 43.6 ps on the
   ECO's extraction, but on r3b_esw's own extraction four clock gate
-  enables still miss setup at SS by up to 0.24 ps. The whole `signoff
-  run` of r3b_esw has not run.
+  enables still missed setup at SS by up to 0.24 ps; two more swaps on
+  their clock leaves read setup +1.6 ps at SS, hold over +3 ps at FF and
+  port skew 44.0 ps there. r3b_esw with all six swaps and its whole
+  `signoff run` have not been made.
 - The r3 top (t18) now passes global route on the r3 slice views, once
   its west cluster fence was widened from 60 to 90 um (the codec had
   been packed to 98.6% of a 20 um square, and the router overflowed
@@ -146,7 +148,7 @@ Figures of this commit's RTL, from the runs named; none is signed off.
 | Slice flavour swaps, r3b_swp | 37 swaps, every wire kept; whole run: 26 checks pass (clocks, DRC, LVS, gatesim, mutants among them); output setup -1.8 ps at SS (`hbm_cmd_wdata[133]`), internal setup met, hold +3.4 ps, slew 329.2 ps at SS on 17 pins and 325.9 ps at FF on 27 | s28 | SIGNOFF FAIL |
 | Slice ECO with buffers, r3b_eco | 56 cells new or resized, 139 nets; the incremental route stopped after two passes (s28); routed again from the guides, clean after seven passes in 3 h 13 min, 32.9 GB; in sessions on sign-off's extraction with the r3 swaps: setup -6.8 ps at SS (a request slot gate's ENA behind the ECO's enable buffer), slew 356.8 ps at SS on the scan enable net `net12054`, port skew 70.1 ps at `u_mbist/check_read[5]` behind the split leaf; whole sign-off not run | s29 | set aside |
 | Slice second ECO, r3b_ec2 | the 37 swaps first, one BUFx12f on `net12054`, no clock leaf split, then the flow's repair: 63 cells new or resized, 151 nets; routed from the guides, clean after seven passes (29,396 4,044 2,959 104 2 2 0) in 2 h 21 min on fourteen threads, 33.5 GB; in sessions on sign-off's extraction: no slew over the limit, setup -5.2 ps at SS (three slot 2 gates), hold over +4 ps at FF, port skew 50.4 ps | s29 | done |
-| Slice swaps on the ECO, r3b_esw | four swaps, every wire kept (`flow/dcs_slice/swap_plan_r3e.txt`); on its own extraction, in the same sessions: setup -0.24 ps at SS at four clock gate enables (head gate copies, slot 2), no hold endpoint under 0 ps at FF, shift and capture met, no slew over the limit, port skew 43.6 ps; whole sign-off not run | s29 | open |
+| Slice swaps on the ECO, r3b_esw | four swaps, every wire kept (`flow/dcs_slice/swap_plan_r3e.txt`); on its own extraction, in the same sessions: setup -0.24 ps at SS at four clock gate enables, hold and shift and capture met, no slew over the limit, port skew 43.6 ps; two more swaps timed there: setup +1.6 ps at SS, hold over +3 ps at FF, port skew 44.0 ps; variant with six swaps and whole sign-off not made | s29 | open |
 | Top to global route, r3w | 25,720 cells at synthesis; cluster fence 90 um (60 overflowed); 10,288 hold buffers at the tree, 752 at global route; no overflow, 26.64% usage | t18 | done |
 | Top detailed route, r3w | clean after eight passes (15,451 1,943 1,353 32 4 3 3 0), 1 h 31 min on nine threads, 17.1 GB; final stage and GDS on the swapped slice r3b_swp; no ECO round, sign-off or flat timing yet | t18 | routed; not signed off |
 | Top window tables and clock plan, r3w | on the r3b_swp views: 674 slice input pins short of setup at SS (worst -16.3 ps), 15 short of hold at FF (worst -31.3 ps at `hbm_cmd_ready`); clock plan with the slice mean 333.6 ps: 44 BUFx12 stages; ECO r3w_clk 62 cells, 96 nets (one leaf split), its route stopped in the second pass to free memory for the slice; run again with no leaf split: 60 cells, 93 nets, not routed | t19 | open |
@@ -254,9 +256,9 @@ all 48 macros, the per-mode IR reports, pin orders, chain descriptions
 and the integration notes (`doc/integration.rst`).
 
 Open first: the layout of revision r3, to sign-off and hand-off at both
-levels. At the slice: the last 0.24 ps of setup at four clock gate
-enables of r3b_esw (the second ECO, r3b_ec2, with four flavour swaps;
-s29), then its whole sign-off run with `--record`. At the top: its clock round again on the final slice's
+levels. At the slice: r3b_esw made again with all six flavour swaps
+of `flow/dcs_slice/swap_plan_r3e.txt` (the second ECO, r3b_ec2, s29),
+then its whole sign-off run with `--record`. At the top: its clock round again on the final slice's
 views (with no leaf split, `TOP_ECO_SLEW=1000`) and its route, then the
 window plan of the slices' input pins, its sign-off, flat timing and
 the own checks. `make signoff` (`scripts/signoff.sh`) now runs the r3
