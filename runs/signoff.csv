@@ -14,18 +14,18 @@ dcs,setup_slack_ns,0.001116
 dcs,synth_cells,26033
 dcs,timed_endpoints,92460
 dcs,wire_length_um,1.87022e+06
-dcs_slice,bench_cycles,7376
-dcs_slice,bench_read_beats_per_kcycle,976
-dcs_slice,cell_area_um2,11735.9
+dcs_slice,bench_cycles,6487
+dcs_slice,bench_read_beats_per_kcycle,984
+dcs_slice,cell_area_um2,12051.7
 dcs_slice,core_area_um2,32012.8
 dcs_slice,die_area_um2,32792.6
-dcs_slice,excepted_endpoints,4232
+dcs_slice,excepted_endpoints,4328
 dcs_slice,exceptions,11
-dcs_slice,hold_slack_ns,0.003994
+dcs_slice,hold_slack_ns,0.003888
 dcs_slice,max_delays_ns,10.943
 dcs_slice,period_ns,0.943
-dcs_slice,power_mw,70.4455
-dcs_slice,setup_slack_ns,0.008423
-dcs_slice,synth_cells,68047
-dcs_slice,timed_endpoints,117632
-dcs_slice,wire_length_um,810670
+dcs_slice,power_mw,71.9397
+dcs_slice,setup_slack_ns,0.003251
+dcs_slice,synth_cells,69946
+dcs_slice,timed_endpoints,120564
+dcs_slice,wire_length_um,820039

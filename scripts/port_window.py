@@ -23,11 +23,15 @@ only where it keeps every passing figure, the top's own and the flat
 one, passing (TOP_PS).
 
 Rules, with the margins below:
-- A pin whose path holds flow hold buffers (instances named hold*), or
-  cells that an earlier plan added ahead of it (eco_window*), loses
-  them, the slowest at SS first, for as long as its hold slack at
-  FF, less the removed buffers' FF stage delays, stays at REMOVE_HOLD_PS
-  or more. Setup at SS gains their SS stage delays.
+- A pin that misses SETUP_PS and whose path holds flow hold buffers
+  (instances named hold*), or cells that an earlier plan added ahead of
+  it (eco_window*), loses them, the slowest at SS first, until its setup
+  meets SETUP_PS, and each only while its hold slack at FF, less the
+  removed buffers' FF stage delays, stays at REMOVE_HOLD_PS or more.
+  Setup at SS gains their SS stage delays. A pin that meets SETUP_PS
+  keeps its buffers: the views carry each pin's longest path alone, so
+  the hold that a removal leaves is an estimate, and on the r3 top a
+  rule that removed every buffer that hold could spare took out 7,730.
 - A pin that misses SETUP_PS or HOLD_PS and loses no such buffer gets the
   candidate whose measured setup and hold slack have the largest
   minimum (the unchanged pin is one candidate). A best minimum below
@@ -74,6 +78,16 @@ def read_base(path):
     return table
 
 
+def session_ended(log, corner):
+    """True where a candidate session's log holds its closing 'WINDOW' line"""
+    try:
+        with open(log) as handle:
+            text = handle.read().splitlines()
+    except OSError:
+        return False
+    return any(line.startswith("WINDOW %s " % corner) and line.endswith(" pins") for line in text)
+
+
 def read_candidates(paths):
     """{pin: {candidate: {corner: (setup, hold)}}}, the corner from the file name"""
     found = collections.defaultdict(lambda: collections.defaultdict(dict))
@@ -84,7 +98,12 @@ def read_candidates(paths):
         with open(path) as handle:
             lines = handle.read().splitlines()
         if not lines:
-            fail("%s: empty" % path)
+            # A candidate whose steps apply to none of the pins (a cut
+            # where no pin's driver is a hold buffer) writes no line.
+            # Its session's log must then show that it ran to its end.
+            if not session_ended(path[:-len(".tsv")] + ".log", corner):
+                fail("%s: empty, and its log does not show the session's end" % path)
+            continue
         for number, line in enumerate(lines, 1):
             fields = line.split("\t")
             if len(fields) != 4:
@@ -156,6 +175,8 @@ def removal(pin, base_ss, base_ff):
     buffers = [(delay, inst) for inst, _, delay in steps_ss if inst.startswith(("hold", "eco_window"))]
     removed = []
     for delay, inst in sorted(buffers, reverse=True):
+        if setup >= SETUP_PS:
+            break
         cost = ff_delay.get(inst, delay / 2)
         if hold - cost < REMOVE_HOLD_PS:
             continue

@@ -18,7 +18,7 @@ results=build/dcs_slice/results/asap7/dcs_slice
 # rounds that signed off the pair of 496ab50 (f4_swp, f7_swp) name cells
 # of the r2 netlists and run at that commit.
 slice_variant=base_esw
-top_variant=base_clk
+top_variant=base_cw
 slice=$results/$slice_variant
 top=build/dcs/results/asap7/dcs/$top_variant
 views=$PWD/$results
@@ -70,9 +70,12 @@ step slice-swap make -o "$views/base_eco/6_final.gds" eco-slice views-eco-slice 
     SLICE_ECO_VARIANT=base_esw SLICE_SWAP_PLAN=flow/dcs_slice/swap_plan_r3e.txt NUM_CORES="$cores" || exit 1
 step top make final-top NUM_CORES="$cores" DCS_SLICE_VIEWS="$views/$slice_variant" || exit 1
 step top-clock-plan make -o "$tops/base/6_final.gds" clock-plan-top TOP_VARIANT=base \
-    DCS_SLICE_VIEWS="$views/$slice_variant" TOP_SLICE_MEAN=333.6 || exit 1
-step top-clock make -o "$tops/base/6_final.gds" eco-top TOP_VARIANT=base TOP_ECO_VARIANT=base_clk \
-    DCS_SLICE_VIEWS="$views/$slice_variant" TOP_ECO_PLAN="$top_parasitics/base/clock_plan.txt" TOP_ECO_HOLD=1 TOP_ECO_SLEW=1000 \
+    DCS_SLICE_VIEWS="$views/$slice_variant" TOP_SLICE_MEAN=331.5 || exit 1
+step top-window make -j "$((cores / 2))" -o "$tops/base/6_final.gds" window-top TOP_VARIANT=base \
+    DCS_SLICE_VIEWS="$views/$slice_variant" TOP_TRUNK_PLAN="$top_parasitics/base/clock_plan.txt" || exit 1
+step top-clock make -o "$tops/base/6_final.gds" eco-top TOP_VARIANT=base TOP_ECO_VARIANT=base_cw \
+    DCS_SLICE_VIEWS="$views/$slice_variant" TOP_TRUNK_PLAN="$top_parasitics/base/clock_plan.txt" \
+    TOP_ECO_PLAN="$top_parasitics/base/window/plan.txt" TOP_ECO_HOLD=1 TOP_ECO_SLEW=1000 \
     NUM_CORES="$cores" || exit 1
 
 # ----------------------------------------------------------------------

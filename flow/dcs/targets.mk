@@ -3,7 +3,7 @@
 # Top level flow, included by the root Makefile
 # ----------------------------------------------------------------------
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top final-top eco-top window-top clock-plan-top timing-top early-top pictures clean-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top eco-top window-top window-cases clock-plan-top timing-top early-top pictures clean-top
 
 TOP_VARIANT  ?= base
 TOP_WORK      = $(CURDIR)/build/dcs
@@ -130,6 +130,14 @@ $(TOP_WINDOW)/plan.txt: $(WINDOW_TABLES) $(window_flat_tables)
 	python3 scripts/port_window.py plan $(TOP_WINDOW)/base_SS.tsv $(TOP_WINDOW)/base_FF.tsv $@ $(window_flat) $(WINDOW_TABLES)
 
 window-top: $(TOP_WINDOW)/plan.txt
+
+# An empty candidate table passes only where its session's log ends with
+# the session's closing line; this one's log stops on an error.
+window-cases:
+	mkdir -p build/ci
+	! python3 -c 'import sys; sys.path.insert(0, "scripts"); import port_window; port_window.read_candidates(sys.argv[1:])' \
+	    tests/cases/window_empty/candidate_14_SS.tsv > build/ci/window_empty.log 2>&1
+	grep -q "does not show the session's end" build/ci/window_empty.log
 
 # The top's register groups behind each tap, timed at SS alone, with
 # the number of tree buffers that brings each group's mean to its

@@ -28,10 +28,16 @@
 #                  the table where it is not)
 #   WINDOW_PINS    with WINDOW_EDIT: the slice pins it applies to
 #   WINDOW_PRE     optional: plan files whose 'swap INST MASTER' lines
-#                  (the top's trunk plan, flow/dcs/trunk_plan.txt) are
-#                  applied before the constraints are read, so that the
-#                  tables and the port reference see the layout that
-#                  the ECO makes
+#                  (the top's trunk plan, flow/dcs/trunk_plan.txt) and
+#                  'delay NET MASTER X Y' lines (the clock plan of
+#                  flow/dcs/clock_plan.tcl) are applied before the
+#                  constraints are read, so that the tables and the port
+#                  reference see the layout that the ECO makes. A delay
+#                  stage's new nets have no extracted wire: on the r3w
+#                  top, three stages behind clk_lockup_0 moved its
+#                  latches' clock arrival at SS by 69.4 ps and four
+#                  behind clk_lockup_3 by 92.5 ps, 23.1 ps a stage
+#                  against the plan's 22.4 (t20)
 #
 # Without an edit, each line holds a slice input pin or a link stage
 # register's data pin, the slack of its worst path at this corner (setup
@@ -76,6 +82,17 @@ proc window_cut {name} {
   }
 }
 
+# A clock plan's stage.
+set ::window_delay_count 0
+proc window_delay {net_name master location} {
+  set net [get_nets $net_name]
+  insert_buffer -buffer_cell $master -net $net \
+    -load_pins [get_pins -of_objects $net -filter "direction==input"] \
+    -location $location -buffer_name window_delay_$::window_delay_count \
+    -net_name window_delay_net_$::window_delay_count
+  incr ::window_delay_count
+}
+
 set pre_count 0
 if {[info exists ::env(WINDOW_PRE)]} {
   foreach plan_file $::env(WINDOW_PRE) {
@@ -84,9 +101,19 @@ if {[info exists ::env(WINDOW_PRE)]} {
       if {$line eq "" || [string index $line 0] eq "#"} { continue }
       set fields [split $line "\t"]
       set kind [lindex $fields 0]
+      if {$kind eq "delay"} {
+        # a clock plan's stage (flow/dcs/clock_plan.tcl), put in as the
+        # ECO puts it: a buffer ahead of all the net's loads
+        if {[llength $fields] != 5 || [llength [get_nets -quiet [lindex $fields 1]]] != 1} {
+          error "window: pre-edit line '$line' in $plan_file is not 'delay NET MASTER X Y' on an existing net"
+        }
+        window_delay [lindex $fields 1] [lindex $fields 2] [lrange $fields 3 4]
+        incr pre_count
+        continue
+      }
       if {!(($kind eq "swap" && [llength $fields] == 3) || ($kind eq "remove" && [llength $fields] == 2))
           || [llength [get_cells -quiet [lindex $fields 1]]] != 1} {
-        error "window: pre-edit line '$line' in $plan_file is not 'swap INST MASTER' or 'remove INST' on an existing cell"
+        error "window: pre-edit line '$line' in $plan_file is not 'swap INST MASTER', 'remove INST' or 'delay NET MASTER X Y' on an existing cell or net"
       }
       if {$kind eq "swap"} {
         replace_cell [lindex $fields 1] [lindex $fields 2]

@@ -1,0 +1,149 @@
+.. ----------------------------------------------------------------------
+.. s30-signoff-r3.rst
+.. Sign-off of the r3 slice (r3b_esw), and the top's windows on it
+.. ----------------------------------------------------------------------
+
+=====================================================================
+s30 Sign-off of the r3 slice (r3b_esw), and the top's windows on it
+=====================================================================
+
+1 Slice sign-off
+================
+
+The slice r3b_esw is the second ECO of r3 (r3b_ec2, s29) with the six
+flavour swaps of ``flow/dcs_slice/swap_plan_r3e.txt``, every wire kept,
+taken through the final stage, sign-off's extraction, the abstract and
+the three timing views (s29). Its whole run::
+
+    signoff run signoff/dcs_slice.toml -D variant=r3b_esw -j 8 --record \
+        --out build/signoff/dcs_slice_r3b_esw
+
+    SIGNOFF PASS dcs_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It took 70 minutes on eight jobs (DRC 3,892 s into the run, mutants
+last at 4,187 s). Its figures, written to ``runs/signoff.csv``:
+
+========================  ==================================================================
+Figure                    r3b_esw
+========================  ==================================================================
+Setup, func and mbist     +3.3 ps at SS, ``l2_rsp_ready`` to ``u_return_buffer/u_r4_gate/u_icg_split2_near2/ENA``
+Output setup              +5.9 ps at SS, ``u_write_encoder/read_copy[0]`` to ``hbm_cmd_wdata[0]``
+Hold                      +3.9 ps at FF, ``u_tracker/entry_owed[67]`` to a request slot's SI pin
+Shift and capture setup   +3,172.9 ps at SS
+Clock skew                87.4 ps
+Port skew                 44.0 ps (limit 47.15 ps)
+Clock slew                54.8 ps
+Cell area                 12,051.7 um2
+Power                     71.94 mW
+Bench                     6,487 cycles, 984 read beats per 1,000 cycles
+========================  ==================================================================
+
+This is the first signed-off slice of revision r3.
+
+2 The slice's mean latency
+==========================
+
+The slice's mean register latency at SS, read with sign-off's own
+arrival function in a session built from the run's timing session, is
+331.5 ps over 13,647 clock pins (333.6 ps on r3b_swp, t19). The top's
+clock plan (``flow/dcs/clock_plan.tcl``) on the r3w top with the
+r3b_esw views then puts 39 BUFx12 stages behind the top's roots, five
+fewer than with 333.6 ps: one stage fewer behind the lockup roots of
+slices 1, 2, 4, 5 and 6.
+
+3 Window tables of the top on r3b_esw, with the clock plan
+==========================================================
+
+``flow/dcs/window.tcl`` now takes a clock plan's ``delay NET MASTER X
+Y`` lines as a pre-edit (``WINDOW_PRE``, Makefile ``TOP_TRUNK_PLAN``),
+put in as the ECO puts them, so that the window tables and the port
+reference see the clock that the ECO will build without routing the
+clock ECO first. On r3w, three stages behind ``clk_lockup_0`` moved its
+latches' clock arrival at SS from 599.9 to 669.3 ps and four behind
+``clk_lockup_3`` from 599.6 to 692.1 ps: 23.1 ps a stage against the
+plan's estimate of 22.4 ps. The stages' new nets carry no extracted
+wire, so the tables are estimates until the ECO is routed.
+
+``make window-top TOP_VARIANT=r3w DCS_SLICE_VIEWS=.../r3b_esw
+TOP_TRUNK_PLAN=.../clock_plan.txt`` (two base sessions and 40 candidate
+sessions, three at a time):
+
+- SS: 11,781 pins timed, 2,142 under 0 ps of setup, the worst -51.0 ps at
+  ``u_slice_0/l2_rsp_ready``. Without the clock plan, on the same views,
+  that pin reads -16.1 ps, ``u_slice_0/hbm_cmd_ready`` +0.8 ps and
+  ``u_slice_0/hbm_rd_data[274]`` -16.0 ps: the plan moves the top's port
+  reference, the mean of its registers, about 35 ps later at SS, as
+  ``doc/plan.rst`` section 9.8 expects.
+- FF: 11,837 pins timed, 2 under 0 ps of hold, the worst -12.0 ps at
+  ``u_slice_4/hbm_cmd_ready``.
+
+The candidate ``cut`` applies to none of the 22 candidate pins, whose
+drivers are no hold buffers, so its tables are empty.
+``scripts/port_window.py`` had stopped on the first empty table; it now
+takes an empty candidate table only where the session's log ends with
+its ``WINDOW`` line, and still fails on one without (seen on a table
+with no log).
+
+The plan's first rule removed every hold buffer that hold at FF could
+spare: 7,730 on 2,918 pins, among them hundreds of link stage D pins
+with over 700 ps of setup. The views carry each pin's longest path
+alone, so the hold left after a removal is an estimate that flat timing
+corrects (t17), and no flat tables of this layout exist. The rule now
+removes buffers only from a pin that misses its setup margin, and only
+until it meets it: 4,609 buffers on 2,345 pins.
+
+4 The windows that the top cannot close
+=======================================
+
+After the removals and the best of the 20 candidates, the plan lists 15
+misses: ``hbm_cmd_ready`` of all eight slices (-28.8 to -6.9 ps),
+``l2_rsp_ready`` of slices 0 to 3 (-15.9 to -5.4 ps) and ``l2_req_valid``
+of slices 0 to 2 (-9.6 to -3.5 ps). The sum of a pin's setup slack at SS
+and hold slack at FF does not depend on the top's delay ahead of it, and
+on the base tables it is negative at both of the first two pins on
+every slice:
+
+====================  ========================  ========================
+Pin                   Top window sum (ps)       Slice's own window (ps)
+====================  ========================  ========================
+``hbm_cmd_ready``     -12.3 to -8.6             26.4 (15.1 + 11.3)
+``l2_rsp_ready``      -11.8 to -2.9             8.8 (3.3 + 5.5)
+``l2_req_valid``      +37.8 to +42.5            38.3 (10.2 + 28.1)
+====================  ========================  ========================
+
+The slice's own window is its latest register's setup slack at SS plus
+its earliest register's hold slack at FF, at its own budgets, read on
+r3b_esw's sign-off sessions. So no top edit closes ``hbm_cmd_ready`` or
+``l2_rsp_ready`` on these views: the slice must give both pins more
+window first. The top's ECO with this plan was therefore not made.
+
+5 Window swaps in the slice
+===========================
+
+The slice's paths from the two pins, read in the same sessions:
+
+- ``hbm_cmd_ready``: the latest paths run to ``u_write_encoder/read_copy``
+  through ``place9972`` (BUFx5), one XNOR2x2 and one AND2x2 a bit, all
+  LVT; the earliest (``slot_valid``, ``out_valid``, ``cmd_accept``) share
+  only the input buffer and ``_4403_`` with them.
+- ``l2_rsp_ready``: the latest paths run to the return buffer's clock gate
+  enables and are SLVT throughout; the earliest runs to the register
+  file ``g_bank[1]``'s ``we_in`` through two hold buffers and four cells
+  that no late path uses.
+
+27 swaps (``flow/dcs_slice/swap_plan_r3w.txt``): the 21 late
+``hbm_cmd_ready`` cells to SLVT, and the six early ``l2_rsp_ready`` cells
+one flavour slower. Timed in the sessions with the swaps applied:
+
+====================  ====================  ====================
+Pin                   r3b_esw (ps)          with the swaps (ps)
+====================  ====================  ====================
+``hbm_cmd_ready``     15.1 + 11.3 = 26.4    38.5 + 11.3 = 49.8
+``l2_rsp_ready``      3.3 + 5.5 = 8.8       3.3 + 19.0 = 22.3
+====================  ====================  ====================
+
+The pre-edit's own check was seen to fail on a plan line whose net does
+not exist (``delay no_such_net ...``: the session stops with "is not
+'delay NET MASTER X Y' on an existing net"), and ``make window-cases``
+shows ``port_window.py`` failing on an empty candidate table whose log
+stops on an error (``tests/cases/window_empty``).

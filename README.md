@@ -25,10 +25,11 @@ learned; the request port takes one transfer per cycle; and a refused
 MBIST run shows no fail flags. The interface specification states the
 revised rules and closes fourteen points that its readers had to guess.
 
-**The signed-off layouts and the hand-off described below are of the
-RTL at 496ab50, before revision r3. The design at this commit is not
-signed off.** Revision r3 passes the bench at both levels, and its
-layout is under way (table "Revision r3 layout" below):
+**The signed-off top and the hand-off described below are of the RTL at
+496ab50, before revision r3. At this commit the r3 slice is signed off
+(variant r3b_esw, s30: SIGNOFF PASS dcs_slice); the r3 top is not.**
+Revision r3 passes the bench at both levels, and its layout is under way
+(table "Revision r3 layout" below):
 
 - The r3 slice was routed clean (s27) and finished to GDS as r3b. Its
   whole `signoff run` (s28) passed 25 checks, among them DRC, LVS,
@@ -61,8 +62,11 @@ layout is under way (table "Revision r3 layout" below):
   ECO's extraction, but on r3b_esw's own extraction four clock gate
   enables still missed setup at SS by up to 0.24 ps; two more swaps on
   their clock leaves read setup +1.6 ps at SS, hold over +3 ps at FF and
-  port skew 44.0 ps there. r3b_esw with all six swaps and its whole
-  `signoff run` have not been made.
+  port skew 44.0 ps there.
+- r3b_esw with all six swaps is signed off (s30, `runs/s30-signoff-r3.rst`):
+  its whole `signoff run` ends **SIGNOFF PASS dcs_slice** with 28 checks
+  passed, setup +3.3 ps at SS (`l2_rsp_ready` to an R4 gate enable),
+  hold +3.9 ps at FF, port skew 44.0 ps and clock skew 87.4 ps.
 - The r3 top (t18) now passes global route on the r3 slice views, once
   its west cluster fence was widened from 60 to 90 um (the codec had
   been packed to 98.6% of a 20 um square, and the router overflowed
@@ -74,8 +78,17 @@ layout is under way (table "Revision r3 layout" below):
   clock plan (44 BUFx12 stages, `runs/t19-clock-r3.rst`) was applied
   by the ECO; its route was stopped in its second pass to give the
   slice's route the memory, and the ECO was made again without a clock
-  leaf split, not yet routed. Window plan, sign-off and flat timing have
-  not run on r3.
+  leaf split, not yet routed.
+- On the signed-off slice's views, with the clock plan put into the
+  window sessions as a pre-edit (s30), the top's window at
+  `hbm_cmd_ready` (-12.3 to -8.6 ps) and `l2_rsp_ready` (-11.8 to
+  -2.9 ps) is negative on every slice: setup slack at SS plus hold slack
+  at FF, which no edit at the top changes. The slice's own windows at
+  those pins are 26.4 and 8.8 ps. 27 flavour swaps in the slice
+  (`flow/dcs_slice/swap_plan_r3w.txt`, variant r3b_esx) widen them to
+  49.8 and 22.3 ps in timing sessions on sign-off's extraction, with
+  every check those sessions read still met. The top's ECO, route,
+  sign-off and flat timing have not run on r3.
 
 The figures below come from the runs named in the last column, recorded
 in `runs/runs.csv` with their commits. Layout, timing and sign-off
@@ -148,10 +161,12 @@ Figures of this commit's RTL, from the runs named; none is signed off.
 | Slice flavour swaps, r3b_swp | 37 swaps, every wire kept; whole run: 26 checks pass (clocks, DRC, LVS, gatesim, mutants among them); output setup -1.8 ps at SS (`hbm_cmd_wdata[133]`), internal setup met, hold +3.4 ps, slew 329.2 ps at SS on 17 pins and 325.9 ps at FF on 27 | s28 | SIGNOFF FAIL |
 | Slice ECO with buffers, r3b_eco | 56 cells new or resized, 139 nets; the incremental route stopped after two passes (s28); routed again from the guides, clean after seven passes in 3 h 13 min, 32.9 GB; in sessions on sign-off's extraction with the r3 swaps: setup -6.8 ps at SS (a request slot gate's ENA behind the ECO's enable buffer), slew 356.8 ps at SS on the scan enable net `net12054`, port skew 70.1 ps at `u_mbist/check_read[5]` behind the split leaf; whole sign-off not run | s29 | set aside |
 | Slice second ECO, r3b_ec2 | the 37 swaps first, one BUFx12f on `net12054`, no clock leaf split, then the flow's repair: 63 cells new or resized, 151 nets; routed from the guides, clean after seven passes (29,396 4,044 2,959 104 2 2 0) in 2 h 21 min on fourteen threads, 33.5 GB; in sessions on sign-off's extraction: no slew over the limit, setup -5.2 ps at SS (three slot 2 gates), hold over +4 ps at FF, port skew 50.4 ps | s29 | done |
-| Slice swaps on the ECO, r3b_esw | four swaps, every wire kept (`flow/dcs_slice/swap_plan_r3e.txt`); on its own extraction, in the same sessions: setup -0.24 ps at SS at four clock gate enables, hold and shift and capture met, no slew over the limit, port skew 43.6 ps; two more swaps timed there: setup +1.6 ps at SS, hold over +3 ps at FF, port skew 44.0 ps; variant with six swaps and whole sign-off not made | s29 | open |
+| Slice swaps on the ECO, r3b_esw | six swaps, every wire kept (`flow/dcs_slice/swap_plan_r3e.txt`); whole run: 28 checks pass; setup +3.3 ps at SS (`l2_rsp_ready` to an R4 gate enable), output setup +5.9 ps, hold +3.9 ps at FF, port skew 44.0 ps, clock skew 87.4 ps, clock slew 54.8 ps, 71.94 mW | s29, s30 | SIGNOFF PASS |
+| Slice window swaps, r3b_esx | 27 swaps on r3b_esw, every wire kept (`flow/dcs_slice/swap_plan_r3w.txt`): windows of `hbm_cmd_ready` 26.4 to 49.8 ps and `l2_rsp_ready` 8.8 to 22.3 ps in sessions on r3b_esw's sign-off extraction, no endpoint under 0 ps in func, mbist, shift or capture, port skew 44.0 ps; variant and its sign-off not yet made | s30 | open |
 | Top to global route, r3w | 25,720 cells at synthesis; cluster fence 90 um (60 overflowed); 10,288 hold buffers at the tree, 752 at global route; no overflow, 26.64% usage | t18 | done |
 | Top detailed route, r3w | clean after eight passes (15,451 1,943 1,353 32 4 3 3 0), 1 h 31 min on nine threads, 17.1 GB; final stage and GDS on the swapped slice r3b_swp; no ECO round, sign-off or flat timing yet | t18 | routed; not signed off |
 | Top window tables and clock plan, r3w | on the r3b_swp views: 674 slice input pins short of setup at SS (worst -16.3 ps), 15 short of hold at FF (worst -31.3 ps at `hbm_cmd_ready`); clock plan with the slice mean 333.6 ps: 44 BUFx12 stages; ECO r3w_clk 62 cells, 96 nets (one leaf split), its route stopped in the second pass to free memory for the slice; run again with no leaf split: 60 cells, 93 nets, not routed | t19 | open |
+| Top window tables, r3w on r3b_esw | clock plan with the slice mean 331.5 ps: 39 stages, put into the window sessions as a pre-edit (23.1 ps a stage at SS); 2,142 of 11,781 pins under 0 ps of setup at SS (worst -51.0 ps, `l2_rsp_ready`), 2 under 0 ps of hold at FF; plan: 4,609 hold buffers removed on 2,345 pins, 15 misses, since the windows of `hbm_cmd_ready` and `l2_rsp_ready` are negative on every slice; ECO not made | s30 | open |
 
 ![The top of revision r3, routed variant r3w on the swapped slice r3b_swp: slice outlines, their macros, the top's cells and the clock trunk; the cluster at the west end now spans 90 um](runs/pictures/dcs_top_r3.png)
 
@@ -255,16 +270,19 @@ timing in the mbist and capture modes, MBIST on the routed netlist for
 all 48 macros, the per-mode IR reports, pin orders, chain descriptions
 and the integration notes (`doc/integration.rst`).
 
-Open first: the layout of revision r3, to sign-off and hand-off at both
-levels. At the slice: r3b_esw made again with all six flavour swaps
-of `flow/dcs_slice/swap_plan_r3e.txt` (the second ECO, r3b_ec2, s29),
-then its whole sign-off run with `--record`. At the top: its clock round again on the final slice's
-views (with no leaf split, `TOP_ECO_SLEW=1000`) and its route, then the
-window plan of the slices' input pins, its sign-off, flat timing and
-the own checks. `make signoff` (`scripts/signoff.sh`) now runs the r3
-chain as far as it goes (the slice to GDS, its ECO and its swaps, the
-top to GDS on it and its clock round, the sign-off command and the own checks); it
-cannot pass before the remaining rounds are added. The ECO rounds that
+Open first: the layout of revision r3 at the top, to sign-off and
+hand-off. The slice r3b_esw is signed off (s30). Its window swaps
+(r3b_esx, `flow/dcs_slice/swap_plan_r3w.txt`) come next, with their own
+whole sign-off run, since the top's windows at `hbm_cmd_ready` and
+`l2_rsp_ready` are negative on r3b_esw's views. At the top, on the
+r3b_esx views: the window tables with the clock plan as a pre-edit, one
+ECO with the clock plan and the window plan (`TOP_TRUNK_PLAN`,
+`TOP_ECO_PLAN`, `TOP_ECO_HOLD=1`, `TOP_ECO_SLEW=1000`), its route, its
+sign-off, flat timing and the own checks. `make signoff`
+(`scripts/signoff.sh`) runs the r3 chain (the slice to GDS, its ECO and
+its swaps, the top to GDS on it, its clock plan and window round, the
+sign-off command and the own checks); it has not run end to end, and
+its top round has not been run as one. The ECO rounds that
 signed off the pair of 496ab50 stay in the tree outside the build:
 `flow/dcs_slice/port_plan.txt` and `swap_plan.txt`,
 `flow/dcs/trunk_plan.txt` and `swap_plan.txt`, and the clock plans that
