@@ -98,13 +98,14 @@ until it meets it: 4,609 buffers on 2,345 pins.
 After the removals and the best of the 20 candidates, the plan lists 15
 misses: ``hbm_cmd_ready`` of all eight slices (-28.8 to -6.9 ps),
 ``l2_rsp_ready`` of slices 0 to 3 (-15.9 to -5.4 ps) and ``l2_req_valid``
-of slices 0 to 2 (-9.6 to -3.5 ps). The sum of a pin's setup slack at SS
-and hold slack at FF does not depend on the top's delay ahead of it, and
-on the base tables it is negative at both of the first two pins on
-every slice:
+of slices 0 to 2 (-9.6 to -3.5 ps). A pin's window, its setup slack at
+SS plus its hold slack at FF, moves with an edit at the top only by the
+edited path's SS delay less its FF delay, so it grows only as the top's
+path gets faster. On the base tables it is negative at the first two
+pins on every slice:
 
 ====================  ========================  ========================
-Pin                   Top window sum (ps)       Slice's own window (ps)
+Pin                   Top window (ps)           Slice's own window (ps)
 ====================  ========================  ========================
 ``hbm_cmd_ready``     -12.3 to -8.6             26.4 (15.1 + 11.3)
 ``l2_rsp_ready``      -11.8 to -2.9             8.8 (3.3 + 5.5)
@@ -113,9 +114,10 @@ Pin                   Top window sum (ps)       Slice's own window (ps)
 
 The slice's own window is its latest register's setup slack at SS plus
 its earliest register's hold slack at FF, at its own budgets, read on
-r3b_esw's sign-off sessions. So no top edit closes ``hbm_cmd_ready`` or
-``l2_rsp_ready`` on these views: the slice must give both pins more
-window first. The top's ECO with this plan was therefore not made.
+r3b_esw's sign-off sessions. ``hbm_cmd_ready`` already passes the top
+through one BUFx2 (21.4 ps at SS), so the slice must give that pin more
+window first, and ``l2_rsp_ready`` too. The top's ECO with this plan was
+therefore not made.
 
 5 Window swaps in the slice
 ===========================
@@ -147,3 +149,64 @@ not exist (``delay no_such_net ...``: the session stops with "is not
 'delay NET MASTER X Y' on an existing net"), and ``make window-cases``
 shows ``port_window.py`` failing on an empty candidate table whose log
 stops on an error (``tests/cases/window_empty``).
+
+6 r3b_esx and the top's windows on it
+=====================================
+
+The 27 swaps were applied to r3b_esw with every wire kept
+(``make eco-slice views-eco-slice SLICE_VARIANT=r3b_esw
+SLICE_ECO_VARIANT=r3b_esx SLICE_SWAP_PLAN=flow/dcs_slice/swap_plan_r3w.txt``:
+``swap: 27 cells swapped, no wire changed``), then the final stage, GDS,
+sign-off's extraction, the abstract and the three timing views, one
+corner a session. With ``make -j 3`` the flow's report and GDS steps ran
+side by side and the GDS step found no DEF; run alone, both passed. The
+abstract is the same as r3b_esw's, and the clock plan on the r3b_esx
+view is the same 39 lines (the swaps touch no clock cell).
+
+The window sessions on the r3b_esx views, with the same clock plan as a
+pre-edit: 2,140 of 11,781 pins under 0 ps of setup at SS (worst
+-50.9 ps at ``u_slice_0/hbm_rd_data[274]``), 2 under 0 ps of hold at FF
+(worst -12.0 ps, ``u_slice_4/hbm_cmd_ready``). The windows of the three
+pins, setup at SS plus hold at FF:
+
+====================  ========================  ========================
+Pin                   on r3b_esw (ps)           on r3b_esx (ps)
+====================  ========================  ========================
+``hbm_cmd_ready``     -12.3 to -8.6             +7.3 to +10.9
+``l2_rsp_ready``      -11.8 to -2.9             +2.8 to +11.7
+``l2_req_valid``      +37.8 to +42.5            +37.8 to +42.5
+====================  ========================  ========================
+
+The plan (removals where setup misses, then the best of 20 candidates):
+4,609 hold buffers removed on 2,345 pins, 20 driver swaps and two
+HB1xp67 cells, and 12 misses, estimated: ``hbm_cmd_ready`` of slices 0,
+1, 2, 4 and 5 (-8.4 to -0.3 ps), ``l2_req_valid`` of slices 0 to 2
+(-9.6 to -3.5 ps) and ``l2_rsp_ready`` of slices 0 to 3 (-15.2 to
+-4.7 ps). At slices 0 to 3 the pins miss setup at SS with 20 to 55 ps of
+hold left, and the fastest driver on offer is not fast enough; at
+slices 4 and 5 ``hbm_cmd_ready`` misses hold by about 3 ps.
+
+A trial put one BUFx12 stage on each of the trunk taps of slices 0 to 3
+as a further pre-edit, since those slices' clock pins arrive 30 to
+39 ps before those of slices 4 and 5. It gained nothing at slices 0 to
+3 (``u_slice_0/hbm_cmd_ready`` -14.5 to -15.7 ps at SS) and cost slices
+4 to 7 about 20 ps of setup: the port reference is the one register
+nearest the registers' mean, and it moved with the delayed taps. The
+trial was dropped.
+
+7 Top ECO r3w_cw
+================
+
+The ECO on r3w with the clock plan and this window plan
+(``make eco-top TOP_VARIANT=r3w TOP_ECO_VARIANT=r3w_cw
+DCS_SLICE_VIEWS=.../r3b_esx TOP_TRUNK_PLAN=.../clock_plan.txt
+TOP_ECO_PLAN=.../window/plan.txt TOP_ECO_HOLD=1 TOP_ECO_SLEW=1000``)::
+
+    [INFO FLW-0991] eco: plan ... applied: 4609 buffers removed,  20 cells swapped, 2 cells added, ... 39 nets buffered ahead of their loads
+    [INFO FLW-0984] eco: 0 leaf clock nets split
+    [INFO RSZ-0038] Inserted 8 buffers in 11 nets.
+    [INFO RSZ-0032] Inserted 8 hold buffers.
+    [INFO FLW-0981] eco: 77 cells new or resized
+    [INFO FLW-0982] eco: 4407 nets to route again, 4407 of them on changed cells
+
+Every net is then routed again from its guides on eight threads.

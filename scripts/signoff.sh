@@ -13,11 +13,13 @@ cores=${SIGNOFF_CORES:-8}
 results=build/dcs_slice/results/asap7/dcs_slice
 # Revision r3: the slice after its ECO (s29, r3b_ec2: the flavour swaps
 # of s28, a buffer on one scan enable net, and the flow's slew, setup and
-# hold repair, with every net routed again) and four more flavour swaps
-# (r3b_esw), and the top on it (t19, r3w_clk after its clock plan). Neither is signed off yet (README); the
-# rounds that signed off the pair of 496ab50 (f4_swp, f7_swp) name cells
-# of the r2 netlists and run at that commit.
-slice_variant=base_esw
+# hold repair, with every net routed again), six more flavour swaps
+# (r3b_esw, signed off in s30) and 27 window swaps (r3b_esx, s30), and
+# the top on it with its clock plan and window plan in one ECO. The top
+# is not signed off yet (README); the rounds that signed off the pair of
+# 496ab50 (f4_swp, f7_swp) name cells of the r2 netlists and run at that
+# commit.
+slice_variant=base_esx
 top_variant=base_cw
 slice=$results/$slice_variant
 top=build/dcs/results/asap7/dcs/$top_variant
@@ -48,19 +50,22 @@ step() {
 # flavour swaps found on r3b (flow/dcs_slice/swap_plan_r3.txt) and a
 # buffer on one scan enable net (flow/dcs_slice/eco_plan_r3.txt) first,
 # then the flow's slew, setup and hold repair, with no clock leaf split
-# and every net routed again from its guides; then four flavour swaps
+# and every net routed again from its guides; then six flavour swaps
 # with every wire kept (flow/dcs_slice/swap_plan_r3e.txt), found on
-# sign-off's extraction of that route. The top goes to GDS on the
-# swapped slice's views, then takes its clock plan on sign-off's extraction
+# sign-off's extraction of that route, and 27 more that widen the
+# windows of hbm_cmd_ready and l2_rsp_ready (flow/dcs_slice/
+# swap_plan_r3w.txt, s30). The top goes to GDS on the final slice's
+# views, then takes its clock plan on sign-off's extraction
 # (flow/dcs/clock_plan.tcl, with the slice's mean register latency at SS
-# from its sign-off run) and its own hold repair, with no clock leaf
-# split and every net routed again (t19). The recorded top r3w was routed on the views of r3b and
-# took r3b_swp's GDS in its final stage, and its clock round read the
-# r3b_swp views; here the final slice's views serve throughout, since a
-# changed view would rebuild the top from its synthesized database. An
-# ECO's input is final without the flow's earlier stages of its own
-# variant, so make is told with -o not to remake it. The slice input
-# pins' window plan is the top's next round.
+# read on its sign-off run), the window tables of the slices' input
+# pins with that plan put in as a pre-edit (flow/dcs/window.tcl), and
+# one ECO with both plans and its own hold repair, with no clock leaf
+# split and every net routed again (s30). The recorded top r3w was
+# routed on the views of r3b and took r3b_swp's GDS in its final stage;
+# here the final slice's views serve throughout, since a changed view
+# would rebuild the top from its synthesized database. An ECO's input is
+# final without the flow's earlier stages of its own variant, so make
+# is told with -o not to remake it.
 tops=build/dcs/results/asap7/dcs
 top_parasitics=$PWD/build/dcs/eco_parasitics
 step slice make final-slice views-slice NUM_CORES="$cores" || exit 1
@@ -68,6 +73,8 @@ step slice-eco make eco-slice views-eco-slice SLICE_VARIANT=base \
     SLICE_ECO_PLAN="flow/dcs_slice/swap_plan_r3.txt flow/dcs_slice/eco_plan_r3.txt" NUM_CORES="$cores" || exit 1
 step slice-swap make -o "$views/base_eco/6_final.gds" eco-slice views-eco-slice SLICE_VARIANT=base_eco \
     SLICE_ECO_VARIANT=base_esw SLICE_SWAP_PLAN=flow/dcs_slice/swap_plan_r3e.txt NUM_CORES="$cores" || exit 1
+step slice-window make -o "$views/base_esw/6_final.gds" eco-slice views-eco-slice SLICE_VARIANT=base_esw \
+    SLICE_ECO_VARIANT=base_esx SLICE_SWAP_PLAN=flow/dcs_slice/swap_plan_r3w.txt NUM_CORES="$cores" || exit 1
 step top make final-top NUM_CORES="$cores" DCS_SLICE_VIEWS="$views/$slice_variant" || exit 1
 step top-clock-plan make -o "$tops/base/6_final.gds" clock-plan-top TOP_VARIANT=base \
     DCS_SLICE_VIEWS="$views/$slice_variant" TOP_SLICE_MEAN=331.5 || exit 1

@@ -83,7 +83,8 @@ Revision r3 passes the bench at both levels, and its layout is under way
   window sessions as a pre-edit (s30), the top's window at
   `hbm_cmd_ready` (-12.3 to -8.6 ps) and `l2_rsp_ready` (-11.8 to
   -2.9 ps) is negative on every slice: setup slack at SS plus hold slack
-  at FF, which no edit at the top changes. The slice's own windows at
+  at FF, which an edit at the top moves only by the edited path's SS
+  delay less its FF delay. The slice's own windows at
   those pins are 26.4 and 8.8 ps. 27 flavour swaps in the slice
   (`flow/dcs_slice/swap_plan_r3w.txt`, variant r3b_esx) widen them to
   49.8 and 22.3 ps in timing sessions on sign-off's extraction, with
