@@ -57,3 +57,4 @@ t19-clock-r3,2026-12-27,e823009,dcs,clock plan,-16.3,,-31.3,,,,,window tables of
 s29-ec2-r3,2026-12-27,d7e2c66,dcs_slice,eco route,-5.2,,,0,0,,,r3b_ec2 (the 37 r3 swaps first; BUFx12f on net12054; no leaf split; flow repair: 63 cells 151 nets) routed from its guides: clean after seven passes (29396 4044 2959 104 2 2 0) in 2 h 21 min on fourteen threads and 33.5 GB; in sessions from sign-off's timing session: no slew over the limit; setup -5.2 ps at SS at slot 2 gates (WNS); hold figure is the margin listed at FF: no endpoint under 0 ps (the 4 meant as ps read 0.004 ps); port skew 50.4 ps; four swaps (swap_plan_r3e.txt; variant r3b_esw) read setup over 0 ps and port skew 43.6 ps; on r3b_esw's own extraction setup -0.24 ps at four gate enables; two more swaps timed there read setup +1.6 ps at SS and port skew 44.0 ps (plan of six); whole sign-off not run
 s30-signoff-r3,2026-12-27,d7124bf,dcs_slice,sign-off,3.3,,3.9,0,0,12052,,r3b_esw (r3b_ec2 with the six swaps of swap_plan_r3e.txt; every wire kept): whole signoff run SIGNOFF PASS dcs_slice with 28 checks; setup +3.3 ps at SS (l2_rsp_ready to an R4 gate enable); output setup +5.9 ps; hold +3.9 ps at FF; port skew 44.0 ps; clock skew 87.4 ps; 71.94 mW; 70 min on eight jobs; slice mean latency at SS 331.5 ps
 s30-window-r3,2026-12-27,d7124bf,dcs,window tables,-51.0,,-12.0,,,,,r3w on the r3b_esw views with the clock plan (slice mean 331.5 ps: 39 stages) as a pre-edit of the window sessions (WNS is setup at SS and hold at FF of the slice input pins: 2142 of 11781 short at SS and 2 at FF); plan with removals only where setup misses: 4609 hold buffers on 2345 pins and 15 misses; windows (SS setup plus FF hold) of hbm_cmd_ready -12.3 to -8.6 ps and l2_rsp_ready -11.8 to -2.9 ps on every slice; 27 slice swaps (swap_plan_r3w.txt) widen the slice's own windows from 26.4 and 8.8 ps to 49.8 and 22.3 ps in sessions on r3b_esw's extraction; top ECO not made
+s30-signoff-esx,2026-12-27,b49a548,dcs_slice,sign-off,3.3,,3.9,0,0,12052,,r3b_esx (r3b_esw with the 27 window swaps of swap_plan_r3w.txt; every wire kept): whole signoff run SIGNOFF PASS dcs_slice with 28 checks; setup +3.3 ps at SS; output setup +5.9 ps; hold +3.9 ps at FF; port skew 44.0 ps; windows of hbm_cmd_ready and l2_rsp_ready 49.8 and 22.3 ps in sessions; the top's windows on its views +7.3 to +10.9 and +2.8 to +11.7 ps; window plan with 12 estimated misses; top ECO r3w_cw (77 cells; 4407 nets) routing

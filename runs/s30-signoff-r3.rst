@@ -194,6 +194,18 @@ as a further pre-edit, since those slices' clock pins arrive 30 to
 nearest the registers' mean, and it moved with the delayed taps. The
 trial was dropped.
 
+Sign-off of r3b_esx::
+
+    signoff run signoff/dcs_slice.toml -D variant=r3b_esx -j 8 --record \
+        --out build/signoff/dcs_slice_r3b_esx
+
+    SIGNOFF PASS dcs_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +3.3 ps at SS (the same R4 gate enable from ``l2_rsp_ready``),
+output setup +5.9 ps, hold +3.9 ps at FF, port skew 44.0 ps, clock skew
+87.4 ps, cell area 12,051.7 um2, 71.94 mW: the figures of r3b_esw within
+0.1 ps. r3b_esx is the slice that the top takes.
+
 7 Top ECO r3w_cw
 ================
 

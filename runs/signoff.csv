@@ -24,8 +24,8 @@ dcs_slice,exceptions,11
 dcs_slice,hold_slack_ns,0.003888
 dcs_slice,max_delays_ns,10.943
 dcs_slice,period_ns,0.943
-dcs_slice,power_mw,71.9397
-dcs_slice,setup_slack_ns,0.003251
+dcs_slice,power_mw,71.9423
+dcs_slice,setup_slack_ns,0.003275
 dcs_slice,synth_cells,69946
 dcs_slice,timed_endpoints,120564
 dcs_slice,wire_length_um,820039

@@ -27,7 +27,8 @@ revised rules and closes fourteen points that its readers had to guess.
 
 **The signed-off top and the hand-off described below are of the RTL at
 496ab50, before revision r3. At this commit the r3 slice is signed off
-(variant r3b_esw, s30: SIGNOFF PASS dcs_slice); the r3 top is not.**
+(variants r3b_esw and r3b_esx, s30: SIGNOFF PASS dcs_slice); the r3
+top is not.**
 Revision r3 passes the bench at both levels, and its layout is under way
 (table "Revision r3 layout" below):
 
@@ -88,8 +89,16 @@ Revision r3 passes the bench at both levels, and its layout is under way
   those pins are 26.4 and 8.8 ps. 27 flavour swaps in the slice
   (`flow/dcs_slice/swap_plan_r3w.txt`, variant r3b_esx) widen them to
   49.8 and 22.3 ps in timing sessions on sign-off's extraction, with
-  every check those sessions read still met. The top's ECO, route,
-  sign-off and flat timing have not run on r3.
+  every check those sessions read still met. Its whole `signoff run`
+  ends **SIGNOFF PASS dcs_slice** (28 checks, setup +3.3 ps, hold
+  +3.9 ps, port skew 44.0 ps); it is the slice that the top takes.
+- On the r3b_esx views the top's windows at those pins are positive
+  (+7.3 to +10.9 and +2.8 to +11.7 ps). The window plan still lists 12
+  estimated misses (-15.2 to -0.3 ps), where the fastest driver on offer
+  is too slow at slices 0 to 3 and `hbm_cmd_ready` of slices 4 and 5
+  misses hold by about 3 ps. The ECO with the clock plan and that
+  window plan (r3w_cw) is being routed; the top's sign-off and flat
+  timing have not run on r3.
 
 The figures below come from the runs named in the last column, recorded
 in `runs/runs.csv` with their commits. Layout, timing and sign-off
@@ -153,7 +162,7 @@ the hand-off (h03) is of this pair.
 
 ### Revision r3 layout
 
-Figures of this commit's RTL, from the runs named; none is signed off.
+Figures of this commit's RTL, from the runs named; rows marked SIGNOFF PASS are signed off.
 
 | Item | Measured | Run | State |
 |---|---|---|---|
@@ -163,7 +172,9 @@ Figures of this commit's RTL, from the runs named; none is signed off.
 | Slice ECO with buffers, r3b_eco | 56 cells new or resized, 139 nets; the incremental route stopped after two passes (s28); routed again from the guides, clean after seven passes in 3 h 13 min, 32.9 GB; in sessions on sign-off's extraction with the r3 swaps: setup -6.8 ps at SS (a request slot gate's ENA behind the ECO's enable buffer), slew 356.8 ps at SS on the scan enable net `net12054`, port skew 70.1 ps at `u_mbist/check_read[5]` behind the split leaf; whole sign-off not run | s29 | set aside |
 | Slice second ECO, r3b_ec2 | the 37 swaps first, one BUFx12f on `net12054`, no clock leaf split, then the flow's repair: 63 cells new or resized, 151 nets; routed from the guides, clean after seven passes (29,396 4,044 2,959 104 2 2 0) in 2 h 21 min on fourteen threads, 33.5 GB; in sessions on sign-off's extraction: no slew over the limit, setup -5.2 ps at SS (three slot 2 gates), hold over +4 ps at FF, port skew 50.4 ps | s29 | done |
 | Slice swaps on the ECO, r3b_esw | six swaps, every wire kept (`flow/dcs_slice/swap_plan_r3e.txt`); whole run: 28 checks pass; setup +3.3 ps at SS (`l2_rsp_ready` to an R4 gate enable), output setup +5.9 ps, hold +3.9 ps at FF, port skew 44.0 ps, clock skew 87.4 ps, clock slew 54.8 ps, 71.94 mW | s29, s30 | SIGNOFF PASS |
-| Slice window swaps, r3b_esx | 27 swaps on r3b_esw, every wire kept (`flow/dcs_slice/swap_plan_r3w.txt`): windows of `hbm_cmd_ready` 26.4 to 49.8 ps and `l2_rsp_ready` 8.8 to 22.3 ps in sessions on r3b_esw's sign-off extraction, no endpoint under 0 ps in func, mbist, shift or capture, port skew 44.0 ps; variant and its sign-off not yet made | s30 | open |
+| Slice window swaps, r3b_esx | 27 swaps on r3b_esw, every wire kept (`flow/dcs_slice/swap_plan_r3w.txt`): windows of `hbm_cmd_ready` 26.4 to 49.8 ps and `l2_rsp_ready` 8.8 to 22.3 ps in sessions on r3b_esw's sign-off extraction; whole run: 28 checks pass; setup +3.3 ps at SS, output setup +5.9 ps, hold +3.9 ps at FF, port skew 44.0 ps, clock skew 87.4 ps, 71.94 mW | s30 | SIGNOFF PASS |
+| Top window tables, r3w on r3b_esx | same clock plan as a pre-edit; 2,140 pins under 0 ps of setup at SS (worst -50.9 ps), 2 under 0 ps of hold at FF (worst -12.0 ps); windows of `hbm_cmd_ready` +7.3 to +10.9 ps and `l2_rsp_ready` +2.8 to +11.7 ps; plan: 4,609 hold buffers removed on 2,345 pins, 20 swaps, two HB1xp67, 12 estimated misses (-15.2 to -0.3 ps) | s30 | open |
+| Top ECO r3w_cw | clock plan (39 stages) and window plan in one ECO, with eight slew and eight hold buffers: 77 cells new or resized, 4,407 nets; routing from the guides | s30 | open |
 | Top to global route, r3w | 25,720 cells at synthesis; cluster fence 90 um (60 overflowed); 10,288 hold buffers at the tree, 752 at global route; no overflow, 26.64% usage | t18 | done |
 | Top detailed route, r3w | clean after eight passes (15,451 1,943 1,353 32 4 3 3 0), 1 h 31 min on nine threads, 17.1 GB; final stage and GDS on the swapped slice r3b_swp; no ECO round, sign-off or flat timing yet | t18 | routed; not signed off |
 | Top window tables and clock plan, r3w | on the r3b_swp views: 674 slice input pins short of setup at SS (worst -16.3 ps), 15 short of hold at FF (worst -31.3 ps at `hbm_cmd_ready`); clock plan with the slice mean 333.6 ps: 44 BUFx12 stages; ECO r3w_clk 62 cells, 96 nets (one leaf split), its route stopped in the second pass to free memory for the slice; run again with no leaf split: 60 cells, 93 nets, not routed | t19 | open |
@@ -272,14 +283,13 @@ all 48 macros, the per-mode IR reports, pin orders, chain descriptions
 and the integration notes (`doc/integration.rst`).
 
 Open first: the layout of revision r3 at the top, to sign-off and
-hand-off. The slice r3b_esw is signed off (s30). Its window swaps
-(r3b_esx, `flow/dcs_slice/swap_plan_r3w.txt`) come next, with their own
-whole sign-off run, since the top's windows at `hbm_cmd_ready` and
-`l2_rsp_ready` are negative on r3b_esw's views. At the top, on the
-r3b_esx views: the window tables with the clock plan as a pre-edit, one
-ECO with the clock plan and the window plan (`TOP_TRUNK_PLAN`,
-`TOP_ECO_PLAN`, `TOP_ECO_HOLD=1`, `TOP_ECO_SLEW=1000`), its route, its
-sign-off, flat timing and the own checks. `make signoff`
+hand-off. The slices r3b_esw and r3b_esx are signed off (s30); the top
+takes r3b_esx, whose window swaps (`flow/dcs_slice/swap_plan_r3w.txt`)
+make the top's windows at `hbm_cmd_ready` and `l2_rsp_ready` positive.
+At the top: the route of the ECO r3w_cw (clock plan and window plan in
+one), its sign-off, flat timing and the own checks, then a round for the
+window plan's 12 estimated misses, which need faster paths from the L2
+and HBM ready ports to slices 0 to 3 than a driver swap gives. `make signoff`
 (`scripts/signoff.sh`) runs the r3 chain (the slice to GDS, its ECO and
 its swaps, the top to GDS on it, its clock plan and window round, the
 sign-off command and the own checks); it has not run end to end, and
