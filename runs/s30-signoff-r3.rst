@@ -191,8 +191,15 @@ as a further pre-edit, since those slices' clock pins arrive 30 to
 39 ps before those of slices 4 and 5. It gained nothing at slices 0 to
 3 (``u_slice_0/hbm_cmd_ready`` -14.5 to -15.7 ps at SS) and cost slices
 4 to 7 about 20 ps of setup: the port reference is the one register
-nearest the registers' mean, and it moved with the delayed taps. The
-trial was dropped.
+nearest the registers' mean (``at_mean_arrival``), most of the top's
+registers sit behind the taps of slices 0 to 3 (the cluster's 1,163 and
+over half the link stages'), and the reference moved with them. A
+second trial levelled all eight taps to within 15 ps (two stages at
+slices 0 and 1, one at slices 2, 3, 6 and 7): the pins came out more
+even but later against the reference, 2,392 pins under 0 ps of setup,
+and the windows of slices 4 and 5 fell by about 17 ps, since the
+stages now ahead of the reference take more at SS than at FF. Both
+trials were dropped.
 
 Sign-off of r3b_esx::
 
