@@ -229,3 +229,81 @@ TOP_ECO_PLAN=.../window/plan.txt TOP_ECO_HOLD=1 TOP_ECO_SLEW=1000``)::
     [INFO FLW-0982] eco: 4407 nets to route again, 4407 of them on changed cells
 
 Every net is then routed again from its guides on eight threads.
+
+Routed from the guides on eight threads, the router ended clean after
+seven passes (15,884, 2,110, 1,443, 33, 9, 9 and 0 violations) in
+1 h 05 min, with a peak of 15.0 GB; the final stage and GDS on the
+r3b_esx slice followed.
+
+8 Sign-off run of the top r3w_cw
+================================
+
+::
+
+    signoff run signoff/dcs.toml -D variant=r3w_cw -D slice_variant=r3b_esx -j 12 \
+        --record --out build/signoff/dcs_r3w_cw
+
+This is the first sign-off run of an r3 top. Its checks up to power,
+in the order they ended:
+
+- pass: lock, size, structure, placement, design, crossings, equiv, rtl,
+  parasitics, corners, grid, coverage, bench (16 of 16), lvs, gatesim
+  (24 of 24), macros, power;
+- slack, 78 of 84 items: setup at SS in func and mbist -12.7 ps at
+  ``u_slice_0/l2_rsp_ready`` from ``l20_rsp_ready``, 15 of 13,222
+  endpoints, -72.3 ps in all; hold at FF in every mode -0.76 ps at
+  ``u_slice_4/hbm_cmd_ready``, 2 endpoints, -0.9 ps in all;
+- electrical, 13 of 25 items: slew at every corner and mode on one net
+  of the link stage of slice 7 (``u_link_7/_0922_``, an INVx3 in SLVT
+  driving 16 BUFx6f of a fanout tree over about 130 um), 10 pins at SS
+  with 403.6 ps against 320 ps. The ECO's slew repair had the same pins
+  over the limit on r3w and did not mend them.
+
+The 15 setup misses are the plan's 12 estimates (-15.2 to -0.3 ps) and
+three more of a few tenths of a picosecond, among them
+``hbm_rd_valid`` of slices 0 and 1 (-2.6 and -0.6 ps). The worst path
+(``timing/func/SS/setup.rpt``) launches from the port reference,
+``u_link_7/out_data[200]`` at 755.8 ps, behind slice 7's tap and the
+clock plan's two stages there, which took 23.8 and 24.1 ps routed
+against 22.4 planned. The data path at the top is only the input buffer
+(BUFx12f in SLVT, 18.2 ps) and its wire (12.1 ps), and slice 0's clock
+pin arrives at 343.7 ps, about 40 ps before slice 7's: the miss is the
+skew between the taps against the register nearest the mean, which no
+edit on the data path at the top closes.
+
+9 Own checks on r3w_cw and r3b_esx
+==================================
+
+On the routed databases and final netlists of the top r3w_cw and the
+slice r3b_esx:
+
+- ``flow/check_chains.tcl``: the top's 64 chains hold 1,814 to 1,815
+  flops (0.06%), 6,983 scan flops of its own and 128 lockup latches; the
+  slice's 8 chains 1,705 to 1,706 flops, 13,645 scan flops: both pass.
+- ``make mbist-netlist``: a clean run, then each of the 48 macros named
+  through the TAP with a planted fault: MBIST-MACROS PASS, 48 of 48.
+- ``make reset-x``: **RESET-X FAIL**, 426 checked cycles with an unknown
+  control output: ``l2_rsp_valid`` of all eight slices is unknown from
+  cycle 22, six cycles after the release, to the end. This is the first
+  four-state reset simulation of r3 netlists.
+
+A probe of the same simulation, with the slice 0 nets dumped from 14 to
+24 ns, traced the unknown back: ``l2_rsp_valid`` is R4's valid flag ANDed
+with the reset; R4 loads when the queue is not empty, and three
+bits of the queue count (``u_return_buffer/queued[3]``, ``[5]`` and
+``[7]``, all ``$_SDFF_PN0_`` flip-flops on an ungated clock leaf) are
+still unknown at the end of reset. ``queued[3]``'s D input is
+``AOI21(A1 = INV(QN), A2, B = OA21(1, 1, OA21(0, 1, QN)))``, with A2 at
+1 in reset: it is 0 whichever value QN holds, but a four-state
+simulator takes an unknown QN through both branches and keeps D
+unknown. The synthesized netlist applies the synchronous reset through
+gates that reconverge on the flop's own output, so the gate-level
+simulation cannot see the reset that the circuit applies. The RTL resets
+``queued`` directly, and the sign-off command's gatesim (24 of 24)
+passes. At the end of reset 370 flip-flops whose names carry a
+synchronous set or reset are unknown in slice 0; most of them (for
+example ``u_tracker/c1_data``) are cleared by a condition other than
+the reset, and the check was not extended to sort the rest. The probe's
+scripts were not committed. The check stands as failed; a netlist
+whose reset reaches these flops through a controlling gate is the
+remedy, which needs the slice's synthesis and layout again.

@@ -96,9 +96,21 @@ Revision r3 passes the bench at both levels, and its layout is under way
   (+7.3 to +10.9 and +2.8 to +11.7 ps). The window plan still lists 12
   estimated misses (-15.2 to -0.3 ps), where the fastest driver on offer
   is too slow at slices 0 to 3 and `hbm_cmd_ready` of slices 4 and 5
-  misses hold by about 3 ps. The ECO with the clock plan and that
-  window plan (r3w_cw) is being routed; the top's sign-off and flat
-  timing have not run on r3.
+  misses hold by about 3 ps.
+- The ECO with the clock plan and that window plan (r3w_cw) was routed
+  clean in seven passes (1 h 05 min on eight threads) and finished to
+  GDS on r3b_esx. Its whole `signoff run`, the first of an r3 top
+  (`runs/s30-signoff-r3.rst`), fails on slack and slew: setup -12.7 ps
+  at SS on 15 slice input pins of slices 0 to 3 (the L2 ready and valid
+  and HBM command ready pins), hold -0.76 ps at FF on two
+  (`u_slice_4/hbm_cmd_ready`), and slew 403.6 ps at SS on one fanout
+  net of slice 7's link stage; LVS, equivalence, crossings, bench,
+  gatesim, coverage and power pass. On the same netlists the
+  scan chains trace (64 chains of 1,814 to 1,815 flops) and MBIST names
+  48 of 48 macros, but the four-state reset simulation fails
+  (RESET-X FAIL): three bits of the return buffer's `queued` count stay
+  unknown through reset, since the netlist applies their synchronous
+  reset through gates that reconverge on each flop's own output.
 
 The figures below come from the runs named in the last column, recorded
 in `runs/runs.csv` with their commits. Layout, timing and sign-off
@@ -174,7 +186,9 @@ Figures of this commit's RTL, from the runs named; rows marked SIGNOFF PASS are 
 | Slice swaps on the ECO, r3b_esw | six swaps, every wire kept (`flow/dcs_slice/swap_plan_r3e.txt`); whole run: 28 checks pass; setup +3.3 ps at SS (`l2_rsp_ready` to an R4 gate enable), output setup +5.9 ps, hold +3.9 ps at FF, port skew 44.0 ps, clock skew 87.4 ps, clock slew 54.8 ps, 71.94 mW | s29, s30 | SIGNOFF PASS |
 | Slice window swaps, r3b_esx | 27 swaps on r3b_esw, every wire kept (`flow/dcs_slice/swap_plan_r3w.txt`): windows of `hbm_cmd_ready` 26.4 to 49.8 ps and `l2_rsp_ready` 8.8 to 22.3 ps in sessions on r3b_esw's sign-off extraction; whole run: 28 checks pass; setup +3.3 ps at SS, output setup +5.9 ps, hold +3.9 ps at FF, port skew 44.0 ps, clock skew 87.4 ps, 71.94 mW | s30 | SIGNOFF PASS |
 | Top window tables, r3w on r3b_esx | same clock plan as a pre-edit; 2,140 pins under 0 ps of setup at SS (worst -50.9 ps), 2 under 0 ps of hold at FF (worst -12.0 ps); windows of `hbm_cmd_ready` +7.3 to +10.9 ps and `l2_rsp_ready` +2.8 to +11.7 ps; plan: 4,609 hold buffers removed on 2,345 pins, 20 swaps, two HB1xp67, 12 estimated misses (-15.2 to -0.3 ps) | s30 | open |
-| Top ECO r3w_cw | clock plan (39 stages) and window plan in one ECO, with eight slew and eight hold buffers: 77 cells new or resized, 4,407 nets; routing from the guides | s30 | open |
+| Top ECO r3w_cw | clock plan (39 stages) and window plan in one ECO, with eight slew and eight hold buffers: 77 cells new or resized, 4,407 nets; routed from the guides, clean after seven passes (15,884 2,110 1,443 33 9 9 0) in 1 h 05 min on eight threads, 15.0 GB | s30 | done |
+| Top sign-off, r3w_cw on r3b_esx | whole run: slack 78 of 84 items (setup -12.7 ps at SS on 15 slice input pins of slices 0 to 3, -72.3 ps in all; hold -0.76 ps at FF on 2 pins at `u_slice_4/hbm_cmd_ready`), electrical 13 of 25 items (slew 403.6 ps at SS on 10 pins of one fanout net of `u_link_7`); LVS, equivalence, crossings, bench 16 of 16, gatesim 24 of 24, coverage, power pass | s30 | SIGNOFF FAIL |
+| Own checks on r3w_cw and r3b_esx | chains: 64 chains of 1,814 to 1,815 flops at the top, 8 of 1,705 to 1,706 in the slice, pass; `make mbist-netlist`: 48 of 48 macros named, pass; `make reset-x`: RESET-X FAIL, `l2_rsp_valid` unknown on every slice from 6 cycles after the release, from three bits of `u_return_buffer/queued` whose synchronous reset the netlist applies through gates that reconverge on the flop's own output (their input in reset is 0 for either value of the output) | s30 | open |
 | Top to global route, r3w | 25,720 cells at synthesis; cluster fence 90 um (60 overflowed); 10,288 hold buffers at the tree, 752 at global route; no overflow, 26.64% usage | t18 | done |
 | Top detailed route, r3w | clean after eight passes (15,451 1,943 1,353 32 4 3 3 0), 1 h 31 min on nine threads, 17.1 GB; final stage and GDS on the swapped slice r3b_swp; no ECO round, sign-off or flat timing yet | t18 | routed; not signed off |
 | Top window tables and clock plan, r3w | on the r3b_swp views: 674 slice input pins short of setup at SS (worst -16.3 ps), 15 short of hold at FF (worst -31.3 ps at `hbm_cmd_ready`); clock plan with the slice mean 333.6 ps: 44 BUFx12 stages; ECO r3w_clk 62 cells, 96 nets (one leaf split), its route stopped in the second pass to free memory for the slice; run again with no leaf split: 60 cells, 93 nets, not routed | t19 | open |
