@@ -307,3 +307,32 @@ the reset, and the check was not extended to sort the rest. The probe's
 scripts were not committed. The check stands as failed; a netlist
 whose reset reaches these flops through a controlling gate is the
 remedy, which needs the slice's synthesis and layout again.
+- ``make scan-shift``: SCAN-SHIFT PASS, 64 of 64 chains shifted through
+  the top and the eight slices.
+
+The sign-off run's IR check also fails, 1 of 2 items: static drop on
+VSS 2.0009% against 2% at slice 7 (1504.22, 123.633), with each slice
+counted at the 71.94 mW of its own run (the r2 top read 1.94% on VSS
+with slices of 70.4 mW, t11).
+
+Flat timing (``make flat-timing FLAT_MODES=func``, both routed netlists
+with sign-off's extraction of each, the func mode only; mbist, shift and
+capture were not run):
+
+==========================  ===========  ===========  ==========
+Figure                      SS           FF           Limit
+==========================  ===========  ===========  ==========
+Setup WNS                   -29.2 ps     +105.8 ps    0
+Setup TNS                   -1,696.0 ps  0            0
+Hold WNS                    -33.0 ps     -34.9 ps     0
+Hold TNS                    -1,175.8 ps  -3,987.8 ps  0
+Block skew, ``clk``         156.7 ps     116.2 ps     100 ps
+Link crossings, slice       98.8 ps      61.1 ps      30 ps
+Link crossings, chain       57.2 ps      47.6 ps      30 ps
+==========================  ===========  ===========  ==========
+
+The block skew runs from a register of slice 0's request unit to slice
+4's register file clock, the two ends of the 40 ps between the taps of
+slices 0 and 4 that the r3 trunk was left with (t19); the r2 top read
+91.2 ps at SS after its trunk plan (t16, t17). The flat session wrote no
+per-endpoint report, so where the flat hold misses lie was not read.

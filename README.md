@@ -110,7 +110,12 @@ Revision r3 passes the bench at both levels, and its layout is under way
   48 of 48 macros, but the four-state reset simulation fails
   (RESET-X FAIL): three bits of the return buffer's `queued` count stay
   unknown through reset, since the netlist applies their synchronous
-  reset through gates that reconverge on each flop's own output.
+  reset through gates that reconverge on each flop's own output. Scan
+  shift passes through all 64 chains. The sign-off run's IR check reads
+  2.0009% on VSS against 2%, and flat timing in func misses setup by
+  29.2 ps at SS, hold by 33.0 and 34.9 ps at SS and FF, and the block
+  skew of 100 ps with 156.7 ps at SS: slice 0's clock tap arrives about
+  40 ps before slice 4's, and the r3 trunk was not levelled.
 
 The figures below come from the runs named in the last column, recorded
 in `runs/runs.csv` with their commits. Layout, timing and sign-off
@@ -188,7 +193,8 @@ Figures of this commit's RTL, from the runs named; rows marked SIGNOFF PASS are 
 | Top window tables, r3w on r3b_esx | same clock plan as a pre-edit; 2,140 pins under 0 ps of setup at SS (worst -50.9 ps), 2 under 0 ps of hold at FF (worst -12.0 ps); windows of `hbm_cmd_ready` +7.3 to +10.9 ps and `l2_rsp_ready` +2.8 to +11.7 ps; plan: 4,609 hold buffers removed on 2,345 pins, 20 swaps, two HB1xp67, 12 estimated misses (-15.2 to -0.3 ps) | s30 | open |
 | Top ECO r3w_cw | clock plan (39 stages) and window plan in one ECO, with eight slew and eight hold buffers: 77 cells new or resized, 4,407 nets; routed from the guides, clean after seven passes (15,884 2,110 1,443 33 9 9 0) in 1 h 05 min on eight threads, 15.0 GB | s30 | done |
 | Top sign-off, r3w_cw on r3b_esx | whole run: slack 78 of 84 items (setup -12.7 ps at SS on 15 slice input pins of slices 0 to 3, -72.3 ps in all; hold -0.76 ps at FF on 2 pins at `u_slice_4/hbm_cmd_ready`), electrical 13 of 25 items (slew 403.6 ps at SS on 10 pins of one fanout net of `u_link_7`); LVS, equivalence, crossings, bench 16 of 16, gatesim 24 of 24, coverage, power pass | s30 | SIGNOFF FAIL |
-| Own checks on r3w_cw and r3b_esx | chains: 64 chains of 1,814 to 1,815 flops at the top, 8 of 1,705 to 1,706 in the slice, pass; `make mbist-netlist`: 48 of 48 macros named, pass; `make reset-x`: RESET-X FAIL, `l2_rsp_valid` unknown on every slice from 6 cycles after the release, from three bits of `u_return_buffer/queued` whose synchronous reset the netlist applies through gates that reconverge on the flop's own output (their input in reset is 0 for either value of the output) | s30 | open |
+| Flat timing, r3w_cw on r3b_esx | func only: setup -29.2 ps at SS (+105.8 at FF), hold -33.0 ps at SS and -34.9 ps at FF, block skew 156.7 ps at SS and 116.2 ps at FF (limit 100), link crossings 98.8 and 57.2 ps at SS (limit 30) | s30 | open |
+| Own checks on r3w_cw and r3b_esx | scan shift: 64 of 64 chains, SCAN-SHIFT PASS; chains: 64 chains of 1,814 to 1,815 flops at the top, 8 of 1,705 to 1,706 in the slice, pass; `make mbist-netlist`: 48 of 48 macros named, pass; `make reset-x`: RESET-X FAIL, `l2_rsp_valid` unknown on every slice from 6 cycles after the release, from three bits of `u_return_buffer/queued` whose synchronous reset the netlist applies through gates that reconverge on the flop's own output (their input in reset is 0 for either value of the output) | s30 | open |
 | Top to global route, r3w | 25,720 cells at synthesis; cluster fence 90 um (60 overflowed); 10,288 hold buffers at the tree, 752 at global route; no overflow, 26.64% usage | t18 | done |
 | Top detailed route, r3w | clean after eight passes (15,451 1,943 1,353 32 4 3 3 0), 1 h 31 min on nine threads, 17.1 GB; final stage and GDS on the swapped slice r3b_swp; no ECO round, sign-off or flat timing yet | t18 | routed; not signed off |
 | Top window tables and clock plan, r3w | on the r3b_swp views: 674 slice input pins short of setup at SS (worst -16.3 ps), 15 short of hold at FF (worst -31.3 ps at `hbm_cmd_ready`); clock plan with the slice mean 333.6 ps: 44 BUFx12 stages; ECO r3w_clk 62 cells, 96 nets (one leaf split), its route stopped in the second pass to free memory for the slice; run again with no leaf split: 60 cells, 93 nets, not routed | t19 | open |
