@@ -303,13 +303,18 @@ all 48 macros, the per-mode IR reports, pin orders, chain descriptions
 and the integration notes (`doc/integration.rst`).
 
 Open first: the layout of revision r3 at the top, to sign-off and
-hand-off. The slices r3b_esw and r3b_esx are signed off (s30); the top
-takes r3b_esx, whose window swaps (`flow/dcs_slice/swap_plan_r3w.txt`)
-make the top's windows at `hbm_cmd_ready` and `l2_rsp_ready` positive.
-At the top: the route of the ECO r3w_cw (clock plan and window plan in
-one), its sign-off, flat timing and the own checks, then a round for the
-window plan's 12 estimated misses, which need faster paths from the L2
-and HBM ready ports to slices 0 to 3 than a driver swap gives. `make signoff`
+hand-off, and the reset of three bits in the slice. The slices r3b_esw
+and r3b_esx are signed off (s30); the top takes r3b_esx, whose window
+swaps (`flow/dcs_slice/swap_plan_r3w.txt`) make the top's windows at
+`hbm_cmd_ready` and `l2_rsp_ready` positive. The first sign-off run of
+the r3 top (r3w_cw) and its own checks name what is left, in this
+order: the trunk, whose taps reach slice 0 about 40 ps before slice 4,
+which sets both the block skew in flat timing (156.7 ps against 100)
+and the setup misses at the input pins of slices 0 to 3 (-12.7 ps); the
+slew of one fanout net of slice 7's link stage; the VSS drop at slice
+7 (2.0009% against 2%); and the four-state reset of
+`u_return_buffer/queued`, which needs the slice synthesized with its
+reset on a controlling gate and laid out again. `make signoff`
 (`scripts/signoff.sh`) runs the r3 chain (the slice to GDS, its ECO and
 its swaps, the top to GDS on it, its clock plan and window round, the
 sign-off command and the own checks); it has not run end to end, and
