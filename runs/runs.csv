@@ -58,4 +58,4 @@ s29-ec2-r3,2026-12-27,d7e2c66,dcs_slice,eco route,-5.2,,,0,0,,,r3b_ec2 (the 37 r
 s30-signoff-r3,2026-12-27,d7124bf,dcs_slice,sign-off,3.3,,3.9,0,0,12052,,r3b_esw (r3b_ec2 with the six swaps of swap_plan_r3e.txt; every wire kept): whole signoff run SIGNOFF PASS dcs_slice with 28 checks; setup +3.3 ps at SS (l2_rsp_ready to an R4 gate enable); output setup +5.9 ps; hold +3.9 ps at FF; port skew 44.0 ps; clock skew 87.4 ps; 71.94 mW; 70 min on eight jobs; slice mean latency at SS 331.5 ps
 s30-window-r3,2026-12-27,d7124bf,dcs,window tables,-51.0,,-12.0,,,,,r3w on the r3b_esw views with the clock plan (slice mean 331.5 ps: 39 stages) as a pre-edit of the window sessions (WNS is setup at SS and hold at FF of the slice input pins: 2142 of 11781 short at SS and 2 at FF); plan with removals only where setup misses: 4609 hold buffers on 2345 pins and 15 misses; windows (SS setup plus FF hold) of hbm_cmd_ready -12.3 to -8.6 ps and l2_rsp_ready -11.8 to -2.9 ps on every slice; 27 slice swaps (swap_plan_r3w.txt) widen the slice's own windows from 26.4 and 8.8 ps to 49.8 and 22.3 ps in sessions on r3b_esw's extraction; top ECO not made
 s30-signoff-esx,2026-12-27,b49a548,dcs_slice,sign-off,3.3,,3.9,0,0,12052,,r3b_esx (r3b_esw with the 27 window swaps of swap_plan_r3w.txt; every wire kept): whole signoff run SIGNOFF PASS dcs_slice with 28 checks; setup +3.3 ps at SS; output setup +5.9 ps; hold +3.9 ps at FF; port skew 44.0 ps; windows of hbm_cmd_ready and l2_rsp_ready 49.8 and 22.3 ps in sessions; the top's windows on its views +7.3 to +10.9 and +2.8 to +11.7 ps; window plan with 12 estimated misses; top ECO r3w_cw (77 cells; 4407 nets) routing
-s30-signoff-top,2026-12-27,702860d,dcs,sign-off,-12.7,-72.3,-0.8,0,0,,,r3w_cw (r3w with the clock plan of 39 stages and the window plan: 4609 hold buffers removed; 20 swaps; two HB1xp67; eight slew and eight hold buffers; 77 cells; 4407 nets) routed from the guides: clean after seven passes (15884 2110 1443 33 9 9 0) in 1 h 05 min on eight threads and 15.0 GB; final stage on r3b_esx; whole signoff run on r3b_esx: slack 78 of 84 (setup -12.7 ps at SS on 15 input pins of slices 0 to 3; hold -0.76 ps at FF on 2 at u_slice_4/hbm_cmd_ready); electrical 13 of 25 (slew 403.6 ps at SS on u_link_7/_0922_); ir 1 of 2 (VSS 2.0009%); LVS equiv crossings bench gatesim coverage power pass; flat func: setup -29.2 ps at SS; hold -34.9 ps at FF; block skew 156.7 ps; scan shift 64 of 64; MBIST 48 of 48; RESET-X FAIL (queued bits of the return buffer)
+s30-signoff-top,2026-12-27,702860d,dcs,sign-off,-12.7,-72.3,-0.8,0,0,,,r3w_cw (r3w with the clock plan of 39 stages and the window plan: 4609 hold buffers removed; 20 swaps; two HB1xp67; eight slew and eight hold buffers; 77 cells; 4407 nets) routed from the guides: clean after seven passes (15884 2110 1443 33 9 9 0) in 1 h 05 min on eight threads and 15.0 GB; final stage on r3b_esx; whole signoff run on r3b_esx (stopped by the OOM killer after its IR check: DRC routing clocks sdc mutants did not end): slack 78 of 84 (setup -12.7 ps at SS on 15 input pins of slices 0 to 3; hold -0.76 ps at FF on 2 at u_slice_4/hbm_cmd_ready); electrical 13 of 25 (slew 403.6 ps at SS on u_link_7/_0922_); ir 1 of 2 (VSS 2.0009%); LVS equiv crossings bench gatesim coverage power pass; flat func: setup -29.2 ps at SS; hold -34.9 ps at FF; block skew 156.7 ps; scan shift 64 of 64; MBIST 48 of 48; RESET-X FAIL (queued bits of the return buffer)

@@ -243,8 +243,12 @@ r3b_esx slice followed.
     signoff run signoff/dcs.toml -D variant=r3w_cw -D slice_variant=r3b_esx -j 12 \
         --record --out build/signoff/dcs_r3w_cw
 
-This is the first sign-off run of an r3 top. Its checks up to power,
-in the order they ended:
+This is the first sign-off run of an r3 top. The kernel's OOM killer
+stopped it at 17:15, after its IR check (2,473 s into the run, at
+10.9 GB resident), while flat timing, the scan shift simulation's build
+and an early sign-off run of the top ran beside it; DRC, routing, clocks,
+sdc, constrained, exceptions, mutants, levels and goals did not end, and
+the run wrote no verdict. The checks that ended, in their order:
 
 - pass: lock, size, structure, placement, design, crossings, equiv, rtl,
   parasitics, corners, grid, coverage, bench (16 of 16), lvs, gatesim
