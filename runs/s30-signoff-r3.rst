@@ -257,6 +257,12 @@ the run wrote no verdict. The checks that ended, in their order:
   ``u_slice_0/l2_rsp_ready`` from ``l20_rsp_ready``, 15 of 13,222
   endpoints, -72.3 ps in all; hold at FF in every mode -0.76 ps at
   ``u_slice_4/hbm_cmd_ready``, 2 endpoints, -0.9 ps in all;
+- the checks that had not ended, run again alone after the rest
+  (``--only drc,routing,clocks,sdc,constrained,exceptions,mutants,levels,goals``,
+  out folder ``build/signoff/dcs_r3w_cw_rest``, fourteen jobs): DRC
+  (3 of 3, 709 of 3,542 windows drawn), routing, clocks (32 of 32), sdc,
+  constrained, exceptions, mutants and levels pass; goals errs only
+  because a partial run measures no bench or area figure;
 - electrical, 13 of 25 items: slew at every corner and mode on one net
   of the link stage of slice 7 (``u_link_7/_0922_``, an INVx3 in SLVT
   driving 16 BUFx6f of a fanout tree over about 130 um), 10 pins at SS
