@@ -128,6 +128,10 @@ SLICE_ECO_ROUTE_ALL ?= 1
 # and how far under the slew and capacitance limits its repair aims (%).
 SLICE_ECO_PORT_WINDOW ?=
 SLICE_ECO_SLEW_MARGIN ?= 10
+# Setup and hold repair (1) or none (0), for an ECO that only puts in
+# its plan on a slice that is signed off
+SLICE_ECO_SETUP ?= 1
+SLICE_ECO_HOLD  ?= 1
 
 $(SLICE_CLOCK_PLAN): $(SLICE_ECO_PARASITICS)/parasitics/SS.spef flow/dcs_slice/clock_plan.tcl
 	$(ANAL_MAKE) $(TIMING_SEQ)
@@ -148,7 +152,7 @@ $(SLICE_ECO_OUT)/6_0_eco.odb: $(SLICE_OUT)/6_final.gds $(SLICE_ECO_PARASITICS)/p
 	    ECO_SDC=$(CURDIR)/constraints/dcs_slice_func.sdc ECO_PLAN='$(abspath $(SLICE_ECO_PLAN))' \
 	    ECO_CLOCK_SLEW=$(SLICE_ECO_SLEW) ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L ECO_NEAR_UM=0 \
 	    ECO_ENABLE_BUFFER=BUFx12f_ASAP7_75t_SL ECO_PORT_WINDOW='$(SLICE_ECO_PORT_WINDOW)' \
-	    ECO_SLEW_MARGIN=$(SLICE_ECO_SLEW_MARGIN)
+	    ECO_SLEW_MARGIN=$(SLICE_ECO_SLEW_MARGIN) ECO_SETUP=$(SLICE_ECO_SETUP) ECO_HOLD=$(SLICE_ECO_HOLD)
 
 # With SLICE_SWAP_PLAN naming a plan of flavour swaps (lines 'swap INST
 # MASTER'), the ECO variant is the routed slice with those cells in

@@ -75,12 +75,14 @@ foreach inst [$block getInsts] {
 # beside the pin's driver. A clock plan from flow/dcs_slice/clock_plan.tcl
 # adds 'drive INST PIN NET', which moves a pin to another net, 'move INST
 # X Y', which places a cell anew, and 'delay NET MASTER X Y', which puts
-# a buffer ahead of a net's loads.
+# a buffer ahead of a net's loads. 'gate PIN MASTER NET' puts a
+# two-input cell ahead of a pin, its other input on NET (the slice's
+# reset plan, flow/dcs_slice/reset_plan_r3.txt).
 set plan_nets {}
 set plan_changed {}
 if {[info exists ::env(ECO_PLAN)] && $::env(ECO_PLAN) ne ""} {
   set dbu [$block getDbUnitsPerMicron]
-  set plan_counts [dict create remove 0 swap 0 add 0 drive 0 move 0 delay 0]
+  set plan_counts [dict create remove 0 swap 0 add 0 drive 0 move 0 delay 0 gate 0]
   # ECO_PLAN may name several plans (the top's trunk plan and its
   # window plan), applied in that order.
   set plan_lines {}
@@ -173,8 +175,37 @@ if {[info exists ::env(ECO_PLAN)] && $::env(ECO_PLAN) ne ""} {
           -load_pins [get_pins -of_objects $net -filter "direction==input"] \
           -location [lrange $fields 3 4] -buffer_name eco_delay_$count -net_name eco_delay_net_$count
       }
+      gate {
+        # 'gate PIN MASTER NET': a two-input cell of MASTER ahead of PIN,
+        # beside PIN's cell, with its A input on NET and its B input on
+        # the pin's old net (a reset on a controlling gate)
+        if {[llength $fields] != 4 || [llength [get_pins -quiet [lindex $fields 1]]] != 1} {
+          utl::error FLW 989 "eco: plan line '$line' is not 'gate PIN MASTER NET' on an existing pin"
+        }
+        set iterm [sta::sta_to_db_pin [get_pins [lindex $fields 1]]]
+        set master [[ord::get_db] findMaster [lindex $fields 2]]
+        set control [$block findNet [lindex $fields 3]]
+        if {$master eq "NULL" || $control eq "NULL" || [$master findMTerm A] eq "NULL" ||
+            [$master findMTerm B] eq "NULL" || [$master findMTerm Y] eq "NULL"} {
+          utl::error FLW 989 "eco: plan line '$line' names no two-input master or no net"
+        }
+        set count [dict get $plan_counts gate]
+        set old [$iterm getNet]
+        set gate [odb::dbInst_create $block $master eco_gate_$count]
+        set gate_net [odb::dbNet_create $block eco_gate_net_$count]
+        $iterm disconnect
+        $iterm connect $gate_net
+        [$gate findITerm A] connect $control
+        [$gate findITerm B] connect $old
+        [$gate findITerm Y] connect $gate_net
+        lassign [[$iterm getInst] getLocation] x y
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        lappend plan_nets $old $control
+        lappend plan_changed $gate
+      }
       default {
-        utl::error FLW 989 "eco: plan line '$line' is not remove, swap, add, drive, move or delay"
+        utl::error FLW 989 "eco: plan line '$line' is not remove, swap, add, drive, move, delay or gate"
       }
     }
     dict incr plan_counts [lindex $fields 0]
@@ -182,7 +213,7 @@ if {[info exists ::env(ECO_PLAN)] && $::env(ECO_PLAN) ne ""} {
   utl::info FLW 991 "eco: plan $::env(ECO_PLAN) applied: [dict get $plan_counts remove] buffers removed, \
     [dict get $plan_counts swap] cells swapped, [dict get $plan_counts add] cells added, \
     [dict get $plan_counts drive] pins driven anew, [dict get $plan_counts move] cells moved, \
-    [dict get $plan_counts delay] nets buffered ahead of their loads"
+    [dict get $plan_counts delay] nets buffered ahead of their loads, [dict get $plan_counts gate] gates added"
 }
 
 # ----------------------------------------------------------------------

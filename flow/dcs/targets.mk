@@ -180,11 +180,14 @@ $(TOP_ECO_OUT)/6_0_eco.odb: $(TOP_OUT)/6_final.gds $(TOP_ECO_PARASITICS)/parasit
 # With TOP_SWAP_PLAN, the variant is the routed top with those cells in
 # another threshold flavour and every wire kept (flow/common/swap.tcl).
 TOP_SWAP_PLAN ?=
+# TOP_ECO_ROUTE_ALL=0 routes only the nets that the ECO touched, for a
+# plan of a few cells on a top that is routed clean.
+TOP_ECO_ROUTE_ALL ?= 1
 
 ifeq ($(TOP_SWAP_PLAN),)
 $(TOP_ECO_OUT)/6_1_fill.odb: $(TOP_ECO_OUT)/6_0_eco.odb flow/common/eco_route.tcl
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
-	    ECO_ROUTE_TRIES=3 ECO_ROUTE_ALL=1
+	    ECO_ROUTE_TRIES=3 ECO_ROUTE_ALL=$(TOP_ECO_ROUTE_ALL)
 else
 $(TOP_ECO_OUT)/6_1_fill.odb: $(TOP_OUT)/6_final.gds $(TOP_SWAP_PLAN) flow/common/swap.tcl
 	mkdir -p $(TOP_ECO_OUT)
