@@ -53,6 +53,11 @@ set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
 remove_fillers
+# ECO_TCL names a script of supply shapes that the ECO adds (the top's
+# M7 straps over the slices, flow/dcs/straps.tcl).
+if {[env_var_exists_and_non_empty ECO_TCL]} {
+  source $::env(ECO_TCL)
+}
 # From here the global router follows every new and changed net, the
 # split clock nets included.
 global_route -start_incremental

@@ -152,6 +152,9 @@ TOP_SLICE_MEAN ?= 335.0
 TOP_ECO_PLAN   ?= $(TOP_WINDOW)/plan.txt
 TOP_ECO_HOLD   ?= 0
 TOP_ECO_SLEW   ?= 60
+# TOP_ECO_TCL names a script of supply shapes that the ECO adds first
+# (flow/dcs/straps.tcl: M7 straps over the slices, s31).
+TOP_ECO_TCL    ?=
 
 $(TOP_CLOCK_PLAN): $(TOP_WINDOW)/liberty.done flow/dcs/clock_plan.tcl
 	CLOCK_PLAN_DB=$(TOP_OUT)/6_final.odb CLOCK_PLAN_SPEF=$(TOP_ECO_PARASITICS)/parasitics/SS.spef \
@@ -164,7 +167,7 @@ $(TOP_CLOCK_PLAN): $(TOP_WINDOW)/liberty.done flow/dcs/clock_plan.tcl
 clock-plan-top: $(TOP_CLOCK_PLAN)
 
 $(TOP_ECO_OUT)/6_0_eco.odb: $(TOP_OUT)/6_final.gds $(TOP_ECO_PARASITICS)/parasitics/SS.spef flow/common/eco.tcl \
-                            constraints/dcs.sdc $(TOP_ECO_PLAN) $(TOP_TRUNK_PLAN)
+                            constraints/dcs.sdc $(TOP_ECO_PLAN) $(TOP_TRUNK_PLAN) $(TOP_ECO_TCL)
 	mkdir -p $(TOP_ECO_OUT)
 	cp $(TOP_OUT)/1_synth.v $(TOP_OUT)/scan_chains.txt $(TOP_ECO_OUT)/
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
@@ -173,7 +176,7 @@ $(TOP_ECO_OUT)/6_0_eco.odb: $(TOP_OUT)/6_final.gds $(TOP_ECO_PARASITICS)/parasit
 	    ECO_SDC=$(CURDIR)/constraints/dcs_func.sdc \
 	    ECO_CLOCK_SLEW=$(TOP_ECO_SLEW) ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L ECO_NEAR_UM=0 \
 	    ECO_ENABLE_BUFFER=BUFx12f_ASAP7_75t_SL ECO_SETUP=0 ECO_HOLD=$(TOP_ECO_HOLD) ECO_HOLD_SKIP=dcs_slice \
-	    ECO_PLAN='$(abspath $(TOP_TRUNK_PLAN) $(TOP_ECO_PLAN))'
+	    ECO_PLAN='$(abspath $(TOP_TRUNK_PLAN) $(TOP_ECO_PLAN))' ECO_TCL='$(abspath $(TOP_ECO_TCL))'
 
 # The incremental route of f7's first ECO stopped at 525 violations
 # (t13), so every net is routed again from its guides, as on the slice.
