@@ -124,6 +124,12 @@ SLICE_CLOCK_PLAN     = $(SLICE_ECO_PARASITICS)/clock_plan.txt
 SLICE_ECO_PLAN      ?=
 SLICE_ECO_SLEW      ?= $(if $(SLICE_ECO_PLAN),1000,60)
 SLICE_ECO_ROUTE_ALL ?= 1
+# Pins without an access point that an incremental route stopped on,
+# named ahead (flow/common/eco_route.tcl, ECO_ROUTE_PINS): a try that
+# stops has already taken the wires of every net, and the next one
+# routed all of them again (r3b_esr, s31: 29,505 violations after the
+# first pass, as many as a route from the guides).
+SLICE_ECO_ROUTE_PINS ?=
 # Input windows that the ECO widens (flow/common/eco.tcl, ECO_PORT_WINDOW)
 # and how far under the slew and capacitance limits its repair aims (%).
 SLICE_ECO_PORT_WINDOW ?=
@@ -163,7 +169,7 @@ SLICE_SWAP_PLAN ?=
 ifeq ($(SLICE_SWAP_PLAN),)
 $(SLICE_ECO_OUT)/6_1_fill.odb: $(SLICE_ECO_OUT)/6_0_eco.odb flow/common/eco_route.tcl
 	$(SLICE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
-	    ECO_ROUTE_TRIES=3 ECO_ROUTE_ALL=$(SLICE_ECO_ROUTE_ALL)
+	    ECO_ROUTE_TRIES=3 ECO_ROUTE_ALL=$(SLICE_ECO_ROUTE_ALL) ECO_ROUTE_PINS='$(SLICE_ECO_ROUTE_PINS)'
 else
 $(SLICE_ECO_OUT)/6_1_fill.odb: $(SLICE_OUT)/6_final.gds $(SLICE_SWAP_PLAN) flow/common/swap.tcl
 	mkdir -p $(SLICE_ECO_OUT)

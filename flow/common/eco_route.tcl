@@ -50,8 +50,17 @@ proc eco_free_pin {block pin_name} {
   set slash [string last / $pin_name]
   set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
   set inst [$block findInst $inst_name]
+  # a pin named ahead may give its instance as a glob pattern, since a
+  # flattened name's dollar sign and brackets do not pass through make
   if {$inst eq "NULL"} {
-    utl::error FLW 986 "eco: no instance $inst_name for pin $pin_name"
+    set found {}
+    foreach other [$block getInsts] {
+      if {[string match $inst_name [$other getName]]} { lappend found $other }
+    }
+    if {[llength $found] == 1} { set inst [lindex $found 0] }
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 986 "eco: no instance, or more than one, $inst_name for pin $pin_name"
   }
   set freed 0
   set box [$inst getBBox]
