@@ -80,7 +80,8 @@ step slice-window make -o "$views/base_esw/6_final.gds" eco-slice views-eco-slic
 step slice-reset make -o "$views/base_esx/6_final.gds" eco-slice views-eco-slice SLICE_VARIANT=base_esx \
     SLICE_ECO_VARIANT=base_esr \
     SLICE_ECO_PLAN="flow/dcs_slice/reset_plan_r3.txt flow/dcs_slice/window_plan_r3.txt" SLICE_ECO_ROUTE_ALL=0 \
-    SLICE_ECO_SETUP=0 SLICE_ECO_HOLD=0 SLICE_ECO_SLEW_MARGIN=0 NUM_CORES="$cores" || exit 1
+    SLICE_ECO_SETUP=0 SLICE_ECO_HOLD=0 SLICE_ECO_SLEW_MARGIN=0 \
+    SLICE_ECO_ROUTE_PINS='u_return_buffer/g_bank??0??.hold??144???_DFF_P_/SE' NUM_CORES="$cores" || exit 1
 # The top's layout up to its first ECO takes base_esx's views, as the
 # recorded r3w_cw did; its second ECO and sign-off take base_esr's.
 step top make final-top NUM_CORES="$cores" DCS_SLICE_VIEWS="$views/base_esx" || exit 1
