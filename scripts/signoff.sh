@@ -14,14 +14,14 @@ results=build/dcs_slice/results/asap7/dcs_slice
 # Revision r3: the slice after its ECO (s29, r3b_ec2: the flavour swaps
 # of s28, a buffer on one scan enable net, and the flow's slew, setup and
 # hold repair, with every net routed again), six more flavour swaps
-# (r3b_esw, signed off in s30), 27 window swaps (r3b_esx, s30) and a
-# plan of three reset gates and three delay cells (r3b_esr, s31), and
+# (r3b_esw, signed off in s30), 27 window swaps (r3b_esx, s30) and ten
+# more for hold at hbm_cmd_ready (r3b_esh, s31), and
 # the top on it with its clock plan and window plan in one ECO (r3w_cw,
 # s30) and a second ECO with slice clock pin delays and M7 straps over
 # the slices (r3w_c2, s31). The rounds that signed off the pair of
 # 496ab50 (f4_swp, f7_swp) name cells of the r2 netlists and run at that
 # commit.
-slice_variant=base_esr
+slice_variant=base_esh
 top_variant=base_c2
 slice=$results/$slice_variant
 top=build/dcs/results/asap7/dcs/$top_variant
@@ -77,13 +77,10 @@ step slice-swap make -o "$views/base_eco/6_final.gds" eco-slice views-eco-slice 
     SLICE_ECO_VARIANT=base_esw SLICE_SWAP_PLAN=flow/dcs_slice/swap_plan_r3e.txt NUM_CORES="$cores" || exit 1
 step slice-window make -o "$views/base_esw/6_final.gds" eco-slice views-eco-slice SLICE_VARIANT=base_esw \
     SLICE_ECO_VARIANT=base_esx SLICE_SWAP_PLAN=flow/dcs_slice/swap_plan_r3w.txt NUM_CORES="$cores" || exit 1
-step slice-reset make -o "$views/base_esx/6_final.gds" eco-slice views-eco-slice SLICE_VARIANT=base_esx \
-    SLICE_ECO_VARIANT=base_esr \
-    SLICE_ECO_PLAN="flow/dcs_slice/reset_plan_r3.txt flow/dcs_slice/window_plan_r3.txt" SLICE_ECO_ROUTE_ALL=0 \
-    SLICE_ECO_SETUP=0 SLICE_ECO_HOLD=0 SLICE_ECO_SLEW_MARGIN=0 \
-    SLICE_ECO_ROUTE_PINS='u_return_buffer/g_bank??0??.hold??144???_DFF_P_/SE' NUM_CORES="$cores" || exit 1
+step slice-hold make -o "$views/base_esx/6_final.gds" eco-slice views-eco-slice SLICE_VARIANT=base_esx \
+    SLICE_ECO_VARIANT=base_esh SLICE_SWAP_PLAN=flow/dcs_slice/swap_plan_r3h.txt NUM_CORES="$cores" || exit 1
 # The top's layout up to its first ECO takes base_esx's views, as the
-# recorded r3w_cw did; its second ECO and sign-off take base_esr's.
+# recorded r3w_cw did; its second ECO and sign-off take base_esh's.
 step top make final-top NUM_CORES="$cores" DCS_SLICE_VIEWS="$views/base_esx" || exit 1
 step top-clock-plan make -o "$tops/base/6_final.gds" clock-plan-top TOP_VARIANT=base \
     DCS_SLICE_VIEWS="$views/base_esx" TOP_SLICE_MEAN=331.5 || exit 1
@@ -94,7 +91,7 @@ step top-clock make -o "$tops/base/6_final.gds" eco-top TOP_VARIANT=base TOP_ECO
     TOP_ECO_PLAN="$top_parasitics/base/window/plan.txt" TOP_ECO_HOLD=1 TOP_ECO_SLEW=1000 \
     NUM_CORES="$cores" || exit 1
 # The second ECO (s31) reads sign-off's extraction of base_cw, routes only
-# the nets that it touches, and takes base_esr's GDS in its final stage.
+# the nets that it touches, and takes base_esh's GDS in its final stage.
 step top-c2-parasitics make "$top_parasitics/base_cw/parasitics/SS.spef" TOP_VARIANT=base_cw \
     DCS_SLICE_VIEWS="$views/base_esx" -o "$tops/base_cw/6_final.gds" || exit 1
 step top-c2 make -o "$tops/base_cw/6_final.gds" -o "$top_parasitics/base_cw/parasitics/SS.spef" \
