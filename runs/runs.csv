@@ -59,3 +59,8 @@ s30-signoff-r3,2026-12-27,d7124bf,dcs_slice,sign-off,3.3,,3.9,0,0,12052,,r3b_esw
 s30-window-r3,2026-12-27,d7124bf,dcs,window tables,-51.0,,-12.0,,,,,r3w on the r3b_esw views with the clock plan (slice mean 331.5 ps: 39 stages) as a pre-edit of the window sessions (WNS is setup at SS and hold at FF of the slice input pins: 2142 of 11781 short at SS and 2 at FF); plan with removals only where setup misses: 4609 hold buffers on 2345 pins and 15 misses; windows (SS setup plus FF hold) of hbm_cmd_ready -12.3 to -8.6 ps and l2_rsp_ready -11.8 to -2.9 ps on every slice; 27 slice swaps (swap_plan_r3w.txt) widen the slice's own windows from 26.4 and 8.8 ps to 49.8 and 22.3 ps in sessions on r3b_esw's extraction; top ECO not made
 s30-signoff-esx,2026-12-27,b49a548,dcs_slice,sign-off,3.3,,3.9,0,0,12052,,r3b_esx (r3b_esw with the 27 window swaps of swap_plan_r3w.txt; every wire kept): whole signoff run SIGNOFF PASS dcs_slice with 28 checks; setup +3.3 ps at SS; output setup +5.9 ps; hold +3.9 ps at FF; port skew 44.0 ps; windows of hbm_cmd_ready and l2_rsp_ready 49.8 and 22.3 ps in sessions; the top's windows on its views +7.3 to +10.9 and +2.8 to +11.7 ps; window plan with 12 estimated misses; top ECO r3w_cw (77 cells; 4407 nets) routing
 s30-signoff-top,2026-12-27,702860d,dcs,sign-off,-12.7,-72.3,-0.8,0,0,,,r3w_cw (r3w with the clock plan of 39 stages and the window plan: 4609 hold buffers removed; 20 swaps; two HB1xp67; eight slew and eight hold buffers; 77 cells; 4407 nets) routed from the guides: clean after seven passes (15884 2110 1443 33 9 9 0) in 1 h 05 min on eight threads and 15.0 GB; final stage on r3b_esx; whole signoff run on r3b_esx (stopped by the OOM killer after its IR check: DRC routing clocks sdc mutants did not end): slack 78 of 84 (setup -12.7 ps at SS on 15 input pins of slices 0 to 3; hold -0.76 ps at FF on 2 at u_slice_4/hbm_cmd_ready); electrical 13 of 25 (slew 403.6 ps at SS on u_link_7/_0922_); ir 1 of 2 (VSS 2.0009%); LVS equiv crossings bench gatesim coverage power pass; flat func: setup -29.2 ps at SS; hold -34.9 ps at FF; block skew 156.7 ps; scan shift 64 of 64; MBIST 48 of 48; RESET-X FAIL (queued bits of the return buffer)
+s31-eco-slice,2026-12-28,cafed96,dcs_slice,eco route,,,,,,,,r3b_esr (r3b_esx with the three reset gates of reset_plan_r3.txt and the three HB1xp67 of window_plan_r3.txt; 6 cells; 11 nets; no repair): the incremental route stopped on a pin without an access point (u_return_buffer/g_bank[0].hold[144]/SE) and its retry routed every net again (29505 violations after the first pass); started again with the pin named ahead (152 nets freed): 1758 then 4389 and 3852 violations over two passes at about 40 min a pass on ten threads and 30 GB; stopped as not converging; not laid out; the gates as text in the r3b_esh netlist give RESET-X PASS
+s31-signoff-esh,2026-12-28,f9a1f9e,dcs_slice,sign-off,3.3,,3.9,0,0,12052,,r3b_esh (r3b_esx with the ten R swaps of swap_plan_r3h.txt on the earliest paths from hbm_cmd_ready; every wire kept): whole signoff run SIGNOFF PASS dcs_slice with 28 checks; slack 72 of 72; electrical 25 of 25; clocks 20 of 20; setup +3.3 ps at SS; hold +3.9 ps at FF; 71.94 mW; bench 984 read beats per 1000 cycles; hbm_cmd_ready hold at FF at the top +13.4 ps on every slice; about 80 min on six jobs
+s31-eco-top,2026-12-28,83b7c8c,dcs,eco route,6.6,,-3.9,0,0,,,r3w_c2 (r3w_cw with eco_plan_r3.txt: BUFx12 ahead of the clock pins of slices 0 to 3; two BUFx2 SL swaps at hbm_cmd_ready of slices 4 and 5; a BUFx12f on u_link_7/_0922_; straps.tcl: 714 M7 straps and 42126 via arrays over the slices; the ECO's 2 slew and 3 hold buffers; 12 cells; 24 nets) routed alone: clean after five passes (369 194 194 2 0) in 53 min on eight threads and 15.3 GB; sessions on its sign-off extraction with the r3b_esx views: setup +6.6 ps at SS at every slice pin; hold -3.9 ps at FF at hbm_cmd_ready of slices 2 to 5 only; with the r3b_esh views hold +5.1 ps; no slew violation
+s31-flat-r3,2026-12-28,f9a1f9e,dcs,flat timing,-25.7,-3829.6,-22.0,,,,,r3w_c2 on r3b_esh netlists and sign-off SPEF (func at SS and FF): setup -25.7 ps at SS (+111.9 at FF); hold -10.9 ps at SS and -22.0 ps at FF; block skew 137.4 ps at SS and 103.4 ps at FF (s30: 156.7 and 116.2); link crossings 77.3 and 61.9 ps at SS and 48.0 and 50.1 ps at FF
+s31-signoff-top,2026-12-28,dea295c,dcs,sign-off,7.0,,5.1,0,0,,,r3w_c2 on r3b_esh: whole signoff run SIGNOFF PASS dcs with 29 checks (the third run: the first stopped once slack and electrical failed only on their pending rows; the second killed by the OOM killer beside flat timing); slack 84 of 84 (setup +7.0 ps at SS at l27_rsp_ready of slice 7; hold +5.1 ps at FF from slice 6 to its link stage; shift and capture setup +1815.5 ps); electrical 25 of 25; IR 1.74% VSS and 1.66% VDD; DRC LVS routing clocks 32 of 32 bench 16 of 16 gatesim 24 of 24 mutants pass; 5926 s to DRC on ten jobs; ir-sum 2.05% and 2.13%; vt-share 9.1 12.8 9.4%; RESET-X FAIL (reset gates not in the layout)

@@ -27,8 +27,9 @@ revised rules and closes fourteen points that its readers had to guess.
 
 **The signed-off top and the hand-off described below are of the RTL at
 496ab50, before revision r3. At this commit the r3 slice is signed off
-(variants r3b_esw and r3b_esx, s30: SIGNOFF PASS dcs_slice); the r3
-top is not.**
+(variants r3b_esw and r3b_esx, s30, and r3b_esh, s31: SIGNOFF PASS
+dcs_slice); the r3 top is signed off as r3w_c2 on r3b_esh (s31: SIGNOFF PASS dcs), with the reset of three slice registers not yet in the layout (RESET-X fails, below). The hand-off of the r3 pair has not been
+written.**
 Revision r3 passes the bench at both levels, and its layout is under way
 (table "Revision r3 layout" below):
 
@@ -118,6 +119,31 @@ Revision r3 passes the bench at both levels, and its layout is under way
   29.2 ps at SS, hold by 33.0 and 34.9 ps at SS and FF, and the block
   skew of 100 ps with 156.7 ps at SS: slice 0's clock tap arrives about
   40 ps before slice 4's, and the r3 trunk was not levelled.
+- A second ECO round (s31, `runs/s31-eco-r3.rst`) reads each slice
+  pin's slack in timing sessions built from that sign-off run and mends
+  the misses at their cause. At the top (r3w_c2,
+  `flow/dcs/eco_plan_r3.txt`): one BUFx12 ahead of the clock pins of
+  slices 0 to 3, which delays each of them by about 24 ps at SS and 15
+  ps at FF and not its link stage; a BUFx2 in SL in place of the
+  HB1xp67 at `hbm_cmd_ready` of slices 4 and 5; a BUFx12f at the centre
+  of the `u_link_7` fanout net; and a second VDD and VSS pair of M7
+  straps over each slice, where no signal runs on M7
+  (`flow/dcs/straps.tcl`), which brings the static drop on r3w_cw's
+  database from 2.0009% to 1.74% on VSS and from 1.88% to 1.66% on
+  VDD. Only the 24 nets that the ECO touched were routed again, clean
+  after five passes. In the slice (r3b_esh), ten gates on the earliest
+  paths from `hbm_cmd_ready` went to the R flavour with every wire kept
+  (`flow/dcs_slice/swap_plan_r3h.txt`), which gives that pin 13.4 ps
+  more hold at FF on every slice at the top. The slice's whole run ends
+  **SIGNOFF PASS dcs_slice**; the top's whole run on it ends **SIGNOFF PASS dcs** (29 checks passed; setup +7.0 ps at SS, hold +5.1 ps at FF, static drop 1.74% on VSS and 1.66% on VDD).
+- The reset of `queued` is not in the layout. An AND2 ahead of each of
+  the three D pins (`flow/dcs_slice/reset_plan_r3.txt`) makes the reset
+  controlling, and with the gates put into the netlist as text
+  (`tests/cases/reset_x_gates.sed`) `make reset-x` ends RESET-X PASS;
+  but that ECO's incremental route stopped on a pin without an access
+  point, and its retry did not converge (3,852 violations after the
+  second pass), so it was stopped and the swapped slice taken instead.
+  RESET-X fails on the r3w_c2 and r3b_esh netlists as on r3w_cw.
 
 The figures below come from the runs named in the last column, recorded
 in `runs/runs.csv` with their commits. Layout, timing and sign-off
@@ -197,6 +223,12 @@ Figures of this commit's RTL, from the runs named; rows marked SIGNOFF PASS are 
 | Top sign-off, r3w_cw on r3b_esx | whole run, stopped by the OOM killer after IR; DRC, routing, clocks 32 of 32, sdc, constrained, exceptions, mutants and levels then run alone and pass; slack 78 of 84 items (setup -12.7 ps at SS on 15 slice input pins of slices 0 to 3, -72.3 ps in all; hold -0.76 ps at FF on 2 pins at `u_slice_4/hbm_cmd_ready`), electrical 13 of 25 items (slew 403.6 ps at SS on 10 pins of one fanout net of `u_link_7`); LVS, equivalence, crossings, bench 16 of 16, gatesim 24 of 24, coverage, power pass; IR 1 of 2 (VSS 2.0009%) | s30 | fails; no verdict |
 | Flat timing, r3w_cw on r3b_esx | func only: setup -29.2 ps at SS (+105.8 at FF), hold -33.0 ps at SS and -34.9 ps at FF, block skew 156.7 ps at SS and 116.2 ps at FF (limit 100), link crossings 98.8 and 57.2 ps at SS (limit 30) | s30 | open |
 | Own checks on r3w_cw and r3b_esx | scan shift: 64 of 64 chains, SCAN-SHIFT PASS; chains: 64 chains of 1,814 to 1,815 flops at the top, 8 of 1,705 to 1,706 in the slice, pass; `make mbist-netlist`: 48 of 48 macros named, pass; `make reset-x`: RESET-X FAIL, `l2_rsp_valid` unknown on every slice from 6 cycles after the release, from three bits of `u_return_buffer/queued` whose synchronous reset the netlist applies through gates that reconverge on the flop's own output (their input in reset is 0 for either value of the output) | s30 | open |
+| Slice hold swaps, r3b_esh | ten gates on the earliest paths from `hbm_cmd_ready` to the R flavour, every wire kept (`flow/dcs_slice/swap_plan_r3h.txt`): that pin's hold at FF at the top +13.4 ps on every slice; whole run: 28 checks pass, slack 72 of 72, electrical 25 of 25, clocks 20 of 20; setup +3.3 ps at SS, hold +3.9 ps at FF, 71.94 mW | s31 | SIGNOFF PASS |
+| Slice reset ECO, r3b_esr | three AND2 reset gates and three HB1xp67 (`flow/dcs_slice/reset_plan_r3.txt`, `window_plan_r3.txt`): 6 cells, 11 nets; the incremental route stopped on a pin without an access point, its retry routed every net again (29,505 violations after the first pass); started again with the pin named ahead: 1,758, 4,389 and 3,852 violations over two passes, not converging; stopped | s31 | not laid out |
+| Top second ECO, r3w_c2 | one BUFx12 ahead of the clock pins of slices 0 to 3, a BUFx2 in SL for the HB1xp67 at `hbm_cmd_ready` of slices 4 and 5, a BUFx12f on the `u_link_7` fanout net (`flow/dcs/eco_plan_r3.txt`), 714 M7 straps with 42,126 via arrays over the slices (`flow/dcs/straps.tcl`), and the ECO's two slew and three hold buffers: 12 cells new or resized, 24 nets, routed alone, clean after five passes (369, 194, 194, 2, 0) in 53 min on eight threads | s31 | done |
+| Top sign-off, r3w_c2 on r3b_esh | whole run, the third of r3w_c2 (the first was stopped once it showed that the pending rows of slack, slew and IR had no miss left under them, the second was killed for memory beside flat timing): 29 checks pass, DRC, LVS, routing and clocks 32 of 32 among them; slack 84 of 84 items (setup +7.0 ps at SS, `l27_rsp_ready` of slice 7; hold +5.1 ps at FF, slice 6 to its link stage), electrical 25 of 25, IR 1.74% on VSS and 1.66% on VDD, bench 16 of 16, gatesim 24 of 24 | s31 | SIGNOFF PASS |
+| Flat timing, r3w_c2 on r3b_esh | func only: setup -25.7 ps at SS (+111.9 at FF), hold -10.9 ps at SS and -22.0 ps at FF, block skew 137.4 ps at SS and 103.4 ps at FF (limit 100), link crossings 77.3 and 61.9 ps at SS, 48.0 and 50.1 ps at FF (limit 30) | s31 | open |
+| Own checks on r3w_c2 and r3b_esh | chains: 64 of 1,814 to 1,815 flops at the top, 8 of 1,705 to 1,706 in the slice, pass; `make reset-x`: RESET-X FAIL as on r3w_cw, and RESET-X PASS with the reset plan's gates put in as text (`tests/cases/reset_x_gates.sed`); `make ir-sum`: 2.05% on VDD and 2.13% on VSS summed over both levels (limit 2.4%), pass; `make vt-share`: SLVT 9.1% slice, 12.8% top, 9.4% block, pass; scan shift and MBIST not run again (no flop added; s30 on r3w_cw: pass) | s31 | open |
 | Top to global route, r3w | 25,720 cells at synthesis; cluster fence 90 um (60 overflowed); 10,288 hold buffers at the tree, 752 at global route; no overflow, 26.64% usage | t18 | done |
 | Top detailed route, r3w | clean after eight passes (15,451 1,943 1,353 32 4 3 3 0), 1 h 31 min on nine threads, 17.1 GB; final stage and GDS on the swapped slice r3b_swp; no ECO round, sign-off or flat timing yet | t18 | routed; not signed off |
 | Top window tables and clock plan, r3w | on the r3b_swp views: 674 slice input pins short of setup at SS (worst -16.3 ps), 15 short of hold at FF (worst -31.3 ps at `hbm_cmd_ready`); clock plan with the slice mean 333.6 ps: 44 BUFx12 stages; ECO r3w_clk 62 cells, 96 nets (one leaf split), its route stopped in the second pass to free memory for the slice; run again with no leaf split: 60 cells, 93 nets, not routed | t19 | open |
@@ -222,11 +254,17 @@ sum), and CI (`make ci`) with the function checks and coverage, the
 slice flow through global placement with its constraint, chain and
 floorplan gates, and `signoff run --early` at both levels.
 
-Done in the latest pass, and not closed: the r3 slice to GDS with two
-whole sign-off runs and 37 flavour swaps (s28), and the top of r3
-routed clean and finished to GDS once its cluster fence was widened
-(t18); the top flow's hold repair now leaves the slices' narrowest
-input windows to the window plan and ends at its buffer limit.
+Done in the latest pass (s31), and not closed: the second ECO of the
+r3 pair, from per-pin slacks read on sign-off's own data: slice clock
+pin delays that move slices 0 to 3 and not their link stages, the
+slice's hold arc at `hbm_cmd_ready` by flavour swaps (r3b_esh, SIGNOFF
+PASS dcs_slice), the slew of one link stage net, and M7 supply straps
+over the slices as a scripted ECO stage (`flow/dcs/straps.tcl`); ECO
+plans can now add a two-input gate (`gate PIN MASTER NET`), and a
+slice ECO route names its pins without access point ahead. The reset
+gates were not laid out. Earlier: the r3 slice to GDS with two whole
+sign-off runs and 37 flavour swaps (s28), and the top of r3 routed
+clean and finished to GDS once its cluster fence was widened (t18).
 
 Closed in the pass of revision r3: RTL revision r3 with its four bench runs (DR-45 to
 DR-48) and the reference model of the revised double-error rules, the
@@ -304,23 +342,21 @@ timing in the mbist and capture modes, MBIST on the routed netlist for
 all 48 macros, the per-mode IR reports, pin orders, chain descriptions
 and the integration notes (`doc/integration.rst`).
 
-Open first: the layout of revision r3 at the top, to sign-off and
-hand-off, and the reset of three bits in the slice. The slices r3b_esw
-and r3b_esx are signed off (s30); the top takes r3b_esx, whose window
-swaps (`flow/dcs_slice/swap_plan_r3w.txt`) make the top's windows at
-`hbm_cmd_ready` and `l2_rsp_ready` positive. The first sign-off run of
-the r3 top (r3w_cw) and its own checks name what is left, in this
-order: the trunk, whose taps reach slice 0 about 40 ps before slice 4,
-which sets both the block skew in flat timing (156.7 ps against 100)
-and the setup misses at the input pins of slices 0 to 3 (-12.7 ps); the
-slew of one fanout net of slice 7's link stage; the VSS drop at slice
-7 (2.0009% against 2%); and the four-state reset of
-`u_return_buffer/queued`, which needs the slice synthesized with its
-reset on a controlling gate and laid out again. `make signoff`
+Open first: the reset of three bits of the return buffer's `queued`
+count in the slice's layout (RESET-X, `signoff/pending`). The gate plan
+(`flow/dcs_slice/reset_plan_r3.txt`) passes RESET-X with the gates put
+into the netlist as text, but its incremental route stopped on a pin
+without an access point and then did not converge (s31); the next try
+routes that ECO from its guides, as r3b_ec2 was (2 h 21 min on fourteen
+threads), and then takes the top's final stage and both sign-off runs
+again on it. The top as it stands, r3w_c2 on r3b_esh, is signed off (s31). Then the hand-off of the r3 pair. Flat timing of
+r3w_c2 on r3b_esh still misses in func: setup -25.7 ps at SS, hold
+-22.0 ps at FF, block skew 137.4 ps at SS against 100 and the link
+crossings (77.3 ps at SS against 30). `make signoff`
 (`scripts/signoff.sh`) runs the r3 chain (the slice to GDS, its ECO and
-its swaps, the top to GDS on it, its clock plan and window round, the
-sign-off command and the own checks); it has not run end to end, and
-its top round has not been run as one. The ECO rounds that
+its swaps, the top to GDS on it, its clock plan and window round, both
+ECOs of s31, the sign-off command and the own checks); it has not run
+end to end. The ECO rounds that
 signed off the pair of 496ab50 stay in the tree outside the build:
 `flow/dcs_slice/port_plan.txt` and `swap_plan.txt`,
 `flow/dcs/trunk_plan.txt` and `swap_plan.txt`, and the clock plans that
