@@ -59,7 +59,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=config,basic,request_rate,read_stream",
+      "+test=config,basic,request_rate,read_stream,codec_count +limit_cycles=90000",
       "+test=collide,collide_entries,late_fill,fallback,lookup_lines",
       "+test=buffer_full,stalls,stall_latency",
       "+test=map,double,lost_dirty,poison_owner",

@@ -265,6 +265,14 @@ module dcs_ref;
     codec_uncorrectable += uncorrectable;
   endfunction
 
+  // rst_n clears the refused count of SLICE_STATUS and both halves of
+  // CODEC_COUNT (interface section 6); the map and HBM keep their contents
+  function automatic void reset_counts();
+    refused             = 0;
+    codec_corrected     = 0;
+    codec_uncorrectable = 0;
+  endfunction
+
   // ----------------------------------------------------------------------
   // Results
   // ----------------------------------------------------------------------

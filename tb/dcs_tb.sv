@@ -1207,6 +1207,18 @@ module dcs_tb;
     check_registers(1'b1);
   endtask
 
+  // CODEC_COUNT with its uncorrectable half past bit 15
+  task automatic test_codec_count();
+    int uncorrectable;
+    run_phase("codec_count", 8'hFF);
+    uncorrectable = 0;
+    for (int s = 0; s < 8; s++)
+      uncorrectable += slice_uncorrectable[s];
+    if (uncorrectable < 32768 || uncorrectable > 65534)
+      top_fail($sformatf("bench: codec_count left %0d uncorrectable words, not 32,768 to 65,534", uncorrectable));
+    check_registers(1'b1);
+  endtask
+
   // ----------------------------------------------------------------------
   // Main
   // ----------------------------------------------------------------------
@@ -1248,6 +1260,7 @@ module dcs_tb;
       "poison_owner":  test_poison_owner();
       "request_rate":  test_request_rate();
       "mbist_refused_fail": test_mbist_refused_fail();
+      "codec_count":   test_codec_count();
       default:         top_fail($sformatf("no test %s", name));
     endcase
   endtask

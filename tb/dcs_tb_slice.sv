@@ -1089,6 +1089,7 @@ module dcs_tb_slice (
 
   function automatic void reset_asserted();
     epoch++;
+    u_ref.reset_counts();
     waiting_at_reset = write_waiting;
     foreach (live_order[i])
       lose(live_order[i]);
@@ -1488,6 +1489,7 @@ module dcs_tb_slice (
       "fallback":        fallback();
       "fallback_light":  fallback_light();
       "fallback_one":    fallback_one();
+      "codec_count":     codec_count();
       "double":          double_errors();
       "map_fill":        map_fill();
       "map_full":        map_full();
@@ -1848,6 +1850,49 @@ module dcs_tb_slice (
     for (int i = 0; i < span(2); i++)
       issue(OP_READ, set[i], tag[1], 2'b11);
     wait_idle(20000);
+  endtask
+
+  // Codec decodes in bulk, for CODEC_COUNT past bit 15: four sets go to
+  // the map and are written in the fallback format, then every word of
+  // both sectors takes two bit errors, so each two-sector READ of them
+  // counts eight uncorrectable words. 520 READs a slice (+codec_reads)
+  // make 33,280 words over the eight slices.
+  task automatic codec_count();
+    logic [23:0] set [4];
+    logic [18:0] tag [2];
+    int          first;
+    int          reads;
+
+    if (!$value$plusargs("codec_reads=%d", reads))
+      reads = 520;
+    cmd_mode     = 0;
+    rsp_mode     = 0;
+    read_latency = 4;
+    next_region();
+    tag[0] = random_tag();
+    tag[1] = other_tag(tag[0]);
+    for (int i = 0; i < span(4); i++) begin
+      set[i] = region_set(i);
+      preload(set[i], tag[0], 1'b1, 2'b11, 2'b00);
+      flip_two(set[i], 1'b0);
+      flip_two(set[i], 1'b1);
+      issue(OP_READ, set[i], tag[0], 2'b11);
+      issue(OP_WRITE, set[i], tag[1], 2'b11);
+    end
+    wait_idle(20000);
+    for (int i = 0; i < span(4); i++) begin
+      for (int s = 0; s < 2; s++) begin
+        for (int w = 0; w < span(4); w++) begin
+          first = below(72);
+          flip(set[i], 1'(s), 72 * w + first);
+          flip(set[i], 1'(s), 72 * w + (first + 1 + below(71)) % 72);
+        end
+      end
+    end
+    for (int r = 0; r < span(reads); r++)
+      issue(OP_READ, set[r % 4], tag[1], 2'b11);
+    wait_idle(100000);
+    read_latency = HBM_LATENCY;
   endtask
 
   // one set in the map, for tests that need the map to hold a set
