@@ -1828,14 +1828,13 @@ module dcs_tb_slice (
     cmd_mode = 0;
   endtask
 
-  // a few fallback sets and codec decodes, for the registers
-  task automatic fallback_light();
-    logic [23:0] set [2];
-    logic [18:0] tag [2];
+  // count sets of a new region enter the map through a double error on
+  // each sector, and are then written in the fallback format under tag[1]
+  task automatic enter_fallback(input int count, output logic [23:0] set [4], output logic [18:0] tag [2]);
     next_region();
     tag[0] = random_tag();
     tag[1] = other_tag(tag[0]);
-    for (int i = 0; i < span(2); i++) begin
+    for (int i = 0; i < span(count); i++) begin
       set[i] = region_set(i);
       preload(set[i], tag[0], 1'b1, 2'b11, 2'b00);
       flip_two(set[i], 1'b0);
@@ -1844,6 +1843,13 @@ module dcs_tb_slice (
       issue(OP_WRITE, set[i], tag[1], 2'b11);
     end
     wait_idle(20000);
+  endtask
+
+  // a few fallback sets and codec decodes, for the registers
+  task automatic fallback_light();
+    logic [23:0] set [4];
+    logic [18:0] tag [2];
+    enter_fallback(2, set, tag);
     flip(set[0], 1'b0, 72 * 2 + below(72));
     flip(set[1], 1'b1, 5);
     flip(set[1], 1'b1, 66);
@@ -1868,18 +1874,7 @@ module dcs_tb_slice (
     cmd_mode     = 0;
     rsp_mode     = 0;
     read_latency = 4;
-    next_region();
-    tag[0] = random_tag();
-    tag[1] = other_tag(tag[0]);
-    for (int i = 0; i < span(4); i++) begin
-      set[i] = region_set(i);
-      preload(set[i], tag[0], 1'b1, 2'b11, 2'b00);
-      flip_two(set[i], 1'b0);
-      flip_two(set[i], 1'b1);
-      issue(OP_READ, set[i], tag[0], 2'b11);
-      issue(OP_WRITE, set[i], tag[1], 2'b11);
-    end
-    wait_idle(20000);
+    enter_fallback(4, set, tag);
     for (int i = 0; i < span(4); i++) begin
       for (int s = 0; s < 2; s++) begin
         for (int w = 0; w < span(4); w++) begin
