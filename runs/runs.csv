@@ -64,3 +64,4 @@ s31-signoff-esh,2026-12-28,f9a1f9e,dcs_slice,sign-off,3.3,,3.9,0,0,12052,,r3b_es
 s31-eco-top,2026-12-28,83b7c8c,dcs,eco route,6.6,,-3.9,0,0,,,r3w_c2 (r3w_cw with eco_plan_r3.txt: BUFx12 ahead of the clock pins of slices 0 to 3; two BUFx2 SL swaps at hbm_cmd_ready of slices 4 and 5; a BUFx12f on u_link_7/_0922_; straps.tcl: 714 M7 straps and 42126 via arrays over the slices; the ECO's 2 slew and 3 hold buffers; 12 cells; 24 nets) routed alone: clean after five passes (369 194 194 2 0) in 53 min on eight threads and 15.3 GB; sessions on its sign-off extraction with the r3b_esx views: setup +6.6 ps at SS at every slice pin; hold -3.9 ps at FF at hbm_cmd_ready of slices 2 to 5 only; with the r3b_esh views hold +5.1 ps; no slew violation
 s31-flat-r3,2026-12-28,f9a1f9e,dcs,flat timing,-25.7,-3829.6,-22.0,,,,,r3w_c2 on r3b_esh netlists and sign-off SPEF (func at SS and FF): setup -25.7 ps at SS (+111.9 at FF); hold -10.9 ps at SS and -22.0 ps at FF; block skew 137.4 ps at SS and 103.4 ps at FF (s30: 156.7 and 116.2); link crossings 77.3 and 61.9 ps at SS and 48.0 and 50.1 ps at FF
 s31-signoff-top,2026-12-28,dea295c,dcs,sign-off,7.0,,5.1,0,0,,,r3w_c2 on r3b_esh: whole signoff run SIGNOFF PASS dcs with 29 checks (the third run: the first stopped once slack and electrical failed only on their pending rows; the second killed by the OOM killer beside flat timing); slack 84 of 84 (setup +7.0 ps at SS at l27_rsp_ready of slice 7; hold +5.1 ps at FF from slice 6 to its link stage; shift and capture setup +1815.5 ps); electrical 25 of 25; IR 1.74% VSS and 1.66% VDD; DRC LVS routing clocks 32 of 32 bench 16 of 16 gatesim 24 of 24 mutants pass; 5926 s to DRC on ten jobs; ir-sum 2.05% and 2.13%; vt-share 9.1 12.8 9.4%; RESET-X FAIL (reset gates not in the layout)
+b03-codec-count,2026-12-29,20bc877,dcs,bench,,,,,,,,codec_count phase appended to the top's first bench run: 520 two-sector fallback READs a slice of four sets whose every word holds two bit errors (33280 uncorrectable words); fails with bit 15 of the uncorrectable count dropped (dcs_config.sv line 129); model clears codec and refused counts on rst_n; function checks pass at both levels on c4dd208 and 20bc877 (top bench 16 of 16 in 74 s on c4dd208; mutants 27 of 30 and 17 of 20; slice 30 of 30 and 19 of 20); gatesim not run

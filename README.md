@@ -29,7 +29,10 @@ revised rules and closes fourteen points that its readers had to guess.
 496ab50, before revision r3. At this commit the r3 slice is signed off
 (variants r3b_esw and r3b_esx, s30, and r3b_esh, s31: SIGNOFF PASS
 dcs_slice); the r3 top is signed off as r3w_c2 on r3b_esh (s31: SIGNOFF PASS dcs), with the reset of three slice registers not yet in the layout (RESET-X fails, below). The hand-off of the r3 pair has not been
-written.**
+written. The sign-off runs named here were made before the bench run
+`codec_count` (b03) was added; on the bench as it is now, the function
+checks (bench, coverage and mutants) were run again at both levels, and
+gatesim was not.**
 Revision r3 passes the bench at both levels, and its layout is under way
 (table "Revision r3 layout" below):
 
@@ -203,7 +206,7 @@ the hand-off (h03) is of this pair.
 | Flat timing | every mode at SS and FF | f7_swp with f4_swp, func: hold -16.9 ps at FF on 59 endpoints behind 12 ports (`hbm_cmd_ready` of every slice, `l2_rsp_ready` of slices 0, 1, 4 and 5; t16: 2,003 endpoints, -17.5 ps), setup -2.5 ps at SS on 46 endpoints behind 39 HBM read ports (t16: met), hold -6.2 ps at TT; mbist alike; shift and capture meet setup by over 1.8 ns and miss hold as func does at FF and TT (`doc/plan.rst` section 9.12) | t17 | open |
 | Static IR drop | 2.0% top, 0.4% slice, 2.4% summed, at workload power | slice 0.393% on VDD and 0.391% on VSS at the register file; top 1.83% on VDD and 1.94% on VSS at the 960 bump points; summed 2.22% and 2.33% (`make ir-sum`) | s20, t11 | met |
 | Static IR drop per mode | same shares, each mode at its own activity | summed worst drop VDD/VSS: func 1.968/2.061%, mbist 1.173/1.226%, shift and capture 0.319/0.336% (`make ir-modes`, estimates) | r12 | met |
-| Bench, coverage, mutants | signoff bars | bench 12 runs at each level on r3 with the new tests `reset_victim`, `reset_poison`, `reset_convert`, `poison_owner`, `request_rate` and `mbist_refused_fail`, which fail on the RTL before r3; coverage passes; mutants pass their bars, 30 of 30 and 19 of 20 at the slice (91 survives: it changes only the order of a two-sector write's commands, which no rule fixes) and 27 of 30 and 17 of 20 at the top (16, 23, 25, 95, 102 and 104 survive, of which 16, 95, 102 and 104 are argued equivalent), listed in `runs/b02-bench-r3.rst` | b02, CI | met; survivors open |
+| Bench, coverage, mutants | signoff bars | bench 12 runs at each level on r3 with the new tests `reset_victim`, `reset_poison`, `reset_convert`, `poison_owner`, `request_rate` and `mbist_refused_fail`, which fail on the RTL before r3; coverage passes; mutants pass their bars, 30 of 30 and 19 of 20 at the slice (91 survives: it changes only the order of a two-sector write's commands, which no rule fixes) and 27 of 30 and 17 of 20 at the top (16, 23, 25, 95, 102 and 104 survive, of which 16, 95, 102 and 104 are argued equivalent), listed in `runs/b02-bench-r3.rst`; at the top the first run now ends with `codec_count`, which reads CODEC_COUNT's uncorrectable half past bit 15 and fails with that bit dropped, and the function checks pass again at both levels with the same survivors (`runs/b03-codec-count.rst`) | b02, b03, CI | met; survivors open |
 
 ### Revision r3 layout
 
@@ -254,7 +257,11 @@ sum), and CI (`make ci`) with the function checks and coverage, the
 slice flow through global placement with its constraint, chain and
 floorplan gates, and `signoff run --early` at both levels.
 
-Done in the latest pass (s31), and not closed: the second ECO of the
+Done in the latest pass (b03): a bench run that reads CODEC_COUNT past
+bit 15, and the model's reset of the register counts on `rst_n`
+(`runs/b03-codec-count.rst`). The RTL and the layouts did not change.
+
+Done in s31, and not closed: the second ECO of the
 r3 pair, from per-pin slacks read on sign-off's own data: slice clock
 pin delays that move slices 0 to 3 and not their link stages, the
 slice's hold arc at `hbm_cmd_ready` by flavour swaps (r3b_esh, SIGNOFF
@@ -413,6 +420,11 @@ Weaknesses found and not yet fixed:
   response still waits in R4 for L2 waits for that response too, since
   R4 reports its response by entry. The write is delayed, never
   blocked.
+- No bench run takes CODEC_COUNT to saturation, and its corrected half
+  stays below bit 15. The fallback engines decode about 0.87 words a
+  cycle over the eight slices, so 65,535 words of one kind would take
+  about 75,000 cycles, some 21 s of simulation, beside the 74 s that
+  the twelve runs of the top take now (`runs/b03-codec-count.rst`).
 - `+test=mbist_refused_fail` needs random power-up values
   (`+verilator+rand+reset+2`) for its first half; with zero
   initialization only its second half, after a failing run, shows the
@@ -426,6 +438,16 @@ requester's line, and a refused set answered POISON with tag 0 where the
 other sector named the owner (`+test=poison_owner`); the request port
 took two transfers in three cycles (`+test=request_rate`); and a refused
 MBIST run showed the fail flags of power-up (`+test=mbist_refused_fail`).
+
+CODEC_COUNT is read past bit 15 (`runs/b03-codec-count.rst`): the
+top's first bench run ends with `codec_count`, in which every slice
+reads four fallback sets whose every word holds two bit errors, 520
+two-sector READs a slice and 33,280 uncorrectable words in all, and the
+register is then compared with the model. With bit 15 of the count
+dropped at line 129 of `rtl/dcs_config.sv` the run fails: 0x0200 is
+read where 0x8200 is owed. The same run resets the block after `config`
+has counted codec words, and the model clears the counts of
+CODEC_COUNT and of SLICE_STATUS on `rst_n` (interface section 6).
 
 Fixed in the pass before r3, each with a bench run that failed before the fix: a
 core reset while the controller held `hbm_cmd_ready` low could drop a
