@@ -507,20 +507,20 @@ misses.
 
 The map words of a set are written in an order that a core reset cannot
 turn into a wrong hit: the tag word before the key word, and on a
-fallback miss the key word is first rewritten with the line invalid,
-before the first fallback HBM write. The final tag and key words of a
-fallback WRITE or FILL are written only after the HBM controller has
-taken every fallback write of the request, each seen with
-``hbm_cmd_valid`` and ``hbm_cmd_ready`` high. A reset withdraws the
-commands that the controller has not taken (section 8.1), and the key
-then still shows the set as it was before the final update. A map update
-that has started is always finished: once the tag word of an update has
-been written, its key word is written in the next cycle even when
-``rst_n`` is asserted in between, and a rewrite of the key alone is a
-single write. A reset therefore never leaves a tag word of one update
-beside the key word of another, and it cannot corrupt the address or
-data of a map write, because the slice's logic sees ``rst_n`` change
-only at clk edges (section 8.1).
+fallback miss of a line that the key shows valid, the key word is first
+rewritten with the line invalid, before the first fallback HBM write.
+The final tag and key words of a fallback WRITE or FILL are written
+only after the HBM controller has taken every fallback write of the
+request, each seen with ``hbm_cmd_valid`` and ``hbm_cmd_ready`` high. A
+reset withdraws the commands that the controller has not taken (section
+8.1), and the key then still shows the set as it was before the final
+update. A map update that has started is always finished: once the tag
+word of an update has been written, its key word is written in the next
+cycle even when ``rst_n`` is asserted in between, and a rewrite of the
+key alone is a single write. A reset therefore never leaves a tag word
+of one update beside the key word of another, and it cannot corrupt the
+address or data of a map write, because the slice's logic sees
+``rst_n`` change only at clk edges (section 8.1).
 
 A core reset in any cycle of a fallback WRITE or FILL with tag B, on a
 line that held tag A, leaves the set in one of the states below. The
@@ -530,6 +530,9 @@ READ is one sent after the quiet time. On a hit A equals B.
 Reset falls                   Map words                   Later READ of A or B
 ============================  ==========================  ==========================
 before the key is rewritten   as before the request       as before the request
+invalid, or before the final
+tag word when the key
+already shows the line
 invalid, on a miss
 after that rewrite and        key with the line invalid   MISS with tag 0, without
 before the final tag word,    and every sector bit clear  an HBM read, except POISON

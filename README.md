@@ -460,13 +460,16 @@ of `doc/models.rst` are bench runs.
 
 ## Release
 
-Release 1.0 is not made. The RTL at this commit (revision r3) is laid
-out at both levels (s28, s29, t18, t19) but signed off at neither, so nothing at
-this commit is signed off. On the RTL at
-496ab50, before r3, both levels were signed off, each by a whole
+Release 1.0 is not made. At this commit the r3 pair ends SIGNOFF PASS
+at both levels in whole `signoff run`s made before the bench run
+`codec_count` was added (s31): the slice r3b_esh (dcs_slice) and the top
+r3w_c2 on it (dcs); RESET-X fails on its netlists, and its hand-off has
+not been written. The hand-off h03 is of the pair at 496ab50, which
+carries the four defects that r3 mends and must not be released. On the
+RTL at 496ab50, before r3, both levels were signed off, each by a whole
 `signoff run` ending SIGNOFF PASS: the slice f4_swp (s26) and the top
 f7_swp on it (t17). That pair carries the four defects of DR-45 to
-DR-48 and must not be released. Reset-X, scan shift through all 64 chains and
+DR-48. Reset-X, scan shift through all 64 chains and
 MBIST with all 48 planted faults named pass on their routed netlists,
 and the hand-off of this pair (h03, `runs/h03-handoff-f7.rst`) was
 written at 552725c. The block as a whole is not signed off: flat timing
