@@ -527,3 +527,8 @@ floorplan and chain checks with their spoiled cases, and `signoff run
 | `make analysis`, `make check-chains`, `make check-floorplan` | the own checks |
 | `make model` | both Murphi models (outside CI) |
 | `make ci` | the CI steps above |
+
+In a checkout laid anew beside a build folder kept from before,
+`scripts/commit_dates.sh` dates each committed file by the last commit
+that changed it, so that make redoes a stage only when one of its inputs
+changed after the stage was built.
