@@ -232,6 +232,7 @@ Figures of this commit's RTL, from the runs named; rows marked SIGNOFF PASS are 
 | Top sign-off, r3w_c2 on r3b_esh | whole run, the third of r3w_c2 (the first was stopped once it showed that the pending rows of slack, slew and IR had no miss left under them, the second was killed for memory beside flat timing): 29 checks pass, DRC, LVS, routing and clocks 32 of 32 among them; slack 84 of 84 items (setup +7.0 ps at SS, `l27_rsp_ready` of slice 7; hold +5.1 ps at FF, slice 6 to its link stage), electrical 25 of 25, IR 1.74% on VSS and 1.66% on VDD, bench 16 of 16, gatesim 24 of 24 | s31 | SIGNOFF PASS |
 | Flat timing, r3w_c2 on r3b_esh | func only: setup -25.7 ps at SS (+111.9 at FF), hold -10.9 ps at SS and -22.0 ps at FF, block skew 137.4 ps at SS and 103.4 ps at FF (limit 100), link crossings 77.3 and 61.9 ps at SS, 48.0 and 50.1 ps at FF (limit 30) | s31 | open |
 | Own checks on r3w_c2 and r3b_esh | chains: 64 of 1,814 to 1,815 flops at the top, 8 of 1,705 to 1,706 in the slice, pass; `make reset-x`: RESET-X FAIL as on r3w_cw, and RESET-X PASS with the reset plan's gates put in as text (`tests/cases/reset_x_gates.sed`); `make ir-sum`: 2.05% on VDD and 2.13% on VSS summed over both levels (limit 2.4%), pass; `make vt-share`: SLVT 9.1% slice, 12.8% top, 9.4% block, pass; scan shift and MBIST not run again (no flop added; s30 on r3w_cw: pass) | s31 | open |
+| Slice rebuilt, base | `make final-slice` from the committed files: 69,946 cells at synthesis, 5,914 and 504 hold buffers, route violations 29,471, 4,216 and 2,785 after the first three passes, each equal to r3b's (s27); route not ended at this commit | s32 | in progress |
 | Top to global route, r3w | 25,720 cells at synthesis; cluster fence 90 um (60 overflowed); 10,288 hold buffers at the tree, 752 at global route; no overflow, 26.64% usage | t18 | done |
 | Top detailed route, r3w | clean after eight passes (15,451 1,943 1,353 32 4 3 3 0), 1 h 31 min on nine threads, 17.1 GB; final stage and GDS on the swapped slice r3b_swp; no ECO round, sign-off or flat timing yet | t18 | routed; not signed off |
 | Top window tables and clock plan, r3w | on the r3b_swp views: 674 slice input pins short of setup at SS (worst -16.3 ps), 15 short of hold at FF (worst -31.3 ps at `hbm_cmd_ready`); clock plan with the slice mean 333.6 ps: 44 BUFx12 stages; ECO r3w_clk 62 cells, 96 nets (one leaf split), its route stopped in the second pass to free memory for the slice; run again with no leaf split: 60 cells, 93 nets, not routed | t19 | open |
@@ -257,7 +258,15 @@ sum), and CI (`make ci`) with the function checks and coverage, the
 slice flow through global placement with its constraint, chain and
 floorplan gates, and `signoff run --early` at both levels.
 
-Done in the latest pass (b03): a bench run that reads CODEC_COUNT past
+Done in the latest pass (s32), and not closed: interface section 5.2
+now says that the key is rewritten invalid first only when it shows the
+line valid, as the tracker does; the r3 slice was built again from the
+committed files (variant base) to carry the next ECO, with every figure
+read so far equal to r3b's (`runs/s32-rebuild-r3.rst`); its route had
+not ended at this commit. `scripts/commit_dates.sh` keeps a build folder
+usable beside a checkout laid anew.
+
+Done in b03: a bench run that reads CODEC_COUNT past
 bit 15, and the model's reset of the register counts on `rst_n`
 (`runs/b03-codec-count.rst`). The RTL and the layouts did not change.
 
@@ -350,13 +359,21 @@ all 48 macros, the per-mode IR reports, pin orders, chain descriptions
 and the integration notes (`doc/integration.rst`).
 
 Open first: the reset of three bits of the return buffer's `queued`
-count in the slice's layout (RESET-X, `signoff/pending`). The gate plan
+count in the slice's layout (RESET-X, `signoff/pending`) and the block's
+clock spread (137.4 ps at SS in func against 100). The gate plan
 (`flow/dcs_slice/reset_plan_r3.txt`) passes RESET-X with the gates put
 into the netlist as text, but its incremental route stopped on a pin
-without an access point and then did not converge (s31); the next try
-routes that ECO from its guides, as r3b_ec2 was (2 h 21 min on fourteen
-threads), and then takes the top's final stage and both sign-off runs
-again on it. The top as it stands, r3w_c2 on r3b_esh, is signed off (s31). Then the hand-off of the r3 pair. Flat timing of
+without an access point and then did not converge (s31). The r3 slice
+spreads its own registers over 87.4 ps at SS, since the r3 chain never
+applied the slice clock plan that brought the f4 slice from 109.7 to
+52.8 ps (s24). The next ECO (base_ck, `runs/s32-rebuild-r3.rst`
+section 3) puts the r3 swaps, the reset gates and the slice's clock
+plan into the rebuilt slice in one round and routes every net again
+from its guides, as r3b_ec2 was (2 h 21 min on fourteen threads); the
+top then goes to GDS on it, with its clock and window plans, and both
+sign-off runs, flat timing in every mode, the reset, scan and MBIST
+simulations and the hand-off follow. The top as it stands, r3w_c2 on
+r3b_esh, is signed off (s31); its hand-off has not been written. Flat timing of
 r3w_c2 on r3b_esh still misses in func: setup -25.7 ps at SS, hold
 -22.0 ps at FF, block skew 137.4 ps at SS against 100 and the link
 crossings (77.3 ps at SS against 30). `make signoff`
