@@ -53,7 +53,7 @@ s28-signoff-r3,2026-12-27,81d1e08,dcs_slice,sign-off,-33.2,,4.9,,0,12049,,whole 
 s28-swap-r3,2026-12-27,4a571a4,dcs_slice,sign-off,-1.8,,3.4,,0,12049,,r3b_swp: 37 flavour swaps on r3b with every wire kept (flow/dcs_slice/swap_plan_r3.txt); whole signoff run: 26 checks pass (clocks DRC LVS equiv routing gatesim mutants coverage IR); fails slack (output setup -1.8 ps at SS at hbm_cmd_wdata[133]; internal setup met) electrical (slew 329.2 ps at SS on 17 pins and 325.9 ps at FF on 27; three nets need buffers) and record; 95 min on eight jobs
 t18-route-r3,2026-12-27,da3ce0f,dcs,detailed route,-77.5,,-9.8,0,0,,57249,top of r3 on the r3b slice views: 25720 cells at synthesis; tree and global route hold repair leave hbm_cmd_ready and l2_rsp_ready to the window plan and stop at the buffer limit (10288 hold buffers); variant r3 with a 60 um cluster fence overflowed in global route (codec at 98.6% of a 20 um square) and was stopped; r3w with 90 um: no overflow after five extra iterations (26.64%); 752 hold buffers; WNS and hold are the flow's own reading on the global route; detailed route clean after eight passes (15451 1943 1353 32 4 3 3 0) in 1 h 31 min on nine threads and 17.1 GB; final stage on the r3b_swp slice; no ECO round or sign-off
 s29-eco-r3,2026-12-27,e823009,dcs_slice,eco route,-6.8,,,0,0,,,r3b_eco (s28 ECO: leaf split; six slew buffers; 47 resized; two enable buffers; two hold buffers) routed again from its guides: clean after seven passes (29897 3994 2935 100 24 24 0) in 3 h 13 min on twelve threads and 32.9 GB; read in sessions from sign-off's timing session with the r3 swaps applied (WNS at SS; hold figure is the margin listed at FF: no endpoint under 0 ps (the 4 meant as ps read 0.004 ps)); slew 356.8 ps at SS on net12054 (63 SE pins); port skew 70.1 ps at u_mbist/check_read[5] behind the split leaf; whole sign-off not run; second ECO r3b_ec2 (swaps first; BUFx12f on net12054; no leaf split; 63 cells 151 nets) route started
-t19-clock-r3,2026-12-27,e823009,dcs,clock plan,-16.3,,-31.3,,,,,window tables of r3w on the r3b_swp views (WNS is setup at SS and hold at FF of the slice input pins: 674 pins short at SS and 15 at FF); clock plan with the slice mean 333.6 ps: 44 BUFx12 stages; ECO r3w_clk (44 nets delayed; one leaf split; eight slew and eight hold buffers; 62 cells 96 nets); route stopped in its second pass (15624 after the first) to free memory for the slice's route; ECO made again with no leaf split (TOP_ECO_SLEW 1000): 60 cells 93 nets, not routed
+t19-clock-r3,2026-12-27,e823009,dcs,clock plan,-16.3,,-31.3,,,,,window tables of r3w on the r3b_swp views (WNS is setup at SS and hold at FF of the slice input pins: 674 pins short at SS and 15 at FF); clock plan with the slice mean 333.6 ps: 44 BUFx12 stages; ECO r3w_clk (44 nets delayed; one leaf split; eight slew and eight hold buffers; 62 cells 96 nets); route stopped in its second pass (15624 after the first) to free memory for the slice's route; ECO made again with no leaf split (TOP_ECO_SLEW 1000): 60 cells 93 nets; not routed
 s29-ec2-r3,2026-12-27,d7e2c66,dcs_slice,eco route,-5.2,,,0,0,,,r3b_ec2 (the 37 r3 swaps first; BUFx12f on net12054; no leaf split; flow repair: 63 cells 151 nets) routed from its guides: clean after seven passes (29396 4044 2959 104 2 2 0) in 2 h 21 min on fourteen threads and 33.5 GB; in sessions from sign-off's timing session: no slew over the limit; setup -5.2 ps at SS at slot 2 gates (WNS); hold figure is the margin listed at FF: no endpoint under 0 ps (the 4 meant as ps read 0.004 ps); port skew 50.4 ps; four swaps (swap_plan_r3e.txt; variant r3b_esw) read setup over 0 ps and port skew 43.6 ps; on r3b_esw's own extraction setup -0.24 ps at four gate enables; two more swaps timed there read setup +1.6 ps at SS and port skew 44.0 ps (plan of six); whole sign-off not run
 s30-signoff-r3,2026-12-27,d7124bf,dcs_slice,sign-off,3.3,,3.9,0,0,12052,,r3b_esw (r3b_ec2 with the six swaps of swap_plan_r3e.txt; every wire kept): whole signoff run SIGNOFF PASS dcs_slice with 28 checks; setup +3.3 ps at SS (l2_rsp_ready to an R4 gate enable); output setup +5.9 ps; hold +3.9 ps at FF; port skew 44.0 ps; clock skew 87.4 ps; 71.94 mW; 70 min on eight jobs; slice mean latency at SS 331.5 ps
 s30-window-r3,2026-12-27,d7124bf,dcs,window tables,-51.0,,-12.0,,,,,r3w on the r3b_esw views with the clock plan (slice mean 331.5 ps: 39 stages) as a pre-edit of the window sessions (WNS is setup at SS and hold at FF of the slice input pins: 2142 of 11781 short at SS and 2 at FF); plan with removals only where setup misses: 4609 hold buffers on 2345 pins and 15 misses; windows (SS setup plus FF hold) of hbm_cmd_ready -12.3 to -8.6 ps and l2_rsp_ready -11.8 to -2.9 ps on every slice; 27 slice swaps (swap_plan_r3w.txt) widen the slice's own windows from 26.4 and 8.8 ps to 49.8 and 22.3 ps in sessions on r3b_esw's extraction; top ECO not made
