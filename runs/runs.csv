@@ -66,3 +66,5 @@ s31-flat-r3,2026-12-28,f9a1f9e,dcs,flat timing,-25.7,-3829.6,-22.0,,,,,r3w_c2 on
 s31-signoff-top,2026-12-28,dea295c,dcs,sign-off,7.0,,5.1,0,0,,,r3w_c2 on r3b_esh: whole signoff run SIGNOFF PASS dcs with 29 checks (the third run: the first stopped once slack and electrical failed only on their pending rows; the second killed by the OOM killer beside flat timing); slack 84 of 84 (setup +7.0 ps at SS at l27_rsp_ready of slice 7; hold +5.1 ps at FF from slice 6 to its link stage; shift and capture setup +1815.5 ps); electrical 25 of 25; IR 1.74% VSS and 1.66% VDD; DRC LVS routing clocks 32 of 32 bench 16 of 16 gatesim 24 of 24 mutants pass; 5926 s to DRC on ten jobs; ir-sum 2.05% and 2.13%; vt-share 9.1 12.8 9.4%; RESET-X FAIL (reset gates not in the layout)
 b03-codec-count,2026-12-29,20bc877,dcs,bench,,,,,,,,codec_count phase appended to the top's first bench run: 520 two-sector fallback READs a slice of four sets whose every word holds two bit errors (33280 uncorrectable words); fails with bit 15 of the uncorrectable count dropped (dcs_config.sv line 129); model clears codec and refused counts on rst_n; function checks pass at both levels on c4dd208 and 20bc877 (top bench 16 of 16 in 74 s on c4dd208; mutants 27 of 30 and 17 of 20; slice 30 of 30 and 19 of 20); gatesim not run
 s32-route-base,2026-12-29,aaf54ff,dcs_slice,detailed route,,,,0,,,69946,RTL revision r3 rebuilt from the committed files as variant base (no layout database on the machine): synthesis 69946 cells in 5 min 43 s; placed and tree on six threads (5914 hold buffers at the tree and 504 at global route as in s27); detailed route on fourteen threads: 29471 4216 2785 violations after its first three passes (as s27) in about 63 85 and 77 min at up to 32.5 GB; route not ended when recorded; next ECO base_ck planned (r3 swaps; reset gates; slice clock plan; every net routed again)
+s33-eco-slice,2026-12-30,98694d1,dcs_slice,eco route,,,,,0,,,"base_ck (base with the 74 swaps of swap_plan_r3.txt, swap_plan_r3w.txt and swap_plan_r3h.txt; the scan enable buffer of eco_plan_r3.txt; the three reset gates of reset_plan_r3.txt; the 17 BUFx12 stages of the base's clock plan; the flow's repair: 6 slew and 51 hold buffers; 156 cells 329 nets) routed from its guides: clean after eight passes (29426 4027 2878 61 10 8 8 0) in 4 h 44 min on fourteen threads and 34.4 GB; clock plan session on its SS extraction: mean 332.1 ps, six branches still early (288.4 to 295.6 ps), none late; sign-off run not ended at this record"
+s33-grt-top,2026-12-30,98694d1,dcs,global route,,,,0,,,,"top base on the slice base views: global route on two threads beside the slice route, 47 min, 5.6 GB: no overflow, 26.64% usage, 215 buffers in 430 nets, 752 hold buffers (equal to t18); detailed route on ten threads started after the slice route, not ended at this record"
