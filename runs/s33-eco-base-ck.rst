@@ -118,9 +118,19 @@ branch by about 24 ps at SS, as planned.
 
 It started at the GDS's writing, beside the views and the top's route.
 When this record was written it had passed lock, placement, size,
-structure, grid, design, LVS (7 of 7) and equivalence (6 of 6), and was
-still running; its verdict, its clock skew and its timing are not in
-this record.
+structure, grid, design, LVS (7 of 7), equivalence (6 of 6),
+parasitics, corners and crossings, and failed two groups, so that it
+cannot end SIGNOFF PASS:
+
+- slack, 70 of 72 items: setup -3.5 ps at SS in func and mbist, from
+  ``l2_req_valid`` to the ENA pin of ``u_request/g_slot[2].u_gate/
+  u_icg_split13`` (2 endpoints, -3.8 ps in all), a gate whose branch
+  the clock plan delayed;
+- electrical, 21 of 25 items: slew at FF in every mode on 19 pins, the
+  worst 332.7 ps at ``u_tracker/_46191_/A`` (limit 320 ps).
+
+It was still running (clocks, DRC, bench, gatesim, mutants); its
+verdict and its clock skew are not in this record.
 
 3 The top on the base views
 ===========================

@@ -89,7 +89,7 @@ variants between them.
 | Slice base | r3 rebuilt from the committed files: 69,946 cells at synthesis, 5,914 and 504 hold buffers, routed clean after nine passes (29,471 to 0 violations), each figure read equal to r3b's | s32, s33 | done |
 | Slice clock plan on base | 13,653 clock pins timed at SS on sign-off's extraction, mean 331.4 ps; one BUFx12 on each of 17 early gated branches (request slot splits, tracker c0 and c1, ten tracker entry gates) | s33 | done |
 | Slice ECO base_ck | in one round: the 74 swaps of r3b_esh's plans, the scan enable buffer, the three reset gates and the clock plan; the flow's repair then added 6 slew and 51 hold buffers (156 cells new or resized, 329 nets); every net routed again from the guides: clean after eight passes (29,426 4,027 2,878 61 10 8 8 0) in 4 h 44 min on fourteen threads, 34.4 GB; the three reset gates drive the D pins of the `queued` bits in its netlist; mean clock latency 332.1 ps at SS, six branches 288.4 to 295.6 ps, none later than the mean by 25 ps | s33 | routed |
-| Slice sign-off, base_ck | whole run started; lock, placement, size, structure, grid, design, LVS and equivalence pass so far | s33 | running at this commit |
+| Slice sign-off, base_ck | whole run, not ended at this commit: LVS, equivalence, parasitics, corners and crossings pass; slack fails on 2 of 72 items (setup -3.5 ps at SS in func and mbist, `l2_req_valid` to the ENA of request slot 2's split13 gate, 2 endpoints) and electrical on 4 of 25 (slew 332.7 ps at FF on 19 pins of `u_tracker`, limit 320) | s33 | fails; swaps to follow |
 | Top on the base views | synthesis, placement and tree as r3w (10,288 hold buffers at the tree); global route equal to t18's (no overflow, 26.64%, 752 hold buffers); detailed route on ten threads started after the slice's route | s32, s33 | routing at this commit |
 
 ## Closed and open
@@ -110,7 +110,7 @@ run --early` at both levels.
 
 Open, in the order of the work:
 
-- The pair that replaces r3b_esh and r3w_c2. The slice base_ck: its sign-off verdict, and flavour swaps of the six early clock branches if its clock spread needs them. The top on
+- The pair that replaces r3b_esh and r3w_c2. The slice base_ck: its sign-off run fails on setup (-3.5 ps at SS, two endpoints) and on slew at FF (332.7 ps on 19 tracker pins); swaps for those, and for the six early clock branches if its clock spread needs them, then its whole run again. The top on
   it: its clock plan (with the new slice's mean latency), window plan
   and ECO, then its sign-off run with the bench as it stands, flat
   timing in func, mbist, shift and capture at SS and FF, the four-state
